@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan, and a second set of cases came from a later reading of the plan. Each row gives the failing case, its severity, what the design does about it, and the test or run that covers it. Bench runs are named by their ``+test`` value (``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Express latency: a lane-4 start puts the VLAN tag a word later, and a fixed lookup slot makes a lone frame wait up to 3 cycles, so 16 planned cycles become 20.
+     - serious
+     - Work-conserving lookup arbiter, key CRCs in the partition so the request goes straight into the address register beside the SRAMs, transmit Start issued from the descriptor, and a bypass from the egress input register to an idle transmitter. Budget 14 cycles at lane 4, 17 with four lookups colliding (``spec.rst``, cut-through budget).
+     - ``latency``: lane 0 and 4, lone and colliding, prints ``FIGURE express_latency_cycles``
+   * - Preemptable words displaced into the ingress queue when express traffic takes the single output cycle (60% preemptable plus 30% express into one output).
+     - serious
+     - Every output has its own lane from each other input, and each lane carries one express and one preemptable frame, so neither displaces the other.
+     - ``preemption``: the 60% plus 30% mix, no drop, ``IQ_FRAMES`` stays 0
+   * - Egress bank conflicts between a stored frame's read and the next frame's write lose words or underrun the transmitter.
+     - serious
+     - A three-entry write queue per bank with read priority. Any four consecutive cycles bring a bank at most one access of each stream, so a queue never holds more than three writes and a word is in its bank four cycles after arrival.
+     - ``egress_stress``: maximum-size frames at every start phase modulo 4 with one, two and three write streams
+   * - Meter and maximum SDU need the length, which cut-through lacks at lookup, and overlapping lookups of one meter lose debits.
+     - serious
+     - GCRA: the verdict at lookup compares the theoretical arrival time, the debit of the real length comes at frame end, and meters of frames in flight are held in flops and forwarded to lookups of the same meter.
+     - ``psfp``: three ports over one stream's rate with overlapping frames of mixed lengths, passes and drops predicted by the model
+   * - A one-probe hashed table cannot hold colliding keys.
+     - serious
+     - Hash-and-displace index, one read per lookup (see the second review for the sizing).
+     - ``psfp``: 256 streams with keys colliding under the plain hash
+   * - A reset of one domain alone breaks the APB bridge (accesses hang in core reset, a stale acknowledge after APB reset).
+     - serious
+     - ``rst_n`` synchronized into the APB domain; during core reset every access completes at once with PSLVERR. Either reset clears both halves of the bridge; minimum length 200 ns covers the synchronizer round trip.
+     - ``resets``
+   * - A lost last fragment holds the output's preemptable connection.
+     - serious
+     - Reassembly timeout; the ingress ends the frame with an errored last word, which clears the connection and frees the egress pages; counted in ``RX_TIMEOUTS``.
+     - ``errors``; the fragment protocol model (``protocol_model.rst``)
+   * - SRAM hold: DIN and address hold at the slow corner exceed a launching flop's delay, and padding costs more than 2% of cell area.
+     - serious
+     - SRAM clocks tapped about 0.9 ns early, bit masks tied high, inputs registered right before the macro (``sram_256x64``, ``sram_256x32``).
+     - placed and routed timing at both corners and the hold-buffer area check (not run yet: the layout reaches placement in this revision)
+   * - Area: 14 um2 per cell cannot hold the flops, so the 63% outline passes 7 mm2.
+     - serious
+     - ``TRAFFIC_CLASSES`` is set from the first synthesis, nearest 28,000 cells but within the 7 mm2 outline at 63%.
+     - first synthesis run record in ``runs/``; ``die_area_um2`` goal
+   * - FCS lost on cut-through: only the mCRC was checked, and the transmitter writes a new FCS.
+     - serious
+     - The ingress checks the FCS of every frame and marks the last word errored; the transmitter inverts the FCS of such a frame, and a stored errored frame is dropped.
+     - ``errors``: corrupted FCS on express, preemptable and PTP frames
+   * - Residence time taken from the time that software can step.
+     - minor
+     - Residence is measured on the cycle count, which is never stepped.
+     - ``ptp``: a time step during residence
+   * - Gate lists swapped, not copied, so the administrative half holds the old list after a change.
+     - minor
+     - After a swap the new operational half is copied back in free cycles with ``busy`` set; writes while busy fail with PSLVERR.
+     - ``cqf_gates``: change, read back, edit one entry, change again
+   * - An oversize cut-through express frame started at the guard band overruns the gate close.
+     - minor
+     - The guard band of a cut-through express frame uses its class's ``MAX_SDU``, and the transmitter ends such a frame at ``MAX_SDU`` with an inverted FCS and counts it.
+     - ``cqf_gates``: an oversize frame at the guard band
+   * - Frames that miss the stream table have no destination.
+     - minor
+     - A miss takes its port's default mask.
+     - ``ptp`` and ``psfp``: a Sync frame and other frames that miss
+   * - The die was sized as the core, so real margins give 64%.
+     - minor
+     - The die is the core plus margins; the specification states each level's utilization.
+     - floorplan script and the floorplan check
+   * - PCS port paths: the clock from the north centre reaches the southern port registers late.
+     - not a fault as stated
+     - Port budgets count from the mean clock arrival at the registers, which stay within the skew window of the mean.
+     - sign-off port budgets and skew, the project's flat timing (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - One brief collision cuts an input to half its rate: port 1 sends 8 Gb/s of class-1 frames to port 2, one overlapping frame of port 0 makes the allocator refuse a port-1 frame, and every later class-1 frame must pass the single-port ingress queue, which then drains at half rate.
+     - serious
+     - Fixed in the architecture: every output takes a lane from each of the three other inputs, so a second input never has to wait for a lane, and the 8 KB buffer absorbs the overlap. The ingress queue serves only when the output's buffer has no room.
+     - ``overload``: the brief-collision case, every frame passes
+   * - Express or preemptable is not defined per link, so a frame received as preemptable could be cut through to a port that sends its class as express, and stall mid-frame.
+     - serious
+     - The received kind selects the bus context and the egress class setting selects the transmit MAC. A frame is cut through only when both are express.
+     - ``preemption``: different ``PREEMPT`` settings on the two ports
+   * - A three-way bank conflict loses a word: a read and two write streams on one bank, with only one holding register per stream.
+     - serious
+     - Fixed by the per-bank write queues of three entries (bound derived in ``spec.rst``), and reads wait until a word is committed.
+     - ``egress_stress``: three streams with colliding start phases
+   * - Best-effort frames behind a closed gate take the whole buffer and block express traffic.
+     - serious
+     - Express classes may use every page, preemptable classes together at most 40 of 64 and each at most ``CLASS_PAGES``. The credit to the allocator is per class.
+     - ``cqf_gates`` and ``overload``: a closed class-0 gate with class-0 traffic, then an express frame
+   * - An APB reset alone can tear a core register write while the core captures the held address and data.
+     - serious
+     - The held address, data and read data flops have no reset, and each domain takes the other's reset through a two-flop synchronizer as a synchronous clear that lets a started write finish.
+     - ``resets``: the APB reset swept across the write handshake
+   * - The displaced hash cannot place most sets of 256 streams: keys with the same hash and the same displacement entry always collide.
+     - serious
+     - Each displacement entry also selects one of four hashes. With 128 entries, ``scripts/displacement_sizing.py`` placed every one of 1000 random sets of 256 keys (with one hash and 128 entries, 289 of the 1000).
+     - ``psfp``; the sizing script

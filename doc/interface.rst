@@ -1,0 +1,558 @@
+Bowbells-TSN interface
+======================
+
+This page gives everything that can be seen at the block's ports and registers. It is the reference for the testbench and for software. The internal organisation is in the specification (``spec.rst``).
+
+Ports of ``tsn_switch``
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 156.25 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pcsN_rxd``, N = 0 to 3
+     - in
+     - 64
+     - ``clk``
+     - receive word from the PCS of port N, lane i in bits 8i+7 to 8i
+   * - ``pcsN_rxc``
+     - in
+     - 8
+     - ``clk``
+     - receive control, bit i high when lane i holds a control character
+   * - ``pcsN_txd``
+     - out
+     - 64
+     - ``clk``
+     - transmit word to the PCS of port N
+   * - ``pcsN_txc``
+     - out
+     - 8
+     - ``clk``
+     - transmit control
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - ``apb_clk``
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - read data, valid with ``apb_pready`` in a read
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - APB3 completion and error
+   * - ``irq``
+     - out
+     - 1
+     - ``apb_clk``
+     - interrupt, active high level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - scan chains: bits 4p to 4p+3 belong to port partition p, 16 to 18 to the top's ``clk`` domain, 19 to its ``apb_clk`` domain
+
+The PCS interface is the XGMII of IEEE 802.3 clause 46 folded to one 64-bit word per ``clk`` cycle: lanes 0 to 3 are the first XGMII transfer and lanes 4 to 7 the second. Control characters are Idle (0x07), Start (0xFB), Terminate (0xFD) and Error (0xFE).
+
+Frames on the PCS interface
+---------------------------
+
+A frame starts with Start in lane 0 or lane 4, followed by preamble and its start delimiter, so the delimiter is the eighth byte counted from Start. The receiver accepts both start lanes in any mix. The transmitter chooses its start lane with a deficit idle count, so its average gap is 12 bytes and no gap is shorter than 9 bytes (clause 46 rules).
+
+The start delimiter says what the packet is (IEEE 802.3br):
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - byte 7
+     - byte 6
+     - content
+   * - express frame
+     - SMD-E 0xD5
+     - 0x55
+     - whole frame and its FCS
+   * - first fragment of preemptable frame *n*
+     - SMD-S0..S3: 0xE6, 0x4C, 0x7F, 0xB3 for frame count 0 to 3
+     - 0x55
+     - first data bytes, then mCRC if more fragments follow, else FCS
+   * - continuation fragment
+     - fragment count 0..3: 0xE6, 0x4C, 0x7F, 0xB3
+     - SMD-C0..C3: 0x61, 0x52, 0x9E, 0x2A for frame count 0 to 3
+     - further data bytes, then mCRC or (last fragment) FCS
+
+The FCS is the CRC-32 of clause 3.2.9 over all data bytes of the frame (destination address to the end of the payload), sent least significant byte first. The mCRC that ends a fragment which is not the last is the FCS of all data bytes sent so far of that frame, with its last two bytes inverted. The first continuation of a frame has fragment count 0, and each further one counts up by one modulo 4.
+
+In this document a frame's *length* is its number of data bytes, from the destination address to the end of the payload, without the FCS. Every fragment except the last carries at least 60 data bytes (64 with the mCRC) and the last carries at least 60 bytes of data with its FCS.
+
+Receive rules
+~~~~~~~~~~~~~
+
+A frame is errored when any of these holds: its FCS is wrong; an mCRC is wrong; a continuation's frame count differs from its first fragment's; a fragment count is out of sequence; a first fragment arrives while a preemptable frame is still open (the old one is errored); its length is below 60 or above 1536 bytes; an Error character appears within it; the line drops out (Start without Terminate) ; or the reassembly timeout expires. An errored frame is never delivered with a good FCS. Express frames are received whole. A continuation with no open preemptable frame is discarded and counted.
+
+Each received frame, preemptable ones after reassembly, is identified as a stream from its key: destination address, VLAN ID and priority. An untagged frame (bytes 12 and 13 not 0x8100) takes the port's default VLAN ID and priority. The priority is mapped to a traffic class by the port's ``PCP_MAP``.
+
+Transmit rules
+~~~~~~~~~~~~~~
+
+The transmitter sends frames with a new FCS. A frame whose receive status was errored, or an express cut-through frame that grows beyond its class's maximum SDU, is ended with the FCS inverted. A frame that left through the egress buffer whole and is errored is dropped instead, and counted.
+
+A port's traffic classes are express or preemptable at egress (``PREEMPT`` register). With ``PREEMPT.enable`` set, a preemptable frame may be interrupted by an express frame after at least (1 + ``add_frag_size``) x 64 - 4 data bytes, and only when at least 60 data bytes remain; fragments are cut at whole 8-byte words of the frame. With ``PREEMPT.enable`` clear, every frame is sent with SMD-E and is never fragmented.
+
+The kind in which a frame was received does not set the kind in which it leaves: the egress class decides. A frame is cut through the egress buffer only when it was received as an express frame, its egress class is express and outside cyclic queuing, and it did not pass through the ingress queue.
+
+Forwarding
+----------
+
+The destination mask of a frame comes from the stream filter table on a hit and from the port's default mask on a miss. The receiving port is always removed from the mask. A frame with an empty mask, a stream entry marked drop, or a meter verdict of non-conforming is dropped and counted. A multi-destination frame goes to all its destinations or, when one cannot accept it, to the ingress queue.
+
+Stream identification
+~~~~~~~~~~~~~~~~~~~~~
+
+The key is the 64-bit value ``K = {1'b0, DA[47:0], VID[11:0], PCP[2:0]}``, where ``DA[47:40]`` is the first byte of the destination address on the wire. Two CRCs of ``K`` are computed MSB first with initial value 0 and no final inversion: ``C1 = K * x^32 mod P1`` with P1 = 0x04C11DB7, and ``C2 = K * x^32 mod P2`` with P2 = 0x1EDC6F41. The group is ``g = C2[6:0]`` and the four candidate indices are ``h0 = C1[7:0]``, ``h1 = C1[15:8]``, ``h2 = C1[23:16]``, ``h3 = C1[31:24]``. Displacement entry ``g`` holds a selector ``s`` and an 8-bit value ``d``, and the table index is ``h_s XOR d``. Software places each stream by choosing ``s`` and ``d`` per group so that the streams of the group land in free entries. The stream identification entry holds ``{valid, K[62:0]}``, and a lookup hits when the entry at the index is valid and equal to the key.
+
+Stream filter entry
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - dest_mask
+     - ports the frame goes to
+   * - 4
+     - drop
+     - drop every frame of the stream
+   * - 5
+     - meter_en
+     - police the stream with its meter
+   * - 16:6
+     - max_sdu
+     - largest length in bytes, 0 for no check; a longer frame is errored at its end
+   * - 40:17
+     - increment
+     - GCRA increment per byte, in units of 2^-12 cycle
+   * - 56:41
+     - tolerance
+     - GCRA tolerance, in units of 16 cycles
+   * - 63:57
+     - reserved
+     - write 0
+
+Metering
+~~~~~~~~
+
+Meter *m* belongs to the stream at table index *m* and holds a theoretical arrival time ``TAT``, a 32-bit count in units of 1/16 cycle. Time *t* is the core cycle count times 16. A frame of a metered stream is judged when it is looked up, at time ``t_l``: it conforms when ``t_l + tolerance * 256 - TAT``, taken as a signed 32-bit number, is zero or more. A non-conforming frame is dropped. When a conforming frame ends, its meter is debited: ``TAT = max(TAT, t_l) + floor(length * increment / 256)``, where ``max`` compares as signed 32-bit differences and ``TAT`` is the value after every earlier debit. A debit is seen by every lookup of a frame whose start reaches ``pcsN_rxd`` 16 or more cycles after the debited frame's Terminate reaches its port, and by no lookup of a frame that started before that Terminate; in between, the order is free. The meter table is cleared to ``TAT = 0`` by the initialisation after core reset. A meter that has not been used for 2^30 units is moved forward so that its count cannot wrap; this changes no verdict.
+
+Traffic classes and queues
+--------------------------
+
+Each port has ``TRAFFIC_CLASSES`` classes (see the specification for the value that was built); class numbers above the highest are never produced, because ``PCP_MAP`` entries are limited to the highest class. Each class has a cyclic-queuing pair (IEEE 802.1Qch). With ``CQF_ENABLE`` clear for a class its frames wait in one FIFO. With it set, every ``CQF_PERIOD`` cycles the two queues swap roles: frames that complete at the egress during one period are sent in the next. Frames still waiting in the sending queue at a swap are dropped and counted as overrun. Transmission selection is strict priority by class, the highest class first, separately for express and for preemptable classes; express frames always go first.
+
+Egress buffer
+~~~~~~~~~~~~~
+
+Each port's egress buffer holds 64 pages of 128 bytes. A frame occupies ceil((length + 8) / 128) pages. At admission a frame reserves 12 pages, given back at its end. Express classes may use every page. Preemptable classes together may use at most 40 pages, and class *k* at most ``CLASS_PAGES`` for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
+
+Ingress queue
+~~~~~~~~~~~~~
+
+Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue is one FIFO: its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A frame is dropped and counted when it reaches the queue while fewer than 64 words are free, or when the queue fills during the frame.
+
+Gate control
+~~~~~~~~~~~~
+
+With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included); an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
+
+Timing
+------
+
+Express latency
+~~~~~~~~~~~~~~~
+
+For an express frame of a class outside cyclic queuing that is cut through, with no other traffic to its output and its transmitter idle, the number of cycles from the cycle with its Start on ``pcsN_rxd`` to the cycle with its Start on ``pcsM_txd`` is at most 14 for a start in lane 4 and at most 13 for a start in lane 0. When lookups of all four ports meet, a lookup waits up to three more cycles.
+
+Residence time
+~~~~~~~~~~~~~~
+
+An event message of IEEE 1588 over Ethernet (EtherType 0x88F7, tagged or not, message types 0 to 3) leaves with its correction field increased by ``(t_tx - t_rx) * NS_PER_CYCLE`` in units of 2^-16 ns, where ``t_rx`` and ``t_tx`` are the cycles in which its Start is on the receive and transmit pins. The cycle count is never stepped, so a time step during residence changes nothing. Receive and transmit timestamps of event messages are the time base's value in those same cycles.
+
+Time base
+~~~~~~~~~
+
+The time is 48 bits of seconds and 32 bits of nanoseconds with a 24-bit fraction. Each cycle adds ``PTP_INCR`` (nanoseconds with 24 fraction bits, 0x06666666 at reset) and carries into the seconds at 10^9 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 200 ns
+     - every core register, both halves of the APB bridge, the interrupt status; after release the three table memories and the gate lists are initialised in 256 cycles
+     - the APB slave itself, ``irq`` state, which falls once the cleared status reaches it
+   * - ``apb_rst_n``
+     - 200 ns
+     - the APB slave, both halves of the bridge, ``irq``
+     - every core register and table; traffic is not disturbed
+
+While ``rst_n`` is low and until its release has passed the APB domain's synchronizer (at most 3 ``apb_clk`` cycles), every APB access completes in its first access cycle with PSLVERR and reaches no register. While ``apb_rst_n`` is low ``apb_pready`` is low and no access is taken. A write that has reached the core domain is performed completely even when ``apb_rst_n`` falls during it; a write that has not is not performed. While ``rst_n`` is low the transmit ports send Idle and received words are ignored; a frame in progress at the release of ``rst_n`` is ignored up to its end. Table and list accesses made during the initialisation after core reset wait until it is done.
+
+Registers
+---------
+
+Accesses are 32 bits wide. An access to an address that is not listed, or a write to a read-only register, completes with PSLVERR and changes nothing. Reserved bits read 0. The top's registers start at 0x0000, and port *p*'s at 0x1000 x (p + 1).
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x54534E31
+     - block identifier
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 4p+e: event e of port p (0 receive timestamp, 1 transmit timestamp, 2 gate list change done, 3 error counted); bit 16: a frame dropped by stream filtering or metering
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``irq`` is high while any enabled status bit is set
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0: table initialisation in progress
+   * - 0x0020
+     - ``PTP_CMD``
+     - WO
+     -
+     - bit 0: load the time from ``PTP_SET_*``; bit 1: copy the time to ``PTP_READ_*``; bit 2: add ``PTP_OFFSET`` to the time
+   * - 0x0024
+     - ``PTP_INCR``
+     - RW
+     - 0x06666666
+     - nanoseconds per cycle, 8.24 fixed point
+   * - 0x0028
+     - ``PTP_SET_NS``
+     - RW
+     - 0
+     - nanoseconds to load, below 10^9
+   * - 0x002C
+     - ``PTP_SET_SEC_LO``
+     - RW
+     - 0
+     - seconds to load, bits 31:0
+   * - 0x0030
+     - ``PTP_SET_SEC_HI``
+     - RW
+     - 0
+     - seconds to load, bits 47:32 in 15:0
+   * - 0x0034
+     - ``PTP_OFFSET``
+     - RW
+     - 0
+     - signed nanoseconds to add, magnitude below 10^9
+   * - 0x0038
+     - ``PTP_READ_NS``
+     - RO
+     - 0
+     - nanoseconds copied by ``PTP_CMD`` bit 1
+   * - 0x003C
+     - ``PTP_READ_SEC_LO``
+     - RO
+     - 0
+     - seconds, bits 31:0
+   * - 0x0040
+     - ``PTP_READ_SEC_HI``
+     - RO
+     - 0
+     - seconds, bits 47:32
+   * - 0x0080
+     - ``DEFAULT_MASK``
+     - RW
+     - 0
+     - bits 4p+3 to 4p: destination mask for misses received on port p
+   * - 0x0084
+     - ``TABLE_CMD``
+     - RW
+     - 0
+     - bits 1:0 table (0 stream identification, 1 stream filter, 2 meter, 3 displacement), bit 8 write, bits 23:16 index; a write to this register performs the command
+   * - 0x0088
+     - ``TABLE_DATA_LO``
+     - RW
+     - 0
+     - entry bits 31:0, written before a write command and loaded by a read command
+   * - 0x008C
+     - ``TABLE_DATA_HI``
+     - RW
+     - 0
+     - entry bits 63:32
+   * - 0x0100 + 0x10 p
+     - ``LOOKUPS_p``
+     - RO
+     - 0
+     - frames of port p looked up
+   * - 0x0104 + 0x10 p
+     - ``MISSES_p``
+     - RO
+     - 0
+     - lookups of port p that missed
+   * - 0x0108 + 0x10 p
+     - ``FILTER_DROPS_p``
+     - RO
+     - 0
+     - frames of port p dropped for an empty mask or a drop entry
+   * - 0x010C + 0x10 p
+     - ``METER_DROPS_p``
+     - RO
+     - 0
+     - frames of port p dropped as non-conforming
+
+A displacement entry (table 3, index 0 to 127) is ``TABLE_DATA_LO`` bits 9:8 selector and 7:0 value. A meter entry (table 2) is ``TAT`` in ``TABLE_DATA_LO``. Counters are 32 bits and wrap. When two accesses meet on a table entry (software and a lookup or a debit), each is performed whole; which goes first is free.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Offsets from port p's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``PCP_MAP``
+     - RW
+     - identity, limited to the highest class
+     - bits 3i+2 to 3i: traffic class of priority i; a value above the highest class is stored as the highest class
+   * - 0x004
+     - ``DEFAULT_TAG``
+     - RW
+     - 0
+     - bits 2:0 priority and 15:4 VLAN ID of untagged frames
+   * - 0x008
+     - ``PREEMPT``
+     - RW
+     - 0
+     - bits 7:0 class is preemptable at egress; bits 9:8 ``add_frag_size``; bit 16 ``enable``
+   * - 0x00C
+     - ``CQF_ENABLE``
+     - RW
+     - 0
+     - bit k: class k uses cyclic queuing
+   * - 0x010
+     - ``CQF_PERIOD``
+     - RW
+     - 1000
+     - swap period in cycles, at least 64
+   * - 0x014
+     - ``REASM_TIMEOUT``
+     - RW
+     - 2048
+     - bits 15:0: cycles without a word of the open preemptable frame after which it is ended as errored
+   * - 0x018
+     - ``NS_PER_CYCLE``
+     - RW
+     - 0x066666
+     - bits 23:0: residence-time scale, 2^-16 ns per cycle
+   * - 0x020 + 4k
+     - ``MAX_SDU_k``
+     - RW
+     - 1518
+     - largest length of class k at egress, 60 to 1536
+   * - 0x040 + 4k
+     - ``CLASS_PAGES_k``
+     - RW
+     - 40
+     - pages that class k may hold when it is preemptable
+   * - 0x080
+     - ``GATE_CTRL``
+     - RW
+     - 0
+     - bit 0 enable; bit 1 change (write 1, reads 1 until the change is done)
+   * - 0x084
+     - ``GATE_STATUS``
+     - RO
+     - 0
+     - bit 0 busy; bits 15:8 current gate states
+   * - 0x088
+     - ``GATE_BASE_NS``
+     - RW
+     - 0
+     - administrative base time, nanoseconds
+   * - 0x08C
+     - ``GATE_BASE_SEC``
+     - RW
+     - 0
+     - administrative base time, seconds bits 31:0
+   * - 0x090
+     - ``GATE_CYCLE_NS``
+     - RW
+     - 1000000
+     - administrative cycle time in ns, at most 10^9
+   * - 0x094
+     - ``GATE_LENGTH``
+     - RW
+     - 1
+     - administrative list length, 1 to 128
+   * - 0x098
+     - ``GATE_ADDR``
+     - RW
+     - 0
+     - bits 7:0 list entry: 0 to 127 administrative, 128 to 255 operational (read only); it counts up by one after each access to ``GATE_DATA``
+   * - 0x09C
+     - ``GATE_DATA``
+     - RW
+     - 
+     - entry at ``GATE_ADDR``: bits 31:24 gate states, bits 23:0 interval in ns
+   * - 0x0A0
+     - ``RX_TS_NS``
+     - RO
+     - 0
+     - receive timestamp of the last event message, nanoseconds; reading it clears ``TS_STATUS`` bit 0
+   * - 0x0A4, 0x0A8
+     - ``RX_TS_SEC_LO``, ``RX_TS_SEC_HI``
+     - RO
+     - 0
+     - its seconds
+   * - 0x0AC
+     - ``TX_TS_NS``
+     - RO
+     - 0
+     - transmit timestamp of the last event message; reading clears ``TS_STATUS`` bit 1
+   * - 0x0B0, 0x0B4
+     - ``TX_TS_SEC_LO``, ``TX_TS_SEC_HI``
+     - RO
+     - 0
+     - its seconds
+   * - 0x0B8
+     - ``TS_STATUS``
+     - RO
+     - 0
+     - bit 0 receive timestamp valid, bit 1 transmit timestamp valid
+   * - 0x100
+     - ``RX_FRAMES``
+     - RO
+     - 0
+     - frames received whole and good
+   * - 0x104
+     - ``RX_FCS_ERRORS``
+     - RO
+     - 0
+     - frames with a wrong FCS
+   * - 0x108
+     - ``RX_FRAG_ERRORS``
+     - RO
+     - 0
+     - fragments with a wrong mCRC, frame count or fragment count, and continuations with no open frame
+   * - 0x10C
+     - ``RX_TIMEOUTS``
+     - RO
+     - 0
+     - preemptable frames ended by the reassembly timeout
+   * - 0x110
+     - ``RX_OVERSIZE``
+     - RO
+     - 0
+     - frames longer than 1536 bytes or than their stream's maximum SDU
+   * - 0x114
+     - ``IQ_FRAMES``
+     - RO
+     - 0
+     - frames that entered the ingress queue
+   * - 0x118
+     - ``IQ_DROPS``
+     - RO
+     - 0
+     - frames dropped at the ingress queue
+   * - 0x11C
+     - ``EG_DROPS``
+     - RO
+     - 0
+     - errored frames dropped at the egress, and frames longer than their class's ``MAX_SDU`` dropped there
+   * - 0x120
+     - ``CQF_OVERRUNS``
+     - RO
+     - 0
+     - frames dropped at a cyclic-queuing swap
+   * - 0x124
+     - ``TX_FRAMES``
+     - RO
+     - 0
+     - frames sent
+   * - 0x128
+     - ``TX_FRAGMENTS``
+     - RO
+     - 0
+     - preemptions: fragments sent that are not the last of their frame
+   * - 0x12C
+     - ``TX_TRUNCATED``
+     - RO
+     - 0
+     - cut-through frames ended at their class's ``MAX_SDU`` with an inverted FCS
