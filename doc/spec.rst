@@ -392,3 +392,30 @@ Signals inside the partition
      - transmit timestamp of an event message
 
 The timestamps are taken by sampling ``ptp_time`` two cycles after the Start is on the pins, which is the time base's value in the cycle of the Start.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its wide side south. The four partitions stand as columns along the south edge, port 0 at the west, 20 um apart and 10 um above the die edge, so each column sits right above its own PCS pins. The top owns a strip along the north edge, where the crossbar lanes of each output stand above their partition and the lookup, allocator, time base and APB logic sit at the centre.
+
+Partition
+~~~~~~~~~
+
+The 256x64 macro is 784.48 um wide, so in a column of about 770 um the partition's SRAMs are rotated by 90 degrees and stand in columns along its west and east sides, with their pins facing the middle. The west column holds the ingress queue in the northern half and the gate lists in the southern half. The east side holds two columns of two egress banks. Data runs up the west half from the receive pins to ``xbi_*``, across the top strip, and down the east half from ``xbo_*`` through the egress buffer to the transmit pins. Three columns of 118.78 um with their halos leave a central channel of about 350 um for the logic, for the whole height.
+
+The SRAM area of a partition is 5 x 93,181 + 49,489 = 515,394 um2, and of the top 2 x 93,181 + 49,489 = 235,851 um2. The cell areas of the first synthesis, and the outline that they give at 63% starting utilization, are in the run record of that synthesis (``runs/``); the outline is fixed at RTL freeze.
+
+Top
+~~~
+
+The top's three SRAMs stand unrotated in a row under the north edge with their pins facing south, leaving a gap near the centre for the APB pins, ``clk`` and ``rst_n``. The partitions' north edges face the strip, where their ``xbi_*``, ``xbo_*``, ``sid_*``, ``ptp_*`` and ``cfg_*`` pins meet the top's logic.
+
+Clocking
+--------
+
+``clk`` enters at the north centre and runs along the strip to each partition's clock pin at the middle of its north edge. The top balances its own leaves against the latency that each partition's timing view gives. Port budgets count from the mean clock arrival at the registers, so the PCS port registers of all four partitions and the top's own registers are kept within 2% of the period (128 ps) of that mean, and the project's flat timing checks it. Each SRAM's clock is tapped about 0.9 ns ahead of its neighbouring register leaves at the slow corner (at least 0.85 ns there and 0.35 ns at the fast corner), which covers the macros' input hold times without delay cells and leaves about 1 ns of slack on the read path (clock-to-output up to 5.46 ns, 5.73 ns with 5% derate).
+
+Power
+-----
+
+Partitions carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1; the rotated SRAMs' Metal4 supply stripes are joined through Metal5 to TopMetal1. The top runs TopMetal2 straps across the die, joins each partition's TopMetal1 pins, and builds its own grid in the strip and the channels. The static drop of 3% per rail is shared out as 1.5% in a partition and 1.5% in the top, because the drops of the two levels add.
