@@ -131,7 +131,7 @@ In this document a frame's *length* is its number of data bytes, from the destin
 Receive rules
 ~~~~~~~~~~~~~
 
-A frame is errored when any of these holds: its FCS is wrong; an mCRC is wrong; a continuation's frame count differs from its first fragment's; a fragment count is out of sequence; a first fragment arrives while a preemptable frame is still open (the old one is errored); its length is below 60 or above 1536 bytes; an Error character appears within it; the line drops out (Start without Terminate) ; or the reassembly timeout expires. An errored frame is never delivered with a good FCS. Express frames are received whole. A continuation with no open preemptable frame is discarded and counted.
+A frame is errored when any of these holds: its FCS is wrong; an mCRC is wrong; a continuation's frame count differs from its first fragment's; a fragment count is out of sequence; a first fragment arrives while a preemptable frame is still open (the old one is errored); its length is below 60 or above 1536 bytes; an Error character appears within it; the line drops out (Start without Terminate) ; or the reassembly timeout expires. A frame longer than 1536 bytes is cut after its 1536th byte and errored. An errored frame is never delivered with a good FCS. Express frames are received whole. A continuation with no open preemptable frame is discarded and counted.
 
 Each received frame, preemptable ones after reassembly, is identified as a stream from its key: destination address, VLAN ID and priority. An untagged frame (bytes 12 and 13 not 0x8100) takes the port's default VLAN ID and priority. The priority is mapped to a traffic class by the port's ``PCP_MAP``.
 
@@ -188,7 +188,7 @@ Stream filter entry
 Metering
 ~~~~~~~~
 
-Meter *m* belongs to the stream at table index *m* and holds a theoretical arrival time ``TAT``, a 32-bit count in units of 1/16 cycle. Time *t* is the core cycle count times 16. A frame of a metered stream is judged when it is looked up, at time ``t_l``: it conforms when ``t_l + tolerance * 256 - TAT``, taken as a signed 32-bit number, is zero or more. A non-conforming frame is dropped. When a conforming frame ends, its meter is debited: ``TAT = max(TAT, t_l) + floor(length * increment / 256)``, where ``max`` compares as signed 32-bit differences and ``TAT`` is the value after every earlier debit. A debit is seen by every lookup of a frame whose start reaches ``pcsN_rxd`` 16 or more cycles after the debited frame's Terminate reaches its port, and by no lookup of a frame that started before that Terminate; in between, the order is free. The meter table is cleared to ``TAT = 0`` by the initialisation after core reset. A meter that has not been used for 2^30 units is moved forward so that its count cannot wrap; this changes no verdict.
+Meter *m* belongs to the stream at table index *m* and holds a theoretical arrival time ``TAT``, a 32-bit count in units of 1/16 cycle. Time *t* is the core cycle count times 16. A frame of a metered stream is judged when it is looked up, at time ``t_l``: it conforms when ``t_l + tolerance * 256 - TAT``, taken as a signed 32-bit number, is zero or more. A non-conforming frame is dropped. When a conforming frame ends, its meter is debited: ``TAT = max(TAT, t_l) + floor(length * increment / 256)``, where ``max`` compares as signed 32-bit differences and ``TAT`` is the value after every earlier debit. A debit is seen by every lookup of a frame whose Start reaches ``pcsN_rxd`` 16 or more cycles after the debited frame's Terminate reaches its port, and by no lookup of a frame whose Start came 8 or more cycles before that Terminate. In between, the order is free. The meter table is cleared to ``TAT = 0`` by the initialisation after core reset. A meter that has not been used for 2^30 units is moved forward so that its count cannot wrap; this changes no verdict.
 
 Traffic classes and queues
 --------------------------
@@ -198,17 +198,17 @@ Each port has ``TRAFFIC_CLASSES`` classes (see the specification for the value t
 Egress buffer
 ~~~~~~~~~~~~~
 
-Each port's egress buffer holds 64 pages of 128 bytes. A frame occupies ceil((length + 8) / 128) pages. At admission a frame reserves 12 pages, given back at its end. Express classes may use every page. Preemptable classes together may use at most 40 pages, and class *k* at most ``CLASS_PAGES`` for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
+Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the bank after the last word that its lane wrote, so it occupies ceil((length + 8 + s x 8) / 128) pages, where s (0 to 3) is its first word's place in its page. At admission a frame reserves 13 pages, which hold the longest frame, and gives back at its end what it did not use. Express classes may use every page. Preemptable classes together may use at most 38 pages, and class *k* at most ``CLASS_PAGES`` for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
 
 Ingress queue
 ~~~~~~~~~~~~~
 
-Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue is one FIFO: its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A frame is dropped and counted when it reaches the queue while fewer than 64 words are free, or when the queue fills during the frame.
+Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue is one FIFO: its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A frame is dropped and counted when it reaches the queue while fewer than 64 words are free or 8 frames are queued, or when the queue fills during the frame. A frame that is refused only because its destination was granted another frame within the last few cycles, or because its source is still sending the previous frame of its kind, is retried for up to 6 cycles before it goes to the queue.
 
 Gate control
 ~~~~~~~~~~~~
 
-With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included); an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
+With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the following list entries and an entry that has not been read yet counts as closed; an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
 
 Timing
 ------
@@ -247,7 +247,7 @@ Resets
      - the APB slave, both halves of the bridge, ``irq``
      - every core register and table; traffic is not disturbed
 
-While ``rst_n`` is low and until its release has passed the APB domain's synchronizer (at most 3 ``apb_clk`` cycles), every APB access completes in its first access cycle with PSLVERR and reaches no register. While ``apb_rst_n`` is low ``apb_pready`` is low and no access is taken. A write that has reached the core domain is performed completely even when ``apb_rst_n`` falls during it; a write that has not is not performed. While ``rst_n`` is low the transmit ports send Idle and received words are ignored; a frame in progress at the release of ``rst_n`` is ignored up to its end. Table and list accesses made during the initialisation after core reset wait until it is done.
+The APB domain sees a core reset through a synchronizer, from at most 4 ``apb_clk`` cycles after ``rst_n`` falls until at most 5 ``apb_clk`` cycles after it rises. In that time every APB access completes in its first access cycle with PSLVERR and reaches no register, and an access that was waiting when the reset was seen completes at once with PSLVERR; whether it was performed is free. While ``apb_rst_n`` is low ``apb_pready`` is low and no access is taken. A write that has reached the core domain is performed completely and once, even when ``apb_rst_n`` falls during it; a write that has not is not performed. While ``rst_n`` is low the transmit ports send Idle and received words are ignored; a frame in progress at the release of ``rst_n`` is ignored up to its end. Table and list accesses made during the initialisation after core reset wait until it is done.
 
 Registers
 ---------
