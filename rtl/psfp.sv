@@ -1,0 +1,248 @@
+// Stream identification, filtering and metering at the top
+module psfp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [31:0] ptp_cycles,
+
+  input  logic        port0_sid_req_valid,
+  input  logic [62:0] port0_sid_req_key,
+  input  logic [6:0]  port0_sid_req_group,
+  input  logic [31:0] port0_sid_req_hash,
+  input  logic [2:0]  port0_sid_req_class,
+  input  logic        port0_sid_req_express,
+  input  logic        port0_sid_end_valid,
+  input  logic [7:0]  port0_sid_end_stream,
+  input  logic [10:0] port0_sid_end_length,
+  input  logic        port0_sid_end_debit,
+
+  input  logic        port1_sid_req_valid,
+  input  logic [62:0] port1_sid_req_key,
+  input  logic [6:0]  port1_sid_req_group,
+  input  logic [31:0] port1_sid_req_hash,
+  input  logic [2:0]  port1_sid_req_class,
+  input  logic        port1_sid_req_express,
+  input  logic        port1_sid_end_valid,
+  input  logic [7:0]  port1_sid_end_stream,
+  input  logic [10:0] port1_sid_end_length,
+  input  logic        port1_sid_end_debit,
+
+  input  logic        port2_sid_req_valid,
+  input  logic [62:0] port2_sid_req_key,
+  input  logic [6:0]  port2_sid_req_group,
+  input  logic [31:0] port2_sid_req_hash,
+  input  logic [2:0]  port2_sid_req_class,
+  input  logic        port2_sid_req_express,
+  input  logic        port2_sid_end_valid,
+  input  logic [7:0]  port2_sid_end_stream,
+  input  logic [10:0] port2_sid_end_length,
+  input  logic        port2_sid_end_debit,
+
+  input  logic        port3_sid_req_valid,
+  input  logic [62:0] port3_sid_req_key,
+  input  logic [6:0]  port3_sid_req_group,
+  input  logic [31:0] port3_sid_req_hash,
+  input  logic [2:0]  port3_sid_req_class,
+  input  logic        port3_sid_req_express,
+  input  logic        port3_sid_end_valid,
+  input  logic [7:0]  port3_sid_end_stream,
+  input  logic [10:0] port3_sid_end_length,
+  input  logic        port3_sid_end_debit,
+
+  input  logic        psfp_cfg_req,
+  input  logic        psfp_cfg_write,
+  input  logic [6:0]  psfp_cfg_addr,
+  input  logic [31:0] psfp_cfg_wdata,
+  output logic        psfp_cfg_ack,
+  output logic        psfp_cfg_err,
+  output logic [31:0] psfp_cfg_rdata,
+  output logic        psfp_init_busy,
+  output logic        psfp_drop_event,
+
+  output logic        psfp_decision_valid,
+  output logic [1:0]  psfp_decision_port,
+  output logic        psfp_decision_express,
+  output logic [2:0]  psfp_decision_class,
+  output logic [3:0]  psfp_decision_dest,
+  output logic [7:0]  psfp_decision_stream,
+  output logic        psfp_decision_hit,
+  output logic        psfp_decision_metered,
+  output logic [10:0] psfp_decision_max_sdu
+);
+
+  logic [15:0] default_mask;
+  logic [3:0]  counter_select;
+  logic [31:0] counter_value;
+
+  logic        lookup_go;
+  logic [7:0]  lookup_index;
+  logic        stage1_valid;
+  logic [7:0]  stage1_index;
+  logic        stage2_valid;
+  logic [7:0]  stage2_index;
+  logic        stage3_valid;
+  logic [1:0]  stage3_port;
+  logic [7:0]  stage3_index;
+  logic        stage3_miss;
+
+  logic        displacement_write;
+  logic [6:0]  displacement_index;
+  logic [9:0]  displacement_wdata;
+  logic [9:0]  displacement_rdata;
+  logic        displacement_free;
+
+  logic        commit_request;
+  logic [7:0]  commit_index;
+  logic [31:0] commit_value;
+  logic        commit_grant;
+  logic        engine_idle;
+  logic        sweep_request;
+  logic        sweep_write;
+  logic [7:0]  sweep_index;
+  logic [31:0] sweep_value;
+  logic        sweep_grant;
+  logic        meter_write_valid;
+  logic [7:0]  meter_write_index;
+  logic [31:0] meter_write_value;
+
+  logic [63:0] sid_rdata;
+  logic [63:0] filter_rdata;
+  logic [31:0] meter_rdata;
+
+  logic        allocate_valid;
+  logic        allocate_express;
+  logic [23:0] allocate_increment;
+
+  psfp_lookup u_lookup (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .request_valid({port3_sid_req_valid, port2_sid_req_valid, port1_sid_req_valid, port0_sid_req_valid}),
+    .request_group({port3_sid_req_group, port2_sid_req_group, port1_sid_req_group, port0_sid_req_group}),
+    .request_hash({port3_sid_req_hash, port2_sid_req_hash, port1_sid_req_hash, port0_sid_req_hash}),
+    .init_busy(psfp_init_busy),
+    .displacement_write(displacement_write),
+    .displacement_index(displacement_index),
+    .displacement_wdata(displacement_wdata),
+    .displacement_rdata(displacement_rdata),
+    .displacement_free(displacement_free),
+    .lookup_go(lookup_go),
+    .lookup_index(lookup_index),
+    .stage1_valid(stage1_valid),
+    .stage1_index(stage1_index),
+    .stage2_valid(stage2_valid),
+    .stage2_index(stage2_index),
+    .stage3_valid(stage3_valid),
+    .stage3_port(stage3_port),
+    .stage3_index(stage3_index),
+    .stage3_miss(stage3_miss)
+  );
+
+  psfp_tables u_tables (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_req(psfp_cfg_req),
+    .cfg_write(psfp_cfg_write),
+    .cfg_addr(psfp_cfg_addr),
+    .cfg_wdata(psfp_cfg_wdata),
+    .cfg_ack(psfp_cfg_ack),
+    .cfg_err(psfp_cfg_err),
+    .cfg_rdata(psfp_cfg_rdata),
+    .init_busy(psfp_init_busy),
+    .default_mask(default_mask),
+    .counter_select(counter_select),
+    .counter_value(counter_value),
+    .lookup_go(lookup_go),
+    .lookup_index(lookup_index),
+    .displacement_write(displacement_write),
+    .displacement_index(displacement_index),
+    .displacement_wdata(displacement_wdata),
+    .displacement_rdata(displacement_rdata),
+    .displacement_free(displacement_free),
+    .commit_request(commit_request),
+    .commit_index(commit_index),
+    .commit_value(commit_value),
+    .commit_grant(commit_grant),
+    .engine_idle(engine_idle),
+    .sweep_request(sweep_request),
+    .sweep_write(sweep_write),
+    .sweep_index(sweep_index),
+    .sweep_value(sweep_value),
+    .sweep_grant(sweep_grant),
+    .meter_write_valid(meter_write_valid),
+    .meter_write_index(meter_write_index),
+    .meter_write_value(meter_write_value),
+    .sid_rdata(sid_rdata),
+    .filter_rdata(filter_rdata),
+    .meter_rdata(meter_rdata)
+  );
+
+  psfp_meter u_meter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .init_busy(psfp_init_busy),
+    .now_cycles(ptp_cycles[27:0]),
+    .stage1_valid(stage1_valid),
+    .stage1_index(stage1_index),
+    .stage2_valid(stage2_valid),
+    .stage2_index(stage2_index),
+    .meter_rdata(meter_rdata),
+    .allocate_valid(allocate_valid),
+    .allocate_port(stage3_port),
+    .allocate_express(allocate_express),
+    .allocate_index(stage3_index),
+    .allocate_increment(allocate_increment),
+    .end_valid({port3_sid_end_valid, port2_sid_end_valid, port1_sid_end_valid, port0_sid_end_valid}),
+    .end_stream({port3_sid_end_stream, port2_sid_end_stream, port1_sid_end_stream, port0_sid_end_stream}),
+    .end_length({port3_sid_end_length, port2_sid_end_length, port1_sid_end_length, port0_sid_end_length}),
+    .end_debit({port3_sid_end_debit, port2_sid_end_debit, port1_sid_end_debit, port0_sid_end_debit}),
+    .meter_write_valid(meter_write_valid),
+    .meter_write_index(meter_write_index),
+    .meter_write_value(meter_write_value),
+    .commit_request(commit_request),
+    .commit_index(commit_index),
+    .commit_value(commit_value),
+    .commit_grant(commit_grant),
+    .engine_idle(engine_idle),
+    .sweep_request(sweep_request),
+    .sweep_write(sweep_write),
+    .sweep_index(sweep_index),
+    .sweep_value(sweep_value),
+    .sweep_grant(sweep_grant)
+  );
+
+  psfp_decide u_decide (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .now_cycles(ptp_cycles[27:0]),
+    .request_key({port3_sid_req_key, port2_sid_req_key, port1_sid_req_key, port0_sid_req_key}),
+    .request_class({port3_sid_req_class, port2_sid_req_class, port1_sid_req_class, port0_sid_req_class}),
+    .request_express({port3_sid_req_express, port2_sid_req_express, port1_sid_req_express, port0_sid_req_express}),
+    .default_mask(default_mask),
+    .stage3_valid(stage3_valid),
+    .stage3_port(stage3_port),
+    .stage3_index(stage3_index),
+    .stage3_miss(stage3_miss),
+    .sid_rdata(sid_rdata),
+    .filter_rdata(filter_rdata),
+    .meter_rdata(meter_rdata),
+    .allocate_valid(allocate_valid),
+    .allocate_express(allocate_express),
+    .allocate_increment(allocate_increment),
+    .decision_valid(psfp_decision_valid),
+    .decision_port(psfp_decision_port),
+    .decision_express(psfp_decision_express),
+    .decision_class(psfp_decision_class),
+    .decision_dest(psfp_decision_dest),
+    .decision_stream(psfp_decision_stream),
+    .decision_hit(psfp_decision_hit),
+    .decision_metered(psfp_decision_metered),
+    .decision_max_sdu(psfp_decision_max_sdu),
+    .drop_event(psfp_drop_event),
+    .counter_select(counter_select),
+    .counter_value(counter_value)
+  );
+
+endmodule

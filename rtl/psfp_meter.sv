@@ -1,0 +1,375 @@
+// GCRA meters of frames in flight.
+// Every metered lookup takes an entry of its port, holding the meter index, lookup time, increment
+// and a copy of TAT that follows every write to that meter. The frame's sid_end_* turns the entry
+// into a pending debit, which is held for a few cycles so that lookups of frames that started before
+// the frame's Terminate cannot see it, then goes through a three-stage engine (select, multiply and
+// max, add and write) whose write updates the SRAM and every copy in the same cycle. A sweep in free
+// cycles moves meters that lie 2^30 units or more in the past forward, so their counts cannot wrap.
+module psfp_meter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         init_busy,
+  input  logic [27:0]  now_cycles,
+
+  input  logic         stage1_valid,
+  input  logic [7:0]   stage1_index,
+  input  logic         stage2_valid,
+  input  logic [7:0]   stage2_index,
+  input  logic [31:0]  meter_rdata,
+
+  input  logic         allocate_valid,
+  input  logic [1:0]   allocate_port,
+  input  logic         allocate_express,
+  input  logic [7:0]   allocate_index,
+  input  logic [23:0]  allocate_increment,
+
+  input  logic [3:0]   end_valid,
+  input  logic [31:0]  end_stream,
+  input  logic [43:0]  end_length,
+  input  logic [3:0]   end_debit,
+
+  input  logic         meter_write_valid,
+  input  logic [7:0]   meter_write_index,
+  input  logic [31:0]  meter_write_value,
+
+  output logic         commit_request,
+  output logic [7:0]   commit_index,
+  output logic [31:0]  commit_value,
+  input  logic         commit_grant,
+  output logic         engine_idle,
+
+  output logic         sweep_request,
+  output logic         sweep_write,
+  output logic [7:0]   sweep_index,
+  output logic [31:0]  sweep_value,
+  input  logic         sweep_grant
+);
+
+  localparam int ENTRIES = 12;
+  localparam int PORT_ENTRIES = 3;
+  localparam logic [1:0] DEBIT_DELAY = 2'd3;
+
+  localparam logic [1:0] ENTRY_FREE    = 2'd0;
+  localparam logic [1:0] ENTRY_FLIGHT  = 2'd1;
+  localparam logic [1:0] ENTRY_PENDING = 2'd2;
+  localparam logic [1:0] ENTRY_COMMIT  = 2'd3;
+
+  localparam logic [2:0] SWEEP_READ  = 3'd0;
+  localparam logic [2:0] SWEEP_WAIT1 = 3'd1;
+  localparam logic [2:0] SWEEP_WAIT2 = 3'd2;
+  localparam logic [2:0] SWEEP_CHECK = 3'd3;
+  localparam logic [2:0] SWEEP_WRITE = 3'd4;
+
+  logic [1:0]  state [ENTRIES];
+  logic        express [ENTRIES];
+  logic [7:0]  index [ENTRIES];
+  logic [27:0] lookup_time [ENTRIES];
+  logic [23:0] increment [ENTRIES];
+  logic [31:0] tat [ENTRIES];
+  logic [10:0] length [ENTRIES];
+  logic [1:0]  age [ENTRIES];
+
+  logic        forward2_valid;
+  logic [31:0] forward2_value;
+  logic        forward3_valid;
+  logic [31:0] forward3_value;
+  logic [31:0] allocate_tat;
+
+  logic [ENTRIES-1:0] allocate_target;
+  logic [ENTRIES-1:0] end_target;
+  logic [ENTRIES-1:0] due;
+  logic [ENTRIES-1:0] select;
+  logic [ENTRIES-1:0] snoop;
+  logic [7:0]  select_index;
+  logic [10:0] select_length;
+  logic [23:0] select_increment;
+
+  logic        product_valid;
+  logic [ENTRIES-1:0] product_entry;
+  logic [7:0]  product_index;
+  logic [10:0] product_length;
+  logic [23:0] product_increment;
+  logic        write_valid;
+  logic [ENTRIES-1:0] write_entry;
+  logic [7:0]  write_index;
+  logic [31:0] write_base;
+  logic [26:0] write_amount;
+  logic        write_free;
+  logic        product_free;
+  logic [34:0] product;
+  logic [31:0] product_time;
+  logic [31:0] product_tat;
+  logic [31:0] product_difference;
+
+  logic [2:0]  sweep_state;
+  logic        sweep_conflict;
+  logic [31:0] now_units;
+  logic [31:0] sweep_difference;
+
+  assign now_units = {now_cycles, 4'd0};
+
+  // A new entry takes the SRAM data unless the meter was written after the read.
+  always_ff @(posedge clk) begin
+    forward2_valid <= stage1_valid && meter_write_valid && meter_write_index == stage1_index;
+    forward2_value <= meter_write_value;
+    if (stage2_valid && meter_write_valid && meter_write_index == stage2_index) begin
+      forward3_valid <= 1'b1;
+      forward3_value <= meter_write_value;
+    end else begin
+      forward3_valid <= forward2_valid;
+      forward3_value <= forward2_value;
+    end
+  end
+
+  always_comb begin
+    if (meter_write_valid && meter_write_index == allocate_index) allocate_tat = meter_write_value;
+    else if (forward3_valid) allocate_tat = forward3_value;
+    else allocate_tat = meter_rdata;
+  end
+
+  // Entry of a new lookup
+  always_comb begin
+    logic found;
+    allocate_target = '0;
+    found = 1'b0;
+    for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+      int e;
+      e = PORT_ENTRIES * allocate_port + slot;
+      if (!found && state[e] == ENTRY_FLIGHT && express[e] == allocate_express) begin
+        allocate_target[e] = allocate_valid;
+        found = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+      int e;
+      e = PORT_ENTRIES * allocate_port + slot;
+      if (!found && state[e] == ENTRY_FREE) begin
+        allocate_target[e] = allocate_valid;
+        found = 1'b1;
+      end
+    end
+  end
+
+  // A frame end goes to the express entry first, because an express frame that preempted a
+  // preemptable frame of the same stream ends before it.
+  always_comb begin
+    end_target = '0;
+    for (int port = 0; port < 4; port++) begin
+      logic found;
+      found = 1'b0;
+      for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+        int e;
+        e = PORT_ENTRIES * port + slot;
+        if (!found && state[e] == ENTRY_FLIGHT && express[e] && index[e] == end_stream[8*port +: 8]) begin
+          end_target[e] = end_valid[port];
+          found = 1'b1;
+        end
+      end
+      for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+        int e;
+        e = PORT_ENTRIES * port + slot;
+        if (!found && state[e] == ENTRY_FLIGHT && index[e] == end_stream[8*port +: 8]) begin
+          end_target[e] = end_valid[port];
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Debit selection
+  // A debit waits while the engine holds one of the same meter, because its TAT copy is not yet current.
+  assign write_free = !write_valid || commit_grant;
+  assign product_free = !product_valid || write_free;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      due[e] = state[e] == ENTRY_PENDING && age[e] == DEBIT_DELAY
+            && !(product_valid && index[e] == product_index) && !(write_valid && index[e] == write_index);
+    end
+  end
+
+  always_comb begin
+    logic found;
+    select = '0;
+    found = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!found && due[e]) begin
+        select[e] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    select_index = '0;
+    select_length = '0;
+    select_increment = '0;
+    product_tat = '0;
+    product_time = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      select_index |= select[e] ? index[e] : '0;
+      select_length |= select[e] ? length[e] : '0;
+      select_increment |= select[e] ? increment[e] : '0;
+      product_tat |= product_entry[e] ? tat[e] : '0;
+      product_time |= product_entry[e] ? {lookup_time[e], 4'd0} : '0;
+    end
+  end
+
+  // Entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) state[e] <= ENTRY_FREE;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate_target[e]) state[e] <= ENTRY_FLIGHT;
+        else if (end_target[e]) state[e] <= end_debit[e / PORT_ENTRIES] ? ENTRY_PENDING : ENTRY_FREE;
+        else if (select[e] && product_free) state[e] <= ENTRY_COMMIT;
+        else if (commit_grant && write_entry[e]) state[e] <= ENTRY_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (end_target[e]) age[e] <= 2'd0;
+      else if (age[e] != DEBIT_DELAY) age[e] <= age[e] + 2'd1;
+    end
+  end
+
+  // Gated entry fields
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        fields_clock;
+    logic        tat_clock;
+    logic        length_clock;
+    logic        entry_express;
+    logic [7:0]  entry_index;
+    logic [27:0] entry_time;
+    logic [23:0] entry_increment;
+    logic [31:0] entry_tat;
+    logic [10:0] entry_length;
+
+    assign snoop[e] = meter_write_valid && index[e] == meter_write_index;
+
+    clock_gate u_fields_gate (
+      .clk(clk),
+      .enable(allocate_target[e]),
+      .test_mode(test_mode),
+      .gclk(fields_clock)
+    );
+
+    clock_gate u_tat_gate (
+      .clk(clk),
+      .enable(allocate_target[e] || snoop[e]),
+      .test_mode(test_mode),
+      .gclk(tat_clock)
+    );
+
+    clock_gate u_length_gate (
+      .clk(clk),
+      .enable(end_target[e]),
+      .test_mode(test_mode),
+      .gclk(length_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+      entry_express <= allocate_express;
+      entry_index <= allocate_index;
+      entry_time <= now_cycles;
+      entry_increment <= allocate_increment;
+    end
+
+    always_ff @(posedge tat_clock) begin
+      entry_tat <= allocate_target[e] ? allocate_tat : meter_write_value;
+    end
+
+    always_ff @(posedge length_clock) begin
+      entry_length <= end_length[11*(e / PORT_ENTRIES) +: 11];
+    end
+
+    assign express[e] = entry_express;
+    assign index[e] = entry_index;
+    assign lookup_time[e] = entry_time;
+    assign increment[e] = entry_increment;
+    assign tat[e] = entry_tat;
+    assign length[e] = entry_length;
+  end
+
+  // Product and later of TAT and lookup time
+  assign product = product_length * product_increment;
+  assign product_difference = product_tat - product_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      if (product_free) product_valid <= |select;
+      if (write_free) write_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_free) begin
+      product_entry <= select;
+      product_index <= select_index;
+      product_length <= select_length;
+      product_increment <= select_increment;
+    end
+    if (write_free) begin
+      write_entry <= product_entry;
+      write_index <= product_index;
+      write_base <= product_difference[31] ? product_time : product_tat;
+      write_amount <= product[34:8];
+    end
+  end
+
+  // Debited TAT write
+  assign commit_request = write_valid;
+  assign commit_index = write_index;
+  assign commit_value = write_base + {5'd0, write_amount};
+  assign engine_idle = !product_valid && !write_valid;
+
+  // Anti-wrap sweep
+  assign sweep_difference = now_units - meter_rdata;
+  assign sweep_value = now_units - 32'h4000_0000;
+  assign sweep_write = sweep_state == SWEEP_WRITE;
+  assign sweep_request = !init_busy && (sweep_state == SWEEP_READ || (sweep_state == SWEEP_WRITE && !sweep_conflict));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_state <= SWEEP_READ;
+      sweep_index <= 8'd0;
+      sweep_conflict <= 1'b0;
+    end else begin
+      if (meter_write_valid && meter_write_index == sweep_index && !(sweep_grant && sweep_write))
+        sweep_conflict <= 1'b1;
+
+      case (sweep_state)
+        SWEEP_READ: begin
+          if (sweep_grant) begin
+            sweep_state <= SWEEP_WAIT1;
+            sweep_conflict <= 1'b0;
+          end
+        end
+        SWEEP_WAIT1: sweep_state <= SWEEP_WAIT2;
+        SWEEP_WAIT2: sweep_state <= SWEEP_CHECK;
+        SWEEP_CHECK: begin
+          if (sweep_difference[31:30] == 2'b01 && !sweep_conflict) begin
+            sweep_state <= SWEEP_WRITE;
+          end else begin
+            sweep_state <= SWEEP_READ;
+            sweep_index <= sweep_index + 8'd1;
+          end
+        end
+        default: begin
+          if (sweep_grant || sweep_conflict) begin
+            sweep_state <= SWEEP_READ;
+            sweep_index <= sweep_index + 8'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
