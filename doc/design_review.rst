@@ -114,3 +114,65 @@ Second review
      - serious
      - Each displacement entry also selects one of four hashes. With 128 entries, ``scripts/displacement_sizing.py`` placed every one of 1000 random sets of 256 keys (with one hash and 128 entries, 289 of the 1000).
      - ``psfp``; the sizing script
+
+Review of the changed architecture
+----------------------------------
+
+Giving every output a lane from each other input changed the plan, so the specification and the interface were reviewed again by a reviewer who had only the requirements and those two documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Every frame started at bank 0, so a lane that switches frame or kind hits bank 0 twice within four cycles; with three lanes and a read on bank 0 its write queue reaches four entries and a word is lost.
+     - serious
+     - A frame starts in the bank after its lane's last word, and a write that has waited three cycles takes the bank from the read.
+     - ``egress_stress``
+   * - A 12-page reservation does not hold a 1536-byte frame (193 words), and an oversize frame was not cut anywhere.
+     - serious
+     - 13-page reservation, express reserve 26 pages, frames cut at 1536 bytes at the ingress and never written beyond their 13th page.
+     - ``egress_stress``, ``errors``
+   * - The 6-cycle spacing does not cover a grant from the ingress queue, whose read-out reaches the egress 6 cycles after the grant.
+     - serious
+     - 10 cycles of spacing after a queue grant.
+     - ``overload``
+   * - A frame refused for spacing or for its source's previous frame goes to the ingress queue, and every later frame of its class follows it through the half-rate queue, so a line-rate class loses 42% of its frames.
+     - serious
+     - Such a refusal is retried for up to 6 cycles before the frame is queued; only a lack of credit queues at once.
+     - ``workload`` (back-to-back frames with lookup waits), ``overload``
+   * - A descriptor that waits on the bus for its decision could be taken by a lane into another active frame of its kind.
+     - serious
+     - Connections are first granted, then active; a lane takes a descriptor only from a granted connection. (The review counted the budget one cycle short; the descriptor is on the bus before its response, so the 14 cycles stand.)
+     - ``latency``, ``overload``
+   * - An APB reset can perform a write twice, because the cleared request toggle looks like a new request to the core.
+     - serious
+     - Toggles have no reset; a side cleared by reset copies the other side's synchronized toggle.
+     - ``resets``
+   * - A write that waits for the table initialisation held the core half's clear beyond the minimum reset length.
+     - serious
+     - The core half copies a write and finishes it from the copy; its clear is not held back.
+     - ``resets``
+   * - An APB access caught by the start of a core reset never completed, and the PSLVERR window was understated.
+     - serious
+     - A waiting access completes with PSLVERR once the reset is seen; the interface gives the window (4 ``apb_clk`` cycles after the fall, 5 after the rise).
+     - ``resets``
+   * - The guard band could not be decided from the current entry's remaining time and the next entry's states.
+     - serious
+     - The gate unit gives each gate's time until it closes, reading entries ahead, with an unread entry counted as closed.
+     - ``cqf_gates``
+   * - The debit visibility rule could not hold for a frame that started just before the debited frame's Terminate.
+     - minor
+     - The interface leaves the order free between 8 cycles before and 16 cycles after the Terminate.
+     - ``psfp``
+   * - In-flight meter copies, software writes and the sweep could lose a debit.
+     - minor
+     - Every meter write updates the SRAM and all flop copies; the sweep cancels itself when the meter was written after its read.
+     - ``psfp``
+   * - The ingress queue's 8-frame limit was not in the interface.
+     - minor
+     - Stated in the interface's ingress queue rule.
+     - ``overload``
