@@ -1,0 +1,637 @@
+// Egress buffer and queues of a port. Words from the three crossbar lanes are
+// written into four word-interleaved banks, frames are linked into class queues
+// and read out through an express and a preemptable prefetch channel. A
+// cut-through descriptor that finds the express channel free is offered straight
+// from the input register, and when it is popped we send the frame from there.
+module eg #(
+  parameter int TRAFFIC_CLASSES = 8
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic [191:0]  xbo_data,
+  input  logic [23:0]   xbo_ctrl,
+  output logic [7:0]    xbo_credit,
+  input  logic [7:0]    cfg_preempt_class,
+  input  logic [7:0]    cfg_cqf_enable,
+  input  logic [31:0]   cfg_cqf_period,
+  input  logic [87:0]   cfg_max_sdu,
+  input  logic [55:0]   cfg_class_pages,
+  input  logic [7:0]    gate_open,
+  input  logic [7:0]    gate_next,
+  input  logic [23:0]   gate_remaining_ns,
+  output logic          eg_express_valid,
+  output logic [63:0]   eg_express_data,
+  output logic [7:0]    eg_express_ctrl,
+  input  logic          tx_express_pop,
+  output logic          eg_preempt_valid,
+  output logic [63:0]   eg_preempt_data,
+  output logic [7:0]    eg_preempt_ctrl,
+  input  logic          tx_preempt_pop,
+  output logic [1:0]    eg_event
+);
+
+  import tsn_pkg::*;
+
+  localparam logic [2:0] EVENT_CUT_DONE = 3'd2;
+  localparam logic [2:0] EVENT_DROP     = 3'd3;
+
+  // Input registers
+  logic [191:0] in_data;
+  logic [23:0]  in_ctrl;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ctrl <= 24'd0;
+    end else begin
+      in_ctrl <= xbo_ctrl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= xbo_data;
+  end
+
+  // Write side
+  logic [2:0]       write_valid;
+  logic [2:0][1:0]  write_bank;
+  logic [2:0][7:0]  write_row;
+  logic             desc_valid;
+  logic [2:0]       desc_class;
+  logic             desc_alloc;
+  logic             cut_desc_valid;
+  logic [1:0]       cut_desc_lane;
+  logic [2:0]       cut_desc_class;
+  logic [5:0]       prefetch_request;
+  logic [5:0][5:0]  prefetch_page;
+  logic [5:0][5:0]  prefetch_frame;
+  logic [5:0]       prefetch_grant;
+  logic [5:0]       alloc_page;
+  logic             alloc_valid;
+  logic             event_valid;
+  logic [2:0]       event_type;
+  logic [5:0]       event_frame;
+  logic [2:0]       event_class;
+  logic [10:0]      event_length;
+  logic             event_error;
+  logic [3:0]       event_pages;
+  logic             event_return;
+  logic [5:0]       event_return_page;
+  logic [5:0]       live_valid;
+  logic [5:0][5:0]  live_frame;
+  logic [5:0][7:0]  live_arrived;
+  logic [5:0][7:0]  live_committed;
+  logic [5:0]       ended_valid;
+  logic [5:0][5:0]  ended_frame;
+  logic [5:0][10:0] ended_length;
+  logic [5:0]       ended_error;
+  logic [5:0][1:0]  ended_age;
+  logic             bypass_offer;
+  logic             bypass_taken;
+
+  eg_write #(
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
+  ) u_write (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(in_data),
+    .in_ctrl(in_ctrl),
+    .cfg_preempt_class(cfg_preempt_class),
+    .cfg_cqf_enable(cfg_cqf_enable),
+    .cfg_max_sdu(cfg_max_sdu),
+    .bypass_taken(bypass_taken),
+    .alloc_page(alloc_page),
+    .alloc_valid(alloc_valid),
+    .prefetch_grant(prefetch_grant),
+    .write_valid(write_valid),
+    .write_bank(write_bank),
+    .write_row(write_row),
+    .desc_valid(desc_valid),
+    .desc_class(desc_class),
+    .desc_alloc(desc_alloc),
+    .cut_desc_valid(cut_desc_valid),
+    .cut_desc_lane(cut_desc_lane),
+    .cut_desc_class(cut_desc_class),
+    .prefetch_request(prefetch_request),
+    .prefetch_page(prefetch_page),
+    .prefetch_frame(prefetch_frame),
+    .event_valid(event_valid),
+    .event_type(event_type),
+    .event_frame(event_frame),
+    .event_class(event_class),
+    .event_length(event_length),
+    .event_error(event_error),
+    .event_pages(event_pages),
+    .event_return(event_return),
+    .event_return_page(event_return_page),
+    .live_valid(live_valid),
+    .live_frame(live_frame),
+    .live_arrived(live_arrived),
+    .live_committed(live_committed),
+    .ended_valid(ended_valid),
+    .ended_frame(ended_frame),
+    .ended_length(ended_length),
+    .ended_error(ended_error),
+    .ended_age(ended_age)
+  );
+
+  // Page store and credits
+  logic [63:0][5:0] next_page;
+  logic             release_express_valid;
+  logic [5:0]       release_express_frame;
+  logic [2:0]       release_express_class;
+  logic [10:0]      release_express_length;
+  logic             release_express_ack;
+  logic             release_preempt_valid;
+  logic [5:0]       release_preempt_frame;
+  logic [2:0]       release_preempt_class;
+  logic [10:0]      release_preempt_length;
+  logic             release_preempt_ack;
+  logic             drain_valid;
+  logic [5:0]       drain_frame;
+  logic [2:0]       drain_class;
+  logic [10:0]      drain_length;
+  logic             drain_ack;
+
+  eg_pages #(
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
+  ) u_pages (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_preempt_class(cfg_preempt_class),
+    .cfg_class_pages(cfg_class_pages),
+    .desc_valid(desc_valid),
+    .desc_class(desc_class),
+    .desc_alloc(desc_alloc),
+    .prefetch_request(prefetch_request),
+    .prefetch_page(prefetch_page),
+    .prefetch_frame(prefetch_frame),
+    .event_valid(event_valid),
+    .event_type(event_type),
+    .event_frame(event_frame),
+    .event_class(event_class),
+    .event_pages(event_pages),
+    .event_return(event_return),
+    .event_return_page(event_return_page),
+    .release_express_valid(release_express_valid),
+    .release_express_frame(release_express_frame),
+    .release_express_class(release_express_class),
+    .release_express_length(release_express_length),
+    .release_preempt_valid(release_preempt_valid),
+    .release_preempt_frame(release_preempt_frame),
+    .release_preempt_class(release_preempt_class),
+    .release_preempt_length(release_preempt_length),
+    .drain_valid(drain_valid),
+    .drain_frame(drain_frame),
+    .drain_class(drain_class),
+    .drain_length(drain_length),
+    .release_express_ack(release_express_ack),
+    .release_preempt_ack(release_preempt_ack),
+    .drain_ack(drain_ack),
+    .alloc_page(alloc_page),
+    .alloc_valid(alloc_valid),
+    .prefetch_grant(prefetch_grant),
+    .next_page(next_page),
+    .xbo_credit(xbo_credit)
+  );
+
+  // Gate states ahead
+  // The scaled remaining time is registered, and a frame is judged with 20 more bytes (16 ns),
+  // so the result still holds two cycles later unless a gate bit changes, which marks a new
+  // gate entry or a new list.
+  logic [26:0] remaining_scaled;
+  logic [7:0]  gate_open_before;
+  logic [7:0]  gate_next_before;
+  logic [7:0]  gate_steady;
+  logic [7:0]  bypass_guard;
+
+  assign gate_steady = gate_open & gate_open_before & ~(gate_next ^ gate_next_before);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open_before <= 8'd0;
+      gate_next_before <= 8'd0;
+      bypass_guard <= 8'd0;
+      remaining_scaled <= 27'd0;
+    end else begin
+      remaining_scaled <= {1'b0, gate_remaining_ns, 2'b00} + {3'b000, gate_remaining_ns};
+      gate_open_before <= gate_open;
+      gate_next_before <= gate_next;
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        bypass_guard[class_index] <= gate_next[class_index]
+          || remaining_scaled >= 27'({(12'(cfg_max_sdu[11*class_index +: 11]) + 12'd44), 2'b00});
+      end
+    end
+  end
+
+  // Class queues and selection
+  logic             pick_express_valid;
+  logic [2:0]       pick_express_class;
+  logic [5:0]       pick_express_frame;
+  logic [10:0]      pick_express_length;
+  logic             pick_express_cut;
+  logic             pick_preempt_valid;
+  logic [2:0]       pick_preempt_class;
+  logic [5:0]       pick_preempt_frame;
+  logic [10:0]      pick_preempt_length;
+  logic             dequeue_express_valid;
+  logic [2:0]       dequeue_express_class;
+  logic             dequeue_preempt_valid;
+  logic [2:0]       dequeue_preempt_class;
+  logic             pick_express_done;
+  logic             pick_express_error;
+  logic             cut_done;
+  logic [7:0]       class_ready;
+  logic [7:0][5:0]  class_head;
+
+  eg_queues #(
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
+  ) u_queues (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_preempt_class(cfg_preempt_class),
+    .cfg_cqf_enable(cfg_cqf_enable),
+    .cfg_cqf_period(cfg_cqf_period),
+    .cfg_max_sdu(cfg_max_sdu),
+    .gate_open(gate_open),
+    .gate_next(gate_next),
+    .remaining_scaled(remaining_scaled),
+    .event_valid(event_valid),
+    .event_type(event_type),
+    .event_frame(event_frame),
+    .event_class(event_class),
+    .event_length(event_length),
+    .event_error(event_error),
+    .pop_express_valid(dequeue_express_valid),
+    .pop_express_class(dequeue_express_class),
+    .pop_preempt_valid(dequeue_preempt_valid),
+    .pop_preempt_class(dequeue_preempt_class),
+    .drain_ack(drain_ack),
+    .pick_express_valid(pick_express_valid),
+    .pick_express_class(pick_express_class),
+    .pick_express_frame(pick_express_frame),
+    .pick_express_length(pick_express_length),
+    .pick_express_cut(pick_express_cut),
+    .pick_express_done(pick_express_done),
+    .pick_express_error(pick_express_error),
+    .pick_preempt_valid(pick_preempt_valid),
+    .pick_preempt_class(pick_preempt_class),
+    .pick_preempt_frame(pick_preempt_frame),
+    .pick_preempt_length(pick_preempt_length),
+    .class_ready(class_ready),
+    .class_head(class_head),
+    .drain_valid(drain_valid),
+    .drain_frame(drain_frame),
+    .drain_class(drain_class),
+    .drain_length(drain_length)
+  );
+
+  // Channels
+  logic             bypass_active;
+  logic [1:0]       bypass_lane;
+  logic [3:0]       force_write;
+  logic [3:0][63:0] bank_rdata;
+  logic             express_want;
+  logic             express_urgent;
+  logic [1:0]       express_bank;
+  logic [7:0]       express_row;
+  logic [7:0]       express_read_ctrl;
+  logic             express_read_patch;
+  logic             express_grant;
+  logic             express_return;
+  logic             express_head_valid;
+  logic [63:0]      express_head_data;
+  logic [7:0]       express_head_ctrl;
+  logic             express_idle;
+  logic             express_flush;
+  logic             express_pop;
+  logic             preempt_want;
+  logic             preempt_urgent;
+  logic [1:0]       preempt_bank;
+  logic [7:0]       preempt_row;
+  logic [7:0]       preempt_read_ctrl;
+  logic             preempt_read_patch;
+  logic             preempt_grant;
+  logic             preempt_return;
+  logic             preempt_flush;
+  logic             preempt_idle;
+  logic [2:0]       return_valid;
+  logic [2:0]       return_express;
+  logic [2:0][1:0]  return_bank;
+  logic [2:0][7:0]  return_ctrl;
+  logic [2:0]       return_patch;
+  logic [63:0]      return_data;
+
+  assign return_data = bank_rdata[return_bank[2]];
+  assign express_return = return_valid[2] && return_express[2] && !express_flush;
+  assign preempt_return = return_valid[2] && !return_express[2] && !preempt_flush;
+
+  eg_prefetch #(
+    .EXPRESS(1'b1)
+  ) u_express (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hold(bypass_active),
+    .pick_valid(pick_express_valid),
+    .pick_class(pick_express_class),
+    .pick_frame(pick_express_frame),
+    .pick_length(pick_express_length),
+    .pick_cut(pick_express_cut),
+    .pick_done(pick_express_done),
+    .pick_error(pick_express_error),
+    .class_ready(class_ready),
+    .class_head(class_head),
+    .cfg_max_sdu(cfg_max_sdu),
+    .gate_steady(gate_steady),
+    .gate_next(gate_next),
+    .remaining_scaled(remaining_scaled),
+    .next_page(next_page),
+    .live_valid(live_valid),
+    .live_frame(live_frame),
+    .live_arrived(live_arrived),
+    .live_committed(live_committed),
+    .ended_valid(ended_valid),
+    .ended_frame(ended_frame),
+    .ended_length(ended_length),
+    .ended_error(ended_error),
+    .ended_age(ended_age),
+    .done_valid(cut_done),
+    .done_frame(event_frame),
+    .done_length(event_length),
+    .done_error(event_error),
+    .read_grant(express_grant),
+    .return_valid(express_return),
+    .return_data(return_data),
+    .return_ctrl(return_ctrl[2]),
+    .return_patch(return_patch[2]),
+    .pop(express_pop),
+    .release_ack(release_express_ack),
+    .read_want(express_want),
+    .read_urgent(express_urgent),
+    .read_bank(express_bank),
+    .read_row(express_row),
+    .read_ctrl(express_read_ctrl),
+    .read_patch(express_read_patch),
+    .head_valid(express_head_valid),
+    .head_data(express_head_data),
+    .head_ctrl(express_head_ctrl),
+    .idle(express_idle),
+    .flush(express_flush),
+    .dequeue_valid(dequeue_express_valid),
+    .dequeue_class(dequeue_express_class),
+    .release_valid(release_express_valid),
+    .release_frame(release_express_frame),
+    .release_class(release_express_class),
+    .release_length(release_express_length)
+  );
+
+  eg_prefetch #(
+    .EXPRESS(1'b0)
+  ) u_preempt (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hold(1'b0),
+    .pick_valid(pick_preempt_valid),
+    .pick_class(pick_preempt_class),
+    .pick_frame(pick_preempt_frame),
+    .pick_length(pick_preempt_length),
+    .pick_cut(1'b0),
+    .pick_done(1'b1),
+    .pick_error(1'b0),
+    .class_ready(class_ready),
+    .class_head(class_head),
+    .cfg_max_sdu(cfg_max_sdu),
+    .gate_steady(gate_steady),
+    .gate_next(gate_next),
+    .remaining_scaled(remaining_scaled),
+    .next_page(next_page),
+    .live_valid(6'd0),
+    .live_frame(live_frame),
+    .live_arrived(live_arrived),
+    .live_committed(live_committed),
+    .ended_valid(6'd0),
+    .ended_frame(ended_frame),
+    .ended_length(ended_length),
+    .ended_error(ended_error),
+    .ended_age(ended_age),
+    .done_valid(1'b0),
+    .done_frame(event_frame),
+    .done_length(event_length),
+    .done_error(event_error),
+    .read_grant(preempt_grant),
+    .return_valid(preempt_return),
+    .return_data(return_data),
+    .return_ctrl(return_ctrl[2]),
+    .return_patch(return_patch[2]),
+    .pop(tx_preempt_pop),
+    .release_ack(release_preempt_ack),
+    .read_want(preempt_want),
+    .read_urgent(preempt_urgent),
+    .read_bank(preempt_bank),
+    .read_row(preempt_row),
+    .read_ctrl(preempt_read_ctrl),
+    .read_patch(preempt_read_patch),
+    .head_valid(eg_preempt_valid),
+    .head_data(eg_preempt_data),
+    .head_ctrl(eg_preempt_ctrl),
+    .idle(preempt_idle),
+    .flush(preempt_flush),
+    .dequeue_valid(dequeue_preempt_valid),
+    .dequeue_class(dequeue_preempt_class),
+    .release_valid(release_preempt_valid),
+    .release_frame(release_preempt_frame),
+    .release_class(release_preempt_class),
+    .release_length(release_preempt_length)
+  );
+
+  // Read arbitration, popped frames first
+  logic       express_ready;
+  logic       preempt_ready;
+  logic       read_valid;
+  logic [1:0] read_bank;
+  logic [7:0] read_row;
+
+  assign express_ready = express_want && !force_write[express_bank];
+  assign preempt_ready = preempt_want && !force_write[preempt_bank];
+
+  always_comb begin
+    express_grant = 1'b0;
+    preempt_grant = 1'b0;
+    if (express_ready && express_urgent) begin
+      express_grant = 1'b1;
+    end else if (preempt_ready && preempt_urgent) begin
+      preempt_grant = 1'b1;
+    end else if (express_ready) begin
+      express_grant = 1'b1;
+    end else if (preempt_ready) begin
+      preempt_grant = 1'b1;
+    end
+  end
+
+  assign read_valid = express_grant || preempt_grant;
+  assign read_bank = express_grant ? express_bank : preempt_bank;
+  assign read_row = express_grant ? express_row : preempt_row;
+
+  // Reads in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= 3'b000;
+      return_express <= 3'b000;
+      return_bank <= '0;
+      return_ctrl <= '0;
+      return_patch <= 3'b000;
+    end else begin
+      return_valid[0] <= read_valid;
+      return_express[0] <= express_grant;
+      return_bank[0] <= read_bank;
+      return_ctrl[0] <= express_grant ? express_read_ctrl : preempt_read_ctrl;
+      return_patch[0] <= express_grant ? express_read_patch : preempt_read_patch;
+      for (int stage = 1; stage < 3; stage++) begin
+        return_valid[stage] <= return_valid[stage - 1]
+                            && !(return_express[stage - 1] ? express_flush : preempt_flush);
+        return_express[stage] <= return_express[stage - 1];
+        return_bank[stage] <= return_bank[stage - 1];
+        return_ctrl[stage] <= return_ctrl[stage - 1];
+        return_patch[stage] <= return_patch[stage - 1];
+      end
+    end
+  end
+
+  // Banks
+  logic [3:0]        ram_enable;
+  logic [3:0]        ram_write;
+  logic [3:0][7:0]   ram_addr;
+  logic [3:0][63:0]  ram_wdata;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [2:0] bank_write_valid;
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      assign bank_write_valid[lane] = write_valid[lane] && write_bank[lane] == 2'(bank);
+    end
+
+    eg_bank u_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .write_valid(bank_write_valid),
+      .write_row(write_row),
+      .write_data(in_data),
+      .read_valid(read_valid && read_bank == 2'(bank)),
+      .read_row(read_row),
+      .force_write(force_write[bank]),
+      .ram_enable(ram_enable[bank]),
+      .ram_write(ram_write[bank]),
+      .ram_addr(ram_addr[bank]),
+      .ram_wdata(ram_wdata[bank])
+    );
+  end
+
+  sram_256x64 u_bank0_ram (
+    .clk(clk),
+    .enable(ram_enable[0]),
+    .write(ram_write[0]),
+    .addr(ram_addr[0]),
+    .wdata(ram_wdata[0]),
+    .rdata(bank_rdata[0])
+  );
+
+  sram_256x64 u_bank1_ram (
+    .clk(clk),
+    .enable(ram_enable[1]),
+    .write(ram_write[1]),
+    .addr(ram_addr[1]),
+    .wdata(ram_wdata[1]),
+    .rdata(bank_rdata[1])
+  );
+
+  sram_256x64 u_bank2_ram (
+    .clk(clk),
+    .enable(ram_enable[2]),
+    .write(ram_write[2]),
+    .addr(ram_addr[2]),
+    .wdata(ram_wdata[2]),
+    .rdata(bank_rdata[2])
+  );
+
+  sram_256x64 u_bank3_ram (
+    .clk(clk),
+    .enable(ram_enable[3]),
+    .write(ram_write[3]),
+    .addr(ram_addr[3]),
+    .wdata(ram_wdata[3]),
+    .rdata(bank_rdata[3])
+  );
+
+  // Bypass offer
+  // The check for other express traffic uses last cycle's selection, to keep the pop path short.
+  logic        express_waiting;
+  logic [63:0] lane_data;
+  logic [7:0]  lane_ctrl;
+
+  assign bypass_offer = cut_desc_valid && express_idle && !bypass_active && !express_waiting
+                     && bypass_guard[cut_desc_class] && gate_steady[cut_desc_class];
+  assign bypass_taken = bypass_offer && tx_express_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_active <= 1'b0;
+      bypass_lane <= 2'd0;
+      express_waiting <= 1'b0;
+    end else begin
+      express_waiting <= pick_express_valid;
+      if (bypass_taken) begin
+        bypass_active <= 1'b1;
+        bypass_lane <= cut_desc_lane;
+      end else if (bypass_active && tx_express_pop && eg_express_ctrl[CTRL_LAST]) begin
+        bypass_active <= 1'b0;
+      end
+    end
+  end
+
+  // Express channel head
+  always_comb begin
+    logic [1:0] lane;
+    lane = bypass_active ? bypass_lane : cut_desc_lane;
+    case (lane)
+      2'd0: begin
+        lane_data = in_data[63:0];
+        lane_ctrl = in_ctrl[7:0];
+      end
+      2'd1: begin
+        lane_data = in_data[127:64];
+        lane_ctrl = in_ctrl[15:8];
+      end
+      default: begin
+        lane_data = in_data[191:128];
+        lane_ctrl = in_ctrl[23:16];
+      end
+    endcase
+    if (bypass_active) begin
+      eg_express_valid = lane_ctrl[CTRL_VALID] && lane_ctrl[CTRL_EXPRESS];
+      eg_express_data = lane_data;
+      eg_express_ctrl = lane_ctrl;
+    end else if (bypass_offer) begin
+      eg_express_valid = 1'b1;
+      eg_express_data = lane_data;
+      eg_express_ctrl = lane_ctrl;
+    end else begin
+      eg_express_valid = express_head_valid;
+      eg_express_data = express_head_data;
+      eg_express_ctrl = express_head_ctrl;
+    end
+  end
+
+  assign cut_done = event_valid && event_type == EVENT_CUT_DONE;
+  assign express_pop = tx_express_pop && !bypass_active && !bypass_offer;
+
+  // Events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_event <= 2'b00;
+    end else begin
+      eg_event[0] <= event_valid && event_type == EVENT_DROP;
+      eg_event[1] <= drain_ack;
+    end
+  end
+
+endmodule

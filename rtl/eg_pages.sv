@@ -1,0 +1,305 @@
+// Page store of the egress buffer with the free map, page chains, page owners,
+// reservations and admission credits. Every page carries the first page of its
+// frame as its owner, so we free a whole frame in one cycle by comparison. One
+// page is allocated a cycle, descriptors first.
+module eg_pages #(
+  parameter int TRAFFIC_CLASSES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [7:0]        cfg_preempt_class,
+  input  logic [55:0]       cfg_class_pages,
+  input  logic              desc_valid,
+  input  logic [2:0]        desc_class,
+  input  logic              desc_alloc,
+  input  logic [5:0]        prefetch_request,
+  input  logic [5:0][5:0]   prefetch_page,
+  input  logic [5:0][5:0]   prefetch_frame,
+  input  logic              event_valid,
+  input  logic [2:0]        event_type,
+  input  logic [5:0]        event_frame,
+  input  logic [2:0]        event_class,
+  input  logic [3:0]        event_pages,
+  input  logic              event_return,
+  input  logic [5:0]        event_return_page,
+  input  logic              release_express_valid,
+  input  logic [5:0]        release_express_frame,
+  input  logic [2:0]        release_express_class,
+  input  logic [10:0]       release_express_length,
+  input  logic              release_preempt_valid,
+  input  logic [5:0]        release_preempt_frame,
+  input  logic [2:0]        release_preempt_class,
+  input  logic [10:0]       release_preempt_length,
+  input  logic              drain_valid,
+  input  logic [5:0]        drain_frame,
+  input  logic [2:0]        drain_class,
+  input  logic [10:0]       drain_length,
+  output logic              release_express_ack,
+  output logic              release_preempt_ack,
+  output logic              drain_ack,
+  output logic [5:0]        alloc_page,
+  output logic              alloc_valid,
+  output logic [5:0]        prefetch_grant,
+  output logic [63:0][5:0]  next_page,
+  output logic [7:0]        xbo_credit
+);
+
+  import tsn_pkg::*;
+
+  localparam logic [2:0] EVENT_LINK_CUT = 3'd0;
+  localparam logic [2:0] EVENT_DROP     = 3'd3;
+  localparam logic [2:0] EVENT_BYPASS   = 3'd4;
+
+  logic [63:0]      page_free;
+  logic [63:0][5:0] owner;
+  logic [6:0]       free_count;
+  logic [6:0]       reserved;
+  logic [TRAFFIC_CLASSES-1:0][6:0] held;
+  logic [6:0]       held_preempt;
+
+  logic             grant_desc;
+  logic             allocate;
+  logic [5:0]       owner_new;
+  logic [5:0]       link_page;
+  logic             event_end;
+  logic             event_drop;
+  logic             event_whole;
+  logic             release_valid;
+  logic [5:0]       release_frame;
+  logic [2:0]       release_class;
+  logic [10:0]      release_length;
+  logic [3:0]       release_pages;
+  logic [63:0]      release_match;
+  logic [63:0]      free_next;
+  logic [5:0]       first_free;
+  logic             first_free_valid;
+  logic [3:0]       event_kept;
+  logic [3:0]       event_unreserve;
+  logic [3:0]       pages_freed;
+  logic             count_desc;
+  logic [2:0]       count_desc_class;
+  logic             count_allocate;
+  logic             count_end;
+  logic [2:0]       count_end_class;
+  logic [3:0]       count_end_kept;
+  logic [3:0]       count_unreserve;
+  logic             count_release;
+  logic [2:0]       count_release_class;
+  logic [3:0]       count_release_pages;
+  logic [3:0]       count_freed;
+  logic             room;
+
+  // Allocation
+  assign grant_desc = desc_alloc && alloc_valid;
+
+  always_comb begin
+    prefetch_grant = '0;
+    if (alloc_valid && !desc_alloc) begin
+      prefetch_grant = prefetch_request & (~prefetch_request + 6'd1);
+    end
+  end
+
+  assign allocate = grant_desc || prefetch_grant != 6'd0;
+
+  always_comb begin
+    owner_new = alloc_page;
+    link_page = 6'd0;
+    for (int writer = 0; writer < 6; writer++) begin
+      if (prefetch_grant[writer]) begin
+        owner_new = prefetch_frame[writer];
+        link_page = prefetch_page[writer];
+      end
+    end
+  end
+
+  // Frame release
+  // Dropped and bypassed frames go first at their end, then sent frames, then overruns.
+  assign event_end = event_valid && event_type != EVENT_LINK_CUT;
+  assign event_whole = event_type == EVENT_DROP || event_type == EVENT_BYPASS;
+  assign event_drop = event_valid && event_whole && event_pages != 4'd0;
+
+  always_comb begin
+    release_express_ack = 1'b0;
+    release_preempt_ack = 1'b0;
+    drain_ack = 1'b0;
+    release_valid = 1'b1;
+    release_frame = event_frame;
+    release_class = event_class;
+    release_length = release_express_length;
+    if (event_drop) begin
+      release_frame = event_frame;
+    end else if (release_express_valid) begin
+      release_express_ack = 1'b1;
+      release_frame = release_express_frame;
+      release_class = release_express_class;
+      release_length = release_express_length;
+    end else if (release_preempt_valid) begin
+      release_preempt_ack = 1'b1;
+      release_frame = release_preempt_frame;
+      release_class = release_preempt_class;
+      release_length = release_preempt_length;
+    end else if (drain_valid) begin
+      drain_ack = 1'b1;
+      release_frame = drain_frame;
+      release_class = drain_class;
+      release_length = drain_length;
+    end else begin
+      release_valid = 1'b0;
+    end
+  end
+
+  // Pages of a frame
+  assign release_pages = 4'((12'(release_length) + 12'd135) >> 7);
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      release_match[index] = release_valid && !page_free[index] && owner[index] == release_frame;
+    end
+  end
+
+  always_comb begin
+    free_next = page_free | release_match;
+    if (allocate) begin
+      free_next[alloc_page] = 1'b0;
+    end
+    if (event_end && !event_drop && event_return) begin
+      free_next[event_return_page] = 1'b1;
+    end
+  end
+
+  // Next page to hand out
+  // It is found from registers only, so a page freed in this cycle is handed out a cycle later.
+  always_comb begin
+    logic [63:0] candidates;
+    candidates = page_free;
+    if (alloc_valid) begin
+      candidates[alloc_page] = 1'b0;
+    end
+    first_free = 6'd0;
+    for (int index = 63; index >= 0; index--) begin
+      if (candidates[index]) begin
+        first_free = 6'(index);
+      end
+    end
+    first_free_valid = candidates != 64'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_free <= '1;
+      alloc_page <= 6'd0;
+      alloc_valid <= 1'b1;
+    end else begin
+      page_free <= free_next;
+      if (allocate || !alloc_valid) begin
+        alloc_page <= first_free;
+        alloc_valid <= first_free_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 64; index++) begin
+      if (allocate && 32'(alloc_page) == index) begin
+        owner[index] <= owner_new;
+      end
+      if (prefetch_grant != 6'd0 && 32'(link_page) == index) begin
+        next_page[index] <= alloc_page;
+      end
+    end
+  end
+
+  // Accounting
+  // A frame holds 12 pages from its descriptor to its end, and then only the pages it kept.
+  assign event_kept = event_whole ? 4'd0 : event_pages - {3'd0, event_return};
+  assign event_unreserve = 4'(MAX_FRAME_PAGES) - event_pages;
+  assign pages_freed = (event_end && !event_drop && event_return ? 4'd1 : 4'd0)
+                     + (event_drop ? event_pages : 4'd0)
+                     + (release_valid && !event_drop ? release_pages : 4'd0);
+
+  // The counters follow a cycle late, which the grant spacing covers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_desc <= 1'b0;
+      count_desc_class <= 3'd0;
+      count_allocate <= 1'b0;
+      count_end <= 1'b0;
+      count_end_class <= 3'd0;
+      count_end_kept <= 4'd0;
+      count_unreserve <= 4'd0;
+      count_release <= 1'b0;
+      count_release_class <= 3'd0;
+      count_release_pages <= 4'd0;
+      count_freed <= 4'd0;
+    end else begin
+      count_desc <= desc_valid;
+      count_desc_class <= desc_class;
+      count_allocate <= allocate;
+      count_end <= event_end;
+      count_end_class <= event_class;
+      count_end_kept <= event_kept;
+      count_unreserve <= event_unreserve;
+      count_release <= release_valid && !event_drop;
+      count_release_class <= release_class;
+      count_release_pages <= release_pages;
+      count_freed <= pages_freed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= 7'(PAGE_COUNT);
+      reserved <= 7'd0;
+      held <= '0;
+      held_preempt <= 7'd0;
+    end else begin
+      logic [6:0] preempt_delta_up;
+      logic [6:0] preempt_delta_down;
+      free_count <= free_count + 7'(count_freed) - (count_allocate ? 7'd1 : 7'd0);
+      reserved <= reserved + (count_desc ? 7'(MAX_FRAME_PAGES) : 7'd0)
+                - (count_allocate ? 7'd1 : 7'd0)
+                - (count_end ? 7'(count_unreserve) : 7'd0);
+      preempt_delta_up = 7'd0;
+      preempt_delta_down = 7'd0;
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        logic [6:0] up;
+        logic [6:0] down;
+        up = (count_desc && 32'(count_desc_class) == class_index) ? 7'(MAX_FRAME_PAGES) : 7'd0;
+        down = 7'd0;
+        if (count_end && 32'(count_end_class) == class_index) begin
+          down = down + 7'(MAX_FRAME_PAGES) - 7'(count_end_kept);
+        end
+        if (count_release && 32'(count_release_class) == class_index) begin
+          down = down + 7'(count_release_pages);
+        end
+        held[class_index] <= held[class_index] + up - down;
+        if (cfg_preempt_class[class_index]) begin
+          preempt_delta_up = preempt_delta_up + up;
+          preempt_delta_down = preempt_delta_down + down;
+        end
+      end
+      held_preempt <= held_preempt + preempt_delta_up - preempt_delta_down;
+    end
+  end
+
+  // Credits
+  assign room = {1'b0, free_count} >= {1'b0, reserved} + 8'd12;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xbo_credit <= 8'd0;
+    end else begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        if (class_index < TRAFFIC_CLASSES) begin
+          xbo_credit[class_index] <= room
+            && (!cfg_preempt_class[class_index]
+                || (held_preempt <= 7'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
+                    && 8'(held[class_index % TRAFFIC_CLASSES]) + 8'd12 <= 8'(cfg_class_pages[7*class_index +: 7])));
+        end else begin
+          xbo_credit[class_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

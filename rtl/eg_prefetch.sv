@@ -1,0 +1,356 @@
+// One transmit channel of the egress, with the reader of the frame picked for it
+// and the prefetch FIFO whose head register drives the channel. We show a
+// descriptor only once the FIFO is full or holds the whole frame, so the
+// transmitter never finds the head empty inside a frame. An unpopped descriptor
+// is withdrawn when the selection moves to another frame.
+module eg_prefetch #(
+  parameter logic EXPRESS = 1'b1,
+  parameter int   DEPTH = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              hold,
+  input  logic              pick_valid,
+  input  logic [2:0]        pick_class,
+  input  logic [5:0]        pick_frame,
+  input  logic [10:0]       pick_length,
+  input  logic              pick_cut,
+  input  logic              pick_done,
+  input  logic              pick_error,
+  input  logic [7:0]        class_ready,
+  input  logic [7:0][5:0]   class_head,
+  input  logic [87:0]       cfg_max_sdu,
+  input  logic [7:0]        gate_steady,
+  input  logic [7:0]        gate_next,
+  input  logic [26:0]       remaining_scaled,
+  input  logic [63:0][5:0]  next_page,
+  input  logic [5:0]        live_valid,
+  input  logic [5:0][5:0]   live_frame,
+  input  logic [5:0][7:0]   live_arrived,
+  input  logic [5:0][7:0]   live_committed,
+  input  logic [5:0]        ended_valid,
+  input  logic [5:0][5:0]   ended_frame,
+  input  logic [5:0][10:0]  ended_length,
+  input  logic [5:0]        ended_error,
+  input  logic [5:0][1:0]   ended_age,
+  input  logic              done_valid,
+  input  logic [5:0]        done_frame,
+  input  logic [10:0]       done_length,
+  input  logic              done_error,
+  input  logic              read_grant,
+  input  logic              return_valid,
+  input  logic [63:0]       return_data,
+  input  logic [7:0]        return_ctrl,
+  input  logic              return_patch,
+  input  logic              pop,
+  input  logic              release_ack,
+  output logic              read_want,
+  output logic              read_urgent,
+  output logic [1:0]        read_bank,
+  output logic [7:0]        read_row,
+  output logic [7:0]        read_ctrl,
+  output logic              read_patch,
+  output logic              head_valid,
+  output logic [63:0]       head_data,
+  output logic [7:0]        head_ctrl,
+  output logic              idle,
+  output logic              flush,
+  output logic              dequeue_valid,
+  output logic [2:0]        dequeue_class,
+  output logic              release_valid,
+  output logic [5:0]        release_frame,
+  output logic [2:0]        release_class,
+  output logic [10:0]       release_length
+);
+
+  import tsn_pkg::*;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_LOAD = 2'd1;
+  localparam logic [1:0] STATE_SEND = 2'd2;
+  localparam int COUNT_BITS = 4;
+  localparam int RING = DEPTH - 1;
+
+  logic [1:0]        state;
+  logic [2:0]        frame_class;
+  logic [5:0]        frame;
+  logic [5:0]        page;
+  logic [3:0]        offset;
+  logic [7:0]        index;
+  logic [7:0]        total;
+  logic              known;
+  logic              cut;
+  logic [10:0]       length;
+  logic              error;
+  logic [COUNT_BITS-1:0] credit;
+  logic [COUNT_BITS-1:0] fill;
+  logic [63:0]       fifo_data;
+  logic [7:0]        fifo_ctrl;
+  logic [RING-1:0][63:0] ring_data;
+  logic [RING-1:0][7:0]  ring_ctrl;
+  logic [2:0]        ring_read;
+  logic [63:0]       ring_head_data;
+  logic [7:0]        ring_head_ctrl;
+  logic [2:0]        ring_write;
+  logic              head_load;
+  logic              from_ring;
+  logic              direct;
+  logic              ring_push;
+
+  logic [7:0]        limit;
+  logic [7:0]        limit_before;
+  logic [7:0]        live_limit;
+  logic              live_match;
+  logic              ended_match;
+  logic [10:0]       ended_frame_length;
+  logic              ended_frame_error;
+  logic [1:0]        ended_frame_age;
+  logic              still_picked;
+  logic              ready;
+  logic              withdraw;
+  logic              class_ok;
+  logic              guard;
+  logic [10:0]       guard_length;
+  logic [13:0]       guard_needed;
+  logic              complete;
+  logic              present;
+  logic              take;
+  logic              take_last;
+  logic              popped;
+  logic [63:0]       push_data;
+  logic [10:0]       last_bytes;
+
+  // Read limit
+  always_comb begin
+    live_match = 1'b0;
+    live_limit = 8'd0;
+    for (int writer = 0; writer < 6; writer++) begin
+      if (live_valid[writer] && live_frame[writer] == frame) begin
+        live_match = 1'b1;
+        live_limit = (live_committed[writer] < live_arrived[writer]) ? live_committed[writer]
+                                                                      : live_arrived[writer] - 8'd1;
+      end
+    end
+    ended_match = 1'b0;
+    ended_frame_length = 11'd0;
+    ended_frame_error = 1'b0;
+    ended_frame_age = 2'd0;
+    for (int writer = 0; writer < 6; writer++) begin
+      if (ended_valid[writer] && ended_frame[writer] == frame) begin
+        ended_match = 1'b1;
+        ended_frame_length = ended_length[writer];
+        ended_frame_error = ended_error[writer];
+        ended_frame_age = ended_age[writer];
+      end
+    end
+    // The last three words of an ended frame commit one a cycle.
+    if (known && ended_match) begin
+      limit = total - 8'd3 + 8'(ended_frame_age);
+    end else if (known) begin
+      limit = total;
+    end else if (live_match) begin
+      limit = live_limit;
+    end else begin
+      limit = 8'd0;
+    end
+  end
+
+  // The limit is registered, which is safe because it only grows within a frame.
+  assign read_want = (state == STATE_LOAD || state == STATE_SEND) && index < limit_before
+                  && 32'(credit) < DEPTH && !flush;
+  assign read_urgent = state == STATE_SEND;
+  assign total = 8'd1 + 8'((12'(length) + 12'd7) >> 3);
+  assign read_bank = offset[1:0];
+  assign read_row = {page, offset[3:2]};
+  assign last_bytes = length - 11'd1;
+
+  always_comb begin
+    read_ctrl = 8'd0;
+    read_ctrl[CTRL_VALID] = 1'b1;
+    read_ctrl[CTRL_EXPRESS] = EXPRESS;
+    read_ctrl[CTRL_FIRST] = index == 8'd0;
+    if (known && index == total - 8'd1) begin
+      read_ctrl[CTRL_LAST] = 1'b1;
+      read_ctrl[CTRL_BYTES +: 3] = last_bytes[2:0];
+      read_ctrl[CTRL_ERROR] = error;
+    end
+  end
+
+  assign read_patch = index == 8'd0 && !cut;
+
+  // Presentation
+  // The priority decision is taken a cycle late. The guard band is judged ahead with a margin
+  // that holds while the gate states stay as they were, so the head valid only waits for single
+  // gate bits and registers.
+  assign still_picked = pick_valid && pick_class == frame_class && pick_frame == frame;
+  assign complete = known && index == total && credit == fill;
+  assign guard_length = cut ? cfg_max_sdu[11*frame_class +: 11] : length;
+  assign guard_needed = {(12'(guard_length) + 12'd44), 2'b00};
+  assign class_ok = class_ready[frame_class] && class_head[frame_class] == frame && guard
+                 && gate_steady[frame_class];
+  assign present = state == STATE_LOAD && ready && class_ok && !withdraw;
+  assign head_valid = fill != '0 && (!fifo_ctrl[CTRL_FIRST] || present);
+  assign head_data = fifo_data;
+  assign head_ctrl = fifo_ctrl;
+  assign take = head_valid && pop;
+  assign take_last = take && fifo_ctrl[CTRL_LAST];
+  assign flush = state == STATE_LOAD && withdraw;
+  assign idle = state == STATE_IDLE;
+  assign popped = take && fifo_ctrl[CTRL_FIRST];
+
+  // Length patch
+  always_comb begin
+    push_data = return_data;
+    if (return_patch) begin
+      push_data[62:52] = length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      frame_class <= 3'd0;
+      frame <= 6'd0;
+      page <= 6'd0;
+      offset <= 4'd0;
+      index <= 8'd0;
+      known <= 1'b0;
+      cut <= 1'b0;
+      length <= 11'd0;
+      error <= 1'b0;
+      credit <= '0;
+      fill <= '0;
+      release_valid <= 1'b0;
+      release_frame <= 6'd0;
+      release_class <= 3'd0;
+      release_length <= 11'd0;
+      ready <= 1'b0;
+      withdraw <= 1'b0;
+      guard <= 1'b0;
+      limit_before <= 8'd0;
+      dequeue_valid <= 1'b0;
+      dequeue_class <= 3'd0;
+    end else begin
+      dequeue_valid <= popped;
+      dequeue_class <= frame_class;
+      ready <= state == STATE_LOAD && !flush && still_picked && (32'(fill) == DEPTH || complete);
+      guard <= gate_next[frame_class] || remaining_scaled >= 27'(guard_needed);
+      limit_before <= (state == STATE_IDLE || flush) ? 8'd0 : limit;
+      withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped;
+      if (release_ack) begin
+        release_valid <= 1'b0;
+      end
+      if (state == STATE_IDLE) begin
+        credit <= '0;
+        fill <= '0;
+        if (pick_valid && !hold) begin
+          state <= STATE_LOAD;
+          frame_class <= pick_class;
+          frame <= pick_frame;
+          page <= pick_frame;
+          offset <= 4'd0;
+          index <= 8'd0;
+          cut <= pick_cut;
+          if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
+            known <= 1'b1;
+            length <= done_length;
+
+            error <= done_error;
+          end else begin
+            known <= !pick_cut || pick_done;
+            length <= pick_length;
+  
+            error <= pick_cut && pick_error;
+          end
+        end
+      end else if (flush) begin
+        state <= STATE_IDLE;
+        credit <= '0;
+        fill <= '0;
+      end else begin
+        if (!known && ended_match) begin
+          known <= 1'b1;
+          length <= ended_frame_length;
+
+          error <= ended_frame_error;
+        end else if (!known && done_valid && done_frame == frame) begin
+          known <= 1'b1;
+          length <= done_length;
+
+          error <= done_error;
+        end
+        if (read_grant) begin
+          index <= index + 8'd1;
+          offset <= offset + 4'd1;
+          if (offset == 4'd15) begin
+            page <= next_page[page];
+          end
+        end
+        credit <= credit + (read_grant ? 4'd1 : 4'd0) - (take ? 4'd1 : 4'd0);
+        fill <= fill + (return_valid ? 4'd1 : 4'd0) - (take ? 4'd1 : 4'd0);
+        if (popped) begin
+          state <= STATE_SEND;
+        end
+        if (take_last) begin
+          assert (!release_valid || release_ack);
+          state <= STATE_IDLE;
+          release_valid <= 1'b1;
+          release_frame <= frame;
+          release_class <= frame_class;
+          release_length <= length;
+        end
+      end
+    end
+  end
+
+  // Head register and ring
+  assign head_load = fill == '0 || take;
+  assign from_ring = head_load && fill > 4'd1;
+  assign direct = head_load && fill <= 4'd1 && return_valid;
+  assign ring_push = return_valid && !direct;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_read <= 3'd0;
+      ring_write <= 3'd0;
+    end else if (state == STATE_IDLE || flush) begin
+      ring_read <= 3'd0;
+      ring_write <= 3'd0;
+    end else begin
+      if (from_ring) begin
+        ring_read <= (32'(ring_read) == RING - 1) ? 3'd0 : ring_read + 3'd1;
+      end
+      if (ring_push) begin
+        ring_write <= (32'(ring_write) == RING - 1) ? 3'd0 : ring_write + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    ring_head_data = ring_data[0];
+    ring_head_ctrl = ring_ctrl[0];
+    for (int slot = 1; slot < RING; slot++) begin
+      if (32'(ring_read) == slot) begin
+        ring_head_data = ring_data[slot];
+        ring_head_ctrl = ring_ctrl[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_ring) begin
+      fifo_data <= ring_head_data;
+      fifo_ctrl <= ring_head_ctrl;
+    end else if (direct) begin
+      fifo_data <= push_data;
+      fifo_ctrl <= return_ctrl;
+    end
+    for (int slot = 0; slot < RING; slot++) begin
+      if (ring_push && 32'(ring_write) == slot) begin
+        ring_data[slot] <= push_data;
+        ring_ctrl[slot] <= return_ctrl;
+      end
+    end
+  end
+
+endmodule
