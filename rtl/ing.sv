@@ -1,0 +1,535 @@
+// Receive side of a port, from the PCS word to the crossbar bus and the ingress queue.
+// Words leave the FIFO in order. A descriptor at its head waits on xbi_* for the lookup
+// decision, which we then keep per kind to steer every later word of the frame to the bus,
+// into the ingress queue or away. Queue read-out words fill the bus cycles without a live
+// word, and frame ends are checked for length here and reported on sid_end_*.
+module ing
+  import tsn_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic [63:0]  pcs_rxd,
+  input  logic [7:0]   pcs_rxc,
+
+  output logic [63:0]  xbi_data,
+  output logic [7:0]   xbi_ctrl,
+  output logic         xbi_qreq,
+  output logic [3:0]   xbi_qreq_dest,
+  output logic [2:0]   xbi_qreq_class,
+  output logic         xbi_qreq_express,
+  input  logic         xbi_qgrant,
+
+  output logic         sid_req_valid,
+  output logic [62:0]  sid_req_key,
+  output logic [6:0]   sid_req_group,
+  output logic [31:0]  sid_req_hash,
+  output logic [2:0]   sid_req_class,
+  output logic         sid_req_express,
+  input  logic         sid_rsp_valid,
+  input  logic [1:0]   sid_rsp_action,
+  input  logic [3:0]   sid_rsp_dest,
+  input  logic [7:0]   sid_rsp_stream,
+  input  logic         sid_rsp_hit,
+  input  logic         sid_rsp_metered,
+  input  logic [10:0]  sid_rsp_max_sdu,
+  output logic         sid_end_valid,
+  output logic [7:0]   sid_end_stream,
+  output logic [10:0]  sid_end_length,
+  output logic         sid_end_debit,
+
+  input  logic [79:0]  ptp_time,
+  input  logic [31:0]  ptp_cycles,
+
+  input  logic [23:0]  cfg_pcp_map,
+  input  logic [2:0]   cfg_default_pcp,
+  input  logic [11:0]  cfg_default_vid,
+  input  logic [15:0]  cfg_reasm_timeout,
+
+  output logic [6:0]   rx_event,
+  output logic         rx_ts_valid,
+  output logic [79:0]  rx_ts
+);
+
+  localparam int ENTRY_EXPRESS = 64;
+  localparam int ENTRY_FIRST = 65;
+  localparam int ENTRY_LAST = 66;
+  localparam int ENTRY_BYTES = 67;
+  localparam int ENTRY_ERROR = 70;
+  localparam logic signed [7:0] LENGTH_MIN = 8'sd60;
+  localparam logic [10:0] LENGTH_MAX = 11'd1536;
+
+  // Receive
+  logic        start_seen;
+  logic        packet_new;
+  logic [1:0]  packet_type;
+  logic [1:0]  packet_frame;
+  logic [1:0]  packet_fragment;
+  logic [31:0] tag_bytes;
+  logic        align_valid;
+  logic        align_first;
+  logic [63:0] align_data;
+  logic        data_valid;
+  logic        data_first;
+  logic        data_last;
+  logic [2:0]  data_bytes;
+  logic [63:0] data_word;
+  logic        data_bad;
+  logic [31:0] data_fcs;
+
+  ing_rx u_rx (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pcs_rxd(pcs_rxd),
+    .pcs_rxc(pcs_rxc),
+    .start_seen(start_seen),
+    .packet_new(packet_new),
+    .packet_type(packet_type),
+    .packet_frame(packet_frame),
+    .packet_fragment(packet_fragment),
+    .tag_bytes(tag_bytes),
+    .align_valid(align_valid),
+    .align_first(align_first),
+    .align_data(align_data),
+    .data_valid(data_valid),
+    .data_first(data_first),
+    .data_last(data_last),
+    .data_bytes(data_bytes),
+    .data_word(data_word),
+    .data_bad(data_bad),
+    .data_fcs(data_fcs)
+  );
+
+  // Reassembly and checks
+  logic        stream_valid;
+  logic        stream_express;
+  logic        stream_last;
+  logic [2:0]  stream_bytes;
+  logic        stream_error;
+  logic [63:0] stream_data;
+  logic        fcs_error;
+  logic        fragment_error;
+  logic        reassembly_timeout;
+
+  ing_reasm u_reasm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_reasm_timeout(cfg_reasm_timeout),
+    .packet_type(packet_type),
+    .packet_frame(packet_frame),
+    .packet_fragment(packet_fragment),
+    .align_valid(align_valid),
+    .align_first(align_first),
+    .data_valid(data_valid),
+    .data_first(data_first),
+    .data_last(data_last),
+    .data_bytes(data_bytes),
+    .data_word(data_word),
+    .data_bad(data_bad),
+    .data_fcs(data_fcs),
+    .out_valid(stream_valid),
+    .out_express(stream_express),
+    .out_last(stream_last),
+    .out_bytes(stream_bytes),
+    .out_error(stream_error),
+    .out_data(stream_data),
+    .fcs_error(fcs_error),
+    .fragment_error(fragment_error),
+    .timeout(reassembly_timeout)
+  );
+
+  // Lookup request and descriptor
+  logic        lookup_soon;
+  logic        lookup_soon_express;
+  logic        descriptor_valid;
+  logic        descriptor_express;
+  logic [63:0] descriptor_data;
+
+  ing_parse u_parse (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_pcp_map(cfg_pcp_map),
+    .cfg_default_pcp(cfg_default_pcp),
+    .cfg_default_vid(cfg_default_vid),
+    .ptp_time(ptp_time),
+    .ptp_cycles(ptp_cycles),
+    .start_seen(start_seen),
+    .packet_new(packet_new),
+    .packet_type(packet_type),
+    .tag_bytes(tag_bytes),
+    .align_valid(align_valid),
+    .align_first(align_first),
+    .align_data(align_data),
+    .lookup_soon(lookup_soon),
+    .lookup_soon_express(lookup_soon_express),
+    .sid_req_valid(sid_req_valid),
+    .sid_req_key(sid_req_key),
+    .sid_req_group(sid_req_group),
+    .sid_req_hash(sid_req_hash),
+    .sid_req_class(sid_req_class),
+    .sid_req_express(sid_req_express),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_express(descriptor_express),
+    .descriptor_data(descriptor_data),
+    .rx_ts_valid(rx_ts_valid),
+    .rx_ts(rx_ts)
+  );
+
+  // FIFO
+  logic        head_valid;
+  logic [70:0] head;
+  logic        pop;
+
+  ing_fifo u_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write_first(stream_valid),
+    .first_entry({stream_error, stream_bytes, stream_last, 1'b0, stream_express, stream_data}),
+    .write_second(descriptor_valid),
+    .second_entry({4'd0, 1'b0, 1'b1, descriptor_express, descriptor_data}),
+    .head_valid(head_valid),
+    .head_entry(head),
+    .pop(pop)
+  );
+
+  // Decisions, one per kind (index 1 express, 0 preemptable)
+  logic        decided [2];
+  logic [1:0]  action [2];
+  logic [7:0]  stream [2];
+  logic        metered [2];
+  logic [11:0] length [2];
+  logic signed [12:0] room [2];
+  logic signed [7:0]  shortfall [2];
+  logic        pending [2];
+
+  // Response waiting for its descriptor
+  logic        held_valid;
+  logic [1:0]  held_action;
+  logic [3:0]  held_dest;
+  logic [7:0]  held_stream;
+  logic        held_hit;
+  logic        held_metered;
+  logic [10:0] held_max_sdu;
+
+  logic        response_valid;
+  logic [1:0]  response_action;
+  logic [3:0]  response_dest;
+  logic [7:0]  response_stream;
+  logic        response_hit;
+  logic        response_metered;
+  logic [10:0] response_max_sdu;
+
+  assign response_valid = held_valid || sid_rsp_valid;
+  assign response_action = held_valid ? held_action : sid_rsp_action;
+  assign response_dest = held_valid ? held_dest : sid_rsp_dest;
+  assign response_stream = held_valid ? held_stream : sid_rsp_stream;
+  assign response_hit = held_valid ? held_hit : sid_rsp_hit;
+  assign response_metered = held_valid ? held_metered : sid_rsp_metered;
+  assign response_max_sdu = held_valid ? held_max_sdu : sid_rsp_max_sdu;
+
+  // Queue
+  logic        queue_write;
+  logic        queue_write_first;
+  logic [63:0] queue_write_data;
+  logic        queue_reject;
+  logic        preempt_rollback;
+  logic        readout_valid;
+  logic        readout_express;
+  logic        readout_first;
+  logic        readout_last;
+  logic [2:0]  readout_bytes;
+  logic        readout_error;
+  logic [63:0] readout_data;
+  logic        readout_take;
+  logic        readout_active;
+  logic        queue_frame;
+  logic        queue_drop;
+
+  // Descriptor waiting for its decision, taken off the FIFO head
+  logic        waiting;
+  logic        waiting_kind;
+  logic [63:0] waiting_data;
+  logic        load_waiting;
+  logic        resolve;
+  logic        shown;
+  logic        hide_head;
+  logic        hide_waiting;
+  logic [63:0] descriptor_patched;
+
+  assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST];
+  assign resolve = waiting && response_valid;
+  assign hide_head = readout_active && readout_express == head[ENTRY_EXPRESS];
+  assign hide_waiting = readout_active && readout_express == waiting_kind;
+
+  always_comb begin
+    descriptor_patched = waiting_data;
+    descriptor_patched[DESC_STREAM_LSB +: 8] = response_stream;
+    descriptor_patched[DESC_HIT] = response_hit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      waiting_kind <= 1'b0;
+    end else begin
+      if (resolve) begin
+        waiting <= 1'b0;
+      end
+      if (load_waiting) begin
+        waiting <= 1'b1;
+        waiting_kind <= head[ENTRY_EXPRESS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_waiting) begin
+      waiting_data <= head[63:0];
+    end
+  end
+
+  // Data word leaving the FIFO
+  logic        word_valid;
+  logic [70:0] word;
+  logic        word_kind;
+  logic        word_decided;
+  logic [1:0]  word_action;
+  logic [11:0] word_length;
+  logic [11:0] length_after;
+  logic [10:0] response_limit;
+  logic signed [12:0] word_room;
+  logic signed [7:0]  word_shortfall;
+  logic signed [12:0] last_bytes;
+  logic        word_oversize;
+  logic        word_runt;
+  logic        word_error;
+  logic        word_end;
+  logic        word_forward;
+  logic        word_queue;
+  logic        pair;
+
+  // Words behind a waiting descriptor wait, except the first data word when the descriptor
+  // leaves for the bus in this cycle
+  assign pair = resolve && response_action == ACTION_FORWARD && shown;
+  assign word_valid = head_valid && !head[ENTRY_FIRST] && (!waiting || pair);
+  assign word = head;
+  assign word_kind = word[ENTRY_EXPRESS];
+  assign word_decided = pair || decided[word_kind];
+  assign word_action = pair ? ACTION_FORWARD : action[word_kind];
+  assign word_length = pair ? 12'd0 : length[word_kind];
+  assign length_after = word_length + (word[ENTRY_LAST] ? 12'(word[ENTRY_BYTES +: 3]) + 12'd1 : 12'd8);
+
+  // The bytes left below the length limits are counted down per word, so the check at the
+  // last word compares only its own byte count and stays off the FIFO read path.
+  assign response_limit = response_max_sdu != 11'd0 && response_max_sdu < LENGTH_MAX
+                          ? response_max_sdu : LENGTH_MAX;
+  assign word_room = pair ? $signed({2'b00, response_limit}) : room[word_kind];
+  assign word_shortfall = pair ? LENGTH_MIN : shortfall[word_kind];
+  assign last_bytes = $signed(13'(word[ENTRY_BYTES +: 3]) + 13'd1);
+  assign word_oversize = last_bytes > word_room;
+  assign word_runt = last_bytes < 13'(word_shortfall);
+  assign word_error = word[ENTRY_ERROR] || (word[ENTRY_LAST] && (word_oversize || word_runt));
+  assign word_end = word_valid && word_decided && word[ENTRY_LAST];
+  assign word_forward = word_valid && word_decided && word_action == ACTION_FORWARD;
+  assign word_queue = word_valid && word_decided && word_action == ACTION_QUEUE;
+
+  assign pop = load_waiting || word_valid;
+
+  // Queue writes
+  assign queue_write = (resolve && response_action == ACTION_QUEUE) || word_queue;
+  assign queue_write_first = resolve;
+  assign queue_write_data = resolve ? descriptor_patched : word[63:0];
+
+  ing_queue u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write_valid(queue_write),
+    .write_first(queue_write_first),
+    .write_last(word[ENTRY_LAST]),
+    .write_bytes(word[ENTRY_BYTES +: 3]),
+    .write_error(word_error),
+    .write_express(resolve ? waiting_kind : word_kind),
+    .write_dest(response_dest),
+    .write_data(queue_write_data),
+    .write_reject(queue_reject),
+    .preempt_rollback(preempt_rollback),
+    .readout_valid(readout_valid),
+    .readout_express(readout_express),
+    .readout_first(readout_first),
+    .readout_last(readout_last),
+    .readout_bytes(readout_bytes),
+    .readout_error(readout_error),
+    .readout_data(readout_data),
+    .readout_take(readout_take),
+    .readout_active(readout_active),
+    .suppress_express(pending[1]),
+    .suppress_preempt(pending[0]),
+    .xbi_qreq(xbi_qreq),
+    .xbi_qreq_dest(xbi_qreq_dest),
+    .xbi_qreq_class(xbi_qreq_class),
+    .xbi_qreq_express(xbi_qreq_express),
+    .xbi_qgrant(xbi_qgrant),
+    .queue_frame(queue_frame),
+    .queue_drop(queue_drop)
+  );
+
+  // Bus word
+  logic        live;
+  logic        show_descriptor;
+  logic        send_descriptor;
+  logic [63:0] bus_data;
+  logic [7:0]  bus_ctrl;
+
+  assign show_descriptor = (waiting && !resolve && !hide_waiting) || (load_waiting && !hide_head);
+  assign send_descriptor = resolve && response_action == ACTION_FORWARD && !shown;
+  assign live = show_descriptor || send_descriptor || word_forward;
+  assign readout_take = !live;
+
+  always_comb begin
+    bus_data = readout_data;
+    bus_ctrl = '0;
+    bus_ctrl[CTRL_VALID] = readout_valid;
+    bus_ctrl[CTRL_EXPRESS] = readout_express;
+    bus_ctrl[CTRL_FIRST] = readout_first;
+    bus_ctrl[CTRL_LAST] = readout_last;
+    bus_ctrl[CTRL_BYTES +: 3] = readout_last ? readout_bytes : 3'd0;
+    bus_ctrl[CTRL_ERROR] = readout_error;
+    if (show_descriptor || send_descriptor) begin
+      bus_data = send_descriptor ? descriptor_patched : waiting ? waiting_data : head[63:0];
+      bus_ctrl = '0;
+      bus_ctrl[CTRL_VALID] = 1'b1;
+      bus_ctrl[CTRL_EXPRESS] = waiting ? waiting_kind : head[ENTRY_EXPRESS];
+      bus_ctrl[CTRL_FIRST] = 1'b1;
+    end else if (word_forward) begin
+      bus_data = word[63:0];
+      bus_ctrl = '0;
+      bus_ctrl[CTRL_VALID] = 1'b1;
+      bus_ctrl[CTRL_EXPRESS] = word_kind;
+      bus_ctrl[CTRL_LAST] = word[ENTRY_LAST];
+      bus_ctrl[CTRL_BYTES +: 3] = word[ENTRY_LAST] ? word[ENTRY_BYTES +: 3] : 3'd0;
+      bus_ctrl[CTRL_ERROR] = word[ENTRY_LAST] && word_error;
+    end
+  end
+
+  logic [63:0] xbi_data_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xbi_ctrl <= 8'd0;
+      shown <= 1'b0;
+    end else begin
+      xbi_ctrl <= bus_ctrl;
+      shown <= show_descriptor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xbi_data_register <= bus_data;
+  end
+
+  // A waiting descriptor is taken in the cycle its decision is on sid_rsp_*, before it can be
+  // registered, so its stream index and hit bit come straight from the response.
+  always_comb begin
+    xbi_data = xbi_data_register;
+    if (shown) begin
+      xbi_data[DESC_STREAM_LSB +: 8] = response_stream;
+      xbi_data[DESC_HIT] = response_hit;
+    end
+  end
+
+  // Decision registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        decided[kind] <= 1'b0;
+        action[kind] <= ACTION_DROP;
+        pending[kind] <= 1'b0;
+        length[kind] <= 12'd0;
+        room[kind] <= 13'sd0;
+        shortfall[kind] <= 8'sd0;
+      end
+      held_valid <= 1'b0;
+    end else begin
+      assert (!(held_valid && sid_rsp_valid && !resolve));
+      if (resolve) begin
+        decided[waiting_kind] <= 1'b1;
+        action[waiting_kind] <= response_action == ACTION_QUEUE && queue_reject ? ACTION_DROP : response_action;
+        pending[waiting_kind] <= 1'b0;
+        length[waiting_kind] <= 12'd0;
+        room[waiting_kind] <= $signed({2'b00, response_limit});
+        shortfall[waiting_kind] <= LENGTH_MIN;
+      end
+      if (word_valid && word_decided) begin
+        length[word_kind] <= length_after;
+        room[word_kind] <= word_room < 13'sd0 ? word_room : word_room - 13'sd8;
+        shortfall[word_kind] <= word_shortfall > 8'sd0 ? word_shortfall - 8'sd8 : word_shortfall;
+        if (word_queue && queue_reject) begin
+          action[word_kind] <= ACTION_DROP;
+        end
+        if (word[ENTRY_LAST]) begin
+          decided[word_kind] <= 1'b0;
+        end
+      end
+      if (preempt_rollback) begin
+        action[0] <= ACTION_DROP;
+      end
+      if (lookup_soon) begin
+        pending[lookup_soon_express] <= 1'b1;
+      end
+
+      if (held_valid) begin
+        held_valid <= !resolve || sid_rsp_valid;
+      end else begin
+        held_valid <= sid_rsp_valid && !resolve;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve) begin
+      stream[waiting_kind] <= response_stream;
+      metered[waiting_kind] <= response_metered;
+    end
+    if (sid_rsp_valid && (held_valid || !resolve)) begin
+      held_action <= sid_rsp_action;
+      held_dest <= sid_rsp_dest;
+      held_stream <= sid_rsp_stream;
+      held_hit <= sid_rsp_hit;
+      held_metered <= sid_rsp_metered;
+      held_max_sdu <= sid_rsp_max_sdu;
+    end
+  end
+
+  // Frame end
+  logic word_kept;
+  logic frame_good;
+  logic frame_oversize;
+
+  assign word_kept = word_action != ACTION_DROP && !(word_queue && queue_reject);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sid_end_valid <= 1'b0;
+      sid_end_debit <= 1'b0;
+      frame_good <= 1'b0;
+      frame_oversize <= 1'b0;
+    end else begin
+      sid_end_valid <= word_end;
+      sid_end_debit <= word_end && (pair ? response_metered : metered[word_kind]) && word_kept && !word_error;
+      frame_good <= word_end && !word_error;
+      frame_oversize <= word_end && word_oversize;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_end) begin
+      sid_end_stream <= pair ? response_stream : stream[word_kind];
+      sid_end_length <= length_after > 12'd2047 ? 11'd2047 : length_after[10:0];
+    end
+  end
+
+  assign rx_event = {queue_drop, queue_frame, frame_oversize, reassembly_timeout, fragment_error, fcs_error,
+                     frame_good};
+
+endmodule

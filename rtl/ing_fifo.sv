@@ -1,0 +1,59 @@
+// In-order FIFO of bus words in front of the crossbar bus.
+// Two words can enter in one cycle, the stream word first and then a descriptor.
+module ing_fifo #(
+  parameter int DEPTH = 16,
+  parameter int WIDTH = 71
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             write_first,
+  input  logic [WIDTH-1:0] first_entry,
+  input  logic             write_second,
+  input  logic [WIDTH-1:0] second_entry,
+
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_entry,
+  input  logic             pop
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS:0]   count;
+  logic [INDEX_BITS-1:0] second_index;
+
+  assign second_index = write_first ? write_index + 1'b1 : write_index;
+
+  always_ff @(posedge clk) begin
+    if (write_first) begin
+      entries[write_index] <= first_entry;
+    end
+    if (write_second) begin
+      entries[second_index] <= second_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      // The reassembly stream cannot be held back, so the depth must cover the longest wait
+      assert (count + (INDEX_BITS + 1)'(write_first) + (INDEX_BITS + 1)'(write_second)
+              <= (INDEX_BITS + 1)'(DEPTH) + (INDEX_BITS + 1)'(pop));
+      assert ((INDEX_BITS + 1)'(pop) <= count);
+      read_index <= read_index + INDEX_BITS'(pop);
+      write_index <= write_index + INDEX_BITS'(write_first) + INDEX_BITS'(write_second);
+      count <= count + (INDEX_BITS + 1)'(write_first) + (INDEX_BITS + 1)'(write_second)
+               - (INDEX_BITS + 1)'(pop);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_entry = entries[read_index];
+
+endmodule
