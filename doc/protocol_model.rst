@@ -37,7 +37,7 @@ Left out: the byte level (lengths, minimum fragment sizes, the 60-byte rules), c
 Ingress pipeline
 ----------------
 
-``ingress_pipeline.m`` steps the ingress one clock cycle per rule, with the receive register, delimiter decode with the 4-byte FCS hold-back, the alignment stage that joins fragments into frame words, and the CRC verdict one cycle later. The line is a legal 802.3br sender of two preemptable frames of up to three fragments and one express frame. It starts in lane 0 or lane 4 and puts the next Start in the word after Terminate whenever the 5-byte receive gap allows it. Fragments carry 8 to 15 data bytes, which only brings ends and starts closer together than on the wire, and the data lengths are chosen so that the holding register takes every value. A lookup answers one or two cycles after its request, in request order, and one fragment may have a wrong CRC.
+``ingress_pipeline.m`` steps the ingress one clock cycle per rule, with the receive register, delimiter decode with the 4-byte FCS hold-back, the alignment stage that joins fragments into frame words, and the CRC verdict one cycle later. The line is a legal 802.3br sender of two preemptable frames of up to three fragments and one express frame. It starts in lane 0 or lane 4 and puts the next Start in the word after Terminate whenever the 5-byte receive gap allows it. Fragments carry 8, 9, 12 or 15 data bytes and the express frame 8 or 12, which only brings ends and starts closer together than on the wire. These lengths make the holding register take every value from the second fragment on. A lookup answers one to three cycles after its request, in request order, and one packet may have a wrong CRC.
 
 The context holds frame count, next fragment count, holding bytes, header state and an ownership tag. CRC, byte count, errored status and lookup result are per-kind registers updated in place. The model checks these properties:
 

@@ -1,0 +1,618 @@
+// Gate control: runs the operational gate list on the time base (802.1Qbv)
+//
+// We track the nanoseconds since the current cycle start by adding each
+// cycle's step of the time base, so the gate states follow ptp_time through
+// two register stages. The next list entry is read ahead from the list SRAM.
+// A new list, and a realignment after the time base jumped, first has its
+// phase computed by gate_phase and then starts at its next cycle boundary.
+// After a swap the new operational half is copied into the other half.
+module gate (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [79:0] ptp_time,
+  input  logic        cfg_gate_enable,
+  input  logic        cfg_gate_change,
+  input  logic [31:0] cfg_gate_base_ns,
+  input  logic [31:0] cfg_gate_base_sec,
+  input  logic [29:0] cfg_gate_cycle_ns,
+  input  logic [7:0]  cfg_gate_length,
+  input  logic        list_req,
+  input  logic        list_write,
+  input  logic [7:0]  list_addr,
+  input  logic [31:0] list_wdata,
+  output logic        list_ack,
+  output logic        list_err,
+  output logic [31:0] list_rdata,
+  output logic        gate_busy,
+  output logic        gate_change_pending,
+  output logic        gate_change_done,
+  output logic [7:0]  gate_open,
+  output logic [7:0]  gate_next,
+  output logic [23:0] gate_remaining_ns
+);
+
+  localparam logic [31:0] NS_PER_SECOND = 32'd1_000_000_000;
+  localparam logic [29:0] RESET_CYCLE_NS = 30'd1_000_000;
+  localparam logic [31:0] INIT_ENTRY = 32'hFF00_0000;
+
+  // SRAM read tags
+  localparam logic [1:0] READ_FETCH = 2'd0;
+  localparam logic [1:0] READ_FIRST = 2'd1;
+  localparam logic [1:0] READ_LIST  = 2'd2;
+  localparam logic [1:0] READ_COPY  = 2'd3;
+
+  logic [47:0] time_sec;
+  logic [31:0] time_ns;
+
+  assign time_sec = ptp_time[79:32];
+  assign time_ns = ptp_time[31:0];
+
+  // Step of the time base
+
+  logic [47:0] previous_sec;
+  logic [31:0] minus_previous;
+  logic [31:0] minus_previous_wrap;
+  logic        same_second;
+  logic        next_second;
+  logic [31:0] delta;
+  logic        time_step;
+
+  assign same_second = time_sec == previous_sec;
+  assign next_second = time_sec == previous_sec + 48'd1;
+  assign delta = time_ns + (same_second ? minus_previous : minus_previous_wrap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_sec <= '0;
+      minus_previous <= '0;
+      minus_previous_wrap <= NS_PER_SECOND;
+      time_step <= 1'b0;
+    end else begin
+      previous_sec <= time_sec;
+      minus_previous <= -time_ns;
+      minus_previous_wrap <= NS_PER_SECOND - time_ns;
+      // A step of 1 us or more, or backwards, is a jump of the time base
+      time_step <= !(same_second || next_second) || delta[31:10] != 22'd0;
+    end
+  end
+
+  // Operational and pending lists
+
+  logic        op_half;
+  logic [29:0] op_cycle;
+  logic [7:0]  op_length;
+  logic [31:0] op_base_sec;
+  logic [29:0] op_base_ns;
+  logic [7:0]  first_gates;
+  logic [30:0] first_end;
+  logic [30:0] first_end_plus_cycle;
+
+  logic        pend_active;
+  logic        pend_swap;
+  logic [29:0] pend_cycle;
+  logic [7:0]  pend_length;
+  logic [31:0] pend_base_sec;
+  logic [29:0] pend_base_ns;
+  logic        change_waiting;
+  logic        phase_ready;
+  logic        base_reached;
+  logic        first_requested;
+  logic        first_loaded;
+  logic        first_ready;
+  logic [7:0]  pend_first_gates;
+  logic [23:0] pend_first_interval;
+  logic [30:0] pend_first_end;
+  logic [30:0] pend_first_end_plus_cycle;
+
+  logic        aligned;
+  logic        init_active;
+  logic [7:0]  init_index;
+  logic        copy_active;
+
+  logic        busy;
+  logic        change_accept;
+  logic        engine_start;
+  logic        activate;
+
+  assign busy = init_active || copy_active;
+  assign change_accept = (cfg_gate_change || change_waiting) && !busy;
+  assign engine_start = change_accept || (time_step && pend_active) || (!aligned && !pend_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_reached <= 1'b0;
+    end else begin
+      base_reached <= time_sec >= {16'd0, pend_base_sec} && (time_sec != {16'd0, pend_base_sec} || time_ns >= {2'd0, pend_base_ns});
+    end
+  end
+
+  // Cycle offsets of the operational and the pending list
+
+  logic [30:0] offset;
+  logic [30:0] offset_next;
+  logic        boundary;
+  logic [30:0] pend_offset;
+  logic [30:0] pend_offset_next;
+  logic        pend_boundary;
+  logic        phase_done;
+  logic [29:0] phase;
+
+  gate_offset u_offset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .delta(delta),
+    .cycle_ns(op_cycle),
+    .load(activate),
+    .load_value(pend_offset_next),
+    .phase(30'd0),
+    .offset(offset),
+    .offset_next(offset_next),
+    .boundary(boundary)
+  );
+
+  gate_offset u_pend_offset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .delta(delta),
+    .cycle_ns(pend_cycle),
+    .load(engine_start),
+    .load_value(31'd0),
+    .phase(phase_done ? phase : 30'd0),
+    .offset(pend_offset),
+    .offset_next(pend_offset_next),
+    .boundary(pend_boundary)
+  );
+
+  gate_phase u_phase (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(engine_start),
+    .time_sec(time_sec),
+    .time_ns(time_ns[29:0]),
+    .base_sec(pend_base_sec),
+    .base_ns(pend_base_ns),
+    .cycle_ns(pend_cycle),
+    .done(phase_done),
+    .phase(phase)
+  );
+
+  // The pending list starts at a cycle boundary that is not before its base
+  assign activate = pend_active && phase_ready && pend_boundary && base_reached && first_ready && !time_step && !change_accept;
+
+  // Running list
+
+  logic [6:0]  entry_index;
+  logic [7:0]  cur_gates;
+  logic [30:0] cur_end;
+  logic [7:0]  next_gates;
+  logic [30:0] next_end;
+  logic        next_valid;
+  logic        restart;
+  logic        advance;
+
+  assign restart = aligned && boundary && !time_step && !activate;
+  assign advance = aligned && !boundary && next_valid && offset >= cur_end && !time_step && !activate;
+
+  // Read-ahead of the next entry
+  logic        fetch_pending;
+  logic [6:0]  fetch_index;
+  logic        fetch_epoch;
+  logic        sum_valid;
+  logic        sum_last;
+  logic [30:0] next_sum;
+
+  // SRAM port
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_addr;
+  logic [31:0] ram_wdata;
+  logic [31:0] ram_rdata;
+  logic [2:0]  read_valid;
+  logic [1:0]  read_tag [3];
+  logic [2:0]  read_epoch;
+
+  logic        list_pending;
+  logic        list_pending_write;
+  logic [7:0]  list_pending_addr;
+  logic [31:0] list_pending_wdata;
+  logic        list_reject;
+  logic        list_issue;
+  logic        first_issue;
+  logic        fetch_issue;
+  logic        copy_issue;
+
+  logic [6:0]  copy_index;
+  logic        copy_waiting;
+  logic        copy_holding;
+  logic [31:0] copy_data;
+
+  logic        read_return;
+  logic [1:0]  return_tag;
+
+  assign read_return = read_valid[2];
+  assign return_tag = read_tag[2];
+
+  // Port priority: initialisation, read-ahead, first entry of a new list, software, copy
+  assign list_reject = list_pending && list_pending_write && (list_pending_addr[7] || copy_active);
+
+  always_comb begin
+    ram_enable = 1'b0;
+    ram_write = 1'b0;
+    ram_addr = '0;
+    ram_wdata = list_pending_wdata;
+    fetch_issue = 1'b0;
+    first_issue = 1'b0;
+    list_issue = 1'b0;
+    copy_issue = 1'b0;
+    if (init_active) begin
+      ram_enable = 1'b1;
+      ram_write = 1'b1;
+      ram_addr = init_index;
+      ram_wdata = INIT_ENTRY;
+    end else if (fetch_pending) begin
+      ram_enable = 1'b1;
+      ram_addr = {op_half, fetch_index};
+      fetch_issue = 1'b1;
+    end else if (pend_active && pend_swap && !first_requested) begin
+      ram_enable = 1'b1;
+      ram_addr = {!op_half, 7'd0};
+      first_issue = 1'b1;
+    end else if (list_pending && !list_reject) begin
+      ram_enable = 1'b1;
+      ram_write = list_pending_write;
+      ram_addr = {list_pending_addr[7] ? op_half : !op_half, list_pending_addr[6:0]};
+      list_issue = 1'b1;
+    end else if (copy_active && !copy_waiting) begin
+      ram_enable = 1'b1;
+      ram_write = copy_holding;
+      ram_addr = {copy_holding ? !op_half : op_half, copy_index};
+      ram_wdata = copy_data;
+      copy_issue = 1'b1;
+    end
+  end
+
+  sram_256x32 u_list_ram (
+    .clk(clk),
+    .enable(ram_enable),
+    .write(ram_write),
+    .addr(ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata)
+  );
+
+  // Read tags follow the wrapper's three-cycle read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_tag[0] <= READ_FETCH;
+      read_tag[1] <= READ_FETCH;
+      read_tag[2] <= READ_FETCH;
+      read_epoch <= '0;
+    end else begin
+      read_valid <= {read_valid[1:0], ram_enable && !ram_write};
+      read_tag[0] <= fetch_issue ? READ_FETCH : first_issue ? READ_FIRST : list_issue ? READ_LIST : READ_COPY;
+      read_tag[1] <= read_tag[0];
+      read_tag[2] <= read_tag[1];
+      read_epoch <= {read_epoch[1:0], fetch_epoch};
+    end
+  end
+
+  // Software access to the lists
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_pending <= 1'b0;
+      list_pending_write <= 1'b0;
+      list_pending_addr <= '0;
+      list_ack <= 1'b0;
+      list_err <= 1'b0;
+    end else begin
+      list_ack <= 1'b0;
+      list_err <= 1'b0;
+      if (list_req) begin
+        list_pending <= 1'b1;
+        list_pending_write <= list_write;
+        list_pending_addr <= list_addr;
+      end else if (!init_active && list_reject) begin
+        list_pending <= 1'b0;
+        list_ack <= 1'b1;
+        list_err <= 1'b1;
+      end else if (list_issue) begin
+        list_pending <= 1'b0;
+        list_ack <= list_pending_write;
+      end
+      if (read_return && return_tag == READ_LIST) begin
+        list_ack <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_req) begin
+      list_pending_wdata <= list_wdata;
+    end
+    if (read_return && return_tag == READ_LIST) begin
+      list_rdata <= ram_rdata;
+    end
+  end
+
+  // Initialisation after reset and copy after a swap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_index <= '0;
+      copy_active <= 1'b0;
+      copy_index <= '0;
+      copy_waiting <= 1'b0;
+      copy_holding <= 1'b0;
+    end else begin
+      if (init_active) begin
+        init_index <= init_index + 8'd1;
+        if (init_index == 8'd255) begin
+          init_active <= 1'b0;
+        end
+      end
+      if (copy_issue) begin
+        if (copy_holding) begin
+          copy_holding <= 1'b0;
+          copy_index <= copy_index + 7'd1;
+          if (copy_index == 7'd127) begin
+            copy_active <= 1'b0;
+          end
+        end else begin
+          copy_waiting <= 1'b1;
+        end
+      end
+      if (read_return && return_tag == READ_COPY) begin
+        copy_waiting <= 1'b0;
+        copy_holding <= 1'b1;
+      end
+      if (activate && pend_swap) begin
+        copy_active <= 1'b1;
+        copy_index <= '0;
+        copy_waiting <= 1'b0;
+        copy_holding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_return && return_tag == READ_COPY) begin
+      copy_data <= ram_rdata;
+    end
+  end
+
+  // List change and realignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_active <= 1'b0;
+      pend_swap <= 1'b0;
+      pend_cycle <= RESET_CYCLE_NS;
+      pend_length <= 8'd1;
+      pend_base_sec <= '0;
+      pend_base_ns <= '0;
+      change_waiting <= 1'b0;
+      phase_ready <= 1'b0;
+      first_requested <= 1'b0;
+      first_loaded <= 1'b0;
+      first_ready <= 1'b0;
+      pend_first_gates <= 8'hFF;
+      pend_first_interval <= '0;
+      pend_first_end <= {1'b0, RESET_CYCLE_NS};
+      pend_first_end_plus_cycle <= {RESET_CYCLE_NS, 1'b0};
+      aligned <= 1'b0;
+      gate_change_done <= 1'b0;
+      op_half <= 1'b1;
+      op_cycle <= RESET_CYCLE_NS;
+      op_length <= 8'd1;
+      op_base_sec <= '0;
+      op_base_ns <= '0;
+      first_gates <= 8'hFF;
+      first_end <= {1'b0, RESET_CYCLE_NS};
+      first_end_plus_cycle <= {RESET_CYCLE_NS, 1'b0};
+    end else begin
+      gate_change_done <= 1'b0;
+      if (cfg_gate_change && busy) begin
+        change_waiting <= 1'b1;
+      end
+      if (time_step) begin
+        aligned <= 1'b0;
+      end
+
+      if (engine_start) begin
+        pend_active <= 1'b1;
+        phase_ready <= 1'b0;
+      end
+      if (change_accept) begin
+        change_waiting <= 1'b0;
+        pend_swap <= 1'b1;
+        pend_cycle <= cfg_gate_cycle_ns;
+        pend_length <= cfg_gate_length;
+        pend_base_sec <= cfg_gate_base_sec;
+        pend_base_ns <= cfg_gate_base_ns[29:0];
+        first_requested <= 1'b0;
+        first_loaded <= 1'b0;
+        first_ready <= 1'b0;
+      end else if (engine_start && !pend_active) begin
+        // Realignment of the operational list
+        pend_swap <= 1'b0;
+        pend_cycle <= op_cycle;
+        pend_length <= op_length;
+        pend_base_sec <= op_base_sec;
+        pend_base_ns <= op_base_ns;
+        pend_first_gates <= first_gates;
+        pend_first_end <= first_end;
+        pend_first_end_plus_cycle <= first_end_plus_cycle;
+        first_ready <= 1'b1;
+      end
+      if (phase_done && !engine_start) begin
+        phase_ready <= 1'b1;
+      end
+
+      // First entry of the new list
+      if (first_issue) begin
+        first_requested <= 1'b1;
+      end
+      if (read_return && return_tag == READ_FIRST && !change_accept) begin
+        pend_first_gates <= ram_rdata[31:24];
+        pend_first_interval <= ram_rdata[23:0];
+        first_loaded <= 1'b1;
+      end
+      if (first_loaded && !first_ready && !change_accept) begin
+        if (pend_length == 8'd1 || {6'd0, pend_first_interval} >= pend_cycle) begin
+          pend_first_end <= {1'b0, pend_cycle};
+          pend_first_end_plus_cycle <= {pend_cycle, 1'b0};
+        end else begin
+          pend_first_end <= {7'd0, pend_first_interval};
+          pend_first_end_plus_cycle <= {7'd0, pend_first_interval} + {1'b0, pend_cycle};
+        end
+        first_ready <= 1'b1;
+      end
+
+      if (activate) begin
+        pend_active <= 1'b0;
+        aligned <= 1'b1;
+        first_gates <= pend_first_gates;
+        first_end <= pend_first_end;
+        first_end_plus_cycle <= pend_first_end_plus_cycle;
+        if (pend_swap) begin
+          op_half <= !op_half;
+          op_cycle <= pend_cycle;
+          op_length <= pend_length;
+          op_base_sec <= pend_base_sec;
+          op_base_ns <= pend_base_ns;
+          gate_change_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Entry sequence
+  logic [7:0] following_index;
+  logic       more_entries;
+
+  assign following_index = {1'b0, entry_index} + 8'd2;
+  assign more_entries = following_index < op_length && next_end != {1'b0, op_cycle};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= '0;
+      cur_gates <= 8'hFF;
+      cur_end <= {1'b0, RESET_CYCLE_NS};
+      next_gates <= '0;
+      next_end <= '0;
+      next_valid <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_index <= '0;
+      fetch_epoch <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_last <= 1'b0;
+      next_sum <= '0;
+    end else begin
+      if (fetch_issue) begin
+        fetch_pending <= 1'b0;
+      end
+
+      // Entry read back: its end is the current end plus its interval, within the cycle
+      sum_valid <= 1'b0;
+      if (read_return && return_tag == READ_FETCH && read_epoch[2] == fetch_epoch) begin
+        next_gates <= ram_rdata[31:24];
+        next_sum <= cur_end + {7'd0, ram_rdata[23:0]};
+        sum_last <= {1'b0, fetch_index} == op_length - 8'd1;
+        sum_valid <= 1'b1;
+      end
+      if (sum_valid) begin
+        next_end <= (sum_last || next_sum >= {1'b0, op_cycle}) ? {1'b0, op_cycle} : next_sum;
+        next_valid <= 1'b1;
+      end
+
+      if (activate) begin
+        entry_index <= '0;
+        cur_gates <= pend_first_gates;
+        cur_end <= pend_first_end;
+        next_valid <= 1'b0;
+        sum_valid <= 1'b0;
+        fetch_epoch <= !fetch_epoch;
+        fetch_index <= 7'd1;
+        fetch_pending <= pend_length > 8'd1 && pend_first_end != {1'b0, pend_cycle};
+      end else if (restart) begin
+        entry_index <= '0;
+        cur_gates <= first_gates;
+        cur_end <= first_end;
+        next_valid <= 1'b0;
+        sum_valid <= 1'b0;
+        fetch_epoch <= !fetch_epoch;
+        fetch_index <= 7'd1;
+        fetch_pending <= op_length > 8'd1 && first_end != {1'b0, op_cycle};
+      end else if (advance) begin
+        entry_index <= entry_index + 7'd1;
+        cur_gates <= next_gates;
+        cur_end <= next_end;
+        next_valid <= 1'b0;
+        fetch_index <= following_index[6:0];
+        fetch_pending <= more_entries;
+      end
+    end
+  end
+
+  // Outputs
+
+  function automatic logic [23:0] saturate(input logic [30:0] end_ns, input logic [30:0] now_ns);
+    logic [31:0] difference;
+    difference = {1'b0, end_ns} - {1'b0, now_ns};
+    if (difference[31]) begin
+      return 24'd0;
+    end else if (difference[30:24] != 7'd0) begin
+      return 24'hFF_FFFF;
+    end
+    return difference[23:0];
+  endfunction
+
+  logic [23:0] remaining_current;
+  logic [23:0] remaining_next;
+  logic [23:0] remaining_restart;
+  logic [23:0] remaining_activate;
+
+  assign remaining_current = saturate(cur_end, offset);
+  assign remaining_next = saturate(next_end, offset);
+  assign remaining_restart = saturate(first_end_plus_cycle, offset);
+  assign remaining_activate = saturate(pend_first_end_plus_cycle, pend_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_remaining_ns <= 24'hFF_FFFF;
+    end else if (!cfg_gate_enable) begin
+      gate_remaining_ns <= 24'hFF_FFFF;
+    end else if (activate) begin
+      gate_remaining_ns <= remaining_activate;
+    end else if (!aligned || time_step) begin
+      gate_remaining_ns <= 24'hFF_FFFF;
+    end else if (restart) begin
+      gate_remaining_ns <= remaining_restart;
+    end else if (advance) begin
+      gate_remaining_ns <= remaining_next;
+    end else begin
+      gate_remaining_ns <= remaining_current;
+    end
+  end
+
+  logic [7:0] following_gates;
+
+  always_comb begin
+    if (!aligned) begin
+      following_gates = cur_gates;
+    end else if (cur_end == {1'b0, op_cycle}) begin
+      following_gates = first_gates;
+    end else if (next_valid) begin
+      following_gates = next_gates;
+    end else begin
+      following_gates = 8'h00;
+    end
+  end
+
+  assign gate_open = cfg_gate_enable ? cur_gates : 8'hFF;
+  assign gate_next = cfg_gate_enable ? following_gates : 8'hFF;
+  assign gate_busy = busy;
+  assign gate_change_pending = change_waiting || (pend_active && pend_swap);
+
+endmodule

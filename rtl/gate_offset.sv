@@ -1,0 +1,37 @@
+// Nanoseconds since the start of the current gate cycle, advanced by the time base's step
+module gate_offset (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] delta,
+  input  logic [29:0] cycle_ns,
+  input  logic        load,
+  input  logic [30:0] load_value,
+  input  logic [29:0] phase,
+  output logic [30:0] offset,
+  output logic [30:0] offset_next,
+  output logic        boundary
+);
+
+  // An offset at or above the cycle time means the boundary was passed in the
+  // last step, so the cycle time comes off in the next one.
+  assign boundary = offset >= {1'b0, cycle_ns};
+
+  logic [30:0] sum_keep;
+  logic [30:0] sum_wrap;
+
+  // Both sums are formed beside the compare, so only the select follows it
+  assign sum_keep = offset + delta[30:0] + {1'b0, phase};
+  assign sum_wrap = offset + delta[30:0] + {1'b0, phase} - {1'b0, cycle_ns};
+  assign offset_next = boundary ? sum_wrap : sum_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (load) begin
+      offset <= load_value;
+    end else begin
+      offset <= offset_next;
+    end
+  end
+
+endmodule
