@@ -2,7 +2,8 @@
 // Words leave the FIFO in order. A descriptor at its head waits on xbi_* for the lookup
 // decision, which we then keep per kind to steer every later word of the frame to the bus,
 // into the ingress queue or away. Queue read-out words fill the bus cycles without a live
-// word, and frame ends are checked for length here and reported on sid_end_*.
+// word. Frames are cut at 1536 bytes here, and frame ends are checked for length and
+// reported on sid_end_*.
 module ing
   import tsn_pkg::*;
 (
@@ -58,7 +59,7 @@ module ing
   localparam int ENTRY_BYTES = 67;
   localparam int ENTRY_ERROR = 70;
   localparam logic signed [7:0] LENGTH_MIN = 8'sd60;
-  localparam logic [10:0] LENGTH_MAX = 11'd1536;
+  localparam logic [10:0] LENGTH_BEFORE_CUT = 11'd1528;
 
   // Receive
   logic        start_seen;
@@ -198,17 +199,16 @@ module ing
   logic [1:0]  action [2];
   logic [7:0]  stream [2];
   logic        metered [2];
-  logic [11:0] length [2];
+  logic [10:0] length [2];
   logic signed [12:0] room [2];
   logic signed [7:0]  shortfall [2];
-  logic        pending [2];
+  logic [1:0]  pending [2];
 
   // Response waiting for its descriptor
   logic        held_valid;
   logic [1:0]  held_action;
   logic [3:0]  held_dest;
   logic [7:0]  held_stream;
-  logic        held_hit;
   logic        held_metered;
   logic [10:0] held_max_sdu;
 
@@ -216,7 +216,6 @@ module ing
   logic [1:0]  response_action;
   logic [3:0]  response_dest;
   logic [7:0]  response_stream;
-  logic        response_hit;
   logic        response_metered;
   logic [10:0] response_max_sdu;
 
@@ -224,7 +223,6 @@ module ing
   assign response_action = held_valid ? held_action : sid_rsp_action;
   assign response_dest = held_valid ? held_dest : sid_rsp_dest;
   assign response_stream = held_valid ? held_stream : sid_rsp_stream;
-  assign response_hit = held_valid ? held_hit : sid_rsp_hit;
   assign response_metered = held_valid ? held_metered : sid_rsp_metered;
   assign response_max_sdu = held_valid ? held_max_sdu : sid_rsp_max_sdu;
 
@@ -255,18 +253,11 @@ module ing
   logic        shown;
   logic        hide_head;
   logic        hide_waiting;
-  logic [63:0] descriptor_patched;
 
   assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST];
   assign resolve = waiting && response_valid;
   assign hide_head = readout_active && readout_express == head[ENTRY_EXPRESS];
   assign hide_waiting = readout_active && readout_express == waiting_kind;
-
-  always_comb begin
-    descriptor_patched = waiting_data;
-    descriptor_patched[DESC_STREAM_LSB +: 8] = response_stream;
-    descriptor_patched[DESC_HIT] = response_hit;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,8 +286,12 @@ module ing
   logic        word_kind;
   logic        word_decided;
   logic [1:0]  word_action;
-  logic [11:0] word_length;
-  logic [11:0] length_after;
+  logic [10:0] word_length;
+  logic [10:0] length_after;
+  logic        limit_reached [2];
+  logic        word_at_limit;
+  logic        word_cut;
+  logic        word_final;
   logic [10:0] response_limit;
   logic signed [12:0] word_room;
   logic signed [7:0]  word_shortfall;
@@ -317,20 +312,27 @@ module ing
   assign word_kind = word[ENTRY_EXPRESS];
   assign word_decided = pair || decided[word_kind];
   assign word_action = pair ? ACTION_FORWARD : action[word_kind];
-  assign word_length = pair ? 12'd0 : length[word_kind];
-  assign length_after = word_length + (word[ENTRY_LAST] ? 12'(word[ENTRY_BYTES +: 3]) + 12'd1 : 12'd8);
+  assign word_length = pair ? 11'd0 : length[word_kind];
+  assign length_after = word_length + (word[ENTRY_LAST] ? 11'(word[ENTRY_BYTES +: 3]) + 11'd1 : 11'd8);
 
-  // The bytes left below the length limits are counted down per word, so the check at the
+  // Cut at 1536 bytes. The word that holds byte 1536 becomes the LAST word with ERROR, and the
+  // rest of the frame finds no decision for its kind, so it is popped and discarded.
+  assign limit_reached[0] = length[0] == LENGTH_BEFORE_CUT;
+  assign limit_reached[1] = length[1] == LENGTH_BEFORE_CUT;
+  assign word_at_limit = !pair && limit_reached[word_kind];
+  assign word_cut = word_at_limit && !word[ENTRY_LAST];
+  assign word_final = word[ENTRY_LAST] || word_cut;
+
+  // The bytes left below the maximum SDU are counted down per word, so the check at the
   // last word compares only its own byte count and stays off the FIFO read path.
-  assign response_limit = response_max_sdu != 11'd0 && response_max_sdu < LENGTH_MAX
-                          ? response_max_sdu : LENGTH_MAX;
+  assign response_limit = response_max_sdu != 11'd0 ? response_max_sdu : 11'd2047;
   assign word_room = pair ? $signed({2'b00, response_limit}) : room[word_kind];
   assign word_shortfall = pair ? LENGTH_MIN : shortfall[word_kind];
   assign last_bytes = $signed(13'(word[ENTRY_BYTES +: 3]) + 13'd1);
-  assign word_oversize = last_bytes > word_room;
+  assign word_oversize = word_cut || last_bytes > word_room;
   assign word_runt = last_bytes < 13'(word_shortfall);
-  assign word_error = word[ENTRY_ERROR] || (word[ENTRY_LAST] && (word_oversize || word_runt));
-  assign word_end = word_valid && word_decided && word[ENTRY_LAST];
+  assign word_error = word[ENTRY_ERROR] || (word_final && (word_oversize || word_runt));
+  assign word_end = word_valid && word_decided && word_final;
   assign word_forward = word_valid && word_decided && word_action == ACTION_FORWARD;
   assign word_queue = word_valid && word_decided && word_action == ACTION_QUEUE;
 
@@ -339,14 +341,14 @@ module ing
   // Queue writes
   assign queue_write = (resolve && response_action == ACTION_QUEUE) || word_queue;
   assign queue_write_first = resolve;
-  assign queue_write_data = resolve ? descriptor_patched : word[63:0];
+  assign queue_write_data = resolve ? waiting_data : word[63:0];
 
   ing_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
     .write_valid(queue_write),
     .write_first(queue_write_first),
-    .write_last(word[ENTRY_LAST]),
+    .write_last(word_final),
     .write_bytes(word[ENTRY_BYTES +: 3]),
     .write_error(word_error),
     .write_express(resolve ? waiting_kind : word_kind),
@@ -363,8 +365,8 @@ module ing
     .readout_data(readout_data),
     .readout_take(readout_take),
     .readout_active(readout_active),
-    .suppress_express(pending[1]),
-    .suppress_preempt(pending[0]),
+    .suppress_express(pending[1] != 2'd0),
+    .suppress_preempt(pending[0] != 2'd0),
     .xbi_qreq(xbi_qreq),
     .xbi_qreq_dest(xbi_qreq_dest),
     .xbi_qreq_class(xbi_qreq_class),
@@ -396,7 +398,7 @@ module ing
     bus_ctrl[CTRL_BYTES +: 3] = readout_last ? readout_bytes : 3'd0;
     bus_ctrl[CTRL_ERROR] = readout_error;
     if (show_descriptor || send_descriptor) begin
-      bus_data = send_descriptor ? descriptor_patched : waiting ? waiting_data : head[63:0];
+      bus_data = waiting ? waiting_data : head[63:0];
       bus_ctrl = '0;
       bus_ctrl[CTRL_VALID] = 1'b1;
       bus_ctrl[CTRL_EXPRESS] = waiting ? waiting_kind : head[ENTRY_EXPRESS];
@@ -406,13 +408,11 @@ module ing
       bus_ctrl = '0;
       bus_ctrl[CTRL_VALID] = 1'b1;
       bus_ctrl[CTRL_EXPRESS] = word_kind;
-      bus_ctrl[CTRL_LAST] = word[ENTRY_LAST];
-      bus_ctrl[CTRL_BYTES +: 3] = word[ENTRY_LAST] ? word[ENTRY_BYTES +: 3] : 3'd0;
-      bus_ctrl[CTRL_ERROR] = word[ENTRY_LAST] && word_error;
+      bus_ctrl[CTRL_LAST] = word_final;
+      bus_ctrl[CTRL_BYTES +: 3] = word_final ? word[ENTRY_BYTES +: 3] : 3'd0;
+      bus_ctrl[CTRL_ERROR] = word_final && word_error;
     end
   end
-
-  logic [63:0] xbi_data_register;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,16 +425,22 @@ module ing
   end
 
   always_ff @(posedge clk) begin
-    xbi_data_register <= bus_data;
+    xbi_data <= bus_data;
   end
 
-  // A waiting descriptor is taken in the cycle its decision is on sid_rsp_*, before it can be
-  // registered, so its stream index and hit bit come straight from the response.
-  always_comb begin
-    xbi_data = xbi_data_register;
-    if (shown) begin
-      xbi_data[DESC_STREAM_LSB +: 8] = response_stream;
-      xbi_data[DESC_HIT] = response_hit;
+  // Lookups in flight per kind. A retried decision can still be open when the next frame of
+  // its kind sends its request, so we count them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        pending[kind] <= 2'd0;
+      end
+    end else begin
+      for (int kind = 0; kind < 2; kind++) begin
+        assert (!(lookup_soon && lookup_soon_express == kind[0] && pending[kind] == 2'd3));
+        pending[kind] <= pending[kind] + 2'(lookup_soon && lookup_soon_express == kind[0])
+                         - 2'(resolve && waiting_kind == kind[0]);
+      end
     end
   end
 
@@ -444,8 +450,7 @@ module ing
       for (int kind = 0; kind < 2; kind++) begin
         decided[kind] <= 1'b0;
         action[kind] <= ACTION_DROP;
-        pending[kind] <= 1'b0;
-        length[kind] <= 12'd0;
+        length[kind] <= 11'd0;
         room[kind] <= 13'sd0;
         shortfall[kind] <= 8'sd0;
       end
@@ -455,8 +460,7 @@ module ing
       if (resolve) begin
         decided[waiting_kind] <= 1'b1;
         action[waiting_kind] <= response_action == ACTION_QUEUE && queue_reject ? ACTION_DROP : response_action;
-        pending[waiting_kind] <= 1'b0;
-        length[waiting_kind] <= 12'd0;
+        length[waiting_kind] <= 11'd0;
         room[waiting_kind] <= $signed({2'b00, response_limit});
         shortfall[waiting_kind] <= LENGTH_MIN;
       end
@@ -467,15 +471,12 @@ module ing
         if (word_queue && queue_reject) begin
           action[word_kind] <= ACTION_DROP;
         end
-        if (word[ENTRY_LAST]) begin
+        if (word_final) begin
           decided[word_kind] <= 1'b0;
         end
       end
       if (preempt_rollback) begin
         action[0] <= ACTION_DROP;
-      end
-      if (lookup_soon) begin
-        pending[lookup_soon_express] <= 1'b1;
       end
 
       if (held_valid) begin
@@ -495,7 +496,6 @@ module ing
       held_action <= sid_rsp_action;
       held_dest <= sid_rsp_dest;
       held_stream <= sid_rsp_stream;
-      held_hit <= sid_rsp_hit;
       held_metered <= sid_rsp_metered;
       held_max_sdu <= sid_rsp_max_sdu;
     end
@@ -525,7 +525,7 @@ module ing
   always_ff @(posedge clk) begin
     if (word_end) begin
       sid_end_stream <= pair ? response_stream : stream[word_kind];
-      sid_end_length <= length_after > 12'd2047 ? 11'd2047 : length_after[10:0];
+      sid_end_length <= length_after;
     end
   end
 

@@ -14,8 +14,6 @@ package tsn_pkg;
   localparam int DESC_PTP        = 35;
   localparam int DESC_TAGGED     = 36;
   localparam int DESC_QUEUED     = 37;
-  localparam int DESC_STREAM_LSB = 40;
-  localparam int DESC_HIT        = 48;
 
   // Lookup decisions
   localparam logic [1:0] ACTION_DROP    = 2'd0;
@@ -47,8 +45,8 @@ package tsn_pkg;
   // Egress buffer geometry
   localparam int PAGE_WORDS   = 16;
   localparam int PAGE_COUNT   = 64;
-  localparam int MAX_FRAME_PAGES = 12;
-  localparam int EXPRESS_RESERVE_PAGES = 24;
+  localparam int MAX_FRAME_PAGES = 13;
+  localparam int EXPRESS_RESERVE_PAGES = 26;
 
   // Allocator: cycles between two grants to one output
   localparam int GRANT_SPACING = 6;
