@@ -41,14 +41,14 @@ module mm_tx #(
   logic        item_data;
   logic        item_last;
   logic [3:0]  item_bytes;
-  logic [3:0]  next_bytes;
   logic        item_error;
   logic        item_truncated;
   logic        item_mcrc;
-  logic [63:0] head_word;
-  logic [63:0] head_corrected;
   logic [63:0] stage_word;
   logic [63:0] stage_corrected;
+  logic [63:0] stage_change;
+  logic [63:0] stage_increment;
+  logic        low_carry;
 
   mm_tx_select #(
     .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
@@ -80,7 +80,6 @@ module mm_tx #(
     .item_data(item_data),
     .item_last(item_last),
     .item_bytes(item_bytes),
-    .next_bytes(next_bytes),
     .item_error(item_error),
     .item_truncated(item_truncated),
     .item_mcrc(item_mcrc),
@@ -92,14 +91,16 @@ module mm_tx #(
     .rst_n(rst_n),
     .start(ptp_start),
     .express_descriptor(express_descriptor),
-    .express_head(eg_express_data[36:0]),
-    .preempt_head(eg_preempt_data[36:0]),
+    .data_express(data_express),
+    .express_head(eg_express_data[47:0]),
+    .preempt_head(eg_preempt_data[47:0]),
     .ptp_cycles(ptp_cycles),
     .cfg_ns_per_cycle(cfg_ns_per_cycle),
-    .head_word(head_word),
-    .head_corrected(head_corrected),
     .stage_word(stage_word),
     .stage_corrected(stage_corrected),
+    .stage_change(stage_change),
+    .stage_increment(stage_increment),
+    .low_carry(low_carry),
     .tx_ts_valid(tx_ts_valid)
   );
 
@@ -118,14 +119,14 @@ module mm_tx #(
     .item_data(item_data),
     .item_last(item_last),
     .item_bytes(item_bytes),
-    .next_bytes(next_bytes),
     .item_error(item_error),
     .item_truncated(item_truncated),
     .item_mcrc(item_mcrc),
-    .head_word(head_word),
-    .head_corrected(head_corrected),
     .stage_word(stage_word),
     .stage_corrected(stage_corrected),
+    .stage_change(stage_change),
+    .stage_increment(stage_increment),
+    .low_carry(low_carry),
     .start_allowed(start_allowed),
     .start_lane4(start_lane4),
     .pcs_txd(pcs_txd),

@@ -1,10 +1,17 @@
 // CRC-32 of the transmitted data bytes, with the context of the open preemptable frame
+//
+// The CRC runs over the stage word as it came from the channel, and the bits that the PTP
+// correction changes are added one word later through the matrix of two full words, which is
+// exact because the update is linear. A short last word gets its data share and its state share
+// side by side from registers in the cycle of its FCS.
 module mm_tx_crc (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic [63:0] data,
   input  logic [3:0]  bytes,
-  input  logic [63:0] head_data,
-  input  logic [3:0]  head_bytes,
+  input  logic [63:0] change,
+  input  logic [63:0] increment,
+  input  logic        carry,
   input  logic        update,
   input  logic        init,
   input  logic        restore,
@@ -14,13 +21,17 @@ module mm_tx_crc (
 
   logic [31:0] crc;
   logic [31:0] saved_crc;
+  logic [63:0] change_held;
+  logic [63:16] increment_held;
+  logic        carry_held;
+  logic [63:0] correction;
   logic [31:0] crc_full;
-  logic [31:0] head_four;
-  logic [31:0] head_after_four;
-  logic [31:0] head_rest;
-  logic [31:0] head_step [4];
-  logic [31:0] head_term;
-  logic [31:0] tail_term;
+  logic [31:0] correction_term;
+  logic [31:0] data_four;
+  logic [31:0] data_after_four;
+  logic [31:0] data_rest;
+  logic [31:0] data_step [4];
+  logic [31:0] data_term;
   logic [31:0] state_four;
   logic [31:0] state_after_four;
   logic [31:0] state_step [4];
@@ -57,54 +68,81 @@ module mm_tx_crc (
     return row;
   endfunction
 
-  // Full word, four bytes, and one to three bytes
+  // A change of the word before the last one, as seen after the last one
+  function automatic logic [63:0] correction_row(input int out_bit);
+    logic [63:0] row;
+    logic [31:0] column;
+    for (int in_bit = 0; in_bit < 64; in_bit++) begin
+      column = crc_bytes(crc_bytes(32'd0, 64'd1 << in_bit, 8), 64'd0, 8);
+      row[in_bit] = column[out_bit];
+    end
+    return row;
+  endfunction
+
+  // Full word, four bytes, one to three bytes, and the correction
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_matrix
     localparam logic [31:0] FULL_STATE = state_row(8, out_bit);
     localparam logic [63:0] FULL_DATA = data_row(8, out_bit);
     localparam logic [31:0] FOUR_STATE = state_row(4, out_bit);
     localparam logic [63:0] FOUR_DATA = data_row(4, out_bit);
+    localparam logic [63:0] CORRECTION = correction_row(out_bit);
 
     assign crc_full[out_bit] = ^(crc & FULL_STATE) ^ ^(data & FULL_DATA);
-    assign head_four[out_bit] = ^(head_data & FOUR_DATA);
+    assign correction_term[out_bit] = ^(correction & CORRECTION);
+    assign data_four[out_bit] = ^(data & FOUR_DATA);
     assign state_four[out_bit] = ^(crc & FOUR_STATE);
 
     for (genvar count = 1; count < 4; count++) begin : g_count
       localparam logic [31:0] STEP_STATE = state_row(count, out_bit);
       localparam logic [63:0] STEP_DATA = data_row(count, out_bit);
 
-      assign head_step[count][out_bit] = ^(head_after_four & STEP_STATE) ^ ^({32'd0, head_rest} & STEP_DATA);
+      assign data_step[count][out_bit] = ^(data_after_four & STEP_STATE) ^ ^({32'd0, data_rest} & STEP_DATA);
       assign state_step[count][out_bit] = ^(state_after_four & STEP_STATE);
     end
   end
 
-  // Data share of a last word of zero to seven bytes
-  // The update is linear, so we take the data's share from the channel head one cycle early and
-  // add only the state's share in the cycle of the FCS. Both run as four bytes or none, then up to
-  // three.
-  assign head_after_four = head_bytes[2] ? head_four : 32'd0;
-  assign head_rest = head_bytes[2] ? head_data[63:32] : head_data[31:0];
-  assign head_step[0] = head_after_four;
-  assign head_term = head_step[head_bytes[1:0]];
+  // Share of the data in a last word of zero to seven bytes
+  // The update is linear, so data and state are taken apart and added at the end. Both run as
+  // four bytes or none, then up to three.
+  assign data_after_four = bytes[2] ? data_four : 32'd0;
+  assign data_rest = bytes[2] ? data[63:32] : data[31:0];
+  assign data_step[0] = data_after_four;
+  assign data_term = data_step[bytes[1:0]];
 
-  always_ff @(posedge clk) begin
-    tail_term <= head_term;
-  end
-
-  // State share of the last word
+  // Share of the state
   assign state_after_four = bytes[2] ? state_four : crc;
   assign state_step[0] = state_after_four;
   assign state_term = state_step[bytes[1:0]];
 
-  assign crc_last = state_term ^ tail_term;
+  assign crc_last = state_term ^ data_term;
+
+  // Bits changed by the correction, with the carry that the channel head gave the high part
+  always_ff @(posedge clk) begin
+    change_held <= change;
+    increment_held <= increment[63:16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_held <= 1'b0;
+    end else begin
+      carry_held <= carry;
+    end
+  end
+
+  assign correction = carry_held ? change_held ^ {increment_held, 16'd0} : change_held;
 
   // Running CRC and the context of the interrupted frame
+  // The correction is left out of the FCS when the short last word holds it or follows it. Only a
+  // frame under 60 bytes can end there, because the correction field ends three words or more
+  // before the last word of any longer frame.
   always_ff @(posedge clk) begin
     if (init) begin
       crc <= 32'hFFFFFFFF;
     end else if (restore) begin
       crc <= saved_crc;
     end else if (update) begin
-      crc <= bytes[3] ? crc_full : crc_last;
+      crc <= bytes[3] ? crc_full ^ correction_term : crc_last;
     end
   end
 

@@ -3,8 +3,10 @@
 // Each stage item (a Start with its delimiter, or a data word) becomes bytes of a 16-lane window
 // at the frame's lane offset. Lanes 0 to 7 go to the port register, lanes 8 to 15 wait in the
 // pending word for the next cycle, so a lane-4 frame and the FCS or mCRC after a last word can run
-// into the following word. At the end of every packet the deficit idle count picks how far the
-// next Start must wait, which the selection reads before it pops a descriptor.
+// into the following word. The carry of the PTP correction is the only signal from the channel
+// head that reaches the port register, and it only flips bits at the end. At the end of every packet
+// the deficit idle count picks how far the next Start must wait, which the selection reads before
+// it pops a descriptor.
 module mm_tx_encode (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,14 +22,14 @@ module mm_tx_encode (
   input  logic        item_data,
   input  logic        item_last,
   input  logic [3:0]  item_bytes,
-  input  logic [3:0]  next_bytes,
   input  logic        item_error,
   input  logic        item_truncated,
   input  logic        item_mcrc,
-  output logic [63:0] head_word,
-  input  logic [63:0] head_corrected,
   output logic [63:0] stage_word,
   input  logic [63:0] stage_corrected,
+  input  logic [63:0] stage_change,
+  input  logic [63:0] stage_increment,
+  input  logic        low_carry,
   output logic        start_allowed,
   output logic        start_lane4,
   output logic [63:0] pcs_txd,
@@ -39,6 +41,7 @@ module mm_tx_encode (
   // Gap value that holds the next Start back until the packet's end is known
   localparam logic [2:0] GAP_BLOCKED = 3'd7;
 
+  logic [63:0] head_word;
   logic [63:0] stage_data;
   logic [31:0] crc_last;
   logic [31:0] fcs;
@@ -55,20 +58,21 @@ module mm_tx_encode (
   assign head_word = data_express ? eg_express_data : eg_preempt_data;
 
   always_ff @(posedge clk) begin
-    stage_data <= head_corrected;
+    stage_data <= head_word;
   end
 
   assign stage_word = stage_data;
 
   // FCS and mCRC
-  // A full last word is followed by an empty one, so the FCS always follows a short word. Such a
-  // word is never part of the correction field, which lets its CRC start from the uncorrected head.
+  // A full last word is followed by an empty one, so the FCS always follows a short word.
   mm_tx_crc u_crc (
     .clk(clk),
-    .data(stage_corrected),
+    .rst_n(rst_n),
+    .data(stage_data),
     .bytes(item_bytes),
-    .head_data(head_word),
-    .head_bytes(next_bytes),
+    .change(stage_change),
+    .increment(stage_increment),
+    .carry(low_carry),
     .update(item_data),
     .init(item_start && !item_continuation),
     .restore(item_start && item_continuation),
@@ -134,14 +138,16 @@ module mm_tx_encode (
     preamble[7] = delimiter;
   end
 
-  // Window of 16 lanes
+  // Window of 16 lanes, and the bits in it that the carry of the correction flips
   logic [7:0] window_byte [16];
   logic       window_control [16];
+  logic [7:0] window_increment [16];
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       window_byte[lane] = XGMII_IDLE;
       window_control[lane] = 1'b1;
+      window_increment[lane] = 8'd0;
 
       if (item_start) begin
         if (!item_lane4 && lane < 8) begin
@@ -154,8 +160,10 @@ module mm_tx_encode (
       end else if (item_data) begin
         if (!frame_lane4) begin
           {window_control[lane], window_byte[lane]} = data_lane(lane);
+          window_increment[lane] = increment_lane(lane);
         end else if (lane >= 4) begin
           {window_control[lane], window_byte[lane]} = data_lane(lane - 4);
+          window_increment[lane] = increment_lane(lane - 4);
         end
       end
     end
@@ -176,7 +184,34 @@ module mm_tx_encode (
     end
   endfunction
 
+  function automatic logic [7:0] increment_lane(input int position);
+    if (position < 8 && (!item_last || 4'(position) < item_bytes)) begin
+      return stage_increment[8 * (position % 8) +: 8];
+    end else begin
+      return 8'd0;
+    end
+  endfunction
+
   // Port register and pending word
+  // The carry of the correction picks between two finished words, because it comes last.
+  logic [7:0] port_byte [8];
+  logic [7:0] port_increment [8];
+  logic       port_control [8];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane < 4 ? pending_low : pending_high) begin
+        port_byte[lane] = pending_data[8 * lane +: 8];
+        port_increment[lane] = 8'd0;
+        port_control[lane] = pending_control[lane];
+      end else begin
+        port_byte[lane] = window_byte[lane];
+        port_increment[lane] = window_increment[lane];
+        port_control[lane] = window_control[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pcs_txd <= {8{XGMII_IDLE}};
@@ -185,13 +220,8 @@ module mm_tx_encode (
       pending_high <= 1'b0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
-        if (lane < 4 ? pending_low : pending_high) begin
-          pcs_txd[8 * lane +: 8] <= pending_data[8 * lane +: 8];
-          pcs_txc[lane] <= pending_control[lane];
-        end else begin
-          pcs_txd[8 * lane +: 8] <= window_byte[lane];
-          pcs_txc[lane] <= window_control[lane];
-        end
+        pcs_txd[8 * lane +: 8] <= low_carry ? port_byte[lane] ^ port_increment[lane] : port_byte[lane];
+        pcs_txc[lane] <= port_control[lane];
       end
 
       if (item_start) begin
@@ -209,7 +239,7 @@ module mm_tx_encode (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      pending_data[8 * lane +: 8] <= window_byte[lane + 8];
+      pending_data[8 * lane +: 8] <= low_carry ? window_byte[lane + 8] ^ window_increment[lane + 8] : window_byte[lane + 8];
       pending_control[lane] <= window_control[lane + 8];
     end
   end

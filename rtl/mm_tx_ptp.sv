@@ -1,45 +1,55 @@
 // Residence-time correction of PTP event messages and their transmit timestamp
 //
 // We add (t_tx - t_rx) * NS_PER_CYCLE to the big-endian correction field, which spans two data
-// words. The high part gets the product without its carry as its word enters the look-ahead stage,
-// and one cycle later the carry of the low part picks that value or its increment, so no adder sits
-// in front of the CRC. The multiply takes the two cycles between the descriptor and the high word.
+// words. Both parts are summed in the look-ahead stage from its own register. The high part is
+// summed twice, with and without the carry of the low part, and that carry is taken from the
+// channel head by a compare against a registered threshold, so only the choice waits for the head.
 module mm_tx_ptp (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
   input  logic        express_descriptor,
-  input  logic [36:0] express_head,
-  input  logic [36:0] preempt_head,
+  input  logic        data_express,
+  input  logic [47:0] express_head,
+  input  logic [47:0] preempt_head,
   input  logic [31:0] ptp_cycles,
   input  logic [23:0] cfg_ns_per_cycle,
-  input  logic [63:0] head_word,
-  output logic [63:0] head_corrected,
   input  logic [63:0] stage_word,
   output logic [63:0] stage_corrected,
+  output logic [63:0] stage_change,
+  output logic [63:0] stage_increment,
+  output logic        low_carry,
   output logic        tx_ts_valid
 );
 
   import tsn_pkg::*;
 
   logic [36:0] descriptor;
+  logic [31:0] receive_cycles;
   logic [31:0] residence;
   logic [43:0] partial_low;
   logic [43:0] partial_high;
   logic [55:0] product;
-  logic [4:0]  phase;
+  logic [5:0]  phase;
   logic        vlan_tagged;
   logic        high_phase;
   logic        low_phase;
 
-  // Residence in cycles
-  // The Start is on the pins two cycles after the pop, and ptp_cycles is two cycles late.
-  assign descriptor = express_descriptor ? express_head : preempt_head;
+  // Descriptor fields
+  assign descriptor = express_descriptor ? express_head[36:0] : preempt_head[36:0];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      residence <= ptp_cycles + 32'd4 - descriptor[DESC_CYCLES_LSB +: 32];
+      receive_cycles <= descriptor[DESC_CYCLES_LSB +: 32];
       vlan_tagged <= descriptor[DESC_TAGGED];
+    end
+  end
+
+  // Residence in cycles
+  // One cycle after the pop the Start is two cycles ahead, and ptp_cycles is two cycles late.
+  always_ff @(posedge clk) begin
+    if (phase[0]) begin
+      residence <= ptp_cycles + 32'd3 - receive_cycles;
     end
   end
 
@@ -48,85 +58,61 @@ module mm_tx_ptp (
   assign partial_high = residence * cfg_ns_per_cycle[23:12];
 
   always_ff @(posedge clk) begin
-    if (phase[0]) begin
+    if (phase[1]) begin
       product <= {12'd0, partial_low};
-    end else if (phase[1]) begin
+    end else if (phase[2]) begin
       product <= product + {partial_high, 12'd0};
     end
   end
 
-  // Word k of the frame is at the channel head while phase[k] is set
+  // Word k of the frame is at the channel head while phase[k] is set, and in the stage one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= {phase[3:0], start};
+      phase <= {phase[4:0], start};
     end
   end
 
-  assign high_phase = vlan_tagged ? phase[3] : phase[2];
-  assign low_phase = vlan_tagged ? phase[4] : phase[3];
+  assign high_phase = vlan_tagged ? phase[4] : phase[3];
+  assign low_phase = vlan_tagged ? phase[5] : phase[4];
 
   // Timestamp two cycles after the Start, when ptp_time shows the Start's cycle
   assign tx_ts_valid = phase[3];
 
+  // Carry of the low part while it is at the head
+  // The sum overflows exactly when the field exceeds the complement of the addend. Tagged frames
+  // use lanes 0 and 1 only, so the lower 32 bits of their threshold are all ones. Each channel has
+  // its own compare, so that the channel choice comes after it.
+  logic [47:0] express_field;
+  logic [47:0] preempt_field;
+  logic [47:0] carry_threshold;
+  logic        express_carry;
+  logic        preempt_carry;
+
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      express_field[47 - 8 * lane -: 8] = express_head[8 * lane +: 8];
+      preempt_field[47 - 8 * lane -: 8] = preempt_head[8 * lane +: 8];
+    end
+  end
+
+  assign carry_threshold = vlan_tagged ? {~product[15:0], 32'hFFFFFFFF} : ~product[47:0];
+  assign express_carry = express_field > carry_threshold;
+  assign preempt_carry = preempt_field > carry_threshold;
+  assign low_carry = high_phase && (data_express ? express_carry : preempt_carry);
+
   // High part: lanes 2 to 7 as one big-endian number, of which frames without a tag use lanes 6 and 7
-  logic [47:0] head_high;
-  logic [15:0] head_high_low;
-  logic        head_high_carry;
-  logic [31:0] head_high_upper;
-  logic [47:0] head_high_sum;
-
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      head_high[47 - 8 * lane -: 8] = head_word[8 * (lane + 2) +: 8];
-    end
-  end
-
-  assign {head_high_carry, head_high_low} = {1'b0, head_high[15:0]}
-                                          + {1'b0, (vlan_tagged ? product[31:16] : {8'd0, product[55:48]})};
-  assign head_high_upper = vlan_tagged ? head_high[47:16] + {8'd0, product[55:32]} + {31'd0, head_high_carry}
-                                       : head_high[47:16];
-  assign head_high_sum = {head_high_upper, head_high_low};
-
-  // Low part: lanes 0 to 5 as one big-endian number, of which tagged frames use lanes 0 and 1
-  logic [47:0] head_low;
-  logic [31:0] head_low_lower;
-  logic        head_low_lower_carry;
-  logic [15:0] head_low_upper;
-  logic        low_carry;
-  logic [47:0] head_low_sum;
-
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      head_low[47 - 8 * lane -: 8] = head_word[8 * lane +: 8];
-    end
-  end
-
-  assign {head_low_lower_carry, head_low_lower} = {1'b0, head_low[31:0]}
-                                                + {1'b0, (vlan_tagged ? 32'd0 : product[31:0])};
-  assign {low_carry, head_low_upper} = {1'b0, head_low[47:32]}
-                                     + {1'b0, (vlan_tagged ? product[15:0] : product[47:32])}
-                                     + {16'd0, head_low_lower_carry};
-  assign head_low_sum = {head_low_upper, head_low_lower};
-
-  always_comb begin
-    head_corrected = head_word;
-    for (int lane = 0; lane < 6; lane++) begin
-      if (high_phase) begin
-        head_corrected[8 * (lane + 2) +: 8] = head_high_sum[47 - 8 * lane -: 8];
-      end else if (low_phase) begin
-        head_corrected[8 * lane +: 8] = head_low_sum[47 - 8 * lane -: 8];
-      end
-    end
-  end
-
-  // Carry into the high part as its word leaves the look-ahead stage
   logic [47:0] stage_high;
-  logic [15:0] stage_high_low;
-  logic        stage_high_carry;
-  logic [31:0] stage_high_upper;
-  logic [47:0] stage_high_increment;
+  logic [15:0] high_addend;
+  logic [15:0] high_low_plain;
+  logic [15:0] high_low_plus;
+  logic        high_carry_plain;
+  logic        high_carry_plus;
+  logic [31:0] high_upper_plain;
+  logic [31:0] high_upper_plus;
+  logic [47:0] high_plain;
+  logic [47:0] high_plus;
 
   always_comb begin
     for (int lane = 0; lane < 6; lane++) begin
@@ -134,15 +120,46 @@ module mm_tx_ptp (
     end
   end
 
-  assign {stage_high_carry, stage_high_low} = {1'b0, stage_high[15:0]} + 17'd1;
-  assign stage_high_upper = (vlan_tagged && stage_high_carry) ? stage_high[47:16] + 32'd1 : stage_high[47:16];
-  assign stage_high_increment = {stage_high_upper, stage_high_low};
+  assign high_addend = vlan_tagged ? product[31:16] : {8'd0, product[55:48]};
+  assign {high_carry_plain, high_low_plain} = {1'b0, stage_high[15:0]} + {1'b0, high_addend};
+  assign {high_carry_plus, high_low_plus} = {1'b0, stage_high[15:0]} + {1'b0, high_addend} + 17'd1;
+  assign high_upper_plain = vlan_tagged ? stage_high[47:16] + {8'd0, product[55:32]} + {31'd0, high_carry_plain}
+                                        : stage_high[47:16];
+  assign high_upper_plus = vlan_tagged ? stage_high[47:16] + {8'd0, product[55:32]} + {31'd0, high_carry_plus}
+                                       : stage_high[47:16];
+  assign high_plain = {high_upper_plain, high_low_plain};
+  assign high_plus = {high_upper_plus, high_low_plus};
+
+  // Low part: lanes 0 to 5 as one big-endian number, of which tagged frames use lanes 0 and 1
+  logic [47:0] stage_low;
+  logic [31:0] low_lower;
+  logic        low_lower_carry;
+  logic [15:0] low_upper;
+  logic [47:0] low_sum;
 
   always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      stage_low[47 - 8 * lane -: 8] = stage_word[8 * lane +: 8];
+    end
+  end
+
+  assign {low_lower_carry, low_lower} = {1'b0, stage_low[31:0]} + {1'b0, (vlan_tagged ? 32'd0 : product[31:0])};
+  assign low_upper = stage_low[47:32] + (vlan_tagged ? product[15:0] : product[47:32]) + {15'd0, low_lower_carry};
+  assign low_sum = {low_upper, low_lower};
+
+  // Stage word without the low part's carry, the bits it changes, and the bits that the carry flips
+  always_comb begin
     stage_corrected = stage_word;
-    if (low_phase && low_carry) begin
-      for (int lane = 0; lane < 6; lane++) begin
-        stage_corrected[8 * (lane + 2) +: 8] = stage_high_increment[47 - 8 * lane -: 8];
+    stage_change = '0;
+    stage_increment = '0;
+    for (int lane = 0; lane < 6; lane++) begin
+      if (high_phase) begin
+        stage_corrected[8 * (lane + 2) +: 8] = high_plain[47 - 8 * lane -: 8];
+        stage_change[8 * (lane + 2) +: 8] = high_plain[47 - 8 * lane -: 8] ^ stage_high[47 - 8 * lane -: 8];
+        stage_increment[8 * (lane + 2) +: 8] = high_plain[47 - 8 * lane -: 8] ^ high_plus[47 - 8 * lane -: 8];
+      end else if (low_phase) begin
+        stage_corrected[8 * lane +: 8] = low_sum[47 - 8 * lane -: 8];
+        stage_change[8 * lane +: 8] = low_sum[47 - 8 * lane -: 8] ^ stage_low[47 - 8 * lane -: 8];
       end
     end
   end

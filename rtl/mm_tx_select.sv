@@ -35,7 +35,6 @@ module mm_tx_select #(
   output logic        item_data,
   output logic        item_last,
   output logic [3:0]  item_bytes,
-  output logic [3:0]  next_bytes,
   output logic        item_error,
   output logic        item_truncated,
   output logic        item_mcrc,
@@ -73,6 +72,7 @@ module mm_tx_select #(
   logic        resume;
   logic [3:0]  express_bytes;
   logic [3:0]  preempt_bytes;
+  logic        limit_word;
   logic        truncate;
   logic        fragment_long;
   logic        remainder_long;
@@ -81,6 +81,7 @@ module mm_tx_select #(
   logic        end_error;
   logic        express_full_last;
   logic        preempt_full_last;
+  logic [3:0]  next_bytes;
 
   // Requests
   assign express_descriptor = eg_express_valid && eg_express_ctrl[CTRL_FIRST];
@@ -101,9 +102,9 @@ module mm_tx_select #(
   assign preempt_full_last = eg_preempt_ctrl[CTRL_LAST] && preempt_bytes[3];
 
   // Truncation at MAX_SDU, which only a cut-through frame of unknown length can reach
-  assign truncate = express_cut_through
-                 && express_words == express_limit[10:3]
-                 && express_bytes > {1'b0, express_limit[2:0]};
+  assign limit_word = express_cut_through && express_words == express_limit[10:3];
+  assign truncate = limit_word
+                 && (!eg_express_ctrl[CTRL_LAST] || eg_express_ctrl[CTRL_BYTES +: 3] >= express_limit[2:0]);
 
   // Preemption after (1 + add_frag_size) x 64 - 4 bytes of the fragment, with 60 bytes left
   assign fragment_long = fragment_words >= {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};
@@ -117,7 +118,7 @@ module mm_tx_select #(
   assign ptp_start = (start_express && eg_express_data[DESC_PTP]) || (start_preempt && eg_preempt_data[DESC_PTP]);
   assign data_express = mode == MODE_EXPRESS || mode == MODE_DISCARD;
 
-  // Bytes of the next item, which the CRC also takes from the channel head
+  // Bytes of the next item
   always_comb begin
     if (mode == MODE_EXPRESS && truncate) begin
       next_bytes = {1'b0, express_limit[2:0]};
