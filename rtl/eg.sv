@@ -18,8 +18,7 @@ module eg #(
   input  logic [87:0]   cfg_max_sdu,
   input  logic [55:0]   cfg_class_pages,
   input  logic [7:0]    gate_open,
-  input  logic [7:0]    gate_next,
-  input  logic [23:0]   gate_remaining_ns,
+  input  logic [87:0]   gate_close_ns,
   output logic          eg_express_valid,
   output logic [63:0]   eg_express_data,
   output logic [7:0]    eg_express_ctrl,
@@ -58,13 +57,13 @@ module eg #(
   logic [2:0][7:0]  write_row;
   logic             desc_valid;
   logic [2:0]       desc_class;
+  logic [1:0]       desc_start;
   logic             desc_alloc;
   logic             cut_desc_valid;
   logic [1:0]       cut_desc_lane;
   logic [2:0]       cut_desc_class;
   logic [5:0]       prefetch_request;
   logic [5:0][5:0]  prefetch_page;
-  logic [5:0][5:0]  prefetch_frame;
   logic [5:0]       prefetch_grant;
   logic [5:0]       alloc_page;
   logic             alloc_valid;
@@ -108,13 +107,13 @@ module eg #(
     .write_row(write_row),
     .desc_valid(desc_valid),
     .desc_class(desc_class),
+    .desc_start(desc_start),
     .desc_alloc(desc_alloc),
     .cut_desc_valid(cut_desc_valid),
     .cut_desc_lane(cut_desc_lane),
     .cut_desc_class(cut_desc_class),
     .prefetch_request(prefetch_request),
     .prefetch_page(prefetch_page),
-    .prefetch_frame(prefetch_frame),
     .event_valid(event_valid),
     .event_type(event_type),
     .event_frame(event_frame),
@@ -137,6 +136,7 @@ module eg #(
 
   // Page store and credits
   logic [63:0][5:0] next_page;
+  logic [63:0][1:0] frame_start;
   logic             release_express_valid;
   logic [5:0]       release_express_frame;
   logic [2:0]       release_express_class;
@@ -151,6 +151,7 @@ module eg #(
   logic [5:0]       drain_frame;
   logic [2:0]       drain_class;
   logic [10:0]      drain_length;
+  logic             drain_whole;
   logic             drain_ack;
 
   eg_pages #(
@@ -162,10 +163,10 @@ module eg #(
     .cfg_class_pages(cfg_class_pages),
     .desc_valid(desc_valid),
     .desc_class(desc_class),
+    .desc_start(desc_start),
     .desc_alloc(desc_alloc),
     .prefetch_request(prefetch_request),
     .prefetch_page(prefetch_page),
-    .prefetch_frame(prefetch_frame),
     .event_valid(event_valid),
     .event_type(event_type),
     .event_frame(event_frame),
@@ -185,6 +186,7 @@ module eg #(
     .drain_frame(drain_frame),
     .drain_class(drain_class),
     .drain_length(drain_length),
+    .drain_whole(drain_whole),
     .release_express_ack(release_express_ack),
     .release_preempt_ack(release_preempt_ack),
     .drain_ack(drain_ack),
@@ -192,34 +194,34 @@ module eg #(
     .alloc_valid(alloc_valid),
     .prefetch_grant(prefetch_grant),
     .next_page(next_page),
+    .frame_start(frame_start),
     .xbo_credit(xbo_credit)
   );
 
-  // Gate states ahead
-  // The scaled remaining time is registered, and a frame is judged with 20 more bytes (16 ns),
-  // so the result still holds two cycles later unless a gate bit changes, which marks a new
-  // gate entry or a new list.
-  logic [26:0] remaining_scaled;
-  logic [7:0]  gate_open_before;
-  logic [7:0]  gate_next_before;
-  logic [7:0]  gate_steady;
-  logic [7:0]  bypass_guard;
+  // Gate times
+  // The guard band test is registered with 7 ns of margin, which covers one cycle of a falling
+  // close time, so the head valid only waits for gate bits. A saturated close time is taken in
+  // the cycle itself, because it passes the longest frame only then.
+  logic [7:0][13:0] close_scaled;
+  logic [7:0]       gate_saturated;
+  logic [7:0]       bypass_pass;
 
-  assign gate_steady = gate_open & gate_open_before & ~(gate_next ^ gate_next_before);
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      logic [10:0] close;
+      close = gate_close_ns[11*class_index +: 11];
+      close_scaled[class_index] = {1'b0, close, 2'b00} + {3'b000, close};
+      gate_saturated[class_index] = gate_open[class_index] && close == 11'd1248;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_open_before <= 8'd0;
-      gate_next_before <= 8'd0;
-      bypass_guard <= 8'd0;
-      remaining_scaled <= 27'd0;
+      bypass_pass <= 8'd0;
     end else begin
-      remaining_scaled <= {1'b0, gate_remaining_ns, 2'b00} + {3'b000, gate_remaining_ns};
-      gate_open_before <= gate_open;
-      gate_next_before <= gate_next;
       for (int class_index = 0; class_index < 8; class_index++) begin
-        bypass_guard[class_index] <= gate_next[class_index]
-          || remaining_scaled >= 27'({(12'(cfg_max_sdu[11*class_index +: 11]) + 12'd44), 2'b00});
+        bypass_pass[class_index] <= close_scaled[class_index]
+          >= {(12'(cfg_max_sdu[11*class_index +: 11]) + 12'd24), 2'b00} + 14'd35;
       end
     end
   end
@@ -254,14 +256,15 @@ module eg #(
     .cfg_cqf_period(cfg_cqf_period),
     .cfg_max_sdu(cfg_max_sdu),
     .gate_open(gate_open),
-    .gate_next(gate_next),
-    .remaining_scaled(remaining_scaled),
+    .gate_saturated(gate_saturated),
+    .close_scaled(close_scaled),
     .event_valid(event_valid),
     .event_type(event_type),
     .event_frame(event_frame),
     .event_class(event_class),
     .event_length(event_length),
     .event_error(event_error),
+    .event_pages(event_pages),
     .pop_express_valid(dequeue_express_valid),
     .pop_express_class(dequeue_express_class),
     .pop_preempt_valid(dequeue_preempt_valid),
@@ -283,7 +286,8 @@ module eg #(
     .drain_valid(drain_valid),
     .drain_frame(drain_frame),
     .drain_class(drain_class),
-    .drain_length(drain_length)
+    .drain_length(drain_length),
+    .drain_whole(drain_whole)
   );
 
   // Channels
@@ -342,10 +346,11 @@ module eg #(
     .class_ready(class_ready),
     .class_head(class_head),
     .cfg_max_sdu(cfg_max_sdu),
-    .gate_steady(gate_steady),
-    .gate_next(gate_next),
-    .remaining_scaled(remaining_scaled),
+    .gate_open(gate_open),
+    .gate_saturated(gate_saturated),
+    .close_scaled(close_scaled),
     .next_page(next_page),
+    .frame_start(frame_start),
     .live_valid(live_valid),
     .live_frame(live_frame),
     .live_arrived(live_arrived),
@@ -401,10 +406,11 @@ module eg #(
     .class_ready(class_ready),
     .class_head(class_head),
     .cfg_max_sdu(cfg_max_sdu),
-    .gate_steady(gate_steady),
-    .gate_next(gate_next),
-    .remaining_scaled(remaining_scaled),
+    .gate_open(gate_open),
+    .gate_saturated(gate_saturated),
+    .close_scaled(close_scaled),
     .next_page(next_page),
+    .frame_start(frame_start),
     .live_valid(6'd0),
     .live_frame(live_frame),
     .live_arrived(live_arrived),
@@ -569,7 +575,8 @@ module eg #(
   logic [7:0]  lane_ctrl;
 
   assign bypass_offer = cut_desc_valid && express_idle && !bypass_active && !express_waiting
-                     && bypass_guard[cut_desc_class] && gate_steady[cut_desc_class];
+                     && (gate_saturated[cut_desc_class]
+                         || (gate_open[cut_desc_class] && bypass_pass[cut_desc_class]));
   assign bypass_taken = bypass_offer && tx_express_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -630,7 +637,7 @@ module eg #(
       eg_event <= 2'b00;
     end else begin
       eg_event[0] <= event_valid && event_type == EVENT_DROP;
-      eg_event[1] <= drain_ack;
+      eg_event[1] <= drain_ack && !drain_whole;
     end
   end
 

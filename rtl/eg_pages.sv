@@ -1,7 +1,7 @@
-// Page store of the egress buffer with the free map, page chains, page owners,
-// reservations and admission credits. Every page carries the first page of its
-// frame as its owner, so we free a whole frame in one cycle by comparison. One
-// page is allocated a cycle, descriptors first.
+// Page store of the egress buffer with the free map, page chains, reservations
+// and admission credits. A released frame is freed by walking its chain from its
+// first page, one page a cycle, and the next release waits until the walk is done.
+// One page is allocated a cycle, descriptors first.
 module eg_pages #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -11,10 +11,10 @@ module eg_pages #(
   input  logic [55:0]       cfg_class_pages,
   input  logic              desc_valid,
   input  logic [2:0]        desc_class,
+  input  logic [1:0]        desc_start,
   input  logic              desc_alloc,
   input  logic [5:0]        prefetch_request,
   input  logic [5:0][5:0]   prefetch_page,
-  input  logic [5:0][5:0]   prefetch_frame,
   input  logic              event_valid,
   input  logic [2:0]        event_type,
   input  logic [5:0]        event_frame,
@@ -34,6 +34,7 @@ module eg_pages #(
   input  logic [5:0]        drain_frame,
   input  logic [2:0]        drain_class,
   input  logic [10:0]       drain_length,
+  input  logic              drain_whole,
   output logic              release_express_ack,
   output logic              release_preempt_ack,
   output logic              drain_ack,
@@ -41,6 +42,7 @@ module eg_pages #(
   output logic              alloc_valid,
   output logic [5:0]        prefetch_grant,
   output logic [63:0][5:0]  next_page,
+  output logic [63:0][1:0]  frame_start,
   output logic [7:0]        xbo_credit
 );
 
@@ -51,7 +53,9 @@ module eg_pages #(
   localparam logic [2:0] EVENT_BYPASS   = 3'd4;
 
   logic [63:0]      page_free;
-  logic [63:0][5:0] owner;
+  logic             walk_busy;
+  logic [5:0]       walk_page;
+  logic [3:0]       walk_count;
   logic [6:0]       free_count;
   logic [6:0]       reserved;
   logic [TRAFFIC_CLASSES-1:0][6:0] held;
@@ -59,17 +63,15 @@ module eg_pages #(
 
   logic             grant_desc;
   logic             allocate;
-  logic [5:0]       owner_new;
   logic [5:0]       link_page;
   logic             event_end;
-  logic             event_drop;
   logic             event_whole;
   logic             release_valid;
   logic [5:0]       release_frame;
   logic [2:0]       release_class;
   logic [10:0]      release_length;
   logic [3:0]       release_pages;
-  logic [63:0]      release_match;
+  logic             release_whole;
   logic [63:0]      free_next;
   logic [5:0]       first_free;
   logic             first_free_valid;
@@ -102,32 +104,30 @@ module eg_pages #(
   assign allocate = grant_desc || prefetch_grant != 6'd0;
 
   always_comb begin
-    owner_new = alloc_page;
     link_page = 6'd0;
     for (int writer = 0; writer < 6; writer++) begin
       if (prefetch_grant[writer]) begin
-        owner_new = prefetch_frame[writer];
         link_page = prefetch_page[writer];
       end
     end
   end
 
   // Frame release
-  // Dropped and bypassed frames go first at their end, then sent frames, then overruns.
+  // Sent frames go first, then dropped frames and overruns from the drain.
   assign event_end = event_valid && event_type != EVENT_LINK_CUT;
   assign event_whole = event_type == EVENT_DROP || event_type == EVENT_BYPASS;
-  assign event_drop = event_valid && event_whole && event_pages != 4'd0;
 
   always_comb begin
     release_express_ack = 1'b0;
     release_preempt_ack = 1'b0;
     drain_ack = 1'b0;
-    release_valid = 1'b1;
-    release_frame = event_frame;
-    release_class = event_class;
+    release_valid = !walk_busy;
+    release_whole = 1'b0;
+    release_frame = release_express_frame;
+    release_class = release_express_class;
     release_length = release_express_length;
-    if (event_drop) begin
-      release_frame = event_frame;
+    if (walk_busy) begin
+      release_valid = 1'b0;
     end else if (release_express_valid) begin
       release_express_ack = 1'b1;
       release_frame = release_express_frame;
@@ -140,6 +140,7 @@ module eg_pages #(
       release_length = release_preempt_length;
     end else if (drain_valid) begin
       drain_ack = 1'b1;
+      release_whole = drain_whole;
       release_frame = drain_frame;
       release_class = drain_class;
       release_length = drain_length;
@@ -149,20 +150,42 @@ module eg_pages #(
   end
 
   // Pages of a frame
-  assign release_pages = 4'((12'(release_length) + 12'd135) >> 7);
+  assign release_pages = 4'((12'(release_length) + 12'd135 + {7'd0, frame_start[release_frame], 3'd0}) >> 7);
 
-  always_comb begin
-    for (int index = 0; index < 64; index++) begin
-      release_match[index] = release_valid && !page_free[index] && owner[index] == release_frame;
+  // Chain walk
+  logic [5:0] walk_from;
+
+  assign walk_from = walk_busy ? walk_page : release_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_busy <= 1'b0;
+      walk_page <= 6'd0;
+      walk_count <= 4'd0;
+    end else begin
+      if (walk_busy) begin
+        walk_busy <= walk_count != 4'd1;
+        walk_count <= walk_count - 4'd1;
+      end else if (release_valid) begin
+        walk_busy <= release_pages > 4'd1;
+        walk_count <= release_pages - 4'd1;
+      end
+      walk_page <= next_page[walk_from];
     end
   end
 
   always_comb begin
-    free_next = page_free | release_match;
+    free_next = page_free;
+    if (release_valid) begin
+      free_next[release_frame] = 1'b1;
+    end
+    if (walk_busy) begin
+      free_next[walk_page] = 1'b1;
+    end
     if (allocate) begin
       free_next[alloc_page] = 1'b0;
     end
-    if (event_end && !event_drop && event_return) begin
+    if (event_end && event_return) begin
       free_next[event_return_page] = 1'b1;
     end
   end
@@ -200,8 +223,8 @@ module eg_pages #(
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 64; index++) begin
-      if (allocate && 32'(alloc_page) == index) begin
-        owner[index] <= owner_new;
+      if (grant_desc && 32'(alloc_page) == index) begin
+        frame_start[index] <= desc_start;
       end
       if (prefetch_grant != 6'd0 && 32'(link_page) == index) begin
         next_page[index] <= alloc_page;
@@ -210,12 +233,12 @@ module eg_pages #(
   end
 
   // Accounting
-  // A frame holds 12 pages from its descriptor to its end, and then only the pages it kept.
+  // A frame holds 13 pages from its descriptor to its end, and then only the pages it kept.
   assign event_kept = event_whole ? 4'd0 : event_pages - {3'd0, event_return};
   assign event_unreserve = 4'(MAX_FRAME_PAGES) - event_pages;
-  assign pages_freed = (event_end && !event_drop && event_return ? 4'd1 : 4'd0)
-                     + (event_drop ? event_pages : 4'd0)
-                     + (release_valid && !event_drop ? release_pages : 4'd0);
+  assign pages_freed = (event_end && event_return ? 4'd1 : 4'd0)
+                     + (release_valid ? 4'd1 : 4'd0)
+                     + (walk_busy ? 4'd1 : 4'd0);
 
   // The counters follow a cycle late, which the grant spacing covers.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,7 +262,7 @@ module eg_pages #(
       count_end_class <= event_class;
       count_end_kept <= event_kept;
       count_unreserve <= event_unreserve;
-      count_release <= release_valid && !event_drop;
+      count_release <= release_valid && !release_whole;
       count_release_class <= release_class;
       count_release_pages <= release_pages;
       count_freed <= pages_freed;
@@ -283,7 +306,7 @@ module eg_pages #(
   end
 
   // Credits
-  assign room = {1'b0, free_count} >= {1'b0, reserved} + 8'd12;
+  assign room = {1'b0, free_count} >= {1'b0, reserved} + 8'(MAX_FRAME_PAGES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,7 +317,8 @@ module eg_pages #(
           xbo_credit[class_index] <= room
             && (!cfg_preempt_class[class_index]
                 || (held_preempt <= 7'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
-                    && 8'(held[class_index % TRAFFIC_CLASSES]) + 8'd12 <= 8'(cfg_class_pages[7*class_index +: 7])));
+                    && 8'(held[class_index % TRAFFIC_CLASSES]) + 8'(MAX_FRAME_PAGES)
+                       <= 8'(cfg_class_pages[7*class_index +: 7])));
         end else begin
           xbo_credit[class_index] <= 1'b0;
         end

@@ -20,10 +20,11 @@ module eg_prefetch #(
   input  logic [7:0]        class_ready,
   input  logic [7:0][5:0]   class_head,
   input  logic [87:0]       cfg_max_sdu,
-  input  logic [7:0]        gate_steady,
-  input  logic [7:0]        gate_next,
-  input  logic [26:0]       remaining_scaled,
+  input  logic [7:0]        gate_open,
+  input  logic [7:0]        gate_saturated,
+  input  logic [7:0][13:0]  close_scaled,
   input  logic [63:0][5:0]  next_page,
+  input  logic [63:0][1:0]  frame_start,
   input  logic [5:0]        live_valid,
   input  logic [5:0][5:0]   live_frame,
   input  logic [5:0][7:0]   live_arrived,
@@ -110,6 +111,7 @@ module eg_prefetch #(
   logic              withdraw;
   logic              class_ok;
   logic              guard;
+  logic              guard_short;
   logic [10:0]       guard_length;
   logic [13:0]       guard_needed;
   logic              complete;
@@ -143,9 +145,10 @@ module eg_prefetch #(
         ended_frame_age = ended_age[writer];
       end
     end
-    // The last three words of an ended frame commit one a cycle.
-    if (known && ended_match) begin
-      limit = total - 8'd3 + 8'(ended_frame_age);
+    // The last three words of an ended frame commit one a cycle. The ended length is used
+    // even before it is copied, so the limit does not drop in the cycle after the last word.
+    if (ended_match) begin
+      limit = 8'((12'(ended_frame_length) + 12'd7) >> 3) - 8'd2 + 8'(ended_frame_age);
     end else if (known) begin
       limit = total;
     end else if (live_match) begin
@@ -179,15 +182,15 @@ module eg_prefetch #(
   assign read_patch = index == 8'd0 && !cut;
 
   // Presentation
-  // The priority decision is taken a cycle late. The guard band is judged ahead with a margin
-  // that holds while the gate states stay as they were, so the head valid only waits for single
-  // gate bits and registers.
+  // The priority decision is taken a cycle late. The guard band is judged a cycle ahead, so the
+  // head valid only waits for single gate bits and registers.
   assign still_picked = pick_valid && pick_class == frame_class && pick_frame == frame;
   assign complete = known && index == total && credit == fill;
   assign guard_length = cut ? cfg_max_sdu[11*frame_class +: 11] : length;
-  assign guard_needed = {(12'(guard_length) + 12'd44), 2'b00};
-  assign class_ok = class_ready[frame_class] && class_head[frame_class] == frame && guard
-                 && gate_steady[frame_class];
+  assign guard_needed = {(12'(guard_length) + 12'd24), 2'b00} + 14'd35;
+  assign class_ok = class_ready[frame_class] && class_head[frame_class] == frame
+                 && ((gate_open[frame_class] && guard)
+                     || (gate_saturated[frame_class] && guard_short));
   assign present = state == STATE_LOAD && ready && class_ok && !withdraw;
   assign head_valid = fill != '0 && (!fifo_ctrl[CTRL_FIRST] || present);
   assign head_data = fifo_data;
@@ -227,6 +230,7 @@ module eg_prefetch #(
       ready <= 1'b0;
       withdraw <= 1'b0;
       guard <= 1'b0;
+      guard_short <= 1'b0;
       limit_before <= 8'd0;
       dequeue_valid <= 1'b0;
       dequeue_class <= 3'd0;
@@ -234,7 +238,8 @@ module eg_prefetch #(
       dequeue_valid <= popped;
       dequeue_class <= frame_class;
       ready <= state == STATE_LOAD && !flush && still_picked && (32'(fill) == DEPTH || complete);
-      guard <= gate_next[frame_class] || remaining_scaled >= 27'(guard_needed);
+      guard <= close_scaled[frame_class] >= guard_needed;
+      guard_short <= guard_length <= 11'd1536;
       limit_before <= (state == STATE_IDLE || flush) ? 8'd0 : limit;
       withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped;
       if (release_ack) begin
@@ -248,7 +253,7 @@ module eg_prefetch #(
           frame_class <= pick_class;
           frame <= pick_frame;
           page <= pick_frame;
-          offset <= 4'd0;
+          offset <= {2'b00, frame_start[pick_frame]};
           index <= 8'd0;
           cut <= pick_cut;
           if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin

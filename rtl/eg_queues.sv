@@ -1,7 +1,8 @@
 // Class queues of the egress, two per class for cyclic queuing, and the strict
 // priority selection with the guard band. The queues are frame lists in flops,
 // with each frame entered under its first page. At a swap we mark the frames left
-// in the old sending queue and drop them one a cycle from its head.
+// in the old sending queue and drop them one at a time from its head. Dropped and
+// bypassed frames wait in one more queue until their pages are freed.
 module eg_queues #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -12,14 +13,15 @@ module eg_queues #(
   input  logic [31:0]       cfg_cqf_period,
   input  logic [87:0]       cfg_max_sdu,
   input  logic [7:0]        gate_open,
-  input  logic [7:0]        gate_next,
-  input  logic [26:0]       remaining_scaled,
+  input  logic [7:0]        gate_saturated,
+  input  logic [7:0][13:0]  close_scaled,
   input  logic              event_valid,
   input  logic [2:0]        event_type,
   input  logic [5:0]        event_frame,
   input  logic [2:0]        event_class,
   input  logic [10:0]       event_length,
   input  logic              event_error,
+  input  logic [3:0]        event_pages,
   input  logic              pop_express_valid,
   input  logic [2:0]        pop_express_class,
   input  logic              pop_preempt_valid,
@@ -41,15 +43,19 @@ module eg_queues #(
   output logic              drain_valid,
   output logic [5:0]        drain_frame,
   output logic [2:0]        drain_class,
-  output logic [10:0]       drain_length
+  output logic [10:0]       drain_length,
+  output logic              drain_whole
 );
 
-  localparam int QUEUES = 2 * TRAFFIC_CLASSES;
-  localparam int QUEUE_BITS = 4;
+  localparam int QUEUES = 2 * TRAFFIC_CLASSES + 1;
+  localparam int QUEUE_BITS = 5;
+  localparam logic [QUEUE_BITS-1:0] DROP_QUEUE = QUEUE_BITS'(2 * TRAFFIC_CLASSES);
 
   localparam logic [2:0] EVENT_LINK_CUT = 3'd0;
   localparam logic [2:0] EVENT_STORED   = 3'd1;
   localparam logic [2:0] EVENT_CUT_DONE = 3'd2;
+  localparam logic [2:0] EVENT_DROP     = 3'd3;
+  localparam logic [2:0] EVENT_BYPASS   = 3'd4;
 
   // Frame table, indexed by first page
   logic [63:0][5:0]  frame_next;
@@ -64,11 +70,11 @@ module eg_queues #(
   logic [QUEUES-1:0]       filled;
   logic [QUEUES-1:0]       single;
   logic [QUEUES-1:0]       doomed;
-  logic [QUEUES-1:0][5:0]  doomed_last;
+  logic [QUEUES-2:0][5:0]  doomed_last;
   logic [QUEUES-1:0][10:0] head_length;
-  logic [QUEUES-1:0]       head_cut;
-  logic [QUEUES-1:0]       head_done;
-  logic [QUEUES-1:0]       head_error;
+  logic [QUEUES-2:0]       head_cut;
+  logic [QUEUES-2:0]       head_done;
+  logic [QUEUES-2:0]       head_error;
 
   logic                    role;
   logic [15:0]             count_low;
@@ -84,6 +90,7 @@ module eg_queues #(
   logic                    link;
   logic [QUEUE_BITS-1:0]   link_queue;
   logic                    link_cut;
+  logic                    link_drop;
   logic                    pop;
   logic [QUEUE_BITS-1:0]   pop_queue;
   logic                    serve_express;
@@ -109,10 +116,11 @@ module eg_queues #(
   endfunction
 
   // Links
-  assign link = event_valid && (event_type == EVENT_LINK_CUT || event_type == EVENT_STORED);
+  assign link_drop = (event_type == EVENT_DROP || event_type == EVENT_BYPASS) && event_pages != 4'd0;
+  assign link = event_valid && (event_type == EVENT_LINK_CUT || event_type == EVENT_STORED || link_drop);
   assign link_cut = event_type == EVENT_LINK_CUT;
-  assign link_queue = queue_of(event_class,
-                               event_type == EVENT_STORED && cfg_cqf_enable[event_class] && !role);
+  assign link_queue = link_drop ? DROP_QUEUE
+                    : queue_of(event_class, event_type == EVENT_STORED && cfg_cqf_enable[event_class] && !role);
 
   // Pops
   // The express channel goes first, then the preemptable one, then overrun drops.
@@ -130,10 +138,12 @@ module eg_queues #(
     end
   end
 
+  assign drain_whole = drain_queue == DROP_QUEUE;
+
   assign drain_valid = drain_found && !express_pending && !preempt_pending
                     && !(refresh_valid && refresh_queue == drain_queue);
   assign drain_frame = head[drain_queue];
-  assign drain_class = 3'(drain_queue >> 1);
+  assign drain_class = drain_queue[3:1];
   assign drain_length = head_length[drain_queue];
 
   assign pop = serve_express || serve_preempt || drain_ack;
@@ -225,29 +235,38 @@ module eg_queues #(
             && (!filled[queue] || (pop && 32'(pop_queue) == queue && single[queue]))) begin
           head[queue] <= event_frame;
           head_length[queue] <= event_length;
-          head_cut[queue] <= link_cut;
-          head_done[queue] <= !link_cut;
-          head_error[queue] <= 1'b0;
+          if (queue < QUEUES - 1) begin
+            head_cut[queue] <= link_cut;
+            head_done[queue] <= !link_cut;
+            head_error[queue] <= 1'b0;
+          end
         end else if (pop && 32'(pop_queue) == queue) begin
           head[queue] <= pop_next;
         end else if (refresh_valid && 32'(refresh_queue) == queue) begin
           head_length[queue] <= refresh_snoop ? event_length : frame_length[refresh_frame];
-          head_cut[queue] <= frame_cut[refresh_frame];
-          head_done[queue] <= refresh_snoop || frame_done[refresh_frame];
-          head_error[queue] <= refresh_snoop ? event_error : frame_error[refresh_frame];
-        end else if (cut_done && 32'(cut_done_queue) == queue && head[queue] == event_frame) begin
+          if (queue < QUEUES - 1) begin
+            head_cut[queue] <= frame_cut[refresh_frame];
+            head_done[queue] <= refresh_snoop || frame_done[refresh_frame];
+            head_error[queue] <= refresh_snoop ? event_error : frame_error[refresh_frame];
+          end
+        end else if (queue < QUEUES - 1 && cut_done && 32'(cut_done_queue) == queue
+                     && head[queue] == event_frame) begin
           head_length[queue] <= event_length;
           head_done[queue] <= 1'b1;
           head_error[queue] <= event_error;
         end
         // Frames popped by a channel are served before any drop, so the mark can end at the tail.
-        if (swap && cfg_cqf_enable[queue / 2] && (queue % 2) == 32'(role)) begin
-          doomed[queue] <= filled[queue] && !(pop && 32'(pop_queue) == queue && single[queue]);
-          doomed_last[queue] <= tail[queue];
-        end else if (pop && 32'(pop_queue) == queue && pop_frame == doomed_last[queue]) begin
-          doomed[queue] <= 1'b0;
+        if (queue < QUEUES - 1) begin
+          if (swap && cfg_cqf_enable[queue / 2] && (queue % 2) == 32'(role)) begin
+            doomed[queue] <= filled[queue] && !(pop && 32'(pop_queue) == queue && single[queue]);
+            doomed_last[queue] <= tail[queue];
+          end else if (pop && 32'(pop_queue) == queue && pop_frame == doomed_last[queue]) begin
+            doomed[queue] <= 1'b0;
+          end
         end
       end
+      doomed[QUEUES-1] <= (link && link_queue == DROP_QUEUE)
+                       || (filled[QUEUES-1] && !(pop && pop_queue == DROP_QUEUE && single[QUEUES-1]));
     end
   end
 
@@ -267,7 +286,7 @@ module eg_queues #(
           frame_done[entry] <= 1'b1;
           frame_error[entry] <= 1'b0;
           frame_length[entry] <= event_length;
-        end else if (event_type == EVENT_CUT_DONE) begin
+        end else begin
           frame_done[entry] <= 1'b1;
           frame_error[entry] <= event_error;
           frame_length[entry] <= event_length;
@@ -286,12 +305,12 @@ module eg_queues #(
       logic [13:0] needed;
       queue = queue_of(3'(class_index), cfg_cqf_enable[class_index] && role);
       send_queue[class_index] = queue;
-      length = head_cut[queue] ? cfg_max_sdu[11*class_index +: 11] : head_length[queue];
-      needed = {(12'(length) + 12'd24), 2'b00};
+      length = head_cut[4'(queue)] ? cfg_max_sdu[11*class_index +: 11] : head_length[queue];
+      needed = {(12'(length) + 12'd24), 2'b00} + 14'd35;
       eligible[class_index] = filled[queue] && !doomed[queue] && gate_open[class_index]
                            && !(refresh_valid && refresh_queue == queue)
                            && !(swap && cfg_cqf_enable[class_index])
-                           && (gate_next[class_index] || remaining_scaled >= 27'(needed));
+                           && (gate_saturated[class_index] || close_scaled[class_index] >= needed);
     end
   end
 
@@ -334,9 +353,9 @@ module eg_queues #(
 
   assign pick_express_frame = head[send_queue[pick_express_class]];
   assign pick_express_length = head_length[send_queue[pick_express_class]];
-  assign pick_express_cut = head_cut[send_queue[pick_express_class]];
-  assign pick_express_done = head_done[send_queue[pick_express_class]];
-  assign pick_express_error = head_error[send_queue[pick_express_class]];
+  assign pick_express_cut = head_cut[4'(send_queue[pick_express_class])];
+  assign pick_express_done = head_done[4'(send_queue[pick_express_class])];
+  assign pick_express_error = head_error[4'(send_queue[pick_express_class])];
   assign pick_preempt_frame = head[send_queue[pick_preempt_class]];
   assign pick_preempt_length = head_length[send_queue[pick_preempt_class]];
 

@@ -1,8 +1,9 @@
 // The six write contexts of the egress, one per lane and kind. Each context
 // writes its frame at consecutive word addresses and holds its next page ahead,
-// so a page crossing never waits for the allocator. Frame ends are held per
-// context and handed on one a cycle, reaching the other units in the fourth
-// cycle after the last word, when that word is in its bank.
+// so a page crossing never waits for the allocator. A frame starts in the bank
+// after the last word that its lane wrote, so its first page loses up to three
+// words. Frame ends are held per context and handed on one a cycle, reaching the
+// other units in the fourth cycle after the last word, when that word is in its bank.
 module eg_write #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -22,13 +23,13 @@ module eg_write #(
   output logic [2:0][7:0]   write_row,
   output logic              desc_valid,
   output logic [2:0]        desc_class,
+  output logic [1:0]        desc_start,
   output logic              desc_alloc,
   output logic              cut_desc_valid,
   output logic [1:0]        cut_desc_lane,
   output logic [2:0]        cut_desc_class,
   output logic [5:0]        prefetch_request,
   output logic [5:0][5:0]   prefetch_page,
-  output logic [5:0][5:0]   prefetch_frame,
   output logic              event_valid,
   output logic [2:0]        event_type,
   output logic [5:0]        event_frame,
@@ -54,6 +55,7 @@ module eg_write #(
   localparam logic [1:0] MODE_STORE   = 2'd0;
   localparam logic [1:0] MODE_BYPASS  = 2'd1;
   localparam logic [1:0] MODE_DISCARD = 2'd2;
+  localparam logic [1:0] MODE_CUT_OFF = 2'd3;
 
   localparam logic [2:0] EVENT_LINK_CUT = 3'd0;
   localparam logic [2:0] EVENT_STORED   = 3'd1;
@@ -74,6 +76,7 @@ module eg_write #(
   logic [5:0][7:0]  words;
   logic [5:0][3:0]  pages;
   logic [5:0][2:0]  since;
+  logic [2:0][1:0]  lane_bank;
 
   // Frame ends waiting
   logic [5:0]       end_valid;
@@ -102,6 +105,7 @@ module eg_write #(
   logic [5:0][5:0]  word_page;
   logic [5:0][3:0]  word_offset;
   logic [5:0][10:0] word_length;
+  logic [5:0]       word_end;
 
   logic [1:0]       desc_lane;
   logic [63:0]      desc_data;
@@ -145,6 +149,7 @@ module eg_write #(
   end
 
   assign desc_class = desc_data[DESC_CLASS_LSB +: 3];
+  assign desc_start = lane_bank[desc_lane];
   assign desc_cut = desc_express
                  && !cfg_preempt_class[desc_class]
                  && !cfg_cqf_enable[desc_class]
@@ -168,7 +173,7 @@ module eg_write #(
       word_new_page[writer] = !word_first[writer] && offset[writer] == 4'd0;
       if (word_first[writer]) begin
         word_page[writer] = alloc_page;
-        word_offset[writer] = 4'd0;
+        word_offset[writer] = {2'b00, lane_bank[writer/2]};
         word_stored[writer] = desc_mode == MODE_STORE;
       end else begin
         word_page[writer] = word_new_page[writer] ? next_page[writer] : page[writer];
@@ -178,6 +183,10 @@ module eg_write #(
       end
       word_length[writer] = {(words[writer] - 8'd1), 3'b000}
                           + (word_stored[writer] ? 11'(word_bytes[writer]) + 11'd1 : 11'd0);
+      // A stored frame that finds no page ends here, errored, and its remaining words are dropped.
+      word_end[writer] = word_here[writer] && active[writer] && !word_first[writer]
+                       && (word_last[writer] ? mode[writer] != MODE_CUT_OFF
+                                             : mode[writer] == MODE_STORE && !word_stored[writer]);
     end
   end
 
@@ -197,14 +206,13 @@ module eg_write #(
   end
 
   // Page requests
-  // The next page is asked for right after a crossing, within the frame's 12 pages.
+  // The next page is asked for right after a crossing, within the frame's 13 pages.
   always_comb begin
     for (int writer = 0; writer < 6; writer++) begin
       prefetch_request[writer] = active[writer] && mode[writer] == MODE_STORE && !next_valid[writer]
                                && pages[writer] < 4'(MAX_FRAME_PAGES)
                                && !word_first[writer] && !word_last[writer];
       prefetch_page[writer] = page[writer];
-      prefetch_frame[writer] = frame[writer];
       live_valid[writer] = active[writer] && mode[writer] == MODE_STORE && cut[writer];
       live_frame[writer] = frame[writer];
       live_arrived[writer] = words[writer];
@@ -249,7 +257,7 @@ module eg_write #(
           frame[writer] <= alloc_page;
           page[writer] <= alloc_page;
           next_valid[writer] <= 1'b0;
-          offset[writer] <= 4'd1;
+          offset[writer] <= {2'b00, lane_bank[writer/2]} + 4'd1;
           words[writer] <= 8'd1;
           pages[writer] <= (desc_mode == MODE_STORE) ? 4'd1 : 4'd0;
         end else if (word_here[writer] && active[writer]) begin
@@ -260,7 +268,7 @@ module eg_write #(
           if (word_stored[writer]) begin
             words[writer] <= words[writer] + 8'd1;
           end else if (mode[writer] == MODE_STORE) begin
-            mode[writer] <= MODE_DISCARD;
+            mode[writer] <= MODE_CUT_OFF;
           end
           if (word_stored[writer] && word_new_page[writer]) begin
             page[writer] <= next_page[writer];
@@ -271,6 +279,19 @@ module eg_write #(
           next_page[writer] <= alloc_page;
           next_valid[writer] <= 1'b1;
           pages[writer] <= pages[writer] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Bank of each lane's next word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_bank <= '0;
+    end else begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (write_valid[lane]) begin
+          lane_bank[lane] <= write_bank[lane] + 2'd1;
         end
       end
     end
@@ -322,7 +343,7 @@ module eg_write #(
         end else if (end_valid[writer] && end_age[writer] != 2'd3) begin
           end_age[writer] <= end_age[writer] + 2'd1;
         end
-        if (word_last[writer] && active[writer]) begin
+        if (word_end[writer]) begin
           assert (!end_valid[writer] || serve[writer]);
           end_valid[writer] <= 1'b1;
           end_age[writer] <= 2'd0;
