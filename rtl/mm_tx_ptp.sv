@@ -27,8 +27,7 @@ module mm_tx_ptp (
   logic [36:0] descriptor;
   logic [31:0] receive_cycles;
   logic [31:0] residence;
-  logic [43:0] partial_low;
-  logic [43:0] partial_high;
+  logic [37:0] partial [4];
   logic [55:0] product;
   logic [5:0]  phase;
   logic        vlan_tagged;
@@ -53,15 +52,18 @@ module mm_tx_ptp (
     end
   end
 
-  // Multiply in two steps of twelve multiplier bits
-  assign partial_low = residence * cfg_ns_per_cycle[11:0];
-  assign partial_high = residence * cfg_ns_per_cycle[23:12];
+  // Multiply by slices of six multiplier bits
+  // The partial products are registered before their sum, so that no cycle holds a multiply
+  // and a wide add in series. The sum is taken once per frame, to keep the scale of one frame.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      partial[slice] <= residence * cfg_ns_per_cycle[6 * slice +: 6];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (phase[1]) begin
-      product <= {12'd0, partial_low};
-    end else if (phase[2]) begin
-      product <= product + {partial_high, 12'd0};
+    if (phase[2]) begin
+      product <= {18'd0, partial[0]} + {12'd0, partial[1], 6'd0} + {6'd0, partial[2], 12'd0} + {partial[3], 18'd0};
     end
   end
 

@@ -108,6 +108,7 @@ module psfp (
   logic [63:0] sid_rdata;
   logic [63:0] filter_rdata;
   logic [31:0] meter_rdata;
+  logic [31:0] lookup_tat;
 
   logic        allocate_valid;
   logic        allocate_express;
@@ -188,6 +189,7 @@ module psfp (
     .stage2_valid(stage2_valid),
     .stage2_index(stage2_index),
     .meter_rdata(meter_rdata),
+    .lookup_tat(lookup_tat),
     .allocate_valid(allocate_valid),
     .allocate_port(stage3_port),
     .allocate_express(allocate_express),
@@ -227,7 +229,7 @@ module psfp (
     .stage3_miss(stage3_miss),
     .sid_rdata(sid_rdata),
     .filter_rdata(filter_rdata),
-    .meter_rdata(meter_rdata),
+    .lookup_tat(lookup_tat),
     .allocate_valid(allocate_valid),
     .allocate_express(allocate_express),
     .allocate_increment(allocate_increment),

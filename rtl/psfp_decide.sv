@@ -19,7 +19,7 @@ module psfp_decide (
 
   input  logic [63:0]  sid_rdata,
   input  logic [63:0]  filter_rdata,
-  input  logic [31:0]  meter_rdata,
+  input  logic [31:0]  lookup_tat,
 
   output logic         allocate_valid,
   output logic         allocate_express,
@@ -67,7 +67,7 @@ module psfp_decide (
   assign metered = hit && filter_rdata[5];
 
   // Conforming when t + tolerance * 256 - TAT is zero or more
-  assign margin = {now_cycles, 4'd0} + {8'd0, filter_rdata[56:41], 8'd0} - meter_rdata;
+  assign margin = {now_cycles, 4'd0} + {8'd0, filter_rdata[56:41], 8'd0} - lookup_tat;
   assign conforming = !margin[31];
 
   assign filter_drop = drop_entry || dest == 4'd0;

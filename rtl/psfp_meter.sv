@@ -1,10 +1,10 @@
 // GCRA meters of frames in flight.
 // Every metered lookup takes an entry of its port, holding the meter index, lookup time, increment
 // and a copy of TAT that follows every write to that meter. The frame's sid_end_* turns the entry
-// into a pending debit, which is held for a few cycles so that lookups of frames that started before
-// the frame's Terminate cannot see it, then goes through a three-stage engine (select, multiply and
-// max, add and write) whose write updates the SRAM and every copy in the same cycle. A sweep in free
-// cycles moves meters that lie 2^30 units or more in the past forward, so their counts cannot wrap.
+// into a pending debit, which goes through a three-stage engine (select, multiply and max, add and
+// write) whose write updates the SRAM and every copy in the same cycle. A lookup's verdict also takes
+// the writes, and a commit still waiting for the SRAM, of the two cycles after its read. A sweep in
+// free cycles moves meters that lie 2^30 units or more in the past forward, so their counts cannot wrap.
 module psfp_meter (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +17,7 @@ module psfp_meter (
   input  logic         stage2_valid,
   input  logic [7:0]   stage2_index,
   input  logic [31:0]  meter_rdata,
+  output logic [31:0]  lookup_tat,
 
   input  logic         allocate_valid,
   input  logic [1:0]   allocate_port,
@@ -48,7 +49,6 @@ module psfp_meter (
 
   localparam int ENTRIES = 12;
   localparam int PORT_ENTRIES = 3;
-  localparam logic [1:0] DEBIT_DELAY = 2'd3;
 
   localparam logic [1:0] ENTRY_FREE    = 2'd0;
   localparam logic [1:0] ENTRY_FLIGHT  = 2'd1;
@@ -68,7 +68,6 @@ module psfp_meter (
   logic [23:0] increment [ENTRIES];
   logic [31:0] tat [ENTRIES];
   logic [10:0] length [ENTRIES];
-  logic [1:0]  age [ENTRIES];
 
   logic        forward2_valid;
   logic [31:0] forward2_value;
@@ -110,17 +109,24 @@ module psfp_meter (
   assign now_units = {now_cycles, 4'd0};
 
   // A new entry takes the SRAM data unless the meter was written after the read.
+  // A commit that waits behind lookups for the SRAM is taken as written, so its debit is seen as
+  // early as one that was granted at once. No other meter write can be granted while it waits.
   always_ff @(posedge clk) begin
     forward2_valid <= stage1_valid && meter_write_valid && meter_write_index == stage1_index;
     forward2_value <= meter_write_value;
     if (stage2_valid && meter_write_valid && meter_write_index == stage2_index) begin
       forward3_valid <= 1'b1;
       forward3_value <= meter_write_value;
+    end else if (stage2_valid && commit_request && commit_index == stage2_index) begin
+      forward3_valid <= 1'b1;
+      forward3_value <= commit_value;
     end else begin
       forward3_valid <= forward2_valid;
       forward3_value <= forward2_value;
     end
   end
+
+  assign lookup_tat = forward3_valid ? forward3_value : meter_rdata;
 
   always_comb begin
     if (meter_write_valid && meter_write_index == allocate_index) allocate_tat = meter_write_value;
@@ -178,14 +184,16 @@ module psfp_meter (
   end
 
   // Debit selection
-  // A debit waits while the engine holds one of the same meter, because its TAT copy is not yet current.
+  // A debit waits while the engine holds one of the same meter, because its TAT copy is not yet
+  // current. The copy takes the write in the cycle of the grant, which is early enough for the
+  // product stage in the next cycle.
   assign write_free = !write_valid || commit_grant;
   assign product_free = !product_valid || write_free;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      due[e] = state[e] == ENTRY_PENDING && age[e] == DEBIT_DELAY
-            && !(product_valid && index[e] == product_index) && !(write_valid && index[e] == write_index);
+      due[e] = state[e] == ENTRY_PENDING
+            && !(product_valid && index[e] == product_index) && !(write_valid && !commit_grant && index[e] == write_index);
     end
   end
 
@@ -227,13 +235,6 @@ module psfp_meter (
         else if (select[e] && product_free) state[e] <= ENTRY_COMMIT;
         else if (commit_grant && write_entry[e]) state[e] <= ENTRY_FREE;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (end_target[e]) age[e] <= 2'd0;
-      else if (age[e] != DEBIT_DELAY) age[e] <= age[e] + 2'd1;
     end
   end
 

@@ -93,14 +93,16 @@ module xbar #(
   logic [31:0]  bus_ctrl;
   logic [15:0]  connection_express;
   logic [15:0]  connection_preempt;
+  logic [3:0]   active_express;
+  logic [3:0]   active_preempt;
   logic [3:0]   queue_grant;
   logic [3:0]   response_valid;
-  logic [1:0]   response_action;
-  logic [3:0]   response_dest;
-  logic [7:0]   response_stream;
-  logic         response_hit;
-  logic         response_metered;
-  logic [10:0]  response_max_sdu;
+  logic [7:0]   response_action;
+  logic [15:0]  response_dest;
+  logic [31:0]  response_stream;
+  logic [3:0]   response_hit;
+  logic [3:0]   response_metered;
+  logic [43:0]  response_max_sdu;
   logic [191:0] lane_data [4];
   logic [23:0]  lane_ctrl [4];
 
@@ -130,6 +132,8 @@ module xbar #(
     .bus_ctrl(bus_ctrl),
     .connection_express(connection_express),
     .connection_preempt(connection_preempt),
+    .active_express(active_express),
+    .active_preempt(active_preempt),
     .response_valid(response_valid),
     .response_action(response_action),
     .response_dest(response_dest),
@@ -152,6 +156,8 @@ module xbar #(
         .bus_ctrl(bus_ctrl[8*INPUT_PORT +: 8]),
         .connect_express(connection_express[4*INPUT_PORT + output_port]),
         .connect_preempt(connection_preempt[4*INPUT_PORT + output_port]),
+        .active_express(active_express[INPUT_PORT]),
+        .active_preempt(active_preempt[INPUT_PORT]),
         .lane_data(lane_data[output_port][64*lane +: 64]),
         .lane_ctrl(lane_ctrl[output_port][8*lane +: 8])
       );
@@ -162,44 +168,44 @@ module xbar #(
   assign port0_xbo_data = lane_data[0];
   assign port0_xbo_ctrl = lane_ctrl[0];
   assign port0_sid_rsp_valid = response_valid[0];
-  assign port0_sid_rsp_action = response_action;
-  assign port0_sid_rsp_dest = response_dest;
-  assign port0_sid_rsp_stream = response_stream;
-  assign port0_sid_rsp_hit = response_hit;
-  assign port0_sid_rsp_metered = response_metered;
-  assign port0_sid_rsp_max_sdu = response_max_sdu;
+  assign port0_sid_rsp_action = response_action[1:0];
+  assign port0_sid_rsp_dest = response_dest[3:0];
+  assign port0_sid_rsp_stream = response_stream[7:0];
+  assign port0_sid_rsp_hit = response_hit[0];
+  assign port0_sid_rsp_metered = response_metered[0];
+  assign port0_sid_rsp_max_sdu = response_max_sdu[10:0];
 
   assign port1_xbi_qgrant = queue_grant[1];
   assign port1_xbo_data = lane_data[1];
   assign port1_xbo_ctrl = lane_ctrl[1];
   assign port1_sid_rsp_valid = response_valid[1];
-  assign port1_sid_rsp_action = response_action;
-  assign port1_sid_rsp_dest = response_dest;
-  assign port1_sid_rsp_stream = response_stream;
-  assign port1_sid_rsp_hit = response_hit;
-  assign port1_sid_rsp_metered = response_metered;
-  assign port1_sid_rsp_max_sdu = response_max_sdu;
+  assign port1_sid_rsp_action = response_action[3:2];
+  assign port1_sid_rsp_dest = response_dest[7:4];
+  assign port1_sid_rsp_stream = response_stream[15:8];
+  assign port1_sid_rsp_hit = response_hit[1];
+  assign port1_sid_rsp_metered = response_metered[1];
+  assign port1_sid_rsp_max_sdu = response_max_sdu[21:11];
 
   assign port2_xbi_qgrant = queue_grant[2];
   assign port2_xbo_data = lane_data[2];
   assign port2_xbo_ctrl = lane_ctrl[2];
   assign port2_sid_rsp_valid = response_valid[2];
-  assign port2_sid_rsp_action = response_action;
-  assign port2_sid_rsp_dest = response_dest;
-  assign port2_sid_rsp_stream = response_stream;
-  assign port2_sid_rsp_hit = response_hit;
-  assign port2_sid_rsp_metered = response_metered;
-  assign port2_sid_rsp_max_sdu = response_max_sdu;
+  assign port2_sid_rsp_action = response_action[5:4];
+  assign port2_sid_rsp_dest = response_dest[11:8];
+  assign port2_sid_rsp_stream = response_stream[23:16];
+  assign port2_sid_rsp_hit = response_hit[2];
+  assign port2_sid_rsp_metered = response_metered[2];
+  assign port2_sid_rsp_max_sdu = response_max_sdu[32:22];
 
   assign port3_xbi_qgrant = queue_grant[3];
   assign port3_xbo_data = lane_data[3];
   assign port3_xbo_ctrl = lane_ctrl[3];
   assign port3_sid_rsp_valid = response_valid[3];
-  assign port3_sid_rsp_action = response_action;
-  assign port3_sid_rsp_dest = response_dest;
-  assign port3_sid_rsp_stream = response_stream;
-  assign port3_sid_rsp_hit = response_hit;
-  assign port3_sid_rsp_metered = response_metered;
-  assign port3_sid_rsp_max_sdu = response_max_sdu;
+  assign port3_sid_rsp_action = response_action[7:6];
+  assign port3_sid_rsp_dest = response_dest[15:12];
+  assign port3_sid_rsp_stream = response_stream[31:24];
+  assign port3_sid_rsp_hit = response_hit[3];
+  assign port3_sid_rsp_metered = response_metered[3];
+  assign port3_sid_rsp_max_sdu = response_max_sdu[43:33];
 
 endmodule

@@ -1,8 +1,10 @@
 // Crossbar allocator.
-// A lookup decision is granted when all its destinations have credit for its class and no grant in
-// the last GRANT_SPACING cycles and its input has no connection of its kind; queue requests take the
-// remaining outputs under the same rules, one a cycle in round robin. A connection is a destination
-// mask per input and kind, set by a grant and cleared after the last word of that kind.
+// A lookup decision is granted when every destination has credit for its class, is outside its
+// spacing and was not taken by an older request in this cycle, and its input has no connection of
+// its kind. A decision refused only for spacing or connection waits in its input's slot and is
+// retried for RETRY_CYCLES cycles before it is answered queue, ahead of new decisions and of the
+// ingress queue requests, which take one free output set a cycle in round robin. A connection is
+// granted first and becomes active when its descriptor passes, and it is cleared after the last word.
 module xbar_alloc #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -30,32 +32,62 @@ module xbar_alloc #(
 
   output logic [15:0] connection_express,
   output logic [15:0] connection_preempt,
+  output logic [3:0]  active_express,
+  output logic [3:0]  active_preempt,
 
   output logic [3:0]  response_valid,
-  output logic [1:0]  response_action,
-  output logic [3:0]  response_dest,
-  output logic [7:0]  response_stream,
-  output logic        response_hit,
-  output logic        response_metered,
-  output logic [10:0] response_max_sdu
+  output logic [7:0]  response_action,
+  output logic [15:0] response_dest,
+  output logic [31:0] response_stream,
+  output logic [3:0]  response_hit,
+  output logic [3:0]  response_metered,
+  output logic [43:0] response_max_sdu
 );
 
   import tsn_pkg::*;
 
+  // A queue read-out reaches the egress 6 cycles after its grant and its credit 4 cycles later.
+  localparam int QUEUE_GRANT_SPACING = 10;
+  localparam int RETRY_CYCLES = 6;
+
   logic [TRAFFIC_CLASSES-1:0] credit_q [4];
   logic [7:0] class_credit [4];
-  logic [2:0] spacing [4];
+  logic [3:0] spacing [4];
   logic [3:0] output_free;
+  logic [3:0] first_express;
+  logic [3:0] first_preempt;
   logic [3:0] last_express;
   logic [3:0] last_preempt;
   logic [3:0] busy_express;
   logic [3:0] busy_preempt;
 
-  logic [3:0] decision_mask;
-  logic [3:0] decision_ready;
-  logic       decision_forward;
+  // Held decisions, one slot per input
+  logic        slot_valid [4];
+  logic [2:0]  slot_retries [4];
+  logic        slot_express [4];
+  logic [2:0]  slot_class [4];
+  logic [3:0]  slot_dest [4];
+  logic [7:0]  slot_stream [4];
+  logic        slot_hit [4];
+  logic        slot_metered [4];
+  logic [10:0] slot_max_sdu [4];
+
+  logic [3:0] slot_grant;
+  logic [3:0] slot_answer;
+  logic [1:0] slot_action [4];
+  logic [3:0] slot_load;
+
+  logic       decision_displaces;
+  logic       decision_grant;
+  logic       decision_answer;
   logic [1:0] decision_action;
-  logic [3:0] forward_mask;
+
+  logic [3:0] taken;
+  logic [3:0] lookup_outputs;
+  logic [3:0] lookup_express;
+  logic [3:0] lookup_preempt;
+  logic [3:0] lookup_mask [4];
+  logic [3:0] reserved;
 
   logic [3:0] queue_mask [4];
   logic [3:0] queue_eligible;
@@ -74,47 +106,111 @@ module xbar_alloc #(
     end
   end
 
+  // Output and input state
   always_comb begin
     for (int port = 0; port < 4; port++) begin
+      logic word_valid;
+      logic word_express;
       class_credit[port] = 8'(credit_q[port]);
-      output_free[port] = spacing[port] == 3'd0;
-      last_express[port] = bus_ctrl[8*port + CTRL_VALID] && bus_ctrl[8*port + CTRL_LAST] && bus_ctrl[8*port + CTRL_EXPRESS];
-      last_preempt[port] = bus_ctrl[8*port + CTRL_VALID] && bus_ctrl[8*port + CTRL_LAST] && !bus_ctrl[8*port + CTRL_EXPRESS];
+      output_free[port] = spacing[port] == 4'd0;
+      word_valid = bus_ctrl[8*port + CTRL_VALID];
+      word_express = bus_ctrl[8*port + CTRL_EXPRESS];
+      first_express[port] = word_valid && bus_ctrl[8*port + CTRL_FIRST] && word_express;
+      first_preempt[port] = word_valid && bus_ctrl[8*port + CTRL_FIRST] && !word_express;
+      last_express[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && word_express && active_express[port];
+      last_preempt[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && !word_express && active_preempt[port];
       // A connection whose last word passes in this cycle no longer holds its input.
       busy_express[port] = connection_express[4*port +: 4] != 4'd0 && !last_express[port];
       busy_preempt[port] = connection_preempt[4*port +: 4] != 4'd0 && !last_preempt[port];
     end
   end
 
-  // Lookup decision
+  // Held decisions first, then the new one, each on the outputs left by those before it
   always_comb begin
-    decision_mask = decision_dest;
-    for (int port = 0; port < 4; port++) begin
-      decision_ready[port] = class_credit[port][decision_class] && output_free[port];
+    taken = 4'd0;
+    lookup_express = 4'd0;
+    lookup_preempt = 4'd0;
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      logic [3:0] mask;
+      logic       credit_ok;
+      logic       space_ok;
+      logic       input_free;
+      logic       last_try;
+      mask = slot_dest[input_port];
+      credit_ok = 1'b1;
+      space_ok = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (mask[port] && !class_credit[port][slot_class[input_port]]) credit_ok = 1'b0;
+        if (mask[port] && (!output_free[port] || taken[port])) space_ok = 1'b0;
+      end
+      input_free = !(slot_express[input_port] ? busy_express[input_port] : busy_preempt[input_port]);
+      last_try = slot_retries[input_port] == 3'(RETRY_CYCLES - 1)
+              || (decision_valid && decision_port == 2'(input_port));
+      slot_grant[input_port] = slot_valid[input_port] && mask != 4'd0 && credit_ok && space_ok && input_free;
+      slot_answer[input_port] = slot_valid[input_port] && (mask == 4'd0 || slot_grant[input_port] || !credit_ok || last_try);
+      if (mask == 4'd0) slot_action[input_port] = ACTION_DROP;
+      else if (slot_grant[input_port]) slot_action[input_port] = ACTION_FORWARD;
+      else slot_action[input_port] = ACTION_QUEUE;
+      lookup_mask[input_port] = slot_grant[input_port] ? mask : 4'd0;
+      if (slot_grant[input_port]) begin
+        taken = taken | mask;
+        lookup_express[input_port] = slot_express[input_port];
+        lookup_preempt[input_port] = !slot_express[input_port];
+      end
     end
-    decision_forward = decision_valid && decision_mask != 4'd0 && (decision_ready | ~decision_mask) == 4'hF
-                    && !(decision_express ? busy_express[decision_port] : busy_preempt[decision_port]);
-    if (decision_mask == 4'd0) decision_action = ACTION_DROP;
-    else if (decision_forward) decision_action = ACTION_FORWARD;
-    else decision_action = ACTION_QUEUE;
-    forward_mask = decision_forward ? decision_mask : 4'd0;
+
+    // A new decision for an input whose slot is taken waits behind it, so responses stay in order.
+    decision_displaces = slot_valid[decision_port];
+    begin
+      logic credit_ok;
+      logic space_ok;
+      logic input_free;
+      credit_ok = 1'b1;
+      space_ok = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (decision_dest[port] && !class_credit[port][decision_class]) credit_ok = 1'b0;
+        if (decision_dest[port] && (!output_free[port] || taken[port])) space_ok = 1'b0;
+      end
+      input_free = !(decision_express ? busy_express[decision_port] : busy_preempt[decision_port]);
+      decision_grant = decision_valid && !decision_displaces && decision_dest != 4'd0 && credit_ok && space_ok && input_free;
+      decision_answer = decision_valid && !decision_displaces && (decision_dest == 4'd0 || decision_grant || !credit_ok);
+      if (decision_dest == 4'd0) decision_action = ACTION_DROP;
+      else if (decision_grant) decision_action = ACTION_FORWARD;
+      else decision_action = ACTION_QUEUE;
+    end
+    if (decision_grant) begin
+      lookup_mask[decision_port] = decision_dest;
+      lookup_express[decision_port] = decision_express;
+      lookup_preempt[decision_port] = !decision_express;
+    end
+    lookup_outputs = taken | (decision_grant ? decision_dest : 4'd0);
+
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      slot_load[input_port] = decision_valid && decision_port == 2'(input_port) && !decision_answer;
+    end
   end
 
-  // Queue requests on what the decision left
+  // Queue requests stay off every output and input kind that a lookup decision holds
   always_comb begin
+    reserved = decision_valid ? decision_dest : 4'd0;
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      if (slot_valid[input_port]) reserved = reserved | slot_dest[input_port];
+    end
     for (int input_port = 0; input_port < 4; input_port++) begin
       logic [3:0] ready;
       logic       express;
-      logic       same_frame_kind;
+      logic       held_kind;
       express = queue_express[input_port];
       queue_mask[input_port] = queue_dest[4*input_port +: 4] & ~(4'b0001 << input_port);
       for (int port = 0; port < 4; port++) begin
-        ready[port] = class_credit[port][queue_class[3*input_port +: 3]] && output_free[port] && !forward_mask[port];
+        ready[port] = class_credit[port][queue_class[3*input_port +: 3]] && output_free[port] && !reserved[port];
       end
-      same_frame_kind = decision_forward && decision_port == 2'(input_port) && decision_express == express;
-      queue_eligible[input_port] = queue_request[input_port] && (ready | ~queue_mask[input_port]) == 4'hF
+      held_kind = (slot_valid[input_port] && slot_express[input_port] == express)
+               || (decision_valid && decision_port == 2'(input_port) && decision_express == express);
+      queue_eligible[input_port] = queue_request[input_port] && queue_mask[input_port] != 4'd0
+                                && (ready | ~queue_mask[input_port]) == 4'hF
                                 && !(express ? busy_express[input_port] : busy_preempt[input_port])
-                                && !same_frame_kind;
+                                && !held_kind;
     end
   end
 
@@ -136,10 +232,11 @@ module xbar_alloc #(
     if (!rst_n) begin
       queue_pointer <= 2'd0;
       queue_grant <= 4'd0;
-      for (int port = 0; port < 4; port++) spacing[port] <= 3'd0;
+      for (int port = 0; port < 4; port++) spacing[port] <= 4'd0;
       connection_express <= 16'd0;
       connection_preempt <= 16'd0;
-      response_valid <= 4'd0;
+      active_express <= 4'd0;
+      active_preempt <= 4'd0;
     end else begin
       queue_grant <= 4'd0;
       if (queue_go) begin
@@ -148,41 +245,108 @@ module xbar_alloc #(
       end
 
       for (int port = 0; port < 4; port++) begin
-        logic granted;
-        granted = forward_mask[port] || (queue_go && queue_mask[queue_port][port]);
-        if (granted) spacing[port] <= 3'(GRANT_SPACING - 1);
-        else if (spacing[port] != 3'd0) spacing[port] <= spacing[port] - 3'd1;
+        if (queue_go && queue_mask[queue_port][port]) spacing[port] <= 4'(QUEUE_GRANT_SPACING - 1);
+        else if (lookup_outputs[port]) spacing[port] <= 4'(GRANT_SPACING - 1);
+        else if (spacing[port] != 4'd0) spacing[port] <= spacing[port] - 4'd1;
       end
 
       for (int input_port = 0; input_port < 4; input_port++) begin
-        if (decision_forward && decision_port == 2'(input_port) && decision_express)
-          connection_express[4*input_port +: 4] <= decision_mask;
-        else if (queue_go && queue_port == 2'(input_port) && queue_express[input_port])
+        logic queue_here;
+        queue_here = queue_go && queue_port == 2'(input_port);
+
+        if (lookup_express[input_port]) begin
+          connection_express[4*input_port +: 4] <= lookup_mask[input_port];
+          active_express[input_port] <= 1'b0;
+        end else if (queue_here && queue_express[input_port]) begin
           connection_express[4*input_port +: 4] <= queue_mask[input_port];
-        else if (last_express[input_port])
+          active_express[input_port] <= 1'b0;
+        end else if (last_express[input_port]) begin
           connection_express[4*input_port +: 4] <= 4'd0;
+          active_express[input_port] <= 1'b0;
+        end else if (first_express[input_port] && connection_express[4*input_port +: 4] != 4'd0) begin
+          active_express[input_port] <= 1'b1;
+        end
 
-        if (decision_forward && decision_port == 2'(input_port) && !decision_express)
-          connection_preempt[4*input_port +: 4] <= decision_mask;
-        else if (queue_go && queue_port == 2'(input_port) && !queue_express[input_port])
+        if (lookup_preempt[input_port]) begin
+          connection_preempt[4*input_port +: 4] <= lookup_mask[input_port];
+          active_preempt[input_port] <= 1'b0;
+        end else if (queue_here && !queue_express[input_port]) begin
           connection_preempt[4*input_port +: 4] <= queue_mask[input_port];
-        else if (last_preempt[input_port])
+          active_preempt[input_port] <= 1'b0;
+        end else if (last_preempt[input_port]) begin
           connection_preempt[4*input_port +: 4] <= 4'd0;
+          active_preempt[input_port] <= 1'b0;
+        end else if (first_preempt[input_port] && connection_preempt[4*input_port +: 4] != 4'd0) begin
+          active_preempt[input_port] <= 1'b1;
+        end
       end
-
-      response_valid <= 4'd0;
-      if (decision_valid) response_valid[decision_port] <= 1'b1;
     end
   end
 
-  // Response fields, shared by the four ports
+  // Slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int input_port = 0; input_port < 4; input_port++) begin
+        slot_valid[input_port] <= 1'b0;
+        slot_retries[input_port] <= 3'd0;
+      end
+    end else begin
+      for (int input_port = 0; input_port < 4; input_port++) begin
+        if (slot_load[input_port]) begin
+          slot_valid[input_port] <= 1'b1;
+          slot_retries[input_port] <= 3'd0;
+        end else if (slot_answer[input_port]) begin
+          slot_valid[input_port] <= 1'b0;
+        end else if (slot_valid[input_port]) begin
+          slot_retries[input_port] <= slot_retries[input_port] + 3'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    response_action <= decision_action;
-    response_dest <= decision_mask;
-    response_stream <= decision_stream;
-    response_hit <= decision_hit;
-    response_metered <= decision_metered;
-    response_max_sdu <= decision_max_sdu;
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      if (slot_load[input_port]) begin
+        slot_express[input_port] <= decision_express;
+        slot_class[input_port] <= decision_class;
+        slot_dest[input_port] <= decision_dest;
+        slot_stream[input_port] <= decision_stream;
+        slot_hit[input_port] <= decision_hit;
+        slot_metered[input_port] <= decision_metered;
+        slot_max_sdu[input_port] <= decision_max_sdu;
+      end
+    end
+  end
+
+  // Responses, one register set per port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 4'd0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        response_valid[port] <= slot_answer[port] || (decision_answer && decision_port == 2'(port));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (slot_answer[port]) begin
+        response_action[2*port +: 2] <= slot_action[port];
+        response_dest[4*port +: 4] <= slot_dest[port];
+        response_stream[8*port +: 8] <= slot_stream[port];
+        response_hit[port] <= slot_hit[port];
+        response_metered[port] <= slot_metered[port];
+        response_max_sdu[11*port +: 11] <= slot_max_sdu[port];
+      end else if (decision_answer && decision_port == 2'(port)) begin
+        response_action[2*port +: 2] <= decision_action;
+        response_dest[4*port +: 4] <= decision_dest;
+        response_stream[8*port +: 8] <= decision_stream;
+        response_hit[port] <= decision_hit;
+        response_metered[port] <= decision_metered;
+        response_max_sdu[11*port +: 11] <= decision_max_sdu;
+      end
+    end
   end
 
 endmodule

@@ -7,18 +7,26 @@ module xbar_lane (
   input  logic [7:0]  bus_ctrl,
   input  logic        connect_express,
   input  logic        connect_preempt,
+  input  logic        active_express,
+  input  logic        active_preempt,
   output logic [63:0] lane_data,
   output logic [7:0]  lane_ctrl
 );
 
   import tsn_pkg::*;
 
+  logic       connected;
+  logic       active;
   logic       take;
   logic       data_clock;
   logic       valid;
   logic [6:0] word_ctrl;
 
-  assign take = bus_ctrl[CTRL_VALID] && (bus_ctrl[CTRL_EXPRESS] ? connect_express : connect_preempt);
+  // A descriptor is taken only into a granted connection, so one that waits for its own decision
+  // never joins a frame of its kind already under way.
+  assign connected = bus_ctrl[CTRL_EXPRESS] ? connect_express : connect_preempt;
+  assign active = bus_ctrl[CTRL_EXPRESS] ? active_express : active_preempt;
+  assign take = bus_ctrl[CTRL_VALID] && connected && (bus_ctrl[CTRL_FIRST] ? !active : active);
 
   clock_gate u_clock_gate (
     .clk(clk),
