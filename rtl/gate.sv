@@ -2,7 +2,8 @@
 //
 // We track the nanoseconds since the current cycle start by adding each
 // cycle's step of the time base, so the gate states follow ptp_time through
-// two register stages. The next list entry is read ahead from the list SRAM.
+// two register stages. Up to four entries are read ahead from the list SRAM,
+// past the cycle end, to give each gate the time until it closes.
 // A new list, and a realignment after the time base jumped, first has its
 // phase computed by gate_phase and then starts at its next cycle boundary.
 // After a swap the new operational half is copied into the other half.
@@ -28,8 +29,7 @@ module gate (
   output logic        gate_change_pending,
   output logic        gate_change_done,
   output logic [7:0]  gate_open,
-  output logic [7:0]  gate_next,
-  output logic [23:0] gate_remaining_ns
+  output logic [87:0] gate_close_ns
 );
 
   localparam logic [31:0] NS_PER_SECOND = 32'd1_000_000_000;
@@ -180,27 +180,47 @@ module gate (
   // The pending list starts at a cycle boundary that is not before its base
   assign activate = pend_active && phase_ready && pend_boundary && base_reached && first_ready && !time_step && !change_accept;
 
-  // Running list
+  // Running list and the entries read ahead of it
+  // The queue holds four slots, and the sum tree of the close times is written for four.
 
-  logic [6:0]  entry_index;
+  localparam int LOOKAHEAD = 4;
+  localparam logic [10:0] CLOSE_LIMIT = 11'd1248;
+
   logic [7:0]  cur_gates;
   logic [30:0] cur_end;
-  logic [7:0]  next_gates;
-  logic [30:0] next_end;
+  logic        cur_last;
+  logic [7:0]  slot_gates [LOOKAHEAD];
+  logic [30:0] slot_end [LOOKAHEAD];
+  logic [10:0] slot_duration [LOOKAHEAD];
+  logic        slot_first [LOOKAHEAD];
+  logic        slot_last [LOOKAHEAD];
+  logic [2:0]  slot_count;
   logic        next_valid;
   logic        restart;
+  logic        restart_pop;
+  logic        restart_flush;
   logic        advance;
 
+  assign cur_last = cur_end == {1'b0, op_cycle};
+  assign next_valid = slot_count != 3'd0;
   assign restart = aligned && boundary && !time_step && !activate;
   assign advance = aligned && !boundary && next_valid && offset >= cur_end && !time_step && !activate;
 
-  // Read-ahead of the next entry
+  // At the cycle end the queue already holds entry 0 unless the read-ahead fell behind
+  assign restart_pop = restart && next_valid && slot_first[0];
+  assign restart_flush = restart && !restart_pop;
+
+  // Read-ahead
   logic        fetch_pending;
+  logic        fetch_busy;
   logic [6:0]  fetch_index;
   logic        fetch_epoch;
-  logic        sum_valid;
-  logic        sum_last;
-  logic [30:0] next_sum;
+  logic        land_valid;
+  logic        land_index_last;
+  logic [7:0]  land_gates;
+  logic [30:0] land_sum;
+  logic [30:0] land_room;
+  logic [23:0] land_interval;
 
   // SRAM port
   logic        ram_enable;
@@ -488,130 +508,249 @@ module gate (
   end
 
   // Entry sequence
-  logic [7:0] following_index;
-  logic       more_entries;
 
-  assign following_index = {1'b0, entry_index} + 8'd2;
-  assign more_entries = following_index < op_length && next_end != {1'b0, op_cycle};
+  logic [30:0] tail_end;
+  logic        tail_last;
+  logic        fill;
+  logic        push_first;
+  logic        pop;
+  logic        flush;
+  logic        land_clip;
+  logic        append;
+  logic [7:0]  append_gates;
+  logic [30:0] append_end;
+  logic [10:0] append_duration;
+  logic        append_first;
+  logic [2:0]  append_slot;
+
+  function automatic logic [10:0] clamp_duration(input logic [30:0] value);
+    return value[30:11] != 20'd0 ? 11'h7FF : value[10:0];
+  endfunction
+
+  always_comb begin
+    tail_end = cur_end;
+    tail_last = cur_last;
+    for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+      if (slot_count == 3'(slot + 1)) begin
+        tail_end = slot_end[slot];
+        tail_last = slot_last[slot];
+      end
+    end
+  end
+
+  assign pop = advance || restart_pop;
+  assign flush = activate || restart_flush;
+  assign fill = aligned && !fetch_busy && slot_count < 3'(LOOKAHEAD) && !flush;
+
+  // Entry 0 follows the last entry of a cycle and is held in flops, so it needs no read
+  assign push_first = fill && tail_last;
+
+  assign land_clip = land_index_last || land_sum >= {1'b0, op_cycle};
+  assign append = push_first || land_valid;
+  assign append_slot = slot_count - {2'd0, pop};
+
+  always_comb begin
+    if (push_first) begin
+      append_gates = first_gates;
+      append_end = first_end;
+      append_duration = clamp_duration(first_end);
+      append_first = 1'b1;
+    end else begin
+      append_gates = land_gates;
+      append_end = land_clip ? {1'b0, op_cycle} : land_sum;
+      append_duration = clamp_duration(land_clip ? land_room : {7'd0, land_interval});
+      append_first = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_index <= '0;
       cur_gates <= 8'hFF;
       cur_end <= {1'b0, RESET_CYCLE_NS};
-      next_gates <= '0;
-      next_end <= '0;
-      next_valid <= 1'b0;
+      slot_count <= '0;
       fetch_pending <= 1'b0;
-      fetch_index <= '0;
+      fetch_busy <= 1'b0;
+      fetch_index <= 7'd1;
       fetch_epoch <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_last <= 1'b0;
-      next_sum <= '0;
+      land_valid <= 1'b0;
     end else begin
       if (fetch_issue) begin
         fetch_pending <= 1'b0;
       end
 
-      // Entry read back: its end is the current end plus its interval, within the cycle
-      sum_valid <= 1'b0;
-      if (read_return && return_tag == READ_FETCH && read_epoch[2] == fetch_epoch) begin
-        next_gates <= ram_rdata[31:24];
-        next_sum <= cur_end + {7'd0, ram_rdata[23:0]};
-        sum_last <= {1'b0, fetch_index} == op_length - 8'd1;
-        sum_valid <= 1'b1;
+      if (fill && !tail_last) begin
+        fetch_pending <= 1'b1;
+        fetch_busy <= 1'b1;
       end
-      if (sum_valid) begin
-        next_end <= (sum_last || next_sum >= {1'b0, op_cycle}) ? {1'b0, op_cycle} : next_sum;
-        next_valid <= 1'b1;
+      if (push_first) begin
+        fetch_index <= 7'd1;
       end
 
+      // Entry read back: it ends at the tail's end plus its interval, within the cycle
+      land_valid <= read_return && return_tag == READ_FETCH && read_epoch[2] == fetch_epoch;
+      if (land_valid) begin
+        fetch_busy <= 1'b0;
+        fetch_index <= fetch_index + 7'd1;
+      end
+
+      if (pop) begin
+        cur_gates <= slot_gates[0];
+        cur_end <= slot_end[0];
+      end
+      slot_count <= slot_count - {2'd0, pop} + {2'd0, append};
+
+      if (flush) begin
+        cur_gates <= activate ? pend_first_gates : first_gates;
+        cur_end <= activate ? pend_first_end : first_end;
+        slot_count <= '0;
+        fetch_pending <= 1'b0;
+        fetch_busy <= 1'b0;
+        fetch_index <= 7'd1;
+        fetch_epoch <= !fetch_epoch;
+        land_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_return && return_tag == READ_FETCH) begin
+      land_gates <= ram_rdata[31:24];
+      land_interval <= ram_rdata[23:0];
+      land_sum <= tail_end + {7'd0, ram_rdata[23:0]};
+      land_room <= {1'b0, op_cycle} - tail_end;
+      land_index_last <= {1'b0, fetch_index} == op_length - 8'd1;
+    end
+
+    if (pop) begin
+      for (int slot = 0; slot < LOOKAHEAD - 1; slot++) begin
+        slot_gates[slot] <= slot_gates[slot + 1];
+        slot_end[slot] <= slot_end[slot + 1];
+        slot_duration[slot] <= slot_duration[slot + 1];
+        slot_first[slot] <= slot_first[slot + 1];
+        slot_last[slot] <= slot_last[slot + 1];
+      end
+    end
+    if (append) begin
+      slot_gates[append_slot[1:0]] <= append_gates;
+      slot_end[append_slot[1:0]] <= append_end;
+      slot_duration[append_slot[1:0]] <= append_duration;
+      slot_first[append_slot[1:0]] <= append_first;
+      slot_last[append_slot[1:0]] <= append_end == {1'b0, op_cycle};
+    end
+  end
+
+  // Close times
+  //
+  // We register the current entry's remaining time and, per gate, the length of
+  // the open run in the queue after the current entry's end. Both refer to the
+  // same end, so the next stage stays exact when one entry change falls between
+  // them. It takes one step of the time base off to keep the latency of gate_open.
+
+  logic [10:0] run_sum [LOOKAHEAD];
+  logic [10:0] first_pair;
+  logic [10:0] last_pair;
+
+  function automatic logic [10:0] clamp_sum(input logic [11:0] value);
+    return value[11] ? 11'h7FF : value[10:0];
+  endfunction
+
+  function automatic logic signed [12:0] clamp_remaining(input logic [30:0] end_ns, input logic [30:0] now_ns);
+    logic [31:0] difference;
+    difference = {1'b0, end_ns} - {1'b0, now_ns};
+    if (difference[31] && difference[30:12] != 19'h7FFFF) begin
+      return -13'sd4096;
+    end else if (!difference[31] && difference[30:12] != 19'd0) begin
+      return 13'sd4095;
+    end
+    return difference[12:0];
+  endfunction
+
+  // Sums over the queue in a tree of two adder levels
+  assign first_pair = clamp_sum({1'b0, slot_duration[0]} + {1'b0, slot_duration[1]});
+  assign last_pair = clamp_sum({1'b0, slot_duration[2]} + {1'b0, slot_duration[3]});
+  assign run_sum[0] = slot_duration[0];
+  assign run_sum[1] = first_pair;
+  assign run_sum[2] = clamp_sum({1'b0, first_pair} + {1'b0, slot_duration[2]});
+  assign run_sum[3] = clamp_sum({1'b0, first_pair} + {1'b0, last_pair});
+
+  logic signed [12:0] remaining;
+  logic [9:0]         step;
+  logic [10:0]        run [8];
+  logic [10:0]        close [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      step <= '0;
+      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+        run[gate_index] <= '0;
+      end
+    end else begin
+      step <= delta[9:0];
       if (activate) begin
-        entry_index <= '0;
-        cur_gates <= pend_first_gates;
-        cur_end <= pend_first_end;
-        next_valid <= 1'b0;
-        sum_valid <= 1'b0;
-        fetch_epoch <= !fetch_epoch;
-        fetch_index <= 7'd1;
-        fetch_pending <= pend_length > 8'd1 && pend_first_end != {1'b0, pend_cycle};
-      end else if (restart) begin
-        entry_index <= '0;
-        cur_gates <= first_gates;
-        cur_end <= first_end;
-        next_valid <= 1'b0;
-        sum_valid <= 1'b0;
-        fetch_epoch <= !fetch_epoch;
-        fetch_index <= 7'd1;
-        fetch_pending <= op_length > 8'd1 && first_end != {1'b0, op_cycle};
-      end else if (advance) begin
-        entry_index <= entry_index + 7'd1;
-        cur_gates <= next_gates;
-        cur_end <= next_end;
-        next_valid <= 1'b0;
-        fetch_index <= following_index[6:0];
-        fetch_pending <= more_entries;
+        remaining <= clamp_remaining(pend_first_end_plus_cycle, pend_offset);
+      end else if (restart_flush) begin
+        remaining <= clamp_remaining(first_end_plus_cycle, offset);
+      end else begin
+        remaining <= clamp_remaining(cur_end, offset);
+      end
+      // The run starts at the current entry, or at the next one for a gate that opens there
+      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+        logic [10:0] length;
+        logic        open;
+        length = '0;
+        open = 1'b1;
+        for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+          open = open && slot_count > 3'(slot) && slot_gates[slot][gate_index];
+          if (open) begin
+            length = run_sum[slot];
+          end
+        end
+        run[gate_index] <= flush ? 11'd0 : length;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+        close[gate_index] <= CLOSE_LIMIT;
+      end
+    end else begin
+      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+        logic signed [13:0] total;
+        total = 14'(remaining) - $signed({4'd0, step}) + $signed({3'd0, run[gate_index]});
+        if (activate || restart_flush) begin
+          // No read-ahead behind the new entry yet, so the gates count as closed for this cycle
+          close[gate_index] <= '0;
+        end else if (!aligned || time_step) begin
+          close[gate_index] <= CLOSE_LIMIT;
+        end else if (total < 14'sd0) begin
+          close[gate_index] <= '0;
+        end else if (total > 14'sd1248) begin
+          close[gate_index] <= CLOSE_LIMIT;
+        end else begin
+          close[gate_index] <= total[10:0];
+        end
       end
     end
   end
 
   // Outputs
 
-  function automatic logic [23:0] saturate(input logic [30:0] end_ns, input logic [30:0] now_ns);
-    logic [31:0] difference;
-    difference = {1'b0, end_ns} - {1'b0, now_ns};
-    if (difference[31]) begin
-      return 24'd0;
-    end else if (difference[30:24] != 7'd0) begin
-      return 24'hFF_FFFF;
-    end
-    return difference[23:0];
-  endfunction
-
-  logic [23:0] remaining_current;
-  logic [23:0] remaining_next;
-  logic [23:0] remaining_restart;
-  logic [23:0] remaining_activate;
-
-  assign remaining_current = saturate(cur_end, offset);
-  assign remaining_next = saturate(next_end, offset);
-  assign remaining_restart = saturate(first_end_plus_cycle, offset);
-  assign remaining_activate = saturate(pend_first_end_plus_cycle, pend_offset);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_remaining_ns <= 24'hFF_FFFF;
-    end else if (!cfg_gate_enable) begin
-      gate_remaining_ns <= 24'hFF_FFFF;
-    end else if (activate) begin
-      gate_remaining_ns <= remaining_activate;
-    end else if (!aligned || time_step) begin
-      gate_remaining_ns <= 24'hFF_FFFF;
-    end else if (restart) begin
-      gate_remaining_ns <= remaining_restart;
-    end else if (advance) begin
-      gate_remaining_ns <= remaining_next;
-    end else begin
-      gate_remaining_ns <= remaining_current;
-    end
-  end
-
-  logic [7:0] following_gates;
-
   always_comb begin
-    if (!aligned) begin
-      following_gates = cur_gates;
-    end else if (cur_end == {1'b0, op_cycle}) begin
-      following_gates = first_gates;
-    end else if (next_valid) begin
-      following_gates = next_gates;
-    end else begin
-      following_gates = 8'h00;
+    for (int gate_index = 0; gate_index < 8; gate_index++) begin
+      if (!cfg_gate_enable) begin
+        gate_close_ns[11*gate_index +: 11] = CLOSE_LIMIT;
+      end else if (cur_gates[gate_index]) begin
+        gate_close_ns[11*gate_index +: 11] = close[gate_index];
+      end else begin
+        gate_close_ns[11*gate_index +: 11] = 11'd0;
+      end
     end
   end
 
   assign gate_open = cfg_gate_enable ? cur_gates : 8'hFF;
-  assign gate_next = cfg_gate_enable ? following_gates : 8'hFF;
   assign gate_busy = busy;
   assign gate_change_pending = change_waiting || (pend_active && pend_swap);
 
