@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# eqcheck of a level's netlist against its RTL: tools/equiv.sh LEVEL BUILD_DIR NETLIST FILE_LIST [BLACKBOX...]
+set -euo pipefail
+level=$1
+build=$2
+netlist=$3
+file_list=$4
+shift 4
+
+# eqcheck refuses a path through a symbolic link, and inputs in its own folder
+work=$(realpath -m "$build")/equiv.$(basename "$netlist" .v)
+rm -rf "$work"
+mkdir -p "$work/in"
+# The views that synthesis read: the flow's platform first, else the kit
+view() {
+  if [ -f "$FLOW_HOME/platforms/ihp-sg13g2/lib/$1" ]; then echo "$FLOW_HOME/platforms/ihp-sg13g2/lib/$1"
+  else echo "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$1"; fi
+}
+libs=("$(view sg13g2_stdcell_slow_1p08V_125C.lib)"
+      "$(view RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib)"
+      "$(view RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)")
+
+# Reference: the RTL as word cells, without the scan outputs that only the layout drives
+boxes=()
+for box in "$@"; do boxes+=(--blackbox "$box"); done
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat "$file_list") 2>&1 | tail -5
+
+# Candidate: a copy of the netlist in which scan_out is an inner wire
+python3 - "$netlist" "$work/in/net.v" "$level" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index(f"module {sys.argv[3]}")
+head_end = text.index(";", start)
+head = re.sub(r",\s*scan_out\b", "", text[start:head_end])
+body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[head_end:], count=1)
+open(sys.argv[2], "w").write(text[:start] + head + body)
+PY
+
+clocks="['clk']"
+resets="{rst_n: 0}"
+control=""
+if [ "$level" = tsn_switch ]; then
+  clocks="['clk', 'apb_clk']"
+  resets="{rst_n: 0, apb_rst_n: 0}"
+  control="control_rule: off"
+fi
+# An x of the RTL (an index past an array's end, an undriven bit) may take any value in the netlist
+golden_x=free
+if grep -Eq "^(x|undriven|full_case|parallel_case) " "$work/in/findings.txt"; then golden_x=dont_care; fi
+hints=""
+if [ -d "$build/stages" ]; then
+  cp -r "$build/stages" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: $clocks
+reset: $resets
+reset_cycles: 4
+unset_registers: chosen_after_reset
+constants: {scan_en: 0}
+$control
+$hints
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: 4
+budget_wall_s: 1800
+YAML
+
+cd "$work"
+eqcheck --config job.yaml

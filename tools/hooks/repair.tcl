@@ -1,0 +1,3 @@
+# laypnr: the scan enable and test mode nets are under case analysis in the flow's SDC, and only
+# -case_ports gives them a buffer tree
+repair_design -case_ports
