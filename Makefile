@@ -1,0 +1,133 @@
+# Bowbells-TSN implementation: synthesis, layout and checks by level and stage
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+LEVELS := tsn_port tsn_switch
+BUILD := build
+STAMP := python3 scripts/stamp.py
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME PDK_ROOT
+
+# Each level runs on its own four cores, so the two levels can run side by side
+CPUS_tsn_port := 0-3
+CPUS_tsn_switch := 4-7
+BLACKBOXES_tsn_port :=
+BLACKBOXES_tsn_switch := tsn_port
+RESETS_tsn_port := rst_n
+RESETS_tsn_switch := rst_n apb_rst_n
+
+# The top places the partition by its abstract, which the partition's placement writes
+BLOCK_VIEWS_tsn_port :=
+BLOCK_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port.lef $(BUILD)/tsn_port/tsn_port.slow.lib
+
+STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_THREADS=4 \
+  FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS_$(1)))"
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+.PHONY: all synth floorplan pdn place views early picture check equiv test bench model ci versions clean FORCE
+all: place
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
+
+$(BUILD)/$(1)/files.f: FORCE
+	@mkdir -p $$(@D)
+	@python3 scripts/design_files.py $(1) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# Synthesis
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/files.f FORCE
+	@$(STAMP) $$@ @$(BUILD)/$(1)/files.f constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+	  SYNTH_BLACKBOXES=$(BLACKBOXES_$(1)) SYNTH_RESETS=$(RESETS_$(1))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" taskset -c $(CPUS_$(1)) \
+	  $$(call synth_run,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(BUILD)/$(1)/files.f) \
+	  2>&1 | tee $(BUILD)/$(1)/synth.log
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+# Floorplan, with the scan flops swapped in
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v FORCE
+	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc \
+	  $(PNR_HOOKS)/floorplan.tcl $(BLOCK_VIEWS_$(1))
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp $(BLOCK_VIEWS_$(1))
+	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/floorplan.tcl) 2>&1 | tee $(BUILD)/$(1)/floorplan.log
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+
+# Power grid
+$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
+	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(PNR_HOOKS)/pdn.tcl
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
+	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/pdn.tcl) 2>&1 | tee $(BUILD)/$(1)/pdn.log
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+
+# Global placement, scan chains by location, placed timing
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
+	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc \
+	  $(PNR_HOOKS)/place.tcl $(PNR_HOOKS)/repair.tcl
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
+	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/place.tcl) 2>&1 | tee $(BUILD)/$(1)/place.log
+place-$(1): $(BUILD)/$(1)/place.odb picture-$(1) $(if $(filter tsn_port,$(1)),views)
+
+# Picture of the placed level
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture.log
+	pngquant --force 16 --output $$@ $(BUILD)/$(1)/place.full.png
+picture-$(1): $(BUILD)/$(1)/place.png
+
+# Constraints and placement before routing, on the placed DEF
+early-$(1): $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+# The floorplan's own rules
+check-$(1): $(BUILD)/$(1)/place.odb
+	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
+
+equiv-$(1): $(BUILD)/$(1)/place.odb
+	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/place.v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The partition's views for the top: the abstract from its placement, and timing one corner at a time
+CORNERS := slow typ fast
+PORT_VIEWS := $(BUILD)/tsn_port/tsn_port.lef $(foreach corner,$(CORNERS),$(BUILD)/tsn_port/tsn_port.$(corner).lib)
+$(BUILD)/tsn_port/tsn_port.lef: $(BUILD)/tsn_port/place.odb
+$(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/place.odb flow/tsn_port/views.tcl
+	FLOW_CORNER=$* $(call STAGE_ENV,tsn_port) taskset -c $(CPUS_tsn_port) $(call pnr_run,flow/tsn_port/views.tcl) \
+	  2>&1 | tee $(BUILD)/tsn_port/views.$*.log
+views: $(PORT_VIEWS)
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+pdn: $(addprefix pdn-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+picture: $(addprefix picture-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+	python3 scripts/check_floorplan.py --self-test
+equiv: $(addprefix equiv-,$(LEVELS))
+
+model:
+	$(MAKE) -C models model
+
+# The testbench on the RTL, and the sign-off checks that need only the sources
+test:
+	$(bench_run)
+
+bench:
+	signoff run signoff/tsn_port.toml --only lock,design,bench
+	signoff run signoff/tsn_switch.toml --only lock,design,bench
+
+ci: bench place early check equiv
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bench)

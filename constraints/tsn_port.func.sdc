@@ -1,0 +1,39 @@
+# tsn_port, functional mode
+
+# Core clock
+create_clock -name clk -period 6.4 [get_ports clk]
+set_clock_uncertainty -setup 0.19 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Scan and test held low in functional use
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [get_ports {pcs_txd* pcs_txc*}]
+set_load 0.010 [get_ports {scan_out* xbi_data* xbi_ctrl* xbi_qreq* xbo_credit* sid_req_* sid_end_* cfg_ack cfg_err cfg_rdata* evt_irq*}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# PCS words keep the top's 65% of the period (4.16 ns) each way, plus 50 ps for the buffer at the die's
+# pin and the 10 um wire up to our south edge
+set_input_delay {*}$outside -max 4.21 [get_ports {pcs_rxd* pcs_rxc*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {pcs_rxd* pcs_rxc*}]
+set_output_delay {*}$outside -max 4.21 [get_ports {pcs_txd* pcs_txc*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pcs_txd* pcs_txc*}]
+
+# Every other port runs from a register here to a register in the top, or back, so the 6.4 ns are split
+# evenly and each side gets 3.2 ns for its clock-to-output, wires and setup
+set registered_inputs [get_ports {rst_n scan_in* xbi_qgrant xbo_data* xbo_ctrl* sid_rsp_* ptp_time* ptp_cycles* cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set registered_outputs [get_ports {scan_out* xbi_data* xbi_ctrl* xbi_qreq* xbo_credit* sid_req_* sid_end_* cfg_ack cfg_err cfg_rdata* evt_irq*}]
+set_input_delay {*}$outside -max 3.2 $registered_inputs
+set_input_delay {*}$outside -min 0.0 $registered_inputs
+set_output_delay {*}$outside -max 3.2 $registered_outputs
+set_output_delay {*}$outside -min 0.0 $registered_outputs

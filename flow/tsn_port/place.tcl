@@ -1,0 +1,32 @@
+source [file dirname [info script]]/../lib.tcl
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scan.tcl
+
+flow_load pdn
+flow_constraints
+flow_wires
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
+
+# First placement, then chains by location and a second one with them
+global_placement -density $place_density -skip_io -timing_driven
+set inputs [lmap chain {0 1 2 3} { set chain "scan_in\[$chain\]" }]
+set outputs [lmap chain {0 1 2 3} { set chain "scan_out\[$chain\]" }]
+scan_stitch [scan_flops] $inputs $outputs
+flow_hook place
+global_placement -density $place_density -incremental
+
+# Legal placement after repair of slews, loads and fanout, then of setup at the slow corner
+estimate_parasitics -placement
+if {![flow_hook repair]} { repair_design }
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+flow_save place
+estimate_parasitics -placement
+flow_report place
+
+# Abstract for the top
+write_abstract_lef -bloat_occupied_layers $::flow_dir/tsn_port.lef

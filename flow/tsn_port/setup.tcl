@@ -1,0 +1,21 @@
+# tsn_port settings
+
+# Outline: one of four columns along the top's south edge, sized in runs/first_synthesis.rst
+set die_width 1072.0
+set die_height 2578.0
+set core_margin 10.0
+set ::flow_top_layer Metal5
+
+# SRAM columns, rotated so that their pins face the logic channel
+set sram_width 118.78
+set sram64_height 784.48
+set sram32_height 416.64
+set sram_halo 4.0
+set bank_column_gap 30.0
+set bank_row_gap 20.0
+
+# Channel under the north edge, where the crossbar and lookup pins reach the logic past the SRAMs
+set pin_channel 50.0
+
+# Placement target, with room for scan, buffers and the clock tree
+set place_density 0.72
