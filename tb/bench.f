@@ -1,0 +1,3 @@
+model/tsn_model_pkg.sv
+tb/tsn_tb_pkg.sv
+tb/tsn_tb.sv
