@@ -84,9 +84,10 @@ picture-$(1): $(BUILD)/$(1)/place.png
 early-$(1): $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 
-# The floorplan's own rules
+# The floorplan's own rules, and placed slack against the pending list
 check-$(1): $(BUILD)/$(1)/place.odb
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
+	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/place.summary.txt
 
 equiv-$(1): $(BUILD)/$(1)/place.odb
 	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/place.v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1)))
@@ -111,6 +112,7 @@ picture: $(addprefix picture-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 	python3 scripts/check_floorplan.py --self-test
+	! python3 scripts/check_slack.py tsn_port tests/cases/slack_negative.txt /dev/null
 equiv: $(addprefix equiv-,$(LEVELS))
 
 model:

@@ -97,7 +97,8 @@
   "model": "model/tsn_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "tsn_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -23,3 +23,30 @@ sdc = ["constraints/tsn_switch.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsn_switch.shift.sdc"]
+
+# Scan ports in functional use: the chains run from register to register through the chip's test logic,
+# so the period is split evenly (the APB-domain chain on apb_clk gets half of its 20 ns)
+[[timing.port]]
+name = "scan_*[19]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode: every port gets half of the 40 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

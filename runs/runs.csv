@@ -1,0 +1,5 @@
+run,level,stage,cells,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+first-synthesis,tsn_port,synth,85923,1326010,-,-0.45,-,-,-,-,TRAFFIC_CLASSES=8; synthesis estimate; cells without the six SRAMs
+first-synthesis,tsn_switch,synth,20828,443577,-,+0.05,-,-,-,-,own logic; partitions as black boxes; cells without the three SRAMs
+first-placement,tsn_port,place,-,2134901,79.6,-2.131,-494.774,-0.716,-,-,outline 1072 x 2578 um; area with SRAMs and repair buffers; ideal clocks
+first-placement,tsn_switch,place,-,-,64.1,-1.737,-394.453,-0.706,-,-,die 4388 x 2926 um; utilization of the strip rows; ideal clocks
