@@ -208,7 +208,7 @@ Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its 
 Gate control
 ~~~~~~~~~~~~
 
-With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the following list entries and an entry that has not been read yet counts as closed; an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
+With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them); an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
 
 Timing
 ------

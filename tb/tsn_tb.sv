@@ -179,8 +179,8 @@ module tsn_tb;
 
   // Core reset, as seen by the bench
   longint reset_release_cycle = 0;
-  bit rst_prev = 1'b0;
-  always @(posedge clk) rst_prev <= rst_n;
+  int rst_low_edges = 0;
+  always @(posedge clk) rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
   always @(posedge rst_n) reset_release_cycle = cyc;
 
   // PCS drivers
@@ -497,7 +497,8 @@ module tsn_tb;
 
   function automatic void monitor_word(int p, logic [63:0] data, logic [7:0] control, longint cycle);
     if (!rst_n) begin
-      if (!rst_prev && (control !== 8'hFF || data !== {8{8'h07}}))
+      // The reset is synchronized and the outputs registered, so Idle is only demanded from the fourth edge
+      if (rst_low_edges >= 4 && (control !== 8'hFF || data !== {8{8'h07}}))
         fail($sformatf("port %0d transmits %02x/%016x while rst_n is low", p, control, data));
       monitor_reset(p);
       return;
@@ -572,2020 +573,2059 @@ module tsn_tb;
     logic [15:0] addr;
     logic [31:0] wdata;
     int access_cycles;
+    logic [31:0] rdata;
+    logic pslverr;
     wait (apb_request_addr.size() > 0);
     write = apb_request_write.pop_front();
     addr = apb_request_addr.pop_front();
     wdata = apb_request_data.pop_front();
     aborted = 1'b0;
     access_cycles = 0;
+    rdata = 'x;
+    pslverr = 1'b0;
+    // Setup and access phases are driven just after an edge, and the response is sampled on the
+    // falling edge before the completing one, so the design's registers never race the bench.
     @(posedge apb_clk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    #1;
+    apb_penable = 1'b1;
     forever begin
-      @(posedge apb_clk);
+      @(negedge apb_clk);
       access_cycles++;
       if (!apb_rst_n) begin
         aborted = 1'b1;
         break;
       end
-      if (apb_pready === 1'b1) break;
+      rdata = apb_prdata;
+      pslverr = apb_pslverr;
+      if (apb_pready === 1'b1) begin
+        @(posedge apb_clk);
+        #1;
+        break;
+      end
       if (access_cycles > apb_timeout) begin
         fail($sformatf("APB %s of %04x did not complete", write ? "write" : "read", addr));
         break;
       end
     end
-    error = (apb_pslverr === 1'b1);
-    if (!aborted && $isunknown(apb_pslverr)) fail($sformatf("APB pslverr unknown at %04x", addr));
-    if (!aborted && !write && !error && $isunknown(apb_prdata)) fail($sformatf("APB read of %04x has unknown bits", addr));
-    apb_result_data[apb_completed] = apb_prdata;
+    error = (pslverr === 1'b1);
+    if (!aborted && $isunknown(pslverr)) fail($sformatf("APB pslverr unknown at %04x", addr));
+    if (!aborted && !write && !error && $isunknown(rdata)) fail($sformatf("APB read of %04x has unknown bits", addr));
+    apb_result_data[apb_completed] = rdata;
     apb_result_error[apb_completed] = error;
     apb_result_aborted[apb_completed] = aborted;
     apb_result_cycles[apb_completed] = access_cycles;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_completed++;
   end
 
-  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output int access_cycles,
-                            output bit aborted);
-    int ticket = apb_issued++;
-    apb_request_write.push_back(write);
-    apb_request_addr.push_back(addr);
-    apb_request_data.push_back(wdata);
-    wait (apb_completed > ticket);
-    rdata = apb_result_data[ticket];
-    error = apb_result_error[ticket];
-    aborted = apb_result_aborted[ticket];
-    access_cycles = apb_result_cycles[ticket];
-    apb_result_data.delete(ticket);
-    apb_result_error.delete(ticket);
-    apb_result_aborted.delete(ticket);
-    apb_result_cycles.delete(ticket);
-  endtask
+  // Register access, configuration and the runs, kept in a class so the simulator builds them out of line
+  class bench_sequence;
 
-  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
-    logic [31:0] unused;
-    bit error, aborted;
-    int cycles;
-    apb_access(1'b1, addr, data, unused, error, cycles, aborted);
-    if (error) fail($sformatf("write of %08x to %04x got PSLVERR", data, addr));
-  endtask
+    task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int access_cycles,
+                              output bit aborted);
+      int ticket = apb_issued++;
+      apb_request_write.push_back(write);
+      apb_request_addr.push_back(addr);
+      apb_request_data.push_back(wdata);
+      wait (apb_completed > ticket);
+      rdata = apb_result_data[ticket];
+      error = apb_result_error[ticket];
+      aborted = apb_result_aborted[ticket];
+      access_cycles = apb_result_cycles[ticket];
+      apb_result_data.delete(ticket);
+      apb_result_error.delete(ticket);
+      apb_result_aborted.delete(ticket);
+      apb_result_cycles.delete(ticket);
+    endtask
 
-  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
-    bit error, aborted;
-    int cycles;
-    apb_access(1'b0, addr, '0, data, error, cycles, aborted);
-    if (error) fail($sformatf("read of %04x got PSLVERR", addr));
-  endtask
+    task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+      logic [31:0] unused;
+      bit error, aborted;
+      int cycles;
+      apb_access(1'b1, addr, data, unused, error, cycles, aborted);
+      if (error) fail($sformatf("write of %08x to %04x got PSLVERR", data, addr));
+    endtask
 
-  task automatic reg_check(logic [15:0] addr, logic [31:0] expected, string what,
-                           logic [31:0] mask = 32'hFFFFFFFF);
-    logic [31:0] data;
-    reg_read(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s (%04x) reads %08x, expected %08x (mask %08x)", what, addr, data, expected, mask));
-  endtask
+    task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+      bit error, aborted;
+      int cycles;
+      apb_access(1'b0, addr, '0, data, error, cycles, aborted);
+      if (error) fail($sformatf("read of %04x got PSLVERR", addr));
+    endtask
 
-  task automatic reg_expect_error(bit write, logic [15:0] addr, logic [31:0] data, string what);
-    logic [31:0] rdata;
-    bit error, aborted;
-    int cycles;
-    apb_access(write, addr, data, rdata, error, cycles, aborted);
-    if (!error) fail($sformatf("%s of %04x did not get PSLVERR", what, addr));
-  endtask
+    task automatic reg_check(logic [15:0] addr, logic [31:0] expected, string what,
+                             logic [31:0] mask = 32'hFFFFFFFF);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s (%04x) reads %08x, expected %08x (mask %08x)", what, addr, data, expected, mask));
+    endtask
 
-  // Tables
+    task automatic reg_expect_error(bit write, logic [15:0] addr, logic [31:0] data, string what);
+      logic [31:0] rdata;
+      bit error, aborted;
+      int cycles;
+      apb_access(write, addr, data, rdata, error, cycles, aborted);
+      if (!error) fail($sformatf("%s of %04x did not get PSLVERR", what, addr));
+    endtask
 
-  task automatic table_write(int table_id, int index, logic [63:0] entry);
-    reg_write(TABLE_DATA_LO, entry[31:0]);
-    reg_write(TABLE_DATA_HI, entry[63:32]);
-    reg_write(TABLE_CMD, 32'(table_id) | 32'h100 | (32'(index) << 16));
-  endtask
+    // Tables
 
-  task automatic table_read(int table_id, int index, output logic [63:0] entry);
-    logic [31:0] low, high;
-    reg_write(TABLE_CMD, 32'(table_id) | (32'(index) << 16));
-    reg_read(TABLE_DATA_LO, low);
-    reg_read(TABLE_DATA_HI, high);
-    entry = {high, low};
-  endtask
+    task automatic table_write(int table_id, int index, logic [63:0] entry);
+      reg_write(TABLE_DATA_LO, entry[31:0]);
+      reg_write(TABLE_DATA_HI, entry[63:32]);
+      reg_write(TABLE_CMD, 32'(table_id) | 32'h100 | (32'(index) << 16));
+    endtask
 
-  // Mirror of the configuration the model forwards with
+    task automatic table_read(int table_id, int index, output logic [63:0] entry);
+      logic [31:0] low, high;
+      reg_write(TABLE_CMD, 32'(table_id) | (32'(index) << 16));
+      reg_read(TABLE_DATA_LO, low);
+      reg_read(TABLE_DATA_HI, high);
+      entry = {high, low};
+    endtask
 
-  logic [15:0] cfg_default_mask = '0;
-  logic [23:0] cfg_pcp_map [4];
-  logic [31:0] cfg_default_tag [4];
-  logic [31:0] cfg_preempt [4];
-  logic [7:0]  cfg_cqf [4];
-  logic [23:0] cfg_ns_per_cycle [4];
-  int          cfg_max_sdu [4][8];
-  logic [9:0]  tbl_displacement [128];
-  logic [63:0] tbl_identification [256];
-  logic [63:0] tbl_filter [256];
-  int          highest_class = 0;
-  int          classes = 1;
+    // Mirror of the configuration the model forwards with
 
-  function automatic logic [23:0] identity_map(int highest);
-    logic [23:0] map = '0;
-    for (int i = 0; i < 8; i++) map[3*i +: 3] = 3'((i > highest) ? highest : i);
-    return map;
-  endfunction
+    logic [15:0] cfg_default_mask = '0;
+    logic [23:0] cfg_pcp_map [4];
+    logic [31:0] cfg_default_tag [4];
+    logic [31:0] cfg_preempt [4];
+    logic [7:0]  cfg_cqf [4];
+    logic [23:0] cfg_ns_per_cycle [4];
+    int          cfg_max_sdu [4][8];
+    logic [9:0]  tbl_displacement [128];
+    logic [63:0] tbl_identification [256];
+    logic [63:0] tbl_filter [256];
+    int          highest_class = 0;
+    int          classes = 1;
 
-  function automatic void reset_mirror();
-    cfg_default_mask = '0;
-    for (int p = 0; p < 4; p++) begin
-      cfg_pcp_map[p] = identity_map(highest_class);
-      cfg_default_tag[p] = '0;
-      cfg_preempt[p] = '0;
-      cfg_cqf[p] = '0;
-      cfg_ns_per_cycle[p] = 24'h066666;
-      for (int k = 0; k < 8; k++) cfg_max_sdu[p][k] = 1518;
-      min_fragment[p] = 60;
-    end
-    for (int g = 0; g < 128; g++) tbl_displacement[g] = '0;
-    for (int i = 0; i < 256; i++) begin
-      tbl_identification[i] = '0;
-      tbl_filter[i] = '0;
-    end
-  endfunction
+    function automatic logic [23:0] identity_map(int highest);
+      logic [23:0] map = '0;
+      for (int i = 0; i < 8; i++) map[3*i +: 3] = 3'((i > highest) ? highest : i);
+      return map;
+    endfunction
 
-  task automatic set_default_mask(logic [15:0] mask);
-    reg_write(DEFAULT_MASK, 32'(mask));
-    cfg_default_mask = mask;
-  endtask
-
-  task automatic set_default_tag(int p, logic [2:0] pcp, logic [11:0] vid);
-    logic [31:0] value = {16'd0, vid, 1'b0, pcp};
-    reg_write(port_reg(p, DEFAULT_TAG), value);
-    cfg_default_tag[p] = value;
-  endtask
-
-  task automatic set_preempt(int p, logic [7:0] class_bits, int add_frag_size, bit enable);
-    logic [31:0] value = {15'd0, enable, 6'd0, 2'(add_frag_size), class_bits};
-    reg_write(port_reg(p, PREEMPT), value);
-    cfg_preempt[p] = value;
-    min_fragment[p] = (1 + add_frag_size) * 64 - 4;
-  endtask
-
-  task automatic set_cqf(int p, logic [7:0] class_bits);
-    reg_write(port_reg(p, CQF_ENABLE), 32'(class_bits));
-    cfg_cqf[p] = class_bits;
-  endtask
-
-  task automatic set_max_sdu(int p, int class_id, int bytes);
-    reg_write(port_reg(p, MAX_SDU + 12'(4 * class_id)), 32'(bytes));
-    cfg_max_sdu[p][class_id] = bytes;
-  endtask
-
-  task automatic set_ns_per_cycle(int p, logic [23:0] value);
-    reg_write(port_reg(p, NS_PER_CYCLE), 32'(value));
-    cfg_ns_per_cycle[p] = value;
-  endtask
-
-  // Writes the displacement, identification and filter tables for a set of streams
-  task automatic install_streams(logic [63:0] keys[$], logic [63:0] filters[$], output int index_of[$]);
-    logic [9:0] displacement [128];
-    if (!place_streams(keys, displacement, index_of)) begin
-      fail("bench: the placement routine found no displacement for the stream set");
-      return;
-    end
-    for (int g = 0; g < 128; g++)
-      if (displacement[g] != tbl_displacement[g]) begin
-        table_write(3, g, 64'(displacement[g]));
-        tbl_displacement[g] = displacement[g];
+    function automatic void reset_mirror();
+      cfg_default_mask = '0;
+      for (int p = 0; p < 4; p++) begin
+        cfg_pcp_map[p] = identity_map(highest_class);
+        cfg_default_tag[p] = '0;
+        cfg_preempt[p] = '0;
+        cfg_cqf[p] = '0;
+        cfg_ns_per_cycle[p] = 24'h066666;
+        for (int k = 0; k < 8; k++) cfg_max_sdu[p][k] = 1518;
+        min_fragment[p] = 60;
       end
-    foreach (keys[i]) begin
-      logic [63:0] entry = {1'b1, keys[i][62:0]};
-      table_write(0, index_of[i], entry);
-      tbl_identification[index_of[i]] = entry;
-      table_write(1, index_of[i], filters[i]);
-      tbl_filter[index_of[i]] = filters[i];
-    end
-  endtask
-
-  // Expectations from the model
-
-  function automatic int stream_of(int src, logic [63:0] key);
-    string name = $sformatf("%0d:%016x", src, key);
-    if (!stream_ids.exists(name)) stream_ids[name] = stream_ids.num();
-    return stream_ids[name];
-  endfunction
-
-  // Destination mask and egress handling of a frame as the interface describes it
-  function automatic expect_frame expect_for(int src, bytes_t data, bit received_express, bit errored);
-    expect_frame e = new();
-    logic [63:0] key = frame_key(data, cfg_default_tag[src]);
-    int index = lookup_index(key, tbl_displacement, tbl_identification);
-    logic [3:0] mask;
-    int class_id = int'(cfg_pcp_map[src][3*key[2:0] +: 3]);
-    e.uid = frame_uid(data);
-    e.source = src;
-    e.data = data;
-    e.length = data.size();
-    e.stream = stream_of(src, key);
-    e.order = next_sequence++;
-    e.egress_class = class_id;
-    e.received_express = received_express;
-    if (index >= 0) begin
-      logic [63:0] entry = tbl_filter[index];
-      mask = entry[4] ? 4'b0000 : entry[3:0];
-      if (entry[16:6] != 0 && data.size() > int'(entry[16:6])) errored = 1'b1;
-    end else begin
-      mask = cfg_default_mask[4*src +: 4];
-    end
-    mask[src] = 1'b0;
-    if (data.size() > MAX_LENGTH || data.size() < MIN_LENGTH) errored = 1'b1;
-    for (int d = 0; d < 4; d++) begin
-      bit preemptable = cfg_preempt[d][class_id];
-      bit cut = received_express && !preemptable && !cfg_cqf[d][class_id];
-      e.ns_per_cycle[d] = cfg_ns_per_cycle[d];
-      e.preempt_out[d] = preemptable && cfg_preempt[d][16];
-      if (!mask[d]) continue;
-      if (errored) begin
-        if (cut && $countones(mask) == 1) begin
-          e.dest[d] = 1'b1;
-          e.fcs_rule[d] = FCS_INVERTED;
-        end else if ($countones(mask) > 1) begin
-          e.optional[d] = 1'b1;
-          e.fcs_rule[d] = FCS_BAD;
-        end
-      end else if (data.size() > cfg_max_sdu[d][class_id]) begin
-        if (cut) begin
-          e.dest[d] = 1'b1;
-          e.truncate_at[d] = cfg_max_sdu[d][class_id];
-          e.fcs_rule[d] = FCS_INVERTED;
-        end
-      end else begin
-        e.dest[d] = 1'b1;
+      for (int g = 0; g < 128; g++) tbl_displacement[g] = '0;
+      for (int i = 0; i < 256; i++) begin
+        tbl_identification[i] = '0;
+        tbl_filter[i] = '0;
       end
-    end
-    by_uid[e.uid] = e;
-    pending.push_back(e);
-    return e;
-  endfunction
-
-  function automatic int unsigned new_uid();
-    return next_uid++;
-  endfunction
-
-  function automatic bytes_t simple_frame(int length, logic [47:0] da, bit with_tag = 0,
-                                          logic [2:0] pcp = 0, logic [11:0] vid = 0);
-    return build_frame(da, new_uid(), with_tag, vid, pcp, 16'h0800, length, 32'(seed));
-  endfunction
-
-  function automatic wire_packet express_to_driver(int p, bytes_t data, expect_frame e,
-                                                   longint at_cycle = -1, int lane = -1,
-                                                   longint not_before = -1);
-    wire_packet packet = new();
-    packet.body = express_packet(data);
-    packet.at_cycle = at_cycle;
-    packet.lane = lane;
-    packet.not_before = not_before;
-    packet.owner = e;
-    if (e != null) begin
-      e.first_packet = packet;
-      e.last_packet = packet;
-    end
-    rx_queue[p].push_back(packet);
-    return packet;
-  endfunction
-
-  // Fragments of one preemptable frame, not yet queued
-  function automatic void preempt_packets(bytes_t data, expect_frame e, int frame_count,
-                                          int cuts[$], ref wire_packet packets[$]);
-    int first = 0;
-    packets.delete();
-    foreach (cuts[i]) begin
-      wire_packet packet = new();
-      packet.body = fragment_packet(data, frame_count, i, first, cuts[i]);
-      packet.owner = e;
-      packet.first_of_frame = (i == 0);
-      packet.last_of_frame = (i == cuts.size() - 1);
-      packets.push_back(packet);
-      first = cuts[i];
-    end
-    if (e != null) begin
-      e.first_packet = packets[0];
-      e.last_packet = packets[packets.size() - 1];
-    end
-  endfunction
-
-  // Sends an express frame and expects what the model forwards
-  function automatic expect_frame send_express(int p, bytes_t data, longint at_cycle = -1, int lane = -1,
-                                               longint not_before = -1);
-    expect_frame e = expect_for(p, data, 1'b1, 1'b0);
-    void'(express_to_driver(p, data, e, at_cycle, lane, not_before));
-    rx_good_sent[p]++;
-    return e;
-  endfunction
-
-  function automatic expect_frame send_preemptable(int p, bytes_t data, int frame_count, int pieces,
-                                                   longint not_before = -1);
-    expect_frame e = expect_for(p, data, 1'b0, 1'b0);
-    wire_packet packets[$];
-    int cuts[$];
-    fragment_cuts(data.size(), pieces, 64, cuts);
-    preempt_packets(data, e, frame_count, cuts, packets);
-    packets[0].not_before = not_before;
-    foreach (packets[i]) rx_queue[p].push_back(packets[i]);
-    rx_good_sent[p]++;
-    return e;
-  endfunction
-
-  // Waiting
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_drivers(int limit = 200000);
-    int waited = 0;
-    while (!(driver_idle(0) && driver_idle(1) && driver_idle(2) && driver_idle(3))) begin
-      @(posedge clk);
-      if (++waited > limit) begin
-        fail("bench: drivers did not empty");
-        return;
-      end
-    end
-  endtask
-
-  function automatic bit all_arrived();
-    foreach (pending[i])
-      if ((pending[i].dest & ~pending[i].arrived) != 0) return 0;
-    return 1;
-  endfunction
-
-  // Every expected frame must arrive; then a quiet time in which nothing more may appear
-  task automatic wait_delivered(int limit = 20000, int quiet = 300);
-    int waited = 0;
-    wait_drivers();
-    while (!all_arrived() && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    wait_cycles(quiet);
-    foreach (pending[i]) begin
-      expect_frame e = pending[i];
-      if ((e.dest & ~e.arrived) != 0)
-        fail($sformatf("frame %0d from port %0d (%0d bytes, stream %0d) missing on ports %b",
-                       e.uid, e.source, e.length, e.stream, e.dest & ~e.arrived));
-    end
-    pending.delete();
-  endtask
-
-  // Frames still outstanding may be lost, for example at a core reset
-  function automatic void forgive_pending();
-    foreach (pending[i]) begin
-      pending[i].optional = pending[i].optional | (pending[i].dest & ~pending[i].arrived);
-      pending[i].dest = pending[i].dest & pending[i].arrived;
-    end
-  endfunction
-
-  task automatic read_counters(int p, output logic [31:0] values[COUNTERS]);
-    for (int i = 0; i < COUNTERS; i++) reg_read(port_reg(p, 12'h100 + 12'(4 * i)), values[i]);
-  endtask
-
-  task automatic check_counter(int p, counter_t which, logic [31:0] baseline[COUNTERS], int delta, string context_name);
-    logic [31:0] now;
-    reg_read(port_reg(p, 12'h100 + 12'(4 * int'(which))), now);
-    if (now - baseline[which] != 32'(delta))
-      fail($sformatf("%s: port %0d %s went up by %0d, expected %0d", context_name, p, which.name(),
-                     now - baseline[which], delta));
-  endtask
-
-  // Resets
-
-  task automatic core_reset(real low_ns = 200.0);
-    rst_n <= 1'b0;
-    #(low_ns);
-    rst_n <= 1'b1;
-  endtask
-
-  task automatic wait_init();
-    logic [31:0] status;
-    int polls = 0;
-    do begin
-      reg_read(STATUS, status);
-      if (++polls > 200) begin
-        fail("table initialisation does not finish");
-        return;
-      end
-    end while (status[0]);
-  endtask
-
-  task automatic start_up();
-    logic [31:0] value;
-    rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    #300;
-    @(negedge apb_clk);
-    apb_rst_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    wait_cycles(4);
-    mon_enable = 1'b1;
-    repeat (4) @(posedge apb_clk);
-    wait_init();
-
-    // Highest class, from a map of all sevens
-    reg_write(port_reg(0, PCP_MAP), 32'hFFFFFF);
-    reg_read(port_reg(0, PCP_MAP), value);
-    highest_class = int'(value[2:0]);
-    classes = highest_class + 1;
-    if (value[23:0] != {8{value[2:0]}}) fail($sformatf("PCP_MAP of all sevens reads %06x", value[23:0]));
-    reg_write(port_reg(0, PCP_MAP), 32'(identity_map(7)));
-    reset_mirror();
-    reg_check(port_reg(0, PCP_MAP), 32'(identity_map(highest_class)), "PCP_MAP identity");
-    note($sformatf("%0d traffic classes", classes));
-  endtask
-
-  // Helpers shared by the runs
-
-  function automatic logic [47:0] unicast(int port, int index);
-    return {8'h02, 8'h00, 8'h5A, 8'(port), 16'(index)};
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'($urandom % (high - low + 1));
-  endfunction
-
-  function automatic int wire_cycles(int length);
-    return (length + 4 + HEADER_BYTES + GAP_BYTES + 7) / 8;
-  endfunction
-
-  // Cycle of the Terminate of a frame started at lane 0 of cycle start
-  function automatic longint terminate_cycle(longint start, int length);
-    return (start * 8 + 12 + length) / 8;
-  endfunction
-
-  task automatic snapshot(output logic [31:0] values[4][COUNTERS]);
-    for (int p = 0; p < 4; p++) begin
-      logic [31:0] one[COUNTERS];
-      read_counters(p, one);
-      values[p] = one;
-    end
-  endtask
-
-  task automatic read_top_counter(logic [15:0] base, int p, output logic [31:0] value);
-    reg_read(base + 16'(16 * p), value);
-  endtask
-
-  // Workload: four ports at line rate, a permutation with no output contention
-
-  task automatic run_workload();
-    int frames = 160;
-    int warm = 24;
-    real lowest = 1.0e9;
-    logic [31:0] baseline[4][COUNTERS];
-    logic [31:0] lookups_before[4], misses_before[4], value;
-    longint start;
-    watchdog_cycles = 40000;
-    set_default_mask(16'h1842);
-    snapshot(baseline);
-    for (int p = 0; p < 4; p++) begin
-      read_top_counter(LOOKUPS, p, lookups_before[p]);
-      read_top_counter(MISSES, p, misses_before[p]);
-      tx_starts[p].delete();
-    end
-    void'($urandom(seed));
-    start = cyc + 40;
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < frames; i++) begin
-        bytes_t data = simple_frame(60, unicast(p, i));
-        if (i == 0) void'(send_express(p, data, start, 4 * int'($urandom % 2)));
-        else void'(send_express(p, data));
-      end
-    wait_delivered(20000);
-
-    // Rate from the Start positions after warm-up, preamble and gap counted
-    for (int q = 0; q < 4; q++) begin
-      real rate;
-      int count;
-      longint span;
-      if (tx_starts[q].size() < frames) begin
-        fail($sformatf("port %0d sent %0d frames, expected %0d", q, tx_starts[q].size(), frames));
-        continue;
-      end
-      count = frames - 1 - warm;
-      span = tx_starts[q][frames - 1] - tx_starts[q][warm];
-      rate = real'(count * (60 + 4 + HEADER_BYTES + GAP_BYTES) * 8) / (real'(span) * period_ns / 8.0);
-      note($sformatf("port %0d: %0d frames in %0d byte times, %0.3f Gb/s", q, count, span, rate));
-      if (rate < lowest) lowest = rate;
-    end
-    $display("FIGURE line_rate_gbps %0.3f", lowest);
-
-    for (int p = 0; p < 4; p++) begin
-      check_counter(p, RX_FRAMES, baseline[p], frames, "workload");
-      check_counter(p, TX_FRAMES, baseline[p], frames, "workload");
-      check_counter(p, IQ_DROPS, baseline[p], 0, "workload");
-      read_top_counter(LOOKUPS, p, value);
-      if (value - lookups_before[p] != frames) fail($sformatf("LOOKUPS_%0d went up by %0d", p, value - lookups_before[p]));
-      read_top_counter(MISSES, p, value);
-      if (value - misses_before[p] != frames) fail($sformatf("MISSES_%0d went up by %0d", p, value - misses_before[p]));
-    end
-  endtask
-
-  // Latency: lone frames and four colliding lookups, both start lanes
-
-  task automatic latency_case(int sources[$], int lanes[$], bit with_tag, int extra, string what);
-    expect_frame sent[$];
-    longint start = cyc + 40;
-    foreach (sources[i]) begin
-      int p = sources[i];
-      bytes_t data = simple_frame(60 + 8 * i, unicast(p, 900 + i), with_tag, 3'd0, 12'd10);
-      sent.push_back(send_express(p, data, start, lanes[i]));
-    end
-    wait_delivered(3000, 40);
-    foreach (sent[i]) begin
-      expect_frame e = sent[i];
-      int q = (e.source + 1) % 4;
-      int lane = e.first_packet.start_lane;
-      int bound = ((lane == 4) ? 14 : 13) + extra;
-      int latency;
-      if (e.tx_cycle[q] < 0) continue;
-      latency = int'(e.tx_cycle[q] - e.first_packet.start_cycle);
-      note($sformatf("%s: port %0d lane %0d %s to port %0d: %0d cycles", what, e.source, lane,
-                     with_tag ? "tagged" : "untagged", q, latency));
-      if (latency > bound)
-        fail($sformatf("%s: express latency %0d cycles from port %0d lane %0d, at most %0d allowed",
-                       what, latency, e.source, lane, bound));
-      if (latency > latency_worst) latency_worst = latency;
-    end
-  endtask
-
-  task automatic run_latency();
-    watchdog_cycles = 40000;
-    set_default_mask(16'h1842);
-    for (int with_tag = 0; with_tag < 2; with_tag++)
-      for (int p = 0; p < 4; p++)
-        for (int lane = 0; lane <= 4; lane += 4)
-          latency_case('{p}, '{lane}, with_tag[0], 0, "lone");
-    for (int with_tag = 0; with_tag < 2; with_tag++)
-      for (int lane = 0; lane <= 4; lane += 4)
-        for (int repeat_count = 0; repeat_count < 2; repeat_count++)
-          latency_case('{0, 1, 2, 3}, '{lane, lane, lane, lane}, with_tag[0], 3, "colliding");
-    latency_case('{0, 1, 2, 3}, '{0, 4, 0, 4}, 1'b0, 3, "colliding mixed");
-    latency_case('{0, 1, 2, 3}, '{4, 0, 4, 0}, 1'b1, 3, "colliding mixed");
-    $display("FIGURE express_latency_cycles %0d", latency_worst);
-  endtask
-
-  // Preemption: preemptable traffic from port 0 and express from port 1 into port 2
-
-  task automatic preemption_phase(int add_frag_size, int duration, int express_class);
-    logic [31:0] baseline[4][COUNTERS];
-    longint t0, t1, stop;
-    int sent0 = 0, sent1 = 0, sent3 = 0, fragments_before;
-    logic [47:0] side_da = 48'h02_00_5A_0F_00_01;
-    set_preempt(2, 8'h01, add_frag_size, 1'b1);
-    snapshot(baseline);
-    fragments_before = tx_fragments_seen[2];
-    t0 = cyc + 30;
-    t1 = cyc + 37;
-    stop = cyc + duration;
-
-    // Port 0 at 60%, every third frame cut into pieces with express frames to port 3 between them
-    for (int i = 0; t0 < stop; i++) begin
-      int length = random_range(200, 800);
-      bytes_t data = simple_frame(length, unicast(0, i));
-      if (i % 3 == 1) begin
-        expect_frame e = expect_for(0, data, 1'b0, 1'b0);
-        wire_packet packets[$];
-        int cuts[$];
-        fragment_cuts(length, random_range(2, 3), 64, cuts);
-        preempt_packets(data, e, i % 4, cuts, packets);
-        packets[0].not_before = t0;
-        rx_queue[0].push_back(packets[0]);
-        for (int k = 1; k < packets.size(); k++) begin
-          bytes_t side = simple_frame(random_range(60, 120), side_da);
-          void'(send_express(0, side));
-          sent3++;
-          rx_queue[0].push_back(packets[k]);
-        end
-        rx_good_sent[0]++;
-      end else begin
-        void'(send_preemptable(0, data, i % 4, 1, t0));
-      end
-      sent0++;
-      t0 += longint'((length + 24) * 10 / 6 / 8);
-    end
-
-    // Port 1 at 30%
-    for (int i = 0; t1 < stop; i++) begin
-      int length = random_range(60, 300);
-      bytes_t data = simple_frame(length, unicast(1, i), 1'b1, 3'(express_class), 12'd7);
-      void'(send_express(1, data, -1, -1, t1));
-      sent1++;
-      t1 += longint'((length + 24) * 10 / 3 / 8);
-    end
-
-    wait_delivered(duration + 20000);
-    check_counter(0, RX_FRAMES, baseline[0], sent0 + sent3, "preemption");
-    check_counter(1, RX_FRAMES, baseline[1], sent1, "preemption");
-    check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "preemption");
-    check_counter(0, RX_FCS_ERRORS, baseline[0], 0, "preemption");
-    for (int p = 0; p < 2; p++) begin
-      check_counter(p, IQ_FRAMES, baseline[p], 0, "preemption");
-      check_counter(p, IQ_DROPS, baseline[p], 0, "preemption");
-    end
-    check_counter(2, EG_DROPS, baseline[2], 0, "preemption");
-    check_counter(3, EG_DROPS, baseline[3], 0, "preemption");
-    check_counter(2, TX_FRAMES, baseline[2], sent0 + sent1, "preemption");
-    check_counter(3, TX_FRAMES, baseline[3], sent3, "preemption");
-    check_counter(2, TX_FRAGMENTS, baseline[2], tx_fragments_seen[2] - fragments_before, "preemption");
-    if (tx_fragments_seen[2] == fragments_before)
-      fail($sformatf("preemption with add_frag_size %0d: no preemption seen on port 2", add_frag_size));
-    note($sformatf("add_frag_size %0d: %0d preemptable and %0d express frames, %0d preemptions",
-                   add_frag_size, sent0, sent1, tx_fragments_seen[2] - fragments_before));
-  endtask
-
-  task automatic run_preemption();
-    int express_class = (classes > 1) ? 1 : 0;
-    int index_of[$];
-    watchdog_cycles = 60000;
-    void'($urandom(seed));
-    if (classes < 2) fail("preemption needs an express and a preemptable class");
-    set_default_mask(16'h0044);
-    install_streams('{make_key(48'h02_00_5A_0F_00_01, 12'd0, 3'd0)},
-                    '{filter_entry(4'b1000, 1'b0, 1'b0, 0, 0, 0)}, index_of);
-    preemption_phase(0, 5000, express_class);
-    preemption_phase(1, 3000, express_class);
-  endtask
-
-  // Receive errors and their counters
-
-  function automatic wire_packet raw_packet(int p, bytes_t body, expect_frame e);
-    wire_packet packet = new();
-    packet.body = body;
-    packet.owner = e;
-    if (e != null) begin
-      e.first_packet = packet;
-      e.last_packet = packet;
-    end
-    rx_queue[p].push_back(packet);
-    return packet;
-  endfunction
-
-  function automatic void corrupt_crc(wire_packet packet);
-    packet.body[packet.body.size() - 1] ^= 8'h5A;
-  endfunction
-
-  task automatic check_counter_range(int p, counter_t which, logic [31:0] baseline[COUNTERS], int low, int high, string what);
-    logic [31:0] now;
-    reg_read(port_reg(p, 12'h100 + 12'(4 * int'(which))), now);
-    if (int'(now - baseline[which]) < low || int'(now - baseline[which]) > high)
-      fail($sformatf("%s: port %0d %s went up by %0d, expected %0d to %0d", what, p, which.name(),
-                     now - baseline[which], low, high));
-  endtask
-
-  task automatic run_errors();
-    logic [31:0] baseline[4][COUNTERS], status;
-    int good_before;
-    int eg_drops = 0;
-    expect_frame e;
-    wire_packet packets[$], packet;
-    int cuts[$];
-    bytes_t data;
-    watchdog_cycles = 60000;
-    void'($urandom(seed));
-    set_default_mask(16'h1842);
-    reg_write(IRQ_STATUS, 32'hFFFFFFFF);
-    snapshot(baseline);
-    good_before = rx_good_sent[0];
-
-    // Bad FCS: express is cut through with an inverted FCS, preemptable is dropped at the egress
-    data = simple_frame(100, unicast(0, 1));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    corrupt_crc(express_to_driver(0, data, e));
-    data = simple_frame(180, unicast(0, 2));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 1, 64, cuts);
-    preempt_packets(data, e, 0, cuts, packets);
-    corrupt_crc(packets[0]);
-    rx_queue[0].push_back(packets[0]);
-    eg_drops++;
-    data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0000_0123_0000, 90, 32'(seed));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    corrupt_crc(express_to_driver(0, data, e));
-    void'(send_express(0, simple_frame(64, unicast(0, 3))));
-    wait_delivered(5000);
-    check_counter(0, RX_FCS_ERRORS, baseline[0], 3, "bad FCS");
-    check_counter(1, EG_DROPS, baseline[1], eg_drops, "bad FCS");
-    reg_read(IRQ_STATUS, status);
-    if (!status[3]) fail($sformatf("IRQ_STATUS %08x: no error event of port 0", status));
-
-    // Bad mCRC on the first of two fragments
-    snapshot(baseline);
-    data = simple_frame(300, unicast(0, 4));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 2, 64, cuts);
-    preempt_packets(data, e, 1, cuts, packets);
-    corrupt_crc(packets[0]);
-    foreach (packets[i]) rx_queue[0].push_back(packets[i]);
-    eg_drops = 1;
-    void'(send_express(0, simple_frame(64, unicast(0, 5))));
-    wait_delivered(5000);
-    check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "bad mCRC");
-    check_counter(1, EG_DROPS, baseline[1], eg_drops, "bad mCRC");
-
-    // A lost fragment, reordered fragments and a frame count that changes
-    snapshot(baseline);
-    data = simple_frame(400, unicast(0, 6));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 3, 64, cuts);
-    preempt_packets(data, e, 2, cuts, packets);
-    rx_queue[0].push_back(packets[0]);
-    rx_queue[0].push_back(packets[2]);
-    void'(send_express(0, simple_frame(64, unicast(0, 7))));
-    wait_delivered(5000);
-    check_counter(0, RX_FRAG_ERRORS, baseline[0], 1, "lost fragment");
-    check_counter(1, EG_DROPS, baseline[1], 1, "lost fragment");
-
-    snapshot(baseline);
-    data = simple_frame(400, unicast(0, 8));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 3, 64, cuts);
-    preempt_packets(data, e, 3, cuts, packets);
-    rx_queue[0].push_back(packets[0]);
-    rx_queue[0].push_back(packets[2]);
-    rx_queue[0].push_back(packets[1]);
-    void'(send_express(0, simple_frame(64, unicast(0, 9))));
-    wait_delivered(5000);
-    check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "reordered fragments");
-    check_counter(1, EG_DROPS, baseline[1], 1, "reordered fragments");
-
-    snapshot(baseline);
-    data = simple_frame(300, unicast(0, 10));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 2, 64, cuts);
-    preempt_packets(data, e, 1, cuts, packets);
-    packets[1].body = fragment_packet(data, 2, 1, cuts[0], cuts[1]);
-    foreach (packets[i]) rx_queue[0].push_back(packets[i]);
-    void'(send_express(0, simple_frame(64, unicast(0, 11))));
-    wait_delivered(5000);
-    check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "frame count change");
-    check_counter(1, EG_DROPS, baseline[1], 1, "frame count change");
-
-    // A continuation with no open frame is discarded and counted
-    snapshot(baseline);
-    data = simple_frame(300, unicast(0, 12));
-    fragment_cuts(data.size(), 2, 64, cuts);
-    void'(raw_packet(0, fragment_packet(data, 0, 1, cuts[0], cuts[1]), null));
-    void'(send_preemptable(0, simple_frame(200, unicast(0, 13)), 0, 2));
-    wait_delivered(5000);
-    check_counter(0, RX_FRAG_ERRORS, baseline[0], 1, "lone continuation");
-    check_counter(1, EG_DROPS, baseline[1], 0, "lone continuation");
-
-    // A first fragment while a frame is open ends the open one as errored
-    snapshot(baseline);
-    data = simple_frame(300, unicast(0, 14));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 2, 64, cuts);
-    preempt_packets(data, e, 0, cuts, packets);
-    rx_queue[0].push_back(packets[0]);
-    void'(send_preemptable(0, simple_frame(150, unicast(0, 15)), 1, 1));
-    wait_delivered(5000);
-    check_counter(1, EG_DROPS, baseline[1], 1, "first fragment while open");
-
-    // Reassembly timeout, with an express frame passing while the frame is open
-    snapshot(baseline);
-    reg_write(port_reg(0, REASM_TIMEOUT), 32'd300);
-    data = simple_frame(300, unicast(0, 16));
-    e = expect_for(0, data, 1'b0, 1'b1);
-    fragment_cuts(data.size(), 2, 64, cuts);
-    preempt_packets(data, e, 2, cuts, packets);
-    rx_queue[0].push_back(packets[0]);
-    void'(send_express(0, simple_frame(80, unicast(0, 17)), -1, -1, cyc + 150));
-    wait_drivers();
-    wait_cycles(600);
-    void'(send_preemptable(0, simple_frame(250, unicast(0, 18)), 3, 2));
-    wait_delivered(5000);
-    check_counter(0, RX_TIMEOUTS, baseline[0], 1, "reassembly timeout");
-    check_counter(1, EG_DROPS, baseline[1], 1, "reassembly timeout");
-    reg_write(port_reg(0, REASM_TIMEOUT), 32'd2048);
-
-    // Error character, line drop and lengths out of range
-    snapshot(baseline);
-    data = simple_frame(200, unicast(0, 19));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    e.fcs_rule[1] = FCS_BAD;
-    compare_limit[e.uid] = 120;
-    packet = express_to_driver(0, data, e);
-    packet.error_at = 7 + 130;
-    void'(send_express(0, simple_frame(64, unicast(0, 20))));
-
-    data = simple_frame(300, unicast(0, 21));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    e.dest[1] = 1'b0;
-    e.optional[1] = 1'b1;
-    e.fcs_rule[1] = FCS_BAD;
-    compare_limit[e.uid] = 140;
-    packet = express_to_driver(0, data, e);
-    while (packet.body.size() > 7 + 150) void'(packet.body.pop_back());
-    packet.no_terminate = 1'b1;
-    void'(send_express(0, simple_frame(64, unicast(0, 22)), -1, -1, cyc + 400));
-
-    data = simple_frame(48, unicast(0, 23));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    e.dest[1] = 1'b0;
-    e.optional[1] = 1'b1;
-    e.fcs_rule[1] = FCS_BAD;
-    void'(express_to_driver(0, data, e));
-
-    data = simple_frame(1600, unicast(0, 24));
-    e = expect_for(0, data, 1'b1, 1'b1);
-    e.fcs_rule[1] = FCS_INVERTED;
-    e.truncate_at[1] = cfg_max_sdu[1][0];
-    void'(express_to_driver(0, data, e));
-    void'(send_express(0, simple_frame(64, unicast(0, 25))));
-    wait_delivered(8000);
-    check_counter(0, RX_OVERSIZE, baseline[0], 1, "oversize");
-    check_counter(1, TX_TRUNCATED, baseline[1], 1, "oversize");
-
-    snapshot(baseline);
-    for (int i = 0; i < 4; i++) void'(send_preemptable(0, simple_frame(random_range(60, 400), unicast(0, 30 + i)), i, random_range(1, 3)));
-    wait_delivered(8000);
-    check_counter(0, RX_FRAMES, baseline[0], 4, "after errors");
-    check_counter(1, EG_DROPS, baseline[1], 0, "after errors");
-  endtask
-
-  // Egress buffer stress: maximum-size frames from one, two and three inputs into port 3
-
-  int stress_total = 0;
-
-  task automatic stress_phase(int writers, int frames_each, int offset, int first_lane);
-    longint start = cyc + 40;
-    for (int w = 0; w < writers; w++)
-      for (int i = 0; i < frames_each; i++) begin
-        bytes_t data = simple_frame(1518, unicast(w, 100 * offset + i));
-        if (i == 0) void'(send_express(w, data, start + longint'(w * offset), first_lane));
-        else void'(send_express(w, data));
-        stress_total++;
-      end
-    wait_delivered(20000, 60);
-  endtask
-
-  task automatic run_egress_stress();
-    logic [31:0] baseline[4][COUNTERS];
-    watchdog_cycles = 60000;
-    set_default_mask(16'h0888);
-    snapshot(baseline);
-    stress_phase(1, 4, 0, 0);
-    stress_phase(1, 4, 0, 4);
-
-    // Offsets of 8 to 11 cycles keep the grants apart and cover every phase modulo 4
-    for (int phase = 0; phase < 4; phase++) stress_phase(2, 3, 8 + phase, 4 * (phase % 2));
-    for (int phase = 0; phase < 4; phase++) stress_phase(3, 2, 8 + phase, 4 * ((phase + 1) % 2));
-    for (int p = 0; p < 3; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "egress stress");
-    check_counter(3, EG_DROPS, baseline[3], 0, "egress stress");
-    check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
-  endtask
-
-  // Stream identification, filtering and policing
-
-  // Keys whose h0 falls on a few values, built from the linearity of C1
-  function automatic void colliding_keys(int count, int buckets, ref logic [63:0] keys[$]);
-    logic [7:0] image[63];
-    int pivots[$];
-    bit [255:0] span = 256'd1;
-    logic [7:0] targets[$];
-    for (int i = 0; i < 63; i++) image[i] = key_hash(64'd1 << i, 0);
-    for (int i = 15; i < 55 && pivots.size() < 8; i++)
-      if (!span[image[i]]) begin
-        bit [255:0] grown = span;
-        for (int v = 0; v < 256; v++) if (span[v]) grown[8'(v) ^ image[i]] = 1'b1;
-        span = grown;
-        pivots.push_back(i);
-      end
-    if (pivots.size() < 8) fail("bench: no hash basis in the address bits");
-    for (int b = 0; b < buckets; b++) targets.push_back(8'($urandom));
-    keys.delete();
-    while (keys.size() < count) begin
-      logic [47:0] da = {8'h02, 8'($urandom), 32'($urandom)};
-      logic [63:0] key = make_key(da, 12'(random_range(1, 4094)), 3'($urandom));
-      logic [7:0] need;
-      foreach (pivots[j]) key[pivots[j]] = 1'b0;
-      need = key_hash(key, 0) ^ targets[keys.size() % buckets];
-      for (int combination = 0; combination < 256; combination++) begin
-        logic [7:0] value = '0;
-        for (int j = 0; j < 8; j++) if (combination[j]) value ^= image[pivots[j]];
-        if (value == need) begin
-          for (int j = 0; j < 8; j++) if (combination[j]) key[pivots[j]] = 1'b1;
-          break;
-        end
-      end
-      if (key_hash(key, 0) != targets[keys.size() % buckets]) fail("bench: colliding key construction");
-      keys.push_back(key);
-    end
-  endfunction
-
-  function automatic bytes_t stream_frame(logic [63:0] key, int length);
-    return build_frame(key[62:15], new_uid(), 1'b1, key[14:3], key[2:0], 16'h0800, length, 32'(seed));
-  endfunction
-
-  task automatic run_psfp();
-    logic [63:0] keys[$], filters[$], entry;
-    int index_of[$];
-    int sent[4] = '{0, 0, 0, 0}, missed[4] = '{0, 0, 0, 0}, dropped[4] = '{0, 0, 0, 0};
-    int metered_drops[4] = '{0, 0, 0, 0};
-    logic [31:0] lookups_before[4], misses_before[4], filter_before[4], meter_before[4], value;
-    longint next_time[4];
-    int tolerance = 20, increment = 2048;
-    bit placed = 0;
-    watchdog_cycles = 200000;
-    void'($urandom(seed));
-    set_default_mask(16'h4182);
-    for (int p = 0; p < 4; p++) begin
-      read_top_counter(LOOKUPS, p, lookups_before[p]);
-      read_top_counter(MISSES, p, misses_before[p]);
-      read_top_counter(FILTER_DROPS, p, filter_before[p]);
-      read_top_counter(METER_DROPS, p, meter_before[p]);
-    end
-
-    // 256 streams on 16 values of h0; stream 0 is policed, 1 to 16 carry a meter for identification
-    for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+    endfunction
+
+    task automatic set_default_mask(logic [15:0] mask);
+      reg_write(DEFAULT_MASK, 32'(mask));
+      cfg_default_mask = mask;
+    endtask
+
+    task automatic set_default_tag(int p, logic [2:0] pcp, logic [11:0] vid);
+      logic [31:0] value = {16'd0, vid, 1'b0, pcp};
+      reg_write(port_reg(p, DEFAULT_TAG), value);
+      cfg_default_tag[p] = value;
+    endtask
+
+    task automatic set_preempt(int p, logic [7:0] class_bits, int add_frag_size, bit enable);
+      logic [31:0] value = {15'd0, enable, 6'd0, 2'(add_frag_size), class_bits};
+      reg_write(port_reg(p, PREEMPT), value);
+      cfg_preempt[p] = value;
+      min_fragment[p] = (1 + add_frag_size) * 64 - 4;
+    endtask
+
+    task automatic set_cqf(int p, logic [7:0] class_bits);
+      reg_write(port_reg(p, CQF_ENABLE), 32'(class_bits));
+      cfg_cqf[p] = class_bits;
+    endtask
+
+    task automatic set_max_sdu(int p, int class_id, int bytes);
+      reg_write(port_reg(p, MAX_SDU + 12'(4 * class_id)), 32'(bytes));
+      cfg_max_sdu[p][class_id] = bytes;
+    endtask
+
+    task automatic set_ns_per_cycle(int p, logic [23:0] value);
+      reg_write(port_reg(p, NS_PER_CYCLE), 32'(value));
+      cfg_ns_per_cycle[p] = value;
+    endtask
+
+    // Writes the displacement, identification and filter tables for a set of streams
+    task automatic install_streams(logic [63:0] keys[$], logic [63:0] filters[$], output int index_of[$]);
       logic [9:0] displacement [128];
-      colliding_keys(256, 16, keys);
-      placed = place_streams(keys, displacement, index_of);
-    end
-    if (!placed) fail("bench: no placement for the colliding keys");
-    filters.delete();
-    foreach (keys[i]) begin
-      if (i == 0) filters.push_back(filter_entry(4'b1000, 1'b0, 1'b1, 0, increment, tolerance));
-      else if (i <= 16) filters.push_back(filter_entry(4'b1111, 1'b0, 1'b1, 0, 256, 16'hFFFF));
-      else filters.push_back(filter_entry(4'((i * 7 + 3) % 15 + 1), (i % 41) == 7, 1'b0, 0, 0, 0));
-    end
-    install_streams(keys, filters, index_of);
-
-    // Every stream but the policed one once, and misses
-    for (int p = 0; p < 4; p++) next_time[p] = cyc + 40 + 3 * p;
-    for (int i = 1; i < 256 + 32; i++) begin
-      int p = i % 4;
-      logic [63:0] key;
-      bytes_t data;
-      expect_frame e;
-      if (i < 256) key = keys[i];
-      else key = make_key({8'h02, 8'h77, 32'($urandom)}, 12'(random_range(1, 4094)), 3'($urandom));
-      data = stream_frame(key, random_range(60, 120));
-      e = expect_for(p, data, 1'b1, 1'b0);
-      void'(express_to_driver(p, data, e, -1, -1, next_time[p]));
-      rx_good_sent[p]++;
-      next_time[p] += random_range(30, 50);
-      sent[p]++;
-      if (lookup_index(key, tbl_displacement, tbl_identification) < 0) missed[p]++;
-      if (e.dest == 0 && e.optional == 0) dropped[p]++;
-      if (i >= 256 && lookup_index(key, tbl_displacement, tbl_identification) >= 0) fail("bench: a miss key hits");
-    end
-    wait_delivered(20000);
-    for (int p = 0; p < 4; p++) begin
-      read_top_counter(LOOKUPS, p, value);
-      if (value - lookups_before[p] != sent[p]) fail($sformatf("LOOKUPS_%0d went up by %0d, expected %0d", p, value - lookups_before[p], sent[p]));
-      read_top_counter(MISSES, p, value);
-      if (value - misses_before[p] != missed[p]) fail($sformatf("MISSES_%0d went up by %0d, expected %0d", p, value - misses_before[p], missed[p]));
-      read_top_counter(FILTER_DROPS, p, value);
-      if (value - filter_before[p] != dropped[p]) fail($sformatf("FILTER_DROPS_%0d went up by %0d, expected %0d", p, value - filter_before[p], dropped[p]));
-    end
-
-    // The meters of streams 1 to 16 were debited once, at their own index
-    for (int i = 1; i <= 16; i++) begin
-      expect_frame e;
-      longint start = -1, low, high;
-      foreach (by_uid[u]) if (by_uid[u].stream == stream_of(i % 4, keys[i]) && by_uid[u].source == i % 4) e = by_uid[u];
-      if (e == null) continue;
-      start = e.first_packet.start_cycle - reset_release_cycle;
-      low = (start - 8) * 16 + e.length;
-      high = (start + 24) * 16 + e.length;
-      table_read(2, index_of[i], entry);
-      if (longint'(entry[31:0]) < low || longint'(entry[31:0]) > high)
-        fail($sformatf("meter %0d of stream %0d holds %0d, expected %0d to %0d", index_of[i], i, entry[31:0], low, high));
-    end
-    for (int i = 17; i < 25; i++) begin
-      table_read(2, index_of[i], entry);
-      if (entry[31:0] != 0) fail($sformatf("meter %0d of an unmetered stream holds %0d", index_of[i], entry[31:0]));
-    end
-
-    // Policing: ports 0 to 2 send stream 0 over its rate; the verdicts are planned to be decided
-    begin
-      longint plan_start[$], plan_end[$];
-      int plan_port[$], plan_length[$];
-      bit plan_conform[$];
-      longint candidate[3];
-      int lengths[6] = '{64, 96, 200, 333, 512, 700};
-      for (int p = 0; p < 3; p++) candidate[p] = cyc + 200 + 11 * p;
-      for (int n = 0; n < 48; n++) begin
-        int p = 0;
-        longint start;
-        int length = lengths[$urandom % 6];
-        int verdict = -1;
-        for (int q = 1; q < 3; q++) if (candidate[q] < candidate[p]) p = q;
-        start = candidate[p];
-        for (int tries = 0; tries < 400; tries++, start++) begin
-          meter_model meter = new();
-          int order[$];
-          bit clear = 1;
-          foreach (plan_start[i])
-            if (plan_conform[i] && start >= plan_end[i] && start < plan_end[i] + 16) clear = 0;
-          if (!clear) continue;
-          foreach (plan_start[i]) if (plan_conform[i] && plan_end[i] < start) begin
-            int at = order.size();
-            while (at > 0 && plan_end[order[at - 1]] > plan_end[i]) at--;
-            order.insert(at, i);
-          end
-          foreach (order[k])
-            meter.debit(plan_start[order[k]] * 16, (plan_start[order[k]] + 20) * 16, plan_length[order[k]], increment);
-          verdict = meter.judge(start * 16, (start + 20) * 16, tolerance);
-          if (verdict >= 0) break;
-        end
-        if (verdict < 0) fail("bench: no decided start for a policed frame");
-        plan_start.push_back(start);
-        plan_end.push_back(terminate_cycle(start, length));
-        plan_port.push_back(p);
-        plan_length.push_back(length);
-        plan_conform.push_back(verdict == 1);
-        candidate[p] = terminate_cycle(start, length) + 3 + random_range(0, 30);
+      if (!place_streams(keys, displacement, index_of)) begin
+        fail("bench: the placement routine found no displacement for the stream set");
+        return;
       end
-      foreach (plan_start[n]) begin
-        bytes_t data = stream_frame(keys[0], plan_length[n]);
-        expect_frame e = expect_for(plan_port[n], data, 1'b1, 1'b0);
-        if (!plan_conform[n]) begin
-          e.dest = '0;
-          metered_drops[plan_port[n]]++;
+      for (int g = 0; g < 128; g++)
+        if (displacement[g] != tbl_displacement[g]) begin
+          table_write(3, g, 64'(displacement[g]));
+          tbl_displacement[g] = displacement[g];
         end
-        void'(express_to_driver(plan_port[n], data, e, plan_start[n], 0));
-        rx_good_sent[plan_port[n]]++;
+      foreach (keys[i]) begin
+        logic [63:0] entry = {1'b1, keys[i][62:0]};
+        table_write(0, index_of[i], entry);
+        tbl_identification[index_of[i]] = entry;
+        table_write(1, index_of[i], filters[i]);
+        tbl_filter[index_of[i]] = filters[i];
+      end
+    endtask
+
+    // Expectations from the model
+
+    function automatic int stream_of(int src, logic [63:0] key);
+      string name = $sformatf("%0d:%016x", src, key);
+      if (!stream_ids.exists(name)) stream_ids[name] = stream_ids.num();
+      return stream_ids[name];
+    endfunction
+
+    // Destination mask and egress handling of a frame as the interface describes it
+    function automatic expect_frame expect_for(int src, bytes_t data, bit received_express, bit errored);
+      expect_frame e = new();
+      logic [63:0] key = frame_key(data, cfg_default_tag[src]);
+      int index = lookup_index(key, tbl_displacement, tbl_identification);
+      logic [3:0] mask;
+      int class_id = int'(cfg_pcp_map[src][3*key[2:0] +: 3]);
+      e.uid = frame_uid(data);
+      e.source = src;
+      e.data = data;
+      e.length = data.size();
+      e.stream = stream_of(src, key);
+      e.order = next_sequence++;
+      e.egress_class = class_id;
+      e.received_express = received_express;
+      if (index >= 0) begin
+        logic [63:0] entry = tbl_filter[index];
+        mask = entry[4] ? 4'b0000 : entry[3:0];
+        if (entry[16:6] != 0 && data.size() > int'(entry[16:6])) errored = 1'b1;
+      end else begin
+        mask = cfg_default_mask[4*src +: 4];
+      end
+      mask[src] = 1'b0;
+      if (data.size() > MAX_LENGTH || data.size() < MIN_LENGTH) errored = 1'b1;
+      for (int d = 0; d < 4; d++) begin
+        bit preemptable = cfg_preempt[d][class_id];
+        bit cut = received_express && !preemptable && !cfg_cqf[d][class_id];
+        e.ns_per_cycle[d] = cfg_ns_per_cycle[d];
+        e.preempt_out[d] = preemptable && cfg_preempt[d][16];
+        if (!mask[d]) continue;
+        if (errored) begin
+          if (cut && $countones(mask) == 1) begin
+            e.dest[d] = 1'b1;
+            e.fcs_rule[d] = FCS_INVERTED;
+          end else if ($countones(mask) > 1) begin
+            e.optional[d] = 1'b1;
+            e.fcs_rule[d] = FCS_BAD;
+          end
+        end else if (data.size() > cfg_max_sdu[d][class_id]) begin
+          if (cut) begin
+            e.dest[d] = 1'b1;
+            e.truncate_at[d] = cfg_max_sdu[d][class_id];
+            e.fcs_rule[d] = FCS_INVERTED;
+          end
+        end else begin
+          e.dest[d] = 1'b1;
+        end
+      end
+      by_uid[e.uid] = e;
+      pending.push_back(e);
+      return e;
+    endfunction
+
+    function automatic int unsigned new_uid();
+      return next_uid++;
+    endfunction
+
+    function automatic bytes_t simple_frame(int length, logic [47:0] da, bit with_tag = 0,
+                                            logic [2:0] pcp = 0, logic [11:0] vid = 0);
+      return build_frame(da, new_uid(), with_tag, vid, pcp, 16'h0800, length, 32'(seed));
+    endfunction
+
+    function automatic wire_packet express_to_driver(int p, bytes_t data, expect_frame e,
+                                                     longint at_cycle = -1, int lane = -1,
+                                                     longint not_before = -1);
+      wire_packet packet = new();
+      packet.body = express_packet(data);
+      packet.at_cycle = at_cycle;
+      packet.lane = lane;
+      packet.not_before = not_before;
+      packet.owner = e;
+      if (e != null) begin
+        e.first_packet = packet;
+        e.last_packet = packet;
+      end
+      rx_queue[p].push_back(packet);
+      return packet;
+    endfunction
+
+    // Fragments of one preemptable frame, not yet queued
+    function automatic void preempt_packets(bytes_t data, expect_frame e, int frame_count,
+                                            int cuts[$], ref wire_packet packets[$]);
+      int first = 0;
+      packets.delete();
+      foreach (cuts[i]) begin
+        wire_packet packet = new();
+        packet.body = fragment_packet(data, frame_count, i, first, cuts[i]);
+        packet.owner = e;
+        packet.first_of_frame = (i == 0);
+        packet.last_of_frame = (i == cuts.size() - 1);
+        packets.push_back(packet);
+        first = cuts[i];
+      end
+      if (e != null) begin
+        e.first_packet = packets[0];
+        e.last_packet = packets[packets.size() - 1];
+      end
+    endfunction
+
+    // Sends an express frame and expects what the model forwards
+    function automatic expect_frame send_express(int p, bytes_t data, longint at_cycle = -1, int lane = -1,
+                                                 longint not_before = -1);
+      expect_frame e = expect_for(p, data, 1'b1, 1'b0);
+      void'(express_to_driver(p, data, e, at_cycle, lane, not_before));
+      rx_good_sent[p]++;
+      return e;
+    endfunction
+
+    function automatic expect_frame send_preemptable(int p, bytes_t data, int frame_count, int pieces,
+                                                     longint not_before = -1);
+      expect_frame e = expect_for(p, data, 1'b0, 1'b0);
+      wire_packet packets[$];
+      int cuts[$];
+      fragment_cuts(data.size(), pieces, 64, cuts);
+      preempt_packets(data, e, frame_count, cuts, packets);
+      packets[0].not_before = not_before;
+      foreach (packets[i]) rx_queue[p].push_back(packets[i]);
+      rx_good_sent[p]++;
+      return e;
+    endfunction
+
+    // Waiting
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_drivers(int limit = 200000);
+      int waited = 0;
+      while (!(driver_idle(0) && driver_idle(1) && driver_idle(2) && driver_idle(3))) begin
+        @(posedge clk);
+        if (++waited > limit) begin
+          fail("bench: drivers did not empty");
+          return;
+        end
+      end
+    endtask
+
+    function automatic bit all_arrived();
+      foreach (pending[i])
+        if ((pending[i].dest & ~pending[i].arrived) != 0) return 0;
+      return 1;
+    endfunction
+
+    // Every expected frame must arrive; then a quiet time in which nothing more may appear
+    task automatic wait_delivered(int limit = 20000, int quiet = 300);
+      int waited = 0;
+      wait_drivers();
+      while (!all_arrived() && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(quiet);
+      foreach (pending[i]) begin
+        expect_frame e = pending[i];
+        if ((e.dest & ~e.arrived) != 0)
+          fail($sformatf("frame %0d from port %0d (%0d bytes, stream %0d) missing on ports %b",
+                         e.uid, e.source, e.length, e.stream, e.dest & ~e.arrived));
+      end
+      pending.delete();
+    endtask
+
+    // Optional frames do not hold wait_delivered back, so an overloaded output is waited for separately
+    task automatic wait_output_quiet(int p, int quiet, int limit);
+      int silent = 0, waited = 0, seen = tx_frames_seen[p];
+      while (silent < quiet && waited < limit) begin
+        @(posedge clk);
+        waited++;
+        if (tx_frames_seen[p] != seen || mon_in[p]) begin
+          seen = tx_frames_seen[p];
+          silent = 0;
+        end else begin
+          silent++;
+        end
+      end
+      if (silent < quiet) fail($sformatf("port %0d still sending after %0d cycles", p, limit));
+    endtask
+
+    // Frames still outstanding may be lost, for example at a core reset
+    function automatic void forgive_pending();
+      foreach (pending[i]) begin
+        pending[i].optional = pending[i].optional | (pending[i].dest & ~pending[i].arrived);
+        pending[i].dest = pending[i].dest & pending[i].arrived;
+      end
+    endfunction
+
+    task automatic read_counters(int p, output logic [31:0] values[COUNTERS]);
+      for (int i = 0; i < COUNTERS; i++) reg_read(port_reg(p, 12'h100 + 12'(4 * i)), values[i]);
+    endtask
+
+    task automatic check_counter(int p, counter_t which, logic [31:0] baseline[COUNTERS], int delta, string context_name);
+      logic [31:0] now;
+      reg_read(port_reg(p, 12'h100 + 12'(4 * int'(which))), now);
+      if (now - baseline[which] != 32'(delta))
+        fail($sformatf("%s: port %0d %s went up by %0d, expected %0d", context_name, p, which.name(),
+                       now - baseline[which], delta));
+    endtask
+
+    // Resets
+
+    task automatic core_reset(real low_ns = 200.0);
+      rst_n <= 1'b0;
+      #(low_ns);
+      rst_n <= 1'b1;
+    endtask
+
+    task automatic wait_init();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        reg_read(STATUS, status);
+        if (++polls > 200) begin
+          fail("table initialisation does not finish");
+          return;
+        end
+      end while (status[0]);
+    endtask
+
+    task automatic start_up();
+      logic [31:0] value;
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      #300;
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(4);
+      mon_enable = 1'b1;
+      repeat (4) @(posedge apb_clk);
+      wait_init();
+
+      // Highest class, from a map of all sevens
+      reg_write(port_reg(0, PCP_MAP), 32'hFFFFFF);
+      reg_read(port_reg(0, PCP_MAP), value);
+      highest_class = int'(value[2:0]);
+      classes = highest_class + 1;
+      if (value[23:0] != {8{value[2:0]}}) fail($sformatf("PCP_MAP of all sevens reads %06x", value[23:0]));
+      reg_write(port_reg(0, PCP_MAP), 32'(identity_map(7)));
+      reset_mirror();
+      reg_check(port_reg(0, PCP_MAP), 32'(identity_map(highest_class)), "PCP_MAP identity");
+      note($sformatf("%0d traffic classes", classes));
+    endtask
+
+    // Helpers shared by the runs
+
+    function automatic logic [47:0] unicast(int port, int index);
+      return {8'h02, 8'h00, 8'h5A, 8'(port), 16'(index)};
+    endfunction
+
+    function automatic int random_range(int low, int high);
+      return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    function automatic int wire_cycles(int length);
+      return (length + 4 + HEADER_BYTES + GAP_BYTES + 7) / 8;
+    endfunction
+
+    // Cycle of the Terminate of a frame started at lane 0 of cycle start
+    function automatic longint terminate_cycle(longint start, int length);
+      return (start * 8 + 12 + length) / 8;
+    endfunction
+
+    task automatic snapshot(output logic [31:0] values[4][COUNTERS]);
+      for (int p = 0; p < 4; p++) begin
+        logic [31:0] one[COUNTERS];
+        read_counters(p, one);
+        values[p] = one;
+      end
+    endtask
+
+    task automatic read_top_counter(logic [15:0] base, int p, output logic [31:0] value);
+      reg_read(base + 16'(16 * p), value);
+    endtask
+
+    // Workload: four ports at line rate, a permutation with no output contention
+
+    task automatic run_workload();
+      int frames = 160;
+      int warm = 24;
+      real lowest = 1.0e9;
+      logic [31:0] baseline[4][COUNTERS];
+      logic [31:0] lookups_before[4], misses_before[4], value;
+      longint start;
+      watchdog_cycles = 40000;
+      set_default_mask(16'h1842);
+      snapshot(baseline);
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, lookups_before[p]);
+        read_top_counter(MISSES, p, misses_before[p]);
+        tx_starts[p].delete();
+      end
+      void'($urandom(seed));
+      start = cyc + 40;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < frames; i++) begin
+          bytes_t data = simple_frame(60, unicast(p, i));
+          if (i == 0) void'(send_express(p, data, start, 4 * int'($urandom % 2)));
+          else void'(send_express(p, data));
+        end
+      wait_delivered(20000);
+
+      // Rate from the Start positions after warm-up, preamble and gap counted
+      for (int q = 0; q < 4; q++) begin
+        real rate;
+        int count;
+        longint span;
+        if (tx_starts[q].size() < frames) begin
+          fail($sformatf("port %0d sent %0d frames, expected %0d", q, tx_starts[q].size(), frames));
+          continue;
+        end
+        count = frames - 1 - warm;
+        span = tx_starts[q][frames - 1] - tx_starts[q][warm];
+        rate = real'(count * (60 + 4 + HEADER_BYTES + GAP_BYTES) * 8) / (real'(span) * period_ns / 8.0);
+        note($sformatf("port %0d: %0d frames in %0d byte times, %0.3f Gb/s", q, count, span, rate));
+        if (rate < lowest) lowest = rate;
+      end
+      $display("FIGURE line_rate_gbps %0.3f", lowest);
+
+      for (int p = 0; p < 4; p++) begin
+        check_counter(p, RX_FRAMES, baseline[p], frames, "workload");
+        check_counter(p, TX_FRAMES, baseline[p], frames, "workload");
+        check_counter(p, IQ_DROPS, baseline[p], 0, "workload");
+        read_top_counter(LOOKUPS, p, value);
+        if (value - lookups_before[p] != frames) fail($sformatf("LOOKUPS_%0d went up by %0d", p, value - lookups_before[p]));
+        read_top_counter(MISSES, p, value);
+        if (value - misses_before[p] != frames) fail($sformatf("MISSES_%0d went up by %0d", p, value - misses_before[p]));
+      end
+    endtask
+
+    // Latency: lone frames and four colliding lookups, both start lanes
+
+    task automatic latency_case(int sources[$], int lanes[$], bit with_tag, int extra, string what);
+      expect_frame sent[$];
+      longint start = cyc + 40;
+      foreach (sources[i]) begin
+        int p = sources[i];
+        bytes_t data = simple_frame(60 + 8 * i, unicast(p, 900 + i), with_tag, 3'd0, 12'd10);
+        sent.push_back(send_express(p, data, start, lanes[i]));
+      end
+      wait_delivered(3000, 40);
+      foreach (sent[i]) begin
+        expect_frame e = sent[i];
+        int q = (e.source + 1) % 4;
+        int lane = e.first_packet.start_lane;
+        int bound = ((lane == 4) ? 14 : 13) + extra;
+        int latency;
+        if (e.tx_cycle[q] < 0) continue;
+        latency = int'(e.tx_cycle[q] - e.first_packet.start_cycle);
+        note($sformatf("%s: port %0d lane %0d %s to port %0d: %0d cycles", what, e.source, lane,
+                       with_tag ? "tagged" : "untagged", q, latency));
+        if (latency > bound)
+          fail($sformatf("%s: express latency %0d cycles from port %0d lane %0d, at most %0d allowed",
+                         what, latency, e.source, lane, bound));
+        if (latency > latency_worst) latency_worst = latency;
+      end
+    endtask
+
+    task automatic run_latency();
+      watchdog_cycles = 40000;
+      set_default_mask(16'h1842);
+      for (int with_tag = 0; with_tag < 2; with_tag++)
+        for (int p = 0; p < 4; p++)
+          for (int lane = 0; lane <= 4; lane += 4)
+            latency_case('{p}, '{lane}, with_tag[0], 0, "lone");
+      for (int with_tag = 0; with_tag < 2; with_tag++)
+        for (int lane = 0; lane <= 4; lane += 4)
+          for (int repeat_count = 0; repeat_count < 2; repeat_count++)
+            latency_case('{0, 1, 2, 3}, '{lane, lane, lane, lane}, with_tag[0], 3, "colliding");
+      latency_case('{0, 1, 2, 3}, '{0, 4, 0, 4}, 1'b0, 3, "colliding mixed");
+      latency_case('{0, 1, 2, 3}, '{4, 0, 4, 0}, 1'b1, 3, "colliding mixed");
+      $display("FIGURE express_latency_cycles %0d", latency_worst);
+    endtask
+
+    // Preemption: preemptable traffic from port 0 and express from port 1 into port 2
+
+    task automatic preemption_phase(int add_frag_size, int duration, int express_class);
+      logic [31:0] baseline[4][COUNTERS];
+      longint t0, t1, stop;
+      int sent0 = 0, sent1 = 0, sent3 = 0, fragments_before;
+      logic [47:0] side_da = 48'h02_00_5A_0F_00_01;
+      set_preempt(2, 8'h01, add_frag_size, 1'b1);
+      snapshot(baseline);
+      fragments_before = tx_fragments_seen[2];
+      t0 = cyc + 30;
+      t1 = cyc + 37;
+      stop = cyc + duration;
+
+      // Port 0 at 60%, every third frame cut into pieces with express frames to port 3 between them
+      for (int i = 0; t0 < stop; i++) begin
+        int length = random_range(200, 800);
+        bytes_t data = simple_frame(length, unicast(0, i));
+        if (i % 3 == 1) begin
+          expect_frame e = expect_for(0, data, 1'b0, 1'b0);
+          wire_packet packets[$];
+          int cuts[$];
+          fragment_cuts(length, random_range(2, 3), 64, cuts);
+          preempt_packets(data, e, i % 4, cuts, packets);
+          packets[0].not_before = t0;
+          rx_queue[0].push_back(packets[0]);
+          for (int k = 1; k < packets.size(); k++) begin
+            bytes_t side = simple_frame(random_range(60, 120), side_da);
+            void'(send_express(0, side));
+            sent3++;
+            rx_queue[0].push_back(packets[k]);
+          end
+          rx_good_sent[0]++;
+        end else begin
+          void'(send_preemptable(0, data, i % 4, 1, t0));
+        end
+        sent0++;
+        t0 += longint'((length + 24) * 10 / 6 / 8);
+      end
+
+      // Port 1 at 30%
+      for (int i = 0; t1 < stop; i++) begin
+        int length = random_range(60, 300);
+        bytes_t data = simple_frame(length, unicast(1, i), 1'b1, 3'(express_class), 12'd7);
+        void'(send_express(1, data, -1, -1, t1));
+        sent1++;
+        t1 += longint'((length + 24) * 10 / 3 / 8);
+      end
+
+      wait_delivered(duration + 20000);
+      check_counter(0, RX_FRAMES, baseline[0], sent0 + sent3, "preemption");
+      check_counter(1, RX_FRAMES, baseline[1], sent1, "preemption");
+      check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "preemption");
+      check_counter(0, RX_FCS_ERRORS, baseline[0], 0, "preemption");
+      for (int p = 0; p < 2; p++) begin
+        check_counter(p, IQ_FRAMES, baseline[p], 0, "preemption");
+        check_counter(p, IQ_DROPS, baseline[p], 0, "preemption");
+      end
+      check_counter(2, EG_DROPS, baseline[2], 0, "preemption");
+      check_counter(3, EG_DROPS, baseline[3], 0, "preemption");
+      check_counter(2, TX_FRAMES, baseline[2], sent0 + sent1, "preemption");
+      check_counter(3, TX_FRAMES, baseline[3], sent3, "preemption");
+      check_counter(2, TX_FRAGMENTS, baseline[2], tx_fragments_seen[2] - fragments_before, "preemption");
+      if (tx_fragments_seen[2] == fragments_before)
+        fail($sformatf("preemption with add_frag_size %0d: no preemption seen on port 2", add_frag_size));
+      note($sformatf("add_frag_size %0d: %0d preemptable and %0d express frames, %0d preemptions",
+                     add_frag_size, sent0, sent1, tx_fragments_seen[2] - fragments_before));
+    endtask
+
+    task automatic run_preemption();
+      int express_class = (classes > 1) ? 1 : 0;
+      int index_of[$];
+      watchdog_cycles = 60000;
+      void'($urandom(seed));
+      if (classes < 2) fail("preemption needs an express and a preemptable class");
+      set_default_mask(16'h0044);
+      install_streams('{make_key(48'h02_00_5A_0F_00_01, 12'd0, 3'd0)},
+                      '{filter_entry(4'b1000, 1'b0, 1'b0, 0, 0, 0)}, index_of);
+      preemption_phase(0, 5000, express_class);
+      preemption_phase(1, 3000, express_class);
+    endtask
+
+    // Receive errors and their counters
+
+    function automatic wire_packet raw_packet(int p, bytes_t body, expect_frame e);
+      wire_packet packet = new();
+      packet.body = body;
+      packet.owner = e;
+      if (e != null) begin
+        e.first_packet = packet;
+        e.last_packet = packet;
+      end
+      rx_queue[p].push_back(packet);
+      return packet;
+    endfunction
+
+    function automatic void corrupt_crc(wire_packet packet);
+      packet.body[packet.body.size() - 1] ^= 8'h5A;
+    endfunction
+
+    task automatic check_counter_range(int p, counter_t which, logic [31:0] baseline[COUNTERS], int low, int high, string what);
+      logic [31:0] now;
+      reg_read(port_reg(p, 12'h100 + 12'(4 * int'(which))), now);
+      if (int'(now - baseline[which]) < low || int'(now - baseline[which]) > high)
+        fail($sformatf("%s: port %0d %s went up by %0d, expected %0d to %0d", what, p, which.name(),
+                       now - baseline[which], low, high));
+    endtask
+
+    task automatic run_errors();
+      logic [31:0] baseline[4][COUNTERS], status;
+      int good_before;
+      int eg_drops = 0;
+      expect_frame e;
+      wire_packet packets[$], packet;
+      int cuts[$];
+      bytes_t data;
+      watchdog_cycles = 60000;
+      void'($urandom(seed));
+      set_default_mask(16'h1842);
+      reg_write(IRQ_STATUS, 32'hFFFFFFFF);
+      snapshot(baseline);
+      good_before = rx_good_sent[0];
+
+      // Bad FCS: express is cut through with an inverted FCS, preemptable is dropped at the egress
+      data = simple_frame(100, unicast(0, 1));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      corrupt_crc(express_to_driver(0, data, e));
+      data = simple_frame(180, unicast(0, 2));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 1, 64, cuts);
+      preempt_packets(data, e, 0, cuts, packets);
+      corrupt_crc(packets[0]);
+      rx_queue[0].push_back(packets[0]);
+      eg_drops++;
+      data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0000_0123_0000, 90, 32'(seed));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      corrupt_crc(express_to_driver(0, data, e));
+      void'(send_express(0, simple_frame(64, unicast(0, 3))));
+      wait_delivered(5000);
+      check_counter(0, RX_FCS_ERRORS, baseline[0], 3, "bad FCS");
+      check_counter(1, EG_DROPS, baseline[1], eg_drops, "bad FCS");
+      reg_read(IRQ_STATUS, status);
+      if (!status[3]) fail($sformatf("IRQ_STATUS %08x: no error event of port 0", status));
+
+      // Bad mCRC on the first of two fragments
+      snapshot(baseline);
+      data = simple_frame(300, unicast(0, 4));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 2, 64, cuts);
+      preempt_packets(data, e, 1, cuts, packets);
+      corrupt_crc(packets[0]);
+      foreach (packets[i]) rx_queue[0].push_back(packets[i]);
+      eg_drops = 1;
+      void'(send_express(0, simple_frame(64, unicast(0, 5))));
+      wait_delivered(5000);
+      check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "bad mCRC");
+      check_counter(1, EG_DROPS, baseline[1], eg_drops, "bad mCRC");
+
+      // A lost fragment, reordered fragments and a frame count that changes
+      snapshot(baseline);
+      data = simple_frame(400, unicast(0, 6));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 3, 64, cuts);
+      preempt_packets(data, e, 2, cuts, packets);
+      rx_queue[0].push_back(packets[0]);
+      rx_queue[0].push_back(packets[2]);
+      void'(send_express(0, simple_frame(64, unicast(0, 7))));
+      wait_delivered(5000);
+      check_counter(0, RX_FRAG_ERRORS, baseline[0], 1, "lost fragment");
+      check_counter(1, EG_DROPS, baseline[1], 1, "lost fragment");
+
+      snapshot(baseline);
+      data = simple_frame(400, unicast(0, 8));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 3, 64, cuts);
+      preempt_packets(data, e, 3, cuts, packets);
+      rx_queue[0].push_back(packets[0]);
+      rx_queue[0].push_back(packets[2]);
+      rx_queue[0].push_back(packets[1]);
+      void'(send_express(0, simple_frame(64, unicast(0, 9))));
+      wait_delivered(5000);
+      check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "reordered fragments");
+      check_counter(1, EG_DROPS, baseline[1], 1, "reordered fragments");
+
+      snapshot(baseline);
+      data = simple_frame(300, unicast(0, 10));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 2, 64, cuts);
+      preempt_packets(data, e, 1, cuts, packets);
+      packets[1].body = fragment_packet(data, 2, 1, cuts[0], cuts[1]);
+      foreach (packets[i]) rx_queue[0].push_back(packets[i]);
+      void'(send_express(0, simple_frame(64, unicast(0, 11))));
+      wait_delivered(5000);
+      check_counter_range(0, RX_FRAG_ERRORS, baseline[0], 1, 2, "frame count change");
+      check_counter(1, EG_DROPS, baseline[1], 1, "frame count change");
+
+      // A continuation with no open frame is discarded and counted
+      snapshot(baseline);
+      data = simple_frame(300, unicast(0, 12));
+      fragment_cuts(data.size(), 2, 64, cuts);
+      void'(raw_packet(0, fragment_packet(data, 0, 1, cuts[0], cuts[1]), null));
+      void'(send_preemptable(0, simple_frame(200, unicast(0, 13)), 0, 2));
+      wait_delivered(5000);
+      check_counter(0, RX_FRAG_ERRORS, baseline[0], 1, "lone continuation");
+      check_counter(1, EG_DROPS, baseline[1], 0, "lone continuation");
+
+      // A first fragment while a frame is open ends the open one as errored
+      snapshot(baseline);
+      data = simple_frame(300, unicast(0, 14));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 2, 64, cuts);
+      preempt_packets(data, e, 0, cuts, packets);
+      rx_queue[0].push_back(packets[0]);
+      void'(send_preemptable(0, simple_frame(150, unicast(0, 15)), 1, 1));
+      wait_delivered(5000);
+      check_counter(1, EG_DROPS, baseline[1], 1, "first fragment while open");
+
+      // Reassembly timeout, with an express frame passing while the frame is open
+      snapshot(baseline);
+      reg_write(port_reg(0, REASM_TIMEOUT), 32'd300);
+      data = simple_frame(300, unicast(0, 16));
+      e = expect_for(0, data, 1'b0, 1'b1);
+      fragment_cuts(data.size(), 2, 64, cuts);
+      preempt_packets(data, e, 2, cuts, packets);
+      rx_queue[0].push_back(packets[0]);
+      void'(send_express(0, simple_frame(80, unicast(0, 17)), -1, -1, cyc + 150));
+      wait_drivers();
+      wait_cycles(600);
+      void'(send_preemptable(0, simple_frame(250, unicast(0, 18)), 3, 2));
+      wait_delivered(5000);
+      check_counter(0, RX_TIMEOUTS, baseline[0], 1, "reassembly timeout");
+      check_counter(1, EG_DROPS, baseline[1], 1, "reassembly timeout");
+      reg_write(port_reg(0, REASM_TIMEOUT), 32'd2048);
+
+      // Error character, line drop and lengths out of range
+      snapshot(baseline);
+      data = simple_frame(200, unicast(0, 19));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      e.fcs_rule[1] = FCS_BAD;
+      compare_limit[e.uid] = 120;
+      packet = express_to_driver(0, data, e);
+      packet.error_at = 7 + 130;
+      void'(send_express(0, simple_frame(64, unicast(0, 20))));
+
+      data = simple_frame(300, unicast(0, 21));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      e.dest[1] = 1'b0;
+      e.optional[1] = 1'b1;
+      e.fcs_rule[1] = FCS_BAD;
+      compare_limit[e.uid] = 140;
+      packet = express_to_driver(0, data, e);
+      while (packet.body.size() > 7 + 150) void'(packet.body.pop_back());
+      packet.no_terminate = 1'b1;
+      void'(send_express(0, simple_frame(64, unicast(0, 22)), -1, -1, cyc + 400));
+
+      data = simple_frame(48, unicast(0, 23));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      e.dest[1] = 1'b0;
+      e.optional[1] = 1'b1;
+      e.fcs_rule[1] = FCS_BAD;
+      void'(express_to_driver(0, data, e));
+
+      data = simple_frame(1600, unicast(0, 24));
+      e = expect_for(0, data, 1'b1, 1'b1);
+      e.fcs_rule[1] = FCS_INVERTED;
+      e.truncate_at[1] = cfg_max_sdu[1][0];
+      void'(express_to_driver(0, data, e));
+      void'(send_express(0, simple_frame(64, unicast(0, 25))));
+      wait_delivered(8000);
+      check_counter(0, RX_OVERSIZE, baseline[0], 1, "oversize");
+      check_counter(1, TX_TRUNCATED, baseline[1], 1, "oversize");
+
+      snapshot(baseline);
+      for (int i = 0; i < 4; i++) void'(send_preemptable(0, simple_frame(random_range(60, 400), unicast(0, 30 + i)), i, random_range(1, 3)));
+      wait_delivered(8000);
+      check_counter(0, RX_FRAMES, baseline[0], 4, "after errors");
+      check_counter(1, EG_DROPS, baseline[1], 0, "after errors");
+    endtask
+
+    // Egress buffer stress: maximum-size frames from one, two and three inputs into port 3
+
+    int stress_total = 0;
+
+    task automatic stress_phase(int writers, int frames_each, int offset, int first_lane);
+      longint start = cyc + 40;
+      for (int w = 0; w < writers; w++)
+        for (int i = 0; i < frames_each; i++) begin
+          bytes_t data = simple_frame(1518, unicast(w, 100 * offset + i));
+          if (i == 0) void'(send_express(w, data, start + longint'(w * offset), first_lane));
+          else void'(send_express(w, data));
+          stress_total++;
+        end
+      wait_delivered(20000, 60);
+    endtask
+
+    task automatic run_egress_stress();
+      logic [31:0] baseline[4][COUNTERS];
+      watchdog_cycles = 60000;
+      set_default_mask(16'h0888);
+      snapshot(baseline);
+      stress_phase(1, 4, 0, 0);
+      stress_phase(1, 4, 0, 4);
+
+      // Offsets of 8 to 11 cycles keep the grants apart and cover every phase modulo 4
+      for (int phase = 0; phase < 4; phase++) stress_phase(2, 3, 8 + phase, 4 * (phase % 2));
+      for (int phase = 0; phase < 4; phase++) stress_phase(3, 2, 8 + phase, 4 * ((phase + 1) % 2));
+      for (int p = 0; p < 3; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "egress stress");
+      check_counter(3, EG_DROPS, baseline[3], 0, "egress stress");
+      check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
+    endtask
+
+    // Stream identification, filtering and policing
+
+    // Keys whose h0 falls on a few values, built from the linearity of C1
+    function automatic void colliding_keys(int count, int buckets, ref logic [63:0] keys[$]);
+      logic [7:0] image[63];
+      int pivots[$];
+      bit [255:0] span = 256'd1;
+      logic [7:0] targets[$];
+      for (int i = 0; i < 63; i++) image[i] = key_hash(64'd1 << i, 0);
+      for (int i = 15; i < 55 && pivots.size() < 8; i++)
+        if (!span[image[i]]) begin
+          bit [255:0] grown = span;
+          for (int v = 0; v < 256; v++) if (span[v]) grown[8'(v) ^ image[i]] = 1'b1;
+          span = grown;
+          pivots.push_back(i);
+        end
+      if (pivots.size() < 8) fail("bench: no hash basis in the address bits");
+      for (int b = 0; b < buckets; b++) targets.push_back(8'($urandom));
+      keys.delete();
+      while (keys.size() < count) begin
+        logic [47:0] da = {8'h02, 8'($urandom), 32'($urandom)};
+        logic [63:0] key = make_key(da, 12'(random_range(1, 4094)), 3'($urandom));
+        logic [7:0] need;
+        foreach (pivots[j]) key[pivots[j]] = 1'b0;
+        need = key_hash(key, 0) ^ targets[keys.size() % buckets];
+        for (int combination = 0; combination < 256; combination++) begin
+          logic [7:0] value = '0;
+          for (int j = 0; j < 8; j++) if (combination[j]) value ^= image[pivots[j]];
+          if (value == need) begin
+            for (int j = 0; j < 8; j++) if (combination[j]) key[pivots[j]] = 1'b1;
+            break;
+          end
+        end
+        if (key_hash(key, 0) != targets[keys.size() % buckets]) fail("bench: colliding key construction");
+        keys.push_back(key);
+      end
+    endfunction
+
+    function automatic bytes_t stream_frame(logic [63:0] key, int length);
+      return build_frame(key[62:15], new_uid(), 1'b1, key[14:3], key[2:0], 16'h0800, length, 32'(seed));
+    endfunction
+
+    task automatic run_psfp();
+      logic [63:0] keys[$], filters[$], entry;
+      int index_of[$];
+      int sent[4] = '{0, 0, 0, 0}, missed[4] = '{0, 0, 0, 0}, dropped[4] = '{0, 0, 0, 0};
+      int metered_drops[4] = '{0, 0, 0, 0};
+      logic [31:0] lookups_before[4], misses_before[4], filter_before[4], meter_before[4], value;
+      longint next_time[4];
+      int tolerance = 20, increment = 2048;
+      bit placed = 0;
+      watchdog_cycles = 200000;
+      void'($urandom(seed));
+      set_default_mask(16'h4182);
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, lookups_before[p]);
+        read_top_counter(MISSES, p, misses_before[p]);
+        read_top_counter(FILTER_DROPS, p, filter_before[p]);
+        read_top_counter(METER_DROPS, p, meter_before[p]);
+      end
+
+      // 256 streams on 16 values of h0; stream 0 is policed, 1 to 16 carry a meter for identification
+      for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+        logic [9:0] displacement [128];
+        colliding_keys(256, 16, keys);
+        placed = place_streams(keys, displacement, index_of);
+      end
+      if (!placed) fail("bench: no placement for the colliding keys");
+      filters.delete();
+      foreach (keys[i]) begin
+        if (i == 0) filters.push_back(filter_entry(4'b1000, 1'b0, 1'b1, 0, increment, tolerance));
+        else if (i <= 16) filters.push_back(filter_entry(4'b1111, 1'b0, 1'b1, 0, 256, 16'hFFFF));
+        else filters.push_back(filter_entry(4'((i * 7 + 3) % 15 + 1), (i % 41) == 7, 1'b0, 0, 0, 0));
+      end
+      install_streams(keys, filters, index_of);
+
+      // Every stream but the policed one once, and misses
+      for (int p = 0; p < 4; p++) next_time[p] = cyc + 40 + 3 * p;
+      for (int i = 1; i < 256 + 32; i++) begin
+        int p = i % 4;
+        logic [63:0] key;
+        bytes_t data;
+        expect_frame e;
+        if (i < 256) key = keys[i];
+        else key = make_key({8'h02, 8'h77, 32'($urandom)}, 12'(random_range(1, 4094)), 3'($urandom));
+        data = stream_frame(key, random_range(60, 120));
+        e = expect_for(p, data, 1'b1, 1'b0);
+        void'(express_to_driver(p, data, e, -1, -1, next_time[p]));
+        rx_good_sent[p]++;
+        next_time[p] += random_range(30, 50);
+        sent[p]++;
+        if (lookup_index(key, tbl_displacement, tbl_identification) < 0) missed[p]++;
+        if (e.dest == 0 && e.optional == 0) dropped[p]++;
+        if (i >= 256 && lookup_index(key, tbl_displacement, tbl_identification) >= 0) fail("bench: a miss key hits");
       end
       wait_delivered(20000);
-      for (int p = 0; p < 3; p++) begin
-        read_top_counter(METER_DROPS, p, value);
-        if (value - meter_before[p] != metered_drops[p])
-          fail($sformatf("METER_DROPS_%0d went up by %0d, expected %0d", p, value - meter_before[p], metered_drops[p]));
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, value);
+        if (value - lookups_before[p] != sent[p]) fail($sformatf("LOOKUPS_%0d went up by %0d, expected %0d", p, value - lookups_before[p], sent[p]));
+        read_top_counter(MISSES, p, value);
+        if (value - misses_before[p] != missed[p]) fail($sformatf("MISSES_%0d went up by %0d, expected %0d", p, value - misses_before[p], missed[p]));
+        read_top_counter(FILTER_DROPS, p, value);
+        if (value - filter_before[p] != dropped[p]) fail($sformatf("FILTER_DROPS_%0d went up by %0d, expected %0d", p, value - filter_before[p], dropped[p]));
       end
-      note($sformatf("policing: %0d of %0d frames non-conforming", metered_drops[0] + metered_drops[1] + metered_drops[2], plan_start.size()));
-      if (metered_drops[0] + metered_drops[1] + metered_drops[2] == 0) fail("bench: policing plan drops nothing");
-    end
-  endtask
 
-  // Cyclic queuing and gate control
+      // The meters of streams 1 to 16 were debited once, at their own index
+      for (int i = 1; i <= 16; i++) begin
+        expect_frame e;
+        longint start = -1, low, high;
+        foreach (by_uid[u]) if (by_uid[u].stream == stream_of(i % 4, keys[i]) && by_uid[u].source == i % 4) e = by_uid[u];
+        if (e == null) continue;
+        start = e.first_packet.start_cycle - reset_release_cycle;
+        low = (start - 8) * 16 + e.length;
+        high = (start + 24) * 16 + e.length;
+        table_read(2, index_of[i], entry);
+        if (longint'(entry[31:0]) < low || longint'(entry[31:0]) > high)
+          fail($sformatf("meter %0d of stream %0d holds %0d, expected %0d to %0d", index_of[i], i, entry[31:0], low, high));
+      end
+      for (int i = 17; i < 25; i++) begin
+        table_read(2, index_of[i], entry);
+        if (entry[31:0] != 0) fail($sformatf("meter %0d of an unmetered stream holds %0d", index_of[i], entry[31:0]));
+      end
 
-  function automatic longint floor_div(longint value, longint divisor);
-    return (value >= 0) ? value / divisor : -((-value + divisor - 1) / divisor);
-  endfunction
-
-  function automatic bit cqf_consistent(expect_frame frames[$], int port, int period, longint phase);
-    foreach (frames[i]) begin
-      longint done_low = frames[i].last_packet.end_cycle;
-      longint done_high = done_low + 30;
-      longint n_low = floor_div(done_low - phase, period);
-      longint n_high = floor_div(done_high - phase, period);
-      longint tx = frames[i].tx_cycle[port];
-      if (tx < 0) continue;
-      if (tx < phase + (n_low + 1) * period || tx > phase + (n_high + 2) * period + 16) return 0;
-    end
-    return 1;
-  endfunction
-
-  task automatic cqf_part();
-    int period = 400;
-    expect_frame frames[$], burst[$];
-    logic [31:0] baseline[4][COUNTERS];
-    longint phase_low = -1, phase_high = -1, phase, swap;
-    longint t[2];
-    watchdog_cycles = 200000;
-    set_default_mask(16'h0044);
-    reg_write(port_reg(2, CQF_PERIOD), 32'(period));
-    set_cqf(2, 8'h01);
-    snapshot(baseline);
-
-    // Frames at random times, lookups at least 12 cycles apart, at most 300 cycles of wire a period
-    t[0] = cyc + 60;
-    t[1] = cyc + 60 + 31;
-    for (int n = 0; n < 24; n++) begin
-      int p = (t[1] < t[0]) ? 1 : 0;
-      int length = random_range(64, 300);
-      bit clear;
-      do begin
-        int load = 0;
-        clear = 1;
-        foreach (frames[i]) begin
-          longint other = frames[i].first_packet.at_cycle;
-          if (other > t[p] - 12 && other < t[p] + 12) clear = 0;
-          if (other > t[p] - 2 * period) load += wire_cycles(frames[i].length);
+      // Policing: ports 0 to 2 send stream 0 over its rate; the verdicts are planned to be decided
+      begin
+        longint plan_start[$], plan_end[$];
+        int plan_port[$], plan_length[$];
+        bit plan_conform[$];
+        longint candidate[3];
+        int lengths[6] = '{64, 96, 200, 333, 512, 700};
+        for (int p = 0; p < 3; p++) candidate[p] = cyc + 200 + 11 * p;
+        for (int n = 0; n < 48; n++) begin
+          int p = 0;
+          longint start;
+          int length = lengths[$urandom % 6];
+          int verdict = -1;
+          for (int q = 1; q < 3; q++) if (candidate[q] < candidate[p]) p = q;
+          start = candidate[p];
+          for (int tries = 0; tries < 400; tries++, start++) begin
+            meter_model meter = new();
+            int order[$];
+            bit clear = 1;
+            foreach (plan_start[i])
+              if (plan_conform[i] && start >= plan_end[i] && start < plan_end[i] + 16) clear = 0;
+            if (!clear) continue;
+            foreach (plan_start[i]) if (plan_conform[i] && plan_end[i] < start) begin
+              int at = order.size();
+              while (at > 0 && plan_end[order[at - 1]] > plan_end[i]) at--;
+              order.insert(at, i);
+            end
+            foreach (order[k])
+              meter.debit(plan_start[order[k]] * 16, (plan_start[order[k]] + 20) * 16, plan_length[order[k]], increment);
+            verdict = meter.judge(start * 16, (start + 20) * 16, tolerance);
+            if (verdict >= 0) break;
+          end
+          if (verdict < 0) fail("bench: no decided start for a policed frame");
+          plan_start.push_back(start);
+          plan_end.push_back(terminate_cycle(start, length));
+          plan_port.push_back(p);
+          plan_length.push_back(length);
+          plan_conform.push_back(verdict == 1);
+          candidate[p] = terminate_cycle(start, length) + 3 + random_range(0, 30);
         end
-        if (load + wire_cycles(length) > 300) clear = 0;
-        if (!clear) t[p] += 5;
-      end while (!clear);
-      frames.push_back(send_express(p, simple_frame(length, unicast(p, n)), t[p], 0));
-      t[p] = terminate_cycle(t[p], length) + 3 + random_range(10, 150);
-    end
-    wait_delivered(20000);
-
-    for (longint candidate = frames[0].last_packet.end_cycle - period; candidate <= frames[0].last_packet.end_cycle; candidate++)
-      if (cqf_consistent(frames, 2, period, candidate)) begin
-        if (phase_low < 0) phase_low = candidate;
-        phase_high = candidate;
+        foreach (plan_start[n]) begin
+          bytes_t data = stream_frame(keys[0], plan_length[n]);
+          expect_frame e = expect_for(plan_port[n], data, 1'b1, 1'b0);
+          if (!plan_conform[n]) begin
+            e.dest = '0;
+            metered_drops[plan_port[n]]++;
+          end
+          void'(express_to_driver(plan_port[n], data, e, plan_start[n], 0));
+          rx_good_sent[plan_port[n]]++;
+        end
+        wait_delivered(20000);
+        for (int p = 0; p < 3; p++) begin
+          read_top_counter(METER_DROPS, p, value);
+          if (value - meter_before[p] != metered_drops[p])
+            fail($sformatf("METER_DROPS_%0d went up by %0d, expected %0d", p, value - meter_before[p], metered_drops[p]));
+        end
+        note($sformatf("policing: %0d of %0d frames non-conforming", metered_drops[0] + metered_drops[1] + metered_drops[2], plan_start.size()));
+        if (metered_drops[0] + metered_drops[1] + metered_drops[2] == 0) fail("bench: policing plan drops nothing");
       end
-    if (phase_low < 0) begin
-      fail("cyclic queuing: no swap phase explains when the frames were sent");
-      foreach (frames[i]) note($sformatf("  frame %0d: terminate %0d, sent %0d", frames[i].uid, frames[i].last_packet.end_cycle, frames[i].tx_cycle[2]));
-      phase = frames[0].last_packet.end_cycle;
-    end else begin
-      phase = (phase_low + phase_high) / 2;
-      note($sformatf("cyclic queuing: swaps at %0d + k x %0d (consistent from %0d to %0d)", phase, period, phase_low, phase_high));
-    end
+    endtask
 
-    // Overrun: six frames of 88 cycles complete in one period, five can start in the next
-    swap = phase + ((cyc + 200 - phase) / period + 1) * period;
-    for (int k = 0; k < 3; k++) begin
-      burst.push_back(send_express(0, simple_frame(680, unicast(0, 50 + k)), swap + 10 + 88 * k, 0));
-      burst.push_back(send_express(1, simple_frame(680, unicast(1, 50 + k)), swap + 54 + 88 * k, 0));
-    end
-    burst[5].dest = '0;
-    wait_delivered(20000);
-    check_counter(2, CQF_OVERRUNS, baseline[2], 1, "cyclic queuing overrun");
-    check_counter(0, IQ_FRAMES, baseline[0], 0, "cyclic queuing");
-    check_counter(1, IQ_FRAMES, baseline[1], 0, "cyclic queuing");
-    foreach (burst[i])
-      if (burst[i].tx_cycle[2] >= 0 && (burst[i].tx_cycle[2] < swap + period || burst[i].tx_cycle[2] > swap + 2 * period + 16))
-        fail($sformatf("cyclic queuing: burst frame %0d sent at %0d, outside the period from %0d", i, burst[i].tx_cycle[2], swap + period));
+    // Cyclic queuing and gate control
 
-    // Cyclic queuing off: cut through again
-    set_cqf(2, 8'h00);
-    for (int n = 0; n < 6; n++) begin
-      expect_frame e = send_express(n % 2, simple_frame(random_range(64, 400), unicast(n % 2, 80 + n)), cyc + 40, 4 * (n % 2));
-      wait_delivered(3000, 20);
-      if (e.tx_cycle[2] - e.first_packet.start_cycle > 17)
-        fail($sformatf("cyclic queuing off: frame waited %0d cycles", e.tx_cycle[2] - e.first_packet.start_cycle));
-    end
-  endtask
+    function automatic longint floor_div(longint value, longint divisor);
+      return (value >= 0) ? value / divisor : -((-value + divisor - 1) / divisor);
+    endfunction
 
-  // Gate lists in the bench: states and interval per entry
-  logic [31:0] gate_list [$];
-  longint gate_cycle_ns = 8000;
-  real time_ref_ns = 0.0;
-  longint time_ref_cycle = 0;
+    function automatic bit cqf_consistent(expect_frame frames[$], int port, int period, longint phase);
+      foreach (frames[i]) begin
+        longint done_low = frames[i].last_packet.end_cycle;
+        longint done_high = done_low + 30;
+        longint n_low = floor_div(done_low - phase, period);
+        longint n_high = floor_div(done_high - phase, period);
+        longint tx = frames[i].tx_cycle[port];
+        if (tx < 0) continue;
+        if (tx < phase + (n_low + 1) * period || tx > phase + (n_high + 2) * period + 16) return 0;
+      end
+      return 1;
+    endfunction
 
-  function automatic real time_at(longint cycle);
-    return time_ref_ns + real'(cycle - time_ref_cycle) * 6.4;
-  endfunction
+    task automatic cqf_part();
+      int period = 400;
+      expect_frame frames[$], burst[$];
+      logic [31:0] baseline[4][COUNTERS];
+      longint phase_low = -1, phase_high = -1, phase, swap;
+      longint t[2];
+      watchdog_cycles = 200000;
+      set_default_mask(16'h0044);
+      reg_write(port_reg(2, CQF_PERIOD), 32'(period));
+      set_cqf(2, 8'h01);
+      snapshot(baseline);
 
-  // Open interval of gate k around time t, from the list over the neighbouring cycles
-  function automatic bit open_window(int k, real t, output real opens, output real closes);
-    longint lap = longint'(t / real'(gate_cycle_ns));
-    real starts[$], stops[$];
-    opens = 0;
-    closes = 0;
-    for (longint l = lap - 1; l <= lap + 1; l++) begin
-      real position = real'(l * gate_cycle_ns);
-      real lap_end = real'((l + 1) * gate_cycle_ns);
-      bit last_open = 0;
-      foreach (gate_list[j]) begin
-        real stop = position + real'(gate_list[j][23:0]);
-        if (stop > lap_end) stop = lap_end;
-        last_open = gate_list[j][24 + k];
-        if (last_open && stop > position) begin
-          if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = stop;
+      // Frames at random times, lookups at least 12 cycles apart, at most 300 cycles of wire a period
+      t[0] = cyc + 60;
+      t[1] = cyc + 60 + 31;
+      for (int n = 0; n < 24; n++) begin
+        int p = (t[1] < t[0]) ? 1 : 0;
+        int length = random_range(64, 300);
+        bit clear;
+        do begin
+          int load = 0;
+          clear = 1;
+          foreach (frames[i]) begin
+            longint other = frames[i].first_packet.at_cycle;
+            if (other > t[p] - 12 && other < t[p] + 12) clear = 0;
+            if (other > t[p] - 2 * period) load += wire_cycles(frames[i].length);
+          end
+          if (load + wire_cycles(length) > 300) clear = 0;
+          if (!clear) t[p] += 5;
+        end while (!clear);
+        frames.push_back(send_express(p, simple_frame(length, unicast(p, n)), t[p], 0));
+        t[p] = terminate_cycle(t[p], length) + 3 + random_range(10, 150);
+      end
+      wait_delivered(20000);
+
+      for (longint candidate = frames[0].last_packet.end_cycle - period; candidate <= frames[0].last_packet.end_cycle; candidate++)
+        if (cqf_consistent(frames, 2, period, candidate)) begin
+          if (phase_low < 0) phase_low = candidate;
+          phase_high = candidate;
+        end
+      if (phase_low < 0) begin
+        fail("cyclic queuing: no swap phase explains when the frames were sent");
+        foreach (frames[i]) note($sformatf("  frame %0d: terminate %0d, sent %0d", frames[i].uid, frames[i].last_packet.end_cycle, frames[i].tx_cycle[2]));
+        phase = frames[0].last_packet.end_cycle;
+      end else begin
+        phase = (phase_low + phase_high) / 2;
+        note($sformatf("cyclic queuing: swaps at %0d + k x %0d (consistent from %0d to %0d)", phase, period, phase_low, phase_high));
+      end
+
+      // Overrun: six frames of 88 cycles complete in one period, five can start in the next
+      swap = phase + ((cyc + 200 - phase) / period + 1) * period;
+      for (int k = 0; k < 3; k++) begin
+        burst.push_back(send_express(0, simple_frame(680, unicast(0, 50 + k)), swap + 10 + 88 * k, 0));
+        burst.push_back(send_express(1, simple_frame(680, unicast(1, 50 + k)), swap + 54 + 88 * k, 0));
+      end
+      burst[5].dest = '0;
+      wait_delivered(20000);
+      foreach (burst[i])
+        note($sformatf("  burst frame %0d: terminate %0d, sent %0d (swap %0d)", i, burst[i].last_packet.end_cycle, burst[i].tx_cycle[2], swap));
+      check_counter(2, CQF_OVERRUNS, baseline[2], 1, "cyclic queuing overrun");
+      check_counter(0, IQ_FRAMES, baseline[0], 0, "cyclic queuing");
+      check_counter(1, IQ_FRAMES, baseline[1], 0, "cyclic queuing");
+      foreach (burst[i])
+        if (burst[i].tx_cycle[2] >= 0 && (burst[i].tx_cycle[2] < swap + period || burst[i].tx_cycle[2] > swap + 2 * period + 16))
+          fail($sformatf("cyclic queuing: burst frame %0d sent at %0d, outside the period from %0d", i, burst[i].tx_cycle[2], swap + period));
+
+      // Cyclic queuing off: cut through again
+      set_cqf(2, 8'h00);
+      for (int n = 0; n < 6; n++) begin
+        expect_frame e = send_express(n % 2, simple_frame(random_range(64, 400), unicast(n % 2, 80 + n)), cyc + 40, 4 * (n % 2));
+        wait_delivered(3000, 20);
+        if (e.tx_cycle[2] - e.first_packet.start_cycle > 17)
+          fail($sformatf("cyclic queuing off: frame waited %0d cycles", e.tx_cycle[2] - e.first_packet.start_cycle));
+      end
+    endtask
+
+    // Gate lists in the bench: states and interval per entry
+    logic [31:0] gate_list [$];
+    longint gate_cycle_ns = 8000;
+    real time_ref_ns = 0.0;
+    longint time_ref_cycle = 0;
+
+    function automatic real time_at(longint cycle);
+      return time_ref_ns + real'(cycle - time_ref_cycle) * 6.4;
+    endfunction
+
+    // Open interval of gate k around time t, from the list over the neighbouring cycles
+    function automatic bit open_window(int k, real t, output real opens, output real closes);
+      longint lap = longint'(t / real'(gate_cycle_ns));
+      real starts[$], stops[$];
+      opens = 0;
+      closes = 0;
+      for (longint l = lap - 1; l <= lap + 1; l++) begin
+        real position = real'(l * gate_cycle_ns);
+        real lap_end = real'((l + 1) * gate_cycle_ns);
+        bit last_open = 0;
+        foreach (gate_list[j]) begin
+          real stop = position + real'(gate_list[j][23:0]);
+          if (stop > lap_end) stop = lap_end;
+          last_open = gate_list[j][24 + k];
+          if (last_open && stop > position) begin
+            if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = stop;
+            else begin
+              starts.push_back(position);
+              stops.push_back(stop);
+            end
+          end
+          position = stop;
+        end
+        if (last_open && position < lap_end) begin
+          if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = lap_end;
           else begin
             starts.push_back(position);
-            stops.push_back(stop);
+            stops.push_back(lap_end);
           end
         end
-        position = stop;
       end
-      if (last_open && position < lap_end) begin
-        if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = lap_end;
-        else begin
-          starts.push_back(position);
-          stops.push_back(lap_end);
+      foreach (starts[i])
+        if (starts[i] <= t + 1.0 && t <= stops[i] + 33.0) begin
+          opens = starts[i];
+          closes = stops[i];
+          return 1;
         end
+      return 0;
+    endfunction
+
+    function automatic void check_gates(expect_frame frames[$], int port);
+      foreach (frames[i]) begin
+        real ts, te, opens, closes;
+        if (frames[i].tx_cycle[port] < 0) continue;
+        ts = time_at(frames[i].tx_cycle[port]);
+        te = time_at(frames[i].tx_end_cycle[port]);
+        if (!open_window(frames[i].egress_class, ts, opens, closes))
+          fail($sformatf("gate: frame %0d of class %0d started at %0.1f ns with its gate closed",
+                         frames[i].uid, frames[i].egress_class, ts));
+        else if (te > closes + 33.0)
+          fail($sformatf("gate: frame %0d of class %0d ended at %0.1f ns, its gate closed at %0.1f ns",
+                         frames[i].uid, frames[i].egress_class, te, closes));
       end
-    end
-    foreach (starts[i])
-      if (starts[i] <= t + 1.0 && t <= stops[i] + 33.0) begin
-        opens = starts[i];
-        closes = stops[i];
-        return 1;
-      end
-    return 0;
-  endfunction
+    endfunction
 
-  function automatic void check_gates(expect_frame frames[$], int port);
-    foreach (frames[i]) begin
-      real ts, te, opens, closes;
-      if (frames[i].tx_cycle[port] < 0) continue;
-      ts = time_at(frames[i].tx_cycle[port]);
-      te = time_at(frames[i].tx_end_cycle[port]);
-      if (!open_window(frames[i].egress_class, ts, opens, closes))
-        fail($sformatf("gate: frame %0d of class %0d started at %0.1f ns with its gate closed",
-                       frames[i].uid, frames[i].egress_class, ts));
-      else if (te > closes + 33.0)
-        fail($sformatf("gate: frame %0d of class %0d ended at %0.1f ns, its gate closed at %0.1f ns",
-                       frames[i].uid, frames[i].egress_class, te, closes));
-    end
-  endfunction
+    task automatic write_gate_list(int p, logic [31:0] entries[$]);
+      reg_write(port_reg(p, GATE_ADDR), 32'd0);
+      foreach (entries[j]) reg_write(port_reg(p, GATE_DATA), entries[j]);
+      reg_write(port_reg(p, GATE_LENGTH), 32'(entries.size()));
+    endtask
 
-  task automatic write_gate_list(int p, logic [31:0] entries[$]);
-    reg_write(port_reg(p, GATE_ADDR), 32'd0);
-    foreach (entries[j]) reg_write(port_reg(p, GATE_DATA), entries[j]);
-    reg_write(port_reg(p, GATE_LENGTH), 32'(entries.size()));
-  endtask
-
-  task automatic wait_gate_change(int p, bit try_busy_write);
-    logic [31:0] value;
-    bit busy_seen = 0;
-    int polls = 0;
-    do begin
-      reg_read(port_reg(p, GATE_STATUS), value);
-      if (value[0] && !busy_seen) begin
-        busy_seen = 1;
-        if (try_busy_write) begin
-          reg_write(port_reg(p, GATE_ADDR), 32'd3);
-          reg_expect_error(1'b1, port_reg(p, GATE_DATA), 32'h12345678, "gate list write while busy");
+    task automatic wait_gate_change(int p, bit try_busy_write);
+      logic [31:0] value;
+      bit busy_seen = 0;
+      int polls = 0;
+      do begin
+        reg_read(port_reg(p, GATE_STATUS), value);
+        if (value[0] && !busy_seen) begin
+          busy_seen = 1;
+          if (try_busy_write) begin
+            reg_write(port_reg(p, GATE_ADDR), 32'd3);
+            reg_expect_error(1'b1, port_reg(p, GATE_DATA), 32'h12345678, "gate list write while busy");
+          end
         end
+        reg_read(port_reg(p, GATE_CTRL), value);
+        if (++polls > 2000) begin
+          fail("gate list change does not finish");
+          return;
+        end
+      end while (value[1]);
+      do begin
+        reg_read(port_reg(p, GATE_STATUS), value);
+        if (value[0]) busy_seen = 1;
+        if (++polls > 4000) begin
+          fail("gate list copy does not finish");
+          return;
+        end
+      end while (value[0]);
+      if (try_busy_write && !busy_seen) fail("GATE_STATUS.busy was never seen during a 128-entry change");
+    endtask
+
+    task automatic check_gate_lists(int p, logic [31:0] entries[$]);
+      logic [31:0] value;
+      reg_write(port_reg(p, GATE_ADDR), 32'd128);
+      foreach (entries[j]) begin
+        reg_read(port_reg(p, GATE_DATA), value);
+        if (value != entries[j]) fail($sformatf("operational gate entry %0d reads %08x, expected %08x", j, value, entries[j]));
       end
-      reg_read(port_reg(p, GATE_CTRL), value);
-      if (++polls > 2000) begin
-        fail("gate list change does not finish");
-        return;
+      reg_write(port_reg(p, GATE_ADDR), 32'd0);
+      foreach (entries[j]) begin
+        reg_read(port_reg(p, GATE_DATA), value);
+        if (value != entries[j]) fail($sformatf("administrative gate entry %0d reads %08x after the copy, expected %08x", j, value, entries[j]));
       end
-    end while (value[1]);
-    do begin
-      reg_read(port_reg(p, GATE_STATUS), value);
-      if (value[0]) busy_seen = 1;
-      if (++polls > 4000) begin
-        fail("gate list copy does not finish");
-        return;
+    endtask
+
+    task automatic gate_traffic(int cycles, bit second_class, output expect_frame frames[$]);
+      longint t0 = cyc + 40, t1 = cyc + 47, stop = cyc + cycles;
+      frames.delete();
+      while (t0 < stop) begin
+        int length = random_range(200, 500);
+        frames.push_back(send_express(0, simple_frame(length, unicast(0, int'(t0 % 60000))), -1, -1, t0));
+        t0 += longint'((length + 24) * 100 / 35 / 8);
       end
-    end while (value[0]);
-    if (try_busy_write && !busy_seen) fail("GATE_STATUS.busy was never seen during a 128-entry change");
-  endtask
-
-  task automatic check_gate_lists(int p, logic [31:0] entries[$]);
-    logic [31:0] value;
-    reg_write(port_reg(p, GATE_ADDR), 32'd128);
-    foreach (entries[j]) begin
-      reg_read(port_reg(p, GATE_DATA), value);
-      if (value != entries[j]) fail($sformatf("operational gate entry %0d reads %08x, expected %08x", j, value, entries[j]));
-    end
-    reg_write(port_reg(p, GATE_ADDR), 32'd0);
-    foreach (entries[j]) begin
-      reg_read(port_reg(p, GATE_DATA), value);
-      if (value != entries[j]) fail($sformatf("administrative gate entry %0d reads %08x after the copy, expected %08x", j, value, entries[j]));
-    end
-  endtask
-
-  task automatic gate_traffic(int cycles, bit second_class, output expect_frame frames[$]);
-    longint t0 = cyc + 40, t1 = cyc + 47, stop = cyc + cycles;
-    frames.delete();
-    while (t0 < stop) begin
-      int length = random_range(200, 500);
-      frames.push_back(send_express(0, simple_frame(length, unicast(0, int'(t0 % 60000))), -1, -1, t0));
-      t0 += longint'((length + 24) * 100 / 35 / 8);
-    end
-    while (second_class && t1 < stop) begin
-      int length = random_range(100, 300);
-      frames.push_back(send_express(1, simple_frame(length, unicast(1, int'(t1 % 60000)), 1'b1, 3'd1, 12'd9), -1, -1, t1));
-      t1 += longint'((length + 24) * 10 / 2 / 8);
-    end
-    wait_delivered(40000);
-  endtask
-
-  task automatic gate_part();
-    logic [31:0] baseline[4][COUNTERS], value;
-    logic [31:0] entries[$];
-    expect_frame frames[$], e;
-    bytes_t data;
-    real close;
-    longint target;
-    bit second = (classes > 1);
-    set_default_mask(16'h0088);
-    set_max_sdu(3, 0, 1518);
-
-    // Time reference from a receive timestamp
-    data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed));
-    e = send_express(0, data);
-    wait_delivered(3000);
-    reg_read(port_reg(0, RX_TS_NS), value);
-    time_ref_ns = real'(value);
-    time_ref_cycle = e.first_packet.start_cycle;
-    reg_read(port_reg(0, RX_TS_SEC_LO), value);
-    time_ref_ns += real'(value) * 1.0e9;
-
-    // Class 0 closed from 3000 to 5000 ns of every 8000 ns
-    gate_cycle_ns = 8000;
-    reg_write(port_reg(3, GATE_CYCLE_NS), 32'd8000);
-    reg_write(port_reg(3, GATE_BASE_NS), 32'd0);
-    reg_write(port_reg(3, GATE_BASE_SEC), 32'd0);
-    entries = '{{8'hFF, 24'd3000}, {8'hFE, 24'd2000}, {8'hFF, 24'd3000}};
-    write_gate_list(3, entries);
-    reg_write(port_reg(3, GATE_CTRL), 32'd3);
-    wait_gate_change(3, 1'b0);
-    gate_list = entries;
-    check_gate_lists(3, entries);
-    snapshot(baseline);
-    gate_traffic(5000, second, frames);
-    check_gates(frames, 3);
-
-    // A cut-through frame over MAX_SDU just ahead of the guard band is truncated
-    set_max_sdu(3, 0, 256);
-    close = real'((longint'(time_at(cyc + 400) / 8000.0) + 1) * 8000 + 3000);
-    target = time_ref_cycle + longint'((close - 224.0 - 60.0 - 12.0 * 6.4 - time_ref_ns) / 6.4);
-    frames.delete();
-    frames.push_back(send_express(0, simple_frame(600, unicast(0, 61000)), target, 0));
-    wait_delivered(4000);
-    check_gates(frames, 3);
-    check_counter(3, TX_TRUNCATED, baseline[3], 1, "guard band");
-    set_max_sdu(3, 0, 1518);
-
-    // A 128-entry list: write while busy, read back, edit one entry, change again
-    entries.delete();
-    for (int j = 0; j < 127; j++) entries.push_back({8'hFF, 24'd40});
-    entries.push_back({8'hFE, 24'(8000 - 127 * 40)});
-    write_gate_list(3, entries);
-    reg_write(port_reg(3, GATE_CTRL), 32'd3);
-    wait_gate_change(3, 1'b1);
-    reg_write(port_reg(3, GATE_ADDR), 32'd200);
-    reg_expect_error(1'b1, port_reg(3, GATE_DATA), 32'h01000010, "write to the operational list");
-    gate_list = entries;
-    check_gate_lists(3, entries);
-    gate_traffic(3000, second, frames);
-    check_gates(frames, 3);
-
-    entries[127] = {8'hFC, 24'(8000 - 127 * 40)};
-    reg_write(port_reg(3, GATE_ADDR), 32'd127);
-    reg_write(port_reg(3, GATE_DATA), entries[127]);
-    reg_check(port_reg(3, GATE_ADDR), 32'd128, "GATE_ADDR after a data access");
-    reg_write(port_reg(3, GATE_CTRL), 32'd3);
-    wait_gate_change(3, 1'b0);
-    gate_list = entries;
-    check_gate_lists(3, entries);
-    gate_traffic(3000, second, frames);
-    check_gates(frames, 3);
-    reg_write(port_reg(3, GATE_CTRL), 32'd0);
-  endtask
-
-  task automatic run_cqf_gates();
-    void'($urandom(seed));
-    cqf_part();
-    gate_part();
-  endtask
-
-  // Overload: two inputs beyond the rate of one output, then a brief collision that must not drop
-
-  task automatic run_overload();
-    logic [31:0] baseline[4][COUNTERS], value;
-    expect_frame burst[$];
-    int arrived = 0, counted = 0, queued = 0;
-    int busy_class = (classes > 1) ? 1 : 0;
-    watchdog_cycles = 100000;
-    set_default_mask(16'h0044);
-    snapshot(baseline);
-    for (int i = 0; i < 50; i++)
-      for (int p = 0; p < 2; p++) begin
-        expect_frame e = send_express(p, simple_frame(500, unicast(p, i)));
-        e.optional = e.dest;
-        e.dest = '0;
-        burst.push_back(e);
+      while (second_class && t1 < stop) begin
+        int length = random_range(100, 300);
+        frames.push_back(send_express(1, simple_frame(length, unicast(1, int'(t1 % 60000)), 1'b1, 3'd1, 12'd9), -1, -1, t1));
+        t1 += longint'((length + 24) * 10 / 2 / 8);
       end
-    wait_delivered(30000);
-    foreach (burst[i]) if (burst[i].arrived[2]) arrived++;
-    for (int p = 0; p < 2; p++) begin
-      reg_read(port_reg(p, 12'h100 + 12'(4 * int'(IQ_DROPS))), value);
-      counted += int'(value - baseline[p][IQ_DROPS]);
-      reg_read(port_reg(p, 12'h100 + 12'(4 * int'(IQ_FRAMES))), value);
-      queued += int'(value - baseline[p][IQ_FRAMES]);
-    end
-    reg_read(port_reg(2, 12'h100 + 12'(4 * int'(EG_DROPS))), value);
-    counted += int'(value - baseline[2][EG_DROPS]);
-    note($sformatf("overload: %0d of %0d frames sent on, %0d queued, %0d dropped and counted", arrived, burst.size(), queued, counted));
-    if (arrived + counted != burst.size())
-      fail($sformatf("overload: %0d frames arrived and %0d drops counted, %0d were sent", arrived, counted, burst.size()));
-    if (counted == 0) fail("overload: twice the output rate for 50 frames dropped nothing");
-    if (queued == 0) fail("overload: no frame entered an ingress queue");
-    check_counter(2, TX_FRAMES, baseline[2], arrived, "overload");
+      wait_delivered(40000);
+    endtask
 
-    // The queues drain: later frames pass
-    for (int i = 0; i < 5; i++)
-      for (int p = 0; p < 2; p++) void'(send_express(p, simple_frame(random_range(60, 600), unicast(p, 100 + i)), -1, -1, cyc + 50 + 150 * i));
-    wait_delivered(10000);
+    task automatic gate_part();
+      logic [31:0] baseline[4][COUNTERS], value;
+      logic [31:0] entries[$];
+      expect_frame frames[$], e;
+      bytes_t data;
+      real close;
+      longint target;
+      bit second = (classes > 1);
+      set_default_mask(16'h0088);
+      set_max_sdu(3, 0, 1518);
 
-    // Brief collision: a steady 8 Gb/s of long frames and one overlapping frame of the same class
-    set_default_tag(0, 3'(busy_class), 12'd0);
-    set_default_tag(1, 3'(busy_class), 12'd0);
-    snapshot(baseline);
-    begin
-      longint start = cyc + 40;
-      for (int i = 0; i < 12; i++)
-        void'(send_express(1, simple_frame(1000, unicast(1, 200 + i)), -1, -1, start + 160 * i));
-      void'(send_express(0, simple_frame(1000, unicast(0, 200)), -1, -1, start + 160 * 3 + 20));
-    end
-    wait_delivered(20000);
-    for (int p = 0; p < 2; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "brief collision");
-    check_counter(2, EG_DROPS, baseline[2], 0, "brief collision");
-    check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
-  endtask
-
-  // PTP: residence correction, timestamps and a time step during residence
-
-  longint time_zero_cycle = -1;
-  longint time_step_cycle = -1;
-  int     time_step_ns = 0;
-
-  function automatic longint ptp_time(longint cycle);
-    time_model model = new();
-    model.advance(cycle - time_zero_cycle, 32'h06666666);
-    if (time_step_cycle >= 0 && cycle > time_step_cycle) model.add_offset(time_step_ns);
-    return longint'(model.seconds) * 1000000000 + longint'(model.nanoseconds);
-  endfunction
-
-  task automatic read_timestamp(int p, bit transmit, output longint value);
-    logic [31:0] ns, low, high;
-    logic [11:0] base = transmit ? TX_TS_NS : RX_TS_NS;
-    reg_read(port_reg(p, base), ns);
-    reg_read(port_reg(p, base + 12'h4), low);
-    reg_read(port_reg(p, base + 12'h8), high);
-    value = longint'({high[15:0], low}) * 1000000000 + longint'(ns);
-  endtask
-
-  task automatic check_timestamp(int p, bit transmit, longint cycle, string what);
-    longint value, expected;
-    logic [31:0] status;
-    reg_read(port_reg(p, TS_STATUS), status);
-    if (!status[transmit]) fail($sformatf("%s: TS_STATUS of port %0d is %0x, no %s timestamp", what, p, status, transmit ? "transmit" : "receive"));
-    read_timestamp(p, transmit, value);
-    expected = ptp_time(cycle);
-    if (value != expected)
-      fail($sformatf("%s: %s timestamp of port %0d is %0d ns, expected %0d ns (cycle %0d)", what,
-                     transmit ? "transmit" : "receive", p, value, expected, cycle));
-    reg_read(port_reg(p, TS_STATUS), status);
-    if (status[transmit]) fail($sformatf("%s: reading the timestamp did not clear TS_STATUS bit %0d of port %0d", what, transmit, p));
-  endtask
-
-  task automatic run_ptp();
-    expect_frame e, longer;
-    bytes_t data;
-    longint value, issue, done;
-    logic [31:0] status;
-    logic [47:0] ptp_da = 48'h01_1B_19_00_00_00;
-    watchdog_cycles = 60000;
-    set_default_mask(16'h1844);
-    for (int p = 0; p < 4; p++) begin
-      read_timestamp(p, 1'b0, value);
-      read_timestamp(p, 1'b1, value);
-    end
-
-    // Sync: the time base started at 0 in some cycle near the reset release
-    data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0012_3456_789A, 90, 32'(seed));
-    e = send_express(0, data);
-    wait_delivered(3000);
-    read_timestamp(0, 1'b0, value);
-    for (longint zero = reset_release_cycle - 20; zero <= reset_release_cycle + 40; zero++) begin
-      time_zero_cycle = zero;
-      if (ptp_time(e.first_packet.start_cycle) == value) break;
-    end
-    if (ptp_time(e.first_packet.start_cycle) != value)
-      fail($sformatf("receive timestamp %0d ns fits no time base started near the reset", value));
-    reg_read(port_reg(0, TS_STATUS), status);
-    if (status[0]) fail("reading RX_TS_NS did not clear TS_STATUS bit 0");
-    check_timestamp(2, 1'b1, e.tx_cycle[2], "Sync");
-
-    // Delay_Req with_tag, with a negative correction and another scale on the egress
-    set_ns_per_cycle(2, 24'h012345);
-    data = build_ptp(ptp_da, new_uid(), 1'b1, 12'd33, 3'd0, 1, 64'hFFFF_FFFF_FFF0_0000, 100, 32'(seed));
-    e = send_express(1, data, cyc + 30, 4);
-    wait_delivered(3000);
-    check_timestamp(1, 1'b0, e.first_packet.start_cycle, "Delay_Req");
-    check_timestamp(2, 1'b1, e.tx_cycle[2], "Delay_Req");
-    set_ns_per_cycle(2, 24'h066666);
-
-    // Peer delay messages, and a Follow_Up that is no event message
-    for (int message = 2; message <= 3; message++) begin
-      data = build_ptp(48'h01_80_C2_00_00_0E, new_uid(), message[0], 12'd5, 3'd0, message, 64'(message) << 20, 70, 32'(seed));
-      e = send_express(2, data);
+      // Time reference from a receive timestamp
+      data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed));
+      e = send_express(0, data);
       wait_delivered(3000);
-      check_timestamp(2, 1'b0, e.first_packet.start_cycle, "Pdelay");
-      check_timestamp(3, 1'b1, e.tx_cycle[3], "Pdelay");
-    end
-    data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 8, 64'h0000_0000_0001_0000, 80, 32'(seed));
-    void'(send_express(0, data));
-    wait_delivered(3000);
-    reg_read(port_reg(0, TS_STATUS), status);
-    if (status[0]) fail("a Follow_Up set the receive timestamp");
-    reg_read(port_reg(2, TS_STATUS), status);
-    if (status[1]) fail("a Follow_Up set the transmit timestamp");
+      reg_read(port_reg(0, RX_TS_NS), value);
+      time_ref_ns = real'(value);
+      time_ref_cycle = e.first_packet.start_cycle;
+      reg_read(port_reg(0, RX_TS_SEC_LO), value);
+      time_ref_ns += real'(value) * 1.0e9;
 
-    // A time step while a Sync waits behind a long frame
-    reg_write(PTP_OFFSET, 32'd5000);
-    longer = send_express(1, simple_frame(1500, unicast(1, 1)), cyc + 40, 0);
-    data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0001_0000_0000, 90, 32'(seed));
-    e = send_express(0, data, cyc + 60, 0);
-    while (e.first_packet.start_cycle < 0) @(posedge clk);
-    issue = cyc;
-    reg_write(PTP_CMD, 32'd4);
-    done = cyc;
-    if (e.tx_cycle[2] >= 0) fail("bench: the Sync left before the time step was written");
-    wait_delivered(4000);
-    time_step_ns = 5000;
-    time_step_cycle = e.first_packet.start_cycle;
-    check_timestamp(0, 1'b0, e.first_packet.start_cycle, "time step, receive");
-    time_step_cycle = done;
-    check_timestamp(2, 1'b1, e.tx_cycle[2], "time step, transmit");
-    if (e.tx_cycle[2] - e.first_packet.start_cycle < 100) fail("bench: the Sync did not wait behind the long frame");
+      // Class 0 closed from 3000 to 5000 ns of every 8000 ns
+      gate_cycle_ns = 8000;
+      reg_write(port_reg(3, GATE_CYCLE_NS), 32'd8000);
+      reg_write(port_reg(3, GATE_BASE_NS), 32'd0);
+      reg_write(port_reg(3, GATE_BASE_SEC), 32'd0);
+      entries = '{{8'hFF, 24'd3000}, {8'hFE, 24'd2000}, {8'hFF, 24'd3000}};
+      write_gate_list(3, entries);
+      reg_write(port_reg(3, GATE_CTRL), 32'd3);
+      wait_gate_change(3, 1'b0);
+      gate_list = entries;
+      check_gate_lists(3, entries);
+      snapshot(baseline);
+      gate_traffic(5000, second, frames);
+      check_gates(frames, 3);
 
-    // Sync on a miss with a default mask of three ports
-    set_default_mask(16'h184E);
-    data = build_ptp(ptp_da, new_uid(), 1'b1, 12'd0, 3'd0, 0, 64'h0000_0000_0000_0100, 90, 32'(seed));
-    e = send_express(0, data);
-    wait_delivered(3000);
-    if (e.dest != 4'b1110) fail($sformatf("bench: Sync mask %b", e.dest));
-    for (int q = 1; q < 4; q++) check_timestamp(q, 1'b1, e.tx_cycle[q], "Sync to three ports");
-    check_timestamp(0, 1'b0, e.first_packet.start_cycle, "Sync to three ports");
+      // A cut-through frame over MAX_SDU just ahead of the guard band is truncated
+      set_max_sdu(3, 0, 256);
+      close = real'((longint'(time_at(cyc + 400) / 8000.0) + 1) * 8000 + 3000);
+      target = time_ref_cycle + longint'((close - 224.0 - 60.0 - 12.0 * 6.4 - time_ref_ns) / 6.4);
+      frames.delete();
+      frames.push_back(send_express(0, simple_frame(600, unicast(0, 61000)), target, 0));
+      wait_delivered(4000);
+      check_gates(frames, 3);
+      check_counter(3, TX_TRUNCATED, baseline[3], 1, "guard band");
+      set_max_sdu(3, 0, 1518);
 
-    // Copy of the time
-    issue = cyc;
-    reg_write(PTP_CMD, 32'd2);
-    done = cyc;
-    begin
+      // A 128-entry list: write while busy, read back, edit one entry, change again
+      entries.delete();
+      for (int j = 0; j < 127; j++) entries.push_back({8'hFF, 24'd40});
+      entries.push_back({8'hFE, 24'(8000 - 127 * 40)});
+      write_gate_list(3, entries);
+      reg_write(port_reg(3, GATE_CTRL), 32'd3);
+      wait_gate_change(3, 1'b1);
+      reg_write(port_reg(3, GATE_ADDR), 32'd200);
+      reg_expect_error(1'b1, port_reg(3, GATE_DATA), 32'h01000010, "write to the operational list");
+      gate_list = entries;
+      check_gate_lists(3, entries);
+      gate_traffic(3000, second, frames);
+      check_gates(frames, 3);
+
+      entries[127] = {8'hFC, 24'(8000 - 127 * 40)};
+      reg_write(port_reg(3, GATE_ADDR), 32'd127);
+      reg_write(port_reg(3, GATE_DATA), entries[127]);
+      reg_check(port_reg(3, GATE_ADDR), 32'd128, "GATE_ADDR after a data access");
+      reg_write(port_reg(3, GATE_CTRL), 32'd3);
+      wait_gate_change(3, 1'b0);
+      gate_list = entries;
+      check_gate_lists(3, entries);
+      gate_traffic(3000, second, frames);
+      check_gates(frames, 3);
+      reg_write(port_reg(3, GATE_CTRL), 32'd0);
+    endtask
+
+    task automatic run_cqf_gates();
+      void'($urandom(seed));
+      cqf_part();
+      gate_part();
+    endtask
+
+    // Overload: two inputs beyond the rate of one output, then a brief collision that must not drop
+
+    task automatic run_overload();
+      logic [31:0] baseline[4][COUNTERS], value;
+      expect_frame burst[$];
+      int arrived = 0, counted = 0, queued = 0;
+      int busy_class = (classes > 1) ? 1 : 0;
+      watchdog_cycles = 100000;
+      set_default_mask(16'h0044);
+      snapshot(baseline);
+      for (int i = 0; i < 50; i++)
+        for (int p = 0; p < 2; p++) begin
+          expect_frame e = send_express(p, simple_frame(500, unicast(p, i)));
+          e.optional = e.dest;
+          e.dest = '0;
+          burst.push_back(e);
+        end
+      wait_delivered(30000);
+      wait_output_quiet(2, 1000, 30000);
+      foreach (burst[i]) if (burst[i].arrived[2]) arrived++;
+      for (int p = 0; p < 2; p++) begin
+        reg_read(port_reg(p, 12'h100 + 12'(4 * int'(IQ_DROPS))), value);
+        counted += int'(value - baseline[p][IQ_DROPS]);
+        reg_read(port_reg(p, 12'h100 + 12'(4 * int'(IQ_FRAMES))), value);
+        queued += int'(value - baseline[p][IQ_FRAMES]);
+      end
+      reg_read(port_reg(2, 12'h100 + 12'(4 * int'(EG_DROPS))), value);
+      counted += int'(value - baseline[2][EG_DROPS]);
+      note($sformatf("overload: %0d of %0d frames sent on, %0d queued, %0d dropped and counted", arrived, burst.size(), queued, counted));
+      if (arrived + counted != burst.size())
+        fail($sformatf("overload: %0d frames arrived and %0d drops counted, %0d were sent", arrived, counted, burst.size()));
+      if (counted == 0) fail("overload: twice the output rate for 50 frames dropped nothing");
+      if (queued == 0) fail("overload: no frame entered an ingress queue");
+      check_counter(2, TX_FRAMES, baseline[2], arrived, "overload");
+
+      // The queues drain: later frames pass
+      for (int i = 0; i < 5; i++)
+        for (int p = 0; p < 2; p++) void'(send_express(p, simple_frame(random_range(60, 600), unicast(p, 100 + i)), -1, -1, cyc + 50 + 150 * i));
+      wait_delivered(10000);
+
+      // Brief collision: a steady 8 Gb/s of long frames and one overlapping frame of the same class
+      set_default_tag(0, 3'(busy_class), 12'd0);
+      set_default_tag(1, 3'(busy_class), 12'd0);
+      snapshot(baseline);
+      begin
+        longint start = cyc + 40;
+        for (int i = 0; i < 12; i++)
+          void'(send_express(1, simple_frame(1000, unicast(1, 200 + i)), -1, -1, start + 160 * i));
+        void'(send_express(0, simple_frame(1000, unicast(0, 200)), -1, -1, start + 160 * 3 + 20));
+      end
+      wait_delivered(20000);
+      for (int p = 0; p < 2; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "brief collision");
+      check_counter(2, EG_DROPS, baseline[2], 0, "brief collision");
+      check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
+    endtask
+
+    // PTP: residence correction, timestamps and a time step during residence
+
+    longint time_zero_cycle = -1;
+    longint time_step_cycle = -1;
+    int     time_step_ns = 0;
+
+    function automatic longint ptp_time(longint cycle);
+      time_model model = new();
+      model.advance(cycle - time_zero_cycle, 32'h06666666);
+      if (time_step_cycle >= 0 && cycle > time_step_cycle) model.add_offset(time_step_ns);
+      return longint'(model.seconds) * 1000000000 + longint'(model.nanoseconds);
+    endfunction
+
+    task automatic read_timestamp(int p, bit transmit, output longint value);
       logic [31:0] ns, low, high;
-      longint copied;
-      reg_read(PTP_READ_NS, ns);
-      reg_read(PTP_READ_SEC_LO, low);
-      reg_read(PTP_READ_SEC_HI, high);
-      copied = longint'({high[15:0], low}) * 1000000000 + longint'(ns);
-      if (copied < ptp_time(issue) || copied > ptp_time(done))
-        fail($sformatf("PTP_READ holds %0d ns, the write ran from %0d to %0d ns", copied, ptp_time(issue), ptp_time(done)));
-    end
+      logic [11:0] base = transmit ? TX_TS_NS : RX_TS_NS;
+      reg_read(port_reg(p, base), ns);
+      reg_read(port_reg(p, base + 12'h4), low);
+      reg_read(port_reg(p, base + 12'h8), high);
+      value = longint'({high[15:0], low}) * 1000000000 + longint'(ns);
+    endtask
 
-    // Load: 999,990,000 ns of second 7 carries into second 8 within 10 us
-    reg_write(PTP_SET_NS, 32'd999990000);
-    reg_write(PTP_SET_SEC_LO, 32'd7);
-    reg_write(PTP_SET_SEC_HI, 32'd0);
-    issue = cyc;
-    reg_write(PTP_CMD, 32'd1);
-    done = cyc;
-    wait_cycles(2000);
-    data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 90, 32'(seed));
-    e = send_express(0, data);
-    wait_delivered(3000);
-    read_timestamp(0, 1'b0, value);
-    begin
-      longint low = 64'd7999990000 + longint'(real'(e.first_packet.start_cycle - done) * 6.4) - 2;
-      longint high = 64'd7999990000 + longint'(real'(e.first_packet.start_cycle - issue) * 6.4) + 2;
-      if (value < low || value > high)
-        fail($sformatf("after a load the receive timestamp is %0d ns, expected %0d to %0d", value, low, high));
-    end
-  endtask
+    task automatic check_timestamp(int p, bit transmit, longint cycle, string what);
+      longint value, expected;
+      logic [31:0] status;
+      reg_read(port_reg(p, TS_STATUS), status);
+      if (!status[transmit]) fail($sformatf("%s: TS_STATUS of port %0d is %0x, no %s timestamp", what, p, status, transmit ? "transmit" : "receive"));
+      read_timestamp(p, transmit, value);
+      expected = ptp_time(cycle);
+      if (value != expected)
+        fail($sformatf("%s: %s timestamp of port %0d is %0d ns, expected %0d ns (cycle %0d)", what,
+                       transmit ? "transmit" : "receive", p, value, expected, cycle));
+      reg_read(port_reg(p, TS_STATUS), status);
+      if (status[transmit]) fail($sformatf("%s: reading the timestamp did not clear TS_STATUS bit %0d of port %0d", what, transmit, p));
+    endtask
 
-  // Registers: reset values, access, W1C, errors and the interrupt
-
-  task automatic check_rw(logic [15:0] addr, logic [31:0] value, logic [31:0] expected, logic [31:0] mask, string what);
-    reg_write(addr, value);
-    reg_check(addr, expected, what, mask);
-  endtask
-
-  task automatic run_apb_irq();
-    logic [31:0] value, expected_status;
-    logic [31:0] class_bits = (32'd1 << classes) - 1;
-    logic [63:0] entry;
-    expect_frame e;
-    bytes_t data;
-    logic [15:0] unknown_addresses[18] = '{16'h0004, 16'h0014, 16'h001C, 16'h0044, 16'h007C, 16'h0090, 16'h00FC,
-                                           16'h0140, 16'h0200, 16'h0FFC, 16'h101C, 16'h10BC, 16'h1130, 16'h1200,
-                                           16'h2FFC, 16'h5000, 16'h8000, 16'hFFFC};
-    watchdog_cycles = 150000;
-
-    // Reset values
-    reg_check(ID, 32'h54534E31, "ID");
-    reg_check(16'h0001, 32'h54534E31, "ID with address bits 1:0 set");
-    reg_check(16'h0003, 32'h54534E31, "ID with address bits 1:0 set");
-    reg_check(IRQ_STATUS, 0, "IRQ_STATUS");
-    reg_check(IRQ_ENABLE, 0, "IRQ_ENABLE");
-    reg_check(STATUS, 0, "STATUS after initialisation");
-    reg_check(PTP_INCR, 32'h06666666, "PTP_INCR");
-    reg_check(PTP_SET_NS, 0, "PTP_SET_NS");
-    reg_check(PTP_SET_SEC_LO, 0, "PTP_SET_SEC_LO");
-    reg_check(PTP_SET_SEC_HI, 0, "PTP_SET_SEC_HI");
-    reg_check(PTP_OFFSET, 0, "PTP_OFFSET");
-    reg_check(PTP_READ_NS, 0, "PTP_READ_NS");
-    reg_check(PTP_READ_SEC_LO, 0, "PTP_READ_SEC_LO");
-    reg_check(PTP_READ_SEC_HI, 0, "PTP_READ_SEC_HI");
-    reg_check(DEFAULT_MASK, 0, "DEFAULT_MASK");
-    reg_check(TABLE_CMD, 0, "TABLE_CMD");
-    reg_check(TABLE_DATA_LO, 0, "TABLE_DATA_LO");
-    reg_check(TABLE_DATA_HI, 0, "TABLE_DATA_HI");
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < 4; i++) reg_check(LOOKUPS + 16'(16 * p + 4 * i), 0, $sformatf("top counter %0d of port %0d", i, p));
-    for (int p = 0; p < 4; p++) begin
-      reg_check(port_reg(p, PCP_MAP), 32'(identity_map(highest_class)), "PCP_MAP");
-      reg_check(port_reg(p, DEFAULT_TAG), 0, "DEFAULT_TAG");
-      reg_check(port_reg(p, PREEMPT), 0, "PREEMPT");
-      reg_check(port_reg(p, CQF_ENABLE), 0, "CQF_ENABLE");
-      reg_check(port_reg(p, CQF_PERIOD), 1000, "CQF_PERIOD");
-      reg_check(port_reg(p, REASM_TIMEOUT), 2048, "REASM_TIMEOUT");
-      reg_check(port_reg(p, NS_PER_CYCLE), 32'h066666, "NS_PER_CYCLE");
-      for (int k = 0; k < classes; k++) begin
-        reg_check(port_reg(p, MAX_SDU + 12'(4 * k)), 1518, $sformatf("MAX_SDU_%0d", k));
-        reg_check(port_reg(p, CLASS_PAGES + 12'(4 * k)), 40, $sformatf("CLASS_PAGES_%0d", k));
+    task automatic run_ptp();
+      expect_frame e, longer;
+      bytes_t data;
+      longint value, issue, done;
+      logic [31:0] status;
+      logic [47:0] ptp_da = 48'h01_1B_19_00_00_00;
+      watchdog_cycles = 60000;
+      set_default_mask(16'h1844);
+      for (int p = 0; p < 4; p++) begin
+        read_timestamp(p, 1'b0, value);
+        read_timestamp(p, 1'b1, value);
       end
-      reg_check(port_reg(p, GATE_CTRL), 0, "GATE_CTRL");
-      reg_check(port_reg(p, GATE_STATUS), 0, "GATE_STATUS", 32'hFFFF00FF);
-      reg_check(port_reg(p, GATE_BASE_NS), 0, "GATE_BASE_NS");
-      reg_check(port_reg(p, GATE_BASE_SEC), 0, "GATE_BASE_SEC");
-      reg_check(port_reg(p, GATE_CYCLE_NS), 1000000, "GATE_CYCLE_NS");
-      reg_check(port_reg(p, GATE_LENGTH), 1, "GATE_LENGTH");
-      reg_check(port_reg(p, GATE_ADDR), 0, "GATE_ADDR");
-      for (int i = 0; i < 7; i++) reg_check(port_reg(p, RX_TS_NS + 12'(4 * i)), 0, $sformatf("timestamp register %0d", i));
-      for (int i = 0; i < COUNTERS; i++) reg_check(port_reg(p, 12'h100 + 12'(4 * i)), 0, $sformatf("port counter %0d", i));
-    end
 
-    // Read and write, reserved bits read 0
-    check_rw(IRQ_ENABLE, 32'hFFFFFFFF, 32'h0001FFFF, 32'hFFFFFFFF, "IRQ_ENABLE");
-    check_rw(IRQ_ENABLE, 32'h00012345, 32'h00012345, 32'hFFFFFFFF, "IRQ_ENABLE");
-    reg_write(IRQ_ENABLE, 0);
-    check_rw(PTP_INCR, 32'h06400001, 32'h06400001, 32'hFFFFFFFF, "PTP_INCR");
-    reg_write(PTP_INCR, 32'h06666666);
-    check_rw(PTP_SET_NS, 32'd999999999, 32'd999999999, 32'hFFFFFFFF, "PTP_SET_NS");
-    check_rw(PTP_SET_SEC_LO, 32'hDEADBEEF, 32'hDEADBEEF, 32'hFFFFFFFF, "PTP_SET_SEC_LO");
-    check_rw(PTP_SET_SEC_HI, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "PTP_SET_SEC_HI");
-    check_rw(PTP_OFFSET, 32'hFFFFFC18, 32'hFFFFFC18, 32'hFFFFFFFF, "PTP_OFFSET");
-    check_rw(DEFAULT_MASK, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "DEFAULT_MASK");
-    reg_write(DEFAULT_MASK, 0);
-    check_rw(TABLE_DATA_LO, 32'hA5C3F00F, 32'hA5C3F00F, 32'hFFFFFFFF, "TABLE_DATA_LO");
-    check_rw(TABLE_DATA_HI, 32'h5A3C0FF0, 32'h5A3C0FF0, 32'hFFFFFFFF, "TABLE_DATA_HI");
-    check_rw(TABLE_CMD, 32'hFF7FFEFF, 32'h007F0003, 32'hFFFFFFFF, "TABLE_CMD");
-    for (int p = 0; p < 4; p++) begin
-      check_rw(port_reg(p, PCP_MAP), 32'hFFFFFFFF, 32'({8{3'(highest_class)}}), 32'hFFFFFFFF, "PCP_MAP");
-      check_rw(port_reg(p, PCP_MAP), 32'h00000005, 32'(highest_class >= 5 ? 5 : highest_class), 32'hFFFFFFFF, "PCP_MAP");
-      reg_write(port_reg(p, PCP_MAP), 32'(identity_map(7)));
-      check_rw(port_reg(p, DEFAULT_TAG), 32'hFFFFFFFF, 32'h0000FFF7, 32'hFFFFFFFF, "DEFAULT_TAG");
-      reg_write(port_reg(p, DEFAULT_TAG), 0);
-      check_rw(port_reg(p, PREEMPT), 32'hFFFFFFFF, 32'h00010300 | class_bits, 32'hFFFFFF00 | class_bits, "PREEMPT");
-      reg_write(port_reg(p, PREEMPT), 0);
-      check_rw(port_reg(p, CQF_ENABLE), 32'hFFFFFFFF, class_bits, 32'hFFFFFF00 | class_bits, "CQF_ENABLE");
-      reg_write(port_reg(p, CQF_ENABLE), 0);
-      check_rw(port_reg(p, CQF_PERIOD), 32'h00012345, 32'h00012345, 32'hFFFFFFFF, "CQF_PERIOD");
-      reg_write(port_reg(p, CQF_PERIOD), 1000);
-      check_rw(port_reg(p, REASM_TIMEOUT), 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "REASM_TIMEOUT");
-      reg_write(port_reg(p, REASM_TIMEOUT), 2048);
-      check_rw(port_reg(p, NS_PER_CYCLE), 32'hFFFFFFFF, 32'h00FFFFFF, 32'hFFFFFFFF, "NS_PER_CYCLE");
-      reg_write(port_reg(p, NS_PER_CYCLE), 32'h066666);
-      for (int k = 0; k < classes; k++) begin
-        check_rw(port_reg(p, MAX_SDU + 12'(4 * k)), 32'd1536, 32'd1536, 32'hFFFFFFFF, "MAX_SDU");
-        check_rw(port_reg(p, MAX_SDU + 12'(4 * k)), 32'd60, 32'd60, 32'hFFFFFFFF, "MAX_SDU");
-        reg_write(port_reg(p, MAX_SDU + 12'(4 * k)), 1518);
-        check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd64, 32'd64, 32'hFFFFFFFF, "CLASS_PAGES");
-        check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd3, 32'd3, 32'hFFFFFFFF, "CLASS_PAGES");
-        reg_write(port_reg(p, CLASS_PAGES + 12'(4 * k)), 40);
+      // Sync: the time base started at 0 in some cycle near the reset release
+      data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0012_3456_789A, 90, 32'(seed));
+      e = send_express(0, data);
+      wait_delivered(3000);
+      read_timestamp(0, 1'b0, value);
+      for (longint zero = reset_release_cycle - 20; zero <= reset_release_cycle + 40; zero++) begin
+        time_zero_cycle = zero;
+        if (ptp_time(e.first_packet.start_cycle) == value) break;
       end
-      check_rw(port_reg(p, GATE_BASE_NS), 32'd999999999, 32'd999999999, 32'hFFFFFFFF, "GATE_BASE_NS");
-      check_rw(port_reg(p, GATE_BASE_SEC), 32'hC0FFEE01, 32'hC0FFEE01, 32'hFFFFFFFF, "GATE_BASE_SEC");
-      check_rw(port_reg(p, GATE_CYCLE_NS), 32'd1000000000, 32'd1000000000, 32'hFFFFFFFF, "GATE_CYCLE_NS");
-      check_rw(port_reg(p, GATE_LENGTH), 32'd128, 32'd128, 32'hFFFFFFFF, "GATE_LENGTH");
-      check_rw(port_reg(p, GATE_ADDR), 32'hFFFFFFFF, 32'h000000FF, 32'hFFFFFFFF, "GATE_ADDR");
-      check_rw(port_reg(p, GATE_CTRL), 32'd1, 32'd1, 32'hFFFFFFFF, "GATE_CTRL");
-      reg_write(port_reg(p, GATE_CTRL), 0);
-      reg_write(port_reg(p, GATE_BASE_NS), 0);
-      reg_write(port_reg(p, GATE_BASE_SEC), 0);
-      reg_write(port_reg(p, GATE_CYCLE_NS), 1000000);
-      reg_write(port_reg(p, GATE_LENGTH), 1);
-      reg_write(port_reg(p, GATE_ADDR), 0);
-    end
+      if (ptp_time(e.first_packet.start_cycle) != value)
+        fail($sformatf("receive timestamp %0d ns fits no time base started near the reset", value));
+      reg_read(port_reg(0, TS_STATUS), status);
+      if (status[0]) fail("reading RX_TS_NS did not clear TS_STATUS bit 0");
+      check_timestamp(2, 1'b1, e.tx_cycle[2], "Sync");
 
-    // Unknown addresses and read-only registers
-    foreach (unknown_addresses[i]) begin
-      logic [15:0] unknown = unknown_addresses[i];
-      reg_expect_error(1'b0, unknown, 0, "read of an unknown address");
-      reg_expect_error(1'b1, unknown, 32'hFFFFFFFF, "write to an unknown address");
-    end
-    reg_expect_error(1'b1, ID, 32'h0, "write to ID");
-    reg_check(ID, 32'h54534E31, "ID after a write");
-    reg_expect_error(1'b1, STATUS, 32'h1, "write to STATUS");
-    reg_expect_error(1'b1, PTP_READ_NS, 32'h1234, "write to PTP_READ_NS");
-    reg_check(PTP_READ_NS, 0, "PTP_READ_NS after a write");
-    reg_expect_error(1'b1, LOOKUPS + 16'h10, 32'h55, "write to LOOKUPS_1");
-    reg_check(LOOKUPS + 16'h10, 0, "LOOKUPS_1 after a write");
-    for (int p = 0; p < 4; p++) begin
-      reg_expect_error(1'b1, port_reg(p, 12'h100), 32'h77, "write to RX_FRAMES");
-      reg_check(port_reg(p, 12'h100), 0, "RX_FRAMES after a write");
-      reg_expect_error(1'b1, port_reg(p, GATE_STATUS), 32'h1, "write to GATE_STATUS");
-      reg_expect_error(1'b1, port_reg(p, TS_STATUS), 32'h3, "write to TS_STATUS");
-      reg_expect_error(1'b1, port_reg(p, RX_TS_NS), 32'h3, "write to RX_TS_NS");
-    end
+      // Delay_Req with_tag, with a negative correction and another scale on the egress
+      set_ns_per_cycle(2, 24'h012345);
+      data = build_ptp(ptp_da, new_uid(), 1'b1, 12'd33, 3'd0, 1, 64'hFFFF_FFFF_FFF0_0000, 100, 32'(seed));
+      e = send_express(1, data, cyc + 30, 4);
+      wait_delivered(3000);
+      check_timestamp(1, 1'b0, e.first_packet.start_cycle, "Delay_Req");
+      check_timestamp(2, 1'b1, e.tx_cycle[2], "Delay_Req");
+      set_ns_per_cycle(2, 24'h066666);
 
-    // Tables round trip
-    table_write(0, 17, 64'h8123_4567_89AB_CDEF);
-    table_write(1, 200, 64'h00FE_DCBA_9876_5432);
-    table_write(2, 3, 64'h0000_0000_1357_9BDF);
-    table_write(3, 100, 64'h0000_0000_0000_02A5);
-    table_read(0, 17, entry);
-    if (entry != 64'h8123_4567_89AB_CDEF) fail($sformatf("identification entry 17 reads %016x", entry));
-    table_read(1, 200, entry);
-    if (entry[56:0] != 57'h0FE_DCBA_9876_5432) fail($sformatf("filter entry 200 reads %016x", entry));
-    table_read(2, 3, entry);
-    if (entry[31:0] != 32'h1357_9BDF) fail($sformatf("meter entry 3 reads %016x", entry));
-    table_read(3, 100, entry);
-    if (entry[31:0] != 32'h0000_02A5) fail($sformatf("displacement entry 100 reads %016x", entry));
-    table_read(0, 18, entry);
-    if (entry != 0) fail($sformatf("identification entry 18 reads %016x after initialisation", entry));
-    for (int t = 0; t < 4; t++) table_write(t, (t == 0) ? 17 : (t == 1) ? 200 : (t == 2) ? 3 : 100, 64'd0);
+      // Peer delay messages, and a Follow_Up that is no event message
+      for (int message = 2; message <= 3; message++) begin
+        data = build_ptp(48'h01_80_C2_00_00_0E, new_uid(), message[0], 12'd5, 3'd0, message, 64'(message) << 20, 70, 32'(seed));
+        e = send_express(2, data);
+        wait_delivered(3000);
+        check_timestamp(2, 1'b0, e.first_packet.start_cycle, "Pdelay");
+        check_timestamp(3, 1'b1, e.tx_cycle[3], "Pdelay");
+      end
+      data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 8, 64'h0000_0000_0001_0000, 80, 32'(seed));
+      void'(send_express(0, data));
+      wait_delivered(3000);
+      reg_read(port_reg(0, TS_STATUS), status);
+      if (status[0]) fail("a Follow_Up set the receive timestamp");
+      reg_read(port_reg(2, TS_STATUS), status);
+      if (status[1]) fail("a Follow_Up set the transmit timestamp");
 
-    // Interrupt events
-    set_default_mask(16'h0842);
-    reg_write(IRQ_ENABLE, 32'h0001FFFF);
-    wait_cycles(20);
-    if (irq !== 1'b0) fail("irq is high with no status set");
-    data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed));
-    void'(send_express(0, data));
-    data = simple_frame(120, unicast(2, 1));
-    e = expect_for(2, data, 1'b1, 1'b1);
-    corrupt_crc(express_to_driver(2, data, e));
-    e = send_express(3, simple_frame(64, unicast(3, 1)));
-    wait_delivered(3000);
-    reg_write(port_reg(1, GATE_CYCLE_NS), 32'd10000);
-    reg_write(port_reg(1, GATE_ADDR), 0);
-    reg_write(port_reg(1, GATE_DATA), {8'hFF, 24'd10000});
-    reg_write(port_reg(1, GATE_CTRL), 32'd3);
-    wait_gate_change(1, 1'b0);
-    reg_write(port_reg(1, GATE_CTRL), 32'd0);
-    expected_status = (32'd1 << 0) | (32'd1 << 5) | (32'd1 << 6) | (32'd1 << 11) | (32'd1 << 16);
-    reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after the events");
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b1) fail("irq is low with enabled status bits set");
+      // A time step while a Sync waits behind a long frame
+      reg_write(PTP_OFFSET, 32'd5000);
+      longer = send_express(1, simple_frame(1500, unicast(1, 1)), cyc + 40, 0);
+      data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'h0000_0001_0000_0000, 90, 32'(seed));
+      e = send_express(0, data, cyc + 60, 0);
+      while (e.first_packet.start_cycle < 0) @(posedge clk);
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd4);
+      done = cyc;
+      if (e.tx_cycle[2] >= 0) fail("bench: the Sync left before the time step was written");
+      wait_delivered(4000);
+      time_step_ns = 5000;
+      time_step_cycle = e.first_packet.start_cycle;
+      check_timestamp(0, 1'b0, e.first_packet.start_cycle, "time step, receive");
+      time_step_cycle = done;
+      check_timestamp(2, 1'b1, e.tx_cycle[2], "time step, transmit");
+      if (e.tx_cycle[2] - e.first_packet.start_cycle < 100) fail("bench: the Sync did not wait behind the long frame");
 
-    // Write 1 to clear, one bit at a time
-    reg_write(IRQ_STATUS, 32'h1);
-    expected_status &= ~32'h1;
-    reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after clearing bit 0");
-    reg_write(IRQ_STATUS, ~expected_status);
-    reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after writing ones to clear bits");
-    reg_write(IRQ_STATUS, (32'd1 << 5) | (32'd1 << 6));
-    expected_status = (32'd1 << 11) | (32'd1 << 16);
-    reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after clearing bits 5 and 6");
-    reg_write(IRQ_ENABLE, 32'd1 << 11);
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b1) fail("irq is low with bit 11 enabled and set");
-    reg_write(IRQ_STATUS, 32'd1 << 11);
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b0) fail("irq is high after its only enabled bit was cleared");
-    reg_write(IRQ_ENABLE, 32'd1 << 16);
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b1) fail("irq is low with bit 16 enabled and set");
-    reg_write(IRQ_STATUS, 32'd1 << 16);
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b0) fail("irq is high after bit 16 was cleared");
-    reg_check(IRQ_STATUS, 0, "IRQ_STATUS after clearing everything");
-    reg_write(IRQ_ENABLE, 0);
-  endtask
+      // Sync on a miss with a default mask of three ports
+      set_default_mask(16'h184E);
+      data = build_ptp(ptp_da, new_uid(), 1'b1, 12'd0, 3'd0, 0, 64'h0000_0000_0000_0100, 90, 32'(seed));
+      e = send_express(0, data);
+      wait_delivered(3000);
+      if (e.dest != 4'b1110) fail($sformatf("bench: Sync mask %b", e.dest));
+      for (int q = 1; q < 4; q++) check_timestamp(q, 1'b1, e.tx_cycle[q], "Sync to three ports");
+      check_timestamp(0, 1'b0, e.first_packet.start_cycle, "Sync to three ports");
 
-  // Resets
-
-  // Packets not yet started are withdrawn, and frames still on their way may be lost
-  function automatic void abandon_traffic();
-    for (int p = 0; p < 4; p++) begin
-      longint base = (cyc + 1) * 8;
-      for (int m = 0; m < mark_position[p].size(); m++)
-        if (!mark_end[p][m] && mark_position[p][m] >= base) begin
-          wire_packet packet = mark_packet[p][m];
-          while (rx_chars[p].size() > mark_position[p][m] - base) void'(rx_chars[p].pop_back());
-          while (mark_position[p].size() > m) begin
-            void'(mark_packet[p].pop_back());
-            void'(mark_position[p].pop_back());
-            void'(mark_end[p].pop_back());
-          end
-          if (packet.owner != null) begin
-            packet.owner.dest = '0;
-            packet.owner.optional = '0;
-          end
-          rx_since[p] = 100;
-          break;
-        end
-      foreach (rx_queue[p][i])
-        if (rx_queue[p][i].owner != null) begin
-          rx_queue[p][i].owner.dest = '0;
-          rx_queue[p][i].owner.optional = '0;
-        end
-      rx_queue[p].delete();
-    end
-    forgive_pending();
-  endfunction
-
-  // An APB access with a reset asserted a given time after its setup edge
-  task automatic access_with_reset(bit write, logic [15:0] addr, logic [31:0] data, real delay_ns,
-                                   bit core, bit apb, output bit error, output bit aborted,
-                                   output logic [31:0] rdata);
-    int cycles;
-    fork
-      apb_access(write, addr, data, rdata, error, cycles, aborted);
+      // Copy of the time
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd2);
+      done = cyc;
       begin
-        @(posedge apb_clk);
-        #(delay_ns);
-        if (core) rst_n <= 1'b0;
-        if (apb) apb_rst_n <= 1'b0;
-        #200;
-        if (core) begin
-          abandon_traffic();
-          reset_mirror();
-        end
-        if (core) rst_n <= 1'b1;
-        if (apb) apb_rst_n <= 1'b1;
+        logic [31:0] ns, low, high;
+        longint copied;
+        reg_read(PTP_READ_NS, ns);
+        reg_read(PTP_READ_SEC_LO, low);
+        reg_read(PTP_READ_SEC_HI, high);
+        copied = longint'({high[15:0], low}) * 1000000000 + longint'(ns);
+        if (copied < ptp_time(issue) || copied > ptp_time(done))
+          fail($sformatf("PTP_READ holds %0d ns, the write ran from %0d to %0d ns", copied, ptp_time(issue), ptp_time(done)));
       end
-    join
-    if (apb_rst_n !== 1'b1) wait (apb_rst_n === 1'b1);
-  endtask
 
-  // First access after a reset: PSLVERR is allowed only inside the core reset's window
-  task automatic first_access(bit core_window, string what);
-    logic [31:0] value;
-    bit error, aborted;
-    int cycles;
-    apb_access(1'b0, ID, 0, value, error, cycles, aborted);
-    if (aborted) fail($sformatf("%s: first access aborted", what));
-    else if (error && !core_window) fail($sformatf("%s: first access got PSLVERR", what));
-    else if (!error && value != 32'h54534E31) fail($sformatf("%s: first access read %08x from ID", what, value));
-  endtask
-
-  task automatic check_core_cleared(string what);
-    logic [31:0] value;
-    reg_check(DEFAULT_MASK, 0, {what, ": DEFAULT_MASK"});
-    reg_check(port_reg(1, NS_PER_CYCLE), 32'h066666, {what, ": NS_PER_CYCLE"});
-    reg_check(port_reg(2, PCP_MAP), 32'(identity_map(highest_class)), {what, ": PCP_MAP"});
-    reg_check(port_reg(2, REASM_TIMEOUT), 2048, {what, ": REASM_TIMEOUT"});
-    reg_check(PTP_SET_SEC_LO, 0, {what, ": PTP_SET_SEC_LO"});
-    reg_check(IRQ_ENABLE, 0, {what, ": IRQ_ENABLE"});
-  endtask
-
-  task automatic traffic_burst(int frames, int length);
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < frames; i++) void'(send_express(p, simple_frame(length, unicast(p, i + 300))));
-  endtask
-
-  task automatic run_resets();
-    logic [31:0] value, rdata, baseline[4][COUNTERS];
-    bit error, aborted;
-    int cycles;
-    watchdog_cycles = 120000;
-
-    // Core reset in mid-traffic and mid-access
-    set_default_mask(16'h1842);
-    reg_write(PTP_SET_SEC_LO, 32'h1234);
-    reg_write(IRQ_ENABLE, 32'h10000);
-    traffic_burst(6, 1500);
-    wait_cycles(300);
-    fork
-      access_with_reset(1'b1, port_reg(1, NS_PER_CYCLE), 32'h0ABCDE, 30.0, 1'b1, 1'b0, error, aborted, rdata);
+      // Load: 999,990,000 ns of second 7 carries into second 8 within 10 us
+      reg_write(PTP_SET_NS, 32'd999990000);
+      reg_write(PTP_SET_SEC_LO, 32'd7);
+      reg_write(PTP_SET_SEC_HI, 32'd0);
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd1);
+      done = cyc;
+      wait_cycles(2000);
+      data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 90, 32'(seed));
+      e = send_express(0, data);
+      wait_delivered(3000);
+      read_timestamp(0, 1'b0, value);
       begin
-        #120;
-        apb_access(1'b0, ID, 0, value, error, cycles, aborted);
-        if (!error || cycles != 1) fail($sformatf("access during core reset: PSLVERR %0d after %0d cycles", error, cycles));
+        longint low = 64'd7999990000 + longint'(real'(e.first_packet.start_cycle - done) * 6.4) - 2;
+        longint high = 64'd7999990000 + longint'(real'(e.first_packet.start_cycle - issue) * 6.4) + 2;
+        if (value < low || value > high)
+          fail($sformatf("after a load the receive timestamp is %0d ns, expected %0d to %0d", value, low, high));
       end
-    join
-    first_access(1'b1, "core reset");
-    repeat (3) @(posedge apb_clk);
-    reg_check(STATUS, 1, "STATUS right after core reset");
-    set_default_mask(16'h1842);
-    wait_init();
-    cfg_default_mask = '0;
-    reg_write(DEFAULT_MASK, 0);
-    check_core_cleared("core reset");
-    for (int p = 0; p < 4; p++) begin
-      reg_check(port_reg(p, 12'h100 + 12'(4 * int'(TX_FRAMES))), 0, "TX_FRAMES after core reset");
-      reg_check(port_reg(p, 12'h100), 0, "RX_FRAMES after core reset, frame in progress ignored");
-    end
-    wait_drivers();
-    set_default_mask(16'h1842);
-    wait_cycles(50);
-    traffic_burst(3, 200);
-    wait_delivered(10000);
+    endtask
 
-    // APB reset alone in mid-traffic and mid-access: traffic and core registers are kept
-    reg_write(TABLE_DATA_LO, 32'hA5A5A5A5);
-    reg_write(port_reg(3, NS_PER_CYCLE), 32'h055555);
-    cfg_ns_per_cycle[3] = 24'h055555;
-    traffic_burst(8, 400);
-    wait_cycles(100);
-    access_with_reset(1'b1, TABLE_DATA_LO, 32'h5A5A5A5A, 30.0, 1'b0, 1'b1, error, aborted, rdata);
-    first_access(1'b0, "APB reset");
-    reg_read(TABLE_DATA_LO, value);
-    if (value != 32'hA5A5A5A5 && value != 32'h5A5A5A5A) fail($sformatf("write torn by the APB reset: %08x", value));
-    reg_check(DEFAULT_MASK, 32'h1842, "DEFAULT_MASK kept over the APB reset");
-    reg_check(port_reg(3, NS_PER_CYCLE), 32'h055555, "NS_PER_CYCLE kept over the APB reset");
-    wait_delivered(20000);
+    // Registers: reset values, access, W1C, errors and the interrupt
 
-    // Both resets together at their minimum length
-    snapshot(baseline);
-    traffic_burst(2, 300);
-    wait_cycles(60);
-    access_with_reset(1'b0, ID, 0, 30.0, 1'b1, 1'b1, error, aborted, rdata);
-    first_access(1'b1, "both resets");
-    repeat (3) @(posedge apb_clk);
-    wait_init();
-    check_core_cleared("both resets");
-    wait_drivers();
+    task automatic check_rw(logic [15:0] addr, logic [31:0] value, logic [31:0] expected, logic [31:0] mask, string what);
+      reg_write(addr, value);
+      reg_check(addr, expected, what, mask);
+    endtask
 
-    // The reset edge swept across a write's handshake, 4 ns apart
-    for (int step = 0; step < 34; step++) begin
-      logic [31:0] old_value = 32'h0F0F0000 + 32'(step);
-      logic [31:0] new_value = 32'hF0F00000 + 32'(step);
-      reg_write(PTP_SET_SEC_LO, old_value);
-      access_with_reset(1'b1, PTP_SET_SEC_LO, new_value, 4.0 * step, 1'b0, 1'b1, error, aborted, rdata);
-      first_access(1'b0, "APB reset sweep");
-      reg_read(PTP_SET_SEC_LO, value);
-      if (value != old_value && value != new_value)
-        fail($sformatf("APB reset %0d ns into a write left %08x (old %08x, new %08x)", 4 * step, value, old_value, new_value));
-    end
-    for (int step = 0; step < 34; step++) begin
-      logic [31:0] new_value = 32'd3000 + 32'(step);
-      reg_write(port_reg(2, REASM_TIMEOUT), 32'd1000);
-      access_with_reset(1'b1, port_reg(2, REASM_TIMEOUT), new_value, 4.0 * step, 1'b1, 1'b0, error, aborted, rdata);
-      first_access(1'b1, "core reset sweep");
+    task automatic run_apb_irq();
+      logic [31:0] value, expected_status;
+      logic [31:0] class_bits = (32'd1 << classes) - 1;
+      logic [63:0] entry;
+      expect_frame e;
+      bytes_t data;
+      logic [15:0] unknown_addresses[18] = '{16'h0004, 16'h0014, 16'h001C, 16'h0044, 16'h007C, 16'h0090, 16'h00FC,
+                                             16'h0140, 16'h0200, 16'h0FFC, 16'h101C, 16'h10BC, 16'h1130, 16'h1200,
+                                             16'h2FFC, 16'h5000, 16'h8000, 16'hFFFC};
+      watchdog_cycles = 150000;
+
+      // Reset values
+      reg_check(ID, 32'h54534E31, "ID");
+      reg_check(16'h0001, 32'h54534E31, "ID with address bits 1:0 set");
+      reg_check(16'h0003, 32'h54534E31, "ID with address bits 1:0 set");
+      reg_check(IRQ_STATUS, 0, "IRQ_STATUS");
+      reg_check(IRQ_ENABLE, 0, "IRQ_ENABLE");
+      reg_check(STATUS, 0, "STATUS after initialisation");
+      reg_check(PTP_INCR, 32'h06666666, "PTP_INCR");
+      reg_check(PTP_SET_NS, 0, "PTP_SET_NS");
+      reg_check(PTP_SET_SEC_LO, 0, "PTP_SET_SEC_LO");
+      reg_check(PTP_SET_SEC_HI, 0, "PTP_SET_SEC_HI");
+      reg_check(PTP_OFFSET, 0, "PTP_OFFSET");
+      reg_check(PTP_READ_NS, 0, "PTP_READ_NS");
+      reg_check(PTP_READ_SEC_LO, 0, "PTP_READ_SEC_LO");
+      reg_check(PTP_READ_SEC_HI, 0, "PTP_READ_SEC_HI");
+      reg_check(DEFAULT_MASK, 0, "DEFAULT_MASK");
+      reg_check(TABLE_CMD, 0, "TABLE_CMD");
+      reg_check(TABLE_DATA_LO, 0, "TABLE_DATA_LO");
+      reg_check(TABLE_DATA_HI, 0, "TABLE_DATA_HI");
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 4; i++) reg_check(LOOKUPS + 16'(16 * p + 4 * i), 0, $sformatf("top counter %0d of port %0d", i, p));
+      for (int p = 0; p < 4; p++) begin
+        reg_check(port_reg(p, PCP_MAP), 32'(identity_map(highest_class)), "PCP_MAP");
+        reg_check(port_reg(p, DEFAULT_TAG), 0, "DEFAULT_TAG");
+        reg_check(port_reg(p, PREEMPT), 0, "PREEMPT");
+        reg_check(port_reg(p, CQF_ENABLE), 0, "CQF_ENABLE");
+        reg_check(port_reg(p, CQF_PERIOD), 1000, "CQF_PERIOD");
+        reg_check(port_reg(p, REASM_TIMEOUT), 2048, "REASM_TIMEOUT");
+        reg_check(port_reg(p, NS_PER_CYCLE), 32'h066666, "NS_PER_CYCLE");
+        for (int k = 0; k < classes; k++) begin
+          reg_check(port_reg(p, MAX_SDU + 12'(4 * k)), 1518, $sformatf("MAX_SDU_%0d", k));
+          reg_check(port_reg(p, CLASS_PAGES + 12'(4 * k)), 40, $sformatf("CLASS_PAGES_%0d", k));
+        end
+        reg_check(port_reg(p, GATE_CTRL), 0, "GATE_CTRL");
+        reg_check(port_reg(p, GATE_STATUS), 0, "GATE_STATUS", 32'hFFFF00FF);
+        reg_check(port_reg(p, GATE_BASE_NS), 0, "GATE_BASE_NS");
+        reg_check(port_reg(p, GATE_BASE_SEC), 0, "GATE_BASE_SEC");
+        reg_check(port_reg(p, GATE_CYCLE_NS), 1000000, "GATE_CYCLE_NS");
+        reg_check(port_reg(p, GATE_LENGTH), 1, "GATE_LENGTH");
+        reg_check(port_reg(p, GATE_ADDR), 0, "GATE_ADDR");
+        for (int i = 0; i < 7; i++) reg_check(port_reg(p, RX_TS_NS + 12'(4 * i)), 0, $sformatf("timestamp register %0d", i));
+        for (int i = 0; i < COUNTERS; i++) reg_check(port_reg(p, 12'h100 + 12'(4 * i)), 0, $sformatf("port counter %0d", i));
+      end
+
+      // Read and write, reserved bits read 0
+      check_rw(IRQ_ENABLE, 32'hFFFFFFFF, 32'h0001FFFF, 32'hFFFFFFFF, "IRQ_ENABLE");
+      check_rw(IRQ_ENABLE, 32'h00012345, 32'h00012345, 32'hFFFFFFFF, "IRQ_ENABLE");
+      reg_write(IRQ_ENABLE, 0);
+      check_rw(PTP_INCR, 32'h06400001, 32'h06400001, 32'hFFFFFFFF, "PTP_INCR");
+      reg_write(PTP_INCR, 32'h06666666);
+      check_rw(PTP_SET_NS, 32'd999999999, 32'd999999999, 32'hFFFFFFFF, "PTP_SET_NS");
+      check_rw(PTP_SET_SEC_LO, 32'hDEADBEEF, 32'hDEADBEEF, 32'hFFFFFFFF, "PTP_SET_SEC_LO");
+      check_rw(PTP_SET_SEC_HI, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "PTP_SET_SEC_HI");
+      check_rw(PTP_OFFSET, 32'hFFFFFC18, 32'hFFFFFC18, 32'hFFFFFFFF, "PTP_OFFSET");
+      check_rw(DEFAULT_MASK, 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "DEFAULT_MASK");
+      reg_write(DEFAULT_MASK, 0);
+      check_rw(TABLE_DATA_LO, 32'hA5C3F00F, 32'hA5C3F00F, 32'hFFFFFFFF, "TABLE_DATA_LO");
+      check_rw(TABLE_DATA_HI, 32'h5A3C0FF0, 32'h5A3C0FF0, 32'hFFFFFFFF, "TABLE_DATA_HI");
+      check_rw(TABLE_CMD, 32'hFF7FFEFF, 32'h007F0003, 32'hFFFFFFFF, "TABLE_CMD");
+      for (int p = 0; p < 4; p++) begin
+        check_rw(port_reg(p, PCP_MAP), 32'hFFFFFFFF, 32'({8{3'(highest_class)}}), 32'hFFFFFFFF, "PCP_MAP");
+        check_rw(port_reg(p, PCP_MAP), 32'h00000005, 32'(highest_class >= 5 ? 5 : highest_class), 32'hFFFFFFFF, "PCP_MAP");
+        reg_write(port_reg(p, PCP_MAP), 32'(identity_map(7)));
+        check_rw(port_reg(p, DEFAULT_TAG), 32'hFFFFFFFF, 32'h0000FFF7, 32'hFFFFFFFF, "DEFAULT_TAG");
+        reg_write(port_reg(p, DEFAULT_TAG), 0);
+        check_rw(port_reg(p, PREEMPT), 32'hFFFFFFFF, 32'h00010300 | class_bits, 32'hFFFFFF00 | class_bits, "PREEMPT");
+        reg_write(port_reg(p, PREEMPT), 0);
+        check_rw(port_reg(p, CQF_ENABLE), 32'hFFFFFFFF, class_bits, 32'hFFFFFF00 | class_bits, "CQF_ENABLE");
+        reg_write(port_reg(p, CQF_ENABLE), 0);
+        check_rw(port_reg(p, CQF_PERIOD), 32'h00012345, 32'h00012345, 32'hFFFFFFFF, "CQF_PERIOD");
+        reg_write(port_reg(p, CQF_PERIOD), 1000);
+        check_rw(port_reg(p, REASM_TIMEOUT), 32'hFFFFFFFF, 32'h0000FFFF, 32'hFFFFFFFF, "REASM_TIMEOUT");
+        reg_write(port_reg(p, REASM_TIMEOUT), 2048);
+        check_rw(port_reg(p, NS_PER_CYCLE), 32'hFFFFFFFF, 32'h00FFFFFF, 32'hFFFFFFFF, "NS_PER_CYCLE");
+        reg_write(port_reg(p, NS_PER_CYCLE), 32'h066666);
+        for (int k = 0; k < classes; k++) begin
+          check_rw(port_reg(p, MAX_SDU + 12'(4 * k)), 32'd1536, 32'd1536, 32'hFFFFFFFF, "MAX_SDU");
+          check_rw(port_reg(p, MAX_SDU + 12'(4 * k)), 32'd60, 32'd60, 32'hFFFFFFFF, "MAX_SDU");
+          reg_write(port_reg(p, MAX_SDU + 12'(4 * k)), 1518);
+          check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd64, 32'd64, 32'hFFFFFFFF, "CLASS_PAGES");
+          check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd3, 32'd3, 32'hFFFFFFFF, "CLASS_PAGES");
+          reg_write(port_reg(p, CLASS_PAGES + 12'(4 * k)), 40);
+        end
+        check_rw(port_reg(p, GATE_BASE_NS), 32'd999999999, 32'd999999999, 32'hFFFFFFFF, "GATE_BASE_NS");
+        check_rw(port_reg(p, GATE_BASE_SEC), 32'hC0FFEE01, 32'hC0FFEE01, 32'hFFFFFFFF, "GATE_BASE_SEC");
+        check_rw(port_reg(p, GATE_CYCLE_NS), 32'd1000000000, 32'd1000000000, 32'hFFFFFFFF, "GATE_CYCLE_NS");
+        check_rw(port_reg(p, GATE_LENGTH), 32'd128, 32'd128, 32'hFFFFFFFF, "GATE_LENGTH");
+        check_rw(port_reg(p, GATE_ADDR), 32'hFFFFFFFF, 32'h000000FF, 32'hFFFFFFFF, "GATE_ADDR");
+        check_rw(port_reg(p, GATE_CTRL), 32'd1, 32'd1, 32'hFFFFFFFF, "GATE_CTRL");
+        reg_write(port_reg(p, GATE_CTRL), 0);
+        reg_write(port_reg(p, GATE_BASE_NS), 0);
+        reg_write(port_reg(p, GATE_BASE_SEC), 0);
+        reg_write(port_reg(p, GATE_CYCLE_NS), 1000000);
+        reg_write(port_reg(p, GATE_LENGTH), 1);
+        reg_write(port_reg(p, GATE_ADDR), 0);
+      end
+
+      // Unknown addresses and read-only registers
+      foreach (unknown_addresses[i]) begin
+        logic [15:0] unknown = unknown_addresses[i];
+        reg_expect_error(1'b0, unknown, 0, "read of an unknown address");
+        reg_expect_error(1'b1, unknown, 32'hFFFFFFFF, "write to an unknown address");
+      end
+      reg_expect_error(1'b1, ID, 32'h0, "write to ID");
+      reg_check(ID, 32'h54534E31, "ID after a write");
+      reg_expect_error(1'b1, STATUS, 32'h1, "write to STATUS");
+      reg_expect_error(1'b1, PTP_READ_NS, 32'h1234, "write to PTP_READ_NS");
+      reg_check(PTP_READ_NS, 0, "PTP_READ_NS after a write");
+      reg_expect_error(1'b1, LOOKUPS + 16'h10, 32'h55, "write to LOOKUPS_1");
+      reg_check(LOOKUPS + 16'h10, 0, "LOOKUPS_1 after a write");
+      for (int p = 0; p < 4; p++) begin
+        reg_expect_error(1'b1, port_reg(p, 12'h100), 32'h77, "write to RX_FRAMES");
+        reg_check(port_reg(p, 12'h100), 0, "RX_FRAMES after a write");
+        reg_expect_error(1'b1, port_reg(p, GATE_STATUS), 32'h1, "write to GATE_STATUS");
+        reg_expect_error(1'b1, port_reg(p, TS_STATUS), 32'h3, "write to TS_STATUS");
+        reg_expect_error(1'b1, port_reg(p, RX_TS_NS), 32'h3, "write to RX_TS_NS");
+      end
+
+      // Tables round trip
+      table_write(0, 17, 64'h8123_4567_89AB_CDEF);
+      table_write(1, 200, 64'h00FE_DCBA_9876_5432);
+      table_write(2, 3, 64'h0000_0000_1357_9BDF);
+      table_write(3, 100, 64'h0000_0000_0000_02A5);
+      table_read(0, 17, entry);
+      if (entry != 64'h8123_4567_89AB_CDEF) fail($sformatf("identification entry 17 reads %016x", entry));
+      table_read(1, 200, entry);
+      if (entry[56:0] != 57'h0FE_DCBA_9876_5432) fail($sformatf("filter entry 200 reads %016x", entry));
+      table_read(2, 3, entry);
+      if (entry[31:0] != 32'h1357_9BDF) fail($sformatf("meter entry 3 reads %016x", entry));
+      table_read(3, 100, entry);
+      if (entry[31:0] != 32'h0000_02A5) fail($sformatf("displacement entry 100 reads %016x", entry));
+      table_read(0, 18, entry);
+      if (entry != 0) fail($sformatf("identification entry 18 reads %016x after initialisation", entry));
+      for (int t = 0; t < 4; t++) table_write(t, (t == 0) ? 17 : (t == 1) ? 200 : (t == 2) ? 3 : 100, 64'd0);
+
+      // Interrupt events
+      set_default_mask(16'h0842);
+      reg_write(IRQ_ENABLE, 32'h0001FFFF);
+      wait_cycles(20);
+      if (irq !== 1'b0) fail("irq is high with no status set");
+      data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed));
+      void'(send_express(0, data));
+      data = simple_frame(120, unicast(2, 1));
+      e = expect_for(2, data, 1'b1, 1'b1);
+      corrupt_crc(express_to_driver(2, data, e));
+      e = send_express(3, simple_frame(64, unicast(3, 1)));
+      wait_delivered(3000);
+      reg_write(port_reg(1, GATE_CYCLE_NS), 32'd10000);
+      reg_write(port_reg(1, GATE_ADDR), 0);
+      reg_write(port_reg(1, GATE_DATA), {8'hFF, 24'd10000});
+      reg_write(port_reg(1, GATE_CTRL), 32'd3);
+      wait_gate_change(1, 1'b0);
+      reg_write(port_reg(1, GATE_CTRL), 32'd0);
+      expected_status = (32'd1 << 0) | (32'd1 << 5) | (32'd1 << 6) | (32'd1 << 11) | (32'd1 << 16);
+      reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after the events");
+      repeat (4) @(posedge apb_clk);
+      if (irq !== 1'b1) fail("irq is low with enabled status bits set");
+
+      // Write 1 to clear, one bit at a time
+      reg_write(IRQ_STATUS, 32'h1);
+      expected_status &= ~32'h1;
+      reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after clearing bit 0");
+      reg_write(IRQ_STATUS, ~expected_status);
+      reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after writing ones to clear bits");
+      reg_write(IRQ_STATUS, (32'd1 << 5) | (32'd1 << 6));
+      expected_status = (32'd1 << 11) | (32'd1 << 16);
+      reg_check(IRQ_STATUS, expected_status, "IRQ_STATUS after clearing bits 5 and 6");
+      reg_write(IRQ_ENABLE, 32'd1 << 11);
+      repeat (4) @(posedge apb_clk);
+      if (irq !== 1'b1) fail("irq is low with bit 11 enabled and set");
+      reg_write(IRQ_STATUS, 32'd1 << 11);
+      repeat (4) @(posedge apb_clk);
+      if (irq !== 1'b0) fail("irq is high after its only enabled bit was cleared");
+      reg_write(IRQ_ENABLE, 32'd1 << 16);
+      repeat (4) @(posedge apb_clk);
+      if (irq !== 1'b1) fail("irq is low with bit 16 enabled and set");
+      reg_write(IRQ_STATUS, 32'd1 << 16);
+      repeat (4) @(posedge apb_clk);
+      if (irq !== 1'b0) fail("irq is high after bit 16 was cleared");
+      reg_check(IRQ_STATUS, 0, "IRQ_STATUS after clearing everything");
+      reg_write(IRQ_ENABLE, 0);
+    endtask
+
+    // Resets
+
+    // Packets not yet started are withdrawn, and frames still on their way may be lost
+    function automatic void abandon_traffic();
+      for (int p = 0; p < 4; p++) begin
+        longint base = (cyc + 1) * 8;
+        for (int m = 0; m < mark_position[p].size(); m++)
+          if (!mark_end[p][m] && mark_position[p][m] >= base) begin
+            wire_packet packet = mark_packet[p][m];
+            while (rx_chars[p].size() > mark_position[p][m] - base) void'(rx_chars[p].pop_back());
+            while (mark_position[p].size() > m) begin
+              void'(mark_packet[p].pop_back());
+              void'(mark_position[p].pop_back());
+              void'(mark_end[p].pop_back());
+            end
+            if (packet.owner != null) begin
+              packet.owner.dest = '0;
+              packet.owner.optional = '0;
+            end
+            rx_since[p] = 100;
+            break;
+          end
+        foreach (rx_queue[p][i])
+          if (rx_queue[p][i].owner != null) begin
+            rx_queue[p][i].owner.dest = '0;
+            rx_queue[p][i].owner.optional = '0;
+          end
+        rx_queue[p].delete();
+      end
+      forgive_pending();
+    endfunction
+
+    // An APB access with a reset asserted a given time after its setup edge
+    task automatic access_with_reset(bit write, logic [15:0] addr, logic [31:0] data, real delay_ns,
+                                     bit core, bit apb, output bit error, output bit aborted,
+                                     output logic [31:0] rdata);
+      int cycles;
+      fork
+        apb_access(write, addr, data, rdata, error, cycles, aborted);
+        begin
+          @(posedge apb_clk);
+          #(delay_ns);
+          if (core) rst_n <= 1'b0;
+          if (apb) apb_rst_n <= 1'b0;
+          #200;
+          if (core) begin
+            abandon_traffic();
+            reset_mirror();
+          end
+          if (core) rst_n <= 1'b1;
+          if (apb) apb_rst_n <= 1'b1;
+        end
+      join
+      if (apb_rst_n !== 1'b1) wait (apb_rst_n === 1'b1);
+    endtask
+
+    // First access after a reset: PSLVERR is allowed only inside the core reset's window
+    task automatic first_access(bit core_window, string what);
+      logic [31:0] value;
+      bit error, aborted;
+      int cycles;
+      apb_access(1'b0, ID, 0, value, error, cycles, aborted);
+      if (aborted) fail($sformatf("%s: first access aborted", what));
+      else if (error && !core_window) fail($sformatf("%s: first access got PSLVERR", what));
+      else if (!error && value != 32'h54534E31) fail($sformatf("%s: first access read %08x from ID", what, value));
+    endtask
+
+    task automatic check_core_cleared(string what);
+      logic [31:0] value;
+      reg_check(DEFAULT_MASK, 0, {what, ": DEFAULT_MASK"});
+      reg_check(port_reg(1, NS_PER_CYCLE), 32'h066666, {what, ": NS_PER_CYCLE"});
+      reg_check(port_reg(2, PCP_MAP), 32'(identity_map(highest_class)), {what, ": PCP_MAP"});
+      reg_check(port_reg(2, REASM_TIMEOUT), 2048, {what, ": REASM_TIMEOUT"});
+      reg_check(PTP_SET_SEC_LO, 0, {what, ": PTP_SET_SEC_LO"});
+      reg_check(IRQ_ENABLE, 0, {what, ": IRQ_ENABLE"});
+    endtask
+
+    task automatic traffic_burst(int frames, int length);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < frames; i++) void'(send_express(p, simple_frame(length, unicast(p, i + 300))));
+    endtask
+
+    task automatic run_resets();
+      logic [31:0] value, rdata, baseline[4][COUNTERS];
+      bit error, aborted;
+      int cycles;
+      watchdog_cycles = 120000;
+
+      // Core reset in mid-traffic and mid-access
+      set_default_mask(16'h1842);
+      reg_write(PTP_SET_SEC_LO, 32'h1234);
+      reg_write(IRQ_ENABLE, 32'h10000);
+      traffic_burst(6, 1500);
+      wait_cycles(300);
+      fork
+        access_with_reset(1'b1, port_reg(1, NS_PER_CYCLE), 32'h0ABCDE, 30.0, 1'b1, 1'b0, error, aborted, rdata);
+        begin
+          #120;
+          apb_access(1'b0, ID, 0, value, error, cycles, aborted);
+          if (!error || cycles != 1) fail($sformatf("access during core reset: PSLVERR %0d after %0d cycles", error, cycles));
+        end
+      join
+      first_access(1'b1, "core reset");
+      repeat (3) @(posedge apb_clk);
+      reg_check(STATUS, 1, "STATUS right after core reset");
+      set_default_mask(16'h1842);
+      wait_init();
+      cfg_default_mask = '0;
+      reg_write(DEFAULT_MASK, 0);
+      check_core_cleared("core reset");
+      for (int p = 0; p < 4; p++) begin
+        reg_check(port_reg(p, 12'h100 + 12'(4 * int'(TX_FRAMES))), 0, "TX_FRAMES after core reset");
+        reg_check(port_reg(p, 12'h100), 0, "RX_FRAMES after core reset, frame in progress ignored");
+      end
+      wait_drivers();
+      set_default_mask(16'h1842);
+      wait_cycles(50);
+      traffic_burst(3, 200);
+      wait_delivered(10000);
+
+      // APB reset alone in mid-traffic and mid-access: traffic and core registers are kept
+      reg_write(TABLE_DATA_LO, 32'hA5A5A5A5);
+      reg_write(port_reg(3, NS_PER_CYCLE), 32'h055555);
+      cfg_ns_per_cycle[3] = 24'h055555;
+      traffic_burst(8, 400);
+      wait_cycles(100);
+      access_with_reset(1'b1, TABLE_DATA_LO, 32'h5A5A5A5A, 30.0, 1'b0, 1'b1, error, aborted, rdata);
+      first_access(1'b0, "APB reset");
+      reg_read(TABLE_DATA_LO, value);
+      if (value != 32'hA5A5A5A5 && value != 32'h5A5A5A5A) fail($sformatf("write torn by the APB reset: %08x", value));
+      reg_check(DEFAULT_MASK, 32'h1842, "DEFAULT_MASK kept over the APB reset");
+      reg_check(port_reg(3, NS_PER_CYCLE), 32'h055555, "NS_PER_CYCLE kept over the APB reset");
+      wait_delivered(20000);
+
+      // Both resets together at their minimum length
+      snapshot(baseline);
+      traffic_burst(2, 300);
+      wait_cycles(60);
+      access_with_reset(1'b0, ID, 0, 30.0, 1'b1, 1'b1, error, aborted, rdata);
+      first_access(1'b1, "both resets");
       repeat (3) @(posedge apb_clk);
       wait_init();
-      reg_read(port_reg(2, REASM_TIMEOUT), value);
-      if (value != 2048 && !(value == new_value && !error))
-        fail($sformatf("core reset %0d ns into a write left %0d (PSLVERR %0d)", 4 * step, value, error));
-    end
-  endtask
+      check_core_cleared("both resets");
+      wait_drivers();
 
-  // Random mix from a seed
-
-  task automatic run_random();
-    logic [31:0] baseline[4][COUNTERS];
-    logic [63:0] keys[$], filters[$];
-    int index_of[$];
-    int sent[4] = '{0, 0, 0, 0};
-    int fragments_before[4], frames_before[4];
-    watchdog_cycles = 120000;
-    void'($urandom(seed));
-    set_default_mask(16'($urandom));
-    for (int p = 0; p < 4; p++) begin
-      set_default_tag(p, 3'($urandom), 12'(random_range(1, 4000)));
-      set_preempt(p, 8'($urandom) & 8'((1 << classes) - 1), random_range(0, 1), $urandom % 2);
-    end
-    for (int i = 0; i < 12; i++) begin
-      keys.push_back(make_key({8'h02, 8'h33, 32'($urandom)}, 12'(random_range(1, 4000)), 3'($urandom)));
-      filters.push_back(filter_entry(4'(random_range(1, 15)), ($urandom % 8) == 0, 1'b0, 0, 0, 0));
-    end
-    install_streams(keys, filters, index_of);
-    snapshot(baseline);
-    for (int p = 0; p < 4; p++) begin
-      fragments_before[p] = tx_fragments_seen[p];
-      frames_before[p] = tx_frames_seen[p];
-    end
-
-    for (int p = 0; p < 4; p++) begin
-      longint t = cyc + 50 + 3 * p;
-      for (int n = 0; n < 24; n++) begin
-        int kind = random_range(0, 9);
-        int length = (random_range(0, 3) == 0) ? random_range(60, 1500) : random_range(60, 300);
-        bytes_t data;
-        if (kind == 9) begin
-          data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), $urandom % 2, 12'(random_range(1, 4000)), 3'($urandom),
-                           random_range(0, 3), {32'd0, 32'($urandom)}, random_range(60, 120), 32'(seed));
-        end else if (random_range(0, 1) == 0) begin
-          logic [63:0] key = keys[random_range(0, keys.size() - 1)];
-          data = build_frame(key[62:15], new_uid(), 1'b1, key[14:3], key[2:0], 16'h0800, length, 32'(seed));
-        end else begin
-          data = build_frame({8'h02, 8'h44, 32'($urandom)}, new_uid(), $urandom % 2, 12'(random_range(1, 4000)),
-                             3'($urandom), 16'h0800, length, 32'(seed));
-        end
-        if (kind >= 6 && kind <= 8) void'(send_preemptable(p, data, n % 4, random_range(1, 3), t));
-        else void'(send_express(p, data, -1, -1, t));
-        sent[p]++;
-        t += longint'((data.size() + 24) * 4 / 8) + random_range(0, 20);
+      // The reset edge swept across a write's handshake, 4 ns apart
+      for (int step = 0; step < 34; step++) begin
+        logic [31:0] old_value = 32'h0F0F0000 + 32'(step);
+        logic [31:0] new_value = 32'hF0F00000 + 32'(step);
+        reg_write(PTP_SET_SEC_LO, old_value);
+        access_with_reset(1'b1, PTP_SET_SEC_LO, new_value, 4.0 * step, 1'b0, 1'b1, error, aborted, rdata);
+        first_access(1'b0, "APB reset sweep");
+        reg_read(PTP_SET_SEC_LO, value);
+        if (value != old_value && value != new_value)
+          fail($sformatf("APB reset %0d ns into a write left %08x (old %08x, new %08x)", 4 * step, value, old_value, new_value));
       end
-    end
-    wait_delivered(60000);
-    for (int p = 0; p < 4; p++) begin
-      check_counter(p, RX_FRAMES, baseline[p], sent[p], "random");
-      check_counter(p, IQ_DROPS, baseline[p], 0, "random");
-      check_counter(p, EG_DROPS, baseline[p], 0, "random");
-      check_counter(p, TX_FRAMES, baseline[p], tx_frames_seen[p] - frames_before[p], "random");
-      check_counter(p, TX_FRAGMENTS, baseline[p], tx_fragments_seen[p] - fragments_before[p], "random");
-    end
-  endtask
+      for (int step = 0; step < 34; step++) begin
+        logic [31:0] new_value = 32'd3000 + 32'(step);
+        reg_write(port_reg(2, REASM_TIMEOUT), 32'd1000);
+        access_with_reset(1'b1, port_reg(2, REASM_TIMEOUT), new_value, 4.0 * step, 1'b1, 1'b0, error, aborted, rdata);
+        first_access(1'b1, "core reset sweep");
+        repeat (3) @(posedge apb_clk);
+        wait_init();
+        reg_read(port_reg(2, REASM_TIMEOUT), value);
+        if (value != 2048 && !(value == new_value && !error))
+          fail($sformatf("core reset %0d ns into a write left %0d (PSLVERR %0d)", 4 * step, value, error));
+      end
+    endtask
+
+    // Random mix from a seed
+
+    task automatic run_random();
+      logic [31:0] baseline[4][COUNTERS];
+      logic [63:0] keys[$], filters[$];
+      int index_of[$];
+      int sent[4] = '{0, 0, 0, 0};
+      int fragments_before[4], frames_before[4];
+      watchdog_cycles = 120000;
+      void'($urandom(seed));
+      set_default_mask(16'($urandom));
+      for (int p = 0; p < 4; p++) begin
+        set_default_tag(p, 3'($urandom), 12'(random_range(1, 4000)));
+        set_preempt(p, 8'($urandom) & 8'((1 << classes) - 1), random_range(0, 1), $urandom % 2);
+      end
+      for (int i = 0; i < 12; i++) begin
+        keys.push_back(make_key({8'h02, 8'h33, 32'($urandom)}, 12'(random_range(1, 4000)), 3'($urandom)));
+        filters.push_back(filter_entry(4'(random_range(1, 15)), ($urandom % 8) == 0, 1'b0, 0, 0, 0));
+      end
+      install_streams(keys, filters, index_of);
+      snapshot(baseline);
+      for (int p = 0; p < 4; p++) begin
+        fragments_before[p] = tx_fragments_seen[p];
+        frames_before[p] = tx_frames_seen[p];
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        longint t = cyc + 50 + 3 * p;
+        for (int n = 0; n < 24; n++) begin
+          int kind = random_range(0, 9);
+          int length = (random_range(0, 3) == 0) ? random_range(60, 1500) : random_range(60, 300);
+          bytes_t data;
+          if (kind == 9) begin
+            data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), $urandom % 2, 12'(random_range(1, 4000)), 3'($urandom),
+                             random_range(0, 3), {32'd0, 32'($urandom)}, random_range(60, 120), 32'(seed));
+          end else if (random_range(0, 1) == 0) begin
+            logic [63:0] key = keys[random_range(0, keys.size() - 1)];
+            data = build_frame(key[62:15], new_uid(), 1'b1, key[14:3], key[2:0], 16'h0800, length, 32'(seed));
+          end else begin
+            data = build_frame({8'h02, 8'h44, 32'($urandom)}, new_uid(), $urandom % 2, 12'(random_range(1, 4000)),
+                               3'($urandom), 16'h0800, length, 32'(seed));
+          end
+          if (kind >= 6 && kind <= 8) void'(send_preemptable(p, data, n % 4, random_range(1, 3), t));
+          else void'(send_express(p, data, -1, -1, t));
+          sent[p]++;
+          t += longint'((data.size() + 24) * 4 / 8) + random_range(0, 20);
+        end
+      end
+      wait_delivered(60000);
+      for (int p = 0; p < 4; p++) begin
+        check_counter(p, RX_FRAMES, baseline[p], sent[p], "random");
+        check_counter(p, IQ_DROPS, baseline[p], 0, "random");
+        check_counter(p, EG_DROPS, baseline[p], 0, "random");
+        check_counter(p, TX_FRAMES, baseline[p], tx_frames_seen[p] - frames_before[p], "random");
+        check_counter(p, TX_FRAGMENTS, baseline[p], tx_fragments_seen[p] - fragments_before[p], "random");
+      end
+    endtask
+
+  endclass
 
   initial begin
+    static bench_sequence runs = new();
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    start_up();
+    runs.start_up();
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "preemption": run_preemption();
-      "errors": run_errors();
-      "egress_stress": run_egress_stress();
-      "psfp": run_psfp();
-      "cqf_gates": run_cqf_gates();
-      "overload": run_overload();
-      "ptp": run_ptp();
-      "apb_irq": run_apb_irq();
-      "resets": run_resets();
-      "random": run_random();
+      "workload": runs.run_workload();
+      "latency": runs.run_latency();
+      "preemption": runs.run_preemption();
+      "errors": runs.run_errors();
+      "egress_stress": runs.run_egress_stress();
+      "psfp": runs.run_psfp();
+      "cqf_gates": runs.run_cqf_gates();
+      "overload": runs.run_overload();
+      "ptp": runs.run_ptp();
+      "apb_irq": runs.run_apb_irq();
+      "resets": runs.run_resets();
+      "random": runs.run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
