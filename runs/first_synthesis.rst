@@ -59,3 +59,29 @@ each partition is 1072 x 2578 um and the die 4388 x 2926 um. These are the value
 which a smaller ``TRAFFIC_CLASSES`` has to bring down, and the outline is to be computed again
 from the synthesis of the chosen value. The logic channel of a partition is then about 665 um
 rather than 350.
+
+Second synthesis with two traffic classes
+-----------------------------------------
+
+To find how much the class count moves the size, the partition was synthesized again with ``TRAFFIC_CLASSES`` at 2, the lowest accepted value, on the RTL of commit fb7a432 (a copy of ``rtl/tsn_port.sv`` with the default changed, under the build folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - classes
+     - cells
+     - registers
+     - cell area (um2)
+     - clock estimate
+   * - 8
+     - 85,923
+     - 12,897
+     - 1,326,010
+     - missed by 0.45 ns
+   * - 2
+     - 79,254
+     - 12,316
+     - 1,237,696
+     - missed by 0.48 ns
+
+Two classes take only 7.8% of the cells and 6.7% of the cell area off, not the third that the estimate expected, because most of the partition is class-independent: the egress buffer's six write contexts, the per-bank write queues and the two channel FIFOs, the ingress FIFO and queue, and the transmitter. No class count brings the outline near 7 mm2, so the rule of choosing the count nearest 28,000 cells within the outline cannot be met. Two classes is the value the rule points to, but it was not applied in this revision: the egress queue selection still gives width warnings at two classes in lint, and the testbench has not yet passed at any class count. The default therefore stays at 8, and the outline and the cell ceiling stay open in ``signoff/pending``.

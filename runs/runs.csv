@@ -3,3 +3,5 @@ first-synthesis,tsn_port,synth,85923,1326010,-,-0.45,-,-,-,-,TRAFFIC_CLASSES=8; 
 first-synthesis,tsn_switch,synth,20828,443577,-,+0.05,-,-,-,-,own logic; partitions as black boxes; cells without the three SRAMs
 first-placement,tsn_port,place,-,2134901,79.6,-2.131,-494.774,-0.716,-,-,outline 1072 x 2578 um; area with SRAMs and repair buffers; ideal clocks
 first-placement,tsn_switch,place,-,-,64.1,-1.737,-394.453,-0.706,-,-,die 4388 x 2926 um; utilization of the strip rows; ideal clocks
+second-synthesis,tsn_port,synth,79254,1237696,-,-0.48,-,-,-,-,TRAFFIC_CLASSES=2; synthesis estimate; cells without the six SRAMs
+bench-bring-up,tsn_switch,bench,-,-,-,-,-,-,-,-,10 of 12 runs pass at f3adef0; line_rate_gbps 10.000; express_latency_cycles 17
