@@ -1,8 +1,10 @@
 // One transmit channel of the egress, with the reader of the frame picked for it
 // and the prefetch FIFO whose head register drives the channel. We show a
 // descriptor only once the FIFO is full or holds the whole frame, so the
-// transmitter never finds the head empty inside a frame. An unpopped descriptor
-// is withdrawn when the selection moves to another frame.
+// transmitter never finds the head empty inside a frame. Once every word of the
+// sending frame has been read we load the next pick behind it in the same FIFO,
+// so stored frames leave back to back. An unpopped descriptor is withdrawn when
+// the selection moves to another frame.
 module eg_prefetch #(
   parameter logic EXPRESS = 1'b1,
   parameter int   DEPTH = 8
@@ -108,6 +110,12 @@ module eg_prefetch #(
   logic [1:0]        ended_frame_age;
   logic              still_picked;
   logic              ready;
+  logic              reads_done;
+  logic              accept;
+  logic              draining;
+  logic [5:0]        drain_frame;
+  logic [2:0]        drain_class;
+  logic [10:0]       drain_length;
   logic              withdraw;
   logic              class_ok;
   logic              guard;
@@ -161,7 +169,7 @@ module eg_prefetch #(
   // The limit is registered, which is safe because it only grows within a frame.
   assign read_want = (state == STATE_LOAD || state == STATE_SEND) && index < limit_before
                   && 32'(credit) < DEPTH && !flush;
-  assign read_urgent = state == STATE_SEND;
+  assign read_urgent = state == STATE_SEND || draining;
   assign total = 8'd1 + 8'((12'(length) + 12'd7) >> 3);
   assign read_bank = offset[1:0];
   assign read_row = {page, offset[3:2]};
@@ -197,9 +205,16 @@ module eg_prefetch #(
   assign head_ctrl = fifo_ctrl;
   assign take = head_valid && pop;
   assign take_last = take && fifo_ctrl[CTRL_LAST];
-  assign flush = state == STATE_LOAD && withdraw;
+  assign flush = state == STATE_LOAD && withdraw && !draining;
   assign idle = state == STATE_IDLE;
   assign popped = take && fifo_ctrl[CTRL_FIRST];
+
+  // Next pick
+  // The frame number of the sending frame is only freed at its release, so a pick of the same
+  // number is still the sending frame before its dequeue reaches the selection.
+  assign reads_done = known && index == total;
+  assign accept = pick_valid && !hold
+               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && pick_frame != frame));
 
   // Length patch
   always_comb begin
@@ -212,6 +227,10 @@ module eg_prefetch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      draining <= 1'b0;
+      drain_frame <= 6'd0;
+      drain_class <= 3'd0;
+      drain_length <= 11'd0;
       frame_class <= 3'd0;
       frame <= 6'd0;
       page <= 6'd0;
@@ -237,10 +256,11 @@ module eg_prefetch #(
     end else begin
       dequeue_valid <= popped;
       dequeue_class <= frame_class;
-      ready <= state == STATE_LOAD && !flush && still_picked && (32'(fill) == DEPTH || complete);
+      ready <= state == STATE_LOAD && !flush && still_picked
+            && (ready || 32'(fill) == DEPTH || complete || (draining && 32'(credit) == DEPTH));
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
-      limit_before <= (state == STATE_IDLE || flush) ? 8'd0 : limit;
+      limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
       withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped;
       if (release_ack) begin
         release_valid <= 1'b0;
@@ -248,26 +268,6 @@ module eg_prefetch #(
       if (state == STATE_IDLE) begin
         credit <= '0;
         fill <= '0;
-        if (pick_valid && !hold) begin
-          state <= STATE_LOAD;
-          frame_class <= pick_class;
-          frame <= pick_frame;
-          page <= pick_frame;
-          offset <= {2'b00, frame_start[pick_frame]};
-          index <= 8'd0;
-          cut <= pick_cut;
-          if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
-            known <= 1'b1;
-            length <= done_length;
-
-            error <= done_error;
-          end else begin
-            known <= !pick_cut || pick_done;
-            length <= pick_length;
-  
-            error <= pick_cut && pick_error;
-          end
-        end
       end else if (flush) begin
         state <= STATE_IDLE;
         credit <= '0;
@@ -276,12 +276,10 @@ module eg_prefetch #(
         if (!known && ended_match) begin
           known <= 1'b1;
           length <= ended_frame_length;
-
           error <= ended_frame_error;
         end else if (!known && done_valid && done_frame == frame) begin
           known <= 1'b1;
           length <= done_length;
-
           error <= done_error;
         end
         if (read_grant) begin
@@ -298,11 +296,44 @@ module eg_prefetch #(
         end
         if (take_last) begin
           assert (!release_valid || release_ack);
-          state <= STATE_IDLE;
           release_valid <= 1'b1;
-          release_frame <= frame;
-          release_class <= frame_class;
-          release_length <= length;
+          if (draining) begin
+            draining <= 1'b0;
+            release_frame <= drain_frame;
+            release_class <= drain_class;
+            release_length <= drain_length;
+          end else begin
+            state <= STATE_IDLE;
+            release_frame <= frame;
+            release_class <= frame_class;
+            release_length <= length;
+          end
+        end
+      end
+
+      // Load the next pick, behind the words of the sending frame if it has not ended
+      if (accept) begin
+        state <= STATE_LOAD;
+        if (state == STATE_SEND && !take_last) begin
+          draining <= 1'b1;
+          drain_frame <= frame;
+          drain_class <= frame_class;
+          drain_length <= length;
+        end
+        frame_class <= pick_class;
+        frame <= pick_frame;
+        page <= pick_frame;
+        offset <= {2'b00, frame_start[pick_frame]};
+        index <= 8'd0;
+        cut <= pick_cut;
+        if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
+          known <= 1'b1;
+          length <= done_length;
+          error <= done_error;
+        end else begin
+          known <= !pick_cut || pick_done;
+          length <= pick_length;
+          error <= pick_cut && pick_error;
         end
       end
     end

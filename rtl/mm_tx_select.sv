@@ -66,6 +66,7 @@ module mm_tx_select #(
   logic [10:0] class_limit;
 
   logic        preempt_descriptor;
+  logic        express_owed;
   logic        idle;
   logic        start_express;
   logic        start_preempt;
@@ -90,7 +91,7 @@ module mm_tx_select #(
 
   // An express descriptor that is waiting for the gap also holds back the preemptable channel
   assign start_express = idle && express_descriptor && start_allowed;
-  assign resume = idle && !express_descriptor && preempt_open && start_allowed;
+  assign resume = idle && !express_descriptor && !express_owed && preempt_open && start_allowed;
   assign start_preempt = idle && !express_descriptor && !preempt_open && preempt_descriptor && start_allowed;
 
   // Bytes in the head words
@@ -105,6 +106,20 @@ module mm_tx_select #(
   assign limit_word = express_cut_through && express_words == express_limit[10:3];
   assign truncate = limit_word
                  && (!eg_express_ctrl[CTRL_LAST] || eg_express_ctrl[CTRL_BYTES +: 3] >= express_limit[2:0]);
+
+  // A descriptor may be withdrawn until it is popped, so after the mCRC we hold the continuation
+  // back until an express frame has started, even if the channel shows nothing for a while.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      express_owed <= 1'b0;
+    end else begin
+      if (start_express) begin
+        express_owed <= 1'b0;
+      end else if (preempt_now) begin
+        express_owed <= 1'b1;
+      end
+    end
+  end
 
   // Preemption after (1 + add_frag_size) x 64 - 4 bytes of the fragment, with 60 bytes left
   assign fragment_long = fragment_words >= {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};

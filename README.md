@@ -36,7 +36,7 @@ Closed: the specification and interface, the design review with its fixes, the p
 | `models/` | Murphi models of the 802.3br fragment protocol and the ingress pipeline (`make model`, not in CI) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library in OpenROAD commands, with per-block setup, floorplan, power grid and placement |
-| `scripts/` | the project's own checks (floorplan, placed slack) and helpers |
+| `scripts/` | the project's own checks (floorplan, placed slack) and small utilities of the flow |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table and records with report excerpts and pictures |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
