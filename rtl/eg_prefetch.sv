@@ -111,8 +111,10 @@ module eg_prefetch #(
   logic              still_picked;
   logic              ready;
   logic              reads_done;
+  logic [7:0]        pick_total;
   logic              accept;
   logic              draining;
+  logic [2:0]        settle;
   logic [5:0]        drain_frame;
   logic [2:0]        drain_class;
   logic [10:0]       drain_length;
@@ -210,11 +212,12 @@ module eg_prefetch #(
   assign popped = take && fifo_ctrl[CTRL_FIRST];
 
   // Next pick
-  // The frame number of the sending frame is only freed at its release, so a pick of the same
-  // number is still the sending frame before its dequeue reaches the selection.
-  assign reads_done = known && index == total;
+  // The queue head and its length are refreshed in different cycles after a dequeue, so behind a
+  // sending frame we take a pick only once seven cycles have passed since its pop.
+  assign reads_done = known && (index == total || (index == total - 8'd1 && read_grant));
+  assign pick_total = 8'd1 + 8'((12'(pick_length) + 12'd7) >> 3);
   assign accept = pick_valid && !hold
-               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && pick_frame != frame));
+               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == 3'd7));
 
   // Length patch
   always_comb begin
@@ -228,6 +231,7 @@ module eg_prefetch #(
     if (!rst_n) begin
       state <= STATE_IDLE;
       draining <= 1'b0;
+      settle <= 3'd0;
       drain_frame <= 6'd0;
       drain_class <= 3'd0;
       drain_length <= 11'd0;
@@ -255,12 +259,22 @@ module eg_prefetch #(
       dequeue_class <= 3'd0;
     end else begin
       dequeue_valid <= popped;
+      if (popped) begin
+        settle <= 3'd0;
+      end else if (settle != 3'd7) begin
+        settle <= settle + 3'd1;
+      end
       dequeue_class <= frame_class;
       ready <= state == STATE_LOAD && !flush && still_picked
-            && (ready || 32'(fill) == DEPTH || complete || (draining && 32'(credit) == DEPTH));
+            && (ready || 32'(fill) == DEPTH || complete || (draining && 32'(credit) >= DEPTH - 1));
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
-      limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
+      // A stored frame taken behind a sending one is read from the next cycle on
+      if (accept && state == STATE_SEND && !pick_cut) begin
+        limit_before <= pick_total;
+      end else begin
+        limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
+      end
       withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped;
       if (release_ack) begin
         release_valid <= 1'b0;

@@ -42,3 +42,8 @@ Design faults
 3. ``cqf_gates``, port 3, about cycle 93443. With a list of 128 short entries, gate 0's close time stays at 140 ns through a 5080 ns open window, so no frame of 200 to 500 bytes starts. The gate unit reads four entries ahead. The interface now states that limit, so this case is the bench's to adapt, and until then the run stays a listed miss.
 
 Not run: the bench in the four-state simulator on the integrated RTL, gate-level runs, coverage and mutants.
+
+Fixes of faults 1 and 2
+-----------------------
+
+``mm_tx_select`` now holds back the preemptable continuation after an mCRC until an express frame has started, and ``eg_prefetch`` takes the next stored frame into the channel FIFO once the current one has been read, so stored frames leave back to back. With these, ``preemption`` passes (23 and 9 preemptions) and the six 680-byte frames of ``cqf_gates`` leave 88 cycles apart. ``cqf_gates`` still fails, from about cycle 73443, on the gate list with many short entries (fault 3). Eleven of the twelve runs pass with seed 1; other seeds were not run after the fix. Left open: a preemptable frame that waits after its mCRC has no timeout if the egress withdraws the express frame and shows no other.

@@ -8,7 +8,7 @@ The picture is the top after global placement at the outline of the first synthe
 
 ## State
 
-This revision holds the whole RTL, a trial netlist of both levels and their placement. It is **not signed off**: the layout has reached placement, two of the twelve testbench runs fail on design faults, and the outline is far over its goal. Every open item is in `signoff/pending`.
+This revision holds the whole RTL, a trial netlist of both levels and their placement. It is **not signed off**: the layout has reached placement, one of the twelve testbench runs fails on a listed case, and the outline is far over its goal. Every open item is in `signoff/pending`.
 
 | target | goal | measured | source |
 |---|---|---|---|
@@ -19,12 +19,12 @@ This revision holds the whole RTL, a trial netlist of both levels and their plac
 | outline | at most 7 mm2 | about 12.8 mm2 at 63% utilization | `runs/first_synthesis.rst` |
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | `runs/bring_up.rst`, commit f3adef0 |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 (lone and colliding lookups, both start lanes) | `runs/bring_up.rst`, commit f3adef0 |
-| testbench runs | 12 of 12 pass | 10 of 12; `preemption` and `cqf_gates` fail on listed faults | `runs/bring_up.rst`, commit f3adef0 |
+| testbench runs | 12 of 12 pass | 11 of 12; `cqf_gates` fails on a listed case | `runs/bring_up.rst` |
 | equivalence of the placed netlists | proved | proved at both levels | `runs/first_placement.rst` |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
 | static IR drop, DRC, LVS, antennas | per limits | not run: no routed layout | |
 
-Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with its directed tests, the first synthesis of both levels, and placement of both levels on the designed floorplan. Open: two testbench runs, coverage and mutants, placed timing, the class count and outline, clock trees, routing and the whole sign-off.
+Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with its directed tests, the first synthesis of both levels, and placement of both levels on the designed floorplan. Open: the `cqf_gates` run, coverage and mutants, placed timing, the class count and outline, clock trees, routing and the whole sign-off.
 
 ## Layout of the repository
 
