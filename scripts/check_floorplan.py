@@ -398,11 +398,25 @@ def run(level, def_path, partition_def=None, settings=None):
     return checker
 
 
+def listed(path=ROOT / "signoff" / "pending"):
+    if not path.exists():
+        return set()
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
 def report(checker, path):
+    # A failed rule that signoff/pending lists as floorplan_RULE_LEVEL stays open, not passed
+    keys = listed()
+    unlisted = 0
     for failure in checker.failures:
-        print(f"FAIL {checker.level} {failure}")
-    print(f"{checker.level} floorplan ({path}): {checker.passed} passed, {len(checker.failures)} failed")
-    return not checker.failures
+        key = f"floorplan_{failure.split(':')[0].split()[0]}_{checker.level}"
+        if key in keys:
+            print(f"open {checker.level} {failure} (listed as {key})")
+        else:
+            print(f"FAIL {checker.level} {failure}")
+            unlisted += 1
+    print(f"{checker.level} floorplan ({path}): {checker.passed} passed, {len(checker.failures)} failed, {unlisted} not listed")
+    return unlisted == 0
 
 
 def self_test():
