@@ -5,3 +5,5 @@ first-placement,tsn_port,place,-,2134901,79.6,-2.131,-494.774,-0.716,-,-,outline
 first-placement,tsn_switch,place,-,-,64.1,-1.737,-394.453,-0.706,-,-,die 4388 x 2926 um; utilization of the strip rows; ideal clocks
 second-synthesis,tsn_port,synth,79254,1237696,-,-0.48,-,-,-,-,TRAFFIC_CLASSES=2; synthesis estimate; cells without the six SRAMs
 bench-bring-up,tsn_switch,bench,-,-,-,-,-,-,-,-,10 of 12 runs pass at f3adef0; line_rate_gbps 10.000; express_latency_cycles 17
+ci-10ab3e9,tsn_port,place,-,-,-,-1.936,-,-0.715,-,-,CI run on a clean clone; ideal clocks
+ci-10ab3e9,tsn_switch,place,-,-,-,-5.459,-,-0.720,-,-,CI run on a clean clone; ideal clocks; not yet diagnosed

@@ -12,8 +12,8 @@ This revision holds the whole RTL, a trial netlist of both levels and their plac
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 6.4 ns | partition -2.131 ns, top -1.737 ns WNS at placement, ideal clocks | `runs/first_placement.rst`, RTL of commit fb7a432 |
-| hold at placement | 0 ns | -0.716 ns (partition), -0.706 ns (top), SRAM inputs before the early SRAM clock | `runs/first_placement.rst` |
+| core clock, slow corner | 6.4 ns | partition -1.936 ns, top -5.459 ns WNS at placement, ideal clocks (top not yet diagnosed; -2.131 and -1.737 ns in the first placement) | CI run on commit 10ab3e9; `runs/first_placement.rst` |
+| hold at placement | 0 ns | -0.715 ns (partition), -0.720 ns (top), SRAM inputs before the early SRAM clock | CI run on commit 10ab3e9 |
 | partition cells | 28,000 planned, 56,000 ceiling | 85,923 at 8 classes, 79,254 at 2 | `runs/first_synthesis.rst` |
 | top's own cells | 18,000 planned | 20,828 | `runs/first_synthesis.rst` |
 | outline | at most 7 mm2 | about 12.8 mm2 at 63% utilization | `runs/first_synthesis.rst` |
