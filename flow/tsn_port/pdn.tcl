@@ -12,19 +12,17 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, Metal5 straps across, TopMetal1 straps up, with the block's supply pins on TopMetal1.
-# Each Metal5 strap lies centred on a rail of its own net (VDD one row up, VSS two) and is joined to
-# it along its length. Without that joint pdngen leaves the rails beside the straps unconnected
-# (PDN-0179).
+# Core grid: rails and TopMetal1 straps, with the block's supply pins on TopMetal1, and the rails joined
+# to the straps at their crossings. Metal5 carries supply only in the SRAMs' own grid below. Straps on
+# Metal5 across the core cost too much: joined to the rails beneath them along their length they made a
+# wall of vias on Metal2 to Metal4 every 90 um that no vertical signal wire could cross, and without
+# that joint the rails under them could reach no TopMetal1 strap (PDN-0179).
 # TopMetal1 is laid at 30 um because an SRAM's shortest supply pin, turned across the column, is
 # 38.8 um long and must cross a strap of its own net.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 1.58 -pitch 90.72 -offset 2.68 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 8.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs: their Metal4 pins join the TopMetal1 straps above them through Metal5
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
