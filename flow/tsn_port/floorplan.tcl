@@ -11,7 +11,7 @@ flow_constraints
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 lassign [flow_core] core_left core_bottom core_right core_top
-source $::flow_platform/make_tracks.tcl
+source $::flow_root/flow/tracks.tcl
 flow_wires
 
 # West column: ingress queue in the northern half, gate list in the southern half
@@ -35,20 +35,29 @@ flow_place_macro [lindex $banks 1] $inner_x $south_y R270
 flow_place_macro [lindex $banks 2] $outer_x $north_y R270
 flow_place_macro [lindex $banks 3] $outer_x $south_y R270
 
-# Keep-outs: no rows under a macro, within its halo, or in the slot between the bank columns
+# Keep-outs: no rows under a macro or within its halo. The slot between the bank columns keeps its rows
+# for the outer banks' wrapper registers and ties, whose pins face it.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 flow_drop_narrow_rows 40.0
 
-# Pins: PCS on the south edge, everything else on the north edge, clk at its centre
-place_pin -pin_name clk -layer Metal4 -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+# Pins: PCS on the south edge, everything else on the north edge over the logic channel, so that no
+# wire to a pin has to run above the SRAM columns; clk at the centre of the edge. The crossbar input,
+# lookup and register pins take the west part of the channel, the test pins and time its middle, and
+# the crossbar output the part east of the centre.
+set channel_left [expr {$core_left + $sram_width + $sram_halo}]
+set channel_right [expr {$inner_x - $sram_halo}]
+set channel_middle [expr {($channel_left + $channel_right) / 2.0}]
+set edge_middle [expr {$die_width / 2.0}]
+set west [expr {$channel_middle - $channel_left}]
+proc edge_share {x} { expr {$x / $::die_width} }
 flow_pin_region bottom 0.04 0.46 {pcs_rx*}
 flow_pin_region bottom 0.54 0.96 {pcs_tx*}
-flow_pin_region top 0.02 0.14 {xbi_*}
-flow_pin_region top 0.14 0.32 {sid_*}
-flow_pin_region top 0.32 0.46 {cfg_* evt_*}
-flow_pin_region top 0.46 0.54 {rst_n scan_* test_mode}
-flow_pin_region top 0.54 0.66 {ptp_*}
-flow_pin_region top 0.66 0.98 {xbo_*}
+flow_pin_region top [edge_share $channel_left] [edge_share [expr {$channel_left + 0.25 * $west}]] {xbi_*}
+flow_pin_region top [edge_share [expr {$channel_left + 0.25 * $west}]] [edge_share [expr {$channel_left + 0.75 * $west}]] {sid_*}
+flow_pin_region top [edge_share [expr {$channel_left + 0.75 * $west}]] [edge_share [expr {$channel_middle - 2.0}]] {cfg_* evt_*}
+flow_pin_region top [edge_share [expr {$channel_middle + 2.0}]] [edge_share [expr {$channel_middle + 12.0}]] {rst_n scan_* test_mode}
+flow_pin_region top [edge_share [expr {$channel_middle + 12.0}]] [edge_share [expr {$edge_middle - 4.0}]] {ptp_*}
+flow_pin_region top [edge_share [expr {$edge_middle + 4.0}]] [edge_share $channel_right] {xbo_*}
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 -min_distance 0.96
 
 # Scan flops go in now, before the grid

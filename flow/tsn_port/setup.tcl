@@ -11,11 +11,17 @@ set sram_width 118.78
 set sram64_height 784.48
 set sram32_height 416.64
 set sram_halo 4.0
-set bank_column_gap 30.0
+set bank_column_gap 100.0
 set bank_row_gap 20.0
 
 # Channel under the north edge, where the crossbar and lookup pins reach the logic past the SRAMs
-set pin_channel 50.0
+set pin_channel 80.0
 
 # Placement target, with room for scan, buffers and the clock tree
 set place_density 0.72
+
+# Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
+set hold_margin 0.05
+
+# Global routing capacity held back: Metal2 serves the cells' pin access
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}

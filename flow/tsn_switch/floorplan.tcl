@@ -11,7 +11,7 @@ flow_constraints
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 lassign [flow_core] core_left core_bottom core_right core_top
-source $::flow_platform/make_tracks.tcl
+source $::flow_root/flow/tracks.tcl
 flow_wires
 
 # Partitions, port 0 at the west; their size comes from the partition's abstract
