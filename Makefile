@@ -23,17 +23,18 @@ RESETS_tsn_switch := rst_n apb_rst_n
 # The top places the partition by its abstract, which the partition's placement writes
 BLOCK_VIEWS_tsn_port :=
 BLOCK_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port.lef $(BUILD)/tsn_port/tsn_port.slow.lib
+BLOCK_FAST_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port.fast.lib
 
 STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_THREADS=4 \
   FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS_$(1)))"
-FLOW_COMMON := flow/lib.tcl flow/scan.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan pdn place views early picture check equiv test bench model ci versions clean FORCE
+.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci versions clean FORCE
 all: place
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
 
 $(BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
@@ -71,7 +72,23 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
 	  $(PNR_HOOKS)/place.tcl $(PNR_HOOKS)/repair.tcl
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/place.tcl) 2>&1 | tee $(BUILD)/$(1)/place.log
-place-$(1): $(BUILD)/$(1)/place.odb picture-$(1) $(if $(filter tsn_port,$(1)),views)
+place-$(1): $(BUILD)/$(1)/place.odb picture-$(1)
+
+# Clock trees, with the SRAMs on their early branch, and repair with propagated clocks
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
+	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc \
+	  $(PNR_HOOKS)/cts.tcl $(BLOCK_VIEWS_$(1))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/cts.tcl) 2>&1 | tee $(BUILD)/$(1)/cts.log
+cts-$(1): $(BUILD)/$(1)/cts.odb
+
+# Global and detailed routing; the summary says how far it went
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+	  constraints/$(1).func.sdc $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
+$(BUILD)/$(1)/route.result.txt: $(BUILD)/$(1)/route.stamp
+	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/route.tcl) 2>&1 | tee $(BUILD)/$(1)/route.log
+route-$(1): $(BUILD)/$(1)/route.result.txt
 
 # Picture of the placed level
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
@@ -84,22 +101,27 @@ picture-$(1): $(BUILD)/$(1)/place.png
 early-$(1): $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 
-# The floorplan's own rules, and placed slack against the pending list
-check-$(1): $(BUILD)/$(1)/place.odb
+# The floorplan's own rules, then slack at each layout stage and the routing result against the pending list
+check-$(1): $(BUILD)/$(1)/route.result.txt
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
 	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/place.summary.txt
+	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/cts.summary.txt
+	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).summary.txt
+	python3 scripts/check_route.py $(1) $(BUILD)/$(1)/route.result.txt
 
-equiv-$(1): $(BUILD)/$(1)/place.odb
-	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/place.v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1)))
+# The last netlist of the flow against the RTL
+equiv-$(1): $(BUILD)/$(1)/route.result.txt
+	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The partition's views for the top: the abstract from its placement, and timing one corner at a time
+# The partition's views for the top, from its routed layout (or its global routes while detailed routing
+# is left out): the abstract, and timing one corner a session
 CORNERS := slow typ fast
-PORT_VIEWS := $(BUILD)/tsn_port/tsn_port.lef $(foreach corner,$(CORNERS),$(BUILD)/tsn_port/tsn_port.$(corner).lib)
-$(BUILD)/tsn_port/tsn_port.lef: $(BUILD)/tsn_port/place.odb
-$(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/place.odb flow/tsn_port/views.tcl
+PORT_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/tsn_port/tsn_port.$(corner).lib) $(BUILD)/tsn_port/tsn_port.lef
+$(BUILD)/tsn_port/tsn_port.lef: $(BUILD)/tsn_port/tsn_port.slow.lib
+$(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/route.result.txt flow/tsn_port/views.tcl
 	FLOW_CORNER=$* $(call STAGE_ENV,tsn_port) taskset -c $(CPUS_tsn_port) $(call pnr_run,flow/tsn_port/views.tcl) \
 	  2>&1 | tee $(BUILD)/tsn_port/views.$*.log
 views: $(PORT_VIEWS)
@@ -108,11 +130,14 @@ synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 pdn: $(addprefix pdn-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 	python3 scripts/check_floorplan.py --self-test
 	! python3 scripts/check_slack.py tsn_port tests/cases/slack_negative.txt /dev/null
+	! python3 scripts/check_route.py tsn_port tests/cases/route_overflow.txt /dev/null
 equiv: $(addprefix equiv-,$(LEVELS))
 
 model:
@@ -126,7 +151,7 @@ bench:
 	signoff run signoff/tsn_port.toml --only lock,design,bench
 	signoff run signoff/tsn_switch.toml --only lock,design,bench
 
-ci: bench place early check equiv
+ci: bench route early check equiv
 
 versions:
 	$(TOOL_VERSIONS)

@@ -161,3 +161,25 @@ proc flow_drop_narrow_rows {min_width} {
   }
   puts "floorplan: $dropped rows under $min_width um dropped"
 }
+
+# Slow and fast corners together, for hold repair and reports after the tree
+proc flow_load_corners {stage {corners {slow fast}}} {
+  define_corners {*}$corners
+  read_lef [flow_view lef sg13g2_tech.lef]
+  read_lef [flow_view lef sg13g2_stdcell.lef]
+  foreach macro $::flow_srams {
+    read_lef [flow_view lef $macro.lef]
+  }
+  foreach lef [flow_env FLOW_BLOCK_LEFS {}] { read_lef $lef }
+  foreach corner $corners {
+    lassign [dict get $::flow_corners $corner] cell_lib sram_corner
+    read_liberty -corner $corner [flow_view lib $cell_lib.lib]
+    foreach macro $::flow_srams {
+      read_liberty -corner $corner [flow_view lib ${macro}_$sram_corner.lib]
+    }
+    foreach lib [flow_env FLOW_BLOCK_LIBS {}] {
+      read_liberty -corner $corner [regsub {\.slow\.lib$} $lib .$corner.lib]
+    }
+  }
+  read_db $::flow_dir/$stage.odb
+}

@@ -12,4 +12,4 @@ if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
 }
 read_def $::env(FLOW_BUILD)/place.def
 
-save_image -width 480 $::env(FLOW_BUILD)/place.full.png
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_BUILD)/place.full.png

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Fail on negative placed slack that signoff/pending does not list.
+"""Fail on negative slack of a layout stage that signoff/pending does not list.
 
     check_slack.py LEVEL SUMMARY [PENDING]
+
+The stage comes from the summary's name (place, cts, groute or route), and the keys are STAGE_setup_LEVEL
+and STAGE_hold_LEVEL, with 'placed' and 'routed' for the first and last.
 """
 import re
 import sys
@@ -37,8 +40,10 @@ def main():
     figures = read_summary(summary)
     keys = listed_keys(pending)
     failed = False
+    stage = Path(summary).name.split(".")[0]
+    prefix = {"place": "placed", "route": "routed"}.get(stage, stage)
     for kind, name in (("max", "setup"), ("min", "hold")):
-        key = f"placed_{name}_{level}"
+        key = f"{prefix}_{name}_{level}"
         slack = figures[kind]
         if slack >= 0:
             print(f"pass {key}: {slack:+.3f} ns")

@@ -28,5 +28,3 @@ flow_save place
 estimate_parasitics -placement
 flow_report place
 
-# Abstract for the top
-write_abstract_lef -bloat_occupied_layers $::flow_dir/tsn_port.lef

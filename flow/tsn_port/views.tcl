@@ -1,10 +1,26 @@
 source [file dirname [info script]]/../lib.tcl
 source [file dirname [info script]]/setup.tcl
 
+# The routed layout, or the global routes where detailed routing was left out
+set handle [open $::flow_dir/route.result.txt]
+set summary [read $handle]
+close $handle
+set stage [expr {[string match "*detailed route not run*" $summary] ? "groute" : "route"}]
+
 # One corner a session, so that the view holds that corner's delays alone
 set corner $::env(FLOW_CORNER)
-flow_load place $corner
+flow_load $stage $corner
+set ::clock_tree_built 1
 flow_view_constraints
+set_propagated_clock [all_clocks]
 flow_wires
-estimate_parasitics -placement
+if {$stage eq "route"} {
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name tsn_port_$corner $::flow_dir/tsn_port.$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::flow_dir/tsn_port.lef
+}
+puts "views: $corner timing view from the $stage layout"

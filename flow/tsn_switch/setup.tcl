@@ -21,3 +21,9 @@ set sram_spacing 40.0
 
 # Placement target for the strip
 set place_density 0.70
+
+# Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
+set hold_margin 0.05
+
+# Global routing capacity held back: Metal2 serves the cells' pin access
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}

@@ -1,0 +1,3 @@
+source [file dirname [info script]]/../lib.tcl
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../route.tcl
