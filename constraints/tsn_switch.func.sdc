@@ -66,3 +66,10 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks a
 set_max_delay 6.4 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# With scan_en held low, no register takes scan_in, and scan_out carries nothing that the chip uses.
+# The partitions' timing views cannot see that case analysis, so their scan pins would be timed as
+# data pins; these paths are cut in this mode only. The equivalence run, with scan_en at 0 and the
+# scan outputs removed, shows that no other output depends on scan_in.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
