@@ -20,7 +20,10 @@ if {$stage eq "route"} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name tsn_port_$corner $::flow_dir/tsn_port.$corner.lib
+# The abstract closes every layer inside the block and keeps the real shapes within 5 um of its edge.
+# Closed up to the edge, it made the top's router reach the PCS pins by detours over the partitions,
+# and the top's global route overflowed by 59,196 tracks, against 32,699 with the edge kept open.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::flow_dir/tsn_port.lef
+  write_abstract_lef -edge_detail 5 $::flow_dir/tsn_port.lef
 }
 puts "views: $corner timing view from the $stage layout"

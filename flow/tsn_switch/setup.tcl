@@ -25,5 +25,7 @@ set place_density 0.70
 # Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
 set hold_margin 0.05
 
-# Global routing capacity held back: Metal2 serves the cells' pin access
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# Global routing capacity held back: Metal2 serves the cells' pin access. The strip's rows are less full
+# than a partition's, and its horizontal buses need every track: with 0.3 on Metal3 the strip overflowed
+# by 207,062 tracks, with 0.05 by 127,617, on the same placement.
+set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
