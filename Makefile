@@ -24,6 +24,18 @@ RESETS_tsn_switch := rst_n apb_rst_n
 BLOCK_VIEWS_tsn_port :=
 BLOCK_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port.lef $(BUILD)/tsn_port/tsn_port.slow.lib
 BLOCK_FAST_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port.fast.lib
+BLOCK_GDS_tsn_port :=
+BLOCK_GDS_tsn_switch := $(BUILD)/tsn_port/tsn_port.gds
+
+# Kit views for the GDS merge
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+KIT_MAP := $(PLATFORM)/sg13g2.map
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+  $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 
 STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_THREADS=4 \
@@ -34,7 +46,7 @@ FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildc
 all: place
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
 
 $(BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
@@ -90,12 +102,23 @@ $(BUILD)/$(1)/route.result.txt: $(BUILD)/$(1)/route.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/route.tcl) 2>&1 | tee $(BUILD)/$(1)/route.log
 route-$(1): $(BUILD)/$(1)/route.result.txt
 
+# GDS from the routed DEF with the cells' and macros' own layouts; the top takes the partition's GDS too
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/route.result.txt scripts/def2gds.py $(BLOCK_GDS_$(1))
+	python3 scripts/def2gds.py $$@ $(1) $(BUILD)/$(1)/route.def $(KIT_TECH_LEF) $(KIT_MAP) \
+	  --lef $(KIT_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1))) --gds $(KIT_GDS) $(BLOCK_GDS_$(1))
+gds-$(1): $(BUILD)/$(1)/$(1).gds
+
 # Picture of the placed level
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.tcl
 	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture.log
 	pngquant --force 16 --output $$@ $(BUILD)/$(1)/place.full.png
-picture-$(1): $(BUILD)/$(1)/place.png
+$(BUILD)/$(1)/route.png: $(BUILD)/$(1)/route.result.txt flow/picture.tcl
+	FLOW_STAGE=$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)) FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) \
+	  FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  2>&1 | tee $(BUILD)/$(1)/picture.route.log
+	pngquant --force 16 --output $$@ $(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).full.png
+picture-$(1): $(BUILD)/$(1)/place.png $(BUILD)/$(1)/route.png
 
 # Constraints and placement before routing, on the placed DEF
 early-$(1): $(BUILD)/$(1)/place.odb
@@ -132,6 +155,7 @@ pdn: $(addprefix pdn-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))

@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a level at one stage, from its DEF
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
@@ -10,6 +10,8 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   foreach lef $::env(FLOW_BLOCK_LEFS) { read_lef $lef }
 }
-read_def $::env(FLOW_BUILD)/place.def
+set stage place
+if {[info exists ::env(FLOW_STAGE)]} { set stage $::env(FLOW_STAGE) }
+read_def $::env(FLOW_BUILD)/$stage.def
 
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_BUILD)/place.full.png
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_BUILD)/$stage.full.png
