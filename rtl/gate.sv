@@ -1,20 +1,23 @@
 // Gate control: runs the operational gate list on the time base (802.1Qbv)
 //
 // We track the nanoseconds since the current cycle start by adding each
-// cycle's step of the time base, so the gate states follow ptp_time through
-// two register stages. Up to four entries are read ahead from the list SRAM,
-// past the cycle end, to give each gate the time until it closes.
+// cycle's step of the time base. The offsets lead the time base by the steps
+// that our own input registers cost, so the gate states follow ptp_time through
+// two register stages, as before those registers. Up to four entries are read
+// ahead from the list SRAM, past the cycle end, to give each gate the time until
+// it closes.
 // A new list, and a realignment after the time base jumped, first has its
 // phase computed by gate_phase and then starts at its next cycle boundary.
 // After a swap the new operational half is copied into the other half.
-module gate (
+module gate #(
+  parameter int TRAFFIC_CLASSES = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic [79:0] ptp_time,
   input  logic        cfg_gate_enable,
   input  logic        cfg_gate_change,
-  input  logic [31:0] cfg_gate_base_ns,
+  input  logic [29:0] cfg_gate_base_ns,
   input  logic [31:0] cfg_gate_base_sec,
   input  logic [29:0] cfg_gate_cycle_ns,
   input  logic [7:0]  cfg_gate_length,
@@ -42,38 +45,96 @@ module gate (
   localparam logic [1:0] READ_LIST  = 2'd2;
   localparam logic [1:0] READ_COPY  = 2'd3;
 
+  // The time base enters through a register of its own, as every partition input does
+  logic [79:0] time_q;
   logic [47:0] time_sec;
   logic [31:0] time_ns;
 
-  assign time_sec = ptp_time[79:32];
-  assign time_ns = ptp_time[31:0];
+  always_ff @(posedge clk) begin
+    time_q <= ptp_time;
+  end
+
+  assign time_sec = time_q[79:32];
+  assign time_ns = time_q[31:0];
 
   // Step of the time base
+  //
+  // Both differences to the previous time are formed, within its second and across a second
+  // boundary, and the check for a jump is registered in two steps. The jump flag then rises
+  // when the jump's step reaches the offsets, which add the registered step.
 
   logic [47:0] previous_sec;
+  logic [29:0] previous_ns;
+  logic [23:0] previous_upper_plus;
   logic [31:0] minus_previous;
   logic [31:0] minus_previous_wrap;
   logic        same_second;
   logic        next_second;
-  logic [31:0] delta;
+  logic [16:0] low_same;
+  logic [16:0] low_wrap;
+  logic [9:0]  delta_same;
+  logic [9:0]  delta_wrap;
+  logic        far_low_same_q;
+  logic        far_low_wrap_q;
+  logic        carry_same_q;
+  logic        carry_wrap_q;
+  logic [1:0]  far_high_same_q;
+  logic [1:0]  far_high_wrap_q;
+  logic [9:0]  delta;
+  logic        same_second_q;
+  logic        next_second_q;
   logic        time_step;
+  logic [9:0]  step;
 
   assign same_second = time_sec == previous_sec;
-  assign next_second = time_sec == previous_sec + 48'd1;
-  assign delta = time_ns + (same_second ? minus_previous : minus_previous_wrap);
+  assign next_second = previous_sec[23:0] == 24'hFFFFFF
+                       ? time_sec[23:0] == 24'd0 && time_sec[47:24] == previous_upper_plus
+                       : time_sec[23:0] == previous_sec[23:0] + 24'd1 && time_sec[47:24] == previous_sec[47:24];
+  // The difference in two halves; its upper half is formed for either carry from the lower one
+  assign low_same = {1'b0, time_ns[15:0]} + {1'b0, minus_previous[15:0]};
+  assign low_wrap = {1'b0, time_ns[15:0]} + {1'b0, minus_previous_wrap[15:0]};
+  assign delta_same = low_same[9:0];
+  assign delta_wrap = low_wrap[9:0];
+  assign delta = same_second ? delta_same : delta_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_sec <= '0;
+      previous_ns <= '0;
+      previous_upper_plus <= 24'd1;
       minus_previous <= '0;
       minus_previous_wrap <= NS_PER_SECOND;
+      same_second_q <= 1'b1;
+      next_second_q <= 1'b0;
+      far_low_same_q <= 1'b0;
+      far_low_wrap_q <= 1'b0;
+      carry_same_q <= 1'b0;
+      carry_wrap_q <= 1'b0;
+      far_high_same_q <= '0;
+      far_high_wrap_q <= '0;
       time_step <= 1'b0;
+      step <= '0;
     end else begin
+      step <= delta;
       previous_sec <= time_sec;
+      previous_ns <= time_ns[29:0];
+      previous_upper_plus <= time_sec[47:24] + 24'd1;
       minus_previous <= -time_ns;
       minus_previous_wrap <= NS_PER_SECOND - time_ns;
+      same_second_q <= same_second;
+      next_second_q <= next_second;
+      far_low_same_q <= low_same[15:10] != 6'd0;
+      far_low_wrap_q <= low_wrap[15:10] != 6'd0;
+      carry_same_q <= low_same[16];
+      carry_wrap_q <= low_wrap[16];
+      far_high_same_q[0] <= time_ns[31:16] + minus_previous[31:16] != 16'd0;
+      far_high_same_q[1] <= time_ns[31:16] + minus_previous[31:16] + 16'd1 != 16'd0;
+      far_high_wrap_q[0] <= time_ns[31:16] + minus_previous_wrap[31:16] != 16'd0;
+      far_high_wrap_q[1] <= time_ns[31:16] + minus_previous_wrap[31:16] + 16'd1 != 16'd0;
       // A step of 1 us or more, or backwards, is a jump of the time base
-      time_step <= !(same_second || next_second) || delta[31:10] != 22'd0;
+      time_step <= !(same_second_q || next_second_q)
+                   || (same_second_q ? far_low_same_q || far_high_same_q[carry_same_q]
+                                     : far_low_wrap_q || far_high_wrap_q[carry_wrap_q]);
     end
   end
 
@@ -119,11 +180,60 @@ module gate (
   assign change_accept = (cfg_gate_change || change_waiting) && !busy;
   assign engine_start = change_accept || (time_step && pend_active) || (!aligned && !pend_active);
 
+  // Lead over the time base
+  //
+  // The offsets add the registered step, so they lag the time base register by two steps and
+  // must lead it by as much. The pending offset starts at zero, which already holds the step of
+  // the start cycle, and takes the rest three cycles after the start, when all registered steps
+  // follow it. The lead is the smaller of two sums of two steps plus 1 ns, so it covers every
+  // pair of a steady time base (they differ by 1 ns at most) and gates never switch later than
+  // the time base says. The base is compared with the same lead taken off.
+  logic [9:0]  step_previous;
+  logic [9:0]  step_older;
+  logic [3:0]  lead_wait;
+  logic [30:0] lead_rest;
+  logic [10:0] pair_recent;
+  logic [10:0] pair_earlier;
+  logic [11:0] lead_now;
+  logic [11:0] lead;
+  logic        lead_add;
+  logic [31:0] reach_sec;
+  logic [29:0] reach_ns;
+
+  assign lead_add = lead_wait[3];
+  assign pair_recent = {1'b0, step} + {1'b0, step_previous};
+  assign pair_earlier = {1'b0, step_previous} + {1'b0, step_older};
+  assign lead_now = (pair_recent < pair_earlier ? {1'b0, pair_recent} : {1'b0, pair_earlier}) + 12'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step_previous <= '0;
+      step_older <= '0;
+      lead_wait <= '0;
+      lead <= 12'd1;
+      lead_rest <= '0;
+      reach_sec <= '0;
+      reach_ns <= '0;
       base_reached <= 1'b0;
     end else begin
-      base_reached <= time_sec >= {16'd0, pend_base_sec} && (time_sec != {16'd0, pend_base_sec} || time_ns >= {2'd0, pend_base_ns});
+      step_previous <= step;
+      step_older <= step_previous;
+      lead_wait <= engine_start ? 4'b0001 : {lead_wait[2:0], 1'b0};
+      if (lead_wait[2]) begin
+        lead <= lead_now;
+        lead_rest <= {19'd0, lead_now} - {21'd0, step_older};
+      end
+      if ({18'd0, lead} <= pend_base_ns) begin
+        reach_sec <= pend_base_sec;
+        reach_ns <= pend_base_ns - {18'd0, lead};
+      end else if (pend_base_sec != 32'd0) begin
+        reach_sec <= pend_base_sec - 32'd1;
+        reach_ns <= pend_base_ns + NS_PER_SECOND[29:0] - {18'd0, lead};
+      end else begin
+        reach_sec <= '0;
+        reach_ns <= '0;
+      end
+      base_reached <= previous_sec >= {16'd0, reach_sec} && (previous_sec != {16'd0, reach_sec} || previous_ns >= reach_ns);
     end
   end
 
@@ -136,16 +246,69 @@ module gate (
   logic [30:0] pend_offset_next;
   logic        pend_boundary;
   logic        phase_done;
+  logic [1:0]  phase_applied;
   logic [29:0] phase;
+
+  // Terms of the offset sums, registered a cycle ahead: the phase or the lead, and the same
+  // with the cycle time taken off
+  logic [30:0] op_cycle_minus;
+  logic [30:0] pend_cycle_minus;
+  logic [30:0] pend_cycle_minus_next;
+  logic [30:0] pend_add;
+  logic [30:0] pend_add_value;
+  logic [30:0] pend_add_keep;
+  logic [30:0] pend_add_wrap;
+
+  always_comb begin
+    pend_cycle_minus_next = pend_cycle_minus;
+    if (change_accept) begin
+      pend_cycle_minus_next = -{1'b0, cfg_gate_cycle_ns};
+    end else if (engine_start && !pend_active) begin
+      pend_cycle_minus_next = op_cycle_minus;
+    end
+    pend_add = '0;
+    if (phase_done) begin
+      pend_add = {1'b0, phase};
+    end else if (lead_add) begin
+      pend_add = lead_rest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_cycle_minus <= -{1'b0, RESET_CYCLE_NS};
+      pend_cycle_minus <= -{1'b0, RESET_CYCLE_NS};
+      pend_add_value <= '0;
+      pend_add_keep <= '0;
+      pend_add_wrap <= -{1'b0, RESET_CYCLE_NS};
+    end else begin
+      // One subtraction brings the offset back into the cycle, because a cycle is longer than two steps
+      assert (!(aligned && boundary && !time_step && !activate) || offset_next < {1'b0, op_cycle});
+      pend_cycle_minus <= pend_cycle_minus_next;
+      if (activate && pend_swap) begin
+        op_cycle_minus <= pend_cycle_minus;
+      end
+      if (engine_start) begin
+        pend_add_value <= '0;
+        pend_add_keep <= '0;
+        pend_add_wrap <= pend_cycle_minus_next;
+      end else begin
+        pend_add_value <= pend_add;
+        pend_add_keep <= pend_add_value;
+        pend_add_wrap <= pend_add_value + pend_cycle_minus;
+      end
+    end
+  end
 
   gate_offset u_offset (
     .clk(clk),
     .rst_n(rst_n),
-    .delta(delta),
+    .step(step),
     .cycle_ns(op_cycle),
+    .add_keep(31'd0),
+    .add_wrap(op_cycle_minus),
     .load(activate),
     .load_value(pend_offset_next),
-    .phase(30'd0),
     .offset(offset),
     .offset_next(offset_next),
     .boundary(boundary)
@@ -154,11 +317,12 @@ module gate (
   gate_offset u_pend_offset (
     .clk(clk),
     .rst_n(rst_n),
-    .delta(delta),
+    .step(step),
     .cycle_ns(pend_cycle),
+    .add_keep(pend_add_keep),
+    .add_wrap(pend_add_wrap),
     .load(engine_start),
     .load_value(31'd0),
-    .phase(phase_done ? phase : 30'd0),
     .offset(pend_offset),
     .offset_next(pend_offset_next),
     .boundary(pend_boundary)
@@ -413,6 +577,7 @@ module gate (
       pend_base_ns <= '0;
       change_waiting <= 1'b0;
       phase_ready <= 1'b0;
+      phase_applied <= '0;
       first_requested <= 1'b0;
       first_loaded <= 1'b0;
       first_ready <= 1'b0;
@@ -449,7 +614,7 @@ module gate (
         pend_cycle <= cfg_gate_cycle_ns;
         pend_length <= cfg_gate_length;
         pend_base_sec <= cfg_gate_base_sec;
-        pend_base_ns <= cfg_gate_base_ns[29:0];
+        pend_base_ns <= cfg_gate_base_ns;
         first_requested <= 1'b0;
         first_loaded <= 1'b0;
         first_ready <= 1'b0;
@@ -465,7 +630,9 @@ module gate (
         pend_first_end_plus_cycle <= first_end_plus_cycle;
         first_ready <= 1'b1;
       end
-      if (phase_done && !engine_start) begin
+      // The phase is in the pending offset two cycles after it is done
+      phase_applied <= engine_start ? 2'b00 : {phase_applied[0], phase_done};
+      if (phase_applied[1] && !engine_start) begin
         phase_ready <= 1'b1;
       end
 
@@ -521,7 +688,8 @@ module gate (
   logic [30:0] append_end;
   logic [10:0] append_duration;
   logic        append_first;
-  logic [2:0]  append_slot;
+  logic [1:0]  append_slot;
+  logic        append_last;
 
   function automatic logic [10:0] clamp_duration(input logic [30:0] value);
     return value[30:11] != 20'd0 ? 11'h7FF : value[10:0];
@@ -546,8 +714,11 @@ module gate (
   assign push_first = fill && tail_last;
 
   assign land_clip = land_index_last || land_sum >= {1'b0, op_cycle};
+
+  // An entry read back ends the cycle exactly when it is clipped to it
+  assign append_last = push_first ? first_end == {1'b0, op_cycle} : land_clip;
   assign append = push_first || land_valid;
-  assign append_slot = slot_count - {2'd0, pop};
+  assign append_slot = 2'(slot_count - {2'd0, pop});
 
   always_comb begin
     if (push_first) begin
@@ -560,6 +731,18 @@ module gate (
       append_end = land_clip ? {1'b0, op_cycle} : land_sum;
       append_duration = clamp_duration(land_clip ? land_room : {7'd0, land_interval});
       append_first = 1'b0;
+    end
+  end
+
+  // Gate states of the next cycle
+  logic [7:0] gates_next;
+
+  always_comb begin
+    gates_next = cur_gates;
+    if (flush) begin
+      gates_next = activate ? pend_first_gates : first_gates;
+    end else if (pop) begin
+      gates_next = slot_gates[0];
     end
   end
 
@@ -593,14 +776,13 @@ module gate (
         fetch_index <= fetch_index + 7'd1;
       end
 
+      cur_gates <= gates_next;
       if (pop) begin
-        cur_gates <= slot_gates[0];
         cur_end <= slot_end[0];
       end
       slot_count <= slot_count - {2'd0, pop} + {2'd0, append};
 
       if (flush) begin
-        cur_gates <= activate ? pend_first_gates : first_gates;
         cur_end <= activate ? pend_first_end : first_end;
         slot_count <= '0;
         fetch_pending <= 1'b0;
@@ -631,11 +813,11 @@ module gate (
       end
     end
     if (append) begin
-      slot_gates[append_slot[1:0]] <= append_gates;
-      slot_end[append_slot[1:0]] <= append_end;
-      slot_duration[append_slot[1:0]] <= append_duration;
-      slot_first[append_slot[1:0]] <= append_first;
-      slot_last[append_slot[1:0]] <= append_end == {1'b0, op_cycle};
+      slot_gates[append_slot] <= append_gates;
+      slot_end[append_slot] <= append_end;
+      slot_duration[append_slot] <= append_duration;
+      slot_first[append_slot] <= append_first;
+      slot_last[append_slot] <= append_last;
     end
   end
 
@@ -654,15 +836,25 @@ module gate (
     return value[11] ? 11'h7FF : value[10:0];
   endfunction
 
+  // End minus now, saturated to 13 bits. The upper parts are only compared, each beside the
+  // 13-bit difference, so no carry runs through all 31 bits.
   function automatic logic signed [12:0] clamp_remaining(input logic [30:0] end_ns, input logic [30:0] now_ns);
-    logic [31:0] difference;
-    difference = {1'b0, end_ns} - {1'b0, now_ns};
-    if (difference[31] && difference[30:12] != 19'h7FFFF) begin
-      return -13'sd4096;
-    end else if (!difference[31] && difference[30:12] != 19'd0) begin
+    logic [19:0] end_upper;
+    logic [19:0] now_upper;
+    logic        borrow;
+    logic        near;
+    borrow = end_ns[11:0] < now_ns[11:0];
+    end_upper = {1'b0, end_ns[30:12]};
+    now_upper = {1'b0, now_ns[30:12]};
+    near = end_upper == now_upper
+           || (end_upper == now_upper + 20'd1 && borrow)
+           || (end_upper + 20'd1 == now_upper && !borrow);
+    if (near) begin
+      return end_ns[12:0] - now_ns[12:0];
+    end else if (end_upper > now_upper) begin
       return 13'sd4095;
     end
-    return difference[12:0];
+    return -13'sd4096;
   endfunction
 
   // Sums over the queue in a tree of two adder levels
@@ -674,19 +866,16 @@ module gate (
   assign run_sum[3] = clamp_sum({1'b0, first_pair} + {1'b0, last_pair});
 
   logic signed [12:0] remaining;
-  logic [9:0]         step;
-  logic [10:0]        run [8];
-  logic [10:0]        close [8];
+  logic [10:0]        run [TRAFFIC_CLASSES];
+  logic [10:0]        close [TRAFFIC_CLASSES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
-      step <= '0;
-      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+      for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
         run[gate_index] <= '0;
       end
     end else begin
-      step <= delta[9:0];
       if (activate) begin
         remaining <= clamp_remaining(pend_first_end_plus_cycle, pend_offset);
       end else if (restart_flush) begin
@@ -695,7 +884,7 @@ module gate (
         remaining <= clamp_remaining(cur_end, offset);
       end
       // The run starts at the current entry, or at the next one for a gate that opens there
-      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+      for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
         logic [10:0] length;
         logic        open;
         length = '0;
@@ -711,16 +900,23 @@ module gate (
     end
   end
 
+  // Outputs, registered: the gate states of the next cycle and the enable are applied here
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+      gate_open <= 8'hFF;
+      for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
         close[gate_index] <= CLOSE_LIMIT;
       end
     end else begin
-      for (int gate_index = 0; gate_index < 8; gate_index++) begin
+      gate_open <= cfg_gate_enable ? gates_next : 8'hFF;
+      for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
         logic signed [13:0] total;
-        total = 14'(remaining) - $signed({4'd0, step}) + $signed({3'd0, run[gate_index]});
-        if (activate || restart_flush) begin
+        total = 14'(remaining) - $signed({4'd0, step_previous}) + $signed({3'd0, run[gate_index]});
+        if (!cfg_gate_enable) begin
+          close[gate_index] <= CLOSE_LIMIT;
+        end else if (!gates_next[gate_index]) begin
+          close[gate_index] <= '0;
+        end else if (activate || restart_flush) begin
           // No read-ahead behind the new entry yet, so the gates count as closed for this cycle
           close[gate_index] <= '0;
         end else if (!aligned || time_step) begin
@@ -736,21 +932,14 @@ module gate (
     end
   end
 
-  // Outputs
-
+  // Classes that are not built have no time left
   always_comb begin
-    for (int gate_index = 0; gate_index < 8; gate_index++) begin
-      if (!cfg_gate_enable) begin
-        gate_close_ns[11*gate_index +: 11] = CLOSE_LIMIT;
-      end else if (cur_gates[gate_index]) begin
-        gate_close_ns[11*gate_index +: 11] = close[gate_index];
-      end else begin
-        gate_close_ns[11*gate_index +: 11] = 11'd0;
-      end
+    gate_close_ns = '0;
+    for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
+      gate_close_ns[11*gate_index +: 11] = close[gate_index];
     end
   end
 
-  assign gate_open = cfg_gate_enable ? cur_gates : 8'hFF;
   assign gate_busy = busy;
   assign gate_change_pending = change_waiting || (pend_active && pend_swap);
 

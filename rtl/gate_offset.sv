@@ -2,11 +2,12 @@
 module gate_offset (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [31:0] delta,
+  input  logic [9:0]  step,
   input  logic [29:0] cycle_ns,
+  input  logic [30:0] add_keep,
+  input  logic [30:0] add_wrap,
   input  logic        load,
   input  logic [30:0] load_value,
-  input  logic [29:0] phase,
   output logic [30:0] offset,
   output logic [30:0] offset_next,
   output logic        boundary
@@ -19,9 +20,12 @@ module gate_offset (
   logic [30:0] sum_keep;
   logic [30:0] sum_wrap;
 
-  // Both sums are formed beside the compare, so only the select follows it
-  assign sum_keep = offset + delta[30:0] + {1'b0, phase};
-  assign sum_wrap = offset + delta[30:0] + {1'b0, phase} - {1'b0, cycle_ns};
+  // Both sums are formed beside the compare, so only the select follows it. The step comes from
+  // a register, and the cycle time is taken off in add_wrap, which the caller registers as
+  // add_keep minus the cycle, so each sum has three terms. A step of 1 us or more is a jump of
+  // the time base, after which the offset is loaded anew, so ten bits suffice.
+  assign sum_keep = offset + {21'd0, step} + add_keep;
+  assign sum_wrap = offset + {21'd0, step} + add_wrap;
   assign offset_next = boundary ? sum_wrap : sum_keep;
 
   always_ff @(posedge clk or negedge rst_n) begin

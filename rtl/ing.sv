@@ -9,7 +9,6 @@ module ing
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
 
   input  logic [63:0]  pcs_rxd,
   input  logic [7:0]   pcs_rxc,
@@ -32,7 +31,6 @@ module ing
   input  logic [1:0]   sid_rsp_action,
   input  logic [3:0]   sid_rsp_dest,
   input  logic [7:0]   sid_rsp_stream,
-  input  logic         sid_rsp_hit,
   input  logic         sid_rsp_metered,
   input  logic [10:0]  sid_rsp_max_sdu,
   output logic         sid_end_valid,
@@ -67,10 +65,13 @@ module ing
   logic [1:0]  packet_type;
   logic [1:0]  packet_frame;
   logic [1:0]  packet_fragment;
-  logic [31:0] tag_bytes;
+  logic [15:0] tag_type;
+  logic [2:0]  tag_priority;
+  logic [11:0] tag_vid;
   logic        align_valid;
   logic        align_first;
-  logic [63:0] align_data;
+  logic [47:0] align_data;
+  logic [1:0]  align_type_high;
   logic        data_valid;
   logic        data_first;
   logic        data_last;
@@ -89,10 +90,13 @@ module ing
     .packet_type(packet_type),
     .packet_frame(packet_frame),
     .packet_fragment(packet_fragment),
-    .tag_bytes(tag_bytes),
+    .tag_type(tag_type),
+    .tag_priority(tag_priority),
+    .tag_vid(tag_vid),
     .align_valid(align_valid),
     .align_first(align_first),
     .align_data(align_data),
+    .align_type_high(align_type_high),
     .data_valid(data_valid),
     .data_first(data_first),
     .data_last(data_last),
@@ -158,10 +162,13 @@ module ing
     .start_seen(start_seen),
     .packet_new(packet_new),
     .packet_type(packet_type),
-    .tag_bytes(tag_bytes),
+    .tag_type(tag_type),
+    .tag_priority(tag_priority),
+    .tag_vid(tag_vid),
     .align_valid(align_valid),
     .align_first(align_first),
     .align_data(align_data),
+    .align_type_high(align_type_high),
     .lookup_soon(lookup_soon),
     .lookup_soon_express(lookup_soon_express),
     .sid_req_valid(sid_req_valid),

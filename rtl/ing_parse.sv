@@ -16,10 +16,13 @@ module ing_parse
   input  logic        start_seen,
   input  logic        packet_new,
   input  logic [1:0]  packet_type,
-  input  logic [31:0] tag_bytes,
+  input  logic [15:0] tag_type,
+  input  logic [2:0]  tag_priority,
+  input  logic [11:0] tag_vid,
   input  logic        align_valid,
   input  logic        align_first,
-  input  logic [63:0] align_data,
+  input  logic [47:0] align_data,
+  input  logic [1:0]  align_type_high,
 
   output logic        lookup_soon,
   output logic        lookup_soon_express,
@@ -111,25 +114,26 @@ module ing_parse
   logic [63:0] tag_key;
   logic [63:0] default_key;
   logic [31:0] hash;
-  logic [31:0] group_crc;
+  logic [6:0]  group_crc;
   logic [2:0]  traffic_class;
 
   assign request = align_valid && align_first && lookup;
-  assign vlan_tagged = {tag_bytes[7:0], tag_bytes[15:8]} == ETHERTYPE_VLAN;
-  assign priority_code = vlan_tagged ? tag_bytes[23:21] : cfg_default_pcp;
-  assign vlan_id = vlan_tagged ? {tag_bytes[19:16], tag_bytes[31:24]} : cfg_default_vid;
+  assign vlan_tagged = {tag_type[7:0], tag_type[15:8]} == ETHERTYPE_VLAN;
+  assign priority_code = vlan_tagged ? tag_priority : cfg_default_pcp;
+  assign vlan_id = vlan_tagged ? tag_vid : cfg_default_vid;
   assign key = {1'b0, align_data[7:0], align_data[15:8], align_data[23:16], align_data[31:24],
                 align_data[39:32], align_data[47:40], vlan_id, priority_code};
 
   // The CRCs are linear, so the address part runs beside the choice of tag or defaults
   assign address_key = {key[63:15], 15'd0};
-  assign tag_key = {49'd0, tag_bytes[19:16], tag_bytes[31:24], tag_bytes[23:21]};
+  assign tag_key = {49'd0, tag_vid, tag_priority};
   assign default_key = {49'd0, cfg_default_vid, cfg_default_pcp};
   assign hash = key_crc(address_key, TAPS_HASH)
                 ^ (vlan_tagged ? key_crc(tag_key, TAPS_HASH) : key_crc(default_key, TAPS_HASH));
-  assign group_crc = key_crc(address_key, TAPS_GROUP)
-                     ^ (vlan_tagged ? key_crc(tag_key, TAPS_GROUP) : key_crc(default_key, TAPS_GROUP));
-  assign traffic_class = cfg_pcp_map[3 * priority_code +: 3];
+  assign group_crc = 7'(key_crc(address_key, TAPS_GROUP)
+                        ^ (vlan_tagged ? key_crc(tag_key, TAPS_GROUP) : key_crc(default_key, TAPS_GROUP)));
+  // The class of either priority is looked up beside the tag compare
+  assign traffic_class = vlan_tagged ? cfg_pcp_map[3 * tag_priority +: 3] : cfg_pcp_map[3 * cfg_default_pcp +: 3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,7 +146,7 @@ module ing_parse
   always_ff @(posedge clk) begin
     if (request) begin
       sid_req_key <= key[62:0];
-      sid_req_group <= group_crc[6:0];
+      sid_req_group <= group_crc;
       sid_req_hash <= hash;
       sid_req_class <= traffic_class;
       sid_req_express <= packet_type == PACKET_EXPRESS;
@@ -176,7 +180,7 @@ module ing_parse
       descriptor_express <= packet_type == PACKET_EXPRESS;
     end
     if (second_word) begin
-      untagged_event <= {align_data[39:32], align_data[47:40]} == ETHERTYPE_PTP && align_data[51:50] == 2'd0;
+      untagged_event <= {align_data[39:32], align_data[47:40]} == ETHERTYPE_PTP && align_type_high == 2'd0;
     end
     if (descriptor_valid) begin
       rx_ts <= start_time;

@@ -16,11 +16,14 @@ module ing_rx
   output logic [1:0]  packet_type,
   output logic [1:0]  packet_frame,
   output logic [1:0]  packet_fragment,
-  output logic [31:0] tag_bytes,
+  output logic [15:0] tag_type,
+  output logic [2:0]  tag_priority,
+  output logic [11:0] tag_vid,
 
   output logic        align_valid,
   output logic        align_first,
-  output logic [63:0] align_data,
+  output logic [47:0] align_data,
+  output logic [1:0]  align_type_high,
 
   output logic        data_valid,
   output logic        data_first,
@@ -81,6 +84,9 @@ module ing_rx
   logic offset4;
   logic offset8;
   logic offset12;
+  logic tag_offset4;
+  logic tag_offset8;
+  logic tag_offset12;
 
   assign start_lane0 = raw_ctrl[0] && raw_data[7:0] == XGMII_START;
   assign start_lane4 = raw_ctrl[4] && raw_data[39:32] == XGMII_START && !start_lane0;
@@ -165,19 +171,37 @@ module ing_rx
   always_comb begin
     aligned_data = raw_data;
     aligned_ctrl = raw_ctrl;
-    tag_bytes = raw_data[63:32];
     if (offset4) begin
       aligned_data = {raw_data[31:0], previous_data[63:32]};
       aligned_ctrl = {raw_ctrl[3:0], previous_ctrl[7:4]};
-      tag_bytes = raw_data[31:0];
     end else if (offset8) begin
       aligned_data = previous_data;
       aligned_ctrl = previous_ctrl;
-      tag_bytes = previous_data[63:32];
     end else if (offset12) begin
       aligned_data = {previous_data[31:0], earlier_data};
       aligned_ctrl = {previous_ctrl[3:0], earlier_ctrl};
-      tag_bytes = previous_data[31:0];
+    end
+  end
+
+  // Tag bytes 12 to 15: type, then priority and VLAN ID around the DEI bit, which we drop. The
+  // lookup key is formed from them in the same cycle, so they have copies of the offsets of their
+  // own, away from the load of the aligned word.
+  always_comb begin
+    tag_type = raw_data[47:32];
+    tag_priority = raw_data[55:53];
+    tag_vid = {raw_data[51:48], raw_data[63:56]};
+    if (tag_offset4) begin
+      tag_type = raw_data[15:0];
+      tag_priority = raw_data[23:21];
+      tag_vid = {raw_data[19:16], raw_data[31:24]};
+    end else if (tag_offset8) begin
+      tag_type = previous_data[47:32];
+      tag_priority = previous_data[55:53];
+      tag_vid = {previous_data[51:48], previous_data[63:56]};
+    end else if (tag_offset12) begin
+      tag_type = previous_data[15:0];
+      tag_priority = previous_data[23:21];
+      tag_vid = {previous_data[19:16], previous_data[31:24]};
     end
   end
 
@@ -226,6 +250,9 @@ module ing_rx
       offset4 <= 1'b0;
       offset8 <= 1'b0;
       offset12 <= 1'b0;
+      tag_offset4 <= 1'b0;
+      tag_offset8 <= 1'b0;
+      tag_offset12 <= 1'b0;
       first_pending <= 1'b0;
     end else begin
       delimiter_wait <= start_lane4;
@@ -243,6 +270,9 @@ module ing_rx
         offset4 <= delimiter_wait && !late;
         offset8 <= !delimiter_wait && late;
         offset12 <= delimiter_wait && late;
+        tag_offset4 <= delimiter_wait && !late;
+        tag_offset8 <= !delimiter_wait && late;
+        tag_offset12 <= delimiter_wait && late;
         first_pending <= 1'b1;
       end
       if (late_wait) begin
@@ -275,7 +305,8 @@ module ing_rx
 
   assign align_valid = word_valid;
   assign align_first = word_first;
-  assign align_data = word_data;
+  assign align_data = word_data[47:0];
+  assign align_type_high = word_data[51:50];
 
   // FCS holdback
   logic        held_first;

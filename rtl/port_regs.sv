@@ -1,7 +1,8 @@
 // Port register block: settings for the partition's units, timestamps and event counters.
-// A local access completes in the cycle after cfg_req. A GATE_DATA access is passed to the
-// gate unit on list_* in the cfg_req cycle and completes in the cycle after list_ack, and
-// GATE_ADDR then counts up. Registers of classes above the highest do not exist.
+// The request on cfg_* is registered first, and a local access completes in the cycle after
+// that. A GATE_DATA access is passed to the gate unit on list_* from the registered request
+// and completes in the cycle after list_ack, and GATE_ADDR then counts up. Registers of
+// classes above the highest do not exist.
 module port_regs #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -30,7 +31,7 @@ module port_regs #(
   output logic [23:0] cfg_ns_per_cycle,
   output logic        cfg_gate_enable,
   output logic        cfg_gate_change,
-  output logic [31:0] cfg_gate_base_ns,
+  output logic [29:0] cfg_gate_base_ns,
   output logic [31:0] cfg_gate_base_sec,
   output logic [29:0] cfg_gate_cycle_ns,
   output logic [7:0]  cfg_gate_length,
@@ -60,6 +61,7 @@ module port_regs #(
 );
 
   localparam logic [2:0]  HIGHEST_CLASS = 3'(TRAFFIC_CLASSES - 1);
+  localparam int          CLASS_BITS = TRAFFIC_CLASSES > 1 ? $clog2(TRAFFIC_CLASSES) : 1;
   localparam logic [10:0] MAX_SDU_RESET = 11'd1518;
   localparam logic [6:0]  CLASS_PAGES_RESET = 7'd40;
   localparam int          COUNTERS = 12;
@@ -96,32 +98,60 @@ module port_regs #(
   logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu;
   logic [TRAFFIC_CLASSES-1:0][6:0]  class_pages;
   logic [7:0]                       gate_addr;
+  logic [31:0]                      gate_base_ns;
   logic [79:0]                      rx_timestamp;
   logic [79:0]                      tx_timestamp;
   logic [1:0]                       ts_status;
   logic [COUNTERS-1:0][31:0]        counters;
   logic [COUNTERS-1:0]              counter_events;
 
+  logic        access_valid;
+  logic        access_write;
+  logic [9:0]  access_addr;
+  logic [31:0] access_wdata;
   logic        write_enable;
   logic        gate_data_access;
   logic        class_valid;
   logic [2:0]  class_index;
   logic [3:0]  counter_index;
   logic [31:0] read_data;
+  logic [COUNTERS-1:0] counter_select;
+  logic [COUNTERS-1:0] read_counter;
+  logic [31:0] count_data;
+  logic        read_valid;
+  logic        read_err;
+  logic [31:0] read_setting;
+
   logic        access_err;
-  logic [23:0] pcp_map_limited;
+  logic [7:0][CLASS_BITS-1:0] pcp_class;
+  logic [7:0][CLASS_BITS-1:0] pcp_class_limited;
   logic        error_event;
 
-  assign write_enable = cfg_req && cfg_write;
-  assign gate_data_access = cfg_req && (cfg_addr == ADDR_GATE_DATA);
-  assign class_index = cfg_addr[2:0];
+  // Request register at the partition's edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write <= cfg_write;
+    access_addr <= cfg_addr;
+    access_wdata <= cfg_wdata;
+  end
+
+  assign write_enable = access_valid && access_write;
+  assign gate_data_access = access_valid && (access_addr == ADDR_GATE_DATA);
+  assign class_index = access_addr[2:0];
   assign class_valid = (32'(class_index) < TRAFFIC_CLASSES);
-  assign counter_index = cfg_addr[3:0];
+  assign counter_index = access_addr[3:0];
 
   // Class fields above the highest class are stored as the highest class
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      pcp_map_limited[3*i +: 3] = (4'(cfg_wdata[3*i +: 3]) >= 4'(TRAFFIC_CLASSES)) ? HIGHEST_CLASS : cfg_wdata[3*i +: 3];
+      pcp_class_limited[i] = CLASS_BITS'((4'(access_wdata[3*i +: 3]) >= 4'(TRAFFIC_CLASSES)) ? HIGHEST_CLASS : access_wdata[3*i +: 3]);
     end
   end
 
@@ -129,7 +159,7 @@ module port_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
-        cfg_pcp_map[3*i +: 3] <= (i >= TRAFFIC_CLASSES) ? HIGHEST_CLASS : 3'(i);
+        pcp_class[i] <= CLASS_BITS'((i >= TRAFFIC_CLASSES) ? HIGHEST_CLASS : 3'(i));
       end
       cfg_default_pcp <= 3'd0;
       cfg_default_vid <= 12'd0;
@@ -145,60 +175,67 @@ module port_regs #(
         class_pages[k] <= CLASS_PAGES_RESET;
       end
       cfg_gate_enable <= 1'b0;
-      cfg_gate_base_ns <= 32'd0;
+      gate_base_ns <= 32'd0;
       cfg_gate_base_sec <= 32'd0;
       cfg_gate_cycle_ns <= 30'd1000000;
       cfg_gate_length <= 8'd1;
     end else if (write_enable) begin
-      case (cfg_addr)
+      case (access_addr)
         ADDR_PCP_MAP: begin
-          cfg_pcp_map <= pcp_map_limited;
+          pcp_class <= pcp_class_limited;
         end
         ADDR_DEFAULT_TAG: begin
-          cfg_default_pcp <= cfg_wdata[2:0];
-          cfg_default_vid <= cfg_wdata[15:4];
+          cfg_default_pcp <= access_wdata[2:0];
+          cfg_default_vid <= access_wdata[15:4];
         end
         ADDR_PREEMPT: begin
-          preempt_class <= cfg_wdata[TRAFFIC_CLASSES-1:0];
-          cfg_add_frag_size <= cfg_wdata[9:8];
-          cfg_preempt_enable <= cfg_wdata[16];
+          preempt_class <= access_wdata[TRAFFIC_CLASSES-1:0];
+          cfg_add_frag_size <= access_wdata[9:8];
+          cfg_preempt_enable <= access_wdata[16];
         end
         ADDR_CQF_ENABLE: begin
-          cqf_enable <= cfg_wdata[TRAFFIC_CLASSES-1:0];
+          cqf_enable <= access_wdata[TRAFFIC_CLASSES-1:0];
         end
         ADDR_CQF_PERIOD: begin
-          cfg_cqf_period <= cfg_wdata;
+          cfg_cqf_period <= access_wdata;
         end
         ADDR_REASM_TIMEOUT: begin
-          cfg_reasm_timeout <= cfg_wdata[15:0];
+          cfg_reasm_timeout <= access_wdata[15:0];
         end
         ADDR_NS_PER_CYCLE: begin
-          cfg_ns_per_cycle <= cfg_wdata[23:0];
+          cfg_ns_per_cycle <= access_wdata[23:0];
         end
         ADDR_GATE_CTRL: begin
-          cfg_gate_enable <= cfg_wdata[0];
+          cfg_gate_enable <= access_wdata[0];
         end
         ADDR_GATE_BASE_NS: begin
-          cfg_gate_base_ns <= cfg_wdata;
+          gate_base_ns <= access_wdata;
         end
         ADDR_GATE_BASE_SEC: begin
-          cfg_gate_base_sec <= cfg_wdata;
+          cfg_gate_base_sec <= access_wdata;
         end
         ADDR_GATE_CYCLE_NS: begin
-          cfg_gate_cycle_ns <= cfg_wdata[29:0];
+          cfg_gate_cycle_ns <= access_wdata[29:0];
         end
         ADDR_GATE_LENGTH: begin
-          cfg_gate_length <= cfg_wdata[7:0];
+          cfg_gate_length <= access_wdata[7:0];
         end
         default: begin
-          if (class_valid && cfg_addr[9:3] == ADDR_MAX_SDU[9:3]) begin
-            max_sdu[class_index] <= cfg_wdata[10:0];
+          if (class_valid && access_addr[9:3] == ADDR_MAX_SDU[9:3]) begin
+            max_sdu[class_index] <= access_wdata[10:0];
           end
-          if (class_valid && cfg_addr[9:3] == ADDR_CLASS_PAGES[9:3]) begin
-            class_pages[class_index] <= cfg_wdata[6:0];
+          if (class_valid && access_addr[9:3] == ADDR_CLASS_PAGES[9:3]) begin
+            class_pages[class_index] <= access_wdata[6:0];
           end
         end
       endcase
+    end
+  end
+
+  // Classes are stored in as many bits as the highest class needs
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      cfg_pcp_map[3*i +: 3] = 3'(pcp_class[i]);
     end
   end
 
@@ -217,22 +254,25 @@ module port_regs #(
     end
   end
 
+  // The gate unit takes the nanoseconds below 2^30, and the register reads back all it was given
+  assign cfg_gate_base_ns = gate_base_ns[29:0];
+
   // Gate list access
   assign list_req = gate_data_access;
-  assign list_write = cfg_write;
+  assign list_write = access_write;
   assign list_addr = gate_addr;
-  assign list_wdata = cfg_wdata;
+  assign list_wdata = access_wdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_addr <= 8'd0;
       cfg_gate_change <= 1'b0;
     end else begin
-      cfg_gate_change <= write_enable && (cfg_addr == ADDR_GATE_CTRL) && cfg_wdata[1];
+      cfg_gate_change <= write_enable && (access_addr == ADDR_GATE_CTRL) && access_wdata[1];
       if (list_ack) begin
         gate_addr <= gate_addr + 8'd1;
-      end else if (write_enable && cfg_addr == ADDR_GATE_ADDR) begin
-        gate_addr <= cfg_wdata[7:0];
+      end else if (write_enable && access_addr == ADDR_GATE_ADDR) begin
+        gate_addr <= access_wdata[7:0];
       end
     end
   end
@@ -252,24 +292,25 @@ module port_regs #(
       end
       if (rx_ts_valid) begin
         ts_status[0] <= 1'b1;
-      end else if (cfg_req && !cfg_write && cfg_addr == ADDR_RX_TS_NS) begin
+      end else if (access_valid && !access_write && access_addr == ADDR_RX_TS_NS) begin
         ts_status[0] <= 1'b0;
       end
       if (tx_ts_valid) begin
         ts_status[1] <= 1'b1;
-      end else if (cfg_req && !cfg_write && cfg_addr == ADDR_TX_TS_NS) begin
+      end else if (access_valid && !access_write && access_addr == ADDR_TX_TS_NS) begin
         ts_status[1] <= 1'b0;
       end
     end
   end
 
   // Counters
-  assign counter_events = {tx_event, eg_event, rx_event};
-
+  // The events come from across the partition, so they are registered before the increment
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      counter_events <= '0;
       counters <= '0;
     end else begin
+      counter_events <= {tx_event, eg_event, rx_event};
       for (int i = 0; i < COUNTERS; i++) begin
         if (counter_events[i]) begin
           counters[i] <= counters[i] + 32'd1;
@@ -292,8 +333,9 @@ module port_regs #(
   // Read and error
   always_comb begin
     read_data = 32'd0;
+    counter_select = '0;
     access_err = 1'b0;
-    case (cfg_addr)
+    case (access_addr)
       ADDR_PCP_MAP: begin
         read_data = {8'd0, cfg_pcp_map};
       end
@@ -320,10 +362,10 @@ module port_regs #(
       end
       ADDR_GATE_STATUS: begin
         read_data = {16'd0, gate_open, 7'd0, gate_busy};
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_GATE_BASE_NS: begin
-        read_data = cfg_gate_base_ns;
+        read_data = gate_base_ns;
       end
       ADDR_GATE_BASE_SEC: begin
         read_data = cfg_gate_base_sec;
@@ -339,42 +381,42 @@ module port_regs #(
       end
       ADDR_RX_TS_NS: begin
         read_data = rx_timestamp[31:0];
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_RX_TS_SEC_LO: begin
         read_data = rx_timestamp[63:32];
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_RX_TS_SEC_HI: begin
         read_data = {16'd0, rx_timestamp[79:64]};
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_TX_TS_NS: begin
         read_data = tx_timestamp[31:0];
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_TX_TS_SEC_LO: begin
         read_data = tx_timestamp[63:32];
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_TX_TS_SEC_HI: begin
         read_data = {16'd0, tx_timestamp[79:64]};
-        access_err = cfg_write;
+        access_err = access_write;
       end
       ADDR_TS_STATUS: begin
         read_data = {30'd0, ts_status};
-        access_err = cfg_write;
+        access_err = access_write;
       end
       default: begin
-        if (cfg_addr[9:3] == ADDR_MAX_SDU[9:3]) begin
+        if (access_addr[9:3] == ADDR_MAX_SDU[9:3]) begin
           read_data = class_valid ? {21'd0, max_sdu[class_index]} : 32'd0;
           access_err = !class_valid;
-        end else if (cfg_addr[9:3] == ADDR_CLASS_PAGES[9:3]) begin
+        end else if (access_addr[9:3] == ADDR_CLASS_PAGES[9:3]) begin
           read_data = class_valid ? {25'd0, class_pages[class_index]} : 32'd0;
           access_err = !class_valid;
-        end else if (cfg_addr[9:4] == ADDR_COUNTERS[9:4] && counter_index < 4'(COUNTERS)) begin
-          read_data = counters[counter_index];
-          access_err = cfg_write;
+        end else if (access_addr[9:4] == ADDR_COUNTERS[9:4] && counter_index < 4'(COUNTERS)) begin
+          counter_select = COUNTERS'(1) << counter_index;
+          access_err = access_write;
         end else begin
           access_err = 1'b1;
         end
@@ -382,22 +424,41 @@ module port_regs #(
     endcase
   end
 
+  always_comb begin
+    count_data = 32'd0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      count_data = count_data | (read_counter[i] ? counters[i] : 32'd0);
+    end
+  end
+
   // Completion
+  //
+  // The registers being read lie all over the partition, so the read data is gathered in two
+  // steps: the settings, and a one-hot choice of counter, in the cycle of the request, then the
+  // counter and the join.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_err <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
     end else begin
-      cfg_ack <= (cfg_req && !gate_data_access) || list_ack;
-      cfg_err <= list_ack ? list_err : (cfg_req && access_err);
+      read_valid <= access_valid && !gate_data_access;
+      read_err <= access_valid && access_err;
+      cfg_ack <= read_valid || list_ack;
+      cfg_err <= list_ack ? list_err : read_err;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_setting <= read_data;
+      read_counter <= counter_select;
+    end
     if (list_ack) begin
       cfg_rdata <= list_rdata;
-    end else if (cfg_req) begin
-      cfg_rdata <= read_data;
+    end else if (read_valid) begin
+      cfg_rdata <= read_setting | count_data;
     end
   end
 

@@ -1,6 +1,6 @@
 // Port partition: ingress, egress queues, gate control, MAC merge transmit and port registers
 module tsn_port #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -76,7 +76,7 @@ module tsn_port #(
   logic [23:0] cfg_ns_per_cycle;
   logic        cfg_gate_enable;
   logic        cfg_gate_change;
-  logic [31:0] cfg_gate_base_ns;
+  logic [29:0] cfg_gate_base_ns;
   logic [31:0] cfg_gate_base_sec;
   logic [29:0] cfg_gate_cycle_ns;
   logic [7:0]  cfg_gate_length;
@@ -117,7 +117,6 @@ module tsn_port #(
   ing u_ing (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
     .pcs_rxd(pcs_rxd),
     .pcs_rxc(pcs_rxc),
     .xbi_data(xbi_data),
@@ -137,7 +136,6 @@ module tsn_port #(
     .sid_rsp_action(sid_rsp_action),
     .sid_rsp_dest(sid_rsp_dest),
     .sid_rsp_stream(sid_rsp_stream),
-    .sid_rsp_hit(sid_rsp_hit),
     .sid_rsp_metered(sid_rsp_metered),
     .sid_rsp_max_sdu(sid_rsp_max_sdu),
     .sid_end_valid(sid_end_valid),
@@ -182,10 +180,11 @@ module tsn_port #(
     .eg_event(eg_event)
   );
 
-  gate u_gate (
+  gate #(
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
+  ) u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(test_mode),
     .ptp_time(ptp_time),
     .cfg_gate_enable(cfg_gate_enable),
     .cfg_gate_change(cfg_gate_change),
