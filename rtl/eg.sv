@@ -4,7 +4,8 @@
 // cut-through descriptor that finds the express channel free is offered straight
 // from the input register, and when it is popped we send the frame from there.
 module eg #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 8,
+  localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -36,14 +37,28 @@ module eg #(
   localparam logic [2:0] EVENT_DROP     = 3'd3;
 
   // Input registers
+  // The first bits are also kept in a copy of their own, for the select of the express head, which
+  // must not wait behind the other loads of the control bits.
   logic [191:0] in_data;
   logic [23:0]  in_ctrl;
+  logic [2:0]   in_first;
+  logic [2:0]   lane_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ctrl <= 24'd0;
+      in_first <= 3'd0;
     end else begin
       in_ctrl <= xbo_ctrl;
+      for (int lane = 0; lane < 3; lane++) begin
+        in_first[lane] <= xbo_ctrl[8*lane + CTRL_FIRST];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_first[lane] = in_ctrl[8*lane + CTRL_VALID] && in_first[lane];
     end
   end
 
@@ -51,17 +66,31 @@ module eg #(
     in_data <= xbo_data;
   end
 
+  // Settings, registered on our side
+  logic [TRAFFIC_CLASSES-1:0]       preempt_class;
+  logic [TRAFFIC_CLASSES-1:0]       cqf_enable;
+  logic [TRAFFIC_CLASSES-1:0]       cut_class;
+  logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu;
+  logic [TRAFFIC_CLASSES-1:0][6:0]  class_pages;
+
+  always_ff @(posedge clk) begin
+    for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+      preempt_class[class_index] <= cfg_preempt_class[class_index];
+      cqf_enable[class_index] <= cfg_cqf_enable[class_index];
+      cut_class[class_index] <= !cfg_preempt_class[class_index] && !cfg_cqf_enable[class_index];
+      max_sdu[class_index] <= cfg_max_sdu[11*class_index +: 11];
+      class_pages[class_index] <= cfg_class_pages[7*class_index +: 7];
+    end
+  end
+
   // Write side
   logic [2:0]       write_valid;
   logic [2:0][1:0]  write_bank;
   logic [2:0][7:0]  write_row;
   logic             desc_valid;
-  logic [2:0]       desc_class;
+  logic [CLASS_BITS-1:0] desc_class;
   logic [1:0]       desc_start;
   logic             desc_alloc;
-  logic             cut_desc_valid;
-  logic [1:0]       cut_desc_lane;
-  logic [2:0]       cut_desc_class;
   logic [5:0]       prefetch_request;
   logic [5:0][5:0]  prefetch_page;
   logic [5:0]       prefetch_grant;
@@ -70,7 +99,7 @@ module eg #(
   logic             event_valid;
   logic [2:0]       event_type;
   logic [5:0]       event_frame;
-  logic [2:0]       event_class;
+  logic [CLASS_BITS-1:0] event_class;
   logic [10:0]      event_length;
   logic             event_error;
   logic [3:0]       event_pages;
@@ -78,13 +107,12 @@ module eg #(
   logic [5:0]       event_return_page;
   logic [5:0]       live_valid;
   logic [5:0][5:0]  live_frame;
-  logic [5:0][7:0]  live_arrived;
-  logic [5:0][7:0]  live_committed;
+  logic [5:0][7:0]  live_limit;
   logic [5:0]       ended_valid;
   logic [5:0][5:0]  ended_frame;
   logic [5:0][10:0] ended_length;
   logic [5:0]       ended_error;
-  logic [5:0][1:0]  ended_age;
+  logic [5:0][7:0]  ended_limit;
   logic             bypass_offer;
   logic             bypass_taken;
 
@@ -95,9 +123,8 @@ module eg #(
     .rst_n(rst_n),
     .in_data(in_data),
     .in_ctrl(in_ctrl),
-    .cfg_preempt_class(cfg_preempt_class),
-    .cfg_cqf_enable(cfg_cqf_enable),
-    .cfg_max_sdu(cfg_max_sdu),
+    .cut_class(cut_class),
+    .max_sdu(max_sdu),
     .bypass_taken(bypass_taken),
     .alloc_page(alloc_page),
     .alloc_valid(alloc_valid),
@@ -109,9 +136,6 @@ module eg #(
     .desc_class(desc_class),
     .desc_start(desc_start),
     .desc_alloc(desc_alloc),
-    .cut_desc_valid(cut_desc_valid),
-    .cut_desc_lane(cut_desc_lane),
-    .cut_desc_class(cut_desc_class),
     .prefetch_request(prefetch_request),
     .prefetch_page(prefetch_page),
     .event_valid(event_valid),
@@ -125,13 +149,12 @@ module eg #(
     .event_return_page(event_return_page),
     .live_valid(live_valid),
     .live_frame(live_frame),
-    .live_arrived(live_arrived),
-    .live_committed(live_committed),
+    .live_limit(live_limit),
     .ended_valid(ended_valid),
     .ended_frame(ended_frame),
     .ended_length(ended_length),
     .ended_error(ended_error),
-    .ended_age(ended_age)
+    .ended_limit(ended_limit)
   );
 
   // Page store and credits
@@ -139,17 +162,17 @@ module eg #(
   logic [63:0][1:0] frame_start;
   logic             release_express_valid;
   logic [5:0]       release_express_frame;
-  logic [2:0]       release_express_class;
+  logic [CLASS_BITS-1:0] release_express_class;
   logic [10:0]      release_express_length;
   logic             release_express_ack;
   logic             release_preempt_valid;
   logic [5:0]       release_preempt_frame;
-  logic [2:0]       release_preempt_class;
+  logic [CLASS_BITS-1:0] release_preempt_class;
   logic [10:0]      release_preempt_length;
   logic             release_preempt_ack;
   logic             drain_valid;
   logic [5:0]       drain_frame;
-  logic [2:0]       drain_class;
+  logic [CLASS_BITS-1:0] drain_class;
   logic [10:0]      drain_length;
   logic             drain_whole;
   logic             drain_ack;
@@ -159,8 +182,8 @@ module eg #(
   ) u_pages (
     .clk(clk),
     .rst_n(rst_n),
-    .cfg_preempt_class(cfg_preempt_class),
-    .cfg_class_pages(cfg_class_pages),
+    .preempt_class(preempt_class),
+    .class_pages(class_pages),
     .desc_valid(desc_valid),
     .desc_class(desc_class),
     .desc_start(desc_start),
@@ -169,7 +192,6 @@ module eg #(
     .prefetch_page(prefetch_page),
     .event_valid(event_valid),
     .event_type(event_type),
-    .event_frame(event_frame),
     .event_class(event_class),
     .event_pages(event_pages),
     .event_return(event_return),
@@ -202,60 +224,62 @@ module eg #(
   // The guard band test is registered with 7 ns of margin, which covers one cycle of a falling
   // close time, so the head valid only waits for gate bits. A saturated close time is taken in
   // the cycle itself, because it passes the longest frame only then.
-  logic [7:0][13:0] close_scaled;
-  logic [7:0]       gate_saturated;
-  logic [7:0]       bypass_pass;
+  logic [TRAFFIC_CLASSES-1:0][13:0] close_scaled;
+  logic [TRAFFIC_CLASSES-1:0]       gate_saturated;
+  logic [TRAFFIC_CLASSES-1:0]       bypass_pass;
+  logic [TRAFFIC_CLASSES-1:0]       bypass_gate;
 
   always_comb begin
-    for (int class_index = 0; class_index < 8; class_index++) begin
+    for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
       logic [10:0] close;
       close = gate_close_ns[11*class_index +: 11];
       close_scaled[class_index] = {1'b0, close, 2'b00} + {3'b000, close};
       gate_saturated[class_index] = gate_open[class_index] && close == 11'd1248;
+      bypass_gate[class_index] = gate_saturated[class_index] || (gate_open[class_index] && bypass_pass[class_index]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bypass_pass <= 8'd0;
+      bypass_pass <= '0;
     end else begin
-      for (int class_index = 0; class_index < 8; class_index++) begin
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
         bypass_pass[class_index] <= close_scaled[class_index]
-          >= {(12'(cfg_max_sdu[11*class_index +: 11]) + 12'd24), 2'b00} + 14'd35;
+          >= {(12'(max_sdu[class_index]) + 12'd24), 2'b00} + 14'd35;
       end
     end
   end
 
   // Class queues and selection
   logic             pick_express_valid;
-  logic [2:0]       pick_express_class;
+  logic [CLASS_BITS-1:0] pick_express_class;
   logic [5:0]       pick_express_frame;
   logic [10:0]      pick_express_length;
   logic             pick_express_cut;
   logic             pick_preempt_valid;
-  logic [2:0]       pick_preempt_class;
+  logic [CLASS_BITS-1:0] pick_preempt_class;
   logic [5:0]       pick_preempt_frame;
   logic [10:0]      pick_preempt_length;
   logic             dequeue_express_valid;
-  logic [2:0]       dequeue_express_class;
+  logic [CLASS_BITS-1:0] dequeue_express_class;
   logic             dequeue_preempt_valid;
-  logic [2:0]       dequeue_preempt_class;
+  logic [CLASS_BITS-1:0] dequeue_preempt_class;
   logic             pick_express_done;
   logic             pick_express_error;
   logic             cut_done;
-  logic [7:0]       class_ready;
-  logic [7:0][5:0]  class_head;
+  logic [TRAFFIC_CLASSES-1:0]      class_ready;
+  logic [TRAFFIC_CLASSES-1:0][5:0] class_head;
 
   eg_queues #(
     .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
   ) u_queues (
     .clk(clk),
     .rst_n(rst_n),
-    .cfg_preempt_class(cfg_preempt_class),
-    .cfg_cqf_enable(cfg_cqf_enable),
+    .preempt_class(preempt_class),
+    .cqf_enable(cqf_enable),
     .cfg_cqf_period(cfg_cqf_period),
-    .cfg_max_sdu(cfg_max_sdu),
-    .gate_open(gate_open),
+    .max_sdu(max_sdu),
+    .gate_open(gate_open[TRAFFIC_CLASSES-1:0]),
     .gate_saturated(gate_saturated),
     .close_scaled(close_scaled),
     .event_valid(event_valid),
@@ -318,7 +342,7 @@ module eg #(
   logic             preempt_grant;
   logic             preempt_return;
   logic             preempt_flush;
-  logic             preempt_idle;
+  logic             unused_preempt_idle;
   logic [2:0]       return_valid;
   logic [2:0]       return_express;
   logic [2:0][1:0]  return_bank;
@@ -331,7 +355,8 @@ module eg #(
   assign preempt_return = return_valid[2] && !return_express[2] && !preempt_flush;
 
   eg_prefetch #(
-    .EXPRESS(1'b1)
+    .EXPRESS(1'b1),
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
   ) u_express (
     .clk(clk),
     .rst_n(rst_n),
@@ -345,21 +370,20 @@ module eg #(
     .pick_error(pick_express_error),
     .class_ready(class_ready),
     .class_head(class_head),
-    .cfg_max_sdu(cfg_max_sdu),
-    .gate_open(gate_open),
+    .max_sdu(max_sdu),
+    .gate_open(gate_open[TRAFFIC_CLASSES-1:0]),
     .gate_saturated(gate_saturated),
     .close_scaled(close_scaled),
     .next_page(next_page),
     .frame_start(frame_start),
     .live_valid(live_valid),
     .live_frame(live_frame),
-    .live_arrived(live_arrived),
-    .live_committed(live_committed),
+    .live_limit(live_limit),
     .ended_valid(ended_valid),
     .ended_frame(ended_frame),
     .ended_length(ended_length),
     .ended_error(ended_error),
-    .ended_age(ended_age),
+    .ended_limit(ended_limit),
     .done_valid(cut_done),
     .done_frame(event_frame),
     .done_length(event_length),
@@ -391,7 +415,8 @@ module eg #(
   );
 
   eg_prefetch #(
-    .EXPRESS(1'b0)
+    .EXPRESS(1'b0),
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
   ) u_preempt (
     .clk(clk),
     .rst_n(rst_n),
@@ -405,21 +430,20 @@ module eg #(
     .pick_error(1'b0),
     .class_ready(class_ready),
     .class_head(class_head),
-    .cfg_max_sdu(cfg_max_sdu),
-    .gate_open(gate_open),
+    .max_sdu(max_sdu),
+    .gate_open(gate_open[TRAFFIC_CLASSES-1:0]),
     .gate_saturated(gate_saturated),
     .close_scaled(close_scaled),
     .next_page(next_page),
     .frame_start(frame_start),
     .live_valid(6'd0),
     .live_frame(live_frame),
-    .live_arrived(live_arrived),
-    .live_committed(live_committed),
+    .live_limit(live_limit),
     .ended_valid(6'd0),
     .ended_frame(ended_frame),
     .ended_length(ended_length),
     .ended_error(ended_error),
-    .ended_age(ended_age),
+    .ended_limit(ended_limit),
     .done_valid(1'b0),
     .done_frame(event_frame),
     .done_length(event_length),
@@ -440,7 +464,7 @@ module eg #(
     .head_valid(eg_preempt_valid),
     .head_data(eg_preempt_data),
     .head_ctrl(eg_preempt_ctrl),
-    .idle(preempt_idle),
+    .idle(unused_preempt_idle),
     .flush(preempt_flush),
     .dequeue_valid(dequeue_preempt_valid),
     .dequeue_class(dequeue_preempt_class),
@@ -509,17 +533,22 @@ module eg #(
   logic [3:0][7:0]   ram_addr;
   logic [3:0][63:0]  ram_wdata;
 
+  // A bank also hears of every word that may be written to it, which is known before the word's
+  // write decision, so that its forced write does not wait for that decision.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [2:0] bank_write_valid;
+    logic [2:0] bank_write_maybe;
 
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       assign bank_write_valid[lane] = write_valid[lane] && write_bank[lane] == 2'(bank);
+      assign bank_write_maybe[lane] = in_ctrl[8*lane + CTRL_VALID] && write_bank[lane] == 2'(bank);
     end
 
     eg_bank u_bank (
       .clk(clk),
       .rst_n(rst_n),
       .write_valid(bank_write_valid),
+      .write_maybe(bank_write_maybe),
       .write_row(write_row),
       .write_data(in_data),
       .read_valid(read_valid && read_bank == 2'(bank)),
@@ -569,14 +598,29 @@ module eg #(
   );
 
   // Bypass offer
+  // Each lane judges its own descriptor, so the offer waits only for the gate bits of its class.
   // The check for other express traffic uses last cycle's selection, to keep the pop path short.
+  logic [2:0]  lane_offer;
   logic        express_waiting;
+  logic [2:0]  lane_select;
   logic [63:0] lane_data;
   logic [7:0]  lane_ctrl;
+  logic [1:0]  cut_lane;
 
-  assign bypass_offer = cut_desc_valid && express_idle && !bypass_active && !express_waiting
-                     && (gate_saturated[cut_desc_class]
-                         || (gate_open[cut_desc_class] && bypass_pass[cut_desc_class]));
+  always_comb begin
+    cut_lane = 2'd0;
+    for (int lane = 0; lane < 3; lane++) begin
+      logic [CLASS_BITS-1:0] lane_class;
+      lane_class = in_data[64*lane + DESC_CLASS_LSB +: CLASS_BITS];
+      lane_offer[lane] = lane_first[lane] && in_ctrl[8*lane + CTRL_EXPRESS] && !in_data[64*lane + DESC_QUEUED]
+                      && cut_class[lane_class] && bypass_gate[lane_class];
+      if (lane_first[lane]) begin
+        cut_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign bypass_offer = lane_offer != 3'd0 && express_idle && !bypass_active && !express_waiting;
   assign bypass_taken = bypass_offer && tx_express_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -588,7 +632,7 @@ module eg #(
       express_waiting <= pick_express_valid;
       if (bypass_taken) begin
         bypass_active <= 1'b1;
-        bypass_lane <= cut_desc_lane;
+        bypass_lane <= cut_lane;
       end else if (bypass_active && tx_express_pop && eg_express_ctrl[CTRL_LAST]) begin
         bypass_active <= 1'b0;
       end
@@ -596,33 +640,31 @@ module eg #(
   end
 
   // Express channel head
+  // While the channel is idle it shows the lane of this cycle's descriptor, and the valid bit alone
+  // says whether that is an offer, so the data select does not wait for the offer.
   always_comb begin
-    logic [1:0] lane;
-    lane = bypass_active ? bypass_lane : cut_desc_lane;
-    case (lane)
-      2'd0: begin
-        lane_data = in_data[63:0];
-        lane_ctrl = in_ctrl[7:0];
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_select[lane] = bypass_active ? bypass_lane == 2'(lane) : lane_first[lane];
+    end
+    lane_data = 64'd0;
+    lane_ctrl = 8'd0;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (lane_select[lane]) begin
+        lane_data = lane_data | in_data[64*lane +: 64];
+        lane_ctrl = lane_ctrl | in_ctrl[8*lane +: 8];
       end
-      2'd1: begin
-        lane_data = in_data[127:64];
-        lane_ctrl = in_ctrl[15:8];
-      end
-      default: begin
-        lane_data = in_data[191:128];
-        lane_ctrl = in_ctrl[23:16];
-      end
-    endcase
+    end
     if (bypass_active) begin
       eg_express_valid = lane_ctrl[CTRL_VALID] && lane_ctrl[CTRL_EXPRESS];
-      eg_express_data = lane_data;
-      eg_express_ctrl = lane_ctrl;
     end else if (bypass_offer) begin
       eg_express_valid = 1'b1;
+    end else begin
+      eg_express_valid = express_head_valid;
+    end
+    if (bypass_active || express_idle) begin
       eg_express_data = lane_data;
       eg_express_ctrl = lane_ctrl;
     end else begin
-      eg_express_valid = express_head_valid;
       eg_express_data = express_head_data;
       eg_express_ctrl = express_head_ctrl;
     end

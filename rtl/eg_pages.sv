@@ -3,36 +3,36 @@
 // first page, one page a cycle, and the next release waits until the walk is done.
 // One page is allocated a cycle, descriptors first.
 module eg_pages #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 8,
+  localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [7:0]        cfg_preempt_class,
-  input  logic [55:0]       cfg_class_pages,
+  input  logic [TRAFFIC_CLASSES-1:0]      preempt_class,
+  input  logic [TRAFFIC_CLASSES-1:0][6:0] class_pages,
   input  logic              desc_valid,
-  input  logic [2:0]        desc_class,
+  input  logic [CLASS_BITS-1:0] desc_class,
   input  logic [1:0]        desc_start,
   input  logic              desc_alloc,
   input  logic [5:0]        prefetch_request,
   input  logic [5:0][5:0]   prefetch_page,
   input  logic              event_valid,
   input  logic [2:0]        event_type,
-  input  logic [5:0]        event_frame,
-  input  logic [2:0]        event_class,
+  input  logic [CLASS_BITS-1:0] event_class,
   input  logic [3:0]        event_pages,
   input  logic              event_return,
   input  logic [5:0]        event_return_page,
   input  logic              release_express_valid,
   input  logic [5:0]        release_express_frame,
-  input  logic [2:0]        release_express_class,
+  input  logic [CLASS_BITS-1:0] release_express_class,
   input  logic [10:0]       release_express_length,
   input  logic              release_preempt_valid,
   input  logic [5:0]        release_preempt_frame,
-  input  logic [2:0]        release_preempt_class,
+  input  logic [CLASS_BITS-1:0] release_preempt_class,
   input  logic [10:0]       release_preempt_length,
   input  logic              drain_valid,
   input  logic [5:0]        drain_frame,
-  input  logic [2:0]        drain_class,
+  input  logic [CLASS_BITS-1:0] drain_class,
   input  logic [10:0]       drain_length,
   input  logic              drain_whole,
   output logic              release_express_ack,
@@ -68,25 +68,27 @@ module eg_pages #(
   logic             event_whole;
   logic             release_valid;
   logic [5:0]       release_frame;
-  logic [2:0]       release_class;
-  logic [10:0]      release_length;
+  logic [CLASS_BITS-1:0] release_class;
   logic [3:0]       release_pages;
   logic             release_whole;
   logic [63:0]      free_next;
+  logic [63:0]      alloc_mask;
+  logic [63:0]      candidates;
+  logic [63:0]      first_mask;
   logic [5:0]       first_free;
   logic             first_free_valid;
   logic [3:0]       event_kept;
   logic [3:0]       event_unreserve;
   logic [3:0]       pages_freed;
   logic             count_desc;
-  logic [2:0]       count_desc_class;
+  logic [CLASS_BITS-1:0] count_desc_class;
   logic             count_allocate;
   logic             count_end;
-  logic [2:0]       count_end_class;
+  logic [CLASS_BITS-1:0] count_end_class;
   logic [3:0]       count_end_kept;
   logic [3:0]       count_unreserve;
   logic             count_release;
-  logic [2:0]       count_release_class;
+  logic [CLASS_BITS-1:0] count_release_class;
   logic [3:0]       count_release_pages;
   logic [3:0]       count_freed;
   logic             room;
@@ -112,6 +114,19 @@ module eg_pages #(
     end
   end
 
+  // Pages of a frame, for each source ahead of the choice
+  function automatic logic [3:0] frame_pages(input logic [10:0] length, input logic [1:0] start);
+    frame_pages = 4'((12'(length) + 12'd135 + {7'd0, start, 3'd0}) >> 7);
+  endfunction
+
+  logic [3:0] express_pages;
+  logic [3:0] preempt_pages;
+  logic [3:0] drain_pages;
+
+  assign express_pages = frame_pages(release_express_length, frame_start[release_express_frame]);
+  assign preempt_pages = frame_pages(release_preempt_length, frame_start[release_preempt_frame]);
+  assign drain_pages = frame_pages(drain_length, frame_start[drain_frame]);
+
   // Frame release
   // Sent frames go first, then dropped frames and overruns from the drain.
   assign event_end = event_valid && event_type != EVENT_LINK_CUT;
@@ -125,32 +140,29 @@ module eg_pages #(
     release_whole = 1'b0;
     release_frame = release_express_frame;
     release_class = release_express_class;
-    release_length = release_express_length;
+    release_pages = express_pages;
     if (walk_busy) begin
       release_valid = 1'b0;
     end else if (release_express_valid) begin
       release_express_ack = 1'b1;
       release_frame = release_express_frame;
       release_class = release_express_class;
-      release_length = release_express_length;
+      release_pages = express_pages;
     end else if (release_preempt_valid) begin
       release_preempt_ack = 1'b1;
       release_frame = release_preempt_frame;
       release_class = release_preempt_class;
-      release_length = release_preempt_length;
+      release_pages = preempt_pages;
     end else if (drain_valid) begin
       drain_ack = 1'b1;
       release_whole = drain_whole;
       release_frame = drain_frame;
       release_class = drain_class;
-      release_length = drain_length;
+      release_pages = drain_pages;
     end else begin
       release_valid = 1'b0;
     end
   end
-
-  // Pages of a frame
-  assign release_pages = 4'((12'(release_length) + 12'd135 + {7'd0, frame_start[release_frame], 3'd0}) >> 7);
 
   // Chain walk
   logic [5:0] walk_from;
@@ -183,7 +195,7 @@ module eg_pages #(
       free_next[walk_page] = 1'b1;
     end
     if (allocate) begin
-      free_next[alloc_page] = 1'b0;
+      free_next = free_next & ~alloc_mask;
     end
     if (event_end && event_return) begin
       free_next[event_return_page] = 1'b1;
@@ -192,30 +204,31 @@ module eg_pages #(
 
   // Next page to hand out
   // It is found from registers only, so a page freed in this cycle is handed out a cycle later.
+  // The page on offer is also held as a one-hot mask, which keeps a decoder out of the search.
+  assign candidates = page_free & ~alloc_mask;
+  assign first_mask = candidates & (~candidates + 64'd1);
+  assign first_free_valid = candidates != 64'd0;
+
   always_comb begin
-    logic [63:0] candidates;
-    candidates = page_free;
-    if (alloc_valid) begin
-      candidates[alloc_page] = 1'b0;
-    end
     first_free = 6'd0;
-    for (int index = 63; index >= 0; index--) begin
-      if (candidates[index]) begin
-        first_free = 6'(index);
+    for (int index = 0; index < 64; index++) begin
+      if (first_mask[index]) begin
+        first_free = first_free | 6'(index);
       end
     end
-    first_free_valid = candidates != 64'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_free <= '1;
       alloc_page <= 6'd0;
+      alloc_mask <= 64'd1;
       alloc_valid <= 1'b1;
     end else begin
       page_free <= free_next;
       if (allocate || !alloc_valid) begin
         alloc_page <= first_free;
+        alloc_mask <= first_mask;
         alloc_valid <= first_free_valid;
       end
     end
@@ -244,14 +257,14 @@ module eg_pages #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_desc <= 1'b0;
-      count_desc_class <= 3'd0;
+      count_desc_class <= '0;
       count_allocate <= 1'b0;
       count_end <= 1'b0;
-      count_end_class <= 3'd0;
+      count_end_class <= '0;
       count_end_kept <= 4'd0;
       count_unreserve <= 4'd0;
       count_release <= 1'b0;
-      count_release_class <= 3'd0;
+      count_release_class <= '0;
       count_release_pages <= 4'd0;
       count_freed <= 4'd0;
     end else begin
@@ -296,7 +309,7 @@ module eg_pages #(
           down = down + 7'(count_release_pages);
         end
         held[class_index] <= held[class_index] + up - down;
-        if (cfg_preempt_class[class_index]) begin
+        if (preempt_class[class_index]) begin
           preempt_delta_up = preempt_delta_up + up;
           preempt_delta_down = preempt_delta_down + down;
         end
@@ -308,22 +321,22 @@ module eg_pages #(
   // Credits
   assign room = {1'b0, free_count} >= {1'b0, reserved} + 8'(MAX_FRAME_PAGES);
 
+  logic [TRAFFIC_CLASSES-1:0] credit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xbo_credit <= 8'd0;
+      credit <= '0;
     end else begin
-      for (int class_index = 0; class_index < 8; class_index++) begin
-        if (class_index < TRAFFIC_CLASSES) begin
-          xbo_credit[class_index] <= room
-            && (!cfg_preempt_class[class_index]
-                || (held_preempt <= 7'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
-                    && 8'(held[class_index % TRAFFIC_CLASSES]) + 8'(MAX_FRAME_PAGES)
-                       <= 8'(cfg_class_pages[7*class_index +: 7])));
-        end else begin
-          xbo_credit[class_index] <= 1'b0;
-        end
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        credit[class_index] <= room
+          && (!preempt_class[class_index]
+              || (held_preempt <= 7'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
+                  && 8'(held[class_index]) + 8'(MAX_FRAME_PAGES) <= 8'(class_pages[class_index])));
       end
     end
   end
+
+  // Classes above the highest are never produced, so their credit stays low
+  assign xbo_credit = 8'(credit);
 
 endmodule

@@ -7,35 +7,36 @@
 // the selection moves to another frame.
 module eg_prefetch #(
   parameter logic EXPRESS = 1'b1,
-  parameter int   DEPTH = 8
+  parameter int   DEPTH = 8,
+  parameter int   TRAFFIC_CLASSES = 8,
+  localparam int  CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              hold,
   input  logic              pick_valid,
-  input  logic [2:0]        pick_class,
+  input  logic [CLASS_BITS-1:0] pick_class,
   input  logic [5:0]        pick_frame,
   input  logic [10:0]       pick_length,
   input  logic              pick_cut,
   input  logic              pick_done,
   input  logic              pick_error,
-  input  logic [7:0]        class_ready,
-  input  logic [7:0][5:0]   class_head,
-  input  logic [87:0]       cfg_max_sdu,
-  input  logic [7:0]        gate_open,
-  input  logic [7:0]        gate_saturated,
-  input  logic [7:0][13:0]  close_scaled,
+  input  logic [TRAFFIC_CLASSES-1:0]       class_ready,
+  input  logic [TRAFFIC_CLASSES-1:0][5:0]  class_head,
+  input  logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu,
+  input  logic [TRAFFIC_CLASSES-1:0]       gate_open,
+  input  logic [TRAFFIC_CLASSES-1:0]       gate_saturated,
+  input  logic [TRAFFIC_CLASSES-1:0][13:0] close_scaled,
   input  logic [63:0][5:0]  next_page,
   input  logic [63:0][1:0]  frame_start,
   input  logic [5:0]        live_valid,
   input  logic [5:0][5:0]   live_frame,
-  input  logic [5:0][7:0]   live_arrived,
-  input  logic [5:0][7:0]   live_committed,
+  input  logic [5:0][7:0]   live_limit,
   input  logic [5:0]        ended_valid,
   input  logic [5:0][5:0]   ended_frame,
   input  logic [5:0][10:0]  ended_length,
   input  logic [5:0]        ended_error,
-  input  logic [5:0][1:0]   ended_age,
+  input  logic [5:0][7:0]   ended_limit,
   input  logic              done_valid,
   input  logic [5:0]        done_frame,
   input  logic [10:0]       done_length,
@@ -59,10 +60,10 @@ module eg_prefetch #(
   output logic              idle,
   output logic              flush,
   output logic              dequeue_valid,
-  output logic [2:0]        dequeue_class,
+  output logic [CLASS_BITS-1:0] dequeue_class,
   output logic              release_valid,
   output logic [5:0]        release_frame,
-  output logic [2:0]        release_class,
+  output logic [CLASS_BITS-1:0] release_class,
   output logic [10:0]       release_length
 );
 
@@ -75,7 +76,7 @@ module eg_prefetch #(
   localparam int RING = DEPTH - 1;
 
   logic [1:0]        state;
-  logic [2:0]        frame_class;
+  logic [CLASS_BITS-1:0] frame_class;
   logic [5:0]        frame;
   logic [5:0]        page;
   logic [3:0]        offset;
@@ -102,12 +103,12 @@ module eg_prefetch #(
 
   logic [7:0]        limit;
   logic [7:0]        limit_before;
-  logic [7:0]        live_limit;
+  logic [7:0]        live_frame_limit;
   logic              live_match;
   logic              ended_match;
   logic [10:0]       ended_frame_length;
   logic              ended_frame_error;
-  logic [1:0]        ended_frame_age;
+  logic [7:0]        ended_frame_limit;
   logic              still_picked;
   logic              ready;
   logic              reads_done;
@@ -116,7 +117,7 @@ module eg_prefetch #(
   logic              draining;
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
-  logic [2:0]        drain_class;
+  logic [CLASS_BITS-1:0] drain_class;
   logic [10:0]       drain_length;
   logic              withdraw;
   logic              class_ok;
@@ -130,39 +131,39 @@ module eg_prefetch #(
   logic              take_last;
   logic              popped;
   logic [63:0]       push_data;
-  logic [10:0]       last_bytes;
+  logic [TRAFFIC_CLASSES-1:0][1:0] class_start;
+  logic [2:0]        last_bytes;
 
   // Read limit
   always_comb begin
     live_match = 1'b0;
-    live_limit = 8'd0;
+    live_frame_limit = 8'd0;
     for (int writer = 0; writer < 6; writer++) begin
       if (live_valid[writer] && live_frame[writer] == frame) begin
         live_match = 1'b1;
-        live_limit = (live_committed[writer] < live_arrived[writer]) ? live_committed[writer]
-                                                                      : live_arrived[writer] - 8'd1;
+        live_frame_limit = live_limit[writer];
       end
     end
     ended_match = 1'b0;
     ended_frame_length = 11'd0;
     ended_frame_error = 1'b0;
-    ended_frame_age = 2'd0;
+    ended_frame_limit = 8'd0;
     for (int writer = 0; writer < 6; writer++) begin
       if (ended_valid[writer] && ended_frame[writer] == frame) begin
         ended_match = 1'b1;
         ended_frame_length = ended_length[writer];
         ended_frame_error = ended_error[writer];
-        ended_frame_age = ended_age[writer];
+        ended_frame_limit = ended_limit[writer];
       end
     end
-    // The last three words of an ended frame commit one a cycle. The ended length is used
-    // even before it is copied, so the limit does not drop in the cycle after the last word.
+    // The last three words of an ended frame commit one a cycle. The ended limit is used
+    // even before the length is copied, so the limit does not drop in the cycle after the last word.
     if (ended_match) begin
-      limit = 8'((12'(ended_frame_length) + 12'd7) >> 3) - 8'd2 + 8'(ended_frame_age);
+      limit = ended_frame_limit;
     end else if (known) begin
       limit = total;
     end else if (live_match) begin
-      limit = live_limit;
+      limit = live_frame_limit;
     end else begin
       limit = 8'd0;
     end
@@ -175,7 +176,7 @@ module eg_prefetch #(
   assign total = 8'd1 + 8'((12'(length) + 12'd7) >> 3);
   assign read_bank = offset[1:0];
   assign read_row = {page, offset[3:2]};
-  assign last_bytes = length - 11'd1;
+  assign last_bytes = length[2:0] - 3'd1;
 
   always_comb begin
     read_ctrl = 8'd0;
@@ -184,7 +185,7 @@ module eg_prefetch #(
     read_ctrl[CTRL_FIRST] = index == 8'd0;
     if (known && index == total - 8'd1) begin
       read_ctrl[CTRL_LAST] = 1'b1;
-      read_ctrl[CTRL_BYTES +: 3] = last_bytes[2:0];
+      read_ctrl[CTRL_BYTES +: 3] = last_bytes;
       read_ctrl[CTRL_ERROR] = error;
     end
   end
@@ -196,7 +197,7 @@ module eg_prefetch #(
   // head valid only waits for single gate bits and registers.
   assign still_picked = pick_valid && pick_class == frame_class && pick_frame == frame;
   assign complete = known && index == total && credit == fill;
-  assign guard_length = cut ? cfg_max_sdu[11*frame_class +: 11] : length;
+  assign guard_length = cut ? max_sdu[frame_class] : length;
   assign guard_needed = {(12'(guard_length) + 12'd24), 2'b00} + 14'd35;
   assign class_ok = class_ready[frame_class] && class_head[frame_class] == frame
                  && ((gate_open[frame_class] && guard)
@@ -219,6 +220,13 @@ module eg_prefetch #(
   assign accept = pick_valid && !hold
                && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == 3'd7));
 
+  // Start offset of each class head, so that the pick only chooses among them
+  always_comb begin
+    for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+      class_start[class_index] = frame_start[class_head[class_index]];
+    end
+  end
+
   // Length patch
   always_comb begin
     push_data = return_data;
@@ -233,9 +241,9 @@ module eg_prefetch #(
       draining <= 1'b0;
       settle <= 3'd0;
       drain_frame <= 6'd0;
-      drain_class <= 3'd0;
+      drain_class <= '0;
       drain_length <= 11'd0;
-      frame_class <= 3'd0;
+      frame_class <= '0;
       frame <= 6'd0;
       page <= 6'd0;
       offset <= 4'd0;
@@ -248,7 +256,7 @@ module eg_prefetch #(
       fill <= '0;
       release_valid <= 1'b0;
       release_frame <= 6'd0;
-      release_class <= 3'd0;
+      release_class <= '0;
       release_length <= 11'd0;
       ready <= 1'b0;
       withdraw <= 1'b0;
@@ -256,7 +264,7 @@ module eg_prefetch #(
       guard_short <= 1'b0;
       limit_before <= 8'd0;
       dequeue_valid <= 1'b0;
-      dequeue_class <= 3'd0;
+      dequeue_class <= '0;
     end else begin
       dequeue_valid <= popped;
       if (popped) begin
@@ -337,7 +345,7 @@ module eg_prefetch #(
         frame_class <= pick_class;
         frame <= pick_frame;
         page <= pick_frame;
-        offset <= {2'b00, frame_start[pick_frame]};
+        offset <= {2'b00, class_start[pick_class]};
         index <= 8'd0;
         cut <= pick_cut;
         if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin

@@ -4,51 +4,53 @@
 // in the old sending queue and drop them one at a time from its head. Dropped and
 // bypassed frames wait in one more queue until their pages are freed.
 module eg_queues #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 8,
+  localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [7:0]        cfg_preempt_class,
-  input  logic [7:0]        cfg_cqf_enable,
+  input  logic [TRAFFIC_CLASSES-1:0]       preempt_class,
+  input  logic [TRAFFIC_CLASSES-1:0]       cqf_enable,
   input  logic [31:0]       cfg_cqf_period,
-  input  logic [87:0]       cfg_max_sdu,
-  input  logic [7:0]        gate_open,
-  input  logic [7:0]        gate_saturated,
-  input  logic [7:0][13:0]  close_scaled,
+  input  logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu,
+  input  logic [TRAFFIC_CLASSES-1:0]       gate_open,
+  input  logic [TRAFFIC_CLASSES-1:0]       gate_saturated,
+  input  logic [TRAFFIC_CLASSES-1:0][13:0] close_scaled,
   input  logic              event_valid,
   input  logic [2:0]        event_type,
   input  logic [5:0]        event_frame,
-  input  logic [2:0]        event_class,
+  input  logic [CLASS_BITS-1:0] event_class,
   input  logic [10:0]       event_length,
   input  logic              event_error,
   input  logic [3:0]        event_pages,
   input  logic              pop_express_valid,
-  input  logic [2:0]        pop_express_class,
+  input  logic [CLASS_BITS-1:0] pop_express_class,
   input  logic              pop_preempt_valid,
-  input  logic [2:0]        pop_preempt_class,
+  input  logic [CLASS_BITS-1:0] pop_preempt_class,
   input  logic              drain_ack,
   output logic              pick_express_valid,
-  output logic [2:0]        pick_express_class,
+  output logic [CLASS_BITS-1:0] pick_express_class,
   output logic [5:0]        pick_express_frame,
   output logic [10:0]       pick_express_length,
   output logic              pick_express_cut,
   output logic              pick_express_done,
   output logic              pick_express_error,
   output logic              pick_preempt_valid,
-  output logic [2:0]        pick_preempt_class,
+  output logic [CLASS_BITS-1:0] pick_preempt_class,
   output logic [5:0]        pick_preempt_frame,
   output logic [10:0]       pick_preempt_length,
-  output logic [7:0]        class_ready,
-  output logic [7:0][5:0]   class_head,
+  output logic [TRAFFIC_CLASSES-1:0]      class_ready,
+  output logic [TRAFFIC_CLASSES-1:0][5:0] class_head,
   output logic              drain_valid,
   output logic [5:0]        drain_frame,
-  output logic [2:0]        drain_class,
+  output logic [CLASS_BITS-1:0] drain_class,
   output logic [10:0]       drain_length,
   output logic              drain_whole
 );
 
+  // Queue 2k + r is role r of class k, and the last one holds frames to be freed whole
   localparam int QUEUES = 2 * TRAFFIC_CLASSES + 1;
-  localparam int QUEUE_BITS = 5;
+  localparam int QUEUE_BITS = $clog2(QUEUES);
   localparam logic [QUEUE_BITS-1:0] DROP_QUEUE = QUEUE_BITS'(2 * TRAFFIC_CLASSES);
 
   localparam logic [2:0] EVENT_LINK_CUT = 3'd0;
@@ -110,8 +112,9 @@ module eg_queues #(
   logic [TRAFFIC_CLASSES-1:0] eligible;
   logic [TRAFFIC_CLASSES-1:0] eligible_before;
   logic [TRAFFIC_CLASSES-1:0][QUEUE_BITS-1:0] send_queue;
+  logic [CLASS_BITS:0]     pick_express_queue;
 
-  function automatic logic [QUEUE_BITS-1:0] queue_of(input logic [2:0] class_index, input logic second);
+  function automatic logic [QUEUE_BITS-1:0] queue_of(input logic [CLASS_BITS-1:0] class_index, input logic second);
     queue_of = QUEUE_BITS'({class_index, second});
   endfunction
 
@@ -120,7 +123,7 @@ module eg_queues #(
   assign link = event_valid && (event_type == EVENT_LINK_CUT || event_type == EVENT_STORED || link_drop);
   assign link_cut = event_type == EVENT_LINK_CUT;
   assign link_queue = link_drop ? DROP_QUEUE
-                    : queue_of(event_class, event_type == EVENT_STORED && cfg_cqf_enable[event_class] && !role);
+                    : queue_of(event_class, event_type == EVENT_STORED && cqf_enable[event_class] && !role);
 
   // Pops
   // The express channel goes first, then the preemptable one, then overrun drops.
@@ -143,7 +146,7 @@ module eg_queues #(
   assign drain_valid = drain_found && !express_pending && !preempt_pending
                     && !(refresh_valid && refresh_queue == drain_queue);
   assign drain_frame = head[drain_queue];
-  assign drain_class = drain_queue[3:1];
+  assign drain_class = drain_queue[CLASS_BITS:1];
   assign drain_length = head_length[drain_queue];
 
   assign pop = serve_express || serve_preempt || drain_ack;
@@ -185,7 +188,6 @@ module eg_queues #(
 
   // Queue registers
   assign pop_linked = link && link_queue == pop_queue && single[pop_queue];
-  assign refresh_frame = head[refresh_queue];
   assign refresh_snoop = cut_done && event_frame == refresh_frame;
   assign cut_done = event_valid && event_type == EVENT_CUT_DONE;
   assign cut_done_queue = queue_of(event_class, 1'b0);
@@ -203,6 +205,7 @@ module eg_queues #(
       head_error <= '0;
       refresh_valid <= 1'b0;
       refresh_queue <= '0;
+      refresh_frame <= '0;
       express_pending <= 1'b0;
       express_queue <= '0;
       preempt_pending <= 1'b0;
@@ -222,8 +225,10 @@ module eg_queues #(
       end
       assert (!(pop_express_valid && express_pending));
       assert (!(pop_preempt_valid && preempt_pending && !serve_preempt));
+      // The new head of a popped queue is kept aside, so its refresh needs no select of the queue
       refresh_valid <= pop && !single[pop_queue];
       refresh_queue <= pop_queue;
+      refresh_frame <= pop_next;
       for (int queue = 0; queue < QUEUES; queue++) begin
         if (link && 32'(link_queue) == queue) begin
           tail[queue] <= event_frame;
@@ -257,7 +262,7 @@ module eg_queues #(
         end
         // Frames popped by a channel are served before any drop, so the mark can end at the tail.
         if (queue < QUEUES - 1) begin
-          if (swap && cfg_cqf_enable[queue / 2] && (queue % 2) == 32'(role)) begin
+          if (swap && cqf_enable[queue / 2] && (queue % 2) == 32'(role)) begin
             doomed[queue] <= filled[queue] && !(pop && 32'(pop_queue) == queue && single[queue]);
             doomed_last[queue] <= tail[queue];
           end else if (pop && 32'(pop_queue) == queue && pop_frame == doomed_last[queue]) begin
@@ -303,24 +308,22 @@ module eg_queues #(
       logic [QUEUE_BITS-1:0] queue;
       logic [10:0] length;
       logic [13:0] needed;
-      queue = queue_of(3'(class_index), cfg_cqf_enable[class_index] && role);
+      queue = queue_of(CLASS_BITS'(class_index), cqf_enable[class_index] && role);
       send_queue[class_index] = queue;
-      length = head_cut[4'(queue)] ? cfg_max_sdu[11*class_index +: 11] : head_length[queue];
+      length = head_cut[queue[CLASS_BITS:0]] ? max_sdu[class_index] : head_length[queue];
       needed = {(12'(length) + 12'd24), 2'b00} + 14'd35;
       eligible[class_index] = filled[queue] && !doomed[queue] && gate_open[class_index]
                            && !(refresh_valid && refresh_queue == queue)
-                           && !(swap && cfg_cqf_enable[class_index])
+                           && !(swap && cqf_enable[class_index])
                            && (gate_saturated[class_index] || close_scaled[class_index] >= needed);
     end
   end
 
   always_comb begin
-    class_ready = 8'd0;
-    class_head = '0;
     for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
       class_ready[class_index] = filled[send_queue[class_index]] && !doomed[send_queue[class_index]]
                               && !(refresh_valid && refresh_queue == send_queue[class_index])
-                              && !(swap && cfg_cqf_enable[class_index]);
+                              && !(swap && cqf_enable[class_index]);
       class_head[class_index] = head[send_queue[class_index]];
     end
   end
@@ -336,26 +339,27 @@ module eg_queues #(
 
   always_comb begin
     pick_express_valid = 1'b0;
-    pick_express_class = 3'd0;
+    pick_express_class = '0;
     pick_preempt_valid = 1'b0;
-    pick_preempt_class = 3'd0;
+    pick_preempt_class = '0;
     for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
-      if (eligible_before[class_index] && !cfg_preempt_class[class_index]) begin
+      if (eligible_before[class_index] && !preempt_class[class_index]) begin
         pick_express_valid = 1'b1;
-        pick_express_class = 3'(class_index);
+        pick_express_class = CLASS_BITS'(class_index);
       end
-      if (eligible_before[class_index] && cfg_preempt_class[class_index]) begin
+      if (eligible_before[class_index] && preempt_class[class_index]) begin
         pick_preempt_valid = 1'b1;
-        pick_preempt_class = 3'(class_index);
+        pick_preempt_class = CLASS_BITS'(class_index);
       end
     end
   end
 
+  assign pick_express_queue = send_queue[pick_express_class][CLASS_BITS:0];
   assign pick_express_frame = head[send_queue[pick_express_class]];
   assign pick_express_length = head_length[send_queue[pick_express_class]];
-  assign pick_express_cut = head_cut[4'(send_queue[pick_express_class])];
-  assign pick_express_done = head_done[4'(send_queue[pick_express_class])];
-  assign pick_express_error = head_error[4'(send_queue[pick_express_class])];
+  assign pick_express_cut = head_cut[pick_express_queue];
+  assign pick_express_done = head_done[pick_express_queue];
+  assign pick_express_error = head_error[pick_express_queue];
   assign pick_preempt_frame = head[send_queue[pick_preempt_class]];
   assign pick_preempt_length = head_length[send_queue[pick_preempt_class]];
 

@@ -5,15 +5,15 @@
 // words. Frame ends are held per context and handed on one a cycle, reaching the
 // other units in the fourth cycle after the last word, when that word is in its bank.
 module eg_write #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 8,
+  localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic [191:0]      in_data,
   input  logic [23:0]       in_ctrl,
-  input  logic [7:0]        cfg_preempt_class,
-  input  logic [7:0]        cfg_cqf_enable,
-  input  logic [87:0]       cfg_max_sdu,
+  input  logic [TRAFFIC_CLASSES-1:0]       cut_class,
+  input  logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu,
   input  logic              bypass_taken,
   input  logic [5:0]        alloc_page,
   input  logic              alloc_valid,
@@ -22,18 +22,15 @@ module eg_write #(
   output logic [2:0][1:0]   write_bank,
   output logic [2:0][7:0]   write_row,
   output logic              desc_valid,
-  output logic [2:0]        desc_class,
+  output logic [CLASS_BITS-1:0] desc_class,
   output logic [1:0]        desc_start,
   output logic              desc_alloc,
-  output logic              cut_desc_valid,
-  output logic [1:0]        cut_desc_lane,
-  output logic [2:0]        cut_desc_class,
   output logic [5:0]        prefetch_request,
   output logic [5:0][5:0]   prefetch_page,
   output logic              event_valid,
   output logic [2:0]        event_type,
   output logic [5:0]        event_frame,
-  output logic [2:0]        event_class,
+  output logic [CLASS_BITS-1:0] event_class,
   output logic [10:0]       event_length,
   output logic              event_error,
   output logic [3:0]        event_pages,
@@ -41,13 +38,12 @@ module eg_write #(
   output logic [5:0]        event_return_page,
   output logic [5:0]        live_valid,
   output logic [5:0][5:0]   live_frame,
-  output logic [5:0][7:0]   live_arrived,
-  output logic [5:0][7:0]   live_committed,
+  output logic [5:0][7:0]   live_limit,
   output logic [5:0]        ended_valid,
   output logic [5:0][5:0]   ended_frame,
   output logic [5:0][10:0]  ended_length,
   output logic [5:0]        ended_error,
-  output logic [5:0][1:0]   ended_age
+  output logic [5:0][7:0]   ended_limit
 );
 
   import tsn_pkg::*;
@@ -67,7 +63,7 @@ module eg_write #(
   logic [5:0]       active;
   logic [5:0][1:0]  mode;
   logic [5:0]       cut;
-  logic [5:0][2:0]  frame_class;
+  logic [5:0][CLASS_BITS-1:0] frame_class;
   logic [5:0][5:0]  frame;
   logic [5:0][5:0]  page;
   logic [5:0][5:0]  next_page;
@@ -82,17 +78,18 @@ module eg_write #(
   logic [5:0]       end_valid;
   logic [5:0][2:0]  end_type;
   logic [5:0][5:0]  end_frame;
-  logic [5:0][2:0]  end_class;
+  logic [5:0][CLASS_BITS-1:0] end_class;
   logic [5:0][10:0] end_length;
   logic [5:0]       end_error;
   logic [5:0][3:0]  end_pages;
   logic [5:0]       end_return;
   logic [5:0][5:0]  end_return_page;
   logic [5:0][1:0]  end_age;
+  logic [5:0][7:0]  end_limit;
 
   logic             link_valid;
   logic [5:0]       link_frame;
-  logic [2:0]       link_class;
+  logic [CLASS_BITS-1:0] link_class;
 
   // Words of this cycle
   logic [5:0]       word_here;
@@ -148,15 +145,9 @@ module eg_write #(
     endcase
   end
 
-  assign desc_class = desc_data[DESC_CLASS_LSB +: 3];
+  assign desc_class = desc_data[DESC_CLASS_LSB +: CLASS_BITS];
   assign desc_start = lane_bank[desc_lane];
-  assign desc_cut = desc_express
-                 && !cfg_preempt_class[desc_class]
-                 && !cfg_cqf_enable[desc_class]
-                 && !desc_data[DESC_QUEUED];
-  assign cut_desc_valid = desc_valid && desc_cut && (32'(desc_class) < TRAFFIC_CLASSES);
-  assign cut_desc_lane = desc_lane;
-  assign cut_desc_class = desc_class;
+  assign desc_cut = desc_express && cut_class[desc_class] && !desc_data[DESC_QUEUED];
   // The descriptor is written even when the bypass takes it, so the pop only reaches registers.
   assign desc_alloc = desc_valid;
   assign desc_mode = alloc_valid ? MODE_STORE : MODE_DISCARD;
@@ -213,15 +204,28 @@ module eg_write #(
                                && pages[writer] < 4'(MAX_FRAME_PAGES)
                                && !word_first[writer] && !word_last[writer];
       prefetch_page[writer] = page[writer];
-      live_valid[writer] = active[writer] && mode[writer] == MODE_STORE && cut[writer];
-      live_frame[writer] = frame[writer];
-      live_arrived[writer] = words[writer];
-      if (since[writer] >= 3'd4) begin
-        live_committed[writer] = words[writer];
-      end else if (words[writer] > 8'(3'd4 - since[writer])) begin
-        live_committed[writer] = words[writer] - 8'(3'd4 - since[writer]);
-      end else begin
-        live_committed[writer] = 8'd0;
+    end
+  end
+
+  // Frames being cut through, and how far they may be read
+  // A word is in its bank four cycles after it arrived, and the last word that has arrived is
+  // held back until the frame ends. The copy is a cycle late, which only delays reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_valid <= '0;
+      live_frame <= '0;
+      live_limit <= '0;
+    end else begin
+      for (int writer = 0; writer < 6; writer++) begin
+        live_valid[writer] <= active[writer] && mode[writer] == MODE_STORE && cut[writer];
+        live_frame[writer] <= frame[writer];
+        if (since[writer] >= 3'd3) begin
+          live_limit[writer] <= words[writer] - 8'd1;
+        end else if (words[writer] > 8'(3'd4 - since[writer])) begin
+          live_limit[writer] <= words[writer] - 8'(3'd4 - since[writer]);
+        end else begin
+          live_limit[writer] <= 8'd0;
+        end
       end
     end
   end
@@ -330,6 +334,7 @@ module eg_write #(
       end_return <= '0;
       end_return_page <= '0;
       end_age <= '0;
+      end_limit <= '0;
       link_valid <= 1'b0;
       link_frame <= '0;
       link_class <= '0;
@@ -342,11 +347,13 @@ module eg_write #(
           end_valid[writer] <= 1'b0;
         end else if (end_valid[writer] && end_age[writer] != 2'd3) begin
           end_age[writer] <= end_age[writer] + 2'd1;
+          end_limit[writer] <= end_limit[writer] + 8'd1;
         end
         if (word_end[writer]) begin
           assert (!end_valid[writer] || serve[writer]);
           end_valid[writer] <= 1'b1;
           end_age[writer] <= 2'd0;
+          end_limit[writer] <= words[writer] - (word_stored[writer] ? 8'd2 : 8'd3);
           end_frame[writer] <= frame[writer];
           end_class[writer] <= frame_class[writer];
           end_length[writer] <= word_length[writer];
@@ -359,7 +366,7 @@ module eg_write #(
           end else if (cut[writer]) begin
             end_type[writer] <= EVENT_CUT_DONE;
           end else if (!word_stored[writer] || word_error[writer]
-                       || word_length[writer] > cfg_max_sdu[11*frame_class[writer] +: 11]) begin
+                       || word_length[writer] > max_sdu[frame_class[writer]]) begin
             end_type[writer] <= EVENT_DROP;
           end else begin
             end_type[writer] <= EVENT_STORED;
@@ -376,7 +383,7 @@ module eg_write #(
       ended_frame[writer] = end_frame[writer];
       ended_length[writer] = end_length[writer];
       ended_error[writer] = end_error[writer];
-      ended_age[writer] = end_age[writer];
+      ended_limit[writer] = end_limit[writer];
     end
   end
 

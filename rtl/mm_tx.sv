@@ -29,7 +29,7 @@ module mm_tx #(
 
   logic        start_allowed;
   logic        start_lane4;
-  logic        express_descriptor;
+  logic        ptp_express;
   logic        ptp_start;
   logic        data_express;
   logic        item_start;
@@ -44,6 +44,11 @@ module mm_tx #(
   logic        item_error;
   logic        item_truncated;
   logic        item_mcrc;
+  logic [3:2]  word_size;
+  logic        crc_update;
+  logic        crc_init;
+  logic        crc_restore;
+  logic        crc_save;
   logic [63:0] stage_word;
   logic [63:0] stage_corrected;
   logic [63:0] stage_change;
@@ -68,7 +73,7 @@ module mm_tx #(
     .cfg_max_sdu(cfg_max_sdu),
     .start_allowed(start_allowed),
     .start_lane4(start_lane4),
-    .express_descriptor(express_descriptor),
+    .ptp_express(ptp_express),
     .ptp_start(ptp_start),
     .data_express(data_express),
     .item_start(item_start),
@@ -83,6 +88,11 @@ module mm_tx #(
     .item_error(item_error),
     .item_truncated(item_truncated),
     .item_mcrc(item_mcrc),
+    .word_size(word_size),
+    .crc_update(crc_update),
+    .crc_init(crc_init),
+    .crc_restore(crc_restore),
+    .crc_save(crc_save),
     .tx_event(tx_event)
   );
 
@@ -90,7 +100,7 @@ module mm_tx #(
     .clk(clk),
     .rst_n(rst_n),
     .start(ptp_start),
-    .express_descriptor(express_descriptor),
+    .start_express(ptp_express),
     .data_express(data_express),
     .express_head(eg_express_data[47:0]),
     .preempt_head(eg_preempt_data[47:0]),
@@ -122,6 +132,11 @@ module mm_tx #(
     .item_error(item_error),
     .item_truncated(item_truncated),
     .item_mcrc(item_mcrc),
+    .word_size(word_size),
+    .crc_update(crc_update),
+    .crc_init(crc_init),
+    .crc_restore(crc_restore),
+    .crc_save(crc_save),
     .stage_word(stage_word),
     .stage_corrected(stage_corrected),
     .stage_change(stage_change),

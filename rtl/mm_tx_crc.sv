@@ -1,16 +1,19 @@
 // CRC-32 of the transmitted data bytes, with the context of the open preemptable frame
 //
-// The CRC runs over the stage word as it came from the channel, and the bits that the PTP
-// correction changes are added one word later through the matrix of two full words, which is
-// exact because the update is linear. A short last word gets its data share and its state share
-// side by side from registers in the cycle of its FCS.
+// The running CRC moves one cycle ahead of the stage, over each full word that enters it. A short
+// last word is taken in the stage, where the CRC still holds the words before it, from its data
+// share and its state share side by side. Their first four bytes are run on the way in, so the
+// stage only runs the last one to three bytes. The bits that the PTP correction changes are
+// known only in the stage, so they are added two words later through the matrix of three full
+// words, which is exact because the update is linear.
 module mm_tx_crc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [63:0] data,
-  input  logic [3:0]  bytes,
+  input  logic [3:2]  bytes,
+  input  logic [1:0]  stage_bytes,
   input  logic [63:0] change,
-  input  logic [63:0] increment,
+  input  logic [63:16] increment,
   input  logic        carry,
   input  logic        update,
   input  logic        init,
@@ -20,6 +23,12 @@ module mm_tx_crc (
 );
 
   logic [31:0] crc;
+  logic [31:0] crc_held;
+  logic [31:0] crc_next;
+  logic        took_init;
+  logic        took_restore;
+  logic        took_word;
+  logic        took_save;
   logic [31:0] saved_crc;
   logic [63:0] change_held;
   logic [63:16] increment_held;
@@ -48,7 +57,7 @@ module mm_tx_crc (
   endfunction
 
   // Rows of the update matrices, so that every output bit is one balanced XOR tree
-  function automatic logic [31:0] state_row(input int count, input int out_bit);
+  function automatic logic [31:0] state_row(input int count, input logic [4:0] out_bit);
     logic [31:0] row;
     logic [31:0] column;
     for (int in_bit = 0; in_bit < 32; in_bit++) begin
@@ -58,7 +67,7 @@ module mm_tx_crc (
     return row;
   endfunction
 
-  function automatic logic [63:0] data_row(input int count, input int out_bit);
+  function automatic logic [63:0] data_row(input int count, input logic [4:0] out_bit);
     logic [63:0] row;
     logic [31:0] column;
     for (int in_bit = 0; in_bit < 64; in_bit++) begin
@@ -68,12 +77,12 @@ module mm_tx_crc (
     return row;
   endfunction
 
-  // A change of the word before the last one, as seen after the last one
-  function automatic logic [63:0] correction_row(input int out_bit);
+  // A change of a word, as seen after the two words that follow it
+  function automatic logic [63:0] correction_row(input logic [4:0] out_bit);
     logic [63:0] row;
     logic [31:0] column;
     for (int in_bit = 0; in_bit < 64; in_bit++) begin
-      column = crc_bytes(crc_bytes(32'd0, 64'd1 << in_bit, 8), 64'd0, 8);
+      column = crc_bytes(crc_bytes(crc_bytes(32'd0, 64'd1 << in_bit, 8), 64'd0, 8), 64'd0, 8);
       row[in_bit] = column[out_bit];
     end
     return row;
@@ -81,11 +90,11 @@ module mm_tx_crc (
 
   // Full word, four bytes, one to three bytes, and the correction
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_matrix
-    localparam logic [31:0] FULL_STATE = state_row(8, out_bit);
-    localparam logic [63:0] FULL_DATA = data_row(8, out_bit);
-    localparam logic [31:0] FOUR_STATE = state_row(4, out_bit);
-    localparam logic [63:0] FOUR_DATA = data_row(4, out_bit);
-    localparam logic [63:0] CORRECTION = correction_row(out_bit);
+    localparam logic [31:0] FULL_STATE = state_row(8, 5'(out_bit));
+    localparam logic [63:0] FULL_DATA = data_row(8, 5'(out_bit));
+    localparam logic [31:0] FOUR_STATE = state_row(4, 5'(out_bit));
+    localparam logic [63:0] FOUR_DATA = data_row(4, 5'(out_bit));
+    localparam logic [63:0] CORRECTION = correction_row(5'(out_bit));
 
     assign crc_full[out_bit] = ^(crc & FULL_STATE) ^ ^(data & FULL_DATA);
     assign correction_term[out_bit] = ^(correction & CORRECTION);
@@ -93,33 +102,36 @@ module mm_tx_crc (
     assign state_four[out_bit] = ^(crc & FOUR_STATE);
 
     for (genvar count = 1; count < 4; count++) begin : g_count
-      localparam logic [31:0] STEP_STATE = state_row(count, out_bit);
-      localparam logic [63:0] STEP_DATA = data_row(count, out_bit);
+      localparam logic [31:0] STEP_STATE = state_row(count, 5'(out_bit));
+      localparam logic [63:0] STEP_DATA = data_row(count, 5'(out_bit));
 
       assign data_step[count][out_bit] = ^(data_after_four & STEP_STATE) ^ ^({32'd0, data_rest} & STEP_DATA);
       assign state_step[count][out_bit] = ^(state_after_four & STEP_STATE);
     end
   end
 
-  // Share of the data in a last word of zero to seven bytes
+  // Shares of the data and the state in a last word of zero to seven bytes
   // The update is linear, so data and state are taken apart and added at the end. Both run as
-  // four bytes or none, then up to three.
-  assign data_after_four = bytes[2] ? data_four : 32'd0;
-  assign data_rest = bytes[2] ? data[63:32] : data[31:0];
-  assign data_step[0] = data_after_four;
-  assign data_term = data_step[bytes[1:0]];
+  // four bytes or none on the way into the stage, then up to three in it. The CRC does not move
+  // over a short word, so it is the same in both cycles. An mCRC and the FCS after a full last
+  // word have no bytes, so they take the CRC as it stands.
+  always_ff @(posedge clk) begin
+    data_after_four <= bytes[2] ? data_four : 32'd0;
+    data_rest <= bytes[2] ? data[63:32] : data[31:0];
+    state_after_four <= bytes[2] ? state_four : crc;
+  end
 
-  // Share of the state
-  assign state_after_four = bytes[2] ? state_four : crc;
+  assign data_step[0] = data_after_four;
+  assign data_term = data_step[stage_bytes];
   assign state_step[0] = state_after_four;
-  assign state_term = state_step[bytes[1:0]];
+  assign state_term = state_step[stage_bytes];
 
   assign crc_last = state_term ^ data_term;
 
   // Bits changed by the correction, with the carry that the channel head gave the high part
   always_ff @(posedge clk) begin
     change_held <= change;
-    increment_held <= increment[63:16];
+    increment_held <= increment;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,22 +145,46 @@ module mm_tx_crc (
   assign correction = carry_held ? change_held ^ {increment_held, 16'd0} : change_held;
 
   // Running CRC and the context of the interrupted frame
-  // The correction is left out of the FCS when the short last word holds it or follows it. Only a
-  // frame under 60 bytes can end there, because the correction field ends three words or more
-  // before the last word of any longer frame.
+  // Only full words move it, because a short word always ends the frame or its fragment. The
+  // correction is left out of the FCS when the short last word comes less than three words after
+  // it. Only a frame under 60 bytes can end there, because the correction field ends three words
+  // or more before the last word of any longer frame.
+  // The next value is registered in every cycle beside the old one, and the choice between them
+  // a cycle later, so the late decisions of the selection only reach single flops.
   always_ff @(posedge clk) begin
-    if (init) begin
-      crc <= 32'hFFFFFFFF;
-    end else if (restore) begin
-      crc <= saved_crc;
-    end else if (update) begin
-      crc <= bytes[3] ? crc_full ^ correction_term : crc_last;
+    crc_next <= crc_full ^ correction_term;
+    crc_held <= crc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      took_init <= 1'b0;
+      took_restore <= 1'b0;
+      took_word <= 1'b0;
+      took_save <= 1'b0;
+    end else begin
+      took_init <= init;
+      took_restore <= restore;
+      took_word <= update && !save && bytes[3];
+      took_save <= save;
+    end
+  end
+
+  always_comb begin
+    if (took_init) begin
+      crc = 32'hFFFFFFFF;
+    end else if (took_restore) begin
+      crc = saved_crc;
+    end else if (took_word) begin
+      crc = crc_next;
+    end else begin
+      crc = crc_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (save) begin
-      saved_crc <= crc;
+    if (took_save) begin
+      saved_crc <= crc_held;
     end
   end
 

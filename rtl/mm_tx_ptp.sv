@@ -1,14 +1,16 @@
 // Residence-time correction of PTP event messages and their transmit timestamp
 //
 // We add (t_tx - t_rx) * NS_PER_CYCLE to the big-endian correction field, which spans two data
-// words. Both parts are summed in the look-ahead stage from its own register. The high part is
-// summed twice, with and without the carry of the low part, and that carry is taken from the
-// channel head by a compare against a registered threshold, so only the choice waits for the head.
+// words. The residence is taken from the descriptor in the cycle of its pop, and the multiply runs
+// in three registered steps until the field's first word reaches the stage. Both parts of the field
+// are summed in the look-ahead stage from its own register. The high part is summed twice, with and
+// without the carry of the low part, and that carry is taken from the channel head by a compare
+// against a registered threshold, so only the choice waits for the head.
 module mm_tx_ptp (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic        express_descriptor,
+  input  logic        start_express,
   input  logic        data_express,
   input  logic [47:0] express_head,
   input  logic [47:0] preempt_head,
@@ -24,46 +26,73 @@ module mm_tx_ptp (
 
   import tsn_pkg::*;
 
-  logic [36:0] descriptor;
-  logic [31:0] receive_cycles;
+  logic [31:0] cycles;
+  logic [31:0] cycles_ahead;
+  logic [23:0] ns_per_cycle;
+  logic [31:0] express_residence;
+  logic [31:0] preempt_residence;
+  logic        express_tagged;
+  logic        preempt_tagged;
+  logic        started_express;
   logic [31:0] residence;
-  logic [37:0] partial [4];
+  logic [35:0] partial [6];
+  logic [43:0] half [2];
   logic [55:0] product;
   logic [5:0]  phase;
   logic        vlan_tagged;
   logic        high_phase;
   logic        low_phase;
 
-  // Descriptor fields
-  assign descriptor = express_descriptor ? express_head[36:0] : preempt_head[36:0];
-
+  // Partition input and setting, registered on our side
+  // The count of a frame's Start cycle is ptp_cycles of its pop cycle plus 4, which is our copy
+  // plus 5. It is formed a cycle ahead as the copy plus 6, because the count moves by one a cycle.
   always_ff @(posedge clk) begin
-    if (start) begin
-      receive_cycles <= descriptor[DESC_CYCLES_LSB +: 32];
-      vlan_tagged <= descriptor[DESC_TAGGED];
+    cycles <= ptp_cycles;
+    cycles_ahead <= cycles + 32'd6;
+    ns_per_cycle <= cfg_ns_per_cycle;
+  end
+
+  // Residence in cycles, from the descriptor at each channel head
+  // Both heads are taken in every cycle, and the cycle after a pop picks the one that was popped,
+  // so the pop decision does not reach these registers.
+  always_ff @(posedge clk) begin
+    express_residence <= cycles_ahead - express_head[DESC_CYCLES_LSB +: 32];
+    preempt_residence <= cycles_ahead - preempt_head[DESC_CYCLES_LSB +: 32];
+    express_tagged <= express_head[DESC_TAGGED];
+    preempt_tagged <= preempt_head[DESC_TAGGED];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_express <= 1'b0;
+    end else begin
+      started_express <= start_express;
     end
   end
 
-  // Residence in cycles
-  // One cycle after the pop the Start is two cycles ahead, and ptp_cycles is two cycles late.
+  assign residence = started_express ? express_residence : preempt_residence;
+
   always_ff @(posedge clk) begin
     if (phase[0]) begin
-      residence <= ptp_cycles + 32'd3 - receive_cycles;
+      vlan_tagged <= started_express ? express_tagged : preempt_tagged;
     end
   end
 
-  // Multiply by slices of six multiplier bits
-  // The partial products are registered before their sum, so that no cycle holds a multiply
-  // and a wide add in series. The sum is taken once per frame, to keep the scale of one frame.
+  // Multiply by slices of four multiplier bits, then two halves, then the product
+  // Only the cycle after a pop feeds the right residence in, and the product is taken from it
+  // once per frame, which also keeps the scale of one frame.
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      partial[slice] <= residence * cfg_ns_per_cycle[6 * slice +: 6];
+    for (int slice = 0; slice < 6; slice++) begin
+      partial[slice] <= residence * ns_per_cycle[4 * slice +: 4];
+    end
+    for (int side = 0; side < 2; side++) begin
+      half[side] <= {8'd0, partial[3 * side]} + {4'd0, partial[3 * side + 1], 4'd0} + {partial[3 * side + 2], 8'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
-      product <= {18'd0, partial[0]} + {12'd0, partial[1], 6'd0} + {6'd0, partial[2], 12'd0} + {partial[3], 18'd0};
+      product <= {12'd0, half[0]} + {half[1], 12'd0};
     end
   end
 

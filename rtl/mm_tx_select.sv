@@ -6,7 +6,8 @@
 // cut, a preemptable frame is cut at a word boundary once its fragment is long enough and enough
 // of it remains, and a cut-through express frame is ended at its class's MAX_SDU.
 module mm_tx_select #(
-  parameter int TRAFFIC_CLASSES = 8
+  parameter int TRAFFIC_CLASSES = 8,
+  localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +24,7 @@ module mm_tx_select #(
   input  logic [87:0] cfg_max_sdu,
   input  logic        start_allowed,
   input  logic        start_lane4,
-  output logic        express_descriptor,
+  output logic        ptp_express,
   output logic        ptp_start,
   output logic        data_express,
   output logic        item_start,
@@ -38,6 +39,11 @@ module mm_tx_select #(
   output logic        item_error,
   output logic        item_truncated,
   output logic        item_mcrc,
+  output logic [3:2]  word_size,
+  output logic        crc_update,
+  output logic        crc_init,
+  output logic        crc_restore,
+  output logic        crc_save,
   output logic [2:0]  tx_event
 );
 
@@ -65,6 +71,7 @@ module mm_tx_select #(
   logic [10:0] preempt_length;
   logic [10:0] class_limit;
 
+  logic        express_descriptor;
   logic        preempt_descriptor;
   logic        express_owed;
   logic        idle;
@@ -82,7 +89,7 @@ module mm_tx_select #(
   logic        end_error;
   logic        express_full_last;
   logic        preempt_full_last;
-  logic [3:0]  next_bytes;
+  logic [3:0]  word_bytes;
 
   // Requests
   assign express_descriptor = eg_express_valid && eg_express_ctrl[CTRL_FIRST];
@@ -131,30 +138,40 @@ module mm_tx_select #(
   assign tx_preempt_pop = start_preempt || (eg_preempt_valid && mode == MODE_PREEMPT && !preempt_now);
 
   assign ptp_start = (start_express && eg_express_data[DESC_PTP]) || (start_preempt && eg_preempt_data[DESC_PTP]);
+  assign ptp_express = start_express;
   assign data_express = mode == MODE_EXPRESS || mode == MODE_DISCARD;
 
   // Bytes of the next item
+  // The bytes of the head word are known early, and an mCRC empties the item only at the end.
   always_comb begin
     if (mode == MODE_EXPRESS && truncate) begin
-      next_bytes = {1'b0, express_limit[2:0]};
+      word_bytes = {1'b0, express_limit[2:0]};
     end else if (mode == MODE_EXPRESS) begin
-      next_bytes = express_bytes;
-    end else if (mode == MODE_PREEMPT && !preempt_now) begin
-      next_bytes = preempt_bytes;
+      word_bytes = express_bytes;
+    end else if (mode == MODE_PREEMPT) begin
+      word_bytes = preempt_bytes;
     end else begin
-      next_bytes = 4'd0;
+      word_bytes = 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    item_bytes <= next_bytes;
+    item_bytes <= preempt_now ? 4'd0 : word_bytes;
   end
+
+  assign word_size = word_bytes[3:2];
+
+  // The CRC runs on the item that is being chosen, a cycle ahead of the stage
+  assign crc_update = (mode == MODE_EXPRESS && eg_express_valid) || (mode == MODE_PREEMPT && eg_preempt_valid);
+  assign crc_init = idle && !end_pending && (start_express || (!resume && start_preempt));
+  assign crc_restore = idle && !end_pending && !start_express && resume;
+  assign crc_save = mode == MODE_PREEMPT && preempt_now;
 
   // Limit of the descriptor's class
   always_comb begin
     class_limit = cfg_max_sdu[10:0];
     for (int class_index = 1; class_index < TRAFFIC_CLASSES; class_index++) begin
-      if (eg_express_data[DESC_CLASS_LSB +: 3] == 3'(class_index)) begin
+      if (eg_express_data[DESC_CLASS_LSB +: CLASS_BITS] == CLASS_BITS'(class_index)) begin
         class_limit = cfg_max_sdu[11 * class_index +: 11];
       end
     end
