@@ -3,7 +3,7 @@ module psfp (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic [31:0] ptp_cycles,
+  input  logic [27:0] ptp_cycles,
 
   input  logic        port0_sid_req_valid,
   input  logic [62:0] port0_sid_req_key,
@@ -79,6 +79,7 @@ module psfp (
   logic        stage1_valid;
   logic [7:0]  stage1_index;
   logic        stage2_valid;
+  logic [1:0]  stage2_port;
   logic [7:0]  stage2_index;
   logic        stage3_valid;
   logic [1:0]  stage3_port;
@@ -132,6 +133,7 @@ module psfp (
     .stage1_valid(stage1_valid),
     .stage1_index(stage1_index),
     .stage2_valid(stage2_valid),
+    .stage2_port(stage2_port),
     .stage2_index(stage2_index),
     .stage3_valid(stage3_valid),
     .stage3_port(stage3_port),
@@ -183,7 +185,7 @@ module psfp (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .init_busy(psfp_init_busy),
-    .now_cycles(ptp_cycles[27:0]),
+    .now_cycles(ptp_cycles),
     .stage1_valid(stage1_valid),
     .stage1_index(stage1_index),
     .stage2_valid(stage2_valid),
@@ -218,11 +220,12 @@ module psfp (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .now_cycles(ptp_cycles[27:0]),
+    .now_cycles(ptp_cycles),
     .request_key({port3_sid_req_key, port2_sid_req_key, port1_sid_req_key, port0_sid_req_key}),
     .request_class({port3_sid_req_class, port2_sid_req_class, port1_sid_req_class, port0_sid_req_class}),
     .request_express({port3_sid_req_express, port2_sid_req_express, port1_sid_req_express, port0_sid_req_express}),
     .default_mask(default_mask),
+    .stage2_port(stage2_port),
     .stage3_valid(stage3_valid),
     .stage3_port(stage3_port),
     .stage3_index(stage3_index),

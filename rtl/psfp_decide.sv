@@ -12,6 +12,7 @@ module psfp_decide (
   input  logic [3:0]   request_express,
   input  logic [15:0]  default_mask,
 
+  input  logic [1:0]   stage2_port,
   input  logic         stage3_valid,
   input  logic [1:0]   stage3_port,
   input  logic [7:0]   stage3_index,
@@ -40,7 +41,9 @@ module psfp_decide (
   output logic [31:0]  counter_value
 );
 
-  logic [62:0] key;
+  logic [62:0] stage3_key;
+  logic [2:0]  stage3_class;
+  logic        stage3_express;
   logic        hit;
   logic [3:0]  own;
   logic [3:0]  dest;
@@ -58,9 +61,15 @@ module psfp_decide (
   logic [3:0]  counter_event;
   logic [31:0] counter_next [4];
 
+  // Request fields of the lookup, taken from the partition's register while the SRAMs are read
+  always_ff @(posedge clk) begin
+    stage3_key <= request_key[63*stage2_port +: 63];
+    stage3_class <= request_class[3*stage2_port +: 3];
+    stage3_express <= request_express[stage2_port];
+  end
+
   // Match and filter
-  assign key = request_key[63*stage3_port +: 63];
-  assign hit = !stage3_miss && sid_rdata[63] && sid_rdata[62:0] == key;
+  assign hit = !stage3_miss && sid_rdata[63] && sid_rdata[62:0] == stage3_key;
   assign own = 4'b0001 << stage3_port;
   assign dest = (hit ? filter_rdata[3:0] : default_mask[4*stage3_port +: 4]) & ~own;
   assign drop_entry = hit && filter_rdata[4];
@@ -74,7 +83,7 @@ module psfp_decide (
   assign meter_drop = metered && !conforming && !filter_drop;
 
   assign allocate_valid = stage3_valid && metered;
-  assign allocate_express = request_express[stage3_port];
+  assign allocate_express = stage3_express;
   assign allocate_increment = filter_rdata[40:17];
 
   // Decision register
@@ -90,8 +99,8 @@ module psfp_decide (
 
   always_ff @(posedge clk) begin
     decision_port <= stage3_port;
-    decision_express <= request_express[stage3_port];
-    decision_class <= request_class[3*stage3_port +: 3];
+    decision_express <= stage3_express;
+    decision_class <= stage3_class;
     decision_dest <= (filter_drop || meter_drop) ? 4'd0 : dest;
     decision_stream <= stage3_index;
     decision_hit <= hit;

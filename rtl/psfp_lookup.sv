@@ -26,6 +26,7 @@ module psfp_lookup (
   output logic         stage1_valid,
   output logic [7:0]   stage1_index,
   output logic         stage2_valid,
+  output logic [1:0]   stage2_port,
   output logic [7:0]   stage2_index,
   output logic         stage3_valid,
   output logic [1:0]   stage3_port,
@@ -37,34 +38,32 @@ module psfp_lookup (
   logic [3:0] pending;
   logic [3:0] eligible;
   logic [1:0] grant_port;
-  logic [1:0] offset;
-  logic [3:0] rotated;
+  logic [3:0] grant;
+  logic [3:0] ahead [4];
+  logic [9:0] displacement [128];
   logic [6:0] group;
   logic [31:0] hash;
-  logic [9:0] displacement [128];
   logic [9:0] entry;
-  logic [7:0] candidate;
 
   logic [1:0] stage1_port;
   logic       stage1_miss;
-  logic [1:0] stage2_port;
   logic       stage2_miss;
 
   assign eligible = request_valid | pending;
   assign lookup_go = |eligible;
 
-  // Round robin from the port after the last grant
-  assign rotated = (eligible >> pointer) | (eligible << (3'd4 - {1'b0, pointer}));
-
+  // Round robin from the port after the last grant. The order comes from the pointer alone, so the
+  // late requests meet it in one gate.
   always_comb begin
-    offset = 2'd0;
-    if (rotated[0]) offset = 2'd0;
-    else if (rotated[1]) offset = 2'd1;
-    else if (rotated[2]) offset = 2'd2;
-    else if (rotated[3]) offset = 2'd3;
+    for (int port = 0; port < 4; port++) begin
+      for (int other = 0; other < 4; other++) begin
+        ahead[port][other] = 2'(other - pointer) < 2'(port - pointer);
+      end
+      grant[port] = eligible[port] && (eligible & ahead[port]) == 4'd0;
+    end
   end
 
-  assign grant_port = pointer + offset;
+  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,16 +71,22 @@ module psfp_lookup (
       pending <= 4'd0;
     end else begin
       if (lookup_go) pointer <= grant_port + 2'd1;
-      pending <= eligible & ~(4'(lookup_go) << grant_port);
+      pending <= eligible & ~grant;
     end
   end
 
-  // Displacement entry and index
-  assign group = lookup_go ? request_group[7*grant_port +: 7] : displacement_index;
-  assign hash = request_hash[32*grant_port +: 32];
+  // Displacement entry and index, with the grant as a one-hot select
+  always_comb begin
+    group = lookup_go ? 7'd0 : displacement_index;
+    hash = 32'd0;
+    for (int port = 0; port < 4; port++) begin
+      group |= grant[port] ? request_group[7*port +: 7] : 7'd0;
+      hash |= grant[port] ? request_hash[32*port +: 32] : 32'd0;
+    end
+  end
+
   assign entry = displacement[group];
-  assign candidate = hash[8*entry[9:8] +: 8];
-  assign lookup_index = candidate ^ entry[7:0];
+  assign lookup_index = hash[8*entry[9:8] +: 8] ^ entry[7:0];
 
   assign displacement_rdata = entry;
   assign displacement_free = !lookup_go;

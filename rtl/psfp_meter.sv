@@ -83,6 +83,7 @@ module psfp_meter (
   logic [7:0]  select_index;
   logic [10:0] select_length;
   logic [23:0] select_increment;
+  logic [27:0] select_time;
 
   logic        product_valid;
   logic [ENTRIES-1:0] product_entry;
@@ -93,11 +94,20 @@ module psfp_meter (
   logic [ENTRIES-1:0] write_entry;
   logic [7:0]  write_index;
   logic [31:0] write_base;
-  logic [26:0] write_amount;
+  logic [26:0] write_sum;
+  logic [26:0] write_carry;
+  logic        write_round;
   logic        write_free;
   logic        product_free;
-  logic [34:0] product;
-  logic [31:0] product_time;
+  logic [34:0] partial [11];
+  logic [34:0] reduced1 [8];
+  logic [34:0] reduced2 [6];
+  logic [34:0] reduced3 [4];
+  logic [34:0] reduced4 [3];
+  logic [34:0] product_sum;
+  logic [34:0] product_carry;
+  logic [8:0]  product_low;
+  logic [27:0] product_time;
   logic [31:0] product_tat;
   logic [31:0] product_difference;
 
@@ -107,6 +117,11 @@ module psfp_meter (
   logic [31:0] sweep_difference;
 
   assign now_units = {now_cycles, 4'd0};
+
+  // Carries of a row of full adders, one place up
+  function automatic logic [34:0] majority(logic [34:0] a, logic [34:0] b, logic [34:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // A new entry takes the SRAM data unless the meter was written after the read.
   // A commit that waits behind lookups for the SRAM is taken as written, so its debit is seen as
@@ -185,15 +200,15 @@ module psfp_meter (
 
   // Debit selection
   // A debit waits while the engine holds one of the same meter, because its TAT copy is not yet
-  // current. The copy takes the write in the cycle of the grant, which is early enough for the
-  // product stage in the next cycle.
+  // current, and that includes the cycle in which the held one is granted the SRAM. The grant comes
+  // late, behind the lookups, so it only enables the stages and never steers the choice.
   assign write_free = !write_valid || commit_grant;
   assign product_free = !product_valid || write_free;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       due[e] = state[e] == ENTRY_PENDING
-            && !(product_valid && index[e] == product_index) && !(write_valid && !commit_grant && index[e] == write_index);
+            && !(product_valid && index[e] == product_index) && !(write_valid && index[e] == write_index);
     end
   end
 
@@ -209,18 +224,20 @@ module psfp_meter (
     end
   end
 
+  // The lookup time is fixed once the entry is pending, so it moves with the selection; TAT is read
+  // in the product stage, after the copy has taken any write of the selection cycle.
   always_comb begin
     select_index = '0;
     select_length = '0;
     select_increment = '0;
+    select_time = '0;
     product_tat = '0;
-    product_time = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       select_index |= select[e] ? index[e] : '0;
       select_length |= select[e] ? length[e] : '0;
       select_increment |= select[e] ? increment[e] : '0;
+      select_time |= select[e] ? lookup_time[e] : '0;
       product_tat |= product_entry[e] ? tat[e] : '0;
-      product_time |= product_entry[e] ? {lookup_time[e], 4'd0} : '0;
     end
   end
 
@@ -296,9 +313,38 @@ module psfp_meter (
     assign length[e] = entry_length;
   end
 
-  // Product and later of TAT and lookup time
-  assign product = product_length * product_increment;
-  assign product_difference = product_tat - product_time;
+  // Product in carry-save form, and the later of TAT and lookup time. The two halves of the product are
+  // added in the write stage together with the base. No carry is lost at the top, because every
+  // vector of the tree is at most the product, which is below 2^35.
+  always_comb begin
+    for (int row = 0; row < 11; row++) begin
+      partial[row] = product_length[row] ? 35'(product_increment) << row : 35'd0;
+    end
+    for (int group = 0; group < 3; group++) begin
+      reduced1[2*group] = partial[3*group] ^ partial[3*group+1] ^ partial[3*group+2];
+      reduced1[2*group+1] = majority(partial[3*group], partial[3*group+1], partial[3*group+2]);
+    end
+    reduced1[6] = partial[9];
+    reduced1[7] = partial[10];
+    for (int group = 0; group < 2; group++) begin
+      reduced2[2*group] = reduced1[3*group] ^ reduced1[3*group+1] ^ reduced1[3*group+2];
+      reduced2[2*group+1] = majority(reduced1[3*group], reduced1[3*group+1], reduced1[3*group+2]);
+    end
+    reduced2[4] = reduced1[6];
+    reduced2[5] = reduced1[7];
+    for (int group = 0; group < 2; group++) begin
+      reduced3[2*group] = reduced2[3*group] ^ reduced2[3*group+1] ^ reduced2[3*group+2];
+      reduced3[2*group+1] = majority(reduced2[3*group], reduced2[3*group+1], reduced2[3*group+2]);
+    end
+    reduced4[0] = reduced3[0] ^ reduced3[1] ^ reduced3[2];
+    reduced4[1] = majority(reduced3[0], reduced3[1], reduced3[2]);
+    reduced4[2] = reduced3[3];
+    product_sum = reduced4[0] ^ reduced4[1] ^ reduced4[2];
+    product_carry = majority(reduced4[0], reduced4[1], reduced4[2]);
+  end
+
+  assign product_low = {1'b0, product_sum[7:0]} + {1'b0, product_carry[7:0]};
+  assign product_difference = product_tat - {product_time, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,19 +362,22 @@ module psfp_meter (
       product_index <= select_index;
       product_length <= select_length;
       product_increment <= select_increment;
+      product_time <= select_time;
     end
     if (write_free) begin
       write_entry <= product_entry;
       write_index <= product_index;
-      write_base <= product_difference[31] ? product_time : product_tat;
-      write_amount <= product[34:8];
+      write_base <= product_difference[31] ? {product_time, 4'd0} : product_tat;
+      write_sum <= product_sum[34:8];
+      write_carry <= product_carry[34:8];
+      write_round <= product_low[8];
     end
   end
 
   // Debited TAT write
   assign commit_request = write_valid;
   assign commit_index = write_index;
-  assign commit_value = write_base + {5'd0, write_amount};
+  assign commit_value = write_base + {5'd0, write_sum} + {5'd0, write_carry} + {31'd0, write_round};
   assign engine_idle = !product_valid && !write_valid;
 
   // Anti-wrap sweep

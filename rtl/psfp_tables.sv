@@ -77,6 +77,13 @@ module psfp_tables (
   logic        read_only;
   logic [31:0] register_value;
 
+  logic        lookup_take;
+  logic        meter_command;
+  logic        meter_write_kind;
+  logic [7:0]  sid_other;
+  logic [7:0]  filter_other;
+  logic [7:0]  meter_other;
+
   logic        sid_enable;
   logic        sid_write;
   logic [7:0]  sid_addr;
@@ -218,32 +225,44 @@ module psfp_tables (
   assign sweep_grant = sweep_request && !init_busy && !lookup_go && !commit_request
                     && !(command_go && command_table == TABLE_METER);
 
+  // Meter writes other than initialisation, with index and value known before the lookups are,
+  // because the flop copies compare every write against their meters
+  assign meter_command = command_pending && !read_waiting && !init_busy && command_table == TABLE_METER
+                      && !commit_request && (!command_write || engine_idle);
+  assign meter_write_index = commit_request ? commit_index : meter_command ? command_index : sweep_index;
+  assign meter_write_value = commit_request ? commit_value : meter_command ? data_low : sweep_value;
+  assign meter_write_kind = commit_request || (meter_command ? command_write : sweep_request && sweep_write);
+  assign meter_write_valid = !init_busy && !lookup_go && meter_write_kind;
+
+  // A lookup index enters the address multiplexers last
+  assign lookup_take = lookup_go && !init_busy;
+
   always_comb begin
     sid_enable = 1'b0;
     sid_write = 1'b0;
-    sid_addr = lookup_index;
+    sid_other = command_index;
     sid_wdata = {data_high, data_low};
     filter_enable = 1'b0;
     filter_write = 1'b0;
-    filter_addr = lookup_index;
+    filter_other = command_index;
     filter_wdata = {data_high, data_low};
     meter_enable = 1'b0;
     meter_write = 1'b0;
-    meter_addr = lookup_index;
-    meter_wdata = data_low;
+    meter_other = meter_write_index;
+    meter_wdata = meter_write_value;
 
     if (init_busy) begin
       sid_enable = 1'b1;
       sid_write = 1'b1;
-      sid_addr = init_count;
+      sid_other = init_count;
       sid_wdata = 64'd0;
       filter_enable = 1'b1;
       filter_write = 1'b1;
-      filter_addr = init_count;
+      filter_other = init_count;
       filter_wdata = 64'd0;
       meter_enable = 1'b1;
       meter_write = 1'b1;
-      meter_addr = init_count;
+      meter_other = init_count;
       meter_wdata = 32'd0;
     end else if (lookup_go) begin
       sid_enable = 1'b1;
@@ -253,35 +272,21 @@ module psfp_tables (
       if (command_go && command_table == TABLE_SID) begin
         sid_enable = 1'b1;
         sid_write = command_write;
-        sid_addr = command_index;
       end
       if (command_go && command_table == TABLE_FILTER) begin
         filter_enable = 1'b1;
         filter_write = command_write;
-        filter_addr = command_index;
       end
-      if (commit_request) begin
+      if (commit_request || meter_command || sweep_request) begin
         meter_enable = 1'b1;
-        meter_write = 1'b1;
-        meter_addr = commit_index;
-        meter_wdata = commit_value;
-      end else if (command_go && command_table == TABLE_METER) begin
-        meter_enable = 1'b1;
-        meter_write = command_write;
-        meter_addr = command_index;
-      end else if (sweep_request) begin
-        meter_enable = 1'b1;
-        meter_write = sweep_write;
-        meter_addr = sweep_index;
-        meter_wdata = sweep_value;
+        meter_write = meter_write_kind;
       end
     end
   end
 
-  // Meter writes seen by the flop copies
-  assign meter_write_valid = meter_enable && meter_write && !init_busy;
-  assign meter_write_index = meter_addr;
-  assign meter_write_value = meter_wdata;
+  assign sid_addr = lookup_take ? lookup_index : sid_other;
+  assign filter_addr = lookup_take ? lookup_index : filter_other;
+  assign meter_addr = lookup_take ? lookup_index : meter_other;
 
   sram_256x64 u_sid_ram (
     .clk(clk),

@@ -17,7 +17,8 @@ module ptp_timer (
   output logic [47:0] ptp_read_sec,
 
   output logic [79:0] ptp_time,
-  output logic [31:0] ptp_cycles
+  output logic [31:0] ptp_cycles,
+  output logic [27:0] psfp_cycles
 );
 
   // 10^9 is 0x3B9ACA00, whose low byte is zero, so the integer part of the increment
@@ -105,10 +106,12 @@ module ptp_timer (
     end
   end
 
-  // First stage towards the partitions
+  // First stage towards the partitions, and a copy of the cycle count for the stream filter, which
+  // sits at the centre while ptp_cycles is spread along the strip
   always_ff @(posedge clk) begin
     ptp_time <= {seconds, nanoseconds};
     ptp_cycles <= cycles;
+    psfp_cycles <= cycles[27:0];
   end
 
 endmodule

@@ -125,6 +125,7 @@ module tsn_switch (
   logic [47:0]       ptp_read_sec;
   logic [79:0]       ptp_time;
   logic [31:0]       ptp_cycles;
+  logic [27:0]       psfp_cycles;
 
   // Resets
   reset_sync u_core_reset (
@@ -357,7 +358,7 @@ module tsn_switch (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .ptp_cycles(ptp_cycles),
+    .ptp_cycles(psfp_cycles),
     .port0_sid_req_valid(sid_req_valid[0]),
     .port0_sid_req_key(sid_req_key[0]),
     .port0_sid_req_group(sid_req_group[0]),
@@ -516,7 +517,8 @@ module tsn_switch (
     .ptp_read_ns(ptp_read_ns),
     .ptp_read_sec(ptp_read_sec),
     .ptp_time(ptp_time),
-    .ptp_cycles(ptp_cycles)
+    .ptp_cycles(ptp_cycles),
+    .psfp_cycles(psfp_cycles)
   );
 
   // Registers and APB

@@ -72,6 +72,10 @@ module xbar_alloc #(
   logic        slot_metered [4];
   logic [10:0] slot_max_sdu [4];
 
+  logic [3:0] slot_ready;
+  logic [3:0] slot_credit;
+  logic [3:0] slot_overlap [4];
+  logic [3:0] decision_overlap;
   logic [3:0] slot_grant;
   logic [3:0] slot_answer;
   logic [1:0] slot_action [4];
@@ -92,8 +96,8 @@ module xbar_alloc #(
   logic [3:0] queue_mask [4];
   logic [3:0] queue_eligible;
   logic [1:0] queue_pointer;
-  logic [3:0] queue_rotated;
-  logic [1:0] queue_offset;
+  logic [3:0] queue_ahead [4];
+  logic [3:0] queue_choice;
   logic [1:0] queue_port;
   logic       queue_go;
 
@@ -119,41 +123,61 @@ module xbar_alloc #(
       first_preempt[port] = word_valid && bus_ctrl[8*port + CTRL_FIRST] && !word_express;
       last_express[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && word_express && active_express[port];
       last_preempt[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && !word_express && active_preempt[port];
-      // A connection whose last word passes in this cycle no longer holds its input.
-      busy_express[port] = connection_express[4*port +: 4] != 4'd0 && !last_express[port];
-      busy_preempt[port] = connection_preempt[4*port +: 4] != 4'd0 && !last_preempt[port];
+      // A connection holds its input through the cycle of its last word, so that no grant waits for the
+      // bus control, which arrives late from the partition.
+      busy_express[port] = connection_express[4*port +: 4] != 4'd0;
+      busy_preempt[port] = connection_preempt[4*port +: 4] != 4'd0;
     end
   end
 
-  // Held decisions first, then the new one, each on the outputs left by those before it
+  // Held decisions first, then the new one, each on the outputs left by those before it. Whether two
+  // held decisions share an output depends only on registers, so the chain of grants is one gate a slot.
+  always_comb begin
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      logic [3:0] mask;
+      logic       free_ok;
+      logic       input_free;
+      mask = slot_dest[input_port];
+      free_ok = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (mask[port] && !output_free[port]) free_ok = 1'b0;
+      end
+      slot_credit[input_port] = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (mask[port] && !class_credit[port][slot_class[input_port]]) slot_credit[input_port] = 1'b0;
+      end
+      input_free = !(slot_express[input_port] ? busy_express[input_port] : busy_preempt[input_port]);
+      slot_ready[input_port] = slot_valid[input_port] && mask != 4'd0 && slot_credit[input_port] && free_ok && input_free;
+      for (int other = 0; other < 4; other++) begin
+        slot_overlap[input_port][other] = (mask & slot_dest[other]) != 4'd0;
+      end
+      decision_overlap[input_port] = (mask & decision_dest) != 4'd0;
+    end
+  end
+
   always_comb begin
     taken = 4'd0;
+    slot_grant = 4'd0;
     lookup_express = 4'd0;
     lookup_preempt = 4'd0;
     for (int input_port = 0; input_port < 4; input_port++) begin
-      logic [3:0] mask;
-      logic       credit_ok;
-      logic       space_ok;
-      logic       input_free;
-      logic       last_try;
-      mask = slot_dest[input_port];
-      credit_ok = 1'b1;
-      space_ok = 1'b1;
-      for (int port = 0; port < 4; port++) begin
-        if (mask[port] && !class_credit[port][slot_class[input_port]]) credit_ok = 1'b0;
-        if (mask[port] && (!output_free[port] || taken[port])) space_ok = 1'b0;
+      logic blocked;
+      logic last_try;
+      blocked = 1'b0;
+      for (int other = 0; other < input_port; other++) begin
+        if (slot_grant[other] && slot_overlap[input_port][other]) blocked = 1'b1;
       end
-      input_free = !(slot_express[input_port] ? busy_express[input_port] : busy_preempt[input_port]);
       last_try = slot_retries[input_port] == 3'(RETRY_CYCLES - 1)
               || (decision_valid && decision_port == 2'(input_port));
-      slot_grant[input_port] = slot_valid[input_port] && mask != 4'd0 && credit_ok && space_ok && input_free;
-      slot_answer[input_port] = slot_valid[input_port] && (mask == 4'd0 || slot_grant[input_port] || !credit_ok || last_try);
-      if (mask == 4'd0) slot_action[input_port] = ACTION_DROP;
+      slot_grant[input_port] = slot_ready[input_port] && !blocked;
+      slot_answer[input_port] = slot_valid[input_port]
+                             && (slot_dest[input_port] == 4'd0 || slot_grant[input_port] || !slot_credit[input_port] || last_try);
+      if (slot_dest[input_port] == 4'd0) slot_action[input_port] = ACTION_DROP;
       else if (slot_grant[input_port]) slot_action[input_port] = ACTION_FORWARD;
       else slot_action[input_port] = ACTION_QUEUE;
-      lookup_mask[input_port] = slot_grant[input_port] ? mask : 4'd0;
+      lookup_mask[input_port] = slot_grant[input_port] ? slot_dest[input_port] : 4'd0;
       if (slot_grant[input_port]) begin
-        taken = taken | mask;
+        taken = taken | slot_dest[input_port];
         lookup_express[input_port] = slot_express[input_port];
         lookup_preempt[input_port] = !slot_express[input_port];
       end
@@ -163,16 +187,17 @@ module xbar_alloc #(
     decision_displaces = slot_valid[decision_port];
     begin
       logic credit_ok;
-      logic space_ok;
+      logic free_ok;
       logic input_free;
       credit_ok = 1'b1;
-      space_ok = 1'b1;
+      free_ok = 1'b1;
       for (int port = 0; port < 4; port++) begin
         if (decision_dest[port] && !class_credit[port][decision_class]) credit_ok = 1'b0;
-        if (decision_dest[port] && (!output_free[port] || taken[port])) space_ok = 1'b0;
+        if (decision_dest[port] && !output_free[port]) free_ok = 1'b0;
       end
       input_free = !(decision_express ? busy_express[decision_port] : busy_preempt[decision_port]);
-      decision_grant = decision_valid && !decision_displaces && decision_dest != 4'd0 && credit_ok && space_ok && input_free;
+      decision_grant = decision_valid && !decision_displaces && decision_dest != 4'd0 && credit_ok && free_ok && input_free
+                    && (slot_grant & decision_overlap) == 4'd0;
       decision_answer = decision_valid && !decision_displaces && (decision_dest == 4'd0 || decision_grant || !credit_ok);
       if (decision_dest == 4'd0) decision_action = ACTION_DROP;
       else if (decision_grant) decision_action = ACTION_FORWARD;
@@ -214,18 +239,18 @@ module xbar_alloc #(
     end
   end
 
-  assign queue_rotated = (queue_eligible >> queue_pointer) | (queue_eligible << (3'd4 - {1'b0, queue_pointer}));
-  assign queue_go = |queue_eligible;
-
+  // Round robin of the queue requests, one-hot, with the order taken from the pointer alone
   always_comb begin
-    queue_offset = 2'd0;
-    if (queue_rotated[0]) queue_offset = 2'd0;
-    else if (queue_rotated[1]) queue_offset = 2'd1;
-    else if (queue_rotated[2]) queue_offset = 2'd2;
-    else if (queue_rotated[3]) queue_offset = 2'd3;
+    for (int input_port = 0; input_port < 4; input_port++) begin
+      for (int other = 0; other < 4; other++) begin
+        queue_ahead[input_port][other] = 2'(other - queue_pointer) < 2'(input_port - queue_pointer);
+      end
+      queue_choice[input_port] = queue_eligible[input_port] && (queue_eligible & queue_ahead[input_port]) == 4'd0;
+    end
   end
 
-  assign queue_port = queue_pointer + queue_offset;
+  assign queue_go = |queue_eligible;
+  assign queue_port = {queue_choice[3] || queue_choice[2], queue_choice[3] || queue_choice[1]};
 
   // Grants, spacing and connections
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,21 +263,23 @@ module xbar_alloc #(
       active_express <= 4'd0;
       active_preempt <= 4'd0;
     end else begin
-      queue_grant <= 4'd0;
-      if (queue_go) begin
-        queue_pointer <= queue_port + 2'd1;
-        queue_grant[queue_port] <= 1'b1;
-      end
+      queue_grant <= queue_choice;
+      if (queue_go) queue_pointer <= queue_port + 2'd1;
 
       for (int port = 0; port < 4; port++) begin
-        if (queue_go && queue_mask[queue_port][port]) spacing[port] <= 4'(QUEUE_GRANT_SPACING - 1);
+        logic queue_output;
+        queue_output = 1'b0;
+        for (int input_port = 0; input_port < 4; input_port++) begin
+          if (queue_choice[input_port] && queue_mask[input_port][port]) queue_output = 1'b1;
+        end
+        if (queue_output) spacing[port] <= 4'(QUEUE_GRANT_SPACING - 1);
         else if (lookup_outputs[port]) spacing[port] <= 4'(GRANT_SPACING - 1);
         else if (spacing[port] != 4'd0) spacing[port] <= spacing[port] - 4'd1;
       end
 
       for (int input_port = 0; input_port < 4; input_port++) begin
         logic queue_here;
-        queue_here = queue_go && queue_port == 2'(input_port);
+        queue_here = queue_choice[input_port];
 
         if (lookup_express[input_port]) begin
           connection_express[4*input_port +: 4] <= lookup_mask[input_port];
