@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Size the die and the partitions from the first synthesis' cell areas, for a starting utilization.
+"""Size the die and the partitions from the synthesized cell areas, for a starting utilization.
 
-    outline.py [--utilization 0.63]    reads build/tsn_port/synth.cells.txt and build/tsn_switch/synth.cells.txt
+    outline.py [--utilization 0.63] [--strip 455]    reads build/tsn_port/synth.cells.txt and build/tsn_switch/synth.cells.txt
+
+Starting utilization counts the cells as they are placed, so each flop counts at the area of the scan
+twin that replaces it after the floorplan.
 """
 import argparse
 import math
 import re
+import sys
 from pathlib import Path
 
+SCAN_TWIN_AREA = {"sg13g2_dfrbpq_1": 63.504, "sg13g2_dfrbpq_2": 72.576, "sg13g2_dfrbp_1": 68.9472}
 SRAM_AREA = {"RM_IHPSG13_1P_256x64_c2_bm_bist": 784.48 * 118.78, "RM_IHPSG13_1P_256x32_c2_bm_bist": 416.64 * 118.78}
 CORE_MARGIN = 5.0
 SIDE_MARGIN = 20.0
@@ -23,7 +28,12 @@ def areas(path):
         if not match:
             continue
         number, area, name = int(match.group(1)), float(match.group(2)), match.group(3)
-        if name.startswith("sg13g2_"):
+        if name in SCAN_TWIN_AREA:
+            cells += number * SCAN_TWIN_AREA[name]
+            count += number
+        elif name.startswith("sg13g2_dfrbp") or name.startswith("sg13g2_dfrbpq"):
+            sys.exit(f"outline: no scan twin area for {name}")
+        elif name.startswith("sg13g2_"):
             cells += area
             count += number
         elif name in SRAM_AREA:
@@ -34,7 +44,7 @@ def areas(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--utilization", type=float, default=0.63)
-    parser.add_argument("--strip", type=float, default=340.0, help="height of the top's strip, margin included")
+    parser.add_argument("--strip", type=float, default=455.0, help="height of the top's strip, margin included")
     args = parser.parse_args()
     port = areas("build/tsn_port/synth.cells.txt")
     top = areas("build/tsn_switch/synth.cells.txt")

@@ -1,8 +1,8 @@
 # tsn_port settings
 
-# Outline: one of four columns along the top's south edge, sized in runs/first_synthesis.rst
-set die_width 1072.0
-set die_height 2578.0
+# Outline: one of four columns along the top's south edge, sized by scripts/outline.py in runs/outline.rst
+set die_width 1123.5
+set die_height 2601.0
 set core_margin 10.0
 set ::flow_top_layer Metal5
 
@@ -25,3 +25,7 @@ set hold_margin 0.05
 
 # Global routing capacity held back: Metal2 serves the cells' pin access
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+
+# Global overflow up to which detailed routing still runs: a few tracks over capacity are the detailed
+# router's to resolve, and its own violations then decide
+set route_overflow_limit 50

@@ -1,9 +1,9 @@
 # tsn_switch settings
 
 # Outline: the four partitions as columns along the south edge and the top's strip along the north
-# edge. The die is as wide as the partitions with their channels and side margins, and 3:2.
-set die_width 4388.0
-set die_height 2926.0
+# edge. The die is as wide as the partitions with their channels and side margins, and 3:2 (runs/outline.rst).
+set die_width 4594.0
+set die_height 3066.0
 set core_margin 5.0
 set ::flow_top_layer TopMetal2
 
@@ -29,3 +29,7 @@ set hold_margin 0.05
 # than a partition's, and its horizontal buses need every track: with 0.3 on Metal3 the strip overflowed
 # by 207,062 tracks, with 0.05 by 127,617, on the same placement.
 set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
+
+# Global overflow up to which detailed routing still runs: a few tracks over capacity are the detailed
+# router's to resolve, and its own violations then decide
+set route_overflow_limit 50
