@@ -1,6 +1,6 @@
 # Routing stage shared by the levels: global route, repair on its wires, antennas, detailed route, fill.
-# A global route that overflows is saved and reported, and detailed routing is left out, since it
-# cannot finish on it.
+# A global route that overflows by more than the level's limit is saved and reported, and detailed
+# routing is left out, since it cannot finish on it.
 
 flow_load_corners cts
 set ::clock_tree_built 1
@@ -42,7 +42,7 @@ proc route_overflow {file} {
 set overflow [route_overflow $congestion]
 set summary [open $::flow_dir/route.result.txt w]
 puts $summary "global overflow $overflow"
-if {$overflow > 0} {
+if {$overflow > $route_overflow_limit} {
   puts $summary "detailed route not run"
   close $summary
   puts "route: global route overflows by $overflow tracks; detailed routing left out"

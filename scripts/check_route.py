@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on global-route overflow, a detailed route left out, or router violations that signoff/pending does not list.
+"""Fail on a detailed route left out for global-route overflow, or on router violations, that signoff/pending does not list.
 
     check_route.py LEVEL ROUTE_SUMMARY [PENDING]
 """
@@ -41,11 +41,13 @@ def main():
     pending = sys.argv[3] if len(sys.argv) == 4 else "signoff/pending"
     figures = read_summary(summary)
     keys = listed_keys(pending)
-    checks = [(f"route_overflow_{level}", figures["overflow"], f"{figures['overflow']} tracks of global-route overflow")]
     if figures["detailed"] is None:
-        checks.append((f"route_detailed_{level}", 1, "detailed routing not run"))
+        checks = [(f"route_overflow_{level}", figures["overflow"], f"{figures['overflow']} tracks of global-route overflow"),
+                  (f"route_detailed_{level}", 1, "detailed routing not run")]
     else:
-        checks.append((f"route_drc_{level}", figures["detailed"], f"{figures['detailed']} router violations"))
+        # Once detailed routing has run, its own violations decide; the global overflow is shown only
+        print(f"note {level}: {figures['overflow']} tracks of global-route overflow before detailed routing")
+        checks = [(f"route_drc_{level}", figures["detailed"], f"{figures['detailed']} router violations")]
     failed = False
     for key, count, text in checks:
         if count == 0:

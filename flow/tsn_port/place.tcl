@@ -8,12 +8,12 @@ flow_wires
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
 
 # First placement, then chains by location and a second one with them
-global_placement -density $place_density -skip_io -timing_driven
+global_placement -density $place_density -timing_driven
 set inputs [lmap chain {0 1 2 3} { set chain "scan_in\[$chain\]" }]
 set outputs [lmap chain {0 1 2 3} { set chain "scan_out\[$chain\]" }]
 scan_stitch [scan_flops] $inputs $outputs
 flow_hook place
-global_placement -density $place_density -incremental
+global_placement -density $place_density -incremental -timing_driven
 
 # Legal placement after repair of slews, loads and fanout, then of setup at the slow corner
 estimate_parasitics -placement
