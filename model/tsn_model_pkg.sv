@@ -351,4 +351,55 @@ package tsn_model_pkg;
     endfunction
   endclass
 
+  // Gate control list: states in bits 31:24, interval in ns in bits 23:0, repeated every cycle_ns
+  // from time 0. The intervals are cut at the cycle's end, and the last entry holds until it.
+  class gate_model;
+    logic [31:0] entries[$];
+    longint cycle_ns = 1000000;
+    bit enabled = 0;
+
+    // Entry holding time t, with its absolute start and end
+    function int entry_at(real t, output real starts, output real ends);
+      longint lap = longint'($floor(t / real'(cycle_ns)));
+      real position = real'(lap * cycle_ns);
+      real lap_end = position + real'(cycle_ns);
+      foreach (entries[j]) begin
+        real stop = position + real'(entries[j][23:0]);
+        if (stop > lap_end || j == entries.size() - 1) stop = lap_end;
+        if (t < stop) begin
+          starts = position;
+          ends = stop;
+          return j;
+        end
+        position = stop;
+      end
+      starts = position;
+      ends = lap_end;
+      return entries.size() - 1;
+    endfunction
+
+    function bit is_open(int k, real t);
+      real starts, ends;
+      if (!enabled) return 1;
+      return entries[entry_at(t, starts, ends)][24 + k];
+    endfunction
+
+    // When gate k closes as seen at time t: over the current entry and at most the three after it,
+    // later entries counting as closed
+    function real close_time(int k, real t);
+      real starts, ends, close;
+      int j;
+      if (!enabled) return t + 1.0e9;
+      j = entry_at(t, starts, ends);
+      if (!entries[j][24 + k]) return t;
+      close = ends;
+      for (int step = 1; step <= 3; step++) begin
+        j = entry_at(close, starts, ends);
+        if (!entries[j][24 + k]) break;
+        close = ends;
+      end
+      return close;
+    endfunction
+  endclass
+
 endpackage

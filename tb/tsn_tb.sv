@@ -11,8 +11,8 @@ module tsn_tb;
   real period_ns = 6.4;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.4;
@@ -824,6 +824,7 @@ module tsn_tb;
         bit cut = received_express && !preemptable && !cfg_cqf[d][class_id];
         e.ns_per_cycle[d] = cfg_ns_per_cycle[d];
         e.preempt_out[d] = preemptable && cfg_preempt[d][16];
+        e.judged_length[d] = cut ? cfg_max_sdu[d][class_id] : data.size();
         if (!mask[d]) continue;
         if (errored) begin
           if (cut && $countones(mask) == 1) begin
@@ -1015,6 +1016,8 @@ module tsn_tb;
 
     task automatic start_up();
       logic [31:0] value;
+      // Both resets fall after time 0, so the asynchronous resets see an edge in a four-state simulator
+      #1;
       rst_n = 1'b0;
       apb_rst_n = 1'b0;
       #300;
@@ -1167,88 +1170,113 @@ module tsn_tb;
       latency_case('{0, 1, 2, 3}, '{0, 4, 0, 4}, 1'b0, 3, "colliding mixed");
       latency_case('{0, 1, 2, 3}, '{4, 0, 4, 0}, 1'b1, 3, "colliding mixed");
       $display("FIGURE express_latency_cycles %0d", latency_worst);
+      held_grants();
     endtask
 
-    // Preemption: preemptable traffic from port 0 and express from port 1 into port 2
+    // Two inputs into one output a few cycles apart: the later lookup meets the grant spacing and
+    // must be retried, not queued
+    task automatic held_grants();
+      logic [31:0] baseline[4][COUNTERS];
+      snapshot(baseline);
+      for (int gap = 0; gap < 6; gap++) begin
+        int first = gap % 4, second = (gap + 1) % 4, target = (gap + 2) % 4;
+        longint start;
+        set_default_mask(16'(4'(1 << target)) << (4 * first) | 16'(4'(1 << target)) << (4 * second));
+        start = cyc + 40;
+        void'(send_express(first, simple_frame(64, unicast(first, 950 + gap)), start, 0));
+        void'(send_express(second, simple_frame(64, unicast(second, 960 + gap)), start + gap, 4 * (gap % 2)));
+        wait_delivered(3000, 40);
+      end
+      for (int p = 0; p < 4; p++) check_counter(p, IQ_FRAMES, baseline[p], 0, "retried grants");
+    endtask
 
-    task automatic preemption_phase(int add_frag_size, int duration, int express_class);
+    // Preemption: preemptable traffic from port r and express from port r + 1 into port r + 2
+
+    task automatic preemption_phase(int add_frag_size, int duration, int express_class, int r);
       logic [31:0] baseline[4][COUNTERS];
       longint t0, t1, stop;
       int sent0 = 0, sent1 = 0, sent3 = 0, fragments_before;
+      int source = r % 4, other = (r + 1) % 4, target = (r + 2) % 4, side_port = (r + 3) % 4;
       logic [47:0] side_da = 48'h02_00_5A_0F_00_01;
-      set_preempt(2, 8'h01, add_frag_size, 1'b1);
+      set_default_mask(16'(4'(1 << target)) << (4 * source) | 16'(4'(1 << target)) << (4 * other));
+      set_preempt(target, 8'h01, add_frag_size, 1'b1);
       snapshot(baseline);
-      fragments_before = tx_fragments_seen[2];
+      fragments_before = tx_fragments_seen[target];
       t0 = cyc + 30;
       t1 = cyc + 37;
       stop = cyc + duration;
 
-      // Port 0 at 60%, every third frame cut into pieces with express frames to port 3 between them
+      // The source at 50%, every third frame cut into pieces with express frames to the side port between them
       for (int i = 0; t0 < stop; i++) begin
         int length = random_range(200, 800);
-        bytes_t data = simple_frame(length, unicast(0, i));
+        bytes_t data = simple_frame(length, unicast(source, i));
         if (i % 3 == 1) begin
-          expect_frame e = expect_for(0, data, 1'b0, 1'b0);
+          expect_frame e = expect_for(source, data, 1'b0, 1'b0);
           wire_packet packets[$];
           int cuts[$];
           fragment_cuts(length, random_range(2, 3), 64, cuts);
           preempt_packets(data, e, i % 4, cuts, packets);
           packets[0].not_before = t0;
-          rx_queue[0].push_back(packets[0]);
+          rx_queue[source].push_back(packets[0]);
           for (int k = 1; k < packets.size(); k++) begin
             bytes_t side = simple_frame(random_range(60, 120), side_da);
-            void'(send_express(0, side));
+            void'(send_express(source, side));
             sent3++;
-            rx_queue[0].push_back(packets[k]);
+            rx_queue[source].push_back(packets[k]);
           end
-          rx_good_sent[0]++;
+          rx_good_sent[source]++;
         end else begin
-          void'(send_preemptable(0, data, i % 4, 1, t0));
+          void'(send_preemptable(source, data, i % 4, 1, t0));
         end
         sent0++;
-        t0 += longint'((length + 24) * 10 / 6 / 8);
+        t0 += longint'((length + 24) * 10 / 5 / 8);
       end
 
-      // Port 1 at 30%
+      // The other port at 25%, which keeps the target below the 25 stored pages beyond which a
+      // preemptable frame finds no admission and waits in the ingress queue
       for (int i = 0; t1 < stop; i++) begin
         int length = random_range(60, 300);
-        bytes_t data = simple_frame(length, unicast(1, i), 1'b1, 3'(express_class), 12'd7);
-        void'(send_express(1, data, -1, -1, t1));
+        bytes_t data = simple_frame(length, unicast(other, i), 1'b1, 3'(express_class), 12'd7);
+        void'(send_express(other, data, -1, -1, t1));
         sent1++;
-        t1 += longint'((length + 24) * 10 / 3 / 8);
+        t1 += longint'((length + 24) * 100 / 25 / 8);
       end
 
       wait_delivered(duration + 20000);
-      check_counter(0, RX_FRAMES, baseline[0], sent0 + sent3, "preemption");
-      check_counter(1, RX_FRAMES, baseline[1], sent1, "preemption");
-      check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "preemption");
-      check_counter(0, RX_FCS_ERRORS, baseline[0], 0, "preemption");
-      for (int p = 0; p < 2; p++) begin
-        check_counter(p, IQ_FRAMES, baseline[p], 0, "preemption");
-        check_counter(p, IQ_DROPS, baseline[p], 0, "preemption");
-      end
-      check_counter(2, EG_DROPS, baseline[2], 0, "preemption");
-      check_counter(3, EG_DROPS, baseline[3], 0, "preemption");
-      check_counter(2, TX_FRAMES, baseline[2], sent0 + sent1, "preemption");
-      check_counter(3, TX_FRAMES, baseline[3], sent3, "preemption");
-      check_counter(2, TX_FRAGMENTS, baseline[2], tx_fragments_seen[2] - fragments_before, "preemption");
-      if (tx_fragments_seen[2] == fragments_before)
-        fail($sformatf("preemption with add_frag_size %0d: no preemption seen on port 2", add_frag_size));
-      note($sformatf("add_frag_size %0d: %0d preemptable and %0d express frames, %0d preemptions",
-                     add_frag_size, sent0, sent1, tx_fragments_seen[2] - fragments_before));
+      check_counter(source, RX_FRAMES, baseline[source], sent0 + sent3, "preemption");
+      check_counter(other, RX_FRAMES, baseline[other], sent1, "preemption");
+      check_counter(source, RX_FRAG_ERRORS, baseline[source], 0, "preemption");
+      check_counter(source, RX_FCS_ERRORS, baseline[source], 0, "preemption");
+      check_counter(source, IQ_FRAMES, baseline[source], 0, "preemption");
+      check_counter(source, IQ_DROPS, baseline[source], 0, "preemption");
+      check_counter(other, IQ_FRAMES, baseline[other], 0, "preemption");
+      check_counter(other, IQ_DROPS, baseline[other], 0, "preemption");
+      check_counter(target, EG_DROPS, baseline[target], 0, "preemption");
+      check_counter(side_port, EG_DROPS, baseline[side_port], 0, "preemption");
+      check_counter(target, TX_FRAMES, baseline[target], sent0 + sent1, "preemption");
+      check_counter(side_port, TX_FRAMES, baseline[side_port], sent3, "preemption");
+      check_counter(target, TX_FRAGMENTS, baseline[target], tx_fragments_seen[target] - fragments_before, "preemption");
+      if (tx_fragments_seen[target] == fragments_before)
+        fail($sformatf("preemption with add_frag_size %0d: no preemption seen on port %0d", add_frag_size, target));
+      note($sformatf("add_frag_size %0d into port %0d: %0d preemptable and %0d express frames, %0d preemptions",
+                     add_frag_size, target, sent0, sent1, tx_fragments_seen[target] - fragments_before));
+      set_preempt(target, 8'h00, 0, 1'b0);
     endtask
 
+    // The side frames go to the port that the rotation leaves free
     task automatic run_preemption();
       int express_class = (classes > 1) ? 1 : 0;
       int index_of[$];
-      watchdog_cycles = 60000;
+      watchdog_cycles = 80000;
       void'($urandom(seed));
       if (classes < 2) fail("preemption needs an express and a preemptable class");
-      set_default_mask(16'h0044);
       install_streams('{make_key(48'h02_00_5A_0F_00_01, 12'd0, 3'd0)},
                       '{filter_entry(4'b1000, 1'b0, 1'b0, 0, 0, 0)}, index_of);
-      preemption_phase(0, 5000, express_class);
-      preemption_phase(1, 3000, express_class);
+      preemption_phase(0, 5000, express_class, 0);
+      preemption_phase(1, 3000, express_class, 0);
+      install_streams('{make_key(48'h02_00_5A_0F_00_01, 12'd0, 3'd0)},
+                      '{filter_entry(4'b0010, 1'b0, 1'b0, 0, 0, 0)}, index_of);
+      preemption_phase(2, 3000, express_class, 2);
     endtask
 
     // Receive errors and their counters
@@ -1478,6 +1506,36 @@ module tsn_tb;
       for (int p = 0; p < 3; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "egress stress");
       check_counter(3, EG_DROPS, baseline[3], 0, "egress stress");
       check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
+      for (int q = 0; q < 4; q++) stress_mix(q);
+    endtask
+
+    // Both kinds from all three inputs into one output that preempts class 0 for class 1: frames
+    // received preemptable are stored, express ones cut through
+    task automatic stress_mix(int q);
+      logic [31:0] baseline[4][COUNTERS];
+      int sent = 0, express_class = (classes > 1) ? 1 : 0;
+      set_default_mask(16'hFFFF & ~(16'hF << (4 * q)) & {4{4'(1 << q)}});
+      set_preempt(q, 8'h01, 0, 1'b1);
+      snapshot(baseline);
+      for (int k = 1; k < 4; k++) begin
+        int p = (q + k) % 4;
+        longint t = cyc + 30 + 5 * k;
+        for (int n = 0; n < 8; n++) begin
+          int length = random_range(60, 900);
+          if (n % 2 == 0) begin
+            void'(send_preemptable(p, simple_frame(length, unicast(p, 500 + 10 * q + n)), n / 2, random_range(1, 3), t));
+          end else begin
+            void'(send_express(p, simple_frame(length, unicast(p, 500 + 10 * q + n), 1'b1, 3'(express_class), 12'd5), -1, -1, t));
+          end
+          sent++;
+          t += longint'((length + 24) * 100 / 25 / 8);
+        end
+      end
+      wait_delivered(20000);
+      for (int k = 1; k < 4; k++) check_counter((q + k) % 4, IQ_DROPS, baseline[(q + k) % 4], 0, "egress mix");
+      check_counter(q, EG_DROPS, baseline[q], 0, "egress mix");
+      check_counter(q, TX_FRAMES, baseline[q], sent, "egress mix");
+      set_preempt(q, 8'h00, 0, 1'b0);
     endtask
 
     // Stream identification, filtering and policing
@@ -1556,8 +1614,9 @@ module tsn_tb;
       end
       install_streams(keys, filters, index_of);
 
-      // Every stream but the policed one once, and misses
-      for (int p = 0; p < 4; p++) next_time[p] = cyc + 40 + 3 * p;
+      // Every stream but the policed one once, and misses. Streams 1 to 16 come four at a time, one
+      // from each port in the same cycle, so their lookups meet and their debits fall together.
+      for (int p = 0; p < 4; p++) next_time[p] = cyc + 40;
       for (int i = 1; i < 256 + 32; i++) begin
         int p = i % 4;
         logic [63:0] key;
@@ -1565,11 +1624,13 @@ module tsn_tb;
         expect_frame e;
         if (i < 256) key = keys[i];
         else key = make_key({8'h02, 8'h77, 32'($urandom)}, 12'(random_range(1, 4094)), 3'($urandom));
-        data = stream_frame(key, random_range(60, 120));
+        data = stream_frame(key, (i <= 16) ? 60 + 20 * ((i - 1) / 4) : random_range(60, 120));
         e = expect_for(p, data, 1'b1, 1'b0);
-        void'(express_to_driver(p, data, e, -1, -1, next_time[p]));
+        if (i <= 16) void'(express_to_driver(p, data, e, next_time[p], 0));
+        else void'(express_to_driver(p, data, e, -1, -1, next_time[p]));
         rx_good_sent[p]++;
-        next_time[p] += random_range(30, 50);
+        next_time[p] += (i <= 16) ? 60 : random_range(30, 50);
+        if (i == 16) for (int q = 0; q < 4; q++) next_time[q] += 3 * q;
         sent[p]++;
         if (lookup_index(key, tbl_displacement, tbl_identification) < 0) missed[p]++;
         if (e.dest == 0 && e.optional == 0) dropped[p]++;
@@ -1759,68 +1820,42 @@ module tsn_tb;
       end
     endtask
 
-    // Gate lists in the bench: states and interval per entry
-    logic [31:0] gate_list [$];
-    longint gate_cycle_ns = 8000;
+    // Gate control: the bench's copy of the operational list and the time base
+    gate_model gates = new();
     real time_ref_ns = 0.0;
     longint time_ref_cycle = 0;
+    int probes = 0;
 
     function automatic real time_at(longint cycle);
       return time_ref_ns + real'(cycle - time_ref_cycle) * 6.4;
     endfunction
 
-    // Open interval of gate k around time t, from the list over the neighbouring cycles
-    function automatic bit open_window(int k, real t, output real opens, output real closes);
-      longint lap = longint'(t / real'(gate_cycle_ns));
-      real starts[$], stops[$];
-      opens = 0;
-      closes = 0;
-      for (longint l = lap - 1; l <= lap + 1; l++) begin
-        real position = real'(l * gate_cycle_ns);
-        real lap_end = real'((l + 1) * gate_cycle_ns);
-        bit last_open = 0;
-        foreach (gate_list[j]) begin
-          real stop = position + real'(gate_list[j][23:0]);
-          if (stop > lap_end) stop = lap_end;
-          last_open = gate_list[j][24 + k];
-          if (last_open && stop > position) begin
-            if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = stop;
-            else begin
-              starts.push_back(position);
-              stops.push_back(stop);
-            end
-          end
-          position = stop;
-        end
-        if (last_open && position < lap_end) begin
-          if (stops.size() > 0 && stops[stops.size() - 1] == position) stops[stops.size() - 1] = lap_end;
-          else begin
-            starts.push_back(position);
-            stops.push_back(lap_end);
-          end
-        end
-      end
-      foreach (starts[i])
-        if (starts[i] <= t + 1.0 && t <= stops[i] + 33.0) begin
-          opens = starts[i];
-          closes = stops[i];
-          return 1;
-        end
-      return 0;
+    function automatic longint cycle_at(real t);
+      return time_ref_cycle + longint'($ceil((t - time_ref_ns) / 6.4));
     endfunction
 
+    function automatic real lap_start(real t);
+      return $floor(t / real'(gates.cycle_ns)) * real'(gates.cycle_ns);
+    endfunction
+
+    // A frame may start only if, at some time up to 33 ns before its Start, its gate was open and the
+    // frame's judged length fitted before the close seen over four entries; its last byte then leaves
+    // within 33 ns of that close
     function automatic void check_gates(expect_frame frames[$], int port);
       foreach (frames[i]) begin
-        real ts, te, opens, closes;
-        if (frames[i].tx_cycle[port] < 0) continue;
-        ts = time_at(frames[i].tx_cycle[port]);
-        te = time_at(frames[i].tx_end_cycle[port]);
-        if (!open_window(frames[i].egress_class, ts, opens, closes))
-          fail($sformatf("gate: frame %0d of class %0d started at %0.1f ns with its gate closed",
-                         frames[i].uid, frames[i].egress_class, ts));
-        else if (te > closes + 33.0)
-          fail($sformatf("gate: frame %0d of class %0d ended at %0.1f ns, its gate closed at %0.1f ns",
-                         frames[i].uid, frames[i].egress_class, te, closes));
+        expect_frame f = frames[i];
+        int k = f.egress_class;
+        int judged = f.judged_length[port];
+        real ts, te;
+        bit fits = 0;
+        if (f.tx_cycle[port] < 0) continue;
+        ts = time_at(f.tx_cycle[port]);
+        te = ts + real'(judged + 12) * 0.8;
+        for (int back = 0; back <= 33 && !fits; back++)
+          if (gates.is_open(k, ts - back) && te <= gates.close_time(k, ts - back) + 33.0) fits = 1;
+        if (!fits)
+          fail($sformatf("gate: frame %0d of class %0d judged at %0d bytes started %0.1f ns into its cycle (%0.1f ns), where its gate closes at %0.1f ns over four entries",
+                         f.uid, k, judged, ts - lap_start(ts), ts, gates.close_time(k, ts)));
       end
     endfunction
 
@@ -1874,20 +1909,84 @@ module tsn_tb;
       end
     endtask
 
-    task automatic gate_traffic(int cycles, bit second_class, output expect_frame frames[$]);
-      longint t0 = cyc + 40, t1 = cyc + 47, stop = cyc + cycles;
+    task automatic change_gate_list(logic [31:0] entries[$], longint cycle_ns, bit try_busy_write);
+      reg_write(port_reg(3, GATE_CYCLE_NS), 32'(cycle_ns));
+      reg_write(port_reg(3, GATE_CTRL), 32'd3);
+      wait_gate_change(3, try_busy_write);
+      gates.entries = entries;
+      gates.cycle_ns = cycle_ns;
+      gates.enabled = 1;
+      check_gate_lists(3, entries);
+    endtask
+
+    // Class 0 from port 0, cut through or stored (received preemptable), and class 1 cut through from
+    // port 1. Starts on the two ports stay 12 cycles apart, so no lookup meets the other's grant spacing
+    // and no frame passes an ingress queue, which would change the length it is judged by.
+    task automatic gate_traffic(int cycles, bit second_class, bit stored, int percent, output expect_frame frames[$]);
+      longint t0, t1, stop;
+      longint starts[$];
+      logic [31:0] baseline[4][COUNTERS];
+      snapshot(baseline);
+      t0 = cyc + 40;
+      t1 = cyc + 47;
+      stop = cyc + cycles;
       frames.delete();
       while (t0 < stop) begin
-        int length = random_range(200, 500);
-        frames.push_back(send_express(0, simple_frame(length, unicast(0, int'(t0 % 60000))), -1, -1, t0));
-        t0 += longint'((length + 24) * 100 / 35 / 8);
+        int length = stored ? random_range(60, 300) : random_range(200, 500);
+        bytes_t data = simple_frame(length, unicast(0, int'(t0 % 60000)));
+        if (stored) frames.push_back(send_preemptable(0, data, int'(t0 % 4), 1, t0));
+        else frames.push_back(send_express(0, data, t0, 0));
+        starts.push_back(t0);
+        t0 += longint'((length + 24) * 100 / percent / 8);
       end
       while (second_class && t1 < stop) begin
         int length = random_range(100, 300);
-        frames.push_back(send_express(1, simple_frame(length, unicast(1, int'(t1 % 60000)), 1'b1, 3'd1, 12'd9), -1, -1, t1));
-        t1 += longint'((length + 24) * 10 / 2 / 8);
+        bit clear;
+        do begin
+          clear = 1;
+          foreach (starts[i]) if (starts[i] > t1 - 12 && starts[i] < t1 + 12) clear = 0;
+          if (!clear) t1 += 5;
+        end while (!clear);
+        frames.push_back(send_express(1, simple_frame(length, unicast(1, int'(t1 % 60000)), 1'b1, 3'd1, 12'd9), t1, 0));
+        t1 += longint'((length + 24) * 100 / (percent / 2) / 8);
       end
       wait_delivered(40000);
+      for (int p = 0; p < 2; p++) check_counter(p, IQ_FRAMES, baseline[p], 0, "gate traffic");
+    endtask
+
+    // One stored class-0 frame received at the start of a cycle, alone on port 3: it must start
+    // between earliest and latest ns into that cycle
+    task automatic gate_probe(int length, real earliest, real latest, string what);
+      real lap = lap_start(time_at(cyc + 300)) + real'(gates.cycle_ns);
+      expect_frame e = send_preemptable(0, simple_frame(length, unicast(0, 62000 + probes)), probes % 4, 1,
+                                        cycle_at(lap + 200.0));
+      real offset;
+      probes++;
+      wait_delivered(3 * int'(gates.cycle_ns / 6), 20);
+      check_gates('{e}, 3);
+      if (e.tx_cycle[3] < 0) return;
+      offset = time_at(e.tx_cycle[3]) - lap;
+      note($sformatf("%s: %0d bytes started %0.1f ns into the cycle", what, length, offset));
+      if (offset < earliest || offset > latest)
+        fail($sformatf("%s: a stored frame of %0d bytes started %0.1f ns into the cycle, expected %0.1f to %0.1f ns",
+                       what, length, offset, earliest, latest));
+    endtask
+
+    // Short stored frames through the first part of a cycle fit in two 40 ns entries, so each must
+    // start before the short entries end
+    task automatic gate_short_train(int count, real region_end);
+      real lap = lap_start(time_at(cyc + 300)) + real'(gates.cycle_ns);
+      expect_frame train[$];
+      for (int i = 0; i < count; i++)
+        train.push_back(send_preemptable(0, simple_frame(random_range(60, 76), unicast(0, 63000 + probes + i)),
+                                         i % 4, 1, cycle_at(lap + 200.0 + 320.0 * i)));
+      probes += count;
+      wait_delivered(3 * int'(gates.cycle_ns / 6), 20);
+      check_gates(train, 3);
+      foreach (train[i])
+        if (train[i].tx_cycle[3] >= 0 && time_at(train[i].tx_cycle[3]) - lap > region_end)
+          fail($sformatf("gate: short frame %0d of %0d bytes started %0.1f ns into the cycle, after the short entries end at %0.1f ns",
+                         train[i].uid, train[i].length, time_at(train[i].tx_cycle[3]) - lap, region_end));
     endtask
 
     task automatic gate_part();
@@ -1900,6 +1999,7 @@ module tsn_tb;
       bit second = (classes > 1);
       set_default_mask(16'h0088);
       set_max_sdu(3, 0, 1518);
+      snapshot(baseline);
 
       // Time reference from a receive timestamp
       data = build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed));
@@ -1911,24 +2011,18 @@ module tsn_tb;
       reg_read(port_reg(0, RX_TS_SEC_LO), value);
       time_ref_ns += real'(value) * 1.0e9;
 
-      // Class 0 closed from 3000 to 5000 ns of every 8000 ns
-      gate_cycle_ns = 8000;
-      reg_write(port_reg(3, GATE_CYCLE_NS), 32'd8000);
+      // Class 0 closed from 3000 to 5000 ns of every 8000 ns, frames cut through and judged at MAX_SDU
       reg_write(port_reg(3, GATE_BASE_NS), 32'd0);
       reg_write(port_reg(3, GATE_BASE_SEC), 32'd0);
       entries = '{{8'hFF, 24'd3000}, {8'hFE, 24'd2000}, {8'hFF, 24'd3000}};
       write_gate_list(3, entries);
-      reg_write(port_reg(3, GATE_CTRL), 32'd3);
-      wait_gate_change(3, 1'b0);
-      gate_list = entries;
-      check_gate_lists(3, entries);
-      snapshot(baseline);
-      gate_traffic(5000, second, frames);
+      change_gate_list(entries, 8000, 1'b0);
+      gate_traffic(5000, second, 1'b0, 30, frames);
       check_gates(frames, 3);
 
       // A cut-through frame over MAX_SDU just ahead of the guard band is truncated
       set_max_sdu(3, 0, 256);
-      close = real'((longint'(time_at(cyc + 400) / 8000.0) + 1) * 8000 + 3000);
+      close = lap_start(time_at(cyc + 400)) + 8000.0 + 3000.0;
       target = time_ref_cycle + longint'((close - 224.0 - 60.0 - 12.0 * 6.4 - time_ref_ns) / 6.4);
       frames.delete();
       frames.push_back(send_express(0, simple_frame(600, unicast(0, 61000)), target, 0));
@@ -1937,31 +2031,43 @@ module tsn_tb;
       check_counter(3, TX_TRUNCATED, baseline[3], 1, "guard band");
       set_max_sdu(3, 0, 1518);
 
-      // A 128-entry list: write while busy, read back, edit one entry, change again
+      // 128 entries in a 10 us cycle: gate 0 open over 112 entries of 40 ns and 8 of 200 ns,
+      // closed for 800 ns, open for 1600 ns, then closed; gate 1 always open
       entries.delete();
-      for (int j = 0; j < 127; j++) entries.push_back({8'hFF, 24'd40});
-      entries.push_back({8'hFE, 24'(8000 - 127 * 40)});
+      for (int j = 0; j < 112; j++) entries.push_back({8'hFF, 24'd40});
+      for (int j = 0; j < 8; j++) entries.push_back({8'hFF, 24'd200});
+      entries.push_back({8'hFE, 24'd800});
+      entries.push_back({8'hFF, 24'd1600});
+      for (int j = 0; j < 5; j++) entries.push_back({8'hFE, 24'd250});
+      entries.push_back({8'hFE, 24'd270});
       write_gate_list(3, entries);
-      reg_write(port_reg(3, GATE_CTRL), 32'd3);
-      wait_gate_change(3, 1'b1);
+      change_gate_list(entries, 10000, 1'b1);
       reg_write(port_reg(3, GATE_ADDR), 32'd200);
       reg_expect_error(1'b1, port_reg(3, GATE_DATA), 32'h01000010, "write to the operational list");
-      gate_list = entries;
-      check_gate_lists(3, entries);
-      gate_traffic(3000, second, frames);
+
+      // Read-ahead limit: short frames fit in three 40 ns entries, 740 bytes (611.2 ns) in four of
+      // 200 ns but never in three, and 1000 to 1200 bytes only in the 1600 ns entry
+      gate_short_train(10, 4480.0 + 33.0);
+      gate_probe(740, 4480.0, 5480.0 + 33.0, "four 200 ns entries");
+      gate_probe(1000, 6880.0, 8480.0, "beyond the read-ahead");
+      gate_probe(1200, 6880.0, 8480.0, "beyond the read-ahead");
+      gate_traffic(2500, second, 1'b1, 16, frames);
       check_gates(frames, 3);
 
-      entries[127] = {8'hFC, 24'(8000 - 127 * 40)};
-      reg_write(port_reg(3, GATE_ADDR), 32'd127);
-      reg_write(port_reg(3, GATE_DATA), entries[127]);
-      reg_check(port_reg(3, GATE_ADDR), 32'd128, "GATE_ADDR after a data access");
-      reg_write(port_reg(3, GATE_CTRL), 32'd3);
-      wait_gate_change(3, 1'b0);
-      gate_list = entries;
-      check_gate_lists(3, entries);
-      gate_traffic(3000, second, frames);
+      // Open entry 120: long frames may start once it is the third entry ahead, at entry 117 (5480 ns),
+      // and must start before entry 121, which the previous list needed
+      entries[120] = {8'hFF, 24'd800};
+      reg_write(port_reg(3, GATE_ADDR), 32'd120);
+      reg_write(port_reg(3, GATE_DATA), entries[120]);
+      reg_check(port_reg(3, GATE_ADDR), 32'd121, "GATE_ADDR after a data access");
+      change_gate_list(entries, 10000, 1'b0);
+      gate_probe(1000, 5480.0, 6880.0, "third entry ahead opened");
+      gate_probe(1200, 5480.0, 6880.0, "third entry ahead opened");
+      gate_probe(740, 4480.0, 6080.0 + 33.0, "four 200 ns entries");
+      gate_traffic(2500, second, 1'b1, 16, frames);
       check_gates(frames, 3);
       reg_write(port_reg(3, GATE_CTRL), 32'd0);
+      gates.enabled = 0;
     endtask
 
     task automatic run_cqf_gates();
@@ -2024,6 +2130,33 @@ module tsn_tb;
       for (int p = 0; p < 2; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "brief collision");
       check_counter(2, EG_DROPS, baseline[2], 0, "brief collision");
       check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
+      class_pages();
+    endtask
+
+    // CLASS_PAGES of 13 admits one preemptable frame of the class at a time. A long frame is in
+    // flight, so five short ones from another input find no credit and all pass the ingress queue.
+    task automatic class_pages();
+      logic [31:0] baseline[4][COUNTERS];
+      for (int q = 0; q < 4; q++) begin
+        int a = (q + 1) % 4, b = (q + 2) % 4;
+        longint start;
+        set_default_tag(a, 3'd0, 12'd0);
+        set_default_tag(b, 3'd0, 12'd0);
+        set_default_mask(16'(4'(1 << q)) << (4 * a) | 16'(4'(1 << q)) << (4 * b));
+        set_preempt(q, 8'h01, 0, 1'b0);
+        reg_write(port_reg(q, CLASS_PAGES), 32'd13);
+        snapshot(baseline);
+        start = cyc + 40;
+        void'(send_express(a, simple_frame(1500, unicast(a, 400 + q)), start, 0));
+        for (int i = 0; i < 5; i++)
+          void'(send_preemptable(b, simple_frame(64, unicast(b, 410 + 10 * q + i)), i % 4, 1, start + 40 + 20 * i));
+        wait_delivered(10000);
+        check_counter(b, IQ_FRAMES, baseline[b], 5, "class pages");
+        check_counter(a, IQ_FRAMES, baseline[a], 0, "class pages");
+        check_counter(b, IQ_DROPS, baseline[b], 0, "class pages");
+        reg_write(port_reg(q, CLASS_PAGES), 32'd40);
+        set_preempt(q, 8'h00, 0, 1'b0);
+      end
     endtask
 
     // PTP: residence correction, timestamps and a time step during residence
@@ -2114,6 +2247,27 @@ module tsn_tb;
       if (status[0]) fail("a Follow_Up set the receive timestamp");
       reg_read(port_reg(2, TS_STATUS), status);
       if (status[1]) fail("a Follow_Up set the transmit timestamp");
+
+      // Carries of the correction: with the residence measured on an idle output, each low part is
+      // set one below a carry from bit k, tagged (16-bit low part) and untagged (48 bits)
+      for (int route = 0; route < 2; route++) begin
+        int src = route ? 3 : 2, dst = route ? 0 : 3;
+        longint residence;
+        data = build_ptp(ptp_da, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 90, 32'(seed));
+        e = send_express(src, data, cyc + 30, 0);
+        wait_delivered(3000, 20);
+        residence = e.tx_cycle[dst] - e.first_packet.start_cycle;
+        for (int k = 1; k < 48; k += 3) begin
+          bit with_tag = (k < 16);
+          logic [63:0] product = 64'(residence) * 64'(cfg_ns_per_cycle[dst]);
+          logic [63:0] correction = {16'($urandom), 48'd0};
+          if (with_tag) correction[15:0] = 16'(17'h10000 - 17'(product[15:0]) - (17'd1 << k) + 17'd1);
+          else correction[47:0] = 48'(49'h1_0000_0000_0000 - 49'(product[47:0]) - (49'd1 << k) + 49'd1);
+          data = build_ptp(ptp_da, new_uid(), with_tag, 12'd0, 3'd0, 0, correction, 90, 32'(seed));
+          void'(send_express(src, data, cyc + 30, 0));
+          wait_delivered(3000, 20);
+        end
+      end
 
       // A time step while a Sync waits behind a long frame
       reg_write(PTP_OFFSET, 32'd5000);
@@ -2376,6 +2530,77 @@ module tsn_tb;
       if (irq !== 1'b0) fail("irq is high after bit 16 was cleared");
       reg_check(IRQ_STATUS, 0, "IRQ_STATUS after clearing everything");
       reg_write(IRQ_ENABLE, 0);
+      gate_all_ports();
+    endtask
+
+    // Every port's gate unit runs a list of two 10 us entries, read back and followed in GATE_STATUS.
+    // In the first round ports 0 and 1 start at the next cycle after a base in the past, ports 2 and 3
+    // at a base 30 us ahead, and the second round swaps them. Polls within 500 ns of an entry change
+    // are not judged.
+    function automatic bit gate_state_fits(logic [7:0] seen, logic [7:0] states[2], logic [7:0] previous[2],
+                                           real earliest, real starts, real t_low, real t_high);
+      real margin = 500.0;
+      bit scheduled, old;
+      if (longint'(t_low - margin) / 10000 != longint'(t_high + margin) / 10000) return 1;
+      scheduled = (seen == states[(longint'(t_low) / 10000) % 2]);
+      old = (seen == previous[(longint'(t_low) / 10000) % 2]);
+      if (t_high < earliest - margin) return old;
+      if (t_high < starts - margin) return old || (t_low > earliest + margin && scheduled);
+      if (t_low < starts + margin) return 1;
+      return scheduled;
+    endfunction
+
+    logic [7:0] gate_before [4][2];
+
+    task automatic gate_all_ports();
+      for (int p = 0; p < 4; p++) gate_before[p] = '{8'hFF, 8'hFF};
+      gate_round(0);
+      gate_round(1);
+      for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
+    endtask
+
+    task automatic gate_round(int round);
+      logic [31:0] value, ns, low;
+      logic [31:0] entries[$];
+      logic [7:0] states[4][2];
+      real earliest[4], starts[4], base;
+      longint issue, done;
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd2);
+      done = cyc;
+      reg_read(PTP_READ_NS, ns);
+      reg_read(PTP_READ_SEC_LO, low);
+      time_ref_ns = real'(low) * 1.0e9 + real'(ns);
+      time_ref_cycle = (issue + done) / 2;
+      base = $floor((time_at(cyc) + 30000.0) / 20000.0) * 20000.0 + 20000.0;
+      for (int p = 0; p < 4; p++) begin
+        bit past = ((p < 2) != round[0]);
+        states[p][0] = 8'h5A ^ 8'(p * 17 + round * 3);
+        states[p][1] = 8'hA5 ^ 8'(p * 17 + round * 3);
+        entries = '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}};
+        write_gate_list(p, entries);
+        reg_write(port_reg(p, GATE_CYCLE_NS), 32'd20000);
+        reg_write(port_reg(p, GATE_BASE_SEC), past ? 32'd0 : 32'(longint'(base) / 1000000000));
+        reg_write(port_reg(p, GATE_BASE_NS), past ? 32'd0 : 32'(longint'(base) % 1000000000));
+        issue = cyc;
+        reg_write(port_reg(p, GATE_CTRL), 32'd3);
+        done = cyc;
+        starts[p] = past ? $ceil(time_at(done) / 20000.0) * 20000.0 : base;
+        earliest[p] = past ? $ceil(time_at(issue) / 20000.0) * 20000.0 : base;
+      end
+      while (time_at(cyc) < base + 45000.0)
+        for (int p = 0; p < 4; p++) begin
+          real t_low = time_at(cyc);
+          reg_read(port_reg(p, GATE_STATUS), value);
+          if (!gate_state_fits(value[15:8], states[p], gate_before[p], earliest[p], starts[p], t_low, time_at(cyc)))
+            fail($sformatf("gate: GATE_STATUS of port %0d reads states %02x between %0.0f and %0.0f ns, list from %0.0f ns",
+                           p, value[15:8], t_low, time_at(cyc), starts[p]));
+        end
+      for (int p = 0; p < 4; p++) begin
+        reg_check(port_reg(p, GATE_CTRL), 32'd1, "GATE_CTRL after the change");
+        check_gate_lists(p, '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}});
+        gate_before[p] = states[p];
+      end
     endtask
 
     // Resets
@@ -2410,7 +2635,9 @@ module tsn_tb;
       forgive_pending();
     endfunction
 
-    // An APB access with a reset asserted a given time after its setup edge
+    // An APB access with a reset asserted a given time after its setup edge; an irq that was high
+    // must have fallen by the end of a core reset
+    bit irq_before_reset = 0;
     task automatic access_with_reset(bit write, logic [15:0] addr, logic [31:0] data, real delay_ns,
                                      bit core, bit apb, output bit error, output bit aborted,
                                      output logic [31:0] rdata);
@@ -2423,6 +2650,8 @@ module tsn_tb;
           if (core) rst_n <= 1'b0;
           if (apb) apb_rst_n <= 1'b0;
           #200;
+          if (core && irq_before_reset && irq !== 1'b0) fail("irq still high at the end of a core reset");
+          irq_before_reset = 0;
           if (core) begin
             abandon_traffic();
             reset_mirror();
@@ -2466,10 +2695,15 @@ module tsn_tb;
       int cycles;
       watchdog_cycles = 120000;
 
-      // Core reset in mid-traffic and mid-access
+      // Core reset in mid-traffic and mid-access, with irq high from a receive timestamp
       set_default_mask(16'h1842);
       reg_write(PTP_SET_SEC_LO, 32'h1234);
-      reg_write(IRQ_ENABLE, 32'h10000);
+      reg_write(IRQ_ENABLE, 32'h10001);
+      void'(send_express(0, build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed))));
+      wait_delivered(3000, 20);
+      repeat (6) @(posedge apb_clk);
+      if (irq !== 1'b1) fail("irq is low after an enabled receive timestamp");
+      irq_before_reset = 1;
       traffic_burst(6, 1500);
       wait_cycles(300);
       fork

@@ -36,6 +36,7 @@ package tsn_tb_pkg;
     bit [3:0] arrived = '0;
     fcs_rule_t fcs_rule[4] = '{FCS_GOOD, FCS_GOOD, FCS_GOOD, FCS_GOOD};
     int truncate_at[4] = '{-1, -1, -1, -1};
+    int judged_length[4] = '{0, 0, 0, 0};
     bit preempt_out[4] = '{0, 0, 0, 0};
     bit check_kind = 1;
     logic [23:0] ns_per_cycle[4];
