@@ -87,15 +87,15 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 place-$(1): $(BUILD)/$(1)/place.odb picture-$(1)
 
 # Clock trees, with the SRAMs on their early branch, and repair with propagated clocks
-$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(BLOCK_FAST_VIEWS_$(1)) FORCE
 	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc \
-	  $(PNR_HOOKS)/cts.tcl $(BLOCK_VIEWS_$(1))
+	  $(PNR_HOOKS)/cts.tcl $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/cts.tcl) 2>&1 | tee $(BUILD)/$(1)/cts.log
 cts-$(1): $(BUILD)/$(1)/cts.odb
 
 # Global and detailed routing; the summary says how far it went
-$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(BLOCK_FAST_VIEWS_$(1)) FORCE
 	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
 	  constraints/$(1).func.sdc $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
 $(BUILD)/$(1)/route.result.txt: $(BUILD)/$(1)/route.stamp
@@ -134,7 +134,8 @@ check-$(1): $(BUILD)/$(1)/route.result.txt
 
 # The last netlist of the flow against the RTL
 equiv-$(1): $(BUILD)/$(1)/route.result.txt
-	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1)))
+	$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).v,$(BUILD)/$(1)/files.f,$(BLACKBOXES_$(1))) \
+	  || python3 scripts/listed.py equiv_$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
