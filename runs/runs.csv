@@ -7,3 +7,5 @@ second-synthesis,tsn_port,synth,79254,1237696,-,-0.48,-,-,-,-,TRAFFIC_CLASSES=2;
 bench-bring-up,tsn_switch,bench,-,-,-,-,-,-,-,-,10 of 12 runs pass at f3adef0; line_rate_gbps 10.000; express_latency_cycles 17
 ci-10ab3e9,tsn_port,place,-,-,-,-1.936,-,-0.715,-,-,CI run on a clean clone; ideal clocks
 ci-10ab3e9,tsn_switch,place,-,-,-,-5.459,-,-0.720,-,-,CI run on a clean clone; ideal clocks; not yet diagnosed
+first-route,tsn_port,route,80662,2162360,76,+0.002,0,+0.061,1,0,commit 58fbb73; two classes; outline 1123.5 x 2601 um; extracted wires; area with SRAMs
+first-route,tsn_switch,groute,21201,-,-,-7.279,-892.463,+0.006,23513,-,commit 58fbb73; detailed routing left out; die 4594 x 3066 um
