@@ -3,7 +3,8 @@ design = "designs/tsn_port.json"
 
 [files]
 synth = "build/tsn_port/synth.v"
-def = "build/tsn_port/place.def"
+def = "build/tsn_port/route.def"
+gds = "build/tsn_port/tsn_port.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
