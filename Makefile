@@ -121,7 +121,7 @@ $(BUILD)/$(1)/route.png: $(BUILD)/$(1)/route.result.txt flow/picture.tcl
 picture-$(1): $(BUILD)/$(1)/place.png $(BUILD)/$(1)/route.png
 
 # Constraints and placement before routing, on the placed DEF
-early-$(1): $(BUILD)/$(1)/place.odb
+early-$(1): $(BUILD)/$(1)/place.odb $(if $(filter tsn_switch,$(1)),views)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 
 # The floorplan's own rules, then slack at each layout stage and the routing result against the pending list
