@@ -45,3 +45,21 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Scan flops are swapped in after the floorplan and stitched by location after the first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are chained by location after the first global placement"
+
+# At two traffic classes the credits of classes 2 to 7 are tied low; the port keeps its eight bits
+[[allow]]
+what = "constant_output"
+names = ["xbo_credit[2]", "xbo_credit[3]", "xbo_credit[4]", "xbo_credit[5]", "xbo_credit[6]", "xbo_credit[7]"]
+reason = "credit bits of classes above the built two, which the top reads for every class"
+
+[[allow]]
+what = "unread_input"
+names = ["sid_rsp_hit", "test_mode"]
+reason = "sid_rsp_hit: a miss already arrives with the port's default mask, so the hit flag is not needed; test_mode: the partition has no clock gate, and the pin stays on the plan's test interface"
