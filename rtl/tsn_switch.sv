@@ -420,7 +420,10 @@ module tsn_switch (
   );
 
   // Crossbar and allocator
-  xbar u_xbar (
+  // The partitions' built class count; their credit bits of higher classes are tied low
+  xbar #(
+    .TRAFFIC_CLASSES(2)
+  ) u_xbar (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
