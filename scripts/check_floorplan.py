@@ -420,14 +420,21 @@ def report(checker, path):
 
 
 def self_test():
-    """Each case names its level and the rules it must fail, or none, in its first comment line."""
+    """Each case names its level and the rules it must fail, or none, in its first comment line, and the
+    settings it was drawn for in '# set' lines."""
     cases = sorted((ROOT / "tests" / "cases").glob("*.def"))
     good = 0
     for case in cases:
         header = case.read_text().splitlines()[0]
         match = re.match(r"#\s*level\s+(\S+)\s+expect\s+(.*)", header)
         level, expected = match.group(1), match.group(2).split()
-        checker = run(level, case)
+        # A case keeps the outline it was drawn for: '# set NAME VALUE' lines override setup.tcl
+        settings = read_settings(level)
+        for line in case.read_text().splitlines()[1:]:
+            override = re.match(r"#\s*set\s+(\S+)\s+(\S+)", line)
+            if override:
+                settings[override.group(1)] = float(override.group(2))
+        checker = run(level, case, settings=settings)
         failed = {f.split(":")[0] for f in checker.failures}
         if expected == ["pass"]:
             ok = not failed

@@ -1,4 +1,8 @@
 # level tsn_port expect macro pins keep_outs scan_chain
+# set die_width 1072.0
+# set die_height 2578.0
+# set bank_column_gap 30.0
+# set pin_channel 50.0
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
