@@ -13,8 +13,8 @@ This revision holds the whole RTL at two traffic classes, a routed partition and
 | target | goal | measured | source |
 |---|---|---|---|
 | core clock, slow corner, partition | 6.4 ns | routed, extracted: +0.002 ns WNS, hold +0.061 ns, both corners | `runs/first_route.rst` |
-| core clock, slow corner, top | 6.4 ns | placed -0.939 ns, after the tree -3.580 ns, global routes -7.279 ns; hold +0.006 ns | `runs/first_route.rst` |
-| routing | no overflow, no router violation | partition: 1 track of global overflow, 0 router violations; top: 23,513 tracks of global overflow, detailed routing not run | `runs/first_route.rst` |
+| core clock, slow corner, top | 6.4 ns | placed -0.275 ns, after the tree -2.047 ns, global routes -2.887 ns; hold +0.018 ns | CI run on a clean clone of 098a707 (-0.939, -3.580 and -7.279 ns on 58fbb73, `runs/first_route.rst`) |
+| routing | no overflow, no router violation | partition: 1 track of global overflow, 0 router violations; top: 16,833 tracks of global overflow on 098a707 (23,513 on 58fbb73), detailed routing not run | `runs/first_route.rst`, CI run on 098a707 |
 | SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast | partition 1.04 to 1.11 ns and 0.40 to 0.48 ns; top 1.54 to 1.57 ns and 0.65 to 0.68 ns | `build/LEVEL/cts.sram_lead.txt` |
 | partition cells | 28,000 planned, 56,000 ceiling | 80,662 at two classes (85,923 at eight) | `runs/outline.rst`, `runs/first_synthesis.rst` |
 | top's own cells | 18,000 planned, 36,000 ceiling | 21,201 | `runs/outline.rst` |
@@ -50,3 +50,5 @@ Closed: the specification and interface, the design review with its fixes, the p
 The tools that the project needs are the four named in `tools/README.rst`, OpenROAD (for pictures), KLayout's Python module (for the GDS merge), Verilator, Yosys, rumur for the models, the IHP SG13G2 PDK at `$PDK_ROOT`, and the installed `signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 The test command is `make ci`: the sign-off command's lock, design and bench checks at both levels, synthesis, placement, clock trees and routing of both levels at full size (detailed routing where the global route does not overflow), the early sign-off on each placed DEF, the floorplan, slack and routing checks against `signoff/pending`, and the equivalence of each level's last netlist with the RTL. `.ci/run` installs what it needs and calls it. `make gds` streams each routed level to GDS. `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
+
+`make ci` was last run whole on a clean clone of commit 098a707 with an empty HOME (26 minutes); it failed only in the floorplan check's self-test, which commit 791fe91 mends, and `make check` then passed on that clone. The routed partition's equivalence, which ends inconclusive after about 21 minutes, is most of the run.
