@@ -25,7 +25,7 @@ This revision holds the whole RTL at two traffic classes, a routed partition and
 | testbench runs | 12 of 12 pass | 11 of 12; `cqf_gates` fails on a listed case | bench on commit 58fbb73 |
 | equivalence with the RTL | proved | top's globally routed netlist and partition's synthesized netlist proved; partition's routed netlist inconclusive after 1,251 s | runs on commit 58fbb73 |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
-| whole sign-off, partition | SIGNOFF PASS | not passed: lock, design, size, placement, grid, crossings, antenna, parasitics, corners, slack, macros, constraints, clocks, routing, power, LVS and static IR drop pass; electrical, gate-level, coverage and mutants fail (listed); structure and equivalence failed for configuration entries added since; DRC did not finish in the session | `signoff run signoff/tsn_port.toml` on commit 4fb9efc |
+| whole sign-off, partition | SIGNOFF PASS | not passed: lock, design, size, placement, grid, crossings, antenna, parasitics, corners, slack, macros, constraints, clocks, routing, power, DRC, LVS and static IR drop pass; electrical, gate-level, coverage and mutants fail (listed); structure, equivalence and the RTL check failed for scan and allow entries added since, not yet run again | `signoff run signoff/tsn_port.toml` on commit 4fb9efc |
 | whole sign-off, top | SIGNOFF PASS | not run: no routed layout | |
 
 Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size, the class count by the plan's rule, placement, clock trees and routing of the partition with timing met at both corners, and placement and clock trees of the top. Open: the `cqf_gates` run, coverage and mutants, the top's detailed routing and timing, the routed partition's equivalence, the whole sign-off of both levels, the outline and the cell ceiling, and the scan chain lengths.
