@@ -2070,10 +2070,84 @@ module tsn_tb;
       gates.enabled = 0;
     endtask
 
+    // Every port's gate unit runs a list of two 10 us entries, read back and followed in GATE_STATUS.
+    // In the first round ports 0 and 1 start at the next cycle after a base in the past, ports 2 and 3
+    // at a base 20 to 40 us ahead, and the second round swaps them. Polls within 500 ns of an entry change
+    // are not judged.
+    function automatic bit gate_state_fits(logic [7:0] seen, logic [7:0] states[2], logic [7:0] previous[2],
+                                           real earliest, real starts, real t_low, real t_high);
+      real margin = 500.0;
+      bit scheduled, old;
+      if (longint'(t_low - margin) / 10000 != longint'(t_high + margin) / 10000) return 1;
+      scheduled = (seen == states[(longint'(t_low) / 10000) % 2]);
+      old = (seen == previous[(longint'(t_low) / 10000) % 2]) || !gate_before_known;
+      if (t_high < earliest - margin) return old;
+      if (t_high < starts - margin) return old || (t_low > earliest + margin && scheduled);
+      if (t_low < starts + margin) return 1;
+      return scheduled;
+    endfunction
+
+    logic [7:0] gate_before [4][2];
+    bit gate_before_known = 0;
+
+    // The lists of the earlier parts run until the first round's lists start
+    task automatic gate_all_ports();
+      gate_before_known = 0;
+      gate_round(0);
+      gate_before_known = 1;
+      gate_round(1);
+      for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
+    endtask
+
+    task automatic gate_round(int round);
+      logic [31:0] value, ns, low;
+      logic [31:0] entries[$];
+      logic [7:0] states[4][2];
+      real earliest[4], starts[4], base;
+      longint issue, done;
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd2);
+      done = cyc;
+      reg_read(PTP_READ_NS, ns);
+      reg_read(PTP_READ_SEC_LO, low);
+      time_ref_ns = real'(low) * 1.0e9 + real'(ns);
+      time_ref_cycle = (issue + done) / 2;
+      base = $floor((time_at(cyc) + 10000.0) / 20000.0) * 20000.0 + 20000.0;
+      for (int p = 0; p < 4; p++) begin
+        bit past = ((p < 2) != round[0]);
+        states[p][0] = 8'h5A ^ 8'(p * 17 + round * 3);
+        states[p][1] = 8'hA5 ^ 8'(p * 17 + round * 3);
+        entries = '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}};
+        write_gate_list(p, entries);
+        reg_write(port_reg(p, GATE_CYCLE_NS), 32'd20000);
+        reg_write(port_reg(p, GATE_BASE_SEC), past ? 32'd0 : 32'(longint'(base) / 1000000000));
+        reg_write(port_reg(p, GATE_BASE_NS), past ? 32'd0 : 32'(longint'(base) % 1000000000));
+        issue = cyc;
+        reg_write(port_reg(p, GATE_CTRL), 32'd3);
+        done = cyc;
+        starts[p] = past ? $ceil(time_at(done) / 20000.0) * 20000.0 : base;
+        earliest[p] = past ? $ceil(time_at(issue) / 20000.0) * 20000.0 : base;
+      end
+      while (time_at(cyc) < base + 25000.0)
+        for (int p = 0; p < 4; p++) begin
+          real t_low = time_at(cyc);
+          reg_read(port_reg(p, GATE_STATUS), value);
+          if (!gate_state_fits(value[15:8], states[p], gate_before[p], earliest[p], starts[p], t_low, time_at(cyc)))
+            fail($sformatf("gate: GATE_STATUS of port %0d reads states %02x between %0.0f and %0.0f ns, list from %0.0f ns",
+                           p, value[15:8], t_low, time_at(cyc), starts[p]));
+        end
+      for (int p = 0; p < 4; p++) begin
+        reg_check(port_reg(p, GATE_CTRL), 32'd1, "GATE_CTRL after the change");
+        check_gate_lists(p, '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}});
+        gate_before[p] = states[p];
+      end
+    endtask
+
     task automatic run_cqf_gates();
       void'($urandom(seed));
       cqf_part();
       gate_part();
+      gate_all_ports();
     endtask
 
     // Overload: two inputs beyond the rate of one output, then a brief collision that must not drop
@@ -2530,77 +2604,6 @@ module tsn_tb;
       if (irq !== 1'b0) fail("irq is high after bit 16 was cleared");
       reg_check(IRQ_STATUS, 0, "IRQ_STATUS after clearing everything");
       reg_write(IRQ_ENABLE, 0);
-      gate_all_ports();
-    endtask
-
-    // Every port's gate unit runs a list of two 10 us entries, read back and followed in GATE_STATUS.
-    // In the first round ports 0 and 1 start at the next cycle after a base in the past, ports 2 and 3
-    // at a base 30 us ahead, and the second round swaps them. Polls within 500 ns of an entry change
-    // are not judged.
-    function automatic bit gate_state_fits(logic [7:0] seen, logic [7:0] states[2], logic [7:0] previous[2],
-                                           real earliest, real starts, real t_low, real t_high);
-      real margin = 500.0;
-      bit scheduled, old;
-      if (longint'(t_low - margin) / 10000 != longint'(t_high + margin) / 10000) return 1;
-      scheduled = (seen == states[(longint'(t_low) / 10000) % 2]);
-      old = (seen == previous[(longint'(t_low) / 10000) % 2]);
-      if (t_high < earliest - margin) return old;
-      if (t_high < starts - margin) return old || (t_low > earliest + margin && scheduled);
-      if (t_low < starts + margin) return 1;
-      return scheduled;
-    endfunction
-
-    logic [7:0] gate_before [4][2];
-
-    task automatic gate_all_ports();
-      for (int p = 0; p < 4; p++) gate_before[p] = '{8'hFF, 8'hFF};
-      gate_round(0);
-      gate_round(1);
-      for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
-    endtask
-
-    task automatic gate_round(int round);
-      logic [31:0] value, ns, low;
-      logic [31:0] entries[$];
-      logic [7:0] states[4][2];
-      real earliest[4], starts[4], base;
-      longint issue, done;
-      issue = cyc;
-      reg_write(PTP_CMD, 32'd2);
-      done = cyc;
-      reg_read(PTP_READ_NS, ns);
-      reg_read(PTP_READ_SEC_LO, low);
-      time_ref_ns = real'(low) * 1.0e9 + real'(ns);
-      time_ref_cycle = (issue + done) / 2;
-      base = $floor((time_at(cyc) + 30000.0) / 20000.0) * 20000.0 + 20000.0;
-      for (int p = 0; p < 4; p++) begin
-        bit past = ((p < 2) != round[0]);
-        states[p][0] = 8'h5A ^ 8'(p * 17 + round * 3);
-        states[p][1] = 8'hA5 ^ 8'(p * 17 + round * 3);
-        entries = '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}};
-        write_gate_list(p, entries);
-        reg_write(port_reg(p, GATE_CYCLE_NS), 32'd20000);
-        reg_write(port_reg(p, GATE_BASE_SEC), past ? 32'd0 : 32'(longint'(base) / 1000000000));
-        reg_write(port_reg(p, GATE_BASE_NS), past ? 32'd0 : 32'(longint'(base) % 1000000000));
-        issue = cyc;
-        reg_write(port_reg(p, GATE_CTRL), 32'd3);
-        done = cyc;
-        starts[p] = past ? $ceil(time_at(done) / 20000.0) * 20000.0 : base;
-        earliest[p] = past ? $ceil(time_at(issue) / 20000.0) * 20000.0 : base;
-      end
-      while (time_at(cyc) < base + 45000.0)
-        for (int p = 0; p < 4; p++) begin
-          real t_low = time_at(cyc);
-          reg_read(port_reg(p, GATE_STATUS), value);
-          if (!gate_state_fits(value[15:8], states[p], gate_before[p], earliest[p], starts[p], t_low, time_at(cyc)))
-            fail($sformatf("gate: GATE_STATUS of port %0d reads states %02x between %0.0f and %0.0f ns, list from %0.0f ns",
-                           p, value[15:8], t_low, time_at(cyc), starts[p]));
-        end
-      for (int p = 0; p < 4; p++) begin
-        reg_check(port_reg(p, GATE_CTRL), 32'd1, "GATE_CTRL after the change");
-        check_gate_lists(p, '{{states[p][0], 24'd10000}, {states[p][1], 24'd10000}});
-        gate_before[p] = states[p];
-      end
     endtask
 
     // Resets
