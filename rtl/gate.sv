@@ -345,9 +345,11 @@ module gate #(
   assign activate = pend_active && phase_ready && pend_boundary && base_reached && first_ready && !time_step && !change_accept;
 
   // Running list and the entries read ahead of it
-  // The queue holds four slots, and the sum tree of the close times is written for four.
+  // The queue holds four slots, so a read is always under way for the slot behind the three that
+  // count. Only the current entry and three after it enter the close times.
 
   localparam int LOOKAHEAD = 4;
+  localparam int COUNTED = 3;
   localparam logic [10:0] CLOSE_LIMIT = 11'd1248;
 
   logic [7:0]  cur_gates;
@@ -828,9 +830,8 @@ module gate #(
   // same end, so the next stage stays exact when one entry change falls between
   // them. It takes one step of the time base off to keep the latency of gate_open.
 
-  logic [10:0] run_sum [LOOKAHEAD];
+  logic [10:0] run_sum [COUNTED];
   logic [10:0] first_pair;
-  logic [10:0] last_pair;
 
   function automatic logic [10:0] clamp_sum(input logic [11:0] value);
     return value[11] ? 11'h7FF : value[10:0];
@@ -857,13 +858,11 @@ module gate #(
     return -13'sd4096;
   endfunction
 
-  // Sums over the queue in a tree of two adder levels
+  // Sums over the counted slots in two adder levels
   assign first_pair = clamp_sum({1'b0, slot_duration[0]} + {1'b0, slot_duration[1]});
-  assign last_pair = clamp_sum({1'b0, slot_duration[2]} + {1'b0, slot_duration[3]});
   assign run_sum[0] = slot_duration[0];
   assign run_sum[1] = first_pair;
   assign run_sum[2] = clamp_sum({1'b0, first_pair} + {1'b0, slot_duration[2]});
-  assign run_sum[3] = clamp_sum({1'b0, first_pair} + {1'b0, last_pair});
 
   logic signed [12:0] remaining;
   logic [10:0]        run [TRAFFIC_CLASSES];
@@ -889,7 +888,7 @@ module gate #(
         logic        open;
         length = '0;
         open = 1'b1;
-        for (int slot = 0; slot < LOOKAHEAD; slot++) begin
+        for (int slot = 0; slot < COUNTED; slot++) begin
           open = open && slot_count > 3'(slot) && slot_gates[slot][gate_index];
           if (open) begin
             length = run_sum[slot];
