@@ -144,6 +144,8 @@ A port's traffic classes are express or preemptable at egress (``PREEMPT`` regis
 
 The kind in which a frame was received does not set the kind in which it leaves: the egress class decides. A frame is cut through the egress buffer only when it was received as an express frame, its egress class is express and outside cyclic queuing, and it did not pass through the ingress queue.
 
+Frames of one stream leave each output in the order in which they were received. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
+
 Forwarding
 ----------
 

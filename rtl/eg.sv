@@ -33,6 +33,8 @@ module eg #(
 
   import tsn_pkg::*;
 
+  localparam logic [2:0] EVENT_LINK_CUT = 3'd0;
+  localparam logic [2:0] EVENT_STORED   = 3'd1;
   localparam logic [2:0] EVENT_CUT_DONE = 3'd2;
   localparam logic [2:0] EVENT_DROP     = 3'd3;
 
@@ -115,6 +117,7 @@ module eg #(
   logic [5:0][7:0]  ended_limit;
   logic             bypass_offer;
   logic             bypass_taken;
+  logic [2:0][TRAFFIC_CLASSES-1:0] lane_held;
 
   eg_write #(
     .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
@@ -129,6 +132,7 @@ module eg #(
     .alloc_page(alloc_page),
     .alloc_valid(alloc_valid),
     .prefetch_grant(prefetch_grant),
+    .lane_held(lane_held),
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_row(write_row),
@@ -600,6 +604,10 @@ module eg #(
   // Bypass offer
   // Each lane judges its own descriptor, so the offer waits only for the gate bits of its class.
   // The check for other express traffic uses last cycle's selection, to keep the pop path short.
+  // A class whose frames are being stored, linked or wait in its queue is not bypassed either,
+  // which covers the cycles before such a frame shows in the selection. These terms are registered
+  // with the class setting, so the offer is no deeper than before.
+  logic [2:0][TRAFFIC_CLASSES-1:0] lane_bypass_class;
   logic [2:0]  lane_offer;
   logic        express_waiting;
   logic [2:0]  lane_select;
@@ -607,13 +615,28 @@ module eg #(
   logic [7:0]  lane_ctrl;
   logic [1:0]  cut_lane;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_bypass_class <= '0;
+    end else begin
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+          lane_bypass_class[lane][class_index] <= cut_class[class_index] && !lane_held[lane][class_index]
+            && !class_ready[class_index]
+            && !(event_valid && (event_type == EVENT_LINK_CUT || event_type == EVENT_STORED)
+                 && event_class == CLASS_BITS'(class_index));
+        end
+      end
+    end
+  end
+
   always_comb begin
     cut_lane = 2'd0;
     for (int lane = 0; lane < 3; lane++) begin
       logic [CLASS_BITS-1:0] lane_class;
       lane_class = in_data[64*lane + DESC_CLASS_LSB +: CLASS_BITS];
       lane_offer[lane] = lane_first[lane] && in_ctrl[8*lane + CTRL_EXPRESS] && !in_data[64*lane + DESC_QUEUED]
-                      && cut_class[lane_class] && bypass_gate[lane_class];
+                      && lane_bypass_class[lane][lane_class] && bypass_gate[lane_class];
       if (lane_first[lane]) begin
         cut_lane = 2'(lane);
       end

@@ -18,6 +18,7 @@ module eg_write #(
   input  logic [5:0]        alloc_page,
   input  logic              alloc_valid,
   input  logic [5:0]        prefetch_grant,
+  output logic [2:0][TRAFFIC_CLASSES-1:0] lane_held,
   output logic [2:0]        write_valid,
   output logic [2:0][1:0]   write_bank,
   output logic [2:0][7:0]   write_row,
@@ -114,6 +115,31 @@ module eg_write #(
   logic [5:0]       ready;
   logic [5:0]       ready_cut;
 
+  // Stored frames not yet linked, by lane and class
+  // A frame of a class that has one of these on its lane is stored as well, because a link at its
+  // descriptor or the bypass would put it ahead of an earlier frame of its stream.
+  logic [2:0][TRAFFIC_CLASSES-1:0] lane_storing;
+
+  always_comb begin
+    lane_storing = '0;
+    for (int writer = 0; writer < 6; writer++) begin
+      if (active[writer] && mode[writer] == MODE_STORE && !cut[writer]) begin
+        lane_storing[writer/2][frame_class[writer]] = 1'b1;
+      end
+      if (end_valid[writer] && end_type[writer] == EVENT_STORED) begin
+        lane_storing[writer/2][end_class[writer]] = 1'b1;
+      end
+    end
+  end
+
+  // The bypass offer is registered from these and this cycle's stored descriptor.
+  always_comb begin
+    lane_held = lane_storing;
+    if (desc_valid && !desc_cut) begin
+      lane_held[desc_lane][desc_class] = 1'b1;
+    end
+  end
+
   // Descriptor of this cycle
   always_comb begin
     desc_valid = 1'b0;
@@ -147,7 +173,8 @@ module eg_write #(
 
   assign desc_class = desc_data[DESC_CLASS_LSB +: CLASS_BITS];
   assign desc_start = lane_bank[desc_lane];
-  assign desc_cut = desc_express && cut_class[desc_class] && !desc_data[DESC_QUEUED];
+  assign desc_cut = desc_express && cut_class[desc_class] && !desc_data[DESC_QUEUED]
+                  && !lane_storing[desc_lane][desc_class];
   // The descriptor is written even when the bypass takes it, so the pop only reaches registers.
   assign desc_alloc = desc_valid;
   assign desc_mode = alloc_valid ? MODE_STORE : MODE_DISCARD;
