@@ -118,13 +118,15 @@ module psfp_decide (
     for (int kind = 0; kind < 4; kind++) counter_next[kind] = counter[4*decision_port + kind] + 32'd1;
   end
 
+  // The counter clocks also run while the reset is low, because the synchronized reset can be low
+  // from power-up and then never has a falling edge.
   for (genvar number = 0; number < 16; number++) begin : g_counter
     logic counter_clock;
     logic [31:0] count;
 
     clock_gate u_clock_gate (
       .clk(clk),
-      .enable(decision_valid && decision_port == 2'(number / 4) && counter_event[number % 4]),
+      .enable(!rst_n || (decision_valid && decision_port == 2'(number / 4) && counter_event[number % 4])),
       .test_mode(test_mode),
       .gclk(counter_clock)
     );

@@ -91,14 +91,15 @@ module psfp_lookup (
   assign displacement_rdata = entry;
   assign displacement_free = !lookup_go;
 
-  // Displacement table, one gated row per entry
+  // Displacement table, one gated row per entry. The row clocks also run while the reset is low,
+  // because the synchronized reset can be low from power-up and then never has a falling edge.
   for (genvar row = 0; row < 128; row++) begin : g_row
     logic row_clock;
     logic [9:0] row_value;
 
     clock_gate u_clock_gate (
       .clk(clk),
-      .enable(displacement_write && displacement_index == row),
+      .enable(!rst_n || (displacement_write && displacement_index == row)),
       .test_mode(test_mode),
       .gclk(row_clock)
     );
