@@ -205,7 +205,7 @@ Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the ban
 Ingress queue
 ~~~~~~~~~~~~~
 
-Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue is one FIFO: its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A frame is dropped and counted when it reaches the queue while fewer than 64 words are free or 8 frames are queued, or when the queue fills during the frame. A frame that is refused only because its destination was granted another frame within the last few cycles, or because its source is still sending the previous frame of its kind, is retried for up to 6 cycles before it goes to the queue.
+Each receive port has one 2 KB FIFO of 256 words. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO: its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A frame is dropped and counted when it reaches the queue while fewer than 64 words are free or 8 frames are queued, or when the queue fills during the frame. A frame that is refused only because its destination was granted another frame within the last few cycles, or because its source is still sending the previous frame of its kind, is retried for up to 6 cycles before it goes to the queue.
 
 Gate control
 ~~~~~~~~~~~~

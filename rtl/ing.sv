@@ -27,6 +27,8 @@ module ing
   output logic [31:0]  sid_req_hash,
   output logic [2:0]   sid_req_class,
   output logic         sid_req_express,
+  output logic         sid_req_queued,
+  output logic         sid_req_open,
   input  logic         sid_rsp_valid,
   input  logic [1:0]   sid_rsp_action,
   input  logic [3:0]   sid_rsp_dest,
@@ -145,6 +147,8 @@ module ing
   );
 
   // Lookup request and descriptor
+  logic [7:0]  queued_classes;
+  logic [7:0]  open_classes;
   logic        lookup_soon;
   logic        lookup_soon_express;
   logic        descriptor_valid;
@@ -169,6 +173,8 @@ module ing
     .align_first(align_first),
     .align_data(align_data),
     .align_type_high(align_type_high),
+    .queued_classes(queued_classes),
+    .open_classes(open_classes),
     .lookup_soon(lookup_soon),
     .lookup_soon_express(lookup_soon_express),
     .sid_req_valid(sid_req_valid),
@@ -177,6 +183,8 @@ module ing
     .sid_req_hash(sid_req_hash),
     .sid_req_class(sid_req_class),
     .sid_req_express(sid_req_express),
+    .sid_req_queued(sid_req_queued),
+    .sid_req_open(sid_req_open),
     .descriptor_valid(descriptor_valid),
     .descriptor_express(descriptor_express),
     .descriptor_data(descriptor_data),
@@ -379,6 +387,7 @@ module ing
     .xbi_qreq_class(xbi_qreq_class),
     .xbi_qreq_express(xbi_qreq_express),
     .xbi_qgrant(xbi_qgrant),
+    .queued_classes(queued_classes),
     .queue_frame(queue_frame),
     .queue_drop(queue_drop)
   );
@@ -448,6 +457,49 @@ module ing
         pending[kind] <= pending[kind] + 2'(lookup_soon && lookup_soon_express == kind[0])
                          - 2'(resolve && waiting_kind == kind[0]);
       end
+    end
+  end
+
+  // Open lookups per class, from the request to the cycle after its decision. A decision of queue
+  // enters the queue in the cycle it is taken, so an earlier frame of the class always shows in one
+  // of the two flags of the next request. The count drops a cycle late to keep it off the response
+  // path, which only makes the flag cover a little longer.
+  logic [2:0] open_count [8];
+  logic       closed;
+  logic [2:0] closed_class;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= 1'b0;
+    end else begin
+      closed <= resolve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_class <= waiting_data[DESC_CLASS_LSB +: 3];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        open_count[class_index] <= 3'd0;
+      end
+    end else begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        logic opens;
+        logic closes;
+        opens = sid_req_valid && sid_req_class == 3'(class_index);
+        closes = closed && closed_class == 3'(class_index);
+        assert (!(closes && !opens && open_count[class_index] == 3'd0));
+        open_count[class_index] <= open_count[class_index] + 3'(opens) - 3'(closes);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      open_classes[class_index] = open_count[class_index] != 3'd0;
     end
   end
 

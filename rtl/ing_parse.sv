@@ -23,6 +23,8 @@ module ing_parse
   input  logic        align_first,
   input  logic [47:0] align_data,
   input  logic [1:0]  align_type_high,
+  input  logic [7:0]  queued_classes,
+  input  logic [7:0]  open_classes,
 
   output logic        lookup_soon,
   output logic        lookup_soon_express,
@@ -33,6 +35,8 @@ module ing_parse
   output logic [31:0] sid_req_hash,
   output logic [2:0]  sid_req_class,
   output logic        sid_req_express,
+  output logic        sid_req_queued,
+  output logic        sid_req_open,
 
   output logic        descriptor_valid,
   output logic        descriptor_express,
@@ -150,6 +154,8 @@ module ing_parse
       sid_req_hash <= hash;
       sid_req_class <= traffic_class;
       sid_req_express <= packet_type == PACKET_EXPRESS;
+      sid_req_queued <= queued_classes[traffic_class];
+      sid_req_open <= open_classes[traffic_class];
     end
   end
 

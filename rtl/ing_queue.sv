@@ -40,6 +40,8 @@ module ing_queue
   output logic        xbi_qreq_express,
   input  logic        xbi_qgrant,
 
+  output logic [7:0]  queued_classes,
+
   output logic        queue_frame,
   output logic        queue_drop
 );
@@ -203,6 +205,18 @@ module ing_queue
       entry_end[open_index] <= write_pointer;
       entry_bytes[open_index] <= write_bytes;
       entry_error[open_index] <= write_error;
+    end
+  end
+
+  // Classes held in the queue, the open and the departing entry included
+  always_comb begin
+    queued_classes = 8'd0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic [2:0] place;
+      place = 3'(index) - head_index;
+      if ({1'b0, place} < entry_count) begin
+        queued_classes[entry_class[index]] = 1'b1;
+      end
     end
   end
 

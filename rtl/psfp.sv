@@ -11,6 +11,8 @@ module psfp (
   input  logic [31:0] port0_sid_req_hash,
   input  logic [2:0]  port0_sid_req_class,
   input  logic        port0_sid_req_express,
+  input  logic        port0_sid_req_queued,
+  input  logic        port0_sid_req_open,
   input  logic        port0_sid_end_valid,
   input  logic [7:0]  port0_sid_end_stream,
   input  logic [10:0] port0_sid_end_length,
@@ -22,6 +24,8 @@ module psfp (
   input  logic [31:0] port1_sid_req_hash,
   input  logic [2:0]  port1_sid_req_class,
   input  logic        port1_sid_req_express,
+  input  logic        port1_sid_req_queued,
+  input  logic        port1_sid_req_open,
   input  logic        port1_sid_end_valid,
   input  logic [7:0]  port1_sid_end_stream,
   input  logic [10:0] port1_sid_end_length,
@@ -33,6 +37,8 @@ module psfp (
   input  logic [31:0] port2_sid_req_hash,
   input  logic [2:0]  port2_sid_req_class,
   input  logic        port2_sid_req_express,
+  input  logic        port2_sid_req_queued,
+  input  logic        port2_sid_req_open,
   input  logic        port2_sid_end_valid,
   input  logic [7:0]  port2_sid_end_stream,
   input  logic [10:0] port2_sid_end_length,
@@ -44,6 +50,8 @@ module psfp (
   input  logic [31:0] port3_sid_req_hash,
   input  logic [2:0]  port3_sid_req_class,
   input  logic        port3_sid_req_express,
+  input  logic        port3_sid_req_queued,
+  input  logic        port3_sid_req_open,
   input  logic        port3_sid_end_valid,
   input  logic [7:0]  port3_sid_end_stream,
   input  logic [10:0] port3_sid_end_length,
@@ -67,7 +75,9 @@ module psfp (
   output logic [7:0]  psfp_decision_stream,
   output logic        psfp_decision_hit,
   output logic        psfp_decision_metered,
-  output logic [10:0] psfp_decision_max_sdu
+  output logic [10:0] psfp_decision_max_sdu,
+  output logic        psfp_decision_queued,
+  output logic        psfp_decision_open
 );
 
   logic [15:0] default_mask;
@@ -249,5 +259,22 @@ module psfp (
     .counter_select(counter_select),
     .counter_value(counter_value)
   );
+
+  // Ordering flags of the request, taken from the partition's register like its class and carried
+  // beside the decision register
+  logic [3:0] request_queued;
+  logic [3:0] request_open;
+  logic       stage3_queued;
+  logic       stage3_open;
+
+  assign request_queued = {port3_sid_req_queued, port2_sid_req_queued, port1_sid_req_queued, port0_sid_req_queued};
+  assign request_open = {port3_sid_req_open, port2_sid_req_open, port1_sid_req_open, port0_sid_req_open};
+
+  always_ff @(posedge clk) begin
+    stage3_queued <= request_queued[stage2_port];
+    stage3_open <= request_open[stage2_port];
+    psfp_decision_queued <= stage3_queued;
+    psfp_decision_open <= stage3_open;
+  end
 
 endmodule

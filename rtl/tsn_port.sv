@@ -33,6 +33,8 @@ module tsn_port #(
   output logic [31:0]  sid_req_hash,
   output logic [2:0]   sid_req_class,
   output logic         sid_req_express,
+  output logic         sid_req_queued,
+  output logic         sid_req_open,
 
   input  logic         sid_rsp_valid,
   input  logic [1:0]   sid_rsp_action,
@@ -132,6 +134,8 @@ module tsn_port #(
     .sid_req_hash(sid_req_hash),
     .sid_req_class(sid_req_class),
     .sid_req_express(sid_req_express),
+    .sid_req_queued(sid_req_queued),
+    .sid_req_open(sid_req_open),
     .sid_rsp_valid(sid_rsp_valid),
     .sid_rsp_action(sid_rsp_action),
     .sid_rsp_dest(sid_rsp_dest),

@@ -55,6 +55,8 @@ module tsn_switch (
   logic [3:0][31:0]  sid_req_hash;
   logic [3:0][2:0]   sid_req_class;
   logic [3:0]        sid_req_express;
+  logic [3:0]        sid_req_queued;
+  logic [3:0]        sid_req_open;
   logic [3:0]        sid_rsp_valid;
   logic [3:0][1:0]   sid_rsp_action;
   logic [3:0][3:0]   sid_rsp_dest;
@@ -100,6 +102,8 @@ module tsn_switch (
   logic              psfp_decision_hit;
   logic              psfp_decision_metered;
   logic [10:0]       psfp_decision_max_sdu;
+  logic              psfp_decision_queued;
+  logic              psfp_decision_open;
 
   // Bridge
   logic              bridge_request;
@@ -178,6 +182,8 @@ module tsn_switch (
     .sid_req_hash(sid_req_hash[0]),
     .sid_req_class(sid_req_class[0]),
     .sid_req_express(sid_req_express[0]),
+    .sid_req_queued(sid_req_queued[0]),
+    .sid_req_open(sid_req_open[0]),
     .sid_rsp_valid(sid_rsp_valid[0]),
     .sid_rsp_action(sid_rsp_action[0]),
     .sid_rsp_dest(sid_rsp_dest[0]),
@@ -228,6 +234,8 @@ module tsn_switch (
     .sid_req_hash(sid_req_hash[1]),
     .sid_req_class(sid_req_class[1]),
     .sid_req_express(sid_req_express[1]),
+    .sid_req_queued(sid_req_queued[1]),
+    .sid_req_open(sid_req_open[1]),
     .sid_rsp_valid(sid_rsp_valid[1]),
     .sid_rsp_action(sid_rsp_action[1]),
     .sid_rsp_dest(sid_rsp_dest[1]),
@@ -278,6 +286,8 @@ module tsn_switch (
     .sid_req_hash(sid_req_hash[2]),
     .sid_req_class(sid_req_class[2]),
     .sid_req_express(sid_req_express[2]),
+    .sid_req_queued(sid_req_queued[2]),
+    .sid_req_open(sid_req_open[2]),
     .sid_rsp_valid(sid_rsp_valid[2]),
     .sid_rsp_action(sid_rsp_action[2]),
     .sid_rsp_dest(sid_rsp_dest[2]),
@@ -328,6 +338,8 @@ module tsn_switch (
     .sid_req_hash(sid_req_hash[3]),
     .sid_req_class(sid_req_class[3]),
     .sid_req_express(sid_req_express[3]),
+    .sid_req_queued(sid_req_queued[3]),
+    .sid_req_open(sid_req_open[3]),
     .sid_rsp_valid(sid_rsp_valid[3]),
     .sid_rsp_action(sid_rsp_action[3]),
     .sid_rsp_dest(sid_rsp_dest[3]),
@@ -365,6 +377,8 @@ module tsn_switch (
     .port0_sid_req_hash(sid_req_hash[0]),
     .port0_sid_req_class(sid_req_class[0]),
     .port0_sid_req_express(sid_req_express[0]),
+    .port0_sid_req_queued(sid_req_queued[0]),
+    .port0_sid_req_open(sid_req_open[0]),
     .port0_sid_end_valid(sid_end_valid[0]),
     .port0_sid_end_stream(sid_end_stream[0]),
     .port0_sid_end_length(sid_end_length[0]),
@@ -375,6 +389,8 @@ module tsn_switch (
     .port1_sid_req_hash(sid_req_hash[1]),
     .port1_sid_req_class(sid_req_class[1]),
     .port1_sid_req_express(sid_req_express[1]),
+    .port1_sid_req_queued(sid_req_queued[1]),
+    .port1_sid_req_open(sid_req_open[1]),
     .port1_sid_end_valid(sid_end_valid[1]),
     .port1_sid_end_stream(sid_end_stream[1]),
     .port1_sid_end_length(sid_end_length[1]),
@@ -385,6 +401,8 @@ module tsn_switch (
     .port2_sid_req_hash(sid_req_hash[2]),
     .port2_sid_req_class(sid_req_class[2]),
     .port2_sid_req_express(sid_req_express[2]),
+    .port2_sid_req_queued(sid_req_queued[2]),
+    .port2_sid_req_open(sid_req_open[2]),
     .port2_sid_end_valid(sid_end_valid[2]),
     .port2_sid_end_stream(sid_end_stream[2]),
     .port2_sid_end_length(sid_end_length[2]),
@@ -395,6 +413,8 @@ module tsn_switch (
     .port3_sid_req_hash(sid_req_hash[3]),
     .port3_sid_req_class(sid_req_class[3]),
     .port3_sid_req_express(sid_req_express[3]),
+    .port3_sid_req_queued(sid_req_queued[3]),
+    .port3_sid_req_open(sid_req_open[3]),
     .port3_sid_end_valid(sid_end_valid[3]),
     .port3_sid_end_stream(sid_end_stream[3]),
     .port3_sid_end_length(sid_end_length[3]),
@@ -416,7 +436,9 @@ module tsn_switch (
     .psfp_decision_stream(psfp_decision_stream),
     .psfp_decision_hit(psfp_decision_hit),
     .psfp_decision_metered(psfp_decision_metered),
-    .psfp_decision_max_sdu(psfp_decision_max_sdu)
+    .psfp_decision_max_sdu(psfp_decision_max_sdu),
+    .psfp_decision_queued(psfp_decision_queued),
+    .psfp_decision_open(psfp_decision_open)
   );
 
   // Crossbar and allocator
@@ -503,7 +525,9 @@ module tsn_switch (
     .psfp_decision_stream(psfp_decision_stream),
     .psfp_decision_hit(psfp_decision_hit),
     .psfp_decision_metered(psfp_decision_metered),
-    .psfp_decision_max_sdu(psfp_decision_max_sdu)
+    .psfp_decision_max_sdu(psfp_decision_max_sdu),
+    .psfp_decision_queued(psfp_decision_queued),
+    .psfp_decision_open(psfp_decision_open)
   );
 
   // Time base

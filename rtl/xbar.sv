@@ -86,7 +86,9 @@ module xbar #(
   input  logic [7:0]   psfp_decision_stream,
   input  logic         psfp_decision_hit,
   input  logic         psfp_decision_metered,
-  input  logic [10:0]  psfp_decision_max_sdu
+  input  logic [10:0]  psfp_decision_max_sdu,
+  input  logic         psfp_decision_queued,
+  input  logic         psfp_decision_open
 );
 
   logic [255:0] bus_data;
@@ -123,6 +125,8 @@ module xbar #(
     .decision_hit(psfp_decision_hit),
     .decision_metered(psfp_decision_metered),
     .decision_max_sdu(psfp_decision_max_sdu),
+    .decision_queued(psfp_decision_queued),
+    .decision_open(psfp_decision_open),
     .queue_request({port3_xbi_qreq, port2_xbi_qreq, port1_xbi_qreq, port0_xbi_qreq}),
     .queue_dest({port3_xbi_qreq_dest, port2_xbi_qreq_dest, port1_xbi_qreq_dest, port0_xbi_qreq_dest}),
     .queue_class({port3_xbi_qreq_class, port2_xbi_qreq_class, port1_xbi_qreq_class, port0_xbi_qreq_class}),

@@ -3,7 +3,8 @@
 // spacing and was not taken by an older request in this cycle, and its input has no connection of
 // its kind. A decision refused only for spacing or connection waits in its input's slot and is
 // retried for RETRY_CYCLES cycles before it is answered queue, ahead of new decisions and of the
-// ingress queue requests, which take one free output set a cycle in round robin. A connection is
+// ingress queue requests, which take one free output set a cycle in round robin. A decision whose
+// class has frames in its input's queue, or on their way there, is answered queue. A connection is
 // granted first and becomes active when its descriptor passes, and it is cleared after the last word.
 module xbar_alloc #(
   parameter int TRAFFIC_CLASSES = 8
@@ -20,6 +21,8 @@ module xbar_alloc #(
   input  logic        decision_hit,
   input  logic        decision_metered,
   input  logic [10:0] decision_max_sdu,
+  input  logic        decision_queued,
+  input  logic        decision_open,
 
   input  logic [3:0]  queue_request,
   input  logic [15:0] queue_dest,
@@ -71,6 +74,16 @@ module xbar_alloc #(
   logic        slot_hit [4];
   logic        slot_metered [4];
   logic [10:0] slot_max_sdu [4];
+  logic        slot_open [4];
+  logic        slot_behind [4];
+
+  // Last decision of each input and class was queue
+  logic [TRAFFIC_CLASSES-1:0] last_queued [4];
+  logic [7:0] class_last_queued [4];
+  logic [2:0] response_class [4];
+  logic       response_open [4];
+  logic       decision_behind;
+  logic       displaced_queued;
 
   logic [3:0] slot_ready;
   logic [3:0] slot_credit;
@@ -147,7 +160,8 @@ module xbar_alloc #(
         if (mask[port] && !class_credit[port][slot_class[input_port]]) slot_credit[input_port] = 1'b0;
       end
       input_free = !(slot_express[input_port] ? busy_express[input_port] : busy_preempt[input_port]);
-      slot_ready[input_port] = slot_valid[input_port] && mask != 4'd0 && slot_credit[input_port] && free_ok && input_free;
+      slot_ready[input_port] = slot_valid[input_port] && mask != 4'd0 && slot_credit[input_port] && free_ok && input_free
+                            && !slot_behind[input_port];
       for (int other = 0; other < 4; other++) begin
         slot_overlap[input_port][other] = (mask & slot_dest[other]) != 4'd0;
       end
@@ -171,7 +185,8 @@ module xbar_alloc #(
               || (decision_valid && decision_port == 2'(input_port));
       slot_grant[input_port] = slot_ready[input_port] && !blocked;
       slot_answer[input_port] = slot_valid[input_port]
-                             && (slot_dest[input_port] == 4'd0 || slot_grant[input_port] || !slot_credit[input_port] || last_try);
+                             && (slot_dest[input_port] == 4'd0 || slot_grant[input_port] || !slot_credit[input_port]
+                                 || slot_behind[input_port] || last_try);
       if (slot_dest[input_port] == 4'd0) slot_action[input_port] = ACTION_DROP;
       else if (slot_grant[input_port]) slot_action[input_port] = ACTION_FORWARD;
       else slot_action[input_port] = ACTION_QUEUE;
@@ -196,9 +211,11 @@ module xbar_alloc #(
         if (decision_dest[port] && !output_free[port]) free_ok = 1'b0;
       end
       input_free = !(decision_express ? busy_express[decision_port] : busy_preempt[decision_port]);
+      decision_behind = decision_queued || (decision_open && class_last_queued[decision_port][decision_class]);
       decision_grant = decision_valid && !decision_displaces && decision_dest != 4'd0 && credit_ok && free_ok && input_free
-                    && (slot_grant & decision_overlap) == 4'd0;
-      decision_answer = decision_valid && !decision_displaces && (decision_dest == 4'd0 || decision_grant || !credit_ok);
+                    && !decision_behind && (slot_grant & decision_overlap) == 4'd0;
+      decision_answer = decision_valid && !decision_displaces
+                     && (decision_dest == 4'd0 || decision_grant || !credit_ok || decision_behind);
       if (decision_dest == 4'd0) decision_action = ACTION_DROP;
       else if (decision_grant) decision_action = ACTION_FORWARD;
       else decision_action = ACTION_QUEUE;
@@ -341,7 +358,43 @@ module xbar_alloc #(
         slot_hit[input_port] <= decision_hit;
         slot_metered[input_port] <= decision_metered;
         slot_max_sdu[input_port] <= decision_max_sdu;
+        slot_open[input_port] <= decision_open;
+        slot_behind[input_port] <= decision_queued || (decision_open && displaced_queued);
       end
+    end
+  end
+
+  // A frame of a class with frames in its input's queue, or behind an open lookup of the class that
+  // was answered queue, is answered queue too, so the frames of a stream keep their order. The
+  // partition flags the first case and the open lookup with the request, and only the allocator
+  // knows in time how that lookup was answered. We take the answers from the response registers,
+  // which keeps the grant chain free, and pass the newest one around the flop, because a decision
+  // can be judged in the cycle after the answer ahead of it. A drop keeps the flop unless nothing of
+  // its class was open before it, because a queued frame ahead of the drop may still be on its way.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      class_last_queued[port] = 8'(last_queued[port]);
+      if (response_valid[port] && (response_action[2*port +: 2] != ACTION_DROP || !response_open[port])) begin
+        class_last_queued[port][response_class[port]] = response_action[2*port +: 2] == ACTION_QUEUE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) last_queued[port] <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) last_queued[port] <= TRAFFIC_CLASSES'(class_last_queued[port]);
+    end
+  end
+
+  // A decision that displaces its input's slot is judged against the answer that the slot gets in
+  // this cycle. Only the grant of that answer comes late, so it enters here, at the slot's flag.
+  always_comb begin
+    displaced_queued = class_last_queued[decision_port][decision_class];
+    if (slot_valid[decision_port] && slot_class[decision_port] == decision_class) begin
+      if (slot_dest[decision_port] != 4'd0) displaced_queued = !slot_grant[decision_port];
+      else if (!slot_open[decision_port]) displaced_queued = 1'b0;
     end
   end
 
@@ -365,6 +418,8 @@ module xbar_alloc #(
         response_hit[port] <= slot_hit[port];
         response_metered[port] <= slot_metered[port];
         response_max_sdu[11*port +: 11] <= slot_max_sdu[port];
+        response_class[port] <= slot_class[port];
+        response_open[port] <= slot_open[port];
       end else if (decision_answer && decision_port == 2'(port)) begin
         response_action[2*port +: 2] <= decision_action;
         response_dest[4*port +: 4] <= decision_dest;
@@ -372,6 +427,8 @@ module xbar_alloc #(
         response_hit[port] <= decision_hit;
         response_metered[port] <= decision_metered;
         response_max_sdu[11*port +: 11] <= decision_max_sdu;
+        response_class[port] <= decision_class;
+        response_open[port] <= decision_open;
       end
     end
   end

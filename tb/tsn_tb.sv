@@ -2205,6 +2205,7 @@ module tsn_tb;
       check_counter(2, EG_DROPS, baseline[2], 0, "brief collision");
       check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
       class_pages();
+      queue_class_rule();
     endtask
 
     // CLASS_PAGES of 13 admits one preemptable frame of the class at a time. A long frame is in
@@ -2231,6 +2232,180 @@ module tsn_tb;
         reg_write(port_reg(q, CLASS_PAGES), 32'd40);
         set_preempt(q, 8'h00, 0, 1'b0);
       end
+    endtask
+
+    // Ingress queue class rule
+
+    task automatic set_class_pages(int q, int class_id, int pages);
+      reg_write(port_reg(q, CLASS_PAGES + 12'(4 * class_id)), 32'(pages));
+    endtask
+
+    task automatic read_counter(int q, counter_t which, output logic [31:0] value);
+      reg_read(port_reg(q, 12'h100 + 12'(4 * int'(which))), value);
+    endtask
+
+    // Only the counters that the class rule checks, which keeps the run short
+    task automatic rule_baseline(int p, int r, output logic [31:0] baseline[4][COUNTERS]);
+      counter_t which[4] = '{IQ_FRAMES, IQ_DROPS, RX_FRAG_ERRORS, RX_TIMEOUTS};
+      foreach (which[i]) read_counter(p, which[i], baseline[p][which[i]]);
+      read_counter(r, IQ_FRAMES, baseline[r][IQ_FRAMES]);
+    endtask
+
+    // The later frame of the stream goes to y between two frames from r of the same class. Those two
+    // must pass without the queue, which shows that y took the class around the later lookup. They
+    // start 60 cycles apart, far beyond the few cycles of grant spacing that the interface allows.
+    task automatic later_frame(int p, int r, int y, bytes_t data, int tag, output expect_frame later);
+      longint start;
+      // The interface gives no time from a register write to admission, so we leave 100 cycles
+      wait_cycles(100);
+      start = cyc + 20;
+      void'(send_express(r, simple_frame(64, unicast(y, 720 + 2 * tag)), -1, -1, start));
+      later = send_express(p, data, -1, -1, start + 60);
+      void'(send_express(r, simple_frame(64, unicast(y, 721 + 2 * tag)), -1, -1, start + 120));
+    endtask
+
+    // The frames of one stream from p to y must keep their order through p's queue
+    task automatic check_rule(expect_frame earlier, expect_frame later, int p, int r, int y,
+                              logic [31:0] baseline[4][COUNTERS], string what);
+      note($sformatf("%s: frame %0d left port %0d at cycle %0d and frame %0d at cycle %0d",
+                     what, earlier.uid, y, earlier.tx_cycle[y], later.uid, later.tx_cycle[y]));
+      if (earlier.tx_cycle[y] >= 0 && later.tx_cycle[y] >= 0 && later.tx_cycle[y] < earlier.tx_cycle[y])
+        fail($sformatf("%s: frame %0d of class %0d passed frame %0d of its stream, which was in port %0d's ingress queue at its lookup",
+                       what, later.uid, later.egress_class, earlier.uid, p));
+      check_counter(p, IQ_DROPS, baseline[p], 0, what);
+      check_counter(r, IQ_FRAMES, baseline[r], 0, what);
+      check_counter(p, RX_FRAG_ERRORS, baseline[p], 0, what);
+      check_counter(p, RX_TIMEOUTS, baseline[p], 0, what);
+    endtask
+
+    // While the head still blocks p's queue, the later frame must not have left
+    task automatic check_held(expect_frame head, expect_frame earlier, expect_frame later, int p, int x, int y,
+                              logic [31:0] baseline[4][COUNTERS], int queued, string what);
+      logic [31:0] value;
+      read_counter(p, IQ_FRAMES, value);
+      note($sformatf("%s: frame %0d looked up at Start cycle %0d with frames %0d and %0d queued ahead on port %0d, IQ_FRAMES +%0d",
+                     what, later.uid, later.first_packet.start_cycle, head.uid, earlier.uid, p, value - baseline[p][IQ_FRAMES]));
+      if (head.arrived[x] || earlier.arrived[y])
+        fail($sformatf("%s: frame %0d or %0d left port %0d's queue while its head had no credit", what, head.uid, earlier.uid, p));
+      if (later.arrived[y])
+        fail($sformatf("%s: frame %0d reached port %0d while frame %0d of its class and stream waited in port %0d's ingress queue",
+                       what, later.uid, y, earlier.uid, p));
+      if (value - baseline[p][IQ_FRAMES] != 32'(queued))
+        fail($sformatf("%s: port %0d IQ_FRAMES went up by %0d, expected %0d", what, p, value - baseline[p][IQ_FRAMES], queued));
+    endtask
+
+    // Port p sends a stream of class k to y. A head frame of the other class goes to x, where
+    // CLASS_PAGES of 0 refuses it, so the queue behind it cannot drain until x is released. The
+    // earlier frame of the stream is queued because y refuses class k at its lookup; then y takes the
+    // class again and the later frame is looked up. y's class k is preemptable in the first two cases
+    // and express in the third, where four stored frames of 13 pages behind a closed gate leave 12
+    // pages free, fewer than an admission reserves.
+    task automatic queue_class_rule();
+      int p = seed % 4, x = (seed + 1) % 4, y = (seed + 2) % 4, r = (seed + 3) % 4;
+      int k = highest_class;
+      logic [47:0] da = unicast(y, 700);
+      logic [11:0] vid = 12'd70;
+      logic [63:0] keys[$], filters[$];
+      int index_of[$];
+      logic [31:0] baseline[4][COUNTERS], value;
+      expect_frame head, earlier, later, fillers[$];
+      bytes_t data;
+      wire_packet packets[$];
+      int cuts[$];
+      logic [31:0] gate_entries[$];
+
+      set_default_tag(p, 3'd0, 12'd0);
+      set_default_tag(r, 3'(k), 12'd0);
+      set_default_mask(16'(4'(1 << x)) << (4 * p) | 16'(4'(1 << y)) << (4 * r));
+      keys.push_back(make_key(da, vid, 3'(k)));
+      filters.push_back(filter_entry(4'(1 << y), 1'b0, 1'b0, 0, 0, 0));
+      install_streams(keys, filters, index_of);
+      set_preempt(x, 8'h01, 0, 1'b0);
+      set_preempt(y, 8'(1 << k), 0, 1'b0);
+
+      // Earlier frame complete in the queue
+      set_class_pages(x, 0, 0);
+      set_class_pages(y, k, 0);
+      rule_baseline(p, r, baseline);
+      head = send_express(p, simple_frame(64, unicast(x, 701)), -1, -1, cyc + 40);
+      earlier = send_express(p, simple_frame(64, da, 1'b1, 3'(k), vid));
+      wait_drivers();
+      // The interface does not say when IQ_FRAMES counts, so we read it 200 cycles after the frames end
+      wait_cycles(200);
+      read_counter(p, IQ_FRAMES, value);
+      if (value - baseline[p][IQ_FRAMES] != 2)
+        fail($sformatf("class rule: port %0d queued %0d of its two frames for outputs without credit", p, value - baseline[p][IQ_FRAMES]));
+      set_class_pages(y, k, 40);
+      later_frame(p, r, y, simple_frame(64, da, 1'b1, 3'(k), vid), 0, later);
+      wait_drivers();
+      wait_cycles(200);
+      check_held(head, earlier, later, p, x, y, baseline, 3, "class rule, preemptable");
+      set_class_pages(x, 0, 40);
+      wait_delivered(5000);
+      check_rule(earlier, later, p, r, y, baseline, "class rule, preemptable");
+
+      // Earlier frame still arriving: its second fragment follows the later frame, which is express.
+      // The later lookup is answered within 17 cycles of its Start (express latency with colliding
+      // lookups), and the bench starts the fragment at least 120 cycles after it.
+      set_class_pages(y, k, 0);
+      wait_cycles(100);
+      rule_baseline(p, r, baseline);
+      data = simple_frame(200, da, 1'b1, 3'(k), vid);
+      earlier = expect_for(p, data, 1'b0, 1'b0);
+      fragment_cuts(data.size(), 2, 64, cuts);
+      preempt_packets(data, earlier, 1, cuts, packets);
+      packets[0].not_before = cyc + 40;
+      rx_queue[p].push_back(packets[0]);
+      rx_good_sent[p]++;
+      while (packets[0].end_cycle < 0) @(posedge clk);
+      set_class_pages(y, k, 40);
+      later_frame(p, r, y, simple_frame(64, da, 1'b1, 3'(k), vid), 1, later);
+      packets[1].not_before = later.first_packet.not_before + 120;
+      rx_queue[p].push_back(packets[1]);
+      wait_delivered(5000);
+      note($sformatf("class rule, arriving: frame %0d started at cycle %0d between fragments of frame %0d at cycles %0d and %0d",
+                     later.uid, later.first_packet.start_cycle, earlier.uid, packets[0].start_cycle, packets[1].start_cycle));
+      if (packets[1].start_cycle - packets[0].end_cycle >= 2048)
+        fail("bench: the second fragment came after the reassembly timeout");
+      if (packets[1].start_cycle - later.first_packet.start_cycle < 17)
+        fail("bench: the second fragment started before the later frame's lookup was answered");
+      check_counter(p, IQ_FRAMES, baseline[p], 2, "class rule, arriving");
+      check_rule(earlier, later, p, r, y, baseline, "class rule, arriving");
+
+      // Express class at y, filled by frames of 1536 bytes held by a closed gate k
+      set_preempt(y, 8'h00, 0, 1'b0);
+      set_max_sdu(y, k, 1536);
+      gate_entries.push_back({8'hFF & ~8'(1 << k), 24'd2000});
+      write_gate_list(y, gate_entries);
+      reg_write(port_reg(y, GATE_CYCLE_NS), 32'd2000);
+      reg_write(port_reg(y, GATE_CTRL), 32'd3);
+      wait_gate_change(y, 1'b0);
+      set_class_pages(x, 0, 0);
+      rule_baseline(p, r, baseline);
+      for (int i = 0; i < 4; i++) fillers.push_back(send_express(r, simple_frame(1536, unicast(y, 710 + i)), -1, -1, cyc + 40));
+      // The fourth is admitted within 17 cycles of its Start, so the earlier frame finds 52 pages taken
+      while (fillers[3].first_packet.start_cycle < 0) @(posedge clk);
+      wait_cycles(30);
+      head = send_express(p, simple_frame(64, unicast(x, 702)));
+      earlier = send_express(p, simple_frame(64, da, 1'b1, 3'(k), vid));
+      wait_drivers();
+      wait_cycles(200);
+      read_counter(p, IQ_FRAMES, value);
+      if (value - baseline[p][IQ_FRAMES] != 2)
+        fail($sformatf("class rule: port %0d queued %0d of its two frames for outputs without credit", p, value - baseline[p][IQ_FRAMES]));
+      reg_write(port_reg(y, GATE_CTRL), 32'd0);
+      while (!fillers[3].arrived[y] && cyc < watchdog_cycles) @(posedge clk);
+      later_frame(p, r, y, simple_frame(64, da, 1'b1, 3'(k), vid), 2, later);
+      wait_drivers();
+      wait_cycles(200);
+      check_held(head, earlier, later, p, x, y, baseline, 3, "class rule, express");
+      set_class_pages(x, 0, 40);
+      wait_delivered(8000);
+      check_rule(earlier, later, p, r, y, baseline, "class rule, express");
+
+      set_max_sdu(y, k, 1518);
+      set_preempt(x, 8'h00, 0, 1'b0);
+      set_default_tag(r, 3'd0, 12'd0);
     endtask
 
     // PTP: residence correction, timestamps and a time step during residence
