@@ -270,10 +270,21 @@ module gate_phase (
   always_ff @(posedge clk) begin
     case (state)
       DIFFERENCE, NEGATE, BORROW, COUNT_BACK: begin
-        diff_sec[16 * chunk +: 16] <= chunk_sec[15:0];
+        // Each chunk is written through a fixed slice. Yosys turns a part-select written at a
+        // variable offset into a shift by a negative amount, which Verilator misreads in the
+        // netlist that Yosys writes back.
+        case (chunk)
+          2'd0: diff_sec[15:0] <= chunk_sec[15:0];
+          2'd1: diff_sec[31:16] <= chunk_sec[15:0];
+          default: diff_sec[47:32] <= chunk_sec[15:0];
+        endcase
         carry_sec <= chunk_sec[16];
         if (!chunk[1]) begin
-          diff_ns[16 * chunk[0] +: 16] <= chunk_ns[15:0];
+          if (chunk[0]) begin
+            diff_ns[31:16] <= chunk_ns[15:0];
+          end else begin
+            diff_ns[15:0] <= chunk_ns[15:0];
+          end
           carry_ns <= chunk_ns[16];
         end
         if (chunk == 2'd0) begin
