@@ -17,7 +17,11 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [get_ports {pcs_txd* pcs_txc*}]
-set_load 0.010 [get_ports {scan_out* xbi_data* xbi_ctrl* xbi_qreq* xbo_credit* sid_req_* sid_end_* cfg_ack cfg_err cfg_rdata* evt_irq*}]
+set_load 0.010 [get_ports scan_out*]
+
+# Outputs to the top cross up to 2 mm of its strip, to the lookup at the centre or to another port's
+# crossbar lane. Sized for a 10 fF load, their drivers gave 5 to 6 ns from our clock pin there.
+set_load 0.100 [get_ports {xbi_data* xbi_ctrl* xbi_qreq* xbo_credit* sid_req_* sid_end_* cfg_ack cfg_err cfg_rdata* evt_irq*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -25,15 +29,25 @@ set outside [at_mean_arrival clk]
 # PCS words keep the top's 65% of the period (4.16 ns) each way, plus 50 ps for the buffer at the die's
 # pin and the 10 um wire up to our south edge
 set_input_delay {*}$outside -max 4.21 [get_ports {pcs_rxd* pcs_rxc*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {pcs_rxd* pcs_rxc*}]
+
+# The top launches the PCS words from its own mean arrival, which at the fast corner can lie up to
+# 0.1 ns ahead of our clock pin plus our mean, so we pad our receive inputs for that here, beside our
+# own pins. Without it the top placed three or more hold buffers on each of the 576 receive wires.
+set_input_delay {*}$outside -min -0.15 [get_ports {pcs_rxd* pcs_rxc*}]
 set_output_delay {*}$outside -max 4.21 [get_ports {pcs_txd* pcs_txc*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pcs_txd* pcs_txc*}]
 
 # Every other port runs from a register here to a register in the top, or back, so the 6.4 ns are split
 # evenly and each side gets 3.2 ns for its clock-to-output, wires and setup
-set registered_inputs [get_ports {rst_n scan_in* xbi_qgrant xbo_data* xbo_ctrl* sid_rsp_* ptp_time* ptp_cycles* cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set registered_inputs [get_ports {scan_in* xbi_qgrant xbo_data* xbo_ctrl* ptp_time* ptp_cycles* cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set registered_outputs [get_ports {scan_out* xbi_data* xbi_ctrl* xbi_qreq* xbo_credit* sid_req_* sid_end_* cfg_ack cfg_err cfg_rdata* evt_irq*}]
 set_input_delay {*}$outside -max 3.2 $registered_inputs
 set_input_delay {*}$outside -min 0.0 $registered_inputs
 set_output_delay {*}$outside -max 3.2 $registered_outputs
 set_output_delay {*}$outside -min 0.0 $registered_outputs
+
+# The lookup response steers the FIFO head in the cycle it arrives, and the reset fans out to every
+# register here. The top drives both from registers at the centre of its strip, which a buffered wire
+# leaves in about 1 ns, so it takes 2.0 ns of these and we take the rest.
+set_input_delay {*}$outside -max 2.0 [get_ports {rst_n sid_rsp_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n sid_rsp_*}]

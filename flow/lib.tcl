@@ -183,3 +183,50 @@ proc flow_load_corners {stage {corners {slow fast}}} {
   }
   read_db $::flow_dir/$stage.odb
 }
+
+# Registers at ports whose names match a pattern, with any single inverter or buffer between
+proc flow_port_registers {pattern} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set queue [list [$bterm getNet]]
+    set depth 0
+    while {[llength $queue] && $depth < 2} {
+      set next {}
+      foreach net $queue {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {$inst in $found} continue
+          if {[regexp {^sg13g2_s?df} $master]} {
+            lappend found $inst
+          } elseif {[regexp {^sg13g2_(inv|buf)_} $master]} {
+            lappend found $inst
+            set other [expr {[$iterm getIoType] eq "INPUT" ? "Y|X" : "A"}]
+            foreach pin [$inst getITerms] {
+              if {[regexp "^($other)\$" [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
+                lappend next [$pin getNet]
+              }
+            }
+          }
+        }
+      }
+      set queue $next
+      incr depth
+    }
+  }
+  if {![llength $found]} { error "no register at the ports $pattern" }
+  return $found
+}
+
+# Cells that must stay inside a box, which others may share, in microns
+proc flow_region {name insts x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+    [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+  puts "floorplan: [llength $insts] cells of $name kept in ($x0 $y0) ($x1 $y1)"
+}

@@ -50,6 +50,10 @@ if {$overflow > $route_overflow_limit} {
 }
 
 detailed_route -output_drc $::flow_dir/route.drc.rpt -droute_end_iter 64 -verbose 0
+
+# Timing repair on extracted wires, where the router offers it; the hook then checks the rules again
+flow_hook routed
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
@@ -64,5 +68,8 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts $summary "drc violations $violations"
 close $summary
+# The timer sees the extracted wires only once they are read back as SPEF
 extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+write_spef $::flow_dir/route.spef
+read_spef $::flow_dir/route.spef
 flow_report route

@@ -354,7 +354,8 @@ def check_top(checker, partition_def):
         checker.rule(f"partition {name}", ORIENT[component[3]] == "R0" and abs(box[1] - die[1] - settings["partition_bottom"]) < 0.01,
                      f"{ORIENT[component[3]]} with its south edge {box[1] - die[1]:.2f} um from the die's")
     gaps = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
-    checker.rule("partition_channels", gaps and all(abs(g - settings["partition_channel"]) < 0.01 for g in gaps),
+    # The partitions stand on the 0.48 um track grid, so a channel may differ from the setting by a pitch
+    checker.rule("partition_channels", gaps and all(abs(g - settings["partition_channel"]) <= 0.48 and g <= 40.0 for g in gaps),
                  f"channels of {gaps} um between partitions")
 
     # SRAMs: unrotated in a row under the north edge

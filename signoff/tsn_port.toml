@@ -30,6 +30,22 @@ output_ns = [0.0, 4.21]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# The lookup response and the synchronized reset: 2.0 ns for the top, which drives them from registers
+# at the centre of its strip, and the rest for the partition (doc/spec.rst, partition ports)
+[[timing.port]]
+name = "sid_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

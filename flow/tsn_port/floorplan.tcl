@@ -64,5 +64,28 @@ place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 -
 # Scan flops go in now, before the grid
 scan_swap_flops
 
+# Receive port registers in the southern rows above their pins. Left to the placer, they went 1.4 mm
+# north to the ingress logic that they feed, and the 2 ns left of the PCS budget ran out. The box spans
+# the pins and 20 um either side, and is tall enough for the registers at 40%. The transmit registers
+# are left to the placer: held at their pins, they moved 1 mm of wire into the cut-through path in
+# front of them (-0.59 ns after the tree), and placed freely they stand 0.4 to 0.7 mm above the pins,
+# which the 2 ns of their own budget covers.
+foreach {name pins} {pcs_receive pcs_rx*} {
+  set xs [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pins [$bterm getName]]} continue
+    expr {[[$bterm getBBox] xCenter] / 1000.0}
+  }]
+  set registers [flow_port_registers $pins]
+  set area 0.0
+  foreach inst $registers {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set left [expr {max($core_left, [tcl::mathfunc::min {*}$xs] - 20.0)}]
+  set right [expr {min($core_right, [tcl::mathfunc::max {*}$xs] + 20.0)}]
+  set height [expr {max(20.0, $area / 0.4 / ($right - $left))}]
+  flow_region $name $registers $left $core_bottom $right [expr {$core_bottom + $height}]
+}
+
 flow_hook floorplan
 flow_save floorplan

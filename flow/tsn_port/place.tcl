@@ -15,7 +15,9 @@ scan_stitch [scan_flops] $inputs $outputs
 flow_hook place
 global_placement -density $place_density -incremental -timing_driven
 
-# Legal placement after repair of slews, loads and fanout, then of setup at the slow corner
+# A buffer on every port, so that the timing views and the sign-off see a cell at each pin, then
+# legal placement after repair of slews, loads and fanout, then of setup at the slow corner
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 if {![flow_hook repair]} { repair_design }
 detailed_placement

@@ -2,7 +2,7 @@
 
 # Outline: one of four columns along the top's south edge, sized by scripts/outline.py in runs/outline.rst
 set die_width 1123.5
-set die_height 2601.0
+set die_height 2501.0
 set core_margin 10.0
 set ::flow_top_layer Metal5
 
@@ -22,6 +22,9 @@ set place_density 0.72
 
 # Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
 set hold_margin 0.05
+
+# Longest unbuffered wire, as at the top
+set max_wire_length 800
 
 # Global routing capacity held back: Metal2 serves the cells' pin access
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}

@@ -14,8 +14,12 @@ set ::clock_tree_built 1
 flow_view_constraints
 set_propagated_clock [all_clocks]
 flow_wires
+# Extracted wires reach the timer only through SPEF. Without that the views held no wire at all:
+# the clock tree's latency read 0.85 ns where the flat timing found 1.5 ns to the PCS registers.
 if {$stage eq "route"} {
   extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $::flow_dir/views.$corner.spef
+  read_spef $::flow_dir/views.$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -17,11 +17,15 @@ flow_wires
 # Partitions, port 0 at the west; their size comes from the partition's abstract
 set partition_master [[ord::get_db] findMaster tsn_port]
 set partition_width [expr {[$partition_master getWidth] / 1000.0}]
-set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
-set first_x [expr {($die_width - $row_width) / 2.0}]
+# Each partition starts on a multiple of the 0.48 um track pitch, so that its pins on Metal2 and Metal4
+# lie on our tracks. Off the grid, 19 to 24 of its PCS pins had no access point for the detailed router.
+set track_pitch 0.48
+set step [expr {round(($partition_width + $partition_channel) / $track_pitch) * $track_pitch}]
+set row_width [expr {3 * $step + $partition_width}]
+set first_x [expr {floor(($die_width - $row_width) / 2.0 / $track_pitch) * $track_pitch}]
 foreach port {0 1 2 3} {
   set partition [flow_find_insts tsn_port u_port$port]
-  flow_place_macro $partition [expr {$first_x + $port * ($partition_width + $partition_channel)}] $partition_bottom R0
+  flow_place_macro $partition [expr {$first_x + $port * $step}] $partition_bottom R0
 }
 
 # SRAMs unrotated under the north edge, pins facing south: stream identification west of the pin gap,

@@ -20,7 +20,21 @@ scan_stitch [lmap flop $bus_flops { if {[$flop findITerm SCD] ne "NULL"} { set f
 flow_hook place
 global_placement -density $place_density -incremental -timing_driven
 
-# Legal placement after repair of slews, loads and fanout, then of setup at the slow corner
+# A buffer on every port, so that the sign-off sees a cell at each pin, except the PCS ports: they stay
+# 10 um wires to the partitions' own pin buffers. Buffered in the south row, they left 24 partition
+# pins without an access point for the detailed router. Then legal placement after repair of slews,
+# loads and fanout, then of setup at the slow corner.
+buffer_ports -inputs -outputs
+set pcs_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match pcs* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend pcs_buffers [$inst getName] }
+  }
+}
+if {[llength $pcs_buffers] != 576} { error "place: [llength $pcs_buffers] PCS port buffers found, 576 expected" }
+remove_buffers {*}$pcs_buffers
 estimate_parasitics -placement
 if {![flow_hook repair]} { repair_design }
 detailed_placement

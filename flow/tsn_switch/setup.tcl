@@ -22,8 +22,13 @@ set sram_spacing 40.0
 # Placement target for the strip
 set place_density 0.70
 
-# Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
-set hold_margin 0.05
+# Hold margin kept in hand at the tree. The timer already holds back what switching neighbours take,
+# so 0.05 was paid twice: it put 1,020 hold buffers on 311 ends, most of them on the PCS wires.
+set hold_margin 0.02
+
+# Longest unbuffered wire. A partition's output drove 2 mm of wire to the lookup at the centre
+# unbuffered (5.0 ns from its clock pin), because no limit of slew or load was broken on it.
+set max_wire_length 800
 
 # Global routing capacity held back: Metal2 serves the cells' pin access. The strip's rows are less full
 # than a partition's, and its horizontal buses need every track: with 0.3 on Metal3 the strip overflowed
