@@ -28,8 +28,9 @@ for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat "$file_list") 2>&1 | tail -5
 
-# Candidate: a copy of the netlist in which scan_out is an inner wire
-python3 - "$netlist" "$work/in/net.v" "$level" <<'PY'
+# Netlists are compared as copies in which scan_out is an inner wire
+strip_scan() {
+  python3 - "$1" "$2" "$level" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 start = text.index(f"module {sys.argv[3]}")
@@ -38,6 +39,15 @@ head = re.sub(r",\s*scan_out\b", "", text[start:head_end])
 body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[head_end:], count=1)
 open(sys.argv[2], "w").write(text[:start] + head + body)
 PY
+}
+synthesized=$(realpath -m "$build/synth.v")
+strip_scan "$netlist" "$work/in/net.v"
+layout=0
+if [ "$(realpath -m "$netlist")" != "$synthesized" ]; then
+  [ -f "$synthesized" ] || { echo "equiv: no $synthesized for the layout netlist $netlist" >&2; exit 5; }
+  strip_scan "$synthesized" "$work/in/synth.v"
+  layout=1
+fi
 
 clocks="['clk']"
 resets="{rst_n: 0}"
@@ -56,10 +66,12 @@ if [ -d "$build/stages" ]; then
   hints="hints: ['in/stages']"
 fi
 quoted=$(printf "'%s', " "${libs[@]}")
+rtl_candidate=in/net.v
+if [ $layout = 1 ]; then rtl_candidate=in/synth.v; fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['$rtl_candidate', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${quoted%, }]
@@ -75,9 +87,32 @@ $control
 $hints
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: 4
+threads: ${EQUIV_THREADS:-4}
 budget_wall_s: 1800
+YAML
+
+# A layout netlist is proved in two steps: synth.v against the RTL, then the layout netlist against
+# synth.v with registers paired by name and no mode, so from any state. The layout's repairs rebuild
+# cones of logic, and a single job from the RTL then found no relation between the registers in 1,800 s.
+cat > "$work/layout.yaml" <<YAML
+input_paths:
+  - ['in/synth.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${quoted%, }]
+registers: paired
+clock: $clocks
+constants: {scan_en: 0}
+$control
+report_json: 'layout.report.json'
+log_file: 'layout.eqcheck.log'
+threads: ${EQUIV_THREADS:-4}
+budget_wall_s: 900
 YAML
 
 cd "$work"
 eqcheck --config job.yaml
+if [ $layout = 1 ]; then
+  eqcheck --config layout.yaml
+fi
