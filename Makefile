@@ -42,7 +42,8 @@ STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS_$(1)))"
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci versions clean FORCE
+.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci versions clean FORCE \
+  scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own
 all: place
 
 define level_rules
@@ -150,6 +151,68 @@ $(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/route.result.txt flow/tsn_po
 	  2>&1 | tee $(BUILD)/tsn_port/views.$*.log
 views: $(PORT_VIEWS)
 
+# The project's own checks on the layouts. Scan shift through every chain of each level, the top's
+# chains running through the partitions' netlists
+LAST = $(BUILD)/$(1)/$$(bash scripts/last_stage.sh $(BUILD)/$(1)).v
+scan-tsn_port: $(BUILD)/tsn_port/route.result.txt
+	taskset -c $(CPUS_tsn_port) python3 scripts/scan_shift.py tsn_port $(call LAST,tsn_port) --out $(BUILD)/tsn_port/scan
+scan-tsn_switch: $(BUILD)/tsn_switch/route.result.txt $(BUILD)/tsn_port/route.result.txt
+	taskset -c $(CPUS_tsn_switch) python3 scripts/scan_shift.py tsn_switch $(call LAST,tsn_switch) \
+	  --partition $(call LAST,tsn_port) --out $(BUILD)/tsn_switch/scan
+scan: scan-tsn_port scan-tsn_switch
+	mkdir -p $(BUILD)/scan_cases
+	python3 scripts/scan_shift.py tsn_port tests/cases/scan_port_good.v --extra 40 --out $(BUILD)/scan_cases/good
+	! python3 scripts/scan_shift.py tsn_port tests/cases/scan_port_broken_link.v --extra 40 \
+	  --out $(BUILD)/scan_cases/link > $(BUILD)/scan_cases/link.txt
+	grep -q 'chain1_link' $(BUILD)/scan_cases/link.txt
+	! python3 scripts/scan_shift.py tsn_port tests/cases/scan_port_clock_off.v --extra 40 \
+	  --out $(BUILD)/scan_cases/clock > $(BUILD)/scan_cases/clock.txt
+	grep -q '^ *1 .* FAIL$$' $(BUILD)/scan_cases/clock.txt
+
+# No control output unknown after reset, in the four-state simulator, at each level
+xcheck:
+	mkdir -p $(BUILD)
+	python3 scripts/xcheck.py tsn_port --out $(BUILD)/xcheck
+	python3 scripts/xcheck.py tsn_switch --out $(BUILD)/xcheck
+	! python3 scripts/xcheck.py tsn_switch --replace rtl/apb_slave.sv=tests/cases/xcheck_apb_slave_no_reset.sv \
+	  --out $(BUILD)/xcheck_cases > $(BUILD)/xcheck_cases.txt
+	grep -q '^apb_pready .*FAIL$$' $(BUILD)/xcheck_cases.txt
+
+# Flat timing of the top with its four partitions, one corner and mode a session, and the register
+# arrivals of both levels against their mean
+FLAT := $(BUILD)/flat
+FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT) FLOW_HOOKS=$(PNR_HOOKS) FLOW_THREADS=1
+FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT)/$(corner).$(mode).json))
+$(FLAT)/%.spef: $(BUILD)/%/route.result.txt flow/flat_timing.tcl flow/lib.tcl
+	@mkdir -p $(FLAT)
+	$(FLAT_ENV) FLAT_LEVEL=$* taskset -c $(CPUS_$*) $(call pnr_run,flow/flat_timing.tcl) 2>&1 | tee $(FLAT)/spef.$*.log
+$(FLAT)/tsn_switch.spef: $(BUILD)/tsn_port/tsn_port.lef
+$(FLAT)/%.json: $(FLAT)/tsn_port.spef $(FLAT)/tsn_switch.spef flow/flat_timing.tcl constraints/tsn_switch.func.sdc \
+  constraints/tsn_switch.shift.sdc
+	$(FLAT_ENV) FLAT_CORNER=$(word 1,$(subst ., ,$*)) FLAT_MODE=$(word 2,$(subst ., ,$*)) taskset -c $(CPUS_tsn_switch) \
+	  $(call pnr_run,flow/flat_timing.tcl) 2>&1 | tee $(FLAT)/$*.log
+flat: $(FLAT_RUNS)
+	python3 scripts/check_flat.py $(FLAT)
+
+# Hold buffers under 2% of the standard-cell area at each level
+hold-area: route
+	python3 scripts/hold_area.py $(BUILD)/tsn_port/$$(bash scripts/last_stage.sh $(BUILD)/tsn_port).def \
+	  $(KIT_TECH_LEF) $(KIT_LEFS)
+	python3 scripts/hold_area.py $(BUILD)/tsn_switch/$$(bash scripts/last_stage.sh $(BUILD)/tsn_switch).def \
+	  $(KIT_TECH_LEF) $(KIT_LEFS) $(BUILD)/tsn_port/tsn_port.lef
+
+own: scan xcheck flat hold-area
+	python3 scripts/check_flat.py tests/cases/flat_good /dev/null
+	python3 scripts/check_flat.py tests/cases/flat_hold tests/cases/flat_pending
+	! python3 scripts/check_flat.py tests/cases/flat_hold /dev/null
+	! python3 scripts/check_flat.py tests/cases/flat_skew /dev/null
+	! python3 scripts/check_flat.py tests/cases/flat_hidden_offset /dev/null
+	! python3 scripts/check_flat.py tests/cases/flat_missing /dev/null
+	! python3 scripts/check_flat.py tests/cases/flat_unparsable /dev/null
+	python3 scripts/hold_area.py tests/cases/hold_good.def $(KIT_TECH_LEF) $(KIT_LEFS)
+	! python3 scripts/hold_area.py tests/cases/hold_excess.def $(KIT_TECH_LEF) $(KIT_LEFS)
+	! python3 scripts/hold_area.py tests/cases/hold_truncated.def $(KIT_TECH_LEF) $(KIT_LEFS)
+
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 pdn: $(addprefix pdn-,$(LEVELS))
@@ -176,7 +239,7 @@ bench:
 	signoff run signoff/tsn_port.toml --only lock,design,bench
 	signoff run signoff/tsn_switch.toml --only lock,design,bench
 
-ci: bench route early check equiv
+ci: bench route early check own equiv
 
 versions:
 	$(TOOL_VERSIONS)
