@@ -1171,20 +1171,67 @@ module tsn_tb;
       latency_case('{0, 1, 2, 3}, '{4, 0, 4, 0}, 1'b1, 3, "colliding mixed");
       $display("FIGURE express_latency_cycles %0d", latency_worst);
       held_grants();
+      gap_lengths();
+      open_list_latency();
+    endtask
+
+    // Stored frames from three inputs queue up at port 0, whose gate 0 is open for 1000 ns of every
+    // 1500 ns, so its close time never saturates, and every frame, none over 170 ns, must leave.
+    // Then, under a two-entry list that keeps every gate open, a lone frame is cut through within the
+    // same bound at any point of the 2 us cycle. A closed third entry lies beyond each list's length
+    // and must not count. Each output is reached every 2.65 us or so, so four rounds leave no gap of
+    // 700 ns in the phases that it sees.
+    task automatic open_list_latency();
+      for (int p = 0; p < 4; p++) begin
+        if (p == 0) write_gate_list(p, '{{8'hFF, 24'd1000}, {8'hFE, 24'd500}, {8'h00, 24'd500}});
+        else write_gate_list(p, '{{8'hFF, 24'd1100}, {8'hFF, 24'd900}, {8'h00, 24'd500}});
+        reg_write(port_reg(p, GATE_LENGTH), 32'd2);
+        reg_write(port_reg(p, GATE_CYCLE_NS), (p == 0) ? 32'd1500 : 32'd2000);
+        reg_write(port_reg(p, GATE_BASE_SEC), 32'd0);
+        reg_write(port_reg(p, GATE_BASE_NS), 32'd0);
+        reg_write(port_reg(p, GATE_CTRL), 32'd3);
+      end
+      for (int p = 0; p < 4; p++) wait_gate_change(p, 1'b0);
+      set_default_mask(16'h1110);
+      for (int i = 0; i < 3; i++)
+        for (int p = 1; p < 4; p++) void'(send_preemptable(p, simple_frame(120 + 20 * i + 8 * p, unicast(p, 990 + 4 * i + p)), i, 1));
+      wait_delivered(4000, 40);
+      set_default_mask(16'h1842);
+
+      write_gate_list(0, '{{8'hFF, 24'd1100}, {8'hFF, 24'd900}, {8'h00, 24'd500}});
+      reg_write(port_reg(0, GATE_LENGTH), 32'd2);
+      reg_write(port_reg(0, GATE_CYCLE_NS), 32'd2000);
+      reg_write(port_reg(0, GATE_CTRL), 32'd3);
+      wait_gate_change(0, 1'b0);
+      for (int round = 0; round < 4; round++)
+        for (int p = 0; p < 4; p++)
+          latency_case('{p}, '{4 * ((p + round) % 2)}, round[0], 0, "open gate list");
+      for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
+    endtask
+
+    // Back-to-back frames of 60 to 75 bytes into every output, so the transmitter's deficit idle
+    // count meets every end lane from both start lanes
+    task automatic gap_lengths();
+      set_default_mask(16'h1842);
+      for (int p = 0; p < 4; p++)
+        for (int length = 60; length < 76; length++)
+          void'(send_express(p, simple_frame(length, unicast(p, 980 + length))));
+      wait_delivered(3000, 40);
     endtask
 
     // Two inputs into one output a few cycles apart: the later lookup meets the grant spacing and
-    // must be retried, not queued
+    // must be retried, not queued. Every input is the retried one towards each of the other three.
     task automatic held_grants();
       logic [31:0] baseline[4][COUNTERS];
       snapshot(baseline);
-      for (int gap = 0; gap < 6; gap++) begin
-        int first = gap % 4, second = (gap + 1) % 4, target = (gap + 2) % 4;
+      for (int pair = 0; pair < 12; pair++) begin
+        int gap = pair % 6, second = pair % 4, target = (pair % 4 + 1 + pair / 4) % 4;
+        int first = ((target + 1) % 4 == second) ? (target + 2) % 4 : (target + 1) % 4;
         longint start;
         set_default_mask(16'(4'(1 << target)) << (4 * first) | 16'(4'(1 << target)) << (4 * second));
         start = cyc + 40;
-        void'(send_express(first, simple_frame(64, unicast(first, 950 + gap)), start, 0));
-        void'(send_express(second, simple_frame(64, unicast(second, 960 + gap)), start + gap, 4 * (gap % 2)));
+        void'(send_express(first, simple_frame(64, unicast(first, 950 + pair)), start, 0));
+        void'(send_express(second, simple_frame(64, unicast(second, 970 + pair)), start + gap, 4 * (gap % 2)));
         wait_delivered(3000, 40);
       end
       for (int p = 0; p < 4; p++) check_counter(p, IQ_FRAMES, baseline[p], 0, "retried grants");
@@ -1471,8 +1518,10 @@ module tsn_tb;
 
       snapshot(baseline);
       for (int i = 0; i < 4; i++) void'(send_preemptable(0, simple_frame(random_range(60, 400), unicast(0, 30 + i)), i, random_range(1, 3)));
+      void'(send_preemptable(0, simple_frame(480, unicast(0, 34)), 1, 6));
       wait_delivered(8000);
-      check_counter(0, RX_FRAMES, baseline[0], 4, "after errors");
+      check_counter(0, RX_FRAMES, baseline[0], 5, "after errors, six fragments last");
+      check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "after errors, six fragments last");
       check_counter(1, EG_DROPS, baseline[1], 0, "after errors");
     endtask
 
@@ -1507,6 +1556,27 @@ module tsn_tb;
       check_counter(3, EG_DROPS, baseline[3], 0, "egress stress");
       check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
       for (int q = 0; q < 4; q++) stress_mix(q);
+      if (classes > 1) readout_beside_live();
+    endtask
+
+    // A preemptable frame of 1500 bytes waits in port 0's ingress queue while class 0 has no pages
+    // at port 1. Its read-out then shares the bus with express frames of class 1 from port 0, which
+    // pass live, and both must arrive whole.
+    task automatic readout_beside_live();
+      logic [31:0] baseline[4][COUNTERS];
+      set_default_mask(16'h1842);
+      set_preempt(1, 8'h01, 0, 1'b1);
+      set_class_pages(1, 0, 0);
+      snapshot(baseline);
+      void'(send_preemptable(0, simple_frame(1500, unicast(0, 700)), 0, 1));
+      wait_drivers();
+      wait_cycles(100);
+      check_counter(0, IQ_FRAMES, baseline[0], 1, "frame held by CLASS_PAGES of 0");
+      set_class_pages(1, 0, 40);
+      for (int i = 0; i < 8; i++) void'(send_express(0, simple_frame(200, unicast(0, 701 + i), 1'b1, 3'd1, 12'd10)));
+      wait_delivered(6000);
+      check_counter(0, IQ_FRAMES, baseline[0], 1, "express frames beside a queue read-out");
+      set_preempt(1, 8'h00, 0, 1'b0);
     endtask
 
     // Both kinds from all three inputs into one output that preempts class 0 for class 1: frames
@@ -1722,6 +1792,64 @@ module tsn_tb;
         end
         note($sformatf("policing: %0d of %0d frames non-conforming", metered_drops[0] + metered_drops[1] + metered_drops[2], plan_start.size()));
         if (metered_drops[0] + metered_drops[1] + metered_drops[2] == 0) fail("bench: policing plan drops nothing");
+      end
+
+      // Exact debits: from each port an express and a preemptable stream, the express frames passing
+      // between fragments. TAT starts 30,000 cycles ahead, so every frame conforms and each debit adds
+      // exactly its length (increment 256), whatever the lookup time. Frames of one stream start 18
+      // cycles or more after the previous one's Terminate, where the interface orders the debit first.
+      begin
+        logic [31:0] preset = 32'((cyc - reset_release_cycle + 30000) * 16);
+        longint debit[9];
+        for (int s = 1; s <= 8; s++) begin
+          logic [63:0] filter = filter_entry(4'(1 << (((s - 1) / 2 + 2) % 4)), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+          table_write(1, index_of[s], filter);
+          tbl_filter[index_of[s]] = filter;
+          table_write(2, index_of[s], 64'(preset));
+          debit[s] = 0;
+        end
+        for (int n = 0; n < 8; n++)
+          for (int p = 0; p < 4; p++) begin
+            bytes_t data = stream_frame(keys[2 + 2 * p], random_range(130, 400));
+            expect_frame e = expect_for(p, data, 1'b0, 1'b0);
+            wire_packet packets[$];
+            int cuts[$];
+            fragment_cuts(data.size(), 2, 64, cuts);
+            preempt_packets(data, e, n % 4, cuts, packets);
+            packets[0].gap = 144;
+            rx_queue[p].push_back(packets[0]);
+            rx_good_sent[p]++;
+            debit[2 + 2 * p] += data.size();
+            data = stream_frame(keys[1 + 2 * p], random_range(60, 200));
+            void'(send_express(p, data));
+            debit[1 + 2 * p] += data.size();
+            for (int k = 1; k < packets.size(); k++) rx_queue[p].push_back(packets[k]);
+          end
+        wait_delivered(20000);
+
+        // Then rounds in which the four express frames, each port's of another length, start in the
+        // same cycle, and a preemptable frame follows each of them closely
+        begin
+          longint start = cyc + 60;
+          for (int n = 0; n < 6; n++) begin
+            for (int p = 0; p < 4; p++) begin
+              bytes_t data = stream_frame(keys[1 + 2 * p], 64 + 24 * p + 8 * n);
+              void'(send_express(p, data, start, 0));
+              debit[1 + 2 * p] += data.size();
+              data = stream_frame(keys[2 + 2 * p], 100 + 8 * p);
+              void'(send_preemptable(p, data, n % 4, 1, start + 8));
+              debit[2 + 2 * p] += data.size();
+            end
+            start += 90;
+          end
+        end
+        wait_delivered(20000);
+        for (int s = 1; s <= 8; s++) begin
+          table_read(2, index_of[s], entry);
+          if (longint'(entry[31:0]) != longint'(preset) + debit[s])
+            fail($sformatf("meter %0d of stream %0d holds %0d after its frames, expected %0d plus %0d bytes",
+                           index_of[s], s, entry[31:0], preset, debit[s]));
+        end
       end
     endtask
 
@@ -2096,7 +2224,52 @@ module tsn_tb;
       gate_round(0);
       gate_before_known = 1;
       gate_round(1);
+      gate_long_entry();
       for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
+    endtask
+
+    // A 9 ms cycle whose first entry ends 10 us past 2^23 ns: its states must hold over the whole
+    // window that is polled, from 1 us to 12 us after the base. A stored frame of 1536 bytes needs
+    // exactly the saturated 1248 ns, so it must leave port 3 within that window.
+    task automatic gate_long_entry();
+      logic [31:0] value, ns, low;
+      logic [7:0] states[4];
+      expect_frame longest;
+      real base;
+      longint issue, done;
+      set_default_mask(16'h0088);
+      set_max_sdu(3, 0, 1536);
+      for (int p = 0; p < 4; p++) begin
+        states[p] = 8'h96 ^ 8'(p * 17);
+        write_gate_list(p, '{{states[p], 24'd8398608}, {~states[p], 24'd601392}});
+        reg_write(port_reg(p, GATE_CYCLE_NS), 32'd9000000);
+      end
+      issue = cyc;
+      reg_write(PTP_CMD, 32'd2);
+      done = cyc;
+      reg_read(PTP_READ_NS, ns);
+      reg_read(PTP_READ_SEC_LO, low);
+      time_ref_ns = real'(low) * 1.0e9 + real'(ns);
+      time_ref_cycle = (issue + done) / 2;
+      base = $ceil((time_at(cyc) + 8000.0) / 1000.0) * 1000.0;
+      for (int p = 0; p < 4; p++) begin
+        reg_write(port_reg(p, GATE_BASE_SEC), 32'(longint'(base) / 1000000000));
+        reg_write(port_reg(p, GATE_BASE_NS), 32'(longint'(base) % 1000000000));
+        reg_write(port_reg(p, GATE_CTRL), 32'd3);
+      end
+      if (time_at(cyc) > base - 500.0) fail("bench: the long list was written too late for its base");
+      while (time_at(cyc) < base + 1000.0) @(posedge clk);
+      longest = send_preemptable(0, simple_frame(1536, unicast(0, 64000)), 2, 1);
+      while (time_at(cyc) < base + 12000.0)
+        for (int p = 0; p < 4; p++) begin
+          reg_read(port_reg(p, GATE_STATUS), value);
+          if (value[15:8] != states[p])
+            fail($sformatf("gate: GATE_STATUS of port %0d reads states %02x %0.0f ns into an entry of 8398608 ns with states %02x",
+                           p, value[15:8], time_at(cyc) - base, states[p]));
+        end
+      if (longest.tx_cycle[3] < 0) fail("gate: a stored frame of 1536 bytes did not leave port 3 under its saturated open gate");
+      wait_delivered(4000);
+      set_max_sdu(3, 0, 1518);
     endtask
 
     task automatic gate_round(int round);
@@ -2474,6 +2647,8 @@ module tsn_tb;
 
       // Delay_Req with_tag, with a negative correction and another scale on the egress
       set_ns_per_cycle(2, 24'h012345);
+      // Only a read of RX_TS_NS clears the flag, so one made before the message must leave it set
+      reg_read(port_reg(1, RX_TS_NS), status);
       data = build_ptp(ptp_da, new_uid(), 1'b1, 12'd33, 3'd0, 1, 64'hFFFF_FFFF_FFF0_0000, 100, 32'(seed));
       e = send_express(1, data, cyc + 30, 4);
       wait_delivered(3000);
@@ -2497,6 +2672,18 @@ module tsn_tb;
       reg_read(port_reg(2, TS_STATUS), status);
       if (status[1]) fail("a Follow_Up set the transmit timestamp");
 
+      // EtherType 0x88E7, tagged and untagged, is no event message
+      for (int with_tag = 0; with_tag < 2; with_tag++) begin
+        data = build_ptp(ptp_da, new_uid(), with_tag[0], 12'd0, 3'd0, 0, 64'h0000_0000_0001_0000, 80, 32'(seed));
+        data[with_tag ? 17 : 13] = 8'hE7;
+        void'(send_express(0, data));
+        wait_delivered(3000);
+        reg_read(port_reg(0, TS_STATUS), status);
+        if (status[0]) fail($sformatf("EtherType 0x88E7 (tagged %0d) set the receive timestamp", with_tag));
+        reg_read(port_reg(2, TS_STATUS), status);
+        if (status[1]) fail($sformatf("EtherType 0x88E7 (tagged %0d) set the transmit timestamp", with_tag));
+      end
+
       // Carries of the correction: with the residence measured on an idle output, each low part is
       // set one below a carry from bit k, tagged (16-bit low part) and untagged (48 bits)
       for (int route = 0; route < 2; route++) begin
@@ -2513,6 +2700,16 @@ module tsn_tb;
           if (with_tag) correction[15:0] = 16'(17'h10000 - 17'(product[15:0]) - (17'd1 << k) + 17'd1);
           else correction[47:0] = 48'(49'h1_0000_0000_0000 - 49'(product[47:0]) - (49'd1 << k) + 49'd1);
           data = build_ptp(ptp_da, new_uid(), with_tag, 12'd0, 3'd0, 0, correction, 90, 32'(seed));
+          void'(send_express(src, data, cyc + 30, 0));
+          wait_delivered(3000, 20);
+        end
+
+        // Carries out of the low part: into bit 16 or 48 alone, and through every high bit to bit 63
+        for (int target = 0; target < 4; target++) begin
+          bit with_tag = target[0];
+          logic [63:0] product = 64'(residence) * 64'(cfg_ns_per_cycle[dst]);
+          logic [63:0] sum = target[1] ? 64'h8000_0000_0000_0000 : (with_tag ? 64'h1_0000 : 64'h1_0000_0000_0000);
+          data = build_ptp(ptp_da, new_uid(), with_tag, 12'd0, 3'd0, 0, sum - product, 90, 32'(seed));
           void'(send_express(src, data, cyc + 30, 0));
           wait_delivered(3000, 20);
         end
