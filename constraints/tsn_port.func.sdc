@@ -51,3 +51,8 @@ set_output_delay {*}$outside -min 0.0 $registered_outputs
 # leaves in about 1 ns, so it takes 2.0 ns of these and we take the rest.
 set_input_delay {*}$outside -max 2.0 [get_ports {rst_n sid_rsp_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n sid_rsp_*}]
+
+# The lookup request feeds the top's arbiter, displacement table and index in one cycle, beside the
+# tables: the top takes 4.4 ns of it and we keep 2.0 ns from our register to the pin. With 3.2 each,
+# the request left our pin 4.3 ns after our clock pin and the top missed by 1.6 ns.
+set_output_delay {*}$outside -max 4.4 [get_ports sid_req_*]

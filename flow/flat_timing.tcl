@@ -13,6 +13,8 @@ proc flat_stage {level} {
   set text [read $handle]
   close $handle
   if {[string match "*detailed route not run*" $text]} { return groute }
+  # Routes with violations (shorts among them) cannot be extracted, so their global routes stand in
+  if {![regexp {drc violations 0\M} $text]} { return groute }
   return route
 }
 

@@ -49,27 +49,48 @@ if {$overflow > $route_overflow_limit} {
   return
 }
 
-detailed_route -output_drc $::flow_dir/route.drc.rpt -droute_end_iter 64 -verbose 0
+# A router that stops (no access point to a pin, for one) leaves the level at its global routes, as
+# an overflow does, with the router's message as the reason
+if {[catch {detailed_route -output_drc $::flow_dir/route.drc.rpt -droute_end_iter 64 -verbose 0} message]} {
+  puts $summary "detailed route not run"
+  puts $summary "reason: [lindex [split $message \n] 0]"
+  close $summary
+  puts "route: the detailed router stopped: $message"
+  return
+}
 
-# Timing repair on extracted wires, where the router offers it; the hook then checks the rules again
-flow_hook routed
+# Router violations, as the report that the stage counts gives them
+proc route_violations {} {
+  set count 0
+  set handle [open $::flow_dir/route.drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $handle
+  return $count
+}
+
+# Timing repair on extracted wires, where the router offers it, and only on clean routes: the
+# extractor refuses a layout with shorts. The hook then checks the rules again.
+if {[route_violations] == 0} {
+  flow_hook routed
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 flow_save route
+puts $summary "drc violations [route_violations]"
 
-# Router violations and open nets, then timing on extracted wires
-set violations 0
-set handle [open $::flow_dir/route.drc.rpt]
-foreach line [split [read $handle] \n] {
-  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+# The timer sees the extracted wires only once they are read back as SPEF. Where the extractor refuses
+# the layout, the report stays on the global-route estimates and the summary says so.
+if {[catch {
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $::flow_dir/route.spef
+  read_spef $::flow_dir/route.spef
+} message]} {
+  puts $summary "timing on global-route estimates: [lindex [split $message \n] 0]"
+  estimate_parasitics -global_routing
 }
-close $handle
-puts $summary "drc violations $violations"
 close $summary
-# The timer sees the extracted wires only once they are read back as SPEF
-extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
-write_spef $::flow_dir/route.spef
-read_spef $::flow_dir/route.spef
 flow_report route

@@ -17,6 +17,8 @@ def read_summary(path):
     figures["overflow"] = int(overflow.group(1))
     if re.search(r"^detailed route not run$", text, re.M):
         figures["detailed"] = None
+        reason = re.search(r"^reason: (.*)$", text, re.M)
+        figures["reason"] = reason.group(1) if reason else "global-route overflow over the level's limit"
     else:
         drc = re.search(r"^drc violations (\d+)$", text, re.M)
         if not drc:
@@ -43,7 +45,7 @@ def main():
     keys = listed_keys(pending)
     if figures["detailed"] is None:
         checks = [(f"route_overflow_{level}", figures["overflow"], f"{figures['overflow']} tracks of global-route overflow"),
-                  (f"route_detailed_{level}", 1, "detailed routing not run")]
+                  (f"route_detailed_{level}", 1, f"detailed routing not run ({figures['reason']})")]
     else:
         # Once detailed routing has run, its own violations decide; the global overflow is shown only
         print(f"note {level}: {figures['overflow']} tracks of global-route overflow before detailed routing")

@@ -39,6 +39,14 @@ input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The lookup request: 4.4 ns for the top's arbiter, displacement table and index, 2.0 ns for the partition
+[[timing.port]]
+name = "sid_req_*"
+modes = ["func"]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

@@ -27,7 +27,12 @@ estimate_parasitics -placement
 report_clock_latency -digits 3 > $::flow_dir/cts.latency.txt
 clock_report_sram_lead $::flow_dir/cts.sram_lead.txt
 
-# Setup, then hold without delay cells
+# Slews, loads and long wires again, since the tree's buffers moved cells: at the top a NOR4 was left
+# driving 0.18 pF across the strip (12 ns), and setup repair gave up on a miss of that size. Then setup,
+# then hold without delay cells.
+estimate_parasitics -placement
+if {![flow_hook repair]} { repair_design }
+detailed_placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

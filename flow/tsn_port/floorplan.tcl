@@ -50,8 +50,17 @@ set channel_middle [expr {($channel_left + $channel_right) / 2.0}]
 set edge_middle [expr {$die_width / 2.0}]
 set west [expr {$channel_middle - $channel_left}]
 proc edge_share {x} { expr {$x / $::die_width} }
-flow_pin_region bottom 0.04 0.46 {pcs_rx*}
-flow_pin_region bottom 0.54 0.96 {pcs_tx*}
+# PCS pins spread evenly on Metal2 tracks over their halves of the south edge. Packed at 0.96 um, the
+# top's 10 um wires met our own wires at the edge: 26 spacing violations and 8 shorts at the top.
+foreach {pattern from to} {pcs_rx* 0.04 0.46 pcs_tx* 0.54 0.96} {
+  set names [lsort -dictionary [flow_ports $pattern]]
+  set pitch [expr {floor(($to - $from) * $die_width / [llength $names] / 0.48) * 0.48}]
+  set x [expr {round($from * $die_width / 0.48) * 0.48}]
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal2 -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
 flow_pin_region top [edge_share $channel_left] [edge_share [expr {$channel_left + 0.25 * $west}]] {xbi_*}
 flow_pin_region top [edge_share [expr {$channel_left + 0.25 * $west}]] [edge_share [expr {$channel_left + 0.75 * $west}]] {sid_*}
 flow_pin_region top [edge_share [expr {$channel_left + 0.75 * $west}]] [edge_share [expr {$channel_middle - 2.0}]] {cfg_* evt_*}

@@ -27,7 +27,10 @@ write_timing_model -library_name tsn_port_$corner $::flow_dir/tsn_port.$corner.l
 # The abstract closes every layer inside the block and keeps the real shapes within 5 um of its edge.
 # Closed up to the edge, it made the top's router reach the PCS pins by detours over the partitions,
 # and the top's global route overflowed by 59,196 tracks, against 32,699 with the edge kept open.
+# The shapes near the edge are kept as drawn: grown to merge, the wires from the PCS pins formed one
+# blockage 0.32 um from the edge along all of them, and the top's wires into the pins broke spacing
+# at 47 of them.
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail 5 $::flow_dir/tsn_port.lef
+  write_abstract_lef -edge_detail 5 -bloat_factor 0 $::flow_dir/tsn_port.lef
 }
 puts "views: $corner timing view from the $stage layout"
