@@ -45,7 +45,7 @@ First review
    * - SRAM hold: DIN and address hold at the slow corner exceed a launching flop's delay, and padding costs more than 2% of cell area.
      - serious
      - SRAM clocks tapped about 0.9 ns early, bit masks tied high, inputs registered right before the macro (``sram_256x64``, ``sram_256x32``).
-     - placed and routed timing at both corners and the hold-buffer area check (not run yet: the layout reaches placement in this revision)
+     - placed and routed timing at both corners and the hold-buffer area check: on commit 94aa5be hold is met at both levels with hold buffers at 0.59% (partition) and 1.00% (top) of cell area, no delay cell used (``runs/second_route.rst``)
    * - Area: 14 um2 per cell cannot hold the flops, so the 63% outline passes 7 mm2.
      - serious
      - ``TRAFFIC_CLASSES`` is set from the first synthesis, nearest 28,000 cells but within the 7 mm2 outline at 63%.
@@ -77,7 +77,7 @@ First review
    * - PCS port paths: the clock from the north centre reaches the southern port registers late.
      - not a fault as stated
      - Port budgets count from the mean clock arrival at the registers, which stay within the skew window of the mean.
-     - sign-off port budgets and skew, the project's flat timing (not run yet)
+     - sign-off port budgets and skew, the project's flat timing: on commit 94aa5be the PCS registers of all four partitions and the top's registers lie within 81 ps (slow) and 51 ps (fast) of their mean (``runs/second_route.rst``)
 
 Second review
 -------------

@@ -9,3 +9,9 @@ ci-10ab3e9,tsn_port,place,-,-,-,-1.936,-,-0.715,-,-,CI run on a clean clone; ide
 ci-10ab3e9,tsn_switch,place,-,-,-,-5.459,-,-0.720,-,-,CI run on a clean clone; ideal clocks; not yet diagnosed
 first-route,tsn_port,route,80662,2162360,76,+0.002,0,+0.061,1,0,commit 58fbb73; two classes; outline 1123.5 x 2601 um; extracted wires; area with SRAMs
 first-route,tsn_switch,groute,21201,-,-,-7.279,-892.463,+0.006,23513,-,commit 58fbb73; detailed routing left out; die 4594 x 3066 um
+second-route-A,tsn_port,route,-,-,-,-0.514,-,+0.061,-,0,commit fdd297a; routed figure on global-route estimates (wires not read back)
+second-route-A,tsn_switch,groute,-,-,-,-4.043,-,+0.024,15451,-,commit fdd297a; PCS hold buffers detour over the partitions
+second-route-C,tsn_port,route,-,-,-,-0.371,-11.401,+0.002,20,0,partition 2501 um tall; first routed figure on extracted wires
+second-route-C,tsn_switch,groute,-,-,-,-0.114,-1.483,+0.028,59,-,strip 555 um; +0.034 ns after the tree
+second-route-F,tsn_port,route,-,1646085,-,-0.020,-0.050,+0.041,6,0,commit 94aa5be; sign-off slack check passes
+second-route-G,tsn_switch,route,-,756021,-,-1.323,-416.614,+0.055,3,28,commit 94aa5be; timing on global-route estimates (extractor refuses the shorts)

@@ -423,7 +423,8 @@ def report(checker, path):
 def self_test():
     """Each case names its level and the rules it must fail, or none, in its first comment line, and the
     settings it was drawn for in '# set' lines."""
-    cases = sorted((ROOT / "tests" / "cases").glob("*.def"))
+    # The floorplan's cases are named by level; other checks keep DEF cases of their own there
+    cases = sorted(case for pattern in ("partition_*.def", "top_*.def") for case in (ROOT / "tests" / "cases").glob(pattern))
     good = 0
     for case in cases:
         header = case.read_text().splitlines()[0]
