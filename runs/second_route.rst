@@ -178,7 +178,7 @@ buffers that failed on 4fb9efc are mended, and its pending row is removed. Gate-
 only on the listed overload case; coverage, mutants and the bench stay open on it. The RTL check's
 registers lie in the ingress queue (next states that differ only in unreachable states) and in counts
 of classes that are not built; equivalence from reset proves them, and they are now listed under
-``[[retimed]]``, which has not run again. The DRC check had not finished when this record was written.
+``[[retimed]]``, which has not run again. DRC passed (3 of 3 items, SRAMs as the kit's black boxes, density not checked). The sign-off's own figures, written to ``runs/signoff.csv``, give setup slack +0.226 ns, hold +0.095 ns and 131.7 mW. Verdict: ``SIGNOFF FAIL tsn_port (not signed off): 21 passed; failed: gatesim, rtl, electrical; open: bench, coverage, mutants``.
 
 Not run: the top's whole sign-off (its layout has router violations), the top's GDS, and IR drop with
 the real supply points.

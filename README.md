@@ -28,7 +28,7 @@ This revision holds the whole RTL at two traffic classes, a routed partition and
 | testbench runs | 12 of 12 pass | 11 of 12; overload fails on a listed case (a stream arriving in both kinds is dropped in the ingress queue) | sign-off bench and `make test` |
 | equivalence with the RTL | proved | routed partition proved in two steps (synthesized netlist against the RTL, layout netlist against it) | `make equiv` |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
-| whole sign-off, partition | SIGNOFF PASS | not passed: see `runs/second_route.rst` for the items; the bench and coverage stay open on the overload case | `signoff run signoff/tsn_port.toml --record` on 94aa5be's layout |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (slack +0.226 ns setup and +0.095 ns hold, DRC, LVS, IR, equivalence among them); gate-level runs fail only on the listed overload case, the RTL check on ingress-queue registers since listed as retimed, electrical only on a pending row since removed; bench, coverage and mutants open on the overload case | `signoff run signoff/tsn_port.toml --record` on 94aa5be's layout, `runs/signoff.csv` |
 | whole sign-off, top | SIGNOFF PASS | not run: the routed top has router violations | |
 
 Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size, the class count by the plan's rule, the partition's layout with timing met at sign-off, the top's placement, clock tree and detailed routing, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of the routed partition. Open: the top's router violations at the PCS pins, the stream lookup's timing at the top, the overload case and the meter debit case in the testbench (`signoff/pending`), mutants and coverage, the whole sign-off of the top, the outline and the cell ceiling, and the scan chain lengths.
