@@ -54,5 +54,5 @@ The tools that the project needs are the four named in `tools/README.rst`, OpenR
 
 The test command is `make ci`: the sign-off command's lock, design and bench checks at both levels, synthesis, placement, clock trees and routing of both levels at full size, the early sign-off on each placed DEF, the floorplan, slack and routing checks against `signoff/pending`, the project's own checks (`make own`: scan shift through every chain, reset X-check, flat timing and hold-buffer area, each with its bad inputs from `tests/cases/`), and the equivalence of each level's last netlist with the RTL. `.ci/run` installs what it needs and calls it. `make gds` streams each routed level to GDS. `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 
-`make ci` ran on a clean clone of commit 83535e5 with an empty HOME and stopped in the floorplan check's self-test, which read the hold-area cases; with the fix of 67509cf the same clone passed it whole, the flow and the sign-off bench taking about 20 minutes and the checks, own checks and equivalence about 5 more.
+`make ci` ran on a clean clone of commit 83535e5 with an empty HOME and stopped in the floorplan check's self-test, which read the hold-area cases; with the fix of 67509cf the same clone passed it whole. A clean clone of 212530c then passed `make ci` in 16 minutes (exit 0); the later commits change only records and text.
 
