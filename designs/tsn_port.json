@@ -21,6 +21,7 @@
     "rtl/ing_fifo.sv",
     "rtl/ing_parse.sv",
     "rtl/ing_queue.sv",
+    "rtl/ing_queue_pages.sv",
     "rtl/ing_reasm.sv",
     "rtl/ing_rx.sv",
     "rtl/mm_tx.sv",

@@ -246,7 +246,6 @@ module ing
   logic        queue_write_first;
   logic [63:0] queue_write_data;
   logic        queue_reject;
-  logic        preempt_rollback;
   logic        readout_valid;
   logic        readout_express;
   logic        readout_first;
@@ -370,7 +369,6 @@ module ing
     .write_dest(response_dest),
     .write_data(queue_write_data),
     .write_reject(queue_reject),
-    .preempt_rollback(preempt_rollback),
     .readout_valid(readout_valid),
     .readout_express(readout_express),
     .readout_first(readout_first),
@@ -533,9 +531,6 @@ module ing
         if (word_final) begin
           decided[word_kind] <= 1'b0;
         end
-      end
-      if (preempt_rollback) begin
-        action[0] <= ACTION_DROP;
       end
 
       if (held_valid) begin

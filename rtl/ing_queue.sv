@@ -1,10 +1,9 @@
-// Ingress queue for frames that cannot be forwarded yet, one 256-word FIFO in SRAM.
-// Each frame is stored as its descriptor and data words, with its boundaries and
-// destinations in a flop FIFO of eight entries. Writes take the SRAM whenever they come and
-// reads use the other cycles. The complete head frame is requested on the crossbar and read
-// out after its grant through a small buffer that covers the SRAM latency.
-// Frames are kept whole, so an express frame that arrives while a preemptable frame is being
-// written rolls that frame back, and the preemptable frame is dropped.
+// Ingress queue for frames that cannot be forwarded yet, in one 256x64 SRAM of 16 pages of 16
+// words. Express and preemptable frames each have a write context, so a frame of one kind can be
+// written while a frame of the other kind is still open. A frame takes whole pages, chained in
+// flops, and the frames form one FIFO in the order of their first words. The complete head frame
+// is requested on the crossbar and read out page by page, and each page is freed as the read
+// leaves it.
 module ing_queue
   import tsn_pkg::*;
 (
@@ -20,7 +19,6 @@ module ing_queue
   input  logic [3:0]  write_dest,
   input  logic [63:0] write_data,
   output logic        write_reject,
-  output logic        preempt_rollback,
 
   output logic        readout_valid,
   output logic        readout_express,
@@ -48,10 +46,10 @@ module ing_queue
 
   localparam int ENTRIES = 8;
   localparam int BUFFER = 4;
-  localparam logic [8:0] ENTRY_FREE_WORDS = 9'd64;
+  localparam logic [4:0] ENTRY_FREE_PAGES = 5'd4;
 
-  // Frame boundaries
-  logic [7:0] entry_start [ENTRIES];
+  // Frame list
+  logic [3:0] entry_start [ENTRIES];
   logic [7:0] entry_end [ENTRIES];
   logic [2:0] entry_bytes [ENTRIES];
   logic       entry_error [ENTRIES];
@@ -59,57 +57,100 @@ module ing_queue
   logic [2:0] entry_class [ENTRIES];
   logic       entry_express [ENTRIES];
   logic       entry_complete [ENTRIES];
+  logic       entry_dropped [ENTRIES];
   logic [2:0] head_index;
   logic [2:0] tail_index;
   logic [3:0] entry_count;
 
-  // Write side
-  logic [7:0] write_pointer;
-  logic [8:0] used;
-  logic       open_valid;
-  logic       open_express;
-  logic [8:0] open_words;
-  logic [2:0] open_index;
+  // Write contexts, preemptable at index 0 and express at index 1
+  logic        open_valid [2];
+  logic [2:0]  open_index [2];
+  logic [3:0]  open_start [2];
+  logic [3:0]  open_page [2];
+  logic [3:0]  open_offset [2];
+  logic [15:0] open_pages [2];
+  logic [4:0]  open_count [2];
 
+  // Page pool
+  logic        spare_valid;
+  logic [3:0]  spare_page;
+  logic [4:0]  free_pages;
+  logic        take_spare;
+  logic        link;
+  logic        release_valid;
+  logic [15:0] release_mask;
+  logic        refill_valid;
+  logic [3:0]  refill_page;
+  logic [3:0]  follow_next;
+
+  // Write side
+  logic       kind;
+  logic       page_full;
+  logic       no_page;
   logic       rollback;
-  logic [7:0] pointer_base;
-  logic [8:0] used_base;
-  logic [3:0] count_base;
+  logic       retract;
+  logic       keep_start;
   logic [2:0] tail_base;
+  logic [3:0] first_page;
+  logic [3:0] word_page;
+  logic [3:0] write_page;
+  logic [3:0] write_offset;
   logic       accept_first;
   logic       accept_word;
   logic       sram_write;
   logic       head_done;
+  logic       head_skip;
+  logic       drop_again;
 
-  assign open_index = tail_index - 3'd1;
-  assign rollback = open_valid && write_valid
-                    && (write_first || (open_express == write_express && used == 9'd256));
-  assign pointer_base = rollback ? entry_start[open_index] : write_pointer;
-  assign used_base = rollback ? used - open_words : used;
-  assign count_base = rollback ? entry_count - 4'd1 : entry_count;
-  assign tail_base = rollback ? open_index : tail_index;
+  assign kind = write_express;
+  assign page_full = open_offset[kind] == 4'd0;
+  assign no_page = page_full && !spare_valid;
+  assign rollback = write_valid && open_valid[kind] && (write_first || no_page);
+  assign retract = rollback && open_index[kind] == tail_index - 3'd1;
+  assign tail_base = retract ? open_index[kind] : tail_index;
 
-  // Room for a new frame, with and without a roll-back, from registers alone
-  logic room_now;
-  logic room_after_rollback;
+  // A first word that rolls back its kind's open frame takes over that frame's first page
+  assign first_page = open_valid[kind] ? open_start[kind] : spare_page;
+  assign word_page = page_full ? spare_page : open_page[kind];
+  assign write_page = write_first ? first_page : word_page;
+  assign write_offset = write_first ? 4'd0 : open_offset[kind];
 
-  assign room_now = used <= 9'd256 - ENTRY_FREE_WORDS && entry_count < 4'(ENTRIES);
-  assign room_after_rollback = used - open_words <= 9'd256 - ENTRY_FREE_WORDS;
-  assign accept_first = write_valid && write_first && (rollback ? room_after_rollback : room_now);
-  assign accept_word = write_valid && !write_first && open_valid && open_express == write_express
-                       && used != 9'd256;
+  // Room for a new frame
+  logic [4:0] reclaim_pages [2];
+  logic       room_now;
+  logic       room_after_rollback;
+  logic       slot_free;
+
+  always_comb begin
+    for (int context_kind = 0; context_kind < 2; context_kind++) begin
+      reclaim_pages[context_kind] = free_pages + open_count[context_kind];
+    end
+  end
+
+  assign room_now = spare_valid && free_pages >= ENTRY_FREE_PAGES;
+  assign room_after_rollback = reclaim_pages[kind] >= ENTRY_FREE_PAGES;
+  assign slot_free = entry_count < 4'(ENTRIES) || retract;
+  assign accept_first = write_valid && write_first && slot_free
+                        && (open_valid[kind] ? room_after_rollback : room_now);
+  assign accept_word = write_valid && !write_first && open_valid[kind] && !no_page;
   assign sram_write = accept_first || accept_word;
   assign write_reject = write_valid && !accept_first && !accept_word;
-  assign preempt_rollback = rollback && write_first && write_express && !open_express;
+
+  assign keep_start = rollback && accept_first;
+  assign take_spare = (accept_first && !open_valid[kind]) || (accept_word && page_full);
+  assign link = accept_word && page_full;
 
   // Read side
   logic       reading;
   logic       reading_express;
   logic       read_started;
   logic       read_done;
-  logic [7:0] read_pointer;
+  logic [3:0] read_page;
+  logic [3:0] read_offset;
+  logic [7:0] read_end;
   logic       read_issue;
   logic       read_is_last;
+  logic       read_release;
   logic [2:0] tag_valid;
   logic [2:0] tag_first;
   logic [2:0] tag_last;
@@ -117,65 +158,158 @@ module ing_queue
   logic [2:0] occupancy;
   logic       grant;
 
-  assign read_is_last = read_pointer == entry_end[head_index];
+  assign read_is_last = {read_page, read_offset} == read_end;
   assign occupancy = buffer_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2]);
   assign read_issue = reading && !read_done && !write_valid && occupancy < 3'(BUFFER);
+  assign read_release = read_issue && (read_offset == 4'd15 || read_is_last);
   assign grant = xbi_qgrant && !reading && entry_count != 4'd0 && entry_complete[head_index];
+  assign head_skip = !reading && entry_count != 4'd0 && entry_dropped[head_index];
+
+  // Pages given back by a roll-back or by the read, never both in one cycle
+  always_comb begin
+    release_valid = rollback || read_release;
+    release_mask = 16'(1) << read_page;
+    refill_valid = 1'b1;
+    refill_page = read_page;
+    if (rollback) begin
+      release_mask = open_pages[kind] & ~(keep_start ? 16'(1) << open_start[kind] : 16'd0);
+      refill_valid = !keep_start;
+      refill_page = open_start[kind];
+    end
+  end
+
+  ing_queue_pages u_pages (
+    .clk(clk),
+    .rst_n(rst_n),
+    .take(take_spare),
+    .link(link),
+    .link_from(open_page[kind]),
+    .release_valid(release_valid),
+    .release_mask(release_mask),
+    .refill_valid(refill_valid),
+    .refill_page(refill_page),
+    .follow_page(read_page),
+    .follow_next(follow_next),
+    .spare_valid(spare_valid),
+    .spare_page(spare_page)
+  );
+
+  // Counts
+  // Every candidate is formed from registers, and the late write and read-out controls only
+  // select among them.
+  logic [2:0] tail_next;
+  logic [3:0] count_next;
+  logic [4:0] free_next;
+  logic       leaving;
+
+  assign leaving = head_done || head_skip;
+
+  always_comb begin
+    tail_next = tail_index;
+    if (retract && !accept_first) begin
+      tail_next = tail_index - 3'd1;
+    end else if (accept_first && !retract) begin
+      tail_next = tail_index + 3'd1;
+    end
+  end
+
+  always_comb begin
+    case ({accept_first, retract, leaving})
+      3'b100: count_next = entry_count + 4'd1;
+      3'b001, 3'b010, 3'b111: count_next = entry_count - 4'd1;
+      3'b011: count_next = entry_count - 4'd2;
+      default: count_next = entry_count;
+    endcase
+  end
+
+  always_comb begin
+    if (rollback) begin
+      free_next = keep_start ? reclaim_pages[kind] - 5'd1 : reclaim_pages[kind];
+    end else if (read_release) begin
+      free_next = free_pages + 5'd1;
+    end else if (take_spare) begin
+      free_next = free_pages - 5'd1;
+    end else begin
+      free_next = free_pages;
+    end
+  end
 
   logic [63:0] sram_rdata;
 
+  // Rejected writes leave the SRAM idle, and no read is issued in a write cycle
   sram_256x64 u_queue_ram (
     .clk(clk),
     .enable(sram_write || read_issue),
     .write(sram_write),
-    .addr(sram_write ? (accept_first ? pointer_base : write_pointer) : read_pointer),
+    .addr(write_valid ? {write_page, write_offset} : {read_page, read_offset}),
     .wdata(write_data),
     .rdata(sram_rdata)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 8'd0;
-      used <= 9'd0;
-      open_valid <= 1'b0;
-      open_express <= 1'b0;
-      open_words <= 9'd0;
+      for (int context_kind = 0; context_kind < 2; context_kind++) begin
+        open_valid[context_kind] <= 1'b0;
+        open_offset[context_kind] <= 4'd0;
+        open_count[context_kind] <= 5'd0;
+      end
       tail_index <= 3'd0;
       head_index <= 3'd0;
       entry_count <= 4'd0;
+      free_pages <= 5'd16;
       queue_frame <= 1'b0;
       queue_drop <= 1'b0;
+      drop_again <= 1'b0;
     end else begin
       assert (!(accept_first && accept_word));
       assert (!(grant && head_done));
+      assert (!(grant && head_skip));
+      assert (!(rollback && read_release));
+      assert (!(drop_again && write_valid));
       queue_frame <= accept_word && write_last;
-      queue_drop <= rollback || (write_valid && write_first && !accept_first);
+      queue_drop <= rollback || (write_valid && write_first && !accept_first) || drop_again;
+
+      // A refused first word that rolled back its kind's open frame loses two frames, so the
+      // second drop is counted in the next cycle, which never has a queue write
+      drop_again <= rollback && write_first && !accept_first;
 
       if (rollback) begin
-        open_valid <= 1'b0;
-        write_pointer <= pointer_base;
-        tail_index <= tail_base;
+        open_valid[kind] <= 1'b0;
       end
       if (accept_first) begin
-        open_valid <= 1'b1;
-        open_express <= write_express;
-        open_words <= 9'd1;
-        write_pointer <= pointer_base + 8'd1;
-        tail_index <= tail_base + 3'd1;
+        open_valid[kind] <= 1'b1;
+        open_offset[kind] <= 4'd1;
+        open_count[kind] <= 5'd1;
       end
       if (accept_word) begin
-        open_words <= open_words + 9'd1;
-        write_pointer <= write_pointer + 8'd1;
+        open_offset[kind] <= open_offset[kind] + 4'd1;
+        if (page_full) begin
+          open_count[kind] <= open_count[kind] + 5'd1;
+        end
         if (write_last) begin
-          open_valid <= 1'b0;
+          open_valid[kind] <= 1'b0;
         end
       end
 
-      used <= used_base + 9'(sram_write) - 9'(read_issue);
-      entry_count <= count_base + 4'(accept_first) - 4'(head_done);
-      if (head_done) begin
+      tail_index <= tail_next;
+      entry_count <= count_next;
+      free_pages <= free_next;
+      if (leaving) begin
         head_index <= head_index + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_first) begin
+      open_index[kind] <= tail_base;
+      open_start[kind] <= first_page;
+      open_page[kind] <= first_page;
+      open_pages[kind] <= 16'(1) << first_page;
+    end
+    if (accept_word && page_full) begin
+      open_page[kind] <= spare_page;
+      open_pages[kind] <= open_pages[kind] | 16'(1) << spare_page;
     end
   end
 
@@ -183,38 +317,44 @@ module ing_queue
     if (!rst_n) begin
       for (int index = 0; index < ENTRIES; index++) begin
         entry_complete[index] <= 1'b0;
+        entry_dropped[index] <= 1'b0;
       end
     end else begin
+      // A rolled-back frame with a later frame behind it stays in the list until it is the head
+      if (rollback && !retract) begin
+        entry_dropped[open_index[kind]] <= 1'b1;
+      end
       if (accept_first) begin
         entry_complete[tail_base] <= 1'b0;
+        entry_dropped[tail_base] <= 1'b0;
       end
       if (accept_word && write_last) begin
-        entry_complete[open_index] <= 1'b1;
+        entry_complete[open_index[kind]] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept_first) begin
-      entry_start[tail_base] <= pointer_base;
+      entry_start[tail_base] <= first_page;
       entry_dest[tail_base] <= write_dest;
       entry_class[tail_base] <= write_data[DESC_CLASS_LSB +: 3];
       entry_express[tail_base] <= write_express;
     end
     if (accept_word && write_last) begin
-      entry_end[open_index] <= write_pointer;
-      entry_bytes[open_index] <= write_bytes;
-      entry_error[open_index] <= write_error;
+      entry_end[open_index[kind]] <= {word_page, open_offset[kind]};
+      entry_bytes[open_index[kind]] <= write_bytes;
+      entry_error[open_index[kind]] <= write_error;
     end
   end
 
-  // Classes held in the queue, the open and the departing entry included
+  // Classes held in the queue, the open and the departing entries included
   always_comb begin
     queued_classes = 8'd0;
     for (int index = 0; index < ENTRIES; index++) begin
       logic [2:0] place;
       place = 3'(index) - head_index;
-      if ({1'b0, place} < entry_count) begin
+      if ({1'b0, place} < entry_count && !entry_dropped[index]) begin
         queued_classes[entry_class[index]] = 1'b1;
       end
     end
@@ -243,7 +383,8 @@ module ing_queue
       reading_express <= 1'b0;
       read_started <= 1'b0;
       read_done <= 1'b0;
-      read_pointer <= 8'd0;
+      read_page <= 4'd0;
+      read_offset <= 4'd0;
       tag_valid <= 3'd0;
       tag_first <= 3'd0;
       tag_last <= 3'd0;
@@ -253,10 +394,14 @@ module ing_queue
         reading_express <= entry_express[head_index];
         read_started <= 1'b0;
         read_done <= 1'b0;
-        read_pointer <= entry_start[head_index];
+        read_page <= entry_start[head_index];
+        read_offset <= 4'd0;
       end
       if (read_issue) begin
-        read_pointer <= read_pointer + 8'd1;
+        read_offset <= read_offset + 4'd1;
+        if (read_offset == 4'd15 && !read_is_last) begin
+          read_page <= follow_next;
+        end
         read_started <= 1'b1;
         read_done <= read_is_last;
       end
@@ -266,6 +411,12 @@ module ing_queue
       tag_valid <= {tag_valid[1:0], read_issue};
       tag_first <= {tag_first[1:0], !read_started};
       tag_last <= {tag_last[1:0], read_is_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      read_end <= entry_end[head_index];
     end
   end
 
