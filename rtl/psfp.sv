@@ -190,6 +190,10 @@ module psfp (
     .meter_rdata(meter_rdata)
   );
 
+  // Every lookup whose index holds a meter takes a meter entry, a miss too. A miss reports its end
+  // with the same index, and that end must free its own entry rather than a metered frame's.
+  assign allocate_valid = stage3_valid && !stage3_miss && filter_rdata[5];
+
   psfp_meter u_meter (
     .clk(clk),
     .rst_n(rst_n),
@@ -243,7 +247,6 @@ module psfp (
     .sid_rdata(sid_rdata),
     .filter_rdata(filter_rdata),
     .lookup_tat(lookup_tat),
-    .allocate_valid(allocate_valid),
     .allocate_express(allocate_express),
     .allocate_increment(allocate_increment),
     .decision_valid(psfp_decision_valid),

@@ -22,7 +22,6 @@ module psfp_decide (
   input  logic [63:0]  filter_rdata,
   input  logic [31:0]  lookup_tat,
 
-  output logic         allocate_valid,
   output logic         allocate_express,
   output logic [23:0]  allocate_increment,
 
@@ -82,7 +81,6 @@ module psfp_decide (
   assign filter_drop = drop_entry || dest == 4'd0;
   assign meter_drop = metered && !conforming && !filter_drop;
 
-  assign allocate_valid = stage3_valid && metered;
   assign allocate_express = stage3_express;
   assign allocate_increment = filter_rdata[40:17];
 

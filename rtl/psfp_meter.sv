@@ -1,10 +1,12 @@
 // GCRA meters of frames in flight.
-// Every metered lookup takes an entry of its port, holding the meter index, lookup time, increment
-// and a copy of TAT that follows every write to that meter. The frame's sid_end_* turns the entry
-// into a pending debit, which goes through a three-stage engine (select, multiply and max, add and
-// write) whose write updates the SRAM and every copy in the same cycle. A lookup's verdict also takes
-// the writes, and a commit still waiting for the SRAM, of the two cycles after its read. A sweep in
-// free cycles moves meters that lie 2^30 units or more in the past forward, so their counts cannot wrap.
+// Every lookup whose index holds a meter takes a free entry of its port, which holds the meter index,
+// lookup time, increment and a copy of TAT that follows every write to that meter, so two frames of
+// one stream can be in flight at once. A frame's sid_end_* goes to the oldest in-flight entry of its
+// meter, an express one first, and makes it a pending debit for a three-stage engine (select, multiply
+// and max, add and write) whose write updates the SRAM and every copy in the same cycle. A lookup's
+// verdict also takes the writes, and a commit still waiting for the SRAM, of the two cycles after its
+// read. A sweep in free cycles moves meters that lie 2^30 units or more in the past forward, so their
+// counts cannot wrap.
 module psfp_meter (
   input  logic         clk,
   input  logic         rst_n,
@@ -76,7 +78,12 @@ module psfp_meter (
   logic [31:0] allocate_tat;
 
   logic [ENTRIES-1:0] allocate_target;
+  logic [ENTRIES-1:0] older;
+  logic [1:0]  rank_start [ENTRIES];
+  logic [1:0]  rank [ENTRIES];
   logic [ENTRIES-1:0] end_target;
+  logic [ENTRIES-1:0] end_match;
+  logic [3:0]  end_express;
   logic [ENTRIES-1:0] due;
   logic [ENTRIES-1:0] select;
   logic [ENTRIES-1:0] snoop;
@@ -150,18 +157,13 @@ module psfp_meter (
   end
 
   // Entry of a new lookup
+  // A lookup takes a free entry of its port, because the previous frame of its stream and kind can
+  // still be in flight. Only when none is free does it take an in-flight entry of its kind, as for a
+  // frame whose end never came, and never one whose end arrives in the same cycle.
   always_comb begin
     logic found;
     allocate_target = '0;
     found = 1'b0;
-    for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
-      int e;
-      e = PORT_ENTRIES * allocate_port + slot;
-      if (!found && state[e] == ENTRY_FLIGHT && express[e] == allocate_express) begin
-        allocate_target[e] = allocate_valid;
-        found = 1'b1;
-      end
-    end
     for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
       int e;
       e = PORT_ENTRIES * allocate_port + slot;
@@ -170,10 +172,36 @@ module psfp_meter (
         found = 1'b1;
       end
     end
+    for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+      int e;
+      e = PORT_ENTRIES * allocate_port + slot;
+      if (!found && state[e] == ENTRY_FLIGHT && express[e] == allocate_express && !end_target[e]) begin
+        allocate_target[e] = allocate_valid;
+        found = 1'b1;
+      end
+    end
   end
 
-  // A frame end goes to the express entry first, because an express frame that preempted a
-  // preemptable frame of the same stream ends before it.
+  // Age among frames of one port, kind and meter in flight
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      older[e] = state[e] == ENTRY_FLIGHT && express[e] == allocate_express && index[e] == allocate_index
+              && !end_target[e];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      rank_start[e] = '0;
+      for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+        int other;
+        other = PORT_ENTRIES * (e / PORT_ENTRIES) + slot;
+        if (other != e) rank_start[e] += 2'(older[other]);
+      end
+    end
+  end
+
+  // A frame end goes to the oldest in-flight entry of its meter, and to the express one first, because
+  // an express frame that preempted a preemptable frame of the same stream ends before it. The last
+  // pass takes any in-flight entry of the meter, so an end still finds one after a lookup has taken an
+  // in-flight entry and left the ranks out of order.
   always_comb begin
     end_target = '0;
     for (int port = 0; port < 4; port++) begin
@@ -182,7 +210,8 @@ module psfp_meter (
       for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
         int e;
         e = PORT_ENTRIES * port + slot;
-        if (!found && state[e] == ENTRY_FLIGHT && express[e] && index[e] == end_stream[8*port +: 8]) begin
+        end_match[e] = state[e] == ENTRY_FLIGHT && index[e] == end_stream[8*port +: 8];
+        if (!found && end_match[e] && express[e] && rank[e] == 2'd0) begin
           end_target[e] = end_valid[port];
           found = 1'b1;
         end
@@ -190,10 +219,36 @@ module psfp_meter (
       for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
         int e;
         e = PORT_ENTRIES * port + slot;
-        if (!found && state[e] == ENTRY_FLIGHT && index[e] == end_stream[8*port +: 8]) begin
+        if (!found && end_match[e] && rank[e] == 2'd0) begin
           end_target[e] = end_valid[port];
           found = 1'b1;
         end
+      end
+      for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+        int e;
+        e = PORT_ENTRIES * port + slot;
+        if (!found && end_match[e]) begin
+          end_target[e] = end_valid[port];
+          found = 1'b1;
+        end
+      end
+      end_express[port] = 1'b0;
+      for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
+        end_express[port] |= end_target[PORT_ENTRIES * port + slot] && express[PORT_ENTRIES * port + slot];
+      end
+    end
+  end
+
+  // Rank of each entry, lowered when an older entry of its kind and meter ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) rank[e] <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate_target[e]) rank[e] <= rank_start[e];
+        else if (rank[e] != 2'd0 && end_match[e] && !end_target[e] && end_express[e / PORT_ENTRIES] == express[e]
+                 && |end_target[PORT_ENTRIES * (e / PORT_ENTRIES) +: PORT_ENTRIES])
+          rank[e] <= rank[e] - 2'd1;
       end
     end
   end
