@@ -28,9 +28,9 @@ module regs_core (
   input  logic              psfp_drop_event,
 
   output logic [3:0]        port_cfg_req,
-  output logic              port_cfg_write,
-  output logic [9:0]        port_cfg_addr,
-  output logic [31:0]       port_cfg_wdata,
+  output logic [3:0]        port_cfg_write,
+  output logic [3:0][9:0]   port_cfg_addr,
+  output logic [3:0][31:0]  port_cfg_wdata,
   input  logic [3:0]        port_cfg_ack,
   input  logic [3:0]        port_cfg_err,
   input  logic [3:0][31:0]  port_cfg_rdata,
@@ -149,9 +149,20 @@ module regs_core (
   assign psfp_cfg_write = access_write;
   assign psfp_cfg_addr = access_addr[6:0] - 7'h20;
   assign psfp_cfg_wdata = access_wdata;
-  assign port_cfg_write = access_write;
-  assign port_cfg_addr = access_addr[9:0];
-  assign port_cfg_wdata = access_wdata;
+
+  // Port request copies
+  // Each port gets its own copy of the access, loaded with its request, so that the placer can put it
+  // beside that partition. One shared register drove all four partitions across the strip, 2.3 mm at
+  // the far end, and missed setup by 1.1 ns.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (state == EXECUTE && select_port && port_index == 2'(p)) begin
+        port_cfg_write[p] <= access_write;
+        port_cfg_addr[p] <= access_addr[9:0];
+        port_cfg_wdata[p] <= access_wdata;
+      end
+    end
+  end
 
   // Top register read and error
   always_comb begin

@@ -36,6 +36,8 @@ module tsn_switch (
 );
 
   logic              core_rst_n;
+  logic [3:0]        port_reset_released;
+  logic [3:0]        port_rst_n;
   logic              apb_reset_n;
 
   // Partition buses
@@ -74,9 +76,9 @@ module tsn_switch (
 
   // Register access
   logic [3:0]        port_cfg_req;
-  logic              port_cfg_write;
-  logic [9:0]        port_cfg_addr;
-  logic [31:0]       port_cfg_wdata;
+  logic [3:0]        port_cfg_write;
+  logic [3:0][9:0]   port_cfg_addr;
+  logic [3:0][31:0]  port_cfg_wdata;
   logic [3:0]        port_cfg_ack;
   logic [3:0]        port_cfg_err;
   logic [3:0][31:0]  port_cfg_rdata;
@@ -146,6 +148,19 @@ module tsn_switch (
     .rst_n_sync(apb_reset_n)
   );
 
+  // Partition resets, one register for each partition, placed beside it. They release one edge after
+  // the top's own registers. Driven straight from the synchronizer, the reset reached the far
+  // partitions 0.8 ns too late for their 4.4 ns internal tree.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_reset_released <= 4'd0;
+    end else begin
+      port_reset_released <= 4'hF;
+    end
+  end
+
+  assign port_rst_n = test_mode ? {4{rst_n}} : port_reset_released;
+
   // Second time base stage, one per partition and placed beside it
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -157,7 +172,7 @@ module tsn_switch (
   // Port partitions
   tsn_port u_port0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:0]),
@@ -198,9 +213,9 @@ module tsn_switch (
     .ptp_time(port_ptp_time[0]),
     .ptp_cycles(port_ptp_cycles[0]),
     .cfg_req(port_cfg_req[0]),
-    .cfg_write(port_cfg_write),
-    .cfg_addr(port_cfg_addr),
-    .cfg_wdata(port_cfg_wdata),
+    .cfg_write(port_cfg_write[0]),
+    .cfg_addr(port_cfg_addr[0]),
+    .cfg_wdata(port_cfg_wdata[0]),
     .cfg_ack(port_cfg_ack[0]),
     .cfg_err(port_cfg_err[0]),
     .cfg_rdata(port_cfg_rdata[0]),
@@ -209,7 +224,7 @@ module tsn_switch (
 
   tsn_port u_port1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:4]),
@@ -250,9 +265,9 @@ module tsn_switch (
     .ptp_time(port_ptp_time[1]),
     .ptp_cycles(port_ptp_cycles[1]),
     .cfg_req(port_cfg_req[1]),
-    .cfg_write(port_cfg_write),
-    .cfg_addr(port_cfg_addr),
-    .cfg_wdata(port_cfg_wdata),
+    .cfg_write(port_cfg_write[1]),
+    .cfg_addr(port_cfg_addr[1]),
+    .cfg_wdata(port_cfg_wdata[1]),
     .cfg_ack(port_cfg_ack[1]),
     .cfg_err(port_cfg_err[1]),
     .cfg_rdata(port_cfg_rdata[1]),
@@ -261,7 +276,7 @@ module tsn_switch (
 
   tsn_port u_port2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:8]),
@@ -302,9 +317,9 @@ module tsn_switch (
     .ptp_time(port_ptp_time[2]),
     .ptp_cycles(port_ptp_cycles[2]),
     .cfg_req(port_cfg_req[2]),
-    .cfg_write(port_cfg_write),
-    .cfg_addr(port_cfg_addr),
-    .cfg_wdata(port_cfg_wdata),
+    .cfg_write(port_cfg_write[2]),
+    .cfg_addr(port_cfg_addr[2]),
+    .cfg_wdata(port_cfg_wdata[2]),
     .cfg_ack(port_cfg_ack[2]),
     .cfg_err(port_cfg_err[2]),
     .cfg_rdata(port_cfg_rdata[2]),
@@ -313,7 +328,7 @@ module tsn_switch (
 
   tsn_port u_port3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(port_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:12]),
@@ -354,9 +369,9 @@ module tsn_switch (
     .ptp_time(port_ptp_time[3]),
     .ptp_cycles(port_ptp_cycles[3]),
     .cfg_req(port_cfg_req[3]),
-    .cfg_write(port_cfg_write),
-    .cfg_addr(port_cfg_addr),
-    .cfg_wdata(port_cfg_wdata),
+    .cfg_write(port_cfg_write[3]),
+    .cfg_addr(port_cfg_addr[3]),
+    .cfg_wdata(port_cfg_wdata[3]),
     .cfg_ack(port_cfg_ack[3]),
     .cfg_err(port_cfg_err[3]),
     .cfg_rdata(port_cfg_rdata[3]),
