@@ -47,12 +47,14 @@ set_output_delay {*}$outside -max 3.2 $registered_outputs
 set_output_delay {*}$outside -min 0.0 $registered_outputs
 
 # The lookup response steers the FIFO head in the cycle it arrives, and the reset fans out to every
-# register here. The top drives both from registers at the centre of its strip, which a buffered wire
-# leaves in about 1 ns, so it takes 2.0 ns of these and we take the rest.
+# register here. The top drives the response from registers at the centre of its strip, which a
+# buffered wire leaves in about 1 ns, and the reset from a register beside us, so it takes 2.0 ns of
+# these and we take the rest.
 set_input_delay {*}$outside -max 2.0 [get_ports {rst_n sid_rsp_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n sid_rsp_*}]
 
 # The lookup request feeds the top's arbiter, displacement table and index in one cycle, beside the
-# tables: the top takes 4.4 ns of it and we keep 2.0 ns from our register to the pin. With 3.2 each,
-# the request left our pin 4.3 ns after our clock pin and the top missed by 1.6 ns.
-set_output_delay {*}$outside -max 4.4 [get_ports sid_req_*]
+# tables, so we keep only 1.5 ns for our register, its output buffer and the wire to the pin, and the
+# top takes 4.9 ns. At 2.0 ns our path filled its budget with a chain of small buffers (1.9 ns from the
+# register to the pin) and the top missed by 1.3 to 1.7 ns after its tree.
+set_output_delay {*}$outside -max 4.9 [get_ports sid_req_*]

@@ -39,11 +39,11 @@ input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The lookup request: 4.4 ns for the top's arbiter, displacement table and index, 2.0 ns for the partition
+# The lookup request: 4.9 ns for the top's arbiter, displacement table and index, 1.5 ns for the partition
 [[timing.port]]
 name = "sid_req_*"
 modes = ["func"]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 4.9]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

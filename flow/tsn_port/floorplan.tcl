@@ -52,12 +52,15 @@ set west [expr {$channel_middle - $channel_left}]
 proc edge_share {x} { expr {$x / $::die_width} }
 # PCS pins spread evenly on Metal2 tracks over their halves of the south edge. Packed at 0.96 um, the
 # top's 10 um wires met our own wires at the edge: 26 spacing violations and 8 shorts at the top.
+# The pins reach 1.5 um into the block. At 0.72 um our router joined them 0.32 um from the edge,
+# the abstract shows that joint as a blockage, and the top's router had only the outer 0.32 um of
+# each pin to land on: 28 violations at the top.
 foreach {pattern from to} {pcs_rx* 0.04 0.46 pcs_tx* 0.54 0.96} {
   set names [lsort -dictionary [flow_ports $pattern]]
   set pitch [expr {floor(($to - $from) * $die_width / [llength $names] / 0.48) * 0.48}]
   set x [expr {round($from * $die_width / 0.48) * 0.48}]
   foreach name $names {
-    place_pin -pin_name $name -layer Metal2 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $name -layer Metal2 -location [list $x 0.75] -pin_size {0.2 1.5} -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
 }
