@@ -42,25 +42,26 @@ STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS_$(1)))"
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci versions clean FORCE \
+.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci signoff versions clean FORCE \
   scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own
 all: place
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) early-$(1) picture-$(1) check-$(1) equiv-$(1)
 
 $(BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
 	@python3 scripts/design_files.py $(1) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-# Synthesis
-$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/files.f FORCE
+# Synthesis. The top reads the partition's slow timing view, so that the paths from and to the
+# partitions (the stream lookup among them) are mapped for delay and not left untimed.
+$(BUILD)/$(1)/synth.stamp: $(BUILD)/$(1)/files.f $(filter %.lib,$(BLOCK_VIEWS_$(1))) FORCE
 	@$(STAMP) $$@ @$(BUILD)/$(1)/files.f constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
-	  SYNTH_BLACKBOXES=$(BLACKBOXES_$(1)) SYNTH_RESETS=$(RESETS_$(1))
+	  $(filter %.lib,$(BLOCK_VIEWS_$(1))) SYNTH_BLACKBOXES=$(BLACKBOXES_$(1)) SYNTH_RESETS=$(RESETS_$(1))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" taskset -c $(CPUS_$(1)) \
-	  $$(call synth_run,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(BUILD)/$(1)/files.f) \
+	  $$(call synth_run,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(BUILD)/$(1)/files.f,$(filter %.lib,$(BLOCK_VIEWS_$(1)))) \
 	  2>&1 | tee $(BUILD)/$(1)/synth.log
 synth-$(1): $(BUILD)/$(1)/synth.v
 
@@ -103,6 +104,12 @@ $(BUILD)/$(1)/route.result.txt: $(BUILD)/$(1)/route.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/route.tcl) 2>&1 | tee $(BUILD)/$(1)/route.log
 route-$(1): $(BUILD)/$(1)/route.result.txt
 
+# Timing of the last stage, one corner a session
+$(BUILD)/$(1)/final.%.summary.txt: $(BUILD)/$(1)/route.result.txt flow/report.tcl $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
+	FLOW_CORNER=$$* $(call STAGE_ENV,$(1)) $$(if $$(filter fast,$$*),FLOW_BLOCK_LIBS="$(BLOCK_FAST_VIEWS_$(1))") \
+	  taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/report.tcl) 2>&1 | tee $(BUILD)/$(1)/final.$$*.log
+final-$(1): $(BUILD)/$(1)/final.slow.summary.txt $(BUILD)/$(1)/final.fast.summary.txt
+
 # GDS from the routed DEF with the cells' and macros' own layouts; the top takes the partition's GDS too
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/route.result.txt scripts/def2gds.py $(BLOCK_GDS_$(1))
 	python3 scripts/def2gds.py $$@ $(1) $(BUILD)/$(1)/route.def $(KIT_TECH_LEF) $(KIT_MAP) \
@@ -126,11 +133,12 @@ early-$(1): $(BUILD)/$(1)/place.odb $(if $(filter tsn_switch,$(1)),views)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
 
 # The floorplan's own rules, then slack at each layout stage and the routing result against the pending list
-check-$(1): $(BUILD)/$(1)/route.result.txt
+check-$(1): $(BUILD)/$(1)/route.result.txt final-$(1)
 	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
 	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/place.summary.txt
 	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/cts.summary.txt
-	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/$$$$(bash scripts/last_stage.sh $(BUILD)/$(1)).summary.txt
+	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/final.slow.summary.txt
+	python3 scripts/check_slack.py $(1) $(BUILD)/$(1)/final.fast.summary.txt
 	python3 scripts/check_route.py $(1) $(BUILD)/$(1)/route.result.txt
 
 # The last netlist of the flow against the RTL
@@ -240,6 +248,14 @@ bench:
 	signoff run signoff/tsn_switch.toml --only lock,design,bench
 
 ci: bench route early check own equiv
+
+# The whole sign-off of each level, the partition first since the top's check of its levels reads that
+# run, then the project's own checks. Both levels run even when the first fails.
+signoff: gds own
+	status=0; \
+	signoff run signoff/tsn_port.toml || status=1; \
+	signoff run signoff/tsn_switch.toml || status=1; \
+	exit $$status
 
 versions:
 	$(TOOL_VERSIONS)

@@ -3,8 +3,9 @@
 
     check_slack.py LEVEL SUMMARY [PENDING]
 
-The stage comes from the summary's name (place, cts, groute or route), and the keys are STAGE_setup_LEVEL
-and STAGE_hold_LEVEL, with 'placed' and 'routed' for the first and last.
+The stage comes from the summary's name (place, cts, groute, route, or final for the last stage timed one
+corner a session), and the keys are STAGE_setup_LEVEL and STAGE_hold_LEVEL, with 'placed' for place and
+'routed' for route and final.
 """
 import re
 import sys
@@ -41,7 +42,7 @@ def main():
     keys = listed_keys(pending)
     failed = False
     stage = Path(summary).name.split(".")[0]
-    prefix = {"place": "placed", "route": "routed"}.get(stage, stage)
+    prefix = {"place": "placed", "route": "routed", "final": "routed"}.get(stage, stage)
     for kind, name in (("max", "setup"), ("min", "hold")):
         key = f"{prefix}_{name}_{level}"
         slack = figures[kind]

@@ -3,7 +3,8 @@ design = "designs/tsn_switch.json"
 
 [files]
 synth = "build/tsn_switch/synth.v"
-def = "build/tsn_switch/place.def"
+def = "build/tsn_switch/route.def"
+gds = "build/tsn_switch/tsn_switch.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -14,6 +15,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "tsn_port"
 lef = "build/tsn_port/tsn_port.lef"
+gds = "build/tsn_port/tsn_port.gds"
 lib = { slow = "build/tsn_port/tsn_port.slow.lib", fast = "build/tsn_port/tsn_port.fast.lib", typical = "build/tsn_port/tsn_port.typ.lib" }
 
 [[mode]]
