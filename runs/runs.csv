@@ -15,3 +15,13 @@ second-route-C,tsn_port,route,-,-,-,-0.371,-11.401,+0.002,20,0,partition 2501 um
 second-route-C,tsn_switch,groute,-,-,-,-0.114,-1.483,+0.028,59,-,strip 555 um; +0.034 ns after the tree
 second-route-F,tsn_port,route,-,1646085,-,-0.020,-0.050,+0.041,6,0,commit 94aa5be; sign-off slack check passes
 second-route-G,tsn_switch,route,-,756021,-,-1.323,-416.614,+0.055,3,28,commit 94aa5be; timing on global-route estimates (extractor refuses the shorts)
+third-route-A,tsn_port,route,-,-,-,+0.028,0.000,+0.035,1,0,PCS pins 1.5 um; request budget 1.5 ns; both corners loaded
+third-route-A,tsn_switch,route,-,-,-,-1.149,-236.659,+0.029,2,0,first top route with no router violation; worst path the shared configuration bus
+third-route-B,tsn_switch,route,-,-,88,-1.084,-162.937,+0.057,16,76,parallel displacement table reads (+4973 cells); timing on global-route estimates; taken back
+third-route-C,tsn_switch,route,-,-,87,-1.666,-244.946,+0.011,4,0,both corners loaded; -0.83 ns with the slow corner alone
+third-route-D,tsn_switch,route,-,-,-,-2.058,-168.316,-0.001,5,0,slow corner alone; partition outputs drove the strip unbuffered
+third-route-E,tsn_switch,route,-,-,88,-1.541,-73.071,+0.017,6,0,slow corner alone; buffers at partition outputs
+third-route-F,tsn_switch,route,-,-,88,-1.791,-193.412,+0.009,0,0,slow corner alone; repair took 500 output buffers out
+third-route-H,tsn_port,route,81243,2191966,80,+0.099,0.000,+0.039,0,0,commit c8d6a13; one corner a session (both corners loaded: +0.002)
+third-route-H,tsn_switch,route,22221,12306535,88,-0.734,-33.787,-0.007,0,0,commit c8d6a13; one corner a session (both corners loaded: -1.279); area includes the partitions
+third-route-I,tsn_switch,route,22221,-,-,-1.069,-51.951,+0.016,1,0,useful skew taken back; one corner a session (both corners loaded: -1.940); 333 hold buffers

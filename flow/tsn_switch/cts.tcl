@@ -18,13 +18,6 @@ flow_hook cts
 # SRAM branch from the port, ahead of the register leaves
 clock_tap_srams $port_net sg13g2_buf_8
 repair_clock_nets
-
-# The lookup's index registers, the SRAMs' address registers and the first lookup stage, clocked about
-# 0.8 ns after their neighbours at the slow corner. A partition's request reaches the lookup 5.8 ns into the cycle, and
-# the round robin, displacement table and index need 4.5 ns more. The address reaches the SRAM with
-# over 2 ns to spare, and the next lookup stage is a plain copy.
-clock_delay_registers {u_psfp.u_tables.u_*_ram.addr_q*} sg13g2_buf_2 8
-clock_delay_registers {u_psfp.u_lookup.stage1_index*} sg13g2_buf_2 8
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
