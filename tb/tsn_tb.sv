@@ -789,8 +789,8 @@ module tsn_tb;
 
     // Expectations from the model
 
-    function automatic int stream_of(int src, logic [63:0] key);
-      string name = $sformatf("%0d:%016x", src, key);
+    function automatic int stream_of(int src, logic [63:0] key, string kind = "");
+      string name = $sformatf("%0d:%016x%s", src, key, kind);
       if (!stream_ids.exists(name)) stream_ids[name] = stream_ids.num();
       return stream_ids[name];
     endfunction
@@ -1794,36 +1794,116 @@ module tsn_tb;
         if (metered_drops[0] + metered_drops[1] + metered_drops[2] == 0) fail("bench: policing plan drops nothing");
       end
 
-      // Exact debits: from each port an express and a preemptable stream, the express frames passing
-      // between fragments. TAT starts 30,000 cycles ahead, so every frame conforms and each debit adds
-      // exactly its length (increment 256), whatever the lookup time. Frames of one stream start 18
-      // cycles or more after the previous one's Terminate, where the interface orders the debit first.
+      // Exact debits: TAT starts 30,000 cycles ahead, so every frame conforms and each debit adds
+      // exactly its length (increment 256), whatever the lookup time. Streams 1 to 8 have the mask of
+      // ports 0 and 1 or of ports 2 and 3, so a stream can arrive on both ports of its pair while
+      // each output is fed by one input only.
       begin
         logic [31:0] preset = 32'((cyc - reset_release_cycle + 30000) * 16);
         longint debit[9];
+        wire_packet earlier[$], later[$];
+        bit [16:0] spacing_seen = '0;
         for (int s = 1; s <= 8; s++) begin
-          logic [63:0] filter = filter_entry(4'(1 << (((s - 1) / 2 + 2) % 4)), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+          logic [63:0] filter = filter_entry((s <= 4) ? 4'b0011 : 4'b1100, 1'b0, 1'b1, 0, 256, 16'hFFFF);
           table_write(1, index_of[s], filter);
           tbl_filter[index_of[s]] = filter;
           table_write(2, index_of[s], 64'(preset));
           debit[s] = 0;
         end
-        for (int n = 0; n < 8; n++)
+
+        // Chains of one express stream at a time on each pair: every frame starts 0 to 16 cycles
+        // after the Terminate of the previous one, in an order drawn from the seed. The first
+        // chain of a pair stays on one port where the gap allows, the second changes port every time.
+        for (int pair = 0; pair < 2; pair++) begin
+          longint last_end[2];
+          longint next_start = cyc + 60;
+          last_end[0] = next_start * 8 - 64;
+          last_end[1] = next_start * 8 - 64;
+          for (int chain = 0; chain < 2; chain++) begin
+            int s = 1 + 4 * pair + 2 * chain;
+            int port = chain;
+            int spacings[$];
+            longint terminate;
+            wire_packet previous;
+            for (int k = 0; k <= 16; k++) spacings.push_back(k);
+            for (int i = spacings.size() - 1; i > 0; i--) begin
+              int j = int'($urandom % (i + 1));
+              int swap = spacings[i];
+              spacings[i] = spacings[j];
+              spacings[j] = swap;
+            end
+            for (int n = 0; n <= spacings.size(); n++) begin
+              bytes_t data = stream_frame(keys[s], random_range(60, 200));
+              int lane = 4 * int'($urandom % 2);
+              longint start;
+              expect_frame e;
+              wire_packet packet;
+              if (n == 0) begin
+                start = next_start;
+              end else begin
+                start = terminate + spacings[n - 1];
+                if (chain == 1 || spacings[n - 1] == 0 || start * 8 + 4 < last_end[port] + 9) port = 1 - port;
+                if (start * 8 + lane < last_end[port] + 9) lane = 4;
+                if (start * 8 + lane < last_end[port] + 9) fail("bench: no start for a chained frame");
+              end
+              e = expect_for(2 * pair + port, data, 1'b1, 1'b0);
+              packet = express_to_driver(2 * pair + port, data, e, start, lane);
+              rx_good_sent[2 * pair + port]++;
+              debit[s] += data.size();
+              last_end[port] = start * 8 + lane + 12 + data.size();
+              terminate = last_end[port] / 8;
+              if (n > 0) begin
+                earlier.push_back(previous);
+                later.push_back(packet);
+              end
+              previous = packet;
+            end
+            next_start = terminate + 20;
+          end
+        end
+        wait_delivered(20000);
+        foreach (later[i]) begin
+          longint spacing = later[i].start_cycle - earlier[i].end_cycle;
+          if (spacing >= 0 && spacing <= 16) spacing_seen[spacing] = 1'b1;
+          else fail($sformatf("bench: chained frame started %0d cycles after the previous Terminate", spacing));
+        end
+        for (int k = 0; k <= 16; k++)
+          if (!spacing_seen[k]) fail($sformatf("bench: no chained frame started %0d cycles after a Terminate", k));
+
+        // Each port sends both kinds of one stream to its partner: an express frame passes between
+        // the two fragments of a preemptable frame, back to back, then a train of express frames.
+        // The passing frame starts later but ends first, so the two kinds are ordered only among themselves.
+        for (int n = 0; n < 6; n++)
           for (int p = 0; p < 4; p++) begin
-            bytes_t data = stream_frame(keys[2 + 2 * p], random_range(130, 400));
+            int s = 2 + 2 * p;
+            bytes_t data = stream_frame(keys[s], random_range(130, 1100));
+            bytes_t passing = stream_frame(keys[s], random_range(60, 200));
             expect_frame e = expect_for(p, data, 1'b0, 1'b0);
+            expect_frame x;
             wire_packet packets[$];
             int cuts[$];
             fragment_cuts(data.size(), 2, 64, cuts);
             preempt_packets(data, e, n % 4, cuts, packets);
-            packets[0].gap = 144;
+            if (n == 0) packets[0].not_before = cyc + 40;
             rx_queue[p].push_back(packets[0]);
             rx_good_sent[p]++;
-            debit[2 + 2 * p] += data.size();
-            data = stream_frame(keys[1 + 2 * p], random_range(60, 200));
-            void'(send_express(p, data));
-            debit[1 + 2 * p] += data.size();
+            debit[s] += data.size();
+            x = expect_for(p, passing, 1'b1, 1'b0);
+            x.stream = stream_of(p, keys[s], "express");
+            void'(express_to_driver(p, passing, x));
+            rx_good_sent[p]++;
+            debit[s] += passing.size();
             for (int k = 1; k < packets.size(); k++) rx_queue[p].push_back(packets[k]);
+          end
+        for (int n = 0; n < 4; n++)
+          for (int p = 0; p < 4; p++) begin
+            int s = 2 + 2 * p;
+            bytes_t data = stream_frame(keys[s], random_range(60, 120));
+            expect_frame x = expect_for(p, data, 1'b1, 1'b0);
+            x.stream = stream_of(p, keys[s], "express");
+            void'(express_to_driver(p, data, x));
+            rx_good_sent[p]++;
+            debit[s] += data.size();
           end
         wait_delivered(20000);
 
@@ -1850,6 +1930,16 @@ module tsn_tb;
             fail($sformatf("meter %0d of stream %0d holds %0d after its frames, expected %0d plus %0d bytes",
                            index_of[s], s, entry[31:0], preset, debit[s]));
         end
+      end
+
+      // Maximum SDU of a stream entry: a frame of exactly that length passes, a longer one is errored
+      // and, cut through to its single output, ends with an inverted FCS
+      begin
+        logic [63:0] filter = filter_entry(4'b0100, 1'b0, 1'b0, 100, 0, 0);
+        table_write(1, index_of[9], filter);
+        tbl_filter[index_of[9]] = filter;
+        for (int n = 0; n < 4; n++) void'(send_express(0, stream_frame(keys[9], 99 + n), cyc + 40 + 30 * n, 0));
+        wait_delivered(5000);
       end
     endtask
 
