@@ -239,13 +239,14 @@ equiv: $(addprefix equiv-,$(LEVELS))
 model:
 	$(MAKE) -C models model
 
-# The testbench on the RTL, and the sign-off checks that need only the sources
+# The testbench on the RTL, and the sign-off checks that need only the sources: design, bench, coverage
+# (the RTL is frozen) and mutants, each level in a folder of its own
 test:
 	$(bench_run)
 
-bench:
-	signoff run signoff/tsn_port.toml --only lock,design,bench
-	signoff run signoff/tsn_switch.toml --only lock,design,bench
+bench: $(addprefix bench-,$(LEVELS))
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-rtl/$*
 
 ci: bench route early check own equiv
 
