@@ -252,7 +252,7 @@ ci: bench route early check own equiv
 
 # The whole sign-off of each level, the partition first since the top's check of its levels reads that
 # run, then the project's own checks. Both levels run even when the first fails.
-signoff: gds own
+signoff: gds views own
 	status=0; \
 	signoff run signoff/tsn_port.toml || status=1; \
 	signoff run signoff/tsn_switch.toml || status=1; \

@@ -59,3 +59,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained by location after the first global placement"
+
+# APB inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "apb_paddr[1:0]: every register is a 32-bit word, so the byte offset is not decoded; apb_penable: the slave takes an access from apb_psel in its setup phase and raises apb_pready no earlier than the first access-phase cycle, so the enable adds nothing"
+
+# Crossings between the APB and core halves of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bridge_request", "u_regs.bridge_acknowledge", "u_regs.bridge_irq"]
+reason = "request and acknowledge toggles and the interrupt level, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset pin, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset pin, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb.warmup[0]", "u_regs.bridge_core_ready"]
+reason = "each half's ready flag, low while its own reset holds, reaches the other half through a two-flop synchronizer as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bridge_write", "u_apb.bridge_wdata", "u_apb.bridge_addr"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_addr"]
+reason = "the access is held in APB flops from before the request toggles until the acknowledge returns, and the core copies it when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_err", "u_regs.bridge_rdata"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "the response is held in core flops from before the acknowledge toggles, and the APB half takes it when the synchronized acknowledge equals its request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data inputs, which only the shift mode uses; in the functional mode the scan enable is held low and the chains take no data from them"

@@ -36,11 +36,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $pcs_buffers] != 576} { error "place: [llength $pcs_buffers] PCS port buffers found, 576 expected" }
 remove_buffers {*}$pcs_buffers
 
-# A buffer beside every partition output that stays in the strip, kept through the repairs. The
-# partitions drive their outputs through cells good for 1.2 pF, so the repair found no limit broken
-# and left the lookup request 2 mm of unbuffered wire (0.48 pF, 4.2 ns from the partition's clock
-# pin). Setup repair took 500 of these buffers out again on placement estimates, and the routed
-# request then drove 0.6 pF.
+# A buffer beside every partition output that stays in the strip. The partitions drive their outputs
+# through cells good for 1.2 pF, so the repair found no limit broken and left the lookup request 2 mm
+# of unbuffered wire (0.48 pF, 4.2 ns from the partition's clock pin).
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "tsn_port"} continue
   foreach iterm [$inst getITerms] {
@@ -49,14 +47,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name partition_output
   }
 }
+estimate_parasitics -placement
+if {![flow_hook repair]} { repair_design }
+
+# The buffers are kept from here on, with the wires that the repair has just buffered behind them.
+# Setup repair took 500 of them out again on placement estimates, and the routed request then drove
+# 0.6 pF; kept before the repair above, their wires were never buffered and reached 3.5 ns of slew.
 set partition_outputs {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match partition_output* [$inst getName]]} { lappend partition_outputs [$inst getName] }
 }
 set_dont_touch $partition_outputs
 puts "place: [llength $partition_outputs] partition outputs buffered"
-estimate_parasitics -placement
-if {![flow_hook repair]} { repair_design }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
