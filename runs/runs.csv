@@ -25,3 +25,4 @@ third-route-F,tsn_switch,route,-,-,88,-1.791,-193.412,+0.009,0,0,slow corner alo
 third-route-H,tsn_port,route,81243,2191966,80,+0.099,0.000,+0.039,0,0,commit c8d6a13; one corner a session (both corners loaded: +0.002)
 third-route-H,tsn_switch,route,22221,12306535,88,-0.734,-33.787,-0.007,0,0,commit c8d6a13; one corner a session (both corners loaded: -1.279); area includes the partitions
 third-route-I,tsn_switch,route,22221,-,-,-1.069,-51.951,+0.016,1,0,useful skew taken back; one corner a session (both corners loaded: -1.940); 333 hold buffers
+third-route-J,tsn_switch,route,22221,-,-,-1.161,-65.093,+0.018,0,0,commit 978b0a8; one corner a session (both corners loaded: -2.052); 212 hold buffers

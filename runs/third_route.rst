@@ -84,7 +84,7 @@ clocked 0.75 to 0.83 ns after a neighbouring register at the slow corner, and th
 endpoint went from -1.54 to -0.40 ns. The price showed in the checks of run H: hold repair put 5,742
 buffers at the top (5.53% of its cell area, against 2%), nearly all in the fan-in of those 32
 registers, and flat timing found them 0.80 ns from the mean arrival against the plan's 128 ps. The
-skew was taken back in run I, which is the layout of the records that follow.
+skew was taken back in run I.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +134,16 @@ skew was taken back in run I, which is the layout of the records that follow.
      - as H
      - -0.953 / -2.043 / -1.940 / -1.069, TNS -52.0, hold +0.016
      - 1, 0
+   * - J
+     - output buffers kept only after the first repair
+     - as H
+     - -0.876 / -2.284 / -2.052 / -1.161, TNS -65.1, hold +0.018
+     - 0, 0
+
+Kept from placement on, the partition output buffers also kept their wires from the repair, and the
+top's partial sign-off on run I found twelve of those wires at up to 3.47 ns of slew (limit 2.51 ns).
+In run J the buffers are kept only after the first repair has buffered their wires; run J, commit
+978b0a8, is the layout of the records that follow.
 
 In run I the top's worst slow-corner endpoints are the lookup's address registers (-1.07 ns) and first
 stage (-0.93 ns), and PCS receive inputs of the partitions (-0.90 ns at ``u_port3/pcs_rxd[48]``),

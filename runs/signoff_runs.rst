@@ -1,0 +1,100 @@
+Whole sign-off of the partition, and the top's first sign-off
+=============================================================
+
+Partition
+---------
+
+The partition's whole sign-off ran on the layout of run H (``runs/third_route.rst``; the partition is
+the same in runs H to J), from a second checkout at commit beee1c3 with the testbench before 2cc8147,
+where the lock check has no locked folder beside it and reads N/A
+(``signoff run signoff/tsn_port.toml --record``, 12 cores, 63 minutes of which DRC took most).
+Excerpts of its report::
+
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 102 of 43124 compare points rest on 20000 random cycles
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  coverage     3 of 4 items passed
+            fail pending/*: nothing fails under the pending row tsn_port:coverage: remove the row
+    OPEN  mutants      1 of 2 items passed
+            fail all: 73.333 % (at least 85), 22 of 30 caught
+    SIGNOFF FAIL tsn_port (not signed off): 25 passed; failed: coverage; open: mutants
+
+Every other check of the block passed as well (size, design, structure, placement, grid, antenna,
+macros, crossings, parasitics, equiv, corners, exceptions, clocks, constrained, sdc, power, routing).
+Coverage reached 98.1% of lines and 96.0% of branches and failed only on its pending row, which was
+stale and is removed. Its figures, in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F (commit 94aa5be)
+     - run H (commit beee1c3)
+   * - setup slack, slow corner
+     - +0.226 ns
+     - +0.238 ns
+   * - hold slack, fast corner
+     - +0.095 ns
+     - +0.111 ns
+   * - power on the workload
+     - 131.7 mW
+     - 132.8 mW
+   * - synthesized cells
+     - 80,406
+     - 81,237
+   * - static IR drop
+     - not recorded
+     - 0.07%
+
+The mutant draw on commit 89727d6, with the final testbench (``make bench``), gave the same 22 of 30
+for the partition and 24 of 30 for the top; control logic passes at both levels, and coverage passes at
+both (top 97.9% of lines, 95.9% of branches in the testbench's own diagnostic draw). The survivors are
+listed in ``signoff/pending``.
+
+Top
+---
+
+A partial sign-off of the top (every layout and timing check, without DRC and the checks of the
+testbench) ran on run I. It found these classes of fault::
+
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 3 unread inputs not listed: apb_paddr[0], apb_paddr[1], apb_penable
+    FAIL  grid         6 of 7 items passed
+            fail connected/VSS: 1079 pins and shapes are cut off: FILLER_0_0/VSS, ..., hold45599/VSS
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 7 nets break an antenna rule: net15180 on Metal4 at u_port0/scan_in[0] (ratio 478.07)
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 105 crossings with no [[crossing]] entry
+    FAIL  lvs          0 of 3 items passed
+            fail gds/wires: 850808 shapes of the database are missing from the GDS
+    FAIL  electrical   12 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 12 pins over; worst remap41665/A2 3.468 ns (at most 2.507)
+            fail port_buffers: 554 ports meet logic with no buffer or pad between: pcs0_rxc[0], ...
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.5902 ns, pcs3_rxd[48] to u_port3/pcs_rxd[48];
+                 39 of 15391 endpoints miss
+    PASS  size, placement, equiv, parasitics, corners
+
+What was done about each:
+
+* The unread APB inputs and the bridge's crossings are now listed in ``signoff/tsn_switch.toml`` with
+  their reasons.
+* The GDS was older than the layout (streamed before run I was routed); it is streamed again.
+* The slews were the wires behind the kept partition output buffers (run J fixes them).
+* The south row under the partitions, where the PCS hold buffers stand, has its VDD rail joined to the
+  grid through the TopMetal2 strap at y = 10 um, and its VSS rail to nothing: the next VSS strap lies
+  over the partitions, where the top has no TopMetal1. Not mended yet.
+* The antennas are on nets into the partitions' pins, which the abstract's antenna figures do not
+  cover for the top's repair. Not mended yet.
+* The PCS ports have no buffer at the die pin on purpose: in the south row such buffers left the
+  partitions' pins without an access point for the router (``runs/second_route.rst``). Not mended.
+* The top's setup at the sign-off's own extraction (-0.59 ns, 39 endpoints) is smaller than the flow's
+  figure (-1.07 ns, 204 endpoints) and falls on the same PCS receive inputs and the lookup.
+
+The whole sign-off of the top then ran on run J; see the README for its verdict.
