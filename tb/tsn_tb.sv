@@ -1362,6 +1362,27 @@ module tsn_tb;
       bytes_t data;
       watchdog_cycles = 60000;
       void'($urandom(seed));
+
+      // Bad FCS on cut-through frames that end behind a frame held by a closed gate
+      set_default_mask(16'h2202);
+      write_gate_list(1, '{{8'hFE, 24'd1000}});
+      reg_write(port_reg(1, GATE_CYCLE_NS), 32'd1000);
+      reg_write(port_reg(1, GATE_CTRL), 32'd3);
+      wait_gate_change(1, 1'b0);
+      begin
+        longint start = cyc + 40;
+        void'(send_express(0, simple_frame(64, unicast(0, 40)), start));
+        for (int i = 0; i < 6; i++) begin
+          data = simple_frame(64, unicast(2 + i % 2, 41 + i));
+          e = expect_for(2 + i % 2, data, 1'b1, 1'b1);
+          corrupt_crc(express_to_driver(2 + i % 2, data, e, start + 20 + 20 * (i / 2)));
+        end
+      end
+      wait_drivers();
+      wait_cycles(100);
+      reg_write(port_reg(1, GATE_CTRL), 32'd0);
+      wait_delivered(5000);
+
       set_default_mask(16'h1842);
       reg_write(IRQ_STATUS, 32'hFFFFFFFF);
       snapshot(baseline);
@@ -2469,6 +2490,7 @@ module tsn_tb;
       check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
       class_pages();
       queue_class_rule();
+      for (int p = 0; p < 4; p++) queue_pages(p);
     endtask
 
     // CLASS_PAGES of 13 admits one preemptable frame of the class at a time. A long frame is in
@@ -2669,6 +2691,67 @@ module tsn_tb;
       set_max_sdu(y, k, 1518);
       set_preempt(x, 8'h00, 0, 1'b0);
       set_default_tag(r, 3'd0, 12'd0);
+    endtask
+
+    // Ingress queue pages and entries
+    // Frames of 1400, 700, 600 and 64 bytes take 11, 6, 5 and 1 of the 16 pages. The 700-byte frame
+    // finds no page during the frame, and the 600-byte one after it needs every page that it gave back.
+    // The second round fills the queue again after the read-out, so a page that was not freed shows there.
+    // In the third a 1500-byte frame runs out of pages as the last of six, so it leaves no entry
+    // behind, and the ninth frame is the first beyond the eight entries.
+    task automatic queue_pages(int p);
+      int x = (p + 1) % 4;
+      logic [31:0] drops, queued, value;
+      expect_frame dropped;
+
+      set_default_tag(p, 3'd0, 12'd0);
+      set_default_mask(16'(4'(1 << x)) << (4 * p));
+      set_preempt(x, 8'h01, 0, 1'b0);
+      read_counter(p, IQ_DROPS, drops);
+      read_counter(p, IQ_FRAMES, queued);
+
+      // A frame that runs out of pages
+      set_class_pages(x, 0, 0);
+      void'(send_express(p, simple_frame(1400, unicast(x, 720 + 8 * p)), cyc + 40));
+      dropped = send_express(p, simple_frame(700, unicast(x, 721 + 8 * p)));
+      dropped.dest = '0;
+      void'(send_express(p, simple_frame(600, unicast(x, 722 + 8 * p))));
+      wait_drivers();
+      wait_cycles(200);
+      set_class_pages(x, 0, 40);
+      wait_delivered(8000);
+
+      // All 16 pages again, then none
+      set_class_pages(x, 0, 0);
+      void'(send_express(p, simple_frame(1400, unicast(x, 723 + 8 * p)), cyc + 40));
+      void'(send_express(p, simple_frame(600, unicast(x, 724 + 8 * p))));
+      dropped = send_express(p, simple_frame(64, unicast(x, 725 + 8 * p)));
+      dropped.dest = '0;
+      wait_drivers();
+      wait_cycles(200);
+      set_class_pages(x, 0, 40);
+      wait_delivered(8000);
+
+      // Eight frames at most, with a dropped last frame taken back out
+      set_class_pages(x, 0, 0);
+      for (int i = 0; i < 5; i++) void'(send_express(p, simple_frame(64, unicast(x, 726 + 8 * p)), i == 0 ? cyc + 40 : -1));
+      dropped = send_express(p, simple_frame(1500, unicast(x, 727 + 8 * p)));
+      dropped.dest = '0;
+      for (int i = 0; i < 3; i++) void'(send_express(p, simple_frame(64, unicast(x, 728 + 8 * p))));
+      dropped = send_express(p, simple_frame(64, unicast(x, 729 + 8 * p)));
+      dropped.dest = '0;
+      wait_drivers();
+      wait_cycles(200);
+      set_class_pages(x, 0, 40);
+      wait_delivered(8000);
+
+      read_counter(p, IQ_DROPS, value);
+      if (value - drops != 4)
+        fail($sformatf("queue pages: port %0d counted %0d ingress queue drops, expected 4", p, value - drops));
+      read_counter(p, IQ_FRAMES, value);
+      if (value - queued < 12)
+        fail($sformatf("queue pages: port %0d queued %0d frames, at least 12 expected", p, value - queued));
+      set_preempt(x, 8'h00, 0, 1'b0);
     endtask
 
     // PTP: residence correction, timestamps and a time step during residence
