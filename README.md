@@ -8,32 +8,32 @@ The picture is the whole block after detailed routing (4594 x 3066 um): four por
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing and passes every check of its whole sign-off that has been judged except the mutant bar; the top misses setup by 1.07 ns at the slow corner on the stream lookup and on PCS receive inputs, and its whole sign-off has not been run; the outline is twice its goal. Every open item is in `signoff/pending`. Unless a row names another source, layout figures come from run I of `runs/third_route.rst` (commit beee1c3), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing and passes every check of its whole sign-off except the mutant bar; the top misses setup by 1.16 ns at the slow corner on the stream lookup and on PCS receive inputs, and its first sign-off found the fault classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock, slow corner, partition | 6.4 ns | routed on extracted wires: +0.099 ns setup, +0.039 ns hold at the fast corner; the sign-off's slack check passes (36 of 36 items) | run I; partition sign-off on beee1c3 |
-| core clock, slow corner, top | 6.4 ns | routed on extracted wires: -1.069 ns setup (TNS -52.0 ns, 204 endpoints: the lookup's address registers and PCS receive inputs), +0.016 ns hold at the fast corner | run I |
-| flat timing across the levels | no negative slack | slow functional: setup -0.818 ns (PCS receive inputs), -0.472 ns (lookup request into the top), hold +0.282 ns; fast: setup +0.794 ns, hold +0.076 ns; shift mode met | `make flat` on run I |
-| register arrivals against their mean | within 128 ps | 66 ps slow, 77 ps fast (7,040 PCS and top registers) | `make flat` on run I |
-| routing | no overflow, no router violation | partition 0 and 0; top 1 track of global overflow, 0 router violations | run I |
-| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast | partition 0.99 to 1.09 ns and 0.34 to 0.48 ns (the gate-list SRAM 0.343 ns, listed); top 2.06 to 2.09 ns and 0.89 to 0.91 ns | `build/LEVEL/cts.sram_lead.txt`, run I |
-| hold buffers | under 2% of cell area | partition 0.74%, top 0.33% | `make hold-area` on run I |
+| core clock, slow corner, partition | 6.4 ns | routed on extracted wires: +0.099 ns setup, +0.039 ns hold at the fast corner; at the sign-off +0.238 ns and +0.111 ns (36 of 36 slack items pass) | run J; partition sign-off on beee1c3 |
+| core clock, slow corner, top | 6.4 ns | routed on extracted wires: -1.161 ns setup (TNS -65.1 ns, 307 endpoints: the lookup's address registers and PCS receive inputs), +0.018 ns hold at the fast corner | run J |
+| flat timing across the levels | no negative slack | slow functional: setup -0.631 ns (lookup request into the top), -0.331 ns (PCS receive inputs), hold +0.285 ns; fast: setup +1.011 ns, hold +0.081 ns; shift mode met | `make flat` on run J |
+| register arrivals against their mean | within 128 ps | 107 ps slow, 74 ps fast (7,040 PCS and top registers) | `make flat` on run J |
+| routing | no overflow, no router violation | 0 and 0 at both levels | run J |
+| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast | partition 0.99 to 1.09 ns and 0.34 to 0.48 ns (the gate-list SRAM 0.343 ns, listed); top 2.05 to 2.09 ns at the slow corner | `build/LEVEL/cts.sram_lead.txt`, run J |
+| hold buffers | under 2% of cell area | partition 0.74%, top 0.24% | `make hold-area` on run J |
 | partition cells | 28,000 planned, 56,000 ceiling | 81,243 at two classes (the sign-off's size check passes) | synthesis on beee1c3 |
 | top's own cells | 18,000 planned, 36,000 ceiling | 22,221 | synthesis on beee1c3 |
 | outline | at most 7 mm2 | 4594 x 3066 um (14.1 mm2); at RTL freeze 63% gives 4616 x 3080 um (14.2 mm2) | `runs/outline.rst`, `scripts/outline.py` |
-| scan chains | at most about 1,200 flops | partition 4 of 3,435 to 3,436; top 3 of 2,154 to 2,155 and 1 of 96; every chain shifts clean | `make scan` on run I |
+| scan chains | at most about 1,200 flops | partition 4 of 3,435 to 3,436; top 3 of 2,154 to 2,155 and 1 of 96; every chain shifts clean | `make scan` on run J |
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | sign-off bench on beee1c3 |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench on beee1c3 |
 | testbench runs | 12 of 12 pass | 12 of 12 at both levels, and on the partition's synthesized and routed netlists from four start states | sign-off bench and gatesim on beee1c3 |
-| coverage | 90% of lines and branches | partition passes | partition sign-off on beee1c3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 22 of 30 (listed), control logic passes | partition sign-off on beee1c3 |
+| coverage | 90% of lines and branches | partition 98.5% and 96.7%; top 98.2% and 96.4% | `make bench` on 549c3d2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 23 of 30 (listed), 18 of 20 in control logic; top 26 of 30 and 15 of 20 (passes) | `make bench` on 549c3d2 |
 | equivalence with the RTL | proved | both levels' routed netlists proved in two steps (synthesized against the RTL, layout against synthesized); the sign-off's own equivalence and RTL checks pass on the partition | `make equiv`; partition sign-off |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
-| whole sign-off, partition | SIGNOFF PASS | see `runs/signoff.csv` and the record | `signoff run signoff/tsn_port.toml --record` on beee1c3 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR, slack, gatesim, equivalence and RTL among them), coverage failed only on a stale pending row (removed), mutants open | `signoff run signoff/tsn_port.toml --record` on beee1c3, `runs/signoff_runs.rst` |
 | whole sign-off, top | SIGNOFF PASS | not run | |
 
-Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on the stream lookup and the PCS receive inputs, the top's whole sign-off, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
+Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing, DRC, LVS and IR drop at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on the stream lookup and the PCS receive inputs, the top's ground rail under the partitions, seven antenna nets and the unbuffered PCS ports at the top, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
 
 Weaknesses found and not yet covered by a test: an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter (no debit is lost, but TAT on an idle meter can differ); a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts (stated in the specification).
 
