@@ -79,24 +79,3 @@ proc clock_report_sram_lead {file} {
   }
   close $handle
 }
-
-# Useful skew: a chain of buffers in front of the clock pins of the registers whose names match, on
-# each leaf net that reaches them, so they are clocked later than their neighbours
-proc clock_delay_registers {pattern cell count} {
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    dict lappend groups [[$clock_pin getNet] getName] "[$inst getName]/CLK"
-  }
-  if {![dict size $groups]} { error "no register matches $pattern" }
-  set inserted 0
-  dict for {net pins} $groups {
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_delay -net_name clock_delay
-      incr inserted
-    }
-  }
-  puts "clock: $inserted buffers delay [llength [concat {*}[dict values $groups]]] registers matching $pattern"
-}
