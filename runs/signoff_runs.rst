@@ -97,4 +97,40 @@ What was done about each:
 * The top's setup at the sign-off's own extraction (-0.59 ns, 39 endpoints) is smaller than the flow's
   figure (-1.07 ns, 204 endpoints) and falls on the same PCS receive inputs and the lookup.
 
-The whole sign-off of the top then ran on run J; see the README for its verdict.
+The whole sign-off of the top then ran on run J (commit 978b0a8, testbench of 2cc8147, 8 cores, 102 minutes
+of which DRC took 98), after the partition's. Excerpts::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed
+            note: black boxes, not checked inside: tsn_port (passed in .../signoff/tsn_port/report.json)
+    FAIL  grid         6 of 7 items passed
+            fail connected/VSS: 1145 pins and shapes are cut off: FILLER_0_0/VSS, ...
+    ERROR ir           1 of 2 items passed
+            error drop/VSS: VSS is not in one piece; see the check grid
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 7 nets break an antenna rule: net15180 on Metal2 at u_port0/scan_in[0] (ratio 261.11)
+    FAIL  electrical   12 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst remap36128/A2 3.504 ns (at most 2.507)
+            fail port_buffers: 554 ports meet logic with no buffer or pad between
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.94678 ns, u_port0/cfg_rdata[10] to
+                 u_regs.bridge_rdata[10]; 76 of 15391 endpoints miss, by 11.23 ns in all
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 %, 24 of 30 caught
+    FAIL  levels       0 of 1 items passed
+            fail tsn_port: build/signoff/tsn_port/report.json says FAIL
+    OPEN  goals        2 of 3 items passed
+            fail die_area_um2: 1.4085e+07 (at most 7e+06)
+    SIGNOFF FAIL tsn_switch (not signed off): 21 passed; failed: grid, antenna, ir, slack,
+                 electrical, levels; open: mutants, goals
+
+Hold is met (+0.044 ns), and the power on the workload is 574.6 mW for the whole block. The rows for
+grid, IR, antenna, electrical and slack were added to ``signoff/pending`` while the run went on, so this
+run counts them as failed; the levels row is added since, because the partition's run failed only on
+its stale coverage row. The slews come from the kept partition output buffers of run J: setup repair
+rebuilt the logic that their wires feed after those wires had been buffered. With the final testbench
+(549c3d2) the top's mutant draw catches 26 of 30 and passes; this run drew with the testbench before it.
