@@ -45,11 +45,11 @@ First review
    * - SRAM hold: DIN and address hold at the slow corner exceed a launching flop's delay, and padding costs more than 2% of cell area.
      - serious
      - SRAM clocks tapped about 0.9 ns early, bit masks tied high, inputs registered right before the macro (``sram_256x64``, ``sram_256x32``).
-     - placed and routed timing at both corners and the hold-buffer area check: on commit 94aa5be hold is met at both levels with hold buffers at 0.59% (partition) and 1.00% (top) of cell area, no delay cell used (``runs/second_route.rst``)
+     - placed and routed timing at both corners and the hold-buffer area check: on commit 978b0a8 (run J) hold is met at both levels, at the sign-off too (+0.111 ns partition, +0.044 ns top), with hold buffers at 0.74% (partition) and 0.24% (top) of cell area and no delay cell used; the SRAM clocks lead by 0.99 to 2.09 ns at the slow corner and by at least 0.343 ns at the fast one (one SRAM under the 0.35 ns of the plan, listed) (``runs/third_route.rst``)
    * - Area: 14 um2 per cell cannot hold the flops, so the 63% outline passes 7 mm2.
      - serious
      - ``TRAFFIC_CLASSES`` is set from the first synthesis, nearest 28,000 cells but within the 7 mm2 outline at 63%.
-     - first synthesis run record in ``runs/``; ``die_area_um2`` goal
+     - first synthesis run record in ``runs/``; ``die_area_um2`` goal: at RTL freeze the 63% outline is 4616 x 3080 um (14.2 mm2), and the goal of 7 mm2 stays open (``doc/spec.rst``, ``signoff/pending``)
    * - FCS lost on cut-through: only the mCRC was checked, and the transmitter writes a new FCS.
      - serious
      - The ingress checks the FCS of every frame and marks the last word errored; the transmitter inverts the FCS of such a frame, and a stored errored frame is dropped.
@@ -77,7 +77,7 @@ First review
    * - PCS port paths: the clock from the north centre reaches the southern port registers late.
      - not a fault as stated
      - Port budgets count from the mean clock arrival at the registers, which stay within the skew window of the mean.
-     - sign-off port budgets and skew, the project's flat timing: on commit 94aa5be the PCS registers of all four partitions and the top's registers lie within 81 ps (slow) and 51 ps (fast) of their mean (``runs/second_route.rst``)
+     - sign-off port budgets and skew, the project's flat timing: on commit 978b0a8 (run J) the PCS registers of all four partitions and the top's registers lie within 107 ps (slow) and 74 ps (fast) of their mean, against 128 ps (``runs/third_route.rst``)
 
 Second review
 -------------
