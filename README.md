@@ -33,7 +33,7 @@ This revision holds the whole RTL at two traffic classes, frozen at commit acc53
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR, slack, gatesim, equivalence and RTL among them), coverage failed only on a stale pending row (removed), mutants open | `signoff run signoff/tsn_port.toml --record` on beee1c3, `runs/signoff_runs.rst` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, gatesim, equivalence, RTL, crossings, coverage among them, hold +0.044 ns); setup -0.947 ns (76 endpoints), the south row's ground rail (grid and IR), seven antenna nets, five slews and the unbuffered PCS ports fail, all listed; the partition's level, mutants and the die goal stay open | `signoff run signoff/tsn_switch.toml --record` on 978b0a8, `runs/signoff_runs.rst` |
 
-Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing, DRC, LVS and IR drop at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on the stream lookup and the PCS receive inputs, the top's ground rail under the partitions, seven antenna nets and the unbuffered PCS ports at the top, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
+Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing, DRC, LVS and IR drop at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on register read data from the far partition, the stream lookup and the PCS receive inputs, the top's ground rail under the partitions, seven antenna nets, five slews and the unbuffered PCS ports at the top, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
 
 Weaknesses found and not yet covered by a test: an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter (no debit is lost, but TAT on an idle meter can differ); a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts (stated in the specification).
 
