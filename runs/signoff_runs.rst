@@ -57,6 +57,14 @@ for the partition and 24 of 30 for the top; control logic passes at both levels,
 both (top 97.9% of lines, 95.9% of branches in the testbench's own diagnostic draw). The survivors are
 listed in ``signoff/pending``.
 
+A second whole run of the partition on commit 8eefee1 (the same layout, the final testbench, the stale
+row removed, 14 cores, 60 minutes) ended with every check passed but the mutant bar::
+
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+    SIGNOFF OPEN tsn_port (not signed off): 26 passed; open: mutants
+
 Top
 ---
 

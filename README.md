@@ -8,7 +8,7 @@ The picture is the whole block after detailed routing (4594 x 3066 um): four por
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing and passes every check of its whole sign-off except the mutant bar; the top misses setup by 0.95 ns at the sign-off (1.16 ns in the flow) on register read data, the stream lookup and PCS receive inputs, and its whole sign-off fails on the classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing, and its whole sign-off ends SIGNOFF OPEN with only the mutant bar open; the top misses setup by 0.95 ns at the sign-off (1.16 ns in the flow) on register read data, the stream lookup and PCS receive inputs, and its whole sign-off fails on the classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ This revision holds the whole RTL at two traffic classes, frozen at commit acc53
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 23 of 30 (listed), 18 of 20 in control logic; top 26 of 30 and 15 of 20 (passes) | `make bench` on 549c3d2 |
 | equivalence with the RTL | proved | both levels' routed netlists proved in two steps (synthesized against the RTL, layout against synthesized); the sign-off's own equivalence and RTL checks pass on the partition | `make equiv`; partition sign-off |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, IR, slack, gatesim, equivalence and RTL among them), coverage failed only on a stale pending row (removed), mutants open | `signoff run signoff/tsn_port.toml --record` on beee1c3, `runs/signoff_runs.rst` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, slack +0.238 ns and hold +0.111 ns, gatesim, equivalence, RTL and coverage among them); only the mutant bar is open (23 of 30, listed) | `signoff run signoff/tsn_port.toml --record` on 8eefee1, `runs/signoff_runs.rst` |
 | whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, gatesim, equivalence, RTL, crossings, coverage among them, hold +0.044 ns); setup -0.947 ns (76 endpoints), the south row's ground rail (grid and IR), seven antenna nets, five slews and the unbuffered PCS ports fail, all listed; the partition's level, mutants and the die goal stay open | `signoff run signoff/tsn_switch.toml --record` on 978b0a8, `runs/signoff_runs.rst` |
 
 Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing, DRC, LVS and IR drop at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on register read data from the far partition, the stream lookup and the PCS receive inputs, the top's ground rail under the partitions, seven antenna nets, five slews and the unbuffered PCS ports at the top, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
