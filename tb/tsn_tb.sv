@@ -1364,19 +1364,26 @@ module tsn_tb;
       void'($urandom(seed));
 
       // Bad FCS on cut-through frames that end behind a frame held by a closed gate
+      // Class 1 passes the closed gate by the bypass. A frame of it before the held frame and one
+      // before the last errored frame put that errored frame on the buffer's first page.
       set_default_mask(16'h2202);
       write_gate_list(1, '{{8'hFE, 24'd1000}});
       reg_write(port_reg(1, GATE_CYCLE_NS), 32'd1000);
       reg_write(port_reg(1, GATE_CTRL), 32'd3);
       wait_gate_change(1, 1'b0);
       begin
-        longint start = cyc + 40;
+        longint start = cyc + 60;
+        void'(send_express(3, simple_frame(64, unicast(3, 39), 1'b1, 3'd1), start - 30));
         void'(send_express(0, simple_frame(64, unicast(0, 40)), start));
         for (int i = 0; i < 6; i++) begin
           data = simple_frame(64, unicast(2 + i % 2, 41 + i));
           e = expect_for(2 + i % 2, data, 1'b1, 1'b1);
           corrupt_crc(express_to_driver(2 + i % 2, data, e, start + 20 + 20 * (i / 2)));
         end
+        void'(send_express(0, simple_frame(64, unicast(0, 47), 1'b1, 3'd1), start + 100));
+        data = simple_frame(64, unicast(2, 48));
+        e = expect_for(2, data, 1'b1, 1'b1);
+        corrupt_crc(express_to_driver(2, data, e, start + 120));
       end
       wait_drivers();
       wait_cycles(100);
@@ -2488,9 +2495,52 @@ module tsn_tb;
       for (int p = 0; p < 2; p++) check_counter(p, IQ_DROPS, baseline[p], 0, "brief collision");
       check_counter(2, EG_DROPS, baseline[2], 0, "brief collision");
       check_counter(2, TX_FRAMES, baseline[2], 13, "brief collision");
+      if (classes > 1) class_overrun();
       class_pages();
       queue_class_rule();
       for (int p = 0; p < 4; p++) queue_pages(p);
+    endtask
+
+    // Cyclic-queuing overrun of class 1 under a closed gate, with frames of four and two pages from
+    // two inputs. Every frame is dropped at a swap and must give back every page it held, so with
+    // CLASS_PAGES of 13 a lone frame of the class finds credit afterwards and never waits in the
+    // ingress queue.
+    task automatic class_overrun();
+      logic [31:0] baseline[4][COUNTERS];
+      longint start;
+      set_default_mask(16'h0044);
+      set_default_tag(0, 3'd1, 12'd0);
+      set_default_tag(1, 3'd1, 12'd0);
+      write_gate_list(2, '{{8'hFD, 24'd1000}});
+      reg_write(port_reg(2, GATE_CYCLE_NS), 32'd1000);
+      reg_write(port_reg(2, GATE_CTRL), 32'd3);
+      wait_gate_change(2, 1'b0);
+      reg_write(port_reg(2, CQF_PERIOD), 32'd200);
+      set_cqf(2, 8'h02);
+      snapshot(baseline);
+      start = cyc + 40;
+      for (int i = 0; i < 12; i++) begin
+        expect_frame e = send_express(i % 2, simple_frame((i % 3 == 2) ? 130 : 400, unicast(i % 2, 300 + i)), -1, -1, start + 40 * i);
+        e.dest = '0;
+      end
+      wait_delivered(3000, 600);
+      check_counter(2, CQF_OVERRUNS, baseline[2], 12, "overrun under a closed gate");
+      check_counter(2, TX_FRAMES, baseline[2], 0, "overrun under a closed gate");
+      set_cqf(2, 8'h00);
+      reg_write(port_reg(2, CQF_PERIOD), 32'd1000);
+      reg_write(port_reg(2, GATE_CTRL), 32'd0);
+
+      // Lone frames under CLASS_PAGES of 13
+      set_preempt(2, 8'h02, 0, 1'b0);
+      set_class_pages(2, 1, 13);
+      snapshot(baseline);
+      for (int i = 0; i < 3; i++) begin
+        void'(send_express(0, simple_frame(200, unicast(0, 320 + i))));
+        wait_delivered(3000, 20);
+      end
+      check_counter(0, IQ_FRAMES, baseline[0], 0, "class pages after an overrun");
+      set_class_pages(2, 1, 40);
+      set_preempt(2, 8'h00, 0, 1'b0);
     endtask
 
     // CLASS_PAGES of 13 admits one preemptable frame of the class at a time. A long frame is in
