@@ -263,3 +263,4 @@ versions:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bench)
+include eco/eco.mk

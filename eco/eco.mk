@@ -1,0 +1,89 @@
+# Kit-update ECO on the routed levels. The frozen rules above rebuild route.odb; these take it as the
+# start, with run-time copies of the updated kit under $(BUILD)/kit_update.
+
+.PHONY: kit-update eco eco-tsn_port eco-tsn_switch eco-views eco-gds eco-check
+
+# Updated kit: cell Liberty and LEF without the withdrawn cells, extraction rules and layer values with
+# the raised capacitance
+KIT_UPDATE := $(BUILD)/kit_update
+KIT_UPDATE_SOURCES := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(PLATFORM)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/setRC.tcl
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,$(notdir $(KIT_UPDATE_SOURCES)) replacements.txt)
+
+$(KIT_UPDATE)/kit_update.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ scripts/kit_update.py $(KIT_UPDATE_SOURCES)
+$(KIT_UPDATE_FILES) &: $(KIT_UPDATE)/kit_update.stamp
+	python3 scripts/kit_update.py kit $(PLATFORM) $(KIT_UPDATE)
+kit-update: $(KIT_UPDATE_FILES)
+
+# The top reads the partition's ECO views in place of its frozen ones
+ECO_CORNERS := slow typ fast
+ECO_BLOCK_VIEWS_tsn_port :=
+ECO_BLOCK_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port_eco.lef $(BUILD)/tsn_port/tsn_port_eco.slow.lib
+ECO_BLOCK_FAST_VIEWS_tsn_switch := $(BUILD)/tsn_port/tsn_port_eco.fast.lib
+ECO_BLOCK_GDS_tsn_port :=
+ECO_BLOCK_GDS_tsn_switch := $(BUILD)/tsn_port/tsn_port_eco.gds
+ECO_KIT_LEFS := $(filter-out $(PLATFORM)/lef/sg13g2_stdcell.lef,$(KIT_LEFS)) $(KIT_UPDATE)/sg13g2_stdcell.lef
+ECO_ENV = $(call STAGE_ENV,$(1)) FLOW_KIT_UPDATE=$(KIT_UPDATE) \
+  FLOW_BLOCK_LEFS="$(filter %.lef,$(ECO_BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(ECO_BLOCK_VIEWS_$(1)))"
+
+define eco_rules
+# Layout step on the routed database
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.result.txt $(KIT_UPDATE_FILES) $(ECO_BLOCK_VIEWS_$(1)) \
+  $(ECO_BLOCK_FAST_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl \
+	  constraints/$(1).func.sdc $(ECO_BLOCK_VIEWS_$(1)) $(ECO_BLOCK_FAST_VIEWS_$(1))
+$(BUILD)/$(1)/eco.result.txt: $(BUILD)/$(1)/eco.stamp
+	$(call ECO_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/$(1)/eco.log
+
+# The synthesized netlist on the updated kit, with the layout's replacements, for the sign-off
+$(BUILD)/$(1)/eco_synth.v: $(BUILD)/$(1)/synth.v scripts/kit_update.py
+	python3 scripts/kit_update.py netlist $$< $$@
+
+# Timing of the ECO layout, one corner a session
+$(BUILD)/$(1)/eco.%.summary.txt: $(BUILD)/$(1)/eco.result.txt flow/eco.tcl $(ECO_BLOCK_VIEWS_$(1)) $(ECO_BLOCK_FAST_VIEWS_$(1))
+	FLOW_CORNER=$$* FLOW_ECO_STEP=report $(call ECO_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/eco.tcl) \
+	  2>&1 | tee $(BUILD)/$(1)/eco.$$*.log
+eco-$(1): $(BUILD)/$(1)/eco.slow.summary.txt $(BUILD)/$(1)/eco.fast.summary.txt $(BUILD)/$(1)/eco_synth.v
+
+# GDS with the cells' and macros' own layouts, the partition's ECO layout in the top
+$(BUILD)/$(1)/$(1)_eco.gds: $(BUILD)/$(1)/eco.result.txt scripts/def2gds.py $(ECO_BLOCK_GDS_$(1))
+	python3 scripts/def2gds.py $$@ $(1) $(BUILD)/$(1)/eco.def $(KIT_TECH_LEF) $(KIT_MAP) \
+	  --lef $(ECO_KIT_LEFS) $(filter %.lef,$(ECO_BLOCK_VIEWS_$(1))) --gds $(KIT_GDS) $(ECO_BLOCK_GDS_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# The partition's ECO views: timing one corner a session, and the abstract with the slow one
+ECO_PORT_VIEWS := $(foreach corner,$(ECO_CORNERS),$(BUILD)/tsn_port/tsn_port_eco.$(corner).lib) $(BUILD)/tsn_port/tsn_port_eco.lef
+$(BUILD)/tsn_port/tsn_port_eco.lef: $(BUILD)/tsn_port/tsn_port_eco.slow.lib
+$(BUILD)/tsn_port/tsn_port_eco.%.lib: $(BUILD)/tsn_port/eco.result.txt flow/eco.tcl
+	FLOW_CORNER=$* FLOW_ECO_STEP=views $(call ECO_ENV,tsn_port) taskset -c $(CPUS_tsn_port) $(call pnr_run,flow/eco.tcl) \
+	  2>&1 | tee $(BUILD)/tsn_port/eco_views.$*.log
+eco-views: $(ECO_PORT_VIEWS)
+
+eco-gds: $(BUILD)/tsn_port/tsn_port_eco.gds $(BUILD)/tsn_switch/tsn_switch_eco.gds
+
+# The ECO's targets on both levels against their frozen DEFs, then the check's own inputs: a good ECO,
+# and one bad input for each target, which must fail for its own reason
+ECO_CASES := $(BUILD)/eco_cases
+eco_case = ! python3 scripts/eco_check.py tests/cases/eco_frozen.def tests/cases/eco_$(1).def $(KIT_LEFS) $(2) \
+  > $(ECO_CASES)/$(1).txt 2>&1; grep -q '$(3)' $(ECO_CASES)/$(1).txt
+eco-check: $(BUILD)/tsn_port/eco.result.txt $(BUILD)/tsn_switch/eco.result.txt
+	python3 scripts/eco_check.py $(BUILD)/tsn_port/route.def $(BUILD)/tsn_port/eco.def $(KIT_LEFS) \
+	  --netlist $(BUILD)/tsn_port/eco.v
+	python3 scripts/eco_check.py $(BUILD)/tsn_switch/route.def $(BUILD)/tsn_switch/eco.def $(KIT_LEFS) \
+	  $(BUILD)/tsn_port/tsn_port.lef --netlist $(BUILD)/tsn_switch/eco.v
+	mkdir -p $(ECO_CASES)
+	python3 scripts/eco_check.py tests/cases/eco_frozen.def tests/cases/eco_good.def $(KIT_LEFS) \
+	  --netlist tests/cases/eco_good.v
+	$(call eco_case,good,--netlist tests/cases/eco_withdrawn.v,^FAIL 1 sg13g2_buf_1 left in the netlist$$)
+	$(call eco_case,withdrawn,,^FAIL 1 sg13g2_buf_1 left in the DEF$$)
+	$(call eco_case,share,,^FAIL 40.00% of the standard cells changed)
+	$(call eco_case,macro_moved,,^FAIL macro u_ram changed)
+	$(call eco_case,pin_moved,,^FAIL pin dout changed$$)
+	$(call eco_case,outline,,^FAIL die area changed)
+	$(call eco_case,truncated,,COMPONENTS holds 13 entries, its header says 14)
+
+eco: eco-tsn_port eco-views eco-tsn_switch eco-gds eco-check

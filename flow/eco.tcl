@@ -1,0 +1,313 @@
+# Kit-update ECO on a routed level. The withdrawn cells are swapped to the next drive up on the frozen
+# placement, and only changed cells may move: every other cell is locked around each legalisation.
+# Timing is then repaired on the updated kit (its Liberty and the raised wire capacitance), the touched
+# nets are routed again, and the level is extracted with the updated rules. FLOW_ECO_STEP selects the
+# layout step, a report at one corner, or the partition's timing views at one corner.
+source [file dirname [info script]]/lib.tcl
+source $::flow_root/flow/$::flow_block/setup.tcl
+
+set ::eco_kit [file normalize $::env(FLOW_KIT_UPDATE)]
+set ::eco_rules $::eco_kit/rcx_patterns.rules
+set step [flow_env FLOW_ECO_STEP layout]
+
+# Replacements of the withdrawn cells, as the kit update gives them: one drive up with the same pins,
+# and a plain buffer for a delay cell, whose delay hold repair then makes up
+set handle [open $::eco_kit/replacements.txt]
+set ::eco_swaps [string map {\n " "} [string trim [read $handle]]]
+close $handle
+
+# Views with the updated cell Liberty; the kit's full LEF, since the frozen layout still places the
+# withdrawn cells until they are swapped
+proc eco_read_views {corners} {
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  read_lef [flow_view lef sg13g2_tech.lef]
+  read_lef [flow_view lef sg13g2_stdcell.lef]
+  foreach macro $::flow_srams {
+    read_lef [flow_view lef $macro.lef]
+  }
+  foreach lef [flow_env FLOW_BLOCK_LEFS {}] { read_lef $lef }
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    lassign [dict get $::flow_corners $corner] cell_lib sram_corner
+    read_liberty {*}$option $::eco_kit/$cell_lib.lib
+    foreach macro $::flow_srams {
+      read_liberty {*}$option [flow_view lib ${macro}_$sram_corner.lib]
+    }
+    foreach lib [flow_env FLOW_BLOCK_LIBS {}] {
+      read_liberty {*}$option [regsub {\.slow\.lib$} $lib .$corner.lib]
+    }
+  }
+}
+
+# Updated wire values for estimates, and the updated rules behind them
+proc eco_wires {} {
+  source $::eco_kit/setRC.tcl
+  set_routing_layers -signal Metal2-$::flow_top_layer -clock Metal2-$::flow_top_layer
+  flow_hook eco_wires
+}
+
+proc eco_timing_setup {} {
+  set ::clock_tree_built 1
+  flow_constraints
+  set_propagated_clock [all_clocks]
+  eco_wires
+}
+
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::eco_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Timing of the ECO layout at one corner, as the routed level's last report does
+proc eco_report {corner} {
+  eco_read_views $corner
+  read_db $::flow_dir/eco.odb
+  eco_timing_setup
+  read_spef $::flow_dir/eco.spef
+  set out $::flow_dir/eco.$corner
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out.setup.txt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out.hold.txt
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end > $out.ends.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.txt
+  report_worst_slack -max -digits 3 > $out.summary.txt
+  report_worst_slack -min -digits 3 >> $out.summary.txt
+  report_tns -digits 3 >> $out.summary.txt
+  set handle [open $out.summary.txt a]
+  puts $handle "stage eco, $corner corner, wires extracted with the updated rules"
+  close $handle
+}
+
+# The partition's timing view of one corner, and its abstract with the slow one, by the same rules as
+# the routed level's views
+proc eco_views {corner} {
+  eco_read_views $corner
+  read_db $::flow_dir/eco.odb
+  set ::clock_tree_built 1
+  flow_view_constraints
+  set_propagated_clock [all_clocks]
+  eco_wires
+  eco_extract $::flow_dir/eco_views.$corner.spef
+  write_timing_model -library_name ${::flow_block}_eco_$corner $::flow_dir/${::flow_block}_eco.$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -edge_detail 5 -bloat_factor 0 $::flow_dir/${::flow_block}_eco.lef
+  }
+  puts "eco: $corner timing view from the ECO layout"
+}
+
+# Frozen state of every cell, by name
+proc eco_freeze {} {
+  set ::eco_frozen [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set ::eco_frozen [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+}
+
+proc eco_changed {inst} {
+  set name [$inst getName]
+  if {![dict exists $::eco_frozen $name]} { return 1 }
+  lassign [$inst getLocation] x y
+  return [expr {[dict get $::eco_frozen $name] ne [list [[$inst getMaster] getName] $x $y [$inst getOrient]]}]
+}
+
+# Every unchanged placed cell locked, and placed again afterwards. Repairs place their buffers by
+# shifting neighbours, so the lock also spans them; a cell that a repair resized is freed before the
+# legaliser runs, since it may now overlap.
+set ::eco_locked {}
+proc eco_lock {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![eco_changed $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend ::eco_locked $inst
+    }
+  }
+  puts "eco: [llength $::eco_locked] cells locked"
+}
+
+proc eco_unlock {} {
+  foreach inst $::eco_locked { $inst setPlacementStatus PLACED }
+  set ::eco_locked {}
+}
+
+proc eco_legalize {} {
+  eco_lock
+  set locked {}
+  foreach inst $::eco_locked {
+    if {[eco_changed $inst]} {
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend locked $inst
+    }
+  }
+  set ::eco_locked $locked
+  detailed_placement
+  eco_unlock
+  eco_moved
+}
+
+# Cells of the frozen layout that kept their master but not their place
+proc eco_moved {} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_frozen $name]} continue
+    if {[lindex [dict get $::eco_frozen $name] 0] eq [[$inst getMaster] getName] && [eco_changed $inst]} {
+      lappend moved $name
+    }
+  }
+  puts "eco: [llength $moved] cells moved without a new master [lrange $moved 0 4]"
+}
+
+# Nets that a changed cell touches
+proc eco_touched_nets {} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![eco_changed $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  return $touched
+}
+
+# Regions out to whole rows. The PCS receive box ends inside a row, which no cell could use, and its
+# hold buffers filled the rows below it: grown by a site each, they need that row. A box cannot be
+# changed in place, so the region and its group are made again.
+proc eco_whole_row_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    if {[llength $boxes] != 1} { error "eco: region [$region getName] has [llength $boxes] boxes" }
+    set box [lindex $boxes 0]
+    set top [$box yMax]
+    foreach row [$block getRows] {
+      set bounds [$row getBBox]
+      if {[$bounds yMin] < $top && $top < [$bounds yMax]} { set top [$bounds yMax] }
+    }
+    if {$top == [$box yMax]} continue
+    set name [$region getName]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] $top] { expr {$value / 1000.0} }]
+    set insts {}
+    foreach group [$region getGroups] {
+      lappend insts {*}[$group getInsts]
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    flow_region $name $insts {*}$corners
+  }
+}
+
+proc eco_swap {} {
+  set swapped [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::eco_swaps $master]} continue
+    set replacement [[ord::get_db] findMaster [dict get $::eco_swaps $master]]
+    if {$replacement eq "NULL"} { error "eco: no master [dict get $::eco_swaps $master]" }
+    # A kept cell (the top's partition output buffers) is withdrawn like any other: it takes the
+    # replacement and stays kept
+    set kept [$inst isDoNotTouch]
+    if {$kept} { $inst setDoNotTouch 0 }
+    if {![$inst swapMaster $replacement]} { error "eco: $master of [$inst getName] could not be swapped" }
+    if {$kept} { $inst setDoNotTouch 1 }
+    dict incr swapped $master
+  }
+  dict for {master count} $swapped { puts "eco: swapped $count $master to [dict get $::eco_swaps $master]" }
+  return $swapped
+}
+
+proc eco_violations {} {
+  set count 0
+  set handle [open $::flow_dir/eco.drc.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $handle
+  return $count
+}
+
+proc eco_slacks {} {
+  format "setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]
+}
+
+# Layout step, both corners loaded for hold repair as in the routing stage
+proc eco_layout {} {
+  eco_read_views {slow fast}
+  read_db $::flow_dir/route.odb
+  eco_timing_setup
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
+  remove_fillers
+  eco_freeze
+  eco_whole_row_regions
+  set swapped [eco_swap]
+  eco_legalize
+
+  # Routes of every net on the new placement, for estimates on the raised capacitance
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -allow_congestion -congestion_report_file $::flow_dir/eco.congestion.rpt
+  estimate_parasitics -global_routing
+  set swap_slacks [eco_slacks]
+  puts "eco: after the swap, $swap_slacks"
+
+  # Repair on the updated kit: limits, then setup on the failing paths alone, then hold with buffers
+  # of the updated Liberty, all in one incremental session of the global router. The wires of every
+  # net that a changed cell touches are taken out, so that the router lays them again.
+  global_route -start_incremental
+  eco_lock
+  if {![flow_hook repair]} { repair_design }
+  repair_timing -setup -few_cells -skip_cell_moves
+  repair_timing -hold -hold_margin $::hold_margin
+  eco_legalize
+  set touched [eco_touched_nets]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  set summary [open $::flow_dir/eco.result.txt w]
+  dict for {master count} $swapped { puts $summary "swapped $master [dict get $::eco_swaps $master] $count" }
+  puts $summary "after the swap on global routes, both corners: $swap_slacks"
+  puts $summary "nets rerouted [dict size $touched]"
+  if {[catch {detailed_route -output_drc $::flow_dir/eco.drc.rpt -droute_end_iter 64 -verbose 0} message]} {
+    puts $summary "detailed route not run"
+    puts $summary "reason: [lindex [split $message \n] 0]"
+    close $summary
+    error "eco: the detailed router stopped: $message"
+  }
+  eco_moved
+
+  # Repair on extracted wires, with the unchanged cells locked again; only on clean routes, since the
+  # extractor refuses a layout with shorts
+  if {[eco_violations] == 0} {
+    eco_lock
+    flow_hook eco_routed
+    eco_unlock
+    eco_moved
+  }
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  eco_moved
+  flow_save eco
+  puts $summary "nets of changed cells [dict size [eco_touched_nets]]"
+  puts $summary "drc violations [eco_violations]"
+  eco_extract $::flow_dir/eco.spef
+  puts $summary "after the ECO on extracted wires, both corners: [eco_slacks]"
+  close $summary
+  flow_report eco
+}
+
+switch $step {
+  layout { eco_layout }
+  report { eco_report $::env(FLOW_CORNER) }
+  views { eco_views $::env(FLOW_CORNER) }
+  default { error "eco: no step $step" }
+}

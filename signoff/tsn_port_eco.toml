@@ -1,0 +1,116 @@
+include = "signoff/tsn_port.limits.toml"
+design = "designs/tsn_port.json"
+
+# The kit-update ECO on the frozen routed partition (doc/eco.rst)
+[files]
+synth = "build/tsn_port/eco_synth.v"
+def = "build/tsn_port/eco.def"
+gds = "build/tsn_port/tsn_port_eco.gds"
+
+# The updated kit: cell Liberty without the withdrawn cells, extraction rules with 10% more capacitance
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit_update/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit_update/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit_update/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
+
+[frozen]
+start = "build/tsn_port/route.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO swaps the withdrawn cells, resizes and buffers on the frozen routed partition, so its pins, outline and clock tree stay. Logic is not kept here: the start places cells that the updated Liberty no longer has, so their cones read as removed, and the equivalence check covers the logic"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[mode]]
+name = "func"
+sdc = ["constraints/tsn_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsn_port.shift.sdc"]
+
+# Port budgets derived from the top's (doc/spec.rst, partition ports): the PCS pins keep the top's
+# 65% plus 50 ps for the 10 um from the die edge, and every other port is registered on both sides
+[[timing.port]]
+name = "pcs*"
+modes = ["func"]
+input_ns = [0.0, 4.21]
+output_ns = [0.0, 4.21]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The lookup response and the synchronized reset: 2.0 ns for the top, which drives them from registers
+# at the centre of its strip, and the rest for the partition (doc/spec.rst, partition ports)
+[[timing.port]]
+name = "sid_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The lookup request: 4.9 ns for the top's arbiter, displacement table and index, 1.5 ns for the partition
+[[timing.port]]
+name = "sid_req_*"
+modes = ["func"]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan flops are swapped in after the floorplan and stitched by location after the first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are chained by location after the first global placement"
+
+# At two traffic classes the credits of classes 2 to 7 are tied low; the port keeps its eight bits
+[[allow]]
+what = "constant_output"
+names = ["xbo_credit[2]", "xbo_credit[3]", "xbo_credit[4]", "xbo_credit[5]", "xbo_credit[6]", "xbo_credit[7]"]
+reason = "credit bits of classes above the built two, which the top reads for every class"
+
+[[allow]]
+what = "unread_input"
+names = ["sid_rsp_hit", "test_mode"]
+reason = "sid_rsp_hit: a miss already arrives with the port's default mask, so the hit flag is not needed; test_mode: the partition has no clock gate, and the pin stays on the plan's test interface"
+
+# Synthesis uses the ingress queue's unreachable states and drops the open-lookup counts of the
+# classes that are not built; the equivalence check proves the netlist equal to the RTL from reset
+[[retimed]]
+registers = ["u_ing.u_queue.*", "u_ing.open_count*", "u_mm_tx.u_select.preempt_length*"]
+reason = "next states differ only in states that reset never reaches, or the registers are constant at two classes; the equivalence check from reset proves the netlist"
