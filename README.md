@@ -8,7 +8,7 @@ The picture is the whole block after detailed routing (4594 x 3066 um): four por
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing, and its whole sign-off ends SIGNOFF OPEN with only the mutant bar open; the top misses setup by 0.95 ns at the sign-off (1.16 ns in the flow) on register read data, the stream lookup and PCS receive inputs, and its whole sign-off fails on the classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing, and its whole sign-off ends SIGNOFF OPEN with only the mutant bar open; the top misses setup by 0.95 ns at the sign-off (1.16 ns in the flow) on register read data, the stream lookup and PCS receive inputs, and its whole sign-off fails on the classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`, `make eco`) has run on the run J databases: the partition's ECO passes every sign-off check that was run on it (timing, logic and layout; setup +0.231 ns, hold +0.101 ns, 26.95% of cells changed), and the top's ECO misses setup by 1.46 ns in the flow; neither ECO database has had a whole sign-off. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
@@ -27,7 +27,7 @@ This revision holds the whole RTL at two traffic classes, frozen at commit acc53
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench on beee1c3 |
 | testbench runs | 12 of 12 pass | 12 of 12 at both levels, and on the partition's synthesized and routed netlists from four start states | sign-off bench and gatesim on beee1c3 |
 | coverage | 90% of lines and branches | partition 98.5% and 96.7%; top 98.2% and 96.4% | `make bench` on 549c3d2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 23 of 30 (listed), 18 of 20 in control logic; top 26 of 30 and 15 of 20 (passes) | `make bench` on 549c3d2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 25 of 30 (listed; the five survivors change no output seen at the top's ports), 18 of 20 in control logic; top 26 of 30 and 15 of 20 (passes) | sign-off mutant runs on the testbench of 2078001 |
 | equivalence with the RTL | proved | both levels' routed netlists proved in two steps (synthesized against the RTL, layout against synthesized); the sign-off's own equivalence and RTL checks pass on the partition | `make equiv`; partition sign-off |
 | protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, slack +0.238 ns and hold +0.111 ns, gatesim, equivalence, RTL and coverage among them); only the mutant bar is open (23 of 30, listed) | `signoff run signoff/tsn_port.toml --record` on 8eefee1, `runs/signoff_runs.rst` |
