@@ -258,6 +258,8 @@ Registers
 
 Accesses are 32 bits wide. An access to an address that is not listed, or a write to a read-only register, completes with PSLVERR and changes nothing. Reserved bits read 0. The top's registers start at 0x0000, and port *p*'s at 0x1000 x (p + 1).
 
+The core domain performs an access in 2 ``clk`` cycles for a top register, 7 for a port register (8 for ``GATE_DATA``) and 4 or more for the stream filter, counted from the cycle in which it takes the request to the cycle in which it answers. Table and list accesses take longer during the initialisation after core reset. The bridge's clock crossings into the core domain and back come on top of that, and ``apb_pready`` stays low until the answer has crossed.
+
 Top registers
 ~~~~~~~~~~~~~
 

@@ -89,6 +89,9 @@ module regs_core (
   logic        local_write;
   logic        local_err;
   logic [31:0] local_rdata;
+  logic [3:0]  port_ack;
+  logic [3:0]  port_err;
+  logic [3:0][31:0] port_rdata;
   logic        remote_ack;
   logic        remote_err;
   logic [31:0] remote_rdata;
@@ -219,15 +222,33 @@ module regs_core (
     endcase
   end
 
+  // Port completion registers
+  // We register each port's completion before the multiplexer below, which costs a port access one
+  // cycle. The wire from the far partition across the strip and the multiplexer into the held
+  // response missed setup by 0.947 ns at sign-off when they shared one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ack <= 4'd0;
+      port_err <= 4'd0;
+    end else begin
+      port_ack <= port_cfg_ack;
+      port_err <= port_cfg_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_rdata <= port_cfg_rdata;
+  end
+
   // Completion from the stream filter or a port
   always_comb begin
     remote_ack = psfp_cfg_ack;
     remote_err = psfp_cfg_ack && psfp_cfg_err;
     remote_rdata = psfp_cfg_ack ? psfp_cfg_rdata : 32'd0;
     for (int p = 0; p < 4; p++) begin
-      remote_ack = remote_ack | port_cfg_ack[p];
-      remote_err = remote_err | (port_cfg_ack[p] && port_cfg_err[p]);
-      remote_rdata = remote_rdata | (port_cfg_ack[p] ? port_cfg_rdata[p] : 32'd0);
+      remote_ack = remote_ack | port_ack[p];
+      remote_err = remote_err | (port_ack[p] && port_err[p]);
+      remote_rdata = remote_rdata | (port_ack[p] ? port_rdata[p] : 32'd0);
     end
   end
 
