@@ -8,6 +8,9 @@ EQUIV := eqcheck
 # Synthesis: $(call synth_run,TOP,OUT_DIR,SDC,FILE_LIST,LIBERTY...)
 synth_run = $(SYNTH) --run-record $(2)/synth.record.json tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
+# Synthesis with every module kept, for the area of each unit, with the arguments of synth_run
+units_run = $(SYNTH) --run-record $(2)/synth.record.json tools/unit_area.tcl $(1) $(2) $(3) $(4) $(5)
+
 # Layout: $(call pnr_run,SCRIPT); FLOW_HOOKS adds the router's own commands to the stages
 PNR_HOOKS := tools/hooks
 pnr_run = $(PNR) -exit $(1)
