@@ -43,7 +43,7 @@ STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
 .PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci signoff versions clean FORCE \
-  scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own
+  scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own unit-area
 all: place
 
 define level_rules
@@ -209,6 +209,19 @@ hold-area: route
 	python3 scripts/hold_area.py $(BUILD)/tsn_switch/$$(bash scripts/last_stage.sh $(BUILD)/tsn_switch).def \
 	  $(KIT_TECH_LEF) $(KIT_LEFS) $(BUILD)/tsn_port/tsn_port.lef
 
+# Area and flops of each unit, from a second synthesis of each level that keeps its modules, against
+# the level's own synthesis
+UNITS := $(BUILD)/units
+$(UNITS)/%/synth.cells.txt: $(BUILD)/%/synth.v tools/unit_area.tcl
+	@mkdir -p $(@D)
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RESETS="$(RESETS_$*)" taskset -c $(CPUS_$*) \
+	  $(call units_run,$*,$(@D),constraints/$*.func.sdc,$(BUILD)/$*/files.f,$(filter %.lib,$(BLOCK_VIEWS_$*))) \
+	  2>&1 | tee $(@D)/synth.log
+runs/unit_area.rst: scripts/unit_area.py $(foreach level,$(LEVELS),$(UNITS)/$(level)/synth.cells.txt)
+	python3 scripts/unit_area.py $(foreach level,$(LEVELS),--level $(level) $(UNITS)/$(level)/synth.cells.txt \
+	  $(BUILD)/$(level)/synth.cells.txt) > $@
+unit-area: runs/unit_area.rst
+
 own: scan xcheck flat hold-area
 	python3 scripts/check_flat.py tests/cases/flat_good /dev/null
 	python3 scripts/check_flat.py tests/cases/flat_hold tests/cases/flat_pending
@@ -234,6 +247,9 @@ check: $(addprefix check-,$(LEVELS))
 	python3 scripts/check_floorplan.py --self-test
 	! python3 scripts/check_slack.py tsn_port tests/cases/slack_negative.txt /dev/null
 	! python3 scripts/check_route.py tsn_port tests/cases/route_overflow.txt /dev/null
+	python3 scripts/unit_area.py --level regs_core tests/cases/unit_area_kept.txt tests/cases/unit_area_flat.txt > /dev/null
+	! python3 scripts/unit_area.py --level regs_core tests/cases/unit_area_truncated.txt \
+	  tests/cases/unit_area_flat.txt > /dev/null
 equiv: $(addprefix equiv-,$(LEVELS))
 
 model:
