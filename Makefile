@@ -280,3 +280,4 @@ versions:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bench)
 include eco/eco.mk
+include handoff/handoff.mk

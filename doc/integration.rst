@@ -1,12 +1,50 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``tsn_switch`` beside the SerDes, the PCS and the CPU subsystem. The block's behaviour at its pins is in ``interface.rst``.
+These notes are for the chip team that places ``tsn_switch`` beside the SerDes, the PCS and the CPU subsystem. The block is 4594 x 3066 um, with its four ``tsn_port`` partitions as columns along the south edge and the top's own logic in a strip along the north edge. The block's behaviour at its pins is in ``interface.rst``.
 
 Pins
 ----
 
-The PCS ports of port *N* are on the south edge under partition *N*, ports 0 to 3 from west to east, with each port's receive pins under the west half of its column and its transmit pins under the east half. The APB port, ``apb_clk``, ``apb_rst_n``, ``irq`` and the test pins are on the north edge, with ``clk`` and ``rst_n`` in the gap at the north centre. The pin coordinates are those of the top's LEF view, which the Makefile writes with the other hand-off views.
+Signal pins are on Metal2 and Metal4, on the south and north edges only. The PCS ports of port *N* are on the south edge under partition *N*, ports 0 to 3 from west to east, with each port's receive pins under the west half of its column and its transmit pins under the east half. Each PCS pin lies straight below the partition's own pin, which is 10 um from the die edge. A band of one row runs along the south edge under the partitions (y = 5.7 to 9.5 um), where the top's hold buffers on the PCS receive inputs stand, so a receive input may pass a hold buffer there on its way up. The PCS ports have no buffer of their own at the die pin.
+
+``clk``, the resets, the APB port and ``irq`` are in a gap of 120 um at the centre of the north edge, between the top's SRAMs. The scan and test pins are at the west end of the north edge. Coordinates are those of the top's DEF and LEF view, in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - x
+     - layers
+   * - ``pcs0_rx*``, ``pcs0_tx*``
+     - south
+     - 162.7 to 341.3, 631.2 to 752.2
+     - Metal2, Metal4
+   * - ``pcs1_rx*``, ``pcs1_tx*``
+     - south
+     - 1306.1 to 1484.6, 1774.6 to 1895.5
+     - Metal2, Metal4
+   * - ``pcs2_rx*``, ``pcs2_tx*``
+     - south
+     - 2449.4 to 2628.0, 2917.9 to 3038.9
+     - Metal2, Metal4
+   * - ``pcs3_rx*``, ``pcs3_tx*``
+     - south
+     - 3592.8 to 3771.4, 4061.3 to 4182.2
+     - Metal2, Metal4
+   * - ``clk``
+     - north
+     - 2296.8
+     - Metal4
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n``, ``rst_n``, ``irq``
+     - north
+     - 2242.1 to 2351.5
+     - Metal2, Metal4
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``, ``test_mode``
+     - north
+     - 46.6 to 367.2
+     - Metal2, Metal4
 
 The PCS budget is 65% of the period outside the block in each direction (4.16 ns), counted from the mean clock arrival at the block's port registers. The PCS gearbox launches late and captures beside the SerDes, so the block leaves about 2 ns from its south edge to its port registers.
 
@@ -18,4 +56,100 @@ Clock and reset
 Power
 -----
 
-The top runs TopMetal2 straps across the die. The chip grid feeds them at the points given to sign-off as the grid's sources, and the block's share of the static drop is 3% per rail in all, 1.5% in the top and 1.5% in a partition. The feed points are listed with the power-grid run record once the grid is built.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's TopMetal2 straps, which run east to west across the whole die. The top joins each partition's TopMetal1 pins to these straps, and builds its own grid in the strip and the channels. TopMetal2 is the kit's top metal, so the chip's supply joins the straps on that layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - pins
+     - layer
+     - straps
+   * - ``tsn_switch``
+     - ``VDD``
+     - 52 straps
+     - TopMetal2
+     - 4 um wide, east to west, every 60 um with the first centred at y = 47.56 um, and one of 2 um at y = 10 um over the south band
+   * - ``tsn_switch``
+     - ``VSS``
+     - 51 straps
+     - TopMetal2
+     - 4 um wide, east to west, every 60 um with the first centred at y = 17.56 um
+   * - ``tsn_port``
+     - ``VDD``
+     - 37 straps
+     - TopMetal1
+     - 2.2 um wide, south to north, every 30 um with the first centred at x = 33.08 um
+   * - ``tsn_port``
+     - ``VSS``
+     - 37 straps
+     - TopMetal1
+     - 2.2 um wide, south to north, every 30 um with the first centred at x = 18.08 um
+
+The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a partition, because the drops of the two levels add. The sign-off's IR check has no feed points of its own for either level yet (no ``[power]`` sources in ``signoff/*.toml``), so it feeds each net over all of the level's supply pins on their top layer. That is every TopMetal2 strap of the top and every TopMetal1 strap of a partition, along its whole length. The figures below therefore leave out the chip grid and the spacing of its bumps. Once the chip plan fixes the feed points, they go into each configuration as ``[power]`` sources and the drop is measured again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``tsn_port``
+     - 1.5%
+     - 0.07%
+     - whole sign-off of the partition on the layout of run H, commit beee1c3 (``runs/signoff_runs.rst``)
+   * - ``tsn_switch``
+     - 1.5%
+     - not measured, since ``VDD`` passes with no figure recorded and ``VSS`` is not computed while the south band's ground rail is joined to nothing
+     - whole sign-off of the top on run J, commit 978b0a8 (``runs/signoff_runs.rst``)
+   * - block
+     - 3% per rail
+     - not measured yet
+     -
+
+The south band is an open item in ``signoff/pending``. Its ``VDD`` rail reaches the strap at y = 10 um, but its ``VSS`` rail has no strap to come up to, because the next ground strap lies over the partitions.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, once for the frozen design (the routed ``route.odb`` of each level) and once for the kit-update ECO (``eco.odb``, ``doc/eco.rst``). Each level gets a folder of its own, ``build/handoff/frozen/LEVEL`` and ``build/handoff/eco/LEVEL``, with the same file names in both. ``make handoff-frozen`` and ``make handoff-eco`` build one variant, ``make handoff-frozen-tsn_port`` and the like one level, and every file is a target of its own, for example ``make build/handoff/eco/tsn_switch/tsn_switch.fast.lib``. A view is copied again whenever the content of its source changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - frozen source and target
+     - ECO source and target
+   * - layout
+     - ``LEVEL.gds``
+     - ``build/LEVEL/LEVEL.gds`` (``make gds-LEVEL``)
+     - ``build/LEVEL/LEVEL_eco.gds`` (``make eco-gds``)
+   * - abstract
+     - ``LEVEL.lef``
+     - ``build/LEVEL/LEVEL.lef`` (``make views`` for the partition)
+     - ``build/LEVEL/LEVEL_eco.lef`` (``make eco-views`` for the partition)
+   * - timing, slow and fast corners
+     - ``LEVEL.slow.lib``, ``LEVEL.fast.lib``
+     - ``build/LEVEL/LEVEL.CORNER.lib`` (``make views`` for the partition)
+     - ``build/LEVEL/LEVEL_eco.CORNER.lib`` (``make eco-views`` for the partition)
+   * - routed netlist
+     - ``LEVEL.v``
+     - ``build/LEVEL/route.v``
+     - ``build/LEVEL/eco.v``
+   * - parasitics, slow and fast corners
+     - ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+     - ``build/signoff/LEVEL_eco/parasitics/CORNER.spef``
+   * - constraints, functional and shift modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/LEVEL.MODE.sdc``
+     - the same files
+
+The GDS holds the cells' and SRAMs' own layouts, and the top's holds the partition's. The Liberty views are written one corner a session, on wires extracted from the routed layout, from the functional SDC without its ``set_driving_cell`` lines, because a driving cell on the clock port would be counted into every arc. The top's views (``flow/top_views.tcl`` for the frozen layout, the ECO's view step in ``flow/eco.tcl`` for the other) read the partition's views of the same corner. Where the extractor refuses a layout, no timing view is written. The partition's abstract, and the top's from the ECO's view step, keep the real shapes within 5 um of the edge and close the rest. The top's abstract of the frozen layout merges nearby shapes of each layer into blockages instead.
+
+The SPEF is the sign-off's own extraction, which uses the kit's extraction rules and its own via resistances, so it differs from the flow's extraction behind the Liberty views. It is copied from the level's last sign-off run (``signoff run signoff/LEVEL.toml``, or ``signoff/LEVEL_eco.toml`` for the ECO), from ``parasitics/slow_1p08V_125C.spef`` and ``parasitics/fast_1p32V_m40C.spef`` in its output folder. If that run has not been made, the rule fails and names it. A run written elsewhere with ``--out`` is named on the command line, as in ``make handoff SIGNOFF_OUT_tsn_port=DIR`` (``SIGNOFF_OUT_tsn_port_eco`` and so on for the others). Note that the rule copies whatever the last run left, so the sign-off must be run again after any change to the layout.
+
+The netlist is the one written with the routed database. It has no supply pins, and the fill cells appear in it as instances without connections. The SDC files are the ones that the sign-off reads. They source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which gives the port budgets their reference at the mean clock arrival, so a reader without that file must replace those lines.
