@@ -54,6 +54,8 @@
       "rtl/psfp_lookup.sv",
       "rtl/psfp_meter.sv",
       "rtl/psfp_tables.sv",
+      "rtl/sram_256x64_late.sv",
+      "rtl/sram_256x32_late.sv",
       "rtl/ptp_timer.sv",
       "rtl/regs_core.sv",
       "rtl/xbar.sv",

@@ -156,6 +156,8 @@ Stream identification
 
 The key is the 64-bit value ``K = {1'b0, DA[47:0], VID[11:0], PCP[2:0]}``, where ``DA[47:40]`` is the first byte of the destination address on the wire. Two CRCs of ``K`` are computed MSB first with initial value 0 and no final inversion: ``C1 = K * x^32 mod P1`` with P1 = 0x04C11DB7, and ``C2 = K * x^32 mod P2`` with P2 = 0x1EDC6F41. The group is ``g = C2[6:0]`` and the four candidate indices are ``h0 = C1[7:0]``, ``h1 = C1[15:8]``, ``h2 = C1[23:16]``, ``h3 = C1[31:24]``. Displacement entry ``g`` holds a selector ``s`` and an 8-bit value ``d``, and the table index is ``h_s XOR d``. Software places each stream by choosing ``s`` and ``d`` per group so that the streams of the group land in free entries. The stream identification entry holds ``{valid, K[62:0]}``, and a lookup hits when the entry at the index is valid and equal to the key.
 
+Every frame is looked up when its Start comes at least 32 bytes after the previous Start on its port. A frame of 16 data bytes or more always leaves that room, so only an errored frame can be followed more closely, and such a spacing is not supported.
+
 Stream filter entry
 ~~~~~~~~~~~~~~~~~~~
 
@@ -251,7 +253,7 @@ Resets
      - the APB slave, both halves of the bridge, ``irq``
      - every core register and table; traffic is not disturbed
 
-The APB domain sees a core reset through a synchronizer, from at most 4 ``apb_clk`` cycles after ``rst_n`` falls until at most 5 ``apb_clk`` cycles after it rises. In that time every APB access completes in its first access cycle with PSLVERR and reaches no register, and an access that was waiting when the reset was seen completes at once with PSLVERR; whether it was performed is free. While ``apb_rst_n`` is low ``apb_pready`` is low and no access is taken. A write that has reached the core domain is performed completely and once, even when ``apb_rst_n`` falls during it; a write that has not is not performed. While ``rst_n`` is low the transmit ports send Idle and received words are ignored; a frame in progress at the release of ``rst_n`` is ignored up to its end. Table and list accesses made during the initialisation after core reset wait until it is done.
+The APB domain sees a core reset through a synchronizer, from at most 4 ``apb_clk`` cycles after ``rst_n`` falls until at most 5 ``apb_clk`` cycles after it rises. In that time every APB access completes in its first access cycle with PSLVERR and reaches no register, and an access that was waiting when the reset was seen completes at once with PSLVERR; whether it was performed is free. While ``apb_rst_n`` is low ``apb_pready`` is low and no access is taken. A write that has reached the core domain is performed completely and once, even when ``apb_rst_n`` falls during it; a write that has not is not performed. While ``rst_n`` is low the transmit ports send Idle and received words are ignored; a frame in progress at the release of ``rst_n`` is ignored up to its end. Table and list accesses made during the initialisation after core reset wait until it is done. A frame looked up during the initialisation is treated as a miss: it goes to the port's default mask and is not metered.
 
 Registers
 ---------

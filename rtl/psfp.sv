@@ -84,13 +84,18 @@ module psfp (
   logic [3:0]  counter_select;
   logic [31:0] counter_value;
 
+  logic        init_write;
   logic        lookup_go;
   logic [7:0]  lookup_index;
-  logic        stage1_valid;
-  logic [7:0]  stage1_index;
+  logic        lookup_next;
   logic        stage2_valid;
   logic [1:0]  stage2_port;
   logic [7:0]  stage2_index;
+  logic [62:0] stage2_key;
+  logic [2:0]  stage2_class;
+  logic        stage2_express;
+  logic        stage2_queued;
+  logic        stage2_open;
   logic        stage3_valid;
   logic [1:0]  stage3_port;
   logic [7:0]  stage3_index;
@@ -132,7 +137,12 @@ module psfp (
     .request_valid({port3_sid_req_valid, port2_sid_req_valid, port1_sid_req_valid, port0_sid_req_valid}),
     .request_group({port3_sid_req_group, port2_sid_req_group, port1_sid_req_group, port0_sid_req_group}),
     .request_hash({port3_sid_req_hash, port2_sid_req_hash, port1_sid_req_hash, port0_sid_req_hash}),
-    .init_busy(psfp_init_busy),
+    .request_key({port3_sid_req_key, port2_sid_req_key, port1_sid_req_key, port0_sid_req_key}),
+    .request_class({port3_sid_req_class, port2_sid_req_class, port1_sid_req_class, port0_sid_req_class}),
+    .request_express({port3_sid_req_express, port2_sid_req_express, port1_sid_req_express, port0_sid_req_express}),
+    .request_queued({port3_sid_req_queued, port2_sid_req_queued, port1_sid_req_queued, port0_sid_req_queued}),
+    .request_open({port3_sid_req_open, port2_sid_req_open, port1_sid_req_open, port0_sid_req_open}),
+    .init_write(init_write),
     .displacement_write(displacement_write),
     .displacement_index(displacement_index),
     .displacement_wdata(displacement_wdata),
@@ -140,11 +150,15 @@ module psfp (
     .displacement_free(displacement_free),
     .lookup_go(lookup_go),
     .lookup_index(lookup_index),
-    .stage1_valid(stage1_valid),
-    .stage1_index(stage1_index),
+    .lookup_next(lookup_next),
     .stage2_valid(stage2_valid),
     .stage2_port(stage2_port),
     .stage2_index(stage2_index),
+    .stage2_key(stage2_key),
+    .stage2_class(stage2_class),
+    .stage2_express(stage2_express),
+    .stage2_queued(stage2_queued),
+    .stage2_open(stage2_open),
     .stage3_valid(stage3_valid),
     .stage3_port(stage3_port),
     .stage3_index(stage3_index),
@@ -162,11 +176,13 @@ module psfp (
     .cfg_err(psfp_cfg_err),
     .cfg_rdata(psfp_cfg_rdata),
     .init_busy(psfp_init_busy),
+    .init_write(init_write),
     .default_mask(default_mask),
     .counter_select(counter_select),
     .counter_value(counter_value),
     .lookup_go(lookup_go),
     .lookup_index(lookup_index),
+    .lookup_next(lookup_next),
     .displacement_write(displacement_write),
     .displacement_index(displacement_index),
     .displacement_wdata(displacement_wdata),
@@ -194,14 +210,15 @@ module psfp (
   // with the same index, and that end must free its own entry rather than a metered frame's.
   assign allocate_valid = stage3_valid && !stage3_miss && filter_rdata[5];
 
+  // The meter's first stage is the SRAM access, which is now the grant cycle itself
   psfp_meter u_meter (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .init_busy(psfp_init_busy),
     .now_cycles(ptp_cycles),
-    .stage1_valid(stage1_valid),
-    .stage1_index(stage1_index),
+    .stage1_valid(lookup_go),
+    .stage1_index(lookup_index),
     .stage2_valid(stage2_valid),
     .stage2_index(stage2_index),
     .meter_rdata(meter_rdata),
@@ -230,14 +247,16 @@ module psfp (
     .sweep_grant(sweep_grant)
   );
 
+  // The request fields travel with the lookup from its port register, so every port's slice of the
+  // decision's request inputs is the same stage register
   psfp_decide u_decide (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .now_cycles(ptp_cycles),
-    .request_key({port3_sid_req_key, port2_sid_req_key, port1_sid_req_key, port0_sid_req_key}),
-    .request_class({port3_sid_req_class, port2_sid_req_class, port1_sid_req_class, port0_sid_req_class}),
-    .request_express({port3_sid_req_express, port2_sid_req_express, port1_sid_req_express, port0_sid_req_express}),
+    .request_key({4{stage2_key}}),
+    .request_class({4{stage2_class}}),
+    .request_express({4{stage2_express}}),
     .default_mask(default_mask),
     .stage2_port(stage2_port),
     .stage3_valid(stage3_valid),
@@ -263,19 +282,14 @@ module psfp (
     .counter_value(counter_value)
   );
 
-  // Ordering flags of the request, taken from the partition's register like its class and carried
-  // beside the decision register
-  logic [3:0] request_queued;
-  logic [3:0] request_open;
-  logic       stage3_queued;
-  logic       stage3_open;
-
-  assign request_queued = {port3_sid_req_queued, port2_sid_req_queued, port1_sid_req_queued, port0_sid_req_queued};
-  assign request_open = {port3_sid_req_open, port2_sid_req_open, port1_sid_req_open, port0_sid_req_open};
+  // Ordering flags of the request, carried from the port register like its class and beside the
+  // decision register
+  logic stage3_queued;
+  logic stage3_open;
 
   always_ff @(posedge clk) begin
-    stage3_queued <= request_queued[stage2_port];
-    stage3_open <= request_open[stage2_port];
+    stage3_queued <= stage2_queued;
+    stage3_open <= stage2_open;
     psfp_decision_queued <= stage3_queued;
     psfp_decision_open <= stage3_open;
   end

@@ -1,8 +1,8 @@
-// Stream lookup front end: request arbiter, displacement table and SRAM index.
-// A round robin picks one request per cycle straight from the ports' sid_req_*, and the displacement
-// entry of its group selects the candidate hash and the XOR value, so the table index reaches the SRAM
-// wrappers' input registers in the same cycle. sid_req_valid is a one-cycle pulse, so a request that
-// loses the round robin waits in a pending flag while its fields stay in the partition's register.
+// Stream lookup front end: port registers, request arbiter and the lookup pipeline.
+// Each port's request is taken into a port register of its own in the cycle it arrives, with the table
+// index already formed from that port's own displacement read and with every request field that the
+// later stages use. In the next cycle a round robin picks one valid port register, and its index goes to
+// the SRAMs' late address inputs, so the macros latch it at the end of the grant cycle.
 module psfp_lookup (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,8 +11,13 @@ module psfp_lookup (
   input  logic [3:0]   request_valid,
   input  logic [27:0]  request_group,
   input  logic [127:0] request_hash,
+  input  logic [251:0] request_key,
+  input  logic [11:0]  request_class,
+  input  logic [3:0]   request_express,
+  input  logic [3:0]   request_queued,
+  input  logic [3:0]   request_open,
 
-  input  logic         init_busy,
+  input  logic         init_write,
 
   input  logic         displacement_write,
   input  logic [6:0]   displacement_index,
@@ -22,74 +27,59 @@ module psfp_lookup (
 
   output logic         lookup_go,
   output logic [7:0]   lookup_index,
+  output logic         lookup_next,
 
-  output logic         stage1_valid,
-  output logic [7:0]   stage1_index,
   output logic         stage2_valid,
   output logic [1:0]   stage2_port,
   output logic [7:0]   stage2_index,
+  output logic [62:0]  stage2_key,
+  output logic [2:0]   stage2_class,
+  output logic         stage2_express,
+  output logic         stage2_queued,
+  output logic         stage2_open,
   output logic         stage3_valid,
   output logic [1:0]   stage3_port,
   output logic [7:0]   stage3_index,
   output logic         stage3_miss
 );
 
-  logic [1:0] pointer;
-  logic [3:0] pending;
-  logic [3:0] eligible;
-  logic [1:0] grant_port;
-  logic [3:0] grant;
-  logic [3:0] ahead [4];
-  logic [9:0] displacement [128];
-  logic [6:0] group;
-  logic [31:0] hash;
-  logic [9:0] entry;
+  logic [9:0]  displacement [128];
+  logic [6:0]  group [4];
+  logic [9:0]  entry [4];
+  logic [31:0] hash [4];
+  logic [7:0]  index [4];
 
-  logic [1:0] stage1_port;
-  logic       stage1_miss;
-  logic       stage2_miss;
+  logic [3:0]  held;
+  logic [7:0]  held_index [4];
+  logic [62:0] held_key [4];
+  logic [2:0]  held_class [4];
+  logic [3:0]  held_express;
+  logic [3:0]  held_queued;
+  logic [3:0]  held_open;
 
-  assign eligible = request_valid | pending;
-  assign lookup_go = |eligible;
+  logic [1:0]  pointer;
+  logic [3:0]  ahead [4];
+  logic [3:0]  grant;
+  logic [1:0]  grant_port;
+  logic        stage2_miss;
 
-  // Round robin from the port after the last grant. The order comes from the pointer alone, so the
-  // late requests meet it in one gate.
+  // Displacement read and index, one read port per port. Software reads through port 1's read port in
+  // a cycle without a port 1 request. Port 1 stands next to the centre, so its shorter wire from the
+  // partition pays for the extra select on the group.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      for (int other = 0; other < 4; other++) begin
-        ahead[port][other] = 2'(other - pointer) < 2'(port - pointer);
-      end
-      grant[port] = eligible[port] && (eligible & ahead[port]) == 4'd0;
+      group[port] = request_group[7*port +: 7];
+      hash[port] = request_hash[32*port +: 32];
     end
-  end
-
-  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pointer <= 2'd0;
-      pending <= 4'd0;
-    end else begin
-      if (lookup_go) pointer <= grant_port + 2'd1;
-      pending <= eligible & ~grant;
-    end
-  end
-
-  // Displacement entry and index, with the grant as a one-hot select
-  always_comb begin
-    group = lookup_go ? 7'd0 : displacement_index;
-    hash = 32'd0;
+    if (!request_valid[1]) group[1] = displacement_index;
     for (int port = 0; port < 4; port++) begin
-      group |= grant[port] ? request_group[7*port +: 7] : 7'd0;
-      hash |= grant[port] ? request_hash[32*port +: 32] : 32'd0;
+      entry[port] = displacement[group[port]];
+      index[port] = hash[port][8*entry[port][9:8] +: 8] ^ entry[port][7:0];
     end
   end
 
-  assign entry = displacement[group];
-  assign lookup_index = hash[8*entry[9:8] +: 8] ^ entry[7:0];
-
-  assign displacement_rdata = entry;
-  assign displacement_free = !lookup_go;
+  assign displacement_rdata = entry[1];
+  assign displacement_free = !request_valid[1];
 
   // Displacement table, one gated row per entry. The row clocks also run while the reset is low,
   // because the synchronized reset can be low from power-up and then never has a falling edge.
@@ -112,26 +102,79 @@ module psfp_lookup (
     assign displacement[row] = row_value;
   end
 
-  // Lookup pipeline alongside the SRAM access
+  // Round robin over the port registers, from the port after the last grant. The order comes from
+  // the pointer alone, so the valid bits meet it in one gate.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int other = 0; other < 4; other++) begin
+        ahead[port][other] = 2'(other - pointer) < 2'(port - pointer);
+      end
+      grant[port] = held[port] && (held & ahead[port]) == 4'd0;
+    end
+  end
+
+  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
+  assign lookup_go = |held;
+
+  always_comb begin
+    lookup_index = 8'd0;
+    for (int port = 0; port < 4; port++) lookup_index |= grant[port] ? held_index[port] : 8'd0;
+  end
+
+  // A lookup is granted in the next cycle when a request arrives or a port register stays valid. The
+  // register granted now does not count, so a lone lookup holds the other SRAM accesses off for one
+  // cycle only.
+  assign lookup_next = |(request_valid | (held & ~grant));
+
+  // Port registers. A request that arrives in its register's grant cycle is loaded, because the
+  // granted fields have already moved on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
+      pointer <= 2'd0;
+      held <= 4'd0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        assert (!(request_valid[port] && held[port] && !grant[port]));
+      end
+      if (lookup_go) pointer <= grant_port + 2'd1;
+      held <= request_valid | (held & ~grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (request_valid[port]) begin
+        held_index[port] <= index[port];
+        held_key[port] <= request_key[63*port +: 63];
+        held_class[port] <= request_class[3*port +: 3];
+        held_express[port] <= request_express[port];
+        held_queued[port] <= request_queued[port];
+        held_open[port] <= request_open[port];
+      end
+    end
+  end
+
+  // Lookup pipeline behind the SRAM access. A lookup granted while the initialisation still writes
+  // the tables gets no SRAM access and is a miss.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else begin
-      stage1_valid <= lookup_go;
-      stage2_valid <= stage1_valid;
+      stage2_valid <= lookup_go;
       stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_port <= grant_port;
-    stage1_index <= lookup_index;
-    stage1_miss <= init_busy;
-    stage2_port <= stage1_port;
-    stage2_index <= stage1_index;
-    stage2_miss <= stage1_miss;
+    stage2_port <= grant_port;
+    stage2_index <= lookup_index;
+    stage2_miss <= init_write;
+    stage2_key <= held_key[grant_port];
+    stage2_class <= held_class[grant_port];
+    stage2_express <= held_express[grant_port];
+    stage2_queued <= held_queued[grant_port];
+    stage2_open <= held_open[grant_port];
     stage3_port <= stage2_port;
     stage3_index <= stage2_index;
     stage3_miss <= stage2_miss;

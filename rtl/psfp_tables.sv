@@ -1,6 +1,8 @@
 // Stream tables and their software access.
-// The three SRAMs are shared by lookups, meter debits, software and the meter sweep in that
-// order, and all three are cleared together after core reset while lookups are forced to miss.
+// The three SRAMs are shared by initialisation, lookups, meter debits, software and the meter sweep in
+// that order, and all three are cleared together after core reset while lookups are forced to miss.
+// A lookup reaches the macros through the wrappers' late address in its grant cycle. Every other access
+// is chosen one cycle ahead and registered in the wrappers, so it waits while a lookup is due next.
 // Table commands from TABLE_CMD wait for a free cycle of their SRAM and are acknowledged once
 // performed, so a read has its data in TABLE_DATA_LO/HI when the access completes.
 module psfp_tables (
@@ -16,6 +18,7 @@ module psfp_tables (
   output logic [31:0] cfg_rdata,
 
   output logic        init_busy,
+  output logic        init_write,
   output logic [15:0] default_mask,
 
   output logic [3:0]  counter_select,
@@ -23,6 +26,7 @@ module psfp_tables (
 
   input  logic        lookup_go,
   input  logic [7:0]  lookup_index,
+  input  logic        lookup_next,
 
   output logic        displacement_write,
   output logic [6:0]  displacement_index,
@@ -80,9 +84,6 @@ module psfp_tables (
   logic        lookup_take;
   logic        meter_command;
   logic        meter_write_kind;
-  logic [7:0]  sid_other;
-  logic [7:0]  filter_other;
-  logic [7:0]  meter_other;
 
   logic        sid_enable;
   logic        sid_write;
@@ -97,14 +98,19 @@ module psfp_tables (
   logic [7:0]  meter_addr;
   logic [31:0] meter_wdata;
 
-  // Initialisation after core reset
+  // Initialisation after core reset. init_write marks the cycles in which the macros perform its
+  // writes, one cycle after init_busy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
+      init_write <= 1'b1;
       init_count <= 8'd0;
-    end else if (init_busy) begin
-      init_count <= init_count + 8'd1;
-      if (init_count == 8'hFF) init_busy <= 1'b0;
+    end else begin
+      init_write <= init_busy;
+      if (init_busy) begin
+        init_count <= init_count + 8'd1;
+        if (init_count == 8'hFF) init_busy <= 1'b0;
+      end
     end
   end
 
@@ -113,8 +119,8 @@ module psfp_tables (
     command_go = 1'b0;
     if (command_pending && !read_waiting && !init_busy) begin
       case (command_table)
-        TABLE_SID, TABLE_FILTER: command_go = !lookup_go;
-        TABLE_METER: command_go = !lookup_go && !commit_request && (!command_write || engine_idle);
+        TABLE_SID, TABLE_FILTER: command_go = !lookup_next;
+        TABLE_METER: command_go = !lookup_next && !commit_request && (!command_write || engine_idle);
         default: command_go = command_write || displacement_free;
       endcase
     end
@@ -221,8 +227,8 @@ module psfp_tables (
   end
 
   // SRAM port priority
-  assign commit_grant = commit_request && !init_busy && !lookup_go;
-  assign sweep_grant = sweep_request && !init_busy && !lookup_go && !commit_request
+  assign commit_grant = commit_request && !init_busy && !lookup_next;
+  assign sweep_grant = sweep_request && !init_busy && !lookup_next && !commit_request
                     && !(command_go && command_table == TABLE_METER);
 
   // Meter writes other than initialisation, with index and value known before the lookups are,
@@ -232,43 +238,37 @@ module psfp_tables (
   assign meter_write_index = commit_request ? commit_index : meter_command ? command_index : sweep_index;
   assign meter_write_value = commit_request ? commit_value : meter_command ? data_low : sweep_value;
   assign meter_write_kind = commit_request || (meter_command ? command_write : sweep_request && sweep_write);
-  assign meter_write_valid = !init_busy && !lookup_go && meter_write_kind;
+  assign meter_write_valid = !init_busy && !lookup_next && meter_write_kind;
 
-  // A lookup index enters the address multiplexers last
-  assign lookup_take = lookup_go && !init_busy;
-
+  // Registered accesses
   always_comb begin
     sid_enable = 1'b0;
     sid_write = 1'b0;
-    sid_other = command_index;
+    sid_addr = command_index;
     sid_wdata = {data_high, data_low};
     filter_enable = 1'b0;
     filter_write = 1'b0;
-    filter_other = command_index;
+    filter_addr = command_index;
     filter_wdata = {data_high, data_low};
     meter_enable = 1'b0;
     meter_write = 1'b0;
-    meter_other = meter_write_index;
+    meter_addr = meter_write_index;
     meter_wdata = meter_write_value;
 
     if (init_busy) begin
       sid_enable = 1'b1;
       sid_write = 1'b1;
-      sid_other = init_count;
+      sid_addr = init_count;
       sid_wdata = 64'd0;
       filter_enable = 1'b1;
       filter_write = 1'b1;
-      filter_other = init_count;
+      filter_addr = init_count;
       filter_wdata = 64'd0;
       meter_enable = 1'b1;
       meter_write = 1'b1;
-      meter_other = init_count;
+      meter_addr = init_count;
       meter_wdata = 32'd0;
-    end else if (lookup_go) begin
-      sid_enable = 1'b1;
-      filter_enable = 1'b1;
-      meter_enable = 1'b1;
-    end else begin
+    end else if (!lookup_next) begin
       if (command_go && command_table == TABLE_SID) begin
         sid_enable = 1'b1;
         sid_write = command_write;
@@ -284,34 +284,40 @@ module psfp_tables (
     end
   end
 
-  assign sid_addr = lookup_take ? lookup_index : sid_other;
-  assign filter_addr = lookup_take ? lookup_index : filter_other;
-  assign meter_addr = lookup_take ? lookup_index : meter_other;
+  // Lookups at the late address. While the macros still perform initialisation writes a lookup gets
+  // no access, and the lookup pipeline turns it into a miss.
+  assign lookup_take = lookup_go && !init_write;
 
-  sram_256x64 u_sid_ram (
+  sram_256x64_late u_sid_ram (
     .clk(clk),
     .enable(sid_enable),
     .write(sid_write),
     .addr(sid_addr),
     .wdata(sid_wdata),
+    .late_enable(lookup_take),
+    .late_addr(lookup_index),
     .rdata(sid_rdata)
   );
 
-  sram_256x64 u_filter_ram (
+  sram_256x64_late u_filter_ram (
     .clk(clk),
     .enable(filter_enable),
     .write(filter_write),
     .addr(filter_addr),
     .wdata(filter_wdata),
+    .late_enable(lookup_take),
+    .late_addr(lookup_index),
     .rdata(filter_rdata)
   );
 
-  sram_256x32 u_meter_ram (
+  sram_256x32_late u_meter_ram (
     .clk(clk),
     .enable(meter_enable),
     .write(meter_write),
     .addr(meter_addr),
     .wdata(meter_wdata),
+    .late_enable(lookup_take),
+    .late_addr(lookup_index),
     .rdata(meter_rdata)
   );
 
