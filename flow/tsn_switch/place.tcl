@@ -5,6 +5,12 @@ source [file dirname [info script]]/../scan.tcl
 flow_load pdn
 flow_constraints
 flow_wires
+
+# The table SRAMs are clocked from the clock port ahead of the register tree, about 2.2 ns at the slow
+# corner (cts.sram_lead.txt), and the lookup's late address must meet that early edge. On ideal clocks
+# placement would leave that path on weak cells (1.15 ns short after the tree in a trial), so the
+# macros' clock pins get the lead here. The tree's real arrivals replace it from the clock tree on.
+set_clock_latency -2.2 [get_pins */A_CLK]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
 
 # First placement, then chains by location and domain, and a second placement with them
