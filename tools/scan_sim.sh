@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Scan shift bench in poppy: tools/scan_sim.sh OUT_DIR LEVEL SEED EXTRA CHAINS_FILE BENCH NETLIST...
+# Scan shift bench in poppy: tools/scan_sim.sh OUT_DIR LEVEL SEED EXTRA CHAIN_COUNT CHAINS_FILE BENCH NETLIST...
 set -euo pipefail
 out=$1
 level=$2
 seed=$3
 extra=$4
-chains=$5
-bench=$6
-shift 6
+count=$5
+chains=$6
+bench=$7
+shift 7
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -16,7 +17,7 @@ models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/
 model_args=()
 for model in "${models[@]}"; do model_args+=(-v "$model"); done
 
-defines=()
+defines=(+define+SCAN_CHAINS="$count")
 if [ "$level" = tsn_switch ]; then defines+=(+define+SCAN_LEVEL_SWITCH); fi
 
 mkdir -p "$out"
