@@ -18,6 +18,12 @@ SRAM32 = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 # Chains may differ in length by this share of the mean, since they are cut by location into equal bands
 CHAIN_BALANCE = 0.01
+# The specification's longest scan chain, in flops. The longest chain sets the shift cycles of every
+# pattern, so 1,200 flops keep a pattern's load within 48 us at the 40 ns shift period.
+CHAIN_LIMIT = 1200
+# Each level's own chains by clock. The top's scan ports carry the partitions' chains first, then its own.
+CHAINS = {"tsn_port": {"clk": 12}, "tsn_switch": {"clk": 6, "apb_clk": 1}}
+PARTITIONS = 4
 CLOCK_CELLS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_mux2")
 
 
@@ -276,6 +282,8 @@ class Checker:
             clocks = {domain.get(flop, "none") for flop in chain}
             self.rule(f"scan_chain {chain_in}", ended and chain and len(clocks) == 1,
                       f"{len(chain)} flops on {sorted(clocks)}, {'reaches' if ended else 'does not reach'} {chain_out}")
+            self.rule(f"scan_length {chain_in}", len(chain) <= CHAIN_LIMIT,
+                      f"{len(chain)} flops, the limit is {CHAIN_LIMIT}")
             lengths.append((chain_in, len(chain), clocks))
         missing = scan_flops - reached
         self.rule("scan_coverage", not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
@@ -286,7 +294,18 @@ class Checker:
             mean = sum(counts) / len(counts)
             self.rule(f"scan_balance {'/'.join(clocks)}", max(counts) - min(counts) <= max(2, CHAIN_BALANCE * mean),
                       f"chains of {counts} flops")
+        found = {clocks[0]: len(counts) for clocks, counts in by_clock.items() if len(clocks) == 1}
+        self.rule("scan_domains", found == CHAINS[self.level], f"chains by clock {found}, wanted {CHAINS[self.level]}")
         print(f"{self.level} scan chains: " + ", ".join(f"{n} {l}" for n, l, _ in lengths))
+
+    def scan_ports(self):
+        """The level's own chains: the scan ports after those of the partitions below."""
+        first = PARTITIONS * sum(CHAINS["tsn_port"].values()) if self.level == "tsn_switch" else 0
+        count = first + sum(CHAINS[self.level].values())
+        ports = {name for name in self.design.pins if re.fullmatch(r"scan_(in|out)\[\d+\]", name)}
+        wanted = {f"scan_{side}[{index}]" for side in ("in", "out") for index in range(count)}
+        self.rule("scan_ports", ports == wanted, f"{len(ports) // 2} scan port pairs, wanted {count}")
+        self.chains([f"scan_in[{i}]" for i in range(first, count)], [f"scan_out[{i}]" for i in range(first, count)])
 
 
 def check_partition(checker):
@@ -333,7 +352,7 @@ def check_partition(checker):
     checker.pins_in_span("pins north", checker.pins_matching(r"sid_", r"ptp_", r"cfg_", r"evt_", r"rst_n", r"scan_", r"test_mode"),
                          "north", die[0], die[2])
     checker.clock_at_centre(half)
-    checker.chains([f"scan_in[{i}]" for i in range(4)], [f"scan_out[{i}]" for i in range(4)])
+    checker.scan_ports()
 
 
 def check_top(checker, partition_def):
@@ -380,7 +399,7 @@ def check_top(checker, partition_def):
     checker.pins_in_span("pins apb", checker.pins_matching(r"apb_", r"irq", r"rst_n"), "north", die[0], die[2])
     checker.pins_in_span("pins test", checker.pins_matching(r"scan_", r"test_mode"), "north", die[0], die[2])
     checker.clock_at_centre(die[0] + width / 2)
-    checker.chains([f"scan_in[{i}]" for i in range(16, 20)], [f"scan_out[{i}]" for i in range(16, 20)])
+    checker.scan_ports()
 
 
 def width_height(sizes, master):

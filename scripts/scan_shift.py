@@ -16,10 +16,10 @@ SRAM_MODELS = [KIT / "sg13g2_sram/verilog" / name for name in (
     "RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 
-# Levels: chain count, clocks in the bench's order, and the partition below
+# Levels: clocks in the bench's order, and the partition below. Every scan_in bit starts a chain.
 LEVELS = {
-    "tsn_port": {"chains": 4, "clocks": ["clk"], "partition": None},
-    "tsn_switch": {"chains": 20, "clocks": ["clk", "apb_clk"], "partition": "tsn_port"},
+    "tsn_port": {"clocks": ["clk"], "partition": None},
+    "tsn_switch": {"clocks": ["clk", "apb_clk"], "partition": "tsn_port"},
 }
 
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*|dlyb\w*)_\d+$")
@@ -257,6 +257,13 @@ class Tracer:
         return elements, inversions % 2
 
 
+def chain_count(netlist):
+    high, low = netlist.widths["scan_in"]
+    if netlist.widths.get("scan_out") != (high, low) or low != 0:
+        raise TraceError(f"scan_in[{high}:{low}] and scan_out{list(netlist.widths.get('scan_out', ()))} do not pair up")
+    return high + 1
+
+
 def is_segment(cell):
     return " chain " in cell
 
@@ -266,7 +273,9 @@ def trace_level(level, netlist_path, directions, partition_chains=None, flop_rep
     tracer = Tracer(netlist, directions, partition_chains)
     chains = []
     errors = []
-    for index in range(LEVELS[level]["chains"]):
+    if "scan_in" not in netlist.widths or netlist.ports.get("scan_in") != "input":
+        raise TraceError(f"{netlist_path} has no scan_in bus")
+    for index in range(chain_count(netlist)):
         scan_in, scan_out = f"scan_in[{index}]", f"scan_out[{index}]"
         try:
             elements, inverted = tracer.chain(scan_in, scan_out)
@@ -345,7 +354,7 @@ def run_level(args, level, netlist_path, partition_path, out):
 
     extra = args.extra if args.extra is not None else max(chain["length"] for chain in chains) + 16
     started = time.time()
-    command = ["bash", str(ROOT / "tools/scan_sim.sh"), str(out), level, str(args.seed), str(extra),
+    command = ["bash", str(ROOT / "tools/scan_sim.sh"), str(out), level, str(args.seed), str(extra), str(len(chains)),
                str(out / "chains.cfg"), str(ROOT / "tb/scan_shift_tb.sv")] + [str(source) for source in sources]
     log = out / "sim.log"
     with open(log, "w") as handle:

@@ -3,11 +3,8 @@
 
 module scan_shift_tb;
 
-`ifdef SCAN_LEVEL_SWITCH
-  localparam int CHAINS = 20;
-`else
-  localparam int CHAINS = 4;
-`endif
+  // One chain a scan_in bit of the netlist
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int CLOCKS = 2;
 
   logic clk = 1'b0;

@@ -9,9 +9,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_ante
 
 # First placement, then chains by location and a second one with them
 global_placement -density $place_density -timing_driven
-set inputs [lmap chain {0 1 2 3} { set chain "scan_in\[$chain\]" }]
-set outputs [lmap chain {0 1 2 3} { set chain "scan_out\[$chain\]" }]
-scan_stitch [scan_flops] $inputs $outputs
+scan_insert_chains
 flow_hook place
 global_placement -density $place_density -incremental -timing_driven
 

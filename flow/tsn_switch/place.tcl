@@ -15,14 +15,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_ante
 
 # First placement, then chains by location and domain, and a second placement with them
 global_placement -density $place_density -timing_driven
-set bus_flops [lmap cell [all_registers -clock apb_clk -cells] { [ord::get_db_block] findInst [get_full_name $cell] }]
-set core_flops {}
-foreach flop [scan_flops] {
-  if {$flop ni $bus_flops} { lappend core_flops $flop }
-}
-scan_stitch $core_flops {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]}
-scan_stitch [lmap flop $bus_flops { if {[$flop findITerm SCD] ne "NULL"} { set flop } else continue }] \
-  {scan_in[19]} {scan_out[19]}
+scan_insert_chains
 flow_hook place
 global_placement -density $place_density -incremental -timing_driven
 
