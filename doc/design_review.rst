@@ -176,3 +176,45 @@ Giving every output a lane from each other input changed the plan, so the specif
      - minor
      - Stated in the interface's ingress queue rule.
      - ``overload``
+
+Review of the registered lookup request
+---------------------------------------
+
+After the first full layout the top's lookup path missed the clock by 0.88 ns at placement: the request from a far partition crossed the strip, the round robin, the displacement table and the index in one cycle. Each port's request is now registered at the top with its index, and the round robin drives the table SRAMs' address in the next cycle (``spec.rst``, Stream lookup). A reviewer who had only the requirements, the specification, the interface and the change worked the cases through it: the latency stage by stage, four requests in one cycle, a request in the cycle of a table write, a core reset in mid-lookup and the order of meter debits. The latency stays at 14 cycles for a lane-4 start and 17 with four lookups colliding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A frame that starts as soon as the partitions leave reset is looked up while the table initialisation still runs. Holding the initialisation off for lookups stretches it to about 413 cycles and lets the lookup read entries from before the reset; keeping it first puts the initialisation word at the lookup's index.
+     - serious
+     - Initialisation keeps its priority and the late lookup address is gated off while it runs; a lookup granted then is a miss, sent to the port's default mask and not metered (interface, Resets). An assertion in each table wrapper checks that the registered access and the late lookup never meet.
+     - ``resets``: tables full of streams, a core reset, frames on every port from the release on, every one a miss, all 768 entries read back cleared
+   * - With only the index held at the top, a waiting request's key, class, kind and flags were read from the partition's register one cycle later, so a short errored frame followed by another frame after the minimum gap took the next frame's fields; its port register could also be loaded and cleared in one cycle.
+     - serious
+     - The port register holds every request field, and a load beats a clear. An assertion checks that a register is never loaded while it waits. The interface states the request spacing that is looked up (Starts at least 32 bytes apart); only an errored frame can come closer.
+     - ``psfp``: four requests in one cycle, the last granted port sending a 12-byte frame and then a metered frame of the other class, both decisions, the counters and the debit
+   * - Holding the other SRAM accesses off with the signal of the old design counts the register granted in the cycle, so each lookup blocks two SRAM cycles and the meter SRAM needs 1.14 accesses a cycle at line rate with every stream metered.
+     - minor
+     - The hold-off is "a port register is still valid after this cycle", so a lone lookup blocks one cycle.
+     - ``latency``: metered 64-byte frames on all ports at the minimum gap for about 1,000 cycles, frames 16 to 18 cycles after a Terminate see its debit
+   * - The macro's write input in a lookup cycle, and the reset of the port registers' valid bits, were not given: a software write registered before an idle cycle would be repeated at the lookup's index.
+     - minor
+     - A lookup cycle forces a read; the valid bits are reset with the core reset.
+     - ``latency``: a write to each table with a lookup swept over 32 cycles across it, both entries read back; ``make xcheck``
+   * - The cycle estimates left out 0.75 ns of the measured logic, and the SRAM clock lead had no maximum, although the late address must meet the macro's early edge.
+     - minor
+     - The specification gives a maximum lead of 2.3 ns at the slow corner, and the top's placement times the macros with their lead.
+     - top placement and routed timing (``runs/fourth_route.rst``)
+   * - The partition shares the SRAM wrappers, so a late input on them would change the partition.
+     - minor
+     - The three table SRAMs have wrappers of their own (``sram_256x64_late``, ``sram_256x32_late``); the partition is unchanged.
+     - partition equivalence (``make equiv``)
+   * - The area estimate of the three added read ports was low, and software's read port was not named.
+     - minor
+     - Software reads the displacement table through port 1's read port in a cycle without a port 1 request. The top grew from 22,228 to 26,619 cells in synthesis.
+     - ``apb_irq``; ``runs/unit_area.rst``
