@@ -1173,6 +1173,8 @@ module tsn_tb;
       held_grants();
       gap_lengths();
       open_list_latency();
+      sustained_debits();
+      table_write_sweep();
     endtask
 
     // Stored frames from three inputs queue up at port 0, whose gate 0 is open for 1000 ns of every
@@ -1968,6 +1970,422 @@ module tsn_tb;
         tbl_filter[index_of[9]] = filter;
         for (int n = 0; n < 4; n++) void'(send_express(0, stream_frame(keys[9], 99 + n), cyc + 40 + 30 * n, 0));
         wait_delivered(5000);
+      end
+      for (int s = 0; s < 4; s++) short_then_metered(s, keys[20 + s], index_of[20 + s]);
+    endtask
+
+    // Stream lookup: initialisation, short frames, debit timing and table writes
+
+    // Keys with one stream per index under h0, all with the same upper data word
+    function automatic void keys_by_index(ref logic [63:0] keys[256]);
+      bit [255:0] found = '0;
+      int count = 0;
+      while (count < 256) begin
+        logic [47:0] da = {8'h02, 8'h6D, 15'h2B1A, 17'($urandom)};
+        logic [63:0] key = make_key(da, 12'(random_range(1, 4094)), 3'($urandom));
+        int index = int'(key_hash(key, 0));
+        if (!found[index]) begin
+          found[index] = 1'b1;
+          keys[index] = key;
+          count++;
+        end
+      end
+    endfunction
+
+    // Only the low data word changes from entry to entry, and not at all when every entry is the same
+    task automatic fill_table(int table_id, logic [31:0] high, logic [31:0] low[256], bit same);
+      reg_write(TABLE_DATA_HI, high);
+      if (same) reg_write(TABLE_DATA_LO, low[0]);
+      for (int i = 0; i < 256; i++) begin
+        if (!same) reg_write(TABLE_DATA_LO, low[i]);
+        reg_write(TABLE_CMD, 32'(table_id) | 32'h100 | (32'(i) << 16));
+      end
+    endtask
+
+    // Warm core reset with the three tables full. Every port sends 64-byte frames at the minimum gap
+    // from the release on, each aimed at an entry that holds a stream until the initialisation
+    // clears it, and every one of them must be a miss.
+    task automatic init_lookups();
+      logic [63:0] keys[256], entry;
+      logic [63:0] stale_filter = filter_entry(4'b1111, 1'b0, 1'b1, 0, 256, 16'hFFFF);
+      logic [31:0] id_low[256], filter_low[256], meter_low[256], value, unused;
+      logic [31:0] lookups, misses, filter_drops;
+      expect_frame frames[$];
+      longint starts[$];
+      int sent[4] = '{0, 0, 0, 0}, early[4] = '{0, 0, 0, 0}, delivered[4] = '{0, 0, 0, 0};
+      longint release_cycle, issue, done, asked, answered;
+      int reads = 0, busy_reads = 0, dirty = 0, first_dirty = -1;
+      longint last_busy = -1, first_clear = -1;
+      bit error, aborted;
+      int cycles;
+      watchdog_cycles = cyc + 200000;
+
+      // Tables full of streams that forward to every port, so a stale hit reaches two ports off the
+      // miss route
+      keys_by_index(keys);
+      for (int i = 0; i < 256; i++) begin
+        id_low[i] = keys[i][31:0];
+        filter_low[i] = stale_filter[31:0];
+        meter_low[i] = 32'h00010000;
+      end
+      for (int g = 0; g < 128; g++)
+        if (tbl_displacement[g] != 0) begin
+          table_write(3, g, 64'd0);
+          tbl_displacement[g] = '0;
+        end
+      fill_table(0, {1'b1, keys[0][62:32]}, id_low, 1'b0);
+      fill_table(1, stale_filter[63:32], filter_low, 1'b1);
+      fill_table(2, 32'd0, meter_low, 1'b1);
+      for (int i = 0; i < 256; i++) begin
+        tbl_identification[i] = {1'b1, keys[i][62:0]};
+        tbl_filter[i] = stale_filter;
+      end
+
+      // Entries hit before the reset
+      set_default_mask(16'h1842);
+      for (int p = 0; p < 4; p++) void'(send_express(p, stream_frame(keys[200 + p], 60), cyc + 40 + 3 * p, 0));
+      wait_delivered(3000, 40);
+      table_read(0, 201, entry);
+      if (entry != {1'b1, keys[201][62:0]}) fail($sformatf("identification entry 201 reads %016x before the reset", entry));
+
+      // Reset for 40 cycles; frames are placed from the cycle after the release on. A frame that
+      // starts within the reset synchronizer's three cycles may still be ignored.
+      @(negedge clk);
+      rst_n = 1'b0;
+      release_cycle = cyc + 40;
+      reset_mirror();
+      cfg_default_mask = 16'h1842;
+      for (int p = 0; p < 4; p++) begin
+        longint position = (release_cycle + 1 + p) * 8;
+        for (int m = 0; position / 8 <= release_cycle + 301; m++, position += 84) begin
+          int index = p + 4 * ((m % 2 == 0) ? 63 - m / 2 : m / 2);
+          bytes_t data = stream_frame(keys[index], 60);
+          expect_frame e = expect_for(p, data, 1'b1, 1'b0);
+          e.optional = e.dest;
+          e.dest = '0;
+          void'(express_to_driver(p, data, e, position / 8, int'(position % 8)));
+          frames.push_back(e);
+          starts.push_back(position / 8);
+          sent[p]++;
+          if (position / 8 <= release_cycle + 3) early[p]++;
+        end
+      end
+      while (cyc != release_cycle) @(negedge clk);
+      rst_n = 1'b1;
+
+      // DEFAULT_MASK is cleared by the reset and written as soon as the bus takes it. Frames looked up
+      // before the write are dropped, those starting after it go to the miss route.
+      do begin
+        issue = cyc;
+        apb_access(1'b1, DEFAULT_MASK, 32'h1842, unused, error, cycles, aborted);
+        done = cyc;
+      end while ((error || aborted) && cyc < release_cycle + 300);
+      if (error || aborted) fail("DEFAULT_MASK write refused 300 cycles after the core reset");
+      foreach (frames[i]) begin
+        if (starts[i] + 20 < issue) begin
+          if (frames[i].arrived != 0)
+            fail($sformatf("frame %0d from port %0d forwarded before DEFAULT_MASK was written", frames[i].uid, frames[i].source));
+          frames[i].optional = '0;
+        end else if (starts[i] > done) begin
+          frames[i].dest = frames[i].optional;
+          frames[i].optional = '0;
+        end
+      end
+      note($sformatf("core reset released at %0d, DEFAULT_MASK written between %0d and %0d", release_cycle, issue, done));
+
+      // STATUS bit 0 is set while the initialisation runs and clear from 256 cycles after the release;
+      // four cycles are allowed for the reset synchronizer and the status register.
+      do begin
+        asked = cyc;
+        reg_read(STATUS, value);
+        answered = cyc;
+        reads++;
+        if (value[0]) begin
+          busy_reads++;
+          last_busy = asked;
+        end else if (first_clear < 0) begin
+          first_clear = answered;
+        end
+        if (value[0] && asked >= release_cycle + 260)
+          fail($sformatf("STATUS bit 0 still set in a read issued %0d cycles after the core reset", asked - release_cycle));
+        if (!value[0] && answered < release_cycle + 250)
+          fail($sformatf("STATUS bit 0 clear in a read done %0d cycles after the core reset", answered - release_cycle));
+      end while ((value[0] || asked < release_cycle + 280) && cyc < release_cycle + 3000);
+      if (busy_reads == 0) fail("STATUS bit 0 never read set after the core reset");
+      note($sformatf("STATUS: %0d reads, bit 0 set in one issued %0d cycles after the release, clear in one done after %0d",
+                     reads, last_busy - release_cycle, first_clear - release_cycle));
+
+      wait_delivered(5000, 60);
+      foreach (frames[i]) if (frames[i].arrived != 0) delivered[frames[i].source]++;
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, lookups);
+        read_top_counter(MISSES, p, misses);
+        read_top_counter(FILTER_DROPS, p, filter_drops);
+        note($sformatf("port %0d during the initialisation: %0d frames sent, %0d looked up, %0d misses, %0d delivered",
+                       p, sent[p], lookups, misses, delivered[p]));
+        if (lookups > sent[p] || lookups < sent[p] - early[p])
+          fail($sformatf("LOOKUPS_%0d is %0d after the core reset, expected %0d to %0d", p, lookups, sent[p] - early[p], sent[p]));
+        if (misses != lookups)
+          fail($sformatf("MISSES_%0d is %0d of %0d lookups made during the initialisation", p, misses, lookups));
+        if (filter_drops != lookups - delivered[p])
+          fail($sformatf("FILTER_DROPS_%0d is %0d, expected %0d", p, filter_drops, lookups - delivered[p]));
+      end
+
+      // All 768 entries cleared. One data word is read of each, the one that no entry had at 0
+      // before the reset (the identification entry's valid bit and key, the filter's mask, the TAT).
+      for (int t = 0; t < 3; t++)
+        for (int i = 0; i < 256; i++) begin
+          reg_write(TABLE_CMD, 32'(t) | (32'(i) << 16));
+          reg_read((t == 0) ? TABLE_DATA_HI : TABLE_DATA_LO, value);
+          if (value != 0) begin
+            dirty++;
+            if (first_dirty < 0) first_dirty = 256 * t + i;
+          end
+        end
+      if (dirty > 0)
+        fail($sformatf("%0d table entries not cleared after the core reset, the first table %0d index %0d",
+                       dirty, first_dirty / 256, first_dirty % 256));
+    endtask
+
+    // Ports p != s send one frame each in the same cycle as port s, whose lookup comes last because
+    // port s was granted just before. Port s sends a 12-byte frame, then after the minimum gap a
+    // frame of a metered stream in the other class. The interface does not say whether a frame that
+    // ends before its tag word is looked up, so that lookup may be missing, but if it is made it is a
+    // miss under the port's empty default mask.
+    task automatic short_then_metered(int s, logic [63:0] key, int index);
+      logic [63:0] filter = filter_entry(4'b0001 << ((s + 1) % 4), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+      logic [31:0] preset = 32'((cyc - reset_release_cycle + 30000) * 16);
+      logic [31:0] lookups[4], misses[4], filter_drops[4], meter_drops[4];
+      logic [15:0] mask = '0;
+      logic [63:0] entry;
+      int key_class = int'(cfg_pcp_map[s][3 * key[2:0] +: 3]);
+      logic [2:0] default_pcp = (key_class == 0) ? 3'd7 : 3'd0;
+      bytes_t short_data, metered_data;
+      expect_frame metered;
+      longint start;
+
+      for (int p = 0; p < 4; p++) if (p != s) mask[4 * p + (p + 1) % 4] = 1'b1;
+      set_default_mask(mask);
+      set_default_tag(s, default_pcp, 12'd77);
+      if (int'(cfg_pcp_map[s][3 * default_pcp +: 3]) == key_class) fail("bench: the short and the metered frame share a class");
+      table_write(1, index, filter);
+      tbl_filter[index] = filter;
+      table_write(2, index, 64'(preset));
+
+      // A lone lookup of port s puts the round robin's pointer behind it
+      void'(send_express(s, simple_frame(60, unicast(s, 700)), cyc + 40, 0));
+      wait_delivered(2000, 40);
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, lookups[p]);
+        read_top_counter(MISSES, p, misses[p]);
+        read_top_counter(FILTER_DROPS, p, filter_drops[p]);
+        read_top_counter(METER_DROPS, p, meter_drops[p]);
+      end
+
+      start = cyc + 40;
+      for (int p = 0; p < 4; p++)
+        if (p != s) void'(send_express(p, simple_frame(60 + 8 * p, unicast(p, 710), 1'b1, 3'd0, 12'd10), start, 4));
+      short_data = simple_frame(14, unicast(s, 720));
+      void'(short_data.pop_back());
+      void'(short_data.pop_back());
+      void'(express_to_driver(s, short_data, expect_for(s, short_data, 1'b1, 1'b1), start, 4));
+      metered_data = stream_frame(key, 60 + 4 * s);
+      metered = send_express(s, metered_data, start + 5, 0);
+      if (metered.dest != (4'b0001 << ((s + 1) % 4))) fail("bench: the metered frame is not a hit");
+      wait_delivered(3000, 60);
+
+      for (int p = 0; p < 4; p++) begin
+        logic [31:0] l, m, f, d;
+        read_top_counter(LOOKUPS, p, l);
+        read_top_counter(MISSES, p, m);
+        read_top_counter(FILTER_DROPS, p, f);
+        read_top_counter(METER_DROPS, p, d);
+        l -= lookups[p];
+        m -= misses[p];
+        f -= filter_drops[p];
+        d -= meter_drops[p];
+        if (p != s) begin
+          if (l != 1 || m != 1) fail($sformatf("short frame round %0d: LOOKUPS_%0d up by %0d and MISSES_%0d by %0d, expected 1 and 1", s, p, l, p, m));
+        end else begin
+          note($sformatf("short frame round %0d: LOOKUPS_%0d up by %0d, MISSES_%0d by %0d", s, p, l, p, m));
+          if (l - m != 1 || m > 1)
+            fail($sformatf("short frame round %0d: LOOKUPS_%0d up by %0d and MISSES_%0d by %0d, expected one hit and at most one miss", s, p, l, p, m));
+          if (f != m) fail($sformatf("short frame round %0d: FILTER_DROPS_%0d up by %0d, expected %0d", s, p, f, m));
+          if (d != 0) fail($sformatf("short frame round %0d: METER_DROPS_%0d up by %0d", s, p, d));
+        end
+      end
+      table_read(2, index, entry);
+      if (entry[31:0] != preset + 32'(metered_data.size()))
+        fail($sformatf("short frame round %0d: meter %0d holds %0d, expected %0d plus %0d bytes", s, index, entry[31:0], preset, metered_data.size()));
+      set_default_tag(s, 3'd0, 12'd0);
+    endtask
+
+    // Sustained debits: four ports send 64-byte frames at the minimum gap, every frame metered. Most
+    // belong to streams whose TAT lies far ahead, so they conform and each debit adds exactly its
+    // length. A probe stream's first frame conforms and debits 2400 units; its second frame starts 16
+    // or more cycles after the first one's Terminate, on any port, and must find the debit and be
+    // dropped, because a tolerance of 0 leaves it over 100 cycles short.
+    task automatic sustained_debits();
+      int slots = 96, probes = 24, phase[4] = '{0, 20, 36, 52};
+      logic [63:0] keys[$], filters[$], entry;
+      int index_of[$];
+      logic [31:0] preset = 32'((cyc - reset_release_cycle + 30000) * 16);
+      logic [31:0] lookups[4], misses[4], meter_drops[4], value;
+      longint base, last_first[$], debit[8];
+      int waiting[$], drops[4] = '{0, 0, 0, 0}, sent[4] = '{0, 0, 0, 0}, gaps[int];
+      longint waiting_end[$];
+      watchdog_cycles = cyc + 100000;
+
+      for (int i = 0; i < 8 + probes; i++) begin
+        keys.push_back(make_key({8'h02, 8'h4D, 32'($urandom)}, 12'(random_range(1, 4094)), 3'($urandom)));
+        if (i < 8) filters.push_back(filter_entry(4'b0001 << ((i / 2 + 1) % 4), 1'b0, 1'b1, 0, 256, 16'hFFFF));
+        else filters.push_back(filter_entry(4'b0001 << ((i % 4 + 1) % 4), 1'b0, 1'b1, 0, 256 * 40, 0));
+      end
+      install_streams(keys, filters, index_of);
+      for (int i = 0; i < 8 + probes; i++) table_write(2, index_of[i], (i < 8) ? 64'(preset) : 64'd0);
+      for (int i = 0; i < probes; i++) last_first.push_back(-100000);
+      for (int i = 0; i < 8; i++) debit[i] = 0;
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, lookups[p]);
+        read_top_counter(MISSES, p, misses[p]);
+        read_top_counter(METER_DROPS, p, meter_drops[p]);
+      end
+
+      // Port p's slot n starts at byte 84 n + phase p, so slots come in time order. These phases
+      // let a probe find a slot exactly 16 cycles after the Terminate, as well as 17 and 18.
+      base = cyc + 60;
+      for (int n = 0; n < slots; n++)
+        for (int p = 0; p < 4; p++) begin
+          longint position = base * 8 + 84 * n + phase[p];
+          longint start = position / 8;
+          int stream = -1;
+          bytes_t data;
+          expect_frame e;
+          if (waiting.size() > 0 && start - waiting_end[0] >= 16) begin
+            int gap = int'(start - waiting_end[0]);
+            stream = waiting.pop_front();
+            void'(waiting_end.pop_front());
+            if (gap > 40) fail("bench: a probe waited too long for a slot");
+            gaps[gap] = gaps.exists(gap) ? gaps[gap] + 1 : 1;
+            data = stream_frame(keys[stream], 60);
+            e = expect_for(p, data, 1'b1, 1'b0);
+            e.dest = '0;
+            drops[p]++;
+          end else begin
+            if (n % 6 == 3)
+              for (int k = p; k < probes; k += 4)
+                if (start - last_first[k] >= 220) begin
+                  stream = 8 + k;
+                  last_first[k] = start;
+                  waiting.push_back(stream);
+                  waiting_end.push_back((position + 72) / 8);
+                  break;
+                end
+            if (stream < 0) begin
+              stream = 2 * p + n % 2;
+              debit[stream] += 60;
+            end
+            data = stream_frame(keys[stream], 60);
+            e = expect_for(p, data, 1'b1, 1'b0);
+          end
+          void'(express_to_driver(p, data, e, start, int'(position % 8)));
+          sent[p]++;
+        end
+      wait_delivered(20000, 100);
+
+      foreach (gaps[g]) note($sformatf("sustained debits: %0d probes started %0d cycles after the Terminate", gaps[g], g));
+      for (int p = 0; p < 4; p++) begin
+        read_top_counter(LOOKUPS, p, value);
+        if (value - lookups[p] != sent[p]) fail($sformatf("sustained debits: LOOKUPS_%0d up by %0d, expected %0d", p, value - lookups[p], sent[p]));
+        read_top_counter(MISSES, p, value);
+        if (value != misses[p]) fail($sformatf("sustained debits: MISSES_%0d up by %0d", p, value - misses[p]));
+        read_top_counter(METER_DROPS, p, value);
+        if (value - meter_drops[p] != drops[p])
+          fail($sformatf("sustained debits: METER_DROPS_%0d up by %0d, expected %0d", p, value - meter_drops[p], drops[p]));
+      end
+      for (int i = 0; i < 8; i++) begin
+        table_read(2, index_of[i], entry);
+        if (longint'(entry[31:0]) != longint'(preset) + debit[i])
+          fail($sformatf("sustained debits: meter %0d holds %0d, expected %0d plus %0d bytes", index_of[i], entry[31:0], preset, debit[i]));
+      end
+    endtask
+
+    // Meter entries are 32 bits, so only the low data word is read
+    task automatic entry_read(int table_id, int index, output logic [63:0] entry);
+      logic [31:0] low;
+      if (table_id != 2) begin
+        table_read(table_id, index, entry);
+      end else begin
+        reg_write(TABLE_CMD, 32'd2 | (32'(index) << 16));
+        reg_read(TABLE_DATA_LO, low);
+        entry = 64'(low);
+      end
+    endtask
+
+    // A table write followed by a lookup of another entry with no access between. The bus clock does
+    // not let the bench place the write on an exact core cycle, so the frame's start is swept over
+    // 32 cycles across the write, from before the command can reach the core to after it completes.
+    task automatic table_write_sweep();
+      logic [63:0] keys[$], filters[$], entry, value, expected;
+      int index_of[$], looked, written;
+      logic [31:0] preset = 32'((cyc - reset_release_cycle + 30000) * 16);
+      longint debit = 0;
+      watchdog_cycles = cyc + 100000;
+      keys.push_back(make_key({8'h02, 8'h4E, 32'($urandom)}, 12'd300, 3'd1));
+      keys.push_back(make_key({8'h02, 8'h4F, 32'($urandom)}, 12'd301, 3'd1));
+      filters.push_back(filter_entry(4'b0100, 1'b0, 1'b1, 0, 256, 16'hFFFF));
+      filters.push_back(filter_entry(4'b1000, 1'b0, 1'b0, 0, 0, 0));
+      install_streams(keys, filters, index_of);
+      looked = index_of[0];
+      written = index_of[1];
+      table_write(2, looked, 64'(preset));
+      set_default_mask(16'h1842);
+
+      for (int table_id = 0; table_id < 3; table_id++) begin
+        int first_done = 1000, last_done = 0;
+        for (int j = 0; j < 32; j++) begin
+          longint origin;
+          bytes_t data;
+          case (table_id)
+            0: value = {j[0], keys[1][62:0]};
+            1: value = filter_entry((j % 2) ? 4'b1000 : 4'b0010, 1'b0, 1'b0, 0, j, 0);
+            default: value = 64'(32'h00ABC000 + 32'(j));
+          endcase
+          reg_write(TABLE_DATA_LO, value[31:0]);
+          reg_write(TABLE_DATA_HI, value[63:32]);
+          @(posedge apb_clk);
+          origin = cyc;
+          data = stream_frame(keys[0], 60);
+          void'(express_to_driver(0, data, expect_for(0, data, 1'b1, 1'b0), origin + 6 + j, 0));
+          rx_good_sent[0]++;
+          debit += 60;
+          @(posedge apb_clk);
+          reg_write(TABLE_CMD, 32'(table_id) | 32'h100 | (32'(written) << 16));
+          if (int'(cyc - origin) < first_done) first_done = int'(cyc - origin);
+          if (int'(cyc - origin) > last_done) last_done = int'(cyc - origin);
+          if (table_id == 0) tbl_identification[written] = value;
+          if (table_id == 1) tbl_filter[written] = value;
+          wait_delivered(2000, 30);
+
+          entry_read(table_id, written, entry);
+          if (entry != value)
+            fail($sformatf("table %0d entry %0d reads %016x after a write of %016x (frame %0d cycles after the sweep origin)",
+                           table_id, written, entry, value, 6 + j));
+        end
+
+        // A stray write into the looked-up entry stays there to the end
+        case (table_id)
+          0: expected = {1'b1, keys[0][62:0]};
+          1: expected = filters[0];
+          default: expected = 64'(preset + 32'(debit));
+        endcase
+        entry_read(table_id, looked, entry);
+        if (entry != expected)
+          fail($sformatf("table %0d entry %0d of the looked-up stream reads %016x after the sweep, expected %016x",
+                         table_id, looked, entry, expected));
+        note($sformatf("table %0d write sweep: command completed %0d to %0d cycles after the origin, frames started 6 to 37 cycles after it",
+                       table_id, first_done, last_done));
+        if (last_done >= 6 + 31) fail("bench: the write sweep ends before the command completes");
       end
     endtask
 
@@ -3377,6 +3795,7 @@ module tsn_tb;
         if (value != 2048 && !(value == new_value && !error))
           fail($sformatf("core reset %0d ns into a write left %0d (PSLVERR %0d)", 4 * step, value, error));
       end
+      init_lookups();
     endtask
 
     // Random mix from a seed
