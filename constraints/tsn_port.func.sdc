@@ -30,10 +30,11 @@ set outside [at_mean_arrival clk]
 # pin and the 10 um wire up to our south edge
 set_input_delay {*}$outside -max 4.21 [get_ports {pcs_rxd* pcs_rxc*}]
 
-# The top launches the PCS words from its own mean arrival, which at the fast corner can lie up to
-# 0.1 ns ahead of our clock pin plus our mean, so we pad our receive inputs for that here, beside our
-# own pins. Without it the top placed three or more hold buffers on each of the 576 receive wires.
-set_input_delay {*}$outside -min -0.15 [get_ports {pcs_rxd* pcs_rxc*}]
+# The top launches the PCS words from its mean arrival with a hold budget of 0, and the buf_4 under each
+# die pin (0.043 ns at least, fast corner, early derate) drives under 40 um of wire to our pin. Flat
+# timing at the fast corner brought them to port 3's pins 0.023 ns before its mean register arrival, the
+# earliest of the four partitions, so they arrive at least 0.020 ns after our mean, and 0.0 keeps that.
+set_input_delay {*}$outside -min 0.0 [get_ports {pcs_rxd* pcs_rxc*}]
 set_output_delay {*}$outside -max 4.21 [get_ports {pcs_txd* pcs_txc*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pcs_txd* pcs_txc*}]
 
