@@ -396,10 +396,65 @@ def check_top(checker, partition_def):
     # Pins: PCS under their partition, APB and test on the north edge, clk at its centre
     for port, box in enumerate(boxes):
         checker.pins_in_span(f"pins pcs{port}", checker.pins_matching(rf"pcs{port}_"), "south", box[0], box[2])
+    south_band(checker, [name for name, _ in ports], die[1] + settings["partition_bottom"])
     checker.pins_in_span("pins apb", checker.pins_matching(r"apb_", r"irq", r"rst_n"), "north", die[0], die[2])
     checker.pins_in_span("pins test", checker.pins_matching(r"scan_", r"test_mode"), "north", die[0], die[2])
     checker.clock_at_centre(die[0] + width / 2)
     checker.scan_ports()
+
+
+def south_band(checker, partitions, band_top):
+    """Rows under the partitions, and every PCS port's buffer, with any cells that repair put behind it,
+    in them under the port's own pin."""
+    design, settings = checker.design, checker.settings
+    die = design.die
+    boxes = [box_of(design.components[name], checker.sizes) for name in partitions]
+    rows = [r for r in design.rows if r[1] + 3.78 <= band_top + 0.01]
+    wanted = int(settings["band_rows"])
+    across = boxes and all(r[0] <= min(b[0] for b in boxes) and r[2] >= max(b[2] for b in boxes) for r in rows)
+    checker.rule("band_rows", len(rows) == wanted and across,
+                 f"{len(rows)} rows under the partitions, wanted {wanted} running under all of them")
+
+    net_of, loads, nets_of = {}, defaultdict(list), defaultdict(list)
+    for net, pins in design.nets.items():
+        for component, pin in pins:
+            net_of[(component, pin)] = net
+            loads[net].append((component, pin))
+            nets_of[component].append(net)
+    reach = settings["pcs_buffer_reach"]
+    unbuffered, astray, behind = [], [], 0
+    for name in checker.pins_matching(r"pcs\d_"):
+        _, pin_x, _ = design.pins[name]
+        net = net_of.get(("PIN", name))
+        if net is None or pin_x is None or any(c in partitions for c, _ in loads[net]):
+            unbuffered.append(name)
+            continue
+        # Cells from the pin to the partition, the port's own buffer first
+        path, todo, seen = [], [net], {net}
+        while todo:
+            current = todo.pop(0)
+            for component, _ in loads[current]:
+                if component in path or not design.components.get(component, ("",))[0].startswith("sg13g2_"):
+                    continue
+                path.append(component)
+                for other in nets_of[component]:
+                    if other not in seen:
+                        seen.add(other)
+                        todo.append(other)
+        if not path:
+            unbuffered.append(name)
+            continue
+        behind += len(path) - 1
+        for component in path:
+            box = box_of(design.components[component], checker.sizes)
+            centre = (box[0] + box[2]) / 2
+            if box[1] < die[1] or box[3] > band_top + 0.01 or abs(centre - pin_x) > reach:
+                astray.append(f"{component} ({centre:.1f}, {box[1]:.1f}) for {name} at x = {pin_x:.1f}")
+    checker.rule("pcs_buffers", not unbuffered,
+                 f"{len(unbuffered)} PCS pins without a buffer, such as {unbuffered[:3]}")
+    checker.rule("pcs_band", not astray,
+                 f"{len(astray)} cells of PCS ports outside the band or over {reach} um from their pin, such as {astray[:2]}")
+    print(f"{checker.level} band: {len(rows)} rows, {behind} cells behind the PCS port buffers")
 
 
 def width_height(sizes, master):
@@ -407,10 +462,10 @@ def width_height(sizes, master):
     return width * height
 
 
-def run(level, def_path, partition_def=None, settings=None):
+def run(level, def_path, partition_def=None, settings=None, sizes=None):
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM64}.lef",
             KIT / f"sg13g2_sram/lef/{SRAM32}.lef", ROOT / "build/tsn_port/tsn_port.lef"]
-    checker = Checker(level, Def(def_path), settings or read_settings(level), read_lef_sizes(lefs))
+    checker = Checker(level, Def(def_path), settings or read_settings(level), {**read_lef_sizes(lefs), **(sizes or {})})
     if level == "tsn_port":
         check_partition(checker)
     else:
@@ -449,13 +504,17 @@ def self_test():
         header = case.read_text().splitlines()[0]
         match = re.match(r"#\s*level\s+(\S+)\s+expect\s+(.*)", header)
         level, expected = match.group(1), match.group(2).split()
-        # A case keeps the outline it was drawn for: '# set NAME VALUE' lines override setup.tcl
-        settings = read_settings(level)
+        # A case keeps the outline it was drawn for: '# set NAME VALUE' lines override setup.tcl, and
+        # '# size MASTER WIDTH HEIGHT' lines stand in for a block's LEF
+        settings, sizes = read_settings(level), {}
         for line in case.read_text().splitlines()[1:]:
             override = re.match(r"#\s*set\s+(\S+)\s+(\S+)", line)
             if override:
                 settings[override.group(1)] = float(override.group(2))
-        checker = run(level, case, settings=settings)
+            size = re.match(r"#\s*size\s+(\S+)\s+(\S+)\s+(\S+)", line)
+            if size:
+                sizes[size.group(1)] = (float(size.group(2)), float(size.group(3)))
+        checker = run(level, case, settings=settings, sizes=sizes)
         failed = {f.split(":")[0] for f in checker.failures}
         if expected == ["pass"]:
             ok = not failed

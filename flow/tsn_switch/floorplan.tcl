@@ -39,19 +39,17 @@ flow_place_macro [flow_find_insts RM_IHPSG13_1P_256x64_c2_bm_bist *u_psfp*u_filt
 flow_place_macro [flow_find_insts RM_IHPSG13_1P_256x32_c2_bm_bist *u_psfp*u_meter_ram*] \
   [expr {$sid_x - $sram_spacing - $sram32_width}] $sram_y R0
 
-# Keep-outs: no rows under a macro or within its halo, nor in the channels between partitions
+# Keep-outs: no rows under a macro or within its halo, nor in the channels between partitions. The
+# band's rows pass under the partitions across the whole core.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
-
-# One row along the south edge, ending 0.5 um under the partitions. The hold buffers of the PCS inputs
-# stand there, by their pins; with the strip as their only room, each PCS input ran up over its
-# partition and back, and the top's global route overflowed by 27,197 tracks under the strip.
-set south_row_sites [expr {int(($core_right - $core_left) / 0.48)}]
-odb::dbRow_create [ord::get_db_block] south_row [[lindex [[ord::get_db_block] getRows] 0] getSite] \
-  [expr {round($core_left * 1000)}] [expr {round(($partition_bottom - 0.5 - 3.78) * 1000)}] R0 HORIZONTAL \
-  $south_row_sites 480
 flow_drop_narrow_rows 40.0
+set band_found 0
+foreach row [[ord::get_db_block] getRows] {
+  if {[[$row getBBox] yMax] <= $partition_bottom * 1000} { incr band_found }
+}
+if {$band_found != $band_rows} { error "floorplan: $band_found rows under the partitions, $band_rows expected" }
 
-# PCS pins straight below the partitions' own pins, so that each is a 10 um wire
+# PCS pins straight below the partitions' own pins, with their buffers in the band between
 foreach port {0 1 2 3} {
   foreach iterm [[lindex [flow_find_insts tsn_port u_port$port] 0] getITerms] {
     set net [$iterm getNet]

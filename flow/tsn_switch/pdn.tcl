@@ -16,9 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 8.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 70.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# South band: a TopMetal2 pair of its own over the rows, which the TopMetal1 straps under the partitions
+# join to both rails. Without it the band's rails reached the grid only in the channels, 1,143 um apart.
+# The strip's straps start above the band.
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -spacing 10.0 -offset 6.0 -number_of_straps 1
 
 # Partitions: their TopMetal1 supply pins join the TopMetal2 straps
 define_pdn_grid -name partitions -macro -cells tsn_port -grid_over_boundary

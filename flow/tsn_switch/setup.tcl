@@ -1,15 +1,24 @@
 # tsn_switch settings
 
-# Outline: the four partitions as columns along the south edge and the top's strip along the north
-# edge. The die is as wide as the partitions with their channels and side margins, and 3:2 (runs/outline.rst).
+# Outline: the four partitions as columns above a band of rows along the south edge, and the top's
+# strip along the north edge. The die is as wide as the partitions with their channels and side margins
+# (runs/outline.rst), and 32 um taller than 3:2 for the band.
 set die_width 4594.0
-set die_height 3066.0
+set die_height 3098.0
 set core_margin 5.0
 set ::flow_top_layer TopMetal2
 
+# South band: eight rows under the partitions for the PCS port buffers, each under its own pin, and
+# their hold buffers. Up to seven PCS pins fall within a buf_4's width, so a buffer may stand in any row.
+# The partitions start 4.2 um above the band's last row, which leaves the router ten Metal3 tracks to
+# reach their pins. A cell on a PCS wire may stand 15 um to either side of its pin, since repair upsizes
+# transmit buffers to sg13g2_buf_8 and legalizing those moved some 14 um.
+set band_rows 8
+set partition_bottom 42.0
+set pcs_buffer_reach 15.0
+
 # Partitions
 set partition_channel 20.0
-set partition_bottom 10.0
 
 # SRAMs in a row under the north edge, with the pin gap at the centre between the lookup tables
 set sram64_width 784.48
