@@ -64,6 +64,7 @@
       "rtl/tsn_switch.sv",
       "model/tsn_model_pkg.sv",
       "tb/tsn_tb_pkg.sv",
+      "tb/tsn_port_tb.sv",
       "tb/tsn_tb.sv"
     ],
     "inc": [],

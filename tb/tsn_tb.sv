@@ -80,6 +80,10 @@ module tsn_tb;
     .scan_out    (scan_out)
   );
 
+  // A stand-alone partition, driven at its own ports in the egress_stress run for the cases that the
+  // top's allocator never produces (tsn_port_tb.sv)
+  tsn_port_tb u_port_cases ();
+
   // Register map
 
   localparam logic [15:0] ID = 16'h0000;
@@ -3869,7 +3873,12 @@ module tsn_tb;
       "latency": runs.run_latency();
       "preemption": runs.run_preemption();
       "errors": runs.run_errors();
-      "egress_stress": runs.run_egress_stress();
+      "egress_stress": begin
+        u_port_cases.embedded_start = 1'b1;
+        runs.run_egress_stress();
+        wait (u_port_cases.finished);
+        if (u_port_cases.errors != 0) fail($sformatf("stand-alone partition: %0d errors", u_port_cases.errors));
+      end
       "psfp": runs.run_psfp();
       "cqf_gates": runs.run_cqf_gates();
       "overload": runs.run_overload();

@@ -1,0 +1,572 @@
+`timescale 1ns / 1ps
+
+// Partition-level testbench of tsn_port: crossbar lanes in, PCS transmit out
+// As the top it runs one case per +test=NAME. Placed inside the top's testbench it waits for
+// embedded_start, runs every case, and leaves its error count for that bench when finished is set.
+module tsn_port_tb;
+  import tsn_pkg::*;
+  import tsn_model_pkg::*;
+
+  // Clock and reset
+
+  real period_ns = 6.4;
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  bit clock_on = 1'b0;
+
+  // The clock stops with the cases, so an idle copy costs the top's runs nothing
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.4;
+    forever begin
+      wait (clock_on);
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Device under test
+
+  logic [63:0]  pcs_rxd = {8{XGMII_IDLE}};
+  logic [7:0]   pcs_rxc = 8'hFF;
+  wire  [63:0]  pcs_txd;
+  wire  [7:0]   pcs_txc;
+  logic [191:0] xbo_data = '0;
+  logic [23:0]  xbo_ctrl = '0;
+  wire  [7:0]   xbo_credit;
+  logic [79:0]  ptp_time = '0;
+  logic [31:0]  ptp_cycles = '0;
+  logic         cfg_req = 1'b0;
+  logic         cfg_write = 1'b0;
+  logic [9:0]   cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  wire          cfg_ack;
+  wire          cfg_err;
+  wire  [31:0]  cfg_rdata;
+  wire  [63:0]  xbi_data;
+  wire  [7:0]   xbi_ctrl;
+  wire          xbi_qreq;
+  wire  [3:0]   xbi_qreq_dest;
+  wire  [2:0]   xbi_qreq_class;
+  wire          xbi_qreq_express;
+  wire          sid_req_valid;
+  wire  [62:0]  sid_req_key;
+  wire  [6:0]   sid_req_group;
+  wire  [31:0]  sid_req_hash;
+  wire  [2:0]   sid_req_class;
+  wire          sid_req_express;
+  wire          sid_req_queued;
+  wire          sid_req_open;
+  wire          sid_end_valid;
+  wire  [7:0]   sid_end_stream;
+  wire  [10:0]  sid_end_length;
+  wire          sid_end_debit;
+  wire  [3:0]   evt_irq;
+
+  tsn_port dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          ('0),
+    .scan_out         (),
+    .pcs_rxd          (pcs_rxd),
+    .pcs_rxc          (pcs_rxc),
+    .pcs_txd          (pcs_txd),
+    .pcs_txc          (pcs_txc),
+    .xbi_data         (xbi_data),
+    .xbi_ctrl         (xbi_ctrl),
+    .xbi_qreq         (xbi_qreq),
+    .xbi_qreq_dest    (xbi_qreq_dest),
+    .xbi_qreq_class   (xbi_qreq_class),
+    .xbi_qreq_express (xbi_qreq_express),
+    .xbi_qgrant       (1'b0),
+    .xbo_data         (xbo_data),
+    .xbo_ctrl         (xbo_ctrl),
+    .xbo_credit       (xbo_credit),
+    .sid_req_valid    (sid_req_valid),
+    .sid_req_key      (sid_req_key),
+    .sid_req_group    (sid_req_group),
+    .sid_req_hash     (sid_req_hash),
+    .sid_req_class    (sid_req_class),
+    .sid_req_express  (sid_req_express),
+    .sid_req_queued   (sid_req_queued),
+    .sid_req_open     (sid_req_open),
+    .sid_rsp_valid    (1'b0),
+    .sid_rsp_action   (ACTION_DROP),
+    .sid_rsp_dest     (4'd0),
+    .sid_rsp_stream   (8'd0),
+    .sid_rsp_hit      (1'b0),
+    .sid_rsp_metered  (1'b0),
+    .sid_rsp_max_sdu  (11'd0),
+    .sid_end_valid    (sid_end_valid),
+    .sid_end_stream   (sid_end_stream),
+    .sid_end_length   (sid_end_length),
+    .sid_end_debit    (sid_end_debit),
+    .ptp_time         (ptp_time),
+    .ptp_cycles       (ptp_cycles),
+    .cfg_req          (cfg_req),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_err          (cfg_err),
+    .cfg_rdata        (cfg_rdata),
+    .evt_irq          (evt_irq)
+  );
+
+  // Port register offsets (interface.rst), sent as word addresses
+  localparam logic [11:0] MAX_SDU_0   = 12'h020;
+  localparam logic [11:0] GATE_CTRL   = 12'h080;
+  localparam logic [11:0] GATE_STATUS = 12'h084;
+  localparam logic [11:0] GATE_CYCLE  = 12'h090;
+  localparam logic [11:0] GATE_LENGTH = 12'h094;
+  localparam logic [11:0] GATE_ADDR   = 12'h098;
+  localparam logic [11:0] GATE_DATA   = 12'h09C;
+
+  // Reporting
+
+  int errors = 0;
+  string test_name = "";
+  bit standalone = 1'b0;
+  bit embedded_start = 1'b0;
+  bit finished = 1'b0;
+  longint cyc = 0;
+  longint watchdog_end = 0;
+
+  function automatic void finish_bench();
+    finished = 1'b1;
+    clock_on = 1'b0;
+    if (!standalone) return;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cyc, message);
+    if (errors >= 25) finish_bench();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cyc, message);
+  endfunction
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+    if (clock_on && !finished && cyc > watchdog_end) begin
+      fail($sformatf("watchdog: partition case %s did not finish by cycle %0d", test_name, watchdog_end));
+      finish_bench();
+    end
+  end
+
+  // Time base, 6.4 ns a cycle with a 24-bit fraction, and the cycle count
+  logic [47:0] time_sec = '0;
+  logic [55:0] time_ns = '0;
+
+  always @(negedge clk) begin
+    time_ns = time_ns + 56'h0666_6666;
+    if (time_ns[55:24] >= 32'd1_000_000_000) begin
+      time_ns[55:24] = time_ns[55:24] - 32'd1_000_000_000;
+      time_sec = time_sec + 48'd1;
+    end
+    ptp_time <= {time_sec, time_ns[55:24]};
+    ptp_cycles <= ptp_cycles + 32'd1;
+  end
+
+  // Crossbar lane drivers
+  // Each lane plays its plan of bus words, one a cycle, and idles where the plan is empty. A
+  // descriptor records the cycle in which it is on xbo_*, and a last word the cycle of the frame's end.
+
+  localparam int PLAN_CYCLES = 65536;
+
+  logic [71:0] plan_word [3][PLAN_CYCLES];
+  int          plan_owner [3][PLAN_CYCLES];
+  longint      lane_tail [3] = '{0, 0, 0};
+  longint      desc_cycle [int];
+  longint      last_cycle [int];
+
+  initial
+    for (int lane = 0; lane < 3; lane++)
+      for (int slot = 0; slot < PLAN_CYCLES; slot++) plan_word[lane][slot] = 72'd0;
+
+  always @(negedge clk) begin
+    logic [71:0] word;
+    int slot;
+    slot = int'(cyc % PLAN_CYCLES);
+    for (int lane = 0; lane < 3; lane++) begin
+      word = plan_word[lane][slot];
+      xbo_ctrl[8*lane +: 8] <= word[71:64];
+      xbo_data[64*lane +: 64] <= word[63:0];
+      if (word[64 + CTRL_FIRST]) desc_cycle[plan_owner[lane][slot]] = cyc;
+      if (word[64 + CTRL_LAST]) last_cycle[plan_owner[lane][slot]] = cyc;
+      plan_word[lane][slot] = 72'd0;
+    end
+  end
+
+  function automatic logic [71:0] descriptor(int class_id, bit express, bit queued);
+    logic [7:0] control = '0;
+    logic [63:0] data = '0;
+    data[DESC_CYCLES_LSB +: 32] = ptp_cycles;
+    data[DESC_CLASS_LSB +: 3] = 3'(class_id);
+    data[DESC_QUEUED] = queued;
+    control[CTRL_VALID] = 1'b1;
+    control[CTRL_EXPRESS] = express;
+    control[CTRL_FIRST] = 1'b1;
+    return {control, data};
+  endfunction
+
+  // Data words of a frame, the last with its byte count
+  function automatic void frame_words(bytes_t data, bit express, ref logic [71:0] words[$]);
+    for (int start = 0; start < data.size(); start += 8) begin
+      logic [7:0] control = '0;
+      logic [63:0] value = '0;
+      int count = (data.size() - start < 8) ? data.size() - start : 8;
+      for (int i = 0; i < count; i++) value[8*i +: 8] = data[start + i];
+      control[CTRL_VALID] = 1'b1;
+      control[CTRL_EXPRESS] = express;
+      if (start + 8 >= data.size()) begin
+        control[CTRL_LAST] = 1'b1;
+        control[CTRL_BYTES +: 3] = 3'(count - 1);
+      end
+      words.push_back({control, value});
+    end
+  endfunction
+
+  // Words are planned from the next cycle on, behind what the lane already has
+  function automatic void queue_word(int lane, logic [71:0] word, int owner);
+    if (lane_tail[lane] <= cyc) lane_tail[lane] = cyc + 1;
+    plan_word[lane][int'(lane_tail[lane] % PLAN_CYCLES)] = word;
+    plan_owner[lane][int'(lane_tail[lane] % PLAN_CYCLES)] = owner;
+    lane_tail[lane]++;
+  endfunction
+
+  function automatic void queue_from(int lane, longint start);
+    if (lane_tail[lane] < start) lane_tail[lane] = start;
+  endfunction
+
+  // Frames sent and expected at the transmit port
+
+  bytes_t sent_data [int];
+  int     sent_class [int];
+  bit     expected [int];
+  bit     may_error [int];
+  bit     may_pass [int];
+  longint arrived_at [int];
+  int unsigned next_uid = 1;
+
+  function automatic int new_frame(int length, int class_id, bit expect_it);
+    int uid = int'(next_uid++);
+    sent_data[uid] = build_frame({8'h02, 8'h10, 24'd0, 8'(uid)}, 32'(uid), 1'b0, 12'd0, 3'd0,
+                                 16'h88B5, length, 32'h5eed);
+    sent_class[uid] = class_id;
+    expected[uid] = expect_it;
+    may_error[uid] = !expect_it;
+    may_pass[uid] = 1'b0;
+    return uid;
+  endfunction
+
+  function automatic void send_whole(int lane, int uid, bit express, bit queued = 1'b0);
+    logic [71:0] words[$];
+    frame_words(sent_data[uid], express, words);
+    queue_word(lane, descriptor(sent_class[uid], express, queued), uid);
+    foreach (words[i]) queue_word(lane, words[i], uid);
+  endfunction
+
+  // Transmit monitor
+  // Collects each packet from Start to Terminate. An express packet carries six preamble bytes and
+  // SMD-E, then the data and the FCS, least significant byte first.
+
+  bit     in_packet = 1'b0;
+  bytes_t packet;
+  bit     packet_bad = 1'b0;
+  longint packet_start = 0;
+  longint gate_open_cycle = 0;
+  int     packets_seen = 0;
+
+  function automatic void packet_done();
+    bytes_t data;
+    logic [31:0] fcs;
+    int uid;
+    packets_seen++;
+    if (packet.size() < 7 + 64) begin
+      fail($sformatf("packet of %0d bytes after Start", packet.size()));
+      return;
+    end
+    for (int i = 0; i < 6; i++)
+      if (packet[i] != PREAMBLE) packet_bad = 1'b1;
+    if (packet[6] != SMD_E) fail($sformatf("packet starts with delimiter %02x, expected SMD-E", packet[6]));
+    for (int i = 7; i < packet.size() - 4; i++) data.push_back(packet[i]);
+    fcs = {packet[packet.size() - 1], packet[packet.size() - 2], packet[packet.size() - 3], packet[packet.size() - 4]};
+    uid = int'(frame_uid(data));
+    if (packet_bad || fcs != fcs_of(data)) begin
+      // An errored frame may show up with a bad FCS, but never one the bench expects whole
+      if (sent_data.exists(uid) && may_error[uid]) note($sformatf("frame %0d sent with a bad FCS", uid));
+      else fail($sformatf("packet with a bad FCS or framing at cycle %0d (number %0d)", packet_start, uid));
+      return;
+    end
+    if (!sent_data.exists(uid) || !(expected[uid] || may_pass[uid])) begin
+      fail($sformatf("frame %0d at cycle %0d was not expected with a good FCS", uid, packet_start));
+    end else if (arrived_at.exists(uid)) begin
+      fail($sformatf("frame %0d sent twice", uid));
+    end else if (data != sent_data[uid]) begin
+      fail($sformatf("frame %0d arrived changed", uid));
+    end else begin
+      arrived_at[uid] = packet_start;
+      note($sformatf("frame %0d of class %0d, %0d bytes, Start at cycle %0d", uid, sent_class[uid], data.size(), packet_start));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic control;
+    logic [7:0] value;
+    if (rst_n) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        control = pcs_txc[lane];
+        value = pcs_txd[8*lane +: 8];
+        if (control && value == XGMII_START) begin
+          if (in_packet) fail("Start inside a packet");
+          if (lane != 0 && lane != 4) fail($sformatf("Start in lane %0d", lane));
+          in_packet = 1'b1;
+          packet_bad = 1'b0;
+          packet.delete();
+          packet_start = cyc;
+        end else if (in_packet && control && value == XGMII_TERMINATE) begin
+          in_packet = 1'b0;
+          packet_done();
+        end else if (in_packet && control) begin
+          packet_bad = 1'b1;
+        end else if (in_packet) begin
+          packet.push_back(value);
+        end else if (!control) begin
+          fail($sformatf("data byte %02x outside a packet in lane %0d", value, lane));
+        end
+      end
+    end
+  end
+
+  // Register access: a one-cycle request, answered by cfg_ack
+
+  task automatic cfg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int wait_count = 0;
+    @(negedge clk);
+    cfg_req <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= offset[11:2];
+    cfg_wdata <= wdata;
+    @(negedge clk);
+    cfg_req <= 1'b0;
+    while (!cfg_ack) begin
+      @(negedge clk);
+      if (++wait_count > 40) begin
+        fail($sformatf("no cfg_ack for offset %03x", offset));
+        break;
+      end
+    end
+    rdata = cfg_rdata;
+    error = cfg_err;
+  endtask
+
+  task automatic reg_write(logic [11:0] offset, logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    cfg_access(1'b1, offset, value, unused, error);
+    if (error) fail($sformatf("write of %08x to %03x failed", value, offset));
+  endtask
+
+  task automatic reg_read(logic [11:0] offset, output logic [31:0] value);
+    bit error;
+    cfg_access(1'b0, offset, 32'd0, value, error);
+    if (error) fail($sformatf("read of %03x failed", offset));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_lanes_empty();
+    while (cyc < lane_tail[0] || cyc < lane_tail[1] || cyc < lane_tail[2]) @(negedge clk);
+  endtask
+
+  // Every expected frame must arrive, then the port must stay quiet
+  task automatic wait_arrivals(int limit);
+    int missing;
+    longint deadline = cyc + limit;
+    do begin
+      missing = 0;
+      foreach (expected[uid]) if (expected[uid] && !arrived_at.exists(uid)) missing++;
+      @(negedge clk);
+    end while (missing != 0 && cyc < deadline);
+    foreach (expected[uid])
+      if (expected[uid] && !arrived_at.exists(uid)) fail($sformatf("frame %0d never arrived", uid));
+    wait_cycles(300);
+    if (in_packet) fail("a packet is still open at the end");
+  endtask
+
+  task automatic start_up();
+    #1 rst_n = 1'b0;
+    in_packet = 1'b0;
+    wait_cycles(40);
+    rst_n = 1'b1;
+    // Lists and tables are initialised in 256 cycles after the release
+    wait_cycles(300);
+  endtask
+
+  // Stored frame and express frame on one lane, one cycle apart
+  // The first descriptor is a frame received as preemptable, so it is stored. The next cycle brings
+  // an express frame on the same lane, which interrupts it before its first data word. An express
+  // frame of another class is bypassed to the transmitter, with its Start on pcs_txd three cycles
+  // after its descriptor is on xbo_* (cycles 11 to 14 of the cut-through budget). One of the same
+  // class must not pass the stored frame that is not yet linked, so it is stored too and cannot
+  // start before its own last word has arrived.
+  task automatic lane_hold_case(int lane, int stored_class, int express_class, bit queued);
+    logic [71:0] stored_words[$];
+    logic [71:0] express_words[$];
+    int stored = new_frame(120, stored_class, 1'b1);
+    int quick = new_frame(64, express_class, 1'b1);
+    frame_words(sent_data[stored], 1'b0, stored_words);
+    frame_words(sent_data[quick], 1'b1, express_words);
+    queue_word(lane, descriptor(stored_class, 1'b0, queued), stored);
+    queue_word(lane, descriptor(express_class, 1'b1, 1'b0), quick);
+    foreach (express_words[i]) queue_word(lane, express_words[i], quick);
+    foreach (stored_words[i]) queue_word(lane, stored_words[i], stored);
+    wait_lanes_empty();
+    wait_arrivals(2000);
+    if (!arrived_at.exists(quick)) return;
+    note($sformatf("lane %0d: express frame %0d of class %0d beside stored frame %0d of class %0d, descriptor at cycle %0d, last word at %0d, Start at %0d",
+                   lane, quick, express_class, stored, stored_class, desc_cycle[quick], last_cycle[quick], arrived_at[quick]));
+    if (express_class != stored_class) begin
+      if (arrived_at[quick] > desc_cycle[quick] + 3)
+        fail($sformatf("express frame %0d of class %0d on lane %0d started %0d cycles after its descriptor, beside a stored frame of class %0d; the bypass allows 3",
+                       quick, express_class, lane, arrived_at[quick] - desc_cycle[quick], stored_class));
+    end else begin
+      if (arrived_at[quick] <= last_cycle[quick])
+        fail($sformatf("express frame %0d of class %0d on lane %0d started at cycle %0d, before its last word (cycle %0d), ahead of a stored frame of its class on the lane",
+                       quick, express_class, lane, arrived_at[quick], last_cycle[quick]));
+    end
+  endtask
+
+  task automatic run_lane_hold();
+    int lone;
+    watchdog_end = cyc + 8000;
+
+    // Reference: a lone express frame is bypassed
+    lone = new_frame(64, 0, 1'b1);
+    send_whole(1, lone, 1'b1);
+    wait_lanes_empty();
+    wait_arrivals(1000);
+    if (arrived_at.exists(lone) && arrived_at[lone] > desc_cycle[lone] + 3)
+      fail($sformatf("lone express frame started %0d cycles after its descriptor", arrived_at[lone] - desc_cycle[lone]));
+
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_hold_case(lane, 1, 0, 1'b0);
+      lane_hold_case(lane, 0, 1, 1'b1);
+      lane_hold_case(lane, 0, 0, 1'b0);
+      lane_hold_case(lane, 1, 1, 1'b1);
+    end
+  endtask
+
+  // Express frame while every page of the buffer is taken
+  // Both gates are closed while four frames of 1536 bytes, 13 pages each, are stored. A fifth takes
+  // the last pages and then finds none, so it is cut off. An express frame arrives in that time, and
+  // the closed gate keeps it from the bypass. No frame that could not be stored whole may leave with
+  // a good FCS, the four stored frames leave once the gates open, and the buffer then works as before.
+  task automatic run_page_full();
+    logic [31:0] value;
+    longint start;
+    int held[4];
+    int cut_off;
+    int no_room;
+    int probe[2];
+    int packets_before;
+    watchdog_end = cyc + 8000;
+
+    reg_write(MAX_SDU_0, 32'd1536);
+    reg_write(MAX_SDU_0 + 12'h004, 32'd1536);
+
+    // Every gate closed over one 2 us entry
+    reg_write(GATE_ADDR, 32'd0);
+    reg_write(GATE_DATA, {8'h00, 24'd2000});
+    reg_write(GATE_LENGTH, 32'd1);
+    reg_write(GATE_CYCLE, 32'd2000);
+    reg_write(GATE_CTRL, 32'd3);
+    for (int polls = 0; polls < 400; polls++) begin
+      reg_read(GATE_CTRL, value);
+      if (!value[1]) break;
+    end
+    if (value[1]) fail("gate list change does not finish");
+    reg_read(GATE_STATUS, value);
+    if (value[15:8] != 8'h00) fail($sformatf("GATE_STATUS reads gates %02x, expected 00", value[15:8]));
+
+    for (int k = 0; k < 4; k++) held[k] = new_frame(1536, k % 2, 1'b1);
+    cut_off = new_frame(1536, 1, 1'b0);
+    no_room = new_frame(64, 0, 1'b0);
+    may_pass[no_room] = 1'b1;
+
+    // One descriptor a cycle reaches the egress, so the lanes start a cycle apart. The fifth frame
+    // holds the last free page from about its 150th word until it is cut off near its 176th.
+    packets_before = packets_seen;
+    start = cyc + 10;
+    queue_from(0, start);
+    send_whole(0, held[0], 1'b0);
+    send_whole(0, held[2], 1'b0);
+    queue_from(1, start + 1);
+    send_whole(1, held[1], 1'b0);
+    queue_from(1, start + 400);
+    send_whole(1, cut_off, 1'b0);
+    queue_from(2, start + 2);
+    send_whole(2, held[3], 1'b0);
+    queue_from(2, start + 400 + 162);
+    send_whole(2, no_room, 1'b1);
+    wait_lanes_empty();
+    wait_cycles(200);
+    if (packets_seen != packets_before)
+      fail($sformatf("%0d packets left under the closed gates", packets_seen - packets_before));
+
+    gate_open_cycle = cyc;
+    reg_write(GATE_CTRL, 32'd0);
+    wait_arrivals(4000);
+    probe[0] = new_frame(64, 0, 1'b1);
+    probe[1] = new_frame(200, 1, 1'b1);
+    send_whole(0, probe[0], 1'b1);
+    queue_from(1, cyc + 20);
+    send_whole(1, probe[1], 1'b0);
+    wait_lanes_empty();
+    wait_arrivals(2000);
+    foreach (held[k])
+      if (arrived_at.exists(held[k]) && arrived_at[held[k]] < gate_open_cycle)
+        fail($sformatf("frame %0d started before its gate opened", held[k]));
+  endtask
+
+  task automatic run_case(string name);
+    test_name = name;
+    note($sformatf("partition case %s, clk period %0.3f ns", name, period_ns));
+    watchdog_end = cyc + 1000;
+    start_up();
+    case (name)
+      "lane_hold": run_lane_hold();
+      "page_full": run_page_full();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    string requested = "";
+    void'($value$plusargs("test=%s", requested));
+    standalone = requested == "lane_hold" || requested == "page_full";
+    if (!standalone) wait (embedded_start);
+    clock_on = 1'b1;
+    if (standalone) begin
+      run_case(requested);
+    end else begin
+      run_case("lane_hold");
+      run_case("page_full");
+    end
+    finish_bench();
+  end
+
+endmodule
