@@ -407,6 +407,32 @@ module tsn_port_tb;
     if (in_packet) fail("a packet is still open at the end");
   endtask
 
+  // A new gate list made operational, and for a list of one entry its states in GATE_STATUS
+  task automatic change_gates(logic [31:0] entries[$], int cycle_ns);
+    logic [31:0] value;
+    reg_write(GATE_ADDR, 32'd0);
+    foreach (entries[j]) reg_write(GATE_DATA, entries[j]);
+    reg_write(GATE_LENGTH, 32'(entries.size()));
+    reg_write(GATE_CYCLE, 32'(cycle_ns));
+    reg_write(GATE_CTRL, 32'd3);
+    for (int polls = 0; polls < 400; polls++) begin
+      reg_read(GATE_CTRL, value);
+      if (!value[1]) break;
+    end
+    if (value[1]) fail("gate list change does not finish");
+    // List writes fail while the new list is copied into the administrative half
+    for (int polls = 0; polls < 400; polls++) begin
+      reg_read(GATE_STATUS, value);
+      if (!value[0]) break;
+    end
+    if (value[0]) fail("gate list copy does not finish");
+    if (entries.size() == 1) begin
+      reg_read(GATE_STATUS, value);
+      if (value[15:8] != entries[0][31:24])
+        fail($sformatf("GATE_STATUS reads gates %02x, expected %02x", value[15:8], entries[0][31:24]));
+    end
+  endtask
+
   task automatic start_up();
     #1 rst_n = 1'b0;
     in_packet = 1'b0;
@@ -476,7 +502,6 @@ module tsn_port_tb;
   // the closed gate keeps it from the bypass. No frame that could not be stored whole may leave with
   // a good FCS, the four stored frames leave once the gates open, and the buffer then works as before.
   task automatic run_page_full();
-    logic [31:0] value;
     longint start;
     int held[4];
     int cut_off;
@@ -489,18 +514,7 @@ module tsn_port_tb;
     reg_write(MAX_SDU_0 + 12'h004, 32'd1536);
 
     // Every gate closed over one 2 us entry
-    reg_write(GATE_ADDR, 32'd0);
-    reg_write(GATE_DATA, {8'h00, 24'd2000});
-    reg_write(GATE_LENGTH, 32'd1);
-    reg_write(GATE_CYCLE, 32'd2000);
-    reg_write(GATE_CTRL, 32'd3);
-    for (int polls = 0; polls < 400; polls++) begin
-      reg_read(GATE_CTRL, value);
-      if (!value[1]) break;
-    end
-    if (value[1]) fail("gate list change does not finish");
-    reg_read(GATE_STATUS, value);
-    if (value[15:8] != 8'h00) fail($sformatf("GATE_STATUS reads gates %02x, expected 00", value[15:8]));
+    change_gates('{{8'h00, 24'd2000}}, 2000);
 
     for (int k = 0; k < 4; k++) held[k] = new_frame(1536, k % 2, 1'b1);
     cut_off = new_frame(1536, 1, 1'b0);
@@ -542,6 +556,31 @@ module tsn_port_tb;
         fail($sformatf("frame %0d started before its gate opened", held[k]));
   endtask
 
+  // Second frame of a class queue under a gate window that does not saturate
+  // Two short frames of class 1 are stored behind closed gates. The next list opens both gates for
+  // 900 ns of every 2000 ns, less than the 1248 ns at which the close time saturates, so the guard
+  // band judges each frame by its length. Both fit in one window (99 ns each), so both must leave.
+  task automatic run_gate_queue();
+    int first;
+    int second;
+    int packets_before;
+    watchdog_end = cyc + 8000;
+    change_gates('{{8'h00, 24'd2000}}, 2000);
+
+    packets_before = packets_seen;
+    first = new_frame(100, 1, 1'b1);
+    second = new_frame(100, 1, 1'b1);
+    send_whole(0, first, 1'b0);
+    send_whole(0, second, 1'b0);
+    wait_lanes_empty();
+    wait_cycles(100);
+    if (packets_seen != packets_before)
+      fail($sformatf("%0d packets left under the closed gates", packets_seen - packets_before));
+
+    change_gates('{{8'h03, 24'd900}, {8'h00, 24'd1100}}, 2000);
+    wait_arrivals(3000);
+  endtask
+
   task automatic run_case(string name);
     test_name = name;
     note($sformatf("partition case %s, clk period %0.3f ns", name, period_ns));
@@ -550,6 +589,7 @@ module tsn_port_tb;
     case (name)
       "lane_hold": run_lane_hold();
       "page_full": run_page_full();
+      "gate_queue": run_gate_queue();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -557,7 +597,7 @@ module tsn_port_tb;
   initial begin
     string requested = "";
     void'($value$plusargs("test=%s", requested));
-    standalone = requested == "lane_hold" || requested == "page_full";
+    standalone = requested == "lane_hold" || requested == "page_full" || requested == "gate_queue";
     if (!standalone) wait (embedded_start);
     clock_on = 1'b1;
     if (standalone) begin
@@ -565,6 +605,7 @@ module tsn_port_tb;
     end else begin
       run_case("lane_hold");
       run_case("page_full");
+      run_case("gate_queue");
     end
     finish_bench();
   end
