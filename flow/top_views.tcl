@@ -22,6 +22,7 @@ if {[flow_env FLOW_VIEW timing] eq "abstract"} {
   write_spef $::flow_dir/top_views.$corner.spef
   read_spef $::flow_dir/top_views.$corner.spef
 
+  flow_hook views
   write_timing_model -library_name ${::flow_block}_$corner $::flow_dir/$::flow_block.$corner.lib
   puts "views: $corner timing view from the routed layout"
 }

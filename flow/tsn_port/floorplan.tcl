@@ -67,9 +67,12 @@ foreach {pattern from to} {pcs_rx* 0.04 0.46 pcs_tx* 0.54 0.96} {
 flow_pin_region top [edge_share $channel_left] [edge_share [expr {$channel_left + 0.25 * $west}]] {xbi_*}
 flow_pin_region top [edge_share [expr {$channel_left + 0.25 * $west}]] [edge_share [expr {$channel_left + 0.75 * $west}]] {sid_*}
 flow_pin_region top [edge_share [expr {$channel_left + 0.75 * $west}]] [edge_share [expr {$channel_middle - 2.0}]] {cfg_* evt_*}
-flow_pin_region top [edge_share [expr {$channel_middle + 2.0}]] [edge_share [expr {$channel_middle + 20.0}]] {rst_n scan_* test_mode}
-flow_pin_region top [edge_share [expr {$channel_middle + 20.0}]] [edge_share [expr {$edge_middle - 4.0}]] {ptp_*}
-flow_pin_region top [edge_share [expr {$edge_middle + 4.0}]] [edge_share $channel_right] {xbo_*}
+flow_pin_region top [edge_share [expr {$channel_middle + 2.0}]] [edge_share [expr {$channel_middle + 4.0}]] {rst_n}
+flow_pin_region top [edge_share [expr {$channel_middle + 4.0}]] [edge_share [expr {$edge_middle - 4.0}]] {ptp_*}
+flow_pin_region top [edge_share [expr {$edge_middle + 4.0}]] [edge_share [expr {$channel_right - 22.0}]] {xbo_*}
+# The 26 scan and test pins stand at the east end of the channel. Beside the time pins they packed
+# those at 0.96 um, and the top's router left ten spacing faults at them.
+flow_pin_region top [edge_share [expr {$channel_right - 20.0}]] [edge_share $channel_right] {scan_* test_mode}
 place_pin -pin_name clk -layer Metal2 -location [list $edge_middle $die_height] -force_to_die_boundary
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 -min_distance 0.96
 

@@ -23,6 +23,7 @@ if {$stage eq "route"} {
 } else {
   estimate_parasitics -placement
 }
+flow_hook views
 write_timing_model -library_name tsn_port_$corner $::flow_dir/tsn_port.$corner.lib
 # The abstract closes every layer inside the block and keeps the real shapes within 5 um of its edge.
 # Closed up to the edge, it made the top's router reach the PCS pins by detours over the partitions,
