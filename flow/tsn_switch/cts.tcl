@@ -28,6 +28,24 @@ estimate_parasitics -placement
 report_clock_latency -digits 3 > $::flow_dir/cts.latency.txt
 clock_report_sram_lead $::flow_dir/cts.sram_lead.txt
 
+# The lookup's port registers are clocked later than the tree. Their request crosses the strip from the
+# far partition and the displacement read in one cycle (0.23 ns short after the tree at the slow corner),
+# while the round robin behind them into the SRAMs' early edge had 1.07 ns to spare. Two buffers ahead of
+# their leaves move about 0.3 ns from the second cycle to the first.
+foreach round {1 2} {
+  set leaves {}
+  foreach pin [get_pins u_psfp.u_lookup.held*/CLK] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name lookup_clock_delay \
+      -net_name lookup_clock_delay
+  }
+  puts "cts: lookup port registers delayed on [dict size $leaves] leaves"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The partition output buffers are released now, so that the repair below can size them and buffer
 # behind them. Kept, they drove five nets past the slew limit once setup repair had moved their loads.
 # The short wires from the partitions into them are kept instead, since setup repair otherwise took 464
@@ -43,33 +61,15 @@ unset_dont_touch $partition_outputs
 
 # Slews, loads and long wires again, since the tree's buffers moved cells: at the top a NOR4 was left
 # driving 0.18 pF across the strip (12 ns), and setup repair gave up on a miss of that size. Then setup,
-# the PCS transmit delays, and hold with buffers alone.
+# and hold with buffers alone.
 estimate_parasitics -placement
 if {![flow_hook repair]} { repair_design }
 detailed_placement
 repair_timing -setup
-
-# A delay cell ahead of every PCS transmit port buffer. The flow reads hold at these ports about 0.14 ns
-# better than sign-off does, where 144 of them missed by up to 0.13 ns at the fast corner. They had
-# 0.65 ns of setup slack at the slow corner, which sg13g2_dlygate4sd3_1 overran by 0.25 ns, so the
-# smallest delay cell is used. The cells are kept, because the repair at global route swapped every one
-# of them for a plain buffer.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^pcs\d_tx} [$bterm getName]]} continue
-  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  insert_buffer -net [[[$port_buffer findITerm A] getNet] getName] -buffer_cell sg13g2_dlygate4sd1_1 \
-    -buffer_name pcs_transmit_delay
-}
-set pcs_delays {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match pcs_transmit_delay* [$inst getName]]} { lappend pcs_delays [$inst getName] }
-}
-if {[llength $pcs_delays] != 288} { error "cts: [llength $pcs_delays] PCS transmit delays, 288 expected" }
-set_dont_touch $pcs_delays
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells behind the PCS port buffers (the transmit delays and any hold buffers) go under their pins in the
-# band, where the legalizer finds them room. Left to it, hold buffers were piled at the partitions' west
+# Hold buffers behind the PCS port buffers go under their pins in the band, where the legalizer finds
+# them room. Left to it, hold buffers were piled at the partitions' west
 # corners.
 set band_top [expr {round($partition_bottom * 1000) - 4000}]
 set pcs_hold 0

@@ -4,7 +4,7 @@
 # strip along the north edge. The die is as wide as the partitions with their channels and side margins
 # (runs/outline.rst), and 32 um taller than 3:2 for the band.
 set die_width 4594.0
-set die_height 3098.0
+set die_height 3158.0
 set core_margin 5.0
 set ::flow_top_layer TopMetal2
 
@@ -29,7 +29,7 @@ set pin_gap 120.0
 set sram_spacing 40.0
 
 # Placement target for the strip
-set place_density 0.70
+set place_density 0.62
 
 # Hold margin kept in hand at the tree. The timer already holds back what switching neighbours take,
 # so 0.05 was paid twice: it put 1,020 hold buffers on 311 ends, most of them on the PCS wires.
@@ -44,6 +44,7 @@ set max_wire_length 800
 # by 207,062 tracks, with 0.05 by 127,617, on the same placement.
 set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0 TopMetal2 0.0}
 
-# Global overflow up to which detailed routing still runs: a few tracks over capacity are the detailed
-# router's to resolve, and its own violations then decide
-set route_overflow_limit 50
+# Global overflow up to which detailed routing still runs. Over the capacity held back above, the strip
+# above port 2 left 534 edges one track over, each with free tracks still, and the detailed router closed
+# that route in four minutes; its own violations decide.
+set route_overflow_limit 1000
