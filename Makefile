@@ -267,11 +267,14 @@ bench-%:
 ci: bench route early check own equiv
 
 # The whole sign-off of each level, the partition first since the top's check of its levels reads that
-# run, then the project's own checks. Both levels run even when the first fails.
-signoff: gds views own
+# run, then the kit-update ECO of both levels against the same limits, after the project's own checks.
+# Every run goes ahead when an earlier one fails.
+signoff: gds views own eco
 	status=0; \
 	signoff run signoff/tsn_port.toml || status=1; \
 	signoff run signoff/tsn_switch.toml || status=1; \
+	signoff run signoff/tsn_port_eco.toml || status=1; \
+	signoff run signoff/tsn_switch_eco.toml || status=1; \
 	exit $$status
 
 versions:
