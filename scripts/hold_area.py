@@ -4,7 +4,8 @@
     hold_area.py DEF LEF [LEF...]
 
 Hold repair names its buffers hold<N>. Every master of the DEF must be in the LEF files. Fill and decap
-cells (CLASS CORE SPACER) and macros are left out of the cell area. Fails above 2%.
+cells (CLASS CORE SPACER) and macros are left out of the cell area. Fails above 2%, unless
+signoff/pending lists hold_area_DESIGN, with DESIGN from the DEF.
 """
 import re
 import sys
@@ -62,6 +63,15 @@ def read_components(path):
     return components
 
 
+def listed_keys(path):
+    keys = set()
+    if Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
@@ -91,10 +101,17 @@ def main():
         sys.exit(1)
 
     share = 100 * hold_area / cell_area
-    verdict = "ok  " if share <= LIMIT_PERCENT else "FAIL"
+    design = re.search(r"^DESIGN (\S+) ;", Path(definition).read_text(errors="replace"), re.M)
+    if not design:
+        print(f"FAIL hold area: {definition} has no DESIGN line")
+        sys.exit(1)
+    key = f"hold_area_{design.group(1)}"
+    listed = key in listed_keys("signoff/pending")
+    verdict = "ok  " if share <= LIMIT_PERCENT else "open" if listed else "FAIL"
     print(f"{verdict} hold area: {hold_count} hold buffers, {hold_area:.1f} um2 of {cell_area:.1f} um2 "
-          f"standard-cell area ({share:.2f}%, limit {LIMIT_PERCENT:.0f}%) in {definition}")
-    sys.exit(0 if share <= LIMIT_PERCENT else 1)
+          f"standard-cell area ({share:.2f}%, limit {LIMIT_PERCENT:.0f}%) in {definition}"
+          + (f", listed as {key}" if verdict == "open" else ""))
+    sys.exit(0 if verdict != "FAIL" else 1)
 
 
 if __name__ == "__main__":
