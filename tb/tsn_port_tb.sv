@@ -14,7 +14,7 @@ module tsn_port_tb;
   logic rst_n = 1'b1;
   bit clock_on = 1'b0;
 
-  // The clock stops with the cases, so an idle copy costs the top's runs nothing
+  // The clock stops with the cases, so an idle copy costs the top's other runs nothing
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.4;
     forever begin
@@ -598,6 +598,12 @@ module tsn_port_tb;
     string requested = "";
     void'($value$plusargs("test=%s", requested));
     standalone = requested == "lane_hold" || requested == "page_full" || requested == "gate_queue";
+    // The sign-off takes the partition's activity in the workload run from every instance of it, so
+    // this copy's clock runs there too, with the copy held in reset
+    if (requested == "workload") begin
+      rst_n = 1'b0;
+      clock_on = 1'b1;
+    end
     if (!standalone) wait (embedded_start);
     clock_on = 1'b1;
     if (standalone) begin
