@@ -59,6 +59,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {![llength $partition_outputs]} { error "cts: no partition output buffer found" }
 unset_dont_touch $partition_outputs
 
+# The table SRAMs' input nets end at the macro. The wrappers' registers also start scan chains, whose
+# next flop can stand far off: one data register drove its macro pin and 800 um of scan wire, and the
+# sign-off read 0.69 ns of slew at the pin against the macro's limit of 0.595 ns. The other loads get a
+# buffer of their own.
+set shared_inputs 0
+foreach macro [concat [flow_find_insts RM_IHPSG13_1P_256x64_c2_bm_bist *u_psfp*] \
+  [flow_find_insts RM_IHPSG13_1P_256x32_c2_bm_bist *u_psfp*]] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set others {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $macro} continue
+      lappend others [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+    if {![llength $others]} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $others] -buffer_name sram_input_side \
+      -net_name sram_input_side
+    incr shared_inputs
+  }
+}
+puts "cts: $shared_inputs table SRAM input nets cut back to their macro"
+detailed_placement
+
 # Slews, loads and long wires again, since the tree's buffers moved cells: at the top a NOR4 was left
 # driving 0.18 pF across the strip (12 ns), and setup repair gave up on a miss of that size. Then setup,
 # and hold with buffers alone.
