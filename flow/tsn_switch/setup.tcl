@@ -4,7 +4,7 @@
 # strip along the north edge. The die is as wide as the partitions with their channels and side margins
 # (runs/outline.rst), and 32 um taller than 3:2 for the band.
 set die_width 4594.0
-set die_height 3158.0
+set die_height 3098.0
 set core_margin 5.0
 set ::flow_top_layer TopMetal2
 
