@@ -26,3 +26,11 @@ third-route-H,tsn_port,route,81243,2191966,80,+0.099,0.000,+0.039,0,0,commit c8d
 third-route-H,tsn_switch,route,22221,12306535,88,-0.734,-33.787,-0.007,0,0,commit c8d6a13; one corner a session (both corners loaded: -1.279); area includes the partitions
 third-route-I,tsn_switch,route,22221,-,-,-1.069,-51.951,+0.016,1,0,useful skew taken back; one corner a session (both corners loaded: -1.940); 333 hold buffers
 third-route-J,tsn_switch,route,22221,-,-,-1.161,-65.093,+0.018,0,0,commit 978b0a8; one corner a session (both corners loaded: -2.052); 212 hold buffers
+fourth-route-P1,tsn_port,route,81572,-,-,-0.197,-,+0.047,7,0,commit e63fca2; twelve chains; PCS hold at the pins; one corner a session; sign-off setup +0.047 hold +0.097
+fourth-route-T1,tsn_switch,groute,27059,-,-,-1.874,-910.448,+0.043,532,-,registered lookup; both corners loaded; detailed routing left out
+fourth-route-T2,tsn_switch,groute,27059,-,-,-1.299,-686.259,+0.049,534,10,lookup port registers clocked late; strip 60 um taller; detailed route tried by hand: 10 faults at partition time pins
+fourth-route-P2,tsn_port,route,81572,1669197,-,+0.151,0.000,+0.051,8,0,commit 937bbf4; scan pins moved; views without the aim; sign-off setup +0.247 hold +0.084
+fourth-route-T3,tsn_switch,route,27059,-,-,-0.180,-5.548,+0.053,11,0,PCS transmit delay cells; one corner a session
+fourth-route-T4,tsn_switch,route,27059,-,-,+0.024,0.000,+0.037,12,0,no transmit delay cells; sign-off setup +0.282 hold +0.012; one slew
+fourth-route-T5,tsn_switch,route,27059,-,-,+0.101,0.000,+0.040,60,0,SRAM input nets cut back; sign-off setup +0.313 hold +0.017; two slews
+fourth-route-T6,tsn_switch,route,27059,937061,-,-0.073,-0.088,+0.053,0,0,commit 033861a; die 4594 x 3098; sign-off setup +0.399 hold +0.032; 2836 hold buffers

@@ -142,3 +142,37 @@ run counts them as failed; the levels row is added since, because the partition'
 its stale coverage row. The slews come from the kept partition output buffers of run J: setup repair
 rebuilt the logic that their wires feed after those wires had been buffered. With the final testbench
 (549c3d2) the top's mutant draw catches 26 of 30 and passes; this run drew with the testbench before it.
+
+Partition on the layout of run P2
+---------------------------------
+
+The partition's whole sign-off ran on the layout of run P2 (``runs/fourth_route.rst``), from this
+checkout with the locked folder beside it, on the tree of commit 668f05e
+(``signoff run signoff/tsn_port.toml --record``, 8 cores, 94 minutes, DRC most of them). It failed only
+on power and IR::
+
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+            note: tested through a level above, as tsn_tb.dut.u_port0, ... tsn_tb.u_port_cases.dut
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR ir           0 of 1 items passed
+            error run: the workload's power is not known (period: no clock of the mode func runs in the workload test=workload)
+    FAIL  power        2 of 3 items passed
+            fail period: no clock of the mode func runs in the workload test=workload
+    figures: ... synth_cells=81572 ... setup_slack_ns=0.24717 hold_slack_ns=0.084161
+    SIGNOFF FAIL tsn_port (not signed off): 26 passed; failed: power, ir
+
+Every other check passed as well (design, size, structure, grid, antenna, placement, crossings, macros,
+coverage at 98.6% of lines and 96.9% of branches, exceptions, constrained, clocks, sdc, routing, rtl).
+The mutant draw caught 27 of 30 and 18 of 20 in control logic. The power check takes the partition's
+activity in the workload run from every instance of it, and the testbench's stand-alone partition
+copy, added for the mutants, kept its clock stopped outside ``egress_stress``; IR drop needs that power.
+The copy's clock now runs in the workload run with the copy held in reset (commit c407601), and the
+workload run passes in the simulator. A run of the power and IR checks alone on that commit is recorded
+below when it has finished; the whole sign-off has not been repeated. An earlier whole run on the layout
+of run P1 was stopped during DRC, once run P2 had replaced the layout.

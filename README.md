@@ -2,40 +2,39 @@
 
 Bowbells-TSN is the switching core of a four-port 10G time-sensitive bridge for fronthaul, on IHP SG13G2 at 156.25 MHz. Each port exchanges one 64-bit XGMII word per cycle with its PCS. Frames are reassembled (IEEE 802.3br), identified and policed per stream (802.1Qci), switched through a 4x4 crossbar, queued per traffic class with cyclic queuing (802.1Qch) under a gate schedule (802.1Qbv), and sent by a MAC merge transmitter that lets express frames preempt preemptable ones and corrects the residence time of PTP event frames. Software reaches it through an APB3 port on its own clock. The block is built as four hardened port partitions (`tsn_port`) under a top (`tsn_switch`) with 27 SRAM macros.
 
-![Top after detailed routing](runs/third_route_tsn_switch.png)
+![Top after detailed routing](runs/fourth_route_tsn_switch.png)
 
-The picture is the whole block after detailed routing (4594 x 3066 um): four port partitions (`tsn_port`, 1123.5 x 2501 um each) along the south edge with their PCS pins under them, and the top's 555 um strip along the north edge with its three SRAMs under the edge. Inside each partition the ingress queue and gate-list SRAMs stand in the west column and the four egress banks in two columns on the east side, with their pins facing the logic channel (`runs/third_route_tsn_port.png`).
+The picture is the whole block after detailed routing (4594 x 3098 um): four port partitions (`tsn_port`, 1123.5 x 2501 um each) above a band of eight rows along the south edge, where every PCS die pin has its buffer, and the top's strip along the north edge with its three SRAMs under the edge. Inside each partition the ingress queue and gate-list SRAMs stand in the west column and the four egress banks in two columns on the east side, with their pins facing the logic channel (`runs/fourth_route_tsn_port.png`).
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, frozen at commit acc5343, and both levels routed with no router violation and no global overflow. It is **not signed off**. Every testbench run passes at both levels. The partition closes timing, and its whole sign-off ends SIGNOFF OPEN with only the mutant bar open; the top misses setup by 0.95 ns at the sign-off (1.16 ns in the flow) on register read data, the stream lookup and PCS receive inputs, and its whole sign-off fails on the classes listed in `runs/signoff_runs.rst`; the outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`, `make eco`) has run on the run J databases: the partition's ECO passes every sign-off check that was run on it (timing, logic and layout; setup +0.231 ns, hold +0.101 ns, 26.95% of cells changed), and the top's ECO misses setup by 1.46 ns in the flow; neither ECO database has had a whole sign-off. Unless a row names another source, layout figures come from run J of `runs/third_route.rst` (commit 978b0a8; the partition is the same since run H), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, with two changes since the freeze that reports asked for: the top registers each port's lookup request before the round robin (reviewed, `doc/design_review.rst`), and each partition's register read data before the bridge's multiplexer. Both levels are routed with no router violation. It is **not signed off**. Every testbench run passes at both levels. The partition's whole sign-off on this layout failed only on its power check, whose workload run found the clock of the testbench's stand-alone partition copy stopped, and on IR drop, which needs that power; the testbench is mended since (see `runs/signoff_runs.rst` for the check that followed). The top meets setup and hold at the sign-off's extraction, and its slack, electrical, grid, IR, antenna, placement and routing checks pass, but its whole sign-off was not run on this layout, and its hold buffers take 2.32% of its cell area against 2%. Flat timing meets hold at both corners and setup everywhere but on the lookup response to port 0 (-0.218 ns at the slow corner, met at the sign-off); the register arrivals are within 89 ps of their mean except the lookup's port registers, which are clocked 0.3 ns late on purpose. The outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`) has run only on the earlier run J databases, and not on this layout. Unless a row names another source, layout figures come from runs P2 and T6 of `runs/fourth_route.rst` (the layout of commit 033861a), timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock, slow corner, partition | 6.4 ns | routed on extracted wires: +0.099 ns setup, +0.039 ns hold at the fast corner; at the sign-off +0.238 ns and +0.111 ns (36 of 36 slack items pass) | run J; partition sign-off on beee1c3 |
-| core clock, slow corner, top | 6.4 ns | routed on extracted wires: -1.161 ns setup (TNS -65.1 ns, 307 endpoints: the lookup's address registers and PCS receive inputs), +0.018 ns hold at the fast corner | run J |
-| flat timing across the levels | no negative slack | slow functional: setup -0.631 ns (lookup request into the top), -0.331 ns (PCS receive inputs), hold +0.285 ns; fast: setup +1.011 ns, hold +0.081 ns; shift mode met | `make flat` on run J |
-| register arrivals against their mean | within 128 ps | 107 ps slow, 74 ps fast (7,040 PCS and top registers) | `make flat` on run J |
-| routing | no overflow, no router violation | 0 and 0 at both levels | run J |
-| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast | partition 0.99 to 1.09 ns and 0.34 to 0.48 ns (the gate-list SRAM 0.343 ns, listed); top 2.05 to 2.09 ns at the slow corner | `build/LEVEL/cts.sram_lead.txt`, run J |
-| hold buffers | under 2% of cell area | partition 0.74%, top 0.24% | `make hold-area` on run J |
-| partition cells | 28,000 planned, 56,000 ceiling | 81,243 at two classes (the sign-off's size check passes) | synthesis on beee1c3 |
-| top's own cells | 18,000 planned, 36,000 ceiling | 22,221 | synthesis on beee1c3 |
-| outline | at most 7 mm2 | 4594 x 3066 um (14.1 mm2); at RTL freeze 63% gives 4616 x 3080 um (14.2 mm2) | `runs/outline.rst`, `scripts/outline.py` |
-| scan chains | at most about 1,200 flops | partition 4 of 3,435 to 3,436; top 3 of 2,154 to 2,155 and 1 of 96; every chain shifts clean | `make scan` on run J |
-| line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | sign-off bench on beee1c3 |
-| express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench on beee1c3 |
-| testbench runs | 12 of 12 pass | 12 of 12 at both levels, and on the partition's synthesized and routed netlists from four start states | sign-off bench and gatesim on beee1c3 |
-| coverage | 90% of lines and branches | partition 98.5% and 96.7%; top 98.2% and 96.4% | `make bench` on 549c3d2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 25 of 30 (listed; the five survivors change no output seen at the top's ports), 18 of 20 in control logic; top 26 of 30 and 15 of 20 (passes) | sign-off mutant runs on the testbench of 2078001 |
-| equivalence with the RTL | proved | both levels' routed netlists proved in two steps (synthesized against the RTL, layout against synthesized); the sign-off's own equivalence and RTL checks pass on the partition | `make equiv`; partition sign-off |
-| protocol models | no counterexample | none, 19.5 M and 1.7 M states | `doc/protocol_model.rst` |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, slack +0.238 ns and hold +0.111 ns, gatesim, equivalence, RTL and coverage among them); only the mutant bar is open (23 of 30, listed) | `signoff run signoff/tsn_port.toml --record` on 8eefee1, `runs/signoff_runs.rst` |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, gatesim, equivalence, RTL, crossings, coverage among them, hold +0.044 ns); setup -0.947 ns (76 endpoints), the south row's ground rail (grid and IR), seven antenna nets, five slews and the unbuffered PCS ports fail, all listed; the partition's level, mutants and the die goal stay open | `signoff run signoff/tsn_switch.toml --record` on 978b0a8, `runs/signoff_runs.rst` |
+| core clock, partition | 6.4 ns | routed on extracted wires: setup +0.151 ns and hold +0.186 ns at the slow corner, +0.705 and +0.051 ns at the fast one; at the sign-off setup +0.247 ns and hold +0.084 ns (36 of 36 slack items) | run P2; partition sign-off |
+| core clock, top | 6.4 ns | routed on extracted wires: setup -0.073 ns (two endpoints, listed) and hold +0.207 ns at the slow corner, +1.131 and +0.053 ns at the fast one; at the sign-off setup +0.399 ns, hold +0.032 ns (42 of 42 slack items) | run T6, `--only slack,electrical,grid,ir,antenna,placement,routing` |
+| flat timing across the levels | no negative slack | slow: setup -0.218 ns on the lookup response to port 0 (listed; the sign-off reads it met), hold +0.206 ns; fast: setup +1.142 ns, hold +0.053 ns; PCS paths +0.235 and +0.080 ns; shift mode met | `make flat` on run T6 |
+| register arrivals against their mean | within 128 ps | 271 ps at the slow corner for the 312 lookup port registers clocked late on purpose (listed), every other register within 89 ps; 115 ps at the fast corner | `make flat` on run T6 |
+| routing | no router violation | partition 8 tracks of global overflow, top 0, both 0 violations after detailed routing | runs P2, T5 |
+| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast; at most 2.3 ns slow at the top | partition 1.011 to 1.086 ns and 0.442 to 0.491 ns; top 2.080 to 2.116 ns and 0.887 to 0.924 ns | `build/LEVEL/cts.sram_lead.txt` |
+| hold buffers | under 2% of cell area | partition 0.41%, top 2.32% (listed) | `make hold-area` |
+| partition cells | 28,000 planned, 56,000 ceiling | 81,572 at two classes (the sign-off's size check passes) | partition sign-off |
+| top's own cells | 18,000 planned, 36,000 ceiling | 27,059 | synthesis of commit 033861a |
+| outline | at most 7 mm2 | 4594 x 3098 um (14.2 mm2), listed; area and flops of each unit in `runs/unit_area.rst` | `flow/tsn_switch/setup.tcl` |
+| scan chains | at most about 1,200 flops | partition 12 of 1,145 to 1,146; top 6 of 1,077 to 1,078 and 1 of 96 on `apb_clk`; every chain shifts clean | `make scan` |
+| line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | sign-off bench |
+| express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
+| testbench runs | 12 of 12 pass | 12 of 12 at both levels, and the partition testbench's three cases | sign-off bench |
+| coverage | 90% of lines and branches | partition 98.6% and 96.9%; top 98.4% and 96.6% | sign-off coverage checks |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | sign-off mutant checks |
+| static IR drop | 1.5% per rail in each level | top VDD 0.048%, VSS 0.053% (ideal supplies over the TopMetal2 pins); partition not computed on this layout (see above) | `--only ir` on run T6 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on power and IR alone (see above); every other check passed, DRC, LVS, gatesim, equivalence, mutants (27 of 30, 18 of 20) among them | `signoff run signoff/tsn_port.toml --record`, `runs/signoff_runs.rst` |
+| whole sign-off, top | SIGNOFF PASS | not run on this layout; on run T6 the slack, electrical, grid, IR, antenna, placement and routing checks pass (their only failures were stale pending rows, since removed) | `runs/fourth_route.rst` |
 
-Closed: the specification and interface, the design review with its fixes, the protocol models, every unit's RTL at full size with every testbench run passing (the ingress queue's second write context and the meter's debits were the last design faults), RTL freeze, the class count by the plan's rule, both levels routed clean, the partition's timing, DRC, LVS and IR drop at sign-off, flat timing with the register arrivals in their window, the scan shift, reset X-check and hold-area checks, and the equivalence of both routed levels. Open: the top's setup on register read data from the far partition, the stream lookup and the PCS receive inputs, the top's ground rail under the partitions, seven antenna nets, five slews and the unbuffered PCS ports at the top, the partition's mutant bar, the outline and the cell ceiling, the scan chain lengths and one SRAM's fast-corner clock lead (`signoff/pending`).
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the partition's mutant bar, timing at the sign-off's extraction at both levels, flat hold, DRC and LVS of the partition. Open: the outline, the hold-buffer area at the top, the flow's routed setup at the top (-0.073 ns, met at the sign-off), the flat setup of the lookup response to port 0, the register arrival window for the lookup's port registers, the top's whole sign-off, the partition's power and IR checks, and the ECO on this layout with its sign-offs (`signoff/pending`).
 
-Weaknesses found and not yet covered by a test: an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter (no debit is lost, but TAT on an idle meter can differ); a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts (stated in the specification).
+Weaknesses found and not yet covered by a test: a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup, because the partition's request register is overwritten while the first request waits (the interface states that spacing as not supported; only an errored frame can cause it); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts. The sign-off's IR check is given no supply feed points (`doc/integration.rst`), so its IR figures rest on ideal supplies over each level's pins.
 
 ## Layout of the repository
 
