@@ -172,7 +172,14 @@ coverage at 98.6% of lines and 96.9% of branches, exceptions, constrained, clock
 The mutant draw caught 27 of 30 and 18 of 20 in control logic. The power check takes the partition's
 activity in the workload run from every instance of it, and the testbench's stand-alone partition
 copy, added for the mutants, kept its clock stopped outside ``egress_stress``; IR drop needs that power.
-The copy's clock now runs in the workload run with the copy held in reset (commit c407601), and the
-workload run passes in the simulator. A run of the power and IR checks alone on that commit is recorded
-below when it has finished; the whole sign-off has not been repeated. An earlier whole run on the layout
+The copy's clock now runs in the workload run with the copy held in reset (commit c407601). The power
+and IR checks alone, run on the same layout with that testbench
+(``signoff run signoff/tsn_port.toml --only power,ir``), then passed::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    figures: power_mw=132.46
+
+with 132.5 mW in the workload at the typical corner and static drops of 0.054% on VDD and 0.058% on
+VSS (ideal supplies over the TopMetal1 pins, limit 1.5%). The whole sign-off has not been repeated. An earlier whole run on the layout
 of run P1 was stopped during DRC, once run P2 had replaced the layout.

@@ -8,7 +8,7 @@ The picture is the whole block after detailed routing (4594 x 3098 um): four por
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, with two changes since the freeze that reports asked for: the top registers each port's lookup request before the round robin (reviewed, `doc/design_review.rst`), and each partition's register read data before the bridge's multiplexer. Both levels are routed with no router violation. It is **not signed off**. Every testbench run passes at both levels. The partition's whole sign-off on this layout failed only on its power check, whose workload run found the clock of the testbench's stand-alone partition copy stopped, and on IR drop, which needs that power; the testbench is mended since (see `runs/signoff_runs.rst` for the check that followed). The top meets setup and hold at the sign-off's extraction, and its slack, electrical, grid, IR, antenna, placement and routing checks pass, but its whole sign-off was not run on this layout, and its hold buffers take 2.32% of its cell area against 2%. Flat timing meets hold at both corners and setup everywhere but on the lookup response to port 0 (-0.218 ns at the slow corner, met at the sign-off); the register arrivals are within 89 ps of their mean except the lookup's port registers, which are clocked 0.3 ns late on purpose. The outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`) has run only on the earlier run J databases, and not on this layout. Unless a row names another source, layout figures come from runs P2 and T6 of `runs/fourth_route.rst` (the layout of commit 033861a), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, with two changes since the freeze that reports asked for: the top registers each port's lookup request before the round robin (reviewed, `doc/design_review.rst`), and each partition's register read data before the bridge's multiplexer. Both levels are routed with no router violation. It is **not signed off**. Every testbench run passes at both levels. The partition's whole sign-off on this layout failed only on its power check, whose workload run found the clock of the testbench's stand-alone partition copy stopped, and on IR drop, which needs that power; with the testbench mended both checks pass when run alone on the same layout (VDD 0.054%, VSS 0.058%), and the whole run has not been repeated. The top meets setup and hold at the sign-off's extraction, and its slack, electrical, grid, IR, antenna, placement and routing checks pass, but its whole sign-off was not run on this layout, and its hold buffers take 2.32% of its cell area against 2%. Flat timing meets hold at both corners and setup everywhere but on the lookup response to port 0 (-0.218 ns at the slow corner, met at the sign-off); the register arrivals are within 89 ps of their mean except the lookup's port registers, which are clocked 0.3 ns late on purpose. The outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`) has run only on the earlier run J databases, and not on this layout. Unless a row names another source, layout figures come from runs P2 and T6 of `runs/fourth_route.rst` (the layout of commit 033861a), timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
@@ -28,11 +28,11 @@ This revision holds the whole RTL at two traffic classes, with two changes since
 | testbench runs | 12 of 12 pass | 12 of 12 at both levels, and the partition testbench's three cases | sign-off bench |
 | coverage | 90% of lines and branches | partition 98.6% and 96.9%; top 98.4% and 96.6% | sign-off coverage checks |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | sign-off mutant checks |
-| static IR drop | 1.5% per rail in each level | top VDD 0.048%, VSS 0.053% (ideal supplies over the TopMetal2 pins); partition not computed on this layout (see above) | `--only ir` on run T6 |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on power and IR alone (see above); every other check passed, DRC, LVS, gatesim, equivalence, mutants (27 of 30, 18 of 20) among them | `signoff run signoff/tsn_port.toml --record`, `runs/signoff_runs.rst` |
+| static IR drop | 1.5% per rail in each level | top VDD 0.048%, VSS 0.053%; partition VDD 0.054%, VSS 0.058% (ideal supplies over each level's pins) | `--only ir` on runs T6 and P2 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on power and IR alone (both pass when run alone with the mended testbench); every other check passed, DRC, LVS, gatesim, equivalence, mutants (27 of 30, 18 of 20) among them | `signoff run signoff/tsn_port.toml --record`, `runs/signoff_runs.rst` |
 | whole sign-off, top | SIGNOFF PASS | not run on this layout; on run T6 the slack, electrical, grid, IR, antenna, placement and routing checks pass (their only failures were stale pending rows, since removed) | `runs/fourth_route.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the partition's mutant bar, timing at the sign-off's extraction at both levels, flat hold, DRC and LVS of the partition. Open: the outline, the hold-buffer area at the top, the flow's routed setup at the top (-0.073 ns, met at the sign-off), the flat setup of the lookup response to port 0, the register arrival window for the lookup's port registers, the top's whole sign-off, the partition's power and IR checks, and the ECO on this layout with its sign-offs (`signoff/pending`).
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the partition's mutant bar, timing at the sign-off's extraction at both levels, flat hold, DRC and LVS of the partition. Open: the outline, the hold-buffer area at the top, the flow's routed setup at the top (-0.073 ns, met at the sign-off), the flat setup of the lookup response to port 0, the register arrival window for the lookup's port registers, the top's whole sign-off, a whole partition sign-off with the mended testbench, and the ECO on this layout with its sign-offs (`signoff/pending`).
 
 Weaknesses found and not yet covered by a test: a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup, because the partition's request register is overwritten while the first request waits (the interface states that spacing as not supported; only an errored frame can cause it); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts. The sign-off's IR check is given no supply feed points (`doc/integration.rst`), so its IR figures rest on ideal supplies over each level's pins.
 
