@@ -57,4 +57,4 @@ The tools that the project needs are the four named in `tools/README.rst`, OpenR
 
 The test command is `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, synthesis, placement, clock trees and routing of both levels at full size, the early sign-off on each placed DEF, the floorplan, slack (the last stage timed one corner a session) and routing checks against `signoff/pending`, the project's own checks (`make own`: scan shift through every chain, reset X-check, flat timing and hold-buffer area, each with its bad inputs from `tests/cases/`), and the equivalence of each level's last netlist with the RTL. `.ci/run` installs what it needs and calls it. `make gds` streams each routed level to GDS, and `make signoff` runs the whole sign-off of the partition and then of the top, with the project's own checks. `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 
-`make ci` ran on a clean clone of commit 6cc59de with an empty HOME and passed (exit 0) in 24 minutes, the mutant draws of both levels included; the later commits change only records, text and an unused helper of the flow.
+`make ci` ran on a clean clone of commit d6b2173 with an empty HOME and passed (exit 0) in 31 minutes, the mutant draws of both levels included; the later commits change only records and text. An earlier run on commit 02868e4 ended in the top's mutant check with a bench stopped from outside (exit -15) while the machine was loaded, although that mutant's log shows it caught.
