@@ -41,6 +41,8 @@ STAGE_ENV = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_THREADS=4 \
   FLOW_BLOCK_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS_$(1)))"
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+# Each level's own hooks, in a folder of the level's name
+flow_common = $(FLOW_COMMON) $(wildcard $(PNR_HOOKS)/$(1)/*.tcl)
 
 .PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci signoff versions clean FORCE \
   scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own unit-area
@@ -67,7 +69,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 
 # Floorplan, with the scan flops swapped in
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v FORCE
-	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc \
+	@$(STAMP) $$@ $$< $(call flow_common,$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc \
 	  $(PNR_HOOKS)/floorplan.tcl $(BLOCK_VIEWS_$(1))
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp $(BLOCK_VIEWS_$(1))
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/floorplan.tcl) 2>&1 | tee $(BUILD)/$(1)/floorplan.log
@@ -75,14 +77,14 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 
 # Power grid
 $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/floorplan.odb FORCE
-	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(PNR_HOOKS)/pdn.tcl
+	@$(STAMP) $$@ $$< $(call flow_common,$(1)) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(PNR_HOOKS)/pdn.tcl
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/pdn.tcl) 2>&1 | tee $(BUILD)/$(1)/pdn.log
 pdn-$(1): $(BUILD)/$(1)/pdn.odb
 
 # Global placement, scan chains by location, placed timing
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/pdn.odb FORCE
-	@$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc \
+	@$(STAMP) $$@ $$< $(call flow_common,$(1)) flow/$(1)/setup.tcl flow/$(1)/place.tcl constraints/$(1).func.sdc \
 	  $(PNR_HOOKS)/place.tcl $(PNR_HOOKS)/repair.tcl
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/place.tcl) 2>&1 | tee $(BUILD)/$(1)/place.log
@@ -90,7 +92,7 @@ place-$(1): $(BUILD)/$(1)/place.odb picture-$(1)
 
 # Clock trees, with the SRAMs on their early branch, and repair with propagated clocks
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(BLOCK_FAST_VIEWS_$(1)) FORCE
-	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc \
+	@$$(STAMP) $$@ $$< $(call flow_common,$(1)) flow/$(1)/setup.tcl flow/$(1)/cts.tcl constraints/$(1).func.sdc \
 	  $(PNR_HOOKS)/cts.tcl $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/cts.tcl) 2>&1 | tee $(BUILD)/$(1)/cts.log
@@ -98,7 +100,7 @@ cts-$(1): $(BUILD)/$(1)/cts.odb
 
 # Global and detailed routing; the summary says how far it went
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb $(BLOCK_FAST_VIEWS_$(1)) FORCE
-	@$$(STAMP) $$@ $$< $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
+	@$$(STAMP) $$@ $$< $(call flow_common,$(1)) flow/route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl \
 	  constraints/$(1).func.sdc $(BLOCK_VIEWS_$(1)) $(BLOCK_FAST_VIEWS_$(1))
 $(BUILD)/$(1)/route.result.txt: $(BUILD)/$(1)/route.stamp
 	$(call STAGE_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/$(1)/route.tcl) 2>&1 | tee $(BUILD)/$(1)/route.log

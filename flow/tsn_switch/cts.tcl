@@ -90,7 +90,7 @@ estimate_parasitics -placement
 if {![flow_hook repair]} { repair_design }
 detailed_placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $tree_hold_margin }
 
 # Hold buffers behind the PCS port buffers go under their pins in the band, where the legalizer finds
 # them room. Left to it, hold buffers were piled at the partitions' west

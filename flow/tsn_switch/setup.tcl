@@ -31,9 +31,16 @@ set sram_spacing 40.0
 # Placement target for the strip
 set place_density 0.62
 
-# Hold margin kept in hand at the tree. The timer already holds back what switching neighbours take,
-# so 0.05 was paid twice: it put 1,020 hold buffers on 311 ends, most of them on the PCS wires.
-set hold_margin 0.02
+# Hold margin at the tree, for the ends that miss it. Ends that meet it get no padding: run T6 padded
+# them at the tree and again at routing, for 2,836 hold buffers (2.32% of the cell area), where the
+# routed layout timed one corner a session, with every hold buffer taken out, left three ends 0.01 ns
+# short at the fast corner. Most of that padding sat under the lookup's late port registers. With 0.05
+# the routed top kept 0.046 ns at the fast corner (0.63% of the area), with 0.08 it kept 0.075 ns
+# (1.17%), which leaves room for the sign-off's extraction and for the kit-update ECO.
+set tree_hold_margin 0.08
+
+# Hold margin at routing, just under zero, so that the routing stage mends only ends that miss
+set hold_margin -0.001
 
 # Longest unbuffered wire. A partition's output drove 2 mm of wire to the lookup at the centre
 # unbuffered (5.0 ns from its clock pin), because no limit of slew or load was broken on it.
