@@ -8,6 +8,7 @@ tsn_port,excepted_endpoints,0
 tsn_port,exceptions,3
 tsn_port,hold_slack_ns,0.084161
 tsn_port,period_ns,6.4
+tsn_port,power_mw,132.459
 tsn_port,setup_slack_ns,0.24717
 tsn_port,synth_cells,81572
 tsn_port,timed_endpoints,60258
