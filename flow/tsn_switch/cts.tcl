@@ -90,7 +90,8 @@ estimate_parasitics -placement
 if {![flow_hook repair]} { repair_design }
 detailed_placement
 repair_timing -setup
-if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $tree_hold_margin }
+set hold_repair_margin $tree_hold_margin
+if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $hold_repair_margin }
 
 # Hold buffers behind the PCS port buffers go under their pins in the band, where the legalizer finds
 # them room. Left to it, hold buffers were piled at the partitions' west
