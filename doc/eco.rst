@@ -111,12 +111,46 @@ are now ``buf_2``, and on long wires over the SRAMs, which took most of the adde
 was already short of setup on the lookup and the partition read data, and those long routes lost
 another 0.3 ns; the ECO does not close them.
 
+ECO run 2: the partition of run P2
+----------------------------------
+
+``make eco-tsn_port eco-views`` ran again on the partition that closure signed off (run P2,
+``runs/fifth_route.rst``), with the flow as committed. The top was not taken through the ECO on its
+new layout (run T7b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tsn_port``, run P2
+   * - ``inv_1`` to ``inv_2``, ``buf_1`` to ``buf_2``
+     - 15,416 and 9,643
+   * - buffers added
+     - 1,180
+   * - standard cells changed
+     - 26,239 of 99,630 (26.34%), none moved without a new master
+   * - router violations
+     - 0
+   * - setup, slow corner (frozen, ECO)
+     - +0.151 ns, -0.808 ns (TNS -54.3 ns)
+   * - hold, fast corner (frozen, ECO)
+     - +0.051 ns, +0.046 ns
+
+The ECO does not close setup on this partition. Its worst paths run from the lookup response pins
+into the ingress's length, room and frame-end registers, 18 levels of logic that had +0.42 ns on the
+frozen layout. Their logic delay grew from 3.0 to 4.2 ns, mostly where a swapped ``inv_2`` doubled the
+load on its driver (one ``xnor2_1`` went from 9 to 29 fF and from 0.16 to 0.54 ns). The setup repair
+of the ECO step changed four cells and stopped, because the unchanged cells are locked and because
+with both corners loaded the session read the slow corner 0.5 ns worse than one that holds it alone.
+The trials that followed, and what each gained, are in ``runs/fifth_route.rst``; none was kept.
+
 Sign-off
 --------
 
 ``signoff run signoff/tsn_port_eco.toml --only timing,logic,layout`` on ECO run 1 ended
 SIGNOFF PARTIAL with all 21 checks that ran passing, among them slack (setup +0.231 ns, hold +0.101 ns), electrical, frozen (ports, pins, pin order, outline and clock tree), equivalence with the RTL, routing, grid, antenna and IR drop.
 
-Not run: the decks (DRC and LVS) and the function group on either level, and the top's sign-off.
+Not run: the decks (DRC and LVS) and the function group on either level, and the top's sign-off, on
+ECO run 1; any sign-off of ECO run 2.
 The frozen check of logic is not kept, because the start places cells that the updated Liberty no
 longer holds and their cones read as removed; the equivalence check covers the logic.

@@ -34,3 +34,10 @@ fourth-route-T3,tsn_switch,route,27059,-,-,-0.180,-5.548,+0.053,11,0,PCS transmi
 fourth-route-T4,tsn_switch,route,27059,-,-,+0.024,0.000,+0.037,12,0,no transmit delay cells; sign-off setup +0.282 hold +0.012; one slew
 fourth-route-T5,tsn_switch,route,27059,-,-,+0.101,0.000,+0.040,60,0,SRAM input nets cut back; sign-off setup +0.313 hold +0.017; two slews
 fourth-route-T6,tsn_switch,route,27059,937061,-,-0.073,-0.088,+0.053,0,0,commit 033861a; die 4594 x 3098; sign-off setup +0.399 hold +0.032; 2836 hold buffers
+fifth-route-T7a,tsn_switch,route,27059,908036,-,-0.153,-0.507,+0.046,0,0,hold margin 0.05 at the tree for ends that miss it alone; 752 hold buffers (0.63%)
+fifth-route-T7b,tsn_switch,route,27059,941743,-,+0.164,0.000,+0.075,2,0,commit a1917e0; sign-off failed on 3 SRAM input slews and one hold end (-0.0015 ns); hold margin 0.08 at the tree for ends that miss it alone; 1453 hold buffers (1.17%); flat setup +0.051
+fifth-route-T7d,tsn_switch,route,27059,-,-,+0.007,0.000,+0.032,23,17,as T7b with the allocator's response registers moved toward their partition pins; not kept
+fifth-route-T7e,tsn_switch,route,27059,-,-,-,-,-,23,14,as T7d with two rounds of rerouting the nets that the router's report names; not kept
+fifth-route-T7g,tsn_switch,route,27059,-,-,+0.143,0.000,+0.074,2,0,as T7b with 194 SRAM inputs buffered beside their pins and hold mended after routing with scaled net delays (none added); sign-off hold -0.0015 ns
+fifth-route-T7h,tsn_switch,route,27059,953538,-,-,-,-,2,0,as T7g with a hold margin of 0.11 ns after routing; 2697 hold buffers (2.12%); not kept
+fifth-route-T7i,tsn_switch,route,27059,950381,-,+0.100,0.000,+0.100,2,0,commit 904cd7f; hold margin 0.10 ns after routing; 2276 hold buffers (1.79%); sign-off setup +0.227 hold +0.033

@@ -181,5 +181,36 @@ and IR checks alone, run on the same layout with that testbench
     figures: power_mw=132.46
 
 with 132.5 mW in the workload at the typical corner and static drops of 0.054% on VDD and 0.058% on
-VSS (ideal supplies over the TopMetal1 pins, limit 1.5%). The whole sign-off has not been repeated. An earlier whole run on the layout
-of run P1 was stopped during DRC, once run P2 had replaced the layout.
+VSS (ideal supplies over the TopMetal1 pins, limit 1.5%). An earlier whole run on the layout of run
+P1 was stopped during DRC, once run P2 had replaced the layout.
+
+Partition: whole sign-off on run P2 with the mended testbench
+-------------------------------------------------------------
+
+The whole sign-off ran again on the layout of run P2 from the project's checkout at commit 4ec6738,
+with the locked limits beside it (``signoff run signoff/tsn_port.toml --record -j 8``, 83 minutes, DRC
+the last 21). Commits up to 2ab6c2e change nothing that the partition's stages or its sign-off read.
+It passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 1015 s
+    PASS  slack        36 of 36 items passed, 1024 s
+    PASS  lvs          11 of 11 items passed, 1597 s
+    PASS  bench        15 of 15 items passed, 1639 s
+    PASS  power        3 of 3 items passed, 2468 s
+    PASS  ir           2 of 2 items passed, 2859 s
+    PASS  gatesim      24 of 24 items passed, 3190 s
+    PASS  mutants      2 of 2 items passed, 3697 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  rtl          7 of 7 items passed, 3713 s
+            note: not a full proof: 110 of 43144 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 4969 s
+            note: density was not checked
+    figures: bench_line_rate_gbps=10 bench_express_latency_cycles=17 synth_cells=81572
+             power_mw=132.46 period_ns=6.4 setup_slack_ns=0.24717 hold_slack_ns=0.084161
+    SIGNOFF PASS tsn_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. The mutant checks name three survivors in the whole draw
+(``rtl/gate.sv`` lines 556 and 434, ``rtl/mm_tx_crc.sv`` line 168) and two in control logic
+(``rtl/gate.sv`` line 613, ``rtl/eg_queues.sv`` line 285); no test was added for them in this run.
