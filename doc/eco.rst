@@ -111,38 +111,46 @@ are now ``buf_2``, and on long wires over the SRAMs, which took most of the adde
 was already short of setup on the lookup and the partition read data, and those long routes lost
 another 0.3 ns; the ECO does not close them.
 
-ECO run 2: the partition of run P2
-----------------------------------
+ECO run 2: the layouts of runs P2 and T7i
+-----------------------------------------
 
-``make eco-tsn_port eco-views`` ran again on the partition that closure signed off (run P2,
-``runs/fifth_route.rst``), with the flow as committed. The top was not taken through the ECO on its
-new layout (run T7b).
+``make eco`` steps ran again, with the flow as committed, on the partition that closure signed off (run
+P2) and on the top of run T7i (``runs/fifth_route.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``tsn_port``, run P2
-   * - ``inv_1`` to ``inv_2``, ``buf_1`` to ``buf_2``
-     - 15,416 and 9,643
-   * - buffers added
-     - 1,180
+     - ``tsn_switch``, run T7i
+   * - ``inv_1`` to ``inv_2``
+     - 15,416
+     - 4,095
+   * - ``buf_1`` to ``buf_2``
+     - 9,643
+     - 7,987
    * - standard cells changed
-     - 26,239 of 99,630 (26.34%), none moved without a new master
+     - 26,239 of 99,630 (26.34%)
+     - 14,849 of 54,015 (27.49%)
    * - router violations
+     - 0
      - 0
    * - setup, slow corner (frozen, ECO)
      - +0.151 ns, -0.808 ns (TNS -54.3 ns)
+     - +0.100 ns, -1.431 ns (866 endpoints)
    * - hold, fast corner (frozen, ECO)
      - +0.051 ns, +0.046 ns
+     - +0.100 ns, +0.074 ns
 
-The ECO does not close setup on this partition. Its worst paths run from the lookup response pins
+The ECO closes setup at neither level. The partition's worst paths run from the lookup response pins
 into the ingress's length, room and frame-end registers, 18 levels of logic that had +0.42 ns on the
 frozen layout. Their logic delay grew from 3.0 to 4.2 ns, mostly where a swapped ``inv_2`` doubled the
 load on its driver (one ``xnor2_1`` went from 9 to 29 fF and from 0.16 to 0.54 ns). The setup repair
 of the ECO step changed four cells and stopped, because the unchanged cells are locked and because
 with both corners loaded the session read the slow corner 0.5 ns worse than one that holds it alone.
-The trials that followed, and what each gained, are in ``runs/fifth_route.rst``; none was kept.
+The trials that followed, and what each gained, are in ``runs/fifth_route.rst``; none was kept. At the
+top the worst ends are the lookup responses into port 0, whose required times come from the
+partition's ECO view and carry the partition's own miss.
 
 Sign-off
 --------

@@ -157,7 +157,35 @@ and the nets that they touch are routed again.
 Scaling the net delays as the sign-off scales the capacitance found no end to mend, since the gap on
 that link lies in the clock buffers' delays on the long branch, so T7h and T7i used a plain margin.
 T7i is the layout that was kept (commit 904cd7f); its routed DEF is the same as that of the run in the
-second checkout.
+second checkout. Its flat timing (``make flat``) meets setup at the slow corner by 0.051 ns and hold at
+the fast corner by 0.085 ns, and the register arrivals spread as in T7b (271 ps slow, 114 ps fast). The
+top's whole sign-off on it gave ``SIGNOFF OPEN`` with the die goal alone open (``runs/signoff_runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run T6
+     - run T7i
+   * - hold buffers, share of the top's cell area
+     - 2,836, 2.32%
+     - 2,276, 1.79%
+   * - router's timing, setup slow and hold fast
+     - -0.073 ns, +0.053 ns
+     - +0.100 ns, +0.100 ns
+   * - flat timing, setup slow and hold fast
+     - -0.218 ns, +0.053 ns
+     - +0.051 ns, +0.085 ns
+   * - sign-off, setup and hold
+     - +0.399 ns, +0.032 ns (``--only``)
+     - +0.227 ns, +0.033 ns (whole run)
+   * - global overflow, router violations
+     - 0, 0
+     - 2, 0
+
+.. image:: fifth_route_tsn_switch.png
+
+The picture is run T7i after detailed routing.
 
 ECO run 2 on the partition of run P2, and trials
 ------------------------------------------------
@@ -216,4 +244,11 @@ unchanged cells, but routing its changes took back about 0.45 ns, and by then th
 all of its 30% of changed cells. The swap itself costs most: every ``inv_1`` becomes an ``inv_2`` with
 twice the input capacitance. Not tried: a replacement that keeps the load (an ``inv_2`` only where the
 driver has slack, else the driver sized down), and a setup repair after routing on extracted wires
-with its own budget of cells. The top was not taken through the ECO, and neither ECO sign-off ran.
+with its own budget of cells.
+
+The top went through the ECO on run T7i afterwards, with the committed flow and the partition's ECO
+views of this run (``make eco-tsn_switch``): 4,095 ``inv_1`` and 7,987 ``buf_1`` swapped, 27.49% of its
+standard cells changed (``eco_check.py`` passes), routed clean, hold +0.074 ns at the fast corner, and
+setup -1.431 ns at the slow corner on 866 endpoints, the worst on the lookup responses into port 0,
+whose required times come from the partition's ECO view and carry its own miss. Neither ECO sign-off
+ran.

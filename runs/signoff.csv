@@ -15,16 +15,16 @@ tsn_port,timed_endpoints,60258
 tsn_port,wire_length_um,5.3801e+06
 tsn_switch,bench_express_latency_cycles,17
 tsn_switch,bench_line_rate_gbps,10
-tsn_switch,cell_area_um2,773657
-tsn_switch,core_area_um2,1.39903e+07
-tsn_switch,die_area_um2,1.40852e+07
-tsn_switch,excepted_endpoints,400
+tsn_switch,cell_area_um2,950381
+tsn_switch,core_area_um2,1.41378e+07
+tsn_switch,die_area_um2,1.42322e+07
+tsn_switch,excepted_endpoints,470
 tsn_switch,exceptions,15
-tsn_switch,hold_slack_ns,0.043533
+tsn_switch,hold_slack_ns,0.032619
 tsn_switch,max_delays_ns,6.4
 tsn_switch,period_ns,6.4
-tsn_switch,power_mw,574.588
-tsn_switch,setup_slack_ns,-0.946778
-tsn_switch,synth_cells,22214
-tsn_switch,timed_endpoints,34007
-tsn_switch,wire_length_um,5.2801e+06
+tsn_switch,power_mw,580.004
+tsn_switch,setup_slack_ns,0.227049
+tsn_switch,synth_cells,27052
+tsn_switch,timed_endpoints,36087
+tsn_switch,wire_length_um,6.52759e+06

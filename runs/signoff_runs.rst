@@ -214,3 +214,40 @@ It passed::
 Its figures are in ``runs/signoff.csv``. The mutant checks name three survivors in the whole draw
 (``rtl/gate.sv`` lines 556 and 434, ``rtl/mm_tx_crc.sv`` line 168) and two in control logic
 (``rtl/gate.sv`` line 613, ``rtl/eg_queues.sv`` line 285); no test was added for them in this run.
+
+Top: whole sign-off on run T7i
+------------------------------
+
+The top's whole sign-off ran on the layout of run T7i (``runs/fifth_route.rst``) from the project's
+checkout at commit 904cd7f, with the locked limits beside it and the partition's passing run of run P2
+under ``build/signoff/tsn_port`` (``signoff run signoff/tsn_switch.toml --record -j 8``, 100 minutes, DRC
+the last 55). Its only open item is the die goal, which stays listed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 373 s
+    PASS  electrical   19 of 19 items passed, 501 s
+    PASS  slack        42 of 42 items passed, 505 s
+            note: timed by the project's Liberty views as given, not flat: tsn_port
+    PASS  coverage     3 of 3 items passed, 666 s
+    PASS  power        4 of 4 items passed, 1058 s
+            note: each tsn_port counts with the 132.5 mW of its own run
+    PASS  ir           2 of 2 items passed, 1318 s
+    PASS  lvs          12 of 12 items passed, 1530 s
+    PASS  mutants      2 of 2 items passed, 2666 s
+    PASS  drc          3 of 3 items passed, 5996 s
+            note: black boxes, not checked inside: tsn_port (passed in .../build/signoff/tsn_port/report.json)
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.4232e+07 (at most 7e+06) [open: the die is 4594 x 3098 um (14.2 mm2) ...]
+    figures: bench_line_rate_gbps=10 bench_express_latency_cycles=17 synth_cells=27052 die_area_um2=1.4232e+07
+             power_mw=580 period_ns=6.4 setup_slack_ns=0.22705 hold_slack_ns=0.032619
+    SIGNOFF OPEN tsn_switch (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Static IR drop is 0.10% on each rail (1.23 mV on VDD, 1.21 mV on VSS, ideal supplies over the 51 and 52
+TopMetal2 pin shapes). Coverage is 98.4% of lines and 96.6% of branches. The mutant checks name four
+survivors in the whole draw (``rtl/xbar_alloc.sv`` line 193, ``rtl/ing.sv`` line 580,
+``rtl/psfp_meter.sv`` line 188, ``rtl/regs_core.sv`` line 320) and five in control logic
+(``rtl/eg_queues.sv`` line 250, ``rtl/psfp_meter.sv`` line 415, ``rtl/eg_write.sv`` lines 374 and 379,
+``rtl/eg_prefetch.sv`` line 277); no test was added for them in this run. The figures are in
+``runs/signoff.csv``.

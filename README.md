@@ -2,37 +2,39 @@
 
 Bowbells-TSN is the switching core of a four-port 10G time-sensitive bridge for fronthaul, on IHP SG13G2 at 156.25 MHz. Each port exchanges one 64-bit XGMII word per cycle with its PCS. Frames are reassembled (IEEE 802.3br), identified and policed per stream (802.1Qci), switched through a 4x4 crossbar, queued per traffic class with cyclic queuing (802.1Qch) under a gate schedule (802.1Qbv), and sent by a MAC merge transmitter that lets express frames preempt preemptable ones and corrects the residence time of PTP event frames. Software reaches it through an APB3 port on its own clock. The block is built as four hardened port partitions (`tsn_port`) under a top (`tsn_switch`) with 27 SRAM macros.
 
-![Top after detailed routing](runs/fourth_route_tsn_switch.png)
+![Top after detailed routing](runs/fifth_route_tsn_switch.png)
 
 The picture is the whole block after detailed routing (4594 x 3098 um): four port partitions (`tsn_port`, 1123.5 x 2501 um each) above a band of eight rows along the south edge, where every PCS die pin has its buffer, and the top's strip along the north edge with its three SRAMs under the edge. Inside each partition the ingress queue and gate-list SRAMs stand in the west column and the four egress banks in two columns on the east side, with their pins facing the logic channel (`runs/fourth_route_tsn_port.png`).
 
 ## State
 
-This revision holds the whole RTL at two traffic classes, with two changes since the freeze that reports asked for: the top registers each port's lookup request before the round robin (reviewed, `doc/design_review.rst`), and each partition's register read data before the bridge's multiplexer. Both levels are routed with no router violation. It is **not signed off**. Every testbench run passes at both levels. The partition's whole sign-off on this layout failed only on its power check, whose workload run found the clock of the testbench's stand-alone partition copy stopped, and on IR drop, which needs that power; with the testbench mended both checks pass when run alone on the same layout (VDD 0.054%, VSS 0.058%), and the whole run has not been repeated. The top meets setup and hold at the sign-off's extraction, and its slack, electrical, grid, IR, antenna, placement and routing checks pass, but its whole sign-off was not run on this layout, and its hold buffers take 2.32% of its cell area against 2%. Flat timing meets hold at both corners and setup everywhere but on the lookup response to port 0 (-0.218 ns at the slow corner, met at the sign-off); the register arrivals are within 89 ps of their mean except the lookup's port registers, which are clocked 0.3 ns late on purpose. The outline is twice its goal. Every open item is in `signoff/pending`. The kit-update ECO (`doc/eco.rst`, `eco/eco.mk`) has run only on the earlier run J databases, and not on this layout. Unless a row names another source, layout figures come from runs P2 and T6 of `runs/fourth_route.rst` (the layout of commit 033861a), timed one corner a session as the sign-off does.
+This revision holds the whole RTL at two traffic classes, with two changes since the freeze that reports asked for: the top registers each port's lookup request before the round robin (reviewed, `doc/design_review.rst`), and each partition's register read data before the bridge's multiplexer. Both levels are routed with no router violation. The partition is signed off: its whole sign-off on the layout of run P2 gave `SIGNOFF PASS`. The top's whole sign-off on run T7i gave `SIGNOFF OPEN` with the die goal as its only open item: 29 checks passed, DRC and LVS among them, with setup +0.227 ns and hold +0.033 ns. Flat timing across the levels meets setup and hold at both corners, and the project's own checks pass except the register arrival window at the slow corner, where the lookup's port registers are clocked 0.3 ns late on purpose (listed). The outline is twice its goal (listed). The kit-update ECO has run on the partition of run P2 and leaves it 0.808 ns short of setup at the slow corner; the top, taken through it on run T7i, misses setup by 1.431 ns there, mostly on the lookup responses into the partitions' ECO views, and neither ECO database has a sign-off, so release 1.0 has not been made. Every open item is in `signoff/pending`. Layout figures come from run P2 for the partition and run T7i for the top (commit 904cd7f), in `runs/fourth_route.rst` and `runs/fifth_route.rst`, timed one corner a session as the sign-off does.
 
 | target | goal | measured | source |
 |---|---|---|---|
 | core clock, partition | 6.4 ns | routed on extracted wires: setup +0.151 ns and hold +0.186 ns at the slow corner, +0.705 and +0.051 ns at the fast one; at the sign-off setup +0.247 ns and hold +0.084 ns (36 of 36 slack items) | run P2; partition sign-off |
-| core clock, top | 6.4 ns | routed on extracted wires: setup -0.073 ns (two endpoints, listed) and hold +0.207 ns at the slow corner, +1.131 and +0.053 ns at the fast one; at the sign-off setup +0.399 ns, hold +0.032 ns (42 of 42 slack items) | run T6, `--only slack,electrical,grid,ir,antenna,placement,routing` |
-| flat timing across the levels | no negative slack | slow: setup -0.218 ns on the lookup response to port 0 (listed; the sign-off reads it met), hold +0.206 ns; fast: setup +1.142 ns, hold +0.053 ns; PCS paths +0.235 and +0.080 ns; shift mode met | `make flat` on run T6 |
-| register arrivals against their mean | within 128 ps | 271 ps at the slow corner for the 312 lookup port registers clocked late on purpose (listed), every other register within 89 ps; 115 ps at the fast corner | `make flat` on run T6 |
-| routing | no router violation | partition 8 tracks of global overflow, top 0, both 0 violations after detailed routing | runs P2, T5 |
+| core clock, top | 6.4 ns | routed on extracted wires: setup +0.100 ns and hold +0.298 ns at the slow corner, +1.117 and +0.100 ns at the fast one; at the sign-off setup +0.227 ns, hold +0.033 ns (42 of 42 slack items) | run T7i; top sign-off |
+| flat timing across the levels | no negative slack | slow: setup +0.051 ns, hold +0.305 ns; fast: setup +1.171 ns, hold +0.085 ns; shift mode hold +0.079 and +0.040 ns | `make flat` on run T7i |
+| register arrivals against their mean | within 128 ps | 271 ps at the slow corner for the 312 lookup port registers clocked late on purpose (listed); 114 ps at the fast corner | `make flat` on run T7i |
+| routing | no router violation | partition 8 tracks of global overflow, top 2, both 0 violations after detailed routing | runs P2, T7i |
 | SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast; at most 2.3 ns slow at the top | partition 1.011 to 1.086 ns and 0.442 to 0.491 ns; top 2.080 to 2.116 ns and 0.887 to 0.924 ns | `build/LEVEL/cts.sram_lead.txt` |
-| hold buffers | under 2% of cell area | partition 0.41%, top 2.32% (listed) | `make hold-area` |
+| hold buffers | under 2% of cell area | partition 0.41%, top 1.79% | `make hold-area` |
 | partition cells | 28,000 planned, 56,000 ceiling | 81,572 at two classes (the sign-off's size check passes) | partition sign-off |
-| top's own cells | 18,000 planned, 36,000 ceiling | 27,059 | synthesis of commit 033861a |
+| top's own cells | 18,000 planned, 36,000 ceiling | 27,059 | synthesis of the RTL of commit 033861a |
 | outline | at most 7 mm2 | 4594 x 3098 um (14.2 mm2), listed; area and flops of each unit in `runs/unit_area.rst` | `flow/tsn_switch/setup.tcl` |
-| scan chains | at most about 1,200 flops | partition 12 of 1,145 to 1,146; top 6 of 1,077 to 1,078 and 1 of 96 on `apb_clk`; every chain shifts clean | `make scan` |
+| scan chains | at most about 1,200 flops | partition 12 of 1,145 to 1,146; top 6 of 1,161 and 1 of 96 on `apb_clk`; every chain shifts clean | `make scan` on runs P2 and T7i |
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | sign-off bench |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
 | testbench runs | 12 of 12 pass | 12 of 12 at both levels, and the partition testbench's three cases | sign-off bench |
 | coverage | 90% of lines and branches | partition 98.6% and 96.9%; top 98.4% and 96.6% | sign-off coverage checks |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20; top 26 of 30 and 15 of 20 | sign-off mutant checks |
-| static IR drop | 1.5% per rail in each level | top VDD 0.048%, VSS 0.053%; partition VDD 0.054%, VSS 0.058% (ideal supplies over each level's pins) | `--only ir` on runs T6 and P2 |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on power and IR alone (both pass when run alone with the mended testbench); every other check passed, DRC, LVS, gatesim, equivalence, mutants (27 of 30, 18 of 20) among them | `signoff run signoff/tsn_port.toml --record`, `runs/signoff_runs.rst` |
-| whole sign-off, top | SIGNOFF PASS | not run on this layout; on run T6 the slack, electrical, grid, IR, antenna, placement and routing checks pass (their only failures were stale pending rows, since removed) | `runs/fourth_route.rst` |
+| static IR drop | 1.5% per rail in each level | top VDD 0.10%, VSS 0.10%; partition VDD 0.054%, VSS 0.058% (ideal supplies over each level's pins) | sign-offs of runs T7i and P2 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +0.247 ns, hold +0.084 ns, 132.5 mW | `signoff run signoff/tsn_port.toml --record` on run P2 (commit 4ec6738), `runs/signoff_runs.rst` |
+| whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | SIGNOFF OPEN: 29 checks passed, DRC, LVS, equivalence, bench, coverage, mutants (26 of 30, 15 of 20) among them; open: the die goal alone; 580 mW | `signoff run signoff/tsn_switch.toml --record` on run T7i (commit 904cd7f), `runs/signoff_runs.rst` |
+| kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 26.34% changed, outline, macros and pins kept, routed clean; setup -0.808 ns at the slow corner (listed); sign-off not run | ECO run 2, `doc/eco.rst` |
+| kit-update ECO, top | as for the partition | no withdrawn cell, 27.49% changed, routed clean; setup -1.431 ns at the slow corner on the lookup responses into the partitions' ECO views (listed); sign-off not run | ECO run 2, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the partition's mutant bar, timing at the sign-off's extraction at both levels, flat hold, DRC and LVS of the partition. Open: the outline, the hold-buffer area at the top, the flow's routed setup at the top (-0.073 ns, met at the sign-off), the flat setup of the lookup response to port 0, the register arrival window for the lookup's port registers, the top's whole sign-off, a whole partition sign-off with the mended testbench, and the ECO on this layout with its sign-offs (`signoff/pending`).
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the hold-buffer area at both levels, routed and flat timing at both corners, the partition's whole sign-off, and the top's whole sign-off but for the die goal. Open: the outline, the register arrival window for the lookup's port registers at the slow corner, the flow's placed and clock-tree setup at the top (met once routed), the kit-update ECO (setup at the slow corner misses by 0.808 ns in the partition and by 1.431 ns at the top), both ECO sign-offs, the hand-off views of the final databases, `make signoff` from a clean checkout, and release 1.0 (`signoff/pending`).
 
 Weaknesses found and not yet covered by a test: a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup, because the partition's request register is overwritten while the first request waits (the interface states that spacing as not supported; only an errored frame can cause it); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts. The sign-off's IR check is given no supply feed points (`doc/integration.rst`), so its IR figures rest on ideal supplies over each level's pins.
 
@@ -57,4 +59,4 @@ The tools that the project needs are the four named in `tools/README.rst`, OpenR
 
 The test command is `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, synthesis, placement, clock trees and routing of both levels at full size, the early sign-off on each placed DEF, the floorplan, slack (the last stage timed one corner a session) and routing checks against `signoff/pending`, the project's own checks (`make own`: scan shift through every chain, reset X-check, flat timing and hold-buffer area, each with its bad inputs from `tests/cases/`), and the equivalence of each level's last netlist with the RTL. `.ci/run` installs what it needs and calls it. `make gds` streams each routed level to GDS, and `make signoff` runs the whole sign-off of the partition and then of the top, with the project's own checks. `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 
-`make ci` ran on a clean clone of commit d6b2173 with an empty HOME and passed (exit 0) in 31 minutes, the mutant draws of both levels included; the later commits change only records and text. An earlier run on commit 02868e4 ended in the top's mutant check with a bench stopped from outside (exit -15) while the machine was loaded, although that mutant's log shows it caught.
+`make ci` ran on a clean clone of commit aa131e5 with an empty HOME and passed (exit 0) in 35 minutes, the mutant draws of both levels included. It was called as `make -j4 ci CPUS_tsn_port=8-11 CPUS_tsn_switch=12-14` under `taskset -c 8-14`, because a sign-off held the other cores; `.ci/run` calls it with the default cores. The later commits change only records, text and the pending list.
