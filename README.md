@@ -36,7 +36,7 @@ This revision holds the whole RTL at two traffic classes, with two changes since
 
 Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with every testbench run passing, the registered lookup request and read data, scan chains of about 1,200 flops, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, receive hold met beside the partition's pins, the PCS port registers at the mean arrival, the SRAM clock leads, the hold-buffer area at both levels, routed and flat timing at both corners, the partition's whole sign-off, and the top's whole sign-off but for the die goal. Open: the outline, the register arrival window for the lookup's port registers at the slow corner, the flow's placed and clock-tree setup at the top (met once routed), the kit-update ECO (setup at the slow corner misses by 0.808 ns in the partition and by 1.431 ns at the top), both ECO sign-offs, the hand-off views of the final databases, `make signoff` from a clean checkout, and release 1.0 (`signoff/pending`).
 
-Weaknesses found and not yet covered by a test: a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup, because the partition's request register is overwritten while the first request waits (the interface states that spacing as not supported; only an errored frame can cause it); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts. The sign-off's IR check is given no supply feed points (`doc/integration.rst`), so its IR figures rest on ideal supplies over each level's pins.
+Weaknesses found and not yet covered by a test: a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup, because the partition's request register is overwritten while the first request waits (the interface states that spacing as not supported; only an errored frame can cause it); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one; debits of one meter from different ports a few cycles apart may be applied out of order; a stream arriving in both kinds can still leave the egress in the order of the frames' ends rather than their starts. The mutants that survive the sign-offs' draws (named in `runs/signoff_runs.rst`) have no test of their own yet, although both levels meet the bars. The router's timer reads up to 0.09 ns more hold than the sign-off on deep branches of the top's clock tree, and far less slew at the end of long SRAM input wires, so the top's routing stage keeps margins for both rather than modelling them (`runs/fifth_route.rst`). The sign-off's IR check is given no supply feed points (`doc/integration.rst`), so its IR figures rest on ideal supplies over each level's pins.
 
 ## Layout of the repository
 
