@@ -77,7 +77,7 @@ First review
    * - PCS port paths: the clock from the north centre reaches the southern port registers late.
      - not a fault as stated
      - Port budgets count from the mean clock arrival at the registers, which stay within the skew window of the mean.
-     - sign-off port budgets and skew, the project's flat timing: on commit 978b0a8 (run J) the PCS registers of all four partitions and the top's registers lie within 107 ps (slow) and 74 ps (fast) of their mean, against 128 ps (``runs/third_route.rst``)
+     - sign-off port budgets and skew, the project's flat timing: on commit 978b0a8 (run J) the PCS registers of all four partitions and the top's registers lie within 107 ps (slow) and 74 ps (fast) of their mean, against 128 ps (``runs/third_route.rst``); with the kit's via resistances (run F2, ``runs/flat_timing.rst``) the PCS registers lie within 62 and 138 ps on the frozen layouts and 100 and 164 ps on the ECO layouts, which stays listed
 
 Second review
 -------------

@@ -1,7 +1,7 @@
 # Kit-update ECO on the routed levels. The frozen rules above rebuild route.odb; these take it as the
 # start, with run-time copies of the updated kit under $(BUILD)/kit_update.
 
-.PHONY: kit-update eco eco-tsn_port eco-tsn_switch eco-views eco-gds eco-check eco-hold-area
+.PHONY: kit-update eco eco-tsn_port eco-tsn_switch eco-views eco-gds eco-check eco-hold-area eco-flat
 
 # Updated kit: cell Liberty and LEF without the withdrawn cells, extraction rules and layer values with
 # the raised capacitance
@@ -112,4 +112,21 @@ eco-hold-area: $(BUILD)/tsn_port/eco.result.txt $(BUILD)/tsn_switch/eco.result.t
 	python3 scripts/hold_area.py $(BUILD)/tsn_port/eco.def $(KIT_TECH_LEF) $(KIT_LEFS)
 	python3 scripts/hold_area.py $(BUILD)/tsn_switch/eco.def $(KIT_TECH_LEF) $(KIT_LEFS) $(BUILD)/tsn_port/tsn_port_eco.lef
 
-eco: eco-tsn_port eco-views eco-tsn_switch eco-gds eco-check eco-hold-area
+# Flat timing of the ECO layouts, one corner and mode a session as for the frozen ones, on the updated
+# kit; its misses are listed under keys that begin with eco_
+FLAT_ECO := $(BUILD)/flat_eco
+FLAT_ECO_ENV = FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT_ECO) FLAT_KIT=$(KIT_UPDATE) FLOW_HOOKS=$(PNR_HOOKS) FLOW_THREADS=1
+FLAT_ECO_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_ECO)/$(corner).$(mode).json))
+$(FLAT_ECO)/%.spef: $(BUILD)/%/eco.result.txt $(KIT_UPDATE_FILES) flow/flat_timing.tcl flow/lib.tcl
+	@mkdir -p $(FLAT_ECO)
+	$(FLAT_ECO_ENV) FLAT_LEVEL=$* taskset -c $(CPUS_$*) $(call pnr_run,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_ECO)/spef.$*.log
+$(FLAT_ECO)/tsn_switch.spef: $(BUILD)/tsn_port/tsn_port_eco.lef
+$(FLAT_ECO)/%.json: $(FLAT_ECO)/tsn_port.spef $(FLAT_ECO)/tsn_switch.spef flow/flat_timing.tcl constraints/tsn_switch.func.sdc \
+  constraints/tsn_switch.shift.sdc
+	$(FLAT_ECO_ENV) FLAT_CORNER=$(word 1,$(subst ., ,$*)) FLAT_MODE=$(word 2,$(subst ., ,$*)) taskset -c $(CPUS_tsn_switch) \
+	  $(call pnr_run,flow/flat_timing.tcl) 2>&1 | tee $(FLAT_ECO)/$*.log
+eco-flat: $(FLAT_ECO_RUNS)
+	python3 scripts/check_flat.py $(FLAT_ECO) signoff/pending --key-prefix eco_
+	! python3 scripts/check_flat.py tests/cases/flat_hold tests/cases/flat_pending --key-prefix eco_ > /dev/null
+
+eco: eco-tsn_port eco-views eco-tsn_switch eco-gds eco-check eco-hold-area eco-flat

@@ -5,8 +5,21 @@ set flat_out [file normalize $::env(FLAT_OUT)]
 set flat_root [file normalize [file dirname [info script]]/..]
 file mkdir $flat_out
 
+# The kit-update ECO's layouts are timed at their stage eco, on the updated kit's cell Liberty and
+# extraction rules
+set flat_kit [expr {[info exists ::env(FLAT_KIT)] && $::env(FLAT_KIT) ne "" ? [file normalize $::env(FLAT_KIT)] : ""}]
+
 # The last stage that a level's routing reached
 proc flat_stage {level} {
+  if {$::flat_kit ne ""} {
+    set result $::flat_build/$level/eco.result.txt
+    if {![file exists $result]} { error "flat: no $result" }
+    set handle [open $result]
+    set text [read $handle]
+    close $handle
+    if {![regexp {drc violations 0\M} $text]} { error "flat: the ECO layout of $level has router violations" }
+    return eco
+  }
   set result $::flat_build/$level/route.result.txt
   if {![file exists $result]} { error "flat: no $result" }
   set handle [open $result]
@@ -18,20 +31,49 @@ proc flat_stage {level} {
   return route
 }
 
+# Via resistances from the kit's technology LEF. The layout steps' wire settings leave a tenth of them
+# (2 ohm for 20 on Via1 to Via4) in the database, and the sign-off extracts with the kit's own.
+proc flat_kit_vias {} {
+  set handle [open [flow_view lef sg13g2_tech.lef]]
+  set text [read $handle]
+  close $handle
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set db_layer [[ord::get_db_tech] findLayer $layer]
+      if {$db_layer eq "NULL"} { error "flat: no layer $layer in the database" }
+      puts "flat: $layer [$db_layer getResistance] ohm in the database, $ohms in the kit"
+      $db_layer setResistance $ohms
+      set cut 0
+      incr count
+    }
+  }
+  if {$count == 0} { error "flat: no via resistance in the kit's technology LEF" }
+}
+
 # Parasitics of one level (FLAT_LEVEL), written once and read by the sessions of every corner and mode
 if {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) ne ""} {
   set level $::env(FLAT_LEVEL)
   set ::env(FLOW_BLOCK) $level
   set ::env(FLOW_BUILD) $flat_build/$level
   set ::env(FLOW_BLOCK_LIBS) ""
-  set ::env(FLOW_BLOCK_LEFS) [expr {$level eq "tsn_switch" ? "$flat_build/tsn_port/tsn_port.lef" : ""}]
+  set abstract [expr {$flat_kit eq "" ? "tsn_port.lef" : "tsn_port_eco.lef"}]
+  set ::env(FLOW_BLOCK_LEFS) [expr {$level eq "tsn_switch" ? "$flat_build/tsn_port/$abstract" : ""}]
   source $flat_root/flow/lib.tcl
   source $flat_root/flow/$level/setup.tcl
   set stage [flat_stage $level]
   flow_load $stage slow
   file delete -force $flat_out/$level.spef $flat_out/$level.parasitics
-  if {$stage eq "route"} {
-    extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  if {$stage in {route eco}} {
+    flat_kit_vias
+    set rules [expr {$flat_kit eq "" ? "$::flow_platform/rcx_patterns.rules" : "$flat_kit/rcx_patterns.rules"}]
+    extract_parasitics -ext_model_file $rules
     write_spef $flat_out/$level.spef
     set kind extracted
   } else {
@@ -58,7 +100,20 @@ set ::env(FLOW_BUILD) $flat_build/tsn_switch
 set ::env(FLOW_BLOCK_LEFS) ""
 set ::env(FLOW_BLOCK_LIBS) ""
 source $flat_root/flow/lib.tcl
-flow_read_views $corner
+if {$flat_kit eq ""} {
+  flow_read_views $corner
+} else {
+  lassign [dict get $::flow_corners $corner] cell_lib sram_corner
+  read_lef [flow_view lef sg13g2_tech.lef]
+  read_lef $flat_kit/sg13g2_stdcell.lef
+  foreach macro $::flow_srams {
+    read_lef [flow_view lef $macro.lef]
+  }
+  read_liberty $flat_kit/$cell_lib.lib
+  foreach macro $::flow_srams {
+    read_liberty [flow_view lib ${macro}_$sram_corner.lib]
+  }
+}
 
 # Netlists and parasitics of the last stages; a level's SPEF must be newer than its layout
 set levels {}
@@ -85,10 +140,12 @@ foreach partition $partitions {
   read_spef -path $partition $spef
 }
 
-# Constraints of the top; the tree is built, so port budgets count from the mean arrival
+# Constraints of the top; the tree is built, so port budgets count from the mean arrival. The paths are
+# timed as the sign-off times them, by the tables, the extracted wires and the constraints' 5% derates.
+# The layout steps' hook adds the layout tool's own margin on data, which reads the ECO layouts 0.6 ns
+# slower than the sign-off, so it is left out here.
 set ::clock_tree_built 1
 read_sdc $flat_root/constraints/tsn_switch.$mode.sdc
-flow_hook constraints
 set_propagated_clock [all_clocks]
 
 # A figure from a report, or an error where the report has none

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Judge the flat timing summaries of every corner and mode.
 
-    check_flat.py FOLDER [PENDING]
+    check_flat.py FOLDER [PENDING] [--key-prefix PREFIX]
 
 FOLDER holds CORNER.MODE.json from flow/flat_timing.tcl. Negative setup or hold slack fails unless
 PENDING (signoff/pending) names flat_setup_CORNER_MODE or flat_hold_CORNER_MODE, and clock arrivals
-more than 128 ps from their mean fail unless it names flat_skew_CORNER_MODE. A missing or unreadable
-summary always fails.
+more than 128 ps from their mean fail unless it names flat_skew_CORNER_MODE. PREFIX goes in front of
+each of these keys (eco_ for the ECO layouts). A missing or unreadable summary always fails.
 """
+import argparse
 import json
 import subprocess
 import sys
@@ -17,7 +18,7 @@ CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 GROUPS = ("top", "u_port0", "u_port1", "u_port2", "u_port3")
 BOUNDARIES = ("top_to_port", "port_to_top", "pcs_in", "pcs_out")
-PARASITICS = {"route": "extracted", "groute": "estimated"}
+PARASITICS = {"route": "extracted", "groute": "estimated", "eco": "extracted"}
 # 2% of the functional clk period; the shift mode runs the same tree, so it keeps the same limit
 SKEW_LIMIT = 0.128
 
@@ -99,10 +100,14 @@ def listed(key, pending):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit(__doc__)
-    folder = Path(sys.argv[1])
-    pending = Path(sys.argv[2] if len(sys.argv) == 3 else "signoff/pending")
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("pending", type=Path, nargs="?", default=Path("signoff/pending"))
+    parser.add_argument("--key-prefix", default="")
+    arguments = parser.parse_args()
+    folder = arguments.folder
+    pending = arguments.pending
+    prefix = arguments.key_prefix
     failed = False
     for corner in CORNERS:
         for mode in MODES:
@@ -128,7 +133,7 @@ def main():
                     print(f"ok   {text}")
                     continue
                 print(f"     {text}")
-                if not listed(f"flat_{side}_{corner}_{mode}", pending):
+                if not listed(f"{prefix}flat_{side}_{corner}_{mode}", pending):
                     failed = True
 
             count, mean, offset, farthest = summary["arrival"]
@@ -136,7 +141,7 @@ def main():
                     f"{mean:.3f} ns, limit {SKEW_LIMIT * 1000:.0f} ps (farthest {farthest})")
             if offset > SKEW_LIMIT:
                 print(f"     {text}")
-                if not listed(f"flat_skew_{corner}_{mode}", pending):
+                if not listed(f"{prefix}flat_skew_{corner}_{mode}", pending):
                     failed = True
             else:
                 print(f"ok   {text}")
