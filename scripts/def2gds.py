@@ -7,6 +7,7 @@ Every cell that the DEF places must come from one of the GDS files; a cell that 
 is an error, so a missing layout cannot pass unseen.
 """
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -32,8 +33,10 @@ def main():
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.map_file = args.map_file
-    config.lef_files = [args.tech_lef] + args.lef
+    # The DEF reader looks for relative LEF paths beside the DEF, where it finds none, and then places
+    # flipped cells by their bare outlines
+    config.map_file = os.path.abspath(args.map_file)
+    config.lef_files = [os.path.abspath(path) for path in [args.tech_lef] + args.lef]
     config.read_lef_with_def = False
     config.macro_layouts = library
     config.macro_resolution_mode = 2
