@@ -316,6 +316,95 @@ proc eco_remove_holds {} {
   return $joined
 }
 
+# Obstructions of a block's abstract, by layer, in database units, from the LEF file
+proc eco_lef_obstructions {lef macro} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set found {}
+  set inside 0
+  set obs 0
+  set layer ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^MACRO\s+(\S+)} $line -> name]} { set inside [expr {$name eq $macro}]; continue }
+    if {!$inside} continue
+    if {$line eq "OBS"} { set obs 1; continue }
+    if {$obs && $line eq "END"} break
+    if {!$obs} continue
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} continue
+    if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend found [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]]
+    }
+  }
+  if {![llength $found]} { error "eco: no obstruction of $macro in $lef" }
+  return $found
+}
+
+proc eco_lef_has_macro {lef macro} {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  return [regexp -line "^\\s*MACRO\\s+$macro\\s*$" $text]
+}
+
+# The top's database holds the frozen abstract of each partition. Where the partition's ECO abstract has
+# shapes that the frozen one lacks (its rerouted wires near the edges), each becomes an obstruction of
+# the top, so that the top's router sees the partition as the sign-off and the GDS will.
+proc eco_block_edges {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set added {}
+  set masters {}
+  foreach library [[ord::get_db] getLibs] { lappend masters {*}[$library getMasters] }
+  foreach lef [flow_env FLOW_BLOCK_LEFS {}] {
+    foreach master $masters {
+      if {![$master isBlock] || ![eco_lef_has_macro $lef [$master getName]]} continue
+      set frozen [dict create]
+      foreach box [$master getObstructions] {
+        dict set frozen [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      }
+      set new {}
+      foreach rect [eco_lef_obstructions $lef [$master getName]] {
+        if {![dict exists $frozen $rect]} { lappend new $rect }
+      }
+      foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        set transform [$inst getTransform]
+        foreach rect $new {
+          lassign $rect layer x1 y1 x2 y2
+          set box [odb::Rect]
+          $box init $x1 $y1 $x2 $y2
+          $transform apply $box
+          lappend added [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      puts "eco: [llength $new] shapes of the ECO abstract of [$master getName] are new"
+    }
+  }
+  return $added
+}
+
+# Nets whose wires break a rule against those obstructions, from the router's check of the loaded routes
+proc eco_edge_nets {report} {
+  detailed_route -check_only -output_drc $report -verbose 0
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    if {![string match "*obstruction:*" $sources]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "eco: no net $name from $report" }
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
 proc eco_slacks {} {
   format "setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]
 }
@@ -331,6 +420,13 @@ proc eco_layout {} {
   flow_hook eco/$::flow_block
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
   remove_fillers
+
+  # The partitions' ECO abstracts at the top, as obstructions beside the frozen abstracts that the
+  # database holds, and the top's nets whose wires meet them, which are routed again below. Without
+  # this the top's frozen wires near the partitions' edges shorted with their rerouted wires.
+  set edges [eco_block_edges]
+  set edge_nets [expr {[llength $edges] ? [eco_edge_nets $::flow_dir/eco.edges.rpt] : [dict create]}]
+  puts "eco: [llength $edges] obstructions from the partitions' ECO abstracts, [dict size $edge_nets] nets to route clear of them"
   eco_freeze
   eco_whole_row_regions
   set joined [eco_remove_holds]
@@ -360,6 +456,7 @@ proc eco_layout {} {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
   }
+  set touched [dict merge $touched $edge_nets]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -370,7 +467,7 @@ proc eco_layout {} {
   set summary [open $::flow_dir/eco.result.txt w]
   dict for {master count} $swapped { puts $summary "swapped $master [dict get $::eco_swaps $master] $count" }
   puts $summary "after the swap on global routes, slow corner: $swap_slacks"
-  puts $summary "nets rerouted [dict size $touched]"
+  puts $summary "nets rerouted [dict size $touched], [dict size $edge_nets] of them against the partitions' ECO abstracts"
   if {[catch {detailed_route -output_drc $::flow_dir/eco.drc.rpt -droute_end_iter 64 -verbose 0} message]} {
     puts $summary "detailed route not run"
     puts $summary "reason: [lindex [split $message \n] 0]"
@@ -392,6 +489,7 @@ proc eco_layout {} {
     eco_moved
   }
 
+  foreach obstruction $edges { odb::dbObstruction_destroy $obstruction }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
