@@ -1684,6 +1684,119 @@ module tsn_tb;
       return build_frame(key[62:15], new_uid(), 1'b1, key[14:3], key[2:0], 16'h0800, length, 32'(seed));
     endfunction
 
+    // Four debits at once under four lookups: every port sends a 60-byte frame in the same cycle and a
+    // second one k cycles after its Terminate, with k from 1 to 16 over the rounds. TAT lies far ahead,
+    // so each debit adds exactly its length.
+    task automatic debits_under_lookups(logic [63:0] keys[$], int index_of[$]);
+      logic [31:0] ahead = 32'((cyc - reset_release_cycle + 30000) * 16);
+      longint debit[4] = '{0, 0, 0, 0};
+      longint start;
+      logic [63:0] entry;
+
+      for (int p = 0; p < 4; p++) begin
+        logic [63:0] filter = filter_entry(4'b0001 << ((p + 1) % 4), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+        table_write(1, index_of[24 + p], filter);
+        tbl_filter[index_of[24 + p]] = filter;
+        table_write(2, index_of[24 + p], 64'(ahead));
+      end
+
+      start = cyc + 60;
+      for (int k = 1; k <= 16; k++) begin
+        longint last_end = start * 8 + 12 + 60;
+        longint second = last_end / 8 + k;
+        int lane = (second * 8 < last_end + 9) ? 4 : 0;
+        for (int p = 0; p < 4; p++) begin
+          void'(send_express(p, stream_frame(keys[24 + p], 60), start, 0));
+          void'(send_express(p, stream_frame(keys[24 + p], 60 + 8 * p), second, lane));
+          debit[p] += 120 + 8 * p;
+        end
+        start = second + 40;
+      end
+      wait_delivered(5000, 40);
+
+      for (int p = 0; p < 4; p++) begin
+        table_read(2, index_of[24 + p], entry);
+        if (longint'(entry[31:0]) != longint'(ahead) + debit[p])
+          fail($sformatf("debits under lookups: meter %0d of port %0d holds %0d, expected %0d plus %0d bytes",
+                         index_of[24 + p], p, entry[31:0], ahead, debit[p]));
+      end
+    endtask
+
+    // Three express frames of one stream at the minimum gap between the fragments of a preemptable
+    // frame of another metered stream, one port at a time. A frame from another port takes the output
+    // two cycles ahead of the second express frame, whose decision is retried, so that frame ends late
+    // and the third is looked up while the second is still in flight. TAT starts behind, so a debit
+    // taken at the wrong frame's lookup time leaves the meter about 40 cycles beyond its window.
+    task automatic debit_lookup_times(logic [63:0] keys[$], int index_of[$]);
+      int lengths[3] = '{60, 1000, 80};
+      logic [31:0] ahead = 32'((cyc - reset_release_cycle + 30000) * 16);
+      logic [63:0] entry;
+
+      for (int p = 0; p < 4; p++) begin
+        logic [63:0] express_filter = filter_entry(4'b0001 << ((p + 1) % 4), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+        logic [63:0] preempt_filter = filter_entry(4'b0001 << ((p + 2) % 4), 1'b0, 1'b1, 0, 256, 16'hFFFF);
+        table_write(1, index_of[28 + 2 * p], express_filter);
+        tbl_filter[index_of[28 + 2 * p]] = express_filter;
+        table_write(1, index_of[29 + 2 * p], preempt_filter);
+        tbl_filter[index_of[29 + 2 * p]] = preempt_filter;
+        table_write(2, index_of[29 + 2 * p], 64'(ahead));
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        int blocker = (p + 2) % 4;
+        logic [31:0] behind = 32'((cyc - reset_release_cycle - 1000) * 16);
+        bytes_t data = stream_frame(keys[29 + 2 * p], 400);
+        expect_frame e = expect_for(p, data, 1'b0, 1'b0);
+        expect_frame passing[$];
+        meter_model meter = new();
+        wire_packet packets[$];
+        int cuts[$];
+        longint position;
+
+        table_write(2, index_of[28 + 2 * p], 64'(behind));
+        set_default_mask(16'(4'b0001 << ((p + 1) % 4)) << (4 * blocker));
+        position = (cyc + 60) * 8;
+        fragment_cuts(data.size(), 2, 64, cuts);
+        preempt_packets(data, e, 1, cuts, packets);
+        foreach (packets[k]) begin
+          if (k == 1)
+            foreach (lengths[n]) begin
+              bytes_t express_data = stream_frame(keys[28 + 2 * p], lengths[n]);
+              expect_frame x = expect_for(p, express_data, 1'b1, 1'b0);
+              wire_packet packet;
+              x.stream = stream_of(p, keys[28 + 2 * p], "express");
+              if (n == 1)
+                void'(send_express(blocker, simple_frame(60, unicast(blocker, 600 + p)), position / 8 - 2, int'(position % 8)));
+              packet = express_to_driver(p, express_data, x, position / 8, int'(position % 8));
+              rx_good_sent[p]++;
+              passing.push_back(x);
+              position = ((position + packet.body.size() + 1 + 9 + 3) / 4) * 4;
+            end
+          packets[k].at_cycle = position / 8;
+          packets[k].lane = int'(position % 8);
+          rx_queue[p].push_back(packets[k]);
+          position = ((position + packets[k].body.size() + 1 + 9 + 3) / 4) * 4;
+        end
+        rx_good_sent[p]++;
+        wait_delivered(5000, 40);
+
+        meter.tat_low = longint'(behind);
+        meter.tat_high = longint'(behind);
+        foreach (passing[n]) begin
+          longint lookup = passing[n].first_packet.start_cycle - reset_release_cycle;
+          meter.debit((lookup - 8) * 16, (lookup + 24) * 16, lengths[n], 256);
+        end
+        table_read(2, index_of[28 + 2 * p], entry);
+        if (longint'(entry[31:0]) < meter.tat_low || longint'(entry[31:0]) > meter.tat_high)
+          fail($sformatf("port %0d: meter %0d holds %0d after three express frames, expected %0d to %0d",
+                         p, index_of[28 + 2 * p], entry[31:0], meter.tat_low, meter.tat_high));
+        table_read(2, index_of[29 + 2 * p], entry);
+        if (entry[31:0] != ahead + 32'd400)
+          fail($sformatf("port %0d: meter %0d of the preemptable frame holds %0d, expected %0d plus 400 bytes",
+                         p, index_of[29 + 2 * p], entry[31:0], ahead));
+      end
+    endtask
+
     task automatic run_psfp();
       logic [63:0] keys[$], filters[$], entry;
       int index_of[$];
@@ -1976,6 +2089,8 @@ module tsn_tb;
         wait_delivered(5000);
       end
       for (int s = 0; s < 4; s++) short_then_metered(s, keys[20 + s], index_of[20 + s]);
+      debits_under_lookups(keys, index_of);
+      debit_lookup_times(keys, index_of);
     endtask
 
     // Stream lookup: initialisation, short frames, debit timing and table writes
