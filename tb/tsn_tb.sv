@@ -1575,6 +1575,85 @@ module tsn_tb;
       wait_delivered(20000, 60);
     endtask
 
+    // Stored trains beside cut-through frames
+    // Port q takes 12 preemptable frames of 147 bytes (two pages each) from the next port at the
+    // minimum gap of 9 bytes, and from the port after that a cut-through express frame of class 1
+    // whose last byte arrives in the same cycle as each of theirs. The buffer hands on one frame end
+    // a cycle, so the end of a stored frame waits while the next one starts. Afterwards three frames
+    // of each class must pass without the ingress queue, which shows that the train gave back every
+    // page it reserved.
+    task automatic stored_train(int q);
+      int a = (q + 1) % 4, b = (q + 2) % 4;
+      logic [31:0] queued_a, queued_b, value;
+      longint start;
+      set_default_mask(16'(4'(1 << q)) << (4 * a) | 16'(4'(1 << q)) << (4 * b));
+      set_preempt(q, 8'h01, 0, 1'b1);
+      start = cyc + 40;
+      for (int k = 0; k < 12; k++) begin
+        bytes_t data = simple_frame(147, unicast(a, 1000 + k));
+        expect_frame e = expect_for(a, data, 1'b0, 1'b0);
+        wire_packet packets[$];
+        int cuts[$];
+        fragment_cuts(data.size(), 1, 64, cuts);
+        preempt_packets(data, e, k % 4, cuts, packets);
+        packets[0].at_cycle = start + 21 * k;
+        rx_queue[a].push_back(packets[0]);
+        rx_good_sent[a]++;
+        void'(send_express(b, simple_frame(64, unicast(b, 1100 + k), 1'b1, 3'd1), start + 21 * k + 11));
+      end
+      wait_delivered(6000, 50);
+
+      // Admission afterwards
+      read_counter(a, IQ_FRAMES, queued_a);
+      read_counter(b, IQ_FRAMES, queued_b);
+      for (int i = 0; i < 3; i++) begin
+        void'(send_express(a, simple_frame(300, unicast(a, 1120 + i))));
+        void'(send_express(b, simple_frame(300, unicast(b, 1130 + i), 1'b1, 3'd1)));
+      end
+      wait_delivered(3000, 50);
+      read_counter(a, IQ_FRAMES, value);
+      if (value != queued_a) fail($sformatf("stored train: port %0d queued %0d frames for port %0d afterwards", a, value - queued_a, q));
+      read_counter(b, IQ_FRAMES, value);
+      if (value != queued_b) fail($sformatf("stored train: port %0d queued %0d frames for port %0d afterwards", b, value - queued_b, q));
+      set_preempt(q, 8'h00, 0, 1'b0);
+    endtask
+
+    // Full buffer behind a closed gate
+    // Class 0 is closed at every port while each port sends 17 frames of 64 bytes to the three
+    // others, one at a time into each output, so every output holds 51 frames on nearly all of its
+    // pages. All but the first of an output reach the head of the queue behind another frame, and
+    // all must leave unchanged once the gates open. Two frames of class 1 pass by the bypass, at
+    // other rows in each round, which moves the pages handed out after them, so that over both
+    // rounds the lowest pages are also taken by frames that wait behind another.
+    task automatic full_buffer(int round);
+      logic [31:0] baseline[4][COUNTERS];
+      longint start;
+      for (int q = 0; q < 4; q++) begin
+        write_gate_list(q, '{{8'hFE, 24'd1000}});
+        reg_write(port_reg(q, GATE_CYCLE_NS), 32'd1000);
+        reg_write(port_reg(q, GATE_CTRL), 32'd3);
+      end
+      for (int q = 0; q < 4; q++) wait_gate_change(q, 1'b0);
+      set_default_mask(16'hFFFF);
+      snapshot(baseline);
+      start = cyc + 40;
+      for (int i = 0; i < 17; i++)
+        for (int p = 0; p < 4; p++) begin
+          bit open_class = (i == 1 + 2 * round && p == 0) || (i == 2 + 2 * round && p == 1);
+          bytes_t data = simple_frame(64, unicast(p, 1140 + 20 * round + i), open_class, 3'(open_class));
+          void'(send_express(p, data, start + 64 * i + 16 * p));
+        end
+      wait_drivers();
+      wait_cycles(100);
+      for (int q = 0; q < 4; q++) reg_write(port_reg(q, GATE_CTRL), 32'd0);
+      wait_delivered(6000);
+      for (int q = 0; q < 4; q++) begin
+        check_counter(q, TX_FRAMES, baseline[q], 51, "full buffer");
+        check_counter(q, EG_DROPS, baseline[q], 0, "full buffer");
+        check_counter(q, IQ_DROPS, baseline[q], 0, "full buffer");
+      end
+    endtask
+
     task automatic run_egress_stress();
       logic [31:0] baseline[4][COUNTERS];
       watchdog_cycles = 60000;
@@ -1591,6 +1670,9 @@ module tsn_tb;
       check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
       for (int q = 0; q < 4; q++) stress_mix(q);
       if (classes > 1) readout_beside_live();
+      for (int q = 0; q < 4; q++) stored_train(q);
+      full_buffer(0);
+      full_buffer(1);
     endtask
 
     // A preemptable frame of 1500 bytes waits in port 0's ingress queue while class 0 has no pages
