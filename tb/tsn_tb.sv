@@ -1618,6 +1618,26 @@ module tsn_tb;
       set_preempt(q, 8'h00, 0, 1'b0);
     endtask
 
+    // Frame ends piled up at the end of a long cut-through frame
+    // A frame of 1000 bytes of class 1 is cut through port q from the buffer, behind a frame that
+    // holds the transmitter. Frames of class 0 on the two other lanes end in the same cycle, and a
+    // third starts right behind one of them, so the buffer hands on three other frame events around
+    // the long frame's end, which must still leave without a gap. The long frame takes lane 1 and
+    // then lane 2, whose ends are handed on after those of the lower lanes.
+    task automatic piled_ends(int q, int lane);
+      int long_source = (q + 1 + lane) % 4;
+      int a = (q + 1 + (lane + 1) % 3) % 4, b = (q + 1 + (lane + 2) % 3) % 4;
+      longint start;
+      set_default_mask(16'hFFFF & ~(16'hF << (4 * q)) & {4{4'(1 << q)}});
+      start = cyc + 80;
+      void'(send_express(b, simple_frame(300, unicast(b, 1200)), start - 30, 0));
+      void'(send_express(long_source, simple_frame(1000, unicast(long_source, 1201), 1'b1, 3'd1), start, 0));
+      void'(send_express(b, simple_frame(296, unicast(b, 1202)), start + 88, 0));
+      void'(send_express(a, simple_frame(200, unicast(a, 1203)), start + 100, 0));
+      void'(send_express(a, simple_frame(64, unicast(a, 1204)), start + 128, 0));
+      wait_delivered(3000, 30);
+    endtask
+
     // Full buffer behind a closed gate
     // Class 0 is closed at every port while each port sends 17 frames of 64 bytes to the three
     // others, one at a time into each output, so every output holds 51 frames on nearly all of its
@@ -1625,32 +1645,39 @@ module tsn_tb;
     // all must leave unchanged once the gates open. Two frames of class 1 pass by the bypass, at
     // other rows in each round, which moves the pages handed out after them, so that over both
     // rounds the lowest pages are also taken by frames that wait behind another.
-    task automatic full_buffer(int round);
-      logic [31:0] baseline[4][COUNTERS];
+    task automatic full_buffer();
+      counter_t which[3] = '{TX_FRAMES, EG_DROPS, IQ_DROPS};
+      int expected[3] = '{51, 0, 0};
+      logic [31:0] baseline[4][3], value;
       longint start;
       for (int q = 0; q < 4; q++) begin
         write_gate_list(q, '{{8'hFE, 24'd1000}});
         reg_write(port_reg(q, GATE_CYCLE_NS), 32'd1000);
-        reg_write(port_reg(q, GATE_CTRL), 32'd3);
       end
-      for (int q = 0; q < 4; q++) wait_gate_change(q, 1'b0);
       set_default_mask(16'hFFFF);
-      snapshot(baseline);
-      start = cyc + 40;
-      for (int i = 0; i < 17; i++)
-        for (int p = 0; p < 4; p++) begin
-          bit open_class = (i == 1 + 2 * round && p == 0) || (i == 2 + 2 * round && p == 1);
-          bytes_t data = simple_frame(64, unicast(p, 1140 + 20 * round + i), open_class, 3'(open_class));
-          void'(send_express(p, data, start + 64 * i + 16 * p));
-        end
-      wait_drivers();
-      wait_cycles(100);
-      for (int q = 0; q < 4; q++) reg_write(port_reg(q, GATE_CTRL), 32'd0);
-      wait_delivered(6000);
-      for (int q = 0; q < 4; q++) begin
-        check_counter(q, TX_FRAMES, baseline[q], 51, "full buffer");
-        check_counter(q, EG_DROPS, baseline[q], 0, "full buffer");
-        check_counter(q, IQ_DROPS, baseline[q], 0, "full buffer");
+      for (int round = 0; round < 2; round++) begin
+        // The second round enables the list that the first one made operational
+        for (int q = 0; q < 4; q++) reg_write(port_reg(q, GATE_CTRL), (round == 0) ? 32'd3 : 32'd1);
+        if (round == 0) for (int q = 0; q < 4; q++) wait_gate_change(q, 1'b0);
+        for (int q = 0; q < 4; q++) foreach (which[j]) read_counter(q, which[j], baseline[q][j]);
+        start = cyc + 40;
+        for (int i = 0; i < 17; i++)
+          for (int p = 0; p < 4; p++) begin
+            bit open_class = (i == 1 + 2 * round && p == 0) || (i == 2 + 2 * round && p == 1);
+            bytes_t data = simple_frame(64, unicast(p, 1140 + 20 * round + i), open_class, 3'(open_class));
+            void'(send_express(p, data, start + 64 * i + 16 * p));
+          end
+        wait_drivers();
+        wait_cycles(100);
+        for (int q = 0; q < 4; q++) reg_write(port_reg(q, GATE_CTRL), 32'd0);
+        wait_delivered(6000);
+        for (int q = 0; q < 4; q++)
+          foreach (which[j]) begin
+            read_counter(q, which[j], value);
+            if (value - baseline[q][j] != 32'(expected[j]))
+              fail($sformatf("full buffer: port %0d %s went up by %0d, expected %0d", q, which[j].name(),
+                             value - baseline[q][j], expected[j]));
+          end
       end
     endtask
 
@@ -1670,9 +1697,10 @@ module tsn_tb;
       check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
       for (int q = 0; q < 4; q++) stress_mix(q);
       if (classes > 1) readout_beside_live();
+      watchdog_cycles = cyc + 30000;
       for (int q = 0; q < 4; q++) stored_train(q);
-      full_buffer(0);
-      full_buffer(1);
+      for (int q = 0; q < 4; q++) for (int lane = 1; lane < 3; lane++) piled_ends(q, lane);
+      full_buffer();
     endtask
 
     // A preemptable frame of 1500 bytes waits in port 0's ingress queue while class 0 has no pages
