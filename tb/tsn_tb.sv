@@ -1681,6 +1681,48 @@ module tsn_tb;
       end
     endtask
 
+    // The stored train above with a third input: every third round a class-1 express frame of 290 to
+    // 301 bytes from the last port joins the traffic into the output. The frozen RTL lets a preemptable
+    // frame behind the one being sent leave the egress with too few words read, and its FIFO runs dry
+    // partway through (a listed miss, so this run stays out of the sign-off's list).
+    task automatic underrun_train(int q);
+      int a = (q + 1) % 4, b = (q + 2) % 4, c = (q + 3) % 4;
+      longint start;
+      set_default_mask(16'hFFFF & ~(16'hF << (4 * q)) & {4{4'(1 << q)}});
+      set_preempt(q, 8'h01, 0, 1'b1);
+      start = cyc + 40;
+      for (int k = 0; k < 12; k++) begin
+        bytes_t data = simple_frame(147, unicast(a, 1000 + k));
+        expect_frame e = expect_for(a, data, 1'b0, 1'b0);
+        wire_packet packets[$];
+        int cuts[$];
+        fragment_cuts(data.size(), 1, 64, cuts);
+        preempt_packets(data, e, k % 4, cuts, packets);
+        packets[0].at_cycle = start + 21 * k;
+        rx_queue[a].push_back(packets[0]);
+        rx_good_sent[a]++;
+        void'(send_express(b, simple_frame(64, unicast(b, 1100 + k), 1'b1, 3'd1), start + 21 * k + 11));
+        if (k % 3 == 0) void'(send_express(c, simple_frame(290 + k, unicast(b, 1150 + k), 1'b1, 3'd1), start + 21 * k - 20));
+      end
+      wait_delivered(6000, 50);
+      set_preempt(q, 8'h00, 0, 1'b0);
+    endtask
+
+    // The egress_stress sequence up to its stored trains sets the buffer's pages where the fault shows;
+    // from reset alone the trains pass
+    task automatic run_egress_underrun();
+      watchdog_cycles = 60000;
+      set_default_mask(16'h0888);
+      stress_phase(1, 4, 0, 0);
+      stress_phase(1, 4, 0, 4);
+      for (int phase = 0; phase < 4; phase++) stress_phase(2, 3, 8 + phase, 4 * (phase % 2));
+      for (int phase = 0; phase < 4; phase++) stress_phase(3, 2, 8 + phase, 4 * ((phase + 1) % 2));
+      for (int q = 0; q < 4; q++) stress_mix(q);
+      if (classes > 1) readout_beside_live();
+      watchdog_cycles = cyc + 30000;
+      for (int q = 0; q < 4; q++) underrun_train(q);
+    endtask
+
     task automatic run_egress_stress();
       logic [31:0] baseline[4][COUNTERS];
       watchdog_cycles = 60000;
@@ -4104,6 +4146,7 @@ module tsn_tb;
         wait (u_port_cases.finished);
         if (u_port_cases.errors != 0) fail($sformatf("stand-alone partition: %0d errors", u_port_cases.errors));
       end
+      "egress_underrun": runs.run_egress_underrun();
       "psfp": runs.run_psfp();
       "cqf_gates": runs.run_cqf_gates();
       "overload": runs.run_overload();
