@@ -5,6 +5,7 @@
 # FLOW_ECO_STEP selects the layout step, a report at one corner, or the partition's timing views at
 # one corner.
 source [file dirname [info script]]/lib.tcl
+source $::flow_root/flow/vias.tcl
 source $::flow_root/flow/$::flow_block/setup.tcl
 
 set ::eco_kit [file normalize $::env(FLOW_KIT_UPDATE)]
@@ -485,6 +486,13 @@ proc eco_layout {} {
     if {[flow_env FLOW_ECO_LOCK 0]} { eco_lock } else { eco_lock_clock_tree }
     flow_hook eco/routed
     flow_hook eco_routed
+
+    # A level's last setup repair, where its hook holds one, reads the paths as the sign-off does, with
+    # the kit's via resistances and the hook's own settings
+    if {[file exists [flow_env FLOW_HOOKS {}]/eco/${::flow_block}_final.tcl]} {
+      flow_kit_vias
+      flow_hook eco/${::flow_block}_final
+    }
     eco_unlock
     eco_moved
   }

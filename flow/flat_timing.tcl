@@ -31,32 +31,6 @@ proc flat_stage {level} {
   return route
 }
 
-# Via resistances from the kit's technology LEF. The layout steps' wire settings leave a tenth of them
-# (2 ohm for 20 on Via1 to Via4) in the database, and the sign-off extracts with the kit's own.
-proc flat_kit_vias {} {
-  set handle [open [flow_view lef sg13g2_tech.lef]]
-  set text [read $handle]
-  close $handle
-  set layer ""
-  set cut 0
-  set count 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      set db_layer [[ord::get_db_tech] findLayer $layer]
-      if {$db_layer eq "NULL"} { error "flat: no layer $layer in the database" }
-      puts "flat: $layer [$db_layer getResistance] ohm in the database, $ohms in the kit"
-      $db_layer setResistance $ohms
-      set cut 0
-      incr count
-    }
-  }
-  if {$count == 0} { error "flat: no via resistance in the kit's technology LEF" }
-}
-
 # Parasitics of one level (FLAT_LEVEL), written once and read by the sessions of every corner and mode
 if {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) ne ""} {
   set level $::env(FLAT_LEVEL)
@@ -66,12 +40,13 @@ if {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) ne ""} {
   set abstract [expr {$flat_kit eq "" ? "tsn_port.lef" : "tsn_port_eco.lef"}]
   set ::env(FLOW_BLOCK_LEFS) [expr {$level eq "tsn_switch" ? "$flat_build/tsn_port/$abstract" : ""}]
   source $flat_root/flow/lib.tcl
+  source $flat_root/flow/vias.tcl
   source $flat_root/flow/$level/setup.tcl
   set stage [flat_stage $level]
   flow_load $stage slow
   file delete -force $flat_out/$level.spef $flat_out/$level.parasitics
   if {$stage in {route eco}} {
-    flat_kit_vias
+    flow_kit_vias
     set rules [expr {$flat_kit eq "" ? "$::flow_platform/rcx_patterns.rules" : "$flat_kit/rcx_patterns.rules"}]
     extract_parasitics -ext_model_file $rules
     write_spef $flat_out/$level.spef

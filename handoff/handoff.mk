@@ -25,7 +25,7 @@ $(HANDOFF_STAMPS)/tsn_port.views.stamp: $(BUILD)/tsn_port/route.result.txt FORCE
 $(foreach corner,$(CORNERS),$(BUILD)/tsn_port/tsn_port.$(corner).lib): $(HANDOFF_STAMPS)/tsn_port.views.stamp
 
 ECO_PORT_VIEW_INPUTS = $(BUILD)/tsn_port/eco.odb $(FLOW_COMMON) flow/tsn_port/setup.tcl \
-  flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco/*.tcl) constraints/tsn_port.func.sdc $(KIT_UPDATE_FILES)
+  flow/eco.tcl flow/vias.tcl $(wildcard $(PNR_HOOKS)/eco/*.tcl) constraints/tsn_port.func.sdc $(KIT_UPDATE_FILES)
 $(HANDOFF_STAMPS)/tsn_port_eco.views.stamp: $(BUILD)/tsn_port/eco.result.txt FORCE
 	@$(STAMP) $@ $(ECO_PORT_VIEW_INPUTS)
 $(foreach corner,$(ECO_CORNERS),$(BUILD)/tsn_port/tsn_port_eco.$(corner).lib): $(HANDOFF_STAMPS)/tsn_port_eco.views.stamp
@@ -46,7 +46,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_stamp,$(level))))
 # The top's own views of the frozen layout: timing one corner a session, and the abstract
 TOP_VIEW_INPUTS = $(BUILD)/tsn_switch/route.odb $(FLOW_COMMON) flow/tsn_switch/setup.tcl flow/top_views.tcl \
   constraints/tsn_switch.func.sdc $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/setRC.tcl $(BLOCK_VIEWS_tsn_switch)
-TOP_ECO_VIEW_INPUTS = $(BUILD)/tsn_switch/eco.odb $(FLOW_COMMON) flow/tsn_switch/setup.tcl flow/eco.tcl \
+TOP_ECO_VIEW_INPUTS = $(BUILD)/tsn_switch/eco.odb $(FLOW_COMMON) flow/tsn_switch/setup.tcl flow/eco.tcl flow/vias.tcl \
   $(wildcard $(PNR_HOOKS)/eco/*.tcl) constraints/tsn_switch.func.sdc $(KIT_UPDATE_FILES) $(ECO_BLOCK_VIEWS_tsn_switch)
 
 define top_views

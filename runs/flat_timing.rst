@@ -29,7 +29,7 @@ Fix
 ---
 
 The flat timing now sets each cut layer's resistance from the kit's technology LEF before it extracts
-(the log lists every layer, for example ``flat: Via1 2.0 ohm in the database, 20 in the kit``) and
+(``flow/vias.tcl``; the log lists every layer, for example ``vias: Via1 2.0 ohm in the database, 20 in the kit``) and
 leaves the layout tool's aim out, so it times the paths as the sign-off does. The ECO variant reads
 the ECO netlists and layouts, the updated cell Liberty and the updated extraction rules, and its misses
 are listed under keys that begin with ``eco_`` (``scripts/check_flat.py --key-prefix``, seen to fail on
