@@ -486,14 +486,17 @@ proc eco_layout {} {
     if {[flow_env FLOW_ECO_LOCK 0]} { eco_lock } else { eco_lock_clock_tree }
     flow_hook eco/routed
     flow_hook eco_routed
+    eco_unlock
 
     # A level's last setup repair, where its hook holds one, reads the paths as the sign-off does, with
-    # the kit's via resistances and the hook's own settings
+    # the kit's via resistances and the hook's own settings. Only the clock tree is locked: with every
+    # unchanged cell locked, the top's repair could neither resize nor buffer its one failing path.
     if {[file exists [flow_env FLOW_HOOKS {}]/eco/${::flow_block}_final.tcl]} {
+      eco_lock_clock_tree
       flow_kit_vias
       flow_hook eco/${::flow_block}_final
+      eco_unlock
     }
-    eco_unlock
     eco_moved
   }
 
