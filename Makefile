@@ -44,7 +44,7 @@ FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildc
 # Each level's own hooks, in a folder of the level's name
 flow_common = $(FLOW_COMMON) $(wildcard $(PNR_HOOKS)/$(1)/*.tcl)
 
-.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model ci signoff versions clean FORCE \
+.PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model mutant-proofs ci signoff versions clean FORCE \
   scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own unit-area misses
 all: place
 
@@ -264,6 +264,30 @@ equiv: $(addprefix equiv-,$(LEVELS))
 
 model:
 	$(MAKE) -C models model
+
+# Proofs that four logic changes drawn by the sign-off's mutation check change nothing at the ports.
+# Each family also runs a false claim or a wrong edit, whose run must fail. The CRC proof compares
+# the real unit with one edited from rtl/mm_tx_crc.sv at run time, and the edit must stop when the
+# text it replaces is not there.
+PROOFS := $(BUILD)/proofs
+CRC_MODULE := module mm_tx_crc (
+CRC_EDITED_MODULE := module mm_tx_crc_edited (
+CRC_TOOK_WORD := took_word <= update && !save && bytes[3];
+mutant-proofs:
+	mkdir -p $(PROOFS)
+	python3 tb/proofs/edit_rtl.py rtl/mm_tx_crc.sv $(PROOFS)/mm_tx_crc_save.sv '$(CRC_MODULE)' '$(CRC_EDITED_MODULE)' \
+	  '$(CRC_TOOK_WORD)' 'took_word <= update && bytes[3];'
+	python3 tb/proofs/edit_rtl.py rtl/mm_tx_crc.sv $(PROOFS)/mm_tx_crc_wrong.sv '$(CRC_MODULE)' '$(CRC_EDITED_MODULE)' \
+	  '$(CRC_TOOK_WORD)' 'took_word <= update && save && bytes[3];'
+	! python3 tb/proofs/edit_rtl.py rtl/mm_tx_crc.sv $(PROOFS)/mm_tx_crc_missing.sv 'took_word <= update;' 'took_word <= 1;'
+	sby -f -d $(PROOFS)/gate_copy tb/proofs/gate_copy.sby
+	sby -f -d $(PROOFS)/gate_init tb/proofs/gate_init.sby
+	sby -f -d $(PROOFS)/gate_first tb/proofs/gate_first.sby
+	CRC_EDITED=$(PROOFS)/mm_tx_crc_save.sv sby -f -d $(PROOFS)/crc_save tb/proofs/crc_save.sby
+	! sby -f -d $(PROOFS)/gate_false tb/proofs/gate_false.sby
+	grep 'DONE (FAIL, rc=2)' $(PROOFS)/gate_false/logfile.txt
+	! CRC_EDITED=$(PROOFS)/mm_tx_crc_wrong.sv sby -f -d $(PROOFS)/crc_wrong tb/proofs/crc_save.sby
+	grep 'DONE (FAIL, rc=2)' $(PROOFS)/crc_wrong/logfile.txt
 
 # The testbench on the RTL, and the sign-off checks that need only the sources: design, bench, coverage
 # (the RTL is frozen) and mutants, each level in a folder of its own
