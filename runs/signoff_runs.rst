@@ -340,3 +340,54 @@ and +0.319 ns at the slow one, and static IR drop 0.059% (ideal supplies over th
 mutant draw and its five survivors are those of the frozen partition. The figures are in
 ``runs/signoff.csv`` under ``tsn_port_eco``. The top's ECO database has no whole sign-off; its slack
 and electrical checks pass (setup +0.029 ns, hold +0.005 ns, ``runs/eco_run3.rst``).
+
+Mutants after the new testbench cases
+-------------------------------------
+
+The survivors of the frozen sign-offs' mutant draws were each studied against the specification. New
+cases in ``psfp`` (debits under lookups, debits of frames in flight together) and ``egress_stress``
+(stored trains, piled frame ends, a full buffer) catch five of them. Four of the partition's are
+proved to change nothing at the ports (``make mutant-proofs``, ``tb/proofs/README.rst``). The sign-off's
+bench, coverage and mutant checks then ran at both levels on commit 79ac1e3
+(``signoff run signoff/LEVEL.toml --only bench,coverage,mutants -j 3``), with the same draws::
+
+    PASS  mutants      2 of 2 items passed, 1553 s      (tsn_port)
+            pass all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 2235 s      (tsn_switch)
+            pass all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            pass control 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - state
+   * - partition ``gate.sv:556``, ``gate.sv:434``, ``gate.sv:613``, ``mm_tx_crc.sv:168``
+     - proved to change nothing at the ports (``tb/proofs``)
+   * - partition ``eg_queues.sv:285`` (frame length at a link cut)
+     - caught by ``egress_stress``
+   * - top ``psfp_meter.sv:188`` and ``:415`` (meter entry age, product slot)
+     - caught by ``psfp``
+   * - top ``eg_write.sv:379`` (end pages), ``eg_prefetch.sv:277`` (preemptable channel ready)
+     - caught by ``egress_stress``
+   * - top ``eg_write.sv:374``, bit 5 of ``end_limit``
+     - caught for writers 3 and 5 by ``egress_stress``; the draw's survivor is writer 1, whose stall of
+       at most 3 cycles the FIFO absorbs (not proved)
+   * - top ``eg_queues.sv:250`` (``head_done``)
+     - queues 0 and 2 are caught by ``overload``; queues 1 and 3 hold only stored frames of the cyclic
+       pairs, whose ``head_done`` is never read (reasoning, not proved)
+   * - top ``xbar_alloc.sv:193``, bit 3 of input 3's lookup mask
+     - a port's own bit is always clear in its lookup mask, so the mutant sets a connection bit that
+       feeds no lane (reasoning, not proved)
+   * - top ``ing.sv:580``, bit 9 of port 1's held end length
+     - flips only while the register holds between frame ends, and the meter reads it only in the cycle
+       after it is loaded (reasoning, not proved)
+   * - top ``regs_core.sv:320``, ``bridge_irq`` without reset
+     - the interrupt status clears at the first ``clk`` edge of the reset, so ``irq`` falls at most one
+       ``apb_clk`` cycle later, within the four cycles that the specification allows (reasoning, not proved)
+
+While writing the stored-train case, a variant with a third input into the same output made port 1
+send a preemptable frame whose FIFO runs dry after 55 bytes. It fails on this RTL, so it stands as the
+run ``egress_underrun`` in ``tb/misses.txt`` and ``signoff/pending`` (``bench_egress_underrun``), and the
+sign-off's list of runs leaves it out.
