@@ -106,16 +106,39 @@ repair moved 8 tie cells of the filter SRAM closer to their pins.
    * - sign-off setup, slow corner (ns)
      - +0.029
      - -0.008
-     - see below
+     - +0.088
    * - sign-off hold, fast corner (ns)
      - +0.005
      - passed
-     - see below
+     - +0.006
 
 The stage's own report, which times with the layout tool's margin, reads run 5 at -1.019 ns of setup
 and -0.011 ns of hold at the fast corner, since the saved database now carries the kit's via
 resistances. The same database and wires timed without that margin read +0.073 ns and +0.011 ns. The
 sign-off decides.
+
+Fourth attempt: ECO run 5
+-------------------------
+
+The whole sign-off of ECO run 5 ran from a checkout of commit 089f6b7 (``signoff run
+signoff/tsn_switch_eco.toml --record -j 10``). 26 checks finished and passed, among them::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed, 384 s
+    PASS  frozen       6 of 6 items passed, 623 s
+            note: clock_tree: frozen.except allows 102 changes
+    PASS  gatesim      24 of 24 items passed, 864 s
+    PASS  routing      6 of 6 items passed, 1322 s
+    PASS  ir           2 of 2 items passed, 1351 s
+
+Setup is +0.088 ns at the slow corner and +1.285 ns at the fast one, hold +0.006 ns at the fast corner
+and +0.285 ns at the slow one (from the run's path reports). DRC, LVS and the mutant check had not
+finished after two and a half hours. Other runs shared the machine (the CI trial and the hand-off
+views), its 47 GB ran out, and the kernel killed a 9.8 GB Python process at the time the mutant check
+stopped writing and a 19.7 GB DRC process; three DRC decks of 5 to 22 GB each were still running. The
+run was stopped and is not a sign-off. It must run again alone, and stays listed (``eco_tsn_switch``).
 
 Rebuild from a clean clone
 --------------------------

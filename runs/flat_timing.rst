@@ -98,6 +98,11 @@ so it cannot change these figures. All eight misses are listed in ``signoff/pend
 figures. Read as the sign-off reads the same window (the larger of 2% and 300 ps), only the late lookup
 registers at the slow corner miss it.
 
+The top's ECO was made again after this run (ECO runs 4 and 5, ``runs/eco_run4.rst``). On ECO run 5
+the same script gives setup +0.095 ns at the slow corner, hold +0.011 ns at the fast corner, and
+arrivals within 345 ps (slow) and 180 ps (fast) of their mean, 149 ps and 164 ps without the late
+lookup registers.
+
 Not done
 --------
 

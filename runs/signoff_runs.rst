@@ -391,3 +391,15 @@ While writing the stored-train case, a variant with a third input into the same 
 send a preemptable frame whose FIFO runs dry after 55 bytes. It fails on this RTL, so it stands as the
 run ``egress_underrun`` in ``tb/misses.txt`` and ``signoff/pending`` (``bench_egress_underrun``), and the
 sign-off's list of runs leaves it out.
+
+Top ECO database: whole sign-off attempts
+-----------------------------------------
+
+Four whole sign-off runs of the top's ECO database were started this time, each from a checkout with
+the locked limits beside it. The first three each stopped on one check, whose cause was mended before
+the next: the frozen clock-tree check on the SRAMs' BIST tie-low networks, shorts between the top's
+wires and the partitions' rerouted edge wires (ECO run 4), and one path 8 ps short (ECO run 5). The
+fourth, on ECO run 5 (commit 089f6b7), passed the 26 checks that finished (setup +0.088 ns, hold
++0.006 ns), but its DRC, LVS and mutant checks did not finish, because the machine ran out of memory
+with other runs beside it. Details and report lines are in ``runs/eco_run4.rst``. None of these runs
+wrote ``runs/signoff.csv``.
