@@ -52,3 +52,5 @@ eco-run3-views,tsn_switch,eco,27059,-,-,-0.570,-128.277,+0.083,-,0,commit befac5
 eco-run3-holds,tsn_switch,eco,27059,985834,-,-0.546,-125.659,+0.043,-,0,commit f0e38c6; 330 hold buffers with over 0.25 ns of fast hold slack taken out; hold buffers 1.81%; 25.66% of cells changed; sign-off setup +0.085 hold +0.007; kept
 eco-run3-tree,tsn_port,eco,81572,1725810,-,-0.595,-32.981,+0.041,-,0,commit c6455ac; clock tree locked in the repairs; 26.85% of cells changed; hold buffers 0.48%
 eco-run3-tree,tsn_switch,eco,27059,985754,-,-0.533,-115.031,+0.045,-,0,commit c6455ac; on the partition's views of that run; 25.66% of cells changed; hold buffers 1.81%; sign-off setup +0.029 hold +0.005
+eco-run4,tsn_switch,eco,27059,985308,-,-0.558,-104.179,+0.045,-,0,commit 38a19f0; the partition's ECO abstract as obstructions and 466 top nets routed again; 25.61% of cells changed; hold buffers 1.80%; sign-off setup -0.008 on one path; sign-off routing check passed
+eco-run5,tsn_switch,eco,27059,985315,-,-1.019,-386.404,-0.011,-,0,commit 089f6b7; last setup repair timed as the sign-off times (1 cell resized); the stage's own report carries the layout tool's margin and reads +0.073 setup and +0.011 hold without it; 25.63% of cells changed; hold buffers 1.80%; sign-off setup +0.088 hold +0.006; whole sign-off without DRC LVS and mutants
