@@ -388,9 +388,12 @@ proc eco_block_edges {} {
   return $added
 }
 
-# Nets whose wires break a rule against those obstructions, from the router's check of the loaded routes
+# Nets whose wires break a rule against those obstructions, from the router's check of the loaded routes,
+# which the hook writes to the report
 proc eco_edge_nets {report} {
-  detailed_route -check_only -output_drc $report -verbose 0
+  set ::eco_edge_report $report
+  file delete -force $report
+  if {![flow_hook eco/edges] || ![file exists $report]} { error "eco: no check of the routes against the partitions' edges" }
   set handle [open $report]
   set text [read $handle]
   close $handle
