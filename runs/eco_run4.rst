@@ -148,3 +148,8 @@ route`` in 27 minutes, and their ``route.def`` and ``route.v``, the partition's 
 timing view came out bit for bit the same as those of runs P2 and T7i, which the frozen sign-offs
 judged. ``make -j2 eco`` then took 13 minutes and gave the same ``eco.def`` at both levels as ECO
 run 3. ECO run 5 was built in that clone.
+
+The router's check of the top's routes against the partitions' edges then moved into a hook
+(``tools/hooks/eco/edges.tcl``, commit b9b3ab5), since it uses an option of the layout tool's own.
+``make eco-tsn_port eco-tsn_switch`` at that commit, in the same clone, gave the same ``eco.def`` at
+both levels as ECO runs 3 (partition) and 5 (top).

@@ -63,6 +63,6 @@ The tools that the project needs are the four named in `tools/README.rst`, OpenR
 
 The test command is `make ci`: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, synthesis, placement, clock trees and routing of both levels at full size, the early sign-off on each placed DEF, the floorplan, slack (the last stage timed one corner a session) and routing checks against `signoff/pending`, the project's own checks (`make own`: scan shift through every chain, reset X-check, flat timing, hold-buffer area and the bench runs that still fail, each with its bad inputs from `tests/cases/`), and the equivalence of each level's last netlist with the RTL. `.ci/run` installs what it needs and calls it. `make eco` builds the kit-update ECO of both levels with its own checks and flat timing, `make handoff` the hand-off views, `make mutant-proofs` the proofs on the partition's surviving mutants, and `make signoff` rebuilds what has changed and runs the whole sign-off of the partition, the top and both ECO databases, with the project's own checks. `build/` may be a link to a folder elsewhere; every stage is redone when the content of its inputs changes.
 
-`.ci/run` ran on a clean clone of commit 45e191b with an empty HOME and passed in 32 minutes, the mutant draws of both levels included (no make target failed). The later commits change documents, records and the reasons in the pending list alone.
+`.ci/run` ran on a clean clone of commit 45e191b with an empty HOME and passed in 32 minutes, the mutant draws of both levels included (no make target failed). The later commits change documents, records and the reasons in the pending list, and move the ECO stage's check of the top's routes into a hook (the ECO is not part of `make ci`; `make eco` rebuilt the same layouts with it, see `runs/eco_run4.rst`).
 
 `make signoff` takes about 6.5 hours on this machine from an empty build folder (about an hour to rebuild every layout, then four whole sign-offs of 63 to 96 minutes, one at a time), and it has not yet run from a clean checkout. Release 1.0 waits for that run.
