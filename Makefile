@@ -156,7 +156,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 CORNERS := slow typ fast
 PORT_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/tsn_port/tsn_port.$(corner).lib) $(BUILD)/tsn_port/tsn_port.lef
 $(BUILD)/tsn_port/tsn_port.lef: $(BUILD)/tsn_port/tsn_port.slow.lib
-$(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/route.result.txt flow/tsn_port/views.tcl
+$(BUILD)/tsn_port/tsn_port.%.lib: $(BUILD)/tsn_port/route.result.txt flow/tsn_port/views.tcl $(PNR_HOOKS)/views.tcl \
+  $(PNR_HOOKS)/abstract.tcl
 	FLOW_CORNER=$* $(call STAGE_ENV,tsn_port) taskset -c $(CPUS_tsn_port) $(call pnr_run,flow/tsn_port/views.tcl) \
 	  2>&1 | tee $(BUILD)/tsn_port/views.$*.log
 views: $(PORT_VIEWS)

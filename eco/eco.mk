@@ -79,7 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 # The partition's ECO views: timing one corner a session, and the abstract with the slow one
 ECO_PORT_VIEWS := $(foreach corner,$(ECO_CORNERS),$(BUILD)/tsn_port/tsn_port_eco.$(corner).lib) $(BUILD)/tsn_port/tsn_port_eco.lef
 $(BUILD)/tsn_port/tsn_port_eco.lef: $(BUILD)/tsn_port/tsn_port_eco.slow.lib
-$(BUILD)/tsn_port/tsn_port_eco.%.lib: $(BUILD)/tsn_port/eco.result.txt flow/eco.tcl flow/vias.tcl $(wildcard $(PNR_HOOKS)/eco/*.tcl)
+$(BUILD)/tsn_port/tsn_port_eco.%.lib: $(BUILD)/tsn_port/eco.result.txt flow/eco.tcl flow/vias.tcl \
+  $(wildcard $(PNR_HOOKS)/eco/*.tcl) $(PNR_HOOKS)/views.tcl $(PNR_HOOKS)/abstract.tcl
 	FLOW_CORNER=$* FLOW_ECO_STEP=views $(call ECO_ENV,tsn_port) taskset -c $(CPUS_tsn_port) $(call pnr_run,flow/eco.tcl) \
 	  2>&1 | tee $(BUILD)/tsn_port/eco_views.$*.log
 eco-views: $(ECO_PORT_VIEWS)

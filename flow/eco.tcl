@@ -96,7 +96,7 @@ proc eco_views {corner} {
   write_timing_model -library_name ${::flow_block}_eco_$corner $::flow_dir/${::flow_block}_eco.$corner.lib
   if {$corner eq "slow"} {
     set ::abstract_file $::flow_dir/${::flow_block}_eco.lef
-    flow_hook eco/abstract
+    if {![flow_hook abstract]} { error "eco: no abstract hook in [flow_env FLOW_HOOKS {}]" }
   }
   puts "eco: $corner timing view from the ECO layout"
 }

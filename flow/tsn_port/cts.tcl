@@ -10,8 +10,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_ante
 # Register tree, with the SRAMs left out; the kit's fanout limit of 8 binds the leaf clusters
 set port_net [[[ord::get_db_block] findBTerm clk] getNet]
 clock_detach_srams
+set ::flow_tree_options {}
+flow_hook tree
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.10
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$::flow_tree_options
 flow_hook cts
 
 # SRAM branch from the port, ahead of the register leaves, each tap midway between the port and its macro

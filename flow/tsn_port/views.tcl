@@ -32,6 +32,7 @@ write_timing_model -library_name tsn_port_$corner $::flow_dir/tsn_port.$corner.l
 # blockage 0.32 um from the edge along all of them, and the top's wires into the pins broke spacing
 # at 47 of them.
 if {$corner eq "slow"} {
-  write_abstract_lef -edge_detail 5 -bloat_factor 0 $::flow_dir/tsn_port.lef
+  set ::abstract_file $::flow_dir/tsn_port.lef
+  if {![flow_hook abstract]} { error "views: no abstract hook in [flow_env FLOW_HOOKS {}]" }
 }
 puts "views: $corner timing view from the $stage layout"
