@@ -303,13 +303,22 @@ ci: bench route early check own equiv
 
 # The whole sign-off of each level, the partition first since the top's check of its levels reads that
 # run, then the kit-update ECO of both levels against the same limits, after the project's own checks.
-# Every run goes ahead when an earlier one fails.
+# One run at a time, since the top's rule decks alone fill most of the memory. A run with a verdict
+# is repeated only when a file that it reads has changed, so an interrupted make signoff goes on from
+# the first run without one. Every run goes ahead when an earlier one fails.
+SIGNOFF_RUNS := tsn_port tsn_switch tsn_port_eco tsn_switch_eco
+.PRECIOUS: $(BUILD)/signoff/%.stamp
+$(BUILD)/signoff/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/signoff_inputs.py signoff/$*.toml > $@.files
+	@$(STAMP) $@ @$@.files SIGNOFF_VERSION="$$(signoff --version)"
+$(BUILD)/signoff/%.verdict: $(BUILD)/signoff/%.stamp
+	rm -f $@
+	signoff run signoff/$*.toml 2>&1 | tee $(BUILD)/signoff/$*.log
+	tail -n 1 $(BUILD)/signoff/$*.log > $@
 signoff: gds views own eco
 	status=0; \
-	signoff run signoff/tsn_port.toml || status=1; \
-	signoff run signoff/tsn_switch.toml || status=1; \
-	signoff run signoff/tsn_port_eco.toml || status=1; \
-	signoff run signoff/tsn_switch_eco.toml || status=1; \
+	for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory $(BUILD)/signoff/$$run.verdict || status=1; done; \
 	exit $$status
 
 versions:
