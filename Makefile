@@ -45,7 +45,7 @@ FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/tracks.tcl flow/clock.tcl $(wildc
 flow_common = $(FLOW_COMMON) $(wildcard $(PNR_HOOKS)/$(1)/*.tcl)
 
 .PHONY: all synth floorplan pdn place cts route views early picture check equiv test bench model mutant-proofs ci signoff versions clean FORCE \
-  scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own unit-area misses
+  scan scan-tsn_port scan-tsn_switch xcheck flat hold-area own unit-area misses feeds check-feeds
 all: place
 
 define level_rules
@@ -205,6 +205,21 @@ $(FLAT)/%.json: $(FLAT)/tsn_port.spef $(FLAT)/tsn_switch.spef flow/flat_timing.t
 flat: $(FLAT_RUNS)
 	python3 scripts/check_flat.py $(FLAT)
 
+# Supply feed points of the sign-off's IR check: the top's vias onto each partition's TopMetal1 pins,
+# and the chip's supply bumps on the top's TopMetal2 straps (doc/integration.rst). The files are
+# committed; the check target compares them with the routed layout's.
+BUMP_PITCH := 240
+FEED_ARGS = $(BUILD)/tsn_switch/route.def $(BUILD)/tsn_port/tsn_port.lef --bump-pitch $(BUMP_PITCH)
+feeds: $(BUILD)/tsn_switch/route.result.txt $(BUILD)/tsn_port/tsn_port.lef
+	python3 scripts/feed_points.py $(FEED_ARGS) --partition-out signoff/tsn_port.feeds.toml \
+	  --top-out signoff/tsn_switch.feeds.toml
+check-feeds: $(BUILD)/tsn_switch/route.result.txt $(BUILD)/tsn_port/tsn_port.lef
+	mkdir -p $(BUILD)/feeds
+	python3 scripts/feed_points.py $(FEED_ARGS) --partition-out $(BUILD)/feeds/tsn_port.feeds.toml \
+	  --top-out $(BUILD)/feeds/tsn_switch.feeds.toml
+	cmp $(BUILD)/feeds/tsn_port.feeds.toml signoff/tsn_port.feeds.toml
+	cmp $(BUILD)/feeds/tsn_switch.feeds.toml signoff/tsn_switch.feeds.toml
+
 # Hold buffers under 2% of the standard-cell area at each level
 hold-area: route
 	python3 scripts/hold_area.py $(BUILD)/tsn_port/$$(bash scripts/last_stage.sh $(BUILD)/tsn_port).def \
@@ -254,7 +269,7 @@ route: $(addprefix route-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
-check: $(addprefix check-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS)) check-feeds
 	python3 scripts/check_floorplan.py --self-test
 	! python3 scripts/check_slack.py tsn_port tests/cases/slack_negative.txt /dev/null
 	! python3 scripts/check_route.py tsn_port tests/cases/route_overflow.txt /dev/null
@@ -303,18 +318,21 @@ ci: bench route early check own equiv
 
 # The whole sign-off of each level, the partition first since the top's check of its levels reads that
 # run, then the kit-update ECO of both levels against the same limits, after the project's own checks.
-# One run at a time, since the top's rule decks alone fill most of the memory. A run with a verdict
+# One run at a time on 8 cores: the top's run alone then peaks at about 47 GB, most of it in the rule
+# decks, and the machine needs swap beside its 47 GB of memory (README). A run with a verdict
 # is repeated only when a file that it reads has changed, so an interrupted make signoff goes on from
 # the first run without one. Every run goes ahead when an earlier one fails.
 SIGNOFF_RUNS := tsn_port tsn_switch tsn_port_eco tsn_switch_eco
+SIGNOFF_CORES := 8
 .PRECIOUS: $(BUILD)/signoff/%.stamp
 $(BUILD)/signoff/%.stamp: FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/signoff_inputs.py signoff/$*.toml > $@.files
-	@$(STAMP) $@ @$@.files SIGNOFF_VERSION="$$(signoff --version)"
+	@$(STAMP) $@ @$@.files SIGNOFF_VERSION="$$(signoff --version)" SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	  SIGNOFF_ROWS="$$(grep -E '^[^ #]+:' signoff/pending | sha256sum)"
 $(BUILD)/signoff/%.verdict: $(BUILD)/signoff/%.stamp
 	rm -f $@
-	signoff run signoff/$*.toml 2>&1 | tee $(BUILD)/signoff/$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/signoff/$*.log
 	tail -n 1 $(BUILD)/signoff/$*.log > $@
 signoff: gds views own eco
 	status=0; \

@@ -56,7 +56,7 @@ Clock and reset
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's TopMetal2 straps, which run east to west across the whole die. The top joins each partition's TopMetal1 pins to these straps, and builds its own grid in the strip and the channels. TopMetal2 is the kit's top metal, so the chip's supply joins the straps on that layer.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's TopMetal2 straps, which run east to west across the whole die. The top joins each partition's TopMetal1 pins to these straps with a via at every crossing, and builds its own grid in the strip and the channels. TopMetal2 is the kit's top metal, so the chip's supply joins the straps on that layer.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +68,14 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's Top
      - straps
    * - ``tsn_switch``
      - ``VDD``
-     - 52 straps
-     - TopMetal2
-     - 4 um wide, east to west, every 60 um with the first centred at y = 47.56 um, and one of 2 um at y = 10 um over the south band
-   * - ``tsn_switch``
-     - ``VSS``
      - 51 straps
      - TopMetal2
-     - 4 um wide, east to west, every 60 um with the first centred at y = 17.56 um
+     - 4 um wide, east to west, one centred at y = 27.56 um over the south band, then every 60 um from y = 107.56 um
+   * - ``tsn_switch``
+     - ``VSS``
+     - 52 straps
+     - TopMetal2
+     - 4 um wide, east to west, one centred at y = 13.56 um over the south band, then every 60 um from y = 77.56 um
    * - ``tsn_port``
      - ``VDD``
      - 37 straps
@@ -87,7 +87,9 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's Top
      - TopMetal1
      - 2.2 um wide, south to north, every 30 um with the first centred at x = 18.08 um
 
-The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a partition, because the drops of the two levels add. The sign-off's IR check has no feed points of its own for either level yet (no ``[power]`` sources in ``signoff/*.toml``), so it feeds each net over all of the level's supply pins on their top layer. That is every TopMetal2 strap of the top and every TopMetal1 strap of a partition, along its whole length. The figures below therefore leave out the chip grid and the spacing of its bumps. Once the chip plan fixes the feed points, they go into each configuration as ``[power]`` sources and the drop is measured again.
+The chip feeds the block from supply bumps on a 240 um square grid over the die, ``VDD`` and ``VSS`` alternating like a checkerboard, the first centred 120 um from the die's south-west corner. Each bump lands on the nearest TopMetal2 strap of its net, at most 30 um from the bump's centre, which gives 114 feed points for each net. A partition is fed where the top's TopMetal2 straps cross its TopMetal1 pins, at the top's vias there: 1,517 points for each net, the same in all four instances. A chip plan with other bumps changes these points, and the drop must then be measured again.
+
+The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a partition, because the drops of the two levels add. The sign-off's IR check takes the feed points above as its sources (``signoff/tsn_switch.feeds.toml`` and ``signoff/tsn_port.feeds.toml``, written by ``make feeds`` with ``scripts/feed_points.py`` from the top's routed DEF, and compared with it by ``make check``). The top's check counts each partition as a load at its own run's power, so the two figures add for a cell in a partition.
 
 .. list-table::
    :header-rows: 1
@@ -98,18 +100,12 @@ The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a pa
      - run
    * - ``tsn_port``
      - 1.5%
-     - 0.07%
-     - whole sign-off of the partition on the layout of run H, commit beee1c3 (``runs/signoff_runs.rst``)
+     - not yet measured with these feed points; 0.054% on ``VDD`` and 0.058% on ``VSS`` fed over all its pins
+     - whole sign-off of the partition on run P2, commit 8e97ea2 (``runs/signoff_runs.rst``)
    * - ``tsn_switch``
      - 1.5%
-     - not measured, since ``VDD`` passes with no figure recorded and ``VSS`` is not computed while the south band's ground rail is joined to nothing
-     - whole sign-off of the top on run J, commit 978b0a8 (``runs/signoff_runs.rst``)
-   * - block
-     - 3% per rail
-     - not measured yet
-     -
-
-The south band is an open item in ``signoff/pending``. Its ``VDD`` rail reaches the strap at y = 10 um, but its ``VSS`` rail has no strap to come up to, because the next ground strap lies over the partitions.
+     - not yet measured with these feed points; 0.10% on each net fed over all its pins
+     - whole sign-off of the top on run T7i, commit 8e97ea2 (``runs/signoff_runs.rst``)
 
 Hand-off views
 --------------

@@ -2,7 +2,8 @@
 """List the files that a whole sign-off run of one configuration reads, for the run's stamp.
 
 The list is a superset: every file under the source folders, and every path that the configuration or
-the files it includes name, present or not.
+the files it includes name, present or not. The pending list is left out, because the Makefile stamps
+only its rows with a sign-off key; the others are the project's own and change no verdict.
 """
 import glob
 import os
@@ -11,6 +12,7 @@ import tomllib
 from pathlib import Path
 
 SOURCE_FOLDERS = ("rtl", "tb", "model", "designs", "constraints", "signoff")
+PENDING = "signoff/pending"
 
 
 def strings(value):
@@ -28,6 +30,7 @@ def main():
     files = set()
     for folder in SOURCE_FOLDERS:
         files.update(str(path) for path in Path(folder).rglob("*") if path.is_file())
+    files.discard(PENDING)
 
     configs = [sys.argv[1]]
     while configs:

@@ -1,4 +1,4 @@
-include = "signoff/tsn_port.limits.toml"
+include = ["signoff/tsn_port.limits.toml", "signoff/tsn_port.feeds.toml"]
 design = "designs/tsn_port.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tsn_switch.limits.toml"
+include = ["signoff/tsn_switch.limits.toml", "signoff/tsn_switch.feeds.toml"]
 design = "designs/tsn_switch.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/tsn_switch.limits.toml"
+include = ["signoff/tsn_switch.limits.toml", "signoff/tsn_switch.feeds.toml"]
 design = "designs/tsn_switch.json"
 
 # The kit-update ECO on the frozen routed top, with the partition's ECO views (doc/eco.rst)
