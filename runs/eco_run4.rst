@@ -140,6 +140,31 @@ views), its 47 GB ran out, and the kernel killed a 9.8 GB Python process at the 
 stopped writing and a 19.7 GB DRC process; three DRC decks of 5 to 22 GB each were still running. The
 run was stopped and is not a sign-off. It must run again alone, and stays listed (``eco_tsn_switch``).
 
+Fifth attempt: ECO run 5 alone
+------------------------------
+
+The run was repeated on the same layouts with nothing else on the machine, from a checkout of commit
+2b7f43d (``signoff run signoff/tsn_switch_eco.toml --record -j 8``). 27 checks passed, the mutant check
+among them (27 of 30 mutants caught in the whole draw and 18 of 20 in control logic, with the five
+survivors of the runs on commit 79ac1e3), as did power and IR on ideal supplies. Two checks did not::
+
+    ERROR lvs          12 of 13 items passed, 1928 s
+            error inside/tsn_port: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's ECO GDS had been written again after the partition's ECO sign-off, once
+``scripts/def2gds.py`` made its LEF paths absolute. It holds the same instances and shapes, but the
+file differs (sha256 ``ecdf94ef...`` against the ``aef52769...`` that the partition's run judged), so
+the top's LVS finds no run that signs off the macro it reads. ``make signoff`` runs the partition's
+ECO sign-off on the current GDS ahead of the top's, which mends this.
+
+DRC did not finish either. The kernel's out-of-memory killer stopped two of the rule decks, 16 and 24
+minutes after they started, with this run alone on the machine. Memory use peaked at 46.8 GB of the
+machine's 47 GB while four decks of 5 to 16 GB, the LVS extraction and the mutant check ran side by
+side. The GDS that the ECO's DRC reads is 390 MB, against 254 MB for the frozen top's, so the same
+decks need more memory here than in the frozen run that passed. The run was stopped once the killed
+decks were seen, and wrote no ``runs/signoff.csv`` rows. A 24 GB swap file now stands beside the
+memory (``README.md``), and ``make signoff`` runs each level on 8 cores, one level at a time.
+
 Rebuild from a clean clone
 --------------------------
 

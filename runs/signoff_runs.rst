@@ -401,5 +401,8 @@ the next: the frozen clock-tree check on the SRAMs' BIST tie-low networks, short
 wires and the partitions' rerouted edge wires (ECO run 4), and one path 8 ps short (ECO run 5). The
 fourth, on ECO run 5 (commit 089f6b7), passed the 26 checks that finished (setup +0.088 ns, hold
 +0.006 ns), but its DRC, LVS and mutant checks did not finish, because the machine ran out of memory
-with other runs beside it. Details and report lines are in ``runs/eco_run4.rst``. None of these runs
-wrote ``runs/signoff.csv``.
+with other runs beside it. A fifth, alone on the machine, passed 27 checks, the mutant check among
+them, but lost two DRC decks to the out-of-memory killer (46.8 GB in use at the peak), and its LVS
+found no sign-off run of the partition's ECO GDS, which had been written again after the partition's
+run. Details and report lines are in ``runs/eco_run4.rst``. None of these runs wrote
+``runs/signoff.csv``.
