@@ -113,7 +113,10 @@ $(BUILD)/$(1)/final.%.summary.txt: $(BUILD)/$(1)/route.result.txt flow/report.tc
 final-$(1): $(BUILD)/$(1)/final.slow.summary.txt $(BUILD)/$(1)/final.fast.summary.txt
 
 # GDS from the routed DEF with the cells' and macros' own layouts; the top takes the partition's GDS too
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/route.result.txt scripts/def2gds.py $(BLOCK_GDS_$(1))
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/route.result.txt $(BLOCK_GDS_$(1)) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/route.def scripts/def2gds.py $(BLOCK_GDS_$(1)) $(filter %.lef,$(BLOCK_VIEWS_$(1))) \
+	  $(KIT_TECH_LEF) $(KIT_MAP) $(KIT_LEFS) $(KIT_GDS)
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/gds.stamp
 	python3 scripts/def2gds.py $$@ $(1) $(BUILD)/$(1)/route.def $(KIT_TECH_LEF) $(KIT_MAP) \
 	  --lef $(KIT_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1))) --gds $(KIT_GDS) $(BLOCK_GDS_$(1))
 gds-$(1): $(BUILD)/$(1)/$(1).gds

@@ -69,7 +69,10 @@ eco-$(1): $(BUILD)/$(1)/eco.slow.summary.txt $(BUILD)/$(1)/eco.fast.summary.txt 
 # GDS with the cells' and macros' own layouts, the partition's ECO layout in the top. The LEF paths are
 # absolute, since the DEF reader looks for a relative one beside the DEF; it then read the updated cell
 # LEF nowhere and placed every flipped cell a row off, which the sign-off's LVS found.
-$(BUILD)/$(1)/$(1)_eco.gds: $(BUILD)/$(1)/eco.result.txt scripts/def2gds.py $(ECO_BLOCK_GDS_$(1))
+$(BUILD)/$(1)/eco_gds.stamp: $(BUILD)/$(1)/eco.result.txt $(ECO_BLOCK_GDS_$(1)) FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/eco.def scripts/def2gds.py $(ECO_BLOCK_GDS_$(1)) $(ECO_KIT_LEFS) \
+	  $(filter %.lef,$(ECO_BLOCK_VIEWS_$(1))) $(KIT_TECH_LEF) $(KIT_MAP) $(KIT_GDS)
+$(BUILD)/$(1)/$(1)_eco.gds: $(BUILD)/$(1)/eco_gds.stamp
 	python3 scripts/def2gds.py $$@ $(1) $(BUILD)/$(1)/eco.def $(KIT_TECH_LEF) $(KIT_MAP) \
 	  --lef $(abspath $(ECO_KIT_LEFS) $(filter %.lef,$(ECO_BLOCK_VIEWS_$(1)))) --gds $(KIT_GDS) $(ECO_BLOCK_GDS_$(1))
 endef

@@ -16,8 +16,8 @@ SIGNOFF_OUT_tsn_switch_eco ?= $(BUILD)/signoff/tsn_switch_eco
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-# Content stamps for the rules that the Makefile and eco/eco.mk key on times alone, so that the
-# partition's views and the GDS are also redone when a script, a constraint or a kit file changes
+# Content stamps for the view rules that the Makefile and eco/eco.mk key on times alone, so that the
+# partition's views are also redone when a script, a constraint or a kit file changes
 PORT_VIEW_INPUTS = $(BUILD)/tsn_port/route.odb $(FLOW_COMMON) flow/tsn_port/setup.tcl flow/tsn_port/views.tcl \
   constraints/tsn_port.func.sdc $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/setRC.tcl
 $(HANDOFF_STAMPS)/tsn_port.views.stamp: $(BUILD)/tsn_port/route.result.txt FORCE
@@ -30,18 +30,6 @@ $(HANDOFF_STAMPS)/tsn_port_eco.views.stamp: $(BUILD)/tsn_port/eco.result.txt FOR
 	@$(STAMP) $@ $(ECO_PORT_VIEW_INPUTS)
 $(foreach corner,$(ECO_CORNERS),$(BUILD)/tsn_port/tsn_port_eco.$(corner).lib): $(HANDOFF_STAMPS)/tsn_port_eco.views.stamp
 
-define gds_stamp
-$(HANDOFF_STAMPS)/$(1).gds.stamp: $(BUILD)/$(1)/route.result.txt $(BLOCK_GDS_$(1)) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/route.def scripts/def2gds.py $(KIT_TECH_LEF) $(KIT_MAP) $(KIT_LEFS) $(KIT_GDS) \
-	  $(filter %.lef,$(BLOCK_VIEWS_$(1))) $(BLOCK_GDS_$(1))
-$(BUILD)/$(1)/$(1).gds: $(HANDOFF_STAMPS)/$(1).gds.stamp
-
-$(HANDOFF_STAMPS)/$(1)_eco.gds.stamp: $(BUILD)/$(1)/eco.result.txt $(ECO_BLOCK_GDS_$(1)) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/eco.def scripts/def2gds.py eco/eco.mk $(KIT_TECH_LEF) $(KIT_MAP) $(ECO_KIT_LEFS) $(KIT_GDS) \
-	  $(filter %.lef,$(ECO_BLOCK_VIEWS_$(1))) $(ECO_BLOCK_GDS_$(1))
-$(BUILD)/$(1)/$(1)_eco.gds: $(HANDOFF_STAMPS)/$(1)_eco.gds.stamp
-endef
-$(foreach level,$(LEVELS),$(eval $(call gds_stamp,$(level))))
 
 # The top's own views of the frozen layout: timing one corner a session, and the abstract
 TOP_VIEW_INPUTS = $(BUILD)/tsn_switch/route.odb $(FLOW_COMMON) flow/tsn_switch/setup.tcl flow/top_views.tcl \

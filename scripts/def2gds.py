@@ -56,7 +56,11 @@ def main():
     if missing:
         sys.exit(f"def2gds: no layout for {', '.join(sorted(missing))}")
 
-    layout.write(args.out)
+    # No write time in the file, so that the same layout always gives the same bytes; the sign-off's
+    # stamps and its check of levels compare GDS files by content
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"def2gds: wrote {args.out} with {top.child_instances()} instances")
 
 
