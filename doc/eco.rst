@@ -153,8 +153,11 @@ SIGNOFF PASS, 29 checks, the frozen ports, pins, pin order, outline and clock tr
 which 26 checks finished and passed, the slack, electrical, frozen, routing, equivalence, gate-level
 simulation, bench, coverage and IR checks among them, but DRC, LVS and the mutant check did not
 finish: other runs shared the machine, it ran out of memory, and processes of the mutant and DRC
-checks were killed. The run was stopped, and the top's ECO sign-off stays open until it runs again
-alone (``runs/eco_run4.rst``). The frozen check keeps the top's ports, pins, pin order, outline and
+checks were killed. A second run, alone on the machine, passed 27 checks, the mutant check among
+them, but the out-of-memory killer stopped two DRC decks, and LVS found no sign-off of the partition's
+ECO GDS, which had been written again after the partition's run (``runs/eco_run4.rst``). The top's
+ECO sign-off stays open until ``make signoff`` reaches it, after the partition's ECO run and with
+swap beside the memory. The frozen check keeps the top's ports, pins, pin order, outline and
 clock tree, with the SRAMs' BIST tie-low networks named as exceptions, since the check traces them as
 clock trees (``signoff/tsn_switch_eco.toml``). The frozen check of
 logic is not kept, because the start places cells that the updated Liberty no longer holds and their

@@ -100,12 +100,12 @@ The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a pa
      - run
    * - ``tsn_port``
      - 1.5%
-     - not yet measured with these feed points; 0.054% on ``VDD`` and 0.058% on ``VSS`` fed over all its pins
-     - whole sign-off of the partition on run P2, commit 8e97ea2 (``runs/signoff_runs.rst``)
+     - 0.058% (0.70 mV)
+     - whole sign-off of the partition on run P2 in ``make signoff`` on commit 638afca (``runs/signoff_runs.rst``)
    * - ``tsn_switch``
      - 1.5%
-     - not yet measured with these feed points; 0.10% on each net fed over all its pins
-     - whole sign-off of the top on run T7i, commit 8e97ea2 (``runs/signoff_runs.rst``)
+     - 0.31% on ``VDD`` (3.76 mV) and 0.33% on ``VSS`` (3.93 mV), the partitions' current included
+     - whole sign-off of the top on run T7i in ``make signoff`` on commit 638afca (``runs/signoff_runs.rst``)
 
 Hand-off views
 --------------

@@ -54,3 +54,5 @@ eco-run3-tree,tsn_port,eco,81572,1725810,-,-0.595,-32.981,+0.041,-,0,commit c645
 eco-run3-tree,tsn_switch,eco,27059,985754,-,-0.533,-115.031,+0.045,-,0,commit c6455ac; on the partition's views of that run; 25.66% of cells changed; hold buffers 1.81%; sign-off setup +0.029 hold +0.005
 eco-run4,tsn_switch,eco,27059,985308,-,-0.558,-104.179,+0.045,-,0,commit 38a19f0; the partition's ECO abstract as obstructions and 466 top nets routed again; 25.61% of cells changed; hold buffers 1.80%; sign-off setup -0.008 on one path; sign-off routing check passed
 eco-run5,tsn_switch,eco,27059,985315,-,-1.019,-386.404,-0.011,-,0,commit 089f6b7; last setup repair timed as the sign-off times (1 cell resized); the stage's own report carries the layout tool's margin and reads +0.073 setup and +0.011 hold without it; 25.63% of cells changed; hold buffers 1.80%; sign-off setup +0.088 hold +0.006; whole sign-off without DRC LVS and mutants
+release-638afca,tsn_port,signoff,81572,1669197,80.0,+0.247,0,+0.084,-,0,make signoff from a clean clone of commit 638afca; layout of run P2 rebuilt bit for bit; SIGNOFF PASS (29 checks); IR 0.058% from the top's vias
+release-638afca,tsn_switch,signoff,27052,950380,-,+0.227,0,+0.033,-,0,make signoff from a clean clone of commit 638afca; layout of run T7i rebuilt bit for bit; SIGNOFF OPEN on the die goal alone (30 checks passed); IR 0.33% from the supply bumps
