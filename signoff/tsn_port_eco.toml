@@ -33,6 +33,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The partition's own bench, for what the top's allocator never sends: descriptors of one lane a
+# cycle apart, and frames beyond the credit while the page list is full
+[[extra_bench]]
+top = "tsn_port_tb"
+files = ["model/tsn_model_pkg.sv", "tb/tsn_port_tb.sv"]
+plusargs = ["+test=lane_hold", "+test=page_full", "+test=gate_queue"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsn_port.func.sdc"]
