@@ -131,7 +131,48 @@ In this document a frame's *length* is its number of data bytes, from the destin
 Receive rules
 ~~~~~~~~~~~~~
 
-A frame is errored when any of these holds: its FCS is wrong; an mCRC is wrong; a continuation's frame count differs from its first fragment's; a fragment count is out of sequence; a first fragment arrives while a preemptable frame is still open (the old one is errored); its length is below 60 or above 1536 bytes; an Error character appears within it; the line drops out (Start without Terminate) ; or the reassembly timeout expires. A frame longer than 1536 bytes is cut after its 1536th byte and errored. An errored frame is never delivered with a good FCS. Express frames are received whole. A continuation with no open preemptable frame is discarded and counted.
+A frame is errored when one of the receive errors below occurs. An errored frame is never delivered with a good FCS. Express frames are received whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - receive error
+     - effect
+     - counter
+   * - wrong FCS
+     - the frame is errored
+     - ``RX_FCS_ERRORS``
+   * - a fragment whose CRC matches neither its mCRC nor the FCS
+     - the frame ends there, errored, as a last fragment with a wrong FCS would, and its later continuations find no open frame
+     - ``RX_FCS_ERRORS``
+   * - a continuation's frame count differs from its first fragment's, or its fragment count is out of sequence
+     - the open frame ends, errored, and the continuation is discarded
+     - ``RX_FRAG_ERRORS``
+   * - a continuation with no open preemptable frame
+     - the continuation is discarded
+     - ``RX_FRAG_ERRORS``
+   * - a first fragment while a preemptable frame is still open
+     - the old frame ends, errored
+     - ``RX_FRAG_ERRORS``
+   * - reassembly timeout (``REASM_TIMEOUT``)
+     - the open frame ends, errored
+     - ``RX_TIMEOUTS``
+   * - an Error character after the start delimiter
+     - the frame ends at the Error character, errored
+     - ``RX_FCS_ERRORS``, except an Error in place of the Terminate after a correct FCS, which is counted nowhere
+   * - line dropout (Start without Terminate)
+     - the frame ends at the new Start, errored
+     - ``RX_FCS_ERRORS``
+   * - length below 60 bytes
+     - the frame is errored
+     - none when the FCS is correct
+   * - length above 1536 bytes, or above the stream's maximum SDU
+     - the frame is errored, and one longer than 1536 bytes is cut after its 1536th byte
+     - ``RX_OVERSIZE``
+
+An Error character makes a frame errored anywhere from the first byte after the start delimiter up to the Terminate, that is among the data bytes, in the FCS or mCRC, or in place of the Terminate. An Error character among the preamble bytes 1 to 5 is ignored. Bytes 6 and 7 are decoded as the delimiter, so an Error character in either of them leaves the packet unknown, and it is ignored up to the next Start without being counted.
+
+The reassembly timeout is counted on ``pcsN_rxd``, from the cycle with the last data byte of a fragment to the cycle with the first data word of its continuation. A continuation that comes at most ``REASM_TIMEOUT`` + 3 cycles later completes its frame. At ``REASM_TIMEOUT`` + 4 cycles or later the frame has already ended as timed out, and the continuation is discarded as one with no open frame. Express frames received in between do not stop the count.
 
 Each received frame, preemptable ones after reassembly, is identified as a stream from its key: destination address, VLAN ID and priority. An untagged frame (bytes 12 and 13 not 0x8100) takes the port's default VLAN ID and priority. The priority is mapped to a traffic class by the port's ``PCP_MAP``.
 
@@ -140,11 +181,11 @@ Transmit rules
 
 The transmitter sends frames with a new FCS. A frame whose receive status was errored, or an express cut-through frame that grows beyond its class's maximum SDU, is ended with the FCS inverted. A frame that left through the egress buffer whole and is errored is dropped instead, and counted.
 
-A port's traffic classes are express or preemptable at egress (``PREEMPT`` register). With ``PREEMPT.enable`` set, a preemptable frame may be interrupted by an express frame after at least (1 + ``add_frag_size``) x 64 - 4 data bytes, and only when at least 60 data bytes remain; fragments are cut at whole 8-byte words of the frame. With ``PREEMPT.enable`` clear, every frame is sent with SMD-E and is never fragmented.
+A port's traffic classes are express or preemptable at egress (``PREEMPT`` register). With ``PREEMPT.enable`` set, a preemptable frame may be interrupted by an express frame after at least (1 + ``add_frag_size``) x 64 - 4 data bytes, and only when at least 60 data bytes remain; fragments are cut at whole 8-byte words of the frame. With ``PREEMPT.enable`` clear, every frame is sent with SMD-E and is never fragmented, but the egress still treats the classes whose bits are set as preemptable: their frames are stored and never cut through, and they count in the preemptable classes' 38 pages of the egress buffer.
 
 The kind in which a frame was received does not set the kind in which it leaves: the egress class decides. A frame is cut through the egress buffer only when it was received as an express frame, its egress class is express and outside cyclic queuing, and it did not pass through the ingress queue.
 
-Frames of one stream leave each output in the order in which they were received. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
+Frames of one stream leave each output in the order in which their ends were received. For a stream received in both kinds, an express frame that interrupts a preemptable frame of the same stream therefore leaves before it. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
 
 Forwarding
 ----------
@@ -192,7 +233,7 @@ Stream filter entry
 Metering
 ~~~~~~~~
 
-Meter *m* belongs to the stream at table index *m* and holds a theoretical arrival time ``TAT``, a 32-bit count in units of 1/16 cycle. Time *t* is the core cycle count times 16. A frame of a metered stream is judged when it is looked up, at time ``t_l``: it conforms when ``t_l + tolerance * 256 - TAT``, taken as a signed 32-bit number, is zero or more. A non-conforming frame is dropped. When a conforming frame ends, its meter is debited: ``TAT = max(TAT, t_l) + floor(length * increment / 256)``, where ``max`` compares as signed 32-bit differences and ``TAT`` is the value after every earlier debit. A debit is seen by every lookup of a frame whose Start reaches ``pcsN_rxd`` 16 or more cycles after the debited frame's Terminate reaches its port, and by no lookup of a frame whose Start came 8 or more cycles before that Terminate. In between, the order is free. The meter table is cleared to ``TAT = 0`` by the initialisation after core reset. A meter that has not been used for 2^30 units is moved forward so that its count cannot wrap; this changes no verdict.
+Meter *m* belongs to the stream at table index *m* and holds a theoretical arrival time ``TAT``, a 32-bit count in units of 1/16 cycle. Time *t* is the core cycle count times 16. A frame of a metered stream is judged when it is looked up, at time ``t_l``: it conforms when ``t_l + tolerance * 256 - TAT``, taken as a signed 32-bit number, is zero or more. A non-conforming frame is dropped. A frame that is dropped for a drop entry or an empty mask counts in ``FILTER_DROPS_p`` whatever its verdict, and leaves its meter as it was. When a conforming frame ends, its meter is debited: ``TAT = max(TAT, t_l) + floor(length * increment / 256)``, where ``max`` compares as signed 32-bit differences and ``TAT`` is the value after every earlier debit. A conforming frame that ends errored or is dropped at the ingress queue is not debited. A debit is seen by every lookup of a frame whose Start reaches ``pcsN_rxd`` 16 or more cycles after the debited frame's Terminate reaches its port, and by no lookup of a frame whose Start came 8 or more cycles before that Terminate. In between, the order is free. The meter table is cleared to ``TAT = 0`` by the initialisation after core reset. A meter that has not been used for 2^30 units is moved forward so that its count cannot wrap; this changes no verdict.
 
 Traffic classes and queues
 --------------------------
@@ -214,7 +255,13 @@ A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A 
 Gate control
 ~~~~~~~~~~~~
 
-With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past; the list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and list writes fail with PSLVERR. A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them); an express frame that is cut through is judged by its class's ``MAX_SDU``. The last byte of a frame leaves at most 32 ns after its gate closes; the 32 ns are the pipeline from the time base to the pins.
+With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past. The list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and every write to ``GATE_DATA`` fails with PSLVERR. Reads of the lists are served while busy is set. ``GATE_ADDR``, ``GATE_LENGTH``, ``GATE_CYCLE_NS`` and ``GATE_BASE_*`` are not list writes and are written as usual, and a change that is set while busy starts when the copy is done.
+
+The base time, cycle time and length are taken when the change starts, and so is entry 0 of the administrative list, while the other entries are read from the list as it runs. The administrative list and its settings must therefore not be written between setting ``GATE_CTRL.change`` and the end of the change (``change`` reads 0 again), except to replace the pending change: setting ``change`` again starts the change afresh with the list and settings as they are then.
+
+A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate starts on the pins 133 to 137 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 133 ns never passes it.
+
+The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte leaves later by the time that the interrupting express frames take on the line.
 
 Timing
 ------
@@ -232,7 +279,7 @@ An event message of IEEE 1588 over Ethernet (EtherType 0x88F7, tagged or not, me
 Time base
 ~~~~~~~~~
 
-The time is 48 bits of seconds and 32 bits of nanoseconds with a 24-bit fraction. Each cycle adds ``PTP_INCR`` (nanoseconds with 24 fraction bits, 0x06666666 at reset) and carries into the seconds at 10^9 ns.
+The time is 48 bits of seconds and 32 bits of nanoseconds with a 24-bit fraction. Each cycle adds ``PTP_INCR`` (nanoseconds with 24 fraction bits, 0x06666666 at reset) and carries into the seconds at 10^9 ns. The seconds count modulo 2^48, so a negative ``PTP_OFFSET`` that takes the time below 0 s leaves it just below 2^48 s.
 
 Resets
 ------
@@ -258,9 +305,9 @@ The APB domain sees a core reset through a synchronizer, from at most 4 ``apb_cl
 Registers
 ---------
 
-Accesses are 32 bits wide. An access to an address that is not listed, or a write to a read-only register, completes with PSLVERR and changes nothing. Reserved bits read 0. The top's registers start at 0x0000, and port *p*'s at 0x1000 x (p + 1).
+Accesses are 32 bits wide. An access to an address that is not listed, or a write to a read-only register, completes with PSLVERR and changes nothing. A read of the write-only ``PTP_CMD`` completes without PSLVERR and returns 0. Reserved bits read 0. The top's registers start at 0x0000, and port *p*'s at 0x1000 x (p + 1).
 
-The core domain performs an access in 2 ``clk`` cycles for a top register, 7 for a port register (8 for ``GATE_DATA``) and 4 or more for the stream filter, counted from the cycle in which it takes the request to the cycle in which it answers. Table and list accesses take longer during the initialisation after core reset. The bridge's clock crossings into the core domain and back come on top of that, and ``apb_pready`` stays low until the answer has crossed.
+The core domain performs an access in 2 ``clk`` cycles for a top register, 7 for a port register, 8 for a write of ``GATE_DATA`` and 11 for a read of it, and 4 or more for the stream filter, counted from the cycle in which it takes the request to the cycle in which it answers. A read of ``GATE_DATA`` takes longer because it passes the list SRAM's three-cycle read. Both wait behind the gate unit's own reads of the list (its read-ahead and the first entry of a new list), which can delay them. Table and list accesses take longer during the initialisation after core reset. The bridge's clock crossings into the core domain and back come on top of that, and ``apb_pready`` stays low until the answer has crossed.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -282,7 +329,7 @@ Top registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 4p+e: event e of port p (0 receive timestamp, 1 transmit timestamp, 2 gate list change done, 3 error counted); bit 16: a frame dropped by stream filtering or metering
+     - bit 4p+e: event e of port p (0 receive timestamp, 1 transmit timestamp, 2 gate list change done, 3 error counted in ``RX_FCS_ERRORS``, ``RX_FRAG_ERRORS``, ``RX_TIMEOUTS``, ``RX_OVERSIZE``, ``IQ_DROPS``, ``EG_DROPS``, ``CQF_OVERRUNS`` or ``TX_TRUNCATED``); bit 16: a frame dropped by stream filtering or metering
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -379,12 +426,12 @@ Top registers
      - 0
      - frames of port p dropped as non-conforming
 
-A displacement entry (table 3, index 0 to 127) is ``TABLE_DATA_LO`` bits 9:8 selector and 7:0 value. A meter entry (table 2) is ``TAT`` in ``TABLE_DATA_LO``. Counters are 32 bits and wrap. When two accesses meet on a table entry (software and a lookup or a debit), each is performed whole; which goes first is free.
+A displacement entry (table 3, index 0 to 127) is ``TABLE_DATA_LO`` bits 9:8 selector and 7:0 value. A meter entry (table 2) is ``TAT`` in ``TABLE_DATA_LO``. A read of either entry loads 0 into ``TABLE_DATA_HI`` and into the unused bits of ``TABLE_DATA_LO``. Counters are 32 bits and wrap. When two accesses meet on a table entry (software and a lookup or a debit), each is performed whole; which goes first is free.
 
 Port registers
 ~~~~~~~~~~~~~~
 
-Offsets from port p's base.
+Offsets from port p's base. Registers and bits of a traffic class exist only for the built classes. ``MAX_SDU_k`` and ``CLASS_PAGES_k`` of a higher class answer every access with PSLVERR, and the bits of such classes in ``PREEMPT`` and ``CQF_ENABLE`` read 0 and ignore writes. ``GATE_STATUS`` shows all eight gates of the list whatever the number of classes.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +470,7 @@ Offsets from port p's base.
      - ``REASM_TIMEOUT``
      - RW
      - 2048
-     - bits 15:0: cycles without a word of the open preemptable frame after which it is ended as errored
+     - bits 15:0: reassembly timeout in cycles (Receive rules), 0 for none
    * - 0x018
      - ``NS_PER_CYCLE``
      - RW
@@ -438,7 +485,7 @@ Offsets from port p's base.
      - ``CLASS_PAGES_k``
      - RW
      - 40
-     - pages that class k may hold when it is preemptable
+     - pages that class k may hold when it is preemptable, 13 to 127; a value below 13 is stored as 13
    * - 0x080
      - ``GATE_CTRL``
      - RW
@@ -447,8 +494,8 @@ Offsets from port p's base.
    * - 0x084
      - ``GATE_STATUS``
      - RO
-     - 0
-     - bit 0 busy; bits 15:8 current gate states
+     - 0x0000FF00
+     - bit 0 busy, also set during the initialisation after core reset; bits 15:8 current gate states, all 1 while ``GATE_CTRL.enable`` is clear
    * - 0x088
      - ``GATE_BASE_NS``
      - RW
@@ -477,8 +524,8 @@ Offsets from port p's base.
    * - 0x09C
      - ``GATE_DATA``
      - RW
-     - 
-     - entry at ``GATE_ADDR``: bits 31:24 gate states, bits 23:0 interval in ns
+     - 0xFF000000
+     - entry at ``GATE_ADDR``: bits 31:24 gate states, bits 23:0 interval in ns; the initialisation after core reset writes the reset value (all gates open, interval 0) into every entry of both halves
    * - 0x0A0
      - ``RX_TS_NS``
      - RO
@@ -513,12 +560,12 @@ Offsets from port p's base.
      - ``RX_FCS_ERRORS``
      - RO
      - 0
-     - frames with a wrong FCS
+     - frames with a wrong FCS, and the other receive errors that the receive rules list under it
    * - 0x108
      - ``RX_FRAG_ERRORS``
      - RO
      - 0
-     - fragments with a wrong mCRC, frame count or fragment count, and continuations with no open frame
+     - continuations with a wrong frame count or fragment count or with no open frame, and first fragments that end an open frame
    * - 0x10C
      - ``RX_TIMEOUTS``
      - RO
@@ -564,3 +611,5 @@ Offsets from port p's base.
      - RO
      - 0
      - cut-through frames ended at their class's ``MAX_SDU`` with an inverted FCS
+
+A new event message replaces the whole timestamp of its direction. Reading ``RX_TS_NS`` or ``TX_TS_NS`` does not hold the seconds, so the seconds read after the nanoseconds can belong to a later message, which then has set its ``TS_STATUS`` bit again.
