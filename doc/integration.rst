@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``tsn_switch`` beside the SerDes, the PCS and the CPU subsystem. The block is 4594 x 3066 um, with its four ``tsn_port`` partitions as columns along the south edge and the top's own logic in a strip along the north edge. The block's behaviour at its pins is in ``interface.rst``.
+These notes are for the chip team that places ``tsn_switch`` beside the SerDes, the PCS and the CPU subsystem. The block is 4594 x 3098 um, with its four ``tsn_port`` partitions as columns along the south edge and the top's own logic in a strip along the north edge. The block's behaviour at its pins is in ``interface.rst``.
 
 Pins
 ----
 
-Signal pins are on Metal2 and Metal4, on the south and north edges only. The PCS ports of port *N* are on the south edge under partition *N*, ports 0 to 3 from west to east, with each port's receive pins under the west half of its column and its transmit pins under the east half. Each PCS pin lies straight below the partition's own pin, which is 10 um from the die edge. A band of one row runs along the south edge under the partitions (y = 5.7 to 9.5 um), where the top's hold buffers on the PCS receive inputs stand, so a receive input may pass a hold buffer there on its way up. The PCS ports have no buffer of their own at the die pin.
+Signal pins are on Metal2 and Metal4, on the south and north edges only. The PCS ports of port *N* are on the south edge under partition *N*, ports 0 to 3 from west to east, with each port's receive pins under the west part of its column and its transmit pins under the east part. Each group of 72 pins is on Metal2 at a 6.24 um pitch, the control bits first and then the data bits, from bit 0 at the west (``pcs0_rxc[0]`` at x = 65.28 um, ``pcs0_rxd[0]`` at 115.20 um). Each PCS pin lies straight below the partition's own pin, and the partitions start 42 um above the die edge. Between them a band of eight rows runs along the south edge (y = 7.56 to 37.8 um), and every PCS pin has a buffer of its own there, under the pin. Most transmit buffers are upsized during repair. The hold buffers that repair adds on the receive inputs stand in the band too, under their pins, so a receive input may pass them after its buffer on its way up.
 
 ``clk``, the resets, the APB port and ``irq`` are in a gap of 120 um at the centre of the north edge, between the top's SRAMs. The scan and test pins are at the west end of the north edge. Coordinates are those of the top's DEF and LEF view, in um from the die's south-west corner.
 
@@ -19,20 +19,20 @@ Signal pins are on Metal2 and Metal4, on the south and north edges only. The PCS
      - layers
    * - ``pcs0_rx*``, ``pcs0_tx*``
      - south
-     - 162.7 to 341.3, 631.2 to 752.2
-     - Metal2, Metal4
+     - 65.28 to 508.32, 626.88 to 1069.92
+     - Metal2
    * - ``pcs1_rx*``, ``pcs1_tx*``
      - south
-     - 1306.1 to 1484.6, 1774.6 to 1895.5
-     - Metal2, Metal4
+     - 1208.64 to 1651.68, 1770.24 to 2213.28
+     - Metal2
    * - ``pcs2_rx*``, ``pcs2_tx*``
      - south
-     - 2449.4 to 2628.0, 2917.9 to 3038.9
-     - Metal2, Metal4
+     - 2352.00 to 2795.04, 2913.60 to 3356.64
+     - Metal2
    * - ``pcs3_rx*``, ``pcs3_tx*``
      - south
-     - 3592.8 to 3771.4, 4061.3 to 4182.2
-     - Metal2, Metal4
+     - 3495.36 to 3938.40, 4056.96 to 4500.00
+     - Metal2
    * - ``clk``
      - north
      - 2296.8
