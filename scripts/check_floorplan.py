@@ -24,6 +24,8 @@ CHAIN_LIMIT = 1200
 # Each level's own chains by clock. The top's scan ports carry the partitions' chains first, then its own.
 CHAINS = {"tsn_port": {"clk": 12}, "tsn_switch": {"clk": 6, "apb_clk": 1}}
 PARTITIONS = 4
+# A partition's supply straps, on the layers that the specification gives its grid
+GRID_LAYERS = ["Metal5", "TopMetal1"]
 CLOCK_CELLS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_slgcp", "sg13g2_lgcp", "sg13g2_mux2")
 
 
@@ -91,6 +93,13 @@ class Def:
                 layer.group(1) if layer else None,
                 float(place.group(1)) / self.units if place else None,
                 float(place.group(2)) / self.units if place else None)
+        self.stripes = defaultdict(set)
+        for entry in self.section(text, "SPECIALNETS").split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if name:
+                # A wire has a width and two points; a via is written on its bottom layer with width 0
+                for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+[1-9]\d*\s+\+\s+SHAPE\s+STRIPE\s+\([^)]*\)\s+\(", entry):
+                    self.stripes[name.group(1)].add(layer)
         self.nets = {}
         for entry in self.section(text, "NETS").split(";"):
             name = re.search(r"-\s+(\S+)", entry)
@@ -353,6 +362,12 @@ def check_partition(checker):
                          "north", die[0], die[2])
     checker.clock_at_centre(half)
     checker.scan_ports()
+
+    # Supply straps of both nets on each grid layer
+    for net in ("VDD", "VSS"):
+        missing = [layer for layer in GRID_LAYERS if layer not in design.stripes[net]]
+        checker.rule(f"grid_layers {net}", not missing,
+                     f"straps on {sorted(design.stripes[net]) or 'no layer'}, missing {missing}")
 
 
 def check_top(checker, partition_def):

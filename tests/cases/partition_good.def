@@ -169,6 +169,18 @@ PINS 31 ;
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 384080 2577640 ) N ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) ( * VDD ) + USE POWER
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 190080 15120 ) ( 1050000 15120 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 190080 28350 ) ( 1050000 28350 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 200000 11340 ) ( 200000 2560000 )
+      NEW Metal5 0 + SHAPE STRIPE ( 200000 15120 ) via5_6_2200_440_1_2_840_840 ;
+    - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 190080 11340 ) ( 1050000 11340 )
+      NEW Metal5 2000 + SHAPE STRIPE ( 190080 73710 ) ( 1050000 73710 )
+      NEW TopMetal1 2200 + SHAPE STRIPE ( 230000 11340 ) ( 230000 2560000 )
+      NEW Metal5 0 + SHAPE STRIPE ( 230000 11340 ) via5_6_2200_440_1_2_840_840 ;
+END SPECIALNETS
 NETS 37 ;
     - clk ( PIN clk ) ( u_chain0.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain0.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[1]$_DFF_PN0_ CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0.stage_q[0]$_DFF_PN0_ SCD ) + USE SIGNAL ;
