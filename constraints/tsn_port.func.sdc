@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # PCS words keep the top's 65% of the period (4.16 ns) each way, plus 50 ps for the buffer at the die's
-# pin and the 10 um wire up to our south edge
+# pin and the wire of about 40 um up to our south edge
 set_input_delay {*}$outside -max 4.21 [get_ports {pcs_rxd* pcs_rxc*}]
 
 # The top launches the PCS words from its mean arrival with a hold budget of 0, and the buf_4 under each

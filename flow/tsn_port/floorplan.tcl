@@ -51,7 +51,7 @@ set edge_middle [expr {$die_width / 2.0}]
 set west [expr {$channel_middle - $channel_left}]
 proc edge_share {x} { expr {$x / $::die_width} }
 # PCS pins spread evenly on Metal2 tracks over their halves of the south edge. Packed at 0.96 um, the
-# top's 10 um wires met our own wires at the edge: 26 spacing violations and 8 shorts at the top.
+# top's wires met our own wires at the edge: 26 spacing violations and 8 shorts at the top.
 # The pins reach 1.5 um into the block. At 0.72 um our router joined them 0.32 um from the edge,
 # the abstract shows that joint as a blockage, and the top's router had only the outer 0.32 um of
 # each pin to land on: 28 violations at the top.

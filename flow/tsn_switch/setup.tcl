@@ -9,7 +9,7 @@ set core_margin 5.0
 set ::flow_top_layer TopMetal2
 
 # South band: eight rows under the partitions for the PCS port buffers, each under its own pin, and
-# their hold buffers. Up to seven PCS pins fall within a buf_4's width, so a buffer may stand in any row.
+# the hold buffers of the receive wires. The pins are 6.24 um apart, so a buffer may stand in any row.
 # The partitions start 4.2 um above the band's last row, which leaves the router ten Metal3 tracks to
 # reach their pins. A cell on a PCS wire may stand 15 um to either side of its pin, since repair upsizes
 # transmit buffers to sg13g2_buf_8 and legalizing those moved some 14 um.
