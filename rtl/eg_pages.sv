@@ -253,7 +253,7 @@ module eg_pages #(
                      + (release_valid ? 4'd1 : 4'd0)
                      + (walk_busy ? 4'd1 : 4'd0);
 
-  // The counters follow a cycle late, which the grant spacing covers.
+  // The counters follow a cycle late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_desc <= 1'b0;
@@ -319,7 +319,15 @@ module eg_pages #(
   end
 
   // Credits
-  assign room = {1'b0, free_count} >= {1'b0, reserved} + 8'(MAX_FRAME_PAGES);
+  // A descriptor counted in this cycle is not in the counters yet, so its 13 pages are taken off the
+  // credit here. That puts a reservation in xbo_credit two cycles after its descriptor was in the
+  // input register, which the grant spacing relies on.
+  logic [7:0] counted_pages;
+  logic [7:0] counted_preempt;
+
+  assign counted_pages = count_desc ? 8'(MAX_FRAME_PAGES) : 8'd0;
+  assign counted_preempt = count_desc && preempt_class[count_desc_class] ? 8'(MAX_FRAME_PAGES) : 8'd0;
+  assign room = {1'b0, free_count} >= {1'b0, reserved} + counted_pages + 8'(MAX_FRAME_PAGES);
 
   logic [TRAFFIC_CLASSES-1:0] credit;
 
@@ -328,10 +336,12 @@ module eg_pages #(
       credit <= '0;
     end else begin
       for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        logic [7:0] class_counted;
+        class_counted = count_desc && 32'(count_desc_class) == class_index ? 8'(MAX_FRAME_PAGES) : 8'd0;
         credit[class_index] <= room
           && (!preempt_class[class_index]
-              || (held_preempt <= 7'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
-                  && 8'(held[class_index]) + 8'(MAX_FRAME_PAGES) <= 8'(class_pages[class_index])));
+              || ({1'b0, held_preempt} + counted_preempt <= 8'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
+                  && 8'(held[class_index]) + class_counted + 8'(MAX_FRAME_PAGES) <= 8'(class_pages[class_index])));
       end
     end
   end
