@@ -2,8 +2,9 @@
 // Words leave the FIFO in order. A descriptor at its head waits on xbi_* for the lookup
 // decision, which we then keep per kind to steer every later word of the frame to the bus,
 // into the ingress queue or away. Queue read-out words fill the bus cycles without a live
-// word. Frames are cut at 1536 bytes here, and frame ends are checked for length and
-// reported on sid_end_*.
+// word, except the read-out's descriptor, which takes the bus in the cycle after the grant.
+// Frames are cut at 1536 bytes here, and frame ends are checked for length and reported on
+// sid_end_*.
 module ing
   import tsn_pkg::*;
 (
@@ -267,9 +268,15 @@ module ing
   logic        shown;
   logic        hide_head;
   logic        hide_waiting;
+  logic        readout_start;
 
-  assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST];
-  assign resolve = waiting && response_valid;
+  // The allocator spaces its grants by a fixed path from a queue grant to the egress, so the
+  // read-out's descriptor holds the FIFO side for its one cycle. The allocator grants no lookup of
+  // this input around it and no preemptable read-out beside a live express frame, so only a
+  // preemptable word or a decision of queue or drop can wait here.
+  assign readout_start = readout_valid && readout_first;
+  assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST] && !readout_start;
+  assign resolve = waiting && response_valid && !readout_start;
   assign hide_head = readout_active && readout_express == head[ENTRY_EXPRESS];
   assign hide_waiting = readout_active && readout_express == waiting_kind;
 
@@ -321,7 +328,7 @@ module ing
   // Words behind a waiting descriptor wait, except the first data word when the descriptor
   // leaves for the bus in this cycle
   assign pair = resolve && response_action == ACTION_FORWARD && shown;
-  assign word_valid = head_valid && !head[ENTRY_FIRST] && (!waiting || pair);
+  assign word_valid = head_valid && !head[ENTRY_FIRST] && (!waiting || pair) && !readout_start;
   assign word = head;
   assign word_kind = word[ENTRY_EXPRESS];
   assign word_decided = pair || decided[word_kind];
@@ -397,7 +404,7 @@ module ing
   logic [63:0] bus_data;
   logic [7:0]  bus_ctrl;
 
-  assign show_descriptor = (waiting && !resolve && !hide_waiting) || (load_waiting && !hide_head);
+  assign show_descriptor = ((waiting && !resolve && !hide_waiting) || (load_waiting && !hide_head)) && !readout_start;
   assign send_descriptor = resolve && response_action == ACTION_FORWARD && !shown;
   assign live = show_descriptor || send_descriptor || word_forward;
   assign readout_take = !live;
@@ -514,6 +521,8 @@ module ing
       held_valid <= 1'b0;
     end else begin
       assert (!(held_valid && sid_rsp_valid && !resolve));
+      assert (!(readout_start && head_valid && !head[ENTRY_FIRST] && head[ENTRY_EXPRESS] && decided[1]
+                && action[1] == ACTION_FORWARD));
       if (resolve) begin
         decided[waiting_kind] <= 1'b1;
         action[waiting_kind] <= response_action == ACTION_QUEUE && queue_reject ? ACTION_DROP : response_action;

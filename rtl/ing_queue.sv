@@ -1,9 +1,10 @@
 // Ingress queue for frames that cannot be forwarded yet, in one 256x64 SRAM of 16 pages of 16
 // words. Express and preemptable frames each have a write context, so a frame of one kind can be
 // written while a frame of the other kind is still open. A frame takes whole pages, chained in
-// flops, and the frames form one FIFO in the order of their first words. The complete head frame
-// is requested on the crossbar and read out page by page, and each page is freed as the read
-// leaves it.
+// flops, and the frames form one FIFO in the order of their first words. The read of the head
+// frame starts as soon as it is complete, and the frame is requested on the crossbar only once its
+// descriptor waits in the read-out buffer, so the descriptor leaves in the cycle after the grant.
+// The rest is read page by page, and each page is freed as the read leaves it.
 module ing_queue
   import tsn_pkg::*;
 (
@@ -142,6 +143,8 @@ module ing_queue
 
   // Read side
   logic       reading;
+  logic       granted;
+  logic       read_start;
   logic       reading_express;
   logic       read_started;
   logic       read_done;
@@ -162,7 +165,8 @@ module ing_queue
   assign occupancy = buffer_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2]);
   assign read_issue = reading && !read_done && !write_valid && occupancy < 3'(BUFFER);
   assign read_release = read_issue && (read_offset == 4'd15 || read_is_last);
-  assign grant = xbi_qgrant && !reading && entry_count != 4'd0 && entry_complete[head_index];
+  assign read_start = !reading && entry_count != 4'd0 && entry_complete[head_index] && !entry_dropped[head_index];
+  assign grant = xbi_qgrant && reading && !granted;
   assign head_skip = !reading && entry_count != 4'd0 && entry_dropped[head_index];
 
   // Pages given back by a roll-back or by the read, never both in one cycle
@@ -263,7 +267,8 @@ module ing_queue
     end else begin
       assert (!(accept_first && accept_word));
       assert (!(grant && head_done));
-      assert (!(grant && head_skip));
+      assert (!(xbi_qgrant && !grant));
+      assert (!(grant && buffer_count == 3'd0));
       assert (!(rollback && read_release));
       assert (!(drop_again && write_valid));
       queue_frame <= accept_word && write_last;
@@ -368,8 +373,8 @@ module ing_queue
       xbi_qreq_class <= 3'd0;
       xbi_qreq_express <= 1'b0;
     end else begin
-      xbi_qreq <= entry_count != 4'd0 && entry_complete[head_index] && !reading && !grant
-                  && !(entry_express[head_index] ? suppress_express : suppress_preempt);
+      xbi_qreq <= reading && !granted && !grant && buffer_count != 3'd0
+                  && !(reading_express ? suppress_express : suppress_preempt);
       xbi_qreq_dest <= entry_dest[head_index];
       xbi_qreq_class <= entry_class[head_index];
       xbi_qreq_express <= entry_express[head_index];
@@ -380,6 +385,7 @@ module ing_queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      granted <= 1'b0;
       reading_express <= 1'b0;
       read_started <= 1'b0;
       read_done <= 1'b0;
@@ -389,7 +395,7 @@ module ing_queue
       tag_first <= 3'd0;
       tag_last <= 3'd0;
     end else begin
-      if (grant) begin
+      if (read_start) begin
         reading <= 1'b1;
         reading_express <= entry_express[head_index];
         read_started <= 1'b0;
@@ -405,8 +411,12 @@ module ing_queue
         read_started <= 1'b1;
         read_done <= read_is_last;
       end
+      if (grant) begin
+        granted <= 1'b1;
+      end
       if (head_done) begin
         reading <= 1'b0;
+        granted <= 1'b0;
       end
       tag_valid <= {tag_valid[1:0], read_issue};
       tag_first <= {tag_first[1:0], !read_started};
@@ -415,7 +425,7 @@ module ing_queue
   end
 
   always_ff @(posedge clk) begin
-    if (grant) begin
+    if (read_start) begin
       read_end <= entry_end[head_index];
     end
   end
@@ -454,7 +464,7 @@ module ing_queue
   end
 
   always_comb begin
-    readout_valid = buffer_count != 3'd0;
+    readout_valid = granted && buffer_count != 3'd0;
     readout_express = reading_express;
     readout_first = buffer_first[buffer_read];
     readout_last = buffer_last[buffer_read];
@@ -464,6 +474,6 @@ module ing_queue
     readout_data[DESC_QUEUED] = buffer_data[buffer_read][DESC_QUEUED] || readout_first;
   end
 
-  assign readout_active = reading;
+  assign readout_active = granted;
 
 endmodule

@@ -6,6 +6,8 @@
 // ingress queue requests, which take one free output set a cycle in round robin. A decision whose
 // class has frames in its input's queue, or on their way there, is answered queue. A connection is
 // granted first and becomes active when its descriptor passes, and it is cleared after the last word.
+// A queue grant holds its input's lookups until the read-out's descriptor has passed, because that
+// descriptor takes the input's bus in a fixed cycle.
 module xbar_alloc #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -49,8 +51,9 @@ module xbar_alloc #(
 
   import tsn_pkg::*;
 
-  // A queue read-out reaches the egress 6 cycles after its grant and its credit 4 cycles later.
-  localparam int QUEUE_GRANT_SPACING = 10;
+  // A read-out's descriptor is in the egress input register 5 cycles after its queue grant, and
+  // its reservation is in the registered credit 3 cycles later.
+  localparam int QUEUE_GRANT_SPACING = 8;
   localparam int RETRY_CYCLES = 6;
 
   logic [TRAFFIC_CLASSES-1:0] credit_q [4];
@@ -63,6 +66,8 @@ module xbar_alloc #(
   logic [3:0] last_preempt;
   logic [3:0] busy_express;
   logic [3:0] busy_preempt;
+  logic [3:0] readout_pending;
+  logic [3:0] readout_express;
 
   // Held decisions, one slot per input
   logic        slot_valid [4];
@@ -137,9 +142,10 @@ module xbar_alloc #(
       last_express[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && word_express && active_express[port];
       last_preempt[port] = word_valid && bus_ctrl[8*port + CTRL_LAST] && !word_express && active_preempt[port];
       // A connection holds its input through the cycle of its last word, so that no grant waits for the
-      // bus control, which arrives late from the partition.
-      busy_express[port] = connection_express[4*port +: 4] != 4'd0;
-      busy_preempt[port] = connection_preempt[4*port +: 4] != 4'd0;
+      // bus control, which arrives late from the partition. A queue grant holds both kinds until its
+      // read-out's descriptor has passed.
+      busy_express[port] = connection_express[4*port +: 4] != 4'd0 || readout_pending[port];
+      busy_preempt[port] = connection_preempt[4*port +: 4] != 4'd0 || readout_pending[port];
     end
   end
 
@@ -242,6 +248,7 @@ module xbar_alloc #(
       logic [3:0] ready;
       logic       express;
       logic       held_kind;
+      logic       held_express;
       express = queue_express[input_port];
       queue_mask[input_port] = queue_dest[4*input_port +: 4] & ~(4'b0001 << input_port);
       for (int port = 0; port < 4; port++) begin
@@ -249,10 +256,14 @@ module xbar_alloc #(
       end
       held_kind = (slot_valid[input_port] && slot_express[input_port] == express)
                || (decision_valid && decision_port == 2'(input_port) && decision_express == express);
+      held_express = (slot_valid[input_port] && slot_express[input_port])
+                  || (decision_valid && decision_port == 2'(input_port) && decision_express);
+      // The read-out's descriptor may hold back a preemptable word on its bus, never an express one
       queue_eligible[input_port] = queue_request[input_port] && queue_mask[input_port] != 4'd0
                                 && (ready | ~queue_mask[input_port]) == 4'hF
                                 && !(express ? busy_express[input_port] : busy_preempt[input_port])
-                                && !held_kind;
+                                && !held_kind
+                                && (express || !(busy_express[input_port] || held_express));
     end
   end
 
@@ -279,6 +290,8 @@ module xbar_alloc #(
       connection_preempt <= 16'd0;
       active_express <= 4'd0;
       active_preempt <= 4'd0;
+      readout_pending <= 4'd0;
+      readout_express <= 4'd0;
     end else begin
       queue_grant <= queue_choice;
       if (queue_go) queue_pointer <= queue_port + 2'd1;
@@ -297,6 +310,13 @@ module xbar_alloc #(
       for (int input_port = 0; input_port < 4; input_port++) begin
         logic queue_here;
         queue_here = queue_choice[input_port];
+
+        if (queue_here) begin
+          readout_pending[input_port] <= 1'b1;
+          readout_express[input_port] <= queue_express[input_port];
+        end else if (readout_express[input_port] ? first_express[input_port] : first_preempt[input_port]) begin
+          readout_pending[input_port] <= 1'b0;
+        end
 
         if (lookup_express[input_port]) begin
           connection_express[4*input_port +: 4] <= lookup_mask[input_port];
