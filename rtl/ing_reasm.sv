@@ -140,20 +140,24 @@ module ing_reasm (
   end
 
   // Packet checks
+  // A packet that begins in the cycle in which the timeout fires meets no open frame, as in
+  // the cycles after it, and the timeout's abort word takes the packet's first slot.
   logic continuation_good;
   logic abort_start;
   logic abort_continuation;
   logic timeout_fire;
   logic timeout_pending;
+  logic open_kept;
   logic [15:0] idle_cycles;
 
-  assign continuation_good = open_after && packet_frame == context_frame
-                             && packet_fragment == fragment_after;
-  assign abort_start = packet_begin && packet_type == PACKET_START && open_after;
-  assign abort_continuation = packet_begin && packet_type == PACKET_CONTINUATION
-                              && open_after && !continuation_good;
   assign timeout_fire = open_after && !preempt_busy && cfg_reasm_timeout != 16'd0
                         && idle_cycles == cfg_reasm_timeout;
+  assign open_kept = open_after && !timeout_fire;
+  assign continuation_good = open_kept && packet_frame == context_frame
+                             && packet_fragment == fragment_after;
+  assign abort_start = packet_begin && packet_type == PACKET_START && open_kept;
+  assign abort_continuation = packet_begin && packet_type == PACKET_CONTINUATION
+                              && open_kept && !continuation_good;
 
   // Join of the fragment bytes
   logic [127:0] joined_wide;
@@ -173,7 +177,8 @@ module ing_reasm (
   logic slot_free;
 
   assign slot_free = !join_emit && !packet_begin && !remainder_wait;
-  assign abort_emit = abort_start || abort_continuation || (timeout_pending && (packet_begin || slot_free));
+  assign abort_emit = abort_start || abort_continuation || ((timeout_pending || timeout_fire) && packet_begin)
+                      || (timeout_pending && slot_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +195,7 @@ module ing_reasm (
       timeout_pending <= 1'b0;
       idle_cycles <= 16'd0;
     end else begin
-      open <= open_after && !timeout_fire && !abort_continuation;
+      open <= open_kept && !abort_continuation;
       context_fragment <= fragment_after;
       context_hold_count <= hold_count_after;
       remainder_wait <= crc_valid && data_last;
@@ -200,7 +205,7 @@ module ing_reasm (
       end else begin
         idle_cycles <= 16'd0;
       end
-      if (timeout_fire) begin
+      if (timeout_fire && !packet_begin) begin
         timeout_pending <= 1'b1;
       end else if (abort_emit) begin
         timeout_pending <= 1'b0;
