@@ -64,6 +64,7 @@ module port_regs #(
   localparam int          CLASS_BITS = TRAFFIC_CLASSES > 1 ? $clog2(TRAFFIC_CLASSES) : 1;
   localparam logic [10:0] MAX_SDU_RESET = 11'd1518;
   localparam logic [6:0]  CLASS_PAGES_RESET = 7'd40;
+  localparam logic [6:0]  CLASS_PAGES_LEAST = 7'(tsn_pkg::MAX_FRAME_PAGES);
   localparam int          COUNTERS = 12;
 
   // Word offsets
@@ -224,8 +225,10 @@ module port_regs #(
           if (class_valid && access_addr[9:3] == ADDR_MAX_SDU[9:3]) begin
             max_sdu[class_index] <= access_wdata[10:0];
           end
+          // A preemptable class is admitted only with room for a whole frame, so a smaller
+          // limit is stored as that frame's pages and never stalls the class
           if (class_valid && access_addr[9:3] == ADDR_CLASS_PAGES[9:3]) begin
-            class_pages[class_index] <= access_wdata[6:0];
+            class_pages[class_index] <= access_wdata[6:0] < CLASS_PAGES_LEAST ? CLASS_PAGES_LEAST : access_wdata[6:0];
           end
         end
       endcase
