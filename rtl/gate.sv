@@ -6,9 +6,13 @@
 // two register stages, as before those registers. Up to four entries are read
 // ahead from the list SRAM, past the cycle end, to give each gate the time until
 // it closes.
-// A new list, and a realignment after the time base jumped, first has its
-// phase computed by gate_phase and then starts at its next cycle boundary.
-// After a swap the new operational half is copied into the other half.
+// A new list first has its phase computed by gate_phase and then starts at
+// its next cycle boundary. After a jump of the time base the gates are held
+// closed while the phase of the operational list is computed; the list then
+// restarts in mid-cycle and steps through its entries up to the new time
+// before the gates are shown again. A change that was pending at the jump is
+// taken up again after that. After a swap the new operational half is copied
+// into the other half.
 module gate #(
   parameter int TRAFFIC_CLASSES = 8
 ) (
@@ -167,18 +171,36 @@ module gate #(
   logic [30:0] pend_first_end_plus_cycle;
 
   logic        aligned;
+  logic        realign;
+  logic        seek;
+  logic        hold_closed;
   logic        init_active;
   logic [7:0]  init_index;
   logic        copy_active;
 
   logic        busy;
   logic        change_accept;
+  logic        realign_start;
+  logic        change_restart;
   logic        engine_start;
   logic        activate;
+  logic        activate_change;
+  logic        activate_realign;
+  logic [29:0] change_cycle;
+  logic [29:0] engine_cycle;
+  logic [31:0] engine_base_sec;
+  logic [29:0] engine_base_ns;
 
+  // The engine serves a realignment of the operational list ahead of a change, which waits
+  // meanwhile with its own parameters and first entry, and starts again after it
   assign busy = init_active || copy_active;
-  assign change_accept = (cfg_gate_change || change_waiting) && !busy;
-  assign engine_start = change_accept || (time_step && pend_active) || (!aligned && !pend_active);
+  assign change_accept = (cfg_gate_change || change_waiting) && !busy && !realign;
+  assign realign_start = time_step || (!aligned && !realign);
+  assign change_restart = activate_realign && pend_swap;
+  assign engine_start = change_accept || realign_start || change_restart;
+  assign change_cycle = change_accept ? cfg_gate_cycle_ns : pend_cycle;
+  assign engine_base_sec = realign ? op_base_sec : pend_base_sec;
+  assign engine_base_ns = realign ? op_base_ns : pend_base_ns;
 
   // Lead over the time base
   //
@@ -261,10 +283,10 @@ module gate #(
 
   always_comb begin
     pend_cycle_minus_next = pend_cycle_minus;
-    if (change_accept) begin
-      pend_cycle_minus_next = -{1'b0, cfg_gate_cycle_ns};
-    end else if (engine_start && !pend_active) begin
+    if (realign_start) begin
       pend_cycle_minus_next = op_cycle_minus;
+    end else if (engine_start) begin
+      pend_cycle_minus_next = -{1'b0, change_cycle};
     end
     pend_add = '0;
     if (phase_done) begin
@@ -281,14 +303,16 @@ module gate #(
       pend_add_value <= '0;
       pend_add_keep <= '0;
       pend_add_wrap <= -{1'b0, RESET_CYCLE_NS};
+      engine_cycle <= RESET_CYCLE_NS;
     end else begin
       // One subtraction brings the offset back into the cycle, because a cycle is longer than two steps
       assert (!(aligned && boundary && !time_step && !activate) || offset_next < {1'b0, op_cycle});
       pend_cycle_minus <= pend_cycle_minus_next;
-      if (activate && pend_swap) begin
+      if (activate_change) begin
         op_cycle_minus <= pend_cycle_minus;
       end
       if (engine_start) begin
+        engine_cycle <= realign_start ? op_cycle : change_cycle;
         pend_add_value <= '0;
         pend_add_keep <= '0;
         pend_add_wrap <= pend_cycle_minus_next;
@@ -318,7 +342,7 @@ module gate #(
     .clk(clk),
     .rst_n(rst_n),
     .step(step),
-    .cycle_ns(pend_cycle),
+    .cycle_ns(engine_cycle),
     .add_keep(pend_add_keep),
     .add_wrap(pend_add_wrap),
     .load(engine_start),
@@ -334,15 +358,19 @@ module gate #(
     .start(engine_start),
     .time_sec(time_sec),
     .time_ns(time_ns[29:0]),
-    .base_sec(pend_base_sec),
-    .base_ns(pend_base_ns),
-    .cycle_ns(pend_cycle),
+    .base_sec(engine_base_sec),
+    .base_ns(engine_base_ns),
+    .cycle_ns(engine_cycle),
     .done(phase_done),
     .phase(phase)
   );
 
-  // The pending list starts at a cycle boundary that is not before its base
-  assign activate = pend_active && phase_ready && pend_boundary && base_reached && first_ready && !time_step && !change_accept;
+  // The pending list starts at a cycle boundary that is not before its base, and a realigned
+  // list at once, from its first entry
+  assign activate_change = pend_active && pend_swap && !realign && phase_ready && pend_boundary && base_reached
+                           && first_ready && !time_step && !change_accept;
+  assign activate_realign = realign && phase_ready && !time_step;
+  assign activate = activate_change || activate_realign;
 
   // Running list and the entries read ahead of it
   // The queue holds four slots, so a read is always under way for the slot behind the three that
@@ -440,7 +468,7 @@ module gate #(
       ram_enable = 1'b1;
       ram_addr = {op_half, fetch_index};
       fetch_issue = 1'b1;
-    end else if (pend_active && pend_swap && !first_requested) begin
+    end else if (pend_swap && !first_requested) begin
       ram_enable = 1'b1;
       ram_addr = {!op_half, 7'd0};
       first_issue = 1'b1;
@@ -553,7 +581,7 @@ module gate #(
         copy_waiting <= 1'b0;
         copy_holding <= 1'b1;
       end
-      if (activate && pend_swap) begin
+      if (activate_change) begin
         copy_active <= 1'b1;
         copy_index <= '0;
         copy_waiting <= 1'b0;
@@ -588,6 +616,8 @@ module gate #(
       pend_first_end <= {1'b0, RESET_CYCLE_NS};
       pend_first_end_plus_cycle <= {RESET_CYCLE_NS, 1'b0};
       aligned <= 1'b0;
+      realign <= 1'b0;
+      seek <= 1'b0;
       gate_change_done <= 1'b0;
       op_half <= 1'b1;
       op_cycle <= RESET_CYCLE_NS;
@@ -599,16 +629,25 @@ module gate #(
       first_end_plus_cycle <= {RESET_CYCLE_NS, 1'b0};
     end else begin
       gate_change_done <= 1'b0;
-      if (cfg_gate_change && busy) begin
+      if (cfg_gate_change && (busy || realign)) begin
         change_waiting <= 1'b1;
       end
       if (time_step) begin
         aligned <= 1'b0;
       end
 
+      // The list has reached the entry of the current time once that entry ends after it
+      if (!boundary && offset < cur_end) begin
+        seek <= 1'b0;
+      end
+
       if (engine_start) begin
         pend_active <= 1'b1;
         phase_ready <= 1'b0;
+      end
+      if (realign_start) begin
+        realign <= 1'b1;
+        seek <= 1'b0;
       end
       if (change_accept) begin
         change_waiting <= 1'b0;
@@ -620,17 +659,6 @@ module gate #(
         first_requested <= 1'b0;
         first_loaded <= 1'b0;
         first_ready <= 1'b0;
-      end else if (engine_start && !pend_active) begin
-        // Realignment of the operational list
-        pend_swap <= 1'b0;
-        pend_cycle <= op_cycle;
-        pend_length <= op_length;
-        pend_base_sec <= op_base_sec;
-        pend_base_ns <= op_base_ns;
-        pend_first_gates <= first_gates;
-        pend_first_end <= first_end;
-        pend_first_end_plus_cycle <= first_end_plus_cycle;
-        first_ready <= 1'b1;
       end
       // The phase is in the pending offset two cycles after it is done
       phase_applied <= engine_start ? 2'b00 : {phase_applied[0], phase_done};
@@ -658,20 +686,25 @@ module gate #(
         first_ready <= 1'b1;
       end
 
-      if (activate) begin
+      if (activate_realign) begin
+        pend_active <= pend_swap;
+        realign <= 1'b0;
+        aligned <= 1'b1;
+        seek <= 1'b1;
+      end
+      if (activate_change) begin
         pend_active <= 1'b0;
+        pend_swap <= 1'b0;
         aligned <= 1'b1;
         first_gates <= pend_first_gates;
         first_end <= pend_first_end;
         first_end_plus_cycle <= pend_first_end_plus_cycle;
-        if (pend_swap) begin
-          op_half <= !op_half;
-          op_cycle <= pend_cycle;
-          op_length <= pend_length;
-          op_base_sec <= pend_base_sec;
-          op_base_ns <= pend_base_ns;
-          gate_change_done <= 1'b1;
-        end
+        op_half <= !op_half;
+        op_cycle <= pend_cycle;
+        op_length <= pend_length;
+        op_base_sec <= pend_base_sec;
+        op_base_ns <= pend_base_ns;
+        gate_change_done <= 1'b1;
       end
     end
   end
@@ -742,7 +775,7 @@ module gate #(
   always_comb begin
     gates_next = cur_gates;
     if (flush) begin
-      gates_next = activate ? pend_first_gates : first_gates;
+      gates_next = activate_change ? pend_first_gates : first_gates;
     end else if (pop) begin
       gates_next = slot_gates[0];
     end
@@ -785,7 +818,7 @@ module gate #(
       slot_count <= slot_count - {2'd0, pop} + {2'd0, append};
 
       if (flush) begin
-        cur_end <= activate ? pend_first_end : first_end;
+        cur_end <= activate_change ? pend_first_end : first_end;
         slot_count <= '0;
         fetch_pending <= 1'b0;
         fetch_busy <= 1'b0;
@@ -875,7 +908,7 @@ module gate #(
         run[gate_index] <= '0;
       end
     end else begin
-      if (activate) begin
+      if (activate_change) begin
         remaining <= clamp_remaining(pend_first_end_plus_cycle, pend_offset);
       end else if (restart_flush) begin
         remaining <= clamp_remaining(first_end_plus_cycle, offset);
@@ -899,7 +932,14 @@ module gate #(
     end
   end
 
-  // Outputs, registered: the gate states of the next cycle and the enable are applied here
+  // Outputs, registered: the gate states of the next cycle and the enable are applied here.
+  // From a jump of the time base until the list has reached the new time every gate is shown
+  // closed, and the close times count from the cycle after that, when they refer to the new time.
+  logic [7:0] gates_shown;
+
+  assign hold_closed = !aligned || seek || time_step;
+  assign gates_shown = hold_closed ? 8'h00 : gates_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_open <= 8'hFF;
@@ -907,19 +947,17 @@ module gate #(
         close[gate_index] <= CLOSE_LIMIT;
       end
     end else begin
-      gate_open <= cfg_gate_enable ? gates_next : 8'hFF;
+      gate_open <= cfg_gate_enable ? gates_shown : 8'hFF;
       for (int gate_index = 0; gate_index < TRAFFIC_CLASSES; gate_index++) begin
         logic signed [13:0] total;
         total = 14'(remaining) - $signed({4'd0, step_previous}) + $signed({3'd0, run[gate_index]});
         if (!cfg_gate_enable) begin
           close[gate_index] <= CLOSE_LIMIT;
-        end else if (!gates_next[gate_index]) begin
+        end else if (!gates_shown[gate_index]) begin
           close[gate_index] <= '0;
         end else if (activate || restart_flush) begin
           // No read-ahead behind the new entry yet, so the gates count as closed for this cycle
           close[gate_index] <= '0;
-        end else if (!aligned || time_step) begin
-          close[gate_index] <= CLOSE_LIMIT;
         end else if (total < 14'sd0) begin
           close[gate_index] <= '0;
         end else if (total > 14'sd1248) begin
@@ -940,6 +978,6 @@ module gate #(
   end
 
   assign gate_busy = busy;
-  assign gate_change_pending = change_waiting || (pend_active && pend_swap);
+  assign gate_change_pending = change_waiting || pend_swap;
 
 endmodule
