@@ -272,10 +272,12 @@ module gate #(
   logic [29:0] phase;
 
   // Terms of the offset sums, registered a cycle ahead: the phase or the lead, and the same
-  // with the cycle time taken off
+  // with the cycle time taken off. The pending cycle term stays the change's during a
+  // realignment, which takes the operational one, so the change needs no new negation.
   logic [30:0] op_cycle_minus;
   logic [30:0] pend_cycle_minus;
   logic [30:0] pend_cycle_minus_next;
+  logic [30:0] engine_cycle_minus;
   logic [30:0] pend_add;
   logic [30:0] pend_add_value;
   logic [30:0] pend_add_keep;
@@ -283,11 +285,10 @@ module gate #(
 
   always_comb begin
     pend_cycle_minus_next = pend_cycle_minus;
-    if (realign_start) begin
-      pend_cycle_minus_next = op_cycle_minus;
-    end else if (engine_start) begin
-      pend_cycle_minus_next = -{1'b0, change_cycle};
+    if (change_accept) begin
+      pend_cycle_minus_next = -{1'b0, cfg_gate_cycle_ns};
     end
+    engine_cycle_minus = realign ? op_cycle_minus : pend_cycle_minus;
     pend_add = '0;
     if (phase_done) begin
       pend_add = {1'b0, phase};
@@ -315,11 +316,11 @@ module gate #(
         engine_cycle <= realign_start ? op_cycle : change_cycle;
         pend_add_value <= '0;
         pend_add_keep <= '0;
-        pend_add_wrap <= pend_cycle_minus_next;
+        pend_add_wrap <= realign_start ? op_cycle_minus : pend_cycle_minus_next;
       end else begin
         pend_add_value <= pend_add;
         pend_add_keep <= pend_add_value;
-        pend_add_wrap <= pend_add_value + pend_cycle_minus;
+        pend_add_wrap <= pend_add_value + engine_cycle_minus;
       end
     end
   end
