@@ -8,7 +8,7 @@
 // it closes.
 // A new list first has its phase computed by gate_phase and then starts at
 // its next cycle boundary. After a jump of the time base the gates are held
-// closed while the phase of the operational list is computed; the list then
+// closed while the phase of the operational list is computed. The list then
 // restarts in mid-cycle and steps through its entries up to the new time
 // before the gates are shown again. A change that was pending at the jump is
 // taken up again after that. After a swap the new operational half is copied
@@ -191,8 +191,8 @@ module gate #(
   logic [31:0] engine_base_sec;
   logic [29:0] engine_base_ns;
 
-  // The engine serves a realignment of the operational list ahead of a change, which waits
-  // meanwhile with its own parameters and first entry, and starts again after it
+  // A realignment of the operational list goes ahead of a change. The change keeps its own
+  // parameters and first entry meanwhile and starts again after it.
   assign busy = init_active || copy_active;
   assign change_accept = (cfg_gate_change || change_waiting) && !busy && !realign;
   assign realign_start = time_step || (!aligned && !realign);
