@@ -3,7 +3,9 @@
 // lookup time, increment and a copy of TAT that follows every write to that meter, so two frames of
 // one stream can be in flight at once. A frame's sid_end_* goes to the oldest in-flight entry of its
 // meter, an express one first, and makes it a pending debit for a three-stage engine (select, multiply
-// and max, add and write) whose write updates the SRAM and every copy in the same cycle. A lookup's
+// and max, add and write) whose write updates the SRAM and every copy in the same cycle. A pending debit
+// waits for every debit of its meter whose end arrived before its own, so each meter is debited in the
+// order of the ends. A lookup's
 // verdict also takes the writes, and a commit still waiting for the SRAM, of the two cycles after its
 // read. A sweep in free cycles moves meters that lie 2^30 units or more in the past forward, so their
 // counts cannot wrap.
@@ -84,6 +86,12 @@ module psfp_meter (
   logic [ENTRIES-1:0] end_target;
   logic [ENTRIES-1:0] end_match;
   logic [3:0]  end_express;
+  logic [ENTRIES-1:0] stream_match [4];
+  logic [ENTRIES-1:0] queued;
+  logic [ENTRIES-1:0] leave;
+  logic [ENTRIES-2:0] ahead_start [ENTRIES];
+  logic [ENTRIES-2:0] ahead_kept [ENTRIES];
+  logic [ENTRIES-2:0] ahead [ENTRIES];
   logic [ENTRIES-1:0] due;
   logic [ENTRIES-1:0] select;
   logic [ENTRIES-1:0] snoop;
@@ -198,6 +206,12 @@ module psfp_meter (
     end
   end
 
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int e = 0; e < ENTRIES; e++) stream_match[port][e] = index[e] == end_stream[8*port +: 8];
+    end
+  end
+
   // A frame end goes to the oldest in-flight entry of its meter, and to the express one first, because
   // an express frame that preempted a preemptable frame of the same stream ends before it. The last
   // pass takes any in-flight entry of the meter, so an end still finds one after a lookup has taken an
@@ -210,7 +224,7 @@ module psfp_meter (
       for (int slot = 0; slot < PORT_ENTRIES; slot++) begin
         int e;
         e = PORT_ENTRIES * port + slot;
-        end_match[e] = state[e] == ENTRY_FLIGHT && index[e] == end_stream[8*port +: 8];
+        end_match[e] = state[e] == ENTRY_FLIGHT && stream_match[port][e];
         if (!found && end_match[e] && express[e] && rank[e] == 2'd0) begin
           end_target[e] = end_valid[port];
           found = 1'b1;
@@ -253,18 +267,46 @@ module psfp_meter (
     end
   end
 
+  // Debits ahead of each pending entry
+  // A new debit waits for every debit of its meter that is pending or in the engine, and for those of
+  // its meter whose ends arrive in the same cycle from a lower port. Each entry keeps one bit for each
+  // other entry, and a bit clears when that debit is written, so the entry is selected no earlier than
+  // the cycle after, when its TAT copy holds the write. A debit granted in the cycle of the end stays
+  // out of the list.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      queued[e] = state[e] == ENTRY_PENDING || state[e] == ENTRY_COMMIT;
+      leave[e] = commit_grant && write_entry[e];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int bit_index = 0; bit_index < ENTRIES - 1; bit_index++) begin
+        int other;
+        other = bit_index < e ? bit_index : bit_index + 1;
+        ahead_start[e][bit_index] = stream_match[e / PORT_ENTRIES][other]
+                                 && ((queued[other] && !leave[other])
+                                     || (other / PORT_ENTRIES < e / PORT_ENTRIES && end_target[other]
+                                         && end_debit[other / PORT_ENTRIES]));
+        ahead_kept[e][bit_index] = ahead[e][bit_index] && !leave[other];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) ahead[e] <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) ahead[e] <= end_target[e] ? ahead_start[e] : ahead_kept[e];
+    end
+  end
+
   // Debit selection
-  // A debit waits while the engine holds one of the same meter, because its TAT copy is not yet
-  // current, and that includes the cycle in which the held one is granted the SRAM. The grant comes
-  // late, behind the lookups, so it only enables the stages and never steers the choice.
+  // The grant comes late, behind the lookups, so it only enables the stages and never steers the
+  // choice. Debits of different meters are taken by position.
   assign write_free = !write_valid || commit_grant;
   assign product_free = !product_valid || write_free;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      due[e] = state[e] == ENTRY_PENDING
-            && !(product_valid && index[e] == product_index) && !(write_valid && index[e] == write_index);
-    end
+    for (int e = 0; e < ENTRIES; e++) due[e] = state[e] == ENTRY_PENDING && ahead[e] == '0;
   end
 
   always_comb begin
