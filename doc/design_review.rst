@@ -138,7 +138,7 @@ Giving every output a lane from each other input changed the plan, so the specif
      - ``egress_stress``, ``errors``
    * - The 6-cycle spacing does not cover a grant from the ingress queue, whose read-out reaches the egress 6 cycles after the grant.
      - serious
-     - 10 cycles of spacing after a queue grant.
+     - 8 cycles of spacing after a queue grant, with the read-out's descriptor on the bus in the cycle after the grant.
      - ``overload``
    * - A frame refused for spacing or for its source's previous frame goes to the ingress queue, and every later frame of its class follows it through the half-rate queue, so a line-rate class loses 42% of its frames.
      - serious

@@ -172,7 +172,7 @@ A frame is errored when one of the receive errors below occurs. An errored frame
 
 An Error character makes a frame errored anywhere from the first byte after the start delimiter up to the Terminate, that is among the data bytes, in the FCS or mCRC, or in place of the Terminate. An Error character among the preamble bytes 1 to 5 is ignored. Bytes 6 and 7 are decoded as the delimiter, so an Error character in either of them leaves the packet unknown, and it is ignored up to the next Start without being counted.
 
-The reassembly timeout is counted on ``pcsN_rxd``, from the cycle with the last data byte of a fragment to the cycle with the first data word of its continuation. A continuation that comes at most ``REASM_TIMEOUT`` + 3 cycles later completes its frame. At ``REASM_TIMEOUT`` + 4 cycles or later the frame has already ended as timed out, and the continuation is discarded as one with no open frame. Express frames received in between do not stop the count.
+The reassembly timeout is counted on ``pcsN_rxd``, from the cycle with the last data byte of a fragment to the cycle in which the first eight data bytes of its continuation are complete (the cycle after its Start in lane 0, two cycles after a Start in lane 4). A continuation that comes at most ``REASM_TIMEOUT`` + 3 cycles later completes its frame. At ``REASM_TIMEOUT`` + 4 cycles or later the frame has already ended as timed out, and the continuation is discarded as one with no open frame. Express frames received in between do not stop the count.
 
 Each received frame, preemptable ones after reassembly, is identified as a stream from its key: destination address, VLAN ID and priority. An untagged frame (bytes 12 and 13 not 0x8100) takes the port's default VLAN ID and priority. The priority is mapped to a traffic class by the port's ``PCP_MAP``.
 
@@ -243,12 +243,12 @@ Each port has ``TRAFFIC_CLASSES`` classes (see the specification for the value t
 Egress buffer
 ~~~~~~~~~~~~~
 
-Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the bank after the last word that its lane wrote, so it occupies ceil((length + 8 + s x 8) / 128) pages, where s (0 to 3) is its first word's place in its page. At admission a frame reserves 13 pages, which hold the longest frame, and gives back at its end what it did not use. Express classes may use every page. Preemptable classes together may use at most 38 pages, and class *k* at most ``CLASS_PAGES`` for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
+Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the bank after the last word that its lane wrote, so it occupies ceil((length + 8 + s x 8) / 128) pages, where s (0 to 3) is its first word's place in its page. At admission a frame reserves 13 pages, which hold the longest frame, and gives back at its end what it did not use. Express classes may use every page. Preemptable classes together may use at most 38 pages, and class *k* at most ``CLASS_PAGES_k`` (13 or more) for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
 
 Ingress queue
 ~~~~~~~~~~~~~
 
-Each receive port has one 2 KB queue of 16 pages of 128 bytes. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO, in the order in which the frames' first words reach it, and its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. Express and preemptable frames are written separately, so an express frame can enter the queue while a preemptable frame that it interrupted is still arriving there, and it then waits behind that frame. A frame that is refused only because its destination was granted another frame within the last few cycles, or because its source is still sending the previous frame of its kind, is retried for up to 6 cycles before it goes to the queue.
+Each receive port has one 2 KB queue of 16 pages of 128 bytes. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO, in the order in which the frames' first words reach it, and its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A preemptable head also waits while its port forwards an express frame. Express and preemptable frames are written separately, so an express frame can enter the queue while a preemptable frame that it interrupted is still arriving there, and it then waits behind that frame. A frame that is refused only because its destination was granted another frame within the last few cycles, because its source is still sending the previous frame of its kind, or because its source's ingress queue is starting a read-out, is retried for up to 6 cycles before it goes to the queue.
 
 A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A page is free when no frame in the queue holds it, and the read-out frees each page of the head frame as it leaves it. A frame is dropped and counted when it reaches the queue while fewer than 4 pages (64 words) are free or 8 frames are queued, or when it needs another page during the frame and none is free. A frame whose last word has not arrived when the next frame of its own kind reaches the queue is dropped and counted. The new frame is then admitted as if the dropped frame's pages were free, and it takes the dropped frame's place when no frame follows that one. A dropped frame with a later frame behind it keeps its place, and counts among the 8, until it reaches the head.
 
@@ -262,6 +262,8 @@ The base time, cycle time and length are taken when the change starts, and so is
 A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate starts on the pins 133 to 137 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 133 ns never passes it.
 
 The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte leaves later by the time that the interrupting express frames take on the line.
+
+After a jump of the time base (a load or an offset by ``PTP_CMD``) every gate is closed, also in ``GATE_STATUS``, from at most 32 ns after the jump until the list has been realigned on the new time. This takes about 2.2 us (340 cycles) plus about 38 ns (6 cycles) for each list entry ahead of the one that holds the new time, and no frame starts in that time. A frame that started before the jump is sent to its end, so the 32 ns bound does not apply to it. A list change that was pending at the jump still becomes operational at its base time.
 
 Timing
 ------
