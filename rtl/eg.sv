@@ -24,6 +24,7 @@ module eg #(
   output logic [63:0]   eg_express_data,
   output logic [7:0]    eg_express_ctrl,
   input  logic          tx_express_pop,
+  output logic          eg_express_loading,
   output logic          eg_preempt_valid,
   output logic [63:0]   eg_preempt_data,
   output logic [7:0]    eg_preempt_ctrl,
@@ -335,6 +336,7 @@ module eg #(
   logic [63:0]      express_head_data;
   logic [7:0]       express_head_ctrl;
   logic             express_idle;
+  logic             express_loading;
   logic             express_flush;
   logic             express_pop;
   logic             preempt_want;
@@ -347,6 +349,7 @@ module eg #(
   logic             preempt_return;
   logic             preempt_flush;
   logic             unused_preempt_idle;
+  logic             unused_preempt_waiting;
   logic [2:0]       return_valid;
   logic [2:0]       return_express;
   logic [2:0][1:0]  return_bank;
@@ -364,7 +367,6 @@ module eg #(
   ) u_express (
     .clk(clk),
     .rst_n(rst_n),
-    .hold(bypass_active),
     .pick_valid(pick_express_valid),
     .pick_class(pick_express_class),
     .pick_frame(pick_express_frame),
@@ -409,6 +411,7 @@ module eg #(
     .head_data(express_head_data),
     .head_ctrl(express_head_ctrl),
     .idle(express_idle),
+    .waiting(express_loading),
     .flush(express_flush),
     .dequeue_valid(dequeue_express_valid),
     .dequeue_class(dequeue_express_class),
@@ -424,7 +427,6 @@ module eg #(
   ) u_preempt (
     .clk(clk),
     .rst_n(rst_n),
-    .hold(1'b0),
     .pick_valid(pick_preempt_valid),
     .pick_class(pick_preempt_class),
     .pick_frame(pick_preempt_frame),
@@ -469,6 +471,7 @@ module eg #(
     .head_data(eg_preempt_data),
     .head_ctrl(eg_preempt_ctrl),
     .idle(unused_preempt_idle),
+    .waiting(unused_preempt_waiting),
     .flush(preempt_flush),
     .dequeue_valid(dequeue_preempt_valid),
     .dequeue_class(dequeue_preempt_class),
@@ -690,6 +693,16 @@ module eg #(
     end else begin
       eg_express_data = express_head_data;
       eg_express_ctrl = express_head_ctrl;
+    end
+  end
+
+  // An express frame that is picked and still loading its words is announced to the transmitter,
+  // so that it can cut a preemptable frame and free the reads that the express frame needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_express_loading <= 1'b0;
+    end else begin
+      eg_express_loading <= express_loading;
     end
   end
 

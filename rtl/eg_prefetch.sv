@@ -13,7 +13,6 @@ module eg_prefetch #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              hold,
   input  logic              pick_valid,
   input  logic [CLASS_BITS-1:0] pick_class,
   input  logic [5:0]        pick_frame,
@@ -58,6 +57,7 @@ module eg_prefetch #(
   output logic [63:0]       head_data,
   output logic [7:0]        head_ctrl,
   output logic              idle,
+  output logic              waiting,
   output logic              flush,
   output logic              dequeue_valid,
   output logic [CLASS_BITS-1:0] dequeue_class,
@@ -74,6 +74,9 @@ module eg_prefetch #(
   localparam logic [1:0] STATE_SEND = 2'd2;
   localparam int COUNT_BITS = 4;
   localparam int RING = DEPTH - 1;
+  // Cycles after a pop until the pick shows the new queue head with its length. The preemptable
+  // channel is served one cycle later when both pop together.
+  localparam logic [2:0] SETTLED = EXPRESS ? 3'd4 : 3'd5;
 
   logic [1:0]        state;
   logic [CLASS_BITS-1:0] frame_class;
@@ -210,15 +213,16 @@ module eg_prefetch #(
   assign take_last = take && fifo_ctrl[CTRL_LAST];
   assign flush = state == STATE_LOAD && withdraw && !draining;
   assign idle = state == STATE_IDLE;
+  assign waiting = state == STATE_LOAD && !ready && class_ok && !withdraw && still_picked;
   assign popped = take && fifo_ctrl[CTRL_FIRST];
 
   // Next pick
   // The queue head and its length are refreshed in different cycles after a dequeue, so behind a
-  // sending frame we take a pick only once seven cycles have passed since its pop.
+  // sending frame we take a pick only once the refreshed head has reached the pick.
   assign reads_done = known && (index == total || (index == total - 8'd1 && read_grant));
   assign pick_total = 8'd1 + 8'((12'(pick_length) + 12'd7) >> 3);
-  assign accept = pick_valid && !hold
-               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == 3'd7));
+  assign accept = pick_valid
+               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == SETTLED));
 
   // Start offset of each class head, so that the pick only chooses among them
   always_comb begin
@@ -269,7 +273,7 @@ module eg_prefetch #(
       dequeue_valid <= popped;
       if (popped) begin
         settle <= 3'd0;
-      end else if (settle != 3'd7) begin
+      end else if (settle != SETTLED) begin
         settle <= settle + 3'd1;
       end
       dequeue_class <= frame_class;

@@ -15,6 +15,7 @@ module mm_tx_select #(
   input  logic [63:0] eg_express_data,
   input  logic [7:0]  eg_express_ctrl,
   output logic        tx_express_pop,
+  input  logic        eg_express_loading,
   input  logic        eg_preempt_valid,
   input  logic [63:0] eg_preempt_data,
   input  logic [7:0]  eg_preempt_ctrl,
@@ -72,6 +73,7 @@ module mm_tx_select #(
   logic [10:0] class_limit;
 
   logic        express_descriptor;
+  logic        express_request;
   logic        preempt_descriptor;
   logic        express_owed;
   logic        idle;
@@ -96,10 +98,14 @@ module mm_tx_select #(
   assign preempt_descriptor = eg_preempt_valid && eg_preempt_ctrl[CTRL_FIRST];
   assign idle = mode == MODE_IDLE;
 
-  // An express descriptor that is waiting for the gap also holds back the preemptable channel
+  // An express frame that the egress is still loading counts as a request as well, because its
+  // words are read only once the preemptable channel stops taking the buffer's reads.
+  assign express_request = express_descriptor || eg_express_loading;
+
+  // An express request that is waiting for the gap also holds back the preemptable channel
   assign start_express = idle && express_descriptor && start_allowed;
-  assign resume = idle && !express_descriptor && !express_owed && preempt_open && start_allowed;
-  assign start_preempt = idle && !express_descriptor && !preempt_open && preempt_descriptor && start_allowed;
+  assign resume = idle && !express_request && !express_owed && preempt_open && start_allowed;
+  assign start_preempt = idle && !express_request && !preempt_open && preempt_descriptor && start_allowed;
 
   // Bytes in the head words
   assign express_bytes = eg_express_ctrl[CTRL_LAST] ? {1'b0, eg_express_ctrl[CTRL_BYTES +: 3]} + 4'd1 : 4'd8;
@@ -131,7 +137,7 @@ module mm_tx_select #(
   // Preemption after (1 + add_frag_size) x 64 - 4 bytes of the fragment, with 60 bytes left
   assign fragment_long = fragment_words >= {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};
   assign remainder_long = {1'b0, preempt_words, 3'd0} + 12'd60 <= {1'b0, preempt_length};
-  assign preempt_now = mode == MODE_PREEMPT && preempt_framed && express_descriptor && fragment_long && remainder_long;
+  assign preempt_now = mode == MODE_PREEMPT && preempt_framed && express_request && fragment_long && remainder_long;
 
   // Pops
   assign tx_express_pop = start_express || (eg_express_valid && (mode == MODE_EXPRESS || mode == MODE_DISCARD));

@@ -101,6 +101,7 @@ module tsn_port #(
   logic        eg_express_valid;
   logic [63:0] eg_express_data;
   logic [7:0]  eg_express_ctrl;
+  logic        eg_express_loading;
   logic        eg_preempt_valid;
   logic [63:0] eg_preempt_data;
   logic [7:0]  eg_preempt_ctrl;
@@ -177,6 +178,7 @@ module tsn_port #(
     .eg_express_data(eg_express_data),
     .eg_express_ctrl(eg_express_ctrl),
     .tx_express_pop(tx_express_pop),
+    .eg_express_loading(eg_express_loading),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
@@ -220,6 +222,7 @@ module tsn_port #(
     .eg_express_data(eg_express_data),
     .eg_express_ctrl(eg_express_ctrl),
     .tx_express_pop(tx_express_pop),
+    .eg_express_loading(eg_express_loading),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
