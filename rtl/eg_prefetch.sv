@@ -76,7 +76,7 @@ module eg_prefetch #(
   localparam int RING = DEPTH - 1;
   // Cycles after a pop until the pick shows the new queue head with its length. The preemptable
   // channel is served one cycle later when both pop together.
-  localparam logic [2:0] SETTLED = EXPRESS ? 3'd4 : 3'd5;
+  localparam logic [2:0] SETTLED = EXPRESS ? 3'd3 : 3'd4;
 
   logic [1:0]        state;
   logic [CLASS_BITS-1:0] frame_class;

@@ -84,10 +84,10 @@ module eg_queues #(
   logic                    count_carry;
   logic                    swap;
 
-  logic                    express_pending;
   logic [QUEUE_BITS-1:0]   express_queue;
   logic                    preempt_pending;
   logic [QUEUE_BITS-1:0]   preempt_queue;
+  logic [QUEUE_BITS-1:0]   preempt_queue_now;
 
   logic                    link;
   logic [QUEUE_BITS-1:0]   link_queue;
@@ -126,9 +126,12 @@ module eg_queues #(
                     : queue_of(event_class, event_type == EVENT_STORED && cqf_enable[event_class] && !role);
 
   // Pops
-  // The express channel goes first, then the preemptable one, then overrun drops.
-  assign serve_express = express_pending;
-  assign serve_preempt = preempt_pending && !express_pending;
+  // The express channel goes first, then the preemptable one, then overrun drops. A channel's pop
+  // is served in the cycle it arrives, and a preemptable pop that meets an express one waits a cycle.
+  assign serve_express = pop_express_valid;
+  assign serve_preempt = (pop_preempt_valid || preempt_pending) && !pop_express_valid;
+  assign express_queue = send_queue[pop_express_class];
+  assign preempt_queue_now = preempt_pending ? preempt_queue : send_queue[pop_preempt_class];
 
   always_comb begin
     drain_found = 1'b0;
@@ -143,14 +146,14 @@ module eg_queues #(
 
   assign drain_whole = drain_queue == DROP_QUEUE;
 
-  assign drain_valid = drain_found && !express_pending && !preempt_pending
+  assign drain_valid = drain_found && !pop_express_valid && !pop_preempt_valid && !preempt_pending
                     && !(refresh_valid && refresh_queue == drain_queue);
   assign drain_frame = head[drain_queue];
   assign drain_class = drain_queue[CLASS_BITS:1];
   assign drain_length = head_length[drain_queue];
 
   assign pop = serve_express || serve_preempt || drain_ack;
-  assign pop_queue = serve_express ? express_queue : (serve_preempt ? preempt_queue : drain_queue);
+  assign pop_queue = serve_express ? express_queue : (serve_preempt ? preempt_queue_now : drain_queue);
   assign pop_frame = head[pop_queue];
   assign pop_next = pop_linked ? event_frame : frame_next[pop_frame];
 
@@ -206,25 +209,16 @@ module eg_queues #(
       refresh_valid <= 1'b0;
       refresh_queue <= '0;
       refresh_frame <= '0;
-      express_pending <= 1'b0;
-      express_queue <= '0;
       preempt_pending <= 1'b0;
       preempt_queue <= '0;
     end else begin
-      if (pop_express_valid) begin
-        express_pending <= 1'b1;
-        express_queue <= send_queue[pop_express_class];
-      end else if (serve_express) begin
-        express_pending <= 1'b0;
-      end
-      if (pop_preempt_valid) begin
+      if (pop_preempt_valid && pop_express_valid) begin
         preempt_pending <= 1'b1;
         preempt_queue <= send_queue[pop_preempt_class];
       end else if (serve_preempt) begin
         preempt_pending <= 1'b0;
       end
-      assert (!(pop_express_valid && express_pending));
-      assert (!(pop_preempt_valid && preempt_pending && !serve_preempt));
+      assert (!(pop_preempt_valid && preempt_pending));
       // The new head of a popped queue is kept aside, so its refresh needs no select of the queue
       refresh_valid <= pop && !single[pop_queue];
       refresh_queue <= pop_queue;
