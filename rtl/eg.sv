@@ -3,6 +3,7 @@
 // and read out through an express and a preemptable prefetch channel. A
 // cut-through descriptor that finds the express channel free is offered straight
 // from the input register, and when it is popped we send the frame from there.
+// One that the transmitter cannot start yet passes through a short skid instead.
 module eg #(
   parameter int TRAFFIC_CLASSES = 8,
   localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
@@ -20,6 +21,8 @@ module eg #(
   input  logic [55:0]   cfg_class_pages,
   input  logic [7:0]    gate_open,
   input  logic [87:0]   gate_close_ns,
+  input  logic          cfg_gate_enable,
+  input  logic          tx_preempt_busy,
   output logic          eg_express_valid,
   output logic [63:0]   eg_express_data,
   output logic [7:0]    eg_express_ctrl,
@@ -617,6 +620,36 @@ module eg #(
   logic [63:0] lane_data;
   logic [7:0]  lane_ctrl;
   logic [1:0]  cut_lane;
+  logic        offer_base;
+  logic        direct_taken;
+  logic        skid_taken;
+  logic        gates_off;
+  logic [TRAFFIC_CLASSES-1:0] skid_pass;
+  logic [2:0]  lane_skid;
+
+  localparam int SKID_DEPTH = 6;
+  localparam int SKID_BITS = $clog2(SKID_DEPTH + 1);
+  // Gate margin of the skid in fifths of a nanosecond, a 6.4 ns cycle for each word it holds
+  localparam logic [13:0] SKID_MARGIN = 14'(SKID_DEPTH * 32);
+
+  logic [SKID_DEPTH-1:0][63:0] skid_data;
+  logic [SKID_DEPTH-1:0][7:0]  skid_ctrl;
+  logic [2:0]                  skid_read;
+  logic [2:0]                  skid_write;
+  logic [SKID_BITS-1:0]        skid_count;
+  logic [SKID_BITS-1:0]        skid_count_next;
+  logic                        skid_streaming;
+  logic                        skid_streaming_next;
+  logic                        skid_busy;
+  logic [1:0]                  skid_lane;
+  logic                        skid_open;
+  logic [1:0]                  skid_source;
+  logic [63:0]                 skid_in_data;
+  logic [7:0]                  skid_in_ctrl;
+  logic                        skid_push;
+  logic                        skid_pop;
+  logic [63:0]                 skid_head_data;
+  logic [7:0]                  skid_head_ctrl;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -646,8 +679,11 @@ module eg #(
     end
   end
 
-  assign bypass_offer = lane_offer != 3'd0 && express_idle && !bypass_active && !express_waiting;
-  assign bypass_taken = bypass_offer && tx_express_pop;
+  assign offer_base = lane_offer != 3'd0 && express_idle && !bypass_active && !express_waiting && !skid_streaming;
+  assign bypass_offer = offer_base && skid_count == '0;
+  assign direct_taken = bypass_offer && tx_express_pop;
+  assign skid_taken = offer_base && skid_open && (lane_offer & lane_skid) != 3'd0 && !direct_taken;
+  assign bypass_taken = direct_taken || skid_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -656,11 +692,113 @@ module eg #(
       express_waiting <= 1'b0;
     end else begin
       express_waiting <= pick_express_valid;
-      if (bypass_taken) begin
+      if (direct_taken) begin
         bypass_active <= 1'b1;
         bypass_lane <= cut_lane;
       end else if (bypass_active && tx_express_pop && eg_express_ctrl[CTRL_LAST]) begin
         bypass_active <= 1'b0;
+      end
+    end
+  end
+
+  // Bypass skid
+  // A bypassed frame that the transmitter cannot start at once, because it is in its gap or still
+  // sends the skid's earlier frame, streams from its lane into this ring, and the transmitter takes
+  // it from there a few cycles later. A frame taken behind k waiting words can find k + 4 words in
+  // the ring, because the transmitter pops nothing for up to four cycles between two frames, so the
+  // skid opens only below that fill and never while a preemptable frame is on the line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_off <= 1'b1;
+      skid_pass <= '0;
+    end else begin
+      gates_off <= !cfg_gate_enable;
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        skid_pass[class_index] <= close_scaled[class_index]
+          >= {(12'(max_sdu[class_index]) + 12'd24), 2'b00} + 14'd35 + SKID_MARGIN;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      logic [CLASS_BITS-1:0] lane_class;
+      lane_class = in_data[64*lane + DESC_CLASS_LSB +: CLASS_BITS];
+      lane_skid[lane] = gates_off || (gate_open[lane_class] && skid_pass[lane_class]);
+    end
+  end
+
+  assign skid_open = !tx_preempt_busy && 32'(skid_count) <= SKID_DEPTH - 4;
+  assign skid_source = skid_streaming ? skid_lane : cut_lane;
+
+  always_comb begin
+    skid_in_data = in_data[63:0];
+    skid_in_ctrl = in_ctrl[7:0];
+    for (int lane = 1; lane < 3; lane++) begin
+      if (skid_source == 2'(lane)) begin
+        skid_in_data = in_data[64*lane +: 64];
+        skid_in_ctrl = in_ctrl[8*lane +: 8];
+      end
+    end
+  end
+
+  assign skid_push = skid_taken
+                  || (skid_streaming && skid_in_ctrl[CTRL_VALID] && skid_in_ctrl[CTRL_EXPRESS]);
+  assign skid_pop = skid_count != '0 && tx_express_pop;
+
+  always_comb begin
+    skid_count_next = skid_count + SKID_BITS'(skid_push) - SKID_BITS'(skid_pop);
+    skid_streaming_next = skid_streaming;
+    if (skid_taken) begin
+      skid_streaming_next = 1'b1;
+    end else if (skid_push && skid_in_ctrl[CTRL_LAST]) begin
+      skid_streaming_next = 1'b0;
+    end
+    skid_head_data = skid_data[0];
+    skid_head_ctrl = skid_ctrl[0];
+    for (int slot = 1; slot < SKID_DEPTH; slot++) begin
+      if (32'(skid_read) == slot) begin
+        skid_head_data = skid_data[slot];
+        skid_head_ctrl = skid_ctrl[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      skid_streaming <= 1'b0;
+      skid_busy <= 1'b0;
+      skid_lane <= 2'd0;
+      skid_read <= '0;
+      skid_write <= '0;
+      skid_ctrl <= '0;
+    end else begin
+      assert (!(skid_push && !skid_pop && 32'(skid_count) == SKID_DEPTH));
+      skid_count <= skid_count_next;
+      skid_streaming <= skid_streaming_next;
+      skid_busy <= skid_count_next != '0 || skid_streaming_next;
+      if (skid_taken) begin
+        skid_lane <= cut_lane;
+      end
+      if (skid_pop) begin
+        skid_read <= (32'(skid_read) == SKID_DEPTH - 1) ? '0 : skid_read + 3'd1;
+      end
+      if (skid_push) begin
+        skid_write <= (32'(skid_write) == SKID_DEPTH - 1) ? '0 : skid_write + 3'd1;
+      end
+      for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+        if (skid_push && 32'(skid_write) == slot) begin
+          skid_ctrl[slot] <= skid_in_ctrl;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+      if (skid_push && 32'(skid_write) == slot) begin
+        skid_data[slot] <= skid_in_data;
       end
     end
   end
@@ -680,14 +818,19 @@ module eg #(
         lane_ctrl = lane_ctrl | in_ctrl[8*lane +: 8];
       end
     end
-    if (bypass_active) begin
+    if (skid_busy) begin
+      eg_express_valid = skid_count != '0;
+    end else if (bypass_active) begin
       eg_express_valid = lane_ctrl[CTRL_VALID] && lane_ctrl[CTRL_EXPRESS];
     end else if (bypass_offer) begin
       eg_express_valid = 1'b1;
     end else begin
       eg_express_valid = express_head_valid;
     end
-    if (bypass_active || express_idle) begin
+    if (skid_busy) begin
+      eg_express_data = skid_head_data;
+      eg_express_ctrl = skid_head_ctrl;
+    end else if (bypass_active || express_idle) begin
       eg_express_data = lane_data;
       eg_express_ctrl = lane_ctrl;
     end else begin
@@ -707,7 +850,7 @@ module eg #(
   end
 
   assign cut_done = event_valid && event_type == EVENT_CUT_DONE;
-  assign express_pop = tx_express_pop && !bypass_active && !bypass_offer;
+  assign express_pop = tx_express_pop && !bypass_active && !bypass_offer && !skid_busy;
 
   // Events
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module mm_tx_select #(
   input  logic [7:0]  eg_express_ctrl,
   output logic        tx_express_pop,
   input  logic        eg_express_loading,
+  output logic        tx_preempt_busy,
   input  logic        eg_preempt_valid,
   input  logic [63:0] eg_preempt_data,
   input  logic [7:0]  eg_preempt_ctrl,
@@ -97,6 +98,7 @@ module mm_tx_select #(
   assign express_descriptor = eg_express_valid && eg_express_ctrl[CTRL_FIRST];
   assign preempt_descriptor = eg_preempt_valid && eg_preempt_ctrl[CTRL_FIRST];
   assign idle = mode == MODE_IDLE;
+  assign tx_preempt_busy = mode == MODE_PREEMPT;
 
   // An express frame that the egress is still loading counts as a request as well, because its
   // words are read only once the preemptable channel stops taking the buffer's reads.

@@ -102,6 +102,7 @@ module tsn_port #(
   logic [63:0] eg_express_data;
   logic [7:0]  eg_express_ctrl;
   logic        eg_express_loading;
+  logic        tx_preempt_busy;
   logic        eg_preempt_valid;
   logic [63:0] eg_preempt_data;
   logic [7:0]  eg_preempt_ctrl;
@@ -174,6 +175,8 @@ module tsn_port #(
     .cfg_class_pages(cfg_class_pages),
     .gate_open(gate_open),
     .gate_close_ns(gate_close_ns),
+    .cfg_gate_enable(cfg_gate_enable),
+    .tx_preempt_busy(tx_preempt_busy),
     .eg_express_valid(eg_express_valid),
     .eg_express_data(eg_express_data),
     .eg_express_ctrl(eg_express_ctrl),
@@ -223,6 +226,7 @@ module tsn_port #(
     .eg_express_ctrl(eg_express_ctrl),
     .tx_express_pop(tx_express_pop),
     .eg_express_loading(eg_express_loading),
+    .tx_preempt_busy(tx_preempt_busy),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
