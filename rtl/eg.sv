@@ -22,7 +22,7 @@ module eg #(
   input  logic [7:0]    gate_open,
   input  logic [87:0]   gate_close_ns,
   input  logic          cfg_gate_enable,
-  input  logic          tx_preempt_busy,
+  input  logic          tx_express_blocked,
   output logic          eg_express_valid,
   output logic [63:0]   eg_express_data,
   output logic [7:0]    eg_express_ctrl,
@@ -706,7 +706,8 @@ module eg #(
   // sends the skid's earlier frame, streams from its lane into this ring, and the transmitter takes
   // it from there a few cycles later. A frame taken behind k waiting words can find k + 4 words in
   // the ring, because the transmitter pops nothing for up to four cycles between two frames, so the
-  // skid opens only below that fill and never while a preemptable frame is on the line.
+  // skid opens only below that fill. It stays closed while a preemptable frame is on the line that
+  // the transmitter cannot cut at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gates_off <= 1'b1;
@@ -728,7 +729,7 @@ module eg #(
     end
   end
 
-  assign skid_open = !tx_preempt_busy && 32'(skid_count) <= SKID_DEPTH - 4;
+  assign skid_open = !tx_express_blocked && 32'(skid_count) <= SKID_DEPTH - 4;
   assign skid_source = skid_streaming ? skid_lane : cut_lane;
 
   always_comb begin

@@ -16,7 +16,7 @@ module mm_tx_select #(
   input  logic [7:0]  eg_express_ctrl,
   output logic        tx_express_pop,
   input  logic        eg_express_loading,
-  output logic        tx_preempt_busy,
+  output logic        tx_express_blocked,
   input  logic        eg_preempt_valid,
   input  logic [63:0] eg_preempt_data,
   input  logic [7:0]  eg_preempt_ctrl,
@@ -98,7 +98,6 @@ module mm_tx_select #(
   assign express_descriptor = eg_express_valid && eg_express_ctrl[CTRL_FIRST];
   assign preempt_descriptor = eg_preempt_valid && eg_preempt_ctrl[CTRL_FIRST];
   assign idle = mode == MODE_IDLE;
-  assign tx_preempt_busy = mode == MODE_PREEMPT;
 
   // An express frame that the egress is still loading counts as a request as well, because its
   // words are read only once the preemptable channel stops taking the buffer's reads.
@@ -140,6 +139,9 @@ module mm_tx_select #(
   assign fragment_long = fragment_words >= {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};
   assign remainder_long = {1'b0, preempt_words, 3'd0} + 12'd60 <= {1'b0, preempt_length};
   assign preempt_now = mode == MODE_PREEMPT && preempt_framed && express_request && fragment_long && remainder_long;
+
+  // An express frame shown now would wait for the preemptable frame on the line
+  assign tx_express_blocked = mode == MODE_PREEMPT && !(preempt_framed && fragment_long && remainder_long);
 
   // Pops
   assign tx_express_pop = start_express || (eg_express_valid && (mode == MODE_EXPRESS || mode == MODE_DISCARD));

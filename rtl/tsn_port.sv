@@ -102,7 +102,7 @@ module tsn_port #(
   logic [63:0] eg_express_data;
   logic [7:0]  eg_express_ctrl;
   logic        eg_express_loading;
-  logic        tx_preempt_busy;
+  logic        tx_express_blocked;
   logic        eg_preempt_valid;
   logic [63:0] eg_preempt_data;
   logic [7:0]  eg_preempt_ctrl;
@@ -176,7 +176,7 @@ module tsn_port #(
     .gate_open(gate_open),
     .gate_close_ns(gate_close_ns),
     .cfg_gate_enable(cfg_gate_enable),
-    .tx_preempt_busy(tx_preempt_busy),
+    .tx_express_blocked(tx_express_blocked),
     .eg_express_valid(eg_express_valid),
     .eg_express_data(eg_express_data),
     .eg_express_ctrl(eg_express_ctrl),
@@ -226,7 +226,7 @@ module tsn_port #(
     .eg_express_ctrl(eg_express_ctrl),
     .tx_express_pop(tx_express_pop),
     .eg_express_loading(eg_express_loading),
-    .tx_preempt_busy(tx_preempt_busy),
+    .tx_express_blocked(tx_express_blocked),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
