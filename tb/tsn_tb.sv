@@ -1557,6 +1557,64 @@ module tsn_tb;
       check_counter(0, RX_FRAMES, baseline[0], 5, "after errors, six fragments last");
       check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "after errors, six fragments last");
       check_counter(1, EG_DROPS, baseline[1], 0, "after errors");
+      timeout_edge();
+    endtask
+
+    // Last cycle after the reassembly timeout in which a continuation still completes its frame
+    localparam int REASM_LAST_JOIN = 3;
+
+    task automatic read_timeout_counters(output logic [31:0] values[4]);
+      read_counter(0, RX_FRAMES, values[0]);
+      read_counter(0, RX_FRAG_ERRORS, values[1]);
+      read_counter(0, RX_TIMEOUTS, values[2]);
+      read_counter(1, EG_DROPS, values[3]);
+    endtask
+
+    // A 300-byte frame cut after 128 bytes, its continuation's first data word d cycles after the
+    // first fragment's last data byte, with d swept across the timeout T. Up to T + REASM_LAST_JOIN
+    // the frame must arrive whole, later it must time out and the continuation must be counted.
+    task automatic timeout_edge();
+      int timeout = 100;
+      string names[4] = '{"RX_FRAMES", "RX_FRAG_ERRORS", "RX_TIMEOUTS", "EG_DROPS of port 1"};
+      logic [31:0] previous[4], current[4];
+      set_default_mask(16'h0002);
+      reg_write(port_reg(0, REASM_TIMEOUT), 32'(timeout));
+      read_timeout_counters(previous);
+      for (int d = timeout - 4; d <= timeout + 8; d++) begin
+        bit joined = (d <= timeout + REASM_LAST_JOIN);
+        string outcome = joined ? "completes the frame" : "after the timeout";
+        int expected[4];
+        bytes_t data = simple_frame(300, unicast(0, 900 + d - timeout));
+        expect_frame e = expect_for(0, data, 1'b0, !joined);
+        wire_packet packets[$];
+        int cuts[$] = '{128, 300};
+        longint start = cyc + 20;
+        preempt_packets(data, e, d % 4, cuts, packets);
+
+        // Data byte 127 is in lane 7 of cycle start + 16, the continuation's first data word one
+        // cycle after its Start
+        packets[0].at_cycle = start;
+        packets[0].lane = 0;
+        packets[1].at_cycle = start + 15 + d;
+        packets[1].lane = 0;
+        rx_queue[0].push_back(packets[0]);
+        rx_queue[0].push_back(packets[1]);
+        if (joined) rx_good_sent[0]++;
+        wait_delivered(2000, 60);
+        if (packets[1].start_cycle + 1 - (packets[0].start_cycle + 16) != d)
+          fail($sformatf("bench: continuation placed %0d cycles after the first fragment's data, not %0d",
+                         packets[1].start_cycle + 1 - (packets[0].start_cycle + 16), d));
+
+        read_timeout_counters(current);
+        expected = joined ? '{1, 0, 0, 0} : '{0, 1, 1, 1};
+        foreach (expected[i])
+          if (current[i] - previous[i] != 32'(expected[i]))
+            fail($sformatf("REASM_TIMEOUT %0d, continuation %0d cycles after the first fragment (%s): %s went up by %0d, expected %0d",
+                           timeout, d, outcome, names[i],
+                           current[i] - previous[i], expected[i]));
+        previous = current;
+      end
+      reg_write(port_reg(0, REASM_TIMEOUT), 32'd2048);
     endtask
 
     // Egress buffer stress: maximum-size frames from one, two and three inputs into port 3
