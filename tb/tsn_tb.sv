@@ -3845,7 +3845,7 @@ module tsn_tb;
           check_rw(port_reg(p, MAX_SDU + 12'(4 * k)), 32'd60, 32'd60, 32'hFFFFFFFF, "MAX_SDU");
           reg_write(port_reg(p, MAX_SDU + 12'(4 * k)), 1518);
           check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd64, 32'd64, 32'hFFFFFFFF, "CLASS_PAGES");
-          check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd3, 32'd3, 32'hFFFFFFFF, "CLASS_PAGES");
+          check_rw(port_reg(p, CLASS_PAGES + 12'(4 * k)), 32'd3, 32'd13, 32'hFFFFFFFF, "CLASS_PAGES");
           reg_write(port_reg(p, CLASS_PAGES + 12'(4 * k)), 40);
         end
         check_rw(port_reg(p, GATE_BASE_NS), 32'd999999999, 32'd999999999, 32'hFFFFFFFF, "GATE_BASE_NS");
@@ -3946,6 +3946,23 @@ module tsn_tb;
       if (irq !== 1'b0) fail("irq is high after bit 16 was cleared");
       reg_check(IRQ_STATUS, 0, "IRQ_STATUS after clearing everything");
       reg_write(IRQ_ENABLE, 0);
+      class_pages_floor();
+    endtask
+
+    // A CLASS_PAGES below the 13 pages that an admission reserves is stored as 13, so a preemptable
+    // class always gets credit once its pages are free. Two class-0 frames from port 0 go to port 1,
+    // where the class is preemptable, and the second one waits behind the first in the ingress queue
+    // if the first finds no credit.
+    task automatic class_pages_floor();
+      set_default_mask(16'h0002);
+      set_preempt(1, 8'h01, 0, 1'b1);
+      check_rw(port_reg(1, CLASS_PAGES), 32'd12, 32'd13, 32'hFFFFFFFF, "CLASS_PAGES_0 of port 1 written below 13");
+      void'(send_express(0, simple_frame(60, unicast(0, 950))));
+      void'(send_express(0, simple_frame(60, unicast(0, 951)), -1, -1, cyc + 30));
+      wait_delivered(2000, 60);
+      reg_write(port_reg(1, CLASS_PAGES), 32'd40);
+      set_preempt(1, 8'h00, 0, 1'b0);
+      set_default_mask(16'h0000);
     endtask
 
     // Resets
