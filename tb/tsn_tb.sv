@@ -2301,7 +2301,195 @@ module tsn_tb;
       for (int s = 0; s < 4; s++) short_then_metered(s, keys[20 + s], index_of[20 + s]);
       debits_under_lookups(keys, index_of);
       debit_lookup_times(keys, index_of);
+      debit_order(keys, index_of);
     endtask
+
+    // Debits of one meter that end on different ports a few cycles apart. Each stream has the mask of
+    // two ports and is sent only by those, so frames of one stream end on different outputs. TAT starts
+    // at 0, so each debit takes the later of TAT and the frame's lookup time, and the order of the
+    // debits shows in the result. The first two rounds measure where a lone lookup is taken after its
+    // Start, for each port and start lane. A lookup within 4 cycles of another may wait up to 3 cycles
+    // more, and every other lookup time is exact.
+    task automatic debit_order(logic [63:0] keys[$], int index_of[$]);
+      int streams = 7, first = 40, rounds = 4, increment = 1024;
+      int lone_stream[4] = '{0, 3, 1, 2};
+      longint offset[4][2];
+      logic [31:0] value;
+      logic [63:0] entry;
+
+      for (int s = 0; s < streams; s++) begin
+        logic [63:0] filter = filter_entry(debit_pairs[s], 1'b0, 1'b1, 0, increment, 16'hFFFF);
+        table_write(1, index_of[first + s], filter);
+        tbl_filter[index_of[first + s]] = filter;
+      end
+
+      // Lone lookups, 12 cycles apart
+      for (int lane = 0; lane < 2; lane++) begin
+        expect_frame lone[4];
+        longint start;
+        for (int p = 0; p < 4; p++) table_write(2, index_of[first + lone_stream[p]], 64'd0);
+        start = cyc + 40;
+        for (int p = 0; p < 4; p++)
+          lone[p] = send_express(p, stream_frame(keys[first + lone_stream[p]], 60), start + 12 * p, 4 * lane);
+        wait_delivered(3000, 20);
+        for (int p = 0; p < 4; p++) begin
+          table_read(2, index_of[first + lone_stream[p]], entry);
+          offset[p][lane] = longint'(entry[31:0]) - (60 * increment) / 256 - (lone[p].first_packet.start_cycle - reset_release_cycle) * 16;
+        end
+      end
+      note($sformatf("debit order: lone lookups %0d to %0d units after the Start cycle in lane 0, %0d to %0d in lane 4",
+                     offset[0][0], offset[3][0], offset[0][1], offset[3][1]));
+
+      for (int round = 0; round < rounds; round++) begin
+        expect_frame sent[4][4];
+        bit planned = 0;
+        reg_write(TABLE_DATA_LO, 32'd0);
+        reg_write(TABLE_DATA_HI, 32'd0);
+        for (int s = 0; s < streams; s++) reg_write(TABLE_CMD, 32'h102 | (32'(index_of[first + s]) << 16));
+
+        for (int attempt = 0; attempt < 1000 && !planned; attempt++)
+          planned = plan_debit_round(cyc + 60, streams, offset, increment, (attempt < 500) ? 2 : 1);
+        if (!planned) fail("bench: no plan for a round of the debit order in which debits ending close together would show their order");
+        for (int p = 0; p < 4; p++)
+          for (int n = 0; n < 4; n++)
+            sent[p][n] = send_express(p, stream_frame(keys[first + debit_stream[p][n]], debit_length[p][n]),
+                                      debit_position[p][n] / 8, int'(debit_position[p][n] % 8));
+        wait_delivered(5000, 20);
+
+        // Each meter from its frames in the order of their Terminates
+        for (int s = 0; s < streams; s++) begin
+          int order[$];
+          meter_model meter;
+          string ended = "";
+          for (int p = 0; p < 4; p++)
+            for (int n = 0; n < 4; n++)
+              if (sent[p][n].last_packet.end_cycle != debit_end[p][n] || sent[p][n].first_packet.start_cycle != debit_position[p][n] / 8)
+                fail($sformatf("bench: frame %0d of port %0d ran from cycle %0d to %0d, planned from %0d to %0d", n, p,
+                               sent[p][n].first_packet.start_cycle, sent[p][n].last_packet.end_cycle, debit_position[p][n] / 8, debit_end[p][n]));
+          order = debit_sequence(s);
+          if (order.size() > 0) begin
+            foreach (order[i]) begin
+              int p = order[i] / 4, n = order[i] % 4;
+              ended = {ended, $sformatf(" %0d (port %0d, %0d bytes)", debit_end[p][n], p, debit_length[p][n])};
+            end
+            meter = debits_in_order(order, offset, increment);
+            reg_write(TABLE_CMD, 32'h2 | (32'(index_of[first + s]) << 16));
+            reg_read(TABLE_DATA_LO, value);
+            if (longint'(value) < meter.tat_low || longint'(value) > meter.tat_high)
+              fail($sformatf("debit order: meter %0d holds %0d after frames whose Terminates came in cycles%s, expected %0d to %0d",
+                             index_of[first + s], value, ended, meter.tat_low, meter.tat_high));
+          end
+        end
+      end
+    endtask
+
+    // Masks of the streams of the debit order: every pair of ports, 0 and 1 twice
+    logic [3:0] debit_pairs [7] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100, 4'b0011};
+
+    // Plan of a debit order round, frame n of port p
+    int     debit_stream [4][4];
+    int     debit_length [4][4];
+    longint debit_position [4][4];
+    longint debit_end [4][4];
+
+    // Four frames back to back on each port, the first Starts within two cycles. Frames for one
+    // output are looked up at least 12 cycles apart, so none is retried or queued, and no two frames
+    // of one stream end in the same cycle, which would leave their order free. A plan is taken only
+    // if it holds the given number of pairs of frames of one stream on different ports, where the one
+    // looked up first ends up to 3 cycles after the other and their debits in the order of the
+    // lookups would be seen.
+    function automatic bit plan_debit_round(longint start, int streams, longint offset[4][2], int increment, int pairs);
+      int by_time[$], close_pairs = 0;
+      longint last_lookup[4] = '{-1000, -1000, -1000, -1000};
+      for (int p = 0; p < 4; p++) begin
+        longint at = (start + random_range(0, 2)) * 8 + 4 * random_range(0, 1);
+        for (int n = 0; n < 4; n++) begin
+          debit_position[p][n] = at;
+          debit_length[p][n] = random_range(60, 120);
+          debit_end[p][n] = (at + 12 + debit_length[p][n]) / 8;
+          at = ((at + 12 + debit_length[p][n] + 9 + 3) / 4) * 4;
+        end
+      end
+
+      for (int f = 0; f < 16; f++) begin
+        int at = by_time.size();
+        longint lookup = lookup_time(debit_position[f / 4][f % 4], offset[f / 4]);
+        while (at > 0 && lookup_time(debit_position[by_time[at - 1] / 4][by_time[at - 1] % 4], offset[by_time[at - 1] / 4]) > lookup) at--;
+        by_time.insert(at, f);
+      end
+      foreach (by_time[i]) begin
+        int p = by_time[i] / 4, n = by_time[i] % 4;
+        longint lookup = lookup_time(debit_position[p][n], offset[p]);
+        int fits[$];
+        for (int s = 0; s < streams; s++) begin
+          int output_port = -1;
+          bit clash = !debit_pairs[s][p];
+          for (int q = 0; q < 4; q++) if (q != p && debit_pairs[s][q]) output_port = q;
+          if (!clash && lookup - last_lookup[output_port] < 12 * 16) clash = 1;
+          for (int j = 0; j < i; j++)
+            if (debit_stream[by_time[j] / 4][by_time[j] % 4] == s && debit_end[by_time[j] / 4][by_time[j] % 4] == debit_end[p][n]) clash = 1;
+          if (!clash) fits.push_back(s);
+        end
+        if (fits.size() == 0) return 0;
+        debit_stream[p][n] = fits[$urandom % fits.size()];
+        for (int q = 0; q < 4; q++) if (q != p && debit_pairs[debit_stream[p][n]][q]) last_lookup[q] = lookup;
+      end
+
+      for (int s = 0; s < streams; s++) begin
+        int order[$] = debit_sequence(s);
+        meter_model meter = debits_in_order(order, offset, increment);
+        for (int i = 0; i + 1 < order.size(); i++) begin
+          int a = order[i], b = order[i + 1];
+          if (a / 4 != b / 4 && debit_end[b / 4][b % 4] - debit_end[a / 4][a % 4] <= 3
+              && lookup_time(debit_position[b / 4][b % 4], offset[b / 4]) < lookup_time(debit_position[a / 4][a % 4], offset[a / 4])) begin
+            int swapped[$] = order;
+            meter_model other;
+            swapped[i] = b;
+            swapped[i + 1] = a;
+            other = debits_in_order(swapped, offset, increment);
+            if (other.tat_low < meter.tat_low || other.tat_high > meter.tat_high) close_pairs++;
+          end
+        end
+      end
+      return close_pairs >= pairs;
+    endfunction
+
+    typedef int int_queue_t[$];
+
+    // Planned frames of stream s (4 p + n) in the order of their Terminates
+    function automatic int_queue_t debit_sequence(int s);
+      int order[$];
+      for (int f = 0; f < 16; f++)
+        if (debit_stream[f / 4][f % 4] == s) begin
+          int at = order.size();
+          while (at > 0 && debit_end[order[at - 1] / 4][order[at - 1] % 4] > debit_end[f / 4][f % 4]) at--;
+          order.insert(at, f);
+        end
+      return order;
+    endfunction
+
+    // Lookup time, in units of 1/16 cycle, of a lone frame whose Start is at byte position at
+    function automatic longint lookup_time(longint at, longint offset[2]);
+      return (at / 8 - reset_release_cycle) * 16 + offset[(at % 8) / 4];
+    endfunction
+
+    // TAT from 0 after the debits of the planned frames in the listed order. A lookup within 4 cycles
+    // of another one may wait up to 3 cycles.
+    function automatic meter_model debits_in_order(int order[$], longint offset[4][2], int increment);
+      meter_model meter = new();
+      foreach (order[i]) begin
+        int p = order[i] / 4, n = order[i] % 4;
+        longint lookup = lookup_time(debit_position[p][n], offset[p]);
+        bit meets = 0;
+        for (int f = 0; f < 16; f++)
+          if (f / 4 != p) begin
+            longint distance = lookup_time(debit_position[f / 4][f % 4], offset[f / 4]) - lookup;
+            if (distance <= 4 * 16 && distance >= -4 * 16) meets = 1;
+          end
+        meter.debit(lookup, lookup + (meets ? 3 * 16 : 0), debit_length[p][n], increment);
+      end
+      return meter;
+    endfunction
 
     // Stream lookup: initialisation, short frames, debit timing and table writes
 
