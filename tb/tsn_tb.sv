@@ -3369,11 +3369,79 @@ module tsn_tb;
       end
     endtask
 
+    // Cycles that the gates may take to follow a step of the time base
+    localparam int GATE_STEP_CYCLES = 16;
+
+    // Port 1 runs a 7 us list that opens class 0 from 3000 to 5500 ns, stored class-0 frames from
+    // port 0 wait for it, and the time base is stepped by an offset or a load. Every frame that starts
+    // more than GATE_STEP_CYCLES after the step is judged by the new time, which a receive timestamp
+    // on port 2 gives.
+    task automatic gate_time_step(bit load, int step_ns, int lead);
+      logic [31:0] entries[$] = '{{8'hFE, 24'd3000}, {8'hFF, 24'd2500}, {8'hFE, 24'd1500}};
+      logic [31:0] ns, low, high;
+      expect_frame frames[$], later[$], reference;
+      longint t0, step_at, stop, issue, done;
+      string what = load ? "load" : "offset";
+      set_default_mask(16'h0802);
+      reg_write(port_reg(1, GATE_BASE_NS), 32'd0);
+      reg_write(port_reg(1, GATE_BASE_SEC), 32'd0);
+      write_gate_list(1, entries);
+      reg_write(port_reg(1, GATE_CYCLE_NS), 32'd7000);
+      reg_write(port_reg(1, GATE_CTRL), 32'd3);
+      wait_gate_change(1, 1'b0);
+      if (load) begin
+        longint target;
+        reg_write(PTP_CMD, 32'd2);
+        reg_read(PTP_READ_NS, ns);
+        reg_read(PTP_READ_SEC_LO, low);
+        reg_read(PTP_READ_SEC_HI, high);
+        target = longint'({high[15:0], low}) * 1000000000 + longint'(ns) + step_ns;
+        reg_write(PTP_SET_NS, 32'(target % 1000000000));
+        reg_write(PTP_SET_SEC_LO, 32'(target / 1000000000));
+        reg_write(PTP_SET_SEC_HI, 32'((target / 1000000000) >> 32));
+      end else begin
+        reg_write(PTP_OFFSET, 32'(step_ns));
+      end
+
+      // Frames at about 30% of the line from lead cycles before the step to 1600 cycles after it
+      t0 = cyc + 20;
+      step_at = t0 + lead;
+      stop = step_at + 1600;
+      while (t0 < stop) begin
+        int length = random_range(200, 600);
+        frames.push_back(send_preemptable(0, simple_frame(length, unicast(0, int'(t0 % 60000))), int'(t0 % 4), 1, t0));
+        t0 += longint'((length + 24) * 100 / 30 / 8);
+      end
+      while (cyc < step_at) @(posedge clk);
+      issue = cyc;
+      reg_write(PTP_CMD, load ? 32'd1 : 32'd4);
+      done = cyc;
+      reference = send_express(2, build_ptp(48'h01_1B_19_00_00_00, new_uid(), 1'b0, 12'd0, 3'd0, 0, 64'd0, 80, 32'(seed)));
+      wait_delivered(8000, 40);
+
+      // The new time from the receive timestamp
+      reg_read(port_reg(2, RX_TS_NS), ns);
+      reg_read(port_reg(2, RX_TS_SEC_LO), low);
+      time_ref_ns = real'(low) * 1.0e9 + real'(ns);
+      time_ref_cycle = reference.first_packet.start_cycle;
+      gates.entries = entries;
+      gates.cycle_ns = 7000;
+      gates.enabled = 1;
+      foreach (frames[i]) if (frames[i].tx_cycle[1] > done + GATE_STEP_CYCLES) later.push_back(frames[i]);
+      note($sformatf("gate after a %s of %0d ns written in cycles %0d to %0d: %0d of %0d frames started later",
+                     what, step_ns, issue, done, later.size(), frames.size()));
+      if (later.size() < 3) fail($sformatf("bench: only %0d frames started after the %s", later.size(), what));
+      check_gates(later, 1);
+      gates.enabled = 0;
+      reg_write(port_reg(1, GATE_CTRL), 32'd0);
+    endtask
+
     task automatic run_cqf_gates();
       void'($urandom(seed));
       cqf_part();
       gate_part();
       gate_all_ports();
+      gate_time_step(1'b0, -41100, 100);
     endtask
 
     // Overload: two inputs beyond the rate of one output, then a brief collision that must not drop
@@ -3933,6 +4001,7 @@ module tsn_tb;
         if (value < low || value > high)
           fail($sformatf("after a load the receive timestamp is %0d ns, expected %0d to %0d", value, low, high));
       end
+      gate_time_step(1'b1, 27100, 800);
     endtask
 
     // Registers: reset values, access, W1C, errors and the interrupt
