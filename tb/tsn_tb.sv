@@ -3502,6 +3502,7 @@ module tsn_tb;
       class_pages();
       queue_class_rule();
       for (int p = 0; p < 4; p++) queue_pages(p);
+      granted_readout();
     endtask
 
     // Cyclic-queuing overrun of class 1 under a closed gate, with frames of four and two pages from
@@ -3805,6 +3806,48 @@ module tsn_tb;
       if (value - queued < 12)
         fail($sformatf("queue pages: port %0d queued %0d frames, at least 12 expected", p, value - queued));
       set_preempt(x, 8'h00, 0, 1'b0);
+    endtask
+
+    // Queue read-out beside queue writes
+    // A 64-byte frame waits in port 0's ingress queue while CLASS_PAGES of 0 refuses its class at
+    // port 2, and a 1500-byte frame of the class follows it into the queue. Port 2 takes the class
+    // again while the long frame is still arriving, about 140 cycles before its end. The head is then
+    // granted, reaches the egress 6 cycles after its grant and is stored in 9 words, linked and sent,
+    // so it must start on port 2 within 64 cycles of the register write, well before the frame behind
+    // it has arrived.
+    task automatic granted_readout();
+      logic [31:0] queued, dropped, value;
+      expect_frame head, behind;
+      longint released;
+      int waited;
+      set_default_tag(0, 3'd0, 12'd0);
+      set_default_mask(16'h0004);
+      set_preempt(2, 8'h01, 0, 1'b0);
+      set_class_pages(2, 0, 0);
+      read_counter(0, IQ_FRAMES, queued);
+      read_counter(0, IQ_DROPS, dropped);
+      head = send_express(0, simple_frame(64, unicast(0, 2100)), cyc + 40);
+      behind = send_express(0, simple_frame(1500, unicast(0, 2101)), cyc + 140);
+      while (behind.first_packet.start_cycle < 0) @(posedge clk);
+      wait_cycles(16);
+      set_class_pages(2, 0, 40);
+      released = cyc;
+      if (behind.first_packet.end_cycle >= 0 && behind.first_packet.end_cycle < released + 64)
+        fail("queue read-out: the long frame ended before the bench gave port 2 back its pages");
+      wait_delivered(3000, 40);
+      waited = int'(head.tx_cycle[2] - released);
+      note($sformatf("queue read-out: head frame left port 2 %0d cycles after the write at cycle %0d, the frame behind it ended at cycle %0d",
+                     waited, released, behind.first_packet.end_cycle));
+      if (head.tx_cycle[2] >= 0 && waited > 64)
+        fail($sformatf("queue read-out: the head frame of port 0's queue started on port 2 %0d cycles after the output took its class, at most 64 allowed",
+                       waited));
+      read_counter(0, IQ_FRAMES, value);
+      if (value - queued != 2)
+        fail($sformatf("queue read-out: port 0 queued %0d frames, expected 2", value - queued));
+      read_counter(0, IQ_DROPS, value);
+      if (value != dropped)
+        fail($sformatf("queue read-out: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      set_preempt(2, 8'h00, 0, 1'b0);
     endtask
 
     // PTP: residence correction, timestamps and a time step during residence
