@@ -1801,6 +1801,62 @@ module tsn_tb;
       for (int q = 0; q < 4; q++) stored_train(q);
       for (int q = 0; q < 4; q++) for (int lane = 1; lane < 3; lane++) piled_ends(q, lane);
       full_buffer();
+      spaced_admission(6);
+    endtask
+
+    // Admission at the minimum grant spacing
+    // Gate 0 of port 3 is closed while ports 0, 1 and 2 each store a frame of 1536 bytes there, which
+    // leaves 25 of the 64 pages free. Then the three ports send frames of 1536 bytes whose lookups are
+    // granted `spacing` cycles apart. The first reserves 13 pages, so the others must wait in their
+    // ingress queues until the gate opens. No frame may be dropped in the egress, cut short or sent
+    // with an inverted FCS, and all six must leave.
+    task automatic spaced_admission(int spacing);
+      counter_t which[3] = '{EG_DROPS, TX_TRUNCATED, TX_FRAMES};
+      int expected[3] = '{0, 0, 6};
+      logic [31:0] baseline[3], queued[3], dropped[3], value, total;
+      longint start;
+      set_default_mask(16'h0888);
+      set_max_sdu(3, 0, 1536);
+      write_gate_list(3, '{{8'hFE, 24'd1000}});
+      reg_write(port_reg(3, GATE_CYCLE_NS), 32'd1000);
+      reg_write(port_reg(3, GATE_CTRL), 32'd3);
+      wait_gate_change(3, 1'b0);
+      foreach (which[j]) read_counter(3, which[j], baseline[j]);
+      for (int p = 0; p < 3; p++) begin
+        read_counter(p, IQ_FRAMES, queued[p]);
+        read_counter(p, IQ_DROPS, dropped[p]);
+      end
+      start = cyc + 40;
+      for (int p = 0; p < 3; p++) void'(send_express(p, simple_frame(1536, unicast(p, 2500 + 2 * p)), start + 20 * p, 0));
+      start += 300;
+      for (int p = 0; p < 3; p++) void'(send_express(p, simple_frame(1536, unicast(p, 2501 + 2 * p)), start + spacing * p, 0));
+      wait_drivers();
+      wait_cycles(100);
+      total = 0;
+      for (int p = 0; p < 3; p++) begin
+        read_counter(p, IQ_FRAMES, value);
+        total += value - queued[p];
+      end
+      note($sformatf("admission %0d cycles apart: %0d of the last three frames queued", spacing, total));
+      if (total != 2)
+        fail($sformatf("admission %0d cycles apart: %0d of the last three frames went to an ingress queue, expected 2 behind the first one's 13 pages",
+                       spacing, total));
+
+      // Open the gate and drain
+      reg_write(port_reg(3, GATE_CTRL), 32'd0);
+      wait_delivered(6000);
+      foreach (which[j]) begin
+        read_counter(3, which[j], value);
+        if (value - baseline[j] != 32'(expected[j]))
+          fail($sformatf("admission %0d cycles apart: port 3 %s went up by %0d, expected %0d", spacing, which[j].name(),
+                         value - baseline[j], expected[j]));
+      end
+      for (int p = 0; p < 3; p++) begin
+        read_counter(p, IQ_DROPS, value);
+        if (value != dropped[p])
+          fail($sformatf("admission %0d cycles apart: port %0d dropped %0d frames at its ingress queue", spacing, p, value - dropped[p]));
+      end
+      set_max_sdu(3, 0, 1518);
     endtask
 
     // A preemptable frame of 1500 bytes waits in port 0's ingress queue while class 0 has no pages
