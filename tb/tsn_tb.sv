@@ -1179,6 +1179,7 @@ module tsn_tb;
       open_list_latency();
       sustained_debits();
       table_write_sweep();
+      buffered_line_rate(24);
     endtask
 
     // Stored frames from three inputs queue up at port 0, whose gate 0 is open for 1000 ns of every
@@ -1213,6 +1214,49 @@ module tsn_tb;
         for (int p = 0; p < 4; p++)
           latency_case('{p}, '{4 * ((p + round) % 2)}, round[0], 0, "open gate list");
       for (int p = 0; p < 4; p++) reg_write(port_reg(p, GATE_CTRL), 32'd0);
+    endtask
+
+    // Line rate through the egress buffer
+    // Port 0 sends to port 1 at line rate. A frame that starts in lane 4 after an idle line, and
+    // one that starts in lane 0 at the minimum gap behind it, leave the transmitter too little gap
+    // for the second one, so its descriptor is shown during the gap, is not popped, and the frame
+    // and those behind it go through the buffer. Stored frames must still leave back to back, so
+    // once a frame has been received whole for 32 cycles (the store, link and read of a frame) before
+    // the previous one's Terminate on port 1, it must follow that one within 15 bytes, the largest
+    // gap of the deficit idle count. No frame may go to the ingress queue.
+    task automatic buffered_line_rate(int frames);
+      logic [31:0] queued, dropped, value;
+      expect_frame sent[$];
+      longint start;
+      int waited = 0, widest = 0;
+      set_default_mask(16'h0002);
+      read_counter(0, IQ_FRAMES, queued);
+      read_counter(0, IQ_DROPS, dropped);
+      tx_starts[1].delete();
+      start = cyc + 40;
+      sent.push_back(send_express(0, simple_frame(127, unicast(0, 2000)), start, 4));
+      sent.push_back(send_express(0, simple_frame(97, unicast(0, 2001)), start + 19, 0));
+      for (int i = 2; i < frames; i++)
+        sent.push_back(send_express(0, simple_frame(60 + (37 * i) % 141, unicast(0, 2000 + i))));
+      wait_delivered(3000, 40);
+      if (tx_starts[1].size() != frames) begin
+        fail($sformatf("line rate through the buffer: %0d Starts on port 1 for %0d frames", tx_starts[1].size(), frames));
+        return;
+      end
+      for (int i = 1; i < frames; i++) begin
+        int gap = int'(tx_starts[1][i] - tx_starts[1][i - 1]) - sent[i - 1].length - 12;
+        if (sent[i].first_packet.end_cycle + 32 > sent[i - 1].tx_end_cycle[1]) continue;
+        waited++;
+        if (gap > widest) widest = gap;
+        if (gap > 15)
+          fail($sformatf("line rate through the buffer: frame %0d, received whole at cycle %0d, left port 1 at cycle %0d after a gap of %0d bytes",
+                         sent[i].uid, sent[i].first_packet.end_cycle, sent[i].tx_cycle[1], gap));
+      end
+      note($sformatf("line rate through the buffer: %0d of %0d frames waited, widest gap before them %0d bytes", waited, frames, widest));
+      read_counter(0, IQ_FRAMES, value);
+      if (value != queued) fail($sformatf("line rate through the buffer: port 0 queued %0d frames", value - queued));
+      read_counter(0, IQ_DROPS, value);
+      if (value != dropped) fail($sformatf("line rate through the buffer: port 0 dropped %0d frames at its ingress queue", value - dropped));
     endtask
 
     // Back-to-back frames of 60 to 75 bytes into every output, so the transmitter's deficit idle
