@@ -1374,6 +1374,86 @@ module tsn_tb;
       install_streams('{make_key(48'h02_00_5A_0F_00_01, 12'd0, 3'd0)},
                       '{filter_entry(4'b0010, 1'b0, 1'b0, 0, 0, 0)}, index_of);
       preemption_phase(2, 3000, express_class, 2);
+      preempt_started_frames();
+    endtask
+
+    // Preemption of a frame that started before the express frame arrived
+    // A stored class-0 frame of 1000 bytes from port 0 starts on port 1, and a 60-byte class-1
+    // express frame from port 2 reaches port 1's egress `offset` cycles after that Start (11 cycles
+    // after its own Start in lane 4). The first allowed cut comes after the first whole word at
+    // (1 + add_frag_size) x 64 - 4 data bytes, so the long frame's first fragment ends with its
+    // mCRC at Start + 8 + 64 x (1 + add_frag_size) + 4 bytes, and the express Start follows after
+    // at most 15 bytes of gap. The transmitter cannot take an express frame that arrives while the
+    // fragment is still too short, so the egress stores it and cuts it through from the buffer. We
+    // allow that 20 cycles (store, read-ahead, mCRC and gap) beyond the 14 cycles of an idle
+    // transmitter, so an express frame whose own Start on port 2 comes late must start within 34
+    // cycles of it. The first call, with a negative offset, only measures the long frame's delay.
+    task automatic late_express(int add_frag_size, int offset, ref longint delay);
+      expect_frame long_frame, express;
+      wire_packet packets[$];
+      int cuts[$];
+      bytes_t data = simple_frame(1000, unicast(0, 2200 + offset));
+      longint start = cyc + 40, express_start, cut_end, bound;
+      tx_starts[1].delete();
+      long_frame = expect_for(0, data, 1'b0, 1'b0);
+      fragment_cuts(data.size(), 1, 64, cuts);
+      preempt_packets(data, long_frame, offset & 3, cuts, packets);
+      packets[0].at_cycle = start;
+      rx_queue[0].push_back(packets[0]);
+      rx_good_sent[0]++;
+      if (offset >= 0) begin
+        express_start = start + delay + offset - 11;
+        express = send_express(2, simple_frame(60, unicast(2, 2300 + offset), 1'b1, 3'd1), express_start, 4);
+      end
+      wait_delivered(3000, 40);
+      if (offset < 0) delay = long_frame.tx_cycle[1] - start;
+      if (offset < 0 || long_frame.tx_cycle[1] < 0 || express.tx_cycle[1] < 0 || tx_starts[1].size() == 0) return;
+      cut_end = tx_starts[1][0] + 8 + 64 * (1 + add_frag_size) + 4;
+      bound = (cut_end + 15) / 8;
+      if (express.first_packet.start_cycle + 34 > bound) bound = express.first_packet.start_cycle + 34;
+      note($sformatf("late express, add_frag_size %0d: express at the egress %0d cycles after the long frame's Start at cycle %0d, its own Start at cycle %0d, at most %0d",
+                     add_frag_size, express.first_packet.start_cycle + 11 - long_frame.tx_cycle[1], long_frame.tx_cycle[1], express.tx_cycle[1], bound));
+      if (express.tx_cycle[1] > bound)
+        fail($sformatf("late express, add_frag_size %0d: express frame %0d reached port 1's egress %0d cycles after the Start of preemptable frame %0d and started at cycle %0d, after the first allowed cut (at most cycle %0d)",
+                       add_frag_size, express.uid, express.first_packet.start_cycle + 11 - long_frame.tx_cycle[1], long_frame.uid, express.tx_cycle[1], bound));
+    endtask
+
+    // A long express frame of class 0 holds port 1 while a preemptable class-1 frame from port 2 and
+    // then an express class-0 frame from port 3 are received whole, about 90 cycles before its end.
+    // Strict priority sends the express frame first, or lets it preempt the other one.
+    task automatic express_after_preemptable();
+      expect_frame long_frame, preemptable, express;
+      longint start;
+      set_default_mask(16'h2202);
+      set_preempt(1, 8'h02, 0, 1'b1);
+      start = cyc + 40;
+      long_frame = send_express(0, simple_frame(1500, unicast(0, 2400)), start, 0);
+      preemptable = send_express(2, simple_frame(200, unicast(2, 2401), 1'b1, 3'd1), start + 60, 0);
+      express = send_express(3, simple_frame(200, unicast(3, 2402)), start + 90, 0);
+      wait_delivered(3000, 40);
+      note($sformatf("strict priority: long frame on port 1 from cycle %0d to %0d, preemptable frame from %0d to %0d, express frame at %0d",
+                     long_frame.tx_cycle[1], long_frame.tx_end_cycle[1], preemptable.tx_cycle[1], preemptable.tx_end_cycle[1], express.tx_cycle[1]));
+      if (express.first_packet.end_cycle + 32 > long_frame.tx_end_cycle[1])
+        fail("strict priority: the bench's frames were not received whole well before the long frame ended");
+      if (express.tx_cycle[1] >= 0 && preemptable.tx_end_cycle[1] >= 0 && express.tx_cycle[1] > preemptable.tx_end_cycle[1])
+        fail($sformatf("strict priority: express frame %0d waited from cycle %0d and started at cycle %0d, after preemptable frame %0d, which started at %0d and was not preempted",
+                       express.uid, express.first_packet.end_cycle, express.tx_cycle[1], preemptable.uid, preemptable.tx_cycle[1]));
+      set_preempt(1, 8'h00, 0, 1'b0);
+    endtask
+
+    task automatic preempt_started_frames();
+      longint delay = 0;
+      int offsets[6] = '{-1, 0, 3, 0, 6, 12};
+      int sizes[6] = '{0, 0, 0, 1, 1, 1};
+      set_default_mask(16'h0202);
+      foreach (offsets[i]) begin
+        set_preempt(1, 8'h01, sizes[i], 1'b1);
+        late_express(sizes[i], offsets[i], delay);
+      end
+      set_preempt(1, 8'h01, 2, 1'b1);
+      late_express(2, 0, delay);
+      set_preempt(1, 8'h00, 0, 1'b0);
+      express_after_preemptable();
     endtask
 
     // Receive errors and their counters
