@@ -1217,10 +1217,10 @@ module tsn_tb;
     endtask
 
     // Line rate through the egress buffer
-    // Port 0 sends to port 1 at line rate. A frame that starts in lane 4 after an idle line, and
-    // one that starts in lane 0 at the minimum gap behind it, leave the transmitter too little gap
-    // for the second one, so its descriptor is shown during the gap, is not popped, and the frame
-    // and those behind it go through the buffer. Stored frames must still leave back to back, so
+    // Port 0 sends to port 1 at line rate. The first frame starts in lane 4 after an idle line and
+    // the second in lane 0 at the minimum gap, which port 1 can only send four bytes later, in lane 4.
+    // The third then arrives while port 1 is still in its gap, its descriptor is not popped, and it
+    // and the frames behind it go through the buffer. Stored frames must still leave back to back, so
     // once a frame has been received whole for 32 cycles (the store, link and read of a frame) before
     // the previous one's Terminate on port 1, it must follow that one within 15 bytes, the largest
     // gap of the deficit idle count. No frame may go to the ingress queue.
