@@ -1,7 +1,8 @@
 // One transmit channel of the egress, with the reader of the frame picked for it
 // and the prefetch FIFO whose head register drives the channel. We show a
-// descriptor only once the FIFO is full or holds the whole frame, so the
-// transmitter never finds the head empty inside a frame. Once every word of the
+// descriptor only once the FIFO is full, holds the whole frame, or has 6 words of
+// a frame that is whole in the buffer, so the transmitter never finds the head
+// empty inside a frame. Once every word of the
 // sending frame has been read we load the next pick behind it in the same FIFO,
 // so stored frames leave back to back. An unpopped descriptor is withdrawn when
 // the selection moves to another frame.
@@ -117,6 +118,7 @@ module eg_prefetch #(
   logic              reads_done;
   logic [7:0]        pick_total;
   logic              accept;
+  logic              whole;
   logic              draining;
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
@@ -224,6 +226,10 @@ module eg_prefetch #(
   assign accept = pick_valid
                && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == SETTLED));
 
+  // A frame whose words are all in the buffer can be shown once 6 of them are read, because the
+  // reads then keep ahead of the transmitter with three cycles to spare.
+  assign whole = known && limit == total;
+
   // Start offset of each class head, so that the pick only chooses among them
   always_comb begin
     for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
@@ -278,7 +284,8 @@ module eg_prefetch #(
       end
       dequeue_class <= frame_class;
       ready <= state == STATE_LOAD && !flush && still_picked
-            && (ready || 32'(fill) == DEPTH || complete || (draining && 32'(credit) >= DEPTH - 1));
+            && (ready || 32'(fill) == DEPTH || complete || (draining && 32'(credit) >= DEPTH - 1)
+                || (whole && index >= 8'd6));
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
       // A stored frame taken behind a sending one is read from the next cycle on
