@@ -275,6 +275,12 @@ module eg #(
   logic             pick_express_done;
   logic             pick_express_error;
   logic             cut_done;
+  logic             follow_express_valid;
+  logic             follow_preempt_valid;
+  logic [5:0]       follow_frame;
+  logic [10:0]      follow_length;
+  logic             follow_cut;
+  logic             follow_error;
   logic [TRAFFIC_CLASSES-1:0]      class_ready;
   logic [TRAFFIC_CLASSES-1:0][5:0] class_head;
 
@@ -313,6 +319,12 @@ module eg #(
     .pick_preempt_class(pick_preempt_class),
     .pick_preempt_frame(pick_preempt_frame),
     .pick_preempt_length(pick_preempt_length),
+    .follow_express_valid(follow_express_valid),
+    .follow_preempt_valid(follow_preempt_valid),
+    .follow_frame(follow_frame),
+    .follow_length(follow_length),
+    .follow_cut(follow_cut),
+    .follow_error(follow_error),
     .class_ready(class_ready),
     .class_head(class_head),
     .drain_valid(drain_valid),
@@ -377,6 +389,11 @@ module eg #(
     .pick_cut(pick_express_cut),
     .pick_done(pick_express_done),
     .pick_error(pick_express_error),
+    .follow_valid(follow_express_valid),
+    .follow_frame(follow_frame),
+    .follow_length(follow_length),
+    .follow_cut(follow_cut),
+    .follow_error(follow_error),
     .class_ready(class_ready),
     .class_head(class_head),
     .max_sdu(max_sdu),
@@ -437,6 +454,11 @@ module eg #(
     .pick_cut(1'b0),
     .pick_done(1'b1),
     .pick_error(1'b0),
+    .follow_valid(follow_preempt_valid),
+    .follow_frame(follow_frame),
+    .follow_length(follow_length),
+    .follow_cut(1'b0),
+    .follow_error(1'b0),
     .class_ready(class_ready),
     .class_head(class_head),
     .max_sdu(max_sdu),

@@ -2,10 +2,10 @@
 // and the prefetch FIFO whose head register drives the channel. We show a
 // descriptor only once the FIFO is full, holds the whole frame, or has 6 words of
 // a frame that is whole in the buffer, so the transmitter never finds the head
-// empty inside a frame. Once every word of the
-// sending frame has been read we load the next pick behind it in the same FIFO,
-// so stored frames leave back to back. An unpopped descriptor is withdrawn when
-// the selection moves to another frame.
+// empty inside a frame. Once every word of the sending frame has been read we load
+// the next frame behind it in the same FIFO, taken from the queue two cycles after
+// the pop, so stored frames leave back to back. An unpopped descriptor is withdrawn
+// when the selection moves to another frame.
 module eg_prefetch #(
   parameter logic EXPRESS = 1'b1,
   parameter int   DEPTH = 8,
@@ -21,6 +21,11 @@ module eg_prefetch #(
   input  logic              pick_cut,
   input  logic              pick_done,
   input  logic              pick_error,
+  input  logic              follow_valid,
+  input  logic [5:0]        follow_frame,
+  input  logic [10:0]       follow_length,
+  input  logic              follow_cut,
+  input  logic              follow_error,
   input  logic [TRAFFIC_CLASSES-1:0]       class_ready,
   input  logic [TRAFFIC_CLASSES-1:0][5:0]  class_head,
   input  logic [TRAFFIC_CLASSES-1:0][10:0] max_sdu,
@@ -118,7 +123,24 @@ module eg_prefetch #(
   logic              reads_done;
   logic [7:0]        pick_total;
   logic              accept;
+  logic              accept_pick;
+  logic              accept_follow;
+  logic              follow_offer;
+  logic              follow_held;
+  logic [5:0]        follow_held_frame;
+  logic [10:0]       follow_held_length;
+  logic              follow_held_cut;
+  logic              follow_held_error;
+  logic              follow_offer_cut;
+  logic              follow_offer_error;
+  logic [5:0]        follow_offer_frame;
+  logic [10:0]       follow_offer_length;
   logic              whole;
+  logic [CLASS_BITS-1:0] next_class;
+  logic [5:0]        next_frame;
+  logic [10:0]       next_length;
+  logic [1:0]        next_start;
+  logic              next_cut;
   logic              draining;
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
@@ -222,9 +244,25 @@ module eg_prefetch #(
   // The queue head and its length are refreshed in different cycles after a dequeue, so behind a
   // sending frame we take a pick only once the refreshed head has reached the pick.
   assign reads_done = known && (index == total || (index == total - 8'd1 && read_grant));
-  assign pick_total = 8'd1 + 8'((12'(pick_length) + 12'd7) >> 3);
-  assign accept = pick_valid
-               && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == SETTLED));
+  assign accept_pick = pick_valid
+                    && (state == STATE_IDLE || (state == STATE_SEND && reads_done && settle == SETTLED));
+
+  // Before that, the queue offers the frame behind the popped one with the refresh, if it is whole
+  // in the buffer. We hold the offer until the reads of the sending frame are done or the pick has settled.
+  assign follow_offer = (follow_valid || follow_held) && state == STATE_SEND && settle != SETTLED;
+  assign follow_offer_frame = follow_valid ? follow_frame : follow_held_frame;
+  assign follow_offer_length = follow_valid ? follow_length : follow_held_length;
+  assign follow_offer_cut = follow_valid ? follow_cut : follow_held_cut;
+  assign follow_offer_error = follow_valid ? follow_error : follow_held_error;
+  assign accept_follow = follow_offer && reads_done;
+  assign accept = accept_pick || accept_follow;
+
+  assign next_class = accept_follow ? frame_class : pick_class;
+  assign next_frame = accept_follow ? follow_offer_frame : pick_frame;
+  assign next_length = accept_follow ? follow_offer_length : pick_length;
+  assign next_start = accept_follow ? frame_start[follow_offer_frame] : class_start[pick_class];
+  assign next_cut = accept_follow ? follow_offer_cut : pick_cut;
+  assign pick_total = 8'd1 + 8'((12'(next_length) + 12'd7) >> 3);
 
   // A frame whose words are all in the buffer can be shown once 6 of them are read, because the
   // reads then keep ahead of the transmitter with three cycles to spare.
@@ -270,6 +308,7 @@ module eg_prefetch #(
       release_length <= 11'd0;
       ready <= 1'b0;
       withdraw <= 1'b0;
+      follow_held <= 1'b0;
       guard <= 1'b0;
       guard_short <= 1'b0;
       limit_before <= 8'd0;
@@ -288,13 +327,15 @@ module eg_prefetch #(
                 || (whole && index >= 8'd6));
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
-      // A stored frame taken behind a sending one is read from the next cycle on
-      if (accept && state == STATE_SEND && !pick_cut) begin
+      // A stored or ended frame taken behind a sending one is read from the next cycle on
+      if (accept && state == STATE_SEND && (!next_cut || accept_follow)) begin
         limit_before <= pick_total;
       end else begin
         limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
       end
-      withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped;
+      // A follow-on frame is judged against the pick only once the pick has settled
+      withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped && settle == SETTLED;
+      follow_held <= follow_offer && !accept_follow;
       if (release_ack) begin
         release_valid <= 1'b0;
       end
@@ -353,13 +394,17 @@ module eg_prefetch #(
           drain_class <= frame_class;
           drain_length <= length;
         end
-        frame_class <= pick_class;
-        frame <= pick_frame;
-        page <= pick_frame;
-        offset <= {2'b00, class_start[pick_class]};
+        frame_class <= next_class;
+        frame <= next_frame;
+        page <= next_frame;
+        offset <= {2'b00, next_start};
         index <= 8'd0;
-        cut <= pick_cut;
-        if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
+        cut <= next_cut;
+        if (accept_follow) begin
+          known <= 1'b1;
+          length <= next_length;
+          error <= follow_offer_error;
+        end else if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
           known <= 1'b1;
           length <= done_length;
           error <= done_error;
@@ -369,6 +414,16 @@ module eg_prefetch #(
           error <= pick_cut && pick_error;
         end
       end
+    end
+  end
+
+  // Follow-on offer
+  always_ff @(posedge clk) begin
+    if (follow_valid) begin
+      follow_held_frame <= follow_frame;
+      follow_held_length <= follow_length;
+      follow_held_cut <= follow_cut;
+      follow_held_error <= follow_error;
     end
   end
 

@@ -39,6 +39,12 @@ module eg_queues #(
   output logic [CLASS_BITS-1:0] pick_preempt_class,
   output logic [5:0]        pick_preempt_frame,
   output logic [10:0]       pick_preempt_length,
+  output logic              follow_express_valid,
+  output logic              follow_preempt_valid,
+  output logic [5:0]        follow_frame,
+  output logic [10:0]       follow_length,
+  output logic              follow_cut,
+  output logic              follow_error,
   output logic [TRAFFIC_CLASSES-1:0]      class_ready,
   output logic [TRAFFIC_CLASSES-1:0][5:0] class_head,
   output logic              drain_valid,
@@ -101,6 +107,10 @@ module eg_queues #(
   logic [5:0]              pop_next;
   logic                    pop_linked;
   logic                    refresh_valid;
+  logic                    refresh_express;
+  logic                    refresh_preempt;
+  logic                    follow_whole;
+  logic                    follow_outranked;
   logic [QUEUE_BITS-1:0]   refresh_queue;
   logic [5:0]              refresh_frame;
   logic                    refresh_snoop;
@@ -207,6 +217,8 @@ module eg_queues #(
       head_done <= '0;
       head_error <= '0;
       refresh_valid <= 1'b0;
+      refresh_express <= 1'b0;
+      refresh_preempt <= 1'b0;
       refresh_queue <= '0;
       refresh_frame <= '0;
       preempt_pending <= 1'b0;
@@ -221,6 +233,8 @@ module eg_queues #(
       assert (!(pop_preempt_valid && preempt_pending));
       // The new head of a popped queue is kept aside, so its refresh needs no select of the queue
       refresh_valid <= pop && !single[pop_queue];
+      refresh_express <= serve_express;
+      refresh_preempt <= serve_preempt;
       refresh_queue <= pop_queue;
       refresh_frame <= pop_next;
       for (int queue = 0; queue < QUEUES; queue++) begin
@@ -356,5 +370,28 @@ module eg_queues #(
   assign pick_express_error = head_error[pick_express_queue];
   assign pick_preempt_frame = head[send_queue[pick_preempt_class]];
   assign pick_preempt_length = head_length[send_queue[pick_preempt_class]];
+
+  // Follow-on pick
+  // A frame that is whole in the buffer behind the one a channel just popped is offered to that
+  // channel with the refresh, two cycles before the selection shows it, so the channel can read it
+  // while the popped frame is still being sent. The channel drops it again if the selection then
+  // picks another frame, so we do not offer it while a higher class of the channel is eligible.
+  always_comb begin
+    follow_outranked = 1'b0;
+    for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+      if (eligible[class_index] && preempt_class[class_index] == refresh_preempt
+          && CLASS_BITS'(class_index) > refresh_queue[CLASS_BITS:1]) begin
+        follow_outranked = 1'b1;
+      end
+    end
+  end
+
+  assign follow_whole = refresh_valid && !doomed[refresh_queue] && frame_done[refresh_frame] && !follow_outranked;
+  assign follow_express_valid = follow_whole && refresh_express;
+  assign follow_preempt_valid = follow_whole && refresh_preempt;
+  assign follow_frame = refresh_frame;
+  assign follow_length = frame_length[refresh_frame];
+  assign follow_cut = frame_cut[refresh_frame];
+  assign follow_error = frame_error[refresh_frame];
 
 endmodule
