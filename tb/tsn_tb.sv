@@ -1052,6 +1052,11 @@ module tsn_tb;
       return {8'h02, 8'h00, 8'h5A, 8'(port), 16'(index)};
     endfunction
 
+    // Default mask bit that sends the frames of port from that miss the stream table to port to
+    function automatic logic [15:0] route(int from, int to);
+      return 16'd1 << (4 * from + to);
+    endfunction
+
     function automatic int random_range(int low, int high);
       return low + int'($urandom % (high - low + 1));
     endfunction
@@ -1278,7 +1283,7 @@ module tsn_tb;
         int gap = pair % 6, second = pair % 4, target = (pair % 4 + 1 + pair / 4) % 4;
         int first = ((target + 1) % 4 == second) ? (target + 2) % 4 : (target + 1) % 4;
         longint start;
-        set_default_mask(16'(4'(1 << target)) << (4 * first) | 16'(4'(1 << target)) << (4 * second));
+        set_default_mask(route(first, target) | route(second, target));
         start = cyc + 40;
         void'(send_express(first, simple_frame(64, unicast(first, 950 + pair)), start, 0));
         void'(send_express(second, simple_frame(64, unicast(second, 970 + pair)), start + gap, 4 * (gap % 2)));
@@ -1768,7 +1773,7 @@ module tsn_tb;
       int a = (q + 1) % 4, b = (q + 2) % 4;
       logic [31:0] queued_a, queued_b, value;
       longint start;
-      set_default_mask(16'(4'(1 << q)) << (4 * a) | 16'(4'(1 << q)) << (4 * b));
+      set_default_mask(route(a, q) | route(b, q));
       set_preempt(q, 8'h01, 0, 1'b1);
       start = cyc + 40;
       for (int k = 0; k < 12; k++) begin
@@ -3736,7 +3741,7 @@ module tsn_tb;
         longint start;
         set_default_tag(a, 3'd0, 12'd0);
         set_default_tag(b, 3'd0, 12'd0);
-        set_default_mask(16'(4'(1 << q)) << (4 * a) | 16'(4'(1 << q)) << (4 * b));
+        set_default_mask(route(a, q) | route(b, q));
         set_preempt(q, 8'h01, 0, 1'b0);
         reg_write(port_reg(q, CLASS_PAGES), 32'd13);
         snapshot(baseline);
@@ -3835,7 +3840,7 @@ module tsn_tb;
 
       set_default_tag(p, 3'd0, 12'd0);
       set_default_tag(r, 3'(k), 12'd0);
-      set_default_mask(16'(4'(1 << x)) << (4 * p) | 16'(4'(1 << y)) << (4 * r));
+      set_default_mask(route(p, x) | route(r, y));
       keys.push_back(make_key(da, vid, 3'(k)));
       filters.push_back(filter_entry(4'(1 << y), 1'b0, 1'b0, 0, 0, 0));
       install_streams(keys, filters, index_of);
@@ -3939,7 +3944,7 @@ module tsn_tb;
       expect_frame dropped;
 
       set_default_tag(p, 3'd0, 12'd0);
-      set_default_mask(16'(4'(1 << x)) << (4 * p));
+      set_default_mask(route(p, x));
       set_preempt(x, 8'h01, 0, 1'b0);
       read_counter(p, IQ_DROPS, drops);
       read_counter(p, IQ_FRAMES, queued);
