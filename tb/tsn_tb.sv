@@ -1988,23 +1988,28 @@ module tsn_tb;
       set_max_sdu(3, 0, 1518);
     endtask
 
-    // A preemptable frame of 1500 bytes waits in port 0's ingress queue while class 0 has no pages
-    // at port 1. Its read-out then shares the bus with express frames of class 1 from port 0, which
-    // pass live, and both must arrive whole.
+    // A preemptable frame of 1500 bytes waits in port 0's ingress queue while port 1 refuses class 0,
+    // held by a frame of the class from port 2 behind the closed gate 0. Port 1 takes the class again,
+    // and the read-out then shares the bus with express frames of class 1 from port 0, which pass
+    // live. The gate opens after the express frames are on their way, and every frame must arrive whole.
     task automatic readout_beside_live();
       logic [31:0] baseline[4][COUNTERS];
-      set_default_mask(16'h1842);
+      expect_frame held;
+      set_default_mask(16'h1242);
       set_preempt(1, 8'h01, 0, 1'b1);
-      set_class_pages(1, 0, 0);
+      hold_class(1, 0, 2, 699, held);
       snapshot(baseline);
       void'(send_preemptable(0, simple_frame(1500, unicast(0, 700)), 0, 1));
       wait_drivers();
       wait_cycles(100);
-      check_counter(0, IQ_FRAMES, baseline[0], 1, "frame held by CLASS_PAGES of 0");
+      check_counter(0, IQ_FRAMES, baseline[0], 1, "frame held by a stored frame of its class");
+      if (held.arrived[1]) fail($sformatf("queue read-out: frame %0d that held class 0 left port 1 under its closed gate", held.uid));
       set_class_pages(1, 0, 40);
       for (int i = 0; i < 8; i++) void'(send_express(0, simple_frame(200, unicast(0, 701 + i), 1'b1, 3'd1, 12'd10)));
+      reg_write(port_reg(1, GATE_CTRL), 32'd0);
       wait_delivered(6000);
       check_counter(0, IQ_FRAMES, baseline[0], 1, "express frames beside a queue read-out");
+      check_counter(1, EG_DROPS, baseline[1], 0, "express frames beside a queue read-out");
       set_preempt(1, 8'h00, 0, 1'b0);
     endtask
 
@@ -3758,11 +3763,63 @@ module tsn_tb;
       end
     endtask
 
-    // Ingress queue class rule
-
     task automatic set_class_pages(int q, int class_id, int pages);
       reg_write(port_reg(q, CLASS_PAGES + 12'(4 * class_id)), 32'(pages));
     endtask
+
+    // Class holds at an output
+    // An admission reserves 13 pages, so with CLASS_PAGES_k at its floor of 13 a preemptable class k
+    // is refused while it holds a single page. The page is held by a 64-byte frame of class k that
+    // waits in the output's buffer behind a closed gate k. The frame comes from a port whose default
+    // mask reaches only that output, and the scoreboard expects it there once the gate opens.
+
+    // Class whose gate the operational list of each port closes, -1 when another list may be there
+    int closed_gate [4] = '{-1, -1, -1, -1};
+
+    task automatic close_gate(int q, int k);
+      logic [31:0] status;
+      logic [7:0] states = 8'hFF & ~(8'd1 << k);
+      if (closed_gate[q] == k) begin
+        reg_write(port_reg(q, GATE_CTRL), 32'd1);
+      end else begin
+        write_gate_list(q, '{{states, 24'd1000}});
+        reg_write(port_reg(q, GATE_CYCLE_NS), 32'd1000);
+        reg_write(port_reg(q, GATE_CTRL), 32'd3);
+        wait_gate_change(q, 1'b0);
+        closed_gate[q] = k;
+      end
+      reg_read(port_reg(q, GATE_STATUS), status);
+      if (status[15:8] != states)
+        fail($sformatf("bench: port %0d shows gates %02x, expected %02x with gate %0d closed", q, status[15:8], states, k));
+    endtask
+
+    task automatic hold_class(int q, int k, int source, int number, output expect_frame held);
+      logic [31:0] queued, value;
+      set_class_pages(q, k, 13);
+      close_gate(q, k);
+      read_counter(source, IQ_FRAMES, queued);
+      held = send_express(source, simple_frame(64, unicast(source, number), 1'b1, 3'(k)));
+      if (held.dest != 4'(1 << q))
+        fail($sformatf("bench: the frame that holds class %0d at port %0d goes to ports %b (mask %04x)", k, q, held.dest, cfg_default_mask));
+      while (held.first_packet.end_cycle < 0) @(posedge clk);
+      wait_cycles(40);
+      read_counter(source, IQ_FRAMES, value);
+      if (value != queued)
+        fail($sformatf("class hold: the frame for port %0d's class %0d went to port %0d's ingress queue", q, k, source));
+      if (held.arrived[q])
+        fail($sformatf("class hold: frame %0d of class %0d left port %0d under its closed gate", held.uid, k, q));
+    endtask
+
+    // The class fits again at the CLASS_PAGES write, beside the held page. The gate opens after it, so
+    // the held frame leaves ahead of every frame of its class admitted in between.
+    task automatic release_class(int q, int k, expect_frame held, string what);
+      if (held.arrived[q])
+        fail($sformatf("%s: frame %0d that held class %0d left port %0d before its gate opened", what, held.uid, k, q));
+      set_class_pages(q, k, 40);
+      reg_write(port_reg(q, GATE_CTRL), 32'd0);
+    endtask
+
+    // Ingress queue class rule
 
     task automatic read_counter(int q, counter_t which, output logic [31:0] value);
       reg_read(port_reg(q, 12'h100 + 12'(4 * int'(which))), value);
@@ -3818,12 +3875,13 @@ module tsn_tb;
         fail($sformatf("%s: port %0d IQ_FRAMES went up by %0d, expected %0d", what, p, value - baseline[p][IQ_FRAMES], queued));
     endtask
 
-    // Port p sends a stream of class k to y. A head frame of the other class goes to x, where
-    // CLASS_PAGES of 0 refuses it, so the queue behind it cannot drain until x is released. The
-    // earlier frame of the stream is queued because y refuses class k at its lookup; then y takes the
-    // class again and the later frame is looked up. y's class k is preemptable in the first two cases
-    // and express in the third, where four stored frames of 13 pages behind a closed gate leave 12
-    // pages free, fewer than an admission reserves.
+    // Port p sends a stream of class k to y. A head frame of class 0 goes to x, which refuses the
+    // class while a frame of it from y waits behind the closed gate 0, so the queue behind the head
+    // cannot drain until x is released. The earlier frame of the stream is queued because y refuses
+    // class k at its lookup; then y takes the class again and the later frame is looked up. y's class k
+    // is preemptable in the first two cases, held like x's by a frame from x, and express in the third,
+    // where four stored frames of 13 pages behind a closed gate leave 12 pages free, fewer than an
+    // admission reserves.
     task automatic queue_class_rule();
       int p = seed % 4, x = (seed + 1) % 4, y = (seed + 2) % 4, r = (seed + 3) % 4;
       int k = highest_class;
@@ -3832,7 +3890,7 @@ module tsn_tb;
       logic [63:0] keys[$], filters[$];
       int index_of[$];
       logic [31:0] baseline[4][COUNTERS], value;
-      expect_frame head, earlier, later, fillers[$];
+      expect_frame head, earlier, later, fillers[$], held_x, held_y;
       bytes_t data;
       wire_packet packets[$];
       int cuts[$];
@@ -3840,7 +3898,7 @@ module tsn_tb;
 
       set_default_tag(p, 3'd0, 12'd0);
       set_default_tag(r, 3'(k), 12'd0);
-      set_default_mask(route(p, x) | route(r, y));
+      set_default_mask(route(p, x) | route(r, y) | route(y, x) | route(x, y));
       keys.push_back(make_key(da, vid, 3'(k)));
       filters.push_back(filter_entry(4'(1 << y), 1'b0, 1'b0, 0, 0, 0));
       install_streams(keys, filters, index_of);
@@ -3848,8 +3906,8 @@ module tsn_tb;
       set_preempt(y, 8'(1 << k), 0, 1'b0);
 
       // Earlier frame complete in the queue
-      set_class_pages(x, 0, 0);
-      set_class_pages(y, k, 0);
+      hold_class(x, 0, y, 703, held_x);
+      hold_class(y, k, x, 704, held_y);
       rule_baseline(p, r, baseline);
       head = send_express(p, simple_frame(64, unicast(x, 701)), -1, -1, cyc + 40);
       earlier = send_express(p, simple_frame(64, da, 1'b1, 3'(k), vid));
@@ -3859,20 +3917,19 @@ module tsn_tb;
       read_counter(p, IQ_FRAMES, value);
       if (value - baseline[p][IQ_FRAMES] != 2)
         fail($sformatf("class rule: port %0d queued %0d of its two frames for outputs without credit", p, value - baseline[p][IQ_FRAMES]));
-      set_class_pages(y, k, 40);
+      release_class(y, k, held_y, "class rule, preemptable");
       later_frame(p, r, y, simple_frame(64, da, 1'b1, 3'(k), vid), 0, later);
       wait_drivers();
       wait_cycles(200);
       check_held(head, earlier, later, p, x, y, baseline, 3, "class rule, preemptable");
-      set_class_pages(x, 0, 40);
+      release_class(x, 0, held_x, "class rule, preemptable");
       wait_delivered(5000);
       check_rule(earlier, later, p, r, y, baseline, "class rule, preemptable");
 
       // Earlier frame still arriving: its second fragment follows the later frame, which is express.
       // The later lookup is answered within 17 cycles of its Start (express latency with colliding
       // lookups), and the bench starts the fragment at least 120 cycles after it.
-      set_class_pages(y, k, 0);
-      wait_cycles(100);
+      hold_class(y, k, x, 705, held_y);
       rule_baseline(p, r, baseline);
       data = simple_frame(200, da, 1'b1, 3'(k), vid);
       earlier = expect_for(p, data, 1'b0, 1'b0);
@@ -3882,7 +3939,7 @@ module tsn_tb;
       rx_queue[p].push_back(packets[0]);
       rx_good_sent[p]++;
       while (packets[0].end_cycle < 0) @(posedge clk);
-      set_class_pages(y, k, 40);
+      release_class(y, k, held_y, "class rule, arriving");
       later_frame(p, r, y, simple_frame(64, da, 1'b1, 3'(k), vid), 1, later);
       packets[1].not_before = later.first_packet.not_before + 120;
       rx_queue[p].push_back(packets[1]);
@@ -3904,7 +3961,8 @@ module tsn_tb;
       reg_write(port_reg(y, GATE_CYCLE_NS), 32'd2000);
       reg_write(port_reg(y, GATE_CTRL), 32'd3);
       wait_gate_change(y, 1'b0);
-      set_class_pages(x, 0, 0);
+      closed_gate[y] = -1;
+      hold_class(x, 0, y, 706, held_x);
       rule_baseline(p, r, baseline);
       for (int i = 0; i < 4; i++) fillers.push_back(send_express(r, simple_frame(1536, unicast(y, 710 + i)), -1, -1, cyc + 40));
       // The fourth is admitted within 17 cycles of its Start, so the earlier frame finds 52 pages taken
@@ -3923,7 +3981,7 @@ module tsn_tb;
       wait_drivers();
       wait_cycles(200);
       check_held(head, earlier, later, p, x, y, baseline, 3, "class rule, express");
-      set_class_pages(x, 0, 40);
+      release_class(x, 0, held_x, "class rule, express");
       wait_delivered(8000);
       check_rule(earlier, later, p, r, y, baseline, "class rule, express");
 
@@ -3937,42 +3995,43 @@ module tsn_tb;
     // finds no page during the frame, and the 600-byte one after it needs every page that it gave back.
     // The second round fills the queue again after the read-out, so a page that was not freed shows there.
     // In the third a 1500-byte frame runs out of pages as the last of six, so it leaves no entry
-    // behind, and the ninth frame is the first beyond the eight entries.
+    // behind, and the ninth frame is the first beyond the eight entries. In each round x refuses
+    // class 0 while a frame of the class from port b waits behind its closed gate 0.
     task automatic queue_pages(int p);
-      int x = (p + 1) % 4;
+      int x = (p + 1) % 4, b = (p + 2) % 4;
       logic [31:0] drops, queued, value;
-      expect_frame dropped;
+      expect_frame dropped, held;
 
       set_default_tag(p, 3'd0, 12'd0);
-      set_default_mask(route(p, x));
+      set_default_mask(route(p, x) | route(b, x));
       set_preempt(x, 8'h01, 0, 1'b0);
       read_counter(p, IQ_DROPS, drops);
       read_counter(p, IQ_FRAMES, queued);
 
       // A frame that runs out of pages
-      set_class_pages(x, 0, 0);
+      hold_class(x, 0, b, 760 + 4 * p, held);
       void'(send_express(p, simple_frame(1400, unicast(x, 720 + 8 * p)), cyc + 40));
       dropped = send_express(p, simple_frame(700, unicast(x, 721 + 8 * p)));
       dropped.dest = '0;
       void'(send_express(p, simple_frame(600, unicast(x, 722 + 8 * p))));
       wait_drivers();
       wait_cycles(200);
-      set_class_pages(x, 0, 40);
+      release_class(x, 0, held, "queue pages");
       wait_delivered(8000);
 
       // All 16 pages again, then none
-      set_class_pages(x, 0, 0);
+      hold_class(x, 0, b, 761 + 4 * p, held);
       void'(send_express(p, simple_frame(1400, unicast(x, 723 + 8 * p)), cyc + 40));
       void'(send_express(p, simple_frame(600, unicast(x, 724 + 8 * p))));
       dropped = send_express(p, simple_frame(64, unicast(x, 725 + 8 * p)));
       dropped.dest = '0;
       wait_drivers();
       wait_cycles(200);
-      set_class_pages(x, 0, 40);
+      release_class(x, 0, held, "queue pages");
       wait_delivered(8000);
 
       // Eight frames at most, with a dropped last frame taken back out
-      set_class_pages(x, 0, 0);
+      hold_class(x, 0, b, 762 + 4 * p, held);
       for (int i = 0; i < 5; i++) void'(send_express(p, simple_frame(64, unicast(x, 726 + 8 * p)), i == 0 ? cyc + 40 : -1));
       dropped = send_express(p, simple_frame(1500, unicast(x, 727 + 8 * p)));
       dropped.dest = '0;
@@ -3981,7 +4040,7 @@ module tsn_tb;
       dropped.dest = '0;
       wait_drivers();
       wait_cycles(200);
-      set_class_pages(x, 0, 40);
+      release_class(x, 0, held, "queue pages");
       wait_delivered(8000);
 
       read_counter(p, IQ_DROPS, value);
@@ -3994,36 +4053,39 @@ module tsn_tb;
     endtask
 
     // Queue read-out beside queue writes
-    // A 64-byte frame waits in port 0's ingress queue while CLASS_PAGES of 0 refuses its class at
-    // port 2, and a 1500-byte frame of the class follows it into the queue. Port 2 takes the class
-    // again while the long frame is still arriving, about 140 cycles before its end. The head is then
-    // granted, reaches the egress 6 cycles after its grant and is stored in 9 words, linked and sent,
-    // so it must start on port 2 within 64 cycles of the register write, well before the frame behind
-    // it has arrived.
+    // A 64-byte frame waits in port 0's ingress queue while port 2 refuses its class, held at
+    // CLASS_PAGES of 13 by a frame of the class from port 1 behind the closed gate 0, and a 1500-byte
+    // frame of the class follows it into the queue. The gate opens once the long frame has started, and
+    // port 2 takes the class again as the held frame leaves, about 140 cycles before the long frame's
+    // end. The head is then granted, reaches the egress 6 cycles after its grant and is stored in 9
+    // words, linked and sent, so it must start on port 2 within 64 cycles of the held frame's Terminate,
+    // well before the frame behind it has arrived. The held frame's pages are freed once it has been
+    // read, which is no later than that Terminate.
     task automatic granted_readout();
       logic [31:0] queued, dropped, value;
-      expect_frame head, behind;
+      expect_frame head, behind, held;
       longint released;
       int waited;
       set_default_tag(0, 3'd0, 12'd0);
-      set_default_mask(16'h0004);
+      set_default_mask(16'h0044);
       set_preempt(2, 8'h01, 0, 1'b0);
-      set_class_pages(2, 0, 0);
+      hold_class(2, 0, 1, 2099, held);
       read_counter(0, IQ_FRAMES, queued);
       read_counter(0, IQ_DROPS, dropped);
       head = send_express(0, simple_frame(64, unicast(0, 2100)), cyc + 40);
       behind = send_express(0, simple_frame(1500, unicast(0, 2101)), cyc + 140);
       while (behind.first_packet.start_cycle < 0) @(posedge clk);
-      wait_cycles(16);
-      set_class_pages(2, 0, 40);
-      released = cyc;
-      if (behind.first_packet.end_cycle >= 0 && behind.first_packet.end_cycle < released + 64)
-        fail("queue read-out: the long frame ended before the bench gave port 2 back its pages");
+      if (held.arrived[2] || head.arrived[2])
+        fail($sformatf("queue read-out: frame %0d or %0d reached port 2 before the gate opened", held.uid, head.uid));
+      reg_write(port_reg(2, GATE_CTRL), 32'd0);
       wait_delivered(3000, 40);
+      released = held.tx_end_cycle[2];
       waited = int'(head.tx_cycle[2] - released);
-      note($sformatf("queue read-out: head frame left port 2 %0d cycles after the write at cycle %0d, the frame behind it ended at cycle %0d",
+      note($sformatf("queue read-out: head frame left port 2 %0d cycles after the held frame's Terminate at cycle %0d, the frame behind it ended at cycle %0d",
                      waited, released, behind.first_packet.end_cycle));
-      if (head.tx_cycle[2] >= 0 && waited > 64)
+      if (released >= 0 && behind.first_packet.end_cycle < released + 64)
+        fail("queue read-out: the long frame ended less than 64 cycles after port 2 took its class again");
+      if (head.tx_cycle[2] >= 0 && released >= 0 && waited > 64)
         fail($sformatf("queue read-out: the head frame of port 0's queue started on port 2 %0d cycles after the output took its class, at most 64 allowed",
                        waited));
       read_counter(0, IQ_FRAMES, value);
@@ -4032,6 +4094,7 @@ module tsn_tb;
       read_counter(0, IQ_DROPS, value);
       if (value != dropped)
         fail($sformatf("queue read-out: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      set_class_pages(2, 0, 40);
       set_preempt(2, 8'h00, 0, 1'b0);
     endtask
 
