@@ -1222,46 +1222,76 @@ module tsn_tb;
     endtask
 
     // Line rate through the egress buffer
-    // Port 0 sends to port 1 at line rate. The first frame starts in lane 4 after an idle line and
-    // the second in lane 0 at the minimum gap, which port 1 can only send four bytes later, in lane 4.
-    // The third then arrives while port 1 is still in its gap, its descriptor is not popped, and it
-    // and the frames behind it go through the buffer. Stored frames must still leave back to back, so
-    // once a frame has been received whole for 32 cycles (the store, link and read of a frame) before
-    // the previous one's Terminate on port 1, it must follow that one within 15 bytes, the largest
-    // gap of the deficit idle count. No frame may go to the ingress queue.
+    // Port 1 has the MAC merge off and class 0 preemptable, so a frame of 1500 bytes of class 0 from
+    // port 2 is stored and then holds port 1's line for 189 cycles, which no express frame may cut.
+    // Port 0 starts its burst of express class-1 frames at line rate 8 cycles after that frame's Start
+    // on port 1. The burst then keeps a backlog of about 180 cycles in the buffer, because port 1 can
+    // send no faster than port 0 receives, so every frame of the burst is received whole at least 32
+    // cycles (the store, link and read of a frame) before the frame ahead of it ends on port 1, and
+    // each counts as waiting. A waiting frame must follow the one ahead of it, the long frame included,
+    // within 15 bytes of gap, the largest that the deficit idle count allows. No frame may go to an
+    // ingress queue or be dropped.
     task automatic buffered_line_rate(int frames);
-      logic [31:0] queued, dropped, value;
-      expect_frame sent[$];
+      logic [31:0] queued, dropped, egress_drops, value;
+      expect_frame sent[$], chain[$], long_frame;
       longint start;
-      int waited = 0, widest = 0;
-      set_default_mask(16'h0002);
+      int waited = 0, widest = 0, limit = 0;
+      string gaps = "";
+      if (classes < 2) begin
+        fail("line rate through the buffer: the burst needs an express class beside the preemptable class 0");
+        return;
+      end
+      set_default_mask(16'h0202);
+      set_default_tag(0, 3'd1, 12'd0);
+      set_preempt(1, 8'h01, 0, 1'b0);
       read_counter(0, IQ_FRAMES, queued);
       read_counter(0, IQ_DROPS, dropped);
+      read_counter(1, EG_DROPS, egress_drops);
       tx_starts[1].delete();
-      start = cyc + 40;
+      long_frame = send_express(2, simple_frame(1500, unicast(2, 1999)), cyc + 40);
+      while (tx_starts[1].size() == 0 && limit < 1000) begin
+        @(posedge clk);
+        limit++;
+      end
+      start = cyc + 8;
       sent.push_back(send_express(0, simple_frame(127, unicast(0, 2000)), start, 4));
       sent.push_back(send_express(0, simple_frame(97, unicast(0, 2001)), start + 19, 0));
       for (int i = 2; i < frames; i++)
         sent.push_back(send_express(0, simple_frame(60 + (37 * i) % 141, unicast(0, 2000 + i))));
-      wait_delivered(3000, 40);
-      if (tx_starts[1].size() != frames) begin
-        fail($sformatf("line rate through the buffer: %0d Starts on port 1 for %0d frames", tx_starts[1].size(), frames));
+      wait_delivered(4000, 40);
+      if (tx_starts[1].size() != frames + 1) begin
+        fail($sformatf("line rate through the buffer: %0d Starts on port 1 for %0d frames", tx_starts[1].size(), frames + 1));
         return;
       end
-      for (int i = 1; i < frames; i++) begin
-        int gap = int'(tx_starts[1][i] - tx_starts[1][i - 1]) - sent[i - 1].length - 12;
-        if (sent[i].first_packet.end_cycle + 32 > sent[i - 1].tx_end_cycle[1]) continue;
+
+      // Frames in the order of their Starts on port 1
+      chain.push_back(long_frame);
+      foreach (sent[i]) chain.push_back(sent[i]);
+      chain.sort(f) with (f.tx_cycle[1]);
+      if (chain[0] != long_frame)
+        fail($sformatf("line rate through the buffer: frame %0d started on port 1 before the long frame", chain[0].uid));
+      for (int i = 1; i < chain.size(); i++) begin
+        int gap = int'(tx_starts[1][i] - tx_starts[1][i - 1]) - chain[i - 1].length - 12;
+        if (chain[i].first_packet.end_cycle + 32 > chain[i - 1].tx_end_cycle[1]) continue;
         waited++;
+        gaps = {gaps, $sformatf(" %0d", gap)};
         if (gap > widest) widest = gap;
         if (gap > 15)
           fail($sformatf("line rate through the buffer: frame %0d, received whole at cycle %0d, left port 1 at cycle %0d after a gap of %0d bytes",
-                         sent[i].uid, sent[i].first_packet.end_cycle, sent[i].tx_cycle[1], gap));
+                         chain[i].uid, chain[i].first_packet.end_cycle, chain[i].tx_cycle[1], gap));
       end
-      note($sformatf("line rate through the buffer: %0d of %0d frames waited, widest gap before them %0d bytes", waited, frames, widest));
+      note($sformatf("line rate through the buffer: %0d of %0d frames waited, widest gap before them %0d bytes, gaps%s",
+                     waited, frames, widest, gaps));
+      if (waited < frames)
+        fail($sformatf("line rate through the buffer: only %0d of %0d frames waited in the buffer behind the long frame", waited, frames));
       read_counter(0, IQ_FRAMES, value);
       if (value != queued) fail($sformatf("line rate through the buffer: port 0 queued %0d frames", value - queued));
       read_counter(0, IQ_DROPS, value);
       if (value != dropped) fail($sformatf("line rate through the buffer: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      read_counter(1, EG_DROPS, value);
+      if (value != egress_drops) fail($sformatf("line rate through the buffer: port 1 dropped %0d frames in its egress", value - egress_drops));
+      set_preempt(1, 8'h00, 0, 1'b0);
+      set_default_tag(0, 3'd0, 12'd0);
     endtask
 
     // Back-to-back frames of 60 to 75 bytes into every output, so the transmitter's deficit idle
