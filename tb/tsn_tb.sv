@@ -1898,10 +1898,10 @@ module tsn_tb;
       end
     endtask
 
-    // The stored train above with a third input: every third round a class-1 express frame of 290 to
-    // 301 bytes from the last port joins the traffic into the output. The frozen RTL lets a preemptable
-    // frame behind the one being sent leave the egress with too few words read, and its FIFO runs dry
-    // partway through (a listed miss, so this run stays out of the sign-off's list).
+    // The stored train below with a third input: every third round a class-1 express frame of 290 to
+    // 301 bytes from the last port joins the traffic into the output. A preemptable frame popped behind
+    // the one being sent with too few of its words read would run dry partway through. The pages left
+    // by the sequence ahead of it in egress_stress are where this shows; from reset alone it passes.
     task automatic underrun_train(int q);
       int a = (q + 1) % 4, b = (q + 2) % 4, c = (q + 3) % 4;
       longint start;
@@ -1925,21 +1925,6 @@ module tsn_tb;
       set_preempt(q, 8'h00, 0, 1'b0);
     endtask
 
-    // The egress_stress sequence up to its stored trains sets the buffer's pages where the fault shows;
-    // from reset alone the trains pass
-    task automatic run_egress_underrun();
-      watchdog_cycles = 60000;
-      set_default_mask(16'h0888);
-      stress_phase(1, 4, 0, 0);
-      stress_phase(1, 4, 0, 4);
-      for (int phase = 0; phase < 4; phase++) stress_phase(2, 3, 8 + phase, 4 * (phase % 2));
-      for (int phase = 0; phase < 4; phase++) stress_phase(3, 2, 8 + phase, 4 * ((phase + 1) % 2));
-      for (int q = 0; q < 4; q++) stress_mix(q);
-      if (classes > 1) readout_beside_live();
-      watchdog_cycles = cyc + 30000;
-      for (int q = 0; q < 4; q++) underrun_train(q);
-    endtask
-
     task automatic run_egress_stress();
       logic [31:0] baseline[4][COUNTERS];
       watchdog_cycles = 60000;
@@ -1956,6 +1941,8 @@ module tsn_tb;
       check_counter(3, TX_FRAMES, baseline[3], stress_total, "egress stress");
       for (int q = 0; q < 4; q++) stress_mix(q);
       if (classes > 1) readout_beside_live();
+      watchdog_cycles = cyc + 30000;
+      for (int q = 0; q < 4; q++) underrun_train(q);
       watchdog_cycles = cyc + 30000;
       for (int q = 0; q < 4; q++) stored_train(q);
       for (int q = 0; q < 4; q++) for (int lane = 1; lane < 3; lane++) piled_ends(q, lane);
@@ -4799,7 +4786,6 @@ module tsn_tb;
         wait (u_port_cases.finished);
         if (u_port_cases.errors != 0) fail($sformatf("stand-alone partition: %0d errors", u_port_cases.errors));
       end
-      "egress_underrun": runs.run_egress_underrun();
       "psfp": runs.run_psfp();
       "cqf_gates": runs.run_cqf_gates();
       "overload": runs.run_overload();
