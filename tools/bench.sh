@@ -3,14 +3,6 @@
 # then the partition's own bench, one run for each plusargs entry of its [[extra_bench]] in signoff/tsn_port.toml
 set -uo pipefail
 out=build/bench
-# With --misses LIST PENDING only the runs of LIST are run: each must still fail, and its key (the last
-# word of its line) must stand in PENDING
-misses=""
-pending=""
-if [ "${1:-}" = "--misses" ]; then
-  misses=$2
-  pending=$3
-fi
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 # The cell models need the kit's primitives beside them
@@ -80,39 +72,6 @@ if len(extra) != 1:
     sys.exit("signoff/tsn_port.toml must hold one [[extra_bench]]")
 write("port", port["files"] + extra[0]["files"], extra[0]["top"], extra[0]["plusargs"])
 PY
-
-if [ -n "$misses" ]; then
-  top=$(cat "$out/top.top")
-  count=0
-  while read -r line; do
-    [[ -z "$line" || "$line" == \#* ]] && continue
-    count=$((count + 1))
-    key=${line##* }
-    run=${line% *}
-    log="$out/miss.$(echo "$run" | tr -d '+' | tr ' =' '_-').log"
-    # shellcheck disable=SC2086
-    poppy sim -f "$out/top.f" "${model_args[@]}" --top "$top" --seed 1 +period_ns=6.4 $run > "$log" 2>&1
-    if tail -n 5 "$log" | grep -q "BENCH PASS"; then
-      failed=$((failed + 1))
-      echo "FAIL $key: $run passes now; take it off $misses and $pending"
-    elif ! tail -n 5 "$log" | grep -q "BENCH FAIL"; then
-      failed=$((failed + 1))
-      echo "FAIL $key: $run ended without a verdict (see $log)"
-    elif python3 scripts/listed.py "$key" "$pending"; then
-      passed=$((passed + 1))
-      grep -m 1 "ERROR" "$log"
-    else
-      failed=$((failed + 1))
-    fi
-  done < "$misses"
-  if [ "$count" -eq 0 ]; then
-    echo "FAIL: $misses lists no run"
-    exit 1
-  fi
-  echo "$passed misses listed, $failed failed"
-  [ "$failed" -eq 0 ]
-  exit
-fi
 
 run_bench top ""
 run_bench port port.

@@ -17,8 +17,6 @@ pnr_run = $(PNR) -exit $(1)
 
 # Bench: every run of the top's testbench in the simulator
 bench_run = bash tools/bench.sh
-# Bench runs that still fail: $(bench_miss_run) LIST PENDING
-bench_miss_run = bash tools/bench.sh --misses
 
 # Equivalence of the last netlist with the RTL: $(call equiv_run,LEVEL,BUILD_DIR,NETLIST,FILE_LIST,BLACKBOXES)
 equiv_run = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
