@@ -1,10 +1,12 @@
 // Ingress queue for frames that cannot be forwarded yet, in one 256x64 SRAM of 16 pages of 16
 // words. Express and preemptable frames each have a write context, so a frame of one kind can be
 // written while a frame of the other kind is still open. A frame takes whole pages, chained in
-// flops, and the frames form one FIFO in the order of their first words. The read of the head
-// frame starts as soon as it is complete, and the frame is requested on the crossbar only once its
-// descriptor waits in the read-out buffer, so the descriptor leaves in the cycle after the grant.
-// The rest is read page by page, and each page is freed as the read leaves it.
+// flops, and the frames form one FIFO in the order of their first words. Accepted words wait in a
+// write buffer for the SRAM, which gives a granted read-out its cycles while the buffer has room,
+// so the head leaves at line rate while its input goes on writing. The read of the head frame
+// starts once its last word is in the SRAM, and the frame is requested on the crossbar only once
+// its descriptor waits in the read-out buffer, so the descriptor leaves in the cycle after the
+// grant. The rest is read page by page, and each page is freed as the read leaves it.
 module ing_queue
   import tsn_pkg::*;
 (
@@ -47,6 +49,7 @@ module ing_queue
 
   localparam int ENTRIES = 8;
   localparam int BUFFER = 4;
+  localparam int WRITES = 8;
   localparam logic [4:0] ENTRY_FREE_PAGES = 5'd4;
 
   // Frame list
@@ -98,7 +101,7 @@ module ing_queue
   logic [3:0] write_offset;
   logic       accept_first;
   logic       accept_word;
-  logic       sram_write;
+  logic       store;
   logic       head_done;
   logic       head_skip;
   logic       drop_again;
@@ -134,7 +137,7 @@ module ing_queue
   assign accept_first = write_valid && write_first && slot_free
                         && (open_valid[kind] ? room_after_rollback : room_now);
   assign accept_word = write_valid && !write_first && open_valid[kind] && !no_page;
-  assign sram_write = accept_first || accept_word;
+  assign store = accept_first || accept_word;
   assign write_reject = write_valid && !accept_first && !accept_word;
 
   assign keep_start = rollback && accept_first;
@@ -152,6 +155,11 @@ module ing_queue
   logic [3:0] read_offset;
   logic [7:0] read_end;
   logic       read_issue;
+  logic       read_first;
+  logic       drain;
+  logic       drain_last;
+  logic [2:0] drain_index;
+  logic [3:0] write_count;
   logic       read_is_last;
   logic       read_release;
   logic [2:0] tag_valid;
@@ -163,23 +171,27 @@ module ing_queue
 
   assign read_is_last = {read_page, read_offset} == read_end;
   assign occupancy = buffer_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2]);
-  assign read_issue = reading && !read_done && !write_valid && occupancy < 3'(BUFFER);
+  // A read goes ahead of the buffered writes while the buffer can still take the one write that
+  // may arrive in the same cycle, so it never overflows. Before the grant only the descriptor read
+  // goes first, which leaves the buffer's depth to the words after the grant.
+  assign read_first = (granted || !read_started) && write_count != 4'(WRITES);
+  assign read_issue = reading && !read_done && occupancy < 3'(BUFFER) && (write_count == 4'd0 || read_first);
+  assign drain = write_count != 4'd0 && !read_issue;
   assign read_release = read_issue && (read_offset == 4'd15 || read_is_last);
   assign read_start = !reading && entry_count != 4'd0 && entry_complete[head_index] && !entry_dropped[head_index];
   assign grant = xbi_qgrant && reading && !granted;
   assign head_skip = !reading && entry_count != 4'd0 && entry_dropped[head_index];
 
-  // Pages given back by a roll-back or by the read, never both in one cycle
+  // Pages given back by a roll-back and by the read
+  logic [15:0] rollback_mask;
+
+  assign rollback_mask = open_pages[kind] & ~(keep_start ? 16'(1) << open_start[kind] : 16'd0);
+
   always_comb begin
     release_valid = rollback || read_release;
-    release_mask = 16'(1) << read_page;
-    refill_valid = 1'b1;
-    refill_page = read_page;
-    if (rollback) begin
-      release_mask = open_pages[kind] & ~(keep_start ? 16'(1) << open_start[kind] : 16'd0);
-      refill_valid = !keep_start;
-      refill_page = open_start[kind];
-    end
+    release_mask = (rollback ? rollback_mask : 16'd0) | (read_release ? 16'(1) << read_page : 16'd0);
+    refill_valid = read_release || !keep_start;
+    refill_page = read_release ? read_page : open_start[kind];
   end
 
   ing_queue_pages u_pages (
@@ -226,27 +238,69 @@ module ing_queue
     endcase
   end
 
+  // The read frees its page in any cycle, beside a roll-back or a taken page
+  logic [4:0] free_kept;
+  logic [4:0] reclaim_kept [2];
+
+  always_comb begin
+    free_kept = free_pages + 5'(read_release);
+    for (int context_kind = 0; context_kind < 2; context_kind++) begin
+      reclaim_kept[context_kind] = reclaim_pages[context_kind] + 5'(read_release);
+    end
+  end
+
   always_comb begin
     if (rollback) begin
-      free_next = keep_start ? reclaim_pages[kind] - 5'd1 : reclaim_pages[kind];
-    end else if (read_release) begin
-      free_next = free_pages + 5'd1;
+      free_next = keep_start ? reclaim_kept[kind] - 5'd1 : reclaim_kept[kind];
     end else if (take_spare) begin
-      free_next = free_pages - 5'd1;
+      free_next = free_kept - 5'd1;
     end else begin
-      free_next = free_pages;
+      free_next = free_kept;
+    end
+  end
+
+  // Write buffer
+  logic [7:0]  pending_addr [WRITES];
+  logic [63:0] pending_data [WRITES];
+  logic        pending_last [WRITES];
+  logic [2:0]  pending_index [WRITES];
+  logic [2:0]  store_slot;
+  logic [2:0]  drain_slot;
+
+  assign drain_last = pending_last[drain_slot];
+  assign drain_index = pending_index[drain_slot];
+
+  // The free slot is loaded in every cycle and kept only by a store, to keep the late accept off
+  // the buffer's enables. A full buffer drains its oldest word in that cycle, so nothing pending
+  // is lost.
+  always_ff @(posedge clk) begin
+    pending_addr[store_slot] <= {write_page, write_offset};
+    pending_data[store_slot] <= write_data;
+    pending_last[store_slot] <= write_last && !write_first;
+    pending_index[store_slot] <= open_index[kind];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_slot <= 3'd0;
+      drain_slot <= 3'd0;
+      write_count <= 4'd0;
+    end else begin
+      assert (!(store && write_count == 4'(WRITES) && !drain));
+      store_slot <= store_slot + 3'(store);
+      drain_slot <= drain_slot + 3'(drain);
+      write_count <= write_count + 4'(store) - 4'(drain);
     end
   end
 
   logic [63:0] sram_rdata;
 
-  // Rejected writes leave the SRAM idle, and no read is issued in a write cycle
   sram_256x64 u_queue_ram (
     .clk(clk),
-    .enable(sram_write || read_issue),
-    .write(sram_write),
-    .addr(write_valid ? {write_page, write_offset} : {read_page, read_offset}),
-    .wdata(write_data),
+    .enable(drain || read_issue),
+    .write(drain),
+    .addr(drain ? pending_addr[drain_slot] : {read_page, read_offset}),
+    .wdata(pending_data[drain_slot]),
     .rdata(sram_rdata)
   );
 
@@ -269,7 +323,7 @@ module ing_queue
       assert (!(grant && head_done));
       assert (!(xbi_qgrant && !grant));
       assert (!(grant && buffer_count == 3'd0));
-      assert (!(rollback && read_release));
+      assert (!(accept_first && drain && drain_last && drain_index == tail_base));
       assert (!(drop_again && write_valid));
       queue_frame <= accept_word && write_last;
       queue_drop <= rollback || (write_valid && write_first && !accept_first) || drop_again;
@@ -333,8 +387,9 @@ module ing_queue
         entry_complete[tail_base] <= 1'b0;
         entry_dropped[tail_base] <= 1'b0;
       end
-      if (accept_word && write_last) begin
-        entry_complete[open_index[kind]] <= 1'b1;
+      // A frame is complete once its last word has left the write buffer
+      if (drain && drain_last) begin
+        entry_complete[drain_index] <= 1'b1;
       end
     end
   end
