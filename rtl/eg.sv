@@ -23,11 +23,13 @@ module eg #(
   input  logic [87:0]   gate_close_ns,
   input  logic          cfg_gate_enable,
   input  logic          tx_express_blocked,
+  input  logic [5:0]    tx_cut_words,
   output logic          eg_express_valid,
   output logic [63:0]   eg_express_data,
   output logic [7:0]    eg_express_ctrl,
   input  logic          tx_express_pop,
   output logic          eg_express_loading,
+  output logic          eg_preempt_short,
   output logic          eg_preempt_valid,
   output logic [63:0]   eg_preempt_data,
   output logic [7:0]    eg_preempt_ctrl,
@@ -351,6 +353,7 @@ module eg #(
   logic [63:0]      express_head_data;
   logic [7:0]       express_head_ctrl;
   logic             express_idle;
+  logic [3:0]       unused_express_held;
   logic             express_loading;
   logic             express_flush;
   logic             express_pop;
@@ -363,6 +366,7 @@ module eg #(
   logic             preempt_grant;
   logic             preempt_return;
   logic             preempt_flush;
+  logic [3:0]       preempt_held;
   logic             unused_preempt_idle;
   logic             unused_preempt_waiting;
   logic [2:0]       return_valid;
@@ -430,6 +434,7 @@ module eg #(
     .head_valid(express_head_valid),
     .head_data(express_head_data),
     .head_ctrl(express_head_ctrl),
+    .held(unused_express_held),
     .idle(express_idle),
     .waiting(express_loading),
     .flush(express_flush),
@@ -495,6 +500,7 @@ module eg #(
     .head_valid(eg_preempt_valid),
     .head_data(eg_preempt_data),
     .head_ctrl(eg_preempt_ctrl),
+    .held(preempt_held),
     .idle(unused_preempt_idle),
     .waiting(unused_preempt_waiting),
     .flush(preempt_flush),
@@ -505,6 +511,27 @@ module eg #(
     .release_class(release_preempt_class),
     .release_length(release_preempt_length)
   );
+
+  // Reads ahead of a cut
+  // While the express channel loads, the preemptable channel gives up its reads to it once its FIFO
+  // holds every word that the transmitter takes before the first allowed cut. The test is registered
+  // from a cycle with at least two words to go, so the cut is still ahead when the reads move. The
+  // transmitter is then told to cut there even if the express frame goes away, because the
+  // preemptable FIFO may run dry right after the cut.
+  logic preempt_covered;
+  logic preempt_yield;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_covered <= 1'b0;
+      eg_preempt_short <= 1'b0;
+    end else begin
+      preempt_covered <= tx_cut_words > 6'd1 && {2'b00, preempt_held} >= tx_cut_words;
+      eg_preempt_short <= tx_cut_words != 6'd0 && (eg_preempt_short || preempt_yield);
+    end
+  end
+
+  assign preempt_yield = preempt_covered && eg_express_loading;
 
   // Read arbitration, popped frames first
   logic       express_ready;
@@ -521,7 +548,7 @@ module eg #(
     preempt_grant = 1'b0;
     if (express_ready && express_urgent) begin
       express_grant = 1'b1;
-    end else if (preempt_ready && preempt_urgent) begin
+    end else if (preempt_ready && preempt_urgent && !preempt_yield) begin
       preempt_grant = 1'b1;
     end else if (express_ready) begin
       express_grant = 1'b1;

@@ -62,6 +62,7 @@ module eg_prefetch #(
   output logic              head_valid,
   output logic [63:0]       head_data,
   output logic [7:0]        head_ctrl,
+  output logic [3:0]        held,
   output logic              idle,
   output logic              waiting,
   output logic              flush,
@@ -200,6 +201,7 @@ module eg_prefetch #(
   assign read_want = (state == STATE_LOAD || state == STATE_SEND) && index < limit_before
                   && 32'(credit) < DEPTH && !flush;
   assign read_urgent = state == STATE_SEND || draining;
+  assign held = credit;
   assign total = 8'd1 + 8'((12'(length) + 12'd7) >> 3);
   assign read_bank = offset[1:0];
   assign read_row = {page, offset[3:2]};

@@ -17,6 +17,8 @@ module mm_tx_select #(
   output logic        tx_express_pop,
   input  logic        eg_express_loading,
   output logic        tx_express_blocked,
+  output logic [5:0]  tx_cut_words,
+  input  logic        eg_preempt_short,
   input  logic        eg_preempt_valid,
   input  logic [63:0] eg_preempt_data,
   input  logic [7:0]  eg_preempt_ctrl,
@@ -88,6 +90,9 @@ module mm_tx_select #(
   logic        fragment_long;
   logic        remainder_long;
   logic        preempt_now;
+  logic [5:0]  fragment_cut;
+  logic [5:0]  cut_distance;
+  logic        cut_ahead;
   logic        end_pending;
   logic        end_error;
   logic        express_full_last;
@@ -129,16 +134,26 @@ module mm_tx_select #(
     end else begin
       if (start_express) begin
         express_owed <= 1'b0;
-      end else if (preempt_now) begin
+      end else if (preempt_now && express_request) begin
         express_owed <= 1'b1;
       end
     end
   end
 
-  // Preemption after (1 + add_frag_size) x 64 - 4 bytes of the fragment, with 60 bytes left
-  assign fragment_long = fragment_words >= {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};
+  // Preemption after (1 + add_frag_size) x 64 - 4 bytes of the fragment, with 60 bytes left.
+  // Once the egress has let the express channel read ahead of the cut, the preemptable channel may
+  // hold no word beyond it, so we cut there even if the express frame has gone.
+  assign fragment_cut = {{1'b0, cfg_add_frag_size} + 3'd1, 3'd0};
+  assign fragment_long = fragment_words >= fragment_cut;
   assign remainder_long = {1'b0, preempt_words, 3'd0} + 12'd60 <= {1'b0, preempt_length};
-  assign preempt_now = mode == MODE_PREEMPT && preempt_framed && express_request && fragment_long && remainder_long;
+  assign preempt_now = mode == MODE_PREEMPT && preempt_framed && (express_request || eg_preempt_short)
+                    && fragment_long && remainder_long;
+
+  // Words still to take before the first allowed cut, or zero if no cut is ahead
+  assign cut_distance = fragment_cut - fragment_words;
+  assign cut_ahead = mode == MODE_PREEMPT && preempt_framed && !fragment_long
+                  && {1'b0, preempt_words + 8'(cut_distance), 3'd0} + 12'd60 <= {1'b0, preempt_length};
+  assign tx_cut_words = cut_ahead ? cut_distance : 6'd0;
 
   // An express frame shown now would wait for the preemptable frame on the line
   assign tx_express_blocked = mode == MODE_PREEMPT && !(preempt_framed && fragment_long && remainder_long);

@@ -103,6 +103,8 @@ module tsn_port #(
   logic [7:0]  eg_express_ctrl;
   logic        eg_express_loading;
   logic        tx_express_blocked;
+  logic [5:0]  tx_cut_words;
+  logic        eg_preempt_short;
   logic        eg_preempt_valid;
   logic [63:0] eg_preempt_data;
   logic [7:0]  eg_preempt_ctrl;
@@ -177,11 +179,13 @@ module tsn_port #(
     .gate_close_ns(gate_close_ns),
     .cfg_gate_enable(cfg_gate_enable),
     .tx_express_blocked(tx_express_blocked),
+    .tx_cut_words(tx_cut_words),
     .eg_express_valid(eg_express_valid),
     .eg_express_data(eg_express_data),
     .eg_express_ctrl(eg_express_ctrl),
     .tx_express_pop(tx_express_pop),
     .eg_express_loading(eg_express_loading),
+    .eg_preempt_short(eg_preempt_short),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
@@ -227,6 +231,8 @@ module tsn_port #(
     .tx_express_pop(tx_express_pop),
     .eg_express_loading(eg_express_loading),
     .tx_express_blocked(tx_express_blocked),
+    .tx_cut_words(tx_cut_words),
+    .eg_preempt_short(eg_preempt_short),
     .eg_preempt_valid(eg_preempt_valid),
     .eg_preempt_data(eg_preempt_data),
     .eg_preempt_ctrl(eg_preempt_ctrl),
