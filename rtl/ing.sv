@@ -4,7 +4,8 @@
 // into the ingress queue or away. Queue read-out words fill the bus cycles without a live
 // word, except the read-out's descriptor, which takes the bus in the cycle after the grant.
 // Frames are cut at 1536 bytes here, and frame ends are checked for length and reported on
-// sid_end_*.
+// sid_end_*, each END_DELAY cycles after its Terminate reached pcs_rxd or, when its decision came
+// late, in the cycle after its status is known.
 module ing
   import tsn_pkg::*;
 (
@@ -61,6 +62,11 @@ module ing
   localparam int ENTRY_ERROR = 70;
   localparam logic signed [7:0] LENGTH_MIN = 8'sd60;
   localparam logic [10:0] LENGTH_BEFORE_CUT = 11'd1528;
+
+  // The meter applies debits in the order in which sid_end arrives, so every port reports an end at
+  // the same distance from its Terminate. 12 cycles cover the alignment of the last word and a lookup
+  // that waited its three cycles.
+  localparam int END_DELAY = 12;
 
   // Receive
   logic        start_seen;
@@ -573,22 +579,109 @@ module ing
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sid_end_valid <= 1'b0;
-      sid_end_debit <= 1'b0;
       frame_good <= 1'b0;
       frame_oversize <= 1'b0;
     end else begin
-      sid_end_valid <= word_end;
-      sid_end_debit <= word_end && (pair ? response_metered : metered[word_kind]) && word_kept && !word_error;
       frame_good <= word_end && !word_error;
       frame_oversize <= word_end && word_oversize;
     end
   end
 
+  // Terminate stamps
+  // The last word of a frame enters the FIFO 5 or 6 cycles after its Terminate, depending on its
+  // lanes, and we look back at the line to tell which. A frame ends in the first word with a control
+  // character after a word of data only, and we take that from a register of pcs_rxc alone, to keep
+  // logic off the PCS pins. Each last word leaves a stamp of Terminate plus 5 in a ring that follows
+  // the FIFO's last words, so the ring stays in step without a count.
+  logic [7:0] line_control;
+  logic       line_data;
+  logic [3:0] terminate_history;
+  logic [5:0] end_clock;
+  logic [5:0] stamp [8];
+  logic [2:0] stamp_write;
+  logic [2:0] stamp_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_control <= 8'hFF;
+      line_data <= 1'b0;
+      terminate_history <= '0;
+      end_clock <= '0;
+      stamp_write <= '0;
+      stamp_read <= '0;
+    end else begin
+      line_control <= pcs_rxc;
+      line_data <= line_control == 8'd0;
+      terminate_history <= {terminate_history[2:0], line_data && line_control != 8'd0};
+      end_clock <= end_clock + 6'd1;
+      if (stream_valid && stream_last) stamp_write <= stamp_write + 3'd1;
+      if (word_valid && word[ENTRY_LAST]) stamp_read <= stamp_read + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (word_end) begin
-      sid_end_stream <= pair ? response_stream : stream[word_kind];
+    if (stream_valid && stream_last) stamp[stamp_write] <= end_clock - 6'(!terminate_history[3]);
+  end
+
+  // End release
+  // An end waits in a two-place buffer until END_DELAY cycles after its Terminate, and one that is
+  // already that late goes out at once. A frame cut at 1536 bytes has no Terminate yet, so its end
+  // is due at once. A second held end sends the first out at once, which keeps the order. Every end
+  // is written into the buffer, so the late response reaches only the places' enables and one output
+  // multiplexer.
+  localparam logic [5:0] END_WAIT = 6'(END_DELAY - 6);
+
+  logic [7:0]  end_stream;
+  logic        end_debit;
+  logic [5:0]  end_stamp;
+  logic        end_direct;
+  logic        end_held;
+  logic [1:0]  release_count;
+  logic        release_write;
+  logic        release_read;
+  logic [7:0]  release_stream [2];
+  logic [10:0] release_length [2];
+  logic        release_debit [2];
+  logic [5:0]  release_stamp [2];
+  logic        release_pop;
+
+  assign end_stream = pair ? response_stream : stream[word_kind];
+  assign end_debit = (pair ? response_metered : metered[word_kind]) && word_kept && !word_error;
+  assign end_stamp = word[ENTRY_LAST] ? stamp[stamp_read] : end_clock - END_WAIT;
+  assign end_direct = word_end && release_count == 2'd0 && end_clock - end_stamp >= END_WAIT;
+  assign end_held = word_end && !end_direct;
+  assign release_pop = release_count == 2'd2
+                    || (release_count != 2'd0 && end_clock - release_stamp[release_read] >= END_WAIT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 2'd0;
+      release_write <= 1'b0;
+      release_read <= 1'b0;
+      sid_end_valid <= 1'b0;
+      sid_end_debit <= 1'b0;
+    end else begin
+      release_count <= release_count - 2'(release_pop) + 2'(end_held);
+      release_write <= release_write ^ end_held;
+      release_read <= release_read ^ release_pop;
+      sid_end_valid <= release_pop || end_direct;
+      sid_end_debit <= release_pop ? release_debit[release_read] : end_direct && end_debit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pop) begin
+      sid_end_stream <= release_stream[release_read];
+      sid_end_length <= release_length[release_read];
+    end else if (end_direct) begin
+      sid_end_stream <= end_stream;
       sid_end_length <= length_after;
+    end
+    if (word_end) begin
+      release_stream[release_write] <= end_stream;
+      release_length[release_write] <= length_after;
+      release_debit[release_write] <= end_debit;
+      release_stamp[release_write] <= end_stamp;
     end
   end
 
