@@ -3,9 +3,9 @@
 // lookup time, increment and a copy of TAT that follows every write to that meter, so two frames of
 // one stream can be in flight at once. A frame's sid_end_* goes to the oldest in-flight entry of its
 // meter, an express one first, and makes it a pending debit for a three-stage engine (select, multiply
-// and max, add and write) whose write updates the SRAM and every copy in the same cycle. A pending debit
-// waits for every debit of its meter whose end arrived before its own, so each meter is debited in the
-// order of the ends. A lookup's
+// and max, add and write) whose write updates the SRAM and every copy in the same cycle. The ports send
+// each end a fixed time after its Terminate, and a pending debit waits for every debit of its meter
+// whose end arrived before its own, so each meter is debited in the order of the Terminates. A lookup's
 // verdict also takes the writes, and a commit still waiting for the SRAM, of the two cycles after its
 // read. A sweep in free cycles moves meters that lie 2^30 units or more in the past forward, so their
 // counts cannot wrap.
@@ -79,6 +79,11 @@ module psfp_meter (
   logic [31:0] forward3_value;
   logic [31:0] allocate_tat;
 
+  logic [3:0]  ended;
+  logic [31:0] ended_stream;
+  logic [43:0] ended_length;
+  logic [3:0]  ended_debit;
+
   logic [ENTRIES-1:0] allocate_target;
   logic [ENTRIES-1:0] older;
   logic [1:0]  rank_start [ENTRIES];
@@ -137,6 +142,22 @@ module psfp_meter (
   function automatic logic [34:0] majority(logic [34:0] a, logic [34:0] b, logic [34:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
+
+  // Frame ends are registered before any logic, because they reach the top late from the partition pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended <= '0;
+      ended_debit <= '0;
+    end else begin
+      ended <= end_valid;
+      ended_debit <= end_debit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ended_stream <= end_stream;
+    ended_length <= end_length;
+  end
 
   // A new entry takes the SRAM data unless the meter was written after the read.
   // A commit that waits behind lookups for the SRAM is taken as written, so its debit is seen as
@@ -208,7 +229,7 @@ module psfp_meter (
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      for (int e = 0; e < ENTRIES; e++) stream_match[port][e] = index[e] == end_stream[8*port +: 8];
+      for (int e = 0; e < ENTRIES; e++) stream_match[port][e] = index[e] == ended_stream[8*port +: 8];
     end
   end
 
@@ -226,7 +247,7 @@ module psfp_meter (
         e = PORT_ENTRIES * port + slot;
         end_match[e] = state[e] == ENTRY_FLIGHT && stream_match[port][e];
         if (!found && end_match[e] && express[e] && rank[e] == 2'd0) begin
-          end_target[e] = end_valid[port];
+          end_target[e] = ended[port];
           found = 1'b1;
         end
       end
@@ -234,7 +255,7 @@ module psfp_meter (
         int e;
         e = PORT_ENTRIES * port + slot;
         if (!found && end_match[e] && rank[e] == 2'd0) begin
-          end_target[e] = end_valid[port];
+          end_target[e] = ended[port];
           found = 1'b1;
         end
       end
@@ -242,7 +263,7 @@ module psfp_meter (
         int e;
         e = PORT_ENTRIES * port + slot;
         if (!found && end_match[e]) begin
-          end_target[e] = end_valid[port];
+          end_target[e] = ended[port];
           found = 1'b1;
         end
       end
@@ -285,7 +306,7 @@ module psfp_meter (
         ahead_start[e][bit_index] = stream_match[e / PORT_ENTRIES][other]
                                  && ((queued[other] && !leave[other])
                                      || (other / PORT_ENTRIES < e / PORT_ENTRIES && end_target[other]
-                                         && end_debit[other / PORT_ENTRIES]));
+                                         && ended_debit[other / PORT_ENTRIES]));
         ahead_kept[e][bit_index] = ahead[e][bit_index] && !leave[other];
       end
     end
@@ -345,7 +366,7 @@ module psfp_meter (
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate_target[e]) state[e] <= ENTRY_FLIGHT;
-        else if (end_target[e]) state[e] <= end_debit[e / PORT_ENTRIES] ? ENTRY_PENDING : ENTRY_FREE;
+        else if (end_target[e]) state[e] <= ended_debit[e / PORT_ENTRIES] ? ENTRY_PENDING : ENTRY_FREE;
         else if (select[e] && product_free) state[e] <= ENTRY_COMMIT;
         else if (commit_grant && write_entry[e]) state[e] <= ENTRY_FREE;
       end
@@ -399,7 +420,7 @@ module psfp_meter (
     end
 
     always_ff @(posedge length_clock) begin
-      entry_length <= end_length[11*(e / PORT_ENTRIES) +: 11];
+      entry_length <= ended_length[11*(e / PORT_ENTRIES) +: 11];
     end
 
     assign express[e] = entry_express;
