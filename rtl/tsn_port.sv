@@ -7,8 +7,8 @@ module tsn_port #(
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out,
+  input  logic [12:0]  scan_in,
+  output logic [12:0]  scan_out,
 
   input  logic [63:0]  pcs_rxd,
   input  logic [7:0]   pcs_rxc,
@@ -302,6 +302,6 @@ module tsn_port #(
     .evt_irq(evt_irq)
   );
 
-  assign scan_out = 12'd0;
+  assign scan_out = 13'd0;
 
 endmodule

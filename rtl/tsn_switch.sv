@@ -31,8 +31,8 @@ module tsn_switch (
   output logic        irq,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [54:0] scan_in,
-  output logic [54:0] scan_out
+  input  logic [58:0] scan_in,
+  output logic [58:0] scan_out
 );
 
   logic              core_rst_n;
@@ -72,7 +72,7 @@ module tsn_switch (
   logic [3:0]        sid_end_debit;
   logic [3:0][79:0]  port_ptp_time;
   logic [3:0][31:0]  port_ptp_cycles;
-  logic [3:0][11:0]  port_scan_out;
+  logic [3:0][12:0]  port_scan_out;
 
   // Register access
   logic [3:0]        port_cfg_req;
@@ -175,7 +175,7 @@ module tsn_switch (
     .rst_n(port_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[11:0]),
+    .scan_in(scan_in[12:0]),
     .scan_out(port_scan_out[0]),
     .pcs_rxd(pcs0_rxd),
     .pcs_rxc(pcs0_rxc),
@@ -227,7 +227,7 @@ module tsn_switch (
     .rst_n(port_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:12]),
+    .scan_in(scan_in[25:13]),
     .scan_out(port_scan_out[1]),
     .pcs_rxd(pcs1_rxd),
     .pcs_rxc(pcs1_rxc),
@@ -279,7 +279,7 @@ module tsn_switch (
     .rst_n(port_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[35:24]),
+    .scan_in(scan_in[38:26]),
     .scan_out(port_scan_out[2]),
     .pcs_rxd(pcs2_rxd),
     .pcs_rxc(pcs2_rxc),
@@ -331,7 +331,7 @@ module tsn_switch (
     .rst_n(port_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[47:36]),
+    .scan_in(scan_in[51:39]),
     .scan_out(port_scan_out[3]),
     .pcs_rxd(pcs3_rxd),
     .pcs_rxc(pcs3_rxc),

@@ -28,7 +28,7 @@ module xcheck_tb;
   wire [7:0] pcs0_txc, pcs1_txc, pcs2_txc, pcs3_txc;
   wire [31:0] apb_prdata;
   wire apb_pready, apb_pslverr, irq;
-  wire [54:0] scan_out;
+  wire [58:0] scan_out;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;
@@ -60,7 +60,7 @@ module xcheck_tb;
     watch("scan_out", $countbits(scan_out, 'x, 'z), scan_en);
   endtask
 `else
-  wire [11:0] scan_out;
+  wire [12:0] scan_out;
   wire [63:0] pcs_txd;
   wire [7:0] pcs_txc;
   wire [63:0] xbi_data;

@@ -11,7 +11,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1072000 2578000 ) ;
 ROW ROW_0 CoreSite 190080 11340 N DO 1166 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 190080 15120 FS DO 1166 BY 1 STEP 480 0 ;
-COMPONENTS 30 ;
+COMPONENTS 32 ;
     - u_ing.u_queue_ram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 10080 1730960 ) W ;
     - u_gate.u_list_ram.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 10080 852360 ) W ;
     - u_eg.u_bank0_ram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 794420 1730960 ) E ;
@@ -42,8 +42,10 @@ COMPONENTS 30 ;
     - u_chain10.stage_q[1]$_DFF_PN0_ sg13g2_sdfrbp_1 + PLACED ( 282240 15120 ) FS ;
     - u_chain11.stage_q[0]$_DFF_PN0_ sg13g2_sdfrbp_1 + PLACED ( 312960 15120 ) FS ;
     - u_chain11.stage_q[1]$_DFF_PN0_ sg13g2_sdfrbp_1 + PLACED ( 343680 15120 ) FS ;
+    - u_chain12.stage_q[0]$_DFF_PN0_ sg13g2_sdfrbp_1 + PLACED ( 374400 15120 ) FS ;
+    - u_chain12.stage_q[1]$_DFF_PN0_ sg13g2_sdfrbp_1 + PLACED ( 405120 15120 ) FS ;
 END COMPONENTS
-PINS 31 ;
+PINS 33 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -168,6 +170,14 @@ PINS 31 ;
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 384080 2577640 ) N ;
+    - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 385040 2577640 ) N ;
+    - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 386000 2577640 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
@@ -179,8 +189,8 @@ SPECIALNETS 2 ;
       NEW TopMetal1 2200 + SHAPE STRIPE ( 230000 11340 ) ( 230000 2560000 )
       NEW Metal5 0 + SHAPE STRIPE ( 230000 11340 ) via5_6_2200_440_1_2_840_840 ;
 END SPECIALNETS
-NETS 37 ;
-    - clk ( PIN clk ) ( u_chain0.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain0.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[1]$_DFF_PN0_ CLK ) + USE CLOCK ;
+NETS 40 ;
+    - clk ( PIN clk ) ( u_chain0.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain0.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain1.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain2.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain3.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain4.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain5.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain6.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain7.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain8.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain9.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain10.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain11.stage_q[1]$_DFF_PN0_ CLK ) ( u_chain12.stage_q[0]$_DFF_PN0_ CLK ) ( u_chain12.stage_q[1]$_DFF_PN0_ CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0.stage_q[0]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - u_chain0.q0 ( u_chain0.stage_q[0]$_DFF_PN0_ Q ) ( u_chain0.stage_q[1]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_out[0] ( u_chain0.stage_q[1]$_DFF_PN0_ Q ) ( PIN scan_out[0] ) + USE SIGNAL ;
@@ -217,5 +227,8 @@ NETS 37 ;
     - scan_in[11] ( PIN scan_in[11] ) ( u_chain11.stage_q[0]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - u_chain11.q0 ( u_chain11.stage_q[0]$_DFF_PN0_ Q ) ( u_chain11.stage_q[1]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_out[11] ( u_chain11.stage_q[1]$_DFF_PN0_ Q ) ( PIN scan_out[11] ) + USE SIGNAL ;
+    - scan_in[12] ( PIN scan_in[12] ) ( u_chain12.stage_q[0]$_DFF_PN0_ SCD ) + USE SIGNAL ;
+    - u_chain12.q0 ( u_chain12.stage_q[0]$_DFF_PN0_ Q ) ( u_chain12.stage_q[1]$_DFF_PN0_ SCD ) + USE SIGNAL ;
+    - scan_out[12] ( u_chain12.stage_q[1]$_DFF_PN0_ Q ) ( PIN scan_out[12] ) + USE SIGNAL ;
 END NETS
 END DESIGN

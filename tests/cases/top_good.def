@@ -36,7 +36,7 @@ COMPONENTS 13 ;
     - pcs2_rxd_0_buf sg13g2_buf_1 + PLACED ( 2488800 7560 ) N ;
     - pcs3_rxd_0_buf sg13g2_buf_1 + PLACED ( 3632160 7560 ) N ;
 END COMPONENTS
-PINS 117 ;
+PINS 125 ;
     - pcs0_rxd[0] + NET pcs0_rxd[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -505,8 +505,40 @@ PINS 117 ;
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 154640 3097640 ) N ;
+    - scan_in[55] + NET scan_in[55] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 155600 3097640 ) N ;
+    - scan_out[55] + NET scan_out[55] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 156560 3097640 ) N ;
+    - scan_in[56] + NET scan_in[56] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 157520 3097640 ) N ;
+    - scan_out[56] + NET scan_out[56] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 158480 3097640 ) N ;
+    - scan_in[57] + NET scan_in[57] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 159440 3097640 ) N ;
+    - scan_out[57] + NET scan_out[57] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 160400 3097640 ) N ;
+    - scan_in[58] + NET scan_in[58] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 161360 3097640 ) N ;
+    - scan_out[58] + NET scan_out[58] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 162320 3097640 ) N ;
 END PINS
-NETS 123 ;
+NETS 131 ;
     - pcs0_rxd[0] ( PIN pcs0_rxd[0] ) ( pcs0_rxd_0_buf A ) ;
     - pcs0_rxd_0_inner ( pcs0_rxd_0_buf X ) ( u_port0 pcs_rxd[0] ) ;
     - pcs0_txd[0] ( PIN pcs0_txd[0] ) ( pcs0_txd_0_buf X ) ;
@@ -630,5 +662,13 @@ NETS 123 ;
     - scan_out[53] ( PIN scan_out[53] ) ;
     - scan_in[54] ( PIN scan_in[54] ) ;
     - scan_out[54] ( PIN scan_out[54] ) ;
+    - scan_in[55] ( PIN scan_in[55] ) ;
+    - scan_out[55] ( PIN scan_out[55] ) ;
+    - scan_in[56] ( PIN scan_in[56] ) ;
+    - scan_out[56] ( PIN scan_out[56] ) ;
+    - scan_in[57] ( PIN scan_in[57] ) ;
+    - scan_out[57] ( PIN scan_out[57] ) ;
+    - scan_in[58] ( PIN scan_in[58] ) ;
+    - scan_out[58] ( PIN scan_out[58] ) ;
 END NETS
 END DESIGN
