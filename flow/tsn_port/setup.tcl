@@ -17,8 +17,9 @@ set bank_row_gap 20.0
 # Channel under the north edge, where the crossbar and lookup pins reach the logic past the SRAMs
 set pin_channel 80.0
 
-# Placement target, with room for scan, buffers and the clock tree
-set place_density 0.72
+# Placement target, with room for scan, buffers and the clock tree. The synthesized cells alone fill
+# 73% of the rows, and about 80% once these are in.
+set place_density 0.76
 
 # Hold margin kept in hand at the tree; the timer already holds back what switching neighbours take
 set hold_margin 0.05
