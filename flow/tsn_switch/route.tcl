@@ -8,14 +8,22 @@ source [file dirname [info script]]/../route.tcl
 #   macro's 0.595 ns, and 0.30 ns here, so every SRAM input whose driver stands farther than 100 um
 #   gets a buffer beside its pin;
 # - the sign-off read one scan link 0.0015 ns short of hold that this timer gave 0.090 ns: its clock
-#   wires to the far branches of the tree come out slower (0.21 ns more to that register, against
-#   0.11 ns more at the launching one), so every end is given 0.10 ns of hold here. With 0.11 the hold
-#   buffers took 2.12% of the cell area.
+#   wires to the far branches of the tree come out slower with the kit's via resistances (0.21 ns more
+#   to that register, against 0.11 ns more at the launching one), so hold is repaired here on wires
+#   extracted with them, with a margin of 0.05 ns;
+# - the functional constraints take the scan inputs as false paths, so no repair saw the hold of the
+#   top's own chains from their pins, which the shift mode needs with nothing to spare outside. The
+#   exception is lifted for this repair and put back after it.
 set handle [open $::flow_dir/route.result.txt]
 set result [read $handle]
 close $handle
 if {![string match "*detailed route not run*" $result] && [route_violations] == 0} {
   remove_fillers
+  source $::flow_root/flow/vias.tcl
+  flow_kit_vias
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $::flow_dir/route.repair.spef
+  read_spef $::flow_dir/route.repair.spef
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 
@@ -52,8 +60,10 @@ if {![string match "*detailed route not run*" $result] && [route_violations] == 
   }
   puts "route: $sram_buffers SRAM inputs buffered beside their pins"
 
-  set hold_repair_margin 0.10
+  unset_path_exceptions -from [get_ports scan_in*]
+  set hold_repair_margin 0.05
   if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $hold_repair_margin }
+  set_false_path -from [get_ports scan_in*]
 
   # Only the new cells move, and the nets that they touch are routed again
   set new_nets {}
