@@ -10,7 +10,8 @@ source [file dirname [info script]]/../route.tcl
 # - the sign-off read one scan link 0.0015 ns short of hold that this timer gave 0.090 ns: its clock
 #   wires to the far branches of the tree come out slower with the kit's via resistances (0.21 ns more
 #   to that register, against 0.11 ns more at the launching one), so hold is repaired here on wires
-#   extracted with them, with a margin of 0.05 ns;
+#   extracted with them, with a margin of 0.05 ns. The database's values are put back afterwards, so
+#   that the stage's reports read the wires as every other stage does;
 # - the functional constraints take the scan inputs as false paths, so no repair saw the hold of the
 #   top's own chains from their pins, which the shift mode needs with nothing to spare outside. The
 #   exception is lifted for this repair and put back after it.
@@ -20,6 +21,10 @@ close $handle
 if {![string match "*detailed route not run*" $result] && [route_violations] == 0} {
   remove_fillers
   source $::flow_root/flow/vias.tcl
+  set database_vias {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { lappend database_vias $layer [$layer getResistance] }
+  }
   flow_kit_vias
   extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
   write_spef $::flow_dir/route.repair.spef
@@ -64,6 +69,7 @@ if {![string match "*detailed route not run*" $result] && [route_violations] == 
   set hold_repair_margin 0.05
   if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $hold_repair_margin }
   set_false_path -from [get_ports scan_in*]
+  foreach {layer ohms} $database_vias { $layer setResistance $ohms }
 
   # Only the new cells move, and the nets that they touch are routed again
   set new_nets {}
