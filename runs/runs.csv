@@ -56,3 +56,10 @@ eco-run4,tsn_switch,eco,27059,985308,-,-0.558,-104.179,+0.045,-,0,commit 38a19f0
 eco-run5,tsn_switch,eco,27059,985315,-,-1.019,-386.404,-0.011,-,0,commit 089f6b7; last setup repair timed as the sign-off times (1 cell resized); the stage's own report carries the layout tool's margin and reads +0.073 setup and +0.011 hold without it; 25.63% of cells changed; hold buffers 1.80%; sign-off setup +0.088 hold +0.006; whole sign-off without DRC LVS and mutants
 release-638afca,tsn_port,signoff,81572,1669197,80.0,+0.247,0,+0.084,-,0,make signoff from a clean clone of commit 638afca; layout of run P2 rebuilt bit for bit; SIGNOFF PASS (29 checks); IR 0.058% from the top's vias
 release-638afca,tsn_switch,signoff,27052,950380,-,+0.227,0,+0.033,-,0,make signoff from a clean clone of commit 638afca; layout of run T7i rebuilt bit for bit; SIGNOFF OPEN on the die goal alone (30 checks passed); IR 0.33% from the supply bumps
+m5-trial-1,tsn_port,route,81572,-,-,+0.139,0.000,+0.062,1,1616,commit 945479f RTL; Metal5 straps centred on a row boundary by mistake; 1616 Metal5 spacing violations against the rails' via stacks; not kept
+m5-trial-2,tsn_port,route,81572,-,-,+0.141,0.000,+0.059,1,0,commit 945479f RTL; Metal5 straps of 2 um over the middle of every twelfth row; route stage report with both corners loaded
+sixth-route-T8a,tsn_switch,groute,-,-,-,-,-,-,6006,-,mended RTL with twelve partition chains and density 0.72; global overflow around the lookup above port 1; detailed routing left out; not kept
+sixth-route-P3,tsn_port,route,88076,1800380,79.5,+0.172,0.000,+0.063,5,0,commit 4e4e0ef; mended RTL; 13 scan chains of 1153 to 1154; Metal5 straps; density 0.76; hold buffers 0.53%
+sixth-route-T8,tsn_switch,route,27768,956361,-,+0.070,0.000,+0.065,2,0,commit 4e4e0ef; last hold repair on the kit's via resistances with the scan inputs' false path lifted; hold buffers 0.75%; flat F3 setup +0.420 hold +0.060
+eco-P3,tsn_port,eco,88076,1870441,-,+0.057,0.000,+0.048,-,0,commit 4e4e0ef; 29.32% of cells changed; no withdrawn cell; hold buffers 0.62%
+eco-T8,tsn_switch,eco,27768,992203,-,-1.529,-103.881,+0.072,-,2,commit 4e4e0ef; 24.64% of cells changed; two Metal4 shorts against port 0's ECO abstract; repairs on extracted wires left out; stage report carries the tool's margin
