@@ -44,11 +44,10 @@ buffers are kept against repair, so the swap lifts and restores that mark on eac
 What changed
 ------------
 
-Figures are from ECO run 3 for the partition (``make eco`` at commit c6455ac) and ECO run 5 for the
-top (commit 089f6b7, with the same partition layout), on the layouts of runs P2 and T7i, which
-``runs/fourth_route.rst`` and ``runs/fifth_route.rst`` describe. Instances changed counts the
-standard cells (no fill or decap cells, no macros or partitions) whose master or place differs from
-the frozen DEF, plus those added or removed, against the frozen count.
+Figures are from ``make eco`` at commit 4e4e0ef on the layouts of runs P3 and T8
+(``runs/sixth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
+macros or partitions) whose master or place differs from the frozen DEF, plus those added or removed,
+against the frozen count.
 
 .. list-table::
    :header-rows: 1
@@ -57,88 +56,64 @@ the frozen DEF, plus those added or removed, against the frozen count.
      - ``tsn_port``
      - ``tsn_switch``
    * - ``inv_1`` to ``inv_2``
-     - 15,416
-     - 4,095
+     - 17,823
+     - 3,958
    * - ``buf_1`` to ``buf_2``
-     - 9,643
-     - 7,724
+     - 11,155
+     - 7,653
    * - delay cells
      - none placed
      - none placed
    * - other cells given a new size by the repairs
-     - 95
-     - 1
-   * - hold buffers taken out (263 ``buf_1``, 67 ``buf_2``)
+     - 218
      - 0
-     - 330
+   * - hold buffers taken out
+     - 0
+     - 2
    * - buffers added (slews, loads, long wires, setup, hold)
-     - 1,097
-     - 1,686
+     - 1,592
+     - 1,624
    * - cells moved without a change of master
-     - 500
-     - 8 tie cells
+     - 836
+     - 0
    * - nets routed again
-     - 40,541, then the repair's own
-     - 21,067 (466 of them clear of the partitions' ECO abstracts), then the repair's own
+     - 46,645, then the repair's own
+     - 20,619 (491 of them clear of the partitions' ECO abstracts)
    * - router violations
      - 0
-     - 0
+     - 2 shorts on Metal4 at port 0's north edge
    * - standard cells changed
-     - 26,751 of 99,630 (26.85%)
-     - 13,844 of 54,015 (25.63%)
+     - 31,624 of 107,842 (29.32%)
+     - 13,237 of 53,720 (24.64%)
    * - hold buffers, share of cell area (frozen, ECO)
-     - 0.41%, 0.48%
-     - 1.79%, 1.80%
+     - 0.53%, 0.62%
+     - 0.75%, 0.88%
 
 Outline, macros, partitions, rows and pins are unchanged at both levels, and no withdrawn cell is
-left in either layout or netlist (``eco_check.py``).
+left in either layout or netlist (``eco_check.py``). The partition's share of changed cells leaves
+little room under the 30% limit, because nearly every ``inv_1`` and ``buf_1`` of the frozen netlist
+must change master.
 
 Timing
 ------
 
-The sign-off's own slack check decides, and it passes at both levels, every mode and corner, with the
-electrical checks, within each level's whole sign-off:
+The partition's ECO layout meets setup by 0.057 ns at the slow corner and hold by 0.048 ns at the fast
+one in the stage's own report, one corner a session on wires extracted with the updated rules. That
+report times with the layout tool's own margin on data paths, which steers its repairs and which the
+sign-off does not apply: on the partition's reset tree the same ``buf_8`` reads 0.173 ns there and
+0.140 ns at the sign-off, at the same load and slew (``runs/eco_run3.rst``, ``runs/flat_timing.rst``).
 
-.. list-table::
-   :header-rows: 1
+The top's ECO layout is not closed. Its router left two wires shorted against port 0's ECO abstract,
+0.2 to 0.4 um inside the partition's north edge at the pins ``xbo_data[12]`` and ``scan_out[10]``,
+where the partition's own ECO wires now meet those pins. The setup repairs on extracted wires run only
+on a clean route, so they were left out, and the stage's report reads -1.529 ns at the slow corner
+with the tool's margin; hold reads +0.072 ns at the fast corner. A second routing pass of the two nets
+gave the same shorts.
 
-   * - level
-     - setup, slow corner (frozen, ECO)
-     - hold, fast corner (frozen, ECO)
-     - setup, fast corner (ECO)
-     - hold, slow corner (ECO)
-   * - ``tsn_port``
-     - +0.247 ns, +0.104 ns
-     - +0.084 ns, +0.092 ns
-     - +0.772 ns
-     - +0.319 ns
-   * - ``tsn_switch``
-     - +0.227 ns, +0.088 ns
-     - +0.033 ns, +0.006 ns
-     - +1.285 ns
-     - +0.285 ns
-
-The frozen figures are those of the frozen levels' whole sign-offs. The top's hold of +0.006 ns at the
-fast corner leaves little margin, and the ECO makes no hold repair there. The top's last setup repair
-times the paths as the sign-off does and resized one inverter on the lookup response to port 0, which
-ECO run 4 had left 8 ps short (``runs/eco_run4.rst``).
-
-The stage's own report, one corner a session on wires extracted with the updated rules, reads setup
-far worse: -0.595 ns (TNS -33.0 ns) in the partition and -0.533 ns (TNS -115.0 ns) at the top, with
-hold +0.041 and +0.045 ns at the fast corner. One path from the lookup response pins into the
-ingress takes 3.59 ns of logic at the sign-off and 4.26 ns in the stage's report, each stage about 19%
-slower there. The stage times with the layout tool's own margin on data paths, which steers its
-repairs and which the sign-off does not apply: on the partition's reset tree the same buf_8 reads
-0.173 ns there and 0.140 ns at the sign-off, at the same load and slew. The stage's extraction also
-keeps a tenth of the kit's via resistance, which makes it faster, not slower (``runs/flat_timing.rst``).
-On the frozen partition the two readings differed by 0.1 ns. The ECO's repairs chase that reading, and ``runs/eco_run3.rst`` has the paths and the
-trials; ECO runs 1 and 2 are in ``runs/third_route.rst`` and ``runs/fifth_route.rst``.
-
-Each withdrawn ``buf_1`` among the hold buffers grows by a site, and at the top that took the hold
-buffers from 1.79% to 2.12% of the cell area, over the 2% limit. The top's ECO therefore first times
+Each withdrawn ``buf_1`` among the hold buffers grows by a site. The top's ECO therefore first times
 the frozen layout at the fast corner in both modes (installed Liberty, updated extraction rules) and
-takes out the 330 hold buffers through which every path keeps more than 0.25 ns of hold slack; the
-rest are swapped. ``make eco-hold-area`` checks both ECO layouts.
+takes out the hold buffers through which every path keeps more than 0.25 ns of hold slack; the rest
+are swapped. ``make eco-hold-area`` checks both ECO layouts.
 
 At the top the limit repair also buffers nets over the partitions against crosstalk, which no sign-off
 limit asks for. On the updated kit that took 27,665 buffers and the route failed, so the top's ECO
@@ -147,18 +122,13 @@ leaves those cures out (``tools/hooks/eco/tsn_switch.tcl``).
 Sign-off
 --------
 
-The partition's ECO database passes its whole sign-off (``signoff run signoff/tsn_port_eco.toml``,
-SIGNOFF PASS, 29 checks, the frozen ports, pins, pin order, outline and clock tree among them;
-``runs/signoff_runs.rst``). The top's ECO database of ECO run 5 went through a whole sign-off run in
-which 26 checks finished and passed, the slack, electrical, frozen, routing, equivalence, gate-level
-simulation, bench, coverage and IR checks among them, but DRC, LVS and the mutant check did not
-finish: other runs shared the machine, it ran out of memory, and processes of the mutant and DRC
-checks were killed. A second run, alone on the machine, passed 27 checks, the mutant check among
-them, but the out-of-memory killer stopped two DRC decks, and LVS found no sign-off of the partition's
-ECO GDS, which had been written again after the partition's run (``runs/eco_run4.rst``). The top's
-ECO sign-off stays open until ``make signoff`` reaches it, after the partition's ECO run and with
-swap beside the memory. The frozen check keeps the top's ports, pins, pin order, outline and
-clock tree, with the SRAMs' BIST tie-low networks named as exceptions, since the check traces them as
-clock trees (``signoff/tsn_switch_eco.toml``). The frozen check of
-logic is not kept, because the start places cells that the updated Liberty no longer holds and their
-cones read as removed; the equivalence check covers the logic.
+Neither ECO database of runs P3 and T8 has been through its whole sign-off. The partition's is
+closed by its own checks and waits for ``signoff run signoff/tsn_port_eco.toml``. The top's waits for
+a clean route (listed as ``eco_tsn_switch``). The frozen check keeps each level's ports, pins, pin
+order, outline and clock tree; the logic is not kept, because the start places cells that the updated
+Liberty no longer holds and their cones read as removed, and the equivalence check covers the logic.
+The top's configuration names the SRAMs' BIST tie-low networks as exceptions to the clock tree check,
+by the instance names of the layout of run T7i, which the layout of run T8 no longer has, so that list
+must be taken again from the new layout before the top's ECO sign-off. The ECO databases of runs P2 and
+T7i passed (partition) and came close (top) in their own sign-offs (``runs/signoff_runs.rst``,
+``runs/eco_run4.rst``).
