@@ -259,7 +259,7 @@ With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational
 
 The base time, cycle time and length are taken when the change starts, and so is entry 0 of the administrative list, while the other entries are read from the list as it runs. The administrative list and its settings must therefore not be written between setting ``GATE_CTRL.change`` and the end of the change (``change`` reads 0 again), except to replace the pending change: setting ``change`` again starts the change afresh with the list and settings as they are then.
 
-A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate starts on the pins 133 to 137 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 133 ns never passes it.
+A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate starts on the pins 101 to 105 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 101 ns never passes it.
 
 The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte leaves later by the time that the interrupting express frames take on the line.
 
