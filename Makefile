@@ -319,6 +319,8 @@ ci: bench route early check own equiv
 # the first run without one. Every run goes ahead when an earlier one fails.
 SIGNOFF_RUNS := tsn_port tsn_switch tsn_port_eco tsn_switch_eco
 SIGNOFF_CORES := 8
+# --record, after a change that moves the main figures, writes them to runs/signoff.csv for the record check
+SIGNOFF_ARGS :=
 .PRECIOUS: $(BUILD)/signoff/%.stamp
 $(BUILD)/signoff/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -327,7 +329,7 @@ $(BUILD)/signoff/%.stamp: FORCE
 	  SIGNOFF_ROWS="$$(grep -E '^[^ #]+:' signoff/pending | sha256sum)"
 $(BUILD)/signoff/%.verdict: $(BUILD)/signoff/%.stamp
 	rm -f $@
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/signoff/$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff/$*.log
 	tail -n 1 $(BUILD)/signoff/$*.log > $@
 signoff: gds views own eco
 	status=0; \
