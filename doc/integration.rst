@@ -100,11 +100,11 @@ The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a pa
      - run
    * - ``tsn_port``
      - 1.5%
-     - 0.058% (0.70 mV)
-     - whole sign-off of the partition on run P2 in ``make signoff`` on commit 638afca (``runs/signoff_runs.rst``)
+     - 0.073% (0.88 mV)
+     - whole sign-off of the partition on run P3 (``runs/signoff_runs.rst``)
    * - ``tsn_switch``
      - 1.5%
-     - 0.31% on ``VDD`` (3.76 mV) and 0.33% on ``VSS`` (3.93 mV), the partitions' current included
+     - 0.31% on ``VDD`` (3.76 mV) and 0.33% on ``VSS`` (3.93 mV), the partitions' current included, on the earlier layout of run T7i; not yet measured on run T8, whose partitions draw 143 mW each against 132 mW
      - whole sign-off of the top on run T7i in ``make signoff`` on commit 638afca (``runs/signoff_runs.rst``)
 
 Hand-off views

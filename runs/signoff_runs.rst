@@ -462,3 +462,31 @@ two ECO runs. The stop came while the top's recipe wrote its verdict file, so ma
 was written again by hand as the recipe writes it, from the last line of the finished log, and ``make``
 with a stand-in ``signoff`` that fails on any call then found both frozen levels current. ``make
 signoff`` run again in the same clone therefore starts at the partition's ECO run.
+
+Partition on the layout of run P3
+---------------------------------
+
+The mended RTL and the new layout of runs P3 and T8 (``runs/sixth_route.rst``, layout of commit
+4e4e0ef) were first signed off at the partition with ``make build/signoff/tsn_port.verdict`` at
+commit 13fe7bd. Every check of substance passed, and the record check failed, because the main
+figures had moved with the RTL and ``runs/signoff.csv`` still held those of run P2::
+
+    PASS  slack        36 of 36 items passed, 404 s
+    PASS  grid         7 of 7 items passed, 506 s
+    PASS  bench        15 of 15 items passed, 601 s
+    PASS  ir           2 of 2 items passed, 2943 s
+            note: static, with ideal supplies: VDD at the 1517 points of power.sources; VSS at the 1517 points of power.sources
+    FAIL  record       12 of 16 items passed, 0 s
+            fail cell_area_um2: 1.8004e+06, recorded as 1.6692e+06 (within 3.34e+04)
+            fail power_mw: 143.34, recorded as 132.46 (within 2.65)
+            fail synth_cells: 88070, recorded as 81572 (within 1.63e+03)
+            fail timed_endpoints: 65415, recorded as 60258 (within 1.21e+03)
+    figures: ... power_mw=143.34 period_ns=6.4 setup_slack_ns=0.36637 hold_slack_ns=0.10205 timed_endpoints=65415
+    SIGNOFF FAIL tsn_port (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup is +0.366 ns and hold +0.102 ns over every mode and corner, the grid check passes with the
+Metal5 straps, and the static drop is 0.073% (0.88 mV) from the top's vias onto the partition's pins.
+Coverage is 98.7% of lines and 97.5% of branches, and the mutant check caught 27 of 30 of its whole
+draw and 20 of 20 of its control draw. The run took 70 minutes. ``make`` now passes ``SIGNOFF_ARGS``
+to each run, and the partition was run again whole with ``--record``, which writes the figures to
+``runs/signoff.csv``.
