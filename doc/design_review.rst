@@ -218,3 +218,76 @@ After the first full layout the top's lookup path missed the clock by 0.88 ns at
      - minor
      - Software reads the displacement table through port 1's read port in a cycle without a port 1 request. The top grew from 22,228 to 26,619 cells in synthesis.
      - ``apb_irq``; ``runs/unit_area.rst``
+
+Review of the port fault mends
+------------------------------
+
+The mends of eight faults found at the block's ports changed the ingress queue, the credit path, the egress's stored path and skid, the transmitter's cut, the gate unit's reaction to a jump of the time base, the timing of frame ends and the meter's debit order, and added a scan chain to each partition. A reviewer who had only the requirements, the specification and the interface worked cases through these changes after the new layout. The four serious faults are not mended in this revision; the README lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Three ports end conforming frames of one meter in the same cycle, so its debits are written 19, 22 and 25 cycles after the Terminate, and a fourth port's lookup from a Start 16 cycles after the Terminate misses two of them; lookups from other ports can also hold a single debit off past the window.
+     - serious
+     - None yet: the window needs a debit forwarded to lookups of its meter, or a window stated for one meter's debits in a burst.
+     - none yet
+   * - With ends sent 12 cycles after the Terminate, a port with an open preemptable metered frame and back-to-back express frames of a metered stream needs a fourth meter entry while the earliest express frame's debit waits behind lookups, and one frame's debit is lost or takes another frame's lookup time.
+     - serious
+     - None yet: a fourth entry per port, or an entry freed when its end arrives.
+     - none yet
+   * - A lookup decision held because its descriptor had not reached the FIFO head is granted while the input's earlier frame still drains, and its descriptor reaches the egress up to 7 cycles after the grant, past the spacing of 6; a second grant to that output then sees credit without the first frame's 13 pages.
+     - serious
+     - None yet: the grant of a held decision needs the descriptor at the head, or the spacing counted from the descriptor.
+     - none yet
+   * - An express frame withdrawn after its cut (a jump of the time base closes its gate) leaves the preemptable frame waiting for an express frame that may not come for most of a list cycle.
+     - serious
+     - None yet; the wait has no timeout, as the specification says.
+     - none yet
+   * - The partition's port table gave 12 scan bits against 13 chains.
+     - serious
+     - Table corrected to 13.
+     - ``make check`` holds the partition's DEF to 13 scan port pairs
+   * - A frame taken into the skid just before a jump of the time base may be popped after every gate has closed.
+     - minor
+     - None yet.
+     - none yet
+   * - Gates close 38.4 ns after a jump, and a frame popped before that starts 44.8 ns after it, beyond the 32 ns that the interface gave.
+     - minor
+     - The interface gives 39 and 45 ns.
+     - none (``cqf_gates`` and ``ptp`` judge frames from 16 cycles after the step)
+   * - A change pending at a jump whose base falls within the realignment cannot become operational at its base.
+     - minor
+     - The interface gives the later of the base and the end of the realignment.
+     - none
+   * - The realignment figure for a 128-entry list was low, and a list of entries shorter than a realignment step never realigns.
+     - minor
+     - The specification gives about 1,100 cycles and states the limit.
+     - none
+   * - The transmitter text let every unblocked express frame into the skid, which the egress admits only with at most two words waiting.
+     - minor
+     - The transmitter text follows the skid's rule.
+     - ``latency``, ``preemption``
+   * - A 12-word queue head leaves at line rate only with a full read-out buffer and an empty write buffer at the grant.
+     - minor
+     - The specification states the condition.
+     - ``overload`` (a 9-word head)
+   * - An express frame picked with a word or two left before the cut starts a few cycles after the minimum gap.
+     - minor
+     - The specification states it.
+     - ``preemption``
+   * - The receive rule on the reassembly timeout contradicted ``REASM_TIMEOUT`` = 0, which turns the timeout off.
+     - minor
+     - The rule applies to a non-zero value.
+     - none
+   * - A class given 13 pages can still lack credit while other preemptable classes hold more than 25 pages.
+     - minor
+     - The specification states the shared condition.
+     - none
+   * - An express frame waiting for its gate behind a preemptable frame that cannot be cut starts long after 101 to 105 ns.
+     - minor
+     - The interface gives that delay for an idle line.
+     - none

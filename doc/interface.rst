@@ -172,7 +172,7 @@ A frame is errored when one of the receive errors below occurs. An errored frame
 
 An Error character makes a frame errored anywhere from the first byte after the start delimiter up to the Terminate, that is among the data bytes, in the FCS or mCRC, or in place of the Terminate. An Error character among the preamble bytes 1 to 5 is ignored. Bytes 6 and 7 are decoded as the delimiter, so an Error character in either of them leaves the packet unknown, and it is ignored up to the next Start without being counted.
 
-The reassembly timeout is counted on ``pcsN_rxd``, from the cycle with the last data byte of a fragment to the cycle in which the first eight data bytes of its continuation are complete (the cycle after its Start in lane 0, two cycles after a Start in lane 4). A continuation that comes at most ``REASM_TIMEOUT`` + 3 cycles later completes its frame. At ``REASM_TIMEOUT`` + 4 cycles or later the frame has already ended as timed out, and the continuation is discarded as one with no open frame. Express frames received in between do not stop the count.
+The reassembly timeout is counted on ``pcsN_rxd``, from the cycle with the last data byte of a fragment to the cycle in which the first eight data bytes of its continuation are complete (the cycle after its Start in lane 0, two cycles after a Start in lane 4). A continuation that comes at most ``REASM_TIMEOUT`` + 3 cycles later completes its frame. With a non-zero ``REASM_TIMEOUT``, at ``REASM_TIMEOUT`` + 4 cycles or later the frame has already ended as timed out, and the continuation is discarded as one with no open frame. Express frames received in between do not stop the count.
 
 Each received frame, preemptable ones after reassembly, is identified as a stream from its key: destination address, VLAN ID and priority. An untagged frame (bytes 12 and 13 not 0x8100) takes the port's default VLAN ID and priority. The priority is mapped to a traffic class by the port's ``PCP_MAP``.
 
@@ -259,11 +259,11 @@ With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational
 
 The base time, cycle time and length are taken when the change starts, and so is entry 0 of the administrative list, while the other entries are read from the list as it runs. The administrative list and its settings must therefore not be written between setting ``GATE_CTRL.change`` and the end of the change (``change`` reads 0 again), except to replace the pending change: setting ``change`` again starts the change afresh with the list and settings as they are then.
 
-A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate starts on the pins 101 to 105 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 101 ns never passes it.
+A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate on an idle line starts on the pins 101 to 105 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 101 ns never passes it.
 
 The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte leaves later by the time that the interrupting express frames take on the line.
 
-After a jump of the time base (a load or an offset by ``PTP_CMD``) every gate is closed, also in ``GATE_STATUS``, from at most 32 ns after the jump until the list has been realigned on the new time. This takes about 2.2 us (340 cycles) plus about 38 ns (6 cycles) for each list entry ahead of the one that holds the new time, and no frame starts in that time. A frame that started before the jump is sent to its end, so the 32 ns bound does not apply to it. A list change that was pending at the jump still becomes operational at its base time.
+After a jump of the time base (a load or an offset by ``PTP_CMD``) every gate is closed, also in ``GATE_STATUS``, from at most 39 ns after the jump until the list has been realigned on the new time, and a frame popped before that can still start up to 45 ns after the jump. This takes about 2.2 us (340 cycles) plus about 38 ns (6 cycles) for each list entry ahead of the one that holds the new time, and no frame starts in that time. A frame that started before the jump is sent to its end, so the 32 ns bound does not apply to it. A list change that was pending at the jump becomes operational at its base time, or at the end of the realignment and the change's own phase computation (about 670 cycles after the jump) if that is later.
 
 Timing
 ------

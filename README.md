@@ -12,12 +12,12 @@ This revision mends eight faults found at the block's ports after the release ca
 
 Both levels were laid out again from synthesis at commit 4e4e0ef (runs P3 and T8). They route with no router violation and meet setup and hold at both corners, also in flat timing across the levels with the kit's via resistances (run F3); the register arrival window of 128 ps is missed (listed). The kit-update ECO closes on the partition (29.32% of cells changed, no withdrawn cell) but leaves two Metal4 shorts at the top, against port 0's ECO abstract at its north edge, so the top's ECO database is not closed (listed, `doc/eco.rst`).
 
-PARTITION_SIGNOFF_STATE TOP_SIGNOFF_STATE The ECO databases of runs P3 and T8 have had no whole sign-off, `make signoff` has not been run from a clean clone of this revision, and the hand-off views were not built from these layouts. Release 1.0 has not been made, and the design is not signed off. The release candidate 638afca of the earlier layouts is superseded by this revision. No ECO script or patch became unused with the new layout, since the kit-update ECO runs on it as it did on the old one. Every open item is in `signoff/pending`. Layout figures below come from runs P3, T8 and F3 and the ECO on them (`runs/sixth_route.rst`, `runs/runs.csv`), RTL check figures from `make bench-tsn_switch` and the partition's sign-off on this revision.
+The partition's whole sign-off on run P3 passed 28 checks, with every timing, layout, DRC, LVS, IR and RTL check among them, and failed the record check alone, because its main figures had moved with the RTL; it was run again with `--record` PARTITION_SECOND_RUN. The top on run T8 passed the sign-off's slack, electrical, corner, parasitic, clock and constraint checks (`--only`, setup +0.404 ns, hold +0.062 ns), but its whole sign-off has not been run. The ECO databases of runs P3 and T8 have had no whole sign-off, `make signoff` has not been run from a clean clone of this revision, and the hand-off views were not built from these layouts. Release 1.0 has not been made, and the design is not signed off. The release candidate 638afca of the earlier layouts is superseded by this revision. No ECO script or patch became unused with the new layout, since the kit-update ECO runs on it as it did on the old one. Every open item is in `signoff/pending`. Layout figures below come from runs P3, T8 and F3 and the ECO on them (`runs/sixth_route.rst`, `runs/runs.csv`), RTL check figures from `make bench-tsn_switch` and the partition's sign-off on this revision.
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock, partition | 6.4 ns | routed on extracted wires: setup +0.172 ns and hold +0.196 ns at the slow corner, +0.698 and +0.063 ns at the fast one; PARTITION_SLACK | run P3 |
-| core clock, top | 6.4 ns | routed on extracted wires: setup +0.070 ns and hold +0.225 ns at the slow corner, +1.178 and +0.065 ns at the fast one; TOP_SLACK | run T8 |
+| core clock, partition | 6.4 ns | routed on extracted wires: setup +0.172 ns and hold +0.196 ns at the slow corner, +0.698 and +0.063 ns at the fast one; at the sign-off setup +0.366 ns and hold +0.102 ns (36 of 36 slack items) | run P3 |
+| core clock, top | 6.4 ns | routed on extracted wires: setup +0.070 ns and hold +0.225 ns at the slow corner, +1.178 and +0.065 ns at the fast one; at the sign-off's slack check setup +0.404 ns and hold +0.062 ns (42 of 42 items, run with `--only`) | run T8 |
 | flat timing across the levels | no negative slack | setup +0.420 ns slow, hold +0.060 ns fast, both modes | `make flat`, run F3 |
 | register arrivals against their mean | within 128 ps | 292 ps slow (the lookup port registers clocked late on purpose; the partitions' PCS registers 94 ps) and 143 ps fast (PCS receive registers of port 0), listed | run F3 |
 | routing | no router violation | partition 5 tracks of global overflow, top 2, both 0 violations after detailed routing | runs P3, T8 |
@@ -31,15 +31,17 @@ PARTITION_SIGNOFF_STATE TOP_SIGNOFF_STATE The ECO databases of runs P3 and T8 ha
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s | sign-off bench |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
 | testbench runs | every run passes | 12 of 12 at both levels, and the partition testbench's three cases | sign-off bench |
-| coverage | 90% of lines and branches | PARTITION_COVERAGE top 98.7% and 97.4% | sign-off coverage checks |
-| mutants | 26 of 30, and 14 of 20 in control logic | PARTITION_MUTANTS top 27 of 30 and 17 of 20 | `make bench-tsn_switch` on this revision |
-| static IR drop | 1.5% per rail in each level | PARTITION_IR TOP_IR | IR_SOURCE |
+| coverage | 90% of lines and branches | partition 98.7% and 97.5%; top 98.7% and 97.4% | sign-off coverage checks |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20 | `make bench-tsn_switch` on this revision |
+| static IR drop | 1.5% per rail in each level | partition 0.073% from the top's vias onto its pins; top not measured on run T8 (0.31% and 0.33% on the earlier layout of run T7i) | partition's sign-off on run P3 |
 | whole sign-off, partition | SIGNOFF PASS | PARTITION_VERDICT | PARTITION_VERDICT_SOURCE |
-| whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | TOP_VERDICT | TOP_VERDICT_SOURCE |
+| whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | not run on this layout; the partial run passed 7 checks | run T8 |
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 29.32% changed, outline, macros, pins and clock tree kept, routed clean, setup +0.057 ns and hold +0.048 ns in the stage's report, hold buffers 0.62%; whole sign-off not run | ECO on run P3, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 24.64% changed, outline, macros, partitions, pins and clock tree kept, but two Metal4 shorts at port 0's north edge, so the repairs on extracted wires and the whole sign-off did not run (listed) | ECO on run T8, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the eight port faults above mended and tested, the registered lookup request and read data, scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, the SRAM clock leads, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the IR check fed at the chip's bumps and the top's vias, the kit-update ECO's own targets on the partition, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the register arrival window at both corners, the flow's placed setup and hold at the partition and clock-tree setup at the top (met once routed), and the top's ECO. Also open: OPEN_SIGNOFFS the hand-off views of these layouts, `make signoff` from a clean clone, and release 1.0.
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the eight port faults above mended and tested, the registered lookup request and read data, scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin and its rails tied to the grid, antenna diodes at the partition inputs, the SRAM clock leads, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the IR check fed at the chip's bumps and the top's vias, the kit-update ECO's own targets on the partition, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the register arrival window at both corners, the flow's placed setup and hold at the partition and clock-tree setup at the top (met once routed), and the top's ECO. Also open: the top's whole sign-off and both ECO databases' on these layouts, the hand-off views of these layouts, `make signoff` from a clean clone, and release 1.0.
+
+Faults found by a review of these mends and not yet mended (`doc/design_review.rst`): one meter's debits from three ports ending in the same cycle are written up to 25 cycles after the Terminate, so a lookup 16 cycles after it can miss them; with ends sent 12 cycles after the Terminate a port can need a fourth meter entry, and a debit is then lost or takes another frame's lookup time; a held lookup decision granted while its input's earlier frame drains reaches the egress up to 7 cycles after the grant, past the spacing of 6, so a second grant can see stale credit; a preemptable frame whose express frame is withdrawn after the cut can wait most of a list cycle. No test covers them yet.
 
 Weaknesses found and not yet covered: after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time, so a step costs the open windows of that time; a granted queue head longer than about 12 words still leaves only in its input's frame gaps while the input writes at line rate, which a single-port queue SRAM cannot avoid; a stored frame is shown once 6 of its words are read, which leaves three cycles of read stalls after its pop, and only the bench runs, no assertion, watch for an empty head inside a frame; the egress reads ahead of a preemptable cut only when the express frame stays, and its withdrawal in that window was tried only by forcing signals in a scratch run; a preemptable frame whose express frame is withdrawn after the cut still waits with no timeout; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one. The mends were run at eight traffic classes only in scratch copies of the RTL, since the sign-off's bench may not override parameters, and the micro-architecture changes of these mends have had no review round of their own. In `make mutant-proofs` the wrong-edit case of the CRC proof ends in a solver error rather than a counterexample, so that target fails and its check proves nothing as it stands. Five mutants of the top's earlier draw survived with a reason but no proof (`runs/signoff_runs.rst`). The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the top's last hold repair reads the kit's values, and the flat timing and the sign-off use them. The layout tool's own timing margin reads layouts about 0.6 ns slower than the sign-off (`runs/flat_timing.rst`), and the ECO stage's reports carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`); other bumps need a new measurement. The top's ECO configuration names the SRAMs' BIST tie-low networks by instance names of the earlier layout, which must be taken again before the top's ECO sign-off. A whole sign-off of the top on 8 cores peaks at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
