@@ -63,3 +63,6 @@ sixth-route-P3,tsn_port,route,88076,1800380,79.5,+0.172,0.000,+0.063,5,0,commit 
 sixth-route-T8,tsn_switch,route,27768,956361,-,+0.070,0.000,+0.065,2,0,commit 4e4e0ef; last hold repair on the kit's via resistances with the scan inputs' false path lifted; hold buffers 0.75%; flat F3 setup +0.420 hold +0.060
 eco-P3,tsn_port,eco,88076,1870441,-,+0.057,0.000,+0.048,-,0,commit 4e4e0ef; 29.32% of cells changed; no withdrawn cell; hold buffers 0.62%
 eco-T8,tsn_switch,eco,27768,992203,-,-1.529,-103.881,+0.072,-,2,commit 4e4e0ef; 24.64% of cells changed; two Metal4 shorts against port 0's ECO abstract; repairs on extracted wires left out; stage report carries the tool's margin
+signoff-P3-1,tsn_port,signoff,88070,1800380,84.8,+0.366,0,+0.102,-,0,commit 13fe7bd; layout of run P3; SIGNOFF FAIL on the record check alone (28 passed): figures moved with the RTL; IR 0.073%
+signoff-P3-2,tsn_port,signoff,88070,1800380,84.8,+0.366,0,+0.102,-,0,commit 9857e32 with --record; layout of run P3; SIGNOFF PASS (28 checks); 143.3 mW
+signoff-T8-partial,tsn_switch,signoff,-,-,-,+0.404,0,+0.062,-,-,commit 13fe7bd; layout of run T8; --only slack electrical corners parasitics clocks constrained sdc: 7 checks passed; whole sign-off not run

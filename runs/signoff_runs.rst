@@ -488,5 +488,18 @@ Setup is +0.366 ns and hold +0.102 ns over every mode and corner, the grid check
 Metal5 straps, and the static drop is 0.073% (0.88 mV) from the top's vias onto the partition's pins.
 Coverage is 98.7% of lines and 97.5% of branches, and the mutant check caught 27 of 30 of its whole
 draw and 20 of 20 of its control draw. The run took 70 minutes. ``make`` now passes ``SIGNOFF_ARGS``
-to each run, and the partition was run again whole with ``--record``, which writes the figures to
-``runs/signoff.csv``.
+to each run, and the partition was run again whole with ``make build/signoff/tsn_port.verdict
+SIGNOFF_ARGS=--record`` at commit 9857e32, with the same layout. It passed in 61 minutes, with the same
+figures, which it wrote to ``runs/signoff.csv``::
+
+    PASS  lvs          11 of 11 items passed, 1205 s
+    PASS  ir           2 of 2 items passed, 2169 s
+    PASS  mutants      2 of 2 items passed, 2565 s
+    PASS  drc          3 of 3 items passed, 3296 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tsn_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The top's whole sign-off on run T8 was not run: it takes about 110 minutes alone on the machine, and
+the session's time did not hold it. Its slack, electrical, corner, parasitic, clock and constraint
+checks were run with ``--only`` beside the partition's first run and passed (setup +0.404 ns, hold
++0.062 ns, 42 of 42 slack items).

@@ -12,7 +12,7 @@ This revision mends eight faults found at the block's ports after the release ca
 
 Both levels were laid out again from synthesis at commit 4e4e0ef (runs P3 and T8). They route with no router violation and meet setup and hold at both corners, also in flat timing across the levels with the kit's via resistances (run F3); the register arrival window of 128 ps is missed (listed). The kit-update ECO closes on the partition (29.32% of cells changed, no withdrawn cell) but leaves two Metal4 shorts at the top, against port 0's ECO abstract at its north edge, so the top's ECO database is not closed (listed, `doc/eco.rst`).
 
-The partition's whole sign-off on run P3 passed 28 checks, with every timing, layout, DRC, LVS, IR and RTL check among them, and failed the record check alone, because its main figures had moved with the RTL; it was run again with `--record` PARTITION_SECOND_RUN. The top on run T8 passed the sign-off's slack, electrical, corner, parasitic, clock and constraint checks (`--only`, setup +0.404 ns, hold +0.062 ns), but its whole sign-off has not been run. The ECO databases of runs P3 and T8 have had no whole sign-off, `make signoff` has not been run from a clean clone of this revision, and the hand-off views were not built from these layouts. Release 1.0 has not been made, and the design is not signed off. The release candidate 638afca of the earlier layouts is superseded by this revision. No ECO script or patch became unused with the new layout, since the kit-update ECO runs on it as it did on the old one. Every open item is in `signoff/pending`. Layout figures below come from runs P3, T8 and F3 and the ECO on them (`runs/sixth_route.rst`, `runs/runs.csv`), RTL check figures from `make bench-tsn_switch` and the partition's sign-off on this revision.
+The partition's whole sign-off on run P3 passed 28 checks, with every timing, layout, DRC, LVS, IR and RTL check among them, and failed the record check alone, because its main figures had moved with the RTL; it was run again whole with `--record`, which writes the figures to `runs/signoff.csv`, and gave `SIGNOFF PASS` (28 checks, 61 minutes, at commit 9857e32 with the layout of commit 4e4e0ef; the later commits change none of the files that it reads). The top on run T8 passed the sign-off's slack, electrical, corner, parasitic, clock and constraint checks (`--only`, setup +0.404 ns, hold +0.062 ns), but its whole sign-off has not been run. The ECO databases of runs P3 and T8 have had no whole sign-off, `make signoff` has not been run from a clean clone of this revision, and the hand-off views were not built from these layouts. Release 1.0 has not been made, and the design is not signed off. The release candidate 638afca of the earlier layouts is superseded by this revision. No ECO script or patch became unused with the new layout, since the kit-update ECO runs on it as it did on the old one. Every open item is in `signoff/pending`. Layout figures below come from runs P3, T8 and F3 and the ECO on them (`runs/sixth_route.rst`, `runs/runs.csv`), RTL check figures from `make bench-tsn_switch` and the partition's sign-off on this revision.
 
 | target | goal | measured | source |
 |---|---|---|---|
@@ -32,9 +32,9 @@ The partition's whole sign-off on run P3 passed 28 checks, with every timing, la
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
 | testbench runs | every run passes | 12 of 12 at both levels, and the partition testbench's three cases | sign-off bench |
 | coverage | 90% of lines and branches | partition 98.7% and 97.5%; top 98.7% and 97.4% | sign-off coverage checks |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20 | `make bench-tsn_switch` on this revision |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 20 of 20; top 27 of 30 and 17 of 20 | `make bench-tsn_switch` and the partition's sign-off on this revision |
 | static IR drop | 1.5% per rail in each level | partition 0.073% from the top's vias onto its pins; top not measured on run T8 (0.31% and 0.33% on the earlier layout of run T7i) | partition's sign-off on run P3 |
-| whole sign-off, partition | SIGNOFF PASS | PARTITION_VERDICT | PARTITION_VERDICT_SOURCE |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (28 checks), setup +0.366 ns, hold +0.102 ns, 143.3 mW, IR 0.073%, DRC and LVS clean | `make build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record` on run P3, `runs/signoff_runs.rst` |
 | whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | not run on this layout; the partial run passed 7 checks | run T8 |
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 29.32% changed, outline, macros, pins and clock tree kept, routed clean, setup +0.057 ns and hold +0.048 ns in the stage's report, hold buffers 0.62%; whole sign-off not run | ECO on run P3, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 24.64% changed, outline, macros, partitions, pins and clock tree kept, but two Metal4 shorts at port 0's north edge, so the repairs on extracted wires and the whole sign-off did not run (listed) | ECO on run T8, `doc/eco.rst` |
