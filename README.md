@@ -43,7 +43,7 @@ Closed: the specification and interface, the design reviews with their fixes, th
 
 Faults found by a review of these mends and not yet mended (`doc/design_review.rst`): one meter's debits from three ports ending in the same cycle are written up to 25 cycles after the Terminate, so a lookup 16 cycles after it can miss them; with ends sent 12 cycles after the Terminate a port can need a fourth meter entry, and a debit is then lost or takes another frame's lookup time; a held lookup decision granted while its input's earlier frame drains reaches the egress up to 7 cycles after the grant, past the spacing of 6, so a second grant can see stale credit; a preemptable frame whose express frame is withdrawn after the cut can wait most of a list cycle. No test covers them yet.
 
-Weaknesses found and not yet covered: after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time, so a step costs the open windows of that time; a granted queue head longer than about 12 words still leaves only in its input's frame gaps while the input writes at line rate, which a single-port queue SRAM cannot avoid; a stored frame is shown once 6 of its words are read, which leaves three cycles of read stalls after its pop, and only the bench runs, no assertion, watch for an empty head inside a frame; the egress reads ahead of a preemptable cut only when the express frame stays, and its withdrawal in that window was tried only by forcing signals in a scratch run; a preemptable frame whose express frame is withdrawn after the cut still waits with no timeout; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one. The mends were run at eight traffic classes only in scratch copies of the RTL, since the sign-off's bench may not override parameters, and the micro-architecture changes of these mends have had no review round of their own. In `make mutant-proofs` the wrong-edit case of the CRC proof ends in a solver error rather than a counterexample, so that target fails and its check proves nothing as it stands. Five mutants of the top's earlier draw survived with a reason but no proof (`runs/signoff_runs.rst`). The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the top's last hold repair reads the kit's values, and the flat timing and the sign-off use them. The layout tool's own timing margin reads layouts about 0.6 ns slower than the sign-off (`runs/flat_timing.rst`), and the ECO stage's reports carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`); other bumps need a new measurement. The top's ECO configuration names the SRAMs' BIST tie-low networks by instance names of the earlier layout, which must be taken again before the top's ECO sign-off. A whole sign-off of the top on 8 cores peaks at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
+Weaknesses found and not yet covered: after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time, so a step costs the open windows of that time; a granted queue head longer than about 12 words still leaves only in its input's frame gaps while the input writes at line rate, which a single-port queue SRAM cannot avoid; a stored frame is shown once 6 of its words are read, which leaves three cycles of read stalls after its pop, and only the bench runs, no assertion, watch for an empty head inside a frame; the egress reads ahead of a preemptable cut only when the express frame stays, and its withdrawal in that window was tried only by forcing signals in a scratch run; a preemptable frame whose express frame is withdrawn after the cut still waits with no timeout; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported); an express and a preemptable frame of one stream whose debits arrive in the other order swap their lookup times in the meter; a port needing a fourth meter entry at once would overwrite an in-flight one. The mends were run at eight traffic classes only in scratch copies of the RTL, since the sign-off's bench may not override parameters. In `make mutant-proofs` the wrong-edit case of the CRC proof ends in a solver error rather than a counterexample, so that target fails and its check proves nothing as it stands. Five mutants of the top's earlier draw survived with a reason but no proof (`runs/signoff_runs.rst`). The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the top's last hold repair reads the kit's values, and the flat timing and the sign-off use them. The layout tool's own timing margin reads layouts about 0.6 ns slower than the sign-off (`runs/flat_timing.rst`), and the ECO stage's reports carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`); other bumps need a new measurement. The top's ECO configuration names the SRAMs' BIST tie-low networks by instance names of the earlier layout, which must be taken again before the top's ECO sign-off. A whole sign-off of the top on 8 cores peaks at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
 ## Layout of the repository
 
