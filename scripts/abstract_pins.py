@@ -61,7 +61,7 @@ def main():
             if section[0] == "pin":
                 pins.setdefault(section[1], []).append((layer, box))
             else:
-                obstructions.append((number, layer, box))
+                obstructions.append((number, layer, box, match.group(2, 3, 4, 5)))
 
     if not pins or not obstructions:
         sys.exit(f"abstract_pins: no pins or no obstructions in {path}")
@@ -75,7 +75,7 @@ def main():
     changed = True
     while changed:
         changed = False
-        for number, layer, box in obstructions:
+        for number, layer, box, _ in obstructions:
             if number in owner:
                 continue
             if (box[2] - box[0]) * (box[3] - box[1]) > LARGE_UM2:
@@ -87,20 +87,22 @@ def main():
                     changed = True
                     break
 
-    # Each joined shape goes into its pin's port, with its layer
+    # Each joined shape goes into its pin's port, with its layer and its coordinates as written. Printed
+    # again as numbers they lost their last digit above 1000 um, and the 5 nm steps against the block's
+    # own via pads became notches at the level above.
     added = {}
     for number, name in owner.items():
-        _, layer, box = next(item for item in obstructions if item[0] == number)
-        added.setdefault(name, []).append((layer, box))
+        _, layer, _, text = next(item for item in obstructions if item[0] == number)
+        added.setdefault(name, []).append((layer, text))
     output = []
     for number, line in enumerate(lines):
         if number in owner:
             continue
         for name, end in pin_end.items():
             if end == number and name in added:
-                for layer, box in added[name]:
+                for layer, text in added[name]:
                     output.append(f"      LAYER {layer} ;")
-                    output.append("        RECT  %g %g %g %g ;" % box)
+                    output.append("        RECT  %s %s %s %s ;" % text)
         output.append(line)
 
     with open(path, "w") as handle:
