@@ -1410,6 +1410,7 @@ module tsn_tb;
                       '{filter_entry(4'b0010, 1'b0, 1'b0, 0, 0, 0)}, index_of);
       preemption_phase(2, 3000, express_class, 2);
       preempt_started_frames();
+      stored_channels();
     endtask
 
     // Preemption of a frame that started before the express frame arrived
@@ -1489,6 +1490,41 @@ module tsn_tb;
       late_express(2, 0, delay);
       set_preempt(1, 8'h00, 0, 1'b0);
       express_after_preemptable();
+    endtask
+
+    // Stored frames on both channels
+    // Every output in turn has class 0 preemptable and the MAC merge off, and receives a lone tagged
+    // frame of 600 bytes in class 1 and then one in class 0 from the next port, both sent with SMD-S
+    // in one piece. The class-1 frame is stored because it was not received as express, and the
+    // class-0 frame because its class is preemptable. Both channels show a stored descriptor by the
+    // same rule, so the class-0 frame must not start sooner after its last word than the class-1 one.
+    task automatic lone_stored(int source, int q, logic [2:0] pcp, output longint latency);
+      bytes_t data = simple_frame(600, unicast(source, 2500 + 2 * q + int'(pcp)), 1'b1, pcp);
+      expect_frame e = send_preemptable(source, data, int'(pcp), 1, cyc + 40);
+      wait_delivered(3000, 40);
+      latency = -1;
+      if (e.tx_cycle[q] < 0) return;
+      latency = e.tx_cycle[q] - e.last_packet.end_cycle;
+      if (latency <= 0)
+        fail($sformatf("stored channels: class-%0d frame %0d started on port %0d %0d cycles after its last word, so it was not stored",
+                       pcp, e.uid, q, latency));
+    endtask
+
+    task automatic stored_channels();
+      longint express_latency, preempt_latency;
+      for (int q = 0; q < 4; q++) begin
+        int source = (q + 1) % 4;
+        set_default_mask(route(source, q));
+        set_preempt(q, 8'h01, 0, 1'b0);
+        lone_stored(source, q, 3'd1, express_latency);
+        lone_stored(source, q, 3'd0, preempt_latency);
+        note($sformatf("stored channels: port %0d to port %0d, stored frame starts %0d cycles after its last word on the express channel, %0d on the preemptable one",
+                       source, q, express_latency, preempt_latency));
+        if (express_latency > 0 && preempt_latency > 0 && preempt_latency < express_latency)
+          fail($sformatf("stored channels: stored preemptable frame started on port %0d %0d cycles after its last word, sooner than the express one (%0d)",
+                         q, preempt_latency, express_latency));
+        set_preempt(q, 8'h00, 0, 1'b0);
+      end
     endtask
 
     // Receive errors and their counters
