@@ -91,9 +91,9 @@ Ports of ``tsn_switch``
      - scan shift enable and test mode, both low in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 60
+     - 59
      -
-     - scan chains: bits 13p to 13p+12 belong to port partition p, 52 to 58 to the top's ``clk`` domain, 59 to its ``apb_clk`` domain
+     - scan chains: bits 13p to 13p+12 belong to port partition p, 52 to 57 to the top's ``clk`` domain, 58 to its ``apb_clk`` domain
 
 The PCS interface is the XGMII of IEEE 802.3 clause 46 folded to one 64-bit word per ``clk`` cycle: lanes 0 to 3 are the first XGMII transfer and lanes 4 to 7 the second. Control characters are Idle (0x07), Start (0xFB), Terminate (0xFD) and Error (0xFE).
 

@@ -31,8 +31,8 @@ module tsn_switch (
   output logic        irq,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [59:0] scan_in,
-  output logic [59:0] scan_out
+  input  logic [58:0] scan_in,
+  output logic [58:0] scan_out
 );
 
   logic              core_rst_n;
@@ -388,7 +388,7 @@ module tsn_switch (
     .evt_irq(port_evt_irq[3])
   );
 
-  assign scan_out = {8'd0, port_scan_out};
+  assign scan_out = {7'd0, port_scan_out};
 
   // Stream identification, filtering and metering
   psfp u_psfp (

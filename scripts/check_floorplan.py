@@ -22,7 +22,7 @@ CHAIN_BALANCE = 0.01
 # pattern, so 1,200 flops keep a pattern's load within 48 us at the 40 ns shift period.
 CHAIN_LIMIT = 1200
 # Each level's own chains by clock. The top's scan ports carry the partitions' chains first, then its own.
-CHAINS = {"tsn_port": {"clk": 13}, "tsn_switch": {"clk": 7, "apb_clk": 1}}
+CHAINS = {"tsn_port": {"clk": 13}, "tsn_switch": {"clk": 6, "apb_clk": 1}}
 PARTITIONS = 4
 # A partition's supply straps, on the layers that the specification gives its grid
 GRID_LAYERS = ["Metal5", "TopMetal1"]

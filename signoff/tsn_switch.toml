@@ -29,7 +29,7 @@ sdc = ["constraints/tsn_switch.shift.sdc"]
 # Scan ports in functional use: the chains run from register to register through the chip's test logic,
 # so the period is split evenly (the APB-domain chain on apb_clk gets half of its 20 ns)
 [[timing.port]]
-name = "scan_*[59]"
+name = "scan_*[58]"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]

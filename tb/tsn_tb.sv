@@ -36,7 +36,7 @@ module tsn_tb;
   wire         apb_pready;
   wire         apb_pslverr;
   wire         irq;
-  wire  [59:0] scan_out;
+  wire  [58:0] scan_out;
 
   initial
     for (int p = 0; p < 4; p++) begin
@@ -76,7 +76,7 @@ module tsn_tb;
     .irq         (irq),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (60'd0),
+    .scan_in     (59'd0),
     .scan_out    (scan_out)
   );
 

@@ -28,7 +28,7 @@ module xcheck_tb;
   wire [7:0] pcs0_txc, pcs1_txc, pcs2_txc, pcs3_txc;
   wire [31:0] apb_prdata;
   wire apb_pready, apb_pslverr, irq;
-  wire [59:0] scan_out;
+  wire [58:0] scan_out;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
   logic apb_pwrite = 1'b0;

@@ -36,7 +36,7 @@ COMPONENTS 13 ;
     - pcs2_rxd_0_buf sg13g2_buf_1 + PLACED ( 2488800 7560 ) N ;
     - pcs3_rxd_0_buf sg13g2_buf_1 + PLACED ( 3632160 7560 ) N ;
 END COMPONENTS
-PINS 127 ;
+PINS 125 ;
     - pcs0_rxd[0] + NET pcs0_rxd[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -537,16 +537,8 @@ PINS 127 ;
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 162320 3097640 ) N ;
-    - scan_in[59] + NET scan_in[59] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 163280 3097640 ) N ;
-    - scan_out[59] + NET scan_out[59] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
-        + PLACED ( 164240 3097640 ) N ;
 END PINS
-NETS 133 ;
+NETS 131 ;
     - pcs0_rxd[0] ( PIN pcs0_rxd[0] ) ( pcs0_rxd_0_buf A ) ;
     - pcs0_rxd_0_inner ( pcs0_rxd_0_buf X ) ( u_port0 pcs_rxd[0] ) ;
     - pcs0_txd[0] ( PIN pcs0_txd[0] ) ( pcs0_txd_0_buf X ) ;
@@ -678,7 +670,5 @@ NETS 133 ;
     - scan_out[57] ( PIN scan_out[57] ) ;
     - scan_in[58] ( PIN scan_in[58] ) ;
     - scan_out[58] ( PIN scan_out[58] ) ;
-    - scan_in[59] ( PIN scan_in[59] ) ;
-    - scan_out[59] ( PIN scan_out[59] ) ;
 END NETS
 END DESIGN
