@@ -75,3 +75,9 @@ eco-T10,tsn_switch,eco,62871,-,-,-1.290,-182.765,+0.255,-,0,"commit 3f20e3b; 25.
 signoff-P5,tsn_port,signoff,87844,1810800,-,+0.532,0,+0.074,-,0,"commit f60bc96 with --record; layout of run P5; SIGNOFF PASS (28 checks, 56 min); 143.55 mW"
 seventh-route-T11,tsn_switch,route,33523,-,89,-3.551,-1998.102,+0.068,2,0,"commit 956fbda with the step of scripts/abstract_pins.py taken out of the views rules (not committed); placement -0.425 ns; not kept"
 signoff-T10,tsn_switch,signoff,33516,1090900,-,+0.313,0,+0.062,-,198,"commit 6183def with --record; layout of run T10; SIGNOFF FAIL on DRC alone (28 passed; 178 M2.b and 20 M4.b markers at the partitions' north edges), goals open on the die area; IR 0.340%/0.356%; 633.7 mW"
+eighth-route-T12,tsn_switch,groute,33640,-,-,-0.924,-328.696,-0.000,10410,-,"commit 4b60003 with seven top core chains (scan ports 59:0); placement density 0.50; 1556 hold buffers after the tree and 3556 after global routing, packed with the displacement table's read multiplexers below the filter SRAM; detailed routing left out; not kept"
+eighth-route-T12b,tsn_switch,route,33640,-,89,-1.031,-52.910,+0.071,14,0,"seven top core chains at placement density 0.45 (not committed); 4404 hold buffers (3.20% of the cell area, against 2%); sign-off slack check setup +0.264 hold +0.047; not kept"
+eighth-route-T13,tsn_switch,route,33640,-,89,-1.083,-136.990,+0.062,1,0,"seven top core chains at density 0.45 with only ports 0 and 3's lookup registers delayed (not committed); 2899 hold buffers (2.09%); not kept"
+eighth-route-T13b,tsn_switch,groute,33640,-,-,-0.908,-290.040,+0.041,9103,-,"seven top core chains at density 0.50 with only ports 0 and 3's lookup registers delayed (not committed); detailed routing left out; not kept"
+eighth-route-T14,tsn_switch,route,33523,-,89,-1.298,-159.816,+0.070,0,0,"commit 0820eb0; run T10's flow and RTL on the corrected abstract (scripts/abstract_pins.py keeps the joined shapes' coordinates); final extracted setup -0.630 slow with the tool's margin, hold +0.069 fast; sign-off slack check setup +0.240 hold +0.071; hold buffers 0.83%; flat setup +0.280 slow, hold +0.062 fast, arrivals within 246/172 ps"
+eco-T14,tsn_switch,eco,-,-,-,-1.589,-297.407,+0.238,-,0,"commit 0820eb0; ECO of run T14 on the partition ECO of run P5; 25.75% of cells changed; no withdrawn cell; stage report with the tool's margin; ECO flat setup +0.093 slow, hold +0.060 fast, arrivals within 245/205 ps; hold buffers 1.24%"
