@@ -51,8 +51,8 @@ swapped size.
 What changed
 ------------
 
-Figures are from ``make eco`` at commit 843f674 on the layouts of runs P5 and T10
-(``runs/seventh_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
+Figures are from ``make eco`` at commit 0820eb0 on the layouts of runs P5 and T14 (the partition's
+ECO is that of commit 843f674, whose inputs are unchanged; ``runs/eighth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
 macros or partitions) whose master or place differs from the frozen DEF, plus those added or removed,
 against the frozen count.
 
@@ -64,34 +64,34 @@ against the frozen count.
      - ``tsn_switch``
    * - ``inv_1`` to ``inv_2``
      - 17,675
-     - 4,647
+     - 4,686
    * - ``buf_1`` to ``buf_2``
      - 10,682
-     - 9,049
+     - 8,278
    * - delay cells
      - none placed
      - none placed
    * - cells given a new master (swaps and repairs)
      - 29,158
-     - 13,696
+     - 12,977
    * - cells moved without a change of master
      - 1,193
-     - 0
+     - 15
    * - cells added and removed
      - 1,321 added
-     - 2,069 added, 284 removed
+     - 2,173 added, 22 removed
    * - nets routed again
      - 48,482, then the repairs' own
-     - 25,476 (3,450 on the partitions' pins or against their ECO abstracts)
+     - 24,886 (3,440 on the partitions' pins or against their ECO abstracts)
    * - router violations
      - 0
      - 0
    * - standard cells changed
      - 31,672 of 108,584 (29.17%)
-     - 16,049 of 61,487 (26.10%)
+     - 15,187 of 58,986 (25.75%)
    * - hold buffers, share of cell area (frozen, ECO)
      - 0.46%, 0.55%
-     - 1.34%, 1.65%
+     - 0.83%, 1.24%
 
 Outline, macros, partitions, rows and pins are unchanged at both levels, and no withdrawn cell is
 left in either layout or netlist (``eco_check.py``). The partition's share of changed cells leaves
@@ -115,10 +115,10 @@ check, run alone on each (``signoff run ... --only slack``), and by the flat tim
    * - ``tsn_port``
      - -0.639 ns, +0.049 ns
      - setup +0.028 ns, hold +0.070 ns
-     - setup +0.246 ns slow, hold +0.053 ns fast
+     - setup +0.093 ns slow, hold +0.060 ns fast
    * - ``tsn_switch``
-     - -1.271 ns, +0.002 ns
-     - setup +0.284 ns, hold +0.053 ns
+     - -1.589 ns, +0.046 ns
+     - setup +0.187 ns, hold +0.067 ns
      - as above
 
 The partition's limit repair locks only the clock tree. With every unchanged cell locked, as at the

@@ -128,3 +128,21 @@ it reads -1.298 ns on port 3's lookup request into ``held_key``. A timing run on
 wires of the T12b layout gave every lookup port register at least 0.93 ns of slack.
 
 Every chain of both levels shifts clean, and both levels' last netlists are equivalent to the RTL.
+
+Kit-update ECO
+--------------
+
+The partition's ECO is unchanged (its inputs are those of run P5). The top's ECO of run T14 changes
+25.75% of its standard cells (15,187 of 58,986), leaves no withdrawn cell and routes with no violation,
+and its hold buffers take 1.24% of the cell area.
+
+::
+
+    ECO top, --only slack,frozen:
+    PASS  frozen       5 of 5 items passed, 114 s
+    PASS  slack        42 of 42 items passed, 228 s
+    figures: period_ns=6.4 setup_slack_ns=0.1873 hold_slack_ns=0.066861
+
+The flat timing of both ECO databases gives setup +0.093 ns at the slow corner and hold +0.060 ns at the
+fast one (+0.017 ns in the shift mode), with register arrivals within 245 ps and 205 ps of their mean
+(listed).
