@@ -15,18 +15,18 @@ tsn_port,timed_endpoints,65458
 tsn_port,wire_length_um,5.66453e+06
 tsn_port_eco,bench_express_latency_cycles,17
 tsn_port_eco,bench_line_rate_gbps,10
-tsn_port_eco,cell_area_um2,1.72581e+06
+tsn_port_eco,cell_area_um2,1.87787e+06
 tsn_port_eco,core_area_um2,2.73102e+06
 tsn_port_eco,die_area_um2,2.80987e+06
 tsn_port_eco,excepted_endpoints,0
 tsn_port_eco,exceptions,3
-tsn_port_eco,hold_slack_ns,0.091952
+tsn_port_eco,hold_slack_ns,0.070294
 tsn_port_eco,period_ns,6.4
-tsn_port_eco,power_mw,134.106
-tsn_port_eco,setup_slack_ns,0.104498
-tsn_port_eco,synth_cells,81572
-tsn_port_eco,timed_endpoints,60258
-tsn_port_eco,wire_length_um,5.53095e+06
+tsn_port_eco,power_mw,145.434
+tsn_port_eco,setup_slack_ns,0.027881
+tsn_port_eco,synth_cells,87844
+tsn_port_eco,timed_endpoints,65458
+tsn_port_eco,wire_length_um,5.92093e+06
 tsn_switch,bench_express_latency_cycles,17
 tsn_switch,bench_line_rate_gbps,10
 tsn_switch,cell_area_um2,1.09094e+06
