@@ -554,3 +554,25 @@ case ``pick_behind``), ``eg_prefetch.sv:331`` in the preemptable channel (partit
 ``stored_slack``, which the top's draw reaches only through the bench's own partition copy), and
 ``psfp_meter.sv:263`` (``psfp``, reused meter entries, for entry 5 and entry 10). These tests came after
 both whole runs, whose mutant checks therefore did not see them.
+
+The partition's ECO, and the top on run T14
+-------------------------------------------
+
+The partition's ECO database (the ECO of run P5) had its whole sign-off at commit 4b60003's
+partition sources, run from the checkout at commit 0820eb0 with ``make
+build/signoff/tsn_port_eco.verdict SIGNOFF_ARGS=--record`` (8 cores, 62 minutes, beside the CI trial
+and the top's layout runs). It passed::
+
+    PASS  slack        36 of 36 items passed, 449 s
+    PASS  frozen       5 of 5 items passed, 464 s
+    PASS  lvs          11 of 11 items passed, 1304 s
+    PASS  mutants      2 of 2 items passed, 3279 s
+    PASS  ir           2 of 2 items passed, 3302 s
+    PASS  drc          3 of 3 items passed, 3743 s
+    figures: ... power_mw=145.43 period_ns=6.4 setup_slack_ns=0.027881 hold_slack_ns=0.070294 timed_endpoints=65458
+    SIGNOFF PASS tsn_port_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+
+Coverage is 98.7% of lines and 97.4% of branches, the mutant check caught 29 of 30 of its whole draw
+(one proved equivalent) and 20 of 20 of its control draw, with one survivor (``gate.sv:463``, a
+constant bit in the list initialisation's fetch), and the static drop is 0.068% on VDD and 0.056% on
+VSS.
