@@ -558,10 +558,9 @@ both whole runs, whose mutant checks therefore did not see them.
 The partition's ECO, and the top on run T14
 -------------------------------------------
 
-The partition's ECO database (the ECO of run P5) had its whole sign-off at commit 4b60003's
-partition sources, run from the checkout at commit 0820eb0 with ``make
-build/signoff/tsn_port_eco.verdict SIGNOFF_ARGS=--record`` (8 cores, 62 minutes, beside the CI trial
-and the top's layout runs). It passed::
+The partition's ECO database (the ECO of run P5) had its whole sign-off from the checkout at commit
+0820eb0 with ``make build/signoff/tsn_port_eco.verdict SIGNOFF_ARGS=--record`` (8 cores, 62 minutes,
+beside the CI trial and the top's layout runs). It passed::
 
     PASS  slack        36 of 36 items passed, 449 s
     PASS  frozen       5 of 5 items passed, 464 s
