@@ -127,7 +127,9 @@ the meter's software command into its product registers. At the routing stage, w
 it reads -1.298 ns on port 3's lookup request into ``held_key``. A timing run on the sign-off's extracted
 wires of the T12b layout gave every lookup port register at least 0.93 ns of slack.
 
-Every chain of both levels shifts clean, and both levels' last netlists are equivalent to the RTL.
+Every chain of both levels shifts clean, and both levels' last netlists are equivalent to the RTL. The table SRAMs' clocks lead their register leaves by 2.271 to 2.306 ns at the slow corner, so the filter
+SRAM's is 6 ps over the specification's 2.3 ns (listed as ``sram_lead_tsn_switch``; the paths it bounds
+meet setup at the sign-off).
 
 Kit-update ECO
 --------------
