@@ -1891,6 +1891,37 @@ module tsn_tb;
       wait_delivered(3000, 30);
     endtask
 
+    // Frame behind a long cut-through frame on lane 0
+    // A frame of 300 bytes from port q + 3 holds port q, so a frame of 1000 or 1500 bytes from port
+    // q + 1 that starts 30 cycles later is cut through from the buffer on lane 0. A frame of 200
+    // bytes from port q + 2 is received whole while the long frame is sent, and must follow it within
+    // 15 bytes of gap. Its reads start only once the long frame's last words are read, which must go
+    // on while that frame's end waits to be handed on.
+    task automatic follow_cut_end(int q, int length);
+      int holder = (q + 3) % 4, long_source = (q + 1) % 4, other = (q + 2) % 4, gap;
+      expect_frame long_frame, waiting;
+      longint start;
+      set_default_mask(route(holder, q) | route(long_source, q) | route(other, q));
+      tx_starts[q].delete();
+      start = cyc + 80;
+      void'(send_express(holder, simple_frame(300, unicast(holder, 1210)), start - 30, 0));
+      long_frame = send_express(long_source, simple_frame(length, unicast(long_source, 1211)), start, 0);
+      waiting = send_express(other, simple_frame(200, unicast(other, 1212)), start + 60, 0);
+      wait_delivered(3000, 40);
+      if (tx_starts[q].size() != 3 || long_frame.tx_cycle[q] < 0 || waiting.tx_cycle[q] < 0) begin
+        fail($sformatf("cut-through end: %0d Starts on port %0d for 3 frames", tx_starts[q].size(), q));
+        return;
+      end
+      if (waiting.tx_cycle[q] < long_frame.tx_cycle[q])
+        fail($sformatf("cut-through end: frame %0d started on port %0d before the long frame", waiting.uid, q));
+      if (waiting.first_packet.end_cycle + 32 > long_frame.tx_end_cycle[q])
+        fail($sformatf("cut-through end: frame %0d was not received whole well before the long frame ended on port %0d", waiting.uid, q));
+      gap = int'(tx_starts[q][2] - tx_starts[q][1]) - long_frame.length - 12;
+      if (gap > 15)
+        fail($sformatf("cut-through end: frame %0d followed the %0d-byte frame %0d on port %0d after a gap of %0d bytes",
+                       waiting.uid, length, long_frame.uid, q, gap));
+    endtask
+
     // Full buffer behind a closed gate
     // Class 0 is closed at every port while each port sends 17 frames of 64 bytes to the three
     // others, one at a time into each output, so every output holds 51 frames on nearly all of its
@@ -1982,6 +2013,7 @@ module tsn_tb;
       watchdog_cycles = cyc + 30000;
       for (int q = 0; q < 4; q++) stored_train(q);
       for (int q = 0; q < 4; q++) for (int lane = 1; lane < 3; lane++) piled_ends(q, lane);
+      for (int q = 0; q < 4; q++) for (int length = 1000; length <= 1500; length += 500) follow_cut_end(q, length);
       full_buffer();
       spaced_admission(6);
       held_admission_sweep();
