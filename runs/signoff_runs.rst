@@ -575,3 +575,45 @@ Coverage is 98.7% of lines and 97.4% of branches, the mutant check caught 29 of 
 (one proved equivalent) and 20 of 20 of its control draw, with one survivor (``gate.sv:463``, a
 constant bit in the list initialisation's fetch), and the static drop is 0.068% on VDD and 0.056% on
 VSS.
+
+The top's whole sign-off then ran on run T14 from the checkout at commit 10d33e5 (``make
+build/signoff/tsn_switch.verdict SIGNOFF_ARGS=--record``, 8 cores, 78 minutes, at most about 19 GB of
+memory in use). Every check passed, DRC among them, and only the die goal is open::
+
+    PASS  slack        42 of 42 items passed, 452 s
+    PASS  coverage     3 of 3 items passed, 902 s
+    PASS  lvs          12 of 12 items passed, 1324 s
+    PASS  ir           2 of 2 items passed, 1380 s
+    PASS  mutants      2 of 2 items passed, 2611 s
+    PASS  drc          3 of 3 items passed, 4659 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    figures: ... power_mw=633.57 period_ns=6.4 setup_slack_ns=0.24 hold_slack_ns=0.07072 timed_endpoints=41780
+    SIGNOFF OPEN tsn_switch (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.240 ns and hold +0.071 ns, the static drop 0.340% on VDD and 0.356% on VSS, coverage 98.6%
+of lines and 97.4% of branches, and the mutant check caught 27 of 30 of its whole draw and 18 of 20 of
+its control draw (two proved equivalent). The die goal stays open at 14.2 mm2 against 7.
+
+The draw's five survivors, each read against the RTL afterwards, with a single-instance copy of the
+mutant run on the top's bench in a scratch tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - state
+   * - ``eg_write.sv:374``, bit 5 of port 0's end limit
+     - writer 1's end waits at most 3 cycles, which stalls the last reads of a cut-through frame and
+       delays the next frame's Start by 8 to 12 bytes; caught by ``egress_stress`` (``follow_cut_end``),
+       added after this run
+   * - ``ing_queue.sv:181``, the head's dropped flag in port 3's read start
+     - a frame is dropped only while it is open, its complete flag was cleared when its first word was
+       taken and its last word is refused, so a dropped head is never complete and the term adds
+       nothing; all 12 runs pass on the mutant. A k-induction proof of the queue alone passed its base
+       case to depth 10 and did not finish its step (reasoning, not proved)
+   * - ``eg_queues.sv:259``, port 2's ``head_done``
+     - read only through a cut pick, and queues 1 and 3 never hold a cut-through head (only stored
+       frames are linked into them, and link-cut events and cut ends name even queues); queue 0's
+       mutant fails ``overload``, queues 1 and 3 pass all 12 runs (reasoning, not proved)
+   * - ``xbar_alloc.sv:216``, ``regs_core.sv:320``
+     - as on run T10 above (reasoning, not proved)
