@@ -105,7 +105,7 @@ The static drop of 3% per rail is shared out as 1.5% in the top and 1.5% in a pa
    * - ``tsn_switch``
      - 1.5%
      - 0.340% on ``VDD`` (4.08 mV) and 0.356% on ``VSS`` (4.27 mV), the partitions' current included
-     - whole sign-off of the top on run T10 (``runs/signoff_runs.rst``)
+     - whole sign-off of the top on run T14 (``runs/signoff_runs.rst``)
 
 Hand-off views
 --------------

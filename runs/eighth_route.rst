@@ -148,3 +148,10 @@ and its hold buffers take 1.24% of the cell area.
 The flat timing of both ECO databases gives setup +0.093 ns at the slow corner and hold +0.060 ns at the
 fast one (+0.017 ns in the shift mode), with register arrivals within 245 ps and 205 ps of their mean
 (listed).
+
+Sign-off
+--------
+
+The top's whole sign-off on run T14 gave ``SIGNOFF OPEN`` with the die goal as its only open item (29
+checks passed, DRC among them), and the partition's ECO database passed its whole sign-off
+(``runs/signoff_runs.rst``). The top ECO's whole sign-off follows in the same record.

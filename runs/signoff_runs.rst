@@ -577,8 +577,8 @@ constant bit in the list initialisation's fetch), and the static drop is 0.068% 
 VSS.
 
 The top's whole sign-off then ran on run T14 from the checkout at commit 10d33e5 (``make
-build/signoff/tsn_switch.verdict SIGNOFF_ARGS=--record``, 8 cores, 78 minutes, at most about 19 GB of
-memory in use). Every check passed, DRC among them, and only the die goal is open::
+build/signoff/tsn_switch.verdict SIGNOFF_ARGS=--record``, 8 cores, 78 minutes; memory in use stayed under 20 GB
+where sampled). Every check passed, DRC among them, and only the die goal is open::
 
     PASS  slack        42 of 42 items passed, 452 s
     PASS  coverage     3 of 3 items passed, 902 s
