@@ -42,3 +42,18 @@ tsn_switch,setup_slack_ns,0.24
 tsn_switch,synth_cells,33516
 tsn_switch,timed_endpoints,41780
 tsn_switch,wire_length_um,7.23463e+06
+tsn_switch_eco,bench_express_latency_cycles,17
+tsn_switch_eco,bench_line_rate_gbps,10
+tsn_switch_eco,cell_area_um2,1.10423e+06
+tsn_switch_eco,core_area_um2,1.41378e+07
+tsn_switch_eco,die_area_um2,1.42322e+07
+tsn_switch_eco,excepted_endpoints,478
+tsn_switch_eco,exceptions,15
+tsn_switch_eco,hold_slack_ns,0.066861
+tsn_switch_eco,max_delays_ns,6.4
+tsn_switch_eco,period_ns,6.4
+tsn_switch_eco,power_mw,642.377
+tsn_switch_eco,setup_slack_ns,0.187305
+tsn_switch_eco,synth_cells,33516
+tsn_switch_eco,timed_endpoints,41780
+tsn_switch_eco,wire_length_um,7.31061e+06

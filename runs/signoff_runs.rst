@@ -603,9 +603,10 @@ mutant run on the top's bench in a scratch tree:
    * - survivor
      - state
    * - ``eg_write.sv:374``, bit 5 of port 0's end limit
-     - writer 1's end waits at most 3 cycles, which stalls the last reads of a cut-through frame and
-       delays the next frame's Start by 8 to 12 bytes; caught by ``egress_stress`` (``follow_cut_end``),
-       added after this run
+     - with writer 1 mutated, its end waits at most 3 cycles, which stalls the last reads of a
+       cut-through frame and delays the next frame's Start by 8 to 12 bytes; ``egress_stress``
+       (``follow_cut_end``, added after this run) catches that copy. The CI trial on commit bb9d472
+       still reports this survivor, so the draw's mutant is not the one modelled (open)
    * - ``ing_queue.sv:181``, the head's dropped flag in port 3's read start
      - a frame is dropped only while it is open, its complete flag was cleared when its first word was
        taken and its last word is refused, so a dropped head is never complete and the term adds
@@ -617,3 +618,26 @@ mutant run on the top's bench in a scratch tree:
        mutant fails ``overload``, queues 1 and 3 pass all 12 runs (reasoning, not proved)
    * - ``xbar_alloc.sv:216``, ``regs_core.sv:320``
      - as on run T10 above (reasoning, not proved)
+
+The top's ECO database (the ECO of run T14, with ``scan_*[58]``, the APB chain, at 10 ns as in the
+frozen configuration) had its whole sign-off from the checkout at commit bb9d472 (``make
+build/signoff/tsn_switch_eco.verdict SIGNOFF_ARGS=--record``, 8 cores, 83 minutes, beside the CI trial).
+Every check passed but the goals, where the die area failed::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  slack        42 of 42 items passed, 713 s
+    PASS  lvs          12 of 12 items passed, 1654 s
+    PASS  mutants      2 of 2 items passed, 2841 s
+    PASS  drc          3 of 3 items passed, 4978 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.4232e+07 (at most 7e+06)
+    figures: ... power_mw=642.38 period_ns=6.4 setup_slack_ns=0.1873 hold_slack_ns=0.066861 timed_endpoints=41780
+    SIGNOFF FAIL tsn_switch_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+
+The pending list named the die goal only under ``tsn_switch``, which does not cover the ECO
+configuration's own name, so the verdict is FAIL rather than OPEN. The row
+``tsn_switch_eco:goals:die_area_um2`` was added afterwards, and a goals-only run shows the item as open
+under it; the whole run was not repeated. Setup is +0.187 ns and hold +0.067 ns, the static drop
+0.344% on VDD and 0.360% on VSS, coverage 98.6% and 97.4%, and the mutant check caught 27 of 30 and 18
+of 20 with the same five survivors as the frozen top's run, ``eg_write.sv:374`` among them although the
+bench now holds its test for writer 1.
