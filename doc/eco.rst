@@ -141,9 +141,9 @@ leaves those cures out (``tools/hooks/eco/tsn_switch.tcl``).
 Sign-off
 --------
 
-Neither ECO database of runs P5 and T10 has been through its whole sign-off in this revision; the
-slack checks above and the top's frozen check (``--only frozen``, 5 of 5 items) ran alone. The frozen
-check keeps each level's ports, pins, pin order, outline and clock tree; the logic is not kept, because
-the start places cells that the updated Liberty no longer holds and their cones read as removed, and the
-equivalence check covers the logic. The ECO databases of runs P2 and T7i passed (partition) and came
-close (top) in their own sign-offs (``runs/signoff_runs.rst``, ``runs/eco_run4.rst``).
+The partition's ECO database passed its whole sign-off (29 checks, setup +0.028 ns, hold +0.070 ns).
+The top's ECO database of run T14 passed 30 checks, its frozen check among them, and failed the die
+goal alone, at the frozen outline's 14.2 mm2 (``runs/signoff_runs.rst``); that goal is listed for both
+configurations. The frozen check keeps each level's ports, pins, pin order, outline and clock tree; the
+logic is not kept, because the start places cells that the updated Liberty no longer holds and their
+cones read as removed, and the equivalence check covers the logic.

@@ -154,4 +154,6 @@ Sign-off
 
 The top's whole sign-off on run T14 gave ``SIGNOFF OPEN`` with the die goal as its only open item (29
 checks passed, DRC among them), and the partition's ECO database passed its whole sign-off
-(``runs/signoff_runs.rst``). The top ECO's whole sign-off follows in the same record.
+(``runs/signoff_runs.rst``). The top's ECO database passed 30 checks of its whole sign-off and failed the die goal alone, because
+the pending list named that goal only for the frozen configuration; the row for the ECO's configuration
+was added after the run.
