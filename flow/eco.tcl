@@ -86,6 +86,9 @@ proc eco_report {corner} {
 proc eco_views {corner} {
   eco_read_views $corner
   read_db $::flow_dir/eco.odb
+  # The saved database names the partitions' frozen masters, whose pin wires the top's ECO wires now
+  # overlap, so the extractor refused the top (741 nets). The ECO abstracts go in as for the layout.
+  flow_block_views $::flow_dir [lmap lib [flow_env FLOW_BLOCK_LIBS {}] { regsub {\.slow\.lib$} $lib .$corner.lib }]
   set ::clock_tree_built 1
   flow_view_constraints
   set_propagated_clock [all_clocks]
