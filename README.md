@@ -8,7 +8,7 @@ The picture is the whole block after detailed routing (4594 x 3098 um): four por
 
 ## State
 
-The RTL is that of the previous revision, which mended the faults of two design reviews (`doc/design_review.rst`). This revision finds and mends the cause of the top's DRC markers and lays the top out again (run T14, `runs/eighth_route.rst`). The partition's abstract carries the partition's wires that meet a pin as shapes of that pin, and the script that joins them wrote their coordinates with six digits, so above 1000 um each via pad came out up to 5 nm off and the top's router left 5 nm notches against the real one (178 Metal2 and 20 Metal4 markers on run T10). With the coordinates kept as the abstract writes them, the top routes with no overflow and no router violation and no such marker is left. A seventh core scan chain at the top was tried in the same runs: its placement either overflowed the routes or, spread out, took 2.1% to 3.2% of the cell area in hold buffers against 2%, so the top keeps six chains and their length stays listed. The top's bench got a test that catches a survivor of its draw (a stored frame that starts early on the preemptable channel), and one that catches a stall in a cut-through frame's last reads as modelled, although the draw's survivor on that line still lives. `make handoff-frozen` built every hand-off view of the frozen design; `make handoff-eco` built the partition's ECO views and the top ECO's GDS and then stopped at the top ECO's timing views, whose step extracts the saved database with the partitions on their frozen abstracts (listed).
+The RTL is that of the previous revision, which mended the faults of two design reviews (`doc/design_review.rst`). This revision finds and mends the cause of the top's DRC markers and lays the top out again (run T14, `runs/eighth_route.rst`). The partition's abstract carries the partition's wires that meet a pin as shapes of that pin, and the script that joins them wrote their coordinates with six digits, so above 1000 um each via pad came out up to 5 nm off and the top's router left 5 nm notches against the real one (178 Metal2 and 20 Metal4 markers on run T10). With the coordinates kept as the abstract writes them, the top routes with no overflow and no router violation and no such marker is left. A seventh core scan chain at the top was tried in the same runs: its placement either overflowed the routes or, spread out, took 2.1% to 3.2% of the cell area in hold buffers against 2%, so the top keeps six chains and their length stays listed. The top's bench got a test that catches a survivor of its draw (a stored frame that starts early on the preemptable channel), and one that catches a stall in a cut-through frame's last reads as modelled, although the draw's survivor on that line still lives. `make handoff-frozen` and `make handoff-eco` built every hand-off view of both databases. The ECO's view step now takes the partitions' ECO abstracts before it extracts the top, as the layout step does; on the saved database with the frozen abstracts the extractor had refused 741 top nets. The ECO layouts rebuilt with that change came out byte for byte the same.
 
 The partition's layout is run P5 of the previous revision, whose inputs are unchanged. The partition's whole sign-off on run P5 gave `SIGNOFF PASS` (28 checks, at commit f60bc96), and so did its ECO database's (29 checks, at commit 0820eb0). The top's whole sign-off on run T14 (at commit 10d33e5) gave `SIGNOFF OPEN`: 29 checks passed, DRC and LVS among them, and the die goal alone is open (14.2 mm2 against 7, listed). The top's ECO database passed 30 checks of its whole sign-off (at commit bb9d472, with the APB chain 58 budgeted at 10 ns as in the frozen configuration) and failed the die goal alone, which the pending list then named only for the frozen configuration; the ECO's own row is added, and the whole run was not repeated. `make signoff` has not been run from a clean clone of this revision, and release 1.0 has not been made, so the design is not signed off. Every open item is in `signoff/pending`. Layout figures below come from runs P5 and T14, their flat timing and the ECO on them (`runs/eighth_route.rst`, `runs/seventh_route.rst`, `runs/runs.csv`), and the sign-off figures from the runs named in the table (`runs/signoff_runs.rst`).
 
@@ -37,7 +37,7 @@ The partition's layout is run P5 of the previous revision, whose inputs are unch
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 29.17% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.55%; whole sign-off SIGNOFF PASS (29 checks), setup +0.028 ns, hold +0.070 ns, IR 0.068% and 0.056% | ECO on run P5, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 25.75% changed, routed clean, hold buffers 1.24%, flat setup +0.093 ns and hold +0.060 ns with the partition's ECO; whole sign-off 30 checks passed, DRC and LVS clean, setup +0.187 ns, hold +0.067 ns, IR 0.344% and 0.360%, verdict FAIL on the die goal alone (its pending row added after the run) | ECO on run T14, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults and the mends' review findings mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen and the ECO layouts, DRC and LVS at both levels, the IR check fed at the chip's bumps and the top's vias, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,385 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the filter SRAM's clock lead 6 ps over its bound, the flow's placed setup and hold at the partition, and clock-tree setup at the top and the top's routed setup in the layout tool's report (both met at the sign-off), and the top ECO's hand-off views. Also open: `make signoff` from a clean clone and release 1.0.
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults and the mends' review findings mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen and the ECO layouts, DRC and LVS at both levels, the IR check fed at the chip's bumps and the top's vias, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,385 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the filter SRAM's clock lead 6 ps over its bound, the flow's placed setup and hold at the partition, and clock-tree setup at the top and the top's routed setup in the layout tool's report (both met at the sign-off). Also open: `make signoff` from a clean clone and release 1.0.
 
 Weaknesses found and not yet covered: after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time, so a step costs the open windows of that time; a granted queue head longer than about 12 words still leaves only in its input's frame gaps while the input writes at line rate, which a single-port queue SRAM cannot avoid; a stored frame is shown once 6 of its words are read, which leaves three cycles of read stalls after its pop, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races (an express pick in the continuation's pop cycle, a gate closed for one cycle after the cut, a continuation after a withdrawal with few words read back) did not fail before their mends, since the interface gives no time at the pins by which a frame counts as ready and no case reached the missing word, so the mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it, and scratch runs of the meter alone reached 10; the sweep's cancel by a result in the write stage rests on reading the RTL; while frames shorter than 64 bytes arrive at the minimum gap on every port, lookups take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported); a stored frame that the egress takes from its pick, rather than from its queue's offer, behind a frame shorter than 69 bytes leaves a gap of up to 24 bytes instead of 12, so stored minimum-size frames that alternate between classes leave below line rate (`doc/spec.rst`, egress, measured by the partition case `pick_behind`). The mends of this revision were not run at eight traffic classes, and the earlier ones only in scratch copies of the RTL, since the sign-off's bench may not override parameters. `make mutant-proofs` proves three of the partition's surviving mutants of the earlier draw and fails on each proof's bad input (151 s); the proof of a fourth was retired, because its line no longer exists, and whether the proved mutants are still the survivors of this revision's draws was not checked. In the CI trials on commits 9e2fd2e and bb9d472 and in both of the top's whole sign-offs the top's draw left the same five survivors. For one of them (`eg_write.sv:374`, a lost upper bit of a cut-through frame's end limit) a test was added that catches the mutant as modelled on writer 1, but the CI trial on commit bb9d472 still reports it, so the draw's mutant is another one and remains open; the other four stand with a reason and no proof: `ing_queue.sv:181` (a dropped entry is never complete, so the head's dropped flag adds nothing), `eg_queues.sv:259` (queues 1 and 3 never hold a cut-through head, so their `head_done` is never read), `xbar_alloc.sv:216` (a port's own bit of its lookup mask feeds no lane) and `regs_core.sv:320` (`irq` falls within the allowed cycles after a reset); an induction proof of the first did not finish (`runs/signoff_runs.rst`). The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the top's last hold repair reads the kit's values, and the flat timing and the sign-off use them. The layout tool's own timing margin reads these layouts 0.4 to 0.9 ns slower than the sign-off's slack check (on the top's routing stage of run T14 up to 1.5 ns), and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`); other bumps need a new measurement. A whole sign-off of the top on 8 cores peaks at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
