@@ -187,7 +187,7 @@ A continuation follows its fragment at the minimum gap as soon as no express fra
 
 The kind in which a frame was received does not set the kind in which it leaves: the egress class decides. A frame is cut through the egress buffer only when it was received as an express frame, its egress class is express and outside cyclic queuing, and it did not pass through the ingress queue.
 
-Frames of one stream leave each output in the order in which their ends were received. For a stream received in both kinds, an express frame that interrupts a preemptable frame of the same stream therefore leaves before it. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
+Frames of one stream leave each output in the order in which their ends were received, except in one case of a stream received in both kinds. An express frame that interrupts a preemptable frame of the same stream leaves before it while neither of them goes to the ingress queue. When either of them goes to the ingress queue, the express frame leaves after the preemptable frame, because the queue keeps its frames in the order of their first words, a later frame of a class follows a queued one into the queue, and a preemptable frame that was admitted before the express frame was queued is forwarded ahead of it. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
 
 Forwarding
 ----------
@@ -257,13 +257,13 @@ A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A 
 Gate control
 ~~~~~~~~~~~~
 
-With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past. The list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and every write to ``GATE_DATA`` fails with PSLVERR. Reads of the lists are served while busy is set. ``GATE_ADDR``, ``GATE_LENGTH``, ``GATE_CYCLE_NS`` and ``GATE_BASE_*`` are not list writes and are written as usual, and a change that is set while busy starts when the copy is done.
+With ``GATE_CTRL.enable`` clear every gate is open. With it set, the operational list of (gate states, interval) entries runs cyclically from its base time with its cycle time, on the time base's seconds and nanoseconds (IEEE 802.1Qbv). Software writes the administrative list, its base time, cycle time and length, and sets ``GATE_CTRL.change``. The administrative list becomes operational at the later of its base time and the next whole cycle time after that base that is not in the past. The list that was operational is then replaced by a copy of the new one in the administrative half, during which ``GATE_STATUS.busy`` is set and every write to ``GATE_DATA`` fails with PSLVERR. Reads of the lists are served while busy is set. ``GATE_ADDR``, ``GATE_LENGTH``, ``GATE_CYCLE_NS`` and ``GATE_BASE_*`` are not list writes and are written as usual, and a change that is set while busy starts when the copy is done. The list follows entries of 40 ns or longer. It is read ahead at one entry every 6 cycles (38.4 ns), so entries shorter than 40 ns are not supported: the read-ahead falls behind them, and the gates can then stay closed or change late.
 
 The base time, cycle time and length are taken when the change starts, and so is entry 0 of the administrative list, while the other entries are read from the list as it runs. The administrative list and its settings must therefore not be written between setting ``GATE_CTRL.change`` and the end of the change (``change`` reads 0 again), except to replace the pending change: setting ``change`` again starts the change afresh with the list and settings as they are then.
 
-A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate on an idle line starts on the pins 101 to 105 ns after the gate opens, whether it is stored or cut through. Its window must therefore be longer than (length + 24) x 0.8 ns by that delay, and a window shorter than (length + 24) x 0.8 ns + 101 ns never passes it.
+A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate on an idle line starts on the pins 101 to 109 ns after the gate opens, whether it is stored or cut through. A window of (length + 24) x 0.8 ns + 71 ns or more passes it, and one shorter than (length + 24) x 0.8 ns + 62 ns never does. In between, the outcome depends on the phase of the gate's opening against the core clock.
 
-The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte leaves later by the time that the interrupting express frames take on the line.
+The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte can leave later by the time of each cut, from the mCRC's Terminate to the continuation's Start. A cut holds the wait before the first interrupting express frame, the express frames with their preambles, FCS and gaps, and the gap before the continuation. The wait is at most 17 cycles (109 ns) from the Terminate to the express frame's Start, later by any cycle in which bank writes to the port delay the express frame's reads. It reaches that bound when the express frame is read from the buffer, which under gate control happens whenever the express class's gate does not stay open for its ``MAX_SDU`` and six cycles more, so always for a ``MAX_SDU`` above 1488 bytes, because the close time saturates at 1248 ns.
 
 After a jump of the time base (a load or an offset by ``PTP_CMD``) every gate is closed, also in ``GATE_STATUS``, from at most 39 ns after the jump until the list has been realigned on the new time, and a frame popped before that can still start up to 45 ns after the jump. This takes about 2.2 us (340 cycles) plus about 38 ns (6 cycles) for each list entry ahead of the one that holds the new time, and no frame starts in that time. A frame that started before the jump is sent to its end, so the 32 ns bound does not apply to it. A list change that was pending at the jump becomes operational at its base time, or at the end of the realignment and the change's own phase computation (about 670 cycles after the jump) if that is later.
 
@@ -430,7 +430,7 @@ Top registers
      - 0
      - frames of port p dropped as non-conforming
 
-A displacement entry (table 3, index 0 to 127) is ``TABLE_DATA_LO`` bits 9:8 selector and 7:0 value. A meter entry (table 2) is ``TAT`` in ``TABLE_DATA_LO``. A read of either entry loads 0 into ``TABLE_DATA_HI`` and into the unused bits of ``TABLE_DATA_LO``. Counters are 32 bits and wrap. When two accesses meet on a table entry (software and a lookup or a debit), each is performed whole; which goes first is free. A ``TABLE_CMD`` access completes within 200 ``apb_clk`` cycles while the ports receive frames of 64 bytes or more, also at line rate on every port. Frames shorter than 64 bytes at the minimum gap on every port can hold table accesses, meter writes among them, for as long as they arrive.
+A displacement entry (table 3, index 0 to 127) is ``TABLE_DATA_LO`` bits 9:8 selector and 7:0 value. A meter entry (table 2) is ``TAT`` in ``TABLE_DATA_LO``. A read of either entry loads 0 into ``TABLE_DATA_HI`` and into the unused bits of ``TABLE_DATA_LO``. Counters are 32 bits and wrap. When two accesses meet on a table entry (software and a lookup or a debit), each is performed whole; which goes first is free. A ``TABLE_CMD`` access completes within 200 ``apb_clk`` cycles while the ports receive frames of 60 bytes or more, also at line rate on every port. Frames shorter than 60 bytes (runts, which are errored) at the minimum gap on every port can hold table accesses, meter writes among them, for as long as they arrive.
 
 Port registers
 ~~~~~~~~~~~~~~
