@@ -1185,6 +1185,9 @@ module tsn_tb;
       sustained_debits();
       table_write_sweep();
       buffered_line_rate(24);
+      line_rate_classes();
+      line_rate_all_ports();
+      line_rate_stored();
     endtask
 
     // Stored frames from three inputs queue up at port 0, whose gate 0 is open for 1000 ns of every
@@ -1411,6 +1414,7 @@ module tsn_tb;
       preemption_phase(2, 3000, express_class, 2);
       preempt_started_frames();
       stored_channels();
+      fifo_behind_queue();
     endtask
 
     // Preemption of a frame that started before the express frame arrived
@@ -1753,6 +1757,7 @@ module tsn_tb;
       check_counter(0, RX_FRAG_ERRORS, baseline[0], 0, "after errors, six fragments last");
       check_counter(1, EG_DROPS, baseline[1], 0, "after errors");
       timeout_edge();
+      runt_flood();
     endtask
 
     // Last cycle after the reassembly timeout in which a continuation still completes its frame
@@ -2017,6 +2022,7 @@ module tsn_tb;
       full_buffer();
       spaced_admission(6);
       held_admission_sweep();
+      page_releases();
     endtask
 
     // Admission at the minimum grant spacing
@@ -4679,6 +4685,8 @@ module tsn_tb;
       queue_class_rule();
       for (int p = 0; p < 4; p++) queue_pages(p);
       granted_readout();
+      queue_head_overload();
+      queue_drain_burst(300);
     endtask
 
     // Cyclic-queuing overrun of class 1 under a closed gate, with frames of four and two pages from
@@ -5676,6 +5684,444 @@ module tsn_tb;
           fail($sformatf("core reset %0d ns into a write left %0d (PSLVERR %0d)", 4 * step, value, error));
       end
       init_lookups();
+    endtask
+
+    // Bursts at line rate
+
+    // Waits for a burst and reports lost frames as one count, so that a long burst cannot use up the
+    // run's error limit. Frames that did not arrive are then settled with the scoreboard.
+    task automatic wait_burst(expect_frame frames[$], int limit, string what, output int missing);
+      int next = 0, waited = 0, quiet = 0, seen = 0, busy_seen;
+      wait_drivers(400000);
+      foreach (tx_frames_seen[q]) seen += tx_frames_seen[q];
+      while (waited < limit && quiet < 400) begin
+        while (next < frames.size() && (frames[next].dest & ~frames[next].arrived) == 0) next++;
+        if (next == frames.size()) break;
+        @(posedge clk);
+        waited++;
+        busy_seen = 0;
+        foreach (tx_frames_seen[q]) busy_seen += tx_frames_seen[q] + int'(mon_in[q]);
+        if (busy_seen != seen) begin
+          seen = busy_seen;
+          quiet = 0;
+        end else begin
+          quiet++;
+        end
+      end
+      missing = 0;
+      foreach (frames[i])
+        if ((frames[i].dest & ~frames[i].arrived) != 0) begin
+          missing++;
+          frames[i].optional |= frames[i].dest & ~frames[i].arrived;
+          frames[i].dest &= frames[i].arrived;
+        end
+      if (missing > 0) fail($sformatf("%s: %0d of %0d frames did not arrive", what, missing, frames.size()));
+    endtask
+
+    // Gaps between the frames of a burst on port q, in the order of their Starts. A transmitter with
+    // a deficit idle count leaves 9 to 15 bytes, and over a run of frames at most 3 bytes more than 12
+    // each. We allow 4 more for the start lane of the run's first frame. With waiting_only, only frames
+    // received whole 32 cycles (store, link and read) before the frame ahead of them ended on port q are
+    // judged, because a stored frame cannot start before its last word, and each other frame starts a
+    // new run.
+    function automatic void check_gaps(int q, expect_frame frames[$], bit waiting_only, string what);
+      expect_frame chain[$];
+      int judged = 0, worst = 0, worst_at = 0, long_gaps = 0, excess = 0, worst_excess = 0;
+      foreach (frames[i]) if (frames[i].arrived[q]) chain.push_back(frames[i]);
+      chain.sort(f) with (f.tx_cycle[q]);
+      if (tx_starts[q].size() != chain.size()) begin
+        fail($sformatf("%s: %0d Starts on port %0d for %0d frames", what, tx_starts[q].size(), q, chain.size()));
+        return;
+      end
+      for (int i = 1; i < chain.size(); i++) begin
+        int gap = int'(tx_starts[q][i] - tx_starts[q][i - 1]) - chain[i - 1].length - 12;
+        if (waiting_only && chain[i].last_packet.end_cycle + 32 > chain[i - 1].tx_end_cycle[q]) begin
+          excess = 0;
+          continue;
+        end
+        judged++;
+        excess += gap - 12;
+        if (excess > worst_excess) worst_excess = excess;
+        if (gap > worst) begin
+          worst = gap;
+          worst_at = i;
+        end
+        if (gap > 15) long_gaps++;
+      end
+      note($sformatf("%s: port %0d, %0d of %0d gaps judged, worst gap %0d bytes, at most %0d bytes over 12 each in a run",
+                     what, q, judged, chain.size() - 1, worst, worst_excess));
+      if (long_gaps > 0)
+        fail($sformatf("%s: %0d gaps on port %0d longer than 15 bytes, the worst %0d bytes before frame %0d at cycle %0d",
+                       what, long_gaps, q, worst, chain[worst_at].uid, chain[worst_at].tx_cycle[q]));
+      if (worst_excess > 7)
+        fail($sformatf("%s: the gaps on port %0d add up to %0d bytes more than 12 each, at most 7 allowed",
+                       what, q, worst_excess));
+    endfunction
+
+    // Port q may not idle while the next frame from source has been received whole. We allow the frame
+    // one cycle a word for its read-out from the ingress queue and 64 cycles from its grant to its Start
+    // (as in granted_readout), counted from the later of its last word and the end of the frame before
+    // it on port q. A frame that was dropped is not waited for.
+    function automatic void check_head_wait(int q, int source, expect_frame frames[$], string what);
+      expect_frame chain[$];
+      int worst = 0, late = 0, worst_at = -1;
+      foreach (frames[i]) if (frames[i].arrived[q]) chain.push_back(frames[i]);
+      chain.sort(f) with (f.tx_cycle[q]);
+      for (int i = 1; i < chain.size(); i++) begin
+        expect_frame e = chain[i];
+        longint ready = e.last_packet.end_cycle;
+        int bound = (e.length + 15) / 8 + 64;
+        int waited;
+        if (e.source != source) continue;
+        if (chain[i - 1].tx_end_cycle[q] > ready) ready = chain[i - 1].tx_end_cycle[q];
+        waited = int'(e.tx_cycle[q] - ready);
+        if (waited > bound) begin
+          late++;
+          if (worst_at < 0 || waited - bound > worst) begin
+            worst = waited - bound;
+            worst_at = i;
+          end
+        end
+      end
+      note($sformatf("%s: %0d frames of port %0d waited on an idle port %0d beyond their read-out and 64 cycles", what, late, source, q));
+      if (late > 0)
+        fail($sformatf("%s: port %0d was idle while frame %0d of %0d bytes, received whole at cycle %0d, waited for it until cycle %0d (%0d cycles beyond the bound); %0d frames waited too long",
+                       what, q, chain[worst_at].uid, chain[worst_at].length, chain[worst_at].last_packet.end_cycle,
+                       chain[worst_at].tx_cycle[q], worst, late));
+    endfunction
+
+    // Express frames of class 0 from port 0 to port 1, 70% of 60 bytes and 30% of 60 to 1536 bytes
+    function automatic void mixed_burst(int p, int count, int first_number, ref expect_frame frames[$]);
+      for (int i = 0; i < count; i++) begin
+        int length = (random_range(0, 9) < 7) ? 60 : random_range(60, 1536);
+        frames.push_back(send_express(p, simple_frame(length, unicast(p, first_number + i))));
+      end
+    endfunction
+
+    // Port 1 has class 0 preemptable with the MAC merge on, so every frame from port 0 is stored.
+    // One input into one idle output must keep line rate with nothing queued or lost.
+    task automatic line_rate_stored();
+      logic [31:0] queued, dropped, egress_drops, value;
+      expect_frame frames[$];
+      int missing;
+      watchdog_cycles = cyc + 40000;
+      void'($urandom(seed + 2));
+      set_default_mask(route(0, 1));
+      set_preempt(1, 8'h01, 0, 1'b1);
+      set_max_sdu(1, 0, 1536);
+      read_counter(0, IQ_FRAMES, queued);
+      read_counter(0, IQ_DROPS, dropped);
+      read_counter(1, EG_DROPS, egress_drops);
+      tx_starts[1].delete();
+      mixed_burst(0, 300, 3000, frames);
+      wait_burst(frames, 20000, "line rate, stored class", missing);
+      check_gaps(1, frames, 1'b1, "line rate, stored class");
+      read_counter(0, IQ_FRAMES, value);
+      if (value != queued) fail($sformatf("line rate, stored class: port 0 queued %0d frames", value - queued));
+      read_counter(0, IQ_DROPS, value);
+      if (value != dropped) fail($sformatf("line rate, stored class: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      read_counter(1, EG_DROPS, value);
+      if (value != egress_drops) fail($sformatf("line rate, stored class: port 1 dropped %0d frames in its egress", value - egress_drops));
+      set_max_sdu(1, 0, 1518);
+      set_preempt(1, 8'h00, 0, 1'b0);
+    endtask
+
+    // Frames of 60 bytes of classes 0 and 1 in turn, both preemptable at port 1, so every frame is
+    // stored and each must follow the one ahead of it at the input's own gaps
+    task automatic line_rate_classes();
+      logic [31:0] queued, dropped, value;
+      expect_frame frames[$];
+      int missing;
+      watchdog_cycles = cyc + 20000;
+      set_default_mask(route(0, 1));
+      set_preempt(1, 8'h03, 0, 1'b1);
+      read_counter(0, IQ_FRAMES, queued);
+      read_counter(0, IQ_DROPS, dropped);
+      tx_starts[1].delete();
+      for (int i = 0; i < 400; i++)
+        frames.push_back(send_express(0, simple_frame(60, unicast(0, 3400 + i), 1'b1, 3'(i % 2))));
+      wait_burst(frames, 10000, "line rate, two classes", missing);
+      check_gaps(1, frames, 1'b0, "line rate, two classes");
+      read_counter(0, IQ_FRAMES, value);
+      if (value != queued) fail($sformatf("line rate, two classes: port 0 queued %0d frames", value - queued));
+      read_counter(0, IQ_DROPS, value);
+      if (value != dropped) fail($sformatf("line rate, two classes: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      set_preempt(1, 8'h00, 0, 1'b0);
+    endtask
+
+    // Every port sends a mixed burst of express frames to the next, all cut through
+    task automatic line_rate_all_ports();
+      logic [31:0] baseline[4][COUNTERS];
+      expect_frame frames[4][$], all[$];
+      int missing;
+      watchdog_cycles = cyc + 30000;
+      void'($urandom(seed + 3));
+      set_default_mask(16'h1842);
+      for (int q = 0; q < 4; q++) begin
+        set_max_sdu(q, 0, 1536);
+        tx_starts[q].delete();
+      end
+      snapshot(baseline);
+      for (int p = 0; p < 4; p++) begin
+        expect_frame sent[$];
+        mixed_burst(p, 150, 3800, sent);
+        frames[(p + 1) % 4] = sent;
+        foreach (sent[i]) all.push_back(sent[i]);
+      end
+      wait_burst(all, 20000, "line rate, every port", missing);
+      for (int q = 0; q < 4; q++) begin
+        check_gaps(q, frames[q], 1'b0, "line rate, every port");
+        check_counter(q, IQ_FRAMES, baseline[q], 0, "line rate, every port");
+        check_counter(q, IQ_DROPS, baseline[q], 0, "line rate, every port");
+        set_max_sdu(q, 0, 1518);
+      end
+    endtask
+
+    // Ingress queue drain behind an input at line rate
+    // Port 0 sends preemptable frames of 60 to 600 bytes to port 1, which has default settings, and
+    // every frame that can be cut is sent in two fragments with two express frames of 60 to 1518 bytes
+    // between them. One input feeds one output at its own rate, so nothing may be lost.
+    task automatic queue_drain_burst(int count);
+      logic [31:0] dropped, queued, egress_drops, value;
+      expect_frame frames[$];
+      int missing, number = 4000;
+      watchdog_cycles = cyc + 300 * count + 40000;
+      void'($urandom(seed + 1));
+      set_default_mask(route(0, 1));
+      set_default_tag(0, 3'd0, 12'd0);
+      read_counter(0, IQ_FRAMES, queued);
+      read_counter(0, IQ_DROPS, dropped);
+      read_counter(1, EG_DROPS, egress_drops);
+      for (int i = 0; i < count; i++) begin
+        bytes_t data = simple_frame(random_range(60, 600), unicast(0, number++));
+        expect_frame e = expect_for(0, data, 1'b0, 1'b0);
+        wire_packet packets[$];
+        int cuts[$];
+        fragment_cuts(data.size(), 2, 64, cuts);
+        preempt_packets(data, e, i % 4, cuts, packets);
+        rx_queue[0].push_back(packets[0]);
+        if (packets.size() > 1) begin
+          for (int k = 0; k < 2; k++) frames.push_back(send_express(0, simple_frame(random_range(60, 1518), unicast(0, number++))));
+          rx_queue[0].push_back(packets[1]);
+        end
+        rx_good_sent[0]++;
+        frames.push_back(e);
+      end
+      wait_burst(frames, 40000, "queue drain", missing);
+      check_head_wait(1, 0, frames, "queue drain");
+      read_counter(0, IQ_FRAMES, value);
+      note($sformatf("queue drain: %0d frames from port 0 to port 1, %0d went through port 0's ingress queue", frames.size(), value - queued));
+      read_counter(0, IQ_DROPS, value);
+      if (value != dropped) fail($sformatf("queue drain: port 0 dropped %0d frames at its ingress queue", value - dropped));
+      read_counter(1, EG_DROPS, value);
+      if (value != egress_drops) fail($sformatf("queue drain: port 1 dropped %0d frames in its egress", value - egress_drops));
+    endtask
+
+    // Port 2 sends four frames of 1518 bytes to port 1, and 30 cycles later port 0 starts express frames
+    // of 60 to 600 bytes to port 1 at line rate. Port 1's buffer fills within the 770 cycles of port 2's
+    // frames, so port 0's frames must then wait in its ingress queue. The
+    // queue may overflow and drop, but every loss must be counted, and port 1 may not idle while a
+    // frame that was received whole waits for it.
+    task automatic queue_head_overload();
+      logic [31:0] baseline[4][COUNTERS], value;
+      expect_frame frames[$], long_frames[$];
+      int arrived = 0, counted = 0;
+      longint start;
+      watchdog_cycles = cyc + 40000;
+      void'($urandom(seed + 5));
+      set_default_mask(route(0, 1) | route(2, 1));
+      snapshot(baseline);
+      start = cyc + 40;
+      for (int i = 0; i < 4; i++) long_frames.push_back(send_express(2, simple_frame(1518, unicast(2, 5200 + i)), (i == 0) ? start : -1, (i == 0) ? 0 : -1));
+      for (int i = 0; i < 150; i++) begin
+        expect_frame e = send_express(0, simple_frame(random_range(60, 600), unicast(0, 5000 + i)), (i == 0) ? start + 30 : -1, (i == 0) ? 0 : -1);
+        e.optional = e.dest;
+        e.dest = '0;
+        frames.push_back(e);
+      end
+      wait_drivers();
+      wait_output_quiet(1, 400, 20000);
+      foreach (long_frames[i]) frames.push_back(long_frames[i]);
+      foreach (frames[i]) if (frames[i].source == 0 && frames[i].arrived[1]) arrived++;
+      for (int p = 0; p < 4; p += 2) begin
+        read_counter(p, IQ_DROPS, value);
+        counted += int'(value - baseline[p][IQ_DROPS]);
+      end
+      read_counter(1, EG_DROPS, value);
+      counted += int'(value - baseline[1][EG_DROPS]);
+      read_counter(0, IQ_FRAMES, value);
+      note($sformatf("queue head under overload: %0d of 150 frames of port 0 sent on, %0d queued, %0d drops counted",
+                     arrived, value - baseline[0][IQ_FRAMES], counted));
+      if (value == baseline[0][IQ_FRAMES]) fail("queue head under overload: no frame of port 0 waited in its ingress queue");
+      if (arrived + counted != 150) fail($sformatf("queue head under overload: %0d frames arrived and %0d drops were counted for 150 sent", arrived, counted));
+      check_head_wait(1, 0, frames, "queue head under overload");
+    endtask
+
+    // Ingress FIFO behind queued frames: the stored-class burst of line_rate_stored with 300 frames of
+    // 60 bytes ahead of it. Frames may be queued or dropped, but every loss must be counted, and every
+    // frame that arrives must arrive whole.
+    task automatic fifo_behind_queue();
+      logic [31:0] baseline[4][COUNTERS], value;
+      expect_frame frames[$];
+      int arrived = 0, counted = 0;
+      watchdog_cycles = cyc + 40000;
+      void'($urandom(seed + 4));
+      set_default_mask(route(0, 1));
+      set_preempt(1, 8'h01, 0, 1'b1);
+      set_max_sdu(1, 0, 1536);
+      snapshot(baseline);
+      for (int i = 0; i < 300; i++) frames.push_back(send_express(0, simple_frame(60, unicast(0, 5400 + i))));
+      mixed_burst(0, 300, 5700, frames);
+      foreach (frames[i]) begin
+        frames[i].optional = frames[i].dest;
+        frames[i].dest = '0;
+      end
+      wait_drivers();
+      wait_output_quiet(1, 400, 30000);
+      foreach (frames[i]) if (frames[i].arrived[1]) arrived++;
+      read_counter(0, IQ_DROPS, value);
+      counted += int'(value - baseline[0][IQ_DROPS]);
+      read_counter(1, EG_DROPS, value);
+      counted += int'(value - baseline[1][EG_DROPS]);
+      read_counter(0, IQ_FRAMES, value);
+      note($sformatf("FIFO behind the queue: %0d of 600 frames arrived, %0d queued, %0d drops counted", arrived, value - baseline[0][IQ_FRAMES], counted));
+      if (arrived + counted != 600) fail($sformatf("FIFO behind the queue: %0d frames arrived and %0d drops were counted for 600 sent", arrived, counted));
+      set_max_sdu(1, 0, 1518);
+      set_preempt(1, 8'h00, 0, 1'b0);
+    endtask
+
+    // Egress page releases
+
+    // Port q must hold 52 pages behind its closed gate 0: three frames of 1536 bytes (13 pages each)
+    // and 13 of 64 bytes (one page each), every one admitted without the ingress queue while 13 pages
+    // stay free beyond the reservations. A 14th short frame then finds 12 and must wait in the ingress
+    // queue. A page that was never given back shows as the 13th short frame waiting.
+    task automatic buffer_capacity(int q, string what);
+      int source = (q + 3) % 4;
+      logic [31:0] queued, value;
+      longint start;
+      set_default_mask(route(source, q));
+      set_default_tag(source, 3'd0, 12'd0);
+      set_max_sdu(q, 0, 1536);
+      close_gate(q, 0);
+      read_counter(source, IQ_FRAMES, queued);
+      start = cyc + 40;
+      for (int i = 0; i < 3; i++) void'(send_express(source, simple_frame(1536, unicast(source, 5100 + i)), (i == 0) ? start : -1));
+      start += 640;
+      for (int i = 0; i < 13; i++) void'(send_express(source, simple_frame(64, unicast(source, 5110 + i)), -1, -1, start + 40 * i));
+      wait_drivers();
+      wait_cycles(60);
+      read_counter(source, IQ_FRAMES, value);
+      if (value != queued)
+        fail($sformatf("%s: port %0d queued %0d of 16 frames for port %0d, whose buffer must take all of them (52 pages) behind its closed gate",
+                       what, source, value - queued, q));
+      void'(send_express(source, simple_frame(64, unicast(source, 5123))));
+      wait_drivers();
+      wait_cycles(60);
+      read_counter(source, IQ_FRAMES, value);
+      if (value - queued == 0)
+        fail($sformatf("%s: port %0d admitted a 14th short frame behind its closed gate, more than the 52 pages expected", what, q));
+      reg_write(port_reg(q, GATE_CTRL), 32'd0);
+      wait_delivered(8000);
+      set_max_sdu(q, 0, 1518);
+    endtask
+
+    // Class 1 of port q uses cyclic queuing behind its closed gate, so every frame of 1536 bytes from
+    // port q + 1, sent every 600 cycles, is dropped at the second swap after its end (200-cycle period),
+    // between 394 and 594 cycles after its Start, and its 13 pages are released. Around that swap port
+    // q + 2 sends a burst of 26 class-0 frames of 60 to 80 bytes at line rate, received with SMD-S, so
+    // they are stored and leave the express channel at the minimum gap. The burst moves by a cycle each
+    // round, so its frame ends meet the drop's release at every phase. Every page must come back.
+    task automatic overrun_releases(int q);
+      int a = (q + 1) % 4, b = (q + 2) % 4, long_frames = 22, short_frames = 0;
+      logic [31:0] baseline[4][COUNTERS];
+      longint start;
+      watchdog_cycles = cyc + 40000;
+      set_default_mask(route(a, q) | route(b, q));
+      set_default_tag(a, 3'd1, 12'd0);
+      set_default_tag(b, 3'd0, 12'd0);
+      set_max_sdu(q, 1, 1536);
+      write_gate_list(q, '{{8'hFD, 24'd1000}});
+      reg_write(port_reg(q, GATE_CYCLE_NS), 32'd1000);
+      reg_write(port_reg(q, GATE_CTRL), 32'd3);
+      wait_gate_change(q, 1'b0);
+      closed_gate[q] = -1;
+      reg_write(port_reg(q, CQF_PERIOD), 32'd200);
+      set_cqf(q, 8'h02);
+      snapshot(baseline);
+      start = cyc + 40;
+      for (int i = 0; i < long_frames; i++) begin
+        expect_frame e = send_express(a, simple_frame(1536, unicast(a, 5300 + i)), start + 600 * i, 0);
+        e.dest = '0;
+      end
+      for (int i = 0; i < long_frames; i++)
+        for (int k = 0; k < 26; k++) begin
+          expect_frame e = send_preemptable(b, simple_frame(random_range(60, 80), unicast(b, 5330 + short_frames)), k % 4, 1);
+          if (k == 0) begin
+            e.first_packet.at_cycle = start + 600 * i + 310 + i % 11;
+            e.first_packet.lane = 0;
+          end
+          short_frames++;
+        end
+      wait_delivered(8000, 600);
+      check_counter(q, CQF_OVERRUNS, baseline[q], long_frames, "releases beside overruns");
+      check_counter(q, EG_DROPS, baseline[q], 0, "releases beside overruns");
+      check_counter(q, TX_FRAMES, baseline[q], short_frames, "releases beside overruns");
+      set_cqf(q, 8'h00);
+      reg_write(port_reg(q, CQF_PERIOD), 32'd1000);
+      reg_write(port_reg(q, GATE_CTRL), 32'd0);
+      set_max_sdu(q, 1, 1518);
+      set_default_tag(a, 3'd0, 12'd0);
+    endtask
+
+    task automatic page_releases();
+      watchdog_cycles = cyc + 200000;
+      void'($urandom(seed + 6));
+      for (int q = 0; q < 4; q++) buffer_capacity(q, "buffer capacity before the overruns");
+      for (int q = 0; q < 4; q++) begin
+        overrun_releases(q);
+        buffer_capacity(q, "buffer capacity after the overruns");
+      end
+    endtask
+
+    // Runts at the minimum gap
+    // Every port sends runts of 14 to 20 bytes with a correct FCS to the next port, at a gap of 9 bytes
+    // where the start lane allows it, and a good frame of 60 bytes after every 40 runts. The runts may be
+    // dropped or leave with a bad FCS, the good frames must all arrive, every frame is looked up, and
+    // nothing is counted as an FCS error.
+    task automatic runt_flood();
+      logic [31:0] baseline[4][COUNTERS], lookups[4], value;
+      int good = 0, total = 0;
+      longint start;
+      watchdog_cycles = cyc + 20000;
+      void'($urandom(seed + 7));
+      set_default_mask(16'h1842);
+      snapshot(baseline);
+      for (int p = 0; p < 4; p++) read_top_counter(LOOKUPS, p, lookups[p]);
+      start = cyc + 40;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 400; i++) begin
+          bytes_t data = simple_frame(random_range(14, 20), unicast(p, 5500 + i));
+          expect_frame e = expect_for(p, data, 1'b1, 1'b1);
+          wire_packet packet = express_to_driver(p, data, e, (i == 0) ? start : -1, (i == 0) ? 0 : -1);
+          packet.gap = 9;
+          e.optional = e.dest;
+          e.dest = '0;
+          e.fcs_rule[(p + 1) % 4] = FCS_BAD;
+          if (i % 40 == 39) begin
+            e = send_express(p, simple_frame(60, unicast(p, 5900 + i)));
+            e.first_packet.gap = 9;
+            if (p == 0) good++;
+          end
+        end
+      total = 400 + good;
+      wait_delivered(10000);
+      for (int p = 0; p < 4; p++) begin
+        check_counter(p, RX_FRAMES, baseline[p], good, "runt flood");
+        check_counter(p, RX_FCS_ERRORS, baseline[p], 0, "runt flood");
+        read_top_counter(LOOKUPS, p, value);
+        if (value - lookups[p] != total) fail($sformatf("runt flood: LOOKUPS_%0d went up by %0d, expected %0d", p, value - lookups[p], total));
+      end
     endtask
 
     // Random mix from a seed
