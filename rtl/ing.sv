@@ -1,8 +1,9 @@
 // Receive side of a port, from the PCS word to the crossbar bus and the ingress queue.
-// Words leave the FIFO in order. A descriptor at its head waits on xbi_* for the lookup
-// decision, which we then keep per kind to steer every later word of the frame to the bus,
-// into the ingress queue or away. Queue read-out words fill the bus cycles without a live
-// word, except the read-out's descriptor, which takes the bus in the cycle after the grant.
+// Words leave the FIFO in order. A descriptor at its head takes the lookup decision that came
+// early, or waits on xbi_* for it, and we then keep the decision per kind to steer every later
+// word of the frame to the bus, into the ingress queue or away. Queue read-out words fill the bus
+// cycles without a live word, except the read-out's descriptor, which takes the bus in the cycle
+// after the grant.
 // Frames are cut at 1536 bytes here, and frame ends are checked for length and reported on
 // sid_end_*, each END_DELAY cycles after its Terminate reached pcs_rxd or, when its decision came
 // late, in the cycle after its status is known.
@@ -64,6 +65,15 @@ module ing
   localparam int ENTRY_ERROR = 70;
   localparam logic signed [7:0] LENGTH_MIN = 8'sd60;
   localparam logic [10:0] LENGTH_BEFORE_CUT = 11'd1528;
+
+  // Worst-case depths of the FIFO and of what travels beside it
+  localparam int FIFO_DEPTH = 16;
+  localparam int EARLY_DECISIONS = 4;
+  localparam int EARLY_BITS = $clog2(EARLY_DECISIONS);
+  localparam int PENDING_MAX = 7;
+  localparam int PENDING_BITS = $clog2(PENDING_MAX + 1);
+  localparam int RUNT_SLOTS = 8;
+  localparam int RUNT_BITS = $clog2(RUNT_SLOTS);
 
   // The meter applies debits in the order in which sid_end arrives, so every port reports an end at
   // the same distance from its Terminate. 12 cycles cover the alignment of the last word and a lookup
@@ -206,7 +216,9 @@ module ing
   logic [70:0] head;
   logic        pop;
 
-  ing_fifo u_fifo (
+  ing_fifo #(
+    .DEPTH(FIFO_DEPTH)
+  ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .write_first(stream_valid),
@@ -226,15 +238,20 @@ module ing
   logic [10:0] length [2];
   logic signed [12:0] room [2];
   logic signed [7:0]  shortfall [2];
-  logic [1:0]  pending [2];
+  logic [PENDING_BITS-1:0] pending [2];
 
-  // Response waiting for its descriptor
-  logic        held_valid;
-  logic [1:0]  held_action;
-  logic [3:0]  held_dest;
-  logic [7:0]  held_stream;
-  logic        held_metered;
-  logic [10:0] held_max_sdu;
+  // Decisions that arrived before their descriptors reached the head, in order
+  logic [1:0]  early_action [EARLY_DECISIONS];
+  logic [3:0]  early_dest [EARLY_DECISIONS];
+  logic [7:0]  early_stream [EARLY_DECISIONS];
+  logic        early_metered [EARLY_DECISIONS];
+  logic [10:0] early_max_sdu [EARLY_DECISIONS];
+  logic [EARLY_BITS-1:0] early_read;
+  logic [EARLY_BITS-1:0] early_write;
+  logic [EARLY_BITS:0]   early_count;
+  logic        early_valid;
+  logic        early_push;
+  logic        early_pop;
 
   logic        response_valid;
   logic [1:0]  response_action;
@@ -243,15 +260,17 @@ module ing
   logic        response_metered;
   logic [10:0] response_max_sdu;
 
-  assign response_valid = held_valid || sid_rsp_valid;
-  assign response_action = held_valid ? held_action : sid_rsp_action;
-  assign response_dest = held_valid ? held_dest : sid_rsp_dest;
-  assign response_stream = held_valid ? held_stream : sid_rsp_stream;
-  assign response_metered = held_valid ? held_metered : sid_rsp_metered;
-  assign response_max_sdu = held_valid ? held_max_sdu : sid_rsp_max_sdu;
+  assign early_valid = early_count != '0;
+  assign response_valid = early_valid || sid_rsp_valid;
+  assign response_action = early_valid ? early_action[early_read] : sid_rsp_action;
+  assign response_dest = early_valid ? early_dest[early_read] : sid_rsp_dest;
+  assign response_stream = early_valid ? early_stream[early_read] : sid_rsp_stream;
+  assign response_metered = early_valid ? early_metered[early_read] : sid_rsp_metered;
+  assign response_max_sdu = early_valid ? early_max_sdu[early_read] : sid_rsp_max_sdu;
 
   // Queue
   logic        queue_write;
+  logic        resolve_queue;
   logic        queue_write_first;
   logic [63:0] queue_write_data;
   logic        queue_reject;
@@ -272,19 +291,34 @@ module ing
   logic        waiting_kind;
   logic [63:0] waiting_data;
   logic        load_waiting;
+  logic        take_early;
+  logic        resolve_waiting;
   logic        resolve;
+  logic        resolve_kind;
+  logic [63:0] resolve_data;
   logic        shown;
   logic        hide_head;
   logic        hide_waiting;
   logic        readout_start;
 
   // The read-out's descriptor takes the bus two cycles after xbi_qgrant, as the port promises, so
-  // it holds the FIFO side for its one cycle. The allocator grants no lookup of this input around
-  // it and no preemptable read-out beside a live express frame, so only a preemptable word or a
-  // decision of queue or drop can wait here.
+  // nothing else of the FIFO goes to the bus in that cycle. The allocator grants no lookup of this
+  // input around it and no preemptable read-out beside a live express frame, so only a preemptable
+  // word, an early forward decision of the other kind or a waiting descriptor is held back. Words
+  // and descriptors for the queue or for dropping leave the FIFO as usual.
   assign readout_start = readout_valid && readout_first;
-  assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST] && !readout_start;
-  assign resolve = waiting && response_valid && !readout_start;
+
+  // A descriptor whose decision came early takes it as it leaves the FIFO, so an early decision
+  // costs the FIFO no cycle. Only a descriptor without a decision waits beside the FIFO.
+  assign take_early = !waiting && head_valid && head[ENTRY_FIRST] && early_valid
+                      && !(readout_start && early_action[early_read] == ACTION_FORWARD)
+                      && (early_action[early_read] != ACTION_QUEUE || resolve_known);
+  assign load_waiting = !waiting && head_valid && head[ENTRY_FIRST] && !early_valid && !readout_start;
+  assign resolve_waiting = waiting && response_valid && !readout_start
+                           && (response_action != ACTION_QUEUE || resolve_known);
+  assign resolve = resolve_waiting || take_early;
+  assign resolve_kind = waiting ? waiting_kind : head[ENTRY_EXPRESS];
+  assign resolve_data = waiting ? waiting_data : head[63:0];
   assign hide_head = readout_active && readout_express == head[ENTRY_EXPRESS];
   assign hide_waiting = readout_active && readout_express == waiting_kind;
 
@@ -309,13 +343,86 @@ module ing
     end
   end
 
+  // Runts
+  // Each descriptor in the FIFO has a slot, in FIFO order, which its frame's words mark once the frame
+  // is known to be shorter than 60 bytes or not. A decision of queue waits until then and is taken as
+  // drop for a runt, because the runt is errored anyway and a flood of runts must not fill the queue
+  // ahead of good frames. Seven words of 8 bytes decide it, so a 57 to 59 byte runt still enters the
+  // queue, and it arrives too seldom to fill it. A later descriptor also decides it, so a preemptable
+  // frame interrupted by express frames never holds the FIFO.
+  logic [RUNT_BITS-1:0] slot_write;
+  logic [RUNT_BITS-1:0] slot_read;
+  logic [RUNT_BITS:0]   slots_used;
+  logic [RUNT_BITS-1:0] open_slot [2];
+  logic                 open_live [2];
+  logic signed [7:0]    arrival_shortfall [2];
+  logic                 slot_known [RUNT_SLOTS];
+  logic                 slot_runt [RUNT_SLOTS];
+  logic                 slot_released [RUNT_SLOTS];
+  logic                 arrival_known;
+  logic                 arrival_runt;
+  logic                 arrival_here;
+  logic                 resolve_known;
+  logic                 resolve_runt;
+
+  assign arrival_known = stream_last || arrival_shortfall[stream_express] <= 8'sd12;
+  assign arrival_runt = stream_last && $signed(8'(stream_bytes) + 8'sd1) < arrival_shortfall[stream_express];
+  assign arrival_here = stream_valid && open_slot[stream_express] == slot_read && stream_express == resolve_kind;
+  assign resolve_known = slot_known[slot_read] || slots_used > (RUNT_BITS + 1)'(1) || descriptor_valid
+                         || (arrival_here && arrival_known);
+  assign resolve_runt = slot_runt[slot_read] || (arrival_here && arrival_runt);
+
+  always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      open_live[kind] = RUNT_BITS'(open_slot[kind] - slot_read) < slots_used;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_write <= '0;
+      slot_read <= '0;
+      slots_used <= '0;
+      for (int kind = 0; kind < 2; kind++) begin
+        open_slot[kind] <= '0;
+        arrival_shortfall[kind] <= 8'sd0;
+      end
+      for (int slot = 0; slot < RUNT_SLOTS; slot++) begin
+        slot_known[slot] <= 1'b0;
+        slot_runt[slot] <= 1'b0;
+      end
+    end else begin
+      assert (!(descriptor_valid && !resolve && slots_used == (RUNT_BITS + 1)'(RUNT_SLOTS)));
+      slot_write <= slot_write + RUNT_BITS'(descriptor_valid);
+      slot_read <= slot_read + RUNT_BITS'(resolve);
+      slots_used <= slots_used + (RUNT_BITS + 1)'(descriptor_valid) - (RUNT_BITS + 1)'(resolve);
+      if (stream_valid) begin
+        if (open_live[stream_express] && arrival_known) begin
+          slot_known[open_slot[stream_express]] <= 1'b1;
+          slot_runt[open_slot[stream_express]] <= arrival_runt;
+        end
+        if (arrival_shortfall[stream_express] > 8'sd0) begin
+          arrival_shortfall[stream_express] <= arrival_shortfall[stream_express] - 8'sd8;
+        end
+      end
+      if (descriptor_valid) begin
+        slot_known[slot_write] <= 1'b0;
+        slot_runt[slot_write] <= 1'b0;
+        open_slot[descriptor_express] <= slot_write;
+        arrival_shortfall[descriptor_express] <= LENGTH_MIN;
+      end
+    end
+  end
+
   // Data word leaving the FIFO
+  logic        word_bus;
   logic        word_valid;
   logic [70:0] word;
   logic        word_kind;
   logic        word_decided;
   logic [1:0]  word_action;
-  logic [10:0] word_length;
+  logic [10:0] word_bytes;
+  logic [10:0] length_sum;
   logic [10:0] length_after;
   logic        limit_reached [2];
   logic        word_at_limit;
@@ -335,14 +442,18 @@ module ing
 
   // Words behind a waiting descriptor wait, except the first data word when the descriptor
   // leaves for the bus in this cycle
-  assign pair = resolve && response_action == ACTION_FORWARD && shown;
-  assign word_valid = head_valid && !head[ENTRY_FIRST] && (!waiting || pair) && !readout_start;
+  assign pair = waiting && response_valid && !readout_start && response_action == ACTION_FORWARD && shown;
+  assign word_bus = decided[head[ENTRY_EXPRESS]] && action[head[ENTRY_EXPRESS]] == ACTION_FORWARD;
+  assign word_valid = head_valid && !head[ENTRY_FIRST] && (!waiting || pair) && !(readout_start && word_bus);
   assign word = head;
   assign word_kind = word[ENTRY_EXPRESS];
   assign word_decided = pair || decided[word_kind];
   assign word_action = pair ? ACTION_FORWARD : action[word_kind];
-  assign word_length = pair ? 11'd0 : length[word_kind];
-  assign length_after = word_length + (word[ENTRY_LAST] ? 11'(word[ENTRY_BYTES +: 3]) + 11'd1 : 11'd8);
+  // The first word of a paired frame counts only its own bytes. The sum is formed before the choice,
+  // so the late response reaches the length through one multiplexer.
+  assign word_bytes = word[ENTRY_LAST] ? 11'(word[ENTRY_BYTES +: 3]) + 11'd1 : 11'd8;
+  assign length_sum = length[word_kind] + word_bytes;
+  assign length_after = pair ? word_bytes : length_sum;
 
   // Cut at 1536 bytes. The word that holds byte 1536 becomes the LAST word with ERROR, and the
   // rest of the frame finds no decision for its kind, so it is popped and discarded.
@@ -365,12 +476,13 @@ module ing
   assign word_forward = word_valid && word_decided && word_action == ACTION_FORWARD;
   assign word_queue = word_valid && word_decided && word_action == ACTION_QUEUE;
 
-  assign pop = load_waiting || word_valid;
+  assign pop = load_waiting || take_early || word_valid;
 
   // Queue writes
-  assign queue_write = (resolve && response_action == ACTION_QUEUE) || word_queue;
+  assign resolve_queue = resolve && response_action == ACTION_QUEUE && !resolve_runt;
+  assign queue_write = resolve_queue || word_queue;
   assign queue_write_first = resolve;
-  assign queue_write_data = resolve ? waiting_data : word[63:0];
+  assign queue_write_data = resolve ? resolve_data : word[63:0];
 
   ing_queue u_queue (
     .clk(clk),
@@ -380,7 +492,7 @@ module ing
     .write_last(word_final),
     .write_bytes(word[ENTRY_BYTES +: 3]),
     .write_error(word_error),
-    .write_express(resolve ? waiting_kind : word_kind),
+    .write_express(resolve ? resolve_kind : word_kind),
     .write_dest(response_dest),
     .write_data(queue_write_data),
     .write_reject(queue_reject),
@@ -393,8 +505,8 @@ module ing
     .readout_data(readout_data),
     .readout_take(readout_take),
     .readout_active(readout_active),
-    .suppress_express(pending[1] != 2'd0),
-    .suppress_preempt(pending[0] != 2'd0),
+    .suppress_express(pending[1] != '0),
+    .suppress_preempt(pending[0] != '0),
     .xbi_qreq(xbi_qreq),
     .xbi_qreq_dest(xbi_qreq_dest),
     .xbi_qreq_class(xbi_qreq_class),
@@ -412,7 +524,11 @@ module ing
   logic [63:0] bus_data;
   logic [7:0]  bus_ctrl;
 
-  assign show_descriptor = ((waiting && !resolve && !hide_waiting) || (load_waiting && !hide_head)) && !readout_start;
+  // A descriptor is shown while it waits, so that a grant can take it in the next cycle. A lookup sent
+  // with sid_req_queued is always answered queue, so its descriptor is never shown, which lets a
+  // read-out of its kind be granted meanwhile.
+  assign show_descriptor = ((waiting && !resolve && !hide_waiting) || (load_waiting && !hide_head)) && !readout_start
+                           && !slot_released[slot_read];
   assign send_descriptor = resolve && response_action == ACTION_FORWARD && !shown;
   assign live = show_descriptor || send_descriptor || word_forward;
   assign readout_take = !live;
@@ -457,18 +573,35 @@ module ing
     xbi_data <= bus_data;
   end
 
-  // Lookups in flight per kind. A retried decision can still be open when the next frame of
-  // its kind sends its request, so we count them.
+  // Lookups in flight per kind, which hold back the queue's request of their kind so that a read-out
+  // does not turn a frame that could be forwarded into a retry. A retried decision can still be open
+  // when the next frame of its kind sends its request, so we count them. A lookup requested with
+  // sid_req_queued is answered queue whatever happens, so it stops counting when its descriptor is
+  // written. Otherwise a flood of short frames behind a queued frame would keep the queue from ever
+  // sending it.
+  logic release_early;
+  logic release_late;
+
+  assign release_early = descriptor_valid && sid_req_queued;
+  assign release_late = resolve && !slot_released[slot_read];
+
+  always_ff @(posedge clk) begin
+    if (descriptor_valid) begin
+      slot_released[slot_write] <= sid_req_queued;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int kind = 0; kind < 2; kind++) begin
-        pending[kind] <= 2'd0;
+        pending[kind] <= '0;
       end
     end else begin
       for (int kind = 0; kind < 2; kind++) begin
-        assert (!(lookup_soon && lookup_soon_express == kind[0] && pending[kind] == 2'd3));
-        pending[kind] <= pending[kind] + 2'(lookup_soon && lookup_soon_express == kind[0])
-                         - 2'(resolve && waiting_kind == kind[0]);
+        assert (!(lookup_soon && lookup_soon_express == kind[0] && pending[kind] == PENDING_BITS'(PENDING_MAX)));
+        pending[kind] <= pending[kind] + PENDING_BITS'(lookup_soon && lookup_soon_express == kind[0])
+                         - PENDING_BITS'(release_early && descriptor_express == kind[0])
+                         - PENDING_BITS'(release_late && resolve_kind == kind[0]);
       end
     end
   end
@@ -490,7 +623,7 @@ module ing
   end
 
   always_ff @(posedge clk) begin
-    closed_class <= waiting_data[DESC_CLASS_LSB +: 3];
+    closed_class <= resolve_data[DESC_CLASS_LSB +: 3];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -526,17 +659,18 @@ module ing
         room[kind] <= 13'sd0;
         shortfall[kind] <= 8'sd0;
       end
-      held_valid <= 1'b0;
     end else begin
-      assert (!(held_valid && sid_rsp_valid && !resolve));
       assert (!(readout_start && head_valid && !head[ENTRY_FIRST] && head[ENTRY_EXPRESS] && decided[1]
                 && action[1] == ACTION_FORWARD));
+      assert (!(readout_start && sid_rsp_valid && sid_rsp_action == ACTION_FORWARD));
+      assert (!(take_early && response_action == ACTION_FORWARD && hide_head));
       if (resolve) begin
-        decided[waiting_kind] <= 1'b1;
-        action[waiting_kind] <= response_action == ACTION_QUEUE && queue_reject ? ACTION_DROP : response_action;
-        length[waiting_kind] <= 11'd0;
-        room[waiting_kind] <= $signed({2'b00, response_limit});
-        shortfall[waiting_kind] <= LENGTH_MIN;
+        decided[resolve_kind] <= 1'b1;
+        action[resolve_kind] <= response_action == ACTION_QUEUE && (resolve_runt || queue_reject) ? ACTION_DROP
+                                                                                                  : response_action;
+        length[resolve_kind] <= 11'd0;
+        room[resolve_kind] <= $signed({2'b00, response_limit});
+        shortfall[resolve_kind] <= LENGTH_MIN;
       end
       if (word_valid && word_decided) begin
         length[word_kind] <= length_after;
@@ -549,26 +683,40 @@ module ing
           decided[word_kind] <= 1'b0;
         end
       end
-
-      if (held_valid) begin
-        held_valid <= !resolve || sid_rsp_valid;
-      end else begin
-        held_valid <= sid_rsp_valid && !resolve;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (resolve) begin
-      stream[waiting_kind] <= response_stream;
-      metered[waiting_kind] <= response_metered;
+      stream[resolve_kind] <= response_stream;
+      metered[resolve_kind] <= response_metered;
     end
-    if (sid_rsp_valid && (held_valid || !resolve)) begin
-      held_action <= sid_rsp_action;
-      held_dest <= sid_rsp_dest;
-      held_stream <= sid_rsp_stream;
-      held_metered <= sid_rsp_metered;
-      held_max_sdu <= sid_rsp_max_sdu;
+  end
+
+  // Early decisions. A response is kept unless a waiting descriptor takes it in the cycle it arrives.
+  assign early_pop = resolve && early_valid;
+  assign early_push = sid_rsp_valid && !(resolve_waiting && !early_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_read <= '0;
+      early_write <= '0;
+      early_count <= '0;
+    end else begin
+      assert (!(early_push && !early_pop && early_count == (EARLY_BITS + 1)'(EARLY_DECISIONS)));
+      early_read <= early_read + EARLY_BITS'(early_pop);
+      early_write <= early_write + EARLY_BITS'(early_push);
+      early_count <= early_count + (EARLY_BITS + 1)'(early_push) - (EARLY_BITS + 1)'(early_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_push) begin
+      early_action[early_write] <= sid_rsp_action;
+      early_dest[early_write] <= sid_rsp_dest;
+      early_stream[early_write] <= sid_rsp_stream;
+      early_metered[early_write] <= sid_rsp_metered;
+      early_max_sdu[early_write] <= sid_rsp_max_sdu;
     end
   end
 
