@@ -2,11 +2,10 @@
 // words. Express and preemptable frames each have a write context, so a frame of one kind can be
 // written while a frame of the other kind is still open. A frame takes whole pages, chained in
 // flops, and the frames form one FIFO in the order of their first words. Accepted words wait in a
-// write buffer for the SRAM, which gives a granted read-out its cycles while the buffer has room,
-// so the head leaves at line rate while its input goes on writing. The read of the head frame
-// starts once its last word is in the SRAM, and the frame is requested on the crossbar only once
-// its descriptor waits in the read-out buffer, so the descriptor leaves in the cycle after the
-// grant. The rest is read page by page, and each page is freed as the read leaves it.
+// write buffer for the SRAM. The read of the head frame starts once its last word is in the SRAM,
+// and the frame is requested on the crossbar only once its descriptor waits in the read-out buffer,
+// so the descriptor leaves in the cycle after the grant. A granted read-out takes every SRAM cycle it
+// needs, and a word that then finds the write buffer full is refused, which drops its frame.
 module ing_queue
   import tsn_pkg::*;
 (
@@ -48,7 +47,9 @@ module ing_queue
 );
 
   localparam int ENTRIES = 8;
-  localparam int BUFFER = 4;
+  // Five places cover the three reads in flight and the cycle that a pop takes to free its place,
+  // so a granted head leaves at one word a cycle
+  localparam int BUFFER = 5;
   localparam int WRITES = 8;
   localparam logic [4:0] ENTRY_FREE_PAGES = 5'd4;
 
@@ -105,11 +106,14 @@ module ing_queue
   logic       head_done;
   logic       head_skip;
   logic       drop_again;
+  logic       write_blocked;
+  logic       no_room;
 
   assign kind = write_express;
   assign page_full = open_offset[kind] == 4'd0;
   assign no_page = page_full && !spare_valid;
-  assign rollback = write_valid && open_valid[kind] && (write_first || no_page);
+  assign no_room = no_page || write_blocked;
+  assign rollback = write_valid && open_valid[kind] && (write_first || no_room);
   assign retract = rollback && open_index[kind] == tail_index - 3'd1;
   assign tail_base = retract ? open_index[kind] : tail_index;
 
@@ -134,9 +138,9 @@ module ing_queue
   assign room_now = spare_valid && free_pages >= ENTRY_FREE_PAGES;
   assign room_after_rollback = reclaim_pages[kind] >= ENTRY_FREE_PAGES;
   assign slot_free = entry_count < 4'(ENTRIES) || retract;
-  assign accept_first = write_valid && write_first && slot_free
+  assign accept_first = write_valid && write_first && slot_free && !write_blocked
                         && (open_valid[kind] ? room_after_rollback : room_now);
-  assign accept_word = write_valid && !write_first && open_valid[kind] && !no_page;
+  assign accept_word = write_valid && !write_first && open_valid[kind] && !no_room;
   assign store = accept_first || accept_word;
   assign write_reject = write_valid && !accept_first && !accept_word;
 
@@ -171,12 +175,17 @@ module ing_queue
 
   assign read_is_last = {read_page, read_offset} == read_end;
   assign occupancy = buffer_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2]);
-  // A read goes ahead of the buffered writes while the buffer can still take the one write that
-  // may arrive in the same cycle, so it never overflows. Before the grant only the descriptor read
-  // goes first, which leaves the buffer's depth to the words after the grant.
-  assign read_first = (granted || !read_started) && write_count != 4'(WRITES);
+  // After the grant every read goes ahead of the buffered writes, so the output never waits for
+  // the SRAM. Before it the reads go first only while the write buffer has room, and fill the
+  // read-out buffer so that no word of the head waits after the grant.
+  assign read_first = granted || write_count != 4'(WRITES);
   assign read_issue = reading && !read_done && occupancy < 3'(BUFFER) && (write_count == 4'd0 || read_first);
   assign drain = write_count != 4'd0 && !read_issue;
+
+  // A full buffer that cannot drain refuses the word of this cycle, and its frame is rolled back as
+  // when it runs out of pages. It depends on registers only, so it stays off the late write path.
+  assign write_blocked = write_count == 4'(WRITES) && read_issue;
+
   assign read_release = read_issue && (read_offset == 4'd15 || read_is_last);
   assign read_start = !reading && entry_count != 4'd0 && entry_complete[head_index] && !entry_dropped[head_index];
   assign grant = xbi_qgrant && reading && !granted;
@@ -271,13 +280,15 @@ module ing_queue
   assign drain_index = pending_index[drain_slot];
 
   // The free slot is loaded in every cycle and kept only by a store, to keep the late accept off
-  // the buffer's enables. A full buffer drains its oldest word in that cycle, so nothing pending
-  // is lost.
+  // the buffer's enables. In a full buffer that slot is the oldest word, so it is loaded only in a
+  // cycle in which that word drains.
   always_ff @(posedge clk) begin
-    pending_addr[store_slot] <= {write_page, write_offset};
-    pending_data[store_slot] <= write_data;
-    pending_last[store_slot] <= write_last && !write_first;
-    pending_index[store_slot] <= open_index[kind];
+    if (!write_blocked) begin
+      pending_addr[store_slot] <= {write_page, write_offset};
+      pending_data[store_slot] <= write_data;
+      pending_last[store_slot] <= write_last && !write_first;
+      pending_index[store_slot] <= open_index[kind];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,6 +336,7 @@ module ing_queue
       assert (!(grant && buffer_count == 3'd0));
       assert (!(accept_first && drain && drain_last && drain_index == tail_base));
       assert (!(drop_again && write_valid));
+      assert (entry_count <= 4'(ENTRIES) && 3'(entry_count) == tail_index - head_index);
       queue_frame <= accept_word && write_last;
       queue_drop <= rollback || (write_valid && write_first && !accept_first) || drop_again;
 
@@ -489,10 +501,15 @@ module ing_queue
   logic [63:0] buffer_data [BUFFER];
   logic        buffer_first [BUFFER];
   logic        buffer_last [BUFFER];
-  logic [1:0]  buffer_read;
-  logic [1:0]  buffer_write;
+  logic [2:0]  buffer_read;
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read_next;
+  logic [2:0]  buffer_write_next;
   logic        buffer_push;
   logic        buffer_pop;
+
+  assign buffer_read_next = buffer_read == 3'(BUFFER - 1) ? 3'd0 : buffer_read + 3'd1;
+  assign buffer_write_next = buffer_write == 3'(BUFFER - 1) ? 3'd0 : buffer_write + 3'd1;
 
   assign buffer_push = tag_valid[2];
   assign buffer_pop = readout_take && readout_valid;
@@ -508,12 +525,16 @@ module ing_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_read <= 2'd0;
-      buffer_write <= 2'd0;
+      buffer_read <= 3'd0;
+      buffer_write <= 3'd0;
       buffer_count <= 3'd0;
     end else begin
-      buffer_read <= buffer_read + 2'(buffer_pop);
-      buffer_write <= buffer_write + 2'(buffer_push);
+      if (buffer_pop) begin
+        buffer_read <= buffer_read_next;
+      end
+      if (buffer_push) begin
+        buffer_write <= buffer_write_next;
+      end
       buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
     end
   end
