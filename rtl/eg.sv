@@ -170,16 +170,9 @@ module eg #(
   // Page store and credits
   logic [63:0][5:0] next_page;
   logic [63:0][1:0] frame_start;
-  logic             release_express_valid;
-  logic [5:0]       release_express_frame;
-  logic [CLASS_BITS-1:0] release_express_class;
-  logic [10:0]      release_express_length;
-  logic             release_express_ack;
-  logic             release_preempt_valid;
-  logic [5:0]       release_preempt_frame;
-  logic [CLASS_BITS-1:0] release_preempt_class;
-  logic [10:0]      release_preempt_length;
-  logic             release_preempt_ack;
+  logic [1:0]       free_valid;
+  logic [1:0][5:0]  free_page;
+  logic [1:0][CLASS_BITS-1:0] free_class;
   logic             drain_valid;
   logic [5:0]       drain_frame;
   logic [CLASS_BITS-1:0] drain_class;
@@ -206,21 +199,14 @@ module eg #(
     .event_pages(event_pages),
     .event_return(event_return),
     .event_return_page(event_return_page),
-    .release_express_valid(release_express_valid),
-    .release_express_frame(release_express_frame),
-    .release_express_class(release_express_class),
-    .release_express_length(release_express_length),
-    .release_preempt_valid(release_preempt_valid),
-    .release_preempt_frame(release_preempt_frame),
-    .release_preempt_class(release_preempt_class),
-    .release_preempt_length(release_preempt_length),
+    .free_valid(free_valid),
+    .free_page(free_page),
+    .free_class(free_class),
     .drain_valid(drain_valid),
     .drain_frame(drain_frame),
     .drain_class(drain_class),
     .drain_length(drain_length),
     .drain_whole(drain_whole),
-    .release_express_ack(release_express_ack),
-    .release_preempt_ack(release_preempt_ack),
     .drain_ack(drain_ack),
     .alloc_page(alloc_page),
     .alloc_valid(alloc_valid),
@@ -426,7 +412,6 @@ module eg #(
     .return_ctrl(return_ctrl[2]),
     .return_patch(return_patch[2]),
     .pop(express_pop),
-    .release_ack(release_express_ack),
     .read_want(express_want),
     .read_urgent(express_urgent),
     .read_bank(express_bank),
@@ -442,10 +427,9 @@ module eg #(
     .flush(express_flush),
     .dequeue_valid(dequeue_express_valid),
     .dequeue_class(dequeue_express_class),
-    .release_valid(release_express_valid),
-    .release_frame(release_express_frame),
-    .release_class(release_express_class),
-    .release_length(release_express_length)
+    .free_valid(free_valid[0]),
+    .free_page(free_page[0]),
+    .free_class(free_class[0])
   );
 
   eg_prefetch #(
@@ -492,7 +476,6 @@ module eg #(
     .return_ctrl(return_ctrl[2]),
     .return_patch(return_patch[2]),
     .pop(tx_preempt_pop),
-    .release_ack(release_preempt_ack),
     .read_want(preempt_want),
     .read_urgent(preempt_urgent),
     .read_bank(preempt_bank),
@@ -508,10 +491,9 @@ module eg #(
     .flush(preempt_flush),
     .dequeue_valid(dequeue_preempt_valid),
     .dequeue_class(dequeue_preempt_class),
-    .release_valid(release_preempt_valid),
-    .release_frame(release_preempt_frame),
-    .release_class(release_preempt_class),
-    .release_length(release_preempt_length)
+    .free_valid(free_valid[1]),
+    .free_page(free_page[1]),
+    .free_class(free_class[1])
   );
 
   // Reads ahead of a cut

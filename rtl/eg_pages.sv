@@ -1,7 +1,8 @@
 // Page store of the egress buffer with the free map, page chains, reservations
-// and admission credits. A released frame is freed by walking its chain from its
-// first page, one page a cycle, and the next release waits until the walk is done.
-// One page is allocated a cycle, descriptors first.
+// and admission credits. The transmit channels give back the pages of a sent frame
+// one at a time as their reads leave them. A dropped frame is freed by walking its
+// chain from its first page, one page a cycle, and the next drop waits until the
+// walk is done. One page is allocated a cycle, descriptors first.
 module eg_pages #(
   parameter int TRAFFIC_CLASSES = 8,
   localparam int CLASS_BITS = $clog2(TRAFFIC_CLASSES)
@@ -22,21 +23,14 @@ module eg_pages #(
   input  logic [3:0]        event_pages,
   input  logic              event_return,
   input  logic [5:0]        event_return_page,
-  input  logic              release_express_valid,
-  input  logic [5:0]        release_express_frame,
-  input  logic [CLASS_BITS-1:0] release_express_class,
-  input  logic [10:0]       release_express_length,
-  input  logic              release_preempt_valid,
-  input  logic [5:0]        release_preempt_frame,
-  input  logic [CLASS_BITS-1:0] release_preempt_class,
-  input  logic [10:0]       release_preempt_length,
+  input  logic [1:0]        free_valid,
+  input  logic [1:0][5:0]   free_page,
+  input  logic [1:0][CLASS_BITS-1:0] free_class,
   input  logic              drain_valid,
   input  logic [5:0]        drain_frame,
   input  logic [CLASS_BITS-1:0] drain_class,
   input  logic [10:0]       drain_length,
   input  logic              drain_whole,
-  output logic              release_express_ack,
-  output logic              release_preempt_ack,
   output logic              drain_ack,
   output logic [5:0]        alloc_page,
   output logic              alloc_valid,
@@ -79,7 +73,7 @@ module eg_pages #(
   logic             first_free_valid;
   logic [3:0]       event_kept;
   logic [3:0]       event_unreserve;
-  logic [3:0]       pages_freed;
+  logic [2:0]       pages_freed;
   logic             count_desc;
   logic [CLASS_BITS-1:0] count_desc_class;
   logic             count_allocate;
@@ -90,7 +84,9 @@ module eg_pages #(
   logic             count_release;
   logic [CLASS_BITS-1:0] count_release_class;
   logic [3:0]       count_release_pages;
-  logic [3:0]       count_freed;
+  logic [2:0]       count_freed;
+  logic [1:0]       count_free;
+  logic [1:0][CLASS_BITS-1:0] count_free_class;
   logic             room;
 
   // Allocation
@@ -119,50 +115,16 @@ module eg_pages #(
     frame_pages = 4'((12'(length) + 12'd135 + {7'd0, start, 3'd0}) >> 7);
   endfunction
 
-  logic [3:0] express_pages;
-  logic [3:0] preempt_pages;
-  logic [3:0] drain_pages;
-
-  assign express_pages = frame_pages(release_express_length, frame_start[release_express_frame]);
-  assign preempt_pages = frame_pages(release_preempt_length, frame_start[release_preempt_frame]);
-  assign drain_pages = frame_pages(drain_length, frame_start[drain_frame]);
-
-  // Frame release
-  // Sent frames go first, then dropped frames and overruns from the drain.
+  // Dropped frames and overruns from the drain
   assign event_end = event_valid && event_type != EVENT_LINK_CUT;
   assign event_whole = event_type == EVENT_DROP || event_type == EVENT_BYPASS;
 
-  always_comb begin
-    release_express_ack = 1'b0;
-    release_preempt_ack = 1'b0;
-    drain_ack = 1'b0;
-    release_valid = !walk_busy;
-    release_whole = 1'b0;
-    release_frame = release_express_frame;
-    release_class = release_express_class;
-    release_pages = express_pages;
-    if (walk_busy) begin
-      release_valid = 1'b0;
-    end else if (release_express_valid) begin
-      release_express_ack = 1'b1;
-      release_frame = release_express_frame;
-      release_class = release_express_class;
-      release_pages = express_pages;
-    end else if (release_preempt_valid) begin
-      release_preempt_ack = 1'b1;
-      release_frame = release_preempt_frame;
-      release_class = release_preempt_class;
-      release_pages = preempt_pages;
-    end else if (drain_valid) begin
-      drain_ack = 1'b1;
-      release_whole = drain_whole;
-      release_frame = drain_frame;
-      release_class = drain_class;
-      release_pages = drain_pages;
-    end else begin
-      release_valid = 1'b0;
-    end
-  end
+  assign drain_ack = drain_valid && !walk_busy;
+  assign release_valid = drain_ack;
+  assign release_whole = drain_whole;
+  assign release_frame = drain_frame;
+  assign release_class = drain_class;
+  assign release_pages = frame_pages(drain_length, frame_start[drain_frame]);
 
   // Chain walk
   logic [5:0] walk_from;
@@ -200,6 +162,11 @@ module eg_pages #(
     if (event_end && event_return) begin
       free_next[event_return_page] = 1'b1;
     end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (free_valid[channel]) begin
+        free_next[free_page[channel]] = 1'b1;
+      end
+    end
   end
 
   // Next page to hand out
@@ -225,6 +192,9 @@ module eg_pages #(
       alloc_mask <= 64'd1;
       alloc_valid <= 1'b1;
     end else begin
+      for (int channel = 0; channel < 2; channel++) begin
+        assert (!(free_valid[channel] && page_free[free_page[channel]]));
+      end
       page_free <= free_next;
       if (allocate || !alloc_valid) begin
         alloc_page <= first_free;
@@ -246,12 +216,14 @@ module eg_pages #(
   end
 
   // Accounting
-  // A frame holds 13 pages from its descriptor to its end, and then only the pages it kept.
+  // A frame holds 13 pages from its descriptor to its end, and then only the pages it kept, less
+  // each page that a channel has given back.
   assign event_kept = event_whole ? 4'd0 : event_pages - {3'd0, event_return};
   assign event_unreserve = 4'(MAX_FRAME_PAGES) - event_pages;
-  assign pages_freed = (event_end && event_return ? 4'd1 : 4'd0)
-                     + (release_valid ? 4'd1 : 4'd0)
-                     + (walk_busy ? 4'd1 : 4'd0);
+  assign pages_freed = (event_end && event_return ? 3'd1 : 3'd0)
+                     + (release_valid || walk_busy ? 3'd1 : 3'd0)
+                     + (free_valid[0] ? 3'd1 : 3'd0)
+                     + (free_valid[1] ? 3'd1 : 3'd0);
 
   // The counters follow a cycle late
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,7 +238,9 @@ module eg_pages #(
       count_release <= 1'b0;
       count_release_class <= '0;
       count_release_pages <= 4'd0;
-      count_freed <= 4'd0;
+      count_freed <= 3'd0;
+      count_free <= 2'b00;
+      count_free_class <= '0;
     end else begin
       count_desc <= desc_valid;
       count_desc_class <= desc_class;
@@ -279,6 +253,8 @@ module eg_pages #(
       count_release_class <= release_class;
       count_release_pages <= release_pages;
       count_freed <= pages_freed;
+      count_free <= free_valid;
+      count_free_class <= free_class;
     end
   end
 
@@ -307,6 +283,11 @@ module eg_pages #(
         end
         if (count_release && 32'(count_release_class) == class_index) begin
           down = down + 7'(count_release_pages);
+        end
+        for (int channel = 0; channel < 2; channel++) begin
+          if (count_free[channel] && 32'(count_free_class[channel]) == class_index) begin
+            down = down + 7'd1;
+          end
         end
         held[class_index] <= held[class_index] + up - down;
         if (preempt_class[class_index]) begin

@@ -52,7 +52,6 @@ module eg_prefetch #(
   input  logic [7:0]        return_ctrl,
   input  logic              return_patch,
   input  logic              pop,
-  input  logic              release_ack,
   output logic              read_want,
   output logic              read_urgent,
   output logic [1:0]        read_bank,
@@ -68,10 +67,9 @@ module eg_prefetch #(
   output logic              flush,
   output logic              dequeue_valid,
   output logic [CLASS_BITS-1:0] dequeue_class,
-  output logic              release_valid,
-  output logic [5:0]        release_frame,
-  output logic [CLASS_BITS-1:0] release_class,
-  output logic [10:0]       release_length
+  output logic              free_valid,
+  output logic [5:0]        free_page,
+  output logic [CLASS_BITS-1:0] free_class
 );
 
   import tsn_pkg::*;
@@ -146,7 +144,6 @@ module eg_prefetch #(
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
   logic [CLASS_BITS-1:0] drain_class;
-  logic [10:0]       drain_length;
   logic              withdraw;
   logic              class_ok;
   logic              guard;
@@ -225,6 +222,16 @@ module eg_prefetch #(
 
   assign read_patch = index == 8'd0 && !cut;
 
+  // Page free
+  // A popped frame gives back each later page once its last word has been read, and its first page,
+  // which names the frame in the queues and the write contexts, when its last word is taken. Before
+  // the pop at most 8 words are read, which never leave the first page, so a withdrawn frame has
+  // given back nothing.
+  logic free_read;
+
+  assign free_read = read_grant && state == STATE_SEND && page != frame
+                  && (offset == 4'd15 || (known && index == total - 8'd1));
+
   // Presentation
   // The priority decision is taken a cycle late. The guard band is judged a cycle ahead, so the
   // head valid only waits for single gate bits and registers.
@@ -295,7 +302,6 @@ module eg_prefetch #(
       settle <= 3'd0;
       drain_frame <= 6'd0;
       drain_class <= '0;
-      drain_length <= 11'd0;
       frame_class <= '0;
       frame <= 6'd0;
       page <= 6'd0;
@@ -307,10 +313,9 @@ module eg_prefetch #(
       error <= 1'b0;
       credit <= '0;
       fill <= '0;
-      release_valid <= 1'b0;
-      release_frame <= 6'd0;
-      release_class <= '0;
-      release_length <= 11'd0;
+      free_valid <= 1'b0;
+      free_page <= 6'd0;
+      free_class <= '0;
       ready <= 1'b0;
       withdraw <= 1'b0;
       follow_held <= 1'b0;
@@ -341,9 +346,10 @@ module eg_prefetch #(
       // A follow-on frame is judged against the pick only once the pick has settled
       withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped && settle == SETTLED;
       follow_held <= follow_offer && !accept_follow;
-      if (release_ack) begin
-        release_valid <= 1'b0;
-      end
+      free_valid <= free_read || take_last;
+      free_page <= take_last ? (draining ? drain_frame : frame) : page;
+      free_class <= take_last && draining ? drain_class : frame_class;
+      assert (!(free_read && take_last));
       if (state == STATE_IDLE) begin
         credit <= '0;
         fill <= '0;
@@ -374,18 +380,10 @@ module eg_prefetch #(
           state <= STATE_SEND;
         end
         if (take_last) begin
-          assert (!release_valid || release_ack);
-          release_valid <= 1'b1;
           if (draining) begin
             draining <= 1'b0;
-            release_frame <= drain_frame;
-            release_class <= drain_class;
-            release_length <= drain_length;
           end else begin
             state <= STATE_IDLE;
-            release_frame <= frame;
-            release_class <= frame_class;
-            release_length <= length;
           end
         end
       end
@@ -397,7 +395,6 @@ module eg_prefetch #(
           draining <= 1'b1;
           drain_frame <= frame;
           drain_class <= frame_class;
-          drain_length <= length;
         end
         frame_class <= next_class;
         frame <= next_frame;
