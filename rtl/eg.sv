@@ -266,9 +266,12 @@ module eg #(
   logic             cut_done;
   logic             follow_express_valid;
   logic             follow_preempt_valid;
+  logic             follow_head;
+  logic [CLASS_BITS-1:0] follow_class;
   logic [5:0]       follow_frame;
   logic [10:0]      follow_length;
   logic             follow_cut;
+  logic             follow_done;
   logic             follow_error;
   logic [TRAFFIC_CLASSES-1:0]      class_ready;
   logic [TRAFFIC_CLASSES-1:0][5:0] class_head;
@@ -311,9 +314,12 @@ module eg #(
     .pick_preempt_length(pick_preempt_length),
     .follow_express_valid(follow_express_valid),
     .follow_preempt_valid(follow_preempt_valid),
+    .follow_head(follow_head),
+    .follow_class(follow_class),
     .follow_frame(follow_frame),
     .follow_length(follow_length),
     .follow_cut(follow_cut),
+    .follow_done(follow_done),
     .follow_error(follow_error),
     .class_ready(class_ready),
     .class_head(class_head),
@@ -382,9 +388,12 @@ module eg #(
     .pick_done(pick_express_done),
     .pick_error(pick_express_error),
     .follow_valid(follow_express_valid),
+    .follow_head(follow_head),
+    .follow_class(follow_class),
     .follow_frame(follow_frame),
     .follow_length(follow_length),
     .follow_cut(follow_cut),
+    .follow_done(follow_done),
     .follow_error(follow_error),
     .class_ready(class_ready),
     .class_head(class_head),
@@ -446,9 +455,12 @@ module eg #(
     .pick_done(1'b1),
     .pick_error(1'b0),
     .follow_valid(follow_preempt_valid),
+    .follow_head(follow_head),
+    .follow_class(follow_class),
     .follow_frame(follow_frame),
     .follow_length(follow_length),
     .follow_cut(1'b0),
+    .follow_done(1'b1),
     .follow_error(1'b0),
     .class_ready(class_ready),
     .class_head(class_head),

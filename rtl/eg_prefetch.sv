@@ -3,9 +3,9 @@
 // descriptor only once the FIFO is full, holds the whole frame, or has 6 words of
 // a frame that is whole in the buffer, so the transmitter never finds the head
 // empty inside a frame. Once every word of the sending frame has been read we load
-// the next frame behind it in the same FIFO, taken from the queue two cycles after
-// the pop, so stored frames leave back to back. An unpopped descriptor is withdrawn
-// when the selection moves to another frame.
+// the next frame behind it in the same FIFO, as the queues offer it two cycles
+// after the pop, so stored frames leave back to back. An unpopped descriptor is
+// withdrawn when the selection moves to another frame.
 module eg_prefetch #(
   parameter logic EXPRESS = 1'b1,
   parameter int   DEPTH = 8,
@@ -22,9 +22,12 @@ module eg_prefetch #(
   input  logic              pick_done,
   input  logic              pick_error,
   input  logic              follow_valid,
+  input  logic              follow_head,
+  input  logic [CLASS_BITS-1:0] follow_class,
   input  logic [5:0]        follow_frame,
   input  logic [10:0]       follow_length,
   input  logic              follow_cut,
+  input  logic              follow_done,
   input  logic              follow_error,
   input  logic [TRAFFIC_CLASSES-1:0]       class_ready,
   input  logic [TRAFFIC_CLASSES-1:0][5:0]  class_head,
@@ -126,11 +129,15 @@ module eg_prefetch #(
   logic              accept_follow;
   logic              follow_offer;
   logic              follow_held;
+  logic [CLASS_BITS-1:0] follow_held_class;
   logic [5:0]        follow_held_frame;
   logic [10:0]       follow_held_length;
   logic              follow_held_cut;
+  logic              follow_held_done;
   logic              follow_held_error;
+  logic [CLASS_BITS-1:0] follow_offer_class;
   logic              follow_offer_cut;
+  logic              follow_offer_done;
   logic              follow_offer_error;
   logic [5:0]        follow_offer_frame;
   logic [10:0]       follow_offer_length;
@@ -140,6 +147,8 @@ module eg_prefetch #(
   logic [10:0]       next_length;
   logic [1:0]        next_start;
   logic              next_cut;
+  logic              next_known;
+  logic              next_ended;
   logic              draining;
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
@@ -264,16 +273,27 @@ module eg_prefetch #(
   assign follow_offer = (follow_valid || follow_held) && state == STATE_SEND && settle != SETTLED;
   assign follow_offer_frame = follow_valid ? follow_frame : follow_held_frame;
   assign follow_offer_length = follow_valid ? follow_length : follow_held_length;
+  assign follow_offer_class = follow_valid ? follow_class : follow_held_class;
   assign follow_offer_cut = follow_valid ? follow_cut : follow_held_cut;
+  assign follow_offer_done = follow_valid ? follow_done : follow_held_done;
   assign follow_offer_error = follow_valid ? follow_error : follow_held_error;
   assign accept_follow = follow_offer && reads_done;
   assign accept = accept_pick || accept_follow;
 
-  assign next_class = accept_follow ? frame_class : pick_class;
+  assign next_class = accept_follow ? follow_offer_class : pick_class;
   assign next_frame = accept_follow ? follow_offer_frame : pick_frame;
   assign next_length = accept_follow ? follow_offer_length : pick_length;
-  assign next_start = accept_follow ? frame_start[follow_offer_frame] : class_start[pick_class];
+  // An offered class head takes its start offset from the class, as the pick does
+  always_comb begin
+    if (!accept_follow || (follow_valid && follow_head)) begin
+      next_start = class_start[next_class];
+    end else begin
+      next_start = frame_start[follow_offer_frame];
+    end
+  end
   assign next_cut = accept_follow ? follow_offer_cut : pick_cut;
+  assign next_known = accept_follow ? !follow_offer_cut || follow_offer_done : !pick_cut || pick_done;
+  assign next_ended = next_cut && !next_known && done_valid && done_frame == next_frame;
   assign pick_total = 8'd1 + 8'((12'(next_length) + 12'd7) >> 3);
 
   // A frame whose words are all in the buffer can be shown once 6 of them are read, because the
@@ -338,7 +358,7 @@ module eg_prefetch #(
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
       // A stored or ended frame taken behind a sending one is read from the next cycle on
-      if (accept && state == STATE_SEND && (!next_cut || accept_follow)) begin
+      if (accept && state == STATE_SEND && (!next_cut || (accept_follow && next_known))) begin
         limit_before <= pick_total;
       end else begin
         limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
@@ -402,16 +422,16 @@ module eg_prefetch #(
         offset <= {2'b00, next_start};
         index <= 8'd0;
         cut <= next_cut;
-        if (accept_follow) begin
-          known <= 1'b1;
-          length <= next_length;
-          error <= follow_offer_error;
-        end else if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
+        if (next_ended) begin
           known <= 1'b1;
           length <= done_length;
           error <= done_error;
+        end else if (accept_follow) begin
+          known <= next_known;
+          length <= next_length;
+          error <= follow_offer_error;
         end else begin
-          known <= !pick_cut || pick_done;
+          known <= next_known;
           length <= pick_length;
           error <= pick_cut && pick_error;
         end
@@ -422,9 +442,11 @@ module eg_prefetch #(
   // Follow-on offer
   always_ff @(posedge clk) begin
     if (follow_valid) begin
+      follow_held_class <= follow_class;
       follow_held_frame <= follow_frame;
       follow_held_length <= follow_length;
       follow_held_cut <= follow_cut;
+      follow_held_done <= follow_done;
       follow_held_error <= follow_error;
     end
   end

@@ -42,9 +42,12 @@ module eg_queues #(
   output logic [10:0]       pick_preempt_length,
   output logic              follow_express_valid,
   output logic              follow_preempt_valid,
+  output logic              follow_head,
+  output logic [CLASS_BITS-1:0] follow_class,
   output logic [5:0]        follow_frame,
   output logic [10:0]       follow_length,
   output logic              follow_cut,
+  output logic              follow_done,
   output logic              follow_error,
   output logic [TRAFFIC_CLASSES-1:0]      class_ready,
   output logic [TRAFFIC_CLASSES-1:0][5:0] class_head,
@@ -110,8 +113,12 @@ module eg_queues #(
   logic                    refresh_valid;
   logic                    refresh_express;
   logic                    refresh_preempt;
-  logic                    follow_whole;
+  logic                    follow_same;
+  logic                    follow_other;
   logic                    follow_outranked;
+  logic                    other_valid;
+  logic [CLASS_BITS-1:0]   other_class;
+  logic [QUEUE_BITS-1:0]   other_queue;
   logic [QUEUE_BITS-1:0]   refresh_queue;
   logic [5:0]              refresh_frame;
   logic                    refresh_snoop;
@@ -375,26 +382,44 @@ module eg_queues #(
   assign pick_preempt_length = head_length[send_queue[pick_preempt_class]];
 
   // Follow-on pick
-  // A frame that is whole in the buffer behind the one a channel just popped is offered to that
-  // channel with the refresh, two cycles before the selection shows it, so the channel can read it
-  // while the popped frame is still being sent. The channel drops it again if the selection then
-  // picks another frame, so we do not offer it while a higher class of the channel is eligible.
+  // Two cycles after a channel's pop we offer it the frame that the selection will show next, so the
+  // channel can read it while the popped frame is still being sent. That is the frame behind the
+  // popped one in its queue, or the head of another class of the channel's kind that was eligible in
+  // the cycle before, whichever class is higher. The popped class's own eligibility is stale in that
+  // cycle, so it is left out. The channel drops the offer again if the selection then picks another
+  // frame, so we make none while a higher class of the channel is eligible and not offered.
   always_comb begin
     follow_outranked = 1'b0;
+    other_valid = 1'b0;
+    other_class = '0;
     for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
       if (eligible[class_index] && preempt_class[class_index] == refresh_preempt
           && CLASS_BITS'(class_index) > refresh_queue[CLASS_BITS:1]) begin
         follow_outranked = 1'b1;
       end
+      if (eligible_before[class_index] && preempt_class[class_index] == refresh_preempt
+          && CLASS_BITS'(class_index) != refresh_queue[CLASS_BITS:1]) begin
+        other_valid = 1'b1;
+        other_class = CLASS_BITS'(class_index);
+      end
     end
   end
 
-  assign follow_whole = refresh_valid && !doomed[refresh_queue] && frame_done[refresh_frame] && !follow_outranked;
-  assign follow_express_valid = follow_whole && refresh_express;
-  assign follow_preempt_valid = follow_whole && refresh_preempt;
-  assign follow_frame = refresh_frame;
-  assign follow_length = frame_length[refresh_frame];
-  assign follow_cut = frame_cut[refresh_frame];
-  assign follow_error = frame_error[refresh_frame];
+  assign other_queue = send_queue[other_class];
+  assign follow_other = (refresh_express || refresh_preempt) && other_valid
+                     && (other_class > refresh_queue[CLASS_BITS:1]
+                         || (!(refresh_valid && !doomed[refresh_queue]) && !follow_outranked));
+  assign follow_same = refresh_valid && !doomed[refresh_queue] && !follow_outranked && !follow_other;
+  assign follow_express_valid = (follow_same || follow_other) && refresh_express;
+  assign follow_preempt_valid = (follow_same || follow_other) && refresh_preempt;
+  assign follow_head = follow_other;
+  assign follow_class = follow_other ? other_class : refresh_queue[CLASS_BITS:1];
+  assign follow_frame = follow_other ? head[other_queue] : refresh_frame;
+  assign follow_length = follow_other ? head_length[other_queue]
+                       : (refresh_snoop ? event_length : frame_length[refresh_frame]);
+  assign follow_cut = follow_other ? head_cut[other_queue[CLASS_BITS:0]] : frame_cut[refresh_frame];
+  assign follow_done = follow_other ? head_done[other_queue[CLASS_BITS:0]] : (refresh_snoop || frame_done[refresh_frame]);
+  assign follow_error = follow_other ? head_error[other_queue[CLASS_BITS:0]]
+                      : (refresh_snoop ? event_error : frame_error[refresh_frame]);
 
 endmodule
