@@ -3,9 +3,9 @@
 // descriptor only once the FIFO is full, holds the whole frame, or has 6 words of
 // a frame that is whole in the buffer, so the transmitter never finds the head
 // empty inside a frame. Once every word of the sending frame has been read we load
-// the next frame behind it in the same FIFO, taken from the queue two cycles after
-// the pop, so stored frames leave back to back. An unpopped descriptor is withdrawn
-// when the selection moves to another frame.
+// the next frame behind it in the same FIFO, as the queues offer it two cycles
+// after the pop, so stored frames leave back to back. An unpopped descriptor is
+// withdrawn when the selection moves to another frame.
 module eg_prefetch #(
   parameter logic EXPRESS = 1'b1,
   parameter int   DEPTH = 8,
@@ -22,9 +22,12 @@ module eg_prefetch #(
   input  logic              pick_done,
   input  logic              pick_error,
   input  logic              follow_valid,
+  input  logic              follow_head,
+  input  logic [CLASS_BITS-1:0] follow_class,
   input  logic [5:0]        follow_frame,
   input  logic [10:0]       follow_length,
   input  logic              follow_cut,
+  input  logic              follow_done,
   input  logic              follow_error,
   input  logic [TRAFFIC_CLASSES-1:0]       class_ready,
   input  logic [TRAFFIC_CLASSES-1:0][5:0]  class_head,
@@ -52,7 +55,6 @@ module eg_prefetch #(
   input  logic [7:0]        return_ctrl,
   input  logic              return_patch,
   input  logic              pop,
-  input  logic              release_ack,
   output logic              read_want,
   output logic              read_urgent,
   output logic [1:0]        read_bank,
@@ -68,10 +70,9 @@ module eg_prefetch #(
   output logic              flush,
   output logic              dequeue_valid,
   output logic [CLASS_BITS-1:0] dequeue_class,
-  output logic              release_valid,
-  output logic [5:0]        release_frame,
-  output logic [CLASS_BITS-1:0] release_class,
-  output logic [10:0]       release_length
+  output logic              free_valid,
+  output logic [5:0]        free_page,
+  output logic [CLASS_BITS-1:0] free_class
 );
 
   import tsn_pkg::*;
@@ -128,11 +129,15 @@ module eg_prefetch #(
   logic              accept_follow;
   logic              follow_offer;
   logic              follow_held;
+  logic [CLASS_BITS-1:0] follow_held_class;
   logic [5:0]        follow_held_frame;
   logic [10:0]       follow_held_length;
   logic              follow_held_cut;
+  logic              follow_held_done;
   logic              follow_held_error;
+  logic [CLASS_BITS-1:0] follow_offer_class;
   logic              follow_offer_cut;
+  logic              follow_offer_done;
   logic              follow_offer_error;
   logic [5:0]        follow_offer_frame;
   logic [10:0]       follow_offer_length;
@@ -142,11 +147,12 @@ module eg_prefetch #(
   logic [10:0]       next_length;
   logic [1:0]        next_start;
   logic              next_cut;
+  logic              next_known;
+  logic              next_ended;
   logic              draining;
   logic [2:0]        settle;
   logic [5:0]        drain_frame;
   logic [CLASS_BITS-1:0] drain_class;
-  logic [10:0]       drain_length;
   logic              withdraw;
   logic              class_ok;
   logic              guard;
@@ -225,6 +231,16 @@ module eg_prefetch #(
 
   assign read_patch = index == 8'd0 && !cut;
 
+  // Page free
+  // A popped frame gives back each later page once its last word has been read, and its first page,
+  // which names the frame in the queues and the write contexts, when its last word is taken. Before
+  // the pop at most 8 words are read, which never leave the first page, so a withdrawn frame has
+  // given back nothing.
+  logic free_read;
+
+  assign free_read = read_grant && state == STATE_SEND && page != frame
+                  && (offset == 4'd15 || (known && index == total - 8'd1));
+
   // Presentation
   // The priority decision is taken a cycle late. The guard band is judged a cycle ahead, so the
   // head valid only waits for single gate bits and registers.
@@ -257,16 +273,27 @@ module eg_prefetch #(
   assign follow_offer = (follow_valid || follow_held) && state == STATE_SEND && settle != SETTLED;
   assign follow_offer_frame = follow_valid ? follow_frame : follow_held_frame;
   assign follow_offer_length = follow_valid ? follow_length : follow_held_length;
+  assign follow_offer_class = follow_valid ? follow_class : follow_held_class;
   assign follow_offer_cut = follow_valid ? follow_cut : follow_held_cut;
+  assign follow_offer_done = follow_valid ? follow_done : follow_held_done;
   assign follow_offer_error = follow_valid ? follow_error : follow_held_error;
   assign accept_follow = follow_offer && reads_done;
   assign accept = accept_pick || accept_follow;
 
-  assign next_class = accept_follow ? frame_class : pick_class;
+  assign next_class = accept_follow ? follow_offer_class : pick_class;
   assign next_frame = accept_follow ? follow_offer_frame : pick_frame;
   assign next_length = accept_follow ? follow_offer_length : pick_length;
-  assign next_start = accept_follow ? frame_start[follow_offer_frame] : class_start[pick_class];
+  // An offered class head takes its start offset from the class, as the pick does
+  always_comb begin
+    if (!accept_follow || (follow_valid && follow_head)) begin
+      next_start = class_start[next_class];
+    end else begin
+      next_start = frame_start[follow_offer_frame];
+    end
+  end
   assign next_cut = accept_follow ? follow_offer_cut : pick_cut;
+  assign next_known = accept_follow ? !follow_offer_cut || follow_offer_done : !pick_cut || pick_done;
+  assign next_ended = next_cut && !next_known && done_valid && done_frame == next_frame;
   assign pick_total = 8'd1 + 8'((12'(next_length) + 12'd7) >> 3);
 
   // A frame whose words are all in the buffer can be shown once 6 of them are read, because the
@@ -295,7 +322,6 @@ module eg_prefetch #(
       settle <= 3'd0;
       drain_frame <= 6'd0;
       drain_class <= '0;
-      drain_length <= 11'd0;
       frame_class <= '0;
       frame <= 6'd0;
       page <= 6'd0;
@@ -307,10 +333,9 @@ module eg_prefetch #(
       error <= 1'b0;
       credit <= '0;
       fill <= '0;
-      release_valid <= 1'b0;
-      release_frame <= 6'd0;
-      release_class <= '0;
-      release_length <= 11'd0;
+      free_valid <= 1'b0;
+      free_page <= 6'd0;
+      free_class <= '0;
       ready <= 1'b0;
       withdraw <= 1'b0;
       follow_held <= 1'b0;
@@ -333,7 +358,7 @@ module eg_prefetch #(
       guard <= close_scaled[frame_class] >= guard_needed;
       guard_short <= guard_length <= 11'd1536;
       // A stored or ended frame taken behind a sending one is read from the next cycle on
-      if (accept && state == STATE_SEND && (!next_cut || accept_follow)) begin
+      if (accept && state == STATE_SEND && (!next_cut || (accept_follow && next_known))) begin
         limit_before <= pick_total;
       end else begin
         limit_before <= (state == STATE_IDLE || flush || accept) ? 8'd0 : limit;
@@ -341,9 +366,10 @@ module eg_prefetch #(
       // A follow-on frame is judged against the pick only once the pick has settled
       withdraw <= state == STATE_LOAD && !flush && !still_picked && !popped && settle == SETTLED;
       follow_held <= follow_offer && !accept_follow;
-      if (release_ack) begin
-        release_valid <= 1'b0;
-      end
+      free_valid <= free_read || take_last;
+      free_page <= take_last ? (draining ? drain_frame : frame) : page;
+      free_class <= take_last && draining ? drain_class : frame_class;
+      assert (!(free_read && take_last));
       if (state == STATE_IDLE) begin
         credit <= '0;
         fill <= '0;
@@ -374,18 +400,10 @@ module eg_prefetch #(
           state <= STATE_SEND;
         end
         if (take_last) begin
-          assert (!release_valid || release_ack);
-          release_valid <= 1'b1;
           if (draining) begin
             draining <= 1'b0;
-            release_frame <= drain_frame;
-            release_class <= drain_class;
-            release_length <= drain_length;
           end else begin
             state <= STATE_IDLE;
-            release_frame <= frame;
-            release_class <= frame_class;
-            release_length <= length;
           end
         end
       end
@@ -397,7 +415,6 @@ module eg_prefetch #(
           draining <= 1'b1;
           drain_frame <= frame;
           drain_class <= frame_class;
-          drain_length <= length;
         end
         frame_class <= next_class;
         frame <= next_frame;
@@ -405,16 +422,16 @@ module eg_prefetch #(
         offset <= {2'b00, next_start};
         index <= 8'd0;
         cut <= next_cut;
-        if (accept_follow) begin
-          known <= 1'b1;
-          length <= next_length;
-          error <= follow_offer_error;
-        end else if (pick_cut && !pick_done && done_valid && done_frame == pick_frame) begin
+        if (next_ended) begin
           known <= 1'b1;
           length <= done_length;
           error <= done_error;
+        end else if (accept_follow) begin
+          known <= next_known;
+          length <= next_length;
+          error <= follow_offer_error;
         end else begin
-          known <= !pick_cut || pick_done;
+          known <= next_known;
           length <= pick_length;
           error <= pick_cut && pick_error;
         end
@@ -425,9 +442,11 @@ module eg_prefetch #(
   // Follow-on offer
   always_ff @(posedge clk) begin
     if (follow_valid) begin
+      follow_held_class <= follow_class;
       follow_held_frame <= follow_frame;
       follow_held_length <= follow_length;
       follow_held_cut <= follow_cut;
+      follow_held_done <= follow_done;
       follow_held_error <= follow_error;
     end
   end
