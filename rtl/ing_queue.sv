@@ -107,6 +107,8 @@ module ing_queue
   logic       head_skip;
   logic       drop_again;
   logic       write_blocked;
+  logic       overflow;
+  logic       draining;
   logic       no_room;
 
   assign kind = write_express;
@@ -144,6 +146,9 @@ module ing_queue
   assign store = accept_first || accept_word;
   assign write_reject = write_valid && !accept_first && !accept_word;
 
+  // A frame lost for want of pages, entries or write buffer places
+  assign overflow = (write_valid && write_first && !accept_first) || (write_valid && !write_first && open_valid[kind] && no_room);
+
   assign keep_start = rollback && accept_first;
   assign take_spare = (accept_first && !open_valid[kind]) || (accept_word && page_full);
   assign link = accept_word && page_full;
@@ -175,10 +180,11 @@ module ing_queue
 
   assign read_is_last = {read_page, read_offset} == read_end;
   assign occupancy = buffer_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2]);
-  // After the grant every read goes ahead of the buffered writes, so the output never waits for
-  // the SRAM. Before it the reads go first only while the write buffer has room, and fill the
-  // read-out buffer so that no word of the head waits after the grant.
-  assign read_first = granted || write_count != 4'(WRITES);
+  // Reads go first while the write buffer has room, which fills the read-out buffer before the
+  // grant. A full buffer drains first, so a burst that fits is absorbed whole, until the queue has
+  // lost a frame for want of room. From then until it is empty a granted head takes every SRAM cycle,
+  // because an input at line rate would otherwise hold it back for as long as it sends.
+  assign read_first = (granted && draining) || write_count != 4'(WRITES);
   assign read_issue = reading && !read_done && occupancy < 3'(BUFFER) && (write_count == 4'd0 || read_first);
   assign drain = write_count != 4'd0 && !read_issue;
 
@@ -329,6 +335,7 @@ module ing_queue
       queue_frame <= 1'b0;
       queue_drop <= 1'b0;
       drop_again <= 1'b0;
+      draining <= 1'b0;
     end else begin
       assert (!(accept_first && accept_word));
       assert (!(grant && head_done));
@@ -339,6 +346,11 @@ module ing_queue
       assert (entry_count <= 4'(ENTRIES) && 3'(entry_count) == tail_index - head_index);
       queue_frame <= accept_word && write_last;
       queue_drop <= rollback || (write_valid && write_first && !accept_first) || drop_again;
+      if (overflow) begin
+        draining <= 1'b1;
+      end else if (entry_count == 4'd0) begin
+        draining <= 1'b0;
+      end
 
       // A refused first word that rolled back its kind's open frame loses two frames, so the
       // second drop is counted in the next cycle, which never has a queue write
