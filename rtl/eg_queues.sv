@@ -386,8 +386,10 @@ module eg_queues #(
   // channel can read it while the popped frame is still being sent. That is the frame behind the
   // popped one in its queue, or the head of another class of the channel's kind that was eligible in
   // the cycle before, whichever class is higher. The popped class's own eligibility is stale in that
-  // cycle, so it is left out. The channel drops the offer again if the selection then picks another
-  // frame, so we make none while a higher class of the channel is eligible and not offered.
+  // cycle, so it is left out. The choice between the two depends on registers only, because the frame
+  // it selects goes on into the channel's start offset. The channel drops the offer again if the
+  // selection then picks another frame, so the frame behind the popped one is not offered while a
+  // higher class of the channel is eligible.
   always_comb begin
     follow_outranked = 1'b0;
     other_valid = 1'b0;
@@ -407,8 +409,7 @@ module eg_queues #(
 
   assign other_queue = send_queue[other_class];
   assign follow_other = (refresh_express || refresh_preempt) && other_valid
-                     && (other_class > refresh_queue[CLASS_BITS:1]
-                         || (!(refresh_valid && !doomed[refresh_queue]) && !follow_outranked));
+                     && (other_class > refresh_queue[CLASS_BITS:1] || !(refresh_valid && !doomed[refresh_queue]));
   assign follow_same = refresh_valid && !doomed[refresh_queue] && !follow_outranked && !follow_other;
   assign follow_express_valid = (follow_same || follow_other) && refresh_express;
   assign follow_preempt_valid = (follow_same || follow_other) && refresh_preempt;
