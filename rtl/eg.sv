@@ -14,6 +14,7 @@ module eg #(
   input  logic [191:0]  xbo_data,
   input  logic [23:0]   xbo_ctrl,
   output logic [7:0]    xbo_credit,
+  output logic [7:0]    xbo_credit_near,
   input  logic [7:0]    cfg_preempt_class,
   input  logic [7:0]    cfg_cqf_enable,
   input  logic [31:0]   cfg_cqf_period,
@@ -124,6 +125,7 @@ module eg #(
   logic             bypass_offer;
   logic             bypass_taken;
   logic [2:0][TRAFFIC_CLASSES-1:0] lane_held;
+  logic [5:0][CLASS_BITS-1:0] writer_class;
 
   eg_write #(
     .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
@@ -139,6 +141,7 @@ module eg #(
     .alloc_valid(alloc_valid),
     .prefetch_grant(prefetch_grant),
     .lane_held(lane_held),
+    .writer_class(writer_class),
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_row(write_row),
@@ -213,7 +216,9 @@ module eg #(
     .prefetch_grant(prefetch_grant),
     .next_page(next_page),
     .frame_start(frame_start),
-    .xbo_credit(xbo_credit)
+    .xbo_credit(xbo_credit),
+    .xbo_credit_near(xbo_credit_near),
+    .writer_class(writer_class)
   );
 
   // Gate times

@@ -37,7 +37,9 @@ module eg_pages #(
   output logic [5:0]        prefetch_grant,
   output logic [63:0][5:0]  next_page,
   output logic [63:0][1:0]  frame_start,
-  output logic [7:0]        xbo_credit
+  output logic [7:0]        xbo_credit,
+  output logic [7:0]        xbo_credit_near,
+  input  logic [5:0][CLASS_BITS-1:0] writer_class
 );
 
   import tsn_pkg::*;
@@ -88,6 +90,13 @@ module eg_pages #(
   logic [1:0]       count_free;
   logic [1:0][CLASS_BITS-1:0] count_free_class;
   logic             room;
+  logic [CLASS_BITS-1:0] count_alloc_class;
+  logic [CLASS_BITS-1:0] link_class;
+  logic [2:0]       arriving;
+  logic [TRAFFIC_CLASSES-1:0][2:0] arriving_class;
+  logic [TRAFFIC_CLASSES-1:0][6:0] remaining_class;
+  logic [3:0]       arriving_preempt;
+  logic [7:0]       remaining_preempt;
 
   // Allocation
   assign grant_desc = desc_alloc && alloc_valid;
@@ -103,9 +112,11 @@ module eg_pages #(
 
   always_comb begin
     link_page = 6'd0;
+    link_class = '0;
     for (int writer = 0; writer < 6; writer++) begin
       if (prefetch_grant[writer]) begin
         link_page = prefetch_page[writer];
+        link_class = writer_class[writer];
       end
     end
   end
@@ -253,6 +264,7 @@ module eg_pages #(
       count_release_class <= release_class;
       count_release_pages <= release_pages;
       count_freed <= pages_freed;
+      count_alloc_class <= grant_desc ? desc_class : link_class;
       count_free <= free_valid;
       count_free_class <= free_class;
     end
@@ -329,5 +341,60 @@ module eg_pages #(
 
   // Classes above the highest are never produced, so their credit stays low
   assign xbo_credit = 8'(credit);
+
+  // Frames still arriving, with what they may still take
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arriving <= 3'd0;
+      arriving_class <= '0;
+      remaining_class <= '0;
+      arriving_preempt <= 4'd0;
+      remaining_preempt <= 8'd0;
+    end else begin
+      arriving <= arriving + (count_desc ? 3'd1 : 3'd0) - (count_end ? 3'd1 : 3'd0);
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        logic desc_here;
+        logic end_here;
+        logic alloc_here;
+        desc_here = count_desc && 32'(count_desc_class) == class_index;
+        end_here = count_end && 32'(count_end_class) == class_index;
+        alloc_here = count_allocate && 32'(count_alloc_class) == class_index;
+        arriving_class[class_index] <= arriving_class[class_index] + (desc_here ? 3'd1 : 3'd0) - (end_here ? 3'd1 : 3'd0);
+        remaining_class[class_index] <= remaining_class[class_index] + (desc_here ? 7'(MAX_FRAME_PAGES) : 7'd0)
+                                      - (alloc_here ? 7'd1 : 7'd0) - (end_here ? 7'(count_unreserve) : 7'd0);
+      end
+      arriving_preempt <= arriving_preempt + (count_desc && preempt_class[count_desc_class] ? 4'd1 : 4'd0)
+                        - (count_end && preempt_class[count_end_class] ? 4'd1 : 4'd0);
+      remaining_preempt <= remaining_preempt + (count_desc && preempt_class[count_desc_class] ? 8'(MAX_FRAME_PAGES) : 8'd0)
+                         - (count_allocate && preempt_class[count_alloc_class] ? 8'd1 : 8'd0)
+                         - (count_end && preempt_class[count_end_class] ? 8'(count_unreserve) : 8'd0);
+    end
+  end
+
+  logic [TRAFFIC_CLASSES-1:0] credit_near;
+  logic room_near;
+  logic [7:0] near_preempt;
+
+  assign room_near = {1'b0, free_count} >= 8'(arriving) + (count_desc ? 8'd2 : 8'd0) + 8'(MAX_FRAME_PAGES);
+  assign near_preempt = {1'b0, held_preempt} - remaining_preempt + 8'(arriving_preempt)
+                      + (count_desc && preempt_class[count_desc_class] ? 8'd2 : 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_near <= '0;
+    end else begin
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
+        logic [7:0] class_near;
+        class_near = 8'(held[class_index]) - 8'(remaining_class[class_index]) + 8'(arriving_class[class_index])
+                   + (count_desc && 32'(count_desc_class) == class_index ? 8'd2 : 8'd0);
+        credit_near[class_index] <= room_near
+          && (!preempt_class[class_index]
+              || (near_preempt <= 8'(PAGE_COUNT - EXPRESS_RESERVE_PAGES - MAX_FRAME_PAGES)
+                  && class_near + 8'(MAX_FRAME_PAGES) <= 8'(class_pages[class_index])));
+      end
+    end
+  end
+
+  assign xbo_credit_near = 8'(credit_near);
 
 endmodule

@@ -19,6 +19,7 @@ module eg_write #(
   input  logic              alloc_valid,
   input  logic [5:0]        prefetch_grant,
   output logic [2:0][TRAFFIC_CLASSES-1:0] lane_held,
+  output logic [5:0][CLASS_BITS-1:0] writer_class,
   output logic [2:0]        write_valid,
   output logic [2:0][1:0]   write_bank,
   output logic [2:0][7:0]   write_row,
@@ -314,6 +315,8 @@ module eg_write #(
       end
     end
   end
+
+  assign writer_class = frame_class;
 
   // Bank of each lane's next word
   always_ff @(posedge clk or negedge rst_n) begin

@@ -26,6 +26,7 @@ module tsn_port #(
   input  logic [191:0] xbo_data,
   input  logic [23:0]  xbo_ctrl,
   output logic [7:0]   xbo_credit,
+  output logic [7:0]   xbo_credit_near,
 
   output logic         sid_req_valid,
   output logic [62:0]  sid_req_key,
@@ -174,6 +175,7 @@ module tsn_port #(
     .xbo_data(xbo_data),
     .xbo_ctrl(xbo_ctrl),
     .xbo_credit(xbo_credit),
+    .xbo_credit_near(xbo_credit_near),
     .cfg_preempt_class(cfg_preempt_class),
     .cfg_cqf_enable(cfg_cqf_enable),
     .cfg_cqf_period(cfg_cqf_period),

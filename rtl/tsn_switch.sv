@@ -51,6 +51,7 @@ module tsn_switch (
   logic [3:0][191:0] xbo_data;
   logic [3:0][23:0]  xbo_ctrl;
   logic [3:0][7:0]   xbo_credit;
+  logic [3:0][7:0]   xbo_credit_near;
   logic [3:0]        sid_req_valid;
   logic [3:0][62:0]  sid_req_key;
   logic [3:0][6:0]   sid_req_group;
@@ -193,6 +194,7 @@ module tsn_switch (
     .xbo_data(xbo_data[0]),
     .xbo_ctrl(xbo_ctrl[0]),
     .xbo_credit(xbo_credit[0]),
+    .xbo_credit_near(xbo_credit_near[0]),
     .sid_req_valid(sid_req_valid[0]),
     .sid_req_key(sid_req_key[0]),
     .sid_req_group(sid_req_group[0]),
@@ -247,6 +249,7 @@ module tsn_switch (
     .xbo_data(xbo_data[1]),
     .xbo_ctrl(xbo_ctrl[1]),
     .xbo_credit(xbo_credit[1]),
+    .xbo_credit_near(xbo_credit_near[1]),
     .sid_req_valid(sid_req_valid[1]),
     .sid_req_key(sid_req_key[1]),
     .sid_req_group(sid_req_group[1]),
@@ -301,6 +304,7 @@ module tsn_switch (
     .xbo_data(xbo_data[2]),
     .xbo_ctrl(xbo_ctrl[2]),
     .xbo_credit(xbo_credit[2]),
+    .xbo_credit_near(xbo_credit_near[2]),
     .sid_req_valid(sid_req_valid[2]),
     .sid_req_key(sid_req_key[2]),
     .sid_req_group(sid_req_group[2]),
@@ -355,6 +359,7 @@ module tsn_switch (
     .xbo_data(xbo_data[3]),
     .xbo_ctrl(xbo_ctrl[3]),
     .xbo_credit(xbo_credit[3]),
+    .xbo_credit_near(xbo_credit_near[3]),
     .sid_req_valid(sid_req_valid[3]),
     .sid_req_key(sid_req_key[3]),
     .sid_req_group(sid_req_group[3]),
@@ -492,6 +497,7 @@ module tsn_switch (
     .port0_xbo_data(xbo_data[0]),
     .port0_xbo_ctrl(xbo_ctrl[0]),
     .port0_xbo_credit(xbo_credit[0]),
+    .port0_xbo_credit_near(xbo_credit_near[0]),
     .port0_sid_rsp_valid(sid_rsp_valid[0]),
     .port0_sid_rsp_action(sid_rsp_action[0]),
     .port0_sid_rsp_dest(sid_rsp_dest[0]),
@@ -509,6 +515,7 @@ module tsn_switch (
     .port1_xbo_data(xbo_data[1]),
     .port1_xbo_ctrl(xbo_ctrl[1]),
     .port1_xbo_credit(xbo_credit[1]),
+    .port1_xbo_credit_near(xbo_credit_near[1]),
     .port1_sid_rsp_valid(sid_rsp_valid[1]),
     .port1_sid_rsp_action(sid_rsp_action[1]),
     .port1_sid_rsp_dest(sid_rsp_dest[1]),
@@ -526,6 +533,7 @@ module tsn_switch (
     .port2_xbo_data(xbo_data[2]),
     .port2_xbo_ctrl(xbo_ctrl[2]),
     .port2_xbo_credit(xbo_credit[2]),
+    .port2_xbo_credit_near(xbo_credit_near[2]),
     .port2_sid_rsp_valid(sid_rsp_valid[2]),
     .port2_sid_rsp_action(sid_rsp_action[2]),
     .port2_sid_rsp_dest(sid_rsp_dest[2]),
@@ -543,6 +551,7 @@ module tsn_switch (
     .port3_xbo_data(xbo_data[3]),
     .port3_xbo_ctrl(xbo_ctrl[3]),
     .port3_xbo_credit(xbo_credit[3]),
+    .port3_xbo_credit_near(xbo_credit_near[3]),
     .port3_sid_rsp_valid(sid_rsp_valid[3]),
     .port3_sid_rsp_action(sid_rsp_action[3]),
     .port3_sid_rsp_dest(sid_rsp_dest[3]),

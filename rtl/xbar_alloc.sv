@@ -35,6 +35,7 @@ module xbar_alloc #(
   output logic [3:0]  queue_grant,
 
   input  logic [31:0] credit,
+  input  logic [31:0] credit_near,
   input  logic [31:0] bus_ctrl,
 
   output logic [15:0] connection_express,
@@ -59,6 +60,8 @@ module xbar_alloc #(
   localparam int RETRY_CYCLES = 6;
 
   logic [TRAFFIC_CLASSES-1:0] credit_q [4];
+  logic [TRAFFIC_CLASSES-1:0] credit_near_q [4];
+  logic [3:0] output_quiet;
   logic [7:0] class_credit [4];
   logic [3:0] spacing [4];
   logic [3:0] admission_pending;
@@ -127,8 +130,10 @@ module xbar_alloc #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) credit_q[port] <= '0;
+      for (int port = 0; port < 4; port++) credit_near_q[port] <= '0;
     end else begin
       for (int port = 0; port < 4; port++) credit_q[port] <= credit[8*port +: TRAFFIC_CLASSES];
+      for (int port = 0; port < 4; port++) credit_near_q[port] <= credit_near[8*port +: TRAFFIC_CLASSES];
     end
   end
 
@@ -137,7 +142,11 @@ module xbar_alloc #(
     for (int port = 0; port < 4; port++) begin
       logic word_valid;
       logic word_express;
-      class_credit[port] = 8'(credit_q[port]);
+      output_quiet[port] = 1'b1;
+      for (int input_port = 0; input_port < 4; input_port++) begin
+        if (connection_express[4*input_port + port] || connection_preempt[4*input_port + port]) output_quiet[port] = 1'b0;
+      end
+      class_credit[port] = output_quiet[port] ? 8'(credit_near_q[port]) : 8'(credit_q[port]);
       output_free[port] = spacing[port] == 4'd0 && !admission_pending[port];
       word_valid = bus_ctrl[8*port + CTRL_VALID];
       word_express = bus_ctrl[8*port + CTRL_EXPRESS];
