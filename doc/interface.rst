@@ -252,7 +252,7 @@ Ingress queue
 
 Each receive port has one 2 KB queue of 16 pages of 128 bytes. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO, in the order in which the frames' first words reach it, and its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A preemptable head also waits while its port forwards an express frame. Express and preemptable frames are written separately, so an express frame can enter the queue while a preemptable frame that it interrupted is still arriving there, and it then waits behind that frame. A frame that is refused only because its destination was granted another frame that has not reached it yet or reached it within the last few cycles, because its source is still sending the previous frame of its kind, or because its source's ingress queue is starting a read-out, is retried for up to 6 cycles before it goes to the queue.
 
-A frame of 56 bytes or fewer that would go into the queue is dropped instead and counted nowhere, since it is errored, and a frame of 57 to 59 bytes enters the queue and is dropped at the egress. A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A page is free when no frame in the queue holds it, and the read-out frees each page of the head frame as it leaves it. A frame is dropped and counted when it reaches the queue while fewer than 4 pages (64 words) are free or 8 frames are queued, or when it needs another page during the frame and none is free. Once the queue's head frame is granted, its read-out takes the queue's memory ahead of the port's writes, so it is forwarded at one word a cycle, and up to eight words of the port wait meanwhile. A frame with a word that finds those eight places taken is dropped and counted. While the port receives frames of *m* words (1 + ceil(length / 8)) every *T* cycles ((length + 24) / 8 at the minimum gap) into the queue, a head of *n* words therefore costs at most ceil((*n* - 1 + *m*) / *T*) frames, for example 20 for a head of 1536 bytes behind frames of 60 bytes, and 2 behind frames as long as the head. The loss stops once a later frame of the class finds the queue without a frame of its class and is forwarded. A frame whose last word has not arrived when the next frame of its own kind reaches the queue is dropped and counted. The new frame is then admitted as if the dropped frame's pages were free, and it takes the dropped frame's place when no frame follows that one. A dropped frame with a later frame behind it keeps its place, and counts among the 8, until it reaches the head.
+A frame of 56 bytes or fewer that would go into the queue is dropped instead and counted nowhere, since it is errored, and a frame of 57 to 59 bytes enters the queue and is dropped at the egress. A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A page is free when no frame in the queue holds it, and the read-out frees each page of the head frame as it leaves it. A frame is dropped and counted when it reaches the queue while fewer than 4 pages (64 words) are free or 8 frames are queued, or when it needs another page during the frame and none is free. While the queue's head frame is forwarded, the port's words wait for the queue's memory in eight places. When they are taken, the read-out waits for the writes, so a burst that fits in the queue is kept whole. Once the queue has dropped a frame for want of pages, entries or those places, and until it is empty again, the granted head's read-out goes ahead of the port's writes, so it is forwarded at one word a cycle, and a frame with a word that finds the eight places taken is dropped and counted. In that state, while the port receives frames of *m* words (1 + ceil(length / 8)) every *T* cycles ((length + 24) / 8 at the minimum gap) into the queue, a head of *n* words therefore costs at most ceil((*n* - 1 + *m*) / *T*) frames, for example 20 for a head of 1536 bytes behind frames of 60 bytes, and 2 behind frames as long as the head. The loss stops once a later frame of the class finds the queue without a frame of its class and is forwarded. A frame whose last word has not arrived when the next frame of its own kind reaches the queue is dropped and counted. The new frame is then admitted as if the dropped frame's pages were free, and it takes the dropped frame's place when no frame follows that one. A dropped frame with a later frame behind it keeps its place, and counts among the 8, until it reaches the head.
 
 Gate control
 ~~~~~~~~~~~~
