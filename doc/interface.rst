@@ -245,7 +245,7 @@ Each port has ``TRAFFIC_CLASSES`` classes (see the specification for the value t
 Egress buffer
 ~~~~~~~~~~~~~
 
-Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the bank after the last word that its lane wrote, so it occupies ceil((length + 8 + s x 8) / 128) pages, where s (0 to 3) is its first word's place in its page. At admission a frame reserves 13 pages, which hold the longest frame, and gives back at its end what it did not use. Express classes may use every page. Preemptable classes together may use at most 38 pages, and class *k* at most ``CLASS_PAGES_k`` (13 or more) for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
+Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the bank after the last word that its lane wrote, so it occupies ceil((length + 8 + s x 8) / 128) pages, where s (0 to 3) is its first word's place in its page. At admission a frame reserves 13 pages, which hold the longest frame, and gives back at its end what it did not use. A frame that is being sent gives back each page once the page has been read, and its first page when its last word has been sent. While no input is sending to the output, each frame still arriving there counts only at the pages it holds plus one, because its last words are already on their way. Express classes may use every page. Preemptable classes together may use at most 38 pages, and class *k* at most ``CLASS_PAGES_k`` (13 or more) for its class. A frame that cannot be admitted waits in the ingress queue of its receive port.
 
 Ingress queue
 ~~~~~~~~~~~~~
