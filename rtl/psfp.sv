@@ -152,6 +152,7 @@ module psfp (
     .request_express({port3_sid_req_express, port2_sid_req_express, port1_sid_req_express, port0_sid_req_express}),
     .request_queued({port3_sid_req_queued, port2_sid_req_queued, port1_sid_req_queued, port0_sid_req_queued}),
     .request_open({port3_sid_req_open, port2_sid_req_open, port1_sid_req_open, port0_sid_req_open}),
+    .end_valid({port3_sid_end_valid, port2_sid_end_valid, port1_sid_end_valid, port0_sid_end_valid}),
     .init_write(init_write),
     .displacement_write(displacement_write),
     .displacement_index(displacement_index),

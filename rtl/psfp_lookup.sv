@@ -1,8 +1,9 @@
 // Stream lookup front end: port registers, request arbiter and the lookup pipeline.
 // Each port's request is taken into a port register of its own in the cycle it arrives, with the table
 // index already formed from that port's own displacement read and with every request field that the
-// later stages use. In the next cycle a round robin picks one valid port register, and its index goes to
-// the SRAMs' late address inputs, so the macros latch it at the end of the grant cycle.
+// later stages use. In the next cycle the arbiter grants one valid port register, the one with the least
+// slack against the lag of its port's run, and its index goes to the SRAMs' late address inputs, so the
+// macros latch it at the end of the grant cycle.
 module psfp_lookup (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,6 +17,7 @@ module psfp_lookup (
   input  logic [3:0]   request_express,
   input  logic [3:0]   request_queued,
   input  logic [3:0]   request_open,
+  input  logic [3:0]   end_valid,
 
   input  logic         init_write,
 
@@ -63,6 +65,18 @@ module psfp_lookup (
   logic [1:0]  grant_port;
   logic        stage2_miss;
 
+  // Lookup order by slack
+  logic [2:0]        open_frames [4];
+  logic [1:0]        age [4];
+  logic [1:0]        tolerance [4];
+  logic [1:0]        tolerance_granted [4];
+  logic [1:0]        tolerance_next [4];
+  logic [1:0]        age_held [4];
+  logic signed [3:0] slack_fresh [4];
+  logic signed [3:0] slack_held [4];
+  logic [1:0]        pointer_next;
+  logic [3:0]        order [4][4];
+
   // Displacement read and index, one read port per port. Software reads through port 1's read port in
   // a cycle without a port 1 request. Port 1 stands next to the centre, so its shorter wire from the
   // partition pays for the extra select on the group.
@@ -102,13 +116,10 @@ module psfp_lookup (
     assign displacement[row] = row_value;
   end
 
-  // Round robin over the port registers, from the port after the last grant. The order comes from
-  // the pointer alone, so the valid bits meet it in one gate.
+  // Arbiter
+  // The order of the port registers is registered, so the valid bits meet it in one gate.
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      for (int other = 0; other < 4; other++) begin
-        ahead[port][other] = 2'(other - pointer) < 2'(port - pointer);
-      end
       grant[port] = held[port] && (held & ahead[port]) == 4'd0;
     end
   end
@@ -135,9 +146,72 @@ module psfp_lookup (
     end else begin
       for (int port = 0; port < 4; port++) begin
         assert (!(request_valid[port] && held[port] && !grant[port]));
+        assert (!(held[port] && !grant[port] && age[port] == 2'd3));
       end
       if (lookup_go) pointer <= grant_port + 2'd1;
       held <= request_valid | (held & ~grant);
+    end
+  end
+
+  // Lag behind a waited lookup
+  // A cut-through frame whose lookup waited starts that much later at its output, and every later
+  // frame of a back-to-back run keeps that lag, because the output cannot send faster than the line.
+  // We remember the longest wait of each port's run as its tolerance and grant the port register
+  // with the least slack first, so a later lookup of the run waits no longer than the lag it already
+  // has. A run starts with a request while none of the port's frames is still open (no sid_end yet).
+  // Both slacks of every port are formed from registers, and the request bits only select among the
+  // four precomputed orders of each pair, to keep the late request wires off the comparisons.
+  always_comb begin
+    pointer_next = lookup_go ? grant_port + 2'd1 : pointer;
+    for (int port = 0; port < 4; port++) begin
+      tolerance_granted[port] = (grant[port] && age[port] > tolerance[port]) ? age[port] : tolerance[port];
+      tolerance_next[port] = (request_valid[port] && open_frames[port] == 3'd0) ? 2'd0 : tolerance_granted[port];
+      age_held[port] = age[port] + 2'(age[port] != 2'd3);
+      slack_fresh[port] = (open_frames[port] == 3'd0) ? 4'sd0 : $signed({2'b00, tolerance_granted[port]});
+      slack_held[port] = $signed({2'b00, tolerance[port]}) - $signed({2'b00, age_held[port]});
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int other = 0; other < 4; other++) begin
+        logic rotation;
+        rotation = 2'(other - pointer_next) < 2'(port - pointer_next);
+        for (int pair = 0; pair < 4; pair++) begin
+          logic signed [3:0] slack_port;
+          logic signed [3:0] slack_other;
+          logic [1:0] age_port;
+          logic [1:0] age_other;
+          slack_port = pair[0] ? slack_fresh[port] : slack_held[port];
+          age_port = pair[0] ? 2'd0 : age_held[port];
+          slack_other = pair[1] ? slack_fresh[other] : slack_held[other];
+          age_other = pair[1] ? 2'd0 : age_held[other];
+          order[port][other][pair] = other != port
+                                     && (slack_other < slack_port
+                                         || (slack_other == slack_port
+                                             && (age_other > age_port || (age_other == age_port && rotation))));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        open_frames[port] <= 3'd0;
+        age[port] <= 2'd0;
+        tolerance[port] <= 2'd0;
+        ahead[port] <= 4'd0;
+      end
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        logic [2:0] opened;
+        opened = open_frames[port] + 3'(request_valid[port] && open_frames[port] != 3'd7);
+        open_frames[port] <= opened - 3'(end_valid[port] && opened != 3'd0);
+        age[port] <= request_valid[port] ? 2'd0 : age_held[port];
+        tolerance[port] <= tolerance_next[port];
+        // Least slack first, then the older request, then round robin from the port after the last grant
+        for (int other = 0; other < 4; other++) begin
+          ahead[port][other] <= order[port][other][{request_valid[other], request_valid[port]}];
+        end
+      end
     end
   end
 
