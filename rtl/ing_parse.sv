@@ -108,6 +108,17 @@ module ing_parse
     end
   end
 
+  // Start lane
+  // The delimiter of a lane-4 Start is decoded one cycle after start_seen, that of a lane-0 Start in
+  // the same cycle. The request follows the decode by at least a cycle.
+  logic start_lane4;
+
+  always_ff @(posedge clk) begin
+    if (lookup_soon) begin
+      start_lane4 <= !start_seen;
+    end
+  end
+
   // Key
   logic        request;
   logic        vlan_tagged;
@@ -164,7 +175,7 @@ module ing_parse
   logic        third_word;
   logic        untagged_event;
   logic        tagged_event;
-  logic [35:0] descriptor_base;
+  logic [36:0] descriptor_base;
 
   assign tagged_event = {align_data[7:0], align_data[15:8]} == ETHERTYPE_PTP && align_data[19:18] == 2'd0;
 
@@ -182,7 +193,7 @@ module ing_parse
 
   always_ff @(posedge clk) begin
     if (request) begin
-      descriptor_base <= {vlan_tagged, traffic_class, start_cycles};
+      descriptor_base <= {start_lane4, vlan_tagged, traffic_class, start_cycles};
       descriptor_express <= packet_type == PACKET_EXPRESS;
     end
     if (second_word) begin
@@ -202,6 +213,7 @@ module ing_parse
     descriptor_data[DESC_CLASS_LSB +: 3] = descriptor_base[34:32];
     descriptor_data[DESC_TAGGED] = descriptor_base[35];
     descriptor_data[DESC_PTP] = descriptor_base[35] ? tagged_event : untagged_event;
+    descriptor_data[DESC_LANE4] = descriptor_base[36];
   end
 
 endmodule

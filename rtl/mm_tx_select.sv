@@ -97,6 +97,8 @@ module mm_tx_select #(
   logic        express_full_last;
   logic        preempt_full_last;
   logic [3:0]  word_bytes;
+  logic        express_held;
+  logic        express_shift;
 
   // Requests
   assign express_descriptor = eg_express_valid && eg_express_ctrl[CTRL_FIRST];
@@ -115,6 +117,11 @@ module mm_tx_select #(
   assign start_express = idle && express_descriptor && start_allowed;
   assign resume = idle && !express_request && !eg_preempt_short && preempt_open && start_allowed;
   assign start_preempt = idle && !express_request && !preempt_open && preempt_descriptor && start_allowed;
+
+  // A cut-through frame received in lane 0 that is taken as soon as it is shown starts in lane 4,
+  // so it has the latency in bytes of one received in lane 4 and the output keeps the input's gaps.
+  // A frame that waited for the gap or another frame is already late and starts where the gap allows.
+  assign express_shift = eg_express_data[LENGTH_LSB +: 11] == 11'd0 && !eg_express_data[DESC_LANE4] && !express_held;
 
   // Bytes in the head words
   assign express_bytes = eg_express_ctrl[CTRL_LAST] ? {1'b0, eg_express_ctrl[CTRL_BYTES +: 3]} + 4'd1 : 4'd8;
@@ -212,6 +219,7 @@ module mm_tx_select #(
       frame_count <= '0;
       fragment_count <= '0;
       express_cut_through <= 1'b0;
+      express_held <= 1'b0;
       item_start <= 1'b0;
       item_lane4 <= 1'b0;
       item_preemptable <= 1'b0;
@@ -233,6 +241,7 @@ module mm_tx_select #(
       item_truncated <= 1'b0;
       item_mcrc <= 1'b0;
       end_pending <= 1'b0;
+      express_held <= express_descriptor && !tx_express_pop;
 
       unique case (mode)
         MODE_IDLE: begin
@@ -245,7 +254,7 @@ module mm_tx_select #(
             express_words <= '0;
             express_cut_through <= eg_express_data[LENGTH_LSB +: 11] == 11'd0;
             item_start <= 1'b1;
-            item_lane4 <= start_lane4;
+            item_lane4 <= start_lane4 || express_shift;
             item_preemptable <= 1'b0;
             item_continuation <= 1'b0;
           end else if (resume) begin

@@ -14,6 +14,7 @@ package tsn_pkg;
   localparam int DESC_PTP        = 35;
   localparam int DESC_TAGGED     = 36;
   localparam int DESC_QUEUED     = 37;
+  localparam int DESC_LANE4      = 38;
 
   // Lookup decisions
   localparam logic [1:0] ACTION_DROP    = 2'd0;
