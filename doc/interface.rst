@@ -100,7 +100,7 @@ The PCS interface is the XGMII of IEEE 802.3 clause 46 folded to one 64-bit word
 Frames on the PCS interface
 ---------------------------
 
-A frame starts with Start in lane 0 or lane 4, followed by preamble and its start delimiter, so the delimiter is the eighth byte counted from Start. The receiver accepts both start lanes in any mix. The transmitter chooses its start lane with a deficit idle count, so its average gap is 12 bytes and no gap is shorter than 9 bytes (clause 46 rules).
+A frame starts with Start in lane 0 or lane 4, followed by preamble and its start delimiter, so the delimiter is the eighth byte counted from Start. The receiver accepts both start lanes in any mix. The transmitter chooses its start lane with a deficit idle count, so its average gap is 12 bytes and no gap is shorter than 9 bytes (clause 46 rules). A cut-through express frame that was received with Start in lane 0 and is sent as soon as it arrives is moved to lane 4 of the same cycle, so that it has the latency in bytes of a frame received in lane 4 and the gaps of a back-to-back input are kept at the output. This only lengthens the gap in front of it.
 
 The start delimiter says what the packet is (IEEE 802.3br):
 
@@ -273,7 +273,7 @@ Timing
 Express latency
 ~~~~~~~~~~~~~~~
 
-For an express frame of a class outside cyclic queuing that is cut through, with no other traffic to its output and its transmitter idle, the number of cycles from the cycle with its Start on ``pcsN_rxd`` to the cycle with its Start on ``pcsM_txd`` is at most 14 for a start in lane 4 and at most 13 for a start in lane 0. When lookups of all four ports meet, a lookup waits up to three more cycles.
+For an express frame of a class outside cyclic queuing that is cut through, with no other traffic to its output and its transmitter idle, the number of cycles from the cycle with its Start on ``pcsN_rxd`` to the cycle with its Start on ``pcsM_txd`` is at most 14 for a start in lane 4 and at most 13 for a start in lane 0. A frame received in lane 0 then starts in lane 4 and one received in lane 4 in lane 0, so both take 108 bytes. When lookups of all four ports meet, a lookup waits up to three more cycles.
 
 Residence time
 ~~~~~~~~~~~~~~
