@@ -273,8 +273,8 @@ The mends of eight faults found at the block's ports changed the ingress queue, 
      - ``latency``, ``preemption``
    * - A 12-word queue head leaves at line rate only with a full read-out buffer and an empty write buffer at the grant.
      - minor
-     - The specification states the condition.
-     - ``overload`` (a 9-word head)
+     - Once the queue has lost a frame for want of room, a granted head takes every SRAM cycle until the queue is empty, and the specification states the drain rule and its loss bound.
+     - ``overload`` (a 9-word head, and a head behind an input at line rate)
    * - An express frame picked with a word or two left before the cut starts a few cycles after the minimum gap.
      - minor
      - The specification states it.
