@@ -187,7 +187,7 @@ A continuation follows its fragment at the minimum gap as soon as no express fra
 
 The kind in which a frame was received does not set the kind in which it leaves: the egress class decides. A frame is cut through the egress buffer only when it was received as an express frame, its egress class is express and outside cyclic queuing, and it did not pass through the ingress queue.
 
-Frames of one stream leave each output in the order in which their ends were received, except in one case of a stream received in both kinds. An express frame that interrupts a preemptable frame of the same stream leaves before it while neither of them goes to the ingress queue. When either of them goes to the ingress queue, the express frame leaves after the preemptable frame, because the queue keeps its frames in the order of their first words, a later frame of a class follows a queued one into the queue, and a preemptable frame that was admitted before the express frame was queued is forwarded ahead of it. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
+Frames of one stream leave each output in the order in which their ends were received, except in one case of a stream received in both kinds. An express frame that interrupts a preemptable frame of the same stream leaves before it while neither of them goes to the ingress queue. When either of them goes to the ingress queue, the order of the two is free. For example, an express frame that is queued while the preemptable frame that it interrupted was admitted usually leaves after that frame, but it can leave first when further express frames hold the preemptable frame back long enough for the queue's read-out. A frame that arrives while an earlier frame of its class from the same receive port is still being stored at the output is stored too, and is then handled as a stored frame.
 
 Forwarding
 ----------
@@ -250,7 +250,7 @@ Each port's egress buffer holds 64 pages of 128 bytes. A frame starts in the ban
 Ingress queue
 ~~~~~~~~~~~~~
 
-Each receive port has one 2 KB queue of 16 pages of 128 bytes. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO, in the order in which the frames' first words reach it, and its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A preemptable head also waits while its port forwards an express frame. Express and preemptable frames are written separately, so an express frame can enter the queue while a preemptable frame that it interrupted is still arriving there, and it then waits behind that frame. A frame that is refused only because its destination was granted another frame that has not reached it yet or reached it within the last few cycles, because its source is still sending the previous frame of its kind, or because its source's ingress queue is starting a read-out, is retried for up to 6 cycles before it goes to the queue.
+Each receive port has one 2 KB queue of 16 pages of 128 bytes. A frame goes into it when its destinations cannot accept it, when it is of a class that already has a frame in the queue or an earlier frame on its way there, or when a frame of the same kind (express or preemptable) from the queue is being forwarded. The queue's content is taken when the frame's lookup is requested, so a frame can still be queued behind a frame of its class that left the queue during its lookup. The queue is one FIFO, in the order in which the frames' first words reach it, and its head frame blocks those behind it. The head is forwarded once it is complete and every destination accepts it. A run of frames of the head's kind shorter than 49 bytes at the minimum gap can hold it back for as long as the run lasts, because the head is requested only while no lookup of its kind is in flight at its port. A preemptable head also waits while its port forwards an express frame. Express and preemptable frames are written separately, so an express frame can enter the queue while a preemptable frame that it interrupted is still arriving there, and it then waits behind that frame. A frame that is refused only because its destination was granted another frame that has not reached it yet or reached it within the last few cycles, because its source is still sending the previous frame of its kind, or because its source's ingress queue is starting a read-out, is retried for up to 6 cycles before it goes to the queue.
 
 A frame of 56 bytes or fewer that would go into the queue is dropped instead and counted nowhere, since it is errored, and a frame of 57 to 59 bytes enters the queue and is dropped at the egress. A frame starts on a page of its own and takes ceil((length + 8) / 128) pages. A page is free when no frame in the queue holds it, and the read-out frees each page of the head frame as it leaves it. A frame is dropped and counted when it reaches the queue while fewer than 4 pages (64 words) are free or 8 frames are queued, or when it needs another page during the frame and none is free. While the queue's head frame is forwarded, the port's words wait for the queue's memory in eight places. When they are taken, the read-out waits for the writes, so a burst that fits in the queue is kept whole. Once the queue has dropped a frame for want of pages, entries or those places, and until it is empty again, the granted head's read-out goes ahead of the port's writes, so it is forwarded at one word a cycle, and a frame with a word that finds the eight places taken is dropped and counted. In that state, while the port receives frames of *m* words (1 + ceil(length / 8)) every *T* cycles ((length + 24) / 8 at the minimum gap) into the queue, a head of *n* words therefore costs at most ceil((*n* - 1 + *m*) / *T*) frames, for example 20 for a head of 1536 bytes behind frames of 60 bytes, and 2 behind frames as long as the head. The loss stops once a later frame of the class finds the queue without a frame of its class and is forwarded. A frame whose last word has not arrived when the next frame of its own kind reaches the queue is dropped and counted. The new frame is then admitted as if the dropped frame's pages were free, and it takes the dropped frame's place when no frame follows that one. A dropped frame with a later frame behind it keeps its place, and counts among the 8, until it reaches the head.
 
@@ -278,7 +278,7 @@ For an express frame of a class outside cyclic queuing that is cut through, with
 Residence time
 ~~~~~~~~~~~~~~
 
-An event message of IEEE 1588 over Ethernet (EtherType 0x88F7, tagged or not, message types 0 to 3) leaves with its correction field increased by ``(t_tx - t_rx) * NS_PER_CYCLE`` in units of 2^-16 ns, where ``t_rx`` and ``t_tx`` are the cycles in which its Start is on the receive and transmit pins. The cycle count is never stepped, so a time step during residence changes nothing. Receive and transmit timestamps of event messages are the time base's value in those same cycles.
+An event message of IEEE 1588 over Ethernet (EtherType 0x88F7, tagged or not, message types 0 to 3) leaves with its correction field increased by ``(t_tx - t_rx) * NS_PER_CYCLE`` in units of 2^-16 ns, where ``t_rx`` and ``t_tx`` are the cycles in which its Start is on the receive and transmit pins. The Start can be in lane 0 or lane 4 of those cycles, so the correction can differ from the time between the two Start characters by up to 3.2 ns either way. The cycle count is never stepped, so a time step during residence changes nothing. Receive and transmit timestamps of event messages are the time base's value in those same cycles.
 
 Time base
 ~~~~~~~~~
