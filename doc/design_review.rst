@@ -376,5 +376,5 @@ The mends of five faults at the ports changed the ingress's decision timing and 
      - none
    * - A cut-through PTP event frame takes 108 bytes from either receive lane, but the correction counts cycles, 13 for a lane-0 receive and 14 for a lane-4 receive, so two frames with the same residence are corrected 6.4 ns apart.
      - minor
-     - None in the RTL yet. The interface defines the correction in cycles and now states that it can differ from the time between the Start characters by up to 3.2 ns either way.
+     - None in the RTL yet. The interface defines the correction in cycles and states that it can differ from the time between the Start characters by up to 3.2 ns either way.
      - ``ptp`` checks the correction in cycles
