@@ -52,7 +52,7 @@ if {[info exists ::env(SYNTH_RESETS)]} { set_reset_inputs $::env(SYNTH_RESETS) }
 read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir/stages
-synthesize -stages $out_dir/stages -removed $out_dir/synth.removed.txt
+synthesize -effort high -stages $out_dir/stages -removed $out_dir/synth.removed.txt
 
 report_results > $out_dir/synth.results.txt
 report_cell_usage > $out_dir/synth.cells.txt
