@@ -85,11 +85,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are chained by location after the first global placement"
 
-# At two traffic classes the credits of classes 2 to 7 are tied low; the port keeps its eight bits
+# At two traffic classes both credits of classes 2 to 7 are tied low; the ports keep their eight bits
 [[allow]]
 what = "constant_output"
-names = ["xbo_credit[2]", "xbo_credit[3]", "xbo_credit[4]", "xbo_credit[5]", "xbo_credit[6]", "xbo_credit[7]"]
-reason = "credit bits of classes above the built two, which the top reads for every class"
+names = ["xbo_credit[2]", "xbo_credit[3]", "xbo_credit[4]", "xbo_credit[5]", "xbo_credit[6]", "xbo_credit[7]",
+         "xbo_credit_near[2]", "xbo_credit_near[3]", "xbo_credit_near[4]", "xbo_credit_near[5]", "xbo_credit_near[6]",
+         "xbo_credit_near[7]"]
+reason = "credit bits of classes above the built two, in both credits, which the top reads for every class"
 
 [[allow]]
 what = "unread_input"
