@@ -17,49 +17,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$::flow_tree_options
 flow_hook cts
 
-# Clock gates are sinks of the register tree, and the tree builder can cluster a few of them with a
-# leaf buffer far away (887 um for a meter entry's gate on run T15), which puts the gate's whole
-# branch 0.4 ns late at the fast corner and its scan paths in need of long hold chains. Every gate whose
-# leaf is more than 100 um away takes its clock from the nearest leaf of the same tree that has room
-# under the fanout limit of 8.
-set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} continue
-  lappend leaves $inst
-}
-set moved 0
-foreach gate [[ord::get_db_block] getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set pin [$gate findITerm CLK]
-  set net [$pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_clk$} [$driver getName]]} continue
-  lassign [$gate getLocation] x y
-  lassign [$driver getLocation] dx dy
-  if {abs($dx - $x) + abs($dy - $y) <= 100000} continue
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    set leaf_net [[$leaf findITerm X] getNet]
-    if {[llength [$leaf_net getITerms]] > 8} continue
-    lassign [$leaf getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best eq $net} continue
-  $pin disconnect
-  $pin connect $best
-  incr moved
-  puts "cts: [$gate getName] moved from [$driver getName] to a leaf [expr {$best_distance / 1000.0}] um away"
-}
-puts "cts: $moved clock gates moved to a nearer leaf"
-
 # SRAM branch from the port, ahead of the register leaves
 clock_tap_srams $port_net sg13g2_buf_8
 repair_clock_nets
