@@ -81,3 +81,10 @@ eighth-route-T13,tsn_switch,route,33640,-,89,-1.083,-136.990,+0.062,1,0,"seven t
 eighth-route-T13b,tsn_switch,groute,33640,-,-,-0.908,-290.040,+0.041,9103,-,"seven top core chains at density 0.50 with only ports 0 and 3's lookup registers delayed (not committed); detailed routing left out; not kept"
 eighth-route-T14,tsn_switch,route,33523,-,89,-1.298,-159.816,+0.070,0,0,"commit 0820eb0; run T10's flow and RTL on the corrected abstract (scripts/abstract_pins.py keeps the joined shapes' coordinates); final extracted setup -0.630 slow with the tool's margin, hold +0.069 fast; sign-off slack check setup +0.240 hold +0.071; hold buffers 0.83%; flat setup +0.280 slow, hold +0.062 fast, arrivals within 246/172 ps"
 eco-T14,tsn_switch,eco,-,-,-,-1.589,-297.407,+0.238,-,0,"commit 0820eb0; ECO of run T14 on the partition ECO of run P5; 25.75% of cells changed; no withdrawn cell; stage report with the tool's margin; ECO flat setup +0.093 slow, hold +0.060 fast, arrivals within 245/205 ps; hold buffers 1.24%"
+ninth-route-P6,tsn_port,route,89289,1956564,86,+0.077,0.000,+0.065,1,0,"commit 9a3dea8; RTL with the line-rate mends, synthesis at the default effort; final extracted setup +0.217 slow, hold +0.076 fast; hold buffers 0.45%; whole sign-off stopped after size (84187 cells against 84000) and structure (xbo_credit_near's tied bits) failed; not kept"
+ninth-route-T15,tsn_switch,route,34194,-,89,-0.989,-90.685,+0.051,0,0,"commit 9a3dea8; final extracted setup -0.232 slow with the tool's margin; hold buffers 1.55%; meter entry 7's clock gate on a leaf 887 um away, its branch 0.4 ns late; flat setup +0.425 slow, hold +0.029 fast, arrivals within 354/324 ps; its ECO failed flat hold by 0.296 ns and setup by 0.118 ns; not kept"
+ninth-route-P7,tsn_port,route,87569,1945275,86,+0.118,0.000,+0.070,1,0,"commit bc4ccdb; synthesis at high effort (83158 cells without buffers and ties); final extracted setup +0.203 slow, hold +0.070 fast; hold buffers 0.37%"
+ninth-route-T16,tsn_switch,route,33011,-,89,-1.385,-187.376,+0.050,28,0,"commit c965721; every clock gate over 100 um from its leaf moved to the nearest leaf (27 gates); arrivals within 792/362 ps, 8050 hold buffers (5.63%); not kept"
+ninth-route-T17,tsn_switch,route,33011,-,89,-1.601,-224.945,+0.070,18,0,"commit c291cea; final extracted setup -0.750 slow with the tool's margin, hold +0.071 fast; hold buffers 0.81%; flat setup +0.236 slow, hold +0.018 fast (+0.003 shift), arrivals within 314/162 ps"
+eco-P7,tsn_port,eco,-,-,-,-0.637,-32.964,+0.051,-,0,"commit c291cea; ECO of run P7; 26.71% of cells changed; no withdrawn cell; stage report with the tool's margin; hold buffers 0.44%"
+eco-T17,tsn_switch,eco,-,-,-,-1.862,-705.107,-0.054,-,0,"commit c291cea; ECO of run T17 on the partition ECO of run P7; 21.58% of cells changed; no withdrawn cell; stage report with the tool's margin (hold -0.054 fast there, +0.276 slow after the ECO); ECO flat setup -0.036 slow (listed), hold +0.032 fast (+0.010 shift), arrivals within 307/179 ps; hold buffers 0.88%"
