@@ -51,8 +51,8 @@ swapped size.
 What changed
 ------------
 
-Figures are from ``make eco`` at commit 0820eb0 on the layouts of runs P5 and T14 (the partition's
-ECO is that of commit 843f674, whose inputs are unchanged; ``runs/eighth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
+Figures are from ``make eco`` at commit c291cea on the layouts of runs P7 and T17
+(``runs/ninth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
 macros or partitions) whose master or place differs from the frozen DEF, plus those added or removed,
 against the frozen count.
 
@@ -63,35 +63,35 @@ against the frozen count.
      - ``tsn_port``
      - ``tsn_switch``
    * - ``inv_1`` to ``inv_2``
-     - 17,675
-     - 4,686
+     - 14,772
+     - 2,970
    * - ``buf_1`` to ``buf_2``
-     - 10,682
-     - 8,278
+     - 9,950
+     - 7,616
    * - delay cells
      - none placed
      - none placed
    * - cells given a new master (swaps and repairs)
-     - 29,158
-     - 12,977
+     - 25,600
+     - 10,600
    * - cells moved without a change of master
-     - 1,193
-     - 15
+     - 2,183
+     - 19
    * - cells added and removed
-     - 1,321 added
-     - 2,173 added, 22 removed
+     - 1,346 added
+     - 1,977 added, 138 removed
    * - nets routed again
-     - 48,482, then the repairs' own
-     - 24,886 (3,440 on the partitions' pins or against their ECO abstracts)
+     - 41,872, then the repairs' own
+     - 20,987 (3,455 on the partitions' pins or against their ECO abstracts)
    * - router violations
      - 0
      - 0
    * - standard cells changed
-     - 31,672 of 108,584 (29.17%)
-     - 15,187 of 58,986 (25.75%)
+     - 29,129 of 109,051 (26.71%)
+     - 12,734 of 59,008 (21.58%)
    * - hold buffers, share of cell area (frozen, ECO)
-     - 0.46%, 0.55%
-     - 0.83%, 1.24%
+     - 0.37%, 0.44%
+     - 0.81%, 0.88%
 
 Outline, macros, partitions, rows and pins are unchanged at both levels, and no withdrawn cell is
 left in either layout or netlist (``eco_check.py``). The partition's share of changed cells leaves
