@@ -113,12 +113,12 @@ check, run alone on each (``signoff run ... --only slack``), and by the flat tim
      - sign-off slack check
      - flat timing of both ECO databases
    * - ``tsn_port``
-     - -0.639 ns, +0.049 ns
-     - setup +0.028 ns, hold +0.070 ns
-     - setup +0.093 ns slow, hold +0.060 ns fast
+     - -0.637 ns, +0.051 ns
+     - setup +0.029 ns, hold +0.100 ns
+     - setup -0.036 ns slow (listed), hold +0.032 ns fast
    * - ``tsn_switch``
-     - -1.589 ns, +0.046 ns
-     - setup +0.187 ns, hold +0.067 ns
+     - -1.862 ns, -0.054 ns
+     - setup +0.080 ns, hold +0.036 ns
      - as above
 
 The partition's limit repair locks only the clock tree. With every unchanged cell locked, as at the
@@ -126,7 +126,7 @@ top, it could only buffer, and it put three buffers (0.66 ns) on the paths from 
 maximum SDU (``sid_rsp_max_sdu``, which the top's budget lets arrive 2.0 ns after the clock) through
 about 20 gates to the ingress's room and frame end registers; the partition's ECO then missed setup at
 the sign-off by 0.571 ns, and a last repair that read those paths as the sign-off does found no gain.
-Sizing the drivers up instead costs about 1,500 more changed cells and leaves the partition at 29.17%
+Sizing the drivers up instead costs about 1,500 more changed cells and left the partition of run P5 at 29.17%
 of its cells changed, close under the limit of 30%.
 
 Each withdrawn ``buf_1`` among the hold buffers grows by a site. The top's ECO therefore first times
@@ -141,9 +141,10 @@ leaves those cures out (``tools/hooks/eco/tsn_switch.tcl``).
 Sign-off
 --------
 
-The partition's ECO database passed its whole sign-off (29 checks, setup +0.028 ns, hold +0.070 ns).
-The top's ECO database of run T14 passed 30 checks, its frozen check among them, and failed the die
-goal alone, at the frozen outline's 14.2 mm2 (``runs/signoff_runs.rst``); that goal is listed for both
-configurations. The frozen check keeps each level's ports, pins, pin order, outline and clock tree; the
-logic is not kept, because the start places cells that the updated Liberty no longer holds and their
-cones read as removed, and the equivalence check covers the logic.
+The sign-off's slack check and frozen check pass on both ECO databases of runs P7 and T17 (36 and 42
+slack items, 5 frozen items each). Their whole sign-offs were not run on these layouts. On the layouts
+of runs P5 and T14 the partition's ECO database passed its whole sign-off, and the top's passed 30 checks
+and failed the die goal alone, at the frozen outline's 14.2 mm2 (``runs/signoff_runs.rst``); that goal
+is listed for both configurations. The frozen check keeps each level's ports, pins, pin order, outline
+and clock tree; the logic is not kept, because the start places cells that the updated Liberty no longer
+holds and their cones read as removed, and the equivalence check covers the logic.
