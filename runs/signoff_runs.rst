@@ -641,3 +641,46 @@ under it; the whole run was not repeated. Setup is +0.187 ns and hold +0.067 ns,
 0.344% on VDD and 0.360% on VSS, coverage 98.6% and 97.4%, and the mutant check caught 27 of 30 and 18
 of 20 with the same five survivors as the frozen top's run, ``eg_write.sv:374`` among them although the
 bench now holds its test for writer 1.
+
+Both levels on runs P7 and T17
+------------------------------
+
+The partition's whole sign-off on run P7 ran from the checkout at commit c291cea (``make
+build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record``, 8 cores, 73 minutes, beside the CI trial). A first
+run on run P6 had been stopped after its size and structure checks failed (``runs/ninth_route.rst``).
+Every check passed but the check of the netlist against the RTL::
+
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  slack        36 of 36 items passed, 586 s
+    PASS  equiv        6 of 6 items passed, 1729 s
+    PASS  bench        15 of 15 items passed, 1744 s
+    PASS  lvs          11 of 11 items passed, 2540 s
+    PASS  coverage     3 of 3 items passed, 2593 s
+    PASS  ir           2 of 2 items passed, 3264 s
+    PASS  gatesim      24 of 24 items passed, 3316 s
+    FAIL  rtl          4 of 6 items passed, 3586 s
+            fail registers: 404 of 13745 registers' next states differ from the RTL: u_ing.closed,
+            u_ing.decided[0], u_ing.decided[1], u_ing.early_count[0], u_ing.early_count[1] and 399 more
+            fail macros: 75 of 1564 macro inputs differ from the RTL: u_ing.u_queue.u_queue_ram.u_macro/A_ADDR[0], ...
+    PASS  mutants      2 of 2 items passed, 3869 s
+    PASS  drc          3 of 3 items passed, 4350 s
+    SIGNOFF FAIL tsn_port (not signed off): 27 passed; failed: rtl; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup is +0.420 ns at the slow corner and hold +0.114 ns at the fast one, the static drop 0.059% on VDD
+and 0.052% on VSS, power 146.1 mW on the workload, coverage 99.2% of lines and 98.0% of branches, and
+83,150 cells without buffers and ties. The mutant check caught 26 of 30 (one more proved equivalent,
+one set aside) and 20 of 20 in control logic. Its four survivors have no test yet: ``mm_tx_crc.sv:168``
+(the CRC's save flag stuck at 0), ``mm_tx_encode.sv:209`` (bit 38 of the residence increment stuck at
+0), ``eg_queues.sv:266`` (the refresh valid stuck at 1 in a queue head's cut flag) and ``gate.sv:463``
+(the initialisation term of the list SRAM's read issue).
+
+The rtl check's points (``signoff/tsn_port/rtl/points.txt`` in the build) all lie in the ingress: 345
+registers it cannot match, among them the new early-decision queue's and the ingress queue's write
+buffer and entries, 59 that then differ, and 3,054 registers named on one side only, with the same names
+on both sides (``u_ing.u_queue.pending_data`` and others), which the sign-off could not pair. Those
+registers feed on the ingress queue's registers, which the configuration lists as retimed because
+synthesis uses the queue's unreachable states. Both equivalence checks prove the routed netlist equal to
+the RTL from reset, and the same check passed on the previous RTL synthesized at the default effort.
+Whether the high effort or the ingress's new registers cause the mismatch was not established; the two
+items are listed (``tsn_port:rtl:registers``, ``tsn_port:rtl:macros``). The check of the top's netlist
+passed when run alone (``--only rtl``, 6 of 6).
