@@ -645,7 +645,7 @@ bench now holds its test for writer 1.
 Both levels on runs P7 and T17
 ------------------------------
 
-The partition's whole sign-off on run P7 ran from the checkout at commit c291cea (``make
+The partition's whole sign-off on run P7 ran from the checkout at commit c965721, whose partition inputs are those of c291cea (``make
 build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record``, 8 cores, 73 minutes, beside the CI trial). A first
 run on run P6 had been stopped after its size and structure checks failed (``runs/ninth_route.rst``).
 Every check passed but the check of the netlist against the RTL::
