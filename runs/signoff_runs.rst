@@ -684,3 +684,28 @@ the RTL from reset, and the same check passed on the previous RTL synthesized at
 Whether the high effort or the ingress's new registers cause the mismatch was not established; the two
 items are listed (``tsn_port:rtl:registers``, ``tsn_port:rtl:macros``). The check of the top's netlist
 passed when run alone (``--only rtl``, 6 of 6).
+
+The top's whole sign-off on run T17 ran from the checkout at commit 649ef39 (8 cores, 78 minutes), after
+the partition's::
+
+    PASS  bench        16 of 16 items passed, 468 s
+    PASS  slack        42 of 42 items passed, 698 s
+    PASS  lvs          12 of 12 items passed, 1458 s
+    PASS  rtl          6 of 6 items passed, 1488 s
+    PASS  mutants      2 of 2 items passed, 3150 s
+    PASS  drc          3 of 3 items passed, 4652 s
+    FAIL  antenna      0 of 1 items passed, 132 s
+            fail nets: 1 nets break an antenna rule: net43878 on Metal4 at u_port0/scan_in[2] (ratio 304.10, at most 200.00)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tsn_port: build/signoff/tsn_port/report.json says FAIL
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL tsn_switch (not signed off): 27 passed; failed: antenna, levels; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.077 ns at the slow corner and hold +0.029 ns at the fast one, power 645.2 mW on the
+workload. The mutant check caught 26 of 30 and 17 of 20 in control logic (two more proved equivalent).
+Of its seven survivors three lie on this revision's new logic and have no test yet: ``psfp_lookup.sv:207``
+(bit 0 of a port's open-frame count, which only orders grants), ``ing.sv:446`` (the express decision
+flag of the FIFO head's bus path held high) and ``eg_queues.sv:266`` (a refresh term of a queue head's
+cut flag). The other four are those of earlier draws at their moved lines (``xbar_alloc.sv:225``,
+``ing_queue.sv:196``, ``regs_core.sv:320``, ``eg_write.sv:377``), with the reasons given above. The
+antenna net and the levels item are listed; the antenna net was not mended in this revision.

@@ -18,36 +18,36 @@ This revision mends five faults at the block's ports, lays both levels out again
 
 The mends changed the plan, and a review of the changes from the requirements and the documents alone found three minor faults: one wording fault is mended, and two are stated in the interface and remain open (`doc/design_review.rst`). The interface now also gives the gate windows that pass a frame, the late end of a preemptable frame cut under gate control, the shortest gate list entry and the runt lengths that can hold table accesses, from a sweep of the partition's testbench. The partition's ECO configuration runs the same seven partition cases as the frozen one. Synthesis runs at high effort, since at the default effort the partition's 84,187 cells passed the 84,000 that the sign-off's size check allows.
 
-The partition's whole sign-off on run P7 (at commit c965721) gave `SIGNOFF FAIL` on the check of its netlist against the RTL alone: 27 checks passed, DRC and LVS among them, and the rtl check could not match 404 registers and 75 SRAM inputs of the ingress, which both equivalence checks prove equal to the RTL (listed as `tsn_port:rtl:registers` and `tsn_port:rtl:macros`, `runs/signoff_runs.rst`). The top's whole sign-off on run T17 had not finished at this commit; its slack check alone passes (setup +0.077 ns, hold +0.029 ns), and so does its check against the RTL. The sign-off's slack and frozen checks pass on both ECO databases (partition setup +0.029 ns and hold +0.100 ns, top +0.080 ns and +0.036 ns); their whole sign-offs were not run on these layouts. `make signoff` has not been run from a clean clone of this revision, and release 1.0 has not been made, so the design is not signed off. Every open item is in `signoff/pending`. Layout figures below come from runs P7 and T17, their flat timing and the ECO on them (`runs/ninth_route.rst`, `runs/runs.csv`), and the sign-off figures from the runs named in the table (`runs/signoff_runs.rst`).
+The partition's whole sign-off on run P7 (at commit c965721) gave `SIGNOFF FAIL` on the check of its netlist against the RTL alone: 27 checks passed, DRC and LVS among them, and the rtl check could not match 404 registers and 75 SRAM inputs of the ingress, which both equivalence checks prove equal to the RTL (listed as `tsn_port:rtl:registers` and `tsn_port:rtl:macros`, `runs/signoff_runs.rst`). The top's whole sign-off on run T17 (at commit 649ef39) gave `SIGNOFF FAIL`: 27 checks passed, DRC, LVS and the check against the RTL among them, the die goal is open, and two checks failed, the antenna check on one net (a wire of partition 0's `scan_in[2]` on Metal4 at the top, ratio 304 against 200, which the router's antenna repair left) and the check of its levels, which reads the partition's FAIL. Both are listed. The sign-off's slack and frozen checks pass on both ECO databases (partition setup +0.029 ns and hold +0.100 ns, top +0.080 ns and +0.036 ns); their whole sign-offs were not run on these layouts. `make signoff` has not been run from a clean clone of this revision, and release 1.0 has not been made, so the design is not signed off. Every open item is in `signoff/pending`. Layout figures below come from runs P7 and T17, their flat timing and the ECO on them (`runs/ninth_route.rst`, `runs/runs.csv`), and the sign-off figures from the runs named in the table (`runs/signoff_runs.rst`).
 
 | target | goal | measured | source |
 |---|---|---|---|
 | core clock, partition | 6.4 ns | routed on extracted wires: setup +0.203 ns at the slow corner and hold +0.070 ns at the fast one in the layout tool's report; at the sign-off setup +0.420 ns and hold +0.114 ns (36 of 36 slack items) | run P7 |
-| core clock, top | 6.4 ns | the layout tool's report, with its own margin, reads setup -0.750 ns at the slow corner (listed) and hold +0.071 ns at the fast one; at the sign-off's slack check alone setup +0.077 ns and hold +0.029 ns (42 of 42 slack items) | run T17 |
+| core clock, top | 6.4 ns | the layout tool's report, with its own margin, reads setup -0.750 ns at the slow corner (listed) and hold +0.071 ns at the fast one; at the sign-off setup +0.077 ns and hold +0.029 ns (42 of 42 slack items) | run T17 |
 | flat timing across the levels | no negative slack | setup +0.236 ns slow, hold +0.018 ns fast (+0.003 ns in the shift mode) | `make flat` on runs P7 and T17 |
 | register arrivals against their mean | within 128 ps | 314 ps slow (the lookup port registers clocked late on purpose) and 162 ps fast, listed | `make flat` |
 | routing | no router violation | partition 1 track of global overflow, top 18, both 0 violations after detailed routing | runs P7, T17 |
 | partition grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps of 2 um over every twelfth row, TopMetal1 straps of 2.2 um every 30 um; the floorplan check holds both layers | `flow/tsn_port/pdn.tcl`, `make check` |
 | SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast; at most 2.3 ns slow at the top | partition 0.938 to 1.021 ns and 0.401 to 0.449 ns; top 2.126 to 2.167 ns and 0.902 to 0.935 ns | `build/LEVEL/cts.sram_lead.txt` |
 | hold buffers | under 2% of cell area | partition 0.37%, top 0.81%; ECO 0.44% and 0.88% | `make hold-area`, `make eco-hold-area` |
-| partition cells | 28,000 planned, 56,000 ceiling | 87,569 at two classes (83,158 without buffers and ties), 15,224 flops | synthesis, run P7 |
+| partition cells | 28,000 planned, 56,000 ceiling | 87,569 at two classes (83,150 without buffers and ties by the sign-off's count), 15,224 flops | synthesis, run P7 |
 | top's own cells | 18,000 planned, 36,000 ceiling | 33,011, 8,457 flops | synthesis, run T17 |
 | outline | at most 7 mm2 | 4594 x 3098 um (14.2 mm2), listed; area and flops of each unit in `runs/unit_area.rst` | `flow/tsn_switch/setup.tcl` |
 | scan chains | at most about 1,200 flops | partition 13 of 1,171 to 1,172; top 6 core chains of 1,393 to 1,394, over the limit (listed), and 1 of 96 on `apb_clk`; every chain of both levels shifts clean | `make scan` on runs P7 and T17 |
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s, and every line-rate case of `latency` keeps its input's gaps | sign-off bench |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
-| testbench runs | every run passes | every run of the sign-off's bench: 15 of 15 items at the partition, with the partition's seven own cases, the top's whole sign-off had not finished at this commit | sign-off bench |
-| coverage | 90% of lines and branches | partition 99.2% and 98.0%; the top's whole sign-off had not finished | sign-off coverage checks |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 20 of 20 (four survivors without a test yet, `runs/signoff_runs.rst`); the top's whole sign-off had not finished | sign-off mutant checks |
-| static IR drop | 1.5% per rail in each level | partition 0.059% (VDD) and 0.052% (VSS) from the top's vias onto its pins; the top's whole sign-off had not finished | sign-off IR checks |
+| testbench runs | every run passes | every run of the sign-off's bench: 15 of 15 items at the partition, with the partition's seven own cases, 16 of 16 at the top | sign-off bench |
+| coverage | 90% of lines and branches | partition 99.2% and 98.0%; top 99.0% and 97.8% | sign-off coverage checks |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 20 of 20 (four survivors without a test yet, `runs/signoff_runs.rst`); top 26 of 30 and 17 of 20 | sign-off mutant checks |
+| static IR drop | 1.5% per rail in each level | partition 0.059% (VDD) and 0.052% (VSS) from the top's vias onto its pins; top 0.346% (VDD) and 0.362% (VSS) at the chip's bumps | sign-off IR checks |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the rtl check alone (27 passed, DRC and LVS clean), setup +0.420 ns, hold +0.114 ns, 146.1 mW; the check's 404 unmatched ingress registers are listed, and both equivalence checks prove the netlist | `make build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record` on run P7 |
-| whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | not finished at this commit | run T17 |
+| whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | SIGNOFF FAIL on the antenna check (one net of a partition's scan input at the top, ratio 304 against 200) and on the partition's verdict, with the die goal open (27 passed, DRC and LVS clean); setup +0.077 ns, hold +0.029 ns, 645.2 mW | run T17 |
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 26.71% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.44%; whole sign-off not run on this layout | ECO on run P7, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 21.58% changed, routed clean, hold buffers 0.88%; flat setup -0.036 ns at the slow corner inside the partitions (listed) and hold +0.032 ns with the partition's ECO; whole sign-off not run on this layout | ECO on run T17, `doc/eco.rst` |
 
 Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the ECO databases' flat setup (-0.036 ns inside each partition), the flow's placed setup and hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
 
-Weaknesses found and not yet covered: a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P7 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue). The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
+Weaknesses found and not yet covered: a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P7 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue), and the top's draw on run T17 left seven, three of them on this revision's new logic (`psfp_lookup.sv:207`, the open-frame count of a lookup run; `ing.sv:446`, the express decision flag on the bus path; `eg_queues.sv:266`) and four from earlier draws at their moved lines (`xbar_alloc.sv:225`, `ing_queue.sv:196`, `regs_core.sv:320`, `eg_write.sv:377`, whose reasons are in `runs/signoff_runs.rst`); none has a new test yet. The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
 ## Layout of the repository
 
