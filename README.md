@@ -45,7 +45,7 @@ The partition's whole sign-off on run P7 (at commit c965721) gave `SIGNOFF FAIL`
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 26.71% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.44%; whole sign-off not run on this layout | ECO on run P7, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 21.58% changed, routed clean, hold buffers 0.88%; flat setup -0.036 ns at the slow corner inside the partitions (listed) and hold +0.032 ns with the partition's ECO; whole sign-off not run on this layout | ECO on run T17, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the ECO databases' flat setup (-0.036 ns inside each partition), the flow's placed setup and hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the partition's check against the RTL (404 ingress registers not matched, the netlist proved equal), one antenna net at the top, the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the ECO databases' flat setup (-0.036 ns inside each partition), the flow's placed setup and hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
 
 Weaknesses found and not yet covered: a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P7 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue), and the top's draw on run T17 left seven, three of them on this revision's new logic (`psfp_lookup.sv:207`, the open-frame count of a lookup run; `ing.sv:446`, the express decision flag on the bus path; `eg_queues.sv:266`) and four from earlier draws at their moved lines (`xbar_alloc.sv:225`, `ing_queue.sv:196`, `regs_core.sv:320`, `eg_write.sv:377`, whose reasons are in `runs/signoff_runs.rst`); none has a new test yet. The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
