@@ -29,7 +29,6 @@ module eg_bank (
   logic [1:0]       occupancy;
   logic [1:0]       arrivals;
   logic [1:0]       arrivals_most;
-  logic             full;
   logic [2:0]       oldest;
   logic [2:0]       entry_free;
   logic [2:0][1:0]  free_rank;
@@ -47,7 +46,6 @@ module eg_bank (
   assign occupancy = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, queue_valid[2]};
   assign arrivals = {1'b0, write_valid[0]} + {1'b0, write_valid[1]} + {1'b0, write_valid[2]};
   assign arrivals_most = {1'b0, write_maybe[0]} + {1'b0, write_maybe[1]} + {1'b0, write_maybe[2]};
-  assign full = queue_valid == 3'b111;
 
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin
@@ -56,10 +54,10 @@ module eg_bank (
   end
 
   // Entries for this cycle's words
-  // A full queue always writes its oldest word now, so an arrival may take that entry.
+  // The oldest word leaves its entry whenever the queue writes it, so an arrival may take that entry.
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin
-      entry_free[entry] = !queue_valid[entry] || (full && oldest[entry]);
+      entry_free[entry] = !queue_valid[entry] || (write_queued && oldest[entry]);
     end
     free_rank[0] = 2'd0;
     free_rank[1] = {1'b0, entry_free[0]};
@@ -129,6 +127,9 @@ module eg_bank (
       queue_place <= '0;
     end else begin
       assert ({1'b0, occupancy} + {1'b0, arrivals} - {2'b00, write_now} <= 3'd3);
+      for (int lane = 0; lane < 3; lane++) begin
+        assert (!write_valid[lane] || take[0][lane] || take[1][lane] || take[2][lane]);
+      end
       assert (!(read_valid && late));
       for (int entry = 0; entry < 3; entry++) begin
         if (entry_taken[entry]) begin
