@@ -263,7 +263,7 @@ The base time, cycle time and length are taken when the change starts, and so is
 
 A frame of class *k* starts only while gate *k* is open and only if the gate stays open for (length + 24) x 0.8 ns (FCS, preamble and minimum gap included), where the time until a gate closes is taken over the current list entry and at most the three entries after it, and an entry beyond those, or one that has not been read yet, counts as closed (so a schedule that keeps a gate open over many short entries passes only frames that fit in four of them). An express frame that is cut through is judged by its class's ``MAX_SDU``. A frame that waits for its gate on an idle line starts on the pins 101 to 112 ns after the gate opens, whether it is stored or cut through. A window of (length + 24) x 0.8 ns + 71 ns or more passes it, and one shorter than (length + 24) x 0.8 ns + 62 ns never does. In between, the outcome depends on the phase of the gate's opening against the core clock.
 
-The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte can leave later by the time of each cut, from the mCRC's Terminate to the continuation's Start. A cut holds the wait before the first interrupting express frame, the express frames with their preambles, FCS and gaps, and the gap before the continuation. The wait is at most 17 cycles (109 ns) from the Terminate to the express frame's Start, later by any cycle in which bank writes to the port delay the express frame's reads. It reaches that bound when the express frame is read from the buffer, which under gate control happens whenever the express class's gate does not stay open for its ``MAX_SDU`` and six cycles more, so always for a ``MAX_SDU`` above 1488 bytes, because the close time saturates at 1248 ns.
+The last byte of a frame leaves at most 32 ns after its gate closes, and the 32 ns are the pipeline from the time base to the pins. The exception is a preemptable frame that express frames interrupt. Its continuations are not gated, and the guard band counts the frame alone, so its last byte can leave later by the time of each cut, from the mCRC's Terminate to the continuation's Start, and by 9.6 ns (the mCRC and the continuation's preamble) for each cut after the first. A cut holds the wait before the first interrupting express frame, the express frames with their preambles, FCS and gaps, and the gap before the continuation. The wait is at most 18 cycles (115 ns) from the Terminate to the express frame's Start. It reaches that bound when the express frame is read from the buffer, which under gate control happens whenever the express class's gate does not stay open for its ``MAX_SDU`` and six cycles more, so always for a ``MAX_SDU`` above 1488 bytes, because the close time saturates at 1248 ns.
 
 After a jump of the time base (a load or an offset by ``PTP_CMD``) every gate is closed, also in ``GATE_STATUS``, from at most 39 ns after the jump until the list has been realigned on the new time, and a frame popped before that can still start up to 45 ns after the jump. This takes about 2.2 us (340 cycles) plus about 38 ns (6 cycles) for each list entry ahead of the one that holds the new time, and no frame starts in that time. A frame that started before the jump is sent to its end, so the 32 ns bound does not apply to it. A list change that was pending at the jump becomes operational at its base time, or at the end of the realignment and the change's own phase computation (about 670 cycles after the jump) if that is later.
 
