@@ -232,13 +232,13 @@ module ing
 
   // Decisions, one per kind (index 1 express, 0 preemptable)
   logic        decided [2];
-  logic [1:0]  action [2];
+  logic [1:0][1:0]  action;
   logic [7:0]  stream [2];
   logic        metered [2];
-  logic [10:0] length [2];
-  logic signed [12:0] room [2];
-  logic signed [7:0]  shortfall [2];
-  logic [PENDING_BITS-1:0] pending [2];
+  logic [1:0][10:0] length;
+  logic [1:0][12:0] room;
+  logic [1:0][7:0]  shortfall;
+  logic [1:0][PENDING_BITS-1:0] pending;
 
   // Decisions that arrived before their descriptors reached the head, in order
   logic [1:0]  early_action [EARLY_DECISIONS];
