@@ -65,6 +65,45 @@ if {![string match "*detailed route not run*" $result] && [route_violations] == 
   }
   puts "route: $sram_buffers SRAM inputs buffered beside their pins"
 
+  # Scan inputs of the partitions, driven from the north edge across the strip, get a buffer in the
+  # row above their pin. On run T17 the net into partition 0's scan_in[2] ran 400 um on Metal4 and
+  # broke the antenna rule at the sign-off (ratio 304 against 200), although its diode beside the pin
+  # joined it through Metal2 and the router's own check passed it. With the buffer the long wire ends
+  # on a cell's gate, which both checks read alike, and the wire into the partition is a few microns.
+  set scan_buffers 0
+  foreach partition [[ord::get_db_block] getInsts] {
+    if {[[$partition getMaster] getName] ne "tsn_port"} continue
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match scan_in* [[$iterm getMTerm] getName]]} continue
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set source [[$driver getInst] getBBox]
+      set distance [expr {abs([$pin xCenter] - [$source xCenter]) + abs([$pin yCenter] - [$source yCenter])}]
+      if {$distance < 100000} continue
+      set pin_name [$partition getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] -buffer_name partition_scan_buffer \
+        -net_name partition_scan_buffer
+      incr scan_buffers
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match partition_scan_buffer* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
+        set load $iterm
+      }
+    }
+    set box [$load getBBox]
+    $inst setLocation [expr {[$box xCenter] - [[$inst getMaster] getWidth] / 2}] [expr {[$box yMax] + 8000}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "route: $scan_buffers partition scan inputs buffered above their pins"
+
   unset_path_exceptions -from [get_ports scan_in*]
   set hold_repair_margin 0.05
   if {![flow_hook tsn_switch/hold]} { repair_timing -hold -hold_margin $hold_repair_margin }
@@ -94,6 +133,7 @@ if {![string match "*detailed route not run*" $result] && [route_violations] == 
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
+  repair_antennas -ratio_margin 30
   detailed_route -output_drc $::flow_dir/route.drc.rpt -droute_end_iter 64 -verbose 0
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
