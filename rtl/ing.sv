@@ -9,7 +9,9 @@
 // late, in the cycle after its status is known.
 module ing
   import tsn_pkg::*;
-(
+#(
+  parameter int TRAFFIC_CLASSES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -292,6 +294,7 @@ module ing
   logic [63:0] waiting_data;
   logic        load_waiting;
   logic        take_early;
+  logic        resolve_known;
   logic        resolve_waiting;
   logic        resolve;
   logic        resolve_kind;
@@ -362,7 +365,6 @@ module ing
   logic                 arrival_known;
   logic                 arrival_runt;
   logic                 arrival_here;
-  logic                 resolve_known;
   logic                 resolve_runt;
 
   assign arrival_known = stream_last || arrival_shortfall[stream_express] <= 8'sd12;
@@ -610,7 +612,7 @@ module ing
   // enters the queue in the cycle it is taken, so an earlier frame of the class always shows in one
   // of the two flags of the next request. The count drops a cycle late to keep it off the response
   // path, which only makes the flag cover a little longer.
-  logic [2:0] open_count [8];
+  logic [TRAFFIC_CLASSES-1:0][2:0] open_count;
   logic       closed;
   logic [2:0] closed_class;
 
@@ -628,11 +630,11 @@ module ing
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int class_index = 0; class_index < 8; class_index++) begin
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
         open_count[class_index] <= 3'd0;
       end
     end else begin
-      for (int class_index = 0; class_index < 8; class_index++) begin
+      for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
         logic opens;
         logic closes;
         opens = sid_req_valid && sid_req_class == 3'(class_index);
@@ -643,8 +645,10 @@ module ing
     end
   end
 
+  // Classes that are not built never see a lookup
   always_comb begin
-    for (int class_index = 0; class_index < 8; class_index++) begin
+    open_classes = 8'd0;
+    for (int class_index = 0; class_index < TRAFFIC_CLASSES; class_index++) begin
       open_classes[class_index] = open_count[class_index] != 3'd0;
     end
   end

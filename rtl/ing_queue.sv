@@ -72,9 +72,9 @@ module ing_queue
   logic [2:0]  open_index [2];
   logic [3:0]  open_start [2];
   logic [3:0]  open_page [2];
-  logic [3:0]  open_offset [2];
+  logic [1:0][3:0]  open_offset;
   logic [15:0] open_pages [2];
-  logic [4:0]  open_count [2];
+  logic [1:0][4:0]  open_count;
 
   // Page pool
   logic        spare_valid;
@@ -551,15 +551,22 @@ module ing_queue
     end
   end
 
+  // The read pointer never passes the last entry, but a read beyond it would be undefined, so it
+  // gives zeros. Synthesis and the check of the netlist against the RTL then agree in every state.
   always_comb begin
     readout_valid = granted && buffer_count != 3'd0;
     readout_express = reading_express;
-    readout_first = buffer_first[buffer_read];
-    readout_last = buffer_last[buffer_read];
+    readout_first = 1'b0;
+    readout_last = 1'b0;
+    readout_data = '0;
+    if (buffer_read < 3'(BUFFER)) begin
+      readout_first = buffer_first[buffer_read];
+      readout_last = buffer_last[buffer_read];
+      readout_data = buffer_data[buffer_read];
+    end
     readout_bytes = readout_last ? entry_bytes[head_index] : 3'd7;
     readout_error = readout_last && entry_error[head_index];
-    readout_data = buffer_data[buffer_read];
-    readout_data[DESC_QUEUED] = buffer_data[buffer_read][DESC_QUEUED] || readout_first;
+    readout_data[DESC_QUEUED] = readout_data[DESC_QUEUED] || readout_first;
   end
 
   assign readout_active = granted;

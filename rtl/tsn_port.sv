@@ -123,7 +123,9 @@ module tsn_port #(
   logic        tx_ts_valid;
   logic [79:0] tx_ts;
 
-  ing u_ing (
+  ing #(
+    .TRAFFIC_CLASSES(TRAFFIC_CLASSES)
+  ) u_ing (
     .clk(clk),
     .rst_n(rst_n),
     .pcs_rxd(pcs_rxd),

@@ -98,8 +98,8 @@ what = "unread_input"
 names = ["sid_rsp_hit", "test_mode"]
 reason = "sid_rsp_hit: a miss already arrives with the port's default mask, so the hit flag is not needed; test_mode: the partition has no clock gate, and the pin stays on the plan's test interface"
 
-# Synthesis uses the ingress queue's unreachable states and drops the open-lookup counts of the
-# classes that are not built; the equivalence check proves the netlist equal to the RTL from reset
+# Two bits of the transmitter's preemptable length are read to no effect at two classes, so synthesis
+# drops them; the equivalence check proves the netlist equal to the RTL from reset
 [[retimed]]
-registers = ["u_ing.u_queue.*", "u_ing.open_count*", "u_mm_tx.u_select.preempt_length*"]
-reason = "next states differ only in states that reset never reaches, or the registers are constant at two classes; the equivalence check from reset proves the netlist"
+registers = ["u_mm_tx.u_select.preempt_length*"]
+reason = "two length bits that no output depends on at two classes are dropped by synthesis; the equivalence check from reset proves the netlist"
