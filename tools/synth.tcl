@@ -46,7 +46,14 @@ set boxes {}
 if {[info exists ::env(SYNTH_BLACKBOXES)]} { set boxes $::env(SYNTH_BLACKBOXES) }
 set options {}
 foreach box $boxes { lappend options -blackbox $box }
-read_rtl -top $top {*}$options {*}$sources
+# The partition is read as the sign-off's RTL reader takes it: bits of unpacked arrays named as there,
+# and values that the language leaves open (a read past the end of the ingress queue's read-out buffer)
+# given as there. With the defaults, the sign-off's check of the netlist against the RTL found 1,426
+# ingress registers whose next states it could not match. At the top these options join the rows of
+# the meter's update queue, which that reader keeps apart, so the top keeps the defaults.
+set read_options {}
+if {$top eq "tsn_port"} { set read_options {-arrays bits -undefined yosys68} }
+read_rtl -top $top {*}$read_options {*}$options {*}$sources
 
 if {[info exists ::env(SYNTH_RESETS)]} { set_reset_inputs $::env(SYNTH_RESETS) }
 read_sdc -read_dir /opt/signoff $sdc
