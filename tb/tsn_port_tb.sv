@@ -126,7 +126,7 @@ module tsn_port_tb;
   // Reporting
 
   string case_names[$] = '{"lane_hold", "page_full", "gate_queue", "withdrawn_express", "continuation_race",
-                          "pick_behind", "stored_slack"};
+                          "pick_behind", "stored_slack", "bank_write"};
   int errors = 0;
   string test_name = "";
   bit standalone = 1'b0;
@@ -1125,6 +1125,146 @@ module tsn_port_tb;
     end
   endtask
 
+  // Bank writes beside a transmit read
+  // A preemptable frame resumes on its lane right behind an express frame of 9 words, so its next
+  // word goes to the bank of the express frame's last word. When the transmitter reads that bank in
+  // the cycle of the last word, the word waits in the bank's queue, and in the next cycle the bank
+  // writes it while the resumed word and a word of each other lane arrive. In the second kind of
+  // round a word of one other lane arrives beside the last word instead, so two words wait and two
+  // arrive. Every frame is stored, and the bench follows each lane's bank to place the words.
+  localparam int BANK_HELD_BYTES = 100;
+  localparam int BANK_EXPRESS_BYTES = 64;
+  localparam int BANK_SIDE_BYTES = 64;
+
+  // A round's four frames take about this long on the line, so the backlog behind the long first
+  // frame keeps the transmitter reading through every round
+  localparam int BANK_ROUND_CYCLES = 52;
+
+  int lane_next_bank [3];
+  bit bank_watch = 1'b0;
+  int bank_three_seen [4];
+  int bank_two_seen [4];
+
+  // Both bank states, counted at the banks
+  // The paths start at the module's name, because inside the top's testbench one simulator takes
+  // a bare dut for the top's own instance.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_watch
+    wire       read = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.read_valid;
+    wire       queued_write = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.write_queued;
+    wire [1:0] occupancy = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.occupancy;
+    wire [1:0] arrivals = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.arrivals;
+    bit        read_beside_arrival = 1'b0;
+
+    always @(posedge clk) begin
+      if (bank_watch && queued_write) begin
+        if (read_beside_arrival && occupancy == 2'd1 && arrivals == 2'd3) bank_three_seen[bank]++;
+        if (occupancy == 2'd2 && arrivals == 2'd2) bank_two_seen[bank]++;
+      end
+      read_beside_arrival <= read && arrivals != 2'd0;
+    end
+  end
+
+  // A lane's words from cycle start on, every one of them written to the buffer
+  task automatic claim_lane(int lane, longint start);
+    if (lane_tail[lane] > start) fail($sformatf("lane %0d is still busy at cycle %0d", lane, start));
+    queue_from(lane, start);
+  endtask
+
+  task automatic place_frame(int lane, longint start, int uid, int class_id);
+    logic [71:0] words[$];
+    frame_words(sent_data[uid], 1'b0, words);
+    claim_lane(lane, start);
+    queue_word(lane, descriptor(class_id, 1'b0, 1'b0), uid);
+    foreach (words[i]) queue_word(lane, words[i], uid);
+    lane_next_bank[lane] = (lane_next_bank[lane] + words.size() + 1) % 4;
+  endtask
+
+  // Cycles from a side frame's descriptor to its word in the given bank, 4 to 7, or 0 to 3 where
+  // another descriptor already has that cycle
+  function automatic int side_lead(int lane, int bank, longint target, longint taken[$]);
+    int lead = (bank - lane_next_bank[lane] + 4) % 4 + 4;
+    foreach (taken[i]) if (target - lead == taken[i]) lead -= 4;
+    foreach (taken[i]) if (target - lead == taken[i]) fail($sformatf("two descriptors in cycle %0d", taken[i]));
+    return lead;
+  endfunction
+
+  // One round: held_words words of the preemptable frame go ahead of the express frame, whose last
+  // word is on the lane in cycle resume - 1
+  task automatic bank_round(int lane, bit two_waiting, int held_words, longint resume);
+    int held = new_frame(BANK_HELD_BYTES, 0, 1'b1);
+    int quick = new_frame(BANK_EXPRESS_BYTES, 1, 1'b1);
+    logic [71:0] held_words_all[$];
+    logic [71:0] express_words[$];
+    longint first = resume - 10 - held_words;
+    longint taken[$] = '{first, resume - 9};
+    int bank = (lane_next_bank[lane] + held_words + 1) % 4;
+
+    // Preemptable frame, express frame, then the rest of the preemptable frame
+    frame_words(sent_data[held], 1'b0, held_words_all);
+    frame_words(sent_data[quick], 1'b1, express_words);
+    claim_lane(lane, first);
+    queue_word(lane, descriptor(0, 1'b0, 1'b0), held);
+    for (int i = 0; i < held_words; i++) queue_word(lane, held_words_all[i], held);
+    queue_word(lane, descriptor(1, 1'b1, 1'b1), quick);
+    foreach (express_words[i]) queue_word(lane, express_words[i], quick);
+    for (int i = held_words; i < held_words_all.size(); i++) queue_word(lane, held_words_all[i], held);
+    lane_next_bank[lane] = (lane_next_bank[lane] + held_words_all.size() + 1) % 4;
+
+    // A word of each other lane in that bank, beside the resumed word or beside the last express word
+    for (int k = 0; k < 2; k++) begin
+      int side_lane = (lane + 1 + k) % 3;
+      int side = new_frame(BANK_SIDE_BYTES, k, 1'b1);
+      longint target = (two_waiting && k == 0) ? resume - 1 : resume;
+      longint side_start = target - side_lead(side_lane, bank, target, taken);
+      taken.push_back(side_start);
+      place_frame(side_lane, side_start, side, k);
+    end
+  endtask
+
+  task automatic run_bank_write();
+    int lead;
+    int round = 0;
+    int three_total = 0;
+    int two_total = 0;
+    longint start;
+    watchdog_end = cyc + 9000;
+    foreach (lane_next_bank[lane]) lane_next_bank[lane] = 0;
+    foreach (bank_three_seen[bank]) begin
+      bank_three_seen[bank] = 0;
+      bank_two_seen[bank] = 0;
+    end
+    bank_watch = 1'b1;
+
+    // A long frame keeps the transmitter reading from the first round on
+    lead = new_frame(1500, 0, 1'b1);
+    start = cyc + 10;
+    place_frame(0, start, lead, 0);
+    start += 200;
+
+    // Every lane in the resuming role, both kinds of round, every bank and two phases
+    for (int two_waiting = 0; two_waiting < 2; two_waiting++)
+      for (int held_words = 4; held_words < 8; held_words++)
+        for (int lane = 0; lane < 3; lane++)
+          for (int shift = 0; shift < 2; shift++) begin
+            longint resume = start + BANK_ROUND_CYCLES * round + shift + 18;
+            bank_round(lane, two_waiting[0], held_words, resume);
+            round++;
+          end
+    wait_lanes_empty();
+    wait_arrivals(3000);
+    bank_watch = 1'b0;
+
+    foreach (bank_three_seen[bank]) begin
+      three_total += bank_three_seen[bank];
+      two_total += bank_two_seen[bank];
+    end
+    note($sformatf("%0d rounds; one word waiting beside three arriving: %0d cycles (banks %0d %0d %0d %0d); two beside two: %0d cycles (banks %0d %0d %0d %0d)",
+                   round, three_total, bank_three_seen[0], bank_three_seen[1], bank_three_seen[2], bank_three_seen[3],
+                   two_total, bank_two_seen[0], bank_two_seen[1], bank_two_seen[2], bank_two_seen[3]));
+    if (three_total == 0) fail("no bank wrote a waiting word while three words arrived after a transmit read");
+    if (two_total == 0) fail("no bank wrote the older of two waiting words while two words arrived");
+  endtask
+
   task automatic run_case(string name);
     test_name = name;
     note($sformatf("partition case %s, clk period %0.3f ns", name, period_ns));
@@ -1138,6 +1278,7 @@ module tsn_port_tb;
       "continuation_race": run_continuation_race();
       "pick_behind": run_pick_behind();
       "stored_slack": run_stored_slack();
+      "bank_write": run_bank_write();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
