@@ -24,8 +24,8 @@ First review
      - ``preemption``: the 60% plus 30% mix, no drop, ``IQ_FRAMES`` stays 0
    * - Egress bank conflicts between a stored frame's read and the next frame's write lose words or underrun the transmitter.
      - serious
-     - A three-entry write queue per bank with read priority. Any four consecutive cycles bring a bank at most one access of each stream, so a queue never holds more than three writes and a word is in its bank four cycles after arrival.
-     - ``egress_stress``: maximum-size frames at every start phase modulo 4 with one, two and three write streams
+     - A three-entry write queue per bank with read priority. Any four consecutive cycles bring a bank at most one access of each stream, except a preemptable frame that resumes right behind an express frame, which brings two in consecutive cycles. An arriving word may take the entry of the oldest word in the cycle that writes it, so a queue never holds more than three writes and a word is in its bank four cycles after arrival.
+     - ``egress_stress``: maximum-size frames at every start phase modulo 4 with one, two and three write streams; partition case ``bank_write``: one waiting word beside three arrivals and two beside two
    * - Meter and maximum SDU need the length, which cut-through lacks at lookup, and overlapping lookups of one meter lose debits.
      - serious
      - GCRA: the verdict at lookup compares the theoretical arrival time, the debit of the real length comes at frame end, and meters of frames in flight are held in flops and forwarded to lookups of the same meter.

@@ -18,7 +18,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 top = "tsn_port_tb"
 files = ["model/tsn_model_pkg.sv", "tb/tsn_port_tb.sv"]
 plusargs = ["+test=lane_hold", "+test=page_full", "+test=gate_queue", "+test=withdrawn_express", "+test=continuation_race",
-            "+test=pick_behind", "+test=stored_slack"]
+            "+test=pick_behind", "+test=stored_slack", "+test=bank_write"]
 
 [[mode]]
 name = "func"
