@@ -20,12 +20,16 @@ libs=("$(view sg13g2_stdcell_slow_1p08V_125C.lib)"
       "$(view RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib)"
       "$(view RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)")
 
-# Reference: the RTL as word cells, without the scan outputs that only the layout drives
+# Reference: the RTL as word cells, without the scan outputs that only the layout drives. The
+# partition is synthesized with slang's names for array bits (tools/synth.tcl), and with the default
+# names in the reference the search found no relation between the registers in 1,800 s.
+ref_names=""
+[ "$level" = tsn_port ] && ref_names="--names slang"
 boxes=()
 for box in "$@"; do boxes+=(--blackbox "$box"); done
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
+gatesyn ref --top "$level" $ref_names "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat "$file_list") 2>&1 | tail -5
 
 # Netlists are compared as copies in which scan_out is an inner wire
