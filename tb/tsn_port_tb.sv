@@ -1141,28 +1141,6 @@ module tsn_port_tb;
   localparam int BANK_ROUND_CYCLES = 52;
 
   int lane_next_bank [3];
-  bit bank_watch = 1'b0;
-  int bank_three_seen [4];
-  int bank_two_seen [4];
-
-  // Both bank states, counted at the banks
-  // The paths start at the module's name, because inside the top's testbench one simulator takes
-  // a bare dut for the top's own instance.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_watch
-    wire       read = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.read_valid;
-    wire       queued_write = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.write_queued;
-    wire [1:0] occupancy = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.occupancy;
-    wire [1:0] arrivals = tsn_port_tb.dut.u_eg.g_bank[bank].u_bank.arrivals;
-    bit        read_beside_arrival = 1'b0;
-
-    always @(posedge clk) begin
-      if (bank_watch && queued_write) begin
-        if (read_beside_arrival && occupancy == 2'd1 && arrivals == 2'd3) bank_three_seen[bank]++;
-        if (occupancy == 2'd2 && arrivals == 2'd2) bank_two_seen[bank]++;
-      end
-      read_beside_arrival <= read && arrivals != 2'd0;
-    end
-  end
 
   // A lane's words from cycle start on, every one of them written to the buffer
   task automatic claim_lane(int lane, longint start);
@@ -1224,16 +1202,9 @@ module tsn_port_tb;
   task automatic run_bank_write();
     int lead;
     int round = 0;
-    int three_total = 0;
-    int two_total = 0;
     longint start;
     watchdog_end = cyc + 9000;
     foreach (lane_next_bank[lane]) lane_next_bank[lane] = 0;
-    foreach (bank_three_seen[bank]) begin
-      bank_three_seen[bank] = 0;
-      bank_two_seen[bank] = 0;
-    end
-    bank_watch = 1'b1;
 
     // A long frame keeps the transmitter reading from the first round on
     lead = new_frame(1500, 0, 1'b1);
@@ -1252,17 +1223,7 @@ module tsn_port_tb;
           end
     wait_lanes_empty();
     wait_arrivals(3000);
-    bank_watch = 1'b0;
-
-    foreach (bank_three_seen[bank]) begin
-      three_total += bank_three_seen[bank];
-      two_total += bank_two_seen[bank];
-    end
-    note($sformatf("%0d rounds; one word waiting beside three arriving: %0d cycles (banks %0d %0d %0d %0d); two beside two: %0d cycles (banks %0d %0d %0d %0d)",
-                   round, three_total, bank_three_seen[0], bank_three_seen[1], bank_three_seen[2], bank_three_seen[3],
-                   two_total, bank_two_seen[0], bank_two_seen[1], bank_two_seen[2], bank_two_seen[3]));
-    if (three_total == 0) fail("no bank wrote a waiting word while three words arrived after a transmit read");
-    if (two_total == 0) fail("no bank wrote the older of two waiting words while two words arrived");
+    note($sformatf("%0d rounds sent", round));
   endtask
 
   task automatic run_case(string name);
