@@ -32,8 +32,6 @@ ECO_LOCK_tsn_switch := 1
 ECO_HOLDS_tsn_port :=
 ECO_HOLDS_tsn_switch := $(BUILD)/tsn_switch/eco_holds.txt
 ECO_HOLD_SPARE := 0.25
-# The top's hold at the fast corner is repaired in a step of its own after the layout step
-ECO_FAST_HOLD_tsn_switch := 1
 ECO_ENV = $(call STAGE_ENV,$(1)) FLOW_KIT_UPDATE=$(KIT_UPDATE) FLOW_ECO_LOCK=$(ECO_LOCK_$(1)) \
   FLOW_ECO_HOLDS="$(ECO_HOLDS_$(1))" FLOW_ECO_HOLD_SPARE=$(ECO_HOLD_SPARE) \
   FLOW_BLOCK_LEFS="$(filter %.lef,$(ECO_BLOCK_VIEWS_$(1)))" FLOW_BLOCK_LIBS="$(filter %.lib,$(ECO_BLOCK_VIEWS_$(1)))"
@@ -57,8 +55,6 @@ $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.result.txt $(KIT_UPDATE_FILES) $(EC
 	  $(ECO_HOLDS_$(1)) ECO_LOCK=$(ECO_LOCK_$(1))
 $(BUILD)/$(1)/eco.result.txt: $(BUILD)/$(1)/eco.stamp
 	$(call ECO_ENV,$(1)) taskset -c $(CPUS_$(1)) $$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/$(1)/eco.log
-	$(if $(ECO_FAST_HOLD_$(1)),FLOW_ECO_STEP=hold $(call ECO_ENV,$(1)) taskset -c $(CPUS_$(1)) \
-	  $$(call pnr_run,flow/eco.tcl) 2>&1 | tee $(BUILD)/$(1)/eco_hold.log)
 
 # The synthesized netlist on the updated kit, with the layout's replacements, for the sign-off
 $(BUILD)/$(1)/eco_synth.v: $(BUILD)/$(1)/synth.v scripts/kit_update.py

@@ -485,59 +485,10 @@ proc eco_layout {} {
   flow_report eco
 }
 
-# Hold at the fast corner, after the layout step, which repairs at the slow corner alone. On run T18 the
-# top's ECO left 40 endpoints short of hold at the fast corner in the flat timing (-0.128 ns), most of
-# them scan links without a hold buffer, whose capture clocks the rerouted clock nets had made later.
-# They are repaired here on wires extracted with the updated rules and the kit's via resistances, as the
-# frozen top's last hold repair does. Only the new buffers move, and only their nets are routed again.
-proc eco_fast_hold {} {
-  eco_read_views fast
-  read_db $::flow_dir/eco.odb
-  flow_block_views $::flow_dir [lmap lib [flow_env FLOW_BLOCK_LIBS {}] { regsub {\.slow\.lib$} $lib .fast.lib }]
-  eco_timing_setup
-  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dl* sg13g2_antennanp}
-  eco_freeze
-  remove_fillers
-  set database_vias {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} { lappend database_vias $layer [$layer getResistance] }
-  }
-  flow_kit_vias
-  eco_extract $::flow_dir/eco_hold.spef
-  set before_hold [format %.3f [sta::worst_slack -min]]
-  repair_timing -hold -hold_margin 0.05
-  foreach {layer ohms} $database_vias { $layer setResistance $ohms }
-  eco_legalize
-
-  set touched [eco_touched_nets]
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::flow_dir/eco.drc.rpt -droute_end_iter 64 -verbose 0
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::eco_frozen [$inst getName]] && ![string match FILLER* [$inst getName]]} { incr added }
-  }
-  eco_extract $::flow_dir/eco.spef
-  set handle [open $::flow_dir/eco.result.txt a]
-  puts $handle "fast-corner hold repair: $added cells added, [dict size $touched] nets routed again, hold $before_hold ns before"
-  puts $handle "drc violations after the hold repair [eco_violations]"
-  close $handle
-  flow_block_frozen_masters
-  flow_save eco
-}
-
 switch $step {
   layout { eco_layout }
   report { eco_report $::env(FLOW_CORNER) }
   views { eco_views $::env(FLOW_CORNER) }
   holds { eco_hold_choice $::env(FLOW_ECO_MODE) }
-  hold { eco_fast_hold }
   default { error "eco: no step $step" }
 }
