@@ -51,8 +51,8 @@ swapped size.
 What changed
 ------------
 
-Figures are from ``make eco`` at commit c291cea on the layouts of runs P7 and T17
-(``runs/ninth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
+Figures are from ``make eco`` at commit 38a5781 on the layouts of runs P8 and T18
+(``runs/tenth_route.rst``). Instances changed counts the standard cells (no fill or decap cells, no
 macros or partitions) whose master or place differs from the frozen DEF, plus those added or removed,
 against the frozen count.
 
@@ -63,35 +63,35 @@ against the frozen count.
      - ``tsn_port``
      - ``tsn_switch``
    * - ``inv_1`` to ``inv_2``
-     - 14,772
-     - 2,970
+     - 16,046
+     - 2,834
    * - ``buf_1`` to ``buf_2``
-     - 9,950
-     - 7,616
+     - 10,439
+     - 8,044
    * - delay cells
      - none placed
      - none placed
    * - cells given a new master (swaps and repairs)
-     - 25,600
-     - 10,600
+     - 27,362
+     - 10,887
    * - cells moved without a change of master
-     - 2,183
-     - 19
+     - 1,175
+     - 22
    * - cells added and removed
-     - 1,346 added
-     - 1,977 added, 138 removed
+     - 1,558 added
+     - 6,159 added, 410 removed
    * - nets routed again
-     - 41,872, then the repairs' own
-     - 20,987 (3,455 on the partitions' pins or against their ECO abstracts)
+     - 44,207, then the repairs' own
+     - 21,790 (3,475 on the partitions' pins or against their ECO abstracts)
    * - router violations
      - 0
      - 0
    * - standard cells changed
-     - 29,129 of 109,051 (26.71%)
-     - 12,734 of 59,008 (21.58%)
+     - 30,095 of 109,043 (27.60%)
+     - 17,478 of 59,933 (29.16%)
    * - hold buffers, share of cell area (frozen, ECO)
-     - 0.37%, 0.44%
-     - 0.81%, 0.88%
+     - 0.50%, 0.58%
+     - 1.54%, 1.37%
 
 Outline, macros, partitions, rows and pins are unchanged at both levels, and no withdrawn cell is
 left in either layout or netlist (``eco_check.py``). The partition's share of changed cells leaves
@@ -113,13 +113,24 @@ check, run alone on each (``signoff run ... --only slack``), and by the flat tim
      - sign-off slack check
      - flat timing of both ECO databases
    * - ``tsn_port``
-     - -0.637 ns, +0.051 ns
-     - setup +0.029 ns, hold +0.100 ns
-     - setup -0.036 ns slow (listed), hold +0.032 ns fast
+     - +0.029 ns, +0.069 ns
+     - setup +0.433 ns, hold +0.098 ns
+     - setup +0.004 ns slow, hold -0.128 ns fast inside the top (listed)
    * - ``tsn_switch``
-     - -1.862 ns, -0.054 ns
-     - setup +0.080 ns, hold +0.036 ns
+     - -1.566 ns, -0.167 ns
+     - setup +0.043 ns, hold -0.119 ns at the fast corner (listed)
      - as above
+
+The partition's ECO ends with a setup repair on wires extracted with the kit's via resistances, on the
+failing paths alone with a margin of 0.1 ns, because the flat timing of the ECO databases, which reads
+those resistances, found the partition's paths 0.065 ns slower than its own slack check did.
+
+The top's ECO misses hold at the fast corner. Its incremental global route gives up the wires of
+nets that no change touched, and it laid one clock net of the lookup strip (``clknet_leaf_8_clk``)
+again on Metal2 to Metal5 instead of TopMetal1 and TopMetal2, which makes its branch 0.15 ns late. The
+ECO repairs hold at the slow corner alone, and a repair at the fast corner alone broke setup, so this
+is listed until the ECO keeps the frozen clock wires. A repair in the same ECO also replaced the tie
+cell on an SRAM's BIST clock pin, which the frozen check of the clock tree reads as a change.
 
 The partition's limit repair locks only the clock tree. With every unchanged cell locked, as at the
 top, it could only buffer, and it put three buffers (0.66 ns) on the paths from the lookup response's

@@ -88,3 +88,8 @@ ninth-route-T16,tsn_switch,route,33011,-,89,-1.385,-187.376,+0.050,28,0,"commit 
 ninth-route-T17,tsn_switch,route,33011,-,89,-1.601,-224.945,+0.070,18,0,"commit c291cea; final extracted setup -0.750 slow with the tool's margin, hold +0.071 fast; hold buffers 0.81%; flat setup +0.236 slow, hold +0.018 fast (+0.003 shift), arrivals within 314/162 ps"
 eco-P7,tsn_port,eco,-,-,-,-0.637,-32.964,+0.051,-,0,"commit c291cea; ECO of run P7; 26.71% of cells changed; no withdrawn cell; stage report with the tool's margin; hold buffers 0.44%"
 eco-T17,tsn_switch,eco,-,-,-,-1.862,-705.107,-0.054,-,0,"commit c291cea; ECO of run T17 on the partition ECO of run P7; 21.58% of cells changed; no withdrawn cell; stage report with the tool's margin (hold -0.054 fast there, +0.276 slow after the ECO); ECO flat setup -0.036 slow (listed), hold +0.032 fast (+0.010 shift), arrivals within 307/179 ps; hold buffers 0.88%"
+tenth-route-P8,tsn_port,route,86972,1940592,86,+0.129,0.000,+0.064,1,0,"commit c005b91 with the bank_write bench; egress bank mend, ingress RTL and synthesis for the sign-off's RTL check; final extracted setup +0.210 slow, hold +0.061 fast; hold buffers 0.50%"
+tenth-route-T18,tsn_switch,route,32954,-,89,-0.836,-76.616,+0.069,4,0,"commit c005b91; 52 buffers above the partitions' scan inputs and antenna repair after the last repairs; final extracted setup -0.261 slow with the tool's margin, hold +0.069 fast; hold buffers 1.54%; flat setup +0.482 slow, hold +0.033 fast (+0.033 shift), arrivals within 321/178 ps"
+eco-P8,tsn_port,eco,-,-,-,+0.029,0.000,+0.069,-,0,"commit 38a5781; ECO of run P8 with the last setup repair on the kit's via resistances; 27.60% of cells changed; no withdrawn cell; sign-off slack setup +0.433 hold +0.098; hold buffers 0.58%"
+eco-T18,tsn_switch,eco,-,-,-,-1.566,-79.379,-0.167,-,0,"commit 38a5781; ECO of run T18 on the partition ECO of run P8; 29.16% of cells changed; no withdrawn cell; stage report with the tool's margin; ECO flat setup +0.004 slow, hold -0.128 fast (listed; a clock net moved off the top metals), arrivals within 464/321 ps; sign-off slack setup +0.043, hold -0.119 fast (listed), frozen clock_tree fails on a replaced tie cell (listed); hold buffers 1.37%"
+eco-T18-fasthold,tsn_switch,eco,-,-,-,-,-,-,-,0,"commit 2a3fa58; fast-corner hold repair in a session of its own: 282 endpoints, 5654 buffers, 38.67% of cells changed, hold buffers 5.58%, ECO flat setup -1.398 slow; taken out"
