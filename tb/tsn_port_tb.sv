@@ -1201,7 +1201,8 @@ module tsn_port_tb;
 
   task automatic run_bank_write();
     int lead;
-    int round = 0;
+    int round;
+    int rounds;
     longint start;
     watchdog_end = cyc + 9000;
     foreach (lane_next_bank[lane]) lane_next_bank[lane] = 0;
@@ -1212,15 +1213,18 @@ module tsn_port_tb;
     place_frame(0, start, lead, 0);
     start += 200;
 
-    // Every lane in the resuming role, both kinds of round, every bank and two phases
-    for (int two_waiting = 0; two_waiting < 2; two_waiting++)
-      for (int held_words = 4; held_words < 8; held_words++)
-        for (int lane = 0; lane < 3; lane++)
-          for (int shift = 0; shift < 2; shift++) begin
-            longint resume = start + BANK_ROUND_CYCLES * round + shift + 18;
-            bank_round(lane, two_waiting[0], held_words, resume);
-            round++;
-          end
+    // Every lane in the resuming role, both kinds of round, every bank and two phases. One loop with a
+    // bound held in a variable, since the simulator unrolls nested loops of constant bounds and the 48
+    // copies of each round took the bench's build from minutes to most of an hour.
+    rounds = 48;
+    for (round = 0; round < rounds; round++) begin
+      bit two_waiting = round / 24;
+      int held_words = 4 + (round / 6) % 4;
+      int lane = (round / 2) % 3;
+      int shift = round % 2;
+      longint resume = start + BANK_ROUND_CYCLES * round + shift + 18;
+      bank_round(lane, two_waiting, held_words, resume);
+    end
     wait_lanes_empty();
     wait_arrivals(3000);
     note($sformatf("%0d rounds sent", round));
