@@ -1214,8 +1214,8 @@ module tsn_port_tb;
     start += 200;
 
     // Every lane in the resuming role, both kinds of round, every bank and two phases. One loop with a
-    // bound held in a variable, since the simulator unrolls nested loops of constant bounds and the 48
-    // copies of each round took the bench's build from minutes to most of an hour.
+    // bound held in a variable, since the simulator unrolls nested loops of constant bounds, and 48
+    // copies of a round tripled the bench's generated C++.
     rounds = 48;
     for (round = 0; round < rounds; round++) begin
       bit two_waiting = round / 24;
