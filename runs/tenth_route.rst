@@ -97,3 +97,66 @@ of the SID table SRAM's ``A_BIST_CLK`` with a new one, which the frozen check re
 that clock pin's tree. Both are listed (``eco_flat_hold_*``, ``tsn_switch_eco:slack:*``,
 ``tsn_switch_eco:frozen:clock_tree``). The mend, which keeps the frozen clock wires through the ECO's
 global route and keeps its tie cells, is the next run's work.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P7 / T17 (before)
+     - P8 / T18
+   * - partition cells, registers
+     - 87,569, 15,224
+     - 86,972, 15,262
+   * - top cells, registers
+     - 33,011, 8,457
+     - 32,954, 8,457
+   * - routing (global overflow, router violations)
+     - partition 1, 0; top 18, 0
+     - partition 1, 0; top 4, 0
+   * - partition on extracted wires (layout tool)
+     - setup +0.203 ns, hold +0.070 ns
+     - setup +0.210 ns, hold +0.061 ns
+   * - top on extracted wires (layout tool, with its margin)
+     - setup -0.750 ns, hold +0.071 ns
+     - setup -0.261 ns, hold +0.069 ns
+   * - hold buffers, partition and top
+     - 0.37%, 0.81%
+     - 0.50%, 1.54%
+   * - flat timing, setup slow and hold fast (shift)
+     - +0.236 ns, +0.018 ns (+0.003 ns)
+     - +0.482 ns, +0.033 ns (+0.033 ns)
+   * - register arrivals against their mean, slow and fast
+     - 314 ps, 162 ps
+     - 321 ps, 178 ps
+   * - SRAM clock lead, partition (slow, fast)
+     - 0.938 to 1.021 ns, 0.401 to 0.449 ns
+     - 1.132 to 1.226 ns, 0.453 to 0.518 ns
+   * - SRAM clock lead, top (slow, fast)
+     - 2.126 to 2.167 ns, 0.902 to 0.935 ns
+     - 2.100 to 2.149 ns, 0.910 to 0.933 ns
+   * - sign-off antenna check at the top
+     - 1 net (ratio 304)
+     - none (``--only antenna``)
+   * - sign-off rtl check, partition and top
+     - 404 registers and 75 SRAM inputs unmatched; top passes
+     - see below; top passes (``--only rtl``, 6 of 6)
+   * - ECO: cells changed, partition and top
+     - 26.71%, 21.58%
+     - 27.60%, 29.16%
+   * - ECO: hold buffers, partition and top
+     - 0.44%, 0.88%
+     - 0.58%, 1.37%
+   * - ECO flat timing, setup slow and hold fast (shift)
+     - -0.036 ns (listed), +0.032 ns (+0.010 ns)
+     - +0.004 ns, -0.128 ns (-0.128 ns) (listed)
+   * - ECO sign-off slack, partition and top
+     - setup +0.029 / +0.080 ns, hold +0.100 / +0.036 ns
+     - setup +0.433 / +0.043 ns, hold +0.098 / -0.119 ns (listed)
+
+Every chain of both levels shifts clean (13 partition chains of 1,174 flops), and both levels' last
+netlists are proved equal to the RTL (``make own``, ``make equiv``). The top's six core chains stay at
+1,393 to 1,394 flops (listed). The partition's whole sign-off is in ``runs/signoff_runs.rst``; the top's
+whole sign-off and both ECO databases' whole sign-offs were not run on these layouts.

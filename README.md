@@ -2,38 +2,34 @@
 
 Bowbells-TSN is the switching core of a four-port 10G time-sensitive bridge for fronthaul, on IHP SG13G2 at 156.25 MHz. Each port exchanges one 64-bit XGMII word per cycle with its PCS. Frames are reassembled (IEEE 802.3br), identified and policed per stream (802.1Qci), switched through a 4x4 crossbar, queued per traffic class with cyclic queuing (802.1Qch) under a gate schedule (802.1Qbv), and sent by a MAC merge transmitter that lets express frames preempt preemptable ones and corrects the residence time of PTP event frames. Software reaches it through an APB3 port on its own clock. The block is built as four hardened port partitions (`tsn_port`) under a top (`tsn_switch`) with 27 SRAM macros.
 
-![Top after detailed routing](runs/ninth_route_tsn_switch.png)
+![Top after detailed routing](runs/tenth_route_tsn_switch.png)
 
-The picture is the whole block after detailed routing (4594 x 3098 um): four port partitions (`tsn_port`, 1123.5 x 2501 um each) above a band of eight rows along the south edge, where every PCS die pin has its buffer, and the top's strip along the north edge with its three SRAMs under the edge. Inside each partition the ingress queue and gate-list SRAMs stand in the west column and the four egress banks in two columns on the east side, with their pins facing the logic channel (`runs/ninth_route_tsn_port.png`).
+The picture is the whole block after detailed routing (4594 x 3098 um): four port partitions (`tsn_port`, 1123.5 x 2501 um each) above a band of eight rows along the south edge, where every PCS die pin has its buffer, and the top's strip along the north edge with its three SRAMs under the edge. Inside each partition the ingress queue and gate-list SRAMs stand in the west column and the four egress banks in two columns on the east side, with their pins facing the logic channel (`runs/tenth_route_tsn_port.png`).
 
 ## State
 
-This revision mends five faults at the block's ports, lays both levels out again from their RTL (runs P7 and T17, `runs/ninth_route.rst`) and runs the kit-update ECO again on the new layouts. The mends, each with a case in the top's testbench that failed before it:
+This revision mends one fault at the partition's egress and lays both levels out again from their RTL (runs P8 and T18, `runs/tenth_route.rst`), with the kit-update ECO run again on the new layouts. An egress bank let an arriving word take the entry of its oldest queued word only when all three entries were taken, although it writes that word in every cycle without a transmit read, so one queued word beside three arrivals, or two beside two, lost an arrival and a frame left with one word changed and a good FCS. The entry is now offered whenever the bank writes its oldest word from the queue, an assertion requires an entry for every arriving word, and the partition case `bank_write`, which builds both states with a preemptable frame that resumes right behind an express frame, failed before the mend (20 errors, at two and at eight classes) and passes after it. The interface now bounds the wait of a cut under gate control at 18 cycles (115 ns) and adds 9.6 ns for every cut after the first to the late end of a preemptable frame.
 
-- The ingress queue keeps every frame of a burst that fits in it, and once it has lost a frame for want of room, a granted head takes every cycle of the queue's SRAM until the queue is empty, so a backlog behind an input at line rate drains instead of holding the output idle (`overload`, queue head under overload).
-- A frame being sent gives its egress pages back as they are read, the egress offers the next class's head two cycles after a pop, and the allocator reads a second credit (`xbo_credit_near`) that counts each frame still arriving at its pages plus one while no input is connected to the output, so one input keeps line rate into one output whatever the classes and sizes (`latency`, line rate into a stored class, in two classes and on every port at once).
-- Dropped frames and overruns are freed by a walk in a queue of their own and a sent frame needs no walk, so no page release is lost (`egress_stress`, page releases).
-- Early lookup decisions wait in a queue of four and cost the ingress FIFO no cycle, and a frame answered queue that turns out shorter than 57 bytes is dropped instead, so neither a line-rate input behind its queue nor runts at the minimum gap on every port lose a decision or a word (`preemption`, FIFO behind the queue; `errors`, runt flood).
-- The lookup arbiter grants the port whose back-to-back run has the least slack, and a cut-through frame received in lane 0 and taken at once starts in lane 4, so every cut-through frame has the same latency in bytes and the output keeps its input's gaps.
+The same layouts win back two sign-off results that runs P7 and T17 had lost. The partition is synthesized with the sign-off RTL reader's names for array bits and its values for what the language leaves open, its open-lookup counts exist only for the built classes, and a use ahead of its declaration is gone, so the check of the netlist against the RTL matches every register and SRAM input (`tools/synth.tcl`, `runs/tenth_route.rst`). At the top each partition scan input driven from the north edge gets a buffer above its pin, and the router's antenna repair runs after the last repairs, so the long scan wire no longer ends on a partition pin (OpenROAD's antenna check on T18's DEF reads no violation). The ECO databases meet setup in the flat timing again (+0.004 ns), after a last setup repair of the partition's ECO on the kit's via resistances.
 
-The mends changed the plan, and a review of the changes from the requirements and the documents alone found three minor faults: one wording fault is mended, and two are stated in the interface and remain open (`doc/design_review.rst`). The interface now also gives the gate windows that pass a frame, the late end of a preemptable frame cut under gate control, the shortest gate list entry and the runt lengths that can hold table accesses, from a sweep of the partition's testbench. The partition's ECO configuration runs the same seven partition cases as the frozen one. Synthesis runs at high effort, since at the default effort the partition's 84,187 cells passed the 84,000 that the sign-off's size check allows.
+The top's ECO now misses hold: its incremental global route gave up the wires of a clock net that no change touched and laid it again on Metal2 to Metal5 instead of TopMetal1 and TopMetal2, so that branch comes 0.15 ns late at the fast corner, and 47 endpoints (most of them scan links) miss hold by up to 0.119 ns at the sign-off's slack check (0.128 ns in the flat timing). A repair of the same ECO also replaced the tie cell of an SRAM's BIST clock pin, which the frozen check of the clock tree reads as a change. A hold repair at the fast corner alone broke setup and was taken out; keeping the frozen clock wires through the ECO is the mend still to make. All three are listed.
 
-The partition's whole sign-off on run P7 (at commit c965721) gave `SIGNOFF FAIL` on the check of its netlist against the RTL alone: 27 checks passed, DRC and LVS among them, and the rtl check could not match 404 registers and 75 SRAM inputs of the ingress, which both equivalence checks prove equal to the RTL (listed as `tsn_port:rtl:registers` and `tsn_port:rtl:macros`, `runs/signoff_runs.rst`). The top's whole sign-off on run T17 (at commit 649ef39) gave `SIGNOFF FAIL`: 27 checks passed, DRC, LVS and the check against the RTL among them, the die goal is open, and two checks failed, the antenna check on one net (a wire of partition 0's `scan_in[2]` on Metal4 at the top, ratio 304 against 200, which the router's antenna repair left) and the check of its levels, which reads the partition's FAIL. Both are listed. The sign-off's slack and frozen checks pass on both ECO databases (partition setup +0.029 ns and hold +0.100 ns, top +0.080 ns and +0.036 ns); their whole sign-offs were not run on these layouts. `make signoff` has not been run from a clean clone of this revision, and release 1.0 has not been made, so the design is not signed off. Every open item is in `signoff/pending`. Layout figures below come from runs P7 and T17, their flat timing and the ECO on them (`runs/ninth_route.rst`, `runs/runs.csv`), and the sign-off figures from the runs named in the table (`runs/signoff_runs.rst`).
+SIGNOFF_PARAGRAPH
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock, partition | 6.4 ns | routed on extracted wires: setup +0.203 ns at the slow corner and hold +0.070 ns at the fast one in the layout tool's report; at the sign-off setup +0.420 ns and hold +0.114 ns (36 of 36 slack items) | run P7 |
-| core clock, top | 6.4 ns | the layout tool's report, with its own margin, reads setup -0.750 ns at the slow corner (listed) and hold +0.071 ns at the fast one; at the sign-off setup +0.077 ns and hold +0.029 ns (42 of 42 slack items) | run T17 |
-| flat timing across the levels | no negative slack | setup +0.236 ns slow, hold +0.018 ns fast (+0.003 ns in the shift mode) | `make flat` on runs P7 and T17 |
-| register arrivals against their mean | within 128 ps | 314 ps slow (the lookup port registers clocked late on purpose) and 162 ps fast, listed | `make flat` |
-| routing | no router violation | partition 1 track of global overflow, top 18, both 0 violations after detailed routing | runs P7, T17 |
+| core clock, partition | 6.4 ns | routed on extracted wires: setup +0.210 ns at the slow corner and hold +0.061 ns at the fast one in the layout tool's report; at the sign-off setup P8_SETUP and hold P8_HOLD (36 of 36 slack items) | run P8 |
+| core clock, top | 6.4 ns | the layout tool's report, with its own margin, reads setup -0.261 ns at the slow corner (listed) and hold +0.069 ns at the fast one; at the sign-off setup T18_SETUP and hold T18_HOLD | run T18 |
+| flat timing across the levels | no negative slack | setup +0.482 ns slow, hold +0.033 ns fast (also in the shift mode) | `make flat` on runs P8 and T18 |
+| register arrivals against their mean | within 128 ps | 321 ps slow (the lookup port registers clocked late on purpose) and 178 ps fast, listed | `make flat` |
+| routing | no router violation | partition 1 track of global overflow, top 4, both 0 violations after detailed routing; no antenna violation in OpenROAD's check of the top's DEF | runs P8, T18 |
 | partition grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps of 2 um over every twelfth row, TopMetal1 straps of 2.2 um every 30 um; the floorplan check holds both layers | `flow/tsn_port/pdn.tcl`, `make check` |
-| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast; at most 2.3 ns slow at the top | partition 0.938 to 1.021 ns and 0.401 to 0.449 ns; top 2.126 to 2.167 ns and 0.902 to 0.935 ns | `build/LEVEL/cts.sram_lead.txt` |
-| hold buffers | under 2% of cell area | partition 0.37%, top 0.81%; ECO 0.44% and 0.88% | `make hold-area`, `make eco-hold-area` |
-| partition cells | 28,000 planned, 56,000 ceiling | 87,569 at two classes (83,150 without buffers and ties by the sign-off's count), 15,224 flops | synthesis, run P7 |
-| top's own cells | 18,000 planned, 36,000 ceiling | 33,011, 8,457 flops | synthesis, run T17 |
+| SRAM clock lead over their registers | at least 0.85 ns slow, 0.35 ns fast; at most 2.3 ns slow at the top | partition 1.132 to 1.226 ns and 0.453 to 0.518 ns; top 2.100 to 2.149 ns and 0.910 to 0.933 ns | `build/LEVEL/cts.sram_lead.txt` |
+| hold buffers | under 2% of cell area | partition 0.50%, top 1.54%; ECO 0.58% and 1.37% | `make hold-area`, `make eco-hold-area` |
+| partition cells | 28,000 planned, 56,000 ceiling | 86,972 at two classes (82,114 without buffers and ties), 15,262 flops | synthesis, run P8 |
+| top's own cells | 18,000 planned, 36,000 ceiling | 32,954, 8,457 flops | synthesis, run T18 |
 | outline | at most 7 mm2 | 4594 x 3098 um (14.2 mm2), listed; area and flops of each unit in `runs/unit_area.rst` | `flow/tsn_switch/setup.tcl` |
-| scan chains | at most about 1,200 flops | partition 13 of 1,171 to 1,172; top 6 core chains of 1,393 to 1,394, over the limit (listed), and 1 of 96 on `apb_clk`; every chain of both levels shifts clean | `make scan` on runs P7 and T17 |
+| scan chains | at most about 1,200 flops | partition 13 of 1,174; top 6 core chains of 1,393 to 1,394, over the limit (listed), and 1 of 96 on `apb_clk`; every chain of both levels shifts clean | `make scan` on runs P8 and T18 |
 | line rate (`FIGURE line_rate_gbps`) | at least 10 Gb/s | 10.000 Gb/s, and every line-rate case of `latency` keeps its input's gaps | sign-off bench |
 | express latency (`FIGURE express_latency_cycles`) | at most 17 cycles | 17 | sign-off bench |
 | testbench runs | every run passes | every run of the sign-off's bench: 15 of 15 items at the partition, with the partition's seven own cases, 16 of 16 at the top | sign-off bench |
@@ -42,12 +38,12 @@ The partition's whole sign-off on run P7 (at commit c965721) gave `SIGNOFF FAIL`
 | static IR drop | 1.5% per rail in each level | partition 0.059% (VDD) and 0.052% (VSS) from the top's vias onto its pins; top 0.346% (VDD) and 0.362% (VSS) at the chip's bumps | sign-off IR checks |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the rtl check alone (27 passed, DRC and LVS clean), setup +0.420 ns, hold +0.114 ns, 146.1 mW; the check's 404 unmatched ingress registers are listed, and both equivalence checks prove the netlist | `make build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record` on run P7 |
 | whole sign-off, top | SIGNOFF PASS, or OPEN on the die goal alone | SIGNOFF FAIL on the antenna check (one net of a partition's scan input at the top, ratio 304 against 200) and on the partition's verdict, with the die goal open (27 passed, DRC and LVS clean); setup +0.077 ns, hold +0.029 ns, 645.2 mW | run T17 |
-| kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 26.71% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.44%; whole sign-off not run on this layout | ECO on run P7, `doc/eco.rst` |
-| kit-update ECO, top | as for the partition | no withdrawn cell, 21.58% changed, routed clean, hold buffers 0.88%; flat setup -0.036 ns at the slow corner inside the partitions (listed) and hold +0.032 ns with the partition's ECO; whole sign-off not run on this layout | ECO on run T17, `doc/eco.rst` |
+| kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 27.60% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.58%; the sign-off's slack and frozen checks pass (setup +0.433 ns, hold +0.098 ns); whole sign-off not run on this layout | ECO on run P8, `doc/eco.rst` |
+| kit-update ECO, top | as for the partition | no withdrawn cell, 29.16% changed, routed clean, hold buffers 1.37%; flat setup +0.004 ns at the slow corner, hold -0.128 ns at the fast one (listed); the sign-off's slack check misses hold by 0.119 ns at the fast corner on 47 endpoints and its frozen check finds a replaced tie cell on an SRAM's BIST clock (both listed); whole sign-off not run on this layout | ECO on run T18, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the partition's check against the RTL (404 ingress registers not matched, the netlist proved equal), one antenna net at the top, the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the ECO databases' flat setup (-0.036 ns inside each partition), the flow's placed setup and hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs and buffers at their scan inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the ECO databases' flat setup, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the top ECO's hold at the fast and typical corners and its replaced tie cell (a clock net that the ECO moved off the top metals), the flow's placed hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
 
-Weaknesses found and not yet covered: a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P7 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue), and the top's draw on run T17 left seven, three of them on this revision's new logic (`psfp_lookup.sv:207`, the open-frame count of a lookup run; `ing.sv:446`, the express decision flag on the bus path; `eg_queues.sv:266`) and four from earlier draws at their moved lines (`xbar_alloc.sv:225`, `ing_queue.sv:196`, `regs_core.sv:320`, `eg_write.sv:377`, whose reasons are in `runs/signoff_runs.rst`); none has a new test yet. The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
+Weaknesses found and not yet covered: two lanes that resume preemptable frames into one egress bank in the same cycle, while the third lane writes it after a transmit read, would need a fourth entry of its write queue, and only the credit rule keeps this out, because it takes five frames open to one output (a scratch case of the partition bench, beyond the credit, fired both of the bank's assertions); the partition case `bank_write` reaches its states with descriptors 1 to 6 cycles apart and some beyond `xbo_credit`, closer than the allocator sends, so it does not show that the states occur under the top; a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P7 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue), and the top's draw on run T17 left seven, three of them on this revision's new logic (`psfp_lookup.sv:207`, the open-frame count of a lookup run; `ing.sv:446`, the express decision flag on the bus path; `eg_queues.sv:266`) and four from earlier draws at their moved lines (`xbar_alloc.sv:225`, `ing_queue.sv:196`, `regs_core.sv:320`, `eg_write.sv:377`, whose reasons are in `runs/signoff_runs.rst`); none has a new test yet. The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
 ## Layout of the repository
 
