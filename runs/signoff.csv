@@ -1,18 +1,18 @@
 name,figure,value
 tsn_port,bench_express_latency_cycles,17
 tsn_port,bench_line_rate_gbps,10
-tsn_port,cell_area_um2,1.84501e+06
+tsn_port,cell_area_um2,1.83419e+06
 tsn_port,core_area_um2,2.73102e+06
 tsn_port,die_area_um2,2.80987e+06
 tsn_port,excepted_endpoints,0
 tsn_port,exceptions,3
-tsn_port,hold_slack_ns,0.113792
+tsn_port,hold_slack_ns,0.098903
 tsn_port,period_ns,6.4
-tsn_port,power_mw,146.121
-tsn_port,setup_slack_ns,0.420257
-tsn_port,synth_cells,87563
-tsn_port,timed_endpoints,66382
-tsn_port,wire_length_um,5.74824e+06
+tsn_port,power_mw,145.755
+tsn_port,setup_slack_ns,0.38865
+tsn_port,synth_cells,86966
+tsn_port,timed_endpoints,66538
+tsn_port,wire_length_um,5.5492e+06
 tsn_port_eco,bench_express_latency_cycles,17
 tsn_port_eco,bench_line_rate_gbps,10
 tsn_port_eco,cell_area_um2,1.87787e+06

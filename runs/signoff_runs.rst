@@ -709,3 +709,56 @@ flag of the FIFO head's bus path held high) and ``eg_queues.sv:266`` (a refresh 
 cut flag). The other four are those of earlier draws at their moved lines (``xbar_alloc.sv:225``,
 ``ing_queue.sv:196``, ``regs_core.sv:320``, ``eg_write.sv:377``), with the reasons given above. The
 antenna net and the levels item are listed; the antenna net was not mended in this revision.
+
+Both levels on runs P8 and T18
+------------------------------
+
+The partition's whole sign-off on run P8 ran from the checkout at commit 84d09e3 (``make
+build/signoff/tsn_port.verdict SIGNOFF_ARGS=--record``, 8 cores, 58 minutes, beside the CI trial).
+Two earlier starts on the same layout were stopped: the first failed its design check because the
+partition case ``bank_write`` then counted bank states at the banks from inside the design, so no
+netlist bench could build; the second was stopped when the bench's build passed 44 minutes, because
+four nested loops of constant bounds in that case were unrolled (``runs/tenth_route.rst``). The
+third run passed every check::
+
+    PASS  equiv        6 of 6 items passed, 467 s
+    PASS  lvs          11 of 11 items passed, 1120 s
+    PASS  bench        15 of 15 items passed, 1450 s
+    PASS  slack        36 of 36 items passed, 1522 s
+    PASS  coverage     3 of 3 items passed, 2094 s
+    PASS  gatesim      24 of 24 items passed, 2893 s
+    PASS  ir           2 of 2 items passed, 2948 s
+    PASS  mutants      2 of 2 items passed, 3310 s
+    PASS  rtl          7 of 7 items passed, 3349 s
+    PASS  drc          3 of 3 items passed, 3473 s
+    SIGNOFF PASS tsn_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The rtl check proved 15,126 of 15,224 registers and all 1,564 SRAM inputs, and the 98 compare points
+left to random runs showed no difference in 64 runs of 20,000 cycles. Setup is +0.389 ns at the slow
+corner and hold +0.099 ns at the fast one, the static drop 0.073% on VDD and 0.066% on VSS, power
+145.8 mW on the workload, coverage 99.2% of lines and 97.9% of branches, and 82,108 cells without
+buffers and ties. The mutant check caught 26 of 30 and 20 of 20 in control logic; its four survivors are
+those of run P7 and still have no test (``mm_tx_crc.sv:168``, ``mm_tx_encode.sv:209``,
+``eg_queues.sv:266``, ``gate.sv:463``).
+
+The top's whole sign-off on run T18 was not run in this revision. Its checks were run alone on the
+layout instead: antenna (no net over the rule), rtl (6 of 6) and slack (42 of 42, setup +0.424 ns and
+hold +0.050 ns), and a run of every check but the bench, coverage, mutants, gate-level simulation,
+power, IR drop, DRC and LVS (``--only`` with its own output folder)::
+
+    PASS  antenna      1 of 1 items passed, 90 s
+    PASS  slack        42 of 42 items passed, 139 s
+    PASS  rtl          6 of 6 items passed, 143 s
+    PASS  routing      6 of 6 items passed, 350 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        0 of 3 items passed, 0 s
+            error bench_line_rate_gbps: this run measured no figure bench_line_rate_gbps; ...
+            fail die_area_um2: 1.4232e+07 (at most 7e+06) [open: ...]
+    SIGNOFF FAIL tsn_switch (not signed off): 20 passed; failed: goals; not run: lock, bench, coverage, mutants, gatesim, frozen, power, ir, drc, lvs, rebuilt, faults, record
+
+The goals error because such a run has no bench figures; the die goal is open as before. The top's
+bench (16 of 16), coverage (99.0% and 97.8%) and mutants (26 of 30, 17 of 20 in control logic, the
+seven survivors of run T17 with ``ing.sv:446`` now at line 448) passed in the CI trial on commit 84d09e3. The ECO databases' slack and frozen checks: the partition's
+pass (setup +0.433 ns, hold +0.098 ns, frozen 5 of 5); the top's fail on hold at the fast corner
+(-0.119 ns, 47 endpoints, and -0.020 ns at the typical corner) and on its frozen clock tree (a replaced
+tie cell on the SID table SRAM's ``A_BIST_CLK``), both listed. Their whole sign-offs were not run.

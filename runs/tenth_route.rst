@@ -142,7 +142,7 @@ Results
      - none (``--only antenna``)
    * - sign-off rtl check, partition and top
      - 404 registers and 75 SRAM inputs unmatched; top passes
-     - see below; top passes (``--only rtl``, 6 of 6)
+     - partition passes (15,126 registers proved, the rest without difference in random runs, every SRAM input); top passes (``--only rtl``, 6 of 6)
    * - ECO: cells changed, partition and top
      - 26.71%, 21.58%
      - 27.60%, 29.16%
