@@ -10,7 +10,7 @@ The picture is the whole block after detailed routing (4594 x 3098 um): four por
 
 This revision mends one fault at the partition's egress and lays both levels out again from their RTL (runs P8 and T18, `runs/tenth_route.rst`), with the kit-update ECO run again on the new layouts. An egress bank let an arriving word take the entry of its oldest queued word only when all three entries were taken, although it writes that word in every cycle without a transmit read, so one queued word beside three arrivals, or two beside two, lost an arrival and a frame left with one word changed and a good FCS. The entry is now offered whenever the bank writes its oldest word from the queue, an assertion requires an entry for every arriving word, and the partition case `bank_write`, which builds both states with a preemptable frame that resumes right behind an express frame, failed before the mend (20 errors, at two and at eight classes) and passes after it. The interface now bounds the wait of a cut under gate control at 18 cycles (115 ns) and adds 9.6 ns for every cut after the first to the late end of a preemptable frame.
 
-The same layouts win back two sign-off results that runs P7 and T17 had lost. The partition is synthesized with the sign-off RTL reader's names for array bits and its values for what the language leaves open, its open-lookup counts exist only for the built classes, and a use ahead of its declaration is gone, so the check of the netlist against the RTL matches every register and SRAM input (`tools/synth.tcl`, `runs/tenth_route.rst`). At the top each partition scan input driven from the north edge gets a buffer above its pin, and the router's antenna repair runs after the last repairs, so the long scan wire no longer ends on a partition pin (OpenROAD's antenna check on T18's DEF reads no violation). The ECO databases meet setup in the flat timing again (+0.004 ns), after a last setup repair of the partition's ECO on the kit's via resistances.
+The same layouts win back the three sign-off results that runs P7 and T17 had lost. The partition is synthesized with the sign-off RTL reader's names for array bits and its values for what the language leaves open, its open-lookup counts exist only for the built classes, and a use ahead of its declaration is gone, so the check of the netlist against the RTL matches every register and SRAM input (`tools/synth.tcl`, `runs/tenth_route.rst`). At the top each partition scan input driven from the north edge gets a buffer above its pin, and the router's antenna repair runs after the last repairs, so the long scan wire no longer ends on a partition pin (OpenROAD's antenna check on T18's DEF reads no violation). The ECO databases meet setup in the flat timing again (+0.004 ns), after a last setup repair of the partition's ECO on the kit's via resistances.
 
 The top's ECO now misses hold: its incremental global route gave up the wires of a clock net that no change touched and laid it again on Metal2 to Metal5 instead of TopMetal1 and TopMetal2, so that branch comes 0.15 ns late at the fast corner, and 47 endpoints (most of them scan links) miss hold by up to 0.119 ns at the sign-off's slack check (0.128 ns in the flat timing). A repair of the same ECO also replaced the tie cell of an SRAM's BIST clock pin, which the frozen check of the clock tree reads as a change. A hold repair at the fast corner alone broke setup and was taken out; keeping the frozen clock wires through the ECO is the mend still to make. All three are listed.
 
@@ -41,7 +41,7 @@ The partition's whole sign-off on run P8 (at commit 84d09e3) gave `SIGNOFF PASS`
 | kit-update ECO, partition | no withdrawn cell; at most 30% of cells changed; outline, macros and pins kept; the same sign-off | no withdrawn cell, 27.60% changed, outline, macros, pins and clock tree kept, routed clean, hold buffers 0.58%; the sign-off's slack and frozen checks pass (setup +0.433 ns, hold +0.098 ns); whole sign-off not run on this layout | ECO on run P8, `doc/eco.rst` |
 | kit-update ECO, top | as for the partition | no withdrawn cell, 29.16% changed, routed clean, hold buffers 1.37%; flat setup +0.004 ns at the slow corner, hold -0.128 ns at the fast one (listed); the sign-off's slack check misses hold by 0.119 ns at the fast corner on 47 endpoints and its frozen check finds a replaced tie cell on an SRAM's BIST clock (both listed); whole sign-off not run on this layout | ECO on run T18, `doc/eco.rst` |
 
-Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs and buffers at their scan inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the ECO databases' flat setup, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the top ECO's hold at the fast and typical corners and its replaced tie cell (a clock net that the ECO moved off the top metals), the flow's placed hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the whole sign-off of both ECO databases on these layouts, `make signoff` from a clean clone and release 1.0.
+Closed: the specification and interface, the design reviews with their fixes, the protocol models, every unit's RTL at full size with the port faults of every report mended and tested, the partition's scan chains of about 1,200 flops, the partition's grid on Metal5 and TopMetal1, the south band with a buffer under every PCS die pin, antenna diodes at the partition inputs and buffers at their scan inputs, the hold-buffer area at both levels, frozen and ECO, routed and flat timing at both corners on the frozen layouts, the ECO databases' flat setup, the kit-update ECO's own targets, and the layout tool's own options kept in `tools/`. Open (`signoff/pending`): the outline, the top's six core scan chains of 1,394 flops against about 1,200, the register arrival window at both corners (frozen and ECO), the top ECO's hold at the fast and typical corners and its replaced tie cell (a clock net that the ECO moved off the top metals), the flow's placed hold at the partition, and placed, clock-tree and routed setup at the top in the layout tool's report. Also open: the top's whole sign-off on run T18 (its DRC, LVS, gate-level simulation, power and IR checks were not run on it), the whole sign-off of both ECO databases on these layouts, tests for the mutant survivors, `make signoff` from a clean clone and release 1.0.
 
 Weaknesses found and not yet covered: two lanes that resume preemptable frames into one egress bank in the same cycle, while the third lane writes it after a transmit read, would need a fourth entry of its write queue, and only the credit rule keeps this out, because it takes five frames open to one output (a scratch case of the partition bench, beyond the credit, fired both of the bank's assertions); the partition case `bank_write` reaches its states with descriptors 1 to 6 cycles apart and some beyond `xbo_credit`, closer than the allocator sends, so it does not show that the states occur under the top; a run of frames shorter than 49 bytes of the queue head's kind keeps the head from being requested for as long as it lasts, because the queue requests a read-out only while no lookup of its kind is in flight (stated in the interface; the mend would keep a waiting descriptor off the bus in the cycle of the queue's grant); the residence correction counts cycles, so a cut-through PTP frame's correction differs from the time between its Start characters by up to 3.2 ns either way; an output that holds a 1536-byte frame and then two-page frames of 113 to 121 bytes in preemptable classes at line rate still runs out of the 38 preemptable pages, so such a mix from one input goes to the ingress queue; a decision of queue waits for a frame's seventh word, which can delay a queued frame's end report by about 3 cycles, and the 16-cycle debit rule is not checked for that case; the lookup arbiter's bound of three cycles of wait is an assertion and a state search of the plan, not a proof of the RTL, and two ports whose runs started without waiting can still meet later and lose 8 bytes once; a frame that is late for a reason other than the gap still moves to lane 4 and can add 4 bytes to a lag; a frame of 57 to 59 bytes is not known to be a runt after seven words and still enters the ingress queue; after a step of the time base every gate stays closed until the list is realigned, about 2.2 us plus 38 ns for each list entry ahead of the new time; a stored frame is shown once 6 of its words are read, and only the bench runs, no assertion, watch for an empty head inside a frame; the tests of the transmitter's three races did not fail before their mends, so those mends rest on reading the RTL; the meter's result queue of 12 places is a bound argued from the worst case with an assertion behind it; the sweep's cancel by a result in the write stage rests on reading the RTL; while runts arrive at the minimum gap on every port, lookups can take every meter SRAM cycle, so table accesses and the sweep wait, and such a flood longer than about 0.43 s could let an idle meter wrap; a debit of a frame whose lookup decision waited can pass another port's debit of the same meter (the interface leaves that order free); a frame that ends before its tag word and is followed within 32 bytes by the next Start can lose its lookup (the interface states that spacing as not supported). The top's clock tree once hung a clock gate on a leaf 887 um away, which put its branch 0.4 ns late and left the ECO with hold violations (run T15); run T17 has no such branch, but the flow does not prevent it, and only the hold-buffer check and the ECO's flat timing would show it. The partition's mutant draw on run P8 left four survivors without a test yet (`mm_tx_crc.sv:168`, the CRC's save flag; `mm_tx_encode.sv:209`, bit 38 of the residence increment; `eg_queues.sv:266`, a refresh term of a queue head's cut flag; `gate.sv:463`, the initialisation term of the list SRAM's read issue), and the top's draw in the CI trial left seven (`psfp_lookup.sv:207`, the open-frame count of a lookup run; `ing.sv:448`, the express decision flag on the bus path; `eg_queues.sv:266`; `xbar_alloc.sv:225`, `ing_queue.sv:196`, `regs_core.sv:320` and `eg_write.sv:377`, whose reasons are in `runs/signoff_runs.rst`); none has a new test yet. The top's testbench ran all sixteen runs at eight traffic classes in a scratch copy with the partition's default and the top's crossbar set to 8 (Verilator, 16 of 16 passed); the sign-off's bench may not override parameters. `make mutant-proofs` and `make model` were not run in this revision. The layout steps extract with a tenth of the kit's via resistance, which the platform's wire settings leave in the database, so the routed reports and the partition's timing views read wires slightly fast; the flat timing and the sign-off use the kit's values. The layout tool's own timing margin reads these layouts 0.4 to 1.5 ns slower than the sign-off's slack check, and the stage reports of both the frozen top and the ECO carry it. The IR check's feed points at the top rest on a supply bump grid of 240 um that this block assumes of the chip (`doc/integration.rst`). A whole sign-off of the top on 8 cores has peaked at about 47 GB, the machine's whole memory, so it runs alone and with swap beside the memory.
 
